@@ -1,0 +1,464 @@
+Hamden-PSW interface specification
+===================================
+
+Hamden-PSW is one station of a PCIe Gen6 flit-mode switch. It moves TLPs between four x4 ports, routes them by ID and by address within each PCI segment, remaps non-posted requests that cross into another segment, and exchanges TLPs that it cannot deliver locally with the central fabric over four credit-based lanes. This document gives what is seen at the station's ports and registers, and the contracts between its partitions, fully enough to verify the station from them. Every signal is sampled on the rising edge of its clock. A "pulse" is a signal that is high for exactly one cycle per event.
+
+TLP words
+---------
+
+A TLP is one header word of 256 bits followed by zero to 32 payload words. Words travel with ``sop`` on the header word and ``eop`` on the last word. The header word has the fields below. Bits not listed are carried unchanged and are zero when the station creates a value.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - use
+   * - 7:0
+     - ``fmt_type``
+     - format (7:5) and type (4:0), with the PCIe encodings listed below
+   * - 17:8
+     - ``length``
+     - payload length in doublewords, 1 to 256; zero for a TLP without data
+   * - 20:18
+     - ``tc``
+     - traffic class, carried
+   * - 21
+     - ``ep``
+     - poisoned
+   * - 22
+     - ``ro``
+     - relaxed ordering attribute
+   * - 23
+     - ``ido``
+     - ID-based ordering attribute
+   * - 47:32
+     - ``requester_id``
+     - bus (47:40), device and function (39:32)
+   * - 61:48
+     - ``tag``
+     - 14-bit tag
+   * - 71:64
+     - ``requester_segment``
+     - segment of ``requester_id``
+   * - 79:72
+     - ``destination_segment``
+     - segment that the TLP is routed in
+   * - 95:80
+     - ``target_id``
+     - target of a configuration request or of an ID-routed message; completer ID of a completion
+   * - 98:96
+     - ``cpl_status``
+     - 0 successful, other values unsuccessful
+   * - 111:100
+     - ``byte_count``
+     - remaining bytes of the request, including this completion
+   * - 139:128
+     - ``register``
+     - register number of a configuration request
+   * - 191:128
+     - ``address``
+     - 64-bit address of a memory request
+   * - 207:200
+     - ``message_code``
+     - message code
+
+The station decodes these ``fmt_type`` values. Any other value is routed as a posted memory write if bit 6 is set and as a non-posted memory read otherwise.
+
+.. list-table:: Decoded TLP types
+   :header-rows: 1
+
+   * - ``fmt_type``
+     - TLP
+     - class
+     - routing
+   * - 0x00, 0x20
+     - memory read (32-bit, 64-bit address)
+     - NP
+     - address
+   * - 0x40, 0x60
+     - memory write
+     - P
+     - address
+   * - 0x04, 0x44
+     - configuration read and write, Type 0
+     - NP
+     - ID (``target_id``)
+   * - 0x05, 0x45
+     - configuration read and write, Type 1
+     - NP
+     - ID (``target_id``)
+   * - 0x0A, 0x4A
+     - completion without and with data
+     - CPL
+     - ID (``requester_id``)
+   * - 0x30 to 0x37, 0x70 to 0x77
+     - message without and with data, routing subfield in bits 2:0
+     - P
+     - by subfield
+
+Message routing subfields: 0 and 5 to the root, 1 by address, 2 by ID (``target_id``), 3 broadcast from the root, 4 terminated at the receiver, 6 and 7 to the root.
+
+A TLP received on a link whose port has ``SEG_PRESENT`` clear takes the port's segment in both ``requester_segment`` and ``destination_segment`` at the station's input. A completer copies ``requester_segment`` into ``destination_segment``, so a completion is routed in its requester's segment.
+
+Streams and credits
+-------------------
+
+Every TLP interface is a stream from a sender to a receiver with these signals.
+
+.. list-table:: Stream signals
+   :header-rows: 1
+
+   * - signal
+     - from
+     - meaning
+   * - ``valid``
+     - sender
+     - a word is on ``data`` this cycle
+   * - ``sop``, ``eop``
+     - sender
+     - first and last word of a TLP
+   * - ``data[255:0]``
+     - sender
+     - the word
+   * - ``class[1:0]``
+     - sender
+     - fabric lanes only: 0 P, 1 NP, 2 CPL, on every word
+   * - ``dest[1:0]``
+     - sender
+     - inbound fabric lanes only: local destination port, on every word
+   * - ``active``
+     - sender
+     - the sender is out of reset
+   * - ``ready``
+     - receiver
+     - the receiver is out of reset
+   * - ``hdr_credit[2:0]``
+     - receiver
+     - bit n pulses to return one header credit of class n
+   * - ``data_credit[2:0]``
+     - receiver
+     - bit n pulses to return one data credit of class n
+
+A header credit is one header queue slot and a data credit is one word, header word included. The sender keeps a header and a data credit count for each class, both zero after its reset. It starts a TLP only with one header credit and one data credit for every word of the TLP, and takes them when it sends the header word. The words of one TLP are sent in consecutive cycles. ``ready`` never paces words. It is low only while the receiver is in reset, and the sender treats it as the receiver's activity.
+
+Start and loss of activity:
+
+* A receiver returns credits only while the sender's ``active`` is high. After its own reset it owes the sender all of its credits, and returns them one of each kind and class per cycle once ``active`` is high.
+* When ``active`` falls, the receiver takes back every credit that it has returned and that has not been used, and owes them again. If ``active`` falls inside a TLP, the receiver completes that TLP itself with zero words, one a cycle, and the TLP leaves the station with ``ep`` set.
+* When ``ready`` falls, the sender clears its credit counts and sends nothing more. The station's own senders then discard the rest of the TLP in progress and every TLP already accepted for that interface, and return the credits of the station's internal resources that these held.
+
+Both ends of a link or lane are normally reset together, but these rules make the result independent of which end leaves reset first.
+
+Station ports
+-------------
+
+``p`` and ``l`` are 0 to 3. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs see 5 fF. Budgets are the part of the clock period that lies outside the station.
+
+.. list-table:: Top-level ports of ``hamden_psw``
+   :header-rows: 1
+
+   * - port
+     - direction
+     - clock
+     - budget
+   * - ``clk``, ``axi_clk``
+     - in
+     -
+     -
+   * - ``rst_n``, ``axi_rst_n``
+     - in
+     - asynchronous assertion
+     -
+   * - ``link{p}_rx_valid``, ``_sop``, ``_eop``, ``_data[255:0]``, ``_active``
+     - in
+     - ``clk``
+     - 350 ps
+   * - ``link{p}_rx_ready``, ``_hdr_credit[2:0]``, ``_data_credit[2:0]``
+     - out
+     - ``clk``
+     - 350 ps
+   * - ``link{p}_tx_valid``, ``_sop``, ``_eop``, ``_data[255:0]``, ``_active``
+     - out
+     - ``clk``
+     - 350 ps
+   * - ``link{p}_tx_ready``, ``_hdr_credit[2:0]``, ``_data_credit[2:0]``
+     - in
+     - ``clk``
+     - 350 ps
+   * - ``fab{l}_in_valid``, ``_sop``, ``_eop``, ``_class[1:0]``, ``_dest[1:0]``, ``_data[255:0]``, ``_active``
+     - in
+     - ``clk``
+     - 550 ps
+   * - ``fab{l}_in_ready``, ``_hdr_credit[2:0]``, ``_data_credit[2:0]``
+     - out
+     - ``clk``
+     - 550 ps
+   * - ``fab{l}_out_valid``, ``_sop``, ``_eop``, ``_class[1:0]``, ``_data[255:0]``, ``_active``
+     - out
+     - ``clk``
+     - 550 ps
+   * - ``fab{l}_out_ready``, ``_hdr_credit[2:0]``, ``_data_credit[2:0]``
+     - in
+     - ``clk``
+     - 550 ps
+   * - ``s_axi_awvalid``, ``_awready``, ``_awaddr[15:0]``, ``_wvalid``, ``_wready``, ``_wdata[31:0]``, ``_wstrb[3:0]``, ``_bvalid``, ``_bready``, ``_bresp[1:0]``, ``_arvalid``, ``_arready``, ``_araddr[15:0]``, ``_rvalid``, ``_rready``, ``_rdata[31:0]``, ``_rresp[1:0]``
+     - AXI4-Lite slave
+     - ``axi_clk``
+     - 900 ps
+   * - ``irq``
+     - out
+     - ``axi_clk``
+     - 500 ps
+   * - ``scan_en``, ``scan_in[53:0]``, ``scan_out[53:0]`` (chains 0 to 39 in the ports, ten each in port order, 40 to 49 in the switch, 50 to 52 on ``clk`` and 53 on ``axi_clk`` in the top)
+     - in, in, out
+     - scan shift
+     -
+
+Outbound lane ``l`` carries the fabric traffic of port ``l``. The fabric puts the local destination port of each inbound TLP in ``dest``. The station does no route lookup on inbound fabric traffic.
+
+Receive credits of the station
+------------------------------
+
+.. list-table:: Credits that the station returns after reset
+   :header-rows: 1
+
+   * - interface
+     - class
+     - header credits
+     - data credits (words)
+   * - ``link{p}_rx``
+     - P, NP, CPL
+     - ``HDR_QUEUE_DEPTH`` each
+     - 48, 16, 64
+   * - ``fab{l}_in``
+     - P, NP, CPL
+     - ``HDR_QUEUE_DEPTH`` each
+     - 48, 16, 64
+
+``HDR_QUEUE_DEPTH`` is 8. The payload buffer of each link and each inbound lane holds 128 words in two banks of 64. A data credit is returned when its word leaves the buffer and, in addition, only while the fuller bank plus the words that the sender may still send stays within 64. This keeps one bank free for every write while the other is read, so the buffer reads and writes a word in every cycle. The second condition holds back credits only when one bank is much fuller than the other.
+
+Routing
+-------
+
+Each TLP received on ``link{q}_rx`` goes to exactly one destination: a local port 0 to 3 or the fabric (``fab{q}_out``). A broadcast message is the only TLP with several destinations.
+
+.. list-table:: Routing rules
+   :header-rows: 1
+
+   * - TLP
+     - destination
+   * - completion, tracked (below)
+     - the return port stored in its tracker entry
+   * - completion, untracked; configuration request; message routed by ID
+     - the local port whose secondary to subordinate bus range in the bus-range table entry of ``destination_segment`` holds the bus of the routing ID (``requester_id`` for a completion, else ``target_id``), lowest port first; else the fabric
+   * - memory request; message routed by address
+     - the lowest-numbered window ``n`` with ``base_n <= address <= limit_n`` whose port ``n`` has segment ``destination_segment``; else the fabric if port ``q`` is an upstream port; else the upstream port of ``destination_segment``
+   * - message to the root
+     - the upstream port of ``destination_segment``, or the fabric if that is port ``q``
+   * - broadcast message from an upstream port
+     - every local port of ``destination_segment`` that is not upstream, one copy at a time in port order, then one copy to the fabric
+   * - broadcast message from a port that is not upstream
+     - dropped and counted as a framing error
+   * - message terminated at the receiver
+     - dropped and counted
+   * - tracked completion that is unexpected
+     - dropped and counted
+
+The upstream port of a segment is the lowest-numbered local port with ``UPSTREAM`` set and that segment, or the fabric if there is none. An entry of the bus-range table that is not valid claims no bus. The entry of a segment lists the host's buses for the upstream port, so completions and ID-routed TLPs to a local host stay in the station, and every bus that no local port claims is reached over the fabric.
+
+A configuration request of Type 1 that leaves on ``link{p}_tx`` with the bus of ``target_id`` equal to ``SECONDARY_BUS`` of port ``p`` leaves as Type 0.
+
+Ordering
+--------
+
+At each ingress, a completion or non-posted request never leaves towards a destination before an older posted request from the same ingress to the same destination has been granted, unless it has ``ro`` set or (``ido`` set and a ``requester_id`` different from that posted request's). Posted requests may pass non-posted requests and completions. TLPs of one class from one ingress to one destination keep their order. Nothing is promised between ingresses.
+
+Cross-segment tracker
+---------------------
+
+A request from segment A leaving on ``link{p}_tx`` is crossing when port ``p``'s segment B differs from its ``requester_segment``. A crossing posted request leaves with ``requester_id`` set to ``PROXY_ID`` of port ``p`` and ``requester_segment`` set to B. A crossing non-posted request also allocates a tracker entry of port ``p`` and leaves with its ``tag`` set to ``{generation[4:0], bank, index[7:0]}``. The entry holds the original ``requester_id``, ``requester_segment`` and ``tag``, the return port (0 to 3 for a local port, 4 for the fabric) of the request, the remaining byte count (``length`` times 4, 0 for a request without data to return) and the generation. The generation is the low five bits of the tracker epoch count when the entry is allocated.
+
+A completion received on ``link{p}_rx`` is tracked when its ``requester_id`` equals ``PROXY_ID`` and its ``requester_segment`` equals the segment of port ``p``. Its tag selects an entry. The completion is unexpected when that entry is free, its generation differs from the tag's, or its return port is above 4. Otherwise the completion leaves with the entry's original ``requester_id``, ``requester_segment`` (also as ``destination_segment``) and ``tag`` towards the return port. It is the last completion of its entry when its status is unsuccessful, it carries no data, or its payload bytes (``length`` times 4) are at least the stored remaining count. The last completion frees the entry; any other completion stores the remaining count less its payload bytes.
+
+An entry that is still allocated after two tracker epochs is freed, and a completion that arrives for it later is unexpected. An epoch lasts ``2^EPOCH_SHIFT`` cycles (register ``TRACKER_EPOCH``), and an entry is freed between one and two epochs after its allocation, plus the time that the scan of 256 entries per bank takes on idle cycles. ``EPOCH_SHIFT`` must be set above the hosts' completion timeout.
+
+Each port has 512 entries in two banks by tag bit 8. A bank is read by a completion at the first edge after the link input register and is written back at the next edge when the completion is not the last. An allocation takes a bank with a free entry at an edge when that bank is neither read nor written. A completion that frees its entry does not write back, and a completion without data always frees its entry, so a bank is never read and written at the same edge. An allocation waits at the head of the egress FIFO for such an edge.
+
+Partition contracts
+-------------------
+
+The switch holds, for each local destination port, a count of the destination link's header and data credits by class (relayed by the port), a count of free words in the port's 12-word egress FIFO, and a count of tracker entry credits (512 after reset). Each source is a port or an inbound fabric lane. Each source presents at most two requests per class, and the switch queues them in a two-entry queue for each source and class.
+
+.. list-table:: Port to switch (``sw_`` on ``psw_port``, ``p{n}_`` on ``psw_switch``)
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``req_valid[2:0]``
+     - bit c pushes one request of class c
+   * - ``req_dest[5:0]``
+     - destination port of the request of class c, in bits 2c+1:2c
+   * - ``req_words[17:0]``
+     - words of the TLP of class c, 1 to 33, in bits 6c+5:6c
+   * - ``hold``
+     - the port is sending to the fabric: the switch starts no grant to it while ``hold`` is high
+   * - ``word_valid``, ``word_sop``, ``word_eop``, ``word_data[255:0]``
+     - a word of the granted TLP, three cycles after its word enable
+   * - ``hdr_credit[2:0]``, ``data_credit[2:0]``
+     - pulses relaying the credits of ``link_tx``
+   * - ``link_active``
+     - ``link_tx_ready`` of the port, registered
+   * - ``fifo_credit``
+     - one egress FIFO word has left the FIFO
+   * - ``entry_credit``
+     - one tracker entry credit returned
+
+.. list-table:: Switch to port (``xb_`` on ``psw_port``, ``p{n}_`` on ``psw_switch``)
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``grant_valid``, ``grant_class[1:0]``
+     - the oldest queued request of that class is granted; one request slot returns to the port
+   * - ``word_en``
+     - send the next word of the granted TLP
+   * - ``valid``, ``sop``, ``eop``, ``data[255:0]``, ``src[2:0]``
+     - an egress word and its source (0 to 3 local port, 4 to 7 fabric lane)
+
+Handshake, cycle by cycle (edge ``t`` is the rising edge that ends cycle ``t-1``):
+
+1. A request is pushed at edge ``t`` and is at the head of its queue after it.
+2. The arbiter of the destination decides in cycle ``t`` and registers the grant at edge ``t+1``. It grants only if the destination has one header credit and ``req_words`` data credits of the class, and for NP one tracker entry credit, and takes them at that edge. It grants a source that has no TLP in progress, or whose last word enable is in cycle ``t``, and that does not hold ``hold``. One source is granted by at most one destination per cycle. Round robin over the eight sources in each class, and over the classes, picks the winner.
+3. From cycle ``t+1`` the switch raises ``word_en`` in each cycle in which the destination's egress FIFO has a free word, until it has raised it ``req_words`` times. Each ``word_en`` takes one FIFO word credit.
+4. The source reads its buffer at the edge that ends the cycle of ``word_en`` and presents the word with ``word_valid`` at the switch input register three edges after that cycle. Words are never skipped.
+5. The word passes the crossbar register and reaches the port's egress input register two edges later. The egress FIFO returns ``fifo_credit`` when the word leaves it.
+
+A destination may be granted again in the cycle of its last word enable, so one source sends a header every two cycles with two-word TLPs, and a destination takes a word every cycle. A source that streams to the fabric raises ``hold`` and starts on the fabric two cycles later, once no grant has arrived.
+
+Inbound fabric lanes are sources 4 to 7 of the switch with the same queues and grants inside the switch.
+
+Latency
+-------
+
+An uncontended completion, tracked or not, is presented on ``link{p}_tx`` at most 12 cycles after its header word was accepted on ``link{q}_rx``. The edges are: link input register, tracker and table read, compare and request into the switch's queue, grant, ingress buffer read, source output register, switch input register, crossbar register, egress input register, egress output register. The header leaves nine edges after the edge that accepted it.
+
+Configuration bus
+-----------------
+
+The top moves each AXI access to the partitions on ``clk`` over the ``cfg_`` ports: ``cfg_req`` (a pulse), ``cfg_write``, ``cfg_addr[11:0]`` (byte address) and ``cfg_wdata[31:0]`` into each partition, and ``cfg_ack`` (a pulse) with ``cfg_rdata[31:0]`` back. Each partition acknowledges each request once it is done; a bus-range table access first waits for an edge with no lookup. A write that the station applies to every port is sent to all four ports in the same cycle, and the access completes when all have acknowledged.
+
+AXI4-Lite registers
+-------------------
+
+Accesses are 32-bit and aligned. ``wstrb`` other than 0xF, an unmapped address, or an access that needs ``clk`` while ``rst_n`` holds the ``clk`` domain in reset completes with SLVERR, writes nothing and reads zero. Reads and writes are served one at a time, writes first when both are waiting.
+
+.. list-table:: Station registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x50535701
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - bit 0: ``clk`` domain in reset. Served without ``clk``.
+   * - 0x0008
+     - ``IRQ_STATUS``
+     - RW1C
+     - bits 3:0 unexpected completion on port n, 7:4 tracker entry freed by age, 11:8 message terminated, 15:12 framing error
+   * - 0x000C
+     - ``IRQ_ENABLE``
+     - RW
+     - same bits; ``irq`` is high while any enabled status bit is set
+   * - 0x0010
+     - ``TRACKER_EPOCH``
+     - RW
+     - bits 4:0 ``EPOCH_SHIFT``, 4 to 31, reset 24
+   * - 0x0100 + 0x20 n
+     - ``PORT_CTRL`` n
+     - RW
+     - bits 7:0 segment, 8 ``UPSTREAM``, 9 ``SEG_PRESENT``; reset 0x200
+   * - 0x0104 + 0x20 n
+     - ``PROXY_ID`` n
+     - RW
+     - bits 15:0, reset 0
+   * - 0x0108 + 0x20 n
+     - ``SECONDARY_BUS`` n
+     - RW
+     - bits 7:0, reset 0
+   * - 0x0200 + 0x10 w
+     - ``WINDOW_BASE_LO`` w, then ``_BASE_HI``, ``_LIMIT_LO``, ``_LIMIT_HI``
+     - RW
+     - window w of port w; reset base all ones and limit zero, which matches nothing
+   * - 0x0400 + 0x20 n
+     - counters of port n
+     - RO, a write clears
+     - +0 TLPs received, +4 TLPs sent on the link, +8 unexpected completions, +0xC messages terminated, +0x10 entries freed by age, +0x14 TLPs sent to the fabric, +0x18 framing errors
+   * - 0x0480 + 4 l
+     - ``LANE_TLPS`` l
+     - RO, a write clears
+     - TLPs received on inbound lane l
+   * - 0x0500 + 4 n
+     - ``ENTRY_CREDITS`` n
+     - RO
+     - bits 9:0: tracker entry credits that the switch holds for port n
+   * - 0x0520 + 4 n
+     - ``FIFO_CREDITS`` n
+     - RO
+     - bits 3:0: free words of port n's egress FIFO as counted by the switch
+   * - 0x1000 + 8 s
+     - ``TABLE_LO`` s
+     - RW
+     - bus-range table entry of segment s: secondary (7:0) and subordinate (15:8) bus of port 0, then of port 1 in 31:16
+   * - 0x1004 + 8 s
+     - ``TABLE_HI`` s
+     - RW
+     - ports 2 and 3. A write of ``TABLE_HI`` writes the whole entry, with the last ``TABLE_LO`` written, and makes it valid
+   * - 0x1800
+     - ``TABLE_INVALIDATE``
+     - WO
+     - bits 7:0: segment whose entry becomes not valid
+
+Counters are 32 bits and wrap. ``PORT_CTRL``, the windows and the table are written to every port; ``PROXY_ID`` and ``SECONDARY_BUS`` only to their own. Table reads return the entry as held by port 0 and read zero while it is not valid.
+
+Where requests meet
+-------------------
+
+.. list-table:: Outcomes of collisions
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - table write while a lookup reads the table
+     - the write waits for an edge with no lookup in that port; each lookup sees the entry entirely before or entirely after the write, and lookups in different ports may see it in different states for a few cycles
+   * - window or ``PORT_CTRL`` write during traffic
+     - a TLP is routed with the settings of the cycle after its input register; the order against the write is free
+   * - two completions for one entry
+     - at least two cycles apart by the link's rule; the second reads the count written back by the first
+   * - a completion and the age scan free one entry in the same cycle
+     - the entry is freed once and one entry credit returns
+   * - an allocation and a completion in one bank
+     - the allocation waits for an edge when the bank is idle
+   * - a cfg write and a tracker scan
+     - independent
+   * - an AXI access while ``rst_n`` is asserted
+     - SLVERR, except ``ID``, ``STATUS``, ``IRQ_STATUS`` and ``IRQ_ENABLE``, which are served
+   * - an AXI access in the first ``axi_clk`` cycle after ``rst_n`` is released
+     - served normally once the ``clk`` domain is out of reset, which ``STATUS`` shows
+   * - ``axi_rst_n`` during an access that has reached the ``clk`` domain
+     - the access completes in the ``clk`` domain and its response is discarded
+
+Resets
+------
+
+``rst_n`` alone: every ``clk`` register of the station returns to its reset value, including the configuration registers. SRAM contents are kept but are unused until written, because the valid bits are in flops. While ``rst_n`` is asserted and until the ``clk`` domain has left reset, every ``ready`` and ``active`` output is low, no credit is returned, no word is sent, and AXI accesses that need ``clk`` complete with SLVERR.
+
+``axi_rst_n`` alone: the AXI slave and the interrupt output return to reset (``irq`` low, ``IRQ_ENABLE`` zero, every ready low while asserted). ``IRQ_STATUS`` is held in the ``clk`` domain and is kept. The ``clk`` domain keeps its configuration and its traffic.
+
+No interface accepts a word or a request while the logic behind it is in reset.
