@@ -1,0 +1,120 @@
+Hamden-PSW design review table
+==============================
+
+The plan was reviewed twice before design work, by working concrete cases through it. Each row gives the failing case in short, its severity, the fix in the design or the reason for none, and the test or run that covers it. A cover entry names a testbench run (``+test=NAME``), a Murphi model or a flow run. Cover entries marked "planned" have no result yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With one ``ready`` per link, two hosts that fill each other's trackers stop NP at the arbiter, fill the NP queue, drop ``ready`` and hold back the completions that would free entries. Deadlock.
+     - serious
+     - Header and data credits per class on every link and lane direction; ``ready`` never paces words.
+     - ``+test=tracker`` (two hosts until both trackers fill), ``+test=credits``; message model
+   * - 2
+     - An 8-word egress FIFO split by class against a 7-cycle credit loop moves 0.5 to 0.86 word per cycle.
+     - serious
+     - One shared 12-word FIFO per destination against an 8-cycle loop; classes are separated by the link credits.
+     - ``+test=workload`` (``words_per_cycle``)
+   * - 3
+     - A tracker write-back and the next completion's read meet in one single-port bank; a completion without data never freed its entry.
+     - serious
+     - Write-back at the edge after the read, only for a completion that is not the last; the last completion is defined and frees without write-back.
+     - tracker pipeline model; ``+test=tracker`` (split completions at the header rate, unsuccessful and no-data completions); tracker unit test
+   * - 4
+     - A reserved-entry flag that reaches the arbiter 3 to 7 cycles late lets NP grants park without an entry at the FIFO head.
+     - serious
+     - Tracker entry credits counted in the switch, taken at NP grant, returned at free or when an NP leaves without remap.
+     - message model; ``+test=tracker`` (tracker full)
+   * - 5
+     - Validity and routes in SRAM survive reset, so an unexpected completion reads random state after power-up or ``rst_n``.
+     - serious
+     - Tracker free bitmaps and the table's valid vector are flops that reset clears; return port codes above 4 are unexpected.
+     - ``+test=reset_clk`` (access in the first cycle after reset); gate simulation from random starts (planned)
+   * - 6
+     - NP and CPL queued apart from P overtake an older posted write to the same destination.
+     - serious
+     - Arrival stamps at each ingress; NP and CPL are requested only once older P to the same destination is granted, unless RO or IDO allow passing.
+     - ``+test=ordering``; message model
+   * - 7
+     - Eight lane buffers in one row need 326 um in a 230 um switch core.
+     - serious
+     - Two rows of two facing pairs, 163 x 94 um, with the crossbar band south of them.
+     - switch floorplan run; floorplan check in CI
+   * - 8
+     - The completion latency count left out the switch input register, and untracked completions took a longer path.
+     - moderate
+     - Every completion's destination takes the one-cycle request path; no top stage between ports and switch; nine edges.
+     - ``+test=latency`` (``cpl_latency_cycles``)
+   * - 9
+     - A read that loses its bank to the write delays mixed-class lane traffic, and a skipped read leaked a credit.
+     - moderate
+     - Superseded by second review case 5: reads never wait, so no word is skipped.
+     - ``+test=workload`` (mixed classes on lanes); payload buffer unit test
+   * - 10
+     - Route-to-root and broadcast messages had no destination, device-to-host memory requests no route, overlapping windows no priority, and Type 1 requests were never converted.
+     - moderate
+     - Upstream flag and routing per segment; broadcast copies one at a time; lowest window wins; Type 1 to Type 0 conversion at ``SECONDARY_BUS``.
+     - ``+test=messages``, ``+test=config``
+   * - 11
+     - One request per port blocks behind a head without credits, and the handshake did not allow a header every two cycles.
+     - moderate
+     - One request stream per class, at most one TLP in progress per source, handshake specified cycle by cycle.
+     - ``+test=workload`` (``headers_per_cycle``)
+   * - 12
+     - Whole 256-bit headers in the queues take about 6,000 flops a port.
+     - moderate
+     - Header words stay in the payload buffer; queue entries hold decoded fields.
+     - first synthesis cell count (runs/)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A host on the upstream port of its segment cannot reach a device of that segment on another station: ID misses return to the upstream port itself, unclaimed memory requests do the same, and broadcasts never leave the station.
+     - serious
+     - ID misses go to the fabric, the upstream port's table entry lists the host's buses, unclaimed memory requests from an upstream port go to the fabric, and broadcasts get a fabric copy.
+     - ``+test=messages`` and ``+test=config`` (remote endpoint reached from a local host)
+   * - 2
+     - If one end of a link or lane leaves reset later than the other, the credits returned in the meantime are lost and the lane hangs; with ``rst_n`` alone the fabric still sends into a station in reset.
+     - serious
+     - ``active`` from every sender and ``ready`` from every receiver; credits are returned only to an active sender and re-issued after it returns; a sender stops and clears its credits while the receiver is not ready.
+     - ``+test=credits`` (late partner activity), ``+test=reset_clk``; message model
+   * - 3
+     - Entries whose completions never arrive are never freed, so a port finally accepts no NP.
+     - serious
+     - Entries are freed after two tracker epochs by a scan on idle bank edges; a generation in the tag makes late completions unexpected.
+     - ``+test=tracker`` (ageing with a short epoch); tracker unit test; tracker pipeline model
+   * - 4
+     - One reserved entry per bank does not guarantee an allocation place when a bank is read and written on every edge.
+     - serious
+     - A last completion does not write back, and an allocation waits for an idle edge of a bank with a free entry.
+     - tracker pipeline model; tracker unit test
+   * - 5
+     - Mixed classes with an odd pointer make write and read banks collide repeatedly, and the buffer settles at half a word per cycle.
+     - serious
+     - Free bitmaps per bank and an order FIFO per class; each write takes the bank that the read leaves free; data credits keep that bank from filling.
+     - payload buffer unit test (mixed classes, odd pointers); ``+test=workload``
+   * - 6
+     - Request, grant and word enable take three cycles, so one class sends a header only every three cycles.
+     - serious
+     - A two-entry request queue per source and class in the switch; a port requests its next header before the current grant.
+     - ``+test=workload`` (``headers_per_cycle``); switch unit test

@@ -1,0 +1,248 @@
+Hamden-PSW design plan
+======================
+
+Hamden-PSW is one station of a 64-lane PCIe Gen6 switch in flit mode. It serves four x4 ports, routes TLPs between them by ID and by address within each PCI segment, remaps non-posted requests that cross into another segment and restores their completions, and exchanges every TLP that no local port claims with the central fabric over four credit-based lanes. It is built in ASAP7 at 1.0 GHz as three levels: the port partition ``psw_port`` (four instances), the switch partition ``psw_switch`` and the top ``hamden_psw``. The ports and registers are specified in the Hamden-PSW interface specification. This plan gives the structure, the clocking and resets, the pipeline and the physical plan, with the derivation of the main sizes and margins.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - units
+     - SRAMs
+   * - port partition
+     - ``psw_port`` (``u_port0`` to ``u_port3``)
+     - ``rx_stage``, ``hdr_decode``, ``id_route``, ``addr_route``, ``xseg_tracker``, ``ingress_buffer``, ``port_sched``, ``egress_fmt``, ``port_cfg``
+     - bus-range table and two tracker banks (``fakeram_256x64``), two payload banks (``fakeram7_64x256``)
+   * - switch partition
+     - ``psw_switch`` (``u_switch``)
+     - ``fabric_rx`` (four lanes), ``egress_arb`` (four destinations), ``xbar``
+     - two payload banks per lane (``fakeram7_64x256``)
+   * - top
+     - ``hamden_psw``
+     - ``axi_regs``, ``cfg_bridge``, ``psw_counters``, ``fabric_pipe``, two ``reset_sync``
+     - none
+
+Shared blocks sit behind wrappers: ``sram_256x64`` and ``sram_64x256`` for the macros, ``clock_gate`` for ``ICGx1_ASAP7_75t_R``, ``reset_sync`` for the reset synchronizers, and ``sync_fifo``, ``credit_return`` and ``payload_buffer`` for the queues, credit counters and banked word buffers that ports and lanes have in common.
+
+``HDR_QUEUE_DEPTH`` sets the header queues of every port and lane. It is 8, and the accepted range is 6 to 12. It is chosen once from the first synthesis to bring the station nearest 110,000 placed cells (see Size).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - scan shift
+     - registers
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - every data path register, in every partition and in the top
+   * - ``axi_clk``
+     - 2.0 ns
+     - 10 ns
+     - the AXI slave, ``IRQ_ENABLE`` and the ``irq`` register in the top
+
+``axi_clk`` is ``clk`` divided by two outside the station, with rising edges aligned at the station's pins. Both are top ports. Paths between the domains are synchronous with a 1 ns window, so the bridge needs no synchronizers. A ``clk`` register that the ``axi_clk`` domain reads is loaded only at ``clk`` edges that coincide with ``axi_clk`` edges or is held for two ``clk`` cycles. The ``axi_clk`` tree is built to the insertion delay of the ``clk`` tree at the top's registers.
+
+``rst_n`` and ``axi_rst_n`` are asserted asynchronously and released through a two-stage ``reset_sync`` in the top. The synchronizer output is registered once in the top and sent to the partitions, which register it once more. The top's own ``clk`` logic uses a second register of the same depth, so every ``clk`` register of the station leaves reset at the same edge. Every other register has a synchronous reset, because ASAP7 scan flops have none. What each reset alone does is given in the interface specification (Resets).
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is held at 1, both clocks run at 10 ns and every clock gate is enabled through its test pin. Chains never mix the two clocks, so no lockup latches are needed. Each level has its own chains and ports (``scan_in``, ``scan_out``, tied low until the flow stitches them): ten in each port partition, ten in the switch, and four in the top (three on ``clk``, one on ``axi_clk``), 54 at the top's pins.
+
+Pipeline
+--------
+
+Ingress of port ``q`` takes a word per cycle. The header word is registered at the link input register (edge 0). At edge 1 the tag reads the tracker bank that tag bit 8 selects and the destination segment reads the bus-range table, and the word is written to the payload buffer. In cycle 1 to 2 the tracker compare, the table compare, the address windows and the decoded type choose one destination. A completion's request crosses to the switch's request queue at edge 2 when no older request of its class waits in the port. The arbiter registers the grant at edge 3. The first word enable is raised in the next cycle, the buffer is read at edge 4, the word is registered at the port's output at edge 5 and at the switch input at edge 6, passes the crossbar register at edge 7, the egress input register of port ``p`` at edge 8 and the link output register at edge 9.
+
+.. list-table:: Completion latency, uncontended
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - link input register
+   * - 1
+     - tracker and table read, buffer write
+   * - 2
+     - compare, destination, request into the switch's queue
+   * - 3
+     - grant
+   * - 4
+     - ingress buffer read
+   * - 5
+     - port output register
+   * - 6
+     - switch input register
+   * - 7
+     - crossbar register
+   * - 8
+     - egress input register
+   * - 9
+     - link output register (egress FIFO bypassed)
+
+The header leaves nine cycles after it was accepted, within the requirement of 12. No top pipeline stage is allowed between a port and the switch, because it would add two cycles.
+
+Payload buffers
+~~~~~~~~~~~~~~~
+
+Each port and each inbound lane has a payload buffer of two ``fakeram7_64x256`` banks, 128 words. The read is never delayed. Each word written goes to the bank that the read of the same cycle does not use, at a free address from that bank's free bitmap, and its bank and address are queued in an order FIFO of its class. Words of one class are read in order. This removes the bank conflicts that fixed word-address banking meets when classes interleave with odd pointers (design review, second round, case 5).
+
+A write fails only if the bank that the read leaves free is full. The receiver prevents this through its credits: it returns a data credit only while the fuller bank, plus every data credit that the sender holds, plus one, stays within 64 words. Every word that can arrive is covered by a credit, so the bank that the read leaves free always has room. When the banks are balanced this rule does not bind below 64 buffered words, because the write with no read goes to the emptier bank.
+
+Because reads never wait, a source delivers each word exactly three edges after its word enable, and the switch can release a destination in the cycle of its last word enable and grant it to any source in the next.
+
+Request and grant
+~~~~~~~~~~~~~~~~~
+
+Each source keeps up to two requests per class in a two-entry queue in the switch. A port pushes the request of its next header before the current one is granted, so the request-to-grant loop of three cycles does not limit one class to a header every three cycles (second review, case 6). The arbiter of a destination grants a source that is free or whose last word enable is in the same cycle, so a source sends a two-word TLP every two cycles.
+
+The ordering rule is applied where requests are pushed: a non-posted request or completion is pushed only once every older posted request of the same ingress to the same destination has been granted, unless its attributes allow passing. Grants of one source leave in grant order, so the order holds at the destination.
+
+Credit loops
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - loop
+     - cycles
+     - credits
+     - rate held
+   * - egress FIFO word: word enable, read, port output, switch input, crossbar, egress input, FIFO, credit register, switch count
+     - 8
+     - 12 words
+     - one word per cycle with 4 words to spare
+   * - header credit of a link, station part: header accepted, queued, granted, popped, credit register
+     - about 6 plus the partner's
+     - ``HDR_QUEUE_DEPTH`` (8) per class
+     - one header every two cycles with a partner loop of up to 10 cycles
+   * - data credit of a link, station part: word written, read, released at the end of the TLP, credit register
+     - about 6 plus the TLP length
+     - 48 (P), 16 (NP), 64 (CPL)
+     - one word per cycle for TLPs of up to 33 words with a partner loop of 9 cycles (P)
+   * - request slots, port and switch
+     - 3
+     - 2 per class
+     - one header every two cycles per class
+   * - tracker entry credits
+     - until the last completion
+     - 512 per port
+     - limited by the completer's latency
+
+Cross-segment tracker
+~~~~~~~~~~~~~~~~~~~~~
+
+The tracker of each port has two banks of 256 entries, selected by tag bit 8. Validity is held in free bitmaps in flops, so reset clears it. A completion reads its entry at edge 1. The compare in the next cycle uses the registered read data, the proxy identity and the entry's generation, and gives the return port for the request in the same cycle. A completion that is not the last writes the remaining byte count back at edge 2. A last completion frees the entry and does not write back, and a completion without data is always last, so two completions one cycle apart never meet in a bank. An allocation at egress takes a bank that has a free entry and is neither read nor written at that edge, and waits at the head of the egress FIFO otherwise (second review, case 4).
+
+Entries that stay allocated for two tracker epochs are freed by a scan that reads one entry per idle bank edge, and their entry credits return (second review, case 3). The entry's generation, the low five bits of the epoch count at allocation, travels in the upper tag bits, so a completion that arrives after its entry was freed or reused is unexpected and dropped.
+
+Link activity
+~~~~~~~~~~~~~
+
+Every stream carries ``active`` from the sender and ``ready`` from the receiver, each high while its end is out of reset. A receiver returns credits only while the sender is active and takes back the returned, unused credits when it is not. A sender clears its credits when the receiver is not ready. This keeps the initial credits of a link or lane whose ends leave reset in different cycles (second review, case 2).
+
+Routing
+~~~~~~~
+
+Misses go to the fabric. The bus-range table entry of a segment lists the host's buses for its upstream port, so ID-routed TLPs to a local host stay in the station and every other bus is reached over the fabric. Memory requests that no window claims go to the fabric when they come from an upstream port and to the segment's upstream port otherwise, and a broadcast from an upstream port gets a copy for each local downstream port of its segment and one for the fabric (second review, case 1).
+
+Timing across boundaries
+------------------------
+
+Every partition output is driven by a flop through buffers only, and every partition input reaches a flop within its first logic stage, except for the two paths named below. For a registered crossing, the source has 300 ps from its clock to the pin, the top wire 250 ps and the destination 400 ps to setup, all at the slow corner with OCV and uncertainty, which leaves 50 ps for skew between the partitions' trees.
+
+.. list-table:: Boundary budgets (SDC delays in ps)
+   :header-rows: 1
+
+   * - path
+     - source
+     - top wire
+     - destination
+   * - registered crossing (``sw_``, ``xb_``, ``cfg_``, ``evt_``)
+     - 300 (output delay 700)
+     - 250
+     - 400 (input delay 600)
+   * - tracker or table read data, compare, request into the switch's queue (``sw_req_*``)
+     - 450 (output delay 550)
+     - 200
+     - 300 (input delay 700)
+   * - word enable from the switch's credit count to the source's buffer read (``xb_word_en``)
+     - 350 in the switch (output delay 650)
+     - 200
+     - 400 in the port (input delay 600)
+
+The wires between ports 1 and 2 and the switch are about 10 um, and those of ports 0 and 3 under 100 um. At about 25 ps per 100 um on M5 and M6 with a repeater every 60 um, the 200 and 250 ps allowances hold with room for the top's buffers.
+
+Floorplan
+---------
+
+The outline of the station is set by the row of four ports on its south edge, so each port partition is tall (height to width 2:1) and the switch partition is wide (width to height 3:2), over ports 1 and 2.
+
+Areas
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SRAM area
+     - cell area (estimate before synthesis)
+     - utilization
+     - core
+   * - ``psw_port``
+     - 3 x 702 + 2 x 1,556 = 5,219 um2
+     - 4,100 um2 after scan, clock tree and repair
+     - 52%
+     - 95 x 189 um
+   * - ``psw_switch``
+     - 8 x 1,556 = 12,449 um2
+     - 3,600 um2
+     - 46% over the core less the 400 um2 keep-out
+     - 230 x 153 um
+   * - ``hamden_psw``
+     - none of its own
+     - four ports, switch, 10 um channels, 8 um pin strips
+     -
+     - about 426 x 372 um
+
+A ``fakeram_256x64`` is 16.72 x 42.0 um and a ``fakeram7_64x256`` 33.25 x 46.8 um. The port core follows from (5,219 + 4,100) / 0.52 = 17,921 um2 at 2:1. The switch core follows from (12,449 + 3,600) / 0.46 + 400 = 35,290 um2 at 3:2. The first synthesis replaces the cell estimates, and the outlines are fixed at RTL freeze.
+
+Port partition
+~~~~~~~~~~~~~~
+
+Link pins are on the south edge, with ``rx_stage``, ``hdr_decode`` and ``egress_fmt`` in a south band. The SRAMs stand in two columns against the west and east core edges with their pins facing the centre (the west column mirrored): payload bank 0 over tracker bank 0 over the bus-range table on the west, payload bank 1 over tracker bank 1 on the east. The west column is 46.8 + 42 + 42 = 130.8 um tall and the east 88.8 um, which leaves a 95 - 2 x 33.25 = 28.5 um logic channel between the payload banks and more between the narrower SRAMs. The header queues, ``port_sched`` and the switch and fabric pins are in the north band.
+
+Pin density: the north edge carries about 830 signal pins (``sw_``, ``xb_``, ``fab_out_``) on 95 um, one every 115 nm, which M5 at 48 nm pitch and M3 together hold with every other track free. The south edge carries about 540 link pins.
+
+Switch partition
+~~~~~~~~~~~~~~~~
+
+The eight lane buffers stand in two rows of two facing pairs against the north edge, lanes 1 and 2 in the north row and lanes 0 and 3 below: 4 x 33.25 + 2 x 15 um of pin channels = 163 um wide and 2 x 46.8 = 94 um tall. The arbiters and the crossbar fill the band of about 59 um south of them. The 20 x 20 um keep-out for the sensor network's process and thermal monitor is placed off centre in that band, with a placement blockage and routing blockages on M1 to M4, and the crossbar's 2,048 input bits route around it. Ports 1 and 2 reach the switch through its south edge, ports 0 and 3 through its west and east edges below the macros (about 560 pins each on 59 um, one every 105 nm on M4 and M6), and the inbound lanes through the north edge.
+
+Top
+~~~
+
+From south to north: an 8 um strip of link port buffers, the four ports in a row with 10 um channels (4 x 95 + 3 x 10 = 410 um, plus 8 um at each side), a 10 um channel, the switch centred over ports 1 and 2, and an 8 um strip with ``fabric_pipe`` and the fabric pins. ``axi_regs``, ``cfg_bridge`` and ``psw_counters`` are placed west of the switch beside the AXI pins. The outbound lanes of ports 0 and 3 run straight north beside the switch, and those of ports 1 and 2 run over the switch on M7.
+
+Routing layers are M2 to M6 in the partitions and M2 to M7 at the top, with supply straps on M5 and M6 in the partitions and on M6 and M7 at the top. SRAM pins are on M4 on one edge, so every macro faces a logic channel, and macros are placed flush with the core edges so that no short row is left without taps. Local whitespace is kept near the SRAM pins and the wide buses for the buffers that the late hold and transition ECO adds.
+
+Power and IR drop
+-----------------
+
+The static IR-drop limit of 3% per rail is shared: 2.0% inside each partition, fed over its M6 pins, and 1.0% in the top's grid, fed where the chip's M8 straps cross the top's M7 straps at an assumed 40 um pitch (see the integration notes). SRAMs are counted at 2.5 mW per ``fakeram_256x64`` and 4 mW per ``fakeram7_64x256`` at the slow corner: 15.5 mW per port and 32 mW in the switch.
+
+Size
+----
+
+The cell counts of the first synthesis and the choice of ``HDR_QUEUE_DEPTH`` are recorded in the run records (runs/).
+
+Verification
+------------
+
+The testbench ``tb/hamden_psw_tb.sv`` is self-checking against the reference model in model/ and is written from the interface specification. Two Murphi models check the message protocol and the tracker pipeline (Hamden-PSW protocol models). The findings of the design review and their tests are listed in the Hamden-PSW design review table.
