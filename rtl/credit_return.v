@@ -1,0 +1,53 @@
+module credit_return #(
+    parameter CAPACITY = 16
+) (
+    input  wire clk,
+    input  wire rst_n,
+    input  wire sender_active,
+    input  wire consume,
+    input  wire free,
+    input  wire allow,
+    output reg  credit
+);
+
+localparam COUNT_WIDTH = $clog2(CAPACITY + 1);
+localparam [31:0] CAPACITY_WORD = CAPACITY;
+localparam [COUNT_WIDTH:0] LIMIT = CAPACITY_WORD[COUNT_WIDTH:0];
+
+reg  [COUNT_WIDTH-1:0] occupied;
+reg  [COUNT_WIDTH-1:0] outstanding;
+wire [COUNT_WIDTH:0]   committed;
+wire                   owed;
+wire                   give;
+wire                   taken;
+
+assign committed = occupied + outstanding;
+assign owed = (committed < LIMIT);
+assign give = sender_active & allow & owed;
+
+// a consume beyond the outstanding count is a word that was credited before the sender dropped active
+assign taken = consume & (outstanding != 0);
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        occupied <= {COUNT_WIDTH{1'b0}};
+        outstanding <= {COUNT_WIDTH{1'b0}};
+        credit <= 1'b0;
+    end else begin
+        credit <= give;
+
+        if (consume && !free)
+            occupied <= occupied + 1'b1;
+        else if (free && !consume)
+            occupied <= occupied - 1'b1;
+
+        if (!sender_active)
+            outstanding <= {COUNT_WIDTH{1'b0}};
+        else if (give && !taken)
+            outstanding <= outstanding + 1'b1;
+        else if (taken && !give)
+            outstanding <= outstanding - 1'b1;
+    end
+end
+
+endmodule

@@ -1,0 +1,109 @@
+module ingress_buffer #(
+    parameter HDR_QUEUE_DEPTH = 8
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_enable,
+    input  wire         sender_active,
+
+    input  wire         wr_valid,
+    input  wire [1:0]   wr_class,
+    input  wire [255:0] wr_data,
+    input  wire         rd_en,
+    input  wire [1:0]   rd_class,
+    input  wire         rd_skip,
+    input  wire [2:0]   rd_rewind,
+    input  wire [2:0]   rd_release,
+    output wire [255:0] rd_data,
+    output wire [2:0]   data_credit,
+
+    input  wire [2:0]   push,
+    input  wire [64:0]  push_entry,
+    input  wire [2:0]   pop,
+    output wire [194:0] head,
+    output wire [194:0] second,
+    output wire [3*$clog2(HDR_QUEUE_DEPTH+1)-1:0] count
+);
+
+localparam COUNT_WIDTH = $clog2(HDR_QUEUE_DEPTH + 1);
+
+// Entry fields, low to high: words 5:0, dest 8:6, drop 9, sequence 13:10,
+// broadcast 14, mask 18:15, blocker 25:19, restore 64:26. Each class queue
+// keeps only the fields that its class uses.
+wire [18:0] posted_head;
+wire [18:0] posted_second;
+wire [20:0] non_posted_head;
+wire [20:0] non_posted_second;
+wire [59:0] completion_head;
+wire [59:0] completion_second;
+
+// payload words
+payload_buffer payload (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (test_enable),
+    .sender_active (sender_active),
+    .wr_valid      (wr_valid),
+    .wr_class      (wr_class),
+    .wr_data       (wr_data),
+    .rd_en         (rd_en),
+    .rd_class      (rd_class),
+    .rd_skip       (rd_skip),
+    .rd_data       (rd_data),
+    .rd_rewind     (rd_rewind),
+    .rd_release    (rd_release),
+    .level         (),
+    .data_credit   (data_credit)
+);
+
+// header queues
+sync_fifo #(.WIDTH(19), .DEPTH(HDR_QUEUE_DEPTH)) posted_queue (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (push[0]),
+    .push_data   (push_entry[18:0]),
+    .pop         (pop[0]),
+    .head        (posted_head),
+    .second      (posted_second),
+    .count       (count[COUNT_WIDTH-1:0]),
+    .empty       (),
+    .full        ()
+);
+
+sync_fifo #(.WIDTH(21), .DEPTH(HDR_QUEUE_DEPTH)) non_posted_queue (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (push[1]),
+    .push_data   ({push_entry[25:19], push_entry[13:0]}),
+    .pop         (pop[1]),
+    .head        (non_posted_head),
+    .second      (non_posted_second),
+    .count       (count[2*COUNT_WIDTH-1:COUNT_WIDTH]),
+    .empty       (),
+    .full        ()
+);
+
+sync_fifo #(.WIDTH(60), .DEPTH(HDR_QUEUE_DEPTH)) completion_queue (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (push[2]),
+    .push_data   ({push_entry[64:19], push_entry[13:0]}),
+    .pop         (pop[2]),
+    .head        (completion_head),
+    .second      (completion_second),
+    .count       (count[3*COUNT_WIDTH-1:2*COUNT_WIDTH]),
+    .empty       (),
+    .full        ()
+);
+
+assign head[64:0] = {46'd0, posted_head};
+assign head[129:65] = {39'd0, non_posted_head[20:14], 5'd0, non_posted_head[13:0]};
+assign head[194:130] = {completion_head[59:14], 5'd0, completion_head[13:0]};
+assign second[64:0] = {46'd0, posted_second};
+assign second[129:65] = {39'd0, non_posted_second[20:14], 5'd0, non_posted_second[13:0]};
+assign second[194:130] = {completion_second[59:14], 5'd0, completion_second[13:0]};
+
+endmodule

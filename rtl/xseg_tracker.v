@@ -1,0 +1,247 @@
+module xseg_tracker (
+  input clk,
+  input rst_n,
+  input test_enable,
+  input [15:0] proxy_id,
+  input [7:0] segment,
+  input [4:0] epoch_shift,
+  input lookup_valid,
+  input [13:0] lookup_tag,
+  input compare_valid,
+  input [15:0] compare_requester_id,
+  input [7:0] compare_requester_segment,
+  input [2:0] compare_status,
+  input [12:0] compare_payload_bytes,
+  input compare_no_data,
+  output compare_tracked,
+  output compare_unexpected,
+  output [2:0] compare_return_port,
+  output [15:0] compare_original_requester_id,
+  output [7:0] compare_original_segment,
+  output [13:0] compare_original_tag,
+  output compare_last,
+  input alloc_request,
+  input [15:0] alloc_requester_id,
+  input [7:0] alloc_requester_segment,
+  input [13:0] alloc_tag,
+  input [2:0] alloc_return_port,
+  input [12:0] alloc_byte_count,
+  output alloc_grant,
+  output [13:0] alloc_new_tag,
+  output reg [1:0] entry_free_count,
+  output reg aged_out,
+  output reg unexpected
+);
+
+  reg [35:0] cycle_count;
+  reg [4:0] generation;
+  reg [1:0] compare_pending;
+  reg [8:0] compare_entry;
+  reg [4:0] compare_generation;
+  reg compare_allocated;
+  reg [1:0] scan_pending;
+  reg scan_turn;
+  reg prefer_bank1;
+
+  wire [63:0] rdata0;
+  wire [63:0] rdata1;
+  wire [1:0] lookup_allocated;
+  wire [1:0] scan_allocated;
+  wire [7:0] scan_pointer0;
+  wire [7:0] scan_pointer1;
+  wire [7:0] scan_index0;
+  wire [7:0] scan_index1;
+  wire [1:0] offer_valid;
+  wire [7:0] offer_index0;
+  wire [7:0] offer_index1;
+  wire [8:0] free_count0;
+  wire [8:0] free_count1;
+
+  // epoch count
+  wire [35:0] epoch_count = cycle_count >> epoch_shift;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cycle_count <= 36'd0;
+      generation <= 5'd0;
+    end else begin
+      cycle_count <= cycle_count + 36'd1;
+      generation <= epoch_count[4:0];
+    end
+  end
+
+  // entry word
+  //   bits   field
+  //   15:0   original requester_id
+  //   23:16  original requester_segment
+  //   37:24  original tag
+  //   40:38  return port
+  //   53:41  remaining byte count
+  //   58:54  generation
+  //   63:59  zero
+  wire [63:0] entry = compare_entry[8] ? rdata1 : rdata0;
+  wire [12:0] entry_remaining = entry[53:41];
+
+  // compare
+  wire identity_match = (compare_requester_id == proxy_id) & (compare_requester_segment == segment);
+  wire entry_stale = ~compare_allocated | (entry[58:54] != compare_generation) | (entry[40] & (entry[39] | entry[38]));
+
+  assign compare_tracked = compare_valid & identity_match;
+  assign compare_unexpected = compare_tracked & entry_stale;
+  assign compare_return_port = entry[40:38];
+  assign compare_original_requester_id = entry[15:0];
+  assign compare_original_segment = entry[23:16];
+  assign compare_original_tag = entry[37:24];
+  assign compare_last = (compare_status != 3'd0) | compare_no_data | (compare_payload_bytes >= entry_remaining);
+
+  wire completion_hit = compare_tracked & ~entry_stale;
+  wire completion_free = completion_hit & compare_last;
+  wire completion_update = completion_hit & ~compare_last;
+  wire [63:0] update_word = {entry[63:54], entry_remaining - compare_payload_bytes, entry[40:0]};
+
+  // allocation
+  wire [1:0] lookup_bank = {lookup_valid & lookup_tag[8], lookup_valid & ~lookup_tag[8]};
+  wire [1:0] alloc_ready = offer_valid & ~lookup_bank & ~compare_pending;
+  wire alloc_bank1 = alloc_ready[1] & (~alloc_ready[0] | prefer_bank1);
+  wire [1:0] alloc_bank = {alloc_request & alloc_bank1, alloc_request & alloc_ready[0] & ~alloc_bank1};
+  wire [7:0] alloc_index = alloc_bank1 ? offer_index1 : offer_index0;
+  wire [63:0] alloc_word = {5'd0, generation, alloc_byte_count, alloc_return_port, alloc_tag, alloc_requester_segment, alloc_requester_id};
+
+  assign alloc_grant = alloc_request & (|alloc_ready);
+  assign alloc_new_tag = {generation, alloc_bank1, alloc_index};
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      prefer_bank1 <= 1'b0;
+    else
+      prefer_bank1 <= free_count1 > free_count0;
+  end
+
+  // age scan
+  // A bank steps its scan pointer only at an edge with no read, write-back or
+  // allocation of its own. A completion and the scan therefore never free an
+  // entry of one bank at the same edge, and an entry under examination cannot
+  // be freed and allocated again before the scan decides.
+  wire [1:0] bank_idle = ~lookup_bank & ~compare_pending & ~alloc_bank;
+  wire [1:0] scan_read = bank_idle & scan_allocated;
+  wire [4:0] entry_age0 = generation - rdata0[58:54];
+  wire [4:0] entry_age1 = generation - rdata1[58:54];
+  wire [1:0] scan_aged = scan_pending & {entry_age1[4:1] != 4'd0, entry_age0[4:1] != 4'd0};
+
+  // Only one entry is freed by age per cycle, so aged_out stays one pulse per
+  // entry. The bank that loses rewinds its pointer and reads the entry again.
+  wire [1:0] scan_free = {scan_aged[1] & (~scan_aged[0] | scan_turn), scan_aged[0] & (~scan_aged[1] | ~scan_turn)};
+  wire [1:0] scan_rewind = scan_aged & ~scan_free;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      scan_pending <= 2'd0;
+      scan_turn <= 1'b0;
+    end else begin
+      scan_pending <= scan_read & ~scan_rewind;
+      scan_turn <= scan_turn ^ (&scan_aged);
+    end
+  end
+
+  // lookup pipeline
+  // The entry state is sampled at the read edge, less a free at that same edge.
+  wire lookup_state = lookup_tag[8] ? lookup_allocated[1] : lookup_allocated[0];
+  wire completion_frees_lookup = completion_free & (compare_entry == lookup_tag[8:0]);
+  wire scan_frees_lookup0 = scan_free[0] & lookup_bank[0] & (scan_index0 == lookup_tag[7:0]);
+  wire scan_frees_lookup1 = scan_free[1] & lookup_bank[1] & (scan_index1 == lookup_tag[7:0]);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      compare_pending <= 2'd0;
+      compare_allocated <= 1'b0;
+    end else begin
+      compare_pending <= lookup_bank;
+      compare_allocated <= lookup_valid & lookup_state & ~completion_frees_lookup & ~scan_frees_lookup0 & ~scan_frees_lookup1;
+    end
+  end
+
+  always @(posedge clk) begin
+    compare_entry <= lookup_tag[8:0];
+    compare_generation <= lookup_tag[13:9];
+  end
+
+  // events
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      entry_free_count <= 2'd0;
+      aged_out <= 1'b0;
+      unexpected <= 1'b0;
+    end else begin
+      entry_free_count <= {1'b0, completion_free} + {1'b0, |scan_free};
+      aged_out <= |scan_free;
+      unexpected <= compare_unexpected;
+    end
+  end
+
+  // bank controls
+  // A write-back that meets a read of its bank is dropped. Only a completion
+  // that breaks the link's header spacing can cause it.
+  wire [1:0] update_bank = {2{completion_update}} & compare_pending & ~lookup_bank;
+  wire [1:0] free_bank = ({2{completion_free}} & compare_pending) | scan_free;
+  wire [7:0] free_index0 = compare_pending[0] ? compare_entry[7:0] : scan_index0;
+  wire [7:0] free_index1 = compare_pending[1] ? compare_entry[7:0] : scan_index1;
+  wire [7:0] address0 = lookup_bank[0] ? lookup_tag[7:0] : compare_pending[0] ? compare_entry[7:0] : alloc_bank[0] ? offer_index0 : scan_pointer0;
+  wire [7:0] address1 = lookup_bank[1] ? lookup_tag[7:0] : compare_pending[1] ? compare_entry[7:0] : alloc_bank[1] ? offer_index1 : scan_pointer1;
+
+  xseg_bank_state state0 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(test_enable),
+    .allocate(alloc_bank[0]),
+    .free_entry(free_bank[0]),
+    .free_index(free_index0),
+    .lookup_index(lookup_tag[7:0]),
+    .lookup_allocated(lookup_allocated[0]),
+    .scan_step(bank_idle[0]),
+    .scan_rewind(scan_rewind[0]),
+    .scan_pointer(scan_pointer0),
+    .scan_index(scan_index0),
+    .scan_allocated(scan_allocated[0]),
+    .offer_valid(offer_valid[0]),
+    .offer_index(offer_index0),
+    .free_count(free_count0)
+  );
+
+  xseg_bank_state state1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(test_enable),
+    .allocate(alloc_bank[1]),
+    .free_entry(free_bank[1]),
+    .free_index(free_index1),
+    .lookup_index(lookup_tag[7:0]),
+    .lookup_allocated(lookup_allocated[1]),
+    .scan_step(bank_idle[1]),
+    .scan_rewind(scan_rewind[1]),
+    .scan_pointer(scan_pointer1),
+    .scan_index(scan_index1),
+    .scan_allocated(scan_allocated[1]),
+    .offer_valid(offer_valid[1]),
+    .offer_index(offer_index1),
+    .free_count(free_count1)
+  );
+
+  sram_256x64 bank0 (
+    .clk(clk),
+    .ce(lookup_bank[0] | update_bank[0] | alloc_bank[0] | scan_read[0]),
+    .we(update_bank[0] | alloc_bank[0]),
+    .addr(address0),
+    .wdata(compare_pending[0] ? update_word : alloc_word),
+    .rdata(rdata0)
+  );
+
+  sram_256x64 bank1 (
+    .clk(clk),
+    .ce(lookup_bank[1] | update_bank[1] | alloc_bank[1] | scan_read[1]),
+    .we(update_bank[1] | alloc_bank[1]),
+    .addr(address1),
+    .wdata(compare_pending[1] ? update_word : alloc_word),
+    .rdata(rdata1)
+  );
+
+endmodule
