@@ -104,6 +104,10 @@ wire is_irq_status = address[4:2] == 3'd2;
 wire is_irq_enable = address[4:2] == 3'd3;
 wire local_access = map_global && address[4:2] != 3'd4 && !(is_irq_status && choose_write && clk_ready);
 wire bad_strobe = choose_write && w_strobe != 4'hF;
+
+// clk_ready is the reset register of the clk domain, taken without a
+// synchronizer. It stays low for at least two clk cycles, so an axi_clk edge
+// always sees a reset.
 wire refused = !mapped || bad_strobe || (!local_access && !clk_ready);
 
 reg [31:0] local_data;
@@ -209,7 +213,7 @@ always @(posedge axi_clk) begin
 end
 
 // request to the clk domain
-// While either domain is in reset the toggle follows what the bridge has
+// while either domain is in reset the toggle follows what the bridge has
 // accepted, so neither side sees a request that the other did not make.
 always @(posedge axi_clk) begin
     if (!clk_ready) begin

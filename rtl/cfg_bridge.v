@@ -36,6 +36,8 @@ end
 assign clk_ready = reset_hold;
 
 // station address decode
+// the access registers on axi_clk hold still from the request toggle until the
+// response toggle, so they are decoded here without a copy in the 1 ns window.
 wire [1:0] port = access_address[6:5];
 wire [3:0] port_onehot = 4'b0001 << port;
 wire is_irq_status = access_address == 16'h0008;
@@ -79,6 +81,8 @@ always @(*) begin
 end
 
 // access sequencing
+// a PORT_CTRL write goes to the copy at 0x010+4n in every port first and to
+// 0x000 of port n once all four have acknowledged.
 reg [4:0] pending;
 reg second_phase;
 reg local_pending;

@@ -80,7 +80,7 @@ always @(posedge clk) begin
 end
 
 // word registers
-// The gates also open during reset so that the sideband bits leave reset known.
+// the gates also open during reset so that the sideband bits leave reset known.
 genvar lane;
 generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : word_stage

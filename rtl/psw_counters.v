@@ -31,7 +31,7 @@ always @(posedge clk) begin
 end
 
 // event register
-// Port n event k sits in slot 8n+k and lane l in the spare slot 8l+7,
+// port n event k sits in slot 8n+k and lane l in the spare slot 8l+7,
 // so one 5-bit index addresses every counter.
 always @(posedge clk) begin
     if (!reset_hold) begin

@@ -156,8 +156,8 @@ credit_return_check #(.CAPACITY(48),  .SEED(6))  capacity48  (.clk(clk), .rst_n(
 credit_return_check #(.CAPACITY(127), .SEED(7))  capacity127 (.clk(clk), .rst_n(rst_n), .failed(failed[2]), .done(done[2]));
 
 initial begin
-    repeat (4) @(posedge clk);
-    rst_n <= 1;
+    repeat (4) @(negedge clk);
+    rst_n = 1;
     wait (&done);
     @(posedge clk);
     if (|failed) begin

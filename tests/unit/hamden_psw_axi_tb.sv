@@ -196,7 +196,7 @@ logic [31:0] read_data;
 logic [1:0] read_resp;
 
 // clocks
-// Both clocks change in one process so that their aligned rising edges fall
+// both clocks change in one process so that their aligned rising edges fall
 // in the same time step without a race between the domains.
 initial begin
     clk = 1'b0;
@@ -224,74 +224,75 @@ task automatic check(input string what, input logic [31:0] seen, input logic [31
 endtask
 
 // axi master
+// requests change and responses are sampled on the falling edge of axi_clk,
+// so the bench never races the rising edge at which the design samples.
 task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                          output logic [1:0] response);
     integer cycles;
-    logic address_pending;
-    logic data_pending;
-    s_axi_awvalid <= 1'b1;
-    s_axi_awaddr <= address;
-    s_axi_wvalid <= 1'b1;
-    s_axi_wdata <= data;
-    s_axi_wstrb <= strobe;
-    address_pending = 1'b1;
-    data_pending = 1'b1;
+    logic address_taken;
+    logic data_taken;
+    @(negedge axi_clk);
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = address;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
     cycles = 0;
-    while (address_pending || data_pending) begin
-        @(posedge axi_clk);
-        if (address_pending && s_axi_awready) begin
-            address_pending = 1'b0;
-            s_axi_awvalid <= 1'b0;
-        end
-        if (data_pending && s_axi_wready) begin
-            data_pending = 1'b0;
-            s_axi_wvalid <= 1'b0;
-        end
+    while (s_axi_awvalid || s_axi_wvalid) begin
+        address_taken = s_axi_awvalid && s_axi_awready;
+        data_taken = s_axi_wvalid && s_axi_wready;
+        @(negedge axi_clk);
+        if (address_taken) s_axi_awvalid = 1'b0;
+        if (data_taken) s_axi_wvalid = 1'b0;
         cycles = cycles + 1;
         if (cycles > 200) begin
             $display("BENCH FAIL write 0x%04x not accepted", address);
             $finish;
         end
     end
-    s_axi_bready <= 1'b1;
-    do begin
-        @(posedge axi_clk);
+    s_axi_bready = 1'b1;
+    while (!s_axi_bvalid) begin
+        @(negedge axi_clk);
         cycles = cycles + 1;
         if (cycles > 400) begin
             $display("BENCH FAIL write 0x%04x without response", address);
             $finish;
         end
-    end while (!s_axi_bvalid);
+    end
     response = s_axi_bresp;
-    s_axi_bready <= 1'b0;
+    @(negedge axi_clk);
+    s_axi_bready = 1'b0;
 endtask
 
 task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
     integer cycles;
-    s_axi_arvalid <= 1'b1;
-    s_axi_araddr <= address;
+    @(negedge axi_clk);
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = address;
     cycles = 0;
-    do begin
-        @(posedge axi_clk);
+    while (!s_axi_arready) begin
+        @(negedge axi_clk);
         cycles = cycles + 1;
         if (cycles > 200) begin
             $display("BENCH FAIL read 0x%04x not accepted", address);
             $finish;
         end
-    end while (!s_axi_arready);
-    s_axi_arvalid <= 1'b0;
-    s_axi_rready <= 1'b1;
-    do begin
-        @(posedge axi_clk);
+    end
+    @(negedge axi_clk);
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b1;
+    while (!s_axi_rvalid) begin
+        @(negedge axi_clk);
         cycles = cycles + 1;
         if (cycles > 400) begin
             $display("BENCH FAIL read 0x%04x without response", address);
             $finish;
         end
-    end while (!s_axi_rvalid);
+    end
     data = s_axi_rdata;
     response = s_axi_rresp;
-    s_axi_rready <= 1'b0;
+    @(negedge axi_clk);
+    s_axi_rready = 1'b0;
 endtask
 
 task automatic expect_read(input logic [15:0] address, input logic [31:0] expected, input logic [1:0] expected_resp);
@@ -341,6 +342,7 @@ always @(posedge clk) begin
 end
 
 // one header-only memory read on link 0, then a stray word that is a framing error
+// words change on the falling edge of clk, away from the gated word registers.
 task automatic send_link_words;
     integer cycles;
     logic [255:0] header;
@@ -350,27 +352,27 @@ task automatic send_link_words;
     header[61:48] = 14'd5;
     cycles = 0;
     while (!(link0_hdr_credits[1] && link0_data_credits[1] && link0_data_credits[0])) begin
-        @(posedge clk);
+        @(negedge clk);
         cycles = cycles + 1;
         if (cycles > 500) begin
             $display("BENCH FAIL no NP credit on link0_rx");
             $finish;
         end
     end
-    @(posedge clk);
-    link0_rx_valid <= 1'b1;
-    link0_rx_sop <= 1'b1;
-    link0_rx_eop <= 1'b1;
-    link0_rx_data <= header;
-    @(posedge clk);
-    link0_rx_valid <= 1'b0;
-    link0_rx_sop <= 1'b0;
-    link0_rx_eop <= 1'b0;
-    repeat (4) @(posedge clk);
-    link0_rx_valid <= 1'b1;
-    link0_rx_data <= 256'b0;
-    @(posedge clk);
-    link0_rx_valid <= 1'b0;
+    @(negedge clk);
+    link0_rx_valid = 1'b1;
+    link0_rx_sop = 1'b1;
+    link0_rx_eop = 1'b1;
+    link0_rx_data = header;
+    @(negedge clk);
+    link0_rx_valid = 1'b0;
+    link0_rx_sop = 1'b0;
+    link0_rx_eop = 1'b0;
+    repeat (4) @(negedge clk);
+    link0_rx_valid = 1'b1;
+    link0_rx_data = 256'b0;
+    @(negedge clk);
+    link0_rx_valid = 1'b0;
 endtask
 
 // one header-only posted TLP on inbound lane 0 to port 1
@@ -378,24 +380,24 @@ task automatic send_lane_word;
     integer cycles;
     cycles = 0;
     while (!(lane0_hdr_credits[0] && lane0_data_credits[0])) begin
-        @(posedge clk);
+        @(negedge clk);
         cycles = cycles + 1;
         if (cycles > 500) begin
             $display("BENCH FAIL no P credit on fab0_in");
             $finish;
         end
     end
-    @(posedge clk);
-    fab0_in_valid <= 1'b1;
-    fab0_in_sop <= 1'b1;
-    fab0_in_eop <= 1'b1;
-    fab0_in_class <= 2'd0;
-    fab0_in_dest <= 2'd1;
-    fab0_in_data <= {248'b0, 8'h30};
-    @(posedge clk);
-    fab0_in_valid <= 1'b0;
-    fab0_in_sop <= 1'b0;
-    fab0_in_eop <= 1'b0;
+    @(negedge clk);
+    fab0_in_valid = 1'b1;
+    fab0_in_sop = 1'b1;
+    fab0_in_eop = 1'b1;
+    fab0_in_class = 2'd0;
+    fab0_in_dest = 2'd1;
+    fab0_in_data = {248'b0, 8'h30};
+    @(negedge clk);
+    fab0_in_valid = 1'b0;
+    fab0_in_sop = 1'b0;
+    fab0_in_eop = 1'b0;
 endtask
 
 initial begin
@@ -529,7 +531,7 @@ initial begin
 
     // rst_n alone
     @(posedge clk);
-    rst_n <= 1'b0;
+    rst_n = 1'b0;
     repeat (4) @(posedge axi_clk);
     expect_read(16'h0004, 32'h1, OKAY);
     expect_read(16'h0000, 32'h50535701, OKAY);
@@ -539,8 +541,8 @@ initial begin
     expect_read(16'h0010, 32'h0, SLVERR);
     expect_write(16'h0010, 32'd9, 4'hF, SLVERR);
     expect_read(16'h1028, 32'h0, SLVERR);
-    // The first access after release is refused only while STATUS still shows reset.
-    rst_n <= 1'b1;
+    // the first access after release is refused only while STATUS still shows reset.
+    rst_n = 1'b1;
     @(posedge axi_clk);
     axi_read(16'h0010, read_data, read_resp);
     if (read_resp == SLVERR) begin
@@ -559,34 +561,35 @@ initial begin
             @(posedge s_axi_arvalid);
             @(posedge axi_clk);
             @(posedge clk);
-            rst_n <= 1'b0;
+            rst_n = 1'b0;
         end
     join
     check("access cut by rst_n", {30'b0, read_resp}, {30'b0, SLVERR});
     repeat (3) @(posedge axi_clk);
-    rst_n <= 1'b1;
+    rst_n = 1'b1;
     wait_clk_ready();
     expect_read(16'h0140, 32'h200, OKAY);
 
     // axi_rst_n alone, during a write that has reached the clk domain
     expect_write(16'h0010, 32'd12, 4'hF, OKAY);
     expect_write(16'h000C, 32'h0000_F00F, 4'hF, OKAY);
-    s_axi_awvalid <= 1'b1;
-    s_axi_awaddr <= 16'h0010;
-    s_axi_wvalid <= 1'b1;
-    s_axi_wdata <= 32'd17;
-    s_axi_wstrb <= 4'hF;
-    @(posedge axi_clk);
-    s_axi_awvalid <= 1'b0;
-    s_axi_wvalid <= 1'b0;
-    @(posedge axi_clk);
-    @(posedge axi_clk);
-    axi_rst_n <= 1'b0;
-    repeat (3) @(posedge axi_clk);
+    @(negedge axi_clk);
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = 16'h0010;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = 32'd17;
+    s_axi_wstrb = 4'hF;
+    @(negedge axi_clk);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    repeat (2) @(negedge axi_clk);
+    // the synchronizer and the distribution flop take three edges to reach the slave
+    axi_rst_n = 1'b0;
+    repeat (4) @(negedge axi_clk);
     check("awready in axi reset", {31'b0, s_axi_awready}, 32'd0);
     check("arready in axi reset", {31'b0, s_axi_arready}, 32'd0);
     check("bvalid in axi reset", {31'b0, s_axi_bvalid}, 32'd0);
-    axi_rst_n <= 1'b1;
+    axi_rst_n = 1'b1;
     @(posedge axi_clk);
     expect_read(16'h0010, 32'd17, OKAY);
     expect_read(16'h000C, 32'h0, OKAY);

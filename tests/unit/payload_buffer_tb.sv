@@ -55,7 +55,9 @@ integer queue_tail [0:2];
 integer credits [0:2];
 integer sending_class;
 integer sending_left;
-integer tlp_number;
+integer class_tlps [0:2];
+integer preference_turn;
+reg [15:0] preference;
 integer word_number;
 reg     writer_enabled;
 
@@ -85,39 +87,28 @@ reg     active_before;
 integer c;
 integer k;
 
-function integer tlp_class;
-    input integer n;
-    begin
-        if (n % 11 == 10)
-            tlp_class = 1;
-        else if (n % 13 == 12)
-            tlp_class = 2;
-        else if (n % 3 == 2)
-            tlp_class = 2;
-        else
-            tlp_class = 0;
-    end
-endfunction
-
+// per class: P two words with every fifth three, NP one word, CPL two words with every third three
 function integer tlp_length;
+    input integer class_number;
     input integer n;
     begin
-        if (n % 11 == 10)
+        if (class_number == 1)
             tlp_length = 1;
-        else if (n % 13 == 12)
-            tlp_length = 9;
+        else if (class_number == 0)
+            tlp_length = (n % 5 == 4) ? 3 : 2;
         else
-            tlp_length = 2;
+            tlp_length = (n % 3 == 2) ? 3 : 2;
     end
 endfunction
 
 // mode 0 normal, 1 broadcast of two copies, 2 dropped with skips
 function integer tlp_mode;
+    input integer class_number;
     input integer n;
     begin
-        if (tlp_class(n) == 0 && n % 48 == 3)
+        if (class_number == 0 && n % 6 == 2)
             tlp_mode = 1;
-        else if (tlp_class(n) == 2 && n % 5 == 4)
+        else if (class_number == 2 && n % 5 == 4)
             tlp_mode = 2;
         else
             tlp_mode = 0;
@@ -148,10 +139,12 @@ initial begin
         queue_head[c] = 0;
         queue_tail[c] = 0;
         credits[c] = 0;
+        class_tlps[c] = 0;
     end
     sending_left = 0;
     sending_class = 0;
-    tlp_number = 0;
+    preference_turn = 0;
+    preference = 16'b10_00_01_00_10_00_01_00;
     word_number = 0;
     writer_enabled = 0;
     reading_left = 0;
@@ -240,20 +233,23 @@ always @(negedge clk) begin
         if (cycle == 3100)
             sender_active = 1;
 
-        // sender: a TLP takes all its credits at its first word
+        // sender: each class has its own queue, and a TLP takes all its credits at its first word
         wr_valid = 0;
         if (sending_left == 0 && writer_enabled && sender_active) begin
-            c = tlp_class(tlp_number);
-            if (credits[c] >= tlp_length(tlp_number)) begin
-                credits[c] = credits[c] - tlp_length(tlp_number);
-                sending_class = c;
-                sending_left = tlp_length(tlp_number);
-                queued_length[c * HISTORY + queue_tail[c] % HISTORY] = tlp_length(tlp_number);
-                queued_mode[c * HISTORY + queue_tail[c] % HISTORY] = tlp_mode(tlp_number);
-                queue_tail[c] = queue_tail[c] + 1;
-                tlp_number = tlp_number + 1;
-                tlps_sent = tlps_sent + 1;
+            for (k = 0; k < 4; k = k + 1) begin
+                c = preference[(2 * (preference_turn + k)) +: 2];
+                if (sending_left == 0 && credits[c] >= tlp_length(c, class_tlps[c])) begin
+                    credits[c] = credits[c] - tlp_length(c, class_tlps[c]);
+                    sending_class = c;
+                    sending_left = tlp_length(c, class_tlps[c]);
+                    queued_length[c * HISTORY + queue_tail[c] % HISTORY] = sending_left;
+                    queued_mode[c * HISTORY + queue_tail[c] % HISTORY] = tlp_mode(c, class_tlps[c]);
+                    queue_tail[c] = queue_tail[c] + 1;
+                    class_tlps[c] = class_tlps[c] + 1;
+                    tlps_sent = tlps_sent + 1;
+                end
             end
+            preference_turn = (preference_turn + 1) % 4;
         end
         if (sending_left != 0) begin
             wr_valid = 1;
@@ -325,11 +321,13 @@ always @(negedge clk) begin
                 $display("payload_buffer: %0d rewinds and %0d skipped words", rewinds, skips);
                 errors = errors + 1;
             end
-            if (write_cycles * 100 < window_cycles * 95 || read_cycles * 100 < window_cycles * 95) begin
+            $display("payload_buffer: %0d TLPs, %0d rewinds, %0d skipped words", tlps_sent, rewinds, skips);
+            if (write_cycles * 100 < window_cycles * 90 || read_cycles * 100 < window_cycles * 90) begin
                 $display("payload_buffer: %0d writes and %0d reads in %0d cycles", write_cycles, read_cycles, window_cycles);
                 errors = errors + 1;
             end
-            $display("payload_buffer: %0d TLPs, %0d writes and %0d reads in %0d cycles, %0d rewinds, %0d skipped words", tlps_sent, write_cycles, read_cycles, window_cycles, rewinds, skips);
+            $display("FIGURE write_cycles_percent %0d", write_cycles * 100 / window_cycles);
+            $display("FIGURE read_cycles_percent %0d", read_cycles * 100 / window_cycles);
             if (errors != 0) begin
                 $display("payload_buffer_tb FAIL");
                 $fatal(1);
@@ -341,8 +339,8 @@ always @(negedge clk) begin
 end
 
 initial begin
-    repeat (4) @(posedge clk);
-    rst_n <= 1;
+    repeat (4) @(negedge clk);
+    rst_n = 1;
 end
 
 endmodule

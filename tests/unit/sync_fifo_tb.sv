@@ -131,8 +131,8 @@ sync_fifo_check #(.DEPTH(3),  .SEED(33)) depth3  (.clk(clk), .rst_n(rst_n), .fai
 sync_fifo_check #(.DEPTH(12), .SEED(44)) depth12 (.clk(clk), .rst_n(rst_n), .failed(failed[3]), .done(done[3]));
 
 initial begin
-    repeat (4) @(posedge clk);
-    rst_n <= 1;
+    repeat (4) @(negedge clk);
+    rst_n = 1;
     wait (&done);
     @(posedge clk);
     if (|failed) begin
