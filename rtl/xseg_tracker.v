@@ -83,8 +83,14 @@ module xseg_tracker (
   wire [12:0] entry_remaining = entry[53:41];
 
   // compare
+  // Both banks are checked and the result is selected last, so the bank
+  // select, with its high fanout, stays off the path from the SRAM outputs.
   wire identity_match = (compare_requester_id == proxy_id) & (compare_requester_segment == segment);
-  wire entry_stale = ~compare_allocated | (entry[58:54] != compare_generation) | (entry[40] & (entry[39] | entry[38]));
+  wire bank0_stale = (rdata0[58:54] != compare_generation) | (rdata0[40] & (rdata0[39] | rdata0[38]));
+  wire bank1_stale = (rdata1[58:54] != compare_generation) | (rdata1[40] & (rdata1[39] | rdata1[38]));
+  wire bank0_covered = compare_payload_bytes >= rdata0[53:41];
+  wire bank1_covered = compare_payload_bytes >= rdata1[53:41];
+  wire entry_stale = ~compare_allocated | (compare_entry[8] ? bank1_stale : bank0_stale);
 
   assign compare_tracked = compare_valid & identity_match;
   assign compare_unexpected = compare_tracked & entry_stale;
@@ -92,7 +98,7 @@ module xseg_tracker (
   assign compare_original_requester_id = entry[15:0];
   assign compare_original_segment = entry[23:16];
   assign compare_original_tag = entry[37:24];
-  assign compare_last = (compare_status != 3'd0) | compare_no_data | (compare_payload_bytes >= entry_remaining);
+  assign compare_last = (compare_status != 3'd0) | compare_no_data | (compare_entry[8] ? bank1_covered : bank0_covered);
 
   wire completion_hit = compare_tracked & ~entry_stale;
   wire completion_free = completion_hit & compare_last;
@@ -100,6 +106,8 @@ module xseg_tracker (
   wire [63:0] update_word = {entry[63:54], entry_remaining - compare_payload_bytes, entry[40:0]};
 
   // allocation
+  // A bank with a compare in progress is treated as written back, because the
+  // write-back decision settles too late for the grant.
   wire [1:0] lookup_bank = {lookup_valid & lookup_tag[8], lookup_valid & ~lookup_tag[8]};
   wire [1:0] alloc_ready = offer_valid & ~lookup_bank & ~compare_pending;
   wire alloc_bank1 = alloc_ready[1] & (~alloc_ready[0] | prefer_bank1);

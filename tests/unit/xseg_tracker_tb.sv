@@ -115,6 +115,9 @@ module xseg_tracker_tb;
   bit expect_all_aged;
   bit previous_lookup_bank_valid;
   bit previous_lookup_bank;
+  int pointer0_now;
+  int pointer0_next;
+  bit scan_reads_first;
 
   completion_t completion_queue [$];
   request_t request_queue [$];
@@ -125,7 +128,6 @@ module xseg_tracker_tb;
   bit comparing_valid;
   int launch_wait;
   bit last_needs_gap;
-  int request_wait;
 
   task automatic fail(input string message);
     errors = errors + 1;
@@ -167,6 +169,8 @@ module xseg_tracker_tb;
     expect_unexpected = 1'b0;
     expect_free = 1'b0;
     previous_lookup_bank_valid = 1'b0;
+    pointer0_next = 0;
+    scan_reads_first = 1'b0;
   endfunction
 
   // epoch mirror
@@ -229,6 +233,7 @@ module xseg_tracker_tb;
       clear_model();
     end else begin
       checks = checks + 1;
+      pointer0_now = pointer0_next;
 
       // events of the previous cycle
       if (aged_out) begin
@@ -317,11 +322,17 @@ module xseg_tracker_tb;
         granted_tags.push_back(alloc_new_tag);
         if (request_queue.size() > 0)
           void'(request_queue.pop_front());
-        request_wait = 0;
       end else if (alloc_request) begin
-        request_wait++;
         stalled_total++;
       end
+      // bank 0 scan pointer, valid while no two aged entries meet
+      begin
+        bit idle0;
+        idle0 = !(lookup_valid && !lookup_tag[8]) && !(previous_lookup_bank_valid && !previous_lookup_bank) && !(alloc_grant && !alloc_new_tag[8]);
+        scan_reads_first = idle0 && pointer0_now == 0;
+        pointer0_next = idle0 ? (pointer0_now + 1) % 256 : pointer0_now;
+      end
+
       previous_lookup_bank_valid = lookup_valid;
       previous_lookup_bank = lookup_tag[8];
     end
@@ -409,7 +420,6 @@ module xseg_tracker_tb;
   logic [13:0] tag_a;
   logic [13:0] tag_b;
   logic [13:0] tag_c;
-  int grants_seen;
   int phase_errors;
 
   task automatic test_single();
@@ -462,6 +472,12 @@ module xseg_tracker_tb;
     drain(30);
     if (entry_valid[tag_a[8:0]] || entry_valid[tag_b[8:0]] || entry_valid[tag_c[8:0]])
       fail("completion without data or unsuccessful status kept its entry");
+
+    // a repeated completion in the next cycle finds the entry free
+    allocate(3'd3, 13'd0, tag_a);
+    complete(tag_a, 13'd0, 3'd0, 1'b1, 2);
+    complete(tag_a, 13'd0, 3'd0, 1'b1, 1);
+    drain(20);
   endtask
 
   task automatic test_unexpected();
@@ -619,6 +635,28 @@ module xseg_tracker_tb;
     epoch_shift = 5'd24;
   endtask
 
+  task automatic test_scan_meets_lookup();
+    int baseline;
+    epoch_shift = 5'd4;
+    apply_reset(3);
+    allocate(3'd2, 13'd64, tag_a);
+    if (tag_a[8:0] != 9'd0)
+      fail("first allocation after reset not at entry 0");
+
+    // look the entry up in the cycle in which the scan frees it
+    baseline = unexpected_total;
+    cycles(40);
+    while (!scan_reads_first)
+      @(posedge clk);
+    expect_all_aged = 1'b1;
+    complete(tag_a, 13'd64, 3'd0, 1'b0, 1);
+    drain(20);
+    expect_all_aged = 1'b0;
+    if (unexpected_total - baseline != 1 || pending_aged != 0 || entry_valid[0])
+      fail("completion met by the age scan was not unexpected");
+    epoch_shift = 5'd24;
+  endtask
+
   task automatic test_random_ageing(input int count);
     epoch_shift = 5'd5;
     apply_reset(3);
@@ -682,7 +720,6 @@ module xseg_tracker_tb;
     completion_frees = 0;
     update_total = 0;
     stalled_total = 0;
-    request_wait = 0;
     expect_all_aged = 1'b0;
     clear_model();
     apply_reset(4);
@@ -713,6 +750,9 @@ module xseg_tracker_tb;
     phase_errors = errors;
     test_ageing();
     $display("ageing: %0d errors", errors - phase_errors);
+    phase_errors = errors;
+    test_scan_meets_lookup();
+    $display("scan frees an entry while it is looked up: %0d errors", errors - phase_errors);
     phase_errors = errors;
     test_random_ageing(4000);
     $display("random traffic with ageing: %0d errors", errors - phase_errors);
