@@ -9,19 +9,19 @@ module addr_route (
 );
 
 // window compares
-wire [3:0] inside;
+wire [3:0] in_window;
 
 genvar n;
 generate
     for (n = 0; n < 4; n = n + 1) begin : window
-        assign inside[n] = (window_base[64*n+63:64*n] <= address)
-                         & (address <= window_limit[64*n+63:64*n])
-                         & (ctrl_segment[8*n+7:8*n] == destination_segment);
+        assign in_window[n] = (window_base[64*n+63:64*n] <= address)
+                            & (address <= window_limit[64*n+63:64*n])
+                            & (ctrl_segment[8*n+7:8*n] == destination_segment);
     end
 endgenerate
 
 always @(posedge clk) begin
-    window_hit <= inside;
+    window_hit <= in_window;
 end
 
 endmodule

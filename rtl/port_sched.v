@@ -1,0 +1,427 @@
+module port_sched #(
+    parameter HDR_QUEUE_DEPTH = 8
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire         entry_valid,
+    input  wire [1:0]   entry_class,
+    input  wire [2:0]   entry_dest,
+    input  wire         entry_drop,
+    input  wire         entry_broadcast,
+    input  wire [3:0]   entry_mask,
+    input  wire [5:0]   entry_words,
+    input  wire [3:0]   entry_sequence,
+    input  wire         entry_ro,
+    input  wire [38:0]  entry_restore,
+
+    output wire [2:0]   push,
+    output wire [64:0]  push_entry,
+    output wire [2:0]   pop,
+    input  wire [194:0] head,
+    input  wire [194:0] second,
+    input  wire [3*$clog2(HDR_QUEUE_DEPTH+1)-1:0] count,
+
+    output wire         rd_en,
+    output wire [1:0]   rd_class,
+    output wire         rd_skip,
+    output wire [2:0]   rd_rewind,
+    output wire [2:0]   rd_release,
+    input  wire [255:0] rd_data,
+
+    input  wire         header_valid,
+    input  wire [1:0]   header_class,
+    input  wire [3:0]   header_sequence,
+    input  wire         poison_valid,
+    input  wire [1:0]   poison_class,
+    input  wire [3:0]   poison_sequence,
+
+    output wire [2:0]   sw_req_valid,
+    output wire [5:0]   sw_req_dest,
+    output wire [17:0]  sw_req_words,
+    output reg          sw_hold,
+    output reg          sw_word_valid,
+    output reg          sw_word_sop,
+    output reg          sw_word_eop,
+    output reg  [255:0] word_data,
+    input  wire         xb_grant_valid,
+    input  wire [1:0]   xb_grant_class,
+    input  wire         xb_word_en,
+
+    output reg          fab_out_valid,
+    output reg          fab_out_sop,
+    output reg          fab_out_eop,
+    output reg  [1:0]   fab_out_class,
+    output reg          fab_out_active,
+    input  wire         fab_out_ready,
+    input  wire [2:0]   fab_out_hdr_credit,
+    input  wire [2:0]   fab_out_data_credit,
+
+    output wire         fabric_tlp
+);
+
+localparam COUNT_WIDTH = $clog2(HDR_QUEUE_DEPTH + 1);
+
+// ordering state
+reg  [5:0]  posted_arrived;
+reg  [5:0]  posted_done;
+reg  [4:0]  last_valid;
+reg  [29:0] last_sequence;
+wire [5:0]  posted_window;
+wire        posted_complete;
+wire [4:0]  posted_targets;
+
+// request slots and broadcast copies
+reg  [5:0]  requested;
+reg  [3:0]  copies_done;
+reg         copy_requested;
+
+// transfer on the read port
+reg         active_fabric;
+reg         active_skip;
+reg         active_copy;
+reg  [1:0]  active_class;
+reg  [5:0]  active_remaining;
+reg         active_first;
+reg  [3:0]  active_sequence;
+reg  [38:0] active_restore;
+
+// fabric credits
+reg         fabric_ready;
+reg  [2:0]  fabric_hdr_return;
+reg  [2:0]  fabric_data_return;
+reg  [11:0] fabric_hdr_credits;
+reg  [20:0] fabric_data_credits;
+
+// hold towards the switch
+reg  [1:0]  hold_count;
+
+// poisoned TLPs
+reg  [2:0]  poison_flag;
+reg  [11:0] poison_tag;
+
+// word pipeline
+reg         read_valid;
+reg         read_sop;
+reg         read_eop;
+reg         read_fabric;
+reg  [1:0]  read_class;
+
+wire [2:0]  queue_request;
+wire [2:0]  bypass_request;
+wire [2:0]  local_ready;
+wire [2:0]  head_words_valid;
+wire [17:0] head_words;
+wire [2:0]  head_skip;
+wire [5:0]  candidate_dest;
+wire [17:0] candidate_words;
+
+function in_window;
+    input [5:0] stamp;
+    input [5:0] done;
+    input [5:0] arrived;
+    begin
+        in_window = ((stamp - done) < (arrived - done));
+    end
+endfunction
+
+// P stamps still waiting for their grant
+assign posted_window = posted_arrived - posted_done;
+
+// per class queue state
+genvar c;
+generate
+    for (c = 0; c < 3; c = c + 1) begin : queue
+        wire [64:0]            first = head[65*c+64:65*c];
+        wire [64:0]            next = second[65*c+64:65*c];
+        wire [COUNT_WIDTH-1:0] entries = count[COUNT_WIDTH*c+COUNT_WIDTH-1:COUNT_WIDTH*c];
+        wire [1:0]             slots = requested[2*c+1:2*c];
+        wire [64:0]            candidate = (slots == 2'd0) ? first : next;
+        wire                   candidate_exists = (entries > {{(COUNT_WIDTH-2){1'b0}}, slots});
+        wire                   candidate_blocked = candidate[19] & in_window(candidate[25:20], posted_done, posted_arrived);
+        wire                   head_blocked = first[19] & in_window(first[25:20], posted_done, posted_arrived);
+        wire                   head_fabric = first[14] ? ((first[18:15] & ~copies_done) == 4'd0) & ~copy_requested & ~(active_copy & (active_remaining != 6'd0))
+                                                       : (first[9] | first[8]);
+        wire                   credits_ok = (fabric_hdr_credits[4*c+3:4*c] != 4'd0) & (fabric_data_credits[7*c+6:7*c] >= {1'b0, first[5:0]});
+
+        assign queue_request[c] = candidate_exists & (slots != 2'd2) & ~candidate[9] & ~candidate[14] & ~candidate[8] & ~candidate_blocked;
+        assign bypass_request[c] = entry_valid & (entry_class == c) & ~entry_drop & ~entry_broadcast & ~entry_dest[2]
+                                 & (entries == {{(COUNT_WIDTH-2){1'b0}}, slots}) & (slots != 2'd2)
+                                 & ((c == 0) | entry_ro | ~last_valid[{1'b0, entry_dest[1:0]}]);
+        assign local_ready[c] = (slots == 2'd0) & (entries != 0) & head_fabric & ~head_blocked
+                              & (first[9] | ~fabric_ready | credits_ok);
+        assign head_words[6*c+5:6*c] = first[5:0];
+        assign head_skip[c] = first[9];
+        assign candidate_dest[2*c+1:2*c] = queue_request[c] ? candidate[7:6] : entry_dest[1:0];
+        assign candidate_words[6*c+5:6*c] = queue_request[c] ? candidate[5:0] : entry_words;
+    end
+endgenerate
+
+// broadcast copies, one local port at a time
+wire [64:0] posted_head = head[64:0];
+wire [3:0]  copies_left = posted_head[18:15] & ~copies_done;
+wire        copy_request = (requested[1:0] == 2'd0) & (count[COUNT_WIDTH-1:0] != 0) & posted_head[14]
+                         & (copies_left != 4'd0) & ~copy_requested & ~(active_copy & (active_remaining != 6'd0));
+wire [1:0]  copy_dest = copies_left[0] ? 2'd0 : (copies_left[1] ? 2'd1 : (copies_left[2] ? 2'd2 : 2'd3));
+
+// requests into the switch
+assign sw_req_valid = queue_request | bypass_request | {2'b00, copy_request};
+assign sw_req_dest = {candidate_dest[5:2], copy_request ? copy_dest : candidate_dest[1:0]};
+assign sw_req_words = {candidate_words[17:6], copy_request ? posted_head[5:0] : candidate_words[5:0]};
+
+// header queue push
+wire       dest_pending = entry_dest[2] ? last_valid[4] : last_valid[{1'b0, entry_dest[1:0]}];
+wire       blocker = (entry_class != 2'd0) & ~entry_ro & ~entry_drop & dest_pending;
+wire [5:0] blocker_sequence = entry_dest[2] ? last_sequence[29:24] : last_sequence[6*entry_dest[1:0] +: 6];
+
+assign push = {entry_valid & (entry_class == 2'd2), entry_valid & (entry_class == 2'd1), entry_valid & (entry_class == 2'd0)};
+assign push_entry = {entry_restore, blocker_sequence, blocker, entry_mask, entry_broadcast, entry_sequence, entry_drop, entry_dest, entry_words};
+
+// local transfers: fabric TLPs, broadcast fabric copies and drops
+wire       any_local = |local_ready;
+wire       active_busy = (active_remaining != 6'd0);
+wire       owner = sw_hold & (hold_count == 2'd2) & ~active_busy;
+wire       start = owner & any_local;
+wire [1:0] start_class = local_ready[0] ? 2'd0 : (local_ready[1] ? 2'd1 : 2'd2);
+wire [64:0] start_entry = head[65*start_class +: 65];
+wire       start_skip = start_entry[9] | ~fabric_ready;
+
+// grant from the switch
+wire        grant = xb_grant_valid;
+wire        copy_grant = grant & (xb_grant_class == 2'd0) & copy_requested;
+wire [64:0] grant_entry = head[65*xb_grant_class +: 65];
+
+// read port
+wire        local_read = start | (active_busy & (active_fabric | active_skip));
+wire        read = xb_word_en | local_read;
+wire [5:0]  current_remaining = grant ? head_words[6*xb_grant_class +: 6] : (start ? start_entry[5:0] : active_remaining);
+wire        current_first = grant | start | active_first;
+wire        current_copy = grant ? copy_grant : (~start & active_copy);
+wire        current_skip = start ? start_skip : (active_skip | (active_fabric & ~fabric_ready));
+wire        last_read = read & (current_remaining == 6'd1);
+wire [2:0]  class_select = {rd_class == 2'd2, rd_class == 2'd1, rd_class == 2'd0};
+
+assign rd_en = read;
+assign rd_class = grant ? xb_grant_class : (start ? start_class : active_class);
+assign rd_skip = local_read & current_skip;
+assign rd_release = {3{last_read & ~current_copy}} & class_select;
+assign rd_rewind = {3{last_read & current_copy}} & class_select;
+
+// queue pop, at grant or at the start of a local transfer
+wire [2:0] grant_pop = {3{grant & ~copy_grant}} & {xb_grant_class == 2'd2, xb_grant_class == 2'd1, xb_grant_class == 2'd0};
+wire [2:0] start_pop = {3{start}} & {start_class == 2'd2, start_class == 2'd1, start_class == 2'd0};
+
+assign pop = grant_pop | start_pop;
+assign posted_complete = grant_pop[0] | start_pop[0];
+assign fabric_tlp = start & ~start_skip;
+
+// targets of a posted entry
+assign posted_targets = entry_drop ? 5'd0 :
+                        entry_broadcast ? {1'b1, entry_mask} :
+                        (5'd1 << entry_dest);
+
+always @(posedge clk) begin : posted_order
+    integer d;
+    if (!rst_n) begin
+        posted_arrived <= 6'd0;
+        posted_done <= 6'd0;
+        last_valid <= 5'd0;
+    end else begin
+        if (push[0])
+            posted_arrived <= posted_arrived + 6'd1;
+        if (posted_complete)
+            posted_done <= posted_done + 6'd1;
+        for (d = 0; d < 5; d = d + 1) begin
+            if (push[0] && posted_targets[d])
+                last_valid[d] <= 1'b1;
+            else if (posted_complete && last_sequence[6*d +: 6] == posted_done)
+                last_valid[d] <= 1'b0;
+        end
+    end
+end
+
+always @(posedge clk) begin : posted_stamps
+    integer d;
+    for (d = 0; d < 5; d = d + 1) begin
+        if (push[0] && posted_targets[d])
+            last_sequence[6*d +: 6] <= posted_arrived;
+    end
+end
+
+// request slots
+always @(posedge clk) begin : request_slots
+    integer d;
+    if (!rst_n) begin
+        requested <= 6'd0;
+        copies_done <= 4'd0;
+        copy_requested <= 1'b0;
+    end else begin
+        for (d = 0; d < 3; d = d + 1) begin
+            requested[2*d +: 2] <= requested[2*d +: 2] + {1'b0, queue_request[d] | bypass_request[d]} - {1'b0, grant_pop[d]};
+        end
+
+        if (start_pop[0])
+            copies_done <= 4'd0;
+        else if (copy_request)
+            copies_done <= copies_done | (4'd1 << copy_dest);
+
+        if (copy_request)
+            copy_requested <= 1'b1;
+        else if (copy_grant)
+            copy_requested <= 1'b0;
+    end
+end
+
+// transfer state
+always @(posedge clk) begin
+    if (!rst_n) begin
+        active_remaining <= 6'd0;
+        active_first <= 1'b0;
+        active_fabric <= 1'b0;
+        active_skip <= 1'b0;
+        active_copy <= 1'b0;
+    end else begin
+        active_remaining <= current_remaining - {5'd0, read};
+        active_first <= current_first & ~read;
+        if (grant) begin
+            active_fabric <= 1'b0;
+            active_skip <= 1'b0;
+            active_copy <= copy_grant;
+        end else if (start) begin
+            active_fabric <= ~start_skip;
+            active_skip <= start_skip;
+            active_copy <= 1'b0;
+        end
+    end
+end
+
+always @(posedge clk) begin
+    if (grant) begin
+        active_class <= xb_grant_class;
+        active_sequence <= grant_entry[13:10];
+        active_restore <= grant_entry[64:26];
+    end else if (start) begin
+        active_class <= start_class;
+        active_sequence <= start_entry[13:10];
+        active_restore <= start_entry[64:26];
+    end
+end
+
+// hold and ownership of the read port
+// Grants decided before the switch saw hold can still arrive for two cycles, so the port reads for itself only after two quiet cycles.
+always @(posedge clk) begin
+    if (!rst_n) begin
+        sw_hold <= 1'b0;
+        hold_count <= 2'd0;
+    end else begin
+        sw_hold <= any_local | (local_read & (current_remaining != 6'd1));
+        if (!sw_hold || grant)
+            hold_count <= 2'd0;
+        else if (hold_count != 2'd2)
+            hold_count <= hold_count + 2'd1;
+    end
+end
+
+// fabric credits
+wire [2:0] fabric_take = {3{start & ~start_skip}} & {start_class == 2'd2, start_class == 2'd1, start_class == 2'd0};
+
+always @(posedge clk) begin : fabric_credit_count
+    integer d;
+    if (!rst_n) begin
+        fabric_ready <= 1'b0;
+        fab_out_active <= 1'b0;
+        fabric_hdr_return <= 3'd0;
+        fabric_data_return <= 3'd0;
+        fabric_hdr_credits <= 12'd0;
+        fabric_data_credits <= 21'd0;
+    end else begin
+        fabric_ready <= fab_out_ready;
+        fab_out_active <= 1'b1;
+        fabric_hdr_return <= fab_out_hdr_credit;
+        fabric_data_return <= fab_out_data_credit;
+        for (d = 0; d < 3; d = d + 1) begin
+            if (!fabric_ready) begin
+                fabric_hdr_credits[4*d +: 4] <= 4'd0;
+                fabric_data_credits[7*d +: 7] <= 7'd0;
+            end else begin
+                fabric_hdr_credits[4*d +: 4] <= fabric_hdr_credits[4*d +: 4] + {3'd0, fabric_hdr_return[d]} - {3'd0, fabric_take[d]};
+                fabric_data_credits[7*d +: 7] <= fabric_data_credits[7*d +: 7] + {6'd0, fabric_data_return[d]} - (fabric_take[d] ? {1'b0, start_entry[5:0]} : 7'd0);
+            end
+        end
+    end
+end
+
+// poisoned TLPs, by class and arrival sequence
+always @(posedge clk) begin : poison_flags
+    integer d;
+    if (!rst_n) begin
+        poison_flag <= 3'd0;
+    end else begin
+        for (d = 0; d < 3; d = d + 1) begin
+            if (poison_valid && poison_class == d[1:0])
+                poison_flag[d] <= 1'b1;
+            else if (header_valid && header_class == d[1:0] && header_sequence == poison_tag[4*d +: 4])
+                poison_flag[d] <= 1'b0;
+        end
+    end
+end
+
+always @(posedge clk) begin : poison_tags
+    integer d;
+    for (d = 0; d < 3; d = d + 1) begin
+        if (poison_valid && poison_class == d[1:0])
+            poison_tag[4*d +: 4] <= poison_sequence;
+    end
+end
+
+// word pipeline: read, then output register
+always @(posedge clk) begin
+    if (!rst_n) begin
+        read_valid <= 1'b0;
+    end else begin
+        read_valid <= read & ~rd_skip;
+    end
+end
+
+always @(posedge clk) begin
+    read_sop <= current_first;
+    read_eop <= (current_remaining == 6'd1);
+    read_fabric <= local_read;
+    read_class <= rd_class;
+end
+
+// header changes on the way out
+wire         poisoned = poison_flag[active_class] & (poison_tag[4*active_class +: 4] == active_sequence);
+wire         restore = read_sop & active_restore[0];
+wire [255:0] outgoing;
+
+assign outgoing[20:0] = rd_data[20:0];
+assign outgoing[21] = rd_data[21] | (read_sop & poisoned);
+assign outgoing[31:22] = rd_data[31:22];
+assign outgoing[47:32] = restore ? active_restore[16:1] : rd_data[47:32];
+assign outgoing[61:48] = restore ? active_restore[38:25] : rd_data[61:48];
+assign outgoing[63:62] = rd_data[63:62];
+assign outgoing[71:64] = restore ? active_restore[24:17] : rd_data[71:64];
+assign outgoing[79:72] = restore ? active_restore[24:17] : rd_data[79:72];
+assign outgoing[255:80] = rd_data[255:80];
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        sw_word_valid <= 1'b0;
+        fab_out_valid <= 1'b0;
+    end else begin
+        sw_word_valid <= read_valid & ~read_fabric;
+        fab_out_valid <= read_valid & read_fabric;
+    end
+end
+
+always @(posedge clk) begin
+    sw_word_sop <= read_sop;
+    sw_word_eop <= read_eop;
+    fab_out_sop <= read_sop;
+    fab_out_eop <= read_eop;
+    fab_out_class <= read_class;
+    word_data <= outgoing;
+end
+
+endmodule
