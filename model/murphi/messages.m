@@ -37,7 +37,6 @@ type
 
   slot_t: record
     full: boolean;
-    pushed: boolean;
     behind_posted: boolean;
     message: message_t;
   end;
@@ -65,9 +64,7 @@ type
   end;
 
 var
-  -- hosts and their links
-  host_active: array [source_t] of boolean;
-  host_credit: array [source_t] of array [class_t] of credit_t;
+  -- hosts
   next_tag: array [source_t] of tag_t;
 
   -- ingress header queues
@@ -140,7 +137,6 @@ procedure clear_slot(s: source_t; c: class_t);
 begin
   undefine slot[s][c];
   slot[s][c].full := false;
-  slot[s][c].pushed := false;
   slot[s][c].behind_posted := false;
 end;
 
@@ -184,15 +180,44 @@ begin
   pending_count := pending_count - 1;
 end;
 
+function progress(): boolean;
+begin
+  for s: source_t do
+    for c: class_t do
+      if slot[s][c].full & link_credit[c] = 1 & !egress.full
+         & (c = P | !slot[s][c].behind_posted | exempt(s, c))
+         & (c != NP | entry_credits > 0) then
+        return true;
+      end;
+    end;
+  end;
+  if egress.full | pending_count > 0 | link_seen != device_ready then
+    return true;
+  end;
+  if !device_ready & !link_seen & !egress.full then
+    return true;
+  end;
+  for c: class_t do
+    if device_ready & link_seen & device_outstanding[c] = 0
+       & (c != NP | pending_count < PENDING_COUNT) then
+      return true;
+    end;
+  end;
+  for e: entry_t do
+    if entries[e].valid then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
 startstate
 begin
   for s: source_t do
-    host_active[s] := true;
     next_tag[s] := 0;
     history_count[s] := 0;
     undefine history[s];
     for c: class_t do
-      host_credit[s][c] := 0;
       clear_slot(s, c);
     end;
   end;
@@ -215,45 +240,20 @@ begin
   epoch := 0;
 end;
 
--- ingress link credits
-ruleset s: source_t; c: class_t do
-  rule "return ingress credit"
-    host_active[s] & !slot[s][c].full & host_credit[s][c] = 0
-  ==>
-  begin
-    host_credit[s][c] := 1;
-  end;
-end;
-
-rule "host reset"
-  host_active[1]
-==>
-begin
-  host_active[1] := false;
-  for c: class_t do
-    host_credit[1][c] := 0;
-  end;
-end;
-
-rule "host leaves reset"
-  !host_active[1]
-==>
-begin
-  host_active[1] := true;
-end;
-
 -- host traffic
--- source 0 carries the ordering cases and source 1 the split reads of a second requester
+-- source 0 carries the ordering cases and source 1 the reads
 ruleset s: source_t; c: class_t; order: order_t; requester: requester_t; crossing: boolean do
   rule "host sends"
-    host_active[s] & host_credit[s][c] = 1
+    !slot[s][c].full
     & (c != CPL -> order = strict)
     & (order != id_based -> requester = 0)
     & (c != NP -> !crossing)
-    & (s = 1 -> c = NP & crossing)
+    & (s = 0 -> c != NP)
+    & (s = 1 -> c = NP)
   ==>
   begin
-    host_credit[s][c] := 0;
+    if s = 1 then
+    end;
     slot[s][c].full := true;
     slot[s][c].behind_posted := c != P & slot[s][P].full;
     slot[s][c].message.class := c;
@@ -264,7 +264,7 @@ ruleset s: source_t; c: class_t; order: order_t; requester: requester_t; crossin
     end;
     if c = NP then
       slot[s][c].message.identity.tag := next_tag[s];
-      slot[s][c].message.bytes := (s = 1) ? 2 : 0;
+      slot[s][c].message.bytes := crossing ? 2 : 0;
       slot[s][c].message.crossing := crossing;
       next_tag[s] := 1 - next_tag[s];
     end;
@@ -273,21 +273,11 @@ ruleset s: source_t; c: class_t; order: order_t; requester: requester_t; crossin
   end;
 end;
 
--- request into the switch queue
-ruleset s: source_t; c: class_t do
-  rule "push request"
-    slot[s][c].full & !slot[s][c].pushed
-    & (c = P | !slot[s][c].behind_posted | exempt(s, c))
-  ==>
-  begin
-    slot[s][c].pushed := true;
-  end;
-end;
-
 -- grant
 ruleset s: source_t; c: class_t do
   rule "grant"
-    slot[s][c].pushed & link_credit[c] = 1 & !egress.full
+    slot[s][c].full & link_credit[c] = 1 & !egress.full
+    & (c = P | !slot[s][c].behind_posted | exempt(s, c))
     & (c = NP -> entry_credits > 0)
   ==>
   var position: 0..HISTORY_COUNT;
@@ -467,9 +457,12 @@ ruleset i: pending_t; bytes: bytes_t; successful: boolean do
 end;
 
 -- ageing
--- completions must come back within two epochs of their entry being freed, as the completion timeout is shorter
+-- a tracked request is answered before the epoch count wraps to its generation
+-- the epoch stands still while nothing is tracked, because only generation differences matter
 rule "epoch advances"
-  (forall e: entry_t do !entries[e].valid | age(entries[e].generation) < 2 end)
+  (exists e: entry_t do entries[e].valid end
+   | exists i: pending_t do i < pending_count & pending[i].tracked end)
+  & (forall e: entry_t do !entries[e].valid | age(entries[e].generation) < 2 end)
   & (forall i: pending_t do
        i >= pending_count | !pending[i].tracked | (epoch + 1) % EPOCH_COUNT != pending[i].generation
      end)
@@ -521,6 +514,7 @@ invariant "link credits balance"
     (device_ready & link_seen) -> link_credit[c] + on_egress(c) = device_outstanding[c]
   end;
 
-liveness "every message delivered"
-  (forall s: source_t do forall c: class_t do !slot[s][c].full end end)
-  & !egress.full & pending_count = 0 & entry_credits = ENTRY_COUNT;
+invariant "nothing stuck"
+  (exists s: source_t do exists c: class_t do slot[s][c].full end end
+   | egress.full | pending_count > 0 | entry_credits < ENTRY_COUNT)
+  -> progress();

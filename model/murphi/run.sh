@@ -1,5 +1,4 @@
 #!/bin/sh
-# Builds and checks every Murphi model of this folder. The first argument is the build folder.
 set -eu
 
 source_dir=$(cd "$(dirname "$0")" && pwd)
