@@ -58,8 +58,8 @@ First review
    * - 9
      - A read that loses its bank to the write delays mixed-class lane traffic, and a skipped read leaked a credit.
      - moderate
-     - Superseded by second review case 5: reads never wait, so no word is skipped.
-     - ``+test=workload`` (mixed classes on lanes); payload buffer unit test
+     - The write always wins a bank, and a read that loses its bank is skipped and reported with ``word_skip``. The switch adds one word enable per skip and returns the empty slot's FIFO word credit, and each word crossing to the switch carries a valid. A destination is released at the last word enable only while the source's registered ``skip_risk`` is low, and otherwise once every word enable is confirmed.
+     - payload buffer unit test (one-bank phase with skips, warning asserted on every skip); switch unit test (skips reported by a port, skips at the first cycle the warning allows); ``+test=workload`` (mixed classes on lanes, planned)
    * - 10
      - Route-to-root and broadcast messages had no destination, device-to-host memory requests no route, overlapping windows no priority, and Type 1 requests were never converted.
      - moderate
@@ -111,8 +111,8 @@ Second review
    * - 5
      - Mixed classes with an odd pointer make write and read banks collide repeatedly, and the buffer settles at half a word per cycle.
      - serious
-     - Free bitmaps per bank and an order FIFO per class; each write takes the bank that the read leaves free; data credits keep that bank from filling.
-     - payload buffer unit test (mixed classes, odd pointers); ``+test=workload``
+     - Free bitmaps per bank and an order FIFO per class; each write takes the bank that the read leaves free, or the read's bank when the other is full (first review, case 9). Data credits are returned up to the class regions of 48, 16 and 64 words. A credit rule that kept the free bank from filling had to keep the buffer near 64 words and deadlocked when the sender held credits of unused classes or needed 33 credits.
+     - payload buffer unit test (mixed classes, odd pointers, credits held in unused classes, 33-word P and CPL TLPs); switch unit test (33-word TLPs on the lanes); ``+test=workload``
    * - 6
      - Request, grant and word enable take three cycles, so one class sends a header only every three cycles.
      - serious

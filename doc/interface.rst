@@ -140,7 +140,7 @@ Every TLP interface is a stream from a sender to a receiver with these signals.
      - receiver
      - bit n pulses to return one data credit of class n
 
-A header credit is one header queue slot and a data credit is one word, header word included. The sender keeps a header and a data credit count for each class, both zero after its reset. It starts a TLP only with one header credit and one data credit for every word of the TLP, and takes them when it sends the header word. The words of one TLP are sent in consecutive cycles. ``ready`` never paces words. It is low only while the receiver is in reset, and the sender treats it as the receiver's activity.
+A header credit is one header queue slot and a data credit is one word, header word included. The sender keeps a header and a data credit count for each class, both zero after its reset. It starts a TLP only with one header credit and one data credit for every word of the TLP, and takes them when it sends the header word. On ``link_rx`` the words of one TLP arrive in consecutive cycles, because the port forwards them cut-through. The station's own senders (``link_tx`` and ``fab_out``) may leave a cycle with ``valid`` low between the header word and the last word, where a payload buffer read was skipped, so the link layer and the fabric must accept such a gap. The inbound fabric lanes accept gaps as well, because a lane stores the whole TLP before it requests. ``ready`` never paces words. It is low only while the receiver is in reset, and the sender treats it as the receiver's activity.
 
 Start and loss of activity:
 
@@ -236,7 +236,7 @@ Receive credits of the station
      - ``HDR_QUEUE_DEPTH`` each
      - 48, 16, 64
 
-``HDR_QUEUE_DEPTH`` is 8. The payload buffer of each link and each inbound lane holds 128 words in two banks of 64. A data credit is returned when its word leaves the buffer and, in addition, only while the fuller bank plus the words that the sender may still send stays within 64. This keeps one bank free for every write while the other is read, so the buffer reads and writes a word in every cycle. The second condition holds back credits only when one bank is much fuller than the other.
+``HDR_QUEUE_DEPTH`` is 8. The payload buffer of each link and each inbound lane holds 128 words in two banks of 64. A data credit is returned when its word has left the buffer, one credit per word, up to the numbers in the table, so the credits of one class never depend on those held for another. A sender therefore always gets the 33 data credits of a TLP with a 1,024-byte payload in P and CPL once the buffer has drained.
 
 Routing
 -------
@@ -304,7 +304,11 @@ The switch holds, for each local destination port, a count of the destination li
    * - ``hold``
      - the port is sending to the fabric: the switch starts no grant to it while ``hold`` is high
    * - ``word_valid``, ``word_sop``, ``word_eop``, ``word_data[255:0]``
-     - a word of the granted TLP, three cycles after its word enable
+     - a word of the granted TLP, three cycles after its word enable; ``word_valid`` is low in the slot of a skipped read
+   * - ``word_skip``
+     - the read of the word enable of the previous cycle was skipped, and its word is owed
+   * - ``skip_risk``
+     - a read can be skipped: it is high in the cycle of every word enable whose read is skipped and in the two cycles before
    * - ``hdr_credit[2:0]``, ``data_credit[2:0]``
      - pulses relaying the credits of ``link_tx``
    * - ``link_active``
@@ -330,11 +334,12 @@ Handshake, cycle by cycle (edge ``t`` is the rising edge that ends cycle ``t-1``
 
 1. A request is pushed at edge ``t`` and is at the head of its queue after it.
 2. The arbiter of the destination decides in cycle ``t`` and registers the grant at edge ``t+1``. It grants only if the destination has one header credit and ``req_words`` data credits of the class, and for NP one tracker entry credit, and takes them at that edge. It grants a source that has no TLP in progress, or whose last word enable is in cycle ``t``, and that does not hold ``hold``. One source is granted by at most one destination per cycle. Round robin over the eight sources in each class, and over the classes, picks the winner.
-3. From cycle ``t+1`` the switch raises ``word_en`` in each cycle in which the destination's egress FIFO has a free word, until it has raised it ``req_words`` times. Each ``word_en`` takes one FIFO word credit.
-4. The source reads its buffer at the edge that ends the cycle of ``word_en`` and presents the word with ``word_valid`` at the switch input register three edges after that cycle. Words are never skipped.
-5. The word passes the crossbar register and reaches the port's egress input register two edges later. The egress FIFO returns ``fifo_credit`` when the word leaves it.
+3. From cycle ``t+1`` the switch raises ``word_en`` in each cycle in which the destination's egress FIFO has a free word, until it has raised it ``req_words`` times plus once for every skip reported for this TLP. Each ``word_en`` takes one FIFO word credit.
+4. The source reads its buffer at the edge that ends the cycle ``c`` of ``word_en`` and presents the word with ``word_valid`` at the switch input register three edges after that cycle. When the write of cycle ``c`` needs the bank of that read, the read is skipped: ``word_valid`` stays low in that slot, ``word_skip`` is high in cycle ``c+1``, and the next ``word_en`` reads the same word.
+5. The switch registers ``word_skip`` at the edge that ends cycle ``c+1``, returns the FIFO word credit of the empty slot and adds one ``word_en`` to the TLP. The words of the TLP keep their order, and no word of another TLP comes between them at the destination.
+6. The word passes the crossbar register and reaches the port's egress input register two edges later. The egress FIFO returns ``fifo_credit`` when the word leaves it.
 
-A destination may be granted again in the cycle of its last word enable, so one source sends a header every two cycles with two-word TLPs, and a destination takes a word every cycle. A source that streams to the fabric raises ``hold`` and starts on the fabric two cycles later, once no grant has arrived.
+A destination may be granted again in the cycle of its last word enable when the source's ``skip_risk``, registered at the switch input, was low in the cycle before, so one source sends a header every two cycles with two-word TLPs, and a destination takes a word every cycle. Otherwise the destination and the source are held until the last word enable and the two cycles after it have passed without a skip report, and the next grant is registered three cycles later than in the fast case. Inside a TLP, the egress sees a cycle without a word for every skip. A source that streams to the fabric raises ``hold`` and starts on the fabric two cycles later, once no grant has arrived.
 
 Inbound fabric lanes are sources 4 to 7 of the switch with the same queues and grants inside the switch.
 

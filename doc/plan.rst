@@ -91,16 +91,43 @@ The header leaves nine cycles after it was accepted, within the requirement of 1
 Payload buffers
 ~~~~~~~~~~~~~~~
 
-Each port and each inbound lane has a payload buffer of two ``fakeram7_64x256`` banks, 128 words. The read is never delayed. Each word written goes to the bank that the read of the same cycle does not use, at a free address from that bank's free bitmap, and its bank and address are queued in an order FIFO of its class. Words of one class are read in order. This removes the bank conflicts that fixed word-address banking meets when classes interleave with odd pointers (design review, second round, case 5).
+Each port and each inbound lane has a payload buffer of two ``fakeram7_64x256`` banks, 128 words. Every word is written in the cycle it arrives, at a free address from the free bitmap of its bank, and its bank and address are queued in an order FIFO of its class. Words of one class are read in order. Free bitmaps and order FIFOs remove the bank conflicts that fixed word-address banking meets when classes interleave with odd pointers (design review, second round, case 5).
 
-A write fails only if the bank that the read leaves free is full. The receiver prevents this through its credits: it returns a data credit only while the fuller bank, plus every data credit that the sender holds, plus one, stays within 64 words. Every word that can arrive is covered by a credit, so the bank that the read leaves free always has room. When the banks are balanced this rule does not bind below 64 buffered words, because the write with no read goes to the emptier bank.
+The write always wins a bank, because neither a link nor a lane can be paused. It goes to the bank that the read of the same cycle leaves free when that bank has a free word, to the emptier bank when there is no read, and otherwise to the bank of the read, whose read is then skipped and repeated later. A read is skipped only while one bank is full.
 
-Because reads never wait, a source delivers each word exactly three edges after its word enable, and the switch can release a destination in the cycle of its last word enable and grant it to any source in the next.
+Data credits are returned one per freed word up to the class regions of 48 (P), 16 (NP) and 64 (CPL) words. The regions add up to the 128 words of the buffer, so every credited word has a free address, and no class waits for credits that another class holds. A freed address is offered for writing one edge after it is freed, and its credit is registered at that same edge. A word reaches the buffer at least two edges after the edge that registered its credit, because the link or lane input register lies between, so it always finds an offered address in one of the banks.
+
+No credit rule can keep the bank that the read leaves free from filling while reads never wait. With an adversarial read order over the classes, that bank can come to hold every buffered word, so such a rule must keep stored and outstanding words near 64 in total. One TLP of P or CPL needs 33 words and one of NP needs 2, which is 68 words. A rule that returned a credit only while the fuller bank plus the sender's credits stayed within 64 words therefore deadlocked: a sender that held credits of classes it did not use never collected the 33 credits of a long TLP.
+
+A bank that offers no free word holds at least 61 words, because up to three words freed at the last edge are not offered yet. A bank gains at most one word a cycle, so a skip in cycle ``y`` needs the fuller bank at 58 words or more in cycle ``y-3``. Each buffer registers ``skip_risk`` while its fuller bank holds 58 words or more. The flag is therefore high in the cycle of every skip and in the two cycles before it, which the payload buffer unit test asserts on every skip.
+
+Skips are rare while the buffer keeps up, but a buffer that stays nearly full while its reader is the bottleneck loses reads to them. In the unit test's mixed phase the buffer holds 120 to 127 words, 285 reads are skipped in 2,920 cycles, and a word is written in 87% and read in 90% of the cycles. The fuller-bank rule reached 96% in the same phase, only because it kept the buffer from filling.
+
+A skipped word leaves a cycle without a word inside its TLP on the way to the egress, and on ``fab_out`` for the port's own fabric transfers. The egress passes such a gap on to ``link_tx`` when its FIFO is empty. The interface specification therefore allows gaps on the station's transmit streams and on the inbound lanes, and requires consecutive words only on ``link_rx``, where the port forwards cut-through. The link layer must accept a gap inside a TLP that it receives from the station.
 
 Request and grant
 ~~~~~~~~~~~~~~~~~
 
 Each source keeps up to two requests per class in a two-entry queue in the switch. A port pushes the request of its next header before the current one is granted, so the request-to-grant loop of three cycles does not limit one class to a header every three cycles (second review, case 6). The arbiter of a destination grants a source that is free or whose last word enable is in the same cycle, so a source sends a two-word TLP every two cycles.
+
+A skipped read is reported by the source, and the destination that raised the word enable adds one word enable for it and returns the egress FIFO word credit that the empty slot took. The report reaches the arbiter's registers in the same cycle for ports and lanes.
+
+.. list-table:: Skip report of a word enable raised in cycle ``t``
+   :header-rows: 1
+
+   * - edge
+     - port
+     - lane
+   * - ``t+1``
+     - buffer read or skip, ``sw_word_skip`` registered
+     - word enable registered
+   * - ``t+2``
+     - skip registered at the switch input, seen by the arbiter in cycle ``t+2``
+     - buffer read or skip, skip registered, seen by the arbiter in cycle ``t+2``
+
+Each arbiter keeps the word enables of its last two cycles and matches a report to the word enable of cycle ``t``, so no report is charged to another destination. Because the outcome of a word enable is in the arbiter's registers only two cycles later, the word enables of cycles ``x-2``, ``x-1`` and ``x`` are unconfirmed in cycle ``x``. A destination is released at its last word enable only when its registered flag ``fast`` is high. ``fast`` is the inverse of the source's ``skip_risk``, registered in the switch and then in the arbiter, so in cycle ``x`` it reflects the bank state of cycle ``x-3`` for a port and of cycle ``x-2`` for a lane, whose flag is not registered again. A port reads the unconfirmed word enables in cycles ``x-2`` to ``x`` and a lane in cycles ``x-1`` to ``x+1``, so in both cases all three reads fall in the cycle of the flag's bank state plus one to three, and none of them can be skipped while ``fast`` is high. When ``fast`` is low, the destination and its source are held until no word enable is left and none was raised in the two cycles before, which is three cycles after the last word enable when nothing is skipped. A source whose warning stays high therefore sends 40 two-word TLPs to one destination in 197 cycles instead of 80. The switch unit test has ports skip in the first cycle that the rule allows, with a warning that changes every one to six cycles, and fails when ``fast`` ignores the warning or uses it one cycle late.
+
+All of the skip bookkeeping uses registered signals, so the grant path keeps its length. ``free`` and the source hold are formed from the registered flags ``idle`` and ``fast`` with the same depth as before.
 
 The ordering rule is applied where requests are pushed: a non-posted request or completion is pushed only once every older posted request of the same ingress to the same destination has been granted, unless its attributes allow passing. Grants of one source leave in grant order, so the order holds at the destination.
 
@@ -115,7 +142,7 @@ Credit loops
      - credits
      - rate held
    * - egress FIFO word: word enable, read, port output, switch input, crossbar, egress input, FIFO, credit register, switch count
-     - 8
+     - 8 (2 for a skipped word)
      - 12 words
      - one word per cycle with 4 words to spare
    * - header credit of a link, station part: header accepted, queued, granted, popped, credit register

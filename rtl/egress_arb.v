@@ -4,6 +4,8 @@ module egress_arb (
     input  wire [23:0]  request,
     input  wire [143:0] request_words,
     input  wire [7:0]   source_ready,
+    input  wire [7:0]   source_skip,
+    input  wire [7:0]   source_risk,
     input  wire         link_active,
     input  wire [2:0]   hdr_credit,
     input  wire [2:0]   data_credit,
@@ -89,8 +91,12 @@ generate
 endgenerate
 
 // egress fifo and tracker entry credits
+reg  [7:0]  stage_source [0:1];
+wire        skipped;
+
+// A skipped word never enters the FIFO, so its word credit comes back with the skip report.
 assign entry_next = entry_count - {9'd0, take[NONPOSTED]} + {9'd0, entry_pulse};
-assign fifo_next = fifo_count - {3'd0, word_en} + {3'd0, fifo_pulse};
+assign fifo_next = fifo_count - {3'd0, word_en} + {3'd0, fifo_pulse} + {3'd0, skipped};
 
 always @(posedge clk) begin
     if (!rst_n) begin
@@ -174,13 +180,23 @@ assign choice_words = ({6{class_choice[0]}} & class_words[5:0]) | ({6{class_choi
 assign choice_single = |(class_choice & class_single);
 
 // word enables of the granted tlp
+// A skip is reported two cycles after its word enable and adds one word enable. The destination is released at the
+// last word enable only while the source cannot skip (fast), and otherwise once every word enable is confirmed (idle).
 reg       busy;
 reg       last;
 reg [5:0] remaining;
+reg       fast;
+reg       idle;
+reg       enabled;
+wire      busy_next;
+wire      fast_next;
 
 assign word_en = busy & fifo_ok;
-assign free = (~busy | (last & fifo_ok)) & ~grant_valid;
-assign holding = busy & ~(last & fifo_ok);
+assign free = (idle | (last & fast & fifo_ok)) & ~grant_valid;
+assign holding = ~(idle | (last & fast & fifo_ok));
+assign skipped = |(stage_source[1] & source_skip);
+assign busy_next = choice_valid | (busy & ~(word_en & last & ~skipped)) | skipped;
+assign fast_next = ~|(source_risk & source);
 
 always @(posedge clk) begin
     grant_class <= choice_class;
@@ -191,9 +207,12 @@ always @(posedge clk) begin
         source <= choice_source;
         remaining <= choice_words;
         last <= choice_single;
-    end else if (word_en) begin
+    end else if (word_en && !skipped) begin
         remaining <= remaining - 6'd1;
         last <= (remaining == 6'd2);
+    end else if (skipped && !word_en) begin
+        remaining <= remaining + 6'd1;
+        last <= (remaining == 6'd0);
     end
 end
 
@@ -208,17 +227,19 @@ always @(posedge clk) begin
     if (!rst_n) begin
         grant_valid <= 1'b0;
         busy <= 1'b0;
+        enabled <= 1'b0;
+        fast <= 1'b0;
+        idle <= 1'b1;
         class_after <= 3'd0;
         source_after[0] <= 8'd0;
         source_after[1] <= 8'd0;
         source_after[2] <= 8'd0;
     end else begin
         grant_valid <= choice_valid;
-
-        if (choice_valid)
-            busy <= 1'b1;
-        else if (word_en & last)
-            busy <= 1'b0;
+        busy <= busy_next;
+        enabled <= word_en;
+        fast <= fast_next;
+        idle <= ~busy_next & (fast_next | ~(word_en | enabled));
 
         if (grant_valid) begin
             class_after <= class_above;
@@ -228,8 +249,6 @@ always @(posedge clk) begin
 end
 
 // crossbar select, three edges after the word enable
-reg [7:0] stage_source [0:1];
-
 always @(posedge clk) begin
     if (!rst_n) begin
         stage_source[0] <= 8'd0;

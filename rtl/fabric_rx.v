@@ -21,6 +21,8 @@ module fabric_rx #(
     input  wire [1:0]   grant_class,
     input  wire         word_en,
     output reg          word_valid,
+    output reg          word_skip,
+    output wire         skip_risk,
     output reg          word_sop,
     output reg          word_eop,
     output reg  [255:0] word_data,
@@ -279,6 +281,7 @@ endgenerate
 
 // granted tlp, read one edge after each word enable
 reg       read_enable;
+wire      read_skipped;
 reg [1:0] current_class;
 reg [5:0] current_remaining;
 reg       current_first;
@@ -302,7 +305,7 @@ always @(posedge clk) begin
         current_remaining <= granted[5:0];
         current_ep <= granted[6];
         current_first <= 1'b1;
-    end else if (read_enable) begin
+    end else if (read_enable && !read_skipped) begin
         current_remaining <= current_remaining - 6'd1;
         current_first <= 1'b0;
     end
@@ -326,15 +329,18 @@ payload_buffer buffer (
     .wr_data       (rx_data & {256{rx_active}}),
     .rd_en         (read_enable),
     .rd_class      (current_class),
-    .rd_skip       (1'b0),
+    .rd_discard    (1'b0),
+    .rd_skipped    (read_skipped),
     .rd_data       (read_data),
     .rd_rewind     (3'd0),
     .rd_release    (release_class),
+    .skip_risk     (skip_risk),
     .level         (),
     .data_credit   (in_data_credit)
 );
 
 // output register, three edges after the word enable
+// A skipped read sends an empty slot and is reported at once, one edge before the slot reaches the crossbar.
 reg data_valid;
 reg data_sop;
 reg data_eop;
@@ -346,8 +352,10 @@ always @(posedge clk) begin
         word_valid <= 1'b0;
         word_sop <= 1'b0;
         word_eop <= 1'b0;
+        word_skip <= 1'b0;
     end else begin
-        data_valid <= read_enable;
+        data_valid <= read_enable & ~read_skipped;
+        word_skip <= read_enable & read_skipped;
         word_valid <= data_valid;
         word_sop <= data_valid & data_sop;
         word_eop <= data_valid & data_eop;

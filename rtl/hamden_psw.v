@@ -219,6 +219,7 @@ wire [5:0] p0_req_dest;
 wire [17:0] p0_req_words;
 wire p0_hold;
 wire p0_word_valid;
+wire p0_word_skip;
 wire p0_word_sop;
 wire p0_word_eop;
 wire [255:0] p0_word_data;
@@ -227,12 +228,14 @@ wire [2:0] p0_data_credit;
 wire p0_link_active;
 wire p0_fifo_credit;
 wire p0_entry_credit;
+wire p0_skip_risk;
 
 wire [2:0] p1_req_valid;
 wire [5:0] p1_req_dest;
 wire [17:0] p1_req_words;
 wire p1_hold;
 wire p1_word_valid;
+wire p1_word_skip;
 wire p1_word_sop;
 wire p1_word_eop;
 wire [255:0] p1_word_data;
@@ -241,12 +244,14 @@ wire [2:0] p1_data_credit;
 wire p1_link_active;
 wire p1_fifo_credit;
 wire p1_entry_credit;
+wire p1_skip_risk;
 
 wire [2:0] p2_req_valid;
 wire [5:0] p2_req_dest;
 wire [17:0] p2_req_words;
 wire p2_hold;
 wire p2_word_valid;
+wire p2_word_skip;
 wire p2_word_sop;
 wire p2_word_eop;
 wire [255:0] p2_word_data;
@@ -255,12 +260,14 @@ wire [2:0] p2_data_credit;
 wire p2_link_active;
 wire p2_fifo_credit;
 wire p2_entry_credit;
+wire p2_skip_risk;
 
 wire [2:0] p3_req_valid;
 wire [5:0] p3_req_dest;
 wire [17:0] p3_req_words;
 wire p3_hold;
 wire p3_word_valid;
+wire p3_word_skip;
 wire p3_word_sop;
 wire p3_word_eop;
 wire [255:0] p3_word_data;
@@ -269,6 +276,7 @@ wire [2:0] p3_data_credit;
 wire p3_link_active;
 wire p3_fifo_credit;
 wire p3_entry_credit;
+wire p3_skip_risk;
 
 // switch to ports
 wire p0_grant_valid;
@@ -382,6 +390,7 @@ psw_port u_port0 (
     .sw_req_words        (p0_req_words),
     .sw_hold             (p0_hold),
     .sw_word_valid       (p0_word_valid),
+    .sw_word_skip        (p0_word_skip),
     .sw_word_sop         (p0_word_sop),
     .sw_word_eop         (p0_word_eop),
     .sw_word_data        (p0_word_data),
@@ -390,6 +399,7 @@ psw_port u_port0 (
     .sw_link_active      (p0_link_active),
     .sw_fifo_credit      (p0_fifo_credit),
     .sw_entry_credit     (p0_entry_credit),
+    .sw_skip_risk        (p0_skip_risk),
 
     .xb_grant_valid      (p0_grant_valid),
     .xb_grant_class      (p0_grant_class),
@@ -456,6 +466,7 @@ psw_port u_port1 (
     .sw_req_words        (p1_req_words),
     .sw_hold             (p1_hold),
     .sw_word_valid       (p1_word_valid),
+    .sw_word_skip        (p1_word_skip),
     .sw_word_sop         (p1_word_sop),
     .sw_word_eop         (p1_word_eop),
     .sw_word_data        (p1_word_data),
@@ -464,6 +475,7 @@ psw_port u_port1 (
     .sw_link_active      (p1_link_active),
     .sw_fifo_credit      (p1_fifo_credit),
     .sw_entry_credit     (p1_entry_credit),
+    .sw_skip_risk        (p1_skip_risk),
 
     .xb_grant_valid      (p1_grant_valid),
     .xb_grant_class      (p1_grant_class),
@@ -530,6 +542,7 @@ psw_port u_port2 (
     .sw_req_words        (p2_req_words),
     .sw_hold             (p2_hold),
     .sw_word_valid       (p2_word_valid),
+    .sw_word_skip        (p2_word_skip),
     .sw_word_sop         (p2_word_sop),
     .sw_word_eop         (p2_word_eop),
     .sw_word_data        (p2_word_data),
@@ -538,6 +551,7 @@ psw_port u_port2 (
     .sw_link_active      (p2_link_active),
     .sw_fifo_credit      (p2_fifo_credit),
     .sw_entry_credit     (p2_entry_credit),
+    .sw_skip_risk        (p2_skip_risk),
 
     .xb_grant_valid      (p2_grant_valid),
     .xb_grant_class      (p2_grant_class),
@@ -604,6 +618,7 @@ psw_port u_port3 (
     .sw_req_words        (p3_req_words),
     .sw_hold             (p3_hold),
     .sw_word_valid       (p3_word_valid),
+    .sw_word_skip        (p3_word_skip),
     .sw_word_sop         (p3_word_sop),
     .sw_word_eop         (p3_word_eop),
     .sw_word_data        (p3_word_data),
@@ -612,6 +627,7 @@ psw_port u_port3 (
     .sw_link_active      (p3_link_active),
     .sw_fifo_credit      (p3_fifo_credit),
     .sw_entry_credit     (p3_entry_credit),
+    .sw_skip_risk        (p3_skip_risk),
 
     .xb_grant_valid      (p3_grant_valid),
     .xb_grant_class      (p3_grant_class),
@@ -650,6 +666,7 @@ psw_switch u_switch (
     .p0_req_words        (p0_req_words),
     .p0_hold             (p0_hold),
     .p0_word_valid       (p0_word_valid),
+    .p0_word_skip        (p0_word_skip),
     .p0_word_sop         (p0_word_sop),
     .p0_word_eop         (p0_word_eop),
     .p0_word_data        (p0_word_data),
@@ -658,6 +675,7 @@ psw_switch u_switch (
     .p0_link_active      (p0_link_active),
     .p0_fifo_credit      (p0_fifo_credit),
     .p0_entry_credit     (p0_entry_credit),
+    .p0_skip_risk        (p0_skip_risk),
     .p0_grant_valid      (p0_grant_valid),
     .p0_grant_class      (p0_grant_class),
     .p0_word_en          (p0_word_en),
@@ -672,6 +690,7 @@ psw_switch u_switch (
     .p1_req_words        (p1_req_words),
     .p1_hold             (p1_hold),
     .p1_word_valid       (p1_word_valid),
+    .p1_word_skip        (p1_word_skip),
     .p1_word_sop         (p1_word_sop),
     .p1_word_eop         (p1_word_eop),
     .p1_word_data        (p1_word_data),
@@ -680,6 +699,7 @@ psw_switch u_switch (
     .p1_link_active      (p1_link_active),
     .p1_fifo_credit      (p1_fifo_credit),
     .p1_entry_credit     (p1_entry_credit),
+    .p1_skip_risk        (p1_skip_risk),
     .p1_grant_valid      (p1_grant_valid),
     .p1_grant_class      (p1_grant_class),
     .p1_word_en          (p1_word_en),
@@ -694,6 +714,7 @@ psw_switch u_switch (
     .p2_req_words        (p2_req_words),
     .p2_hold             (p2_hold),
     .p2_word_valid       (p2_word_valid),
+    .p2_word_skip        (p2_word_skip),
     .p2_word_sop         (p2_word_sop),
     .p2_word_eop         (p2_word_eop),
     .p2_word_data        (p2_word_data),
@@ -702,6 +723,7 @@ psw_switch u_switch (
     .p2_link_active      (p2_link_active),
     .p2_fifo_credit      (p2_fifo_credit),
     .p2_entry_credit     (p2_entry_credit),
+    .p2_skip_risk        (p2_skip_risk),
     .p2_grant_valid      (p2_grant_valid),
     .p2_grant_class      (p2_grant_class),
     .p2_word_en          (p2_word_en),
@@ -716,6 +738,7 @@ psw_switch u_switch (
     .p3_req_words        (p3_req_words),
     .p3_hold             (p3_hold),
     .p3_word_valid       (p3_word_valid),
+    .p3_word_skip        (p3_word_skip),
     .p3_word_sop         (p3_word_sop),
     .p3_word_eop         (p3_word_eop),
     .p3_word_data        (p3_word_data),
@@ -724,6 +747,7 @@ psw_switch u_switch (
     .p3_link_active      (p3_link_active),
     .p3_fifo_credit      (p3_fifo_credit),
     .p3_entry_credit     (p3_entry_credit),
+    .p3_skip_risk        (p3_skip_risk),
     .p3_grant_valid      (p3_grant_valid),
     .p3_grant_class      (p3_grant_class),
     .p3_word_en          (p3_word_en),

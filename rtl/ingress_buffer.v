@@ -11,11 +11,13 @@ module ingress_buffer #(
     input  wire [255:0] wr_data,
     input  wire         rd_en,
     input  wire [1:0]   rd_class,
-    input  wire         rd_skip,
+    input  wire         rd_discard,
+    output wire         rd_skipped,
     input  wire [2:0]   rd_rewind,
     input  wire [2:0]   rd_release,
     output wire [255:0] rd_data,
     output wire [2:0]   data_credit,
+    output wire         skip_risk,
 
     input  wire [2:0]   push,
     input  wire [64:0]  push_entry,
@@ -48,10 +50,12 @@ payload_buffer payload (
     .wr_data       (wr_data),
     .rd_en         (rd_en),
     .rd_class      (rd_class),
-    .rd_skip       (rd_skip),
+    .rd_discard    (rd_discard),
+    .rd_skipped    (rd_skipped),
     .rd_data       (rd_data),
     .rd_rewind     (rd_rewind),
     .rd_release    (rd_release),
+    .skip_risk     (skip_risk),
     .level         (),
     .data_credit   (data_credit)
 );

@@ -7,12 +7,12 @@ module payload_free_list (
     input  wire [5:0] free_address1,
     input  wire [5:0] free_address2,
     output reg  [5:0] next_address,
+    output reg        next_valid,
     output reg  [6:0] used
 );
 
 // free addresses other than next_address
 reg  [63:0] available;
-reg         next_valid;
 wire [7:0]  group_any;
 wire [23:0] group_first;
 wire [2:0]  group;

@@ -24,7 +24,8 @@ module port_sched #(
 
     output wire         rd_en,
     output wire [1:0]   rd_class,
-    output wire         rd_skip,
+    output wire         rd_discard,
+    input  wire         rd_skipped,
     output wire [2:0]   rd_rewind,
     output wire [2:0]   rd_release,
     input  wire [255:0] rd_data,
@@ -41,6 +42,7 @@ module port_sched #(
     output wire [17:0]  sw_req_words,
     output reg          sw_hold,
     output reg          sw_word_valid,
+    output reg          sw_word_skip,
     output reg          sw_word_sop,
     output reg          sw_word_eop,
     output reg  [255:0] word_data,
@@ -78,7 +80,7 @@ reg         copy_requested;
 
 // transfer on the read port
 reg         active_fabric;
-reg         active_skip;
+reg         active_discard;
 reg         active_copy;
 reg  [1:0]  active_class;
 reg  [5:0]  active_remaining;
@@ -112,18 +114,8 @@ wire [2:0]  bypass_request;
 wire [2:0]  local_ready;
 wire [2:0]  head_words_valid;
 wire [17:0] head_words;
-wire [2:0]  head_skip;
 wire [5:0]  candidate_dest;
 wire [17:0] candidate_words;
-
-function in_window;
-    input [5:0] stamp;
-    input [5:0] done;
-    input [5:0] arrived;
-    begin
-        in_window = ((stamp - done) < (arrived - done));
-    end
-endfunction
 
 // P stamps still waiting for their grant
 assign posted_window = posted_arrived - posted_done;
@@ -138,8 +130,8 @@ generate
         wire [1:0]             slots = requested[2*c+1:2*c];
         wire [64:0]            candidate = (slots == 2'd0) ? first : next;
         wire                   candidate_exists = (entries > {{(COUNT_WIDTH-2){1'b0}}, slots});
-        wire                   candidate_blocked = candidate[19] & in_window(candidate[25:20], posted_done, posted_arrived);
-        wire                   head_blocked = first[19] & in_window(first[25:20], posted_done, posted_arrived);
+        wire                   candidate_blocked = candidate[19] & ((candidate[25:20] - posted_done) < posted_window);
+        wire                   head_blocked = first[19] & ((first[25:20] - posted_done) < posted_window);
         wire                   head_fabric = first[14] ? ((first[18:15] & ~copies_done) == 4'd0) & ~copy_requested & ~(active_copy & (active_remaining != 6'd0))
                                                        : (first[9] | first[8]);
         wire                   credits_ok = (fabric_hdr_credits[4*c+3:4*c] != 4'd0) & (fabric_data_credits[7*c+6:7*c] >= {1'b0, first[5:0]});
@@ -151,7 +143,6 @@ generate
         assign local_ready[c] = (slots == 2'd0) & (entries != 0) & head_fabric & ~head_blocked
                               & (first[9] | ~fabric_ready | credits_ok);
         assign head_words[6*c+5:6*c] = first[5:0];
-        assign head_skip[c] = first[9];
         assign candidate_dest[2*c+1:2*c] = queue_request[c] ? candidate[7:6] : entry_dest[1:0];
         assign candidate_words[6*c+5:6*c] = queue_request[c] ? candidate[5:0] : entry_words;
     end
@@ -184,7 +175,7 @@ wire       owner = sw_hold & (hold_count == 2'd2) & ~active_busy;
 wire       start = owner & any_local;
 wire [1:0] start_class = local_ready[0] ? 2'd0 : (local_ready[1] ? 2'd1 : 2'd2);
 wire [64:0] start_entry = head[65*start_class +: 65];
-wire       start_skip = start_entry[9] | ~fabric_ready;
+wire       start_discard = start_entry[9] | ~fabric_ready;
 
 // grant from the switch
 wire        grant = xb_grant_valid;
@@ -192,18 +183,19 @@ wire        copy_grant = grant & (xb_grant_class == 2'd0) & copy_requested;
 wire [64:0] grant_entry = head[65*xb_grant_class +: 65];
 
 // read port
-wire        local_read = start | (active_busy & (active_fabric | active_skip));
+wire        local_read = start | (active_busy & (active_fabric | active_discard));
 wire        read = xb_word_en | local_read;
+wire        taken = read & ~rd_skipped;
 wire [5:0]  current_remaining = grant ? head_words[6*xb_grant_class +: 6] : (start ? start_entry[5:0] : active_remaining);
 wire        current_first = grant | start | active_first;
 wire        current_copy = grant ? copy_grant : (~start & active_copy);
-wire        current_skip = start ? start_skip : (active_skip | (active_fabric & ~fabric_ready));
+wire        current_discard = start ? start_discard : (active_discard | (active_fabric & ~fabric_ready));
 wire        last_read = read & (current_remaining == 6'd1);
 wire [2:0]  class_select = {rd_class == 2'd2, rd_class == 2'd1, rd_class == 2'd0};
 
 assign rd_en = read;
 assign rd_class = grant ? xb_grant_class : (start ? start_class : active_class);
-assign rd_skip = local_read & current_skip;
+assign rd_discard = local_read & current_discard;
 assign rd_release = {3{last_read & ~current_copy}} & class_select;
 assign rd_rewind = {3{last_read & current_copy}} & class_select;
 
@@ -213,7 +205,7 @@ wire [2:0] start_pop = {3{start}} & {start_class == 2'd2, start_class == 2'd1, s
 
 assign pop = grant_pop | start_pop;
 assign posted_complete = grant_pop[0] | start_pop[0];
-assign fabric_tlp = start & ~start_skip;
+assign fabric_tlp = start & ~start_discard;
 
 // targets of a posted entry
 assign posted_targets = entry_drop ? 5'd0 :
@@ -278,18 +270,18 @@ always @(posedge clk) begin
         active_remaining <= 6'd0;
         active_first <= 1'b0;
         active_fabric <= 1'b0;
-        active_skip <= 1'b0;
+        active_discard <= 1'b0;
         active_copy <= 1'b0;
     end else begin
-        active_remaining <= current_remaining - {5'd0, read};
-        active_first <= current_first & ~read;
+        active_remaining <= current_remaining - {5'd0, taken};
+        active_first <= current_first & ~taken;
         if (grant) begin
             active_fabric <= 1'b0;
-            active_skip <= 1'b0;
+            active_discard <= 1'b0;
             active_copy <= copy_grant;
         end else if (start) begin
-            active_fabric <= ~start_skip;
-            active_skip <= start_skip;
+            active_fabric <= ~start_discard;
+            active_discard <= start_discard;
             active_copy <= 1'b0;
         end
     end
@@ -314,7 +306,7 @@ always @(posedge clk) begin
         sw_hold <= 1'b0;
         hold_count <= 2'd0;
     end else begin
-        sw_hold <= any_local | (local_read & (current_remaining != 6'd1));
+        sw_hold <= any_local | (local_read & ((current_remaining != 6'd1) | rd_skipped));
         if (!sw_hold || grant)
             hold_count <= 2'd0;
         else if (hold_count != 2'd2)
@@ -323,7 +315,7 @@ always @(posedge clk) begin
 end
 
 // fabric credits
-wire [2:0] fabric_take = {3{start & ~start_skip}} & {start_class == 2'd2, start_class == 2'd1, start_class == 2'd0};
+wire [2:0] fabric_take = {3{start & ~start_discard}} & {start_class == 2'd2, start_class == 2'd1, start_class == 2'd0};
 
 always @(posedge clk) begin : fabric_credit_count
     integer d;
@@ -378,8 +370,10 @@ end
 always @(posedge clk) begin
     if (!rst_n) begin
         read_valid <= 1'b0;
+        sw_word_skip <= 1'b0;
     end else begin
-        read_valid <= read & ~rd_skip;
+        read_valid <= taken & ~rd_discard;
+        sw_word_skip <= xb_word_en & rd_skipped;
     end
 end
 

@@ -38,6 +38,7 @@ module psw_port (
     output wire [17:0]  sw_req_words,
     output wire         sw_hold,
     output wire         sw_word_valid,
+    output wire         sw_word_skip,
     output wire         sw_word_sop,
     output wire         sw_word_eop,
     output wire [255:0] sw_word_data,
@@ -46,6 +47,7 @@ module psw_port (
     output wire         sw_link_active,
     output wire         sw_fifo_credit,
     output wire         sw_entry_credit,
+    output wire         sw_skip_risk,
 
     input  wire         xb_grant_valid,
     input  wire [1:0]   xb_grant_class,
@@ -164,7 +166,8 @@ wire [3*COUNT_WIDTH-1:0] queue_count;
 // payload reads
 wire         rd_en;
 wire [1:0]   rd_class;
-wire         rd_skip;
+wire         rd_discard;
+wire         rd_skipped;
 wire [2:0]   rd_rewind;
 wire [2:0]   rd_release;
 wire [255:0] rd_data;
@@ -369,11 +372,13 @@ ingress_buffer #(.HDR_QUEUE_DEPTH(HDR_QUEUE_DEPTH)) u_ingress_buffer (
     .wr_data       (word_data),
     .rd_en         (rd_en),
     .rd_class      (rd_class),
-    .rd_skip       (rd_skip),
+    .rd_discard    (rd_discard),
+    .rd_skipped    (rd_skipped),
     .rd_rewind     (rd_rewind),
     .rd_release    (rd_release),
     .rd_data       (rd_data),
     .data_credit   (link_rx_data_credit),
+    .skip_risk     (sw_skip_risk),
     .push          (queue_push),
     .push_entry    (push_entry),
     .pop           (queue_pop),
@@ -403,7 +408,8 @@ port_sched #(.HDR_QUEUE_DEPTH(HDR_QUEUE_DEPTH)) u_port_sched (
     .count               (queue_count),
     .rd_en               (rd_en),
     .rd_class            (rd_class),
-    .rd_skip             (rd_skip),
+    .rd_discard          (rd_discard),
+    .rd_skipped          (rd_skipped),
     .rd_rewind           (rd_rewind),
     .rd_release          (rd_release),
     .rd_data             (rd_data),
@@ -418,6 +424,7 @@ port_sched #(.HDR_QUEUE_DEPTH(HDR_QUEUE_DEPTH)) u_port_sched (
     .sw_req_words        (sw_req_words),
     .sw_hold             (sw_hold),
     .sw_word_valid       (sw_word_valid),
+    .sw_word_skip        (sw_word_skip),
     .sw_word_sop         (sw_word_sop),
     .sw_word_eop         (sw_word_eop),
     .word_data           (word_out),

@@ -9,6 +9,7 @@ module psw_switch (
     input  wire [17:0]  p0_req_words,
     input  wire         p0_hold,
     input  wire         p0_word_valid,
+    input  wire         p0_word_skip,
     input  wire         p0_word_sop,
     input  wire         p0_word_eop,
     input  wire [255:0] p0_word_data,
@@ -17,6 +18,7 @@ module psw_switch (
     input  wire         p0_link_active,
     input  wire         p0_fifo_credit,
     input  wire         p0_entry_credit,
+    input  wire         p0_skip_risk,
     output wire         p0_grant_valid,
     output wire [1:0]   p0_grant_class,
     output wire         p0_word_en,
@@ -30,6 +32,7 @@ module psw_switch (
     input  wire [17:0]  p1_req_words,
     input  wire         p1_hold,
     input  wire         p1_word_valid,
+    input  wire         p1_word_skip,
     input  wire         p1_word_sop,
     input  wire         p1_word_eop,
     input  wire [255:0] p1_word_data,
@@ -38,6 +41,7 @@ module psw_switch (
     input  wire         p1_link_active,
     input  wire         p1_fifo_credit,
     input  wire         p1_entry_credit,
+    input  wire         p1_skip_risk,
     output wire         p1_grant_valid,
     output wire [1:0]   p1_grant_class,
     output wire         p1_word_en,
@@ -51,6 +55,7 @@ module psw_switch (
     input  wire [17:0]  p2_req_words,
     input  wire         p2_hold,
     input  wire         p2_word_valid,
+    input  wire         p2_word_skip,
     input  wire         p2_word_sop,
     input  wire         p2_word_eop,
     input  wire [255:0] p2_word_data,
@@ -59,6 +64,7 @@ module psw_switch (
     input  wire         p2_link_active,
     input  wire         p2_fifo_credit,
     input  wire         p2_entry_credit,
+    input  wire         p2_skip_risk,
     output wire         p2_grant_valid,
     output wire [1:0]   p2_grant_class,
     output wire         p2_word_en,
@@ -72,6 +78,7 @@ module psw_switch (
     input  wire [17:0]  p3_req_words,
     input  wire         p3_hold,
     input  wire         p3_word_valid,
+    input  wire         p3_word_skip,
     input  wire         p3_word_sop,
     input  wire         p3_word_eop,
     input  wire [255:0] p3_word_data,
@@ -80,6 +87,7 @@ module psw_switch (
     input  wire         p3_link_active,
     input  wire         p3_fifo_credit,
     input  wire         p3_entry_credit,
+    input  wire         p3_skip_risk,
     output wire         p3_grant_valid,
     output wire [1:0]   p3_grant_class,
     output wire         p3_word_en,
@@ -179,15 +187,30 @@ generate
     end
 endgenerate
 
-// hold from the ports, registered
-reg [3:0] port_hold;
+// hold, skips and skip warnings from the ports, registered
+// The lanes' own registers are used directly: a lane reads one edge later than a port, which evens out the timing.
+reg  [3:0] port_hold;
+reg  [3:0] port_skip;
+reg  [3:0] port_risk;
+wire [3:0] lane_skip;
+wire [3:0] lane_risk;
+wire [7:0] source_skip;
+wire [7:0] source_risk;
 
 always @(posedge clk) begin
-    if (!reset_hold)
+    if (!reset_hold) begin
         port_hold <= 4'd0;
-    else
+        port_skip <= 4'd0;
+        port_risk <= 4'd0;
+    end else begin
         port_hold <= {p3_hold, p2_hold, p1_hold, p0_hold};
+        port_skip <= {p3_word_skip, p2_word_skip, p1_word_skip, p0_word_skip};
+        port_risk <= {p3_skip_risk, p2_skip_risk, p1_skip_risk, p0_skip_risk};
+    end
 end
+
+assign source_skip = {lane_skip, port_skip};
+assign source_risk = {lane_risk, port_risk};
 
 // destination state from the arbiters
 wire [11:0] class_ready;
@@ -313,6 +336,8 @@ generate
             .request       (request),
             .request_words (request_words),
             .source_ready  (source_ready),
+            .source_skip   (source_skip),
+            .source_risk   (source_risk),
             .link_active   (link_active[d]),
             .hdr_credit    (hdr_credit[3*d +: 3]),
             .data_credit   (data_credit[3*d +: 3]),
@@ -397,6 +422,8 @@ generate
             .grant_class    (source_grant_class[2*(4+l) +: 2]),
             .word_en        (source_word_en[4+l]),
             .word_valid     (lane_word_valid[l]),
+            .word_skip      (lane_skip[l]),
+            .skip_risk      (lane_risk[l]),
             .word_sop       (lane_word_sop[l]),
             .word_eop       (lane_word_eop[l]),
             .word_data      (lane_word_data[256*l +: 256]),

@@ -38,6 +38,7 @@ reg [5:0]   remaining;
 reg [1:0]   tlp_class;
 reg [3:0]   tlp_sequence;
 reg         tlp_poisoned;
+reg         framing_seen;
 reg [3:0]   sequence_posted;
 reg [3:0]   sequence_non_posted;
 reg [3:0]   sequence_completion;
@@ -51,10 +52,16 @@ wire        start;
 wire        fill;
 wire        stray;
 wire        early_eop;
+wire        late_eop;
 wire        sop_inside;
 wire        gap;
+wire        framing_event;
+wire        poison_event;
+wire        in_tlp_next;
 
 // input register
+// A sender that drops active inside a TLP stays inactive here until the zero words of that TLP are written, because credits
+// returned earlier would count buffer space that the fill still takes.
 assign segment_field = (link_rx_sop & ~seg_present) ? {port_segment, port_segment} : link_rx_data[79:64];
 
 always @(posedge clk) begin
@@ -64,7 +71,7 @@ always @(posedge clk) begin
         link_rx_ready <= 1'b0;
     end else begin
         input_valid <= link_rx_valid & link_rx_ready;
-        sender_active <= link_rx_active;
+        sender_active <= link_rx_active & (sender_active | ~in_tlp_next);
         link_rx_ready <= 1'b1;
     end
 end
@@ -98,8 +105,10 @@ assign start = input_valid & input_sop & ~in_tlp;
 assign fill = in_tlp & ~input_valid;
 assign stray = input_valid & ~input_sop & ~in_tlp;
 assign early_eop = input_valid & input_eop & ((in_tlp & (remaining != 6'd1)) | (start & (payload_words != 6'd0)));
+assign late_eop = input_valid & ~input_eop & ((in_tlp & (remaining == 6'd1)) | (start & (payload_words == 6'd0)));
 assign sop_inside = in_tlp & input_valid & input_sop;
-assign gap = fill & sender_active & ~tlp_poisoned;
+assign gap = fill & sender_active;
+assign in_tlp_next = start ? (payload_words != 6'd0) : (in_tlp & (remaining != 6'd1));
 
 assign word_valid = start | in_tlp;
 assign word_class = start ? decoded_class : tlp_class;
@@ -107,10 +116,15 @@ assign word_data = fill ? 256'd0 : input_data;
 assign header_valid = start;
 assign header_sequence = decoded_class[1] ? sequence_completion : (decoded_class[0] ? sequence_non_posted : sequence_posted);
 
-assign poison_valid = fill & ~tlp_poisoned;
-assign poison_class = tlp_class;
-assign poison_sequence = tlp_sequence;
-assign framing = stray | early_eop | sop_inside | gap;
+// A TLP is poisoned at the first word that breaks its framing: a zero word, an eop or sop inside it, or a missing eop.
+assign poison_event = fill | early_eop | late_eop | sop_inside;
+assign poison_valid = poison_event & (start | ~tlp_poisoned);
+assign poison_class = start ? decoded_class : tlp_class;
+assign poison_sequence = start ? header_sequence : tlp_sequence;
+
+// one framing error per TLP, and one per run of stray words
+assign framing_event = stray | early_eop | late_eop | sop_inside | gap;
+assign framing = framing_event & (start | ~framing_seen);
 
 always @(posedge clk) begin
     if (!rst_n) begin
@@ -119,21 +133,27 @@ always @(posedge clk) begin
         tlp_class <= 2'd0;
         tlp_sequence <= 4'd0;
         tlp_poisoned <= 1'b0;
+        framing_seen <= 1'b0;
         sequence_posted <= 4'd0;
         sequence_non_posted <= 4'd0;
         sequence_completion <= 4'd0;
     end else begin
+        in_tlp <= in_tlp_next;
+
         if (start) begin
-            in_tlp <= (payload_words != 6'd0);
             remaining <= payload_words;
             tlp_class <= decoded_class;
             tlp_sequence <= header_sequence;
-            tlp_poisoned <= 1'b0;
+            tlp_poisoned <= poison_event;
         end else if (in_tlp) begin
-            in_tlp <= (remaining != 6'd1);
             remaining <= remaining - 6'd1;
-            tlp_poisoned <= tlp_poisoned | fill;
+            tlp_poisoned <= tlp_poisoned | poison_event;
         end
+
+        if (start)
+            framing_seen <= framing_event;
+        else
+            framing_seen <= framing_seen | framing_event;
 
         if (start && decoded_class == 2'd0)
             sequence_posted <= sequence_posted + 4'd1;

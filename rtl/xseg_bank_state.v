@@ -30,8 +30,6 @@ module xseg_bank_state (
   reg [15:0] search_groups;
   reg search_valid;
   reg [7:0] search_index;
-  integer group;
-  integer bit_index;
 
   // free bitmap
   clock_gate bitmap_gate (
@@ -60,7 +58,9 @@ module xseg_bank_state (
   assign scan_allocated = allocated[scan_pointer];
 
   // first free entry of each group of 16
-  always @* begin
+  always @* begin : group_search
+    integer group;
+    integer bit_index;
     for (group = 0; group < 16; group = group + 1) begin
       search_free[group] = ~&allocated[16*group +: 16];
       search_first[4*group +: 4] = 4'd0;
@@ -83,7 +83,8 @@ module xseg_bank_state (
   // first free group
   // The group results lag the bitmap by one edge, so the group of the
   // allocation at the previous edge is left out until it is searched again.
-  always @* begin
+  always @* begin : first_group
+    integer group;
     search_groups = group_free;
     if (recent_valid)
       search_groups[recent_group] = 1'b0;

@@ -5,7 +5,8 @@ module psw_port_tb;
 localparam PORT_SEGMENT = 8'd1;
 localparam PROXY = 16'hABCD;
 localparam SECONDARY = 8'd7;
-localparam MAX_TLPS = 64;
+localparam MAX_TLPS = 160;
+localparam NONE = -1;
 
 logic clk = 1'b0;
 logic rst_n = 1'b0;
@@ -16,6 +17,7 @@ logic         link_rx_valid;
 logic         link_rx_sop;
 logic         link_rx_eop;
 logic [255:0] link_rx_data;
+logic         link_rx_active;
 logic         link_rx_ready;
 logic [2:0]   link_rx_hdr_credit;
 logic [2:0]   link_rx_data_credit;
@@ -24,6 +26,7 @@ logic         link_tx_sop;
 logic         link_tx_eop;
 logic [255:0] link_tx_data;
 logic         link_tx_active;
+logic         link_tx_ready;
 logic [2:0]   link_tx_hdr_credit;
 logic [2:0]   link_tx_data_credit;
 logic         fab_out_valid;
@@ -32,6 +35,7 @@ logic         fab_out_eop;
 logic [1:0]   fab_out_class;
 logic [255:0] fab_out_data;
 logic         fab_out_active;
+logic         fab_out_ready;
 logic [2:0]   fab_out_hdr_credit;
 logic [2:0]   fab_out_data_credit;
 logic [2:0]   sw_req_valid;
@@ -39,6 +43,7 @@ logic [5:0]   sw_req_dest;
 logic [17:0]  sw_req_words;
 logic         sw_hold;
 logic         sw_word_valid;
+logic         sw_word_skip;
 logic         sw_word_sop;
 logic         sw_word_eop;
 logic [255:0] sw_word_data;
@@ -47,6 +52,7 @@ logic [2:0]   sw_data_credit;
 logic         sw_link_active;
 logic         sw_fifo_credit;
 logic         sw_entry_credit;
+logic         sw_skip_risk;
 logic         xb_grant_valid;
 logic [1:0]   xb_grant_class;
 logic         xb_word_en;
@@ -74,7 +80,7 @@ psw_port dut (
     .link_rx_sop         (link_rx_sop),
     .link_rx_eop         (link_rx_eop),
     .link_rx_data        (link_rx_data),
-    .link_rx_active      (1'b1),
+    .link_rx_active      (link_rx_active),
     .link_rx_ready       (link_rx_ready),
     .link_rx_hdr_credit  (link_rx_hdr_credit),
     .link_rx_data_credit (link_rx_data_credit),
@@ -83,7 +89,7 @@ psw_port dut (
     .link_tx_eop         (link_tx_eop),
     .link_tx_data        (link_tx_data),
     .link_tx_active      (link_tx_active),
-    .link_tx_ready       (1'b1),
+    .link_tx_ready       (link_tx_ready),
     .link_tx_hdr_credit  (link_tx_hdr_credit),
     .link_tx_data_credit (link_tx_data_credit),
     .fab_out_valid       (fab_out_valid),
@@ -92,7 +98,7 @@ psw_port dut (
     .fab_out_class       (fab_out_class),
     .fab_out_data        (fab_out_data),
     .fab_out_active      (fab_out_active),
-    .fab_out_ready       (1'b1),
+    .fab_out_ready       (fab_out_ready),
     .fab_out_hdr_credit  (fab_out_hdr_credit),
     .fab_out_data_credit (fab_out_data_credit),
     .sw_req_valid        (sw_req_valid),
@@ -100,6 +106,7 @@ psw_port dut (
     .sw_req_words        (sw_req_words),
     .sw_hold             (sw_hold),
     .sw_word_valid       (sw_word_valid),
+    .sw_word_skip        (sw_word_skip),
     .sw_word_sop         (sw_word_sop),
     .sw_word_eop         (sw_word_eop),
     .sw_word_data        (sw_word_data),
@@ -108,6 +115,7 @@ psw_port dut (
     .sw_link_active      (sw_link_active),
     .sw_fifo_credit      (sw_fifo_credit),
     .sw_entry_credit     (sw_entry_credit),
+    .sw_skip_risk        (sw_skip_risk),
     .xb_grant_valid      (xb_grant_valid),
     .xb_grant_class      (xb_grant_class),
     .xb_word_en          (xb_word_en),
@@ -133,27 +141,45 @@ psw_port dut (
 
 int errors = 0;
 int cycle = 0;
+string phase = "setup";
 
 always @(posedge clk) cycle <= cycle + 1;
 
 task automatic fail(string message);
     errors++;
-    $display("ERROR cycle %0d: %s", cycle, message);
+    $display("ERROR cycle %0d (%s): %s", cycle, phase, message);
 endtask
 
-// tlp table: what enters on link_rx and where it must leave
+// tlp table: what enters on link_rx and what must leave
 logic [255:0] tlp_header [MAX_TLPS];
 logic [255:0] tlp_out_header [MAX_TLPS];
 int           tlp_words [MAX_TLPS];
 int           tlp_class [MAX_TLPS];
-int           tlp_dest [MAX_TLPS];
+logic [3:0]   tlp_local [MAX_TLPS];
+bit           tlp_fabric [MAX_TLPS];
 bit           tlp_ro [MAX_TLPS];
-bit           tlp_granted [MAX_TLPS];
+logic [3:0]   tlp_granted [MAX_TLPS];
+logic [3:0]   tlp_delivered [MAX_TLPS];
+bit           tlp_fabric_delivered [MAX_TLPS];
+int           tlp_send_words [MAX_TLPS];
+int           tlp_eop_word [MAX_TLPS];
+int           tlp_drop_at [MAX_TLPS];
+int           tlp_drop_cycles [MAX_TLPS];
+int           tlp_zero_from [MAX_TLPS];
+int           tlp_idle_after [MAX_TLPS];
 int           tlp_count = 0;
 int           tlp_sent = 0;
 
 function automatic logic [255:0] payload(int index, int word);
     return {8{index[15:0], word[15:0]}} ^ 256'h5a5a_0000_a5a5_0000_3c3c_0000_c3c3_0000_5a5a_0000_a5a5_0000_3c3c_0000_c3c3_0000;
+endfunction
+
+function automatic logic [255:0] expected_word(int index, int word);
+    if (word == 0)
+        return tlp_out_header[index];
+    if (word >= tlp_zero_from[index])
+        return '0;
+    return payload(index, word);
 endfunction
 
 function automatic logic [255:0] make_header(logic [7:0] fmt_type, int length, logic [15:0] requester,
@@ -184,17 +210,35 @@ task automatic add_tlp(logic [255:0] header, int klass, int dest, bit ro);
     tlp_out_header[tlp_count] = header;
     tlp_words[tlp_count] = 1 + (header[6] ? (length + 7) / 8 : 0);
     tlp_class[tlp_count] = klass;
-    tlp_dest[tlp_count] = dest;
+    tlp_local[tlp_count] = (dest < 4) ? 4'(1 << dest) : 4'd0;
+    tlp_fabric[tlp_count] = (dest == 4);
     tlp_ro[tlp_count] = ro;
-    tlp_granted[tlp_count] = 1'b0;
+    tlp_granted[tlp_count] = 4'd0;
+    tlp_delivered[tlp_count] = 4'd0;
+    tlp_fabric_delivered[tlp_count] = 1'b0;
+    tlp_send_words[tlp_count] = tlp_words[tlp_count];
+    tlp_eop_word[tlp_count] = tlp_words[tlp_count] - 1;
+    tlp_drop_at[tlp_count] = NONE;
+    tlp_drop_cycles[tlp_count] = 0;
+    tlp_zero_from[tlp_count] = tlp_words[tlp_count];
+    tlp_idle_after[tlp_count] = 0;
     tlp_count++;
 endtask
 
-// link_rx sender with header and data credits per class
+function automatic int last_tlp();
+    return tlp_count - 1;
+endfunction
+
+// link_rx sender: header and data credits per class, cleared while it is inactive
 int rx_hdr_credits [3];
 int rx_data_credits [3];
 int rx_word = 0;
-int rx_index = -1;
+int rx_index = NONE;
+int rx_inactive = 0;
+int rx_idle = 0;
+logic rx_active = 1'b1;
+
+assign link_rx_active = rx_active;
 
 always @(posedge clk) begin
     if (!rst_n) begin
@@ -202,148 +246,225 @@ always @(posedge clk) begin
         link_rx_sop <= 1'b0;
         link_rx_eop <= 1'b0;
         link_rx_data <= '0;
+        rx_index = NONE;
         for (int c = 0; c < 3; c++) begin
             rx_hdr_credits[c] = 0;
             rx_data_credits[c] = 0;
         end
     end else begin
-        for (int c = 0; c < 3; c++) begin
-            rx_hdr_credits[c] += link_rx_hdr_credit[c];
-            rx_data_credits[c] += link_rx_data_credit[c];
+        if (rx_active) begin
+            for (int c = 0; c < 3; c++) begin
+                rx_hdr_credits[c] += link_rx_hdr_credit[c];
+                rx_data_credits[c] += link_rx_data_credit[c];
+            end
         end
         link_rx_valid <= 1'b0;
-        if (rx_index < 0 && tlp_sent < tlp_count && link_rx_ready) begin
-            if (rx_hdr_credits[tlp_class[tlp_sent]] > 0 && rx_data_credits[tlp_class[tlp_sent]] >= tlp_words[tlp_sent]) begin
-                rx_hdr_credits[tlp_class[tlp_sent]]--;
-                rx_data_credits[tlp_class[tlp_sent]] -= tlp_words[tlp_sent];
+
+        if (rx_inactive > 0) begin
+            rx_inactive--;
+            if (rx_inactive == 0)
+                rx_active <= 1'b1;
+        end else if (rx_idle > 0) begin
+            rx_idle--;
+        end else if (rx_index < 0 && tlp_sent < tlp_count && link_rx_ready) begin
+            int c;
+            c = tlp_class[tlp_sent];
+            if (rx_hdr_credits[c] > 0 && rx_data_credits[c] >= tlp_words[tlp_sent]) begin
+                rx_hdr_credits[c]--;
+                rx_data_credits[c] -= tlp_words[tlp_sent];
                 rx_index = tlp_sent;
                 rx_word = 0;
                 tlp_sent++;
             end
         end
+
+        if (rx_index >= 0 && rx_word == tlp_drop_at[rx_index]) begin
+            // the sender goes through a reset of its own and forgets the tlp and its credits
+            rx_active <= 1'b0;
+            rx_inactive = tlp_drop_cycles[rx_index];
+            rx_index = NONE;
+            for (int c = 0; c < 3; c++) begin
+                rx_hdr_credits[c] = 0;
+                rx_data_credits[c] = 0;
+            end
+        end
+
         if (rx_index >= 0) begin
             link_rx_valid <= 1'b1;
             link_rx_sop <= (rx_word == 0);
-            link_rx_eop <= (rx_word == tlp_words[rx_index] - 1);
+            link_rx_eop <= (rx_word == tlp_eop_word[rx_index]);
             link_rx_data <= (rx_word == 0) ? tlp_header[rx_index] : payload(rx_index, rx_word);
             rx_word++;
-            if (rx_word == tlp_words[rx_index])
-                rx_index = -1;
+            if (rx_word == tlp_send_words[rx_index]) begin
+                rx_idle = tlp_idle_after[rx_index];
+                rx_index = NONE;
+            end
         end
     end
 end
 
-// switch model: two request slots per class, grants, word enables, word arrival three edges later
-int  request_order [3][MAX_TLPS];
-int  request_pushed [3];
-int  request_granted [3];
-int  switch_index = -1;
-int  switch_enables = 0;
-int  switch_turn = 0;
-bit  posted_stall = 1'b0;
-int  expect_cycle [$];
-int  expect_index [$];
-int  expect_word [$];
-int  local_received = 0;
+task automatic check_rx_credits(string where);
+    int full_data [3];
+    full_data = '{48, 16, 64};
+    for (int c = 0; c < 3; c++) begin
+        if (rx_hdr_credits[c] != 8)
+            fail($sformatf("%s: sender holds %0d header credits of class %0d, expected 8", where, rx_hdr_credits[c], c));
+        if (rx_data_credits[c] != full_data[c])
+            fail($sformatf("%s: sender holds %0d data credits of class %0d, expected %0d", where, rx_data_credits[c], c, full_data[c]));
+    end
+endtask
 
-function automatic int next_local(int klass, int after);
-    for (int i = after; i < tlp_count; i++)
-        if (tlp_class[i] == klass && tlp_dest[i] < 4)
-            return i;
-    return -1;
+// switch model: two request slots per class, grants, word enables, skipped reads
+int  request_index [$];
+int  request_dest [$];
+int  request_class [$];
+int  pending_index [$];
+int  pending_dest [$];
+int  pending_class [$];
+bit  class_stall [3] = '{0, 0, 0};
+int  switch_index = NONE;
+int  switch_dest = 0;
+int  switch_owed = 0;
+int  switch_arrived = 0;
+int  switch_turn = 0;
+int  expect_cycle [$];
+int  local_received = 0;
+int  skips = 0;
+
+function automatic int pending_count(int klass);
+    int count;
+    count = 0;
+    foreach (pending_class[k])
+        if (pending_class[k] == klass)
+            count++;
+    return count;
 endfunction
 
-int next_request [3] = '{0, 0, 0};
+task automatic expect_request(int index);
+    for (int d = 0; d < 4; d++) begin
+        if (tlp_local[index][d]) begin
+            request_index.push_back(index);
+            request_dest.push_back(d);
+            request_class.push_back(tlp_class[index]);
+        end
+    end
+endtask
 
 always @(posedge clk) begin
     if (!rst_n) begin
         xb_grant_valid <= 1'b0;
         xb_grant_class <= 2'd0;
         xb_word_en <= 1'b0;
-        for (int c = 0; c < 3; c++) begin
-            request_pushed[c] = 0;
-            request_granted[c] = 0;
-            next_request[c] = 0;
-        end
+        switch_index = NONE;
+        switch_owed = 0;
+        expect_cycle.delete();
+        pending_index.delete();
+        pending_dest.delete();
+        pending_class.delete();
     end else begin
         // requests
         for (int c = 0; c < 3; c++) begin
             if (sw_req_valid[c]) begin
-                int index;
-                index = next_local(c, next_request[c]);
-                if (index < 0) begin
-                    fail($sformatf("unexpected request of class %0d", c));
+                int found;
+                found = NONE;
+                for (int k = 0; k < request_index.size() && found < 0; k++)
+                    if (request_class[k] == c)
+                        found = k;
+                if (found < 0) begin
+                    fail($sformatf("unexpected request of class %0d to %0d", c, sw_req_dest[2*c +: 2]));
                 end else begin
-                    next_request[c] = index + 1;
-                    if (sw_req_dest[2*c +: 2] != tlp_dest[index][1:0])
-                        fail($sformatf("tlp %0d requested dest %0d, expected %0d", index, sw_req_dest[2*c +: 2], tlp_dest[index]));
+                    int index;
+                    int dest;
+                    index = request_index[found];
+                    dest = request_dest[found];
+                    request_index.delete(found);
+                    request_dest.delete(found);
+                    request_class.delete(found);
+                    if (sw_req_dest[2*c +: 2] != dest)
+                        fail($sformatf("tlp %0d requested dest %0d, expected %0d", index, sw_req_dest[2*c +: 2], dest));
                     if (sw_req_words[6*c +: 6] != tlp_words[index])
                         fail($sformatf("tlp %0d requested %0d words, expected %0d", index, sw_req_words[6*c +: 6], tlp_words[index]));
-                    if (request_pushed[c] - request_granted[c] >= 2)
+                    if (pending_count(c) >= 2)
                         fail($sformatf("third request of class %0d", c));
                     if (c != 0 && !tlp_ro[index])
                         for (int j = 0; j < index; j++)
-                            if (tlp_class[j] == 0 && tlp_dest[j] == tlp_dest[index] && !tlp_granted[j])
+                            if (tlp_class[j] == 0 && tlp_local[j][dest] && !tlp_granted[j][dest])
                                 fail($sformatf("tlp %0d requested before older posted tlp %0d was granted", index, j));
-                    request_order[c][request_pushed[c]] = index;
-                    request_pushed[c]++;
+                    pending_index.push_back(index);
+                    pending_dest.push_back(dest);
+                    pending_class.push_back(c);
                 end
             end
         end
 
-        // grant and word enables
+        // grant, once the previous transfer has fully arrived
         xb_grant_valid <= 1'b0;
         xb_word_en <= 1'b0;
-        if (switch_index < 0 && !sw_hold) begin
+        if (switch_index < 0 && expect_cycle.size() == 0 && !sw_hold) begin
             for (int k = 0; k < 3; k++) begin
                 int c;
                 c = (switch_turn + k) % 3;
-                if (switch_index < 0 && request_pushed[c] > request_granted[c] && !(c == 0 && posted_stall)) begin
-                    switch_index = request_order[c][request_granted[c]];
-                    request_granted[c]++;
-                    tlp_granted[switch_index] = 1'b1;
-                    switch_enables = 0;
+                if (switch_index < 0 && pending_count(c) != 0 && !class_stall[c]) begin
+                    int found;
+                    found = NONE;
+                    for (int j = pending_class.size() - 1; j >= 0; j--)
+                        if (pending_class[j] == c)
+                            found = j;
+                    switch_index = pending_index[found];
+                    switch_dest = pending_dest[found];
+                    pending_index.delete(found);
+                    pending_dest.delete(found);
+                    pending_class.delete(found);
+                    tlp_granted[switch_index][switch_dest] = 1'b1;
+                    switch_owed = tlp_words[switch_index];
+                    switch_arrived = 0;
                     switch_turn = c + 1;
                     xb_grant_valid <= 1'b1;
                     xb_grant_class <= 2'(c);
                 end
             end
         end
-        if (switch_index >= 0 && $urandom_range(3) != 0) begin
-            xb_word_en <= 1'b1;
-            expect_cycle.push_back(cycle + 3);
-            expect_index.push_back(switch_index);
-            expect_word.push_back(switch_enables);
-            switch_enables++;
-            if (switch_enables == tlp_words[switch_index])
-                switch_index = -1;
-        end
 
         // words from the port
         if (sw_word_valid) begin
-            if (expect_cycle.size() == 0) begin
+            if (expect_cycle.size() == 0 || switch_index < 0) begin
                 fail("word without word enable");
             end else begin
-                int index;
-                int word;
                 logic [255:0] expected;
-                index = expect_index.pop_front();
-                word = expect_word.pop_front();
                 if (expect_cycle.pop_front() != cycle)
-                    fail($sformatf("tlp %0d word %0d not three edges after its word enable", index, word));
-                expected = (word == 0) ? tlp_out_header[index] : payload(index, word);
+                    fail($sformatf("tlp %0d word %0d not three edges after its word enable", switch_index, switch_arrived));
+                expected = expected_word(switch_index, switch_arrived);
                 if (sw_word_data !== expected)
-                    fail($sformatf("tlp %0d word %0d data %h, expected %h", index, word, sw_word_data, expected));
-                if (sw_word_sop != (word == 0) || sw_word_eop != (word == tlp_words[index] - 1))
-                    fail($sformatf("tlp %0d word %0d framing", index, word));
-                if (word == tlp_words[index] - 1)
+                    fail($sformatf("tlp %0d word %0d data %h, expected %h", switch_index, switch_arrived, sw_word_data, expected));
+                if (sw_word_sop != (switch_arrived == 0) || sw_word_eop != (switch_arrived == tlp_words[switch_index] - 1))
+                    fail($sformatf("tlp %0d word %0d framing", switch_index, switch_arrived));
+                switch_arrived++;
+                if (switch_arrived == tlp_words[switch_index]) begin
+                    tlp_delivered[switch_index][switch_dest] = 1'b1;
                     local_received++;
+                    switch_index = NONE;
+                end
             end
         end else if (expect_cycle.size() != 0 && expect_cycle[0] <= cycle) begin
             fail("missing word");
             void'(expect_cycle.pop_front());
-            void'(expect_index.pop_front());
-            void'(expect_word.pop_front());
+        end
+
+        // a skip reported now belongs to the word enable of two cycles ago, whose word is owed again
+        if (sw_word_skip) begin
+            if (expect_cycle.size() == 0 || expect_cycle[0] != cycle + 1) begin
+                fail("skip without word enable");
+            end else begin
+                void'(expect_cycle.pop_front());
+                switch_owed++;
+                skips++;
+            end
+        end
+
+        if (switch_index >= 0 && switch_owed > 0 && $urandom_range(3) != 0) begin
+            xb_word_en <= 1'b1;
+            expect_cycle.push_back(cycle + 3);
+            switch_owed--;
         end
     end
 end
@@ -351,8 +472,7 @@ end
 // fabric receiver: credits after reset, returned again for every word and header taken
 int fabric_hdr_owed [3];
 int fabric_data_owed [3];
-int fabric_next [3];
-int fabric_index = -1;
+int fabric_index = NONE;
 int fabric_word = 0;
 int fabric_received = 0;
 
@@ -362,7 +482,7 @@ always @(posedge clk) begin
         fab_out_data_credit <= 3'd0;
         fabric_hdr_owed = '{8, 8, 8};
         fabric_data_owed = '{48, 16, 64};
-        fabric_next = '{0, 0, 0};
+        fabric_index = NONE;
     end else begin
         for (int c = 0; c < 3; c++) begin
             fab_out_hdr_credit[c] <= fab_out_active && fabric_hdr_owed[c] > 0;
@@ -376,26 +496,29 @@ always @(posedge clk) begin
             int c;
             c = fab_out_class;
             if (fab_out_sop) begin
-                fabric_index = -1;
-                for (int i = fabric_next[c]; i < tlp_count && fabric_index < 0; i++)
-                    if (tlp_class[i] == c && tlp_dest[i] == 4)
+                fabric_index = NONE;
+                for (int i = 0; i < tlp_count && fabric_index < 0; i++)
+                    if (tlp_class[i] == c && tlp_fabric[i] && !tlp_fabric_delivered[i])
                         fabric_index = i;
                 if (fabric_index < 0)
                     fail("unexpected fabric tlp");
-                else
-                    fabric_next[c] = fabric_index + 1;
                 fabric_word = 0;
                 fabric_hdr_owed[c]++;
             end
             if (fabric_index >= 0) begin
                 logic [255:0] expected;
-                expected = (fabric_word == 0) ? tlp_out_header[fabric_index] : payload(fabric_index, fabric_word);
+                expected = expected_word(fabric_index, fabric_word);
                 if (fab_out_data !== expected)
-                    fail($sformatf("fabric tlp %0d word %0d data mismatch", fabric_index, fabric_word));
+                    fail($sformatf("fabric tlp %0d word %0d data %h, expected %h", fabric_index, fabric_word, fab_out_data, expected));
                 if (fab_out_eop != (fabric_word == tlp_words[fabric_index] - 1))
                     fail($sformatf("fabric tlp %0d word %0d framing", fabric_index, fabric_word));
-                if (fab_out_eop)
+                if (fab_out_eop) begin
+                    tlp_fabric_delivered[fabric_index] = 1'b1;
+                    for (int d = 0; d < 4; d++)
+                        if (tlp_local[fabric_index][d] && !tlp_delivered[fabric_index][d])
+                            fail($sformatf("fabric copy of tlp %0d before its local copy to %0d", fabric_index, d));
                     fabric_received++;
+                end
             end
             fabric_data_owed[c]++;
             fabric_word++;
@@ -413,6 +536,7 @@ logic         link_expect_remap [$];
 logic [13:0]  remap_tag;
 bit           remap_seen = 1'b0;
 int           link_received = 0;
+int           link_words = 0;
 
 always @(posedge clk) begin
     if (!rst_n) begin
@@ -421,6 +545,12 @@ always @(posedge clk) begin
         xb_eop <= 1'b0;
         xb_data <= '0;
         xb_src <= 3'd0;
+        egress_word.delete();
+        egress_src.delete();
+        egress_sop.delete();
+        egress_eop.delete();
+        link_expect.delete();
+        link_expect_remap.delete();
     end else begin
         xb_valid <= 1'b0;
         if (egress_word.size() != 0) begin
@@ -431,6 +561,7 @@ always @(posedge clk) begin
             xb_eop <= egress_eop.pop_front();
         end
         if (link_tx_valid) begin
+            link_words++;
             if (link_expect.size() == 0) begin
                 fail("unexpected link_tx word");
             end else begin
@@ -452,15 +583,28 @@ always @(posedge clk) begin
     end
 end
 
-task automatic send_egress(logic [255:0] header, int words, int src, logic [255:0] expected, bit remap);
+task automatic send_egress(logic [255:0] header, int words, int src, logic [255:0] expected, bit remap, bit leaves);
     for (int w = 0; w < words; w++) begin
         egress_word.push_back(w == 0 ? header : payload(100 + src, w));
         egress_src.push_back(3'(src));
         egress_sop.push_back(w == 0);
         egress_eop.push_back(w == words - 1);
-        link_expect.push_back(w == 0 ? expected : payload(100 + src, w));
-        link_expect_remap.push_back(w == 0 && remap);
+        if (leaves) begin
+            link_expect.push_back(w == 0 ? expected : payload(100 + src, w));
+            link_expect_remap.push_back(w == 0 && remap);
+        end
     end
+endtask
+
+// a crossing read from port 0 leaves with a tracker tag, and its expected header is returned
+task automatic send_crossing_read(logic [13:0] tag, bit leaves);
+    logic [255:0] header;
+    logic [255:0] expected;
+    header = make_header(8'h20, 1, 16'h0100, tag, 8'd3, 8'd1, 16'h0, 64'h2000_0040, 1'b0);
+    expected = header;
+    expected[47:32] = PROXY;
+    expected[71:64] = PORT_SEGMENT;
+    send_egress(header, 1, 0, expected, 1'b1, leaves);
 endtask
 
 // event and credit counts
@@ -473,12 +617,31 @@ always @(posedge clk) begin
     if (!rst_n) begin
         for (int e = 0; e < 7; e++)
             event_count[e] = 0;
+        entry_credits = 0;
+        fifo_credits = 0;
+        relayed_credits = 0;
     end else begin
         for (int e = 0; e < 7; e++)
             event_count[e] += events[e];
         entry_credits += sw_entry_credit;
         fifo_credits += sw_fifo_credit;
         relayed_credits += sw_hdr_credit[1] + sw_data_credit[2];
+    end
+end
+
+// outputs that must stay quiet, during reset and while nothing is sent
+bit quiet_check = 1'b0;
+
+always @(posedge clk) begin
+    if (quiet_check) begin
+        if (link_rx_ready && !rst_n)
+            fail("link_rx_ready high in reset");
+        if (link_rx_hdr_credit != 0 || link_rx_data_credit != 0)
+            fail("link_rx credit while quiet");
+        if (sw_req_valid != 0 || sw_word_valid || fab_out_valid || link_tx_valid)
+            fail("word or request while quiet");
+        if (sw_entry_credit || sw_fifo_credit || events != 0)
+            fail("credit or event while quiet");
     end
 end
 
@@ -508,26 +671,8 @@ task automatic cfg_check(logic [11:0] address, logic [31:0] expected);
         fail($sformatf("cfg read %h gave %h, expected %h", address, value, expected));
 endtask
 
-task automatic wait_quiet(int cycles);
-    repeat (cycles) @(posedge clk);
-endtask
-
-logic [255:0] header;
-logic [255:0] expected;
-logic [255:0] completion;
-
-initial begin
-    cfg_req = 1'b0;
-    cfg_write = 1'b0;
-    cfg_addr = '0;
-    cfg_wdata = '0;
-    link_tx_hdr_credit = 3'd0;
-    link_tx_data_credit = 3'd0;
-    repeat (5) @(posedge clk);
-    rst_n <= 1'b1;
-    repeat (3) @(posedge clk);
-
-    // this port is downstream in segment 1 with the segment carried; port 0 is the host of segment 1, port 3 of segment 2
+// this port is downstream in segment 1 with the segment carried; port 0 is the host of segment 1, port 3 of segment 2
+task automatic configure();
     cfg_write_word(12'h000, 32'h200 | PORT_SEGMENT);
     cfg_write_word(12'h004, PROXY);
     cfg_write_word(12'h008, SECONDARY);
@@ -545,7 +690,78 @@ initial begin
     cfg_write_word(12'h07C, 32'h0);
     cfg_write_word(12'h808, 32'h0302_0000);
     cfg_write_word(12'h80C, 32'h0001_0504);
+endtask
 
+task automatic wait_quiet(int cycles);
+    repeat (cycles) @(posedge clk);
+endtask
+
+// every tlp so far has left where it should, and nothing is in flight
+task automatic check_drained(string where);
+    for (int i = 0; i < tlp_count; i++) begin
+        if (tlp_delivered[i] != tlp_local[i])
+            fail($sformatf("%s: tlp %0d reached local ports %b, expected %b", where, i, tlp_delivered[i], tlp_local[i]));
+        if (tlp_fabric_delivered[i] != tlp_fabric[i])
+            fail($sformatf("%s: tlp %0d fabric copy %0d, expected %0d", where, i, tlp_fabric_delivered[i], tlp_fabric[i]));
+    end
+    if (request_index.size() != 0 || expect_cycle.size() != 0 || link_expect.size() != 0 || switch_index >= 0)
+        fail($sformatf("%s: requests or words still outstanding", where));
+    check_rx_credits(where);
+endtask
+
+task automatic check_count(string what, int value, int expected);
+    if (value != expected)
+        fail($sformatf("%s %0d, expected %0d", what, value, expected));
+endtask
+
+// a completion to the tracked proxy identity
+function automatic logic [255:0] tracked_completion(logic [13:0] tag, int length);
+    return make_header(length != 0 ? 8'h4A : 8'h0A, length, PROXY, tag, PORT_SEGMENT, PORT_SEGMENT, 16'h0400, 64'h0, 1'b0);
+endfunction
+
+logic [255:0] header;
+logic [255:0] expected;
+logic [255:0] completion;
+logic [13:0]  aged_tag;
+logic [13:0]  stale_tag;
+int           base_events [7];
+int           base_entry;
+int           base_fifo;
+int           base_local;
+int           base_fabric;
+int           base_link;
+int           base_words;
+int           cut_index;
+
+task automatic mark_events();
+    for (int e = 0; e < 7; e++)
+        base_events[e] = event_count[e];
+    base_entry = entry_credits;
+    base_fifo = fifo_credits;
+    base_local = local_received;
+    base_fabric = fabric_received;
+    base_link = link_received;
+    base_words = link_words;
+endtask
+
+function automatic int events_since(int e);
+    return event_count[e] - base_events[e];
+endfunction
+
+initial begin
+    cfg_req = 1'b0;
+    cfg_write = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    link_tx_ready = 1'b1;
+    fab_out_ready = 1'b1;
+    link_tx_hdr_credit = 3'd0;
+    link_tx_data_credit = 3'd0;
+    repeat (5) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (3) @(posedge clk);
+
+    configure();
     cfg_check(12'h000, 32'h201);
     cfg_check(12'h00C, 32'd24);
     cfg_check(12'h01C, 32'h102);
@@ -555,8 +771,10 @@ initial begin
     cfg_check(12'h810, 32'h0);
     cfg_check(12'h200, 32'h0);
 
-    // posted grants are held back first, so the ordering rule is exercised
-    posted_stall = 1'b1;
+    // routing and order, with posted grants held back first
+    phase = "routing";
+    mark_events();
+    class_stall[0] = 1'b1;
     add_tlp(make_header(8'h60, 16, 16'h0400, 14'h11, 8'd1, 8'd1, 16'h0, 64'h1000_0040, 1'b0), 0, 1, 1'b0);
     add_tlp(make_header(8'h20, 1, 16'h0400, 14'h12, 8'd1, 8'd1, 16'h0, 64'h1000_0080, 1'b0), 1, 1, 1'b0);
     add_tlp(make_header(8'h20, 4, 16'h0400, 14'h13, 8'd1, 8'd1, 16'h0, 64'h5000_0000, 1'b0), 1, 0, 1'b0);
@@ -571,22 +789,27 @@ initial begin
     add_tlp(make_header(8'h20, 1, 16'h0400, 14'h1c, 8'd1, 8'd2, 16'h0, 64'h3000_0200, 1'b0), 1, 3, 1'b0);
     add_tlp(make_header(8'h40, 1, 16'h0400, 14'h1d, 8'd1, 8'd1, 16'h0, 64'h1000_1000, 1'b0), 0, 1, 1'b0);
     add_tlp(make_header(8'h4A, 64, 16'h0300, 14'h1e, 8'd1, 8'd1, 16'h0400, 64'h0, 1'b0), 2, 1, 1'b0);
+    for (int i = 0; i < tlp_count; i++)
+        expect_request(i);
     wait_quiet(60);
-    posted_stall = 1'b0;
+    class_stall[0] = 1'b0;
     wait_quiet(150);
+    check_drained("routing");
+    check_count("evt_rx_tlp", events_since(0), 14);
+    check_count("evt_msg_terminated", events_since(3), 1);
+    check_count("evt_fab_tlp", events_since(5), 2);
+    check_count("evt_framing", events_since(6), 1);
 
     // egress: a posted write from a fabric lane, a crossing read from port 0, a Type 1 read at the secondary bus
+    phase = "egress";
+    mark_events();
     header = make_header(8'h60, 16, 16'h0100, 14'h21, 8'd1, 8'd1, 16'h0, 64'h2000_0000, 1'b0);
-    send_egress(header, 3, 5, header, 1'b0);
-    header = make_header(8'h20, 1, 16'h0100, 14'h0123, 8'd3, 8'd1, 16'h0, 64'h2000_0040, 1'b0);
-    expected = header;
-    expected[47:32] = PROXY;
-    expected[71:64] = PORT_SEGMENT;
-    send_egress(header, 1, 0, expected, 1'b1);
+    send_egress(header, 3, 5, header, 1'b0, 1'b1);
+    send_crossing_read(14'h0123, 1'b1);
     header = make_header(8'h05, 1, 16'h0100, 14'h22, 8'd1, 8'd1, {SECONDARY, 8'h08}, 64'h0, 1'b0);
     expected = header;
     expected[7:0] = 8'h04;
-    send_egress(header, 1, 1, expected, 1'b0);
+    send_egress(header, 1, 1, expected, 1'b0, 1'b1);
     repeat (3) begin
         @(posedge clk);
         link_tx_hdr_credit <= 3'b010;
@@ -598,60 +821,292 @@ initial begin
     wait_quiet(30);
     if (!remap_seen)
         fail("crossing read never left");
+    check_count("tlps on link_tx", link_received - base_link, 3);
+    check_count("evt_tx_tlp", events_since(1), 3);
+    check_count("fifo credits", fifo_credits - base_fifo, 5);
+    check_count("relayed link credits", relayed_credits, 6);
+    check_count("entry credits", entry_credits - base_entry, 1);
 
-    // its completion returns on link_rx and is restored towards port 0
-    completion = make_header(8'h4A, 1, PROXY, remap_tag, PORT_SEGMENT, PORT_SEGMENT, 16'h0400, 64'h0, 1'b0);
+    // its completion returns on link_rx and is restored towards port 0; the same tag again is unexpected
+    phase = "tracked completion";
+    mark_events();
+    completion = tracked_completion(remap_tag, 1);
     add_tlp(completion, 2, 0, 1'b0);
-    tlp_out_header[tlp_count - 1][47:32] = 16'h0100;
-    tlp_out_header[tlp_count - 1][61:48] = 14'h0123;
-    tlp_out_header[tlp_count - 1][71:64] = 8'd3;
-    tlp_out_header[tlp_count - 1][79:72] = 8'd3;
+    tlp_out_header[last_tlp()][47:32] = 16'h0100;
+    tlp_out_header[last_tlp()][61:48] = 14'h0123;
+    tlp_out_header[last_tlp()][71:64] = 8'd3;
+    tlp_out_header[last_tlp()][79:72] = 8'd3;
+    expect_request(last_tlp());
     wait_quiet(40);
-
-    // the same tag again finds its entry free and is dropped as unexpected
     add_tlp(completion, 2, 5, 1'b0);
     wait_quiet(60);
+    check_drained("tracked completion");
+    check_count("evt_unexpected", events_since(2), 1);
+    check_count("entry credits", entry_credits - base_entry, 1);
 
-    // results
-    if (local_received != 11)
-        fail($sformatf("%0d tlps through the switch, expected 11", local_received));
-    if (fabric_received != 2)
-        fail($sformatf("%0d tlps to the fabric, expected 2", fabric_received));
-    if (link_received != 3)
-        fail($sformatf("%0d tlps on link_tx, expected 3", link_received));
-    if (event_count[0] != tlp_count)
-        fail($sformatf("evt_rx_tlp %0d, expected %0d", event_count[0], tlp_count));
-    if (event_count[1] != 3)
-        fail($sformatf("evt_tx_tlp %0d, expected 3", event_count[1]));
-    if (event_count[2] != 1)
-        fail($sformatf("evt_unexpected %0d, expected 1", event_count[2]));
-    if (event_count[3] != 1)
-        fail($sformatf("evt_msg_terminated %0d, expected 1", event_count[3]));
-    if (event_count[5] != 2)
-        fail($sformatf("evt_fab_tlp %0d, expected 2", event_count[5]));
-    if (event_count[6] != 1)
-        fail($sformatf("evt_framing %0d, expected 1", event_count[6]));
-    if (entry_credits != 2)
-        fail($sformatf("%0d entry credits, expected 2", entry_credits));
-    if (fifo_credits != 5)
-        fail($sformatf("%0d fifo credits, expected 5", fifo_credits));
-    if (relayed_credits != 6)
-        fail($sformatf("%0d relayed link credits, expected 6", relayed_credits));
-    if (expect_cycle.size() != 0 || link_expect.size() != 0)
-        fail("words still outstanding");
+    // 33-word tlps (1,024-byte payload) into the switch and the fabric, and out on link_tx
+    phase = "33-word tlps";
+    mark_events();
+    add_tlp(make_header(8'h60, 256, 16'h0400, 14'h31, 8'd1, 8'd1, 16'h0, 64'h1000_2000, 1'b0), 0, 1, 1'b0);
+    expect_request(last_tlp());
+    add_tlp(make_header(8'h4A, 256, 16'h0200, 14'h32, 8'd1, 8'd1, 16'h0400, 64'h0, 1'b0), 2, 1, 1'b0);
+    expect_request(last_tlp());
+    add_tlp(make_header(8'h60, 256, 16'h0400, 14'h33, 8'd1, 8'd5, 16'h0, 64'h9000_0000, 1'b0), 0, 4, 1'b0);
+    add_tlp(make_header(8'h4A, 256, 16'h0900, 14'h34, 8'd1, 8'd1, 16'h0400, 64'h0, 1'b0), 2, 4, 1'b0);
+    header = make_header(8'h60, 256, 16'h0100, 14'h35, 8'd1, 8'd1, 16'h0, 64'h2000_0000, 1'b0);
+    send_egress(header, 33, 5, header, 1'b0, 1'b1);
+    header = make_header(8'h4A, 256, 16'h0100, 14'h36, 8'd1, 8'd1, 16'h0800, 64'h0, 1'b0);
+    send_egress(header, 33, 2, header, 1'b0, 1'b1);
+    wait_quiet(300);
+    check_drained("33-word tlps");
+    check_count("tlps to the switch", local_received - base_local, 2);
+    check_count("tlps to the fabric", fabric_received - base_fabric, 2);
+    check_count("tlps on link_tx", link_received - base_link, 2);
+    check_count("fifo credits", fifo_credits - base_fifo, 66);
+
+    // broadcast from an upstream port: ports 1 and 2 are the downstream ports of segment 1, then the fabric
+    phase = "broadcast";
+    cfg_write_word(12'h000, 32'h300 | PORT_SEGMENT);
+    mark_events();
+    add_tlp(make_header(8'h73, 8, 16'h0400, 14'h41, 8'd1, 8'd1, 16'h0, 64'h0, 1'b0), 0, 1, 1'b0);
+    tlp_local[last_tlp()] = 4'b0110;
+    tlp_fabric[last_tlp()] = 1'b1;
+    expect_request(last_tlp());
+    add_tlp(make_header(8'h33, 0, 16'h0400, 14'h42, 8'd1, 8'd1, 16'h0, 64'h0, 1'b0), 0, 1, 1'b0);
+    tlp_local[last_tlp()] = 4'b0110;
+    tlp_fabric[last_tlp()] = 1'b1;
+    expect_request(last_tlp());
+    add_tlp(make_header(8'h40, 1, 16'h0400, 14'h43, 8'd1, 8'd1, 16'h0, 64'h1000_3000, 1'b0), 0, 1, 1'b0);
+    expect_request(last_tlp());
+    wait_quiet(120);
+    check_drained("broadcast");
+    check_count("local copies", local_received - base_local, 5);
+    check_count("fabric copies", fabric_received - base_fabric, 2);
+    check_count("evt_fab_tlp", events_since(5), 2);
+    check_count("evt_framing", events_since(6), 0);
+    cfg_write_word(12'h000, 32'h200 | PORT_SEGMENT);
+
+    // ido gives no passing at a port: the read and the completion wait for the posted write to the same port
+    phase = "ido";
+    mark_events();
+    class_stall[0] = 1'b1;
+    add_tlp(make_header(8'h60, 8, 16'h0400, 14'h51, 8'd1, 8'd1, 16'h0, 64'h1000_4000, 1'b0), 0, 1, 1'b0);
+    header = make_header(8'h20, 1, 16'h0500, 14'h52, 8'd1, 8'd1, 16'h0, 64'h1000_4100, 1'b0);
+    header[23] = 1'b1;
+    add_tlp(header, 1, 1, 1'b0);
+    header = make_header(8'h4A, 8, 16'h0200, 14'h53, 8'd1, 8'd1, 16'h0500, 64'h0, 1'b0);
+    header[23] = 1'b1;
+    add_tlp(header, 2, 1, 1'b0);
+    for (int i = tlp_count - 3; i < tlp_count; i++)
+        expect_request(i);
+    wait_quiet(40);
+    if (pending_count(1) != 0 || pending_count(2) != 0)
+        fail("ido request passed an older posted write");
+    class_stall[0] = 1'b0;
+    wait_quiet(60);
+    check_drained("ido");
+
+    // tlps cut short before their header is read leave poisoned with zero words after the cut
+    phase = "cut short";
+    mark_events();
+    class_stall[0] = 1'b1;
+    class_stall[2] = 1'b1;
+    add_tlp(make_header(8'h60, 64, 16'h0400, 14'h61, 8'd1, 8'd1, 16'h0, 64'h1000_5000, 1'b0), 0, 1, 1'b0);
+    tlp_eop_word[last_tlp()] = 3;
+    tlp_send_words[last_tlp()] = 4;
+    tlp_zero_from[last_tlp()] = 4;
+    tlp_idle_after[last_tlp()] = 6;
+    tlp_out_header[last_tlp()][21] = 1'b1;
+    expect_request(last_tlp());
+    add_tlp(make_header(8'h4A, 8, 16'h0200, 14'h62, 8'd1, 8'd1, 16'h0400, 64'h0, 1'b0), 2, 1, 1'b0);
+    tlp_send_words[last_tlp()] = 4;
+    tlp_eop_word[last_tlp()] = 3;
+    tlp_out_header[last_tlp()][21] = 1'b1;
+    expect_request(last_tlp());
+    add_tlp(make_header(8'h60, 8, 16'h0400, 14'h64, 8'd1, 8'd1, 16'h0, 64'h1000_5100, 1'b0), 0, 1, 1'b0);
+    expect_request(last_tlp());
+    wait_quiet(60);
+    class_stall[0] = 1'b0;
+    class_stall[2] = 1'b0;
+    wait_quiet(80);
+    add_tlp(make_header(8'h0A, 0, 16'h0200, 14'h63, 8'd1, 8'd1, 16'h0400, 64'h0, 1'b0), 2, 1, 1'b0);
+    tlp_send_words[last_tlp()] = 1;
+    tlp_eop_word[last_tlp()] = 1;
+    tlp_out_header[last_tlp()][21] = 1'b1;
+    expect_request(last_tlp());
+    wait_quiet(40);
+    check_drained("cut short");
+    check_count("evt_framing", events_since(6), 3);
+
+    // the sender drops active inside a tlp whose header has not been read, and comes back before the fill ends
+    phase = "active falls";
+    mark_events();
+    class_stall[0] = 1'b1;
+    add_tlp(make_header(8'h60, 256, 16'h0400, 14'h71, 8'd1, 8'd1, 16'h0, 64'h1000_6000, 1'b0), 0, 1, 1'b0);
+    tlp_drop_at[last_tlp()] = 5;
+    tlp_drop_cycles[last_tlp()] = 2;
+    tlp_zero_from[last_tlp()] = 5;
+    tlp_out_header[last_tlp()][21] = 1'b1;
+    expect_request(last_tlp());
+    add_tlp(make_header(8'h40, 1, 16'h0400, 14'h72, 8'd1, 8'd1, 16'h0, 64'h1000_6100, 1'b0), 0, 1, 1'b0);
+    expect_request(last_tlp());
+    add_tlp(make_header(8'h4A, 8, 16'h0200, 14'h73, 8'd1, 8'd1, 16'h0400, 64'h0, 1'b1), 2, 1, 1'b1);
+    expect_request(last_tlp());
+    wait_quiet(80);
+    class_stall[0] = 1'b0;
+    wait_quiet(150);
+    check_drained("active falls");
+    check_count("evt_framing", events_since(6), 0);
+
+    // once the header has left, a cut is filled with zero words and the tlp keeps its length and header
+    phase = "cut after header";
+    mark_events();
+    add_tlp(make_header(8'h60, 256, 16'h0400, 14'h74, 8'd1, 8'd1, 16'h0, 64'h1000_7000, 1'b0), 0, 1, 1'b0);
+    tlp_drop_at[last_tlp()] = 20;
+    tlp_drop_cycles[last_tlp()] = 3;
+    tlp_zero_from[last_tlp()] = 20;
+    expect_request(last_tlp());
+    add_tlp(make_header(8'h60, 8, 16'h0400, 14'h75, 8'd1, 8'd5, 16'h0, 64'h9000_0000, 1'b0), 0, 4, 1'b0);
+    wait_quiet(200);
+    check_drained("cut after header");
+
+    // link_tx_ready low: the rest of the tlp in progress and everything after it is discarded, credits return
+    phase = "link_tx not ready";
+    mark_events();
+    header = make_header(8'h4A, 256, 16'h0100, 14'h81, 8'd1, 8'd1, 16'h0800, 64'h0, 1'b0);
+    send_egress(header, 33, 2, header, 1'b0, 1'b1);
+    wait (link_tx_valid && link_tx_sop);
+    repeat (4) @(posedge clk);
+    link_tx_ready <= 1'b0;
+    repeat (3) @(posedge clk);
+    cut_index = link_words - base_words;
+    if (cut_index < 2 || cut_index > 8)
+        fail($sformatf("%0d words left after ready fell, expected 2 to 8", cut_index));
+    repeat (33 - cut_index) begin
+        void'(link_expect.pop_front());
+        void'(link_expect_remap.pop_front());
+    end
+    send_crossing_read(14'h0082, 1'b0);
+    header = make_header(8'h60, 16, 16'h0100, 14'h83, 8'd1, 8'd1, 16'h0, 64'h2000_0000, 1'b0);
+    send_egress(header, 3, 5, header, 1'b0, 1'b0);
+    wait_quiet(60);
+    if (sw_link_active)
+        fail("sw_link_active high while link_tx_ready is low");
+    check_count("words on link_tx", link_words - base_words, cut_index);
+    check_count("fifo credits", fifo_credits - base_fifo, 37);
+    check_count("entry credits", entry_credits - base_entry, 1);
+    link_tx_ready <= 1'b1;
+    wait_quiet(5);
+
+    // ready returns inside a tlp: the rest of that tlp is still discarded, the next one leaves whole
+    mark_events();
+    header = make_header(8'h4A, 256, 16'h0100, 14'h85, 8'd1, 8'd1, 16'h0800, 64'h0, 1'b0);
+    send_egress(header, 33, 2, header, 1'b0, 1'b1);
+    wait (link_tx_valid && link_tx_sop);
+    repeat (4) @(posedge clk);
+    link_tx_ready <= 1'b0;
+    repeat (2) @(posedge clk);
+    link_tx_ready <= 1'b1;
+    repeat (3) @(posedge clk);
+    cut_index = link_words - base_words;
+    if (cut_index < 2 || cut_index > 8)
+        fail($sformatf("%0d words left after ready fell, expected 2 to 8", cut_index));
+    repeat (33 - cut_index) begin
+        void'(link_expect.pop_front());
+        void'(link_expect_remap.pop_front());
+    end
+    send_crossing_read(14'h0084, 1'b1);
+    wait_quiet(60);
+    check_count("tlps on link_tx", link_received - base_link, 1);
+    check_count("words on link_tx", link_words - base_words, cut_index + 1);
+    check_count("entry credits", entry_credits - base_entry, 0);
+    check_count("fifo credits", fifo_credits - base_fifo, 34);
+
+    // ageing with a short epoch: the entry frees itself, returns its credit, and the late completion is unexpected
+    phase = "ageing";
+    aged_tag = remap_tag;
+    cfg_write_word(12'h00C, 32'd4);
+    mark_events();
+    wait_quiet(700);
+    check_count("evt_timeout", events_since(4), 1);
+    check_count("entry credits", entry_credits - base_entry, 1);
+    add_tlp(tracked_completion(aged_tag, 1), 2, 5, 1'b0);
+    wait_quiet(40);
+    check_count("evt_unexpected", events_since(2), 1);
+    check_drained("ageing");
+    cfg_write_word(12'h00C, 32'd24);
+
+    // rst_n in mid-traffic: a tracker entry is left allocated, a long tlp is arriving and egress words are flowing
+    phase = "reset";
+    send_crossing_read(14'h0091, 1'b1);
+    wait_quiet(20);
+    stale_tag = remap_tag;
+    add_tlp(make_header(8'h60, 256, 16'h0400, 14'h92, 8'd1, 8'd1, 16'h0, 64'h1000_8000, 1'b0), 0, 1, 1'b0);
+    expect_request(last_tlp());
+    header = make_header(8'h60, 256, 16'h0100, 14'h93, 8'd1, 8'd1, 16'h0, 64'h2000_0000, 1'b0);
+    send_egress(header, 33, 5, header, 1'b0, 1'b1);
+    wait (link_rx_valid && link_rx_sop);
+    repeat (12) @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (2) @(posedge clk);
+    quiet_check = 1'b1;
+    tlp_sent = tlp_count;
+    request_index.delete();
+    request_dest.delete();
+    request_class.delete();
+    for (int i = 0; i < tlp_count; i++) begin
+        tlp_local[i] = tlp_delivered[i];
+        tlp_fabric[i] = tlp_fabric_delivered[i];
+    end
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    if (link_rx_ready)
+        fail("link_rx_ready high before the port left reset");
+
+    // the first cycle out of reset carries a configuration access
+    quiet_check = 1'b0;
+    cfg_req <= 1'b1;
+    cfg_write <= 1'b0;
+    cfg_addr <= 12'h000;
+    @(posedge clk);
+    cfg_req <= 1'b0;
+    while (!cfg_ack)
+        @(posedge clk);
+    if (cfg_rdata !== 32'h200)
+        fail($sformatf("first access after reset read %h, expected 200", cfg_rdata));
+    cfg_check(12'h00C, 32'd24);
+    configure();
+    wait_quiet(80);
+    check_count("evt_rx_tlp after reset", event_count[0], 0);
+    check_count("entry credits after reset", entry_credits, 0);
+    check_count("fifo credits after reset", fifo_credits, 0);
+    check_drained("reset");
+    mark_events();
+    add_tlp(tracked_completion(stale_tag, 0), 2, 5, 1'b0);
+    add_tlp(make_header(8'h40, 1, 16'h0400, 14'h94, 8'd1, 8'd1, 16'h0, 64'h1000_8100, 1'b0), 0, 1, 1'b0);
+    expect_request(last_tlp());
+    wait_quiet(30);
+    send_crossing_read(14'h0095, 1'b1);
+    wait_quiet(60);
+    check_drained("after reset");
+    check_count("evt_unexpected", events_since(2), 1);
+    check_count("tlps on link_tx", link_received - base_link, 1);
+
     if (scan_out !== 10'd0)
         fail("scan_out not tied low");
 
     if (errors == 0)
-        $display("PASS psw_port_tb: %0d link tlps, %0d to the switch, %0d to the fabric, 3 out on link_tx", tlp_count, local_received, fabric_received);
+        $display("PASS psw_port_tb: %0d link tlps, %0d to the switch (%0d skipped reads), %0d to the fabric, %0d out on link_tx",
+                 tlp_count, local_received, skips, fabric_received, link_received);
     else
         $display("FAIL psw_port_tb: %0d errors", errors);
     $finish;
 end
 
 initial begin
-    #20000;
-    $display("FAIL psw_port_tb: timeout");
+    #40000;
+    $display("FAIL psw_port_tb: timeout in %s", phase);
     $finish;
 end
 

@@ -31,7 +31,9 @@ module port_source #(
     output logic [255:0] word_data,
     input  logic         grant_valid,
     input  logic [1:0]   grant_class,
-    input  logic         word_en
+    input  logic         word_en,
+    output logic         word_skip,
+    output logic         skip_risk
 );
 
     int tlp_dest [3][2048];
@@ -40,6 +42,12 @@ module port_source #(
     int pushed [3];
     int granted [3];
     int errors;
+    int skips;
+    int risk_cycles;
+    int skip_percent;
+    bit risk_enable;
+    bit risk_before1;
+    bit risk_before2;
     int current_class;
     int current_index;
     int current_word;
@@ -61,6 +69,10 @@ module port_source #(
             granted[c] = 0;
         end
         errors = 0;
+        skips = 0;
+        risk_cycles = 0;
+        skip_percent = 0;
+        risk_enable = 0;
         current_class = -1;
         hold = 1'b0;
     end
@@ -72,11 +84,15 @@ module port_source #(
             word_sop <= 1'b0;
             word_eop <= 1'b0;
             stage_valid <= 1'b0;
+            word_skip <= 1'b0;
+            skip_risk <= 1'b0;
+            risk_before1 = 0;
+            risk_before2 = 0;
         end else begin
             // grant first: a word enable of the same cycle belongs to the new tlp
             if (grant_valid) begin
                 if (current_class >= 0 && current_word != tlp_words[current_class][current_index]) begin
-                    $display("source %0d: grant start_count the last word enable", SOURCE);
+                    $display("source %0d: grant before the last word enable", SOURCE);
                     errors++;
                 end
                 if (granted[grant_class] >= pushed[grant_class]) begin
@@ -89,11 +105,16 @@ module port_source #(
                 granted[grant_class]++;
             end
 
+            // a read may be skipped only while the warning has been high in this cycle and the two before
             stage_valid <= 1'b0;
+            word_skip <= 1'b0;
             if (word_en) begin
                 if (current_class < 0 || current_word >= tlp_words[current_class][current_index]) begin
                     $display("source %0d: word enable without a word", SOURCE);
                     errors++;
+                end else if (skip_risk && risk_before1 && risk_before2 && $urandom_range(0, 99) < skip_percent) begin
+                    word_skip <= 1'b1;
+                    skips++;
                 end else begin
                     stage_valid <= 1'b1;
                     stage_sop <= (current_word == 0);
@@ -102,6 +123,11 @@ module port_source #(
                     current_word++;
                 end
             end
+
+            risk_before2 = risk_before1;
+            risk_before1 = skip_risk;
+            skip_risk <= risk_enable;
+            risk_cycles += skip_risk;
 
             // the word reaches the switch input register three edges after its word enable
             word_valid <= stage_valid;
@@ -453,6 +479,8 @@ module psw_switch_tb;
     logic         grant_valid [4];
     logic [1:0]   grant_class [4];
     logic         word_en [4];
+    logic         word_skip [4];
+    logic         skip_risk [4];
     logic         out_valid [4];
     logic         out_sop [4];
     logic         out_eop [4];
@@ -478,10 +506,10 @@ module psw_switch_tb;
     logic [9:0]   scan_out;
     int           lane_events;
 
-    port_source #(.SOURCE(0)) port0 (clk, rst_n, req_valid[0], req_dest[0], req_words[0], hold[0], word_valid[0], word_sop[0], word_eop[0], word_data[0], grant_valid[0], grant_class[0], word_en[0]);
-    port_source #(.SOURCE(1)) port1 (clk, rst_n, req_valid[1], req_dest[1], req_words[1], hold[1], word_valid[1], word_sop[1], word_eop[1], word_data[1], grant_valid[1], grant_class[1], word_en[1]);
-    port_source #(.SOURCE(2)) port2 (clk, rst_n, req_valid[2], req_dest[2], req_words[2], hold[2], word_valid[2], word_sop[2], word_eop[2], word_data[2], grant_valid[2], grant_class[2], word_en[2]);
-    port_source #(.SOURCE(3)) port3 (clk, rst_n, req_valid[3], req_dest[3], req_words[3], hold[3], word_valid[3], word_sop[3], word_eop[3], word_data[3], grant_valid[3], grant_class[3], word_en[3]);
+    port_source #(.SOURCE(0)) port0 (clk, rst_n, req_valid[0], req_dest[0], req_words[0], hold[0], word_valid[0], word_sop[0], word_eop[0], word_data[0], grant_valid[0], grant_class[0], word_en[0], word_skip[0], skip_risk[0]);
+    port_source #(.SOURCE(1)) port1 (clk, rst_n, req_valid[1], req_dest[1], req_words[1], hold[1], word_valid[1], word_sop[1], word_eop[1], word_data[1], grant_valid[1], grant_class[1], word_en[1], word_skip[1], skip_risk[1]);
+    port_source #(.SOURCE(2)) port2 (clk, rst_n, req_valid[2], req_dest[2], req_words[2], hold[2], word_valid[2], word_sop[2], word_eop[2], word_data[2], grant_valid[2], grant_class[2], word_en[2], word_skip[2], skip_risk[2]);
+    port_source #(.SOURCE(3)) port3 (clk, rst_n, req_valid[3], req_dest[3], req_words[3], hold[3], word_valid[3], word_sop[3], word_eop[3], word_data[3], grant_valid[3], grant_class[3], word_en[3], word_skip[3], skip_risk[3]);
 
     lane_source #(.LANE(0)) lane0 (clk, rst_n, lane_valid[0], lane_sop[0], lane_eop[0], lane_class[0], lane_dest[0], lane_data[0], lane_active[0], lane_ready[0], lane_hdr_credit[0], lane_data_credit[0]);
     lane_source #(.LANE(1)) lane1 (clk, rst_n, lane_valid[1], lane_sop[1], lane_eop[1], lane_class[1], lane_dest[1], lane_data[1], lane_active[1], lane_ready[1], lane_hdr_credit[1], lane_data_credit[1]);
@@ -496,23 +524,23 @@ module psw_switch_tb;
     psw_switch dut (
         .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .scan_in (10'd0), .scan_out (scan_out),
         .p0_req_valid (req_valid[0]), .p0_req_dest (req_dest[0]), .p0_req_words (req_words[0]), .p0_hold (hold[0]),
-        .p0_word_valid (word_valid[0]), .p0_word_sop (word_sop[0]), .p0_word_eop (word_eop[0]), .p0_word_data (word_data[0]),
-        .p0_hdr_credit (hdr_credit[0]), .p0_data_credit (data_credit[0]), .p0_link_active (link_active[0]), .p0_fifo_credit (fifo_credit[0]), .p0_entry_credit (entry_credit[0]),
+        .p0_word_valid (word_valid[0]), .p0_word_skip (word_skip[0]), .p0_word_sop (word_sop[0]), .p0_word_eop (word_eop[0]), .p0_word_data (word_data[0]),
+        .p0_hdr_credit (hdr_credit[0]), .p0_data_credit (data_credit[0]), .p0_link_active (link_active[0]), .p0_fifo_credit (fifo_credit[0]), .p0_entry_credit (entry_credit[0]), .p0_skip_risk (skip_risk[0]),
         .p0_grant_valid (grant_valid[0]), .p0_grant_class (grant_class[0]), .p0_word_en (word_en[0]),
         .p0_valid (out_valid[0]), .p0_sop (out_sop[0]), .p0_eop (out_eop[0]), .p0_data (out_data[0]), .p0_src (out_src[0]),
         .p1_req_valid (req_valid[1]), .p1_req_dest (req_dest[1]), .p1_req_words (req_words[1]), .p1_hold (hold[1]),
-        .p1_word_valid (word_valid[1]), .p1_word_sop (word_sop[1]), .p1_word_eop (word_eop[1]), .p1_word_data (word_data[1]),
-        .p1_hdr_credit (hdr_credit[1]), .p1_data_credit (data_credit[1]), .p1_link_active (link_active[1]), .p1_fifo_credit (fifo_credit[1]), .p1_entry_credit (entry_credit[1]),
+        .p1_word_valid (word_valid[1]), .p1_word_skip (word_skip[1]), .p1_word_sop (word_sop[1]), .p1_word_eop (word_eop[1]), .p1_word_data (word_data[1]),
+        .p1_hdr_credit (hdr_credit[1]), .p1_data_credit (data_credit[1]), .p1_link_active (link_active[1]), .p1_fifo_credit (fifo_credit[1]), .p1_entry_credit (entry_credit[1]), .p1_skip_risk (skip_risk[1]),
         .p1_grant_valid (grant_valid[1]), .p1_grant_class (grant_class[1]), .p1_word_en (word_en[1]),
         .p1_valid (out_valid[1]), .p1_sop (out_sop[1]), .p1_eop (out_eop[1]), .p1_data (out_data[1]), .p1_src (out_src[1]),
         .p2_req_valid (req_valid[2]), .p2_req_dest (req_dest[2]), .p2_req_words (req_words[2]), .p2_hold (hold[2]),
-        .p2_word_valid (word_valid[2]), .p2_word_sop (word_sop[2]), .p2_word_eop (word_eop[2]), .p2_word_data (word_data[2]),
-        .p2_hdr_credit (hdr_credit[2]), .p2_data_credit (data_credit[2]), .p2_link_active (link_active[2]), .p2_fifo_credit (fifo_credit[2]), .p2_entry_credit (entry_credit[2]),
+        .p2_word_valid (word_valid[2]), .p2_word_skip (word_skip[2]), .p2_word_sop (word_sop[2]), .p2_word_eop (word_eop[2]), .p2_word_data (word_data[2]),
+        .p2_hdr_credit (hdr_credit[2]), .p2_data_credit (data_credit[2]), .p2_link_active (link_active[2]), .p2_fifo_credit (fifo_credit[2]), .p2_entry_credit (entry_credit[2]), .p2_skip_risk (skip_risk[2]),
         .p2_grant_valid (grant_valid[2]), .p2_grant_class (grant_class[2]), .p2_word_en (word_en[2]),
         .p2_valid (out_valid[2]), .p2_sop (out_sop[2]), .p2_eop (out_eop[2]), .p2_data (out_data[2]), .p2_src (out_src[2]),
         .p3_req_valid (req_valid[3]), .p3_req_dest (req_dest[3]), .p3_req_words (req_words[3]), .p3_hold (hold[3]),
-        .p3_word_valid (word_valid[3]), .p3_word_sop (word_sop[3]), .p3_word_eop (word_eop[3]), .p3_word_data (word_data[3]),
-        .p3_hdr_credit (hdr_credit[3]), .p3_data_credit (data_credit[3]), .p3_link_active (link_active[3]), .p3_fifo_credit (fifo_credit[3]), .p3_entry_credit (entry_credit[3]),
+        .p3_word_valid (word_valid[3]), .p3_word_skip (word_skip[3]), .p3_word_sop (word_sop[3]), .p3_word_eop (word_eop[3]), .p3_word_data (word_data[3]),
+        .p3_hdr_credit (hdr_credit[3]), .p3_data_credit (data_credit[3]), .p3_link_active (link_active[3]), .p3_fifo_credit (fifo_credit[3]), .p3_entry_credit (entry_credit[3]), .p3_skip_risk (skip_risk[3]),
         .p3_grant_valid (grant_valid[3]), .p3_grant_class (grant_class[3]), .p3_word_en (word_en[3]),
         .p3_valid (out_valid[3]), .p3_sop (out_sop[3]), .p3_eop (out_eop[3]), .p3_data (out_data[3]), .p3_src (out_src[3]),
         .fab0_in_valid (lane_valid[0]), .fab0_in_sop (lane_sop[0]), .fab0_in_eop (lane_eop[0]), .fab0_in_class (lane_class[0]), .fab0_in_dest (lane_dest[0]), .fab0_in_data (lane_data[0]), .fab0_in_active (lane_active[0]),
@@ -529,6 +557,11 @@ module psw_switch_tb;
 
     always @(posedge clk)
         lane_events += $countones(evt_lane_tlp);
+
+    int lane_skips = 0;
+
+    always @(posedge clk)
+        lane_skips += dut.lane[0].receiver.word_skip + dut.lane[1].receiver.word_skip + dut.lane[2].receiver.word_skip + dut.lane[3].receiver.word_skip;
 
     // helpers
     int failures = 0;
@@ -599,6 +632,7 @@ module psw_switch_tb;
         int expected;
         int start_count;
         int words_before;
+        int skips_before;
 
         lane_events = 0;
         void'($urandom(7));
@@ -770,6 +804,93 @@ module psw_switch_tb;
         egress3.give(1, 16, 96);
         egress3.give(2, 16, 96);
 
+        // lanes with 33-word posted and completion tlps
+        start_count = delivered_total();
+        for (int n = 0; n < 12; n++) begin
+            lane0.add(n % 3, n % 4, (n % 3 == 1) ? 1 : 33);
+            lane1.add(2, (n + 1) % 4, 33);
+            lane2.add(0, (n + 2) % 4, 33);
+            lane3.add(n % 2 == 0 ? 0 : 2, (n + 3) % 4, (n % 4 == 3) ? 2 : 33);
+        end
+        expected += 48;
+        wait_delivered(expected, 6000);
+        idle(20);
+        check(delivered_total() == expected && model_errors() == 0, $sformatf("lanes: 33-word tlps delivered intact (%0d of 48)", delivered_total() - start_count));
+
+        // skips reported by a port, with the warning always high
+        port1.risk_enable = 1;
+        port1.skip_percent = 30;
+        idle(5);
+        start_count = delivered_total();
+        skips_before = port1.skips;
+        for (int n = 0; n < 60; n++) begin
+            port1.add(n % 3, $urandom_range(0, 3), random_words());
+            port3.add(n % 3, $urandom_range(0, 3), random_words());
+        end
+        expected += 120;
+        wait_delivered(expected, 8000);
+        idle(50);
+        check(delivered_total() == expected && model_errors() == 0 && port1.skips > skips_before, $sformatf("skipped reads: %0d tlps delivered whole and in order after %0d skips", delivered_total() - start_count, port1.skips - skips_before));
+        port1.risk_enable = 0;
+        idle(10);
+        for (int d = 0; d < 4; d++) begin
+            cfg_read(12'h020 + 12'(4 * d), value);
+            check(value == 32'd12, $sformatf("fifo credits of destination %0d read %0d after skips", d, value));
+        end
+
+        // skips at the earliest cycle that the warning allows, with the warning switching often
+        port2.skip_percent = 100;
+        start_count = delivered_total();
+        skips_before = port2.skips;
+        for (int n = 0; n < 80; n++)
+            port2.add(n % 3, n % 4, (n % 5 == 4) ? 9 : 1 + n % 3);
+        expected += 80;
+        words_before = cycle;
+        fork
+            begin
+                while (delivered_total() < expected && cycle - words_before < 4000) begin
+                    port2.risk_enable = ~port2.risk_enable;
+                    idle($urandom_range(1, 6));
+                end
+                port2.risk_enable = 0;
+            end
+            wait_delivered(expected, 4000);
+        join
+        idle(20);
+        check(delivered_total() == expected && model_errors() == 0 && port2.skips > skips_before, $sformatf("warning edges: %0d tlps delivered whole after %0d skips", delivered_total() - start_count, port2.skips - skips_before));
+
+        // the warning alone holds the destination until the word enables are confirmed
+        port0.risk_enable = 1;
+        idle(5);
+        egress1.words_seen = 0;
+        egress1.sops = 0;
+        for (int n = 0; n < 40; n++)
+            port0.add(0, 1, 2);
+        expected += 40;
+        wait_delivered(expected, 2000);
+        idle(20);
+        check(egress1.words_seen == 80 && egress1.sops == 40, $sformatf("one source with the warning high: 80 words in %0d cycles", egress1.last_cycle - egress1.first_cycle + 1));
+        $display("FIGURE warning_two_word_cycles %0d", egress1.last_cycle - egress1.first_cycle + 1);
+        port0.risk_enable = 0;
+        idle(10);
+
+        // lane backlog: a full buffer drains while its sender keeps writing
+        egress0.auto_link = 0;
+        restart_link(0, 0, 0, 0, 0, 0, 0);
+        idle(10);
+        start_count = delivered_total();
+        for (int n = 0; n < 150; n++)
+            lane3.add((n < 6) ? 0 : ((n < 14) ? 2 : n % 3), 0, (n >= 14 && n % 3 == 1) ? 1 : 8);
+        expected += 150;
+        idle(400);
+        egress0.auto_link = 1;
+        egress0.give(0, 16, 96);
+        egress0.give(1, 16, 96);
+        egress0.give(2, 16, 96);
+        wait_delivered(expected, 4000);
+        idle(20);
+        check(delivered_total() == expected && model_errors() == 0, $sformatf("lane backlog drains intact (%0d of 150, %0d lane skips)", delivered_total() - start_count, lane_skips));
+
         // lane cut short by its sender
         egress0.expect_ep = 1;
         lane2.add(0, 0, 5, 0, 0, 2);
@@ -780,6 +901,8 @@ module psw_switch_tb;
         egress0.expect_ep = 0;
 
         check(model_errors() == 0, $sformatf("no model errors (%0d)", model_errors()));
+        $display("FIGURE port_skips %0d", port0.skips + port1.skips + port2.skips + port3.skips);
+        $display("FIGURE lane_skips %0d", lane_skips);
         $display("FIGURE cycles %0d", cycle);
         if (failures == 0)
             $display("BENCH PASS");

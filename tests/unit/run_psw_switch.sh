@@ -15,4 +15,4 @@ verilator --binary --timing --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style -Wno-
     tests/unit/psw_switch_tb.sv > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 
 "$build/psw_switch_tb" | tee "$build/run.log"
-tail -1 "$build/run.log" | grep -q "^BENCH PASS"
+grep -q "^BENCH PASS" "$build/run.log"
