@@ -140,15 +140,19 @@ Every TLP interface is a stream from a sender to a receiver with these signals.
      - receiver
      - bit n pulses to return one data credit of class n
 
-A header credit is one header queue slot and a data credit is one word, header word included. The sender keeps a header and a data credit count for each class, both zero after its reset. It starts a TLP only with one header credit and one data credit for every word of the TLP, and takes them when it sends the header word. On ``link_rx`` the words of one TLP arrive in consecutive cycles, because the port forwards them cut-through. The station's own senders (``link_tx`` and ``fab_out``) may leave a cycle with ``valid`` low between the header word and the last word, where a payload buffer read was skipped, so the link layer and the fabric must accept such a gap. The inbound fabric lanes accept gaps as well, because a lane stores the whole TLP before it requests. ``ready`` never paces words. It is low only while the receiver is in reset, and the sender treats it as the receiver's activity.
+A header credit is one header queue slot and a data credit is one word, header word included. The sender keeps a header and a data credit count for each class, both zero after its reset. The counts hold up to 255 header credits and 4,095 data credits, and a receiver never has more of one class outstanding. It starts a TLP only with one header credit and one data credit for every word of the TLP, and takes them when it sends the header word. On ``link_rx`` the words of one TLP arrive in consecutive cycles, because the port forwards them cut-through. The station's own senders (``link_tx`` and ``fab_out``) may leave a cycle with ``valid`` low between the header word and the last word, where a payload buffer read was skipped, so the link layer and the fabric must accept such a gap. The inbound fabric lanes accept gaps as well, because a lane stores the whole TLP before it requests. ``ready`` never paces words. It is low only while the receiver is in reset, and the sender treats it as the receiver's activity.
 
 Start and loss of activity:
 
 * A receiver returns credits only while the sender's ``active`` is high. After its own reset it owes the sender all of its credits, and returns them one of each kind and class per cycle once ``active`` is high.
-* When ``active`` falls, the receiver takes back every credit that it has returned and that has not been used, and owes them again. If ``active`` falls inside a TLP, the receiver completes that TLP itself with zero words, one a cycle, and the TLP leaves the station with ``ep`` set.
-* When ``ready`` falls, the sender clears its credit counts and sends nothing more. The station's own senders then discard the rest of the TLP in progress and every TLP already accepted for that interface, and return the credits of the station's internal resources that these held.
+* When ``active`` falls, the receiver takes back every credit that it has returned and that has not been used, and owes them again. If ``active`` falls inside a TLP, the receiver completes that TLP itself with zero words, one a cycle, up to the length in its header, and returns no credit until that TLP is complete, even if ``active`` rises again before. The TLP is then handled as a TLP cut short (below).
+* When ``ready`` falls, the sender clears its credit counts and sends nothing more. The station's own senders then discard the rest of the TLP in progress, even if ``ready`` rises again before its end, and every TLP already accepted for that interface, and return the credits of the station's internal resources that these held. For ``link_tx`` these are the egress FIFO words and, for a non-posted request, its tracker entry credit. ``link_tx_ready`` is registered in the port, so ``link_tx_valid`` can still be high in the cycle after the first cycle in which ``link_tx_ready`` is low.
 
 Both ends of a link or lane are normally reset together, but these rules make the result independent of which end leaves reset first.
+
+A TLP on ``link_rx`` is cut short when ``active`` falls inside it, when a cycle inside it has no word, or when its ``eop`` is not on the last word that its ``length`` gives. It is malformed when a ``sop`` arrives inside it. The port keeps the length of the header: it writes a zero word for every missing word, takes the words after an early ``eop`` as payload up to that length, and drops the words after the last one. Count the header word as position 0 and the edge of its link input register as edge 0. A fault at position ``k`` is seen at edge ``k+1``, and the TLP leaves the station with ``ep`` set if that edge is not later than the edge at which the port reads the header word from its ingress buffer, which is edge 4 at the earliest (Latency). Otherwise the header has already left, and the TLP leaves with its header unchanged, its full length and zero words from the fault on. The port marks one TLP of each class at a time, so when a second TLP of a class is cut short before the header of the first has been read, only the second leaves with ``ep`` set.
+
+Every TLP cut short or malformed counts one framing error, except one cut short by the fall of ``active``, and a run of words outside any TLP counts one. A framing error other than the fall of ``active`` can leave the credit counts of the sender and the port apart, and they agree again after the sender next drops ``active``.
 
 Station ports
 -------------
@@ -257,7 +261,7 @@ Each TLP received on ``link{q}_rx`` goes to exactly one destination: a local por
    * - message to the root
      - the upstream port of ``destination_segment``, or the fabric if that is port ``q``
    * - broadcast message from an upstream port
-     - every local port of ``destination_segment`` that is not upstream, one copy at a time in port order, then one copy to the fabric
+     - every local port of ``destination_segment`` that is not upstream, one copy at a time in port order, then one copy to the fabric; every copy is read from the same header queue entry and the same buffered words, which are freed with their credits once, after the fabric copy
    * - broadcast message from a port that is not upstream
      - dropped and counted as a framing error
    * - message terminated at the receiver
@@ -272,7 +276,7 @@ A configuration request of Type 1 that leaves on ``link{p}_tx`` with the bus of 
 Ordering
 --------
 
-At each ingress, a completion or non-posted request never leaves towards a destination before an older posted request from the same ingress to the same destination has been granted, unless it has ``ro`` set or (``ido`` set and a ``requester_id`` different from that posted request's). Posted requests may pass non-posted requests and completions. TLPs of one class from one ingress to one destination keep their order. Nothing is promised between ingresses.
+At each ingress, a completion or non-posted request never leaves towards a destination before an older posted request from the same ingress to the same destination has been granted, unless it has ``ro`` set. At an inbound fabric lane it may also pass when it has ``ido`` set and the posted requests that it passes all have one ``requester_id``, which differs from its own. A port ignores ``ido`` on ``link_rx``, because applying it there would need a requester register and a 16-bit compare for each of the five destinations in every port. Posted requests may pass non-posted requests and completions. TLPs of one class from one ingress to one destination keep their order. Nothing is promised between ingresses.
 
 Cross-segment tracker
 ---------------------
@@ -281,7 +285,7 @@ A request from segment A leaving on ``link{p}_tx`` is crossing when port ``p``'s
 
 A completion received on ``link{p}_rx`` is tracked when its ``requester_id`` equals ``PROXY_ID`` and its ``requester_segment`` equals the segment of port ``p``. Its tag selects an entry. The completion is unexpected when that entry is free, its generation differs from the tag's, or its return port is above 4. Otherwise the completion leaves with the entry's original ``requester_id``, ``requester_segment`` (also as ``destination_segment``) and ``tag`` towards the return port. It is the last completion of its entry when its status is unsuccessful, it carries no data, or its payload bytes (``length`` times 4) are at least the stored remaining count. The last completion frees the entry; any other completion stores the remaining count less its payload bytes.
 
-An entry that is still allocated after two tracker epochs is freed, and a completion that arrives for it later is unexpected. An epoch lasts ``2^EPOCH_SHIFT`` cycles (register ``TRACKER_EPOCH``), and an entry is freed between one and two epochs after its allocation, plus the time that the scan of 256 entries per bank takes on idle cycles. ``EPOCH_SHIFT`` must be set above the hosts' completion timeout.
+An entry that is still allocated after two tracker epochs is freed, its entry credit is returned to the switch, and a completion that arrives for it later is unexpected. An epoch lasts ``2^EPOCH_SHIFT`` cycles (register ``TRACKER_EPOCH``), and an entry is freed between one and two epochs after its allocation, plus the time that the scan of 256 entries per bank takes on idle cycles. ``EPOCH_SHIFT`` must be set above the hosts' completion timeout.
 
 Each port has 512 entries in two banks by tag bit 8. A bank is read by a completion at the first edge after the link input register and is written back at the next edge when the completion is not the last. An allocation takes a bank with a free entry at an edge when that bank is neither read nor written. A completion that frees its entry does not write back, and a completion without data always frees its entry, so a bank is never read and written at the same edge. An allocation waits at the head of the egress FIFO for such an edge.
 
@@ -316,7 +320,7 @@ The switch holds, for each local destination port, a count of the destination li
    * - ``fifo_credit``
      - one egress FIFO word has left the FIFO
    * - ``entry_credit``
-     - one tracker entry credit returned
+     - one tracker entry credit returned, for an entry freed by its last completion or by age, or for a non-posted request that leaves ``link_tx`` without an entry or is discarded
 
 .. list-table:: Switch to port (``xb_`` on ``psw_port``, ``p{n}_`` on ``psw_switch``)
    :header-rows: 1
@@ -462,7 +466,7 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` alone: every ``clk`` register of the station returns to its reset value, including the configuration registers. SRAM contents are kept but are unused until written, because the valid bits are in flops. While ``rst_n`` is asserted and until the ``clk`` domain has left reset, every ``ready`` and ``active`` output is low, no credit is returned, no word is sent, and AXI accesses that need ``clk`` complete with SLVERR.
+``rst_n`` alone: every ``clk`` register of the station returns to its reset value, including the configuration registers. SRAM contents are kept but are unused until written, because the valid bits are in flops. The tracker epoch count restarts, so a completion for a request sent before the reset is unexpected unless an allocation after the reset holds the same entry with the same generation. While ``rst_n`` is asserted and until the ``clk`` domain has left reset, every ``ready`` and ``active`` output is low, no credit is returned, no word is sent, and AXI accesses that need ``clk`` complete with SLVERR.
 
 ``axi_rst_n`` alone: the AXI slave and the interrupt output return to reset (``irq`` low, ``IRQ_ENABLE`` zero, every ready low while asserted). ``IRQ_STATUS`` is held in the ``clk`` domain and is kept. The ``clk`` domain keeps its configuration and its traffic.
 

@@ -60,7 +60,7 @@ always @(*) begin
     end else if (is_table) begin
         local_address = access_address[11] ? 12'h100 : {1'b1, access_address[10:0]};
     end else if (is_port_ctrl) begin
-        local_address = access_write ? {6'b000001, port, 4'b0000} : 12'h000;
+        local_address = access_write ? {8'h01, port, 2'b00} : 12'h000;
     end else if (is_port) begin
         local_address = {7'b0, access_address[4:0]};
     end else begin

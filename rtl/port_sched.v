@@ -92,8 +92,8 @@ reg  [38:0] active_restore;
 reg         fabric_ready;
 reg  [2:0]  fabric_hdr_return;
 reg  [2:0]  fabric_data_return;
-reg  [11:0] fabric_hdr_credits;
-reg  [20:0] fabric_data_credits;
+reg  [23:0] fabric_hdr_credits;
+reg  [35:0] fabric_data_credits;
 
 // hold towards the switch
 reg  [1:0]  hold_count;
@@ -134,7 +134,7 @@ generate
         wire                   head_blocked = first[19] & ((first[25:20] - posted_done) < posted_window);
         wire                   head_fabric = first[14] ? ((first[18:15] & ~copies_done) == 4'd0) & ~copy_requested & ~(active_copy & (active_remaining != 6'd0))
                                                        : (first[9] | first[8]);
-        wire                   credits_ok = (fabric_hdr_credits[4*c+3:4*c] != 4'd0) & (fabric_data_credits[7*c+6:7*c] >= {1'b0, first[5:0]});
+        wire                   credits_ok = (fabric_hdr_credits[8*c+7:8*c] != 8'd0) & (fabric_data_credits[12*c+11:12*c] >= {6'd0, first[5:0]});
 
         assign queue_request[c] = candidate_exists & (slots != 2'd2) & ~candidate[9] & ~candidate[14] & ~candidate[8] & ~candidate_blocked;
         assign bypass_request[c] = entry_valid & (entry_class == c) & ~entry_drop & ~entry_broadcast & ~entry_dest[2]
@@ -324,8 +324,8 @@ always @(posedge clk) begin : fabric_credit_count
         fab_out_active <= 1'b0;
         fabric_hdr_return <= 3'd0;
         fabric_data_return <= 3'd0;
-        fabric_hdr_credits <= 12'd0;
-        fabric_data_credits <= 21'd0;
+        fabric_hdr_credits <= 24'd0;
+        fabric_data_credits <= 36'd0;
     end else begin
         fabric_ready <= fab_out_ready;
         fab_out_active <= 1'b1;
@@ -333,11 +333,11 @@ always @(posedge clk) begin : fabric_credit_count
         fabric_data_return <= fab_out_data_credit;
         for (d = 0; d < 3; d = d + 1) begin
             if (!fabric_ready) begin
-                fabric_hdr_credits[4*d +: 4] <= 4'd0;
-                fabric_data_credits[7*d +: 7] <= 7'd0;
+                fabric_hdr_credits[8*d +: 8] <= 8'd0;
+                fabric_data_credits[12*d +: 12] <= 12'd0;
             end else begin
-                fabric_hdr_credits[4*d +: 4] <= fabric_hdr_credits[4*d +: 4] + {3'd0, fabric_hdr_return[d]} - {3'd0, fabric_take[d]};
-                fabric_data_credits[7*d +: 7] <= fabric_data_credits[7*d +: 7] + {6'd0, fabric_data_return[d]} - (fabric_take[d] ? {1'b0, start_entry[5:0]} : 7'd0);
+                fabric_hdr_credits[8*d +: 8] <= fabric_hdr_credits[8*d +: 8] + {7'd0, fabric_hdr_return[d]} - {7'd0, fabric_take[d]};
+                fabric_data_credits[12*d +: 12] <= fabric_data_credits[12*d +: 12] + {11'd0, fabric_data_return[d]} - (fabric_take[d] ? {6'd0, start_entry[5:0]} : 12'd0);
             end
         end
     end
