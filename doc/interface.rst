@@ -240,7 +240,7 @@ Receive credits of the station
      - ``HDR_QUEUE_DEPTH`` each
      - 48, 16, 64
 
-``HDR_QUEUE_DEPTH`` is 8. The payload buffer of each link and each inbound lane holds 128 words in two banks of 64. A data credit is returned when its word has left the buffer, one credit per word, up to the numbers in the table, so the credits of one class never depend on those held for another. A sender therefore always gets the 33 data credits of a TLP with a 1,024-byte payload in P and CPL once the buffer has drained.
+``HDR_QUEUE_DEPTH`` is 6. The payload buffer of each link and each inbound lane holds 128 words in two banks of 64. A data credit is returned when its word has left the buffer, one credit per word, up to the numbers in the table, so the credits of one class never depend on those held for another. A sender therefore always gets the 33 data credits of a TLP with a 1,024-byte payload in P and CPL once the buffer has drained.
 
 Routing
 -------

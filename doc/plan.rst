@@ -28,7 +28,7 @@ Levels and units
 
 Shared blocks sit behind wrappers: ``sram_256x64`` and ``sram_64x256`` for the macros, ``clock_gate`` for ``ICGx1_ASAP7_75t_R``, ``reset_sync`` for the reset synchronizers, and ``sync_fifo``, ``credit_return`` and ``payload_buffer`` for the queues, credit counters and banked word buffers that ports and lanes have in common.
 
-``HDR_QUEUE_DEPTH`` sets the header queues of every port and lane. It is 8, and the accepted range is 6 to 12. It is chosen once from the first synthesis to bring the station nearest 110,000 placed cells (see Size).
+``HDR_QUEUE_DEPTH`` sets the header queues of every port and lane. It is 6, the lowest of the accepted range of 6 to 12, because the first synthesis put the station far above 110,000 cells at every depth (see Size).
 
 Clocks, resets and modes
 ------------------------
@@ -147,8 +147,8 @@ Credit loops
      - one word per cycle with 4 words to spare
    * - header credit of a link, station part: header accepted, queued, granted, popped, credit register
      - about 6 plus the partner's
-     - ``HDR_QUEUE_DEPTH`` (8) per class
-     - one header every two cycles with a partner loop of up to 10 cycles
+     - ``HDR_QUEUE_DEPTH`` (6) per class
+     - one header every two cycles with a partner loop of up to 6 cycles
    * - data credit of a link, station part: word written, read, released at the end of the TLP, credit register
      - about 6 plus the TLP length
      - 48 (P), 16 (NP), 64 (CPL)

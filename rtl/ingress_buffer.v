@@ -1,5 +1,5 @@
 module ingress_buffer #(
-    parameter HDR_QUEUE_DEPTH = 8
+    parameter HDR_QUEUE_DEPTH = 6
 ) (
     input  wire         clk,
     input  wire         rst_n,

@@ -74,7 +74,7 @@ module psw_port (
     output wire         evt_framing
 );
 
-localparam HDR_QUEUE_DEPTH = 8;
+localparam HDR_QUEUE_DEPTH = 6;
 localparam COUNT_WIDTH = $clog2(HDR_QUEUE_DEPTH + 1);
 
 // The flow stitches the chains, so the RTL ties them low.

@@ -145,7 +145,7 @@ module psw_switch (
     output wire [3:0]   evt_lane_tlp
 );
 
-localparam HDR_QUEUE_DEPTH = 8;
+localparam HDR_QUEUE_DEPTH = 6;
 
 // partition reset
 reg reset_hold;
