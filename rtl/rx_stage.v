@@ -1,5 +1,5 @@
 module rx_stage #(
-    parameter HDR_QUEUE_DEPTH = 8
+    parameter HDR_QUEUE_DEPTH = 6
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -60,10 +60,10 @@ wire        poison_event;
 wire        in_tlp_next;
 
 // input register
-// A sender that drops active inside a TLP stays inactive here until the zero words of that TLP are written, because credits
-// returned earlier would count buffer space that the fill still takes.
 assign segment_field = (link_rx_sop & ~seg_present) ? {port_segment, port_segment} : link_rx_data[79:64];
 
+// A sender that drops active inside a TLP stays inactive here until the zero words of that TLP are written, because credits
+// returned earlier would count buffer space that the fill still takes.
 always @(posedge clk) begin
     if (!rst_n) begin
         input_valid <= 1'b0;

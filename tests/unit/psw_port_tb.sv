@@ -307,8 +307,8 @@ task automatic check_rx_credits(string where);
     int full_data [3];
     full_data = '{48, 16, 64};
     for (int c = 0; c < 3; c++) begin
-        if (rx_hdr_credits[c] != 8)
-            fail($sformatf("%s: sender holds %0d header credits of class %0d, expected 8", where, rx_hdr_credits[c], c));
+        if (rx_hdr_credits[c] != dut.HDR_QUEUE_DEPTH)
+            fail($sformatf("%s: sender holds %0d header credits of class %0d, expected %0d", where, rx_hdr_credits[c], c, dut.HDR_QUEUE_DEPTH));
         if (rx_data_credits[c] != full_data[c])
             fail($sformatf("%s: sender holds %0d data credits of class %0d, expected %0d", where, rx_data_credits[c], c, full_data[c]));
     end
@@ -634,13 +634,13 @@ bit quiet_check = 1'b0;
 
 always @(posedge clk) begin
     if (quiet_check) begin
-        if (link_rx_ready && !rst_n)
-            fail("link_rx_ready high in reset");
-        if (link_rx_hdr_credit != 0 || link_rx_data_credit != 0)
+        if (link_rx_ready !== 1'b0 && !rst_n)
+            fail("link_rx_ready not low in reset");
+        if (link_rx_hdr_credit !== 3'd0 || link_rx_data_credit !== 3'd0)
             fail("link_rx credit while quiet");
-        if (sw_req_valid != 0 || sw_word_valid || fab_out_valid || link_tx_valid)
+        if (sw_req_valid !== 3'd0 || sw_word_valid !== 1'b0 || fab_out_valid !== 1'b0 || link_tx_valid !== 1'b0)
             fail("word or request while quiet");
-        if (sw_entry_credit || sw_fifo_credit || events != 0)
+        if (sw_entry_credit !== 1'b0 || sw_fifo_credit !== 1'b0 || events !== 7'd0)
             fail("credit or event while quiet");
     end
 end
@@ -978,7 +978,8 @@ initial begin
     wait (link_tx_valid && link_tx_sop);
     repeat (4) @(posedge clk);
     link_tx_ready <= 1'b0;
-    repeat (3) @(posedge clk);
+    repeat (2) @(posedge clk);
+    @(negedge clk);
     cut_index = link_words - base_words;
     if (cut_index < 2 || cut_index > 8)
         fail($sformatf("%0d words left after ready fell, expected 2 to 8", cut_index));
@@ -1007,7 +1008,7 @@ initial begin
     link_tx_ready <= 1'b0;
     repeat (2) @(posedge clk);
     link_tx_ready <= 1'b1;
-    repeat (3) @(posedge clk);
+    @(negedge clk);
     cut_index = link_words - base_words;
     if (cut_index < 2 || cut_index > 8)
         fail($sformatf("%0d words left after ready fell, expected 2 to 8", cut_index));

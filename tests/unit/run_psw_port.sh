@@ -5,7 +5,7 @@ build=${BUILD:-${1:-build/unit}/psw_port}
 rtl=${RTL:-rtl}
 mkdir -p "$build"
 
-# Icarus, because Verilator 5.046 stops with an internal fault in V3Subst on port_sched; the kit's clock gate model draws "sorry" notes on its specify block
+# Icarus, so that an unknown value during or after reset fails the quiet checks; the kit's clock gate model draws "sorry" notes on its specify block
 iverilog -g2012 -s psw_port_tb -o "$build/psw_port_tb.vvp" \
     "$rtl"/psw_port.v "$rtl"/rx_stage.v "$rtl"/hdr_decode.v "$rtl"/port_type_decode.v \
     "$rtl"/id_route.v "$rtl"/addr_route.v "$rtl"/ingress_buffer.v "$rtl"/port_sched.v \
