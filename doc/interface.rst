@@ -458,8 +458,10 @@ Where requests meet
      - independent
    * - an AXI access while ``rst_n`` is asserted
      - SLVERR, except ``ID``, ``STATUS``, ``IRQ_STATUS`` and ``IRQ_ENABLE``, which are served
-   * - an AXI access in the first ``axi_clk`` cycle after ``rst_n`` is released
-     - served normally once the ``clk`` domain is out of reset, which ``STATUS`` shows
+   * - an AXI access after ``rst_n`` is released and before ``STATUS`` bit 0 reads 0
+     - SLVERR as above, because the ``clk`` domain leaves reset through its synchronizer some cycles after the pin
+   * - an AXI access in the first ``axi_clk`` cycle after ``STATUS`` bit 0 reads 0
+     - served normally
    * - ``axi_rst_n`` during an access that has reached the ``clk`` domain
      - the access completes in the ``clk`` domain and its response is discarded
 
