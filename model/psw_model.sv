@@ -1,7 +1,9 @@
+`timescale 1ns/1ps
+
 package psw_model_pkg;
 
   localparam int FABRIC = 4;
-  localparam int HDR_QUEUE_DEPTH = 8;
+  localparam int HDR_QUEUE_DEPTH = 6;
   localparam int ENTRIES = 512;
   localparam int FIFO_WORDS = 12;
 
@@ -28,6 +30,54 @@ package psw_model_pkg;
   localparam int COUNT_AGED = 4;
   localparam int COUNT_FABRIC = 5;
   localparam int COUNT_FRAMING = 6;
+
+  // static methods, so that verilator calls them instead of copying them into every caller
+  class tlp_format;
+
+    static function int kind(logic [255:0] header);
+      case (header[7:0])
+        8'h04, 8'h44: return KIND_CONFIG0;
+        8'h05, 8'h45: return KIND_CONFIG1;
+        8'h0A, 8'h4A: return KIND_COMPLETION;
+        default: begin
+          if (header[7:3] == 5'b00110 || header[7:3] == 5'b01110)
+            return KIND_MESSAGE;
+          return KIND_MEMORY;
+        end
+      endcase
+    endfunction
+
+    static function int traffic_class(logic [255:0] header);
+      case (kind(header))
+        KIND_CONFIG0, KIND_CONFIG1: return CLASS_NP;
+        KIND_COMPLETION: return CLASS_CPL;
+        KIND_MESSAGE: return CLASS_P;
+        default: return header[6] ? CLASS_P : CLASS_NP;
+      endcase
+    endfunction
+
+    static function int payload_words(logic [255:0] header);
+      if (!header[6])
+        return 0;
+      return (int'(header[17:8]) + 7) / 8;
+    endfunction
+
+    static function int words(logic [255:0] header);
+      return 1 + payload_words(header);
+    endfunction
+
+    static function logic [255:0] payload_word(logic [31:0] number, int index);
+      logic [255:0] word;
+      logic [31:0] lane;
+      for (int k = 0; k < 8; k++) begin
+        lane = number * 32'h9E3779B1 + 32'(index) * 32'h85EBCA77 + 32'(k) * 32'hC2B2AE3D;
+        lane = lane ^ (lane >> 15);
+        word[32*k +: 32] = lane;
+      end
+      return word;
+    endfunction
+
+  endclass
 
   // header fields
   function automatic logic [7:0] fmt_type(logic [255:0] header);
@@ -75,47 +125,24 @@ package psw_model_pkg;
   endfunction
 
   function automatic int kind(logic [255:0] header);
-    case (header[7:0])
-      8'h04, 8'h44: return KIND_CONFIG0;
-      8'h05, 8'h45: return KIND_CONFIG1;
-      8'h0A, 8'h4A: return KIND_COMPLETION;
-      default: begin
-        if (header[7:3] == 5'b00110 || header[7:3] == 5'b01110)
-          return KIND_MESSAGE;
-        return KIND_MEMORY;
-      end
-    endcase
+    return tlp_format::kind(header);
   endfunction
 
   function automatic int traffic_class(logic [255:0] header);
-    case (kind(header))
-      KIND_CONFIG0, KIND_CONFIG1: return CLASS_NP;
-      KIND_COMPLETION: return CLASS_CPL;
-      KIND_MESSAGE: return CLASS_P;
-      default: return header[6] ? CLASS_P : CLASS_NP;
-    endcase
+    return tlp_format::traffic_class(header);
   endfunction
 
   function automatic int payload_words(logic [255:0] header);
-    if (!header[6])
-      return 0;
-    return (length_dw(header) + 7) / 8;
+    return tlp_format::payload_words(header);
   endfunction
 
   function automatic int words(logic [255:0] header);
-    return 1 + payload_words(header);
+    return tlp_format::words(header);
   endfunction
 
   // payload pattern of word index (1 up) of a TLP
   function automatic logic [255:0] payload_word(logic [31:0] number, int index);
-    logic [255:0] word;
-    logic [31:0] lane;
-    for (int k = 0; k < 8; k++) begin
-      lane = number * 32'h9E3779B1 + 32'(index) * 32'h85EBCA77 + 32'(k) * 32'hC2B2AE3D;
-      lane = lane ^ (lane >> 15);
-      word[32*k +: 32] = lane;
-    end
-    return word;
+    return tlp_format::payload_word(number, index);
   endfunction
 
   class psw_model;
@@ -134,7 +161,7 @@ package psw_model_pkg;
     bit [31:0] counter [4][7];
     bit [31:0] lane_tlps [4];
 
-    // tracker entries by port and tag bits 8:0
+    // tracker entries by port and tag bits 8 to 0
     bit entry_valid [4][ENTRIES];
     bit [13:0] entry_issued_tag [4][ENTRIES];
     bit [15:0] entry_requester_id [4][ENTRIES];
@@ -273,7 +300,7 @@ package psw_model_pkg;
              && requester_segment(header) == segment(q);
     endfunction
 
-    // routing decision for a TLP received on link q; the tracker is not changed
+    // routing of a TLP received on link q, tracker unchanged
     function void route(int q, bit [255:0] raw);
       bit [255:0] header;
       bit [7:0] seg;
@@ -347,7 +374,7 @@ package psw_model_pkg;
       end
     endfunction
 
-    // header expected on link p tx; a crossing request also takes the proxy identity
+    // header expected on link p tx
     function void egress(int p, bit [255:0] header);
       egress_allocates = 0;
       if (kind(header) != KIND_COMPLETION && requester_segment(header) != segment(p)) begin
@@ -381,7 +408,7 @@ package psw_model_pkg;
       return 1;
     endfunction
 
-    // ageing: an entry is surely freed after two epochs and the scan, never before one epoch
+    // an entry is surely freed after two epochs and the scan, and never before one epoch
     function longint epoch_cycles();
       return longint'(1) << epoch_shift;
     endfunction
@@ -402,7 +429,7 @@ package psw_model_pkg;
           end
     endfunction
 
-    // register map; returns 1 for SLVERR
+    // register write, 1 for SLVERR
     function bit write_register(bit [15:0] addr, bit [31:0] data, bit [3:0] strobe, bit clk_in_reset);
       int n;
       if (strobe != 4'hF || addr[1:0] != 0)
@@ -471,7 +498,7 @@ package psw_model_pkg;
       return 1;
     endfunction
 
-    // expected read data; returns 1 for SLVERR
+    // expected read data, 1 for SLVERR
     function bit read_register(bit [15:0] addr, output bit [31:0] data, input bit clk_in_reset);
       int n;
       data = 0;

@@ -17,3 +17,7 @@ sdc = ["constraints/psw_switch_shift.sdc"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tests/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tests/models/fakeram_256x64.v"]

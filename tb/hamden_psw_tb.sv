@@ -1,0 +1,2649 @@
+`timescale 1ns/1ps
+
+module hamden_psw_tb;
+
+  import psw_model_pkg::*;
+
+  localparam logic [15:0] MARKER = 16'hB5A5;
+  localparam int RECEIVE_HDR = HDR_QUEUE_DEPTH;
+  localparam int RECEIVE_DATA [3] = '{48, 16, 64};
+
+  // an asserted reset reaches the flops through the synchronizer and two registers, so outputs are judged idle
+  // from the fourth edge of their clock
+  localparam int RESET_ENTRY_EDGES = 3;
+
+  // constructors are static methods, so that verilator calls them instead of copying them into every caller
+  class tlp_c;
+    logic [255:0] header;
+    int dest;
+    bit cut;
+    bit age_race;
+    longint order;
+
+    static int unsigned random_state = 1;
+    static bit [13:0] next_tag = 0;
+
+    static function int unsigned next_random();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 17;
+      random_state ^= random_state << 5;
+      return random_state;
+    endfunction
+
+    static function string stream_name(int index, bit outbound);
+      string direction;
+      if (index < 4) begin
+        direction = outbound ? "tx" : "rx";
+        return $sformatf("link%0d_%s", index, direction);
+      end
+      direction = outbound ? "out" : "in";
+      return $sformatf("fab%0d_%s", index - 4, direction);
+    endfunction
+    static function tlp_c new_tlp(logic [7:0] fmt, int length, logic [15:0] requester, logic [7:0] requester_seg,
+                                     logic [7:0] destination_seg);
+      tlp_c packet = new;
+      logic [255:0] header = '0;
+      header[7:0] = fmt;
+      header[17:8] = 10'(length);
+      header[20:18] = 3'(next_random());
+      header[47:32] = requester;
+      header[61:48] = next_tag;
+      header[71:64] = requester_seg;
+      header[79:72] = destination_seg;
+      header[127:112] = 16'(next_random());
+      header[207:200] = 8'(next_random());
+      next_tag++;
+      packet.header = header;
+      packet.dest = 0;
+      packet.cut = 0;
+      packet.age_race = 0;
+      return packet;
+    endfunction
+
+    static function tlp_c memory_write(logic [15:0] requester, logic [7:0] requester_seg, logic [7:0] destination_seg,
+                                          logic [63:0] addr, int length);
+      tlp_c packet = new_tlp(8'h60, length, requester, requester_seg, destination_seg);
+      packet.header[191:128] = addr;
+      return packet;
+    endfunction
+
+    static function tlp_c memory_read(logic [15:0] requester, logic [7:0] requester_seg, logic [7:0] destination_seg,
+                                         logic [63:0] addr, int length);
+      tlp_c packet = new_tlp(8'h20, length, requester, requester_seg, destination_seg);
+      packet.header[191:128] = addr;
+      return packet;
+    endfunction
+
+    static function tlp_c config_request(logic [7:0] fmt, logic [15:0] requester, logic [7:0] requester_seg,
+                                            logic [7:0] destination_seg, logic [15:0] target);
+      tlp_c packet = new_tlp(fmt, 1, requester, requester_seg, destination_seg);
+      packet.header[95:80] = target;
+      packet.header[139:128] = 12'(next_random());
+      return packet;
+    endfunction
+
+    static function tlp_c completion(logic [15:0] requester, logic [7:0] requester_seg, logic [13:0] request_tag,
+                                        logic [15:0] completer, logic [2:0] status, int length, int byte_count);
+      tlp_c packet = new_tlp(length > 0 ? 8'h4A : 8'h0A, length, requester, requester_seg, requester_seg);
+      packet.header[61:48] = request_tag;
+      packet.header[95:80] = completer;
+      packet.header[98:96] = status;
+      packet.header[111:100] = 12'(byte_count);
+      return packet;
+    endfunction
+
+    static function tlp_c message(int subfield, int length, logic [15:0] requester, logic [7:0] requester_seg,
+                                     logic [7:0] destination_seg, logic [15:0] target, logic [63:0] addr);
+      tlp_c packet = new_tlp((length > 0 ? 8'h70 : 8'h30) | 8'(subfield), length, requester, requester_seg,
+                             destination_seg);
+      packet.header[95:80] = target;
+      if (subfield == 1)
+        packet.header[191:128] = addr;
+      return packet;
+    endfunction
+  endclass
+
+  // an array of queues indexed by a variable loses push_back, pop_front and delete in verilator 5.046, which
+  // applies them to a stale copy, so every indexed queue of the bench sits in an object of its own
+  class list_c #(type T = int);
+    T items [$];
+
+    function void push(T item);
+      items.push_back(item);
+    endfunction
+
+    function T pop();
+      return items.pop_front();
+    endfunction
+
+    function void remove(int index);
+      items.delete(index);
+    endfunction
+
+    function void clear();
+      items.delete();
+    endfunction
+
+    function int size();
+      return items.size();
+    endfunction
+  endclass
+
+  class expect_c;
+    int serial;
+    int source;
+    int dest;
+    int cls;
+    int words;
+    int cut;
+    int sibling;
+    logic [255:0] header;
+    bit ro;
+    bit ido;
+    bit ep;
+    bit lossable;
+    bit delivered;
+    bit alternative;
+    bit has_other;
+    logic [255:0] other_header;
+    logic [15:0] requester;
+    longint created;
+  endclass
+
+  class release_c;
+    longint due;
+    int cls;
+    int words;
+  endclass
+
+  class axi_access_c;
+    bit write;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    int mode;
+    bit error;
+    logic [31:0] expected;
+    logic [31:0] result;
+    logic [1:0] resp;
+    bit done;
+
+    static axi_access_c queue [$];
+
+    static function axi_access_c post(bit write, logic [15:0] addr, logic [31:0] data, logic [3:0] strobe, int mode);
+      axi_access_c access = new;
+      access.write = write;
+      access.addr = addr;
+      access.data = data;
+      access.strobe = strobe;
+      access.mode = mode;
+      access.done = 0;
+      queue.push_back(access);
+      return access;
+    endfunction
+  endclass
+
+  class response_c;
+    longint due;
+    tlp_c packet;
+  endclass
+
+  // clocks and resets
+  logic clk = 0;
+  logic axi_clk = 0;
+  logic rst_n = 0;
+  logic axi_rst_n = 0;
+  real period_ns = 1.0;
+  longint cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // link rx 0 to 3 and inbound lanes 4 to 7
+  logic in_valid [8];
+  logic in_sop [8];
+  logic in_eop [8];
+  logic [255:0] in_data [8];
+  logic [1:0] in_class [8];
+  logic [1:0] in_dest [8];
+  logic in_active [8];
+  wire in_ready [8];
+  wire [2:0] in_hdr_credit [8];
+  wire [2:0] in_data_credit [8];
+
+  // link tx 0 to 3 and outbound lanes 4 to 7
+  wire out_valid [8];
+  wire out_sop [8];
+  wire out_eop [8];
+  wire [255:0] out_data [8];
+  wire [1:0] out_class [8];
+  wire out_active [8];
+  logic out_ready [8];
+  logic [2:0] out_hdr_credit [8];
+  logic [2:0] out_data_credit [8];
+
+  logic s_axi_awvalid = 0;
+  wire s_axi_awready;
+  logic [15:0] s_axi_awaddr = 0;
+  logic s_axi_wvalid = 0;
+  wire s_axi_wready;
+  logic [31:0] s_axi_wdata = 0;
+  logic [3:0] s_axi_wstrb = 0;
+  wire s_axi_bvalid;
+  logic s_axi_bready = 0;
+  wire [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 0;
+  wire s_axi_arready;
+  logic [15:0] s_axi_araddr = 0;
+  wire s_axi_rvalid;
+  logic s_axi_rready = 0;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+  wire irq;
+  wire [53:0] scan_out;
+
+
+  hamden_psw dut (
+    .clk(clk),
+    .axi_clk(axi_clk),
+    .rst_n(rst_n),
+    .axi_rst_n(axi_rst_n),
+    .link0_rx_valid(in_valid[0]),
+    .link0_rx_sop(in_sop[0]),
+    .link0_rx_eop(in_eop[0]),
+    .link0_rx_data(in_data[0]),
+    .link0_rx_active(in_active[0]),
+    .link0_rx_ready(in_ready[0]),
+    .link0_rx_hdr_credit(in_hdr_credit[0]),
+    .link0_rx_data_credit(in_data_credit[0]),
+    .link0_tx_valid(out_valid[0]),
+    .link0_tx_sop(out_sop[0]),
+    .link0_tx_eop(out_eop[0]),
+    .link0_tx_data(out_data[0]),
+    .link0_tx_active(out_active[0]),
+    .link0_tx_ready(out_ready[0]),
+    .link0_tx_hdr_credit(out_hdr_credit[0]),
+    .link0_tx_data_credit(out_data_credit[0]),
+    .link1_rx_valid(in_valid[1]),
+    .link1_rx_sop(in_sop[1]),
+    .link1_rx_eop(in_eop[1]),
+    .link1_rx_data(in_data[1]),
+    .link1_rx_active(in_active[1]),
+    .link1_rx_ready(in_ready[1]),
+    .link1_rx_hdr_credit(in_hdr_credit[1]),
+    .link1_rx_data_credit(in_data_credit[1]),
+    .link1_tx_valid(out_valid[1]),
+    .link1_tx_sop(out_sop[1]),
+    .link1_tx_eop(out_eop[1]),
+    .link1_tx_data(out_data[1]),
+    .link1_tx_active(out_active[1]),
+    .link1_tx_ready(out_ready[1]),
+    .link1_tx_hdr_credit(out_hdr_credit[1]),
+    .link1_tx_data_credit(out_data_credit[1]),
+    .link2_rx_valid(in_valid[2]),
+    .link2_rx_sop(in_sop[2]),
+    .link2_rx_eop(in_eop[2]),
+    .link2_rx_data(in_data[2]),
+    .link2_rx_active(in_active[2]),
+    .link2_rx_ready(in_ready[2]),
+    .link2_rx_hdr_credit(in_hdr_credit[2]),
+    .link2_rx_data_credit(in_data_credit[2]),
+    .link2_tx_valid(out_valid[2]),
+    .link2_tx_sop(out_sop[2]),
+    .link2_tx_eop(out_eop[2]),
+    .link2_tx_data(out_data[2]),
+    .link2_tx_active(out_active[2]),
+    .link2_tx_ready(out_ready[2]),
+    .link2_tx_hdr_credit(out_hdr_credit[2]),
+    .link2_tx_data_credit(out_data_credit[2]),
+    .link3_rx_valid(in_valid[3]),
+    .link3_rx_sop(in_sop[3]),
+    .link3_rx_eop(in_eop[3]),
+    .link3_rx_data(in_data[3]),
+    .link3_rx_active(in_active[3]),
+    .link3_rx_ready(in_ready[3]),
+    .link3_rx_hdr_credit(in_hdr_credit[3]),
+    .link3_rx_data_credit(in_data_credit[3]),
+    .link3_tx_valid(out_valid[3]),
+    .link3_tx_sop(out_sop[3]),
+    .link3_tx_eop(out_eop[3]),
+    .link3_tx_data(out_data[3]),
+    .link3_tx_active(out_active[3]),
+    .link3_tx_ready(out_ready[3]),
+    .link3_tx_hdr_credit(out_hdr_credit[3]),
+    .link3_tx_data_credit(out_data_credit[3]),
+    .fab0_in_valid(in_valid[4]),
+    .fab0_in_sop(in_sop[4]),
+    .fab0_in_eop(in_eop[4]),
+    .fab0_in_class(in_class[4]),
+    .fab0_in_dest(in_dest[4]),
+    .fab0_in_data(in_data[4]),
+    .fab0_in_active(in_active[4]),
+    .fab0_in_ready(in_ready[4]),
+    .fab0_in_hdr_credit(in_hdr_credit[4]),
+    .fab0_in_data_credit(in_data_credit[4]),
+    .fab0_out_valid(out_valid[4]),
+    .fab0_out_sop(out_sop[4]),
+    .fab0_out_eop(out_eop[4]),
+    .fab0_out_class(out_class[4]),
+    .fab0_out_data(out_data[4]),
+    .fab0_out_active(out_active[4]),
+    .fab0_out_ready(out_ready[4]),
+    .fab0_out_hdr_credit(out_hdr_credit[4]),
+    .fab0_out_data_credit(out_data_credit[4]),
+    .fab1_in_valid(in_valid[5]),
+    .fab1_in_sop(in_sop[5]),
+    .fab1_in_eop(in_eop[5]),
+    .fab1_in_class(in_class[5]),
+    .fab1_in_dest(in_dest[5]),
+    .fab1_in_data(in_data[5]),
+    .fab1_in_active(in_active[5]),
+    .fab1_in_ready(in_ready[5]),
+    .fab1_in_hdr_credit(in_hdr_credit[5]),
+    .fab1_in_data_credit(in_data_credit[5]),
+    .fab1_out_valid(out_valid[5]),
+    .fab1_out_sop(out_sop[5]),
+    .fab1_out_eop(out_eop[5]),
+    .fab1_out_class(out_class[5]),
+    .fab1_out_data(out_data[5]),
+    .fab1_out_active(out_active[5]),
+    .fab1_out_ready(out_ready[5]),
+    .fab1_out_hdr_credit(out_hdr_credit[5]),
+    .fab1_out_data_credit(out_data_credit[5]),
+    .fab2_in_valid(in_valid[6]),
+    .fab2_in_sop(in_sop[6]),
+    .fab2_in_eop(in_eop[6]),
+    .fab2_in_class(in_class[6]),
+    .fab2_in_dest(in_dest[6]),
+    .fab2_in_data(in_data[6]),
+    .fab2_in_active(in_active[6]),
+    .fab2_in_ready(in_ready[6]),
+    .fab2_in_hdr_credit(in_hdr_credit[6]),
+    .fab2_in_data_credit(in_data_credit[6]),
+    .fab2_out_valid(out_valid[6]),
+    .fab2_out_sop(out_sop[6]),
+    .fab2_out_eop(out_eop[6]),
+    .fab2_out_class(out_class[6]),
+    .fab2_out_data(out_data[6]),
+    .fab2_out_active(out_active[6]),
+    .fab2_out_ready(out_ready[6]),
+    .fab2_out_hdr_credit(out_hdr_credit[6]),
+    .fab2_out_data_credit(out_data_credit[6]),
+    .fab3_in_valid(in_valid[7]),
+    .fab3_in_sop(in_sop[7]),
+    .fab3_in_eop(in_eop[7]),
+    .fab3_in_class(in_class[7]),
+    .fab3_in_dest(in_dest[7]),
+    .fab3_in_data(in_data[7]),
+    .fab3_in_active(in_active[7]),
+    .fab3_in_ready(in_ready[7]),
+    .fab3_in_hdr_credit(in_hdr_credit[7]),
+    .fab3_in_data_credit(in_data_credit[7]),
+    .fab3_out_valid(out_valid[7]),
+    .fab3_out_sop(out_sop[7]),
+    .fab3_out_eop(out_eop[7]),
+    .fab3_out_class(out_class[7]),
+    .fab3_out_data(out_data[7]),
+    .fab3_out_active(out_active[7]),
+    .fab3_out_ready(out_ready[7]),
+    .fab3_out_hdr_credit(out_hdr_credit[7]),
+    .fab3_out_data_credit(out_data_credit[7]),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .irq(irq),
+    .scan_en(1'b0),
+    .scan_in(54'd0),
+    .scan_out(scan_out)
+  );
+
+  // run control
+  string test_name = "workload";
+  int errors = 0;
+  longint watchdog_cycles = 60000;
+  psw_model model;
+  psw_model previous;
+  longint config_window_end = -1;
+  bit clk_domain_reset = 1;
+  bit ignore_outputs = 0;
+  int reset_edges = 0;
+  bit reset_reported = 0;
+  bit finished = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20)
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic int unsigned random_next();
+    return tlp_c::next_random();
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  // senders
+  int sender_hdr [8][3];
+  int sender_data [8][3];
+  bit sender_busy [8];
+  tlp_c sender_tlp [8];
+  int sender_index [8];
+  list_c #(tlp_c) sender_queue [8][3];
+  list_c #(tlp_c) sender_incoming [8];
+  int sender_inactive [8];
+  bit sender_paused [8];
+  longint push_order = 0;
+  int next_serial = 1;
+
+  // partners of the station's senders
+  int partner_cap_hdr [8][3];
+  int partner_cap_data [8][3];
+  int partner_occ_hdr [8][3];
+  int partner_occ_data [8][3];
+  int partner_out_hdr [8][3];
+  int partner_out_data [8][3];
+  bit partner_hold [8][3];
+  int partner_delay [8];
+  list_c #(release_c) partner_releases [8];
+  bit receive_busy [8];
+  list_c #(logic [255:0]) receive_words [8];
+  int receive_expect [8];
+  int receive_class [8];
+  longint receive_start [8];
+  longint ready_fell [8];
+  longint lossy_until [8];
+
+  // scoreboard
+  expect_c pending [longint];
+  expect_c race_records [$];
+  bit discarded [8][int];
+  list_c #(expect_c) flow [8][8];
+  int delivered = 0;
+  bit bench_idle = 1;
+  int missing = 0;
+  bit report_missing = 0;
+  int traffic_phase = 0;
+  longint mark_start = -1;
+  longint mark_end = -1;
+
+  // measurement
+  longint words_in [8];
+  longint headers_in [8];
+  longint words_out [8];
+  longint headers_out [8];
+  bit latency_probe = 0;
+  int latency_worst = 0;
+  int latency_last = 0;
+
+  // endpoints behind the links and the fabric
+  bit respond_enable [4];
+  bit respond_hold [4];
+  int respond_delay [4];
+  int respond_split [4];
+  list_c #(response_c) responses [4];
+  list_c #(logic [255:0]) request_log [4];
+  bit fabric_respond [4];
+  int fabric_lane [4];
+  list_c #(response_c) fabric_responses [4];
+
+  function automatic string stream_name(int index, bit outbound);
+    return tlp_c::stream_name(index, outbound);
+  endfunction
+
+  // TLP construction
+  function automatic tlp_c memory_write(logic [15:0] requester, logic [7:0] requester_seg, logic [7:0] destination_seg,
+                                          logic [63:0] addr, int length);
+    return tlp_c::memory_write(requester, requester_seg, destination_seg, addr, length);
+  endfunction
+
+  function automatic tlp_c memory_read(logic [15:0] requester, logic [7:0] requester_seg, logic [7:0] destination_seg,
+                                         logic [63:0] addr, int length);
+    return tlp_c::memory_read(requester, requester_seg, destination_seg, addr, length);
+  endfunction
+
+  function automatic tlp_c config_request(logic [7:0] fmt, logic [15:0] requester, logic [7:0] requester_seg,
+                                            logic [7:0] destination_seg, logic [15:0] target);
+    return tlp_c::config_request(fmt, requester, requester_seg, destination_seg, target);
+  endfunction
+
+  function automatic tlp_c completion(logic [15:0] requester, logic [7:0] requester_seg, logic [13:0] request_tag,
+                                        logic [15:0] completer, logic [2:0] status, int length, int byte_count);
+    return tlp_c::completion(requester, requester_seg, request_tag, completer, status, length, byte_count);
+  endfunction
+
+  function automatic tlp_c message(int subfield, int length, logic [15:0] requester, logic [7:0] requester_seg,
+                                     logic [7:0] destination_seg, logic [15:0] target, logic [63:0] addr);
+    return tlp_c::message(subfield, length, requester, requester_seg, destination_seg, target, addr);
+  endfunction
+
+  // completions of a request as the completer sends them
+  function automatic void answer(logic [255:0] request, int split, logic [15:0] completer, ref tlp_c answers [$]);
+    int remaining;
+    int chunk;
+    answers.delete();
+    if (kind(request) == KIND_CONFIG0 || kind(request) == KIND_CONFIG1) begin
+      if (has_data(request))
+        answers.push_back(completion(requester_id(request), requester_segment(request), tag(request), completer, 0, 0, 0));
+      else
+        answers.push_back(completion(requester_id(request), requester_segment(request), tag(request), completer, 0, 1, 4));
+      return;
+    end
+    remaining = length_dw(request) == 0 ? 1 : length_dw(request);
+    while (remaining > 0) begin
+      chunk = remaining < split ? remaining : split;
+      answers.push_back(completion(requester_id(request), requester_segment(request), tag(request), completer, 0,
+                                   chunk, 4 * remaining));
+      remaining -= chunk;
+    end
+  endfunction
+
+  function automatic void send(int source, tlp_c packet);
+    packet.order = push_order++;
+    sender_incoming[source].push(packet);
+  endfunction
+
+  function automatic void send_lane(int lane, int dest, tlp_c packet);
+    packet.dest = dest;
+    send(4 + lane, packet);
+  endfunction
+
+  function automatic int queued(int source);
+    int total = sender_incoming[source].size() + (sender_busy[source] ? 1 : 0);
+    for (int c = 0; c < 3; c++)
+      total += sender_queue[source][c].size();
+    return total;
+  endfunction
+
+  // scoreboard
+  function automatic longint record_key(int serial_number, int dest);
+    return longint'(serial_number) * 8 + dest;
+  endfunction
+
+  function automatic expect_c add_record(int source, int dest, logic [255:0] header, int cut, bit ep);
+    expect_c record = new;
+    record.serial = int'(serial(header));
+    record.source = source;
+    record.dest = dest;
+    record.cls = traffic_class(header);
+    record.words = words(header);
+    record.cut = cut;
+    record.sibling = -1;
+    record.header = header;
+    record.ro = header[22];
+    record.ido = header[23];
+    record.ep = ep;
+    record.lossable = cycle <= lossy_until[dest];
+    record.alternative = 0;
+    record.has_other = 0;
+    record.requester = requester_id(header);
+    record.created = cycle;
+    if (pending.exists(record_key(record.serial, dest)))
+      fail($sformatf("bench: serial %0d routed twice to %s", record.serial, stream_name(dest, 1)));
+    pending[record_key(record.serial, dest)] = record;
+    flow[source][dest].push(record);
+    return record;
+  endfunction
+
+  function automatic void remove_record(expect_c record);
+    pending.delete(record_key(record.serial, record.dest));
+    for (int i = 0; i < flow[record.source][record.dest].size(); i++)
+      if (flow[record.source][record.dest].items[i] == record) begin
+        flow[record.source][record.dest].remove(i);
+        break;
+      end
+  endfunction
+
+  // a header enters the station on stream source
+  function automatic void accept(int source, tlp_c packet);
+    logic [255:0] header = packet.header;
+    int cut = packet.cut ? 1 : 1000;
+    int dests [$];
+    logic [255:0] routed;
+    expect_c first;
+    expect_c second;
+    int index;
+    bit race;
+    if (source >= 4) begin
+      model.lane_tlps[source - 4]++;
+      void'(add_record(source, packet.dest, header, cut, packet.cut));
+      return;
+    end
+    model.event_count(source, COUNT_RECEIVED);
+    model.age_entries(cycle);
+    race = 0;
+    if (model.tracked(source, model.ingress_header(source, header))) begin
+      index = int'(tag(header) & 14'h1FF);
+      race = model.age_uncertain(source, index, cycle);
+      if (race && !packet.age_race)
+        fail($sformatf("bench: completion for entry %0d of port %0d sent inside its ageing window", index, source));
+    end
+    model.route(source, header);
+    case (model.route_drop)
+      DROP_TERMINATED: model.event_count(source, COUNT_TERMINATED);
+      DROP_FRAMING: model.event_count(source, COUNT_FRAMING);
+      DROP_UNEXPECTED: model.event_count(source, COUNT_UNEXPECTED);
+      default: ;
+    endcase
+    if (model.route_drop != DROP_NONE)
+      return;
+    dests = model.route_dest;
+    routed = model.route_header;
+    if (model.route_tracked)
+      model.complete(source, header);
+    if (cycle <= config_window_end && dests.size() == 1 && !model.route_tracked) begin
+      previous.route(source, header);
+      if (previous.route_drop == DROP_NONE && previous.route_dest.size() == 1
+          && (previous.route_dest[0] != dests[0] || previous.route_header != routed)) begin
+        first = add_record(source, dests[0] == FABRIC ? 4 + source : dests[0], routed, cut, packet.cut);
+        if (previous.route_dest[0] != dests[0]) begin
+          second = add_record(source, previous.route_dest[0] == FABRIC ? 4 + source : previous.route_dest[0],
+                              previous.route_header, cut, packet.cut);
+          first.sibling = second.dest;
+          second.sibling = first.dest;
+          second.alternative = 1;
+        end else begin
+          first.has_other = 1;
+          first.other_header = previous.route_header;
+        end
+        first.alternative = 1;
+        return;
+      end
+    end
+    foreach (dests[i]) begin
+      first = add_record(source, dests[i] == FABRIC ? 4 + source : dests[i], routed, cut, packet.cut);
+      if (race) begin
+        first.lossable = 1;
+        race_records.push_back(first);
+      end
+    end
+  endfunction
+
+  // ido lets a TLP pass only on an inbound lane, and only posted requests of one other requester
+  function automatic void check_order(expect_c record);
+    expect_c older;
+    expect_c lost [$];
+    expect_c passed [$];
+    bit allowed;
+    foreach (flow[record.source][record.dest].items[i]) begin
+      older = flow[record.source][record.dest].items[i];
+      if (older.serial >= record.serial)
+        break;
+      if (older.alternative)
+        continue;
+      if (older.cls == record.cls) begin
+        if (older.lossable)
+          lost.push_back(older);
+        else
+          fail($sformatf("%s: serial %0d (class %0d) from %s overtook serial %0d of the same class",
+                         stream_name(record.dest, 1), record.serial, record.cls, stream_name(record.source, 0),
+                         older.serial));
+      end else if (older.cls == CLASS_P) begin
+        passed.push_back(older);
+      end
+    end
+
+    allowed = record.ro;
+    if (!allowed && record.ido && record.source >= 4 && passed.size() > 0) begin
+      allowed = passed[0].requester != record.requester;
+      foreach (passed[i])
+        if (passed[i].requester != passed[0].requester)
+          allowed = 0;
+    end
+    if (!allowed)
+      foreach (passed[i]) begin
+        if (passed[i].lossable)
+          lost.push_back(passed[i]);
+        else
+          fail($sformatf("%s: serial %0d (class %0d) from %s passed the older posted serial %0d",
+                         stream_name(record.dest, 1), record.serial, record.cls, stream_name(record.source, 0),
+                         passed[i].serial));
+      end
+    foreach (lost[i])
+      remove_record(lost[i]);
+  endfunction
+
+  function automatic void endpoint_request(int port, logic [255:0] header);
+    tlp_c answers [$];
+    response_c response;
+    request_log[port].push(header);
+    if (!respond_enable[port])
+      return;
+    answer(header, respond_split[port], {8'hC0 + 8'(port), 8'h00}, answers);
+    foreach (answers[i]) begin
+      response = new;
+      response.due = cycle + respond_delay[port];
+      response.packet = answers[i];
+      responses[port].push(response);
+    end
+  endfunction
+
+  function automatic void fabric_request(int port, logic [255:0] header);
+    tlp_c answers [$];
+    response_c response;
+    if (!fabric_respond[port])
+      return;
+    answer(header, 8, 16'hF000, answers);
+    foreach (answers[i]) begin
+      response = new;
+      response.due = cycle + 4;
+      response.packet = answers[i];
+      response.packet.dest = port;
+      fabric_responses[port].push(response);
+    end
+  endfunction
+
+  // a whole TLP left the station on stream dest
+  function automatic void output_check(int dest, logic [255:0] received [$]);
+    logic [255:0] header = received[0];
+    logic [255:0] expected;
+    logic [255:0] alternate;
+    logic [255:0] word;
+    bit allocates = 0;
+    bit allocates_alternate = 0;
+    bit matched;
+    expect_c record;
+    longint key;
+    if (header[255:240] != MARKER) begin
+      fail($sformatf("%s: TLP without the bench marker, header %h", stream_name(dest, 1), header));
+      return;
+    end
+    key = record_key(int'(serial(header)), dest);
+    if (discarded[dest].exists(int'(serial(header)))) begin
+      fail($sformatf("%s: serial %0d was cut by the fall of ready and sent again", stream_name(dest, 1),
+                     serial(header)));
+      return;
+    end
+    if (!pending.exists(key)) begin
+      fail($sformatf("%s: serial %0d was not expected here, header %h", stream_name(dest, 1), serial(header), header));
+      return;
+    end
+    record = pending[key];
+    expected = record.header;
+    alternate = record.header;
+    if (dest < 4) begin
+      model.egress(dest, record.header);
+      expected = model.egress_header;
+      allocates = model.egress_allocates;
+      alternate = expected;
+      allocates_alternate = allocates;
+      if (cycle <= config_window_end) begin
+        previous.egress(dest, record.header);
+        alternate = previous.egress_header;
+        allocates_alternate = previous.egress_allocates;
+      end
+    end
+    if (record.ep) begin
+      expected[21] = 1'b1;
+      alternate[21] = 1'b1;
+    end
+    if (allocates)
+      expected[61:48] = header[61:48];
+    if (allocates_alternate)
+      alternate[61:48] = header[61:48];
+    matched = header == expected;
+    if (!matched && header == alternate) begin
+      matched = 1;
+      allocates = allocates_alternate;
+    end
+    if (!matched && record.has_other) begin
+      expected = record.other_header;
+      if (dest < 4) begin
+        model.egress(dest, record.other_header);
+        expected = model.egress_header;
+        allocates = model.egress_allocates;
+      end
+      if (record.ep)
+        expected[21] = 1'b1;
+      if (allocates)
+        expected[61:48] = header[61:48];
+      matched = header == expected;
+    end
+    if (!matched)
+      fail($sformatf("%s: serial %0d header differs\n  seen     %h\n  expected %h", stream_name(dest, 1),
+                     record.serial, header, expected));
+    if (received.size() != record.words)
+      fail($sformatf("%s: serial %0d has %0d words, expected %0d", stream_name(dest, 1), record.serial,
+                     received.size(), record.words));
+    for (int i = 1; i < received.size() && i < record.words; i++) begin
+      word = i >= record.cut ? '0 : payload_word(serial(header), i);
+      if (received[i] != word) begin
+        fail($sformatf("%s: serial %0d payload word %0d differs", stream_name(dest, 1), record.serial, i));
+        break;
+      end
+    end
+    check_order(record);
+    if (allocates && !model.allocate(dest, record.header, header[61:48], record.source < 4 ? record.source : FABRIC,
+                                     cycle))
+      fail(model.fault);
+    if (dest < 4)
+      model.event_count(dest, COUNT_SENT);
+    else
+      model.event_count(dest - 4, COUNT_FABRIC);
+    if (latency_probe && record.cls == CLASS_CPL) begin
+      // the header is driven one edge before the input register takes it, and the output register is seen one
+      // edge after it is loaded
+      latency_last = int'(receive_start[dest] - record.created) - 2;
+      if (latency_last > latency_worst)
+        latency_worst = latency_last;
+    end
+    if (record.cls == CLASS_NP) begin
+      if (dest < 4)
+        endpoint_request(dest, header);
+      else
+        fabric_request(dest - 4, header);
+    end
+    record.delivered = 1;
+    remove_record(record);
+    if (record.sibling >= 0 && pending.exists(record_key(record.serial, record.sibling)))
+      remove_record(pending[record_key(record.serial, record.sibling)]);
+    delivered++;
+  endfunction
+
+  function automatic int unresolved();
+    int total = 0;
+    foreach (pending[key])
+      if (!pending[key].lossable)
+        total++;
+    return total;
+  endfunction
+
+  function automatic void mark_lossy(int dest);
+    foreach (pending[key])
+      if (pending[key].dest == dest)
+        pending[key].lossable = 1;
+    lossy_until[dest] = 64'h7FFF_FFFF_FFFF_FFFF;
+  endfunction
+
+  function automatic void flush_records();
+    pending.delete();
+    for (int s = 0; s < 8; s++)
+      for (int d = 0; d < 8; d++)
+        flow[s][d].clear();
+  endfunction
+
+  // partner of a station sender
+  task automatic receive_word(int d);
+    logic [255:0] word = out_data[d];
+    int cls;
+    int count;
+    release_c entry;
+    words_out[d]++;
+    if (out_sop[d]) begin
+      if (receive_busy[d])
+        fail($sformatf("%s: start of a TLP inside another", stream_name(d, 1)));
+      cls = d < 4 ? traffic_class(word) : int'(out_class[d]);
+      if (cls > 2) begin
+        fail($sformatf("%s: class %0d", stream_name(d, 1), cls));
+        cls = 0;
+      end
+      if (d >= 4 && cls != traffic_class(word))
+        fail($sformatf("%s: class %0d does not match header %h", stream_name(d, 1), cls, word));
+      count = words(word);
+      headers_out[d]++;
+      if (partner_out_hdr[d][cls] < 1 || partner_out_data[d][cls] < count)
+        fail($sformatf("%s: TLP of class %0d and %0d words sent with %0d header and %0d data credits",
+                       stream_name(d, 1), cls, count, partner_out_hdr[d][cls], partner_out_data[d][cls]));
+      partner_out_hdr[d][cls] = partner_out_hdr[d][cls] > 0 ? partner_out_hdr[d][cls] - 1 : 0;
+      partner_out_data[d][cls] = partner_out_data[d][cls] > count ? partner_out_data[d][cls] - count : 0;
+      partner_occ_hdr[d][cls]++;
+      partner_occ_data[d][cls] += count;
+      receive_words[d].clear();
+      receive_words[d].push(word);
+      receive_expect[d] = count;
+      receive_start[d] = cycle;
+      receive_class[d] = cls;
+      receive_busy[d] = 1;
+    end else if (!receive_busy[d]) begin
+      fail($sformatf("%s: word outside a TLP", stream_name(d, 1)));
+      return;
+    end else begin
+      receive_words[d].push(word);
+      if (d >= 4 && int'(out_class[d]) != receive_class[d])
+        fail($sformatf("%s: class changed inside a TLP", stream_name(d, 1)));
+    end
+    if (receive_words[d].size() == receive_expect[d]) begin
+      if (!out_eop[d])
+        fail($sformatf("%s: eop missing on the last word", stream_name(d, 1)));
+      receive_busy[d] = 0;
+      entry = new;
+      entry.due = cycle + partner_delay[d];
+      entry.cls = receive_class[d];
+      entry.words = receive_expect[d];
+      partner_releases[d].push(entry);
+      output_check(d, receive_words[d].items);
+    end else if (out_eop[d]) begin
+      fail($sformatf("%s: eop after %0d of %0d words", stream_name(d, 1), receive_words[d].size(), receive_expect[d]));
+      receive_busy[d] = 0;
+    end
+  endtask
+
+  task automatic receive_step(int d);
+    logic active = out_active[d];
+    logic ready = out_ready[d];
+    logic [2:0] hdr_pulse = 0;
+    logic [2:0] data_pulse = 0;
+    int i;
+    if (!active || !ready) begin
+      for (int c = 0; c < 3; c++) begin
+        partner_out_hdr[d][c] = 0;
+        partner_out_data[d][c] = 0;
+      end
+      if (receive_busy[d] && !ignore_outputs)
+        discarded[d][int'(serial(receive_words[d].items[0]))] = 1;
+      receive_busy[d] = 0;
+    end
+    if (out_valid[d] && !ignore_outputs) begin
+      if (!ready) begin
+        if (cycle > ready_fell[d] + 1)
+          fail($sformatf("%s: word sent while ready is low", stream_name(d, 1)));
+      end else if (!active) begin
+        fail($sformatf("%s: word sent while active is low", stream_name(d, 1)));
+      end else begin
+        receive_word(d);
+      end
+    end else if (ignore_outputs) begin
+      receive_busy[d] = 0;
+    end
+
+    // consume
+    i = 0;
+    while (i < partner_releases[d].size()) begin
+      if (partner_releases[d].items[i].due <= cycle && !partner_hold[d][partner_releases[d].items[i].cls]) begin
+        partner_occ_hdr[d][partner_releases[d].items[i].cls]--;
+        partner_occ_data[d][partner_releases[d].items[i].cls] -= partner_releases[d].items[i].words;
+        partner_releases[d].remove(i);
+      end else begin
+        i++;
+      end
+    end
+
+    // return credits
+    for (int c = 0; c < 3; c++)
+      if (ready && active) begin
+        if (partner_cap_hdr[d][c] - partner_occ_hdr[d][c] - partner_out_hdr[d][c] > 0) begin
+          hdr_pulse[c] = 1;
+          partner_out_hdr[d][c]++;
+        end
+        if (partner_cap_data[d][c] - partner_occ_data[d][c] - partner_out_data[d][c] > 0) begin
+          data_pulse[c] = 1;
+          partner_out_data[d][c]++;
+        end
+      end
+    out_hdr_credit[d] <= hdr_pulse;
+    out_data_credit[d] <= data_pulse;
+  endtask
+
+  // sender into the station
+  task automatic send_step(int s);
+    logic ready = in_ready[s];
+    logic active = in_active[s];
+    tlp_c packet;
+    int choice;
+    longint oldest;
+    int count;
+    while (sender_incoming[s].size() > 0) begin
+      packet = sender_incoming[s].pop();
+      sender_queue[s][traffic_class(packet.header)].push(packet);
+    end
+    for (int c = 0; c < 3; c++) begin
+      if (!ready || !active) begin
+        sender_hdr[s][c] = 0;
+        sender_data[s][c] = 0;
+      end else begin
+        sender_hdr[s][c] += int'(in_hdr_credit[s][c]);
+        sender_data[s][c] += int'(in_data_credit[s][c]);
+        if (sender_hdr[s][c] > RECEIVE_HDR || sender_data[s][c] > RECEIVE_DATA[c]) begin
+          fail($sformatf("%s: class %0d credits reached %0d headers and %0d words", stream_name(s, 0), c,
+                         sender_hdr[s][c], sender_data[s][c]));
+          sender_hdr[s][c] = sender_hdr[s][c] > RECEIVE_HDR ? RECEIVE_HDR : sender_hdr[s][c];
+          sender_data[s][c] = sender_data[s][c] > RECEIVE_DATA[c] ? RECEIVE_DATA[c] : sender_data[s][c];
+        end
+      end
+    end
+    in_valid[s] <= 0;
+    in_sop[s] <= 0;
+    in_eop[s] <= 0;
+    if (sender_inactive[s] > 0) begin
+      sender_inactive[s]--;
+      if (sender_inactive[s] == 0)
+        in_active[s] <= 1;
+      return;
+    end
+    if (!ready) begin
+      sender_busy[s] = 0;
+      return;
+    end
+    if (sender_busy[s]) begin
+      packet = sender_tlp[s];
+      if (packet.cut) begin
+        in_active[s] <= 0;
+        sender_inactive[s] = 12;
+        sender_busy[s] = 0;
+        return;
+      end
+      in_valid[s] <= 1;
+      in_data[s] <= payload_word(serial(packet.header), sender_index[s]);
+      in_eop[s] <= sender_index[s] == words(packet.header) - 1;
+      in_class[s] <= 2'(traffic_class(packet.header));
+      in_dest[s] <= 2'(packet.dest);
+      words_in[s]++;
+      sender_index[s]++;
+      if (sender_index[s] == words(packet.header))
+        sender_busy[s] = 0;
+      return;
+    end
+    if (sender_paused[s] || !active)
+      return;
+    choice = -1;
+    oldest = 0;
+    for (int c = 0; c < 3; c++)
+      if (sender_queue[s][c].size() > 0 && sender_hdr[s][c] >= 1
+          && sender_data[s][c] >= words(sender_queue[s][c].items[0].header)
+          && (choice < 0 || sender_queue[s][c].items[0].order < oldest)) begin
+        choice = c;
+        oldest = sender_queue[s][c].items[0].order;
+      end
+    if (choice < 0)
+      return;
+    packet = sender_queue[s][choice].pop();
+    packet.header[255:240] = MARKER;
+    packet.header[239:208] = next_serial;
+    next_serial++;
+    count = words(packet.header);
+    sender_hdr[s][choice]--;
+    sender_data[s][choice] -= count;
+    in_valid[s] <= 1;
+    in_sop[s] <= 1;
+    in_eop[s] <= count == 1;
+    in_data[s] <= packet.header;
+    in_class[s] <= 2'(choice);
+    in_dest[s] <= 2'(packet.dest);
+    words_in[s]++;
+    headers_in[s]++;
+    sender_tlp[s] = packet;
+    sender_index[s] = 1;
+    sender_busy[s] = count > 1 || packet.cut;
+    accept(s, packet);
+  endtask
+
+  task automatic respond_step();
+    for (int p = 0; p < 4; p++) begin
+      while (responses[p].size() > 0 && !respond_hold[p] && responses[p].items[0].due <= cycle) begin
+        send(p, responses[p].items[0].packet);
+        void'(responses[p].pop());
+      end
+      while (fabric_responses[p].size() > 0 && fabric_responses[p].items[0].due <= cycle) begin
+        send_lane(fabric_lane[p], fabric_responses[p].items[0].packet.dest, fabric_responses[p].items[0].packet);
+        void'(fabric_responses[p].pop());
+      end
+    end
+  endtask
+
+
+  always @(posedge clk) begin
+    for (int d = 0; d < 8; d++)
+      receive_step(d);
+    for (int s = 0; s < 8; s++)
+      send_step(s);
+    respond_step();
+    traffic_step();
+
+    // nothing moves while rst_n holds the station
+    reset_edges = rst_n ? 0 : reset_edges + 1;
+    if (reset_edges > RESET_ENTRY_EDGES && !reset_reported)
+      for (int k = 0; k < 8; k++)
+        if (!reset_reported && (in_ready[k] || in_hdr_credit[k] != 0 || in_data_credit[k] != 0 || out_valid[k]
+                                || out_active[k])) begin
+          fail($sformatf("%s or %s not idle while rst_n is asserted", stream_name(k, 0), stream_name(k, 1)));
+          reset_reported = 1;
+        end
+    if (rst_n)
+      reset_reported = 0;
+
+    if (cycle > watchdog_cycles) begin
+      fail("watchdog expired");
+      finish();
+    end
+    if (errors > 20)
+      finish();
+  end
+
+  task automatic finish();
+    if (finished)
+      return;
+    finished = 1;
+    $display("scoreboard: %0d TLPs delivered and checked", delivered);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // bench processes drive between edges, so the station never samples a value on the edge that set it
+  task automatic settle();
+    #(period_ns * 0.1);
+  endtask
+
+  // one process serves every AXI access, so verilator compiles the handshake once
+  localparam int ACCESS_CHECK = 0;
+  localparam int ACCESS_CONFIG = 1;
+  localparam int ACCESS_RAW = 2;
+
+  bit axi_busy = 0;
+  event axi_kick;
+
+  function automatic axi_access_c axi_post(bit write, logic [15:0] addr, logic [31:0] data, logic [3:0] strobe,
+                                           int mode);
+    -> axi_kick;
+    return axi_access_c::post(write, addr, data, strobe, mode);
+  endfunction
+
+  function automatic void write_check(logic [15:0] addr, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    void'(axi_post(1, addr, data, strobe, ACCESS_CHECK));
+  endfunction
+
+  function automatic void read_check(logic [15:0] addr);
+    void'(axi_post(0, addr, 0, 4'hF, ACCESS_CHECK));
+  endfunction
+
+  // TLPs near a configuration write may be routed by the old or the new settings
+  function automatic void config_write(logic [15:0] addr, logic [31:0] data);
+    void'(axi_post(1, addr, data, 4'hF, ACCESS_CONFIG));
+  endfunction
+
+  task automatic axi_sync();
+    while (axi_access_c::queue.size() > 0 || axi_busy)
+      @(posedge axi_clk);
+  endtask
+
+  task automatic axi_raw_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    axi_access_c access = axi_post(0, addr, 0, 4'hF, ACCESS_RAW);
+    while (!access.done)
+      @(posedge axi_clk);
+    data = access.result;
+    resp = access.resp;
+  endtask
+
+  function automatic void axi_expect(axi_access_c access);
+    if (access.mode == ACCESS_CONFIG) begin
+      previous.copy_config(model);
+      config_window_end = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
+    access.expected = 0;
+    if (access.mode == ACCESS_RAW)
+      access.error = 0;
+    else if (access.write)
+      access.error = model.write_register(access.addr, access.data, access.strobe, clk_domain_reset);
+    else
+      access.error = model.read_register(access.addr, access.expected, clk_domain_reset);
+  endfunction
+
+  function automatic void axi_judge(axi_access_c access);
+    if (access.mode == ACCESS_CONFIG)
+      config_window_end = cycle + 10;
+    if (access.mode == ACCESS_RAW)
+      return;
+    if (access.resp != (access.error ? 2'b10 : 2'b00) || (!access.write && access.result != access.expected))
+      fail($sformatf("AXI %s of 0x%04h (strobe %h) gave %08h resp %0d, expected %08h resp %0d",
+                     access.write ? "write" : "read", access.addr, access.strobe, access.write ? 0 : access.result,
+                     access.resp, access.expected, access.error ? 2 : 0));
+  endfunction
+
+  initial begin
+    axi_access_c access;
+    bit address_done;
+    bit data_done;
+    bit address_taken;
+    bit data_taken;
+    int waited;
+    forever begin
+      if (axi_access_c::queue.size() == 0)
+        @(axi_kick or posedge axi_clk);
+      if (axi_access_c::queue.size() > 0) begin
+        access = axi_access_c::queue[0];
+        axi_busy = 1;
+        settle();
+        axi_expect(access);
+        address_done = 0;
+        data_done = access.write ? 0 : 1;
+        waited = 0;
+        s_axi_awvalid = access.write;
+        s_axi_awaddr = access.addr;
+        s_axi_wvalid = access.write;
+        s_axi_wdata = access.data;
+        s_axi_wstrb = access.strobe;
+        s_axi_bready = access.write;
+        s_axi_arvalid = !access.write;
+        s_axi_araddr = access.addr;
+        s_axi_rready = !access.write;
+        while (!(address_done && data_done) && waited < 3000) begin
+          @(posedge axi_clk);
+          address_taken = access.write ? s_axi_awvalid && s_axi_awready : s_axi_arvalid && s_axi_arready;
+          data_taken = s_axi_wvalid && s_axi_wready;
+          settle();
+          if (address_taken) begin
+            address_done = 1;
+            s_axi_awvalid = 0;
+            s_axi_arvalid = 0;
+          end
+          if (data_taken) begin
+            data_done = 1;
+            s_axi_wvalid = 0;
+          end
+          waited++;
+        end
+        waited = 0;
+        do begin
+          @(posedge axi_clk);
+          access.resp = access.write ? s_axi_bresp : s_axi_rresp;
+          access.result = s_axi_rdata;
+          waited++;
+        end while (!(access.write ? s_axi_bvalid : s_axi_rvalid) && waited < 3000);
+        settle();
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        s_axi_arvalid = 0;
+        s_axi_bready = 0;
+        s_axi_rready = 0;
+        if (waited >= 3000) begin
+          fail($sformatf("AXI access to 0x%04h not completed", access.addr));
+          access.resp = 2'b11;
+        end
+        axi_judge(access);
+        access.done = 1;
+        void'(axi_access_c::queue.pop_front());
+        axi_busy = 0;
+      end
+    end
+  end
+
+  function automatic void set_window(int n, logic [63:0] base, logic [63:0] limit);
+    config_write(16'h0200 + 16'(16 * n), base[31:0]);
+    config_write(16'h0204 + 16'(16 * n), base[63:32]);
+    config_write(16'h0208 + 16'(16 * n), limit[31:0]);
+    config_write(16'h020C + 16'(16 * n), limit[63:32]);
+  endfunction
+
+  function automatic void set_table(int seg, logic [63:0] entry);
+    config_write(16'h1000 + 16'(8 * seg), entry[31:0]);
+    config_write(16'h1004 + 16'(8 * seg), entry[63:32]);
+  endfunction
+
+  function automatic logic [15:0] bus_range(logic [7:0] secondary, logic [7:0] subordinate);
+    return {subordinate, secondary};
+  endfunction
+
+  // host A and a device on ports 0 and 1 in segment 1, host B and a device on ports 2 and 3 in segment 2
+  localparam logic [15:0] HOST_A = 16'h0008;
+  localparam logic [15:0] DEVICE_1 = 16'h1000;
+  localparam logic [15:0] HOST_B = 16'h0010;
+  localparam logic [15:0] DEVICE_3 = 16'h2000;
+  localparam logic [63:0] HOST_MEMORY = 64'h0000_0000_1000_0000;
+  localparam logic [63:0] DEVICE_1_MEMORY = 64'h0000_0010_0000_0000;
+  localparam logic [63:0] DEVICE_3_MEMORY = 64'h0000_0030_0000_0000;
+  localparam logic [63:0] REMOTE_MEMORY = 64'h0000_7000_0000_0000;
+  localparam logic [15:0] NO_BUSES = 16'h00FF;
+
+  function automatic void setup_segments();
+    config_write(16'h0100, 32'h301);
+    config_write(16'h0120, 32'h001);
+    config_write(16'h0140, 32'h302);
+    config_write(16'h0160, 32'h002);
+    for (int n = 0; n < 4; n++)
+      config_write(16'h0104 + 16'(32 * n), {16'd0, 8'hE0 + 8'(n), 8'h00});
+    config_write(16'h0128, 32'h10);
+    config_write(16'h0168, 32'h20);
+    set_window(0, 64'h0, 64'h0000_0000_FFFF_FFFF);
+    set_window(1, DEVICE_1_MEMORY, DEVICE_1_MEMORY + 64'hFFFF_FFFF);
+    set_window(2, 64'h0, 64'h0000_0000_FFFF_FFFF);
+    set_window(3, DEVICE_3_MEMORY, DEVICE_3_MEMORY + 64'hFFFF_FFFF);
+    set_table(1, {NO_BUSES, NO_BUSES, bus_range(8'h10, 8'h1F), bus_range(8'h00, 8'h0F)});
+    set_table(2, {bus_range(8'h20, 8'h2F), bus_range(8'h00, 8'h0F), NO_BUSES, NO_BUSES});
+  endfunction
+
+  // every port in segment 1, none upstream, device n behind port n on bus 0x10 * (n + 1)
+  function automatic logic [15:0] flat_device(int n);
+    return {8'h10 * 8'(n + 1), 8'h00};
+  endfunction
+
+  function automatic logic [63:0] flat_memory(int n);
+    return 64'(n + 1) << 36;
+  endfunction
+
+  function automatic void setup_flat();
+    for (int n = 0; n < 4; n++) begin
+      config_write(16'h0100 + 16'(32 * n), 32'h201);
+      set_window(n, flat_memory(n), flat_memory(n) + 64'hFFFF_FFFF);
+    end
+    set_table(1, {bus_range(8'h40, 8'h4F), bus_range(8'h30, 8'h3F), bus_range(8'h20, 8'h2F), bus_range(8'h10, 8'h1F)});
+  endfunction
+
+  function automatic bit idle();
+    for (int k = 0; k < 8; k++)
+      if (queued(k) > 0 || receive_busy[k])
+        return 0;
+    for (int p = 0; p < 4; p++)
+      if (responses[p].size() > 0 || fabric_responses[p].size() > 0)
+        return 0;
+    return unresolved() == 0;
+  endfunction
+
+  task automatic drain(int limit = 4000);
+    longint start = cycle;
+    @(posedge clk);
+    @(posedge clk);
+    while (!bench_idle && cycle - start < limit)
+      @(posedge clk);
+    if (!bench_idle) begin
+      fail($sformatf("traffic did not drain: %0d TLPs missing", missing));
+      report_missing = 1;
+      @(posedge clk);
+    end
+
+    // TLPs that a partner reset may have discarded get time to come out before they are forgotten
+    start = cycle;
+    while (pending.size() > 0 && cycle - start < 300)
+      @(posedge clk);
+    flush_records();
+    repeat (100)
+      @(posedge clk);
+  endtask
+
+  // at rest every receive credit of the station is back with its sender
+  task automatic check_credits();
+    for (int s = 0; s < 8; s++)
+      for (int c = 0; c < 3; c++)
+        if (in_active[s] && (sender_hdr[s][c] != RECEIVE_HDR || sender_data[s][c] != RECEIVE_DATA[c]))
+          fail($sformatf("%s at rest holds %0d header and %0d data credits of class %0d, expected %0d and %0d",
+                         stream_name(s, 0), sender_hdr[s][c], sender_data[s][c], c, RECEIVE_HDR, RECEIVE_DATA[c]));
+  endtask
+
+  task automatic check_registers();
+    model.age_entries(cycle);
+    for (int n = 0; n < 4; n++)
+      for (int k = 0; k < 7; k++)
+        read_check(16'h0400 + 16'(32 * n + 4 * k));
+    for (int l = 0; l < 4; l++)
+      read_check(16'h0480 + 16'(4 * l));
+    for (int n = 0; n < 4; n++) begin
+      read_check(16'h0500 + 16'(4 * n));
+      read_check(16'h0520 + 16'(4 * n));
+    end
+    read_check(16'h0008);
+    axi_sync();
+    repeat (4)
+      @(posedge axi_clk);
+    if (irq != model.irq())
+      fail($sformatf("irq is %0d, expected %0d", irq, model.irq()));
+  endtask
+
+  task automatic wait_clk_domain();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int tries = 0;
+    do begin
+      axi_raw_read(16'h0004, data, resp);
+      tries++;
+    end while (data[0] && tries < 100);
+    if (data[0] || resp != 0)
+      fail("STATUS still shows the clk domain in reset");
+    clk_domain_reset = 0;
+  endtask
+
+  task automatic partner_defaults();
+    for (int k = 0; k < 8; k++) begin
+      partner_delay[k] = 2;
+      for (int c = 0; c < 3; c++) begin
+        partner_cap_hdr[k][c] = 16;
+        partner_cap_data[k][c] = 96;
+        partner_hold[k][c] = 0;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      respond_enable[p] = 0;
+      respond_hold[p] = 0;
+      respond_delay[p] = 4;
+      respond_split[p] = 16;
+      fabric_respond[p] = 0;
+      fabric_lane[p] = p;
+    end
+  endtask
+
+  task automatic power_on(int late = 0);
+    rst_n = 0;
+    axi_rst_n = 0;
+    clk_domain_reset = 1;
+    for (int k = 0; k < 8; k++) begin
+      in_active[k] = 0;
+      in_valid[k] = 0;
+      in_sop[k] = 0;
+      in_eop[k] = 0;
+      in_data[k] = 0;
+      in_class[k] = 0;
+      in_dest[k] = 0;
+      out_ready[k] = 0;
+      out_hdr_credit[k] = 0;
+      out_data_credit[k] = 0;
+      ready_fell[k] = 0;
+      lossy_until[k] = -1;
+    end
+    repeat (6)
+      @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1;
+    axi_rst_n = 1;
+    for (int k = 0; k < 8; k++)
+      if (late == 0) begin
+        in_active[k] = 1;
+        out_ready[k] = 1;
+      end
+    wait_clk_domain();
+  endtask
+
+  // sustained traffic in the flat configuration from link q to port d, or to the fabric for d = 4. Every TLP has
+  // at least two words, because a source sends one header every two cycles at most
+  function automatic tlp_c flat_tlp(int q, int d, int most_words);
+    logic [15:0] source_id = flat_device(q);
+    logic [63:0] addr = d < 4 ? flat_memory(d) : REMOTE_MEMORY;
+    logic [15:0] target = d < 4 ? flat_device(d) : 16'h8000;
+    int pick = random_range(0, 7);
+    addr[27:5] = 23'(random_next());
+    if (pick < 4)
+      return memory_write(source_id, 1, 1, addr, 8 * random_range(1, most_words - 1));
+    if (pick == 4)
+      return config_request(8'h44, source_id, 1, 1, target);
+    return completion(target | 16'h0008, 1, 14'(random_next()), source_id, 0, 8 * random_range(1, most_words - 1), 0);
+  endfunction
+
+  // sustained traffic from inbound lane l to port l in the flat configuration
+  function automatic tlp_c lane_tlp(int l, int most_words);
+    logic [15:0] source_id = {8'h90 + 8'(l), 8'h00};
+    logic [63:0] addr = flat_memory(l);
+    int pick = random_range(0, 7);
+    addr[27:5] = 23'(random_next());
+    if (pick < 4)
+      return memory_write(source_id, 1, 1, addr, 8 * random_range(1, most_words - 1));
+    if (pick == 4)
+      return config_request(8'h44, source_id, 1, 1, flat_device(l));
+    return completion(flat_device(l) | 16'h0008, 1, 14'(random_next()), source_id, 0,
+                      8 * random_range(1, most_words - 1), 0);
+  endfunction
+
+  // traffic in the segment configuration, crossings and the fabric included
+  function automatic tlp_c mixed_tlp(int s, int most_words);
+    int pick = random_range(0, 7);
+    int length = 8 * random_range(1, most_words - 1);
+    logic [63:0] offset = 64'(random_next() & 32'h0FFF_FFE0);
+    logic [15:0] remote = {8'h90 + 8'(s), 8'h00};
+    if (s == 0 || s == 2) begin
+      logic [7:0] own = s == 0 ? 8'd1 : 8'd2;
+      logic [7:0] other = s == 0 ? 8'd2 : 8'd1;
+      logic [15:0] host = s == 0 ? HOST_A : HOST_B;
+      logic [63:0] device = s == 0 ? DEVICE_1_MEMORY : DEVICE_3_MEMORY;
+      logic [63:0] far_device = s == 0 ? DEVICE_3_MEMORY : DEVICE_1_MEMORY;
+      case (pick)
+        0: return memory_write(host, own, own, device + offset, length);
+        1: return memory_read(host, own, own, device + offset, 32);
+        2: return memory_read(host, own, other, far_device + offset, 16);
+        3: return memory_write(host, own, other, HOST_MEMORY + offset, length);
+        4: return config_request(8'h05, host, own, own, s == 0 ? DEVICE_1 : DEVICE_3);
+        5: return memory_read(host, own, own, REMOTE_MEMORY + offset, 16);
+        6: return message(0, 0, host, own, own, 0, 0);
+        default: return memory_read(host, own, other, HOST_MEMORY + offset, 8);
+      endcase
+    end
+    if (s == 1 || s == 3) begin
+      logic [15:0] device_id = s == 1 ? DEVICE_1 : DEVICE_3;
+      case (pick)
+        0, 1, 2: return memory_write(device_id, 0, 0, HOST_MEMORY + offset, length);
+        3, 4: return memory_read(device_id, 0, 0, HOST_MEMORY + offset, 16);
+        5: return message(0, 8, device_id, 0, 0, 0, 0);
+        default: return memory_write(device_id, 0, 0, REMOTE_MEMORY + offset, 8);
+      endcase
+    end
+    case (pick)
+      0, 1, 2: return memory_write(remote, 3, 1, DEVICE_1_MEMORY + offset, length);
+      3: return memory_read(remote, 3, 2, DEVICE_3_MEMORY + offset, 16);
+      4: return memory_read(remote, 3, 1, HOST_MEMORY + offset, 8);
+      5: return config_request(8'h45, remote, 3, 1, DEVICE_1);
+      default: return completion(HOST_B, 2, 14'(random_next()), remote, 0, length, 0);
+    endcase
+  endfunction
+
+  function automatic int mixed_lane_dest(tlp_c packet);
+    if (kind(packet.header) == KIND_COMPLETION)
+      return 2;
+    if (address(packet.header) >= DEVICE_3_MEMORY)
+      return 3;
+    if (address(packet.header) >= DEVICE_1_MEMORY || kind(packet.header) == KIND_CONFIG1)
+      return 1;
+    return 0;
+  endfunction
+
+  function automatic void offer(int phase, int s);
+    tlp_c packet;
+    case (phase)
+      1: if (s < 4) send(s, flat_tlp(s, (s + 1) % 4, 33));
+      2: if (s < 4) send(s, memory_write(flat_device(s), 1, 1, flat_memory((s + 1) % 4) + 64'(32 * random_range(0, 999)), 8));
+      3: begin
+        if (s < 4)
+          send(s, flat_tlp(s, 4, 33));
+        else
+          send_lane(s - 4, s - 4, lane_tlp(s - 4, 33));
+      end
+      5: begin
+        if (s == 0 || s == 2)
+          send(s, memory_write(flat_device(s), 1, 1, flat_memory((s + 1) % 4), 256));
+        else if (s < 4)
+          send(s, completion(flat_device((s + 1) % 4) | 16'h0008, 1, 14'(random_next()), flat_device(s), 0, 256, 0));
+        else
+          send_lane(s - 4, s - 4, memory_write({8'h90 + 8'(s - 4), 8'h00}, 1, 1, flat_memory(s - 4), 256));
+      end
+      default: begin
+        packet = mixed_tlp(s, 9);
+        if (s < 4)
+          send(s, packet);
+        else
+          send_lane(s - 4, mixed_lane_dest(packet), packet);
+      end
+    endcase
+  endfunction
+
+  // every sender kept busy, rates taken between two marks
+  real phase_words [8];
+  real phase_headers [8];
+  longint start_in [8];
+  longint start_out [8];
+  longint start_headers_in [8];
+  longint start_headers_out [8];
+
+  function automatic void traffic_step();
+    if (cycle == mark_start)
+      for (int k = 0; k < 8; k++) begin
+        start_in[k] = words_in[k];
+        start_out[k] = words_out[k];
+        start_headers_in[k] = headers_in[k];
+        start_headers_out[k] = headers_out[k];
+      end
+    if (cycle == mark_end)
+      for (int k = 0; k < 4; k++) begin
+        phase_words[k] = real'(words_in[k] - start_in[k]) / real'(mark_end - mark_start);
+        phase_words[4 + k] = real'(words_out[k] - start_out[k]) / real'(mark_end - mark_start);
+        phase_headers[k] = real'(headers_in[k] - start_headers_in[k]) / real'(mark_end - mark_start);
+        phase_headers[4 + k] = real'(headers_out[k] - start_headers_out[k]) / real'(mark_end - mark_start);
+      end
+    // a deep queue keeps a TLP of every class ready, so a class out of credits never idles the sender
+    if (traffic_phase != 0)
+      for (int s = 0; s < 8; s++)
+        if (queued(s) < 12)
+          offer(traffic_phase, s);
+    missing = unresolved();
+    bench_idle = idle();
+    if (report_missing) begin
+      report_missing = 0;
+      foreach (pending[key])
+        if (!pending[key].lossable) begin
+          $display("  missing serial %0d from %s to %s, class %0d, header %h", pending[key].serial,
+                   stream_name(pending[key].source, 0), stream_name(pending[key].dest, 1), pending[key].cls,
+                   pending[key].header);
+          break;
+        end
+    end
+  endfunction
+
+  task automatic run_traffic(int phase, int length, int first_mark = -1, int last_mark = -1);
+    mark_start = first_mark < 0 ? -1 : cycle + first_mark;
+    mark_end = last_mark < 0 ? -1 : cycle + last_mark;
+    traffic_phase = phase;
+    repeat (length)
+      @(posedge clk);
+    traffic_phase = 0;
+  endtask
+
+  function automatic real least(real values [8]);
+    real result = values[0];
+    for (int k = 1; k < 8; k++)
+      if (values[k] < result)
+        result = values[k];
+    return result;
+  endfunction
+
+  task automatic show_rates(string label, real values [8]);
+    $display("%s: rx %.3f %.3f %.3f %.3f  tx %.3f %.3f %.3f %.3f", label, values[0], values[1], values[2], values[3],
+             values[4], values[5], values[6], values[7]);
+  endtask
+
+  task automatic enable_responders();
+    for (int p = 0; p < 4; p++) begin
+      respond_enable[p] = 1;
+      fabric_respond[p] = 1;
+    end
+  endtask
+
+  task automatic test_workload();
+    real sustained;
+    real two_word;
+    setup_flat();
+    axi_sync();
+
+    // links in a ring
+    run_traffic(1, 1300, 300, 1200);
+    show_rates("ring words per cycle", phase_words);
+    sustained = least(phase_words);
+    drain();
+
+    // two-word TLPs in a ring
+    run_traffic(2, 700, 200, 600);
+    show_rates("two-word headers per cycle", phase_headers);
+    two_word = least(phase_headers);
+    drain();
+
+    // lanes into the links, links out to the fabric
+    run_traffic(3, 1100, 300, 1000);
+    show_rates("fabric words per cycle", phase_words);
+    if (least(phase_words) < sustained)
+      sustained = least(phase_words);
+    drain();
+    check_credits();
+    check_registers();
+
+    // one class of 33-word TLPs on each link and lane
+    run_traffic(5, 1100, 300, 1000);
+    show_rates("33-word words per cycle", phase_words);
+    if (least(phase_words) < sustained)
+      sustained = least(phase_words);
+    drain();
+    check_credits();
+
+    // every kind of traffic with crossings and answers
+    setup_segments();
+    axi_sync();
+    enable_responders();
+    run_traffic(4, 1500);
+    for (int p = 0; p < 4; p++)
+      fabric_respond[p] = 0;
+    drain(6000);
+    check_credits();
+    check_registers();
+    $display("FIGURE words_per_cycle %.3f", sustained);
+    $display("FIGURE headers_per_cycle %.3f", two_word);
+  endtask
+
+  task automatic wait_delivered(int limit = 400);
+    longint start = cycle;
+    @(posedge clk);
+    @(posedge clk);
+    while (!bench_idle && cycle - start < limit)
+      @(posedge clk);
+    if (!bench_idle)
+      fail($sformatf("%0d TLPs not delivered within %0d cycles", missing, limit));
+    repeat (20)
+      @(posedge clk);
+  endtask
+
+  // one completion on an idle station
+  task automatic measure_completion(string label, int source, tlp_c packet, bit counted = 1);
+    repeat (40)
+      @(posedge clk);
+    latency_probe = 1;
+    latency_last = -1;
+    send(source, packet);
+    wait_delivered();
+    latency_probe = 0;
+    $display("latency %-40s %0d cycles", label, latency_last);
+    if (latency_last > 12)
+      fail($sformatf("completion latency %0d cycles for %s", latency_last, label));
+    if (counted && latency_last > latency_worst)
+      latency_worst = latency_last;
+  endtask
+
+  task automatic crossing_read(int source, tlp_c request, int completer_port);
+    int logged = request_log[completer_port].size();
+    send(source, request);
+    wait_delivered();
+    if (request_log[completer_port].size() == logged)
+      fail($sformatf("read from %s did not reach link%0d_tx", stream_name(source, 0), completer_port));
+  endtask
+
+  function automatic tlp_c answer_last(int port, int length);
+    logic [255:0] request = request_log[port].items[request_log[port].size() - 1];
+    return completion(requester_id(request), requester_segment(request), tag(request), {8'hC0 + 8'(port), 8'h00}, 0,
+                      length, 4 * length_dw(request));
+  endfunction
+
+  task automatic test_latency();
+    setup_segments();
+    axi_sync();
+    latency_worst = 0;
+
+    // untracked
+    measure_completion("untracked link1 to link0", 1, completion(HOST_A, 1, 14'h11, DEVICE_1, 0, 8, 32));
+    measure_completion("untracked link1 to link0 without data", 1, completion(HOST_A, 1, 14'h12, DEVICE_1, 0, 0, 0));
+    measure_completion("untracked link3 to link2", 3, completion(HOST_B, 2, 14'h13, DEVICE_3, 0, 8, 32));
+    measure_completion("untracked link0 to link3", 0, completion(DEVICE_3, 2, 14'h14, HOST_A, 0, 8, 32));
+    measure_completion("untracked link2 to link1", 2, completion(DEVICE_1, 1, 14'h15, HOST_B, 0, 64, 256));
+
+    // tracked
+    crossing_read(0, memory_read(HOST_A, 1, 2, DEVICE_3_MEMORY, 8), 3);
+    measure_completion("tracked link3 to link0", 3, answer_last(3, 8));
+    crossing_read(2, memory_read(HOST_B, 2, 1, DEVICE_1_MEMORY, 8), 1);
+    measure_completion("tracked link1 to link2", 1, answer_last(1, 8));
+    crossing_read(0, memory_read(HOST_A, 1, 2, HOST_MEMORY, 8), 2);
+    measure_completion("tracked link2 to link0", 2, answer_last(2, 8));
+    crossing_read(2, memory_read(HOST_B, 2, 1, HOST_MEMORY, 16), 0);
+    measure_completion("tracked link0 to link2 without data", 0, answer_last(0, 0));
+
+    // to the fabric, not part of the figure
+    send_lane(1, 3, memory_read(16'h9100, 3, 2, DEVICE_3_MEMORY, 8));
+    wait_delivered();
+    measure_completion("tracked link3 to fab3_out", 3, answer_last(3, 8), 0);
+
+    drain();
+    check_credits();
+    check_registers();
+    $display("FIGURE cpl_latency_cycles %0d", latency_worst);
+  endtask
+
+  function automatic logic [255:0] last_request(int port, int back = 0);
+    return request_log[port].items[request_log[port].size() - 1 - back];
+  endfunction
+
+  function automatic tlp_c answer_request(logic [255:0] request, logic [2:0] status, int length);
+    return completion(requester_id(request), requester_segment(request), tag(request), DEVICE_3, status, length,
+                      4 * length_dw(request));
+  endfunction
+
+  // an aged entry allocated again must not take the completion of its first request
+  task automatic late_completion_after_reuse();
+    logic [255:0] old;
+    logic [255:0] fresh;
+    int tries = 0;
+    config_write(16'h0010, 32'd8);
+    axi_sync();
+    crossing_read(0, memory_read(HOST_A, 1, 2, DEVICE_3_MEMORY, 8), 3);
+    old = last_request(3);
+    repeat (2 * 256 + 700)
+      @(posedge clk);
+    model.age_entries(cycle);
+
+    do begin
+      crossing_read(0, memory_read(HOST_A, 1, 2, DEVICE_3_MEMORY + 64'(64 * tries), 8), 3);
+      fresh = last_request(3);
+      tries++;
+      if (tag(fresh)[8:0] != tag(old)[8:0]) begin
+        send(3, answer_request(fresh, 0, 8));
+        wait_delivered();
+      end
+    end while (tag(fresh)[8:0] != tag(old)[8:0] && tries < 40);
+    if (tag(fresh)[8:0] != tag(old)[8:0]) begin
+      fail($sformatf("late completion case not reached: entry %0d not allocated again in %0d reads", tag(old)[8:0],
+                     tries));
+      return;
+    end
+
+    send(3, answer_request(old, 0, 8));
+    wait_delivered();
+    send(3, answer_request(fresh, 0, 8));
+    wait_delivered();
+  endtask
+
+  // completions without data for two entries of one bank on consecutive cycles
+  task automatic back_to_back_in_bank();
+    logic [255:0] first;
+    logic [255:0] second;
+    int found = -1;
+    int sent = 0;
+    config_write(16'h0010, 32'd24);
+    axi_sync();
+    while (found < 0 && sent < 8) begin
+      crossing_read(0, memory_read(HOST_A, 1, 2, DEVICE_3_MEMORY + 64'(64 * sent), 8), 3);
+      sent++;
+      for (int i = 1; i < sent && found < 0; i++)
+        if (tag(last_request(3))[8] == tag(last_request(3, i))[8])
+          found = i;
+    end
+    if (found < 0) begin
+      fail("back-to-back case not reached: no two reads in one tracker bank");
+      return;
+    end
+
+    first = last_request(3, found);
+    second = last_request(3);
+    send(3, answer_request(first, 0, 0));
+    send(3, answer_request(second, 3'd1, 0));
+    wait_delivered();
+
+    for (int i = 1; i < sent; i++)
+      if (i != found) begin
+        send(3, answer_request(last_request(3, i), 0, 8));
+        wait_delivered();
+      end
+    read_check(16'h050C);
+    axi_sync();
+  endtask
+
+  // completions swept across the cycle in which the age scan frees their entries; either outcome is allowed, but
+  // an entry is freed once, and a dropped completion counts as unexpected and as aged
+  task automatic completions_at_age_limit();
+    tlp_c packet;
+    int dropped = 0;
+    race_records.delete();
+    config_write(16'h0010, 32'd4);
+    axi_sync();
+    for (int round = 0; round < 12; round++) begin
+      for (int i = 0; i < 4; i++)
+        send(0, memory_read(HOST_A, 1, 2, DEVICE_3_MEMORY + 64'(64 * i), 8));
+      wait_delivered();
+      repeat (4 + 9 * round)
+        @(posedge clk);
+      for (int i = 0; i < 4; i++) begin
+        packet = answer_request(last_request(3, i), 0, 8);
+        packet.age_race = 1;
+        send(3, packet);
+      end
+      repeat (60)
+        @(posedge clk);
+    end
+    repeat (400)
+      @(posedge clk);
+
+    foreach (race_records[i])
+      if (!race_records[i].delivered) begin
+        remove_record(race_records[i]);
+        dropped++;
+        model.event_count(3, COUNT_UNEXPECTED);
+        model.event_count(3, COUNT_AGED);
+      end
+    $display("age limit: %0d of %0d completions dropped as unexpected", dropped, race_records.size());
+    race_records.delete();
+
+    config_write(16'h0010, 32'd24);
+    read_check(16'h050C);
+    read_check(16'h0408 + 16'h0060);
+    read_check(16'h0410 + 16'h0060);
+    axi_sync();
+  endtask
+
+  task automatic test_tracker();
+    int issued [4];
+    longint start;
+    logic [255:0] request;
+    tlp_c packet;
+    setup_segments();
+    axi_sync();
+    config_write(16'h000C, 32'hFFFF);
+    axi_sync();
+
+    // two hosts read each other's memory until both trackers are full
+    respond_enable[0] = 1;
+    respond_enable[2] = 1;
+    respond_hold[0] = 1;
+    respond_hold[2] = 1;
+    respond_delay[0] = 0;
+    respond_delay[2] = 0;
+    respond_split[0] = 8;
+    respond_split[2] = 8;
+    issued[0] = 0;
+    issued[2] = 0;
+    start = cycle;
+    while ((model.entry_count[0] < ENTRIES || model.entry_count[2] < ENTRIES) && cycle - start < 4000) begin
+      @(posedge clk);
+      if (queued(0) < 6 && issued[0] < ENTRIES + 20) begin
+        send(0, memory_read(HOST_A, 1, 2, HOST_MEMORY + 64'(64 * issued[0]), 16));
+        issued[0]++;
+      end
+      if (queued(2) < 6 && issued[2] < ENTRIES + 20) begin
+        send(2, memory_read(HOST_B, 2, 1, HOST_MEMORY + 64'(64 * issued[2]), 16));
+        issued[2]++;
+      end
+    end
+    if (model.entry_count[0] < ENTRIES || model.entry_count[2] < ENTRIES)
+      fail($sformatf("trackers did not fill: %0d and %0d entries", model.entry_count[0], model.entry_count[2]));
+    repeat (200)
+      @(posedge clk);
+    read_check(16'h0500);
+    read_check(16'h0508);
+    axi_sync();
+
+    // answers in split completions of one word, one header every two cycles
+    respond_hold[0] = 0;
+    respond_hold[2] = 0;
+    drain(10000);
+    respond_enable[0] = 0;
+    respond_enable[2] = 0;
+    read_check(16'h0500);
+    read_check(16'h0508);
+    axi_sync();
+
+    // unexpected for a free entry and a wrong generation
+    send(0, completion(16'hE000, 1, 14'h0005, HOST_A, 0, 8, 32));
+    crossing_read(0, memory_read(HOST_A, 1, 2, HOST_MEMORY, 16), 2);
+    request = request_log[2].items[request_log[2].size() - 1];
+    send(2, completion(requester_id(request), requester_segment(request), tag(request) ^ 14'h0200, HOST_B, 0, 16, 64));
+    wait_delivered();
+    send(2, completion(requester_id(request), requester_segment(request), tag(request), HOST_B, 0, 8, 64));
+    send(2, completion(requester_id(request), requester_segment(request), tag(request), HOST_B, 0, 8, 32));
+    send(2, completion(requester_id(request), requester_segment(request), tag(request), HOST_B, 0, 8, 32));
+    wait_delivered();
+
+    // unsuccessful completion ends its entry
+    crossing_read(0, memory_read(HOST_A, 1, 2, DEVICE_3_MEMORY, 32), 3);
+    request = request_log[3].items[request_log[3].size() - 1];
+    send(3, completion(requester_id(request), requester_segment(request), tag(request), DEVICE_3, 3'd1, 8, 128));
+    send(3, completion(requester_id(request), requester_segment(request), tag(request), DEVICE_3, 0, 8, 96));
+    wait_delivered();
+
+    // completion without data ends its entry
+    crossing_read(0, memory_read(HOST_A, 1, 2, DEVICE_3_MEMORY, 32), 3);
+    request = request_log[3].items[request_log[3].size() - 1];
+    send(3, completion(requester_id(request), requester_segment(request), tag(request), DEVICE_3, 0, 0, 0));
+    send(3, completion(requester_id(request), requester_segment(request), tag(request), DEVICE_3, 0, 8, 128));
+    wait_delivered();
+
+    // configuration write across segments, converted to Type 0
+    crossing_read(0, config_request(8'h45, HOST_A, 1, 2, DEVICE_3), 3);
+    request = request_log[3].items[request_log[3].size() - 1];
+    send(3, completion(requester_id(request), requester_segment(request), tag(request), DEVICE_3, 0, 0, 0));
+    wait_delivered();
+
+    // split completions of one read at the header rate from two completers
+    respond_enable[1] = 1;
+    respond_enable[3] = 1;
+    respond_delay[1] = 0;
+    respond_delay[3] = 0;
+    respond_split[1] = 8;
+    respond_split[3] = 8;
+    for (int i = 0; i < 24; i++) begin
+      send(0, memory_read(HOST_A, 1, 2, DEVICE_3_MEMORY + 64'(256 * i), 64));
+      send(2, memory_read(HOST_B, 2, 1, DEVICE_1_MEMORY + 64'(256 * i), 64));
+    end
+    drain();
+    respond_enable[1] = 0;
+    respond_enable[3] = 0;
+
+    // ageing with a short epoch
+    config_write(16'h0010, 32'd6);
+    axi_sync();
+    repeat (300)
+      @(posedge clk);
+    crossing_read(0, memory_read(HOST_A, 1, 2, DEVICE_3_MEMORY, 8), 3);
+    repeat (20)
+      @(posedge clk);
+    send(3, answer_last(3, 8));
+    wait_delivered();
+    for (int i = 0; i < 3; i++)
+      crossing_read(0, memory_read(HOST_A, 1, 2, DEVICE_3_MEMORY + 64'(64 * i), 8), 3);
+    repeat (2 * 64 + 700)
+      @(posedge clk);
+    model.age_entries(cycle);
+    read_check(16'h050C);
+    axi_sync();
+    for (int i = 0; i < 3; i++) begin
+      request = request_log[3].items[request_log[3].size() - 1 - i];
+      send(3, completion(requester_id(request), requester_segment(request), tag(request), DEVICE_3, 0, 8, 32));
+    end
+    wait_delivered();
+    late_completion_after_reuse();
+    back_to_back_in_bank();
+    completions_at_age_limit();
+    config_write(16'h0010, 32'd24);
+    axi_sync();
+
+    drain();
+    check_credits();
+    check_registers();
+  endtask
+
+  task automatic test_ordering();
+    tlp_c packet;
+    int stuck;
+    partner_cap_hdr[1][CLASS_P] = 1;
+    partner_hold[1][CLASS_P] = 1;
+    partner_cap_hdr[4][CLASS_P] = 1;
+    partner_hold[4][CLASS_P] = 1;
+    power_on();
+    setup_segments();
+    axi_sync();
+
+    // second write from link0 waits for a posted credit of port 1
+    send(0, memory_write(HOST_A, 1, 1, DEVICE_1_MEMORY, 16));
+    wait_delivered();
+    send(0, memory_write(HOST_A, 1, 1, DEVICE_1_MEMORY + 64'h40, 16));
+    send(0, memory_read(HOST_A, 1, 1, DEVICE_1_MEMORY + 64'h40, 16));
+    send(0, completion(DEVICE_1, 1, 14'h21, HOST_A, 0, 8, 32));
+    packet = memory_read(HOST_A | 16'h0001, 1, 1, DEVICE_1_MEMORY, 16);
+    packet.header[23] = 1;
+    send(0, packet);
+    packet = memory_read(HOST_A, 1, 1, DEVICE_1_MEMORY, 16);
+    packet.header[23] = 1;
+    send(0, packet);
+    packet = completion(DEVICE_1, 1, 14'h22, HOST_A, 0, 8, 32);
+    packet.header[22] = 1;
+    send(0, packet);
+
+    // lane 2 to port 1, where ido may pass writes of one other requester
+    send_lane(2, 1, memory_write(16'h9200, 1, 1, DEVICE_1_MEMORY, 8));
+    send_lane(2, 1, memory_read(16'h9200, 1, 1, DEVICE_1_MEMORY, 8));
+    send_lane(2, 1, completion(DEVICE_1, 1, 14'h23, 16'h9200, 0, 8, 32));
+    packet = memory_read(16'h9201, 1, 1, DEVICE_1_MEMORY, 8);
+    packet.header[23] = 1;
+    send_lane(2, 1, packet);
+    packet = memory_read(16'h9200, 1, 1, DEVICE_1_MEMORY, 8);
+    packet.header[23] = 1;
+    send_lane(2, 1, packet);
+    send_lane(2, 1, memory_write(16'h9202, 1, 1, DEVICE_1_MEMORY, 8));
+    packet = completion(DEVICE_1, 1, 14'h25, 16'h9203, 0, 8, 32);
+    packet.header[23] = 1;
+    send_lane(2, 1, packet);
+
+    // link0 to the fabric, whose lane has one posted credit
+    send(0, memory_write(HOST_A, 1, 1, REMOTE_MEMORY, 8));
+    send(0, memory_write(HOST_A, 1, 1, REMOTE_MEMORY + 64'h40, 8));
+    send(0, memory_read(HOST_A, 1, 1, REMOTE_MEMORY, 8));
+    send(0, completion(16'h7000, 1, 14'h24, HOST_A, 0, 8, 32));
+    repeat (400)
+      @(posedge clk);
+    stuck = missing;
+    $display("ordering: %0d TLPs waiting behind posted writes without credit", stuck);
+    if (stuck < 8)
+      fail($sformatf("only %0d TLPs held back behind the stalled posted writes", stuck));
+
+    // credits return
+    partner_cap_hdr[1][CLASS_P] = 16;
+    partner_hold[1][CLASS_P] = 0;
+    partner_cap_hdr[4][CLASS_P] = 16;
+    partner_hold[4][CLASS_P] = 0;
+    drain();
+    check_credits();
+    check_registers();
+  endtask
+
+  // class c starves on link1_tx and fab2_out while the other classes must keep moving
+  task automatic starve(int c);
+    longint start = cycle;
+    expect_c late [$];
+    partner_hold[1][c] = 1;
+    partner_hold[6][c] = 1;
+    for (int t = 0; t < 700; t++) begin
+      @(posedge clk);
+      if (queued(0) < 3) begin
+        case (c)
+          CLASS_P: send(0, memory_write(HOST_A, 1, 1, DEVICE_1_MEMORY, 64));
+          CLASS_NP: send(0, memory_read(HOST_A, 1, 1, DEVICE_1_MEMORY, 16));
+          default: send(0, completion(DEVICE_1, 1, 14'(t), HOST_A, 0, 64, 256));
+        endcase
+      end
+      if (queued(4) < 3 && t < 500) begin
+        case ((c + 1 + t % 2) % 3)
+          CLASS_P: send_lane(0, 1, memory_write(16'h9000, 1, 1, DEVICE_1_MEMORY, 32));
+          CLASS_NP: send_lane(0, 1, memory_read(16'h9000, 1, 1, DEVICE_1_MEMORY, 16));
+          default: send_lane(0, 1, completion(DEVICE_1, 1, 14'(t), 16'h9000, 0, 32, 128));
+        endcase
+      end
+      if (queued(2) < 3 && t < 500) begin
+        case (t % 3 == 0 ? c : (c + 1 + t % 2) % 3)
+          CLASS_P: send(2, memory_write(HOST_B, 2, 2, REMOTE_MEMORY, 32));
+          CLASS_NP: send(2, memory_read(HOST_B, 2, 2, REMOTE_MEMORY, 16));
+          default: send(2, completion(16'h7000, 2, 14'(t), HOST_B, 0, 32, 128));
+        endcase
+      end
+    end
+
+    // other classes from lane 0 and link 2 must be through
+    foreach (pending[key])
+      if (pending[key].cls != c && (pending[key].source == 4 || (pending[key].source == 2 && c != CLASS_P))
+          && pending[key].created < start + 500)
+        late.push_back(pending[key]);
+    if (late.size() > 0)
+      fail($sformatf("class %0d starved: %0d TLPs of other classes held, first serial %0d from %s to %s", c,
+                     late.size(), late[0].serial, stream_name(late[0].source, 0), stream_name(late[0].dest, 1)));
+    partner_hold[1][c] = 0;
+    partner_hold[6][c] = 0;
+    drain();
+  endtask
+
+  task automatic partner_reset(int d, int hold);
+    settle();
+    out_ready[d] = 0;
+    ready_fell[d] = cycle;
+    mark_lossy(d);
+    for (int c = 0; c < 3; c++) begin
+      partner_occ_hdr[d][c] = 0;
+      partner_occ_data[d][c] = 0;
+    end
+    partner_releases[d].clear();
+    repeat (hold)
+      @(posedge clk);
+    settle();
+    out_ready[d] = 1;
+    lossy_until[d] = cycle + 12;
+  endtask
+
+  task automatic test_credits();
+    tlp_c packet;
+    int logged;
+
+    // partners that become active late
+    power_on(1);
+    for (int k = 0; k < 8; k++) begin
+      repeat (7)
+        @(posedge clk);
+      settle();
+      in_active[k] = 1;
+      repeat (5)
+        @(posedge clk);
+      settle();
+      out_ready[7 - k] = 1;
+    end
+    repeat (150)
+      @(posedge clk);
+    check_credits();
+    setup_segments();
+    axi_sync();
+    enable_responders();
+    run_traffic(4, 400);
+    drain(5000);
+    for (int p = 0; p < 4; p++) begin
+      respond_enable[p] = 0;
+      fabric_respond[p] = 0;
+    end
+
+    // starvation of each class
+    for (int c = 0; c < 3; c++)
+      starve(c);
+
+    // ready of link3_tx and fab1_out partners falls mid-traffic
+    enable_responders();
+    fork
+      run_traffic(4, 600);
+      begin
+        repeat (150)
+          @(posedge clk);
+        partner_reset(3, 30);
+        repeat (100)
+          @(posedge clk);
+        partner_reset(5, 25);
+      end
+    join
+    drain(5000);
+    write_check(16'h0464, 0);
+    write_check(16'h0434, 0);
+    axi_sync();
+    for (int p = 0; p < 4; p++)
+      fabric_respond[p] = 0;
+
+    // remapped reads between the switch and link3_tx when its partner resets
+    respond_enable[3] = 1;
+    logged = request_log[3].size();
+    for (int i = 0; i < 16; i++)
+      send(0, memory_read(HOST_A, 1, 2, DEVICE_3_MEMORY + 64'(64 * i), 16));
+    while (request_log[3].size() == logged)
+      @(posedge clk);
+    repeat (2)
+      @(posedge clk);
+    partner_reset(3, 30);
+    drain();
+    respond_enable[3] = 0;
+    read_check(16'h050C);
+    write_check(16'h0464, 0);
+    axi_sync();
+
+    // a two-cycle partner reset inside a 33-word TLP on link1_tx
+    for (int i = 0; i < 4; i++)
+      send(0, memory_write(HOST_A, 1, 1, DEVICE_1_MEMORY + 64'(1024 * i), 256));
+    while (!(receive_busy[1] && receive_words[1].size() >= 6))
+      @(posedge clk);
+    partner_reset(1, 2);
+    drain();
+    if (discarded[1].size() == 0)
+      fail("short partner reset case not reached: no TLP on link1_tx was cut");
+
+    // whether a TLP cut or dropped at the fall of ready counts as sent is not specified
+    write_check(16'h0424, 0);
+    axi_sync();
+
+    // partners that grant the largest credit counts
+    for (int c = 0; c < 3; c++) begin
+      partner_cap_hdr[2][c] = 255;
+      partner_cap_data[2][c] = 4095;
+      partner_cap_hdr[5][c] = 255;
+      partner_cap_data[5][c] = 4095;
+    end
+    repeat (4200)
+      @(posedge clk);
+    enable_responders();
+    run_traffic(4, 300);
+    drain(5000);
+    for (int c = 0; c < 3; c++) begin
+      partner_cap_hdr[2][c] = 16;
+      partner_cap_data[2][c] = 96;
+      partner_cap_hdr[5][c] = 16;
+      partner_cap_data[5][c] = 96;
+    end
+    for (int p = 0; p < 4; p++) begin
+      respond_enable[p] = 0;
+      fabric_respond[p] = 0;
+    end
+
+    // active falls right after a header
+    packet = memory_write(DEVICE_1, 0, 0, HOST_MEMORY, 40);
+    packet.cut = 1;
+    send(1, packet);
+    packet = memory_write(16'h9200, 3, 1, DEVICE_1_MEMORY, 24);
+    packet.cut = 1;
+    send_lane(2, 1, packet);
+    wait_delivered();
+    repeat (100)
+      @(posedge clk);
+    check_credits();
+    run_traffic(4, 300);
+    drain(5000);
+    check_credits();
+    check_registers();
+  endtask
+
+  task automatic test_config();
+    logic [15:0] unmapped [7] = '{16'h0014, 16'h010C, 16'h0240, 16'h0600, 16'h1804, 16'h2000, 16'hFFFC};
+
+    // reset values
+    for (int a = 'h0000; a <= 'h0010; a += 4)
+      read_check(16'(a));
+    for (int n = 0; n < 4; n++) begin
+      read_check(16'h0100 + 16'(32 * n));
+      read_check(16'h0104 + 16'(32 * n));
+      read_check(16'h0108 + 16'(32 * n));
+      for (int k = 0; k < 16; k += 4)
+        read_check(16'h0200 + 16'(16 * n + k));
+    end
+    read_check(16'h1000);
+    read_check(16'h1004);
+    read_check(16'h17FC);
+    axi_sync();
+    check_registers();
+
+    // unmapped addresses and partial strobes
+    foreach (unmapped[i])
+      read_check(unmapped[i]);
+    write_check(16'h0014, 32'h1);
+    write_check(16'h2000, 32'h1);
+    write_check(16'h0124, 32'hABCD, 4'h3);
+    write_check(16'h0120, 32'h3FF, 4'hE);
+    read_check(16'h0124);
+    read_check(16'h0120);
+
+    // write and read back
+    setup_segments();
+    axi_sync();
+    config_write(16'h0010, 32'd9);
+    config_write(16'h000C, 32'hFFFF);
+    for (int a = 'h0008; a <= 'h0010; a += 4)
+      read_check(16'(a));
+    for (int n = 0; n < 4; n++) begin
+      read_check(16'h0100 + 16'(32 * n));
+      read_check(16'h0104 + 16'(32 * n));
+      read_check(16'h0108 + 16'(32 * n));
+      for (int k = 0; k < 16; k += 4)
+        read_check(16'h0200 + 16'(16 * n + k));
+    end
+    config_write(16'h0010, 32'd24);
+    for (int s = 0; s < 4; s++) begin
+      read_check(16'h1000 + 16'(8 * s));
+      read_check(16'h1004 + 16'(8 * s));
+    end
+
+    // staged half alone, then invalidation
+    config_write(16'h1028, 32'h1234_5678);
+    read_check(16'h1028);
+    config_write(16'h102C, 32'h9ABC_DEF0);
+    read_check(16'h1028);
+    read_check(16'h102C);
+    config_write(16'h1800, 32'd5);
+    read_check(16'h1028);
+    read_check(16'h102C);
+    config_write(16'h1008, 32'h5555_5555);
+    read_check(16'h1008);
+    axi_sync();
+
+    // routing settings change under traffic
+    fork
+      begin
+        for (int t = 0; t < 1200; t++) begin
+          @(posedge clk);
+          if (queued(0) < 3) begin
+            case (t % 4)
+              0: send(0, config_request(8'h05, HOST_A, 1, 1, {8'h18, 8'h00}));
+              1: send(0, memory_write(HOST_A, 1, 1, DEVICE_1_MEMORY + 64'h0001_0000, 8));
+              2: send(0, config_request(8'h05, HOST_A, 1, 1, {8'h11, 8'h00}));
+              default: send(0, memory_read(HOST_A, 1, 1, DEVICE_1_MEMORY + 64'h0000_0100, 8));
+            endcase
+          end
+          if (queued(3) < 3)
+            send(3, t % 2 == 0 ? memory_write(DEVICE_3, 0, 0, REMOTE_MEMORY, 8)
+                                : memory_write(DEVICE_3, 0, 0, HOST_MEMORY, 8));
+          if (queued(1) < 3)
+            send(1, memory_write(DEVICE_1, 0, 0, HOST_MEMORY + 64'(32 * t), 16));
+        end
+      end
+      begin
+        repeat (100)
+          @(posedge clk);
+        set_table(1, {NO_BUSES, NO_BUSES, bus_range(8'h10, 8'h17), bus_range(8'h00, 8'h0F)});
+        repeat (100)
+          @(posedge clk);
+        set_window(1, DEVICE_1_MEMORY, DEVICE_1_MEMORY + 64'hFFFF);
+        repeat (100)
+          @(posedge clk);
+        config_write(16'h0160, 32'h102);
+        repeat (100)
+          @(posedge clk);
+        config_write(16'h0128, 32'h11);
+        repeat (100)
+          @(posedge clk);
+        set_table(1, {NO_BUSES, NO_BUSES, bus_range(8'h10, 8'h1F), bus_range(8'h00, 8'h0F)});
+        config_write(16'h0160, 32'h002);
+        repeat (100)
+          @(posedge clk);
+        set_window(1, DEVICE_1_MEMORY, DEVICE_1_MEMORY + 64'hFFFF_FFFF);
+        axi_sync();
+      end
+    join
+    drain();
+    check_credits();
+    check_registers();
+  endtask
+
+  task automatic test_messages();
+    setup_segments();
+    config_write(16'h000C, 32'hFFFF);
+    axi_sync();
+    for (int round = 0; round < 6; round++) begin
+      send(1, message(0, 0, DEVICE_1, 0, 0, 0, 0));
+      send(3, message(5 + round % 3, 8, DEVICE_3, 0, 0, 0, 0));
+      send(0, message(0, 0, HOST_A, 1, 1, 0, 0));
+      send(0, message(1, 16, HOST_A, 1, 1, 0, DEVICE_1_MEMORY + 64'h80));
+      send(2, message(2, 0, HOST_B, 2, 2, DEVICE_3, 0));
+      send(2, message(2, 8, HOST_B, 2, 2, 16'h5500, 0));
+      send(0, message(3, 8 * round, HOST_A, 1, 1, 0, 0));
+      send(2, message(3, 0, HOST_B, 2, 2, 0, 0));
+      send(1, message(4, 0, DEVICE_1, 0, 0, 0, 0));
+      send(3, message(3, 8, DEVICE_3, 0, 0, 0, 0));
+      send(1, memory_write(DEVICE_1, 0, 0, HOST_MEMORY, 64));
+      send(0, memory_write(HOST_A, 1, 1, DEVICE_1_MEMORY, 32));
+      send_lane(round % 4, 1, message(2, 8, 16'h9000, 3, 1, DEVICE_1, 0));
+      repeat (60)
+        @(posedge clk);
+    end
+    drain();
+    check_credits();
+    check_registers();
+  endtask
+
+  task automatic test_remote();
+    setup_segments();
+    axi_sync();
+    fabric_respond[0] = 1;
+    fabric_lane[0] = 2;
+    respond_enable[1] = 1;
+    respond_enable[3] = 1;
+
+    // misses from the upstream port leave on its lane
+    send(0, config_request(8'h04, HOST_A, 1, 1, 16'h6000));
+    send(0, completion(16'h7000, 1, 14'h31, HOST_A, 0, 8, 32));
+    send(0, memory_read(HOST_A, 1, 1, REMOTE_MEMORY, 32));
+    send(0, memory_write(HOST_A, 1, 1, REMOTE_MEMORY, 32));
+    send(0, memory_read(HOST_A, 1, 3, REMOTE_MEMORY, 8));
+
+    // misses from a downstream port
+    send(1, memory_write(DEVICE_1, 0, 0, REMOTE_MEMORY, 8));
+    send(1, config_request(8'h44, DEVICE_1, 0, 0, 16'h6000));
+    send(1, completion(16'h7100, 0, 14'h32, DEVICE_1, 0, 8, 32));
+    wait_delivered(1000);
+
+    // a remote host reaches local devices through the fabric
+    for (int i = 0; i < 6; i++) begin
+      send_lane(i % 4, 1, memory_read(16'h9000 | 16'(i), 3, 1, DEVICE_1_MEMORY + 64'(64 * i), 16));
+      send_lane(i % 4, 3, config_request(8'h45, 16'h9000 | 16'(i), 3, 2, DEVICE_3));
+      send_lane(i % 4, 1, memory_write(16'h9000 | 16'(i), 3, 1, DEVICE_1_MEMORY, 8));
+    end
+    wait_delivered(1000);
+
+    // a segment without an upstream port sends everything unclaimed to the fabric
+    config_write(16'h0140, 32'h202);
+    axi_sync();
+    send(3, memory_write(DEVICE_3, 0, 0, REMOTE_MEMORY, 8));
+    send(3, message(0, 0, DEVICE_3, 0, 0, 0, 0));
+    send(3, memory_read(DEVICE_3, 0, 0, HOST_MEMORY, 8));
+    wait_delivered(1000);
+    drain();
+    check_credits();
+    check_registers();
+  endtask
+
+  task automatic enter_clk_reset();
+    rst_n = 0;
+    clk_domain_reset = 1;
+    ignore_outputs = 1;
+    flush_records();
+    model.reset();
+    for (int k = 0; k < 8; k++)
+      lossy_until[k] = 64'h7FFF_FFFF_FFFF_FFFF;
+    for (int p = 0; p < 4; p++) begin
+      responses[p].clear();
+      fabric_responses[p].clear();
+      respond_enable[p] = 0;
+      fabric_respond[p] = 0;
+    end
+  endtask
+
+  task automatic test_reset_clk();
+    logic [31:0] data;
+    logic [1:0] resp;
+    setup_segments();
+    config_write(16'h000C, 32'hFFFF);
+    axi_sync();
+    enable_responders();
+    send(1, message(4, 0, DEVICE_1, 0, 0, 0, 0));
+    run_traffic(4, 400);
+
+    // rst_n alone, between clock edges
+    #(period_ns * 0.37);
+    enter_clk_reset();
+    read_check(16'h0000);
+    read_check(16'h0004);
+    read_check(16'h0008);
+    read_check(16'h000C);
+    read_check(16'h0100);
+    read_check(16'h0410);
+    write_check(16'h0104, 32'h1234);
+    write_check(16'h000C, 32'hFFFF);
+    axi_sync();
+    run_traffic(4, 30);
+
+    // link traffic and an access in the first cycle after the release of the pin, which may still meet the clk
+    // domain in reset and get SLVERR
+    @(posedge clk);
+    #(period_ns * 0.21);
+    rst_n = 1;
+    flush_records();
+    model.reset();
+    ignore_outputs = 0;
+    for (int k = 0; k < 8; k++)
+      lossy_until[k] = cycle;
+    for (int p = 0; p < 4; p++)
+      send(p, memory_write(16'h0100 * 16'(p), 0, 0, REMOTE_MEMORY, 16));
+    axi_raw_read(16'h0120, data, resp);
+    $display("PORT_CTRL 1 read right after rst_n: %08h resp %0d", data, resp);
+    if (!((resp == 2'b10 && data == 0) || (resp == 2'b00 && data == 32'h200)))
+      fail($sformatf("PORT_CTRL 1 read right after rst_n gave %08h resp %0d", data, resp));
+
+    // an access in the first cycle after STATUS shows the clk domain out of reset
+    wait_clk_domain();
+    read_check(16'h0120);
+    axi_sync();
+    wait_delivered(600);
+    read_check(16'h0000);
+    setup_segments();
+    axi_sync();
+    enable_responders();
+    run_traffic(4, 500);
+    drain(6000);
+    check_credits();
+    check_registers();
+  endtask
+
+  task automatic test_reset_axi();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int waited;
+    bit address_taken;
+    bit data_taken;
+    setup_segments();
+    axi_sync();
+    config_write(16'h000C, 32'hFFFF);
+    axi_sync();
+    send(1, message(4, 0, DEVICE_1, 0, 0, 0, 0));
+    enable_responders();
+    fork
+      run_traffic(4, 900);
+      begin
+        repeat (200)
+          @(posedge clk);
+
+        // axi_rst_n during a write that has been handed over
+        @(posedge axi_clk);
+        settle();
+        s_axi_awvalid = 1;
+        s_axi_awaddr = 16'h0108;
+        s_axi_wvalid = 1;
+        s_axi_wdata = 32'h77;
+        s_axi_wstrb = 4'hF;
+        s_axi_bready = 0;
+        waited = 0;
+        while ((s_axi_awvalid || s_axi_wvalid) && waited < 100) begin
+          @(posedge axi_clk);
+          address_taken = s_axi_awready;
+          data_taken = s_axi_wready;
+          settle();
+          if (address_taken)
+            s_axi_awvalid = 0;
+          if (data_taken)
+            s_axi_wvalid = 0;
+          waited++;
+        end
+        #(period_ns * 0.5);
+        axi_rst_n = 0;
+        model.axi_reset();
+        for (int t = 0; t < 11; t++) begin
+          @(posedge axi_clk);
+          if (t >= RESET_ENTRY_EDGES && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid
+                                         || s_axi_rvalid))
+            fail("AXI slave not idle while axi_rst_n is asserted");
+          if (t >= RESET_ENTRY_EDGES && irq)
+            fail("irq high while axi_rst_n is asserted");
+          settle();
+          if (t == 3) begin
+            s_axi_arvalid = 1;
+            s_axi_araddr = 16'h0000;
+            s_axi_awvalid = 1;
+            s_axi_wvalid = 1;
+          end
+        end
+        s_axi_arvalid = 0;
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        @(posedge axi_clk);
+        #(period_ns * 0.4);
+        axi_rst_n = 1;
+
+        // first cycle after the release
+        read_check(16'h0008);
+        read_check(16'h000C);
+        axi_sync();
+        axi_raw_read(16'h0108, data, resp);
+        if (resp != 0 || (data != 32'h0 && data != 32'h77))
+          fail($sformatf("SECONDARY_BUS 0 reads %08h after axi_rst_n during its write", data));
+        void'(model.write_register(16'h0108, data, 4'hF, 0));
+        config_write(16'h000C, 32'hFFFF);
+        read_check(16'h0108);
+        axi_sync();
+      end
+    join
+    drain(6000);
+    check_credits();
+    check_registers();
+  endtask
+
+  initial begin
+    int unsigned seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    tlp_c::random_state = seed * 32'h2545F491 + 32'h6B43A9B5;
+    if (tlp_c::random_state == 0)
+      tlp_c::random_state = 1;
+    model = new;
+    previous = new;
+    for (int k = 0; k < 8; k++) begin
+      sender_incoming[k] = new;
+      receive_words[k] = new;
+      partner_releases[k] = new;
+      for (int c = 0; c < 3; c++)
+        sender_queue[k][c] = new;
+      for (int d = 0; d < 8; d++)
+        flow[k][d] = new;
+    end
+    for (int p = 0; p < 4; p++) begin
+      responses[p] = new;
+      fabric_responses[p] = new;
+      request_log[p] = new;
+    end
+    partner_defaults();
+    $display("test %s seed %0d", test_name, seed);
+    if (test_name != "ordering" && test_name != "credits")
+      power_on();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "reset_clk": test_reset_clk();
+      "reset_axi": test_reset_axi();
+      "tracker": test_tracker();
+      "ordering": test_ordering();
+      "credits": test_credits();
+      "config": test_config();
+      "messages": test_messages();
+      "remote": test_remote();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    $display("FIGURE cycles %0d", cycle);
+    finish();
+  end
+
+endmodule
