@@ -150,7 +150,7 @@ Start and loss of activity:
 
 Both ends of a link or lane are normally reset together, but these rules make the result independent of which end leaves reset first.
 
-A TLP on ``link_rx`` is cut short when ``active`` falls inside it, when a cycle inside it has no word, or when its ``eop`` is not on the last word that its ``length`` gives. It is malformed when a ``sop`` arrives inside it. The port keeps the length of the header: it writes a zero word for every missing word, takes the words after an early ``eop`` as payload up to that length, and drops the words after the last one. Count the header word as position 0 and the edge of its link input register as edge 0. A fault at position ``k`` is seen at edge ``k+1``, and the TLP leaves the station with ``ep`` set if that edge is not later than the edge at which the port reads the header word from its ingress buffer, which is edge 4 at the earliest (Latency). Otherwise the header has already left, and the TLP leaves with its header unchanged, its full length and zero words from the fault on. The port marks one TLP of each class at a time, so when a second TLP of a class is cut short before the header of the first has been read, only the second leaves with ``ep`` set.
+A TLP on ``link_rx`` is cut short when ``active`` falls inside it, when a cycle inside it has no word, or when its ``eop`` is not on the last word that its ``length`` gives. It is malformed when a ``sop`` arrives inside it. The port keeps the length of the header: it writes a zero word for every missing word, takes the words after an early ``eop`` as payload up to that length, and drops the words after the last one. Count the header word as position 0 and the edge of its link input register as edge 0. A fault at position ``k`` is seen at edge ``k+1``, and the TLP leaves the station with ``ep`` set if that edge is not later than the edge at which the port reads the header word from its ingress buffer, which is edge 5 at the earliest (Latency). Otherwise the header has already left, and the TLP leaves with its header unchanged, its full length and zero words from the fault on. The port marks one TLP of each class at a time, so when a second TLP of a class is cut short before the header of the first has been read, only the second leaves with ``ep`` set.
 
 Every TLP cut short or malformed counts one framing error, except one cut short by the fall of ``active``, and a run of words outside any TLP counts one. A framing error other than the fall of ``active`` can leave the credit counts of the sender and the port apart, and they agree again after the sender next drops ``active``.
 
@@ -336,7 +336,7 @@ The switch holds, for each local destination port, a count of the destination li
 
 Handshake, cycle by cycle (edge ``t`` is the rising edge that ends cycle ``t-1``):
 
-1. A request is pushed at edge ``t`` and is at the head of its queue after it.
+1. A request is pushed at edge ``t`` and is at the head of its queue after it. A port drives ``req_valid``, ``req_dest`` and ``req_words`` from registers, so its request is pushed one edge after the port decided it.
 2. The arbiter of the destination decides in cycle ``t`` and registers the grant at edge ``t+1``. It grants only if the destination has one header credit and ``req_words`` data credits of the class, and for NP one tracker entry credit, and takes them at that edge. It grants a source that has no TLP in progress, or whose last word enable is in cycle ``t``, and that does not hold ``hold``. One source is granted by at most one destination per cycle. Round robin over the eight sources in each class, and over the classes, picks the winner.
 3. From cycle ``t+1`` the switch raises ``word_en`` in each cycle in which the destination's egress FIFO has a free word, until it has raised it ``req_words`` times plus once for every skip reported for this TLP. Each ``word_en`` takes one FIFO word credit.
 4. The source reads its buffer at the edge that ends the cycle ``c`` of ``word_en`` and presents the word with ``word_valid`` at the switch input register three edges after that cycle. When the write of cycle ``c`` needs the bank of that read, the read is skipped: ``word_valid`` stays low in that slot, ``word_skip`` is high in cycle ``c+1``, and the next ``word_en`` reads the same word.
@@ -350,7 +350,7 @@ Inbound fabric lanes are sources 4 to 7 of the switch with the same queues and g
 Latency
 -------
 
-An uncontended completion, tracked or not, is presented on ``link{p}_tx`` at most 12 cycles after its header word was accepted on ``link{q}_rx``. The edges are: link input register, tracker and table read, compare and request into the switch's queue, grant, ingress buffer read, source output register, switch input register, crossbar register, egress input register, egress output register. The header leaves nine edges after the edge that accepted it.
+An uncontended completion, tracked or not, is presented on ``link{p}_tx`` at most 12 cycles after its header word was accepted on ``link{q}_rx``. The edges are: link input register, tracker and table read, compare and port request register, request into the switch's queue, grant, ingress buffer read, source output register, switch input register, crossbar register, egress input register, egress output register. The header leaves ten edges after the edge that accepted it.
 
 Configuration bus
 -----------------

@@ -14,13 +14,17 @@ localparam COUNT_WIDTH = $clog2(CAPACITY + 1);
 localparam [31:0] CAPACITY_WORD = CAPACITY;
 localparam [COUNT_WIDTH:0] LIMIT = CAPACITY_WORD[COUNT_WIDTH:0];
 
-reg  [COUNT_WIDTH-1:0] occupied;
+reg  [COUNT_WIDTH-1:0] occupied_before;
+reg                    freed;
 reg  [COUNT_WIDTH-1:0] outstanding;
+wire [COUNT_WIDTH-1:0] occupied;
 wire [COUNT_WIDTH:0]   committed;
 wire                   owed;
 wire                   give;
 wire                   taken;
 
+// A free can come from a grant late in the cycle, so it is registered and taken off the count in the next cycle.
+assign occupied = occupied_before - {{(COUNT_WIDTH-1){1'b0}}, freed};
 assign committed = occupied + outstanding;
 assign owed = (committed < LIMIT);
 assign give = sender_active & allow & owed;
@@ -30,16 +34,15 @@ assign taken = consume & (outstanding != 0);
 
 always @(posedge clk) begin
     if (!rst_n) begin
-        occupied <= {COUNT_WIDTH{1'b0}};
+        occupied_before <= {COUNT_WIDTH{1'b0}};
+        freed <= 1'b0;
         outstanding <= {COUNT_WIDTH{1'b0}};
         credit <= 1'b0;
     end else begin
         credit <= give;
 
-        if (consume && !free)
-            occupied <= occupied + 1'b1;
-        else if (free && !consume)
-            occupied <= occupied - 1'b1;
+        occupied_before <= occupied + {{(COUNT_WIDTH-1){1'b0}}, consume};
+        freed <= free;
 
         if (!sender_active)
             outstanding <= {COUNT_WIDTH{1'b0}};

@@ -24,6 +24,7 @@ module ingress_buffer #(
     input  wire [2:0]   pop,
     output wire [194:0] head,
     output wire [194:0] second,
+    output wire [194:0] third,
     output wire [3*$clog2(HDR_QUEUE_DEPTH+1)-1:0] count
 );
 
@@ -34,10 +35,13 @@ localparam COUNT_WIDTH = $clog2(HDR_QUEUE_DEPTH + 1);
 // keeps only the fields that its class uses.
 wire [18:0] posted_head;
 wire [18:0] posted_second;
+wire [18:0] posted_third;
 wire [20:0] non_posted_head;
 wire [20:0] non_posted_second;
+wire [20:0] non_posted_third;
 wire [59:0] completion_head;
 wire [59:0] completion_second;
+wire [59:0] completion_third;
 
 // payload words
 payload_buffer payload (
@@ -61,7 +65,7 @@ payload_buffer payload (
 );
 
 // header queues
-sync_fifo #(.WIDTH(19), .DEPTH(HDR_QUEUE_DEPTH)) posted_queue (
+sync_fifo #(.WIDTH(19), .DEPTH(HDR_QUEUE_DEPTH), .LATE_POP(1)) posted_queue (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
@@ -70,12 +74,13 @@ sync_fifo #(.WIDTH(19), .DEPTH(HDR_QUEUE_DEPTH)) posted_queue (
     .pop         (pop[0]),
     .head        (posted_head),
     .second      (posted_second),
+    .third       (posted_third),
     .count       (count[COUNT_WIDTH-1:0]),
     .empty       (),
     .full        ()
 );
 
-sync_fifo #(.WIDTH(21), .DEPTH(HDR_QUEUE_DEPTH)) non_posted_queue (
+sync_fifo #(.WIDTH(21), .DEPTH(HDR_QUEUE_DEPTH), .LATE_POP(1)) non_posted_queue (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
@@ -84,12 +89,13 @@ sync_fifo #(.WIDTH(21), .DEPTH(HDR_QUEUE_DEPTH)) non_posted_queue (
     .pop         (pop[1]),
     .head        (non_posted_head),
     .second      (non_posted_second),
+    .third       (non_posted_third),
     .count       (count[2*COUNT_WIDTH-1:COUNT_WIDTH]),
     .empty       (),
     .full        ()
 );
 
-sync_fifo #(.WIDTH(60), .DEPTH(HDR_QUEUE_DEPTH)) completion_queue (
+sync_fifo #(.WIDTH(60), .DEPTH(HDR_QUEUE_DEPTH), .LATE_POP(1)) completion_queue (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
@@ -98,6 +104,7 @@ sync_fifo #(.WIDTH(60), .DEPTH(HDR_QUEUE_DEPTH)) completion_queue (
     .pop         (pop[2]),
     .head        (completion_head),
     .second      (completion_second),
+    .third       (completion_third),
     .count       (count[3*COUNT_WIDTH-1:2*COUNT_WIDTH]),
     .empty       (),
     .full        ()
@@ -109,5 +116,8 @@ assign head[194:130] = {completion_head[59:14], 5'd0, completion_head[13:0]};
 assign second[64:0] = {46'd0, posted_second};
 assign second[129:65] = {39'd0, non_posted_second[20:14], 5'd0, non_posted_second[13:0]};
 assign second[194:130] = {completion_second[59:14], 5'd0, completion_second[13:0]};
+assign third[64:0] = {46'd0, posted_third};
+assign third[129:65] = {39'd0, non_posted_third[20:14], 5'd0, non_posted_third[13:0]};
+assign third[194:130] = {completion_third[59:14], 5'd0, completion_third[13:0]};
 
 endmodule

@@ -25,13 +25,21 @@ wire [6:0]   unread [0:2];
 wire [2:0]   free_valid;
 wire [6:0]   free_entry [0:2];
 wire [2:0]   class_write;
+wire [2:0]   class_select;
 wire [2:0]   class_read;
+wire [2:0]   read_select;
+wire [2:0]   entry_bank;
 wire [2:0]   blocked;
-wire [6:0]   selected;
-wire         blocked_read;
+wire [2:0]   passed;
+wire [2:0]   write_side;
+wire [2:0]   read_side0;
+wire [2:0]   read_side1;
+wire [2:0]   enable0;
+wire [2:0]   enable1;
+wire [17:0]  address0;
+wire [17:0]  address1;
 wire         read_bank;
 wire         reading;
-wire         read_sram;
 wire         read0;
 wire         read1;
 wire         emptier;
@@ -48,6 +56,10 @@ wire         space0;
 wire         space1;
 wire [6:0]   used0;
 wire [6:0]   used1;
+wire         bank_enable0;
+wire         bank_enable1;
+wire [5:0]   bank_address0;
+wire [5:0]   bank_address1;
 wire [255:0] bank_data0;
 wire [255:0] bank_data1;
 reg          data_bank;
@@ -56,56 +68,79 @@ assign class_write[0] = wr_valid & (wr_class == 2'd0);
 assign class_write[1] = wr_valid & (wr_class == 2'd1);
 assign class_write[2] = wr_valid & (wr_class == 2'd2);
 
-// bank choice
-// The write always wins a bank. When the bank that the read leaves free has no free word, the write takes the read's bank and the read is skipped, so the reader must repeat it.
-assign blocked[0] = wr_valid & (read_entry[0][6] ? ~space0 : ~space1);
-assign blocked[1] = wr_valid & (read_entry[1][6] ? ~space0 : ~space1);
-assign blocked[2] = wr_valid & (read_entry[2][6] ? ~space0 : ~space1);
-
-// rd_en and rd_class arrive late, so only registered read locations and bank state sit between them and the macro pins.
-assign selected = rd_class[1] ? read_entry[2] : (rd_class[0] ? read_entry[1] : read_entry[0]);
-assign blocked_read = rd_class[1] ? blocked[2] : (rd_class[0] ? blocked[1] : blocked[0]);
-assign read_bank = selected[6];
-assign reading = rd_en & ~rd_discard;
-assign rd_skipped = reading & blocked_read;
-assign read_sram = reading & ~blocked_read;
-assign read0 = read_sram & ~read_bank;
-assign read1 = read_sram & read_bank;
-
+// bank choice of each class, from registered state and the write
+// The write always wins a bank. When the bank that the read leaves free has no free word, the write takes the read's
+// bank and the read is skipped, so the reader must repeat it.
+assign entry_bank = {read_entry[2][6], read_entry[1][6], read_entry[0][6]};
 assign emptier = (used1 < used0);
 assign idle_bank = ~space0 | (space1 & emptier);
-assign write_bank = reading ? (read_bank ^ ~blocked_read) : idle_bank;
+
+genvar c;
+generate
+    for (c = 0; c < 3; c = c + 1) begin : class_bank
+        assign blocked[c] = wr_valid & (entry_bank[c] ? ~space0 : ~space1);
+        assign passed[c] = rd_discard | ~blocked[c];
+        assign write_side[c] = entry_bank[c] ^ ~blocked[c];
+        assign read_side0[c] = ~entry_bank[c] & ~blocked[c];
+        assign read_side1[c] = entry_bank[c] & ~blocked[c];
+        assign enable0[c] = read_side0[c] | (wr_valid & ~write_side[c]);
+        assign enable1[c] = read_side1[c] | (wr_valid & write_side[c]);
+        assign address0[6*c+5:6*c] = read_side0[c] ? read_entry[c][5:0] : next_address0;
+        assign address1[6*c+5:6*c] = read_side1[c] ? read_entry[c][5:0] : next_address1;
+    end
+endgenerate
+
+// read of this cycle
+// rd_en and rd_class arrive late, so they only pick among the per-class pin values above. rd_release and rd_rewind
+// name the class of the read of the same cycle.
+assign class_select = {rd_class == 2'd2, rd_class == 2'd1, rd_class == 2'd0};
+assign reading = rd_en & ~rd_discard;
+assign read_select = {3{reading}} & class_select;
+assign rd_skipped = |(read_select & blocked);
+assign read0 = |(read_select & read_side0);
+assign read1 = |(read_select & read_side1);
+assign read_bank = |(class_select & entry_bank);
+assign write_bank = reading ? |(class_select & write_side) : idle_bank;
 assign write0 = wr_valid & ~write_bank;
 assign write1 = wr_valid & write_bank;
 assign write_entry = {write_bank, write_bank ? next_address1 : next_address0};
 
-assign class_read[0] = rd_en & (rd_class == 2'd0) & ~rd_skipped;
-assign class_read[1] = rd_en & (rd_class == 2'd1) & ~rd_skipped;
-assign class_read[2] = rd_en & (rd_class == 2'd2) & ~rd_skipped;
-assign retire = rd_release & {3{~rd_skipped}};
-assign rewind = rd_rewind & {3{~rd_skipped}};
+assign class_read = {3{rd_en}} & class_select & passed;
+assign retire = rd_release & passed;
+assign rewind = rd_rewind & passed;
 
 // banks
+assign bank_enable0 = |(read_select & enable0) | (~reading & wr_valid & ~idle_bank);
+assign bank_enable1 = |(read_select & enable1) | (~reading & wr_valid & idle_bank);
+assign bank_address0 = ({6{read_select[0]}} & address0[5:0])
+                     | ({6{read_select[1]}} & address0[11:6])
+                     | ({6{read_select[2]}} & address0[17:12])
+                     | ({6{~reading}} & next_address0);
+assign bank_address1 = ({6{read_select[0]}} & address1[5:0])
+                     | ({6{read_select[1]}} & address1[11:6])
+                     | ({6{read_select[2]}} & address1[17:12])
+                     | ({6{~reading}} & next_address1);
+
 sram_64x256 bank0 (
     .clk   (clk),
-    .ce    (read0 | write0),
+    .ce    (bank_enable0),
     .we    (~read0),
-    .addr  (read0 ? selected[5:0] : next_address0),
+    .addr  (bank_address0),
     .wdata (wr_data),
     .rdata (bank_data0)
 );
 
 sram_64x256 bank1 (
     .clk   (clk),
-    .ce    (read1 | write1),
+    .ce    (bank_enable1),
     .we    (~read1),
-    .addr  (read1 ? selected[5:0] : next_address1),
+    .addr  (bank_address1),
     .wdata (wr_data),
     .rdata (bank_data1)
 );
 
 always @(posedge clk) begin
-    if (read_sram)
+    if (read0 | read1)
         data_bank <= read_bank;
 end
 

@@ -6,22 +6,30 @@ module payload_free_list (
     input  wire [5:0] free_address0,
     input  wire [5:0] free_address1,
     input  wire [5:0] free_address2,
-    output reg  [5:0] next_address,
-    output reg        next_valid,
-    output reg  [6:0] used
+    output wire [5:0] next_address,
+    output wire       next_valid,
+    output wire [6:0] used
 );
 
-// free addresses other than next_address
+// allocate settles late in the cycle, so it is registered and applied in the next cycle to the state of this one
+reg         allocated;
+reg  [5:0]  offered_address;
+reg         offered_valid;
+reg  [6:0]  used_before;
+reg  [5:0]  found_address;
+reg         found;
 reg  [63:0] available;
+wire        loaded;
+wire        offered_held;
+wire [63:0] offered_bit;
+wire [63:0] searchable;
 wire [7:0]  group_any;
 wire [23:0] group_first;
 wire [2:0]  group;
 wire [2:0]  offset;
 wire [5:0]  search_address;
 wire        search_found;
-wire [63:0] search_bit;
 wire [63:0] freed;
-wire        load;
 wire [1:0]  free_count;
 
 function [2:0] first_of_eight;
@@ -40,12 +48,23 @@ function [2:0] first_of_eight;
     end
 endfunction
 
+// offered address
+assign loaded = allocated | ~offered_valid;
+assign next_address = loaded ? found_address : offered_address;
+assign next_valid = loaded ? found : offered_valid;
+assign used = used_before + {6'd0, allocated};
+
+// The address loaded at the last edge leaves the bitmap one edge late, so the search skips it until then.
+assign offered_held = loaded & found;
+assign offered_bit = {63'd0, offered_held} << next_address;
+assign searchable = available & ~offered_bit;
+
 // lowest free address, in groups of eight
 genvar g;
 generate
     for (g = 0; g < 8; g = g + 1) begin : groups
-        assign group_any[g] = |available[8*g+7:8*g];
-        assign group_first[3*g+2:3*g] = first_of_eight(available[8*g+7:8*g]);
+        assign group_any[g] = |searchable[8*g+7:8*g];
+        assign group_first[3*g+2:3*g] = first_of_eight(searchable[8*g+7:8*g]);
     end
 endgenerate
 
@@ -53,7 +72,6 @@ assign group = first_of_eight(group_any);
 assign offset = group_first[3*group +: 3];
 assign search_address = {group, offset};
 assign search_found = |group_any;
-assign search_bit = {63'd0, search_found} << search_address;
 
 // returned addresses
 genvar a;
@@ -66,28 +84,25 @@ generate
 endgenerate
 assign free_count = {1'b0, free_valid[0]} + {1'b0, free_valid[1]} + {1'b0, free_valid[2]};
 
-assign load = allocate | ~next_valid;
-
 always @(posedge clk) begin
     if (!rst_n) begin
+        allocated <= 1'b0;
+        offered_valid <= 1'b0;
+        found <= 1'b0;
         available <= {64{1'b1}};
-        next_valid <= 1'b0;
-        used <= 7'd0;
+        used_before <= 7'd0;
     end else begin
-        if (load) begin
-            available <= (available & ~search_bit) | freed;
-            next_valid <= search_found;
-        end else begin
-            available <= available | freed;
-        end
-
-        used <= used + {6'd0, allocate} - {5'd0, free_count};
+        allocated <= allocate;
+        offered_valid <= next_valid;
+        found <= search_found;
+        available <= searchable | freed;
+        used_before <= used - {5'd0, free_count};
     end
 end
 
 always @(posedge clk) begin
-    if (load)
-        next_address <= search_address;
+    offered_address <= next_address;
+    found_address <= search_address;
 end
 
 endmodule

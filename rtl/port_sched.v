@@ -20,6 +20,7 @@ module port_sched #(
     output wire [2:0]   pop,
     input  wire [194:0] head,
     input  wire [194:0] second,
+    input  wire [194:0] third,
     input  wire [3*$clog2(HDR_QUEUE_DEPTH+1)-1:0] count,
 
     output wire         rd_en,
@@ -37,9 +38,9 @@ module port_sched #(
     input  wire [1:0]   poison_class,
     input  wire [3:0]   poison_sequence,
 
-    output wire [2:0]   sw_req_valid,
-    output wire [5:0]   sw_req_dest,
-    output wire [17:0]  sw_req_words,
+    output reg  [2:0]   sw_req_valid,
+    output reg  [5:0]   sw_req_dest,
+    output reg  [17:0]  sw_req_words,
     output reg          sw_hold,
     output reg          sw_word_valid,
     output reg          sw_word_skip,
@@ -66,8 +67,12 @@ localparam COUNT_WIDTH = $clog2(HDR_QUEUE_DEPTH + 1);
 
 // ordering state
 reg  [5:0]  posted_arrived;
-reg  [5:0]  posted_done;
-reg  [4:0]  last_valid;
+reg  [5:0]  posted_done_before;
+reg         posted_completed;
+reg  [4:0]  last_valid_before;
+reg  [4:0]  last_cleared;
+wire [5:0]  posted_done;
+wire [4:0]  last_valid;
 reg  [29:0] last_sequence;
 wire [5:0]  posted_window;
 wire        posted_complete;
@@ -83,8 +88,12 @@ reg         active_fabric;
 reg         active_discard;
 reg         active_copy;
 reg  [1:0]  active_class;
-reg  [5:0]  active_remaining;
-reg         active_first;
+reg  [5:0]  remaining_kept_before;
+reg  [5:0]  remaining_taken_before;
+reg         first_before;
+reg         taken_before;
+wire [5:0]  active_remaining;
+wire        active_first;
 reg  [3:0]  active_sequence;
 reg  [38:0] active_restore;
 
@@ -109,13 +118,16 @@ reg         read_eop;
 reg         read_fabric;
 reg  [1:0]  read_class;
 
-wire [2:0]  queue_request;
-wire [2:0]  bypass_request;
+wire [2:0]  request;
+wire [2:0]  slot_open;
 wire [2:0]  local_ready;
-wire [2:0]  head_words_valid;
 wire [17:0] head_words;
+wire [17:0] head_less;
+wire [2:0]  head_single;
 wire [5:0]  candidate_dest;
 wire [17:0] candidate_words;
+wire [5:0]  requested_kept;
+wire [5:0]  requested_popped;
 
 // P stamps still waiting for their grant
 assign posted_window = posted_arrived - posted_done;
@@ -126,25 +138,32 @@ generate
     for (c = 0; c < 3; c = c + 1) begin : queue
         wire [64:0]            first = head[65*c+64:65*c];
         wire [64:0]            next = second[65*c+64:65*c];
+        wire [64:0]            after_next = third[65*c+64:65*c];
         wire [COUNT_WIDTH-1:0] entries = count[COUNT_WIDTH*c+COUNT_WIDTH-1:COUNT_WIDTH*c];
         wire [1:0]             slots = requested[2*c+1:2*c];
-        wire [64:0]            candidate = (slots == 2'd0) ? first : next;
+        wire [64:0]            candidate = (slots == 2'd0) ? first : ((slots == 2'd1) ? next : after_next);
         wire                   candidate_exists = (entries > {{(COUNT_WIDTH-2){1'b0}}, slots});
         wire                   candidate_blocked = candidate[19] & ((candidate[25:20] - posted_done) < posted_window);
         wire                   head_blocked = first[19] & ((first[25:20] - posted_done) < posted_window);
         wire                   head_fabric = first[14] ? ((first[18:15] & ~copies_done) == 4'd0) & ~copy_requested & ~(active_copy & (active_remaining != 6'd0))
                                                        : (first[9] | first[8]);
         wire                   credits_ok = (fabric_hdr_credits[8*c+7:8*c] != 8'd0) & (fabric_data_credits[12*c+11:12*c] >= {6'd0, first[5:0]});
+        wire                   queue_request = candidate_exists & ~candidate[9] & ~candidate[14] & ~candidate[8] & ~candidate_blocked;
+        wire                   bypass_request = entry_valid & (entry_class == c) & ~entry_drop & ~entry_broadcast & ~entry_dest[2]
+                                              & (entries == {{(COUNT_WIDTH-2){1'b0}}, slots})
+                                              & ((c == 0) | entry_ro | ~last_valid[{1'b0, entry_dest[1:0]}]);
 
-        assign queue_request[c] = candidate_exists & (slots != 2'd2) & ~candidate[9] & ~candidate[14] & ~candidate[8] & ~candidate_blocked;
-        assign bypass_request[c] = entry_valid & (entry_class == c) & ~entry_drop & ~entry_broadcast & ~entry_dest[2]
-                                 & (entries == {{(COUNT_WIDTH-2){1'b0}}, slots}) & (slots != 2'd2)
-                                 & ((c == 0) | entry_ro | ~last_valid[{1'b0, entry_dest[1:0]}]);
+        assign request[c] = queue_request | bypass_request;
+        assign slot_open[c] = (slots != 2'd2);
+        assign requested_kept[2*c+1:2*c] = slots + {1'b0, request[c] & slot_open[c]};
+        assign requested_popped[2*c+1:2*c] = slots + {1'b0, request[c]} - 2'd1;
         assign local_ready[c] = (slots == 2'd0) & (entries != 0) & head_fabric & ~head_blocked
                               & (first[9] | ~fabric_ready | credits_ok);
         assign head_words[6*c+5:6*c] = first[5:0];
-        assign candidate_dest[2*c+1:2*c] = queue_request[c] ? candidate[7:6] : entry_dest[1:0];
-        assign candidate_words[6*c+5:6*c] = queue_request[c] ? candidate[5:0] : entry_words;
+        assign head_less[6*c+5:6*c] = first[5:0] - 6'd1;
+        assign head_single[c] = (first[5:0] == 6'd1);
+        assign candidate_dest[2*c+1:2*c] = queue_request ? candidate[7:6] : entry_dest[1:0];
+        assign candidate_words[6*c+5:6*c] = queue_request ? candidate[5:0] : entry_words;
     end
 endgenerate
 
@@ -154,11 +173,6 @@ wire [3:0]  copies_left = posted_head[18:15] & ~copies_done;
 wire        copy_request = (requested[1:0] == 2'd0) & (count[COUNT_WIDTH-1:0] != 0) & posted_head[14]
                          & (copies_left != 4'd0) & ~copy_requested & ~(active_copy & (active_remaining != 6'd0));
 wire [1:0]  copy_dest = copies_left[0] ? 2'd0 : (copies_left[1] ? 2'd1 : (copies_left[2] ? 2'd2 : 2'd3));
-
-// requests into the switch
-assign sw_req_valid = queue_request | bypass_request | {2'b00, copy_request};
-assign sw_req_dest = {candidate_dest[5:2], copy_request ? copy_dest : candidate_dest[1:0]};
-assign sw_req_words = {candidate_words[17:6], copy_request ? posted_head[5:0] : candidate_words[5:0]};
 
 // header queue push
 wire       dest_pending = entry_dest[2] ? last_valid[4] : last_valid[{1'b0, entry_dest[1:0]}];
@@ -178,56 +192,94 @@ wire [64:0] start_entry = head[65*start_class +: 65];
 wire       start_discard = start_entry[9] | ~fabric_ready;
 
 // grant from the switch
+// The grant and the word enable arrive late. Every value that they steer is prepared per class before them, so they
+// only select at the end of each path.
+wire [2:0]  grant_select = {3{xb_grant_valid}} & {xb_grant_class == 2'd2, xb_grant_class == 2'd1, xb_grant_class == 2'd0};
 wire        grant = xb_grant_valid;
-wire        copy_grant = grant & (xb_grant_class == 2'd0) & copy_requested;
+wire        copy_grant = grant_select[0] & copy_requested;
+wire [2:0]  grant_pop = grant_select & {2'b11, ~copy_requested};
 wire [64:0] grant_entry = head[65*xb_grant_class +: 65];
+
+// local read port state without a grant
+wire [1:0]  local_class = start ? start_class : active_class;
+wire [2:0]  local_select = {3{~grant}} & {local_class == 2'd2, local_class == 2'd1, local_class == 2'd0};
+wire [5:0]  local_remaining = start ? start_entry[5:0] : active_remaining;
+wire [5:0]  local_less = local_remaining - 6'd1;
+wire        local_single = (local_remaining == 6'd1);
+wire        local_copy = ~start & active_copy;
 
 // read port
 wire        local_read = start | (active_busy & (active_fabric | active_discard));
 wire        read = xb_word_en | local_read;
 wire        taken = read & ~rd_skipped;
-wire [5:0]  current_remaining = grant ? head_words[6*xb_grant_class +: 6] : (start ? start_entry[5:0] : active_remaining);
+wire        current_single = |(grant_select & head_single) | (~grant & local_single);
+wire [5:0]  remaining_kept = ({6{grant_select[0]}} & head_words[5:0])
+                           | ({6{grant_select[1]}} & head_words[11:6])
+                           | ({6{grant_select[2]}} & head_words[17:12])
+                           | ({6{~grant}} & local_remaining);
+wire [5:0]  remaining_taken = ({6{grant_select[0]}} & head_less[5:0])
+                            | ({6{grant_select[1]}} & head_less[11:6])
+                            | ({6{grant_select[2]}} & head_less[17:12])
+                            | ({6{~grant}} & local_less);
 wire        current_first = grant | start | active_first;
-wire        current_copy = grant ? copy_grant : (~start & active_copy);
 wire        current_discard = start ? start_discard : (active_discard | (active_fabric & ~fabric_ready));
-wire        last_read = read & (current_remaining == 6'd1);
-wire [2:0]  class_select = {rd_class == 2'd2, rd_class == 2'd1, rd_class == 2'd0};
+wire [2:0]  release_select = (grant_pop & head_single) | (local_select & {3{local_single & ~local_copy}});
+wire [2:0]  rewind_select = {2'b00, copy_grant & head_single[0]} | (local_select & {3{local_single & local_copy}});
 
 assign rd_en = read;
-assign rd_class = grant ? xb_grant_class : (start ? start_class : active_class);
+assign rd_class = grant ? xb_grant_class : local_class;
 assign rd_discard = local_read & current_discard;
-assign rd_release = {3{last_read & ~current_copy}} & class_select;
-assign rd_rewind = {3{last_read & current_copy}} & class_select;
+assign rd_release = {3{read}} & release_select;
+assign rd_rewind = {3{read}} & rewind_select;
 
 // queue pop, at grant or at the start of a local transfer
-wire [2:0] grant_pop = {3{grant & ~copy_grant}} & {xb_grant_class == 2'd2, xb_grant_class == 2'd1, xb_grant_class == 2'd0};
 wire [2:0] start_pop = {3{start}} & {start_class == 2'd2, start_class == 2'd1, start_class == 2'd0};
 
 assign pop = grant_pop | start_pop;
 assign posted_complete = grant_pop[0] | start_pop[0];
 assign fabric_tlp = start & ~start_discard;
 
+// requests into the switch
+// Requests leave from registers, one edge after the decision, because the tracker and table read data cannot reach the
+// switch's queue in the same cycle. A grant of the same cycle frees its slot at once, so the request loop stays at three
+// cycles.
+always @(posedge clk) begin
+    if (!rst_n)
+        sw_req_valid <= 3'd0;
+    else
+        sw_req_valid <= (request & (slot_open | grant_pop)) | {2'b00, copy_request};
+end
+
+always @(posedge clk) begin
+    sw_req_dest <= {candidate_dest[5:2], copy_request ? copy_dest : candidate_dest[1:0]};
+    sw_req_words <= {candidate_words[17:6], copy_request ? posted_head[5:0] : candidate_words[5:0]};
+end
+
 // targets of a posted entry
 assign posted_targets = entry_drop ? 5'd0 :
                         entry_broadcast ? {1'b1, entry_mask} :
                         (5'd1 << entry_dest);
 
+// A grant completes a posted entry late in the cycle, so the completion is registered and counted in the next cycle.
+assign posted_done = posted_done_before + {5'd0, posted_completed};
+assign last_valid = last_valid_before & ~last_cleared;
+
 always @(posedge clk) begin : posted_order
     integer d;
     if (!rst_n) begin
         posted_arrived <= 6'd0;
-        posted_done <= 6'd0;
-        last_valid <= 5'd0;
+        posted_done_before <= 6'd0;
+        posted_completed <= 1'b0;
+        last_valid_before <= 5'd0;
+        last_cleared <= 5'd0;
     end else begin
         if (push[0])
             posted_arrived <= posted_arrived + 6'd1;
-        if (posted_complete)
-            posted_done <= posted_done + 6'd1;
+        posted_done_before <= posted_done;
+        posted_completed <= posted_complete;
         for (d = 0; d < 5; d = d + 1) begin
-            if (push[0] && posted_targets[d])
-                last_valid[d] <= 1'b1;
-            else if (posted_complete && last_sequence[6*d +: 6] == posted_done)
-                last_valid[d] <= 1'b0;
+            last_valid_before[d] <= (push[0] & posted_targets[d]) | last_valid[d];
+            last_cleared[d] <= posted_complete & ~(push[0] & posted_targets[d]) & (last_sequence[6*d +: 6] == posted_done);
         end
     end
 end
@@ -249,7 +301,7 @@ always @(posedge clk) begin : request_slots
         copy_requested <= 1'b0;
     end else begin
         for (d = 0; d < 3; d = d + 1) begin
-            requested[2*d +: 2] <= requested[2*d +: 2] + {1'b0, queue_request[d] | bypass_request[d]} - {1'b0, grant_pop[d]};
+            requested[2*d +: 2] <= grant_pop[d] ? requested_popped[2*d +: 2] : requested_kept[2*d +: 2];
         end
 
         if (start_pop[0])
@@ -265,16 +317,25 @@ always @(posedge clk) begin : request_slots
 end
 
 // transfer state
+// Whether the read was taken is known only late in the cycle, so both outcomes are registered and it picks one in the
+// next cycle.
+assign active_remaining = taken_before ? remaining_taken_before : remaining_kept_before;
+assign active_first = first_before & ~taken_before;
+
 always @(posedge clk) begin
     if (!rst_n) begin
-        active_remaining <= 6'd0;
-        active_first <= 1'b0;
+        remaining_kept_before <= 6'd0;
+        remaining_taken_before <= 6'd0;
+        first_before <= 1'b0;
+        taken_before <= 1'b0;
         active_fabric <= 1'b0;
         active_discard <= 1'b0;
         active_copy <= 1'b0;
     end else begin
-        active_remaining <= current_remaining - {5'd0, taken};
-        active_first <= current_first & ~taken;
+        remaining_kept_before <= remaining_kept;
+        remaining_taken_before <= remaining_taken;
+        first_before <= current_first;
+        taken_before <= taken;
         if (grant) begin
             active_fabric <= 1'b0;
             active_discard <= 1'b0;
@@ -306,7 +367,7 @@ always @(posedge clk) begin
         sw_hold <= 1'b0;
         hold_count <= 2'd0;
     end else begin
-        sw_hold <= any_local | (local_read & ((current_remaining != 6'd1) | rd_skipped));
+        sw_hold <= any_local | (local_read & (~current_single | rd_skipped));
         if (!sw_hold || grant)
             hold_count <= 2'd0;
         else if (hold_count != 2'd2)
@@ -379,7 +440,7 @@ end
 
 always @(posedge clk) begin
     read_sop <= current_first;
-    read_eop <= (current_remaining == 6'd1);
+    read_eop <= current_single;
     read_fabric <= local_read;
     read_class <= rd_class;
 end

@@ -161,6 +161,7 @@ wire [64:0]  push_entry;
 wire [2:0]   queue_pop;
 wire [194:0] queue_head;
 wire [194:0] queue_second;
+wire [194:0] queue_third;
 wire [3*COUNT_WIDTH-1:0] queue_count;
 
 // payload reads
@@ -384,6 +385,7 @@ ingress_buffer #(.HDR_QUEUE_DEPTH(HDR_QUEUE_DEPTH)) u_ingress_buffer (
     .pop           (queue_pop),
     .head          (queue_head),
     .second        (queue_second),
+    .third         (queue_third),
     .count         (queue_count)
 );
 
@@ -405,6 +407,7 @@ port_sched #(.HDR_QUEUE_DEPTH(HDR_QUEUE_DEPTH)) u_port_sched (
     .pop                 (queue_pop),
     .head                (queue_head),
     .second              (queue_second),
+    .third               (queue_third),
     .count               (queue_count),
     .rd_en               (rd_en),
     .rd_class            (rd_class),
