@@ -6,8 +6,7 @@
     "rtl/sync_fifo.v",
     "rtl/credit_return.v",
     "rtl/payload_buffer.v",
-    "rtl/payload_order.v",
-    "rtl/payload_free_list.v",
+    "rtl/payload_ring.v",
     "rtl/sram_256x64.v",
     "rtl/sram_64x256.v",
     "rtl/rx_stage.v",

@@ -140,7 +140,7 @@ Every TLP interface is a stream from a sender to a receiver with these signals.
      - receiver
      - bit n pulses to return one data credit of class n
 
-A header credit is one header queue slot and a data credit is one word, header word included. The sender keeps a header and a data credit count for each class, both zero after its reset. The counts hold up to 255 header credits and 4,095 data credits, and a receiver never has more of one class outstanding. It starts a TLP only with one header credit and one data credit for every word of the TLP, and takes them when it sends the header word. On ``link_rx`` the words of one TLP arrive in consecutive cycles, because the port forwards them cut-through. The station's own senders (``link_tx`` and ``fab_out``) may leave a cycle with ``valid`` low between the header word and the last word, where a payload buffer read was skipped, so the link layer and the fabric must accept such a gap. The inbound fabric lanes accept gaps as well, because a lane stores the whole TLP before it requests. ``ready`` never paces words. It is low only while the receiver is in reset, and the sender treats it as the receiver's activity.
+A header credit is one header queue slot and a data credit is one word, header word included. The sender keeps a header and a data credit count for each class, both zero after its reset. The counts hold up to 255 header credits and 4,095 data credits, and a receiver never has more of one class outstanding. It starts a TLP only with one header credit and one data credit for every word of the TLP, and takes them when it sends the header word. The station's transmit streams (``link_tx`` and ``fab_out``) may leave a cycle with ``valid`` low between the header word and the last word, where a payload buffer read was skipped, so the link layer and the fabric must accept such a gap. Its receivers (``link_rx`` and ``fab_in``) need the words of one TLP in consecutive cycles, because a port and an inbound lane both forward a TLP cut-through, before its last word has arrived. ``ready`` never paces words. It is low only while the receiver is in reset, and the sender treats it as the receiver's activity.
 
 Start and loss of activity:
 
@@ -151,6 +151,8 @@ Start and loss of activity:
 Both ends of a link or lane are normally reset together, but these rules make the result independent of which end leaves reset first.
 
 A TLP on ``link_rx`` is cut short when ``active`` falls inside it, when a cycle inside it has no word, or when its ``eop`` is not on the last word that its ``length`` gives. It is malformed when a ``sop`` arrives inside it. The port keeps the length of the header: it writes a zero word for every missing word, takes the words after an early ``eop`` as payload up to that length, and drops the words after the last one. Count the header word as position 0 and the edge of its link input register as edge 0. A fault at position ``k`` is seen at edge ``k+1``, and the TLP leaves the station with ``ep`` set if that edge is not later than the edge at which the port reads the header word from its ingress buffer, which is edge 5 at the earliest (Latency). Otherwise the header has already left, and the TLP leaves with its header unchanged, its full length and zero words from the fault on. The port marks one TLP of each class at a time, so when a second TLP of a class is cut short before the header of the first has been read, only the second leaves with ``ep`` set.
+
+An inbound lane keeps the length of the header in the same way. A TLP on ``fab{l}_in`` that ``active`` cuts is completed with zero words as on a link, and a word missing for any other reason is also written as a zero word. Words after an early ``eop`` are taken as payload up to that length, and words outside a TLP are dropped. A missing word, a ``sop`` inside the TLP, an ``eop`` before the last word and a last word without ``eop`` are faults. With the lane input register as edge 0, a fault at position ``k`` is seen at edge ``k+1``, and the TLP leaves with ``ep`` set if that edge is not later than the edge at which the lane reads the header word from its buffer, which is edge 5 at the earliest. Otherwise the header leaves unchanged, followed by zero words from the fault on. A lane also marks one TLP of each class at a time, and it counts no framing errors.
 
 Every TLP cut short or malformed counts one framing error, except one cut short by the fall of ``active``, and a run of words outside any TLP counts one. A framing error other than the fall of ``active`` can leave the credit counts of the sender and the port apart, and they agree again after the sender next drops ``active``.
 
@@ -261,7 +263,7 @@ Each TLP received on ``link{q}_rx`` goes to exactly one destination: a local por
    * - message to the root
      - the upstream port of ``destination_segment``, or the fabric if that is port ``q``
    * - broadcast message from an upstream port
-     - every local port of ``destination_segment`` that is not upstream, one copy at a time in port order, then one copy to the fabric; every copy is read from the same header queue entry and the same buffered words, which are freed with their credits once, after the fabric copy
+     - every local port of ``destination_segment`` that is not upstream, one copy at a time in port order, then one copy to the fabric; every copy is read from the same header queue entry and the same buffered words, which are freed with their credits once, as the fabric copy reads them
    * - broadcast message from a port that is not upstream
      - dropped and counted as a framing error
    * - message terminated at the receiver

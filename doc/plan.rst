@@ -92,22 +92,46 @@ The header leaves ten cycles after it was accepted, within the requirement of 12
 
 The request register costs the cycle between edges 2 and 3. The tracker and table read data arrive about 240 ps after edge 1 at the slow corner, and the compare, the drop and ordering checks and the choice among the queued requests do not fit in what would remain before the switch's queue at edge 2. With the register, every ``sw_`` output of the port is driven by a flop. A grant in the cycle of a request decision frees its slot at once, so the request loop stays at three cycles (see Request and grant).
 
-The grant and the word enable reach the port 400 ps before the edge at which the buffer is read. In the port they only select among values prepared from registers: the bank enables and addresses of the payload buffer, and the skip of the read. Everything else that they change (order FIFO pointers, free lists, header queue pointers, credit counts, the transfer state) is registered as it arrives and applied in the next cycle to the state of the cycle before. The rest of the port sees the same state in every cycle as without these registers.
+The grant and the word enable reach the port 400 ps before the edge at which the buffer is read. In the port they only select among values prepared from registers: the bank enables and addresses of the payload buffer, and the skip of the read. Everything else that they change (ring and order FIFO pointers, header queue pointers, credit counts, the transfer state) is registered as it arrives and applied in the next cycle to the state of the cycle before. The rest of the port sees the same state in every cycle as without these registers.
 
 Payload buffers
 ~~~~~~~~~~~~~~~
 
-Each port and each inbound lane has a payload buffer of two ``fakeram7_64x256`` banks, 128 words. Every word is written in the cycle it arrives, at a free address from the free bitmap of its bank, and its bank and address are queued in an order FIFO of its class. Words of one class are read in order. Free bitmaps and order FIFOs remove the bank conflicts that fixed word-address banking meets when classes interleave with odd pointers (design review, second round, case 5).
+Each port and each inbound lane has a payload buffer of two ``fakeram7_64x256`` banks, 128 words. Each class owns a fixed region of every bank and uses it as a ring with its own write, read and release pointers.
 
-The write always wins a bank, because neither a link nor a lane can be paused. It goes to the bank that the read of the same cycle leaves free when that bank has a free word, to the emptier bank when there is no read, and otherwise to the bank of the read, whose read is then skipped and repeated later. A read is skipped only while one bank is full.
+.. list-table:: Class regions of each bank
+   :header-rows: 1
 
-Data credits are returned one per freed word up to the class regions of 48 (P), 16 (NP) and 64 (CPL) words. The regions add up to the 128 words of the buffer, so every credited word has a free address, and no class waits for credits that another class holds. A freed address is offered for writing one edge after it is freed, and its credit is registered at that same edge. A word reaches the buffer at least two edges after the edge that registered its credit, because the link or lane input register lies between, so it always finds an offered address in one of the banks.
+   * - class
+     - words
+     - ring size
+     - region in both banks (data credits)
+   * - P
+     - 0 to 23
+     - 24
+     - 48
+   * - NP
+     - 24 to 31
+     - 8
+     - 16
+   * - CPL
+     - 32 to 63
+     - 32
+     - 64
 
-No credit rule can keep the bank that the read leaves free from filling while reads never wait. With an adversarial read order over the classes, that bank can come to hold every buffered word, so such a rule must keep stored and outstanding words near 64 in total. One TLP of P or CPL needs 33 words and one of NP needs 2, which is 68 words. A rule that returned a credit only while the fuller bank plus the sender's credits stayed within 64 words therefore deadlocked: a sender that held credits of classes it did not use never collected the 33 credits of a long TLP.
+Words of one class are read in the order in which they were written. An order FIFO of one bank bit per word (48, 16 and 64 entries) keeps that order, and the read address of a class is the read pointer of its ring in the bank of its next word. The fixed regions need no free bitmaps, so a buffer holds about 410 flops instead of about 1,300, which matters most in the switch partition with its eight buffers.
 
-A bank that offers no free word holds at least 61 words, because up to three words freed at the last edge are not offered yet. A bank gains at most one word a cycle, so a skip in cycle ``y`` needs the fuller bank at 58 words or more in cycle ``y-3``. Each buffer registers ``skip_risk`` while its fuller bank holds 58 words or more. The flag is therefore high in the cycle of every skip and in the two cycles before it, which the payload buffer unit test asserts on every skip.
+The write always wins a bank, because neither a link nor a lane can be paused. It goes to the bank that the read of the same cycle leaves free when the ring of its class in that bank has room, and otherwise to the bank of the read, whose read is then skipped and repeated later. With no read, it goes to the bank whose ring of its class holds fewer words, bank 0 on a tie. A read is skipped only while a ring of the written class is full.
 
-Skips are rare while the buffer keeps up, but a buffer that stays nearly full while its reader is the bottleneck loses reads to them. In the unit test's mixed phase the buffer holds 120 to 127 words, 285 reads are skipped in 2,920 cycles, and a word is written in 87% and read in 90% of the cycles. The fuller-bank rule reached 96% in the same phase, only because it kept the buffer from filling.
+The reader releases every word as it reads it. A broadcast copy that will be read again releases nothing and rewinds at its last word, which moves the read pointers of the class back to its release pointers. The last copy then releases the words as it reads them, so the words of a broadcast are freed once. A release frees every word of the class read since the last release, and a skipped read moves no pointer and frees nothing. Ports and lanes assert ``rd_release`` and ``rd_rewind`` only for the class that they read in the same cycle, and a lane never rewinds.
+
+Data credits are returned one per freed word up to the class regions. A region is exactly the two rings of its class, so a class that holds a credit has room in at least one of them, and no class waits for credits that another class holds. A release frees its ring slots at the edge that registers it, and the credit of a freed word is registered two edges after the edge that read it, so the data credit loop of a link does not depend on the TLP length (see Credit loops).
+
+The read enable, class, release and rewind follow the grant and the word enable of the switch and reach the port about 400 ps before the edge. They only select among bank enables, addresses and skip flags that are prepared for each class from registers. The read, rewind, release and the bank of the write are registered as they arrive, and each ring forms its pointers and counts in the next cycle from them and from its state of the cycle before, so every cycle sees the same state as with an update at the edge. The order FIFO is written one edge after the word. When nothing later is stored, the bank of the next word is taken from the write of the cycle before, so a word can be read in the cycle after its write.
+
+A skip needs a full ring, and a ring gains at most one word a cycle, so a skip in cycle ``y`` needs that ring at its size less three words or more in cycle ``y-3``. These thresholds are 21 (P), 5 (NP) and 29 (CPL) words. A skip also needs a word of the class to arrive. While both rings of a class are full, the class holds its whole region and has no credit outstanding. Its next credit is registered at least two edges after the edge that registers a release, and its next word reaches the buffer at least two edges after that credit, so no word of the class is written within three cycles. Each buffer therefore registers ``skip_risk`` while, for some class, a ring holds its threshold or more and the two rings of the class are not both full. The flag is high in the cycle of every skip and in the two cycles before it, which the payload buffer unit test asserts on every skip. The test also fills one ring of a class in bank 1, one word a cycle up to a skip, while another class is read from bank 0, so a threshold one word higher fails it.
+
+Skips are rare while the buffer keeps up, but a buffer that stays nearly full while its reader is the bottleneck loses reads to them. A ring of the written class can be full while its bank has room for other classes, so this happens more often than with free words shared by all classes. In the unit test's mixed phase 555 reads are skipped in 2,920 cycles and ``skip_risk`` is high in 90% of the cycles. A word is written in 78% and read in 80% of the cycles of the measured window. The test requires 85% for both, and this check fails. A buffer with free bitmaps shared by all classes reaches 87% and 90% in the same phase, with about three times the flops.
 
 A skipped word leaves a cycle without a word inside its TLP on the way to the egress, and on ``fab_out`` for the port's own fabric transfers. The egress passes such a gap on to ``link_tx`` when its FIFO is empty. The interface specification therefore allows gaps on the station's transmit streams and on the inbound lanes, and requires consecutive words only on ``link_rx``, where the port forwards cut-through. The link layer must accept a gap inside a TLP that it receives from the station.
 
@@ -155,10 +179,10 @@ Credit loops
      - about 6 plus the partner's
      - ``HDR_QUEUE_DEPTH`` (6) per class
      - one header every two cycles with a partner loop of up to 6 cycles
-   * - data credit of a link, station part: word written, read, released at the end of the TLP, credit register
-     - about 6 plus the TLP length
+   * - data credit of a link, station part: word written, read and released, credit register
+     - 7
      - 48 (P), 16 (NP), 64 (CPL)
-     - one word per cycle for TLPs of up to 33 words with a partner loop of 9 cycles (P)
+     - one word per cycle with a partner loop of up to 41 (P), 9 (NP) or 57 (CPL) cycles
    * - request slots, port and switch
      - 3
      - 2 per class

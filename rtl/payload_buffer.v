@@ -18,17 +18,20 @@ module payload_buffer (
     output wire [2:0]   data_credit
 );
 
-localparam [6:0] RISK_LEVEL = 7'd58;
-
-wire [6:0]   read_entry [0:2];
-wire [6:0]   unread [0:2];
-wire [2:0]   free_valid;
-wire [6:0]   free_entry [0:2];
 wire [2:0]   class_write;
 wire [2:0]   class_select;
 wire [2:0]   class_read;
 wire [2:0]   read_select;
-wire [2:0]   entry_bank;
+wire [2:0]   read_banks;
+wire [5:0]   read_address [0:2];
+wire [5:0]   write_address0 [0:2];
+wire [5:0]   write_address1 [0:2];
+wire [2:0]   room0;
+wire [2:0]   room1;
+wire [2:0]   prefer1;
+wire [2:0]   risk;
+wire [6:0]   unread [0:2];
+wire [2:0]   free_valid;
 wire [2:0]   blocked;
 wire [2:0]   passed;
 wire [2:0]   write_side;
@@ -38,24 +41,18 @@ wire [2:0]   enable0;
 wire [2:0]   enable1;
 wire [17:0]  address0;
 wire [17:0]  address1;
+wire         write_room0;
+wire         write_room1;
+wire         write_prefer1;
+wire [5:0]   write_slot0;
+wire [5:0]   write_slot1;
 wire         read_bank;
 wire         reading;
 wire         read0;
 wire         read1;
-wire         emptier;
-wire         idle_bank;
 wire         write_bank;
-wire         write0;
-wire         write1;
-wire [6:0]   write_entry;
 wire [2:0]   retire;
 wire [2:0]   rewind;
-wire [5:0]   next_address0;
-wire [5:0]   next_address1;
-wire         space0;
-wire         space1;
-wire [6:0]   used0;
-wire [6:0]   used1;
 wire         bank_enable0;
 wire         bank_enable1;
 wire [5:0]   bank_address0;
@@ -68,25 +65,28 @@ assign class_write[0] = wr_valid & (wr_class == 2'd0);
 assign class_write[1] = wr_valid & (wr_class == 2'd1);
 assign class_write[2] = wr_valid & (wr_class == 2'd2);
 
-// bank choice of each class, from registered state and the write
-// The write always wins a bank. When the bank that the read leaves free has no free word, the write takes the read's
-// bank and the read is skipped, so the reader must repeat it.
-assign entry_bank = {read_entry[2][6], read_entry[1][6], read_entry[0][6]};
-assign emptier = (used1 < used0);
-assign idle_bank = ~space0 | (space1 & emptier);
+// rings of the written class
+assign write_room0 = |(class_write & room0);
+assign write_room1 = |(class_write & room1);
+assign write_prefer1 = |(class_write & prefer1);
+assign write_slot0 = wr_class[1] ? write_address0[2] : (wr_class[0] ? write_address0[1] : write_address0[0]);
+assign write_slot1 = wr_class[1] ? write_address1[2] : (wr_class[0] ? write_address1[1] : write_address1[0]);
 
+// bank pins for a read of each class
+// The write always wins a bank. When its ring in the bank that the read leaves free is full, the write takes the read's
+// bank and the read is skipped, so the reader must repeat it.
 genvar c;
 generate
     for (c = 0; c < 3; c = c + 1) begin : class_bank
-        assign blocked[c] = wr_valid & (entry_bank[c] ? ~space0 : ~space1);
+        assign blocked[c] = wr_valid & (read_banks[c] ? ~write_room0 : ~write_room1);
         assign passed[c] = rd_discard | ~blocked[c];
-        assign write_side[c] = entry_bank[c] ^ ~blocked[c];
-        assign read_side0[c] = ~entry_bank[c] & ~blocked[c];
-        assign read_side1[c] = entry_bank[c] & ~blocked[c];
+        assign write_side[c] = read_banks[c] ^ ~blocked[c];
+        assign read_side0[c] = ~read_banks[c] & ~blocked[c];
+        assign read_side1[c] = read_banks[c] & ~blocked[c];
         assign enable0[c] = read_side0[c] | (wr_valid & ~write_side[c]);
         assign enable1[c] = read_side1[c] | (wr_valid & write_side[c]);
-        assign address0[6*c+5:6*c] = read_side0[c] ? read_entry[c][5:0] : next_address0;
-        assign address1[6*c+5:6*c] = read_side1[c] ? read_entry[c][5:0] : next_address1;
+        assign address0[6*c+5:6*c] = read_side0[c] ? read_address[c] : write_slot0;
+        assign address1[6*c+5:6*c] = read_side1[c] ? read_address[c] : write_slot1;
     end
 endgenerate
 
@@ -99,27 +99,24 @@ assign read_select = {3{reading}} & class_select;
 assign rd_skipped = |(read_select & blocked);
 assign read0 = |(read_select & read_side0);
 assign read1 = |(read_select & read_side1);
-assign read_bank = |(class_select & entry_bank);
-assign write_bank = reading ? |(class_select & write_side) : idle_bank;
-assign write0 = wr_valid & ~write_bank;
-assign write1 = wr_valid & write_bank;
-assign write_entry = {write_bank, write_bank ? next_address1 : next_address0};
+assign read_bank = |(class_select & read_banks);
+assign write_bank = reading ? |(class_select & write_side) : write_prefer1;
 
 assign class_read = {3{rd_en}} & class_select & passed;
 assign retire = rd_release & passed;
 assign rewind = rd_rewind & passed;
 
 // banks
-assign bank_enable0 = |(read_select & enable0) | (~reading & wr_valid & ~idle_bank);
-assign bank_enable1 = |(read_select & enable1) | (~reading & wr_valid & idle_bank);
+assign bank_enable0 = |(read_select & enable0) | (~reading & wr_valid & ~write_prefer1);
+assign bank_enable1 = |(read_select & enable1) | (~reading & wr_valid & write_prefer1);
 assign bank_address0 = ({6{read_select[0]}} & address0[5:0])
                      | ({6{read_select[1]}} & address0[11:6])
                      | ({6{read_select[2]}} & address0[17:12])
-                     | ({6{~reading}} & next_address0);
+                     | ({6{~reading}} & write_slot0);
 assign bank_address1 = ({6{read_select[0]}} & address1[5:0])
                      | ({6{read_select[1]}} & address1[11:6])
                      | ({6{read_select[2]}} & address1[17:12])
-                     | ({6{~reading}} & next_address1);
+                     | ({6{~reading}} & write_slot1);
 
 sram_64x256 bank0 (
     .clk   (clk),
@@ -146,88 +143,78 @@ end
 
 assign rd_data = data_bank ? bank_data1 : bank_data0;
 
-// word order of each class
-payload_order #(.DEPTH(48)) posted_order (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .write       (class_write[0]),
-    .write_entry (write_entry),
-    .read        (class_read[0]),
-    .rewind      (rewind[0]),
-    .retire      (retire[0]),
-    .read_entry  (read_entry[0]),
-    .unread      (unread[0]),
-    .free_valid  (free_valid[0]),
-    .free_entry  (free_entry[0])
+// class regions, words 0 to 23 (P), 24 to 31 (NP) and 32 to 63 (CPL) of each bank
+payload_ring #(.SIZE(24), .BASE(6'd0)) posted_ring (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_enable    (test_enable),
+    .write          (class_write[0]),
+    .write_bank     (write_bank),
+    .read           (class_read[0]),
+    .rewind         (rewind[0]),
+    .retire         (retire[0]),
+    .read_bank      (read_banks[0]),
+    .read_address   (read_address[0]),
+    .write_address0 (write_address0[0]),
+    .write_address1 (write_address1[0]),
+    .room0          (room0[0]),
+    .room1          (room1[0]),
+    .prefer1        (prefer1[0]),
+    .risk           (risk[0]),
+    .unread         (unread[0]),
+    .free_valid     (free_valid[0])
 );
 
-payload_order #(.DEPTH(16)) non_posted_order (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .write       (class_write[1]),
-    .write_entry (write_entry),
-    .read        (class_read[1]),
-    .rewind      (rewind[1]),
-    .retire      (retire[1]),
-    .read_entry  (read_entry[1]),
-    .unread      (unread[1]),
-    .free_valid  (free_valid[1]),
-    .free_entry  (free_entry[1])
+payload_ring #(.SIZE(8), .BASE(6'd24)) non_posted_ring (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_enable    (test_enable),
+    .write          (class_write[1]),
+    .write_bank     (write_bank),
+    .read           (class_read[1]),
+    .rewind         (rewind[1]),
+    .retire         (retire[1]),
+    .read_bank      (read_banks[1]),
+    .read_address   (read_address[1]),
+    .write_address0 (write_address0[1]),
+    .write_address1 (write_address1[1]),
+    .room0          (room0[1]),
+    .room1          (room1[1]),
+    .prefer1        (prefer1[1]),
+    .risk           (risk[1]),
+    .unread         (unread[1]),
+    .free_valid     (free_valid[1])
 );
 
-payload_order #(.DEPTH(64)) completion_order (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .write       (class_write[2]),
-    .write_entry (write_entry),
-    .read        (class_read[2]),
-    .rewind      (rewind[2]),
-    .retire      (retire[2]),
-    .read_entry  (read_entry[2]),
-    .unread      (unread[2]),
-    .free_valid  (free_valid[2]),
-    .free_entry  (free_entry[2])
+payload_ring #(.SIZE(32), .BASE(6'd32)) completion_ring (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_enable    (test_enable),
+    .write          (class_write[2]),
+    .write_bank     (write_bank),
+    .read           (class_read[2]),
+    .rewind         (rewind[2]),
+    .retire         (retire[2]),
+    .read_bank      (read_banks[2]),
+    .read_address   (read_address[2]),
+    .write_address0 (write_address0[2]),
+    .write_address1 (write_address1[2]),
+    .room0          (room0[2]),
+    .room1          (room1[2]),
+    .prefer1        (prefer1[2]),
+    .risk           (risk[2]),
+    .unread         (unread[2]),
+    .free_valid     (free_valid[2])
 );
 
 assign level = {unread[2], unread[1], unread[0]};
 
-// free addresses of each bank
-payload_free_list bank0_free (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .allocate      (write0),
-    .free_valid    (free_valid & ~{free_entry[2][6], free_entry[1][6], free_entry[0][6]}),
-    .free_address0 (free_entry[0][5:0]),
-    .free_address1 (free_entry[1][5:0]),
-    .free_address2 (free_entry[2][5:0]),
-    .next_address  (next_address0),
-    .next_valid    (space0),
-    .used          (used0)
-);
-
-payload_free_list bank1_free (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .allocate      (write1),
-    .free_valid    (free_valid & {free_entry[2][6], free_entry[1][6], free_entry[0][6]}),
-    .free_address0 (free_entry[0][5:0]),
-    .free_address1 (free_entry[1][5:0]),
-    .free_address2 (free_entry[2][5:0]),
-    .next_address  (next_address1),
-    .next_valid    (space1),
-    .used          (used1)
-);
-
 // skip warning
-// A bank without a free word holds at least 61 words, since up to three words freed at the last edge are not offered yet, and a bank gains at most one word a cycle. At 58 the flag is therefore high in the cycle of every skip and in the two cycles before it.
 always @(posedge clk) begin
     if (!rst_n)
         skip_risk <= 1'b0;
     else
-        skip_risk <= (used0 >= RISK_LEVEL) | (used1 >= RISK_LEVEL);
+        skip_risk <= |risk;
 end
 
 // data credits, one per freed word up to the class region

@@ -223,7 +223,9 @@ wire [5:0]  remaining_taken = ({6{grant_select[0]}} & head_less[5:0])
                             | ({6{~grant}} & local_less);
 wire        current_first = grant | start | active_first;
 wire        current_discard = start ? start_discard : (active_discard | (active_fabric & ~fabric_ready));
-wire [2:0]  release_select = (grant_pop & head_single) | (local_select & {3{local_single & ~local_copy}});
+// Every word is released as it is read, so its data credit returns at once. A broadcast copy other than the last
+// releases nothing and rewinds at its last word, because its words are read again.
+wire [2:0]  release_select = grant_pop | (local_select & {3{~local_copy}});
 wire [2:0]  rewind_select = {2'b00, copy_grant & head_single[0]} | (local_select & {3{local_single & local_copy}});
 
 assign rd_en = read;

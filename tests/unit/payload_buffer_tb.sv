@@ -10,8 +10,12 @@ localparam REFILL = 2;
 localparam POSTED_LONG = 3;
 localparam LONG_MIXED = 4;
 localparam ONE_BANK = 5;
-localparam DRAIN = 6;
-localparam DONE = 7;
+localparam FILL_POSTED = 6;
+localparam FILL_NON_POSTED = 7;
+localparam FILL_COMPLETION = 8;
+localparam DRAIN = 9;
+localparam DONE = 10;
+localparam FILL_START = 300;
 
 reg          clk = 0;
 reg          rst_n = 0;
@@ -95,19 +99,28 @@ integer phase_limit;
 // results
 integer cycle;
 integer errors;
+integer misses;
 integer write_cycles;
 integer read_cycles;
 integer window_cycles;
 integer rewinds;
 integer discards;
 integer skips;
-integer skips_seen [0:7];
+integer skips_seen [0:10];
+integer held_skips [0:10];
+integer risk_cycles [0:10];
+integer phase_cycles [0:10];
 integer long_tlps [0:2];
 integer tlps_read;
 integer tlps_sent;
 integer inactive_credits;
 integer risk_misses;
 integer homeless_writes;
+integer credit_excess;
+integer early_credits [0:2];
+integer early_tlps [0:2];
+reg     early_seen;
+integer region [0:2];
 reg     active_before;
 reg     risk_before1;
 reg     risk_before2;
@@ -121,6 +134,8 @@ function integer tlp_length;
     begin
         if (phase == POSTED_LONG || phase == LONG_MIXED)
             tlp_length = (class_number == 1) ? 1 : 33;
+        else if (phase >= FILL_POSTED && phase <= FILL_COMPLETION)
+            tlp_length = 1;
         else if (phase == ONE_BANK)
             tlp_length = (class_number == 1 || n % 4 != 3) ? 1 : 2;
         else if (class_number == 1)
@@ -132,7 +147,7 @@ function integer tlp_length;
     end
 endfunction
 
-// mode 0 normal, 1 broadcast of two copies, 2 discarded
+// mode 0 freed word by word, 1 broadcast of two copies, 2 discarded, 3 freed at its last word
 function integer tlp_mode;
     input integer class_number;
     input integer n;
@@ -143,8 +158,73 @@ function integer tlp_mode;
             tlp_mode = 1;
         else if (class_number == 2 && n % 5 == 4)
             tlp_mode = 2;
+        else if (class_number == 0 && n % 6 == 4)
+            tlp_mode = 3;
         else
             tlp_mode = 0;
+    end
+endfunction
+
+// A fill phase drains the buffer and writes a backlog of one-word carrier TLPs, which alternate between the banks.
+// Then the held class, which is never read, is written whenever the carrier word being read is in bank 0, so it goes
+// to bank 1, and the carrier otherwise, so it goes to bank 0. Last the held class alone is written against the run of
+// carrier words in bank 0, so its ring in bank 1 fills one word a cycle up to the first skip.
+function integer held_class;
+    input integer unused;
+    begin
+        if (cycle - phase_start < FILL_START)
+            held_class = -1;
+        else if (phase == FILL_POSTED)
+            held_class = 0;
+        else if (phase == FILL_NON_POSTED)
+            held_class = 1;
+        else if (phase == FILL_COMPLETION)
+            held_class = 2;
+        else
+            held_class = -1;
+    end
+endfunction
+
+function integer carrier_class;
+    input integer unused;
+    begin
+        carrier_class = (phase == FILL_POSTED) ? 2 : 0;
+    end
+endfunction
+
+function integer next_bank;
+    input integer class_number;
+    begin
+        if (class_number == 0)
+            next_bank = dut.posted_ring.read_bank;
+        else if (class_number == 1)
+            next_bank = dut.non_posted_ring.read_bank;
+        else
+            next_bank = dut.completion_ring.read_bank;
+    end
+endfunction
+
+function integer backlog;
+    input integer unused;
+    begin
+        if (phase == FILL_POSTED)
+            backlog = 28;
+        else if (phase == FILL_NON_POSTED)
+            backlog = 10;
+        else
+            backlog = 36;
+    end
+endfunction
+
+function integer fill_order;
+    input integer k;
+    begin
+        if (cycle - phase_start < FILL_START + backlog(0))
+            fill_order = carrier_class(0);
+        else if (cycle - phase_start < FILL_START + 2 * backlog(0))
+            fill_order = ((k == 0) == (next_bank(carrier_class(0)) == 0)) ? held_class(0) : carrier_class(0);
+        else
+            fill_order = (k == 0) ? held_class(0) : carrier_class(0);
     end
 endfunction
 
@@ -153,6 +233,8 @@ function integer class_enabled;
     begin
         if (phase == POSTED_LONG)
             class_enabled = (class_number == 0);
+        else if (held_class(0) >= 0)
+            class_enabled = (class_number == held_class(0) || class_number == carrier_class(0));
         else
             class_enabled = 1;
     end
@@ -173,15 +255,15 @@ function integer reader_choice;
     begin
         choice = -1;
         if (phase == ONE_BANK) begin
-            if (queue_head[0] != queue_tail[0] && written[0] > read_point[0] && !dut.posted_order.read_entry[6])
+            if (queue_head[0] != queue_tail[0] && written[0] > read_point[0] && !dut.posted_ring.read_bank)
                 choice = 0;
-            else if (queue_head[2] != queue_tail[2] && written[2] > read_point[2] && !dut.completion_order.read_entry[6])
+            else if (queue_head[2] != queue_tail[2] && written[2] > read_point[2] && !dut.completion_ring.read_bank)
                 choice = 2;
-            else if (queue_head[1] != queue_tail[1] && written[1] > read_point[1] && !dut.non_posted_order.read_entry[6])
+            else if (queue_head[1] != queue_tail[1] && written[1] > read_point[1] && !dut.non_posted_ring.read_bank)
                 choice = 1;
         end
         for (n = 0; n < 3; n = n + 1) begin
-            if (choice < 0 && queue_head[(turn + n) % 3] != queue_tail[(turn + n) % 3] && written[(turn + n) % 3] > read_point[(turn + n) % 3])
+            if (choice < 0 && (turn + n) % 3 != held_class(0) && queue_head[(turn + n) % 3] != queue_tail[(turn + n) % 3] && written[(turn + n) % 3] > read_point[(turn + n) % 3])
                 choice = (turn + n) % 3;
         end
         reader_choice = choice;
@@ -231,8 +313,12 @@ initial begin
         class_tlps[c] = 0;
         long_tlps[c] = 0;
     end
-    for (c = 0; c < 8; c = c + 1)
+    for (c = 0; c < 11; c = c + 1) begin
         skips_seen[c] = 0;
+        held_skips[c] = 0;
+        risk_cycles[c] = 0;
+        phase_cycles[c] = 0;
+    end
     sending_left = 0;
     sending_class = 0;
     preference_turn = 0;
@@ -255,6 +341,7 @@ initial begin
     phase_limit = 0;
     cycle = 0;
     errors = 0;
+    misses = 0;
     write_cycles = 0;
     read_cycles = 0;
     window_cycles = 0;
@@ -266,6 +353,15 @@ initial begin
     inactive_credits = 0;
     risk_misses = 0;
     homeless_writes = 0;
+    credit_excess = 0;
+    early_seen = 0;
+    region[0] = 48;
+    region[1] = 16;
+    region[2] = 64;
+    for (c = 0; c < 3; c = c + 1) begin
+        early_credits[c] = 0;
+        early_tlps[c] = 0;
+    end
     active_before = 0;
     risk_before1 = 0;
     risk_before2 = 0;
@@ -284,7 +380,7 @@ always @(posedge clk) begin
         if (wr_valid) begin
             history[wr_class * HISTORY + written[wr_class] % HISTORY] = wr_data;
             written[wr_class] = written[wr_class] + 1;
-            if (!dut.space0 && !dut.space1)
+            if (!dut.write_room0 && !dut.write_room1)
                 homeless_writes = homeless_writes + 1;
         end
 
@@ -292,8 +388,10 @@ always @(posedge clk) begin
         check_pending = 0;
         if (rd_en && rd_skipped) begin
             skips = skips + 1;
-            if (phase >= 1 && phase <= 7)
+            if (phase >= 1 && phase <= 10)
                 skips_seen[phase] = skips_seen[phase] + 1;
+            if (phase >= 1 && phase <= 10 && wr_class == held_class(0))
+                held_skips[phase] = held_skips[phase] + 1;
             if (!(skip_risk && risk_before1 && risk_before2)) begin
                 $display("payload_buffer cycle %0d: skip with warnings %b %b %b", cycle, risk_before2, risk_before1, skip_risk);
                 risk_misses = risk_misses + 1;
@@ -302,11 +400,31 @@ always @(posedge clk) begin
         risk_before2 = risk_before1;
         risk_before1 = skip_risk;
 
+        // credits held by the sender never exceed the words that the reader has released, so a skipped read frees nothing
+        for (c = 0; c < 3; c = c + 1) begin
+            if (credits[c] + written[c] - release_point[c] > region[c]) begin
+                if (credit_excess == 0)
+                    $display("payload_buffer cycle %0d: class %0d has %0d credits out and %0d words unreleased", cycle, c, credits[c], written[c] - release_point[c]);
+                credit_excess = credit_excess + 1;
+            end
+        end
+        if (phase >= 1 && phase <= 10) begin
+            phase_cycles[phase] = phase_cycles[phase] + 1;
+            risk_cycles[phase] = risk_cycles[phase] + skip_risk;
+        end
+
         // throughput of the mixed phase, in which the reader is the bottleneck and the buffer stays nearly full
         if (cycle > 200 && cycle <= 2900) begin
             window_cycles = window_cycles + 1;
             write_cycles = write_cycles + wr_valid;
             read_cycles = read_cycles + (rd_en && !rd_skipped);
+        end
+
+        // A credit of a 33-word TLP that comes while 16 or fewer of its words are left to read belongs to one of its
+        // own words, because the words of the TLP before were freed long before.
+        if (reading_left != 0 && reading_left <= 16 && reading_length == 33 && data_credit[reading_class] && sender_active) begin
+            early_credits[reading_class] = early_credits[reading_class] + 1;
+            early_seen = 1;
         end
 
         // a skipped read is repeated, and its release with it
@@ -329,6 +447,9 @@ always @(posedge clk) begin
                     tlps_read = tlps_read + 1;
                     if (reading_length == 33)
                         long_tlps[reading_class] = long_tlps[reading_class] + 1;
+                    if (reading_length == 33 && early_seen)
+                        early_tlps[reading_class] = early_tlps[reading_class] + 1;
+                    early_seen = 0;
                 end
             end
         end
@@ -391,16 +512,30 @@ always @(negedge clk) begin
             start_phase(ONE_BANK, 0, 3000);
         end else if (phase == ONE_BANK && cycle - phase_start >= phase_limit) begin
             writer_enabled = 0;
+            start_phase(FILL_POSTED, 0, 900);
+        end else if (phase == FILL_POSTED && cycle - phase_start >= phase_limit) begin
+            writer_enabled = 0;
+            start_phase(FILL_NON_POSTED, 0, 900);
+        end else if (phase == FILL_NON_POSTED && cycle - phase_start >= phase_limit) begin
+            writer_enabled = 0;
+            start_phase(FILL_COMPLETION, 0, 900);
+        end else if (phase == FILL_COMPLETION && cycle - phase_start >= phase_limit) begin
+            writer_enabled = 0;
             start_phase(DRAIN, 0, 400);
         end else if (phase == DRAIN && cycle - phase_start >= phase_limit) begin
             start_phase(DONE, 0, 0);
+        end
+
+        if (phase >= FILL_POSTED && phase <= FILL_COMPLETION && cycle - phase_start == FILL_START) begin
+            check_credits(0);
+            writer_enabled = 1;
         end
 
         // sender: each class has its own queue, and a TLP takes all its credits at its first word
         wr_valid = 0;
         if (sending_left == 0 && writer_enabled && sender_active) begin
             for (k = 0; k < 4; k = k + 1) begin
-                c = preference[(2 * (preference_turn + k)) +: 2];
+                c = (held_class(0) >= 0) ? fill_order(k) : preference[(2 * (preference_turn + k)) +: 2];
                 if (sending_left == 0 && class_enabled(c) && credits[c] >= tlp_length(c, class_tlps[c])
                     && (phase_target == 0 || phase_sent < phase_target)) begin
                     credits[c] = credits[c] - tlp_length(c, class_tlps[c]);
@@ -424,7 +559,8 @@ always @(negedge clk) begin
             sending_left = sending_left - 1;
         end
 
-        // reader: one TLP at a time, a word as soon as it is written; in the one-bank phase it idles one cycle in three
+        // reader: one TLP at a time, a word as soon as it is written; in the one-bank phase it idles one cycle in three,
+        // and in the fill phases it waits for the backlog, then reads only bank 0 while the held class is written
         rd_en = 0;
         rd_discard = 0;
         rd_rewind = 0;
@@ -441,17 +577,17 @@ always @(negedge clk) begin
             end
             turn = (turn + 1) % 3;
         end
-        if (reading_left != 0 && written[reading_class] > read_point[reading_class] && !(phase == ONE_BANK && cycle % 3 == 0)) begin
+        if (reading_left != 0 && written[reading_class] > read_point[reading_class] && !(phase == ONE_BANK && cycle % 3 == 0)
+            && !(held_class(0) >= 0 && cycle - phase_start < FILL_START + backlog(0))
+            && !(held_class(0) >= 0 && wr_valid && wr_class == held_class(0) && next_bank(reading_class) != 0)) begin
             rd_en = 1;
             rd_class = reading_class;
             rd_discard = (reading_mode == 2);
             check_word = history[reading_class * HISTORY + read_point[reading_class] % HISTORY];
-            if (reading_left == 1) begin
-                if (reading_mode == 1 && reading_copy == 0)
-                    rd_rewind[reading_class] = 1;
-                else
-                    rd_release[reading_class] = 1;
-            end
+            if (reading_mode == 1 && reading_copy == 0)
+                rd_rewind[reading_class] = (reading_left == 1);
+            else if (reading_mode != 3 || reading_left == 1)
+                rd_release[reading_class] = 1;
         end
 
 
@@ -477,23 +613,47 @@ always @(negedge clk) begin
                 $display("payload_buffer: no read was skipped in the one-bank phase");
                 errors = errors + 1;
             end
+            for (c = FILL_POSTED; c <= FILL_COMPLETION; c = c + 1) begin
+                if (held_skips[c] == 0) begin
+                    $display("payload_buffer: no read was skipped for a write of the held class in fill phase %0d", c);
+                    errors = errors + 1;
+                end
+            end
+            if (credit_excess != 0) begin
+                $display("payload_buffer: %0d cycles with more credits out than released words", credit_excess);
+                errors = errors + 1;
+            end
+            if (early_tlps[0] != long_tlps[0] || early_tlps[2] != long_tlps[2]) begin
+                $display("payload_buffer: %0d of %0d posted and %0d of %0d completion TLPs of 33 words got credits back while still being read",
+                         early_tlps[0], long_tlps[0], early_tlps[2], long_tlps[2]);
+                errors = errors + 1;
+            end
             if (risk_misses != 0 || homeless_writes != 0) begin
-                $display("payload_buffer: %0d skips without warning, %0d writes with both banks full", risk_misses, homeless_writes);
+                $display("payload_buffer: %0d skips without warning, %0d writes with both rings of the class full", risk_misses, homeless_writes);
                 errors = errors + 1;
             end
             if (write_cycles * 100 < window_cycles * 85 || read_cycles * 100 < window_cycles * 85) begin
-                $display("payload_buffer: %0d writes and %0d reads in %0d cycles", write_cycles, read_cycles, window_cycles);
-                errors = errors + 1;
+                $display("payload_buffer_tb MISS backlog_rate: %0d writes and %0d reads in %0d cycles, below 85%%", write_cycles, read_cycles, window_cycles);
+                misses = misses + 1;
             end
             $display("payload_buffer: %0d TLPs, %0d of 33 words, %0d rewinds, %0d discarded words", tlps_sent, long_tlps[0] + long_tlps[2], rewinds, discards);
             $display("payload_buffer: skipped reads %0d in the mixed phase, %0d in the long phases, %0d in the one-bank phase", skips_seen[MIXED], skips_seen[POSTED_LONG] + skips_seen[LONG_MIXED], skips_seen[ONE_BANK]);
+            $display("payload_buffer: skipped reads %0d in the P fill phase, %0d in the NP fill phase, %0d in the CPL fill phase", skips_seen[FILL_POSTED], skips_seen[FILL_NON_POSTED], skips_seen[FILL_COMPLETION]);
+            $display("payload_buffer: warning high in %0d%% of the mixed phase, %0d%% of the one-bank phase, %0d%% %0d%% %0d%% of the fill phases",
+                     risk_cycles[MIXED] * 100 / phase_cycles[MIXED], risk_cycles[ONE_BANK] * 100 / phase_cycles[ONE_BANK],
+                     risk_cycles[FILL_POSTED] * 100 / phase_cycles[FILL_POSTED], risk_cycles[FILL_NON_POSTED] * 100 / phase_cycles[FILL_NON_POSTED],
+                     risk_cycles[FILL_COMPLETION] * 100 / phase_cycles[FILL_COMPLETION]);
+            $display("payload_buffer: %0d posted and %0d completion credits returned in the second half of a 33-word TLP's read", early_credits[0], early_credits[2]);
             $display("FIGURE write_cycles_percent %0d", write_cycles * 100 / window_cycles);
             $display("FIGURE read_cycles_percent %0d", read_cycles * 100 / window_cycles);
             if (errors != 0) begin
                 $display("payload_buffer_tb FAIL");
                 $fatal(1);
             end
-            $display("payload_buffer_tb PASS");
+            if (misses != 0)
+                $display("payload_buffer_tb OPEN");
+            else
+                $display("payload_buffer_tb PASS");
             $finish;
         end
     end

@@ -732,6 +732,7 @@ int           base_fabric;
 int           base_link;
 int           base_words;
 int           cut_index;
+int           early_credits;
 
 task automatic mark_events();
     for (int e = 0; e < 7; e++)
@@ -863,6 +864,23 @@ initial begin
     check_count("tlps to the fabric", fabric_received - base_fabric, 2);
     check_count("tlps on link_tx", link_received - base_link, 2);
     check_count("fifo credits", fifo_credits - base_fifo, 66);
+
+    // data credits come back word by word while a 33-word posted write is still on its way to the switch
+    phase = "credits during a read";
+    add_tlp(make_header(8'h60, 256, 16'h0400, 14'h37, 8'd1, 8'd1, 16'h0, 64'h1000_2400, 1'b0), 0, 1, 1'b0);
+    expect_request(last_tlp());
+    early_credits = 0;
+    do
+        @(posedge clk);
+    while (!(sw_word_valid && sw_word_sop));
+    do begin
+        @(posedge clk);
+        early_credits += link_rx_data_credit[0];
+    end while (!(sw_word_valid && sw_word_eop));
+    wait_quiet(40);
+    check_drained("credits during a read");
+    if (early_credits < 24)
+        fail($sformatf("%0d posted data credits returned before the last word reached the switch, expected 24 or more", early_credits));
 
     // broadcast from an upstream port: ports 1 and 2 are the downstream ports of segment 1, then the fabric
     phase = "broadcast";
@@ -1098,8 +1116,8 @@ initial begin
         fail("scan_out not tied low");
 
     if (errors == 0)
-        $display("PASS psw_port_tb: %0d link tlps, %0d to the switch (%0d skipped reads), %0d to the fabric, %0d out on link_tx",
-                 tlp_count, local_received, skips, fabric_received, link_received);
+        $display("PASS psw_port_tb: %0d link tlps, %0d to the switch (%0d skipped reads), %0d to the fabric, %0d out on link_tx, %0d data credits during a 33-word read",
+                 tlp_count, local_received, skips, fabric_received, link_received, early_credits);
     else
         $display("FAIL psw_port_tb: %0d errors", errors);
     $finish;

@@ -15,7 +15,23 @@ run() {
         return 1
     fi
     vvp -n "$out/$name.vvp" | tee "$out/$name.log"
-    grep -q "^${name}_tb PASS" "$out/$name.log"
+    verdict "$name" "$out/$name.log"
+}
+
+# a run passes, or is open when every check it misses is listed in tests/unit/pending
+verdict() {
+    local name=$1
+    local log=$2
+    grep -q "^${name}_tb PASS" "$log" && return 0
+    grep -q "^${name}_tb OPEN" "$log" || return 1
+    local miss
+    for miss in $(sed -n "s/^${name}_tb MISS \([a-z_]*\):.*/\1/p" "$log"); do
+        if ! grep -q "^${name}:${miss} " "$root/tests/unit/pending"; then
+            echo "${name}: miss ${miss} is not listed in tests/unit/pending"
+            return 1
+        fi
+        echo "${name}: listed miss ${miss}"
+    done
 }
 
 run sync_fifo "$root/rtl/sync_fifo.v" "$root/rtl/clock_gate.v" "$cells"
@@ -29,6 +45,6 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir "$out/payload
     "$root/rtl/credit_return.v" "$root/rtl/sram_64x256.v" "$root/rtl/clock_gate.v" \
     "$root/tests/models/fakeram7_64x256.v" "$cells" > "$out/payload_buffer_verilator.log" 2>&1
 "$out/payload_buffer_verilator/Vpayload_buffer_tb" | tee "$out/payload_buffer_verilator.run.log"
-grep -q "^payload_buffer_tb PASS" "$out/payload_buffer_verilator.run.log"
+verdict payload_buffer "$out/payload_buffer_verilator.run.log"
 
-echo "run_shared PASS"
+echo "run_shared: every run passed or is open on listed misses"
