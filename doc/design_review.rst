@@ -53,7 +53,7 @@ First review
    * - 8
      - The completion latency count left out the switch input register, and untracked completions took a longer path.
      - moderate
-     - Every completion's destination takes the one-cycle request path; no top stage between ports and switch; nine edges.
+     - Every completion's destination is chosen in the cycle after the tracker and table read and registered as the port's request; no top stage between ports and switch; ten edges, within the limit of 12.
      - ``+test=latency`` (``cpl_latency_cycles``)
    * - 9
      - A read that loses its bank to the write delays mixed-class lane traffic, and a skipped read leaked a credit.
@@ -111,7 +111,7 @@ Second review
    * - 5
      - Mixed classes with an odd pointer make write and read banks collide repeatedly, and the buffer settles at half a word per cycle.
      - serious
-     - Free bitmaps per bank and an order FIFO per class; each write takes the bank that the read leaves free, or the read's bank when the other is full (first review, case 9). Data credits are returned up to the class regions of 48, 16 and 64 words. A credit rule that kept the free bank from filling had to keep the buffer near 64 words and deadlocked when the sender held credits of unused classes or needed 33 credits.
+     - A ring per class in each bank and an order FIFO of bank bits per class; each write takes the bank that the read leaves free, or the read's bank when the class's ring there is full (first review, case 9). Data credits are returned per word read, up to the class regions of 48, 16 and 64 words. A credit rule that kept the free bank from filling had to keep the buffer near 64 words and deadlocked when the sender held credits of unused classes or needed 33 credits. A buffer whose reader is the bottleneck writes in 78% and reads in 80% of the cycles, which is a listed miss of the unit test.
      - payload buffer unit test (mixed classes, odd pointers, credits held in unused classes, 33-word P and CPL TLPs); switch unit test (33-word TLPs on the lanes); ``+test=workload``
    * - 6
      - Request, grant and word enable take three cycles, so one class sends a header only every three cycles.
