@@ -133,7 +133,9 @@ A skip needs a full ring, and a ring gains at most one word a cycle, so a skip i
 
 Skips are rare while the buffer keeps up, but a buffer that stays nearly full while its reader is the bottleneck loses reads to them. A ring of the written class can be full while its bank has room for other classes, so this happens more often than with free words shared by all classes. In the unit test's mixed phase 555 reads are skipped in 2,920 cycles and ``skip_risk`` is high in 90% of the cycles. A word is written in 78% and read in 80% of the cycles of the measured window. The test requires 85% for both, and this check fails. A buffer with free bitmaps shared by all classes reaches 87% and 90% in the same phase, with about three times the flops.
 
-A skipped word leaves a cycle without a word inside its TLP on the way to the egress, and on ``fab_out`` for the port's own fabric transfers. The egress passes such a gap on to ``link_tx`` when its FIFO is empty. The interface specification therefore allows gaps on the station's transmit streams and on the inbound lanes, and requires consecutive words only on ``link_rx``, where the port forwards cut-through. The link layer must accept a gap inside a TLP that it receives from the station.
+A skipped word leaves a cycle without a word inside its TLP on the way to the egress, and on ``fab_out`` for the port's own fabric transfers. The egress passes such a gap on to ``link_tx`` when its FIFO is empty. The interface specification therefore allows gaps on the station's transmit streams and requires consecutive words on ``link_rx`` and ``fab_in``, where ports and lanes forward cut-through. The link layer must accept a gap inside a TLP that it receives from the station.
+
+An inbound lane requests its destination once the header word is written, as a port does, so it reads a TLP while the later words still arrive. A read never overtakes the write of its word. The lane writes one position of the TLP in every cycle from the header on, with a zero word where the fabric left none, so word ``k`` is written ``k`` edges after the header. Counting the lane input register as edge 0, the header is written at edge 1 and read at edge 5 at the earliest (request into the switch's queue at edge 2, grant at edge 3, read enable at edge 4), and the later words are read in order and at most one per cycle, so every read comes at least four edges after the write of its word. A skipped read only repeats its word later, and a grant at the last word enable, which ``fast`` allows, starts a TLP whose header was written before its request. The data credit of a word is on ``fab{l}_in_data_credit`` ten cycles after the word was on ``fab{l}_in_data``. A sender whose credit loop is ``R`` cycles holds the credits of the last ``R`` words when it starts the next TLP, so with 48 P credits it sends 33-word TLPs back to back while ``R`` is at most 15. That leaves five cycles for the fabric's own registers.
 
 Request and grant
 ~~~~~~~~~~~~~~~~~

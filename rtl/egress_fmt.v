@@ -37,6 +37,8 @@ module egress_fmt (
     input  wire         alloc_grant,
     input  wire [13:0]  alloc_new_tag,
     input  wire [1:0]   entry_free_count,
+    output reg          withdraw_valid,
+    output reg  [8:0]   withdraw_entry,
 
     output wire         tx_tlp
 );
@@ -174,6 +176,34 @@ always @(posedge clk) begin
     link_tx_sop <= candidate_sop;
     link_tx_eop <= candidate_eop;
     link_tx_data <= formatted;
+end
+
+// remapped requests lost at the fall of ready
+// A remapped request is lost when any of its words is on the pins while ready is low, or is dropped after that, so its
+// tracker entry is withdrawn. Its credit then returns through the tracker's free count.
+reg       link_tx_remap;
+reg       tx_open;
+reg [8:0] tx_entry;
+wire      tx_header;
+
+assign tx_header = link_tx_valid & link_tx_sop & link_tx_remap;
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        link_tx_remap <= 1'b0;
+        tx_open <= 1'b0;
+        withdraw_valid <= 1'b0;
+    end else begin
+        link_tx_remap <= send & remap;
+        tx_open <= link_tx_ready & ((tx_header & ~link_tx_eop) | (tx_open & ~(link_tx_valid & link_tx_eop)));
+        withdraw_valid <= ~link_tx_ready & (tx_header | tx_open);
+    end
+end
+
+always @(posedge clk) begin
+    if (tx_header)
+        tx_entry <= link_tx_data[56:48];
+    withdraw_entry <= tx_header ? link_tx_data[56:48] : tx_entry;
 end
 
 // entry credits

@@ -66,63 +66,91 @@ assign length_rounded = {1'b0, rx_data[17:8]} + 11'd7;
 assign payload_words = (length_rounded[10:3] > 8'd32) ? 6'd32 : length_rounded[8:3];
 assign header_expected = rx_data[6] ? payload_words + 6'd1 : 6'd1;
 
-// tlp assembly and completion of a tlp cut short
-reg         in_tlp;
-reg         filling;
-reg  [5:0]  word_count;
-reg  [5:0]  expected_words;
-reg  [1:0]  tlp_class;
-reg  [1:0]  tlp_dest;
-reg         tlp_ro;
-reg         tlp_ido;
-reg  [15:0] tlp_requester;
-reg         tlp_ep;
-wire        cut;
-wire        accept;
-wire        fill_write;
-wire        fill_end;
-wire        sender_active;
+// word positions of the tlp
+// Every position up to the header length is written in consecutive cycles, with a zero word where the sender left a gap
+// or dropped active, so a read that follows the header never overtakes the write of its word. Once active falls inside
+// a TLP the zero words run to its end even if active returns.
+reg        in_tlp;
+reg        filling;
+reg  [5:0] remaining;
+reg  [1:0] tlp_class;
+reg  [3:0] tlp_sequence;
+reg  [3:0] write_sequence [0:2];
+wire       start;
+wire       cut;
+wire       present;
+wire       last;
+wire       write;
+wire       sender_active;
+wire [3:0] header_sequence;
 
-// once the sender drops active inside a tlp, zero words are written up to the header length even if active returns
+assign start = rx_valid & rx_active & rx_sop & ~in_tlp;
 assign cut = in_tlp & (filling | ~rx_active);
-assign accept = rx_valid & rx_active & ~cut;
-assign fill_write = cut & (word_count < expected_words);
-assign fill_end = cut & ~((word_count + 6'd1) < expected_words);
+assign present = rx_valid & ~cut;
+assign last = (remaining == 6'd1);
+assign write = start | in_tlp;
 assign sender_active = rx_active & ~cut;
+assign header_sequence = write_sequence[rx_class];
 
 always @(posedge clk) begin
     if (!rst_n) begin
         in_tlp <= 1'b0;
         filling <= 1'b0;
         tlp_received <= 1'b0;
+        write_sequence[0] <= 4'd0;
+        write_sequence[1] <= 4'd0;
+        write_sequence[2] <= 4'd0;
     end else begin
-        if (accept & rx_sop)
-            in_tlp <= ~rx_eop;
-        else if ((accept & rx_eop) | fill_end)
+        if (start)
+            in_tlp <= (header_expected != 6'd1);
+        else if (last)
             in_tlp <= 1'b0;
 
-        filling <= cut & ~fill_end;
-        tlp_received <= (accept & rx_eop & (rx_sop | in_tlp)) | fill_end;
+        filling <= cut & ~last;
+        tlp_received <= start;
+
+        if (start)
+            write_sequence[rx_class] <= header_sequence + 4'd1;
     end
 
-    if (accept & rx_sop) begin
-        word_count <= 6'd1;
-        expected_words <= header_expected;
+    if (start) begin
+        remaining <= header_expected - 6'd1;
         tlp_class <= rx_class;
-        tlp_dest <= rx_dest;
-        tlp_ro <= rx_data[22];
-        tlp_ido <= rx_data[23];
-        tlp_requester <= rx_data[47:32];
-        tlp_ep <= 1'b0;
-    end else if (accept | fill_write) begin
-        word_count <= word_count + 6'd1;
+        tlp_sequence <= header_sequence;
+    end else if (in_tlp) begin
+        remaining <= remaining - 6'd1;
     end
-
-    if (fill_end)
-        tlp_ep <= 1'b1;
 end
 
+// poisoned tlps, one per class, by arrival sequence
+// A TLP is poisoned at a zero word, a sop inside it, or an eop that is not on its last position.
+reg  [2:0]  poison_flag;
+reg  [11:0] poison_tag;
+wire        poison;
+
+assign poison = in_tlp & (~present | rx_sop | (rx_eop ^ last));
+
+genvar d;
+generate
+    for (d = 0; d < 3; d = d + 1) begin : poisoned
+        always @(posedge clk) begin
+            if (!rst_n)
+                poison_flag[d] <= 1'b0;
+            else if (poison && tlp_class == d)
+                poison_flag[d] <= 1'b1;
+            else if (start && rx_class == d && header_sequence == poison_tag[4*d +: 4])
+                poison_flag[d] <= 1'b0;
+        end
+
+        always @(posedge clk) begin
+            if (poison && tlp_class == d)
+                poison_tag[4*d +: 4] <= tlp_sequence;
+        end
+    end
+endgenerate
+
 // posted ordering state per destination
+wire [15:0] requester;
 reg  [4:0]  posted_arrived;
 reg  [4:0]  posted_granted;
 reg  [4:0]  posted_last [0:3];
@@ -133,11 +161,11 @@ wire [3:0]  posted_pending;
 wire        posted_push;
 wire        posted_grant;
 
+assign requester = rx_data[47:32];
 assign posted_waiting = posted_arrived - posted_granted;
-assign posted_push = tlp_received & (tlp_class == POSTED);
+assign posted_push = start & (rx_class == POSTED);
 assign posted_grant = grant_valid & (grant_class == POSTED);
 
-genvar d;
 generate
     for (d = 0; d < 4; d = d + 1) begin : posted
         wire [4:0] distance = posted_last[d] - posted_granted;
@@ -148,15 +176,15 @@ generate
             if (!rst_n) begin
                 posted_last[d] <= 5'd0;
                 posted_uniform[d] <= 1'b0;
-            end else if (posted_push & (tlp_dest == d)) begin
+            end else if (posted_push & (rx_dest == d)) begin
                 posted_last[d] <= posted_arrived;
-                posted_uniform[d] <= ~posted_pending[d] | (posted_uniform[d] & (posted_requester[d] == tlp_requester));
+                posted_uniform[d] <= ~posted_pending[d] | (posted_uniform[d] & (posted_requester[d] == requester));
             end
         end
 
         always @(posedge clk) begin
-            if (posted_push & (tlp_dest == d))
-                posted_requester[d] <= tlp_requester;
+            if (posted_push & (rx_dest == d))
+                posted_requester[d] <= requester;
         end
     end
 endgenerate
@@ -179,62 +207,61 @@ wire       passing;
 wire       blocking;
 wire [4:0] stamp;
 
-assign passing = tlp_ido & posted_uniform[tlp_dest] & (posted_requester[tlp_dest] != tlp_requester);
-assign blocking = posted_pending[tlp_dest] & ~tlp_ro & ~passing;
-assign stamp = posted_last[tlp_dest];
+assign passing = rx_data[23] & posted_uniform[rx_dest] & (posted_requester[rx_dest] != requester);
+assign blocking = posted_pending[rx_dest] & ~rx_data[22] & ~passing;
+assign stamp = posted_last[rx_dest];
 
-// header queues
+// header queues, pushed with the header word
 wire [2:0]  queue_empty;
 wire [2:0]  queue_pop;
 wire [2:0]  issued_full;
 wire [2:0]  blocked;
-wire [44:0] queue_head;
+wire [23:0] queue_head;
 
 generate
     for (d = 0; d < 3; d = d + 1) begin : header
-        wire [14:0] head;
-        wire        push = tlp_received & (tlp_class == d);
+        wire [7:0] head;
+        wire       push = start & (rx_class == d);
 
         if (d == 0) begin : posted_queue
-            wire [8:0] posted_head;
-
-            sync_fifo #(.WIDTH(9), .DEPTH(HDR_QUEUE_DEPTH)) queue (
+            sync_fifo #(.WIDTH(8), .DEPTH(HDR_QUEUE_DEPTH)) queue (
                 .clk         (clk),
                 .rst_n       (rst_n),
                 .test_enable (test_enable),
                 .push        (push),
-                .push_data   ({tlp_ep, tlp_dest, word_count}),
+                .push_data   ({rx_dest, header_expected}),
                 .pop         (queue_pop[d]),
-                .head        (posted_head),
+                .head        (head),
                 .second      (),
+                .third       (),
                 .count       (),
                 .empty       (queue_empty[d]),
                 .full        ()
             );
 
-            assign head = {6'd0, posted_head};
             assign blocked[d] = 1'b0;
         end else begin : ordered_queue
-            wire [14:0] ordered_head;
-            wire [4:0] distance;
+            wire [13:0] ordered_head;
+            wire [4:0]  distance;
 
-            sync_fifo #(.WIDTH(15), .DEPTH(HDR_QUEUE_DEPTH)) queue (
+            sync_fifo #(.WIDTH(14), .DEPTH(HDR_QUEUE_DEPTH)) queue (
                 .clk         (clk),
                 .rst_n       (rst_n),
                 .test_enable (test_enable),
                 .push        (push),
-                .push_data   ({blocking, stamp, tlp_ep, tlp_dest, word_count}),
+                .push_data   ({blocking, stamp, rx_dest, header_expected}),
                 .pop         (queue_pop[d]),
                 .head        (ordered_head),
                 .second      (),
+                .third       (),
                 .count       (),
                 .empty       (queue_empty[d]),
                 .full        ()
             );
 
-            assign head = ordered_head;
-            assign distance = ordered_head[13:9] - posted_granted;
-            assign blocked[d] = ordered_head[14] & (distance < posted_waiting);
+            assign head = ordered_head[7:0];
+            assign distance = ordered_head[12:8] - posted_granted;
+            assign blocked[d] = ordered_head[13] & (distance < posted_waiting);
         end
 
         // requests into the switch, two per class at most
@@ -242,7 +269,7 @@ generate
         assign queue_pop[d] = req_valid[d];
         assign req_dest[2*d +: 2] = head[7:6];
         assign req_words[6*d +: 6] = head[5:0];
-        assign queue_head[15*d +: 15] = head;
+        assign queue_head[8*d +: 8] = head;
     end
 endgenerate
 
@@ -253,7 +280,7 @@ generate
             .clk           (clk),
             .rst_n         (rst_n),
             .sender_active (sender_active),
-            .consume       (accept & rx_sop & (rx_class == d)),
+            .consume       (start & (rx_class == d)),
             .free          (queue_pop[d]),
             .allow         (1'b1),
             .credit        (in_hdr_credit[d])
@@ -262,17 +289,17 @@ generate
 endgenerate
 
 // issued requests, popped at each grant
-wire [20:0] issued_head;
+wire [17:0] issued_head;
 
 generate
     for (d = 0; d < 3; d = d + 1) begin : issued
-        switch_request_queue #(.WIDTH(7)) queue (
+        switch_request_queue #(.WIDTH(6)) queue (
             .clk        (clk),
             .rst_n      (rst_n),
             .push       (req_valid[d]),
-            .push_data  ({queue_head[15*d+8], queue_head[15*d +: 6]}),
+            .push_data  (queue_head[8*d +: 6]),
             .pop        (grant_valid & (grant_class == d)),
-            .head       (issued_head[7*d +: 7]),
+            .head       (issued_head[6*d +: 6]),
             .head_valid (),
             .full       (issued_full[d])
         );
@@ -280,30 +307,35 @@ generate
 endgenerate
 
 // granted tlp, read one edge after each word enable
-reg       read_enable;
-wire      read_skipped;
-reg [1:0] current_class;
-reg [5:0] current_remaining;
-reg       current_first;
-reg       current_ep;
-wire [6:0] granted;
+reg        read_enable;
+wire       read_skipped;
+reg  [1:0] current_class;
+reg  [5:0] current_remaining;
+reg        current_first;
+reg  [3:0] read_sequence [0:2];
 wire       read_sop;
 wire       read_eop;
+wire       header_read;
 
-assign granted = issued_head[7*grant_class +: 7];
 assign read_sop = current_first;
 assign read_eop = (current_remaining == 6'd1);
+assign header_read = read_enable & ~read_skipped & read_sop;
 
 always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
         read_enable <= 1'b0;
-    else
+        read_sequence[0] <= 4'd0;
+        read_sequence[1] <= 4'd0;
+        read_sequence[2] <= 4'd0;
+    end else begin
         read_enable <= word_en;
+        if (header_read)
+            read_sequence[current_class] <= read_sequence[current_class] + 4'd1;
+    end
 
     if (grant_valid) begin
         current_class <= grant_class;
-        current_remaining <= granted[5:0];
-        current_ep <= granted[6];
+        current_remaining <= issued_head[6*grant_class +: 6];
         current_first <= 1'b1;
     end else if (read_enable && !read_skipped) begin
         current_remaining <= current_remaining - 6'd1;
@@ -312,21 +344,22 @@ always @(posedge clk) begin
 end
 
 // payload buffer
+// Each word is released as it is read, so its data credit returns without waiting for the end of the TLP.
 wire [255:0] read_data;
 wire [2:0]   release_class;
 
-assign release_class[0] = read_enable & read_eop & (current_class == 2'd0);
-assign release_class[1] = read_enable & read_eop & (current_class == 2'd1);
-assign release_class[2] = read_enable & read_eop & (current_class == 2'd2);
+assign release_class[0] = read_enable & (current_class == 2'd0);
+assign release_class[1] = read_enable & (current_class == 2'd1);
+assign release_class[2] = read_enable & (current_class == 2'd2);
 
 payload_buffer buffer (
     .clk           (clk),
     .rst_n         (rst_n),
     .test_enable   (test_enable),
     .sender_active (sender_active),
-    .wr_valid      (accept | fill_write),
-    .wr_class      (accept ? rx_class : tlp_class),
-    .wr_data       (rx_data & {256{rx_active}}),
+    .wr_valid      (write),
+    .wr_class      (start ? rx_class : tlp_class),
+    .wr_data       (rx_data & {256{present}}),
     .rd_en         (read_enable),
     .rd_class      (current_class),
     .rd_discard    (1'b0),
@@ -340,11 +373,16 @@ payload_buffer buffer (
 );
 
 // output register, three edges after the word enable
-// A skipped read sends an empty slot and is reported at once, one edge before the slot reaches the crossbar.
-reg data_valid;
-reg data_sop;
-reg data_eop;
-reg data_ep;
+// A skipped read sends an empty slot and is reported at once, one edge before the slot reaches the crossbar. The
+// header takes ep when its TLP was poisoned at or before the edge that read it.
+reg       data_valid;
+reg       data_sop;
+reg       data_eop;
+reg [1:0] data_class;
+reg [3:0] data_sequence;
+wire      data_ep;
+
+assign data_ep = data_sop & poison_flag[data_class] & (poison_tag[4*data_class +: 4] == data_sequence);
 
 always @(posedge clk) begin
     if (!rst_n) begin
@@ -362,7 +400,8 @@ always @(posedge clk) begin
     end
     data_sop <= read_sop;
     data_eop <= read_eop;
-    data_ep <= current_ep & read_sop;
+    data_class <= current_class;
+    data_sequence <= read_sequence[current_class];
     word_data <= {read_data[255:22], read_data[21] | data_ep, read_data[20:0]};
 end
 

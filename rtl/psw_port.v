@@ -185,6 +185,8 @@ wire [12:0]  alloc_byte_count;
 wire         alloc_grant;
 wire [13:0]  alloc_new_tag;
 wire [1:0]   entry_free_count;
+wire         withdraw_valid;
+wire [8:0]   withdraw_entry;
 wire         tx_tlp;
 
 port_cfg u_port_cfg (
@@ -358,6 +360,8 @@ xseg_tracker u_xseg_tracker (
     .alloc_byte_count              (alloc_byte_count),
     .alloc_grant                   (alloc_grant),
     .alloc_new_tag                 (alloc_new_tag),
+    .withdraw_valid                (withdraw_valid),
+    .withdraw_entry                (withdraw_entry),
     .entry_free_count              (entry_free_count),
     .aged_out                      (evt_timeout),
     .unexpected                    (evt_unexpected)
@@ -483,6 +487,8 @@ egress_fmt u_egress_fmt (
     .alloc_grant             (alloc_grant),
     .alloc_new_tag           (alloc_new_tag),
     .entry_free_count        (entry_free_count),
+    .withdraw_valid          (withdraw_valid),
+    .withdraw_entry          (withdraw_entry),
     .tx_tlp                  (tx_tlp)
 );
 

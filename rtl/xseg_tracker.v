@@ -28,6 +28,8 @@ module xseg_tracker (
   input [12:0] alloc_byte_count,
   output alloc_grant,
   output [13:0] alloc_new_tag,
+  input withdraw_valid,
+  input [8:0] withdraw_entry,
   output reg [1:0] entry_free_count,
   output reg aged_out,
   output reg unexpected
@@ -125,12 +127,37 @@ module xseg_tracker (
       prefer_bank1 <= free_count1 > free_count0;
   end
 
+  // withdrawn entries
+  // A remapped request that never reached the link partner gives its entry
+  // back. The entry is freed at an edge with no completion or scan free in its
+  // bank, and the scan of that bank pauses meanwhile. Only one request can be
+  // lost at each fall of ready, and the next one needs credits from the
+  // restarted partner first, so a second withdraw never meets a held one.
+  reg withdraw_pending;
+  reg [8:0] withdraw_held;
+  wire [1:0] withdraw_bank = {withdraw_pending & withdraw_held[8], withdraw_pending & ~withdraw_held[8]};
+  wire [1:0] withdraw_free = withdraw_bank & ~compare_pending & ~scan_pending;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      withdraw_pending <= 1'b0;
+    else if (withdraw_valid)
+      withdraw_pending <= 1'b1;
+    else if (|withdraw_free)
+      withdraw_pending <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (withdraw_valid)
+      withdraw_held <= withdraw_entry;
+  end
+
   // age scan
-  // A bank steps its scan pointer only at an edge with no read, write-back or
-  // allocation of its own. A completion and the scan therefore never free an
-  // entry of one bank at the same edge, and an entry under examination cannot
-  // be freed and allocated again before the scan decides.
-  wire [1:0] bank_idle = ~lookup_bank & ~compare_pending & ~alloc_bank;
+  // A bank steps its scan pointer only at an edge with no read, write-back,
+  // allocation or withdraw of its own. A completion and the scan therefore
+  // never free an entry of one bank at the same edge, and an entry under
+  // examination cannot be freed and allocated again before the scan decides.
+  wire [1:0] bank_idle = ~lookup_bank & ~compare_pending & ~alloc_bank & ~withdraw_bank;
   wire [1:0] scan_read = bank_idle & scan_allocated;
   wire [4:0] entry_age0 = generation - rdata0[58:54];
   wire [4:0] entry_age1 = generation - rdata1[58:54];
@@ -157,6 +184,7 @@ module xseg_tracker (
   wire completion_frees_lookup = completion_free & (compare_entry == lookup_tag[8:0]);
   wire scan_frees_lookup0 = scan_free[0] & lookup_bank[0] & (scan_index0 == lookup_tag[7:0]);
   wire scan_frees_lookup1 = scan_free[1] & lookup_bank[1] & (scan_index1 == lookup_tag[7:0]);
+  wire withdraw_frees_lookup = |(withdraw_free & lookup_bank) & (withdraw_held[7:0] == lookup_tag[7:0]);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -164,7 +192,7 @@ module xseg_tracker (
       compare_allocated <= 1'b0;
     end else begin
       compare_pending <= lookup_bank;
-      compare_allocated <= lookup_valid & lookup_state & ~completion_frees_lookup & ~scan_frees_lookup0 & ~scan_frees_lookup1;
+      compare_allocated <= lookup_valid & lookup_state & ~completion_frees_lookup & ~scan_frees_lookup0 & ~scan_frees_lookup1 & ~withdraw_frees_lookup;
     end
   end
 
@@ -180,7 +208,7 @@ module xseg_tracker (
       aged_out <= 1'b0;
       unexpected <= 1'b0;
     end else begin
-      entry_free_count <= {1'b0, completion_free} + {1'b0, |scan_free};
+      entry_free_count <= {1'b0, completion_free} + {1'b0, |scan_free} + {1'b0, |withdraw_free};
       aged_out <= |scan_free;
       unexpected <= compare_unexpected;
     end
@@ -190,9 +218,9 @@ module xseg_tracker (
   // A write-back that meets a read of its bank is dropped. Only a completion
   // that breaks the link's header spacing can cause it.
   wire [1:0] update_bank = {2{completion_update}} & compare_pending & ~lookup_bank;
-  wire [1:0] free_bank = ({2{completion_free}} & compare_pending) | scan_free;
-  wire [7:0] free_index0 = compare_pending[0] ? compare_entry[7:0] : scan_index0;
-  wire [7:0] free_index1 = compare_pending[1] ? compare_entry[7:0] : scan_index1;
+  wire [1:0] free_bank = ({2{completion_free}} & compare_pending) | scan_free | withdraw_free;
+  wire [7:0] free_index0 = compare_pending[0] ? compare_entry[7:0] : withdraw_free[0] ? withdraw_held[7:0] : scan_index0;
+  wire [7:0] free_index1 = compare_pending[1] ? compare_entry[7:0] : withdraw_free[1] ? withdraw_held[7:0] : scan_index1;
   wire [7:0] address0 = lookup_bank[0] ? lookup_tag[7:0] : compare_pending[0] ? compare_entry[7:0] : alloc_bank[0] ? offer_index0 : scan_pointer0;
   wire [7:0] address1 = lookup_bank[1] ? lookup_tag[7:0] : compare_pending[1] ? compare_entry[7:0] : alloc_bank[1] ? offer_index1 : scan_pointer1;
 

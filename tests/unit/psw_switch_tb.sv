@@ -174,12 +174,14 @@ module lane_source #(
     int tlp_requester [512];
     int tlp_cut [512];
     int tlp_sequence [512];
+    int sop_cycle [512];
     int class_count [3];
     int total;
     int sent;
     int hdr [3];
     int words_credit [3];
     int word;
+    int cycle;
     bit sending;
     bit enable;
 
@@ -198,6 +200,7 @@ module lane_source #(
     initial begin
         total = 0;
         sent = 0;
+        cycle = 0;
         sending = 0;
         enable = 1;
         for (int c = 0; c < 3; c++) begin
@@ -208,6 +211,7 @@ module lane_source #(
     end
 
     always @(posedge clk) begin
+        cycle++;
         if (!rst_n) begin
             valid <= 1'b0;
             active <= 1'b0;
@@ -248,6 +252,7 @@ module lane_source #(
                     dest <= tlp_dest[sent][1:0];
                     data <= make_word(4 + LANE, tlp_class[sent], tlp_sequence[sent], word, tlp_words[sent], tlp_dest[sent]);
                     if (word == 0) begin
+                        sop_cycle[sent] = cycle;
                         data[6] <= (tlp_words[sent] > 1);
                         data[17:8] <= 10'((tlp_words[sent] - 1) * 8);
                         data[22] <= tlp_attribute[sent][0];
@@ -298,11 +303,13 @@ module egress_model #(
     int last_cycle;
     int cycle;
     int sops;
+    int fill_words;
     bit auto_link;
     bit auto_entry;
     bit hold_fifo;
     bit link_enable;
     bit expect_ep;
+    bit expect_fill;
     int current_source;
     int current_class;
     int current_words;
@@ -332,10 +339,13 @@ module egress_model #(
         errors = 0;
         cycle = 0;
         sops = 0;
+        fill_words = 0;
         auto_link = 1;
         auto_entry = 1;
         hold_fifo = 0;
         link_enable = 1;
+        expect_ep = 0;
+        expect_fill = 0;
         next_index = -1;
     end
 
@@ -395,8 +405,9 @@ module egress_model #(
                     current_class = klass;
                     current_words = words;
                     next_index = 1;
-                end else if (data == '0 && expect_ep && next_index > 0) begin
+                end else if (data == '0 && (expect_ep || expect_fill) && next_index > 0) begin
                     filler = 1;
+                    fill_words++;
                     next_index++;
                 end else if (filler || index != next_index || source != current_source || klass != current_class || data != make_word(source, klass, serial, index, words, destination)) begin
                     $display("dest %0d: word %0d of source %0d class %0d is wrong (expected %0d)", DEST, index, source, klass, next_index);
@@ -633,6 +644,9 @@ module psw_switch_tb;
         int start_count;
         int words_before;
         int skips_before;
+        int stream_first [4];
+        real stream_rate [4];
+        real stream_least;
 
         lane_events = 0;
         void'($urandom(7));
@@ -817,6 +831,35 @@ module psw_switch_tb;
         idle(20);
         check(delivered_total() == expected && model_errors() == 0, $sformatf("lanes: 33-word tlps delivered intact (%0d of 48)", delivered_total() - start_count));
 
+        // lanes stream 33-word posted tlps back to back, each to its own destination
+        start_count = delivered_total();
+        stream_first[0] = lane0.total;
+        stream_first[1] = lane1.total;
+        stream_first[2] = lane2.total;
+        stream_first[3] = lane3.total;
+        for (int n = 0; n < 40; n++) begin
+            lane0.add(0, 0, 33);
+            lane1.add(0, 1, 33);
+            lane2.add(0, 2, 33);
+            lane3.add(0, 3, 33);
+        end
+        expected += 160;
+        wait_delivered(expected, 4000);
+        idle(20);
+
+        // words per cycle between the headers of tlps 5 and 35 of each lane
+        stream_rate[0] = 990.0 / real'(lane0.sop_cycle[stream_first[0] + 35] - lane0.sop_cycle[stream_first[0] + 5]);
+        stream_rate[1] = 990.0 / real'(lane1.sop_cycle[stream_first[1] + 35] - lane1.sop_cycle[stream_first[1] + 5]);
+        stream_rate[2] = 990.0 / real'(lane2.sop_cycle[stream_first[2] + 35] - lane2.sop_cycle[stream_first[2] + 5]);
+        stream_rate[3] = 990.0 / real'(lane3.sop_cycle[stream_first[3] + 35] - lane3.sop_cycle[stream_first[3] + 5]);
+        stream_least = stream_rate[0];
+        for (int l = 1; l < 4; l++)
+            if (stream_rate[l] < stream_least)
+                stream_least = stream_rate[l];
+        check(delivered_total() - start_count == 160 && model_errors() == 0, $sformatf("lane streams: %0d of 160 tlps delivered intact", delivered_total() - start_count));
+        check(stream_least >= 1.0, $sformatf("lane streams: %.3f %.3f %.3f %.3f words per cycle", stream_rate[0], stream_rate[1], stream_rate[2], stream_rate[3]));
+        $display("FIGURE lane_words_per_cycle %.3f", stream_least);
+
         // skips reported by a port, with the warning always high
         port1.risk_enable = 1;
         port1.skip_percent = 30;
@@ -891,14 +934,34 @@ module psw_switch_tb;
         idle(20);
         check(delivered_total() == expected && model_errors() == 0, $sformatf("lane backlog drains intact (%0d of 150, %0d lane skips)", delivered_total() - start_count, lane_skips));
 
-        // lane cut short by its sender
+        // lane cut short by its sender at position 4, seen at edge 5, which reads the header of an uncontended tlp
         egress0.expect_ep = 1;
-        lane2.add(0, 0, 5, 0, 0, 2);
+        lane2.add(0, 0, 8, 0, 0, 4);
         expected += 1;
         wait_delivered(expected, 500);
         idle(20);
-        check(delivered_total() == expected && model_errors() == 0, $sformatf("lane: a tlp cut short arrives whole with ep set (%0d of %0d)", delivered_total(), expected));
+        check(delivered_total() == expected && model_errors() == 0 && egress0.fill_words == 4, $sformatf("lane: a tlp cut at position 4 arrives with ep set and %0d zero words of 4", egress0.fill_words));
         egress0.expect_ep = 0;
+
+        // cut at position 5, after its header was read: the header keeps ep clear and zero words run to the end
+        egress1.expect_fill = 1;
+        lane1.add(2, 1, 33, 0, 0, 5);
+        expected += 1;
+        wait_delivered(expected, 500);
+        idle(20);
+        check(delivered_total() == expected && model_errors() == 0 && egress1.fill_words == 28, $sformatf("lane: a tlp cut at position 5 arrives with ep clear and %0d zero words of 28", egress1.fill_words));
+        egress1.expect_fill = 0;
+
+        // the lane returns every credit once its sender is active again
+        lane1.enable = 1;
+        idle(100);
+        lane1.add(0, 1, 33);
+        lane1.add(2, 1, 33);
+        lane1.add(1, 1, 2);
+        expected += 3;
+        wait_delivered(expected, 500);
+        idle(100);
+        check(delivered_total() == expected && model_errors() == 0 && lane1.hdr[0] == 6 && lane1.words_credit[0] == 48 && lane1.words_credit[1] == 16 && lane1.words_credit[2] == 64, $sformatf("lane: credits after the cut, data %0d %0d %0d", lane1.words_credit[0], lane1.words_credit[1], lane1.words_credit[2]));
 
         check(model_errors() == 0, $sformatf("no model errors (%0d)", model_errors()));
         $display("FIGURE port_skips %0d", port0.skips + port1.skips + port2.skips + port3.skips);
