@@ -118,3 +118,48 @@ Second review
      - serious
      - A two-entry request queue per source and class in the switch; a port requests its next header before the current grant.
      - ``+test=workload`` (``headers_per_cycle``); switch unit test
+
+Review of the later changes
+---------------------------
+
+The payload buffer rings, skipped reads and their warning, gaps on the transmit streams, cut-through lanes, registered requests, the header queue depth of 6, the wider credit counts and the AXI outcome after ``rst_n`` were reviewed in the same way, from the requirements, this plan and the interface specification alone. A small cycle model of the buffer rules reproduced cases 3 and 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A skipped read leaves a gap on a port's ``fab_out``. A fabric that passes it on to another station's lane gets the TLP written with a zero word, its later words shifted and its last word dropped, with no ``ep`` and no count.
+     - serious
+     - The interface specification requires consecutive words on ``fab_in``, and the integration notes require the fabric to deliver each TLP so, buffering a whole 33-word TLP where a sender left gaps. Open: a lane does not flag a gap.
+     - not covered; the bench's fabric partner sends consecutive words
+   * - 2
+     - The ``length`` of a read was zero by the header table and the requested length by the tracker rules, so either a split read lost its second completion or a one-word read took eight later words as payload.
+     - serious
+     - ``length`` of a read is its requested length; a TLP takes 1 + ceil(``length`` / 8) words only when ``fmt_type`` bit 6 is set, and every framing and credit rule uses that count.
+     - ``+test=tracker`` (split completions); port unit test
+   * - 3
+     - Six blocked two-word NP requests keep the NP ring above its warning level although no NP word can arrive, so every TLP of the port is released late: 40 two-word posted writes take 195 cycles instead of 78.
+     - moderate
+     - Open. A class should count in ``skip_risk`` only while a word of it can still arrive within three cycles.
+     - not covered
+   * - 4
+     - A header read skipped twice behind posted writes to a blocked destination makes an uncontended completion leave after 13 or 14 edges, against the limit of 12.
+     - moderate
+     - Open. The latency of ten edges holds only without skips, which the latency run measures.
+     - ``+test=latency`` (without skips)
+   * - 5
+     - ``rst_n`` reaches the ``clk`` registers at the third edge after it falls, so outputs stay active for two cycles, and an AXI access already in the ``clk`` domain when it enters reset had no stated outcome.
+     - moderate
+     - Open in the specification. The bench allows four edges after ``rst_n`` falls.
+     - ``+test=reset_clk``
+   * - 6
+     - The boundary table still gave the registered requests the old one-cycle budget.
+     - moderate
+     - ``sw_req_*`` are registered crossings; only grant and word enable into the source's buffer read remain late paths.
+     - constraints of both partitions

@@ -13,6 +13,8 @@ Resets
 
 ``rst_n`` and ``axi_rst_n`` may be asserted asynchronously and are released inside the station through its own synchronizers. The link layer of each port and the fabric's end of each lane should be reset together with ``rst_n``. The ``active`` and ``ready`` signals of each stream make the credit exchange correct whichever end leaves reset first, and a stream whose partner is in reset carries nothing.
 
+The station may leave a cycle without a word inside a TLP on ``link{p}_tx`` and ``fab{l}_out``, where a payload buffer read was skipped. The link layer must accept such gaps. The fabric must deliver every TLP on ``fab{l}_in`` in consecutive cycles, because the lanes forward cut-through, so it must buffer up to a whole TLP of 33 words from a sender that left gaps. The link layer must likewise send the words of a TLP on ``link{p}_rx`` in consecutive cycles.
+
 Pins
 ----
 

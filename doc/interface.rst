@@ -19,7 +19,7 @@ A TLP is one header word of 256 bits followed by zero to 32 payload words. Words
      - format (7:5) and type (4:0), with the PCIe encodings listed below
    * - 17:8
      - ``length``
-     - payload length in doublewords, 1 to 256; zero for a TLP without data
+     - length in doublewords, 1 to 256: the payload of a TLP with data (``fmt_type`` bit 6 set), the requested length of a read. A TLP takes 1 + ceil(``length`` / 8) words when bit 6 is set and one word otherwise, and every framing and credit rule uses that count.
    * - 20:18
      - ``tc``
      - traffic class, carried

@@ -214,7 +214,7 @@ Misses go to the fabric. The bus-range table entry of a segment lists the host's
 Timing across boundaries
 ------------------------
 
-Every partition output is driven by a flop through buffers only, and every partition input reaches a flop within its first logic stage, except for the two paths named below. For a registered crossing, the source has 300 ps from its clock to the pin, the top wire 250 ps and the destination 400 ps to setup, all at the slow corner with OCV and uncertainty, which leaves 50 ps for skew between the partitions' trees.
+Every partition output is driven by a flop through buffers only, and every partition input reaches a flop within its first logic stage, except for the grant and word enable into the source's buffer read, named below. For a registered crossing, the source has 300 ps from its clock to the pin, the top wire 250 ps and the destination 400 ps to setup, all at the slow corner with OCV and uncertainty, which leaves 50 ps for skew between the partitions' trees.
 
 .. list-table:: Boundary budgets (SDC delays in ps)
    :header-rows: 1
@@ -223,15 +223,11 @@ Every partition output is driven by a flop through buffers only, and every parti
      - source
      - top wire
      - destination
-   * - registered crossing (``sw_``, ``xb_``, ``cfg_``, ``evt_``)
+   * - registered crossing (``sw_``, including the requests, ``xb_`` other than grant and word enable, ``cfg_``, ``evt_``)
      - 300 (output delay 700)
      - 250
      - 400 (input delay 600)
-   * - tracker or table read data, compare, request into the switch's queue (``sw_req_*``)
-     - 450 (output delay 550)
-     - 200
-     - 300 (input delay 700)
-   * - word enable from the switch's credit count to the source's buffer read (``xb_word_en``)
+   * - grant and word enable from the switch's credit count to the source's buffer read (``xb_grant_*``, ``xb_word_en``)
      - 350 in the switch (output delay 650)
      - 200
      - 400 in the port (input delay 600)
