@@ -6,6 +6,28 @@ synth = "build/flow/psw_port/results/asap7/psw_port/base/1_2_yosys.v"
 odb = "build/flow/psw_port/results/asap7/psw_port/base/6_final.odb"
 gds = "build/flow/psw_port/results/asap7/psw_port/base/6_final.gds"
 
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["link_*"]
+modes = ["func"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["link_*", "sw_*", "xb_*", "fab_out_*", "cfg_*", "evt_*", "rst_n", "scan_*"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.700]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/psw_port.sdc"]

@@ -6,6 +6,27 @@ synth = "build/flow/psw_switch/results/asap7/psw_switch/base/1_2_yosys.v"
 odb = "build/flow/psw_switch/results/asap7/psw_switch/base/6_final.odb"
 gds = "build/flow/psw_switch/results/asap7/psw_switch/base/6_final.gds"
 
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["p*_word_en"]
+modes = ["func"]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["p*", "fab*", "cfg_*", "evt_*", "rst_n", "scan_*"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.700]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/psw_switch.sdc"]

@@ -1,0 +1,74 @@
+# units: ps and fF
+
+# clocks
+# axi_clk is clk divided by two outside the station, with rising edges aligned at the pins.
+# Paths between the two are synchronous, and the default edge pairing gives them the 1 ns window.
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name axi_clk -period 2000 [get_ports axi_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 5 [all_clocks]
+
+# functional mode
+# scan_en is held low in this mode, so every scan flop and clock gate takes its functional input.
+set_case_analysis 0 [get_ports scan_en]
+
+# derates and limits
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_max_transition 160 [current_design]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set axi_outside [at_mean_arrival axi_clk]
+
+# link interface
+set link_inputs [get_ports -filter "direction == input" link*]
+set link_outputs [get_ports -filter "direction == output" link*]
+set_input_delay {*}$clk_outside -max 350 $link_inputs
+set_input_delay {*}$clk_outside -min 0 $link_inputs
+set_output_delay {*}$clk_outside -max 350 $link_outputs
+set_output_delay {*}$clk_outside -min 0 $link_outputs
+
+# fabric lanes
+set fabric_inputs [get_ports -filter "direction == input" fab*]
+set fabric_outputs [get_ports -filter "direction == output" fab*]
+set_input_delay {*}$clk_outside -max 550 $fabric_inputs
+set_input_delay {*}$clk_outside -min 0 $fabric_inputs
+set_output_delay {*}$clk_outside -max 550 $fabric_outputs
+set_output_delay {*}$clk_outside -min 0 $fabric_outputs
+
+# axi slave and interrupt
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set_input_delay {*}$axi_outside -max 900 $axi_inputs
+set_input_delay {*}$axi_outside -min 0 $axi_inputs
+set_output_delay {*}$axi_outside -max 900 $axi_outputs
+set_output_delay {*}$axi_outside -min 0 $axi_outputs
+set_output_delay {*}$axi_outside -max 500 [get_ports irq]
+set_output_delay {*}$axi_outside -min 0 [get_ports irq]
+
+# resets
+# rst_n and axi_rst_n are asserted at any time and reach only the asynchronous clear of their
+# two-stage synchronizers. Their delay is bounded to one clk period, and removal is not checked
+# because release is taken up by the synchronizer.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n axi_rst_n}]
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+
+# scan ports
+# With scan_en low, no scan flop samples its scan input and no chain output is used, so these
+# ports carry no data in this mode. They get half the clk period so that every port has a delay,
+# and the shift mode times them.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$clk_outside -max 500 $scan_inputs
+set_input_delay {*}$clk_outside -min 0 $scan_inputs
+set_output_delay {*}$clk_outside -max 500 $scan_outputs
+set_output_delay {*}$clk_outside -min 0 $scan_outputs
+set_false_path -from $scan_inputs
+set_false_path -to $scan_outputs

@@ -1,0 +1,80 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Partition corners sit on a 1.728 x 2.16 um grid, a common multiple of the M3, M5 and M7
+# pitches and the site width in x and of the row height and M4 pitch in y. The partitions'
+# pins and rails then land on the top's tracks.
+set grid_x 1.728
+set grid_y 2.16
+set strip 8.0
+set channel 10.0
+
+proc snap {value grid} {
+    return [expr {round($value / $grid) * $grid}]
+}
+
+proc snap_down {value grid} {
+    return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+# partitions by master
+set ports {}
+set switch ""
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "psw_port"} {
+        lappend ports [$inst getName]
+    } elseif {$master eq "psw_switch"} {
+        set switch $inst
+    }
+}
+set ports [lsort $ports]
+if {[llength $ports] != 4 || $switch eq ""} {
+    error "expected four psw_port and one psw_switch, found [llength $ports] ports and switch '$switch'"
+}
+
+set port_master [[$block findInst [lindex $ports 0]] getMaster]
+set port_width [expr {double([$port_master getWidth]) / $dbu}]
+set port_height [expr {double([$port_master getHeight]) / $dbu}]
+set switch_width [expr {double([[$switch getMaster] getWidth]) / $dbu}]
+set switch_height [expr {double([[$switch getMaster] getHeight]) / $dbu}]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+
+# ports in a row above the south strip
+# The pitch is rounded down, so no channel is wider than 10 um.
+set port_x [snap $strip $grid_x]
+set port_y [snap $strip $grid_y]
+set port_pitch [snap_down [expr {$port_width + $channel}] $grid_x]
+set port_xs {}
+foreach name $ports {
+    set inst [$block findInst $name]
+    set x [expr {$port_x + [lsearch $ports $name] * $port_pitch}]
+    lappend port_xs $x
+    $inst setOrient R0
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($port_y * $dbu)}]
+    $inst setPlacementStatus FIRM
+}
+
+# switch centred over ports 1 and 2
+set centre [expr {([lindex $port_xs 1] + [lindex $port_xs 2] + $port_width) / 2.0}]
+set switch_x [snap [expr {$centre - $switch_width / 2.0}] $grid_x]
+set switch_y [snap_down [expr {$port_y + $port_height + $channel}] $grid_y]
+$switch setOrient R0
+$switch setLocation [expr {round($switch_x * $dbu)}] [expr {round($switch_y * $dbu)}]
+$switch setPlacementStatus FIRM
+
+# The die is set in config.mk. Stop here if it no longer fits the partitions' outlines.
+set east_strip [expr {$die_width - [lindex $port_xs 3] - $port_width}]
+set north_strip [expr {$die_height - $switch_y - $switch_height}]
+puts [format "partitions: port %.3f x %.3f, switch %.3f x %.3f, port channel %.3f, switch channel %.3f" \
+    $port_width $port_height $switch_width $switch_height [expr {$port_pitch - $port_width}] \
+    [expr {$switch_y - $port_y - $port_height}]]
+puts [format "partitions: strips south %.3f west %.3f east %.3f north %.3f" $port_y $port_x $east_strip $north_strip]
+if {$east_strip < $strip || $north_strip < $strip} {
+    error "die [format %.3f $die_width] x [format %.3f $die_height] is too small for the partitions"
+}
+if {$east_strip > $strip + $grid_x || $north_strip > $strip + $grid_y} {
+    error "die [format %.3f $die_width] x [format %.3f $die_height] leaves strips wider than planned"
+}

@@ -1,0 +1,41 @@
+lassign [ord::get_core_area] core_left core_bottom core_right core_top
+set middle [expr {($core_left + $core_right) / 2}]
+
+# lane buffer outline
+set macro_bottom $core_top
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_bottom [expr {min($macro_bottom, [ord::dbu_to_microns [[$inst getBBox] yMin]])}]
+  }
+}
+foreach lane {1 2} {
+  set pair_left($lane) $core_right
+  set pair_right($lane) $core_left
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "lane?$lane?.receiver.buffer.*" [string map {\\ {}} [$inst getName]]]} {
+      set pair_left($lane) [expr {min($pair_left($lane), [ord::dbu_to_microns [[$inst getBBox] xMin]])}]
+      set pair_right($lane) [expr {max($pair_right($lane), [ord::dbu_to_microns [[$inst getBBox] xMax]])}]
+    }
+  }
+}
+
+# inbound lanes
+# Lanes 1 and 2 enter over their own buffer pairs, lanes 0 and 3 beside the block.
+set_io_pin_constraint -region top:0-$pair_left(1) -pin_names [get_ports fab0_in_*]
+set_io_pin_constraint -region top:$pair_left(1)-$pair_right(1) -pin_names [get_ports fab1_in_*]
+set_io_pin_constraint -region top:$pair_left(2)-$pair_right(2) -pin_names [get_ports fab2_in_*]
+set_io_pin_constraint -region top:$pair_right(2)-* -pin_names [get_ports fab3_in_*]
+
+# ports 1 and 2 from the south
+set_io_pin_constraint -region bottom:0-$middle -pin_names [get_ports p1_*]
+set_io_pin_constraint -region bottom:$middle-* -pin_names [get_ports p2_*]
+
+# ports 0 and 3 below the lane buffers
+set_io_pin_constraint -region right:0-$macro_bottom -pin_names [get_ports p3_*]
+set west {}
+foreach port [get_ports *] {
+  if {![string match {fab[0-3]_in_*} [get_full_name $port]] && ![string match {p[1-3]_*} [get_full_name $port]]} {
+    lappend west $port
+  }
+}
+set_io_pin_constraint -region left:0-$macro_bottom -pin_names $west
