@@ -1469,33 +1469,51 @@ module hamden_psw_tb;
     wait_clk_domain();
   endtask
 
+  function automatic int payload_dw(int most_words, bit full_size);
+    if (full_size && random_range(0, 1) == 0)
+      return 256;
+    return 8 * random_range(1, most_words - 1);
+  endfunction
+
   // sustained traffic in the flat configuration from link q to port d, or to the fabric for d = 4. Every TLP has
   // at least two words, because a source sends one header every two cycles at most
-  function automatic tlp_c flat_tlp(int q, int d, int most_words);
+  function automatic tlp_c flat_tlp(int q, int d, int most_words, bit full_size = 0);
     logic [15:0] source_id = flat_device(q);
     logic [63:0] addr = d < 4 ? flat_memory(d) : REMOTE_MEMORY;
     logic [15:0] target = d < 4 ? flat_device(d) : 16'h8000;
     int pick = random_range(0, 7);
     addr[27:5] = 23'(random_next());
     if (pick < 4)
-      return memory_write(source_id, 1, 1, addr, 8 * random_range(1, most_words - 1));
+      return memory_write(source_id, 1, 1, addr, payload_dw(most_words, full_size));
     if (pick == 4)
       return config_request(8'h44, source_id, 1, 1, target);
-    return completion(target | 16'h0008, 1, 14'(random_next()), source_id, 0, 8 * random_range(1, most_words - 1), 0);
+    return completion(target | 16'h0008, 1, 14'(random_next()), source_id, 0, payload_dw(most_words, full_size), 0);
   endfunction
 
-  // sustained traffic from inbound lane l to port l in the flat configuration
-  function automatic tlp_c lane_tlp(int l, int most_words);
+  // sustained traffic from inbound lane l to port d in the flat configuration
+  function automatic tlp_c lane_tlp(int l, int d, int most_words, bit full_size = 0);
     logic [15:0] source_id = {8'h90 + 8'(l), 8'h00};
-    logic [63:0] addr = flat_memory(l);
+    logic [63:0] addr = flat_memory(d);
     int pick = random_range(0, 7);
     addr[27:5] = 23'(random_next());
     if (pick < 4)
-      return memory_write(source_id, 1, 1, addr, 8 * random_range(1, most_words - 1));
+      return memory_write(source_id, 1, 1, addr, payload_dw(most_words, full_size));
     if (pick == 4)
-      return config_request(8'h44, source_id, 1, 1, flat_device(l));
-    return completion(flat_device(l) | 16'h0008, 1, 14'(random_next()), source_id, 0,
-                      8 * random_range(1, most_words - 1), 0);
+      return config_request(8'h44, source_id, 1, 1, flat_device(d));
+    return completion(flat_device(d) | 16'h0008, 1, 14'(random_next()), source_id, 0, payload_dw(most_words, full_size),
+                      0);
+  endfunction
+
+  // one source for every egress: links base and base + 1 send to each other, the other two links send to the
+  // fabric, and the inbound lanes of those two cross over to feed them
+  function automatic void offer_paired(int base, int s);
+    int other = (base + 2) % 4;
+    if (s == base || s == base + 1)
+      send(s, flat_tlp(s, s ^ 1, 33, 1));
+    else if (s < 4)
+      send(s, flat_tlp(s, 4, 33, 1));
+    else if (s - 4 == other || s - 4 == other + 1)
+      send_lane(s - 4, (s - 4) ^ 1, lane_tlp(s - 4, (s - 4) ^ 1, 33, 1));
   endfunction
 
   // traffic in the segment configuration, crossings and the fabric included
@@ -1558,7 +1576,7 @@ module hamden_psw_tb;
         if (s < 4)
           send(s, flat_tlp(s, 4, 33));
         else
-          send_lane(s - 4, s - 4, lane_tlp(s - 4, 33));
+          send_lane(s - 4, s - 4, lane_tlp(s - 4, s - 4, 33));
       end
       5: begin
         if (s == 0 || s == 2)
@@ -1568,6 +1586,8 @@ module hamden_psw_tb;
         else
           send_lane(s - 4, s - 4, memory_write({8'h90 + 8'(s - 4), 8'h00}, 1, 1, flat_memory(s - 4), 256));
       end
+      6: offer_paired(0, s);
+      7: offer_paired(2, s);
       default: begin
         packet = mixed_tlp(s, 9);
         if (s < 4)
@@ -1637,6 +1657,10 @@ module hamden_psw_tb;
     return result;
   endfunction
 
+  function automatic real lower(real so_far, real values [8]);
+    return least(values) < so_far ? least(values) : so_far;
+  endfunction
+
   task automatic show_rates(string label, real values [8]);
     $display("%s: rx %.3f %.3f %.3f %.3f  tx %.3f %.3f %.3f %.3f", label, values[0], values[1], values[2], values[3],
              values[4], values[5], values[6], values[7]);
@@ -1664,23 +1688,31 @@ module hamden_psw_tb;
     // two-word TLPs in a ring
     run_traffic(2, 700, 200, 600);
     show_rates("two-word headers per cycle", phase_headers);
+    show_rates("two-word words per cycle", phase_words);
     two_word = least(phase_headers);
+    sustained = lower(sustained, phase_words);
     drain();
 
     // lanes into the links, links out to the fabric
     run_traffic(3, 1100, 300, 1000);
     show_rates("fabric words per cycle", phase_words);
-    if (least(phase_words) < sustained)
-      sustained = least(phase_words);
+    sustained = lower(sustained, phase_words);
     drain();
     check_credits();
     check_registers();
 
-    // one class of 33-word TLPs on each link and lane
+    // two links paired, two through the fabric
+    for (int phase = 6; phase <= 7; phase++) begin
+      run_traffic(phase, 1100, 300, 1000);
+      show_rates($sformatf("paired %0d words per cycle", phase - 6), phase_words);
+      sustained = lower(sustained, phase_words);
+      drain();
+    end
+    check_credits();
+
+    // two sources for every link, one class of 33-word TLPs each
     run_traffic(5, 1100, 300, 1000);
-    show_rates("33-word words per cycle", phase_words);
-    if (least(phase_words) < sustained)
-      sustained = least(phase_words);
+    show_rates("contended 33-word words per cycle", phase_words);
     drain();
     check_credits();
 
@@ -1694,6 +1726,9 @@ module hamden_psw_tb;
     drain(6000);
     check_credits();
     check_registers();
+
+    // the word figure takes the ring, two-word, fabric and paired phases, in which each egress has one source. The
+    // contended and mixed phases offer some links more than one word a cycle and are left out
     $display("FIGURE words_per_cycle %.3f", sustained);
     $display("FIGURE headers_per_cycle %.3f", two_word);
   endtask
