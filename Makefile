@@ -39,7 +39,7 @@ floorplan: flow-ci
 # each case must make the floorplan check fail
 floorplan-cases: flow-ci
 	for case in tests/cases/floorplan_*.tcl; do \
-	  if LEVEL=psw_port ODB=$(call results,psw_port)/3_3_place_gp.odb CONFIG=flow/psw_port/config.mk PERTURB=$$case \
+	  if LEVEL=psw_port ODB=$(call results,psw_port)/3_3_place_gp.odb CONFIG=flow/psw_port/config.mk PENDING=signoff/pending PERTURB=$$case \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/$$(basename $$case .tcl).log 2>&1; then \
 	    echo "$$case: the floorplan check passed a bad floorplan"; exit 1; \
 	  fi; \
