@@ -106,7 +106,8 @@ assign invalidate = register_write & (address == 12'h100);
 assign invalidate_segment = wdata[7:0];
 
 // local registers
-always @(posedge clk) begin
+always @(posedge clk) begin : local_registers
+    integer index;
     if (!rst_n) begin
         port_ctrl <= 10'h200;
         proxy_id <= 16'd0;
@@ -124,16 +125,21 @@ always @(posedge clk) begin
             secondary_bus <= wdata[7:0];
         if (address == 12'h00C)
             epoch_shift <= wdata[4:0];
-        if (address[11:4] == 8'h01 && address[1:0] == 2'd0)
-            ctrl_copy[9*address[3:2] +: 9] <= wdata[8:0];
-        if (address[11:6] == 6'h01 && address[3:0] == 4'h0)
-            window_base[64*window_index +: 32] <= wdata;
-        if (address[11:6] == 6'h01 && address[3:0] == 4'h4)
-            window_base[64*window_index+32 +: 32] <= wdata;
-        if (address[11:6] == 6'h01 && address[3:0] == 4'h8)
-            window_limit[64*window_index +: 32] <= wdata;
-        if (address[11:6] == 6'h01 && address[3:0] == 4'hC)
-            window_limit[64*window_index+32 +: 32] <= wdata;
+
+        // Copies and windows are written through constant part-selects, one index at a time. Yosys reads a variable
+        // base here as a select with a negative base, which Verilator places at bit 0.
+        for (index = 0; index < 4; index = index + 1) begin
+            if (address[11:4] == 8'h01 && address[3:2] == index[1:0] && address[1:0] == 2'd0)
+                ctrl_copy[9*index +: 9] <= wdata[8:0];
+            if (address[11:6] == 6'h01 && window_index == index[1:0] && address[3:0] == 4'h0)
+                window_base[64*index +: 32] <= wdata;
+            if (address[11:6] == 6'h01 && window_index == index[1:0] && address[3:0] == 4'h4)
+                window_base[64*index+32 +: 32] <= wdata;
+            if (address[11:6] == 6'h01 && window_index == index[1:0] && address[3:0] == 4'h8)
+                window_limit[64*index +: 32] <= wdata;
+            if (address[11:6] == 6'h01 && window_index == index[1:0] && address[3:0] == 4'hC)
+                window_limit[64*index+32 +: 32] <= wdata;
+        end
     end
 end
 
