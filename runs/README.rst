@@ -21,7 +21,7 @@ count yet.
      - area (um2)
      - cells
    * - ``psw_port``, depth 8
-     - first_synthesis
+     - First synthesis of the partitions
      - synthesis
      - -479
      - -167.2
@@ -30,7 +30,7 @@ count yet.
      - 6,150
      - 47,896
    * - ``psw_switch``, depth 8
-     - first_synthesis
+     - First synthesis of the partitions
      - synthesis
      - +62
      - 0
@@ -39,7 +39,7 @@ count yet.
      - 9,408
      - 71,016
    * - ``psw_port``, depth 8
-     - psw_port_placement
+     - Port partition through global placement
      - global placement
      - -543.8
      - -305.8
@@ -48,7 +48,7 @@ count yet.
      - 7,768 (placer)
      -
    * - ``psw_port``, depth 6
-     - psw_port_placement
+     - Port partition through global placement
      - global placement
      - -533.0
      - -259.7
@@ -56,12 +56,57 @@ count yet.
      - 0
      - 6,700
      - 53,827
+   * - ``psw_port``, registered requests
+     - Port partition through global placement
+     - global placement
+     - -82.8
+     - -7.26
+     - -11.7
+     - 0
+     - 6,747
+     - 53,905
+   * - ``psw_port``, registered requests
+     - Port partition through global placement
+     - detailed placement
+     - -78.4
+     - -6.49
+     - -12.4
+     - 0
+     - 6,748
+     - 53,916
+   * - ``psw_switch``, depth 6, five runs
+     - Switch partition through global placement
+     - macro placement, power grid or pin placement, failed
+     -
+     -
+     -
+     -
+     -
+     -
    * - ``psw_switch``, depth 6
-     - psw_switch_placement
-     - power grid, failed (PSM-0069)
-     -
-     -
-     -
-     -
-     -
-     -
+     - Switch partition through global placement
+     - global placement
+     - -24.0
+     - -0.27
+     - -11.4
+     - 0
+     - 10,764
+     - 85,235
+   * - ``psw_switch``, cut-through lanes
+     - Switch partition through global placement
+     - global placement
+     - -33.7
+     - -0.07
+     - -10.5
+     - 0
+     - 7,543
+     - 57,859
+   * - ``psw_switch``, cut-through lanes
+     - Switch partition through global placement
+     - detailed placement
+     - -31.0
+     - -0.06
+     - -10.8
+     - 0
+     - 7,547
+     - 57,887

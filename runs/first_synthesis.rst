@@ -55,8 +55,31 @@ each port (the P, NP and CPL queue entries of 19, 21 and 60 bits) and about 39 i
      - 2,317
      - buffer bookkeeping 1,225, header queues 342, two 256-bit word registers
 
-The depth was then set to 6. The second synthesis of ``psw_port`` gave 46,853 cells, 6,030 um2 and 8,189
-flops.
+The depth was then set to 6. Later syntheses at depth 6 gave these counts, on the same terms:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and RTL
+     - cells
+     - cell area
+     - flops
+   * - ``psw_port``, depth 6
+     - 46,853
+     - 6,030 um2
+     - 8,189
+   * - ``psw_port``, registered requests
+     - 47,625
+     - 6,158 um2
+     - 8,288
+   * - ``psw_switch``, depth 6
+     - 71,773
+     - 9,476 um2
+     - 12,406
+   * - ``psw_switch``, cut-through lanes
+     - 46,185
+     - 6,428 um2
+     - 8,870
 
 Core size
 ---------
@@ -89,7 +112,8 @@ hold buffers are taken as 20% more, the upper part of the growth seen on ASAP7 b
 
 Widths are whole sites (0.054 um) and heights whole rows (0.27 um). The die adds 1.08 um on every side.
 Both outlines are larger than the plan's estimates (95 x 189 um and 230 x 153 um), which changes the top's
-row of ports from 410 um to about 490 um.
+row of ports from 410 um to about 490 um. The switch's later RTL needs only about 262 x 175 um, as the
+switch placement record derives, while the port's latest synthesis still fits its core.
 
 Not checked
 -----------
