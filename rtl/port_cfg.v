@@ -126,8 +126,8 @@ always @(posedge clk) begin : local_registers
         if (address == 12'h00C)
             epoch_shift <= wdata[4:0];
 
-        // Copies and windows are written through constant part-selects, one index at a time. Yosys reads a variable
-        // base here as a select with a negative base, which Verilator places at bit 0.
+        // Copies and windows are written through constant part-selects, one index at a time. A variable base here
+        // comes out of Yosys as a part-select with a negative base, which Verilator reads as base zero.
         for (index = 0; index < 4; index = index + 1) begin
             if (address[11:4] == 8'h01 && address[3:2] == index[1:0] && address[1:0] == 2'd0)
                 ctrl_copy[9*index +: 9] <= wdata[8:0];

@@ -1,30 +1,43 @@
 # Hamden-PSW
 
-Hamden-PSW is one station of a 64-lane PCIe Gen6 flit-mode switch: four x4 ports with segment-aware ID and address routing, a cross-segment tracker per port, a switch partition with four inbound fabric lanes, and AXI4-Lite registers, in ASAP7 at 1.0 GHz as three levels (`psw_port` four times, `psw_switch`, top `hamden_psw`).
+Hamden-PSW is one station of a 64-lane PCIe Gen6 flit-mode switch: four x4 ports with segment-aware ID and address routing, a cross-segment tracker in every port, a switch partition with four inbound fabric lanes and a 256-bit crossbar, and AXI4-Lite registers. It is built in ASAP7 at 1.0 GHz as three levels: the port partition `psw_port` (four instances), the switch partition `psw_switch` and the top `hamden_psw`, with 28 SRAMs in all.
 
-The specification is in doc/ (design plan, interface specification, design review table, integration notes).
+![psw_port after global placement](runs/psw_port_place.png)
+
+The specification is in doc/: the design plan (floorplan, clocking, pipeline, budgets), the interface specification (ports, registers, partition contracts, collisions, resets), the design review table, the integration notes and the protocol models. Run records are in runs/.
 
 ## Status
 
-No layout exists yet, so there is no layout picture and no measured figure.
+The design is not signed off. All three levels have RTL, constraints in both modes and a flow; the partitions have been taken through global placement, and no level has been routed. Scan insertion, clock trees, routing, GDS and the full `signoff run` are the next pass. Open items are listed in signoff/pending and tests/unit/pending.
 
-| target | limit | measured |
-|---|---|---|
-| clk period, all levels | 1.0 ns | not run |
-| words per cycle (testbench) | at least 1.0 | not run |
-| headers per cycle (testbench) | at least 0.5 | not run |
-| completion latency (testbench) | at most 12 cycles | 9 by the plan's count, not simulated |
-| utilization port / switch | 52% / 46% | not run |
-| SLVT share per level | at most 35% | not run |
+| target | limit | measured | run |
+|---|---|---|---|
+| clk period, every level | 1.0 ns | psw_port +34.1 ps and psw_switch +62.2 ps of slow-corner setup at synthesis, no wires | synthesis of commit 60a2e51 (runs/README.rst) |
+| placed setup, psw_port | within about 5% of the period | -78.4 ps at detailed placement, ideal clocks | runs/psw_port_placement.rst, commit d85403a |
+| words per cycle (testbench) | at least 1.0 | 0.996, open | `+test=workload`, commit ef09e12 |
+| headers per cycle (testbench) | at least 0.5 | 0.5 | `+test=workload`, commit ef09e12 |
+| completion latency (testbench) | at most 12 cycles | 10 | `+test=latency`, commit ef09e12 |
+| synthesized cells, psw_port / psw_switch | 60,000 each (1.5 x 40,000) | 46,549 / 50,093 with buffers | synthesis of commit 60a2e51 |
+| utilization port / switch | 52% / 46% | 44.1% / not measured on the current RTL, at global placement | CI flow of commit 869a78a |
+| SLVT share per level | at most 35% | 7.4% (psw_switch at global placement) | runs/psw_switch_placement.rst |
+| routing, DRC, LVS, IR drop, hold after ECO | | not run | |
 
-What exists: the specification documents, the locked limits, and RTL of the shared blocks (SRAM wrappers, clock gate, reset synchronizer, FIFO, credit return, payload buffer), of the cross-segment tracker and of the top's own units, with some unit testbenches and a first Murphi model of the message protocol. This RTL has not been integrated or simulated together. The port and switch partitions, the top-level testbench and reference model, the constraints, the flow and the signoff configurations do not exist yet. Nothing is signed off.
+The header queue depth `HDR_QUEUE_DEPTH` is 6, the lowest of the accepted range, because the station is far above 110,000 cells at any depth (runs/first_synthesis.rst).
 
 ## Test command
 
     make test
 
-It runs `signoff validate` on the three locked limits files, which is all that CI can check so far. `make model` runs the Murphi models (rumur from Debian's packages).
+CI runs it through `.ci/run`. It validates the locked limits, runs the unit testbenches in tests/unit, runs `signoff run --only lock,design,bench` on every level (the top-level testbench tb/hamden_psw_tb.sv with its ten runs, the partitions tested where they stand), takes `psw_port` through global placement and `psw_switch` through synthesis with the ORFS flow, runs `signoff run --early` on both, and runs the floorplan check (scripts/check_floorplan.tcl) together with its failing cases in tests/cases. It takes about 25 minutes on this machine.
+
+Other targets: `make model` runs the Murphi models (rumur), and `make -f flow/flow.mk STAGE LEVEL=LEVEL` runs the flow of one level (`synth`, `floorplan`, `place`, `detail_place`).
+
+## Not checked yet
+
+- The top level has been placed only against stand-in views of the partitions; its `--early` run is not in CI yet, because the top's synthesis waits for the partitions' abstracts.
+- Mutants, coverage, gate-level simulation, equivalence, crossings, timing with parasitics, layout, power and the decks have not been run to a verdict on any level.
+- The review of the later changes (doc/design_review.rst) left three findings open: a skip warning held by a class that cannot receive words, completion latency above 12 when a header read is skipped twice, and outputs that stay active for two cycles after `rst_n` falls.
 
 ## Tools
 
-The project needs `signoff` (the project's sign-off command), OpenROAD-flow-scripts with the ASAP7 platform, Yosys, Verilator, Icarus Verilog and rumur.
+The project needs `signoff` (the project's sign-off command), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys, Verilator, Icarus Verilog and rumur.
