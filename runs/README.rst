@@ -74,6 +74,15 @@ count yet.
      - 0
      - 6,748
      - 53,916
+   * - ``psw_port``, ring payload buffer (869a78a)
+     - psw_port_placement
+     - global placement
+     - -115.0
+     - -11.8
+     - -12.3
+     - 0
+     - 5,996
+     - 47,731
    * - ``psw_switch``, depth 6, five runs
      - Switch partition through global placement
      - macro placement, power grid or pin placement, failed

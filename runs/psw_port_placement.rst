@@ -180,6 +180,27 @@ The table read still feeds 21 cells of compare and routing before the header que
 SRAM. The grant paths are short but start 600 ps into the cycle. No timing repair beyond the placer's own
 buffering has run on any of these paths.
 
+Ring payload buffer
+-------------------
+
+The CI flow of commit 869a78a (ring payload buffers, per-word credits, cut-through lanes) took ``psw_port``
+through global placement, and ``make -f flow/flow.mk place_report REPORT_STAGE=3_3_place_gp`` measured it:
+
+::
+
+    cells 47731 (SLVT 3.9%) cell area 5996 um2 macro area 5219 um2 core 25640 um2 utilization 43.7%
+    corner slow setup wns -115.0 tns -11757 hold wns 3.0 tns 0
+    corner fast setup wns 123.7 tns 0 hold wns -12.3 tns -1261
+        84    -115.0  u_id_route -> u_ingress_buffer            23 cells
+        43     -93.0  u_id_route -> u_port_sched                23 cells
+       229     -31.7  u_xseg_tracker -> u_xseg_tracker          21 cells
+         9     -14.0  port xb_grant_valid -> u_ingress_buffer   11 cells
+
+The grant and word-enable paths that led the earlier runs are down to -14 ps. The bus-range table read now
+leads: 240 ps in the SRAM, magnitude compares as carry chains of MAJ cells, the route decision and three buffer
+levels into the destination fields of the header queues. The utilization of 43.7% is below the 52% target
+because the core was sized before the ring buffers removed about 12% of the port's cells.
+
 Run time
 --------
 
