@@ -9,8 +9,12 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 5 [all_clocks]
 
 # functional mode
-# scan_en is held low in this mode, so every scan flop and clock gate takes its functional input.
-set_case_analysis 0 [get_ports scan_en]
+# Sign-off holds scan_en low in this mode, so every scan flop and clock gate takes its functional
+# input. The flow leaves it free, because repair skips a constant net and the enable reaches every
+# scan flop and clock gate of the station.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # derates and limits
 set_timing_derate -early 0.95 -cell_delay
@@ -72,3 +76,10 @@ set_output_delay {*}$clk_outside -max 500 $scan_outputs
 set_output_delay {*}$clk_outside -min 0 $scan_outputs
 set_false_path -from $scan_inputs
 set_false_path -to $scan_outputs
+
+# In the flow the enable arrives 300 ps after the clock, which leaves 300 ps for its buffer tree up to
+# the partitions' pins, where they take it at 600 ps.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_input_delay {*}$clk_outside -max 300 [get_ports scan_en]
+    set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+}

@@ -119,3 +119,21 @@ count yet.
      - 0
      - 7,547
      - 57,887
+   * - ``hamden_psw``, ``scan_en`` held low
+     - Top level through global placement
+     - global placement
+     - +28.5
+     - 0
+     - -1.9
+     - not finished
+     - 2,627
+     - 22,355
+   * - ``hamden_psw``, ``scan_en`` free in the flow
+     - Top level through global placement
+     - global placement
+     - -134.5
+     - -0.31
+     - -2.0
+     - not finished
+     - 2,660
+     - 22,710

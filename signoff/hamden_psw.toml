@@ -22,3 +22,44 @@ model = ["tests/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tests/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "psw_port"
+
+[[macro]]
+name = "psw_switch"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["link*"]
+modes = ["shift"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["fab*"]
+modes = ["shift"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.900]
+output_ns = [0.0, 0.900]
+
+[[timing.port]]
+name = ["irq*"]
+modes = ["shift"]
+output_ns = [0.0, 0.500]

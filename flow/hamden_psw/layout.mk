@@ -1,4 +1,6 @@
 # floorplan
+# The die is derived from the partitions' outlines in the run records. partitions.tcl stops the
+# floorplan if the outlines no longer fit it.
 export DIE_AREA = 0 0 505.278 446.85
 export CORE_AREA = 1.08 1.08 504.198 445.77
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/hamden_psw/partitions.tcl
