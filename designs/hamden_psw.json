@@ -84,7 +84,9 @@
   "model": "model/psw_model.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "psw_port",
+    "psw_switch"
   ],
   "platform": "asap7",
   "flow": {

@@ -17,6 +17,7 @@ module hamden_psw_tb;
     logic [255:0] header;
     int dest;
     bit cut;
+    bit eop_missing;
     bit age_race;
     longint order;
 
@@ -56,6 +57,7 @@ module hamden_psw_tb;
       packet.header = header;
       packet.dest = 0;
       packet.cut = 0;
+      packet.eop_missing = 0;
       packet.age_race = 0;
       return packet;
     endfunction
@@ -487,6 +489,8 @@ module hamden_psw_tb;
   bit discarded [8][int];
   list_c #(expect_c) flow [8][8];
   int delivered = 0;
+  int delivered_flow [8][8];
+  bit arrived [int];
   bit bench_idle = 1;
   int missing = 0;
   bit report_missing = 0;
@@ -625,6 +629,7 @@ module hamden_psw_tb;
   function automatic void accept(int source, tlp_c packet);
     logic [255:0] header = packet.header;
     int cut = packet.cut ? 1 : 1000;
+    bit ep = packet.cut | packet.eop_missing;
     int dests [$];
     logic [255:0] routed;
     expect_c first;
@@ -633,10 +638,12 @@ module hamden_psw_tb;
     bit race;
     if (source >= 4) begin
       model.lane_tlps[source - 4]++;
-      void'(add_record(source, packet.dest, header, cut, packet.cut));
+      void'(add_record(source, packet.dest, header, cut, ep));
       return;
     end
     model.event_count(source, COUNT_RECEIVED);
+    if (packet.eop_missing)
+      model.event_count(source, COUNT_FRAMING);
     model.age_entries(cycle);
     race = 0;
     if (model.tracked(source, model.ingress_header(source, header))) begin
@@ -662,10 +669,10 @@ module hamden_psw_tb;
       previous.route(source, header);
       if (previous.route_drop == DROP_NONE && previous.route_dest.size() == 1
           && (previous.route_dest[0] != dests[0] || previous.route_header != routed)) begin
-        first = add_record(source, dests[0] == FABRIC ? 4 + source : dests[0], routed, cut, packet.cut);
+        first = add_record(source, dests[0] == FABRIC ? 4 + source : dests[0], routed, cut, ep);
         if (previous.route_dest[0] != dests[0]) begin
           second = add_record(source, previous.route_dest[0] == FABRIC ? 4 + source : previous.route_dest[0],
-                              previous.route_header, cut, packet.cut);
+                              previous.route_header, cut, ep);
           first.sibling = second.dest;
           second.sibling = first.dest;
           second.alternative = 1;
@@ -678,7 +685,7 @@ module hamden_psw_tb;
       end
     end
     foreach (dests[i]) begin
-      first = add_record(source, dests[i] == FABRIC ? 4 + source : dests[i], routed, cut, packet.cut);
+      first = add_record(source, dests[i] == FABRIC ? 4 + source : dests[i], routed, cut, ep);
       if (race) begin
         first.lossable = 1;
         race_records.push_back(first);
@@ -861,6 +868,8 @@ module hamden_psw_tb;
         fabric_request(dest - 4, header);
     end
     record.delivered = 1;
+    delivered_flow[record.source][dest]++;
+    arrived[record.serial] = 1;
     remove_record(record);
     if (record.sibling >= 0 && pending.exists(record_key(record.serial, record.sibling)))
       remove_record(pending[record_key(record.serial, record.sibling)]);
@@ -1051,7 +1060,7 @@ module hamden_psw_tb;
       end
       in_valid[s] <= 1;
       in_data[s] <= payload_word(serial(packet.header), sender_index[s]);
-      in_eop[s] <= sender_index[s] == words(packet.header) - 1;
+      in_eop[s] <= sender_index[s] == words(packet.header) - 1 && !packet.eop_missing;
       in_class[s] <= 2'(traffic_class(packet.header));
       in_dest[s] <= 2'(packet.dest);
       words_in[s]++;
@@ -1567,6 +1576,41 @@ module hamden_psw_tb;
     return 0;
   endfunction
 
+  // one class from source s to port d in the flat configuration
+  function automatic tlp_c class_tlp(int s, int d, int c, int most_words);
+    logic [15:0] source_id = s < 4 ? flat_device(s) : {8'h90 + 8'(s - 4), 8'h00};
+    logic [63:0] addr = d < 4 ? flat_memory(d) : REMOTE_MEMORY;
+    addr[27:5] = 23'(random_next());
+    case (c)
+      CLASS_P: return memory_write(source_id, 1, 1, addr, payload_dw(most_words, 0));
+      CLASS_NP: begin
+        if (d < 4 && random_range(0, 1) == 0)
+          return config_request(8'h44, source_id, 1, 1, flat_device(d));
+        return memory_read(source_id, 1, 1, addr, 8);
+      end
+      default: return completion((d < 4 ? flat_device(d) : 16'h8000) | 16'h0008, 1, 14'(random_next()), source_id, 0,
+                                 payload_dw(most_words, 0), 0);
+    endcase
+  endfunction
+
+  int fair_dest = 0;
+  int fair_class = 0;
+
+  function automatic void offer_class(int s, int d, int c);
+    if (s < 4)
+      send(s, class_tlp(s, d, c, 9));
+    else
+      send_lane(s - 4, d, class_tlp(s, d, c, 9));
+  endfunction
+
+  // every source to every destination, the classes mixed
+  function automatic void offer_any(int s);
+    int d = s < 4 ? (s + random_range(1, 4)) % 5 : random_range(0, 3);
+    if (s < 4 && d == 4 && random_range(0, 1) == 0)
+      d = (s + 1) % 4;
+    offer_class(s, d, random_range(0, 2));
+  endfunction
+
   function automatic void offer(int phase, int s);
     tlp_c packet;
     case (phase)
@@ -1588,6 +1632,8 @@ module hamden_psw_tb;
       end
       6: offer_paired(0, s);
       7: offer_paired(2, s);
+      8: if (s != fair_dest) offer_class(s, fair_dest, fair_class);
+      9: offer_any(s);
       default: begin
         packet = mixed_tlp(s, 9);
         if (s < 4)
@@ -1673,6 +1719,32 @@ module hamden_psw_tb;
     end
   endtask
 
+  // seven busy sources share the grants of one class to one port, and each must get some of them
+  task automatic contend(int d, int c);
+    int at_start [8];
+    int least_share = 1000;
+    int weakest = 0;
+    fair_dest = d;
+    fair_class = c;
+    traffic_phase = 8;
+    repeat (150)
+      @(posedge clk);
+    for (int s = 0; s < 8; s++)
+      at_start[s] = delivered_flow[s][d];
+    repeat (500)
+      @(posedge clk);
+    traffic_phase = 0;
+    for (int s = 0; s < 8; s++)
+      if (s != d && delivered_flow[s][d] - at_start[s] < least_share) begin
+        least_share = delivered_flow[s][d] - at_start[s];
+        weakest = s;
+      end
+    if (least_share < 3)
+      fail($sformatf("round robin: %s sent %0d TLPs of class %0d to %s in 500 cycles of contention",
+                     stream_name(weakest, 0), least_share, c, stream_name(d, 1)));
+    drain();
+  endtask
+
   task automatic test_workload();
     real sustained;
     real two_word;
@@ -1715,6 +1787,18 @@ module hamden_psw_tb;
     show_rates("contended 33-word words per cycle", phase_words);
     drain();
     check_credits();
+
+    // every source to every destination
+    run_traffic(9, 1500);
+    drain();
+    check_credits();
+
+    // all sources but the port itself contend for one class of one port
+    for (int d = 0; d < 4; d++)
+      for (int c = 0; c < 3; c++)
+        contend(d, c);
+    check_credits();
+    check_registers();
 
     // every kind of traffic with crossings and answers
     setup_segments();
@@ -1797,10 +1881,20 @@ module hamden_psw_tb;
     crossing_read(2, memory_read(HOST_B, 2, 1, HOST_MEMORY, 16), 0);
     measure_completion("tracked link0 to link2 without data", 0, answer_last(0, 0));
 
+    // a requester of segment 3 behind link2 crosses into segment 2
+    crossing_read(2, memory_read(HOST_B, 3, 2, DEVICE_3_MEMORY, 8), 3);
+    measure_completion("tracked link3 to link2", 3, answer_last(3, 8));
+
     // to the fabric, not part of the figure
     send_lane(1, 3, memory_read(16'h9100, 3, 2, DEVICE_3_MEMORY, 8));
     wait_delivered();
     measure_completion("tracked link3 to fab3_out", 3, answer_last(3, 8), 0);
+
+    // link3 with its segment present, so a requester of segment 3 behind it crosses into link2
+    config_write(16'h0160, 32'h202);
+    axi_sync();
+    crossing_read(3, memory_read(DEVICE_3, 3, 2, HOST_MEMORY, 8), 2);
+    measure_completion("tracked link2 to link3", 2, answer_last(2, 8));
 
     drain();
     check_credits();
@@ -2060,6 +2154,7 @@ module hamden_psw_tb;
 
   task automatic test_ordering();
     tlp_c packet;
+    tlp_c passing [$];
     int stuck;
     partner_cap_hdr[1][CLASS_P] = 1;
     partner_hold[1][CLASS_P] = 1;
@@ -2100,6 +2195,16 @@ module hamden_psw_tb;
     packet.header[23] = 1;
     send_lane(2, 1, packet);
 
+    // the other lanes each stall one write to port 1, and an ido read of another requester must overtake it
+    for (int l = 0; l < 4; l++)
+      if (l != 2) begin
+        send_lane(l, 1, memory_write({8'h94, 8'(l)}, 1, 1, DEVICE_1_MEMORY + 64'h80, 8));
+        packet = memory_read({8'h95, 8'(l)}, 1, 1, DEVICE_1_MEMORY + 64'h80, 8);
+        packet.header[23] = 1;
+        send_lane(l, 1, packet);
+        passing.push_back(packet);
+      end
+
     // link0 to the fabric, whose lane has one posted credit
     send(0, memory_write(HOST_A, 1, 1, REMOTE_MEMORY, 8));
     send(0, memory_write(HOST_A, 1, 1, REMOTE_MEMORY + 64'h40, 8));
@@ -2111,6 +2216,10 @@ module hamden_psw_tb;
     $display("ordering: %0d TLPs waiting behind posted writes without credit", stuck);
     if (stuck < 8)
       fail($sformatf("only %0d TLPs held back behind the stalled posted writes", stuck));
+    foreach (passing[i])
+      if (!arrived.exists(int'(serial(passing[i].header))))
+        fail($sformatf("ido read serial %0d did not pass a stalled write of one other requester",
+                       serial(passing[i].header)));
 
     // credits return
     partner_cap_hdr[1][CLASS_P] = 16;
@@ -2296,6 +2405,32 @@ module hamden_psw_tb;
     packet = memory_write(16'h9200, 3, 1, DEVICE_1_MEMORY, 24);
     packet.cut = 1;
     send_lane(2, 1, packet);
+    wait_delivered();
+
+    // every lane drops active after the header of a request and of a completion, both with data
+    for (int l = 0; l < 4; l++) begin
+      packet = config_request(8'h44, {8'h96, 8'(l)}, 1, 1, DEVICE_1);
+      packet.cut = 1;
+      send_lane(l, 1, packet);
+      packet = completion(DEVICE_1 | 16'h0008, 1, 14'(l), {8'h96, 8'(l)}, 0, 16, 64);
+      packet.cut = 1;
+      send_lane(l, 1, packet);
+    end
+    wait_delivered();
+
+    // every link leaves eop off the last word of a three-word write, which poisons it early enough to set ep
+    packet = memory_write(HOST_A, 1, 1, DEVICE_1_MEMORY, 16);
+    packet.eop_missing = 1;
+    send(0, packet);
+    packet = memory_write(DEVICE_1, 0, 0, HOST_MEMORY, 16);
+    packet.eop_missing = 1;
+    send(1, packet);
+    packet = memory_write(HOST_B, 2, 2, DEVICE_3_MEMORY, 16);
+    packet.eop_missing = 1;
+    send(2, packet);
+    packet = memory_write(DEVICE_3, 0, 0, HOST_MEMORY, 16);
+    packet.eop_missing = 1;
+    send(3, packet);
     wait_delivered();
     repeat (100)
       @(posedge clk);
