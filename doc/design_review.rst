@@ -163,3 +163,21 @@ The payload buffer rings, skipped reads and their warning, gaps on the transmit 
      - moderate
      - ``sw_req_*`` are registered crossings; only grant and word enable into the source's buffer read remain late paths.
      - constraints of both partitions
+
+Found by testbench probes
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - ``fab{l}_in_active`` held low for only two or three cycles inside a two-word NP request: the lane then returns one header and one data credit too many (7 NP header credits of 6, 17 NP data credits of 16 on every lane). The specification sets no minimum time for ``active`` to stay low.
+     - serious
+     - Open. Either the lane must hold back its credits until the zero fill of the cut TLP has ended, as the port does, or the specification must set a minimum low time.
+     - not in the bench: the probe failed on the station as built and was taken out of the credits run
