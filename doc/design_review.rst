@@ -53,7 +53,7 @@ First review
    * - 8
      - The completion latency count left out the switch input register, and untracked completions took a longer path.
      - moderate
-     - Every completion's destination is chosen in the cycle after the tracker and table read and registered as the port's request; no top stage between ports and switch; ten edges, within the limit of 12.
+     - Every completion's destination is chosen in the cycle after the tracker and table read and registered as the port's request; no top stage between ports and switch. The decided destination is registered once more before the header queues, so a completion takes eleven edges, within the limit of 12.
      - ``+test=latency`` (``cpl_latency_cycles``)
    * - 9
      - A read that loses its bank to the write delays mixed-class lane traffic, and a skipped read leaked a credit.
@@ -151,7 +151,7 @@ The payload buffer rings, skipped reads and their warning, gaps on the transmit 
    * - 4
      - A header read skipped twice behind posted writes to a blocked destination makes an uncontended completion leave after 13 or 14 edges, against the limit of 12.
      - moderate
-     - Open. The latency of ten edges holds only without skips, which the latency run measures.
+     - Open. The latency of eleven edges holds only without skips, which the latency run measures.
      - ``+test=latency`` (without skips)
    * - 5
      - ``rst_n`` reaches the ``clk`` registers at the third edge after it falls, so outputs stay active for two cycles, and an AXI access already in the ``clk`` domain when it enters reset had no stated outcome.

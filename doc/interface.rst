@@ -150,7 +150,7 @@ Start and loss of activity:
 
 Both ends of a link or lane are normally reset together, but these rules make the result independent of which end leaves reset first.
 
-A TLP on ``link_rx`` is cut short when ``active`` falls inside it, when a cycle inside it has no word, or when its ``eop`` is not on the last word that its ``length`` gives. It is malformed when a ``sop`` arrives inside it. The port keeps the length of the header: it writes a zero word for every missing word, takes the words after an early ``eop`` as payload up to that length, and drops the words after the last one. Count the header word as position 0 and the edge of its link input register as edge 0. A fault at position ``k`` is seen at edge ``k+1``, and the TLP leaves the station with ``ep`` set if that edge is not later than the edge at which the port reads the header word from its ingress buffer, which is edge 5 at the earliest (Latency). Otherwise the header has already left, and the TLP leaves with its header unchanged, its full length and zero words from the fault on. The port marks one TLP of each class at a time, so when a second TLP of a class is cut short before the header of the first has been read, only the second leaves with ``ep`` set.
+A TLP on ``link_rx`` is cut short when ``active`` falls inside it, when a cycle inside it has no word, or when its ``eop`` is not on the last word that its ``length`` gives. It is malformed when a ``sop`` arrives inside it. The port keeps the length of the header: it writes a zero word for every missing word, takes the words after an early ``eop`` as payload up to that length, and drops the words after the last one. Count the header word as position 0 and the edge of its link input register as edge 0. A fault at position ``k`` is seen at edge ``k+1``, and the TLP leaves the station with ``ep`` set if that edge is not later than the edge at which the port reads the header word from its ingress buffer, which is edge 6 at the earliest (Latency). Otherwise the header has already left, and the TLP leaves with its header unchanged, its full length and zero words from the fault on. The port marks one TLP of each class at a time, so when a second TLP of a class is cut short before the header of the first has been read, only the second leaves with ``ep`` set.
 
 An inbound lane keeps the length of the header in the same way. A TLP on ``fab{l}_in`` that ``active`` cuts is completed with zero words as on a link, and a word missing for any other reason is also written as a zero word. Words after an early ``eop`` are taken as payload up to that length, and words outside a TLP are dropped. A missing word, a ``sop`` inside the TLP, an ``eop`` before the last word and a last word without ``eop`` are faults. With the lane input register as edge 0, a fault at position ``k`` is seen at edge ``k+1``, and the TLP leaves with ``ep`` set if that edge is not later than the edge at which the lane reads the header word from its buffer, which is edge 5 at the earliest. Otherwise the header leaves unchanged, followed by zero words from the fault on. A lane also marks one TLP of each class at a time, and it counts no framing errors.
 
@@ -352,7 +352,7 @@ Inbound fabric lanes are sources 4 to 7 of the switch with the same queues and g
 Latency
 -------
 
-An uncontended completion, tracked or not, is presented on ``link{p}_tx`` at most 12 cycles after its header word was accepted on ``link{q}_rx``. The edges are: link input register, tracker and table read, compare and port request register, request into the switch's queue, grant, ingress buffer read, source output register, switch input register, crossbar register, egress input register, egress output register. The header leaves ten edges after the edge that accepted it.
+An uncontended completion, tracked or not, is presented on ``link{p}_tx`` at most 12 cycles after its header word was accepted on ``link{q}_rx``. The edges are: link input register, tracker and table read, compare and route register, port request register, request into the switch's queue, grant, ingress buffer read, source output register, switch input register, crossbar register, egress input register, egress output register. The header leaves eleven edges after the edge that accepted it.
 
 Configuration bus
 -----------------

@@ -58,7 +58,7 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is held at 1, bo
 Pipeline
 --------
 
-Ingress of port ``q`` takes a word per cycle. The header word is registered at the link input register (edge 0). At edge 1 the tag reads the tracker bank that tag bit 8 selects and the destination segment reads the bus-range table, and the word is written to the payload buffer. In cycle 1 to 2 the tracker compare, the table compare, the address windows and the decoded type choose one destination, and at edge 2 the header queue entry is written and the request is registered in the port. A completion's request is registered at edge 2 when no older request of its class waits in the port, and it enters the switch's request queue at edge 3. The arbiter registers the grant at edge 4. The first word enable is raised in the next cycle, the buffer is read at edge 5, the word is registered at the port's output at edge 6 and at the switch input at edge 7, passes the crossbar register at edge 8, the egress input register of port ``p`` at edge 9 and the link output register at edge 10.
+Ingress of port ``q`` takes a word per cycle. The header word is registered at the link input register (edge 0). At edge 1 the tag reads the tracker bank that tag bit 8 selects and the destination segment reads the bus-range table, and the word is written to the payload buffer. In cycle 1 to 2 the tracker compare, the table compare, the address windows and the decoded type choose one destination, which is registered with the rest of the entry in the route register at edge 2. At edge 3 the header queue entry is written and the request is registered in the port. A completion's request is registered at edge 3 when no older request of its class waits in the port, and it enters the switch's request queue at edge 4. The arbiter registers the grant at edge 5. The first word enable is raised in the next cycle, the buffer is read at edge 6, the word is registered at the port's output at edge 7 and at the switch input at edge 8, passes the crossbar register at edge 9, the egress input register of port ``p`` at edge 10 and the link output register at edge 11.
 
 .. list-table:: Completion latency, uncontended
    :header-rows: 1
@@ -70,27 +70,29 @@ Ingress of port ``q`` takes a word per cycle. The header word is registered at t
    * - 1
      - tracker and table read, buffer write
    * - 2
-     - compare, destination, header queue entry, port request register
+     - compare, destination, route register
    * - 3
-     - request into the switch's queue
+     - header queue entry, port request register
    * - 4
-     - grant
+     - request into the switch's queue
    * - 5
-     - ingress buffer read
+     - grant
    * - 6
-     - port output register
+     - ingress buffer read
    * - 7
-     - switch input register
+     - port output register
    * - 8
-     - crossbar register
+     - switch input register
    * - 9
-     - egress input register
+     - crossbar register
    * - 10
+     - egress input register
+   * - 11
      - link output register (egress FIFO bypassed)
 
-The header leaves ten cycles after it was accepted, within the requirement of 12. No top pipeline stage is allowed between a port and the switch, because it would add two cycles.
+The header leaves eleven cycles after it was accepted, within the requirement of 12. No top pipeline stage is allowed between a port and the switch, because it would add two cycles.
 
-The request register costs the cycle between edges 2 and 3. The tracker and table read data arrive about 240 ps after edge 1 at the slow corner, and the compare, the drop and ordering checks and the choice among the queued requests do not fit in what would remain before the switch's queue at edge 2. With the register, every ``sw_`` output of the port is driven by a flop. A grant in the cycle of a request decision frees its slot at once, so the request loop stays at three cycles (see Request and grant).
+The route register costs the cycle between edges 2 and 3, and the request register the cycle between edges 3 and 4. The tracker and table read data arrive about 240 ps after edge 1 at the slow corner. The compare and the choice of destination fit in the rest of that cycle, but the fan-out of the destination into the header queue entries, the posted ordering state and the request slots does not once placement adds its wires, because the table stands in the west column and the queues in the north band. The drop and ordering checks and the choice among the queued requests then fill cycle 2 to 3 and do not leave time to reach the switch's queue at edge 3. With the request register, every ``sw_`` output of the port is driven by a flop. A grant in the cycle of a request decision frees its slot at once, so the request loop stays at three cycles (see Request and grant).
 
 The grant and the word enable reach the port 400 ps before the edge at which the buffer is read. In the port they only select among values prepared from registers: the bank enables and addresses of the payload buffer, and the skip of the read. Everything else that they change (ring and order FIFO pointers, header queue pointers, credit counts, the transfer state) is registered as it arrives and applied in the next cycle to the state of the cycle before. The rest of the port sees the same state in every cycle as without these registers.
 

@@ -35,16 +35,16 @@ module hdr_decode (
     input  wire [7:0]   compare_original_segment,
     input  wire [13:0]  compare_original_tag,
 
-    output wire         entry_valid,
-    output wire [1:0]   entry_class,
-    output wire [2:0]   entry_dest,
-    output wire         entry_drop,
-    output wire         entry_broadcast,
-    output wire [3:0]   entry_mask,
-    output wire [5:0]   entry_words,
-    output wire [3:0]   entry_sequence,
-    output wire         entry_ro,
-    output wire [38:0]  entry_restore,
+    output reg          entry_valid,
+    output reg  [1:0]   entry_class,
+    output reg  [2:0]   entry_dest,
+    output reg          entry_drop,
+    output reg          entry_broadcast,
+    output reg  [3:0]   entry_mask,
+    output reg  [5:0]   entry_words,
+    output reg  [3:0]   entry_sequence,
+    output reg          entry_ro,
+    output reg  [38:0]  entry_restore,
 
     output wire         msg_terminated,
     output wire         framing
@@ -150,6 +150,7 @@ wire [2:0] window_dest;
 wire [2:0] address_dest;
 wire [2:0] id_dest;
 wire [2:0] completion_dest;
+wire [2:0] decided_dest;
 wire       address_kind;
 wire       tracked_drop;
 wire       broadcast_drop;
@@ -172,19 +173,32 @@ assign address_kind = ~stage_completion & ~stage_id & ~stage_root & ~stage_broad
 assign tracked_drop = stage_completion & compare_unexpected;
 assign broadcast_drop = stage_broadcast & ~stage_port_upstream;
 
-assign entry_valid = stage_valid;
-assign entry_class = stage_class;
-assign entry_dest = stage_completion ? completion_dest :
-                    stage_id ? id_dest :
-                    stage_root ? root_dest :
-                    address_kind ? address_dest : 3'd4;
-assign entry_drop = tracked_drop | broadcast_drop | stage_terminate;
-assign entry_broadcast = stage_broadcast & stage_port_upstream;
-assign entry_mask = stage_downstream_ports;
-assign entry_words = stage_words;
-assign entry_sequence = stage_sequence;
-assign entry_ro = stage_ro;
-assign entry_restore = {compare_original_tag, compare_original_segment, compare_original_requester_id, stage_completion & compare_tracked};
+assign decided_dest = stage_completion ? completion_dest :
+                      stage_id ? id_dest :
+                      stage_root ? root_dest :
+                      address_kind ? address_dest : 3'd4;
+
+// route register
+// The entry is registered once more before the header queue and the request logic, because the table and tracker read
+// data leave too little of cycle 1 to 2 for the compare and the fan-out of the destination into the queues.
+always @(posedge clk) begin
+    if (!rst_n)
+        entry_valid <= 1'b0;
+    else
+        entry_valid <= stage_valid;
+end
+
+always @(posedge clk) begin
+    entry_class <= stage_class;
+    entry_dest <= decided_dest;
+    entry_drop <= tracked_drop | broadcast_drop | stage_terminate;
+    entry_broadcast <= stage_broadcast & stage_port_upstream;
+    entry_mask <= stage_downstream_ports;
+    entry_words <= stage_words;
+    entry_sequence <= stage_sequence;
+    entry_ro <= stage_ro;
+    entry_restore <= {compare_original_tag, compare_original_segment, compare_original_requester_id, stage_completion & compare_tracked};
+end
 
 // events
 assign msg_terminated = stage_valid & stage_terminate;

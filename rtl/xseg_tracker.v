@@ -107,6 +107,24 @@ module xseg_tracker (
   wire completion_update = completion_hit & ~compare_last;
   wire [63:0] update_word = {entry[63:54], entry_remaining - compare_payload_bytes, entry[40:0]};
 
+  // completion release
+  // The free of a last completion is registered and reaches the bitmap one
+  // edge after the compare, because the compare settles too late for the
+  // 256-bit bitmap update. Scan and withdraw keep off the bank at that edge.
+  reg release_pending;
+  reg [8:0] release_entry;
+  wire [1:0] release_bank = {release_pending & release_entry[8], release_pending & ~release_entry[8]};
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      release_pending <= 1'b0;
+    else
+      release_pending <= completion_free;
+  end
+
+  always @(posedge clk)
+    release_entry <= compare_entry;
+
   // allocation
   // A bank with a compare in progress is treated as written back, because the
   // write-back decision settles too late for the grant.
@@ -136,7 +154,7 @@ module xseg_tracker (
   reg withdraw_pending;
   reg [8:0] withdraw_held;
   wire [1:0] withdraw_bank = {withdraw_pending & withdraw_held[8], withdraw_pending & ~withdraw_held[8]};
-  wire [1:0] withdraw_free = withdraw_bank & ~compare_pending & ~scan_pending;
+  wire [1:0] withdraw_free = withdraw_bank & ~compare_pending & ~scan_pending & ~release_bank;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -154,10 +172,11 @@ module xseg_tracker (
 
   // age scan
   // A bank steps its scan pointer only at an edge with no read, write-back,
-  // allocation or withdraw of its own. A completion and the scan therefore
-  // never free an entry of one bank at the same edge, and an entry under
-  // examination cannot be freed and allocated again before the scan decides.
-  wire [1:0] bank_idle = ~lookup_bank & ~compare_pending & ~alloc_bank & ~withdraw_bank;
+  // allocation, completion free or withdraw of its own. A completion and the
+  // scan therefore never free an entry of one bank at the same edge, and an
+  // entry under examination cannot be freed and allocated again before the
+  // scan decides.
+  wire [1:0] bank_idle = ~lookup_bank & ~compare_pending & ~alloc_bank & ~withdraw_bank & ~release_bank;
   wire [1:0] scan_read = bank_idle & scan_allocated;
   wire [4:0] entry_age0 = generation - rdata0[58:54];
   wire [4:0] entry_age1 = generation - rdata1[58:54];
@@ -179,9 +198,11 @@ module xseg_tracker (
   end
 
   // lookup pipeline
-  // The entry state is sampled at the read edge, less a free at that same edge.
+  // The entry state is sampled at the read edge, less a free at that same edge
+  // and less a completion free that is still on its way to the bitmap.
   wire lookup_state = lookup_tag[8] ? lookup_allocated[1] : lookup_allocated[0];
-  wire completion_frees_lookup = completion_free & (compare_entry == lookup_tag[8:0]);
+  wire completion_frees_lookup = (completion_free & (compare_entry == lookup_tag[8:0]))
+                               | (release_pending & (release_entry == lookup_tag[8:0]));
   wire scan_frees_lookup0 = scan_free[0] & lookup_bank[0] & (scan_index0 == lookup_tag[7:0]);
   wire scan_frees_lookup1 = scan_free[1] & lookup_bank[1] & (scan_index1 == lookup_tag[7:0]);
   wire withdraw_frees_lookup = |(withdraw_free & lookup_bank) & (withdraw_held[7:0] == lookup_tag[7:0]);
@@ -218,9 +239,9 @@ module xseg_tracker (
   // A write-back that meets a read of its bank is dropped. Only a completion
   // that breaks the link's header spacing can cause it.
   wire [1:0] update_bank = {2{completion_update}} & compare_pending & ~lookup_bank;
-  wire [1:0] free_bank = ({2{completion_free}} & compare_pending) | scan_free | withdraw_free;
-  wire [7:0] free_index0 = compare_pending[0] ? compare_entry[7:0] : withdraw_free[0] ? withdraw_held[7:0] : scan_index0;
-  wire [7:0] free_index1 = compare_pending[1] ? compare_entry[7:0] : withdraw_free[1] ? withdraw_held[7:0] : scan_index1;
+  wire [1:0] free_bank = release_bank | scan_free | withdraw_free;
+  wire [7:0] free_index0 = release_bank[0] ? release_entry[7:0] : withdraw_free[0] ? withdraw_held[7:0] : scan_index0;
+  wire [7:0] free_index1 = release_bank[1] ? release_entry[7:0] : withdraw_free[1] ? withdraw_held[7:0] : scan_index1;
   wire [7:0] address0 = lookup_bank[0] ? lookup_tag[7:0] : compare_pending[0] ? compare_entry[7:0] : alloc_bank[0] ? offer_index0 : scan_pointer0;
   wire [7:0] address1 = lookup_bank[1] ? lookup_tag[7:0] : compare_pending[1] ? compare_entry[7:0] : alloc_bank[1] ? offer_index1 : scan_pointer1;
 
