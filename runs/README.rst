@@ -83,6 +83,15 @@ count yet.
      - 0
      - 5,996
      - 47,731
+   * - ``psw_port``, route register (bc5498c)
+     - psw_port_placement
+     - global placement
+     - -40.6
+     - -0.17
+     - -13.1
+     - 0
+     - 5,994
+     - 47,623
    * - ``psw_switch``, depth 6, five runs
      - Switch partition through global placement
      - macro placement, power grid or pin placement, failed

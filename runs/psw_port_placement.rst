@@ -201,6 +201,24 @@ leads: 240 ps in the SRAM, magnitude compares as carry chains of MAJ cells, the 
 levels into the destination fields of the header queues. The utilization of 43.7% is below the 52% target
 because the core was sized before the ring buffers removed about 12% of the port's cells.
 
+Route register
+--------------
+
+Commit bc5498c registers the routed queue entry before the header queues. The same flow and report on that RTL:
+
+::
+
+    cells 47623 (SLVT 3.5%) cell area 5994 um2 macro area 5219 um2 core 25640 um2 utilization 43.7%
+    corner slow setup wns -40.6 tns -168 hold wns 3.3 tns 0
+    corner fast setup wns 137.5 tns 0 hold wns -13.1 tns -1367
+         2     -40.6  u_xseg_tracker -> u_xseg_tracker          19 cells
+        11     -15.4  port xb_grant_valid -> u_ingress_buffer   11 cells
+         1     -10.6  port xb_grant_valid -> u_port_sched       10 cells
+
+The table paths are gone from the failing list. The worst path now runs from one tracker bank's read data to
+the other bank's chip enable through the write-back decision, and the grant paths into the payload bank pins
+miss by up to 15.4 ps. The completion takes one more edge (eleven).
+
 Run time
 --------
 

@@ -2,7 +2,7 @@
 
 Hamden-PSW is one station of a 64-lane PCIe Gen6 flit-mode switch: four x4 ports with segment-aware ID and address routing, a cross-segment tracker in every port, a switch partition with four inbound fabric lanes and a 256-bit crossbar, and AXI4-Lite registers. It is built in ASAP7 at 1.0 GHz as three levels: the port partition `psw_port` (four instances), the switch partition `psw_switch` and the top `hamden_psw`, with 28 SRAMs in all.
 
-![psw_port after global placement](runs/psw_port_place.png)
+![hamden_psw after global placement](runs/hamden_psw_place.png)
 
 The specification is in doc/: the design plan (floorplan, clocking, pipeline, budgets), the interface specification (ports, registers, partition contracts, collisions, resets), the design review table, the integration notes and the protocol models. Run records are in runs/.
 
@@ -12,15 +12,18 @@ The design is not signed off. All three levels have RTL, constraints in both mod
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk period, every level | 1.0 ns | psw_port +34.1 ps and psw_switch +62.2 ps of slow-corner setup at synthesis, no wires | synthesis of commit 60a2e51 (runs/README.rst) |
-| placed setup, psw_port | within about 5% of the period | -78.4 ps at detailed placement, ideal clocks | runs/psw_port_placement.rst, commit d85403a |
-| words per cycle (testbench) | at least 1.0 | 0.996, open | `+test=workload`, commit ef09e12 |
-| headers per cycle (testbench) | at least 0.5 | 0.5 | `+test=workload`, commit ef09e12 |
-| completion latency (testbench) | at most 12 cycles | 10 | `+test=latency`, commit ef09e12 |
-| synthesized cells, psw_port / psw_switch | 60,000 each (1.5 x 40,000) | 46,549 / 50,093 with buffers | synthesis of commit 60a2e51 |
-| utilization port / switch | 52% / 46% | 44.1% / not measured on the current RTL, at global placement | CI flow of commit 869a78a |
-| SLVT share per level | at most 35% | 7.4% (psw_switch at global placement) | runs/psw_switch_placement.rst |
-| routing, DRC, LVS, IR drop, hold after ECO | | not run | |
+| clk period, psw_port | 1.0 ns | -40.6 ps slow-corner setup at global placement, ideal clocks (tracker write-back enable) | runs/psw_port_placement.rst, commit bc5498c |
+| clk period, psw_switch | 1.0 ns | -31.0 ps at detailed placement, ideal clocks (arbiter FIFO check to word enable) | runs/psw_switch_placement.rst |
+| clk period, hamden_psw | 1.0 ns | +28.5 ps at global placement with scan_en held low, -134.5 ps with it free in the flow; partitions from abstracts | runs/hamden_psw_placement.rst |
+| words per cycle (testbench) | at least 1.0 | 0.992, open | `+test=workload`, commit bc5498c |
+| headers per cycle (testbench) | at least 0.5 | 0.5 | `+test=workload`, commit bc5498c |
+| completion latency (testbench) | at most 12 cycles | 11 | `+test=latency`, commit bc5498c |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 24 / 18 (hamden_psw), 25 / 17 (psw_port), 24 / 17 (psw_switch), open | `signoff run --only mutants` after commit e46c6aa |
+| coverage, lines / branches | 90% / 90% | 99.6% / 98.6% (hamden_psw) | `signoff run --only coverage` after commit e46c6aa |
+| synthesized cells, psw_port / psw_switch / top | 60,000 / 60,000 / 30,000 | 46,549 / 50,093 / 11,339, buffers included | synthesis of commit 60a2e51 (partitions), runs/hamden_psw_placement.rst (top) |
+| utilization port / switch | 52% / 46% | 43.7% / 36.8% at placement, below target because the cores were sized before the ring buffers | runs/psw_port_placement.rst, runs/psw_switch_placement.rst |
+| SLVT share per level | at most 35% | 3.9% (psw_port), 4 to 10% (psw_switch) at placement | same records |
+| clock trees, routing, DRC, LVS, IR drop, hold after ECO | | not run | |
 
 The header queue depth `HDR_QUEUE_DEPTH` is 6, the lowest of the accepted range, because the station is far above 110,000 cells at any depth (runs/first_synthesis.rst).
 
