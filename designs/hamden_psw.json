@@ -77,7 +77,8 @@
       "+test=credits",
       "+test=config",
       "+test=messages",
-      "+test=remote"
+      "+test=remote",
+      "+test=short_active"
     ]
   },
   "spec": "doc/interface.rst",

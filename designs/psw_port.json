@@ -65,7 +65,8 @@
       "+test=credits",
       "+test=config",
       "+test=messages",
-      "+test=remote"
+      "+test=remote",
+      "+test=short_active"
     ],
     "instance": "dut.u_port0"
   },

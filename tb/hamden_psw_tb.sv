@@ -17,6 +17,7 @@ module hamden_psw_tb;
     logic [255:0] header;
     int dest;
     bit cut;
+    int cut_cycles;
     bit eop_missing;
     bit age_race;
     longint order;
@@ -57,6 +58,7 @@ module hamden_psw_tb;
       packet.header = header;
       packet.dest = 0;
       packet.cut = 0;
+      packet.cut_cycles = 12;
       packet.eop_missing = 0;
       packet.age_race = 0;
       return packet;
@@ -1054,7 +1056,7 @@ module hamden_psw_tb;
       packet = sender_tlp[s];
       if (packet.cut) begin
         in_active[s] <= 0;
-        sender_inactive[s] = 12;
+        sender_inactive[s] = packet.cut_cycles;
         sender_busy[s] = 0;
         return;
       end
@@ -2441,6 +2443,33 @@ module hamden_psw_tb;
     check_registers();
   endtask
 
+  // each lane drops active for two or three cycles inside a two-word request and then inside a completion, so active
+  // is high again soon after the zero fill and the second drop falls while the request's credits are returning
+  task automatic test_short_active();
+    tlp_c packet;
+    setup_segments();
+    axi_sync();
+    repeat (150)
+      @(posedge clk);
+    check_credits();
+
+    for (int l = 0; l < 4; l++) begin
+      packet = config_request(8'h44, {8'h97, 8'(l)}, 1, 1, DEVICE_1);
+      packet.cut = 1;
+      packet.cut_cycles = 2 + l % 2;
+      send_lane(l, 1, packet);
+      packet = completion(DEVICE_1 | 16'h0008, 1, 14'(l), {8'h97, 8'(l)}, 0, 16, 64);
+      packet.cut = 1;
+      packet.cut_cycles = 3 - l % 2;
+      send_lane(l, 1, packet);
+    end
+    wait_delivered();
+
+    drain();
+    check_credits();
+    check_registers();
+  endtask
+
   task automatic test_config();
     logic [15:0] unmapped [7] = '{16'h0014, 16'h010C, 16'h0240, 16'h0600, 16'h1804, 16'h2000, 16'hFFFC};
 
@@ -2807,6 +2836,7 @@ module hamden_psw_tb;
       "tracker": test_tracker();
       "ordering": test_ordering();
       "credits": test_credits();
+      "short_active": test_short_active();
       "config": test_config();
       "messages": test_messages();
       "remote": test_remote();
