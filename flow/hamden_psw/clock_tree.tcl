@@ -116,7 +116,8 @@ proc clock_make_buffer {name master x y input_net} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  # An instance and a net of one name cannot both stand in the Verilog netlist.
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $output

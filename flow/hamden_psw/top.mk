@@ -32,6 +32,15 @@ $(EARLY_NETLIST): $(FLOW_SYNTH_INPUTS)
 # The top is synthesized and floorplanned against the partitions' abstracts.
 $(FLOW_STAMPS)/synth.done: $(ABSTRACTS)
 
+# The top's GDS is merged with the partitions' own, which lie beside their abstracts.
+PARTITION_GDS = $(foreach partition,$(PARTITIONS),$(ABSTRACT_DIR)/$(partition).gds)
+export ADDITIONAL_GDS = $(PARTITION_GDS)
+$(FLOW_STAMPS)/final.done: $(PARTITION_GDS)
+
+$(ABSTRACT_DIR)/%.gds: $(PARTITION_WORK)/%/stamps/final.done
+	mkdir -p $(ABSTRACT_DIR)
+	cp $(PARTITION_WORK)/$*/results/asap7/$*/base/6_final.gds $@
+
 # The top is built on the partitions' hand-off views. While the partitions are still being closed,
 # ABSTRACT_SOURCE=4_cts writes abstracts of their clock tree databases instead, whose clock pins
 # already carry their insertion delay. A partition is built here only when it has no such database yet.
