@@ -25,6 +25,11 @@ sdc = ["constraints/hamden_psw.sdc"]
 name = "shift"
 sdc = ["constraints/hamden_psw_shift.sdc"]
 
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the AXI4-Lite slave answers OKAY or SLVERR only (interface specification, AXI4-Lite registers), so bit 0 of every response is zero"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tests/models/fakeram_256x64.v"]
