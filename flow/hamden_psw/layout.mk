@@ -44,6 +44,9 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/hamden_psw/channels.tcl
 # The partitions' clock pins stay on the clk tree, which allows for their insertion delay from the
 # views, so the partitions' SRAM hook is not used here.
 include $(PROJECT_ROOT)/flow/common/backend.mk
+# The partitions are obstructions a hundred um across, so the top keeps the tree builder's
+# obstruction-aware mode and its stock arguments.
+export CTS_ARGS =
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/hamden_psw/channels.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/hamden_psw/cts_post.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/hamden_psw/channels.tcl
