@@ -33,8 +33,16 @@ FLOW_LAYOUT_INPUTS = $(PROJECT_ROOT)/flow/$(LEVEL)/layout.mk \
 FLOW_PLACE_INPUTS = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 FLOW_CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/common/, backend.mk cts_pre.tcl cts_post.tcl grt_post.tcl hold_fix.tcl)
 
-.PHONY: synth floorplan place detail_place cts route final views place_report place_picture final_picture \
-	flow_clean flow_force
+# ECO inputs
+# The ECO reads the level's final database and the parasitics that a sign-off run extracted from it
+# (signoff run --out FOLDER leaves them in FOLDER/parasitics), so a new sign-off of the base
+# redoes the ECO.
+SIGNOFF_SPEF ?= $(abspath $(BUILD))/signoff/$(LEVEL)/parasitics
+FLOW_ECO_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/common/, backend.mk eco.tcl eco_route.tcl hold_fix.tcl) \
+	$(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/FF.spef
+
+.PHONY: synth floorplan place detail_place cts route final views eco eco_views place_report place_picture \
+	final_picture flow_clean flow_force
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -44,6 +52,8 @@ cts: $(FLOW_STAMPS)/cts.done
 route: $(FLOW_STAMPS)/route.done
 final: $(FLOW_STAMPS)/final.done
 views: $(FLOW_STAMPS)/views.done
+eco: $(FLOW_STAMPS)/eco.done
+eco_views: $(FLOW_STAMPS)/eco_views.done
 
 # A stamp is rewritten only when the content of its inputs changes, so make redoes a stage on an
 # edit and not on a touch or a fresh checkout.
@@ -66,6 +76,9 @@ $(FLOW_STAMPS)/place.sha: flow_force
 
 $(FLOW_STAMPS)/cts.sha: flow_force
 	$(call flow_hash,$(FLOW_CTS_INPUTS))
+
+$(FLOW_STAMPS)/eco.sha: flow_force
+	$(call flow_hash,$(FLOW_ECO_INPUTS))
 
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.sha
 	rm -f $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/clock_period.txt
@@ -100,17 +113,43 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done
 	@test -s $(FLOW_RESULTS)/6_final.odb && test -s $(FLOW_RESULTS)/6_final.gds
 	touch $@
 
+# ECO on the routed database
+# The ECO revision is the flow variant eco of the level, with the stock file names, so its
+# 6_final.odb, 6_final.gds and views lie in results/asap7/LEVEL/eco beside the base in
+# results/asap7/LEVEL/base. Repair runs in one session and detailed routing in a second, which
+# ROUTE_LOCK (a lock file) can hold apart from other routing runs on the machine.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(LEVEL)/eco
+ROUTE_LOCK ?=
+
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.sha
+	rm -rf $(ECO_RESULTS)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair \
+	  ECO_BASE=$(FLOW_RESULTS) ECO_SPEF=$(abspath $(SIGNOFF_SPEF))
+	$(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(ORFS) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	@test -s $(ECO_RESULTS)/6_final.odb && test -s $(ECO_RESULTS)/6_final.gds
+	touch $@
+
 # hand-off views
-# $(FLOW_RESULTS)/views holds the abstract LEF and one Liberty file a corner (LEVEL_slow.lib,
-# LEVEL_fast.lib, LEVEL_typ.lib), timed on the final layout from the level's SDC without its
-# driving cells. Each corner is written in a session of its own, because with several loaded every
-# view takes the slow clock-to-output.
+# results/asap7/LEVEL/VARIANT/views holds the abstract LEF and one Liberty file a corner
+# (LEVEL_slow.lib, LEVEL_fast.lib, LEVEL_typ.lib), timed on the final layout from the level's SDC
+# without its driving cells. Each corner is written in a session of its own, because with several
+# loaded every view takes the slow clock-to-output.
+define flow_views
+mkdir -p $(FLOW_WORK)/results/asap7/$(LEVEL)/$(1)/views
+for corner in slow fast typ; do \
+  $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+    CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' || exit 1; \
+done
+endef
+
 $(FLOW_STAMPS)/views.done: $(FLOW_STAMPS)/final.done
-	mkdir -p $(FLOW_RESULTS)/views
-	for corner in slow fast typ; do \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' || exit 1; \
-	done
+	$(call flow_views,base)
+	touch $@
+
+$(FLOW_STAMPS)/eco_views.done: $(FLOW_STAMPS)/eco.done
+	$(call flow_views,eco)
 	touch $@
 
 flow_clean:
