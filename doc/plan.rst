@@ -302,6 +302,13 @@ Power and IR drop
 
 The static IR-drop limit of 3% per rail is shared: 2.0% inside each partition, fed over its M6 pins, and 1.0% in the top's grid, fed where the chip's M8 straps cross the top's M7 straps at an assumed 40 um pitch (see the integration notes). SRAMs are counted at 2.5 mW per ``fakeram_256x64`` and 4 mW per ``fakeram7_64x256`` at the slow corner: 15.5 mW per port and 32 mW in the switch.
 
+ECO revision
+------------
+
+Each level's ECO revision is made from its signed-off base by a stage of the flow (``make -f flow/flow.mk eco LEVEL=LEVEL``) that changes the routed database in place of building it again. The stage reads the base revision's final database and the parasitics that a sign-off run extracted from it (``SIGNOFF_SPEF``, by default ``build/signoff/LEVEL/parasitics``, with ``SS.spef`` and ``FF.spef``). It writes the flow variant ``eco`` of the level, so the ECO revision has the stock file names in ``results/asap7/LEVEL/eco`` beside the base in ``results/asap7/LEVEL/base``. Sign-off reads it with ``-D variant=eco``, and ``make -f flow/flow.mk eco_views`` writes its hand-off views in the ``views`` folder of the same variant.
+
+Only buffers are added and cells resized or given another Vt, so the repair skips buffer removal, pin swaps and gate cloning. The registers, macros, pins and clock tree keep their cells and places. Repair is timed at the slow and fast corners on the sign-off SPEF, and each net that it makes or changes gets a placement estimate of its own. Every cell that repair left alone is locked during legalization. The wires of every net whose pins changed or moved are removed and routed again, on new global routes, and every other wire is kept. The stage prints the cells added, resized and moved, as a share of the level's instances, and how many of the kept wires the detailed router changed.
+
 Size
 ----
 
