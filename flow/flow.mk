@@ -116,8 +116,10 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done
 # ECO on the routed database
 # The ECO revision is the flow variant eco of the level, with the stock file names, so its
 # 6_final.odb, 6_final.gds and views lie in results/asap7/LEVEL/eco beside the base in
-# results/asap7/LEVEL/base. Repair runs in one session and detailed routing in a second, which
-# ROUTE_LOCK (a lock file) can hold apart from other routing runs on the machine.
+# results/asap7/LEVEL/base. Repair runs in one session and detailed routing in another, which
+# ROUTE_LOCK (a lock file) can hold apart from other routing runs on the machine. A routing session
+# that stops on pins without access points lists them, and the next one starts again without
+# those pins' wires.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(LEVEL)/eco
 ROUTE_LOCK ?=
 
@@ -125,8 +127,12 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.sha
 	rm -rf $(ECO_RESULTS)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair \
 	  ECO_BASE=$(FLOW_RESULTS) ECO_SPEF=$(abspath $(SIGNOFF_SPEF))
-	$(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(ORFS) FLOW_VARIANT=eco run \
-	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
+	for attempt in 1 2 3; do \
+	  $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(ORFS) FLOW_VARIANT=eco run \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt && break; \
+	  test $$attempt -lt 3 && grep -q "listed in .*6_eco_access.txt" \
+	    $(FLOW_WORK)/logs/asap7/$(LEVEL)/eco/6_eco_route_$$attempt.log || exit 1; \
+	done
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	@test -s $(ECO_RESULTS)/6_final.odb && test -s $(ECO_RESULTS)/6_final.gds
 	touch $@
