@@ -60,10 +60,11 @@ global_route -start_incremental
 
 # slew and capacitance
 # repair_design does not judge a port's own slew, and some link drivers stand 60 to 145 um from
-# their pins. An output whose slew exceeds the repair bound gets a buffer at its pin, and the
-# second repair then buffers the long wire to it.
+# their pins. An output whose slew exceeds the repair bound gets a buffer at its pin, and repair
+# then buffers the long wire to it. The ports are judged first, while their nets still carry the
+# extracted parasitics, because a net that repair resizes is then timed on a placement estimate,
+# which put link_tx_data[226] under 128 ps where extraction gave 180 ps.
 set slew_bound [expr {[sta::max_slew_check_limit] * (1 - $::env(SLEW_MARGIN) / 100.0)}]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set core [$block getCoreArea]
 set port_buffers 0
 foreach port [get_ports -filter "direction == output"] {
