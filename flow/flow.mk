@@ -124,7 +124,7 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(LEVEL)/eco
 ROUTE_LOCK ?=
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.sha
-	rm -rf $(ECO_RESULTS)
+	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/$(LEVEL)/eco $(FLOW_WORK)/reports/asap7/$(LEVEL)/eco
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair \
 	  ECO_BASE=$(FLOW_RESULTS) ECO_SPEF=$(abspath $(SIGNOFF_SPEF))
 	for attempt in 1 2 3; do \

@@ -67,8 +67,9 @@ global_route -start_incremental
 set slew_bound [expr {[sta::max_slew_check_limit] * (1 - $::env(SLEW_MARGIN) / 100.0)}]
 set core [$block getCoreArea]
 set port_buffers 0
+# The property slew_max gives the falling slew alone, so both edges are read.
 foreach port [get_ports -filter "direction == output"] {
-  if {[get_property $port slew_max] <= $slew_bound} {
+  if {max([get_property $port slew_max_rise], [get_property $port slew_max_fall]) <= $slew_bound} {
     continue
   }
   set bterm [$block findBTerm [get_full_name $port]]
