@@ -23,7 +23,7 @@ Levels and units
      - two payload banks per lane (``fakeram7_64x256``)
    * - top
      - ``hamden_psw``
-     - ``axi_regs``, ``cfg_bridge``, ``psw_counters``, ``fabric_pipe``, two ``reset_sync``
+     - ``axi_regs``, ``cfg_bridge``, five ``cfg_stage``, ``psw_counters``, ``fabric_pipe``, two ``reset_sync``
      - none
 
 Shared blocks sit behind wrappers: ``sram_256x64`` and ``sram_64x256`` for the macros, ``clock_gate`` for ``ICGx1_ASAP7_75t_R``, ``reset_sync`` for the reset synchronizers, and ``sync_fifo``, ``credit_return`` and ``payload_buffer`` for the queues, credit counters and banked word buffers that ports and lanes have in common.
@@ -53,7 +53,26 @@ Clocks, resets and modes
 
 The top's ``clk`` is carried by two trunks of BUFx12 buffers about 100 um apart, one along the north band and one down the west region and along the channel above the ports. Each partition clock pin, each fabric pipeline clock gate and each group of counter gates or register clusters (at most eight within 40 um) has its own tap, hung on the nearest trunk buffer through a chain of delay buffers. The chain's length brings every tap to the latency of the latest one, averaged over the slow and fast corners, with each partition's own insertion delay from its timing view counted in. The tree builder's lower levels under each tap are kept. Inside the partitions, the SRAM clock pins hang on the register tree.
 
-``rst_n`` and ``axi_rst_n`` are asserted asynchronously and released through a two-stage ``reset_sync`` in the top. The synchronizer output is registered once in the top and sent to the partitions, which register it once more. The top's own ``clk`` logic uses a second register of the same depth, so every ``clk`` register of the station leaves reset at the same edge. Every other register has a synchronous reset, because ASAP7 scan flops have none. What each reset alone does is given in the interface specification (Resets).
+``rst_n`` and ``axi_rst_n`` are asserted asynchronously and released through a two-stage ``reset_sync`` in the top. The synchronizer output is registered once in the top and sent to the partitions, which register it once more. The top's own ``clk`` logic uses second registers of the same depth, so every ``clk`` register of the station leaves reset at the same edge. Synthesis merged these equal registers into one, which reached 1,344 flops and clock gates (1,056 of them in the counters) and missed setup by 341.6 ps on development views (Third pass, Top level). Each counter slot and the interrupt status therefore have their own copy, and these copies and the registers of ``cfg_bridge`` and ``fabric_pipe`` carry the keep attribute, so that each drives only the loads below in the early netlist (``make -f flow/hamden_psw/top.mk early_netlist``).
+
+.. list-table:: Reset registers of the top's ``clk`` logic
+   :header-rows: 1
+
+   * - register
+     - copies
+     - flops and clock gates reached
+   * - counter slot (clock gate, counter, event flop)
+     - 32
+     - 34 each
+   * - interrupt status
+     - 1
+     - 16
+   * - ``cfg_bridge``, with the AXI access registers that ``clk_ready`` enables
+     - 1
+     - 120
+   * - ``fabric_pipe``
+     - 1
+     - 120
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is held at 1, both clocks run at 10 ns and every clock gate is enabled through its test pin. Chains never mix the two clocks, so no lockup latches are needed. Each level has its own chains and ports (``scan_in``, ``scan_out``, tied low until the flow stitches them): ten in each port partition, ten in the switch, and four in the top (three on ``clk``, one on ``axi_clk``), 54 at the top's pins.
 
@@ -240,6 +259,8 @@ Every partition output is driven by a flop through buffers only, and every parti
 
 The wires between ports 1 and 2 and the switch are about 10 um, and those of ports 0 and 3 under 100 um. At about 25 ps per 100 um on M5 and M6 with a repeater every 60 um, the 200 and 250 ps allowances hold with room for the top's buffers.
 
+The ``cfg_`` bus is different, because the bridge stands in the west region beside the AXI pins and the ports 100 to 400 um away. Driven by the bridge and sampled back in the same cycle, the acknowledge of port 2 reached the bridge's request register through the pending logic 257 ps late at the slow corner, on the partitions' final views after the top's clock tree (Third pass, Top on the partitions' final views). A ``cfg_stage`` for each partition therefore registers the request fields on their way out and the acknowledge with its read data on their way back, so that the placer puts it between the bridge and its partition and each half of the path is a registered crossing of half the distance. The bridge waits for the acknowledges of its pending set, whatever their latency, so its sequencing is unchanged. Each round on the bus takes two ``clk`` cycles more, which the interface specification gives as access latencies. The switch's stage carries no write data and only the ten low read bits, because its registers are read-only counts, so the stages add 4 x 79 + 25 = 341 flops.
+
 Floorplan
 ---------
 
@@ -291,7 +312,7 @@ The eight lane buffers stand in two rows of two facing pairs against the north e
 Top
 ~~~
 
-From south to north: an 8 um strip of link port buffers, the four ports in a row with 10 um channels (4 x 95 + 3 x 10 = 410 um, plus 8 um at each side), a 10 um channel, the switch centred over ports 1 and 2, and a 16 um band with ``fabric_pipe`` and the fabric pins. ``axi_regs``, ``cfg_bridge`` and ``psw_counters`` are placed west of the switch beside the AXI pins. The outbound lanes of ports 0 and 3 run straight north beside the switch, and those of ports 1 and 2 run over the switch on M7.
+From south to north: an 8 um strip of link port buffers, the four ports in a row with 10 um channels (4 x 95 + 3 x 10 = 410 um, plus 8 um at each side), a 10 um channel, the switch centred over ports 1 and 2, and a 16 um band with ``fabric_pipe`` and the fabric pins. ``axi_regs``, ``cfg_bridge`` and ``psw_counters`` are placed west of the switch beside the AXI pins, and each ``cfg_stage`` between the bridge and its partition. The outbound lanes of ports 0 and 3 run straight north beside the switch, and those of ports 1 and 2 run over the switch on M7.
 
 Each fabric pin stands over the partition pin that its pipeline register serves: inbound bits on M5 over the switch's pins, outbound bits on M7 over the ports' pins, on every other track and clear of the supply straps. The registers are placed between the two, so no lane turns sideways in the band. Over the lane buffers of lanes 1 and 2 the band holds three lanes' registers, inverters and port buffers, about 6.4 bits and 5.8 um2 of cells for each micron of edge. An 8 um strip leaves 5.94 um of rows above the switch's row halo, which this filled to 98%, so the band is 16 um deep (about 42%). Every cell that the flow adds in the band (port, repair, hold and clock buffers) joins the pipeline's placement group before legalization, since the legalizer keeps the group's region for its members.
 
