@@ -36,12 +36,16 @@ FLOW_CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/common/, backend.mk cts_pre.t
 # ECO inputs
 # The ECO reads the level's final database and the parasitics that a sign-off run extracted from it
 # (signoff run --out FOLDER leaves them in FOLDER/parasitics), so a new sign-off of the base
-# redoes the ECO.
+# redoes the ECO. It repairs against the ECO revision's constraints of both modes, which read the
+# base constraints and tighten them.
 SIGNOFF_SPEF ?= $(abspath $(BUILD))/signoff/$(LEVEL)/parasitics
+ECO_SDC = $(PROJECT_ROOT)/constraints/$(LEVEL)_eco.sdc
+ECO_SHIFT_SDC = $(PROJECT_ROOT)/constraints/$(LEVEL)_shift_eco.sdc
 FLOW_ECO_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/common/, backend.mk eco.tcl eco_route.tcl hold_fix.tcl) \
+	$(ECO_SDC) $(ECO_SHIFT_SDC) $(addprefix $(PROJECT_ROOT)/constraints/$(LEVEL), .sdc _shift.sdc) \
 	$(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/FF.spef
 
-.PHONY: synth floorplan place detail_place cts route final views eco eco_views place_report place_picture \
+.PHONY: synth floorplan place detail_place cts route final views eco_repair eco_route eco eco_views place_report place_picture \
 	final_picture flow_clean flow_force
 
 synth: $(FLOW_STAMPS)/synth.done
@@ -52,6 +56,8 @@ cts: $(FLOW_STAMPS)/cts.done
 route: $(FLOW_STAMPS)/route.done
 final: $(FLOW_STAMPS)/final.done
 views: $(FLOW_STAMPS)/views.done
+eco_repair: $(FLOW_STAMPS)/eco_repair.done
+eco_route: $(FLOW_STAMPS)/eco_route.done
 eco: $(FLOW_STAMPS)/eco.done
 eco_views: $(FLOW_STAMPS)/eco_views.done
 
@@ -116,23 +122,35 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done
 # ECO on the routed database
 # The ECO revision is the flow variant eco of the level, with the stock file names, so its
 # 6_final.odb, 6_final.gds and views lie in results/asap7/LEVEL/eco beside the base in
-# results/asap7/LEVEL/base. Repair runs in one session and detailed routing in another, which
-# ROUTE_LOCK (a lock file) can hold apart from other routing runs on the machine. A routing session
-# that stops on pins without access points lists them, and the next one starts again without
-# those pins' wires.
+# results/asap7/LEVEL/base. Repair, detailed routing and the final report are stages of their own,
+# each with its saved database, so a stage that fails starts again from the one before.
+# ROUTE_LOCK (a lock file) holds the routing session apart from other routing runs on the machine.
+# A routing session that stops on pins without access points lists them, and the next one starts
+# again without those pins' wires.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(LEVEL)/eco
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/$(LEVEL)/eco
 ROUTE_LOCK ?=
 
-$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.sha
-	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/$(LEVEL)/eco $(FLOW_WORK)/reports/asap7/$(LEVEL)/eco
+$(FLOW_STAMPS)/eco_repair.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.sha
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/$(LEVEL)/eco
+	rm -f $(FLOW_STAMPS)/eco_route.done $(FLOW_STAMPS)/eco.done
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair \
-	  ECO_BASE=$(FLOW_RESULTS) ECO_SPEF=$(abspath $(SIGNOFF_SPEF))
+	  ECO_BASE=$(FLOW_RESULTS) ECO_SPEF=$(abspath $(SIGNOFF_SPEF)) ECO_SDC=$(ECO_SDC) ECO_SHIFT_SDC=$(ECO_SHIFT_SDC)
+	@test -s $(ECO_RESULTS)/6_eco_repair.odb && test -s $(ECO_RESULTS)/6_1_fill.sdc
+	touch $@
+
+$(FLOW_STAMPS)/eco_route.done: $(FLOW_STAMPS)/eco_repair.done
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
 	for attempt in 1 2 3; do \
 	  $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(ORFS) FLOW_VARIANT=eco run \
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt && break; \
-	  test $$attempt -lt 3 && grep -q "listed in .*6_eco_access.txt" \
-	    $(FLOW_WORK)/logs/asap7/$(LEVEL)/eco/6_eco_route_$$attempt.log || exit 1; \
+	  test $$attempt -lt 3 && grep -q "listed in .*6_eco_access.txt" $(ECO_LOGS)/6_eco_route_$$attempt.log || exit 1; \
 	done
+	@test -s $(ECO_RESULTS)/6_1_fill.odb
+	touch $@
+
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco_route.done
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	@test -s $(ECO_RESULTS)/6_final.odb && test -s $(ECO_RESULTS)/6_final.gds
 	touch $@

@@ -12,6 +12,111 @@ proc pin_nets {inst} {
   return $nets
 }
 
+# Pins over the slew bound, as report_check_types lists them against a temporary limit.
+proc slew_violators {bound} {
+  set limit [sta::max_slew_check_limit]
+  set_max_transition $bound [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set_max_transition $limit [current_design]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc net_slew {net} {
+  set slew 0.0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    set slew [expr {max($slew, [get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
+  }
+  return $slew
+}
+
+proc drive {cell} {
+  if {![regexp {x(\d+)(p(\d+))?} $cell -> whole - fraction]} {
+    return 0
+  }
+  return [expr {$whole + ($fraction eq "" ? 0 : "0.$fraction")}]
+}
+
+# A driver whose net is over the bound is given the next stronger cell of its function and Vt
+# until the net meets the bound, which costs a slow input far less than a repeater. A larger cell
+# loads its own driver, so a size that leaves a path through it under setup_floor (ps) with less
+# slack than before is undone. Drivers that no size serves are left to repair_design.
+proc upsize_slow_drivers {bound setup_floor} {
+  set registers [dict create]
+  foreach cell [all_registers] {
+    dict set registers [get_full_name $cell] 1
+  }
+  set resized 0
+  set seen [dict create]
+  foreach name [slew_violators $bound] {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet [[[[ord::get_db_block] findBTerm $name] getNet] getName]]
+    }
+    if {$net eq "" || [dict exists $seen [get_full_name $net]]} {
+      continue
+    }
+    dict set seen [get_full_name $net] 1
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set db_net [sta::sta_to_db_net $net]
+    if {[dict exists $registers [get_full_name $inst]] || [$db_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set master [get_property $inst ref_name]
+    set vt [lindex [split $master _] end]
+    set family [regsub {x\d+(p\d+)?f?_.*} $master ""]
+    set sizes {}
+    foreach lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+      set cell [get_name $lib_cell]
+      if {![regexp "^${family}x\\d+(p\\d+)?f?_ASAP7_75t_$vt\$" $cell]
+          || [drive $cell] <= [drive $master] || [is_dont_use $cell]} {
+        continue
+      }
+      lappend sizes [list [drive $cell] $cell]
+    }
+    set sizes [lsort -unique $sizes]
+    set slack [get_property $driver slack_max]
+    foreach size [lsort -real -index 0 $sizes] {
+      replace_cell $inst [lindex $size 1]
+      if {[net_slew $net] <= $bound} {
+        break
+      }
+    }
+    set now [get_property $driver slack_max]
+    if {[net_slew $net] > $bound || ($now < $slack && $now < $setup_floor)} {
+      replace_cell $inst $master
+    } elseif {[get_property $inst ref_name] ne $master} {
+      incr resized
+    }
+  }
+  return $resized
+}
+
+proc is_dont_use {cell} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $cell]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc read_signoff_parasitics {} {
   read_spef -corner slow $::env(ECO_SPEF)/SS.spef
   read_spef -corner fast $::env(ECO_SPEF)/FF.spef
@@ -30,15 +135,17 @@ source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 read_signoff_parasitics
 
+# ECO constraints
 # The port budgets count from the registers' mean clock arrival, so the SDC is read after the
-# parasitics, as sign-off reads it.
+# parasitics, as sign-off reads it. The ECO database carries the functional constraints as read here.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Shift mode loads the link outputs with 10 fF, twice the functional load, and repair is held to
-# the larger one. A reduced SPEF network keeps the port load that it was reduced with, so the
-# SPEF is read again after the change.
+# the larger one, which makes the loads of both modes equal. A reduced SPEF network keeps the port
+# load that it was reduced with, so the SPEF is read again after the change.
 set_load 10 [get_ports -filter "direction == output" link_*]
 read_signoff_parasitics
 
@@ -60,11 +167,13 @@ global_route -start_incremental
 
 # slew and capacitance
 # repair_design does not judge a port's own slew, and some link drivers stand 60 to 145 um from
-# their pins. An output whose slew exceeds the repair bound gets a buffer at its pin, and repair
-# then buffers the long wire to it. The ports are judged first, while their nets still carry the
-# extracted parasitics, because a net that repair resizes is then timed on a placement estimate,
-# which put link_tx_data[226] under 128 ps where extraction gave 180 ps.
-set slew_bound [expr {[sta::max_slew_check_limit] * (1 - $::env(SLEW_MARGIN) / 100.0)}]
+# their pins. An output whose slew exceeds the repair bound gets a repeater halfway between its
+# driver and its pin, which adds less delay than a buffer at the pin followed by one on the wire to
+# it (a BUFx4 at fab_out_active's pin cost 86 ps of its 700 ps budget). The ports are judged first,
+# while their nets still carry the extracted parasitics, because a net that repair resizes is then
+# timed on a placement estimate, which put link_tx_data[226] under 128 ps where extraction gave 180 ps.
+# Nets that repair leaves alone keep their extracted parasitics, so repair aims at the limit itself.
+set slew_bound [sta::max_slew_check_limit]
 set core [$block getCoreArea]
 set port_buffers 0
 # The property slew_max gives the falling slew alone, so both edges are read.
@@ -73,28 +182,63 @@ foreach port [get_ports -filter "direction == output"] {
     continue
   }
   set bterm [$block findBTerm [get_full_name $port]]
-  set box [$bterm getBBox]
-  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
-  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] \
+  set net [$bterm getNet]
+  set pin [$bterm getBBox]
+  set x [$pin xCenter]
+  set y [$pin yCenter]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set box [[$driver getInst] getBBox]
+    set x [expr {($x + ([$box xMin] + [$box xMax]) / 2) / 2}]
+    set y [expr {($y + ([$box yMin] + [$box yMax]) / 2) / 2}]
+  }
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [$net getName]] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name eco_port_buffer -net_name eco_port_net
   incr port_buffers
 }
-puts "eco: $port_buffers output ports buffered at their pins"
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+puts "eco: $port_buffers output ports buffered halfway to their pins"
+puts "eco: [upsize_slow_drivers $slew_bound 10.0] drivers upsized for slew"
+repair_design -slew_margin 0 -cap_margin $::env(CAP_MARGIN)
+read_signoff_parasitics
+report_worst_slack -max
+report_tns
 
 # setup, then hold
 # Only buffering, sizing and Vt swaps are allowed, so buffer removal, pin swaps and cloning are
 # skipped. The multi-corner session reads about 3 ps better than sign-off on the port input
 # paths, so setup gets a 5 ps margin.
+# Every net at a cell that repair resizes falls back to a placement estimate, which read 9 ps
+# worse than extraction on the worst path after slew repair and 23 ps after setup repair. The SPEF
+# is therefore read again after each step, which restores every net whose pins are unchanged. A
+# second setup pass on that view took the worst path from -6.0 to -13.3 ps, so there is one.
 set moves {-skip_buffer_removal -skip_pin_swap -skip_gate_cloning}
 repair_timing -setup -setup_margin 5 {*}$moves
+read_signoff_parasitics
+report_worst_slack -max
+report_tns
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$moves
+read_signoff_parasitics
 set branch_buffers [repair_hold_branches fast $::env(HOLD_SLACK_MARGIN) 4 BUFx2_ASAP7_75t_R 45.0 {}]
 puts "eco: $branch_buffers hold buffers on short branches"
 
 report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+# shift mode
+# The shift SDC replaces the functional one in the same session, with the same loads, so the
+# annotated parasitics stay valid. OpenSTA passes no clock through a clock gate whose test enable
+# is held at 1, so registers behind gates get their shift hold repair in the functional pass above,
+# where scan_en is free and the scan inputs are timed as well.
+read_sdc $::env(ECO_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -min
+repair_design -slew_margin 0 -cap_margin $::env(CAP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$moves
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
@@ -179,5 +323,3 @@ foreach name [dict keys $touched] {
 puts "eco: wires of $rerouted nets destroyed"
 global_route -end_incremental
 write_db $::env(RESULTS_DIR)/6_eco_repair.odb
-file copy -force $::env(ECO_BASE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(ECO_BASE)/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
