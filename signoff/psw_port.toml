@@ -1,16 +1,14 @@
 include = "signoff/psw_port.limits.toml"
 design = "designs/psw_port.json"
 
-# the flow's build folder and revision; -D build=FOLDER names another folder, and -D variant=eco the
-# ECO revision, which the flow's eco stage writes beside the base
+# the flow's build folder; -D build=FOLDER names another
 [vars]
 build = "build"
-variant = "base"
 
 [files]
 synth = "$build/flow/psw_port/results/asap7/psw_port/base/1_2_yosys.v"
-odb = "$build/flow/psw_port/results/asap7/psw_port/$variant/6_final.odb"
-gds = "$build/flow/psw_port/results/asap7/psw_port/$variant/6_final.gds"
+odb = "$build/flow/psw_port/results/asap7/psw_port/base/6_final.odb"
+gds = "$build/flow/psw_port/results/asap7/psw_port/base/6_final.gds"
 
 [[timing.port]]
 name = ["*"]
