@@ -326,9 +326,33 @@ The static IR-drop limit of 3% per rail is shared: 2.0% inside each partition, f
 ECO revision
 ------------
 
-Each level's ECO revision is made from its signed-off base by a stage of the flow (``make -f flow/flow.mk eco LEVEL=LEVEL``) that changes the routed database in place of building it again. The stage reads the base revision's final database and the parasitics that a sign-off run extracted from it (``SIGNOFF_SPEF``, by default ``build/signoff/LEVEL/parasitics``, with ``SS.spef`` and ``FF.spef``). It writes the flow variant ``eco`` of the level, so the ECO revision has the stock file names in ``results/asap7/LEVEL/eco`` beside the base in ``results/asap7/LEVEL/base``. Sign-off reads it with ``-D variant=eco``, and ``make -f flow/flow.mk eco_views`` writes its hand-off views in the ``views`` folder of the same variant.
+Each level's ECO revision is made from its signed-off base by a stage of the flow (``make -f flow/flow.mk eco LEVEL=LEVEL``) that changes the routed database in place of building it again. The stage reads the base revision's final database and the parasitics that a sign-off run extracted from it (``SIGNOFF_SPEF``, by default ``build/signoff/LEVEL/parasitics``, with ``SS.spef`` and ``FF.spef``). It writes the flow variant ``eco`` of the level, so the ECO revision has the stock file names in ``results/asap7/LEVEL/eco`` beside the base in ``results/asap7/LEVEL/base``, and ``make -f flow/flow.mk eco_views`` writes its hand-off views in the ``views`` folder of the same variant. Repair (``eco_repair``, which writes ``6_eco_repair.odb``), detailed routing (``eco_route``, ``6_1_fill.odb``) and the final report with the GDS (``eco``) are separate stages, so a stage that fails is run again from the database of the one before. ``ROUTE_LOCK`` names a lock file that holds the detailed route apart from other routing runs on the machine.
 
-Only buffers are added and cells resized or given another Vt, so the repair skips buffer removal, pin swaps and gate cloning. The registers, macros, pins and clock tree keep their cells and places. Repair is timed at the slow and fast corners on the sign-off SPEF, and each net that it makes or changes gets a placement estimate of its own. Every cell that repair left alone is locked during legalization. The wires of every net whose pins changed or moved are removed and routed again, on new global routes, and every other wire is kept. The stage prints the cells added, resized and moved, as a share of the level's instances, and how many of the kept wires the detailed router changed.
+The ECO revision has constraints of its own for both modes, ``constraints/LEVEL_eco.sdc`` and ``constraints/LEVEL_shift_eco.sdc``. Each reads the base constraints of its mode and changes only the two figures that the reliability review set.
+
+.. list-table:: ECO constraints against the base
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO revision
+   * - hold uncertainty of ``clk``, both modes
+     - 5 ps
+     - 10 ps
+   * - maximum transition on every net
+     - 160 ps
+     - 120 ps
+   * - setup uncertainty, periods, port budgets, derates, drivers and loads
+     - as specified
+     - unchanged
+
+Only buffers are added and cells resized or given another Vt, so the repair skips buffer removal, pin swaps and gate cloning. The registers, macros, pins and clock tree keep their cells and places. Repair is timed at the slow and fast corners on the sign-off SPEF, and each net that it makes or changes gets a placement estimate of its own. It runs against the functional ECO constraints first, with the link outputs loaded by the shift mode's 10 fF, so that slew and capacitance are repaired for the larger load of the two modes. Because the flow leaves ``scan_en`` free in that pass, the scan inputs get their hold repair there too. The shift ECO constraints are then read in the same session and hold is repaired again at the shift period.
+
+Slew repair aims at the 120 ps limit itself, since every net that it leaves alone keeps its extracted parasitics. An output whose own slew is over the limit gets a repeater halfway between its driver and its pin. The driver of any other net over the limit is first given a stronger cell of its function and Vt, unless that makes a path through it slower and leaves it under 10 ps of setup slack, and ``repair_design`` buffers what is left. A net at a cell that repair resizes falls back to a placement estimate, which reads worse than the extraction, so the SPEF is read again after each repair step and every net whose pins are unchanged gets its extracted parasitics back. Hold repair aims ``HOLD_SLACK_MARGIN`` (10 ps) over the ECO's hold uncertainty, as in the base flow.
+
+Every cell that repair left alone is locked during legalization. The wires of every net whose pins changed or moved are removed and routed again, on new global routes, and every other wire is kept. The stage prints the cells added, resized and moved, as a share of the level's instances, and how many of the kept wires the detailed router changed. The ECO database carries the functional ECO constraints as the repair read them (``6_final.sdc``).
+
+The ECO revision is signed off with its own configuration (``signoff/LEVEL_eco.toml``). It includes the level's locked limits, binds the 10 ps hold uncertainty of ``clk`` in both modes with a ``[[timing.clock]]`` entry, and times both modes with the ECO constraints, whose 120 ps transition limit the electrical check holds every net to. Its ``[frozen]`` table compares the ECO database with the base's final database and keeps the ports and pins with their order, the outline, the logic (sizes, buffers and Vt may differ, and every register keeps its name) and the clock tree with its sinks. Placement is left out of that table, because legalization moves resized cells, and the changed share is bounded instead by a goal: cells added, resized and moved together must stay within 3% of the placed cells. The hold-buffer share (under 10% of cell area) is measured on the ECO database by the project's targets script (``ODB=.../eco/6_final.odb``).
 
 Size
 ----
