@@ -335,3 +335,12 @@ buffers). Routed runs give their DRC count, utilization and SLVT share in their 
      - 19,117 (CUGR)
      -
      -
+   * - ``psw_port``, ECO revision (flow fddda4b)
+     - Port ECO revision
+     - ECO repair (detailed route stopped by memory)
+     - -6.0 (repair)
+     - -0.025
+     - +0.5 (repair)
+     - not reported
+     - 7,227
+     - 54,174
