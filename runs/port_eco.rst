@@ -93,11 +93,22 @@ are unchanged).
 Sign-off
 --------
 
-The ECO revision has not been signed off, because it has no routed database. Only the configuration
-was tried: ``signoff validate signoff/psw_port_eco.toml`` passed, and the ``sdc`` and ``exceptions``
-checks passed on the base database, which confirms that the ECO constraints are read in both modes,
-that the 10 ps hold uncertainty binds and that the sourced base constraints keep their exceptions'
-reasons.
+The ECO revision has not been signed off, because it has no routed database. ``signoff validate
+signoff/psw_port_eco.toml`` passed, and two partial runs judged what can be judged without the route.
+On the base database the ``sdc`` and ``exceptions`` checks passed, which shows that the ECO constraints
+are read in both modes, that the 10 ps hold uncertainty binds and that the sourced base constraints
+keep their exceptions' reasons. On the repaired database given as the ECO revision (``signoff run
+signoff/psw_port_eco.toml --only equiv,frozen,placement,goals``), every item passed::
+
+    PASS  placement    4 of 4 items passed, 14 s
+    PASS  equiv        6 of 6 items passed, 53 s
+    PASS  frozen       6 of 6 items passed, 74 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: die_area_um2=24616 core_area_um2=23903 cell_area_um2=7227.1 eco_changed_pct=2.0397
+
+The frozen check counted 943 cells added, 128 resized, 34 moved and none removed, 2.04% of the 54,174
+placed cells against the 3% goal. Routing adds only fill, so these figures should hold for the routed
+database, which must still be judged.
 
 .. list-table:: Figures before and after (the ECO column is the repair's own view, not sign-off)
    :header-rows: 1
@@ -121,15 +132,15 @@ reasons.
    * - instances changed
      -
      -
-     - 1.91% (943 added, 128 resized, no register)
+     - 2.04% (943 added, 128 resized, 34 moved)
    * - hold buffers, share of cell area
      - 2.83%
      - 2.83%
      - 3.60%
 
-Not run or not met: the ECO route and GDS, and with them every sign-off check that reads the ECO
-database (timing, electrical, frozen, equivalence, gate-level simulation, routing, DRC, LVS, power and
-drop). The frozen clock tree keeps the base's five clock pins over 60 ps at TT, so the clock check will
-fail on the ECO revision as on the base. Eleven hold endpoints at the payload bank addresses stay under
+Not run or not met: the ECO route and GDS, and with them every sign-off check that reads the routed
+ECO database or its GDS (timing, electrical, gate-level simulation, routing, antennas, DRC, LVS, power
+and drop, and frozen and equivalence once more). The frozen clock tree keeps the base's five clock pins
+over 60 ps at TT, so the clock check will fail on the ECO revision as on the base. Eleven hold endpoints at the payload bank addresses stay under
 the 10 ps margin in the repair's view, because every gate input on their short paths has less than 45 ps
 of setup slack. The ECO revision's hand-off views (``eco_views``) were not written.
