@@ -77,13 +77,15 @@ Routing
 -------
 
 The detailed route of the changed nets (``eco_route``, wrapped in ``flock /var/cache/drt.lock``) did not
-finish. It started with 23 and 30 GB available, beside other detailed routes of about 18 GB and the top's
-sign-off, and was stopped twice by the kernel's out-of-memory killer, each time in its first pass::
+finish. It started with 23 to 34 GB available, beside other detailed routes of about 18 GB and the top's
+sign-off, and was stopped three times by the kernel's out-of-memory killer, each time in its first pass
+(the third time beside the switch's detailed route, which reached 21 GB in its first minutes)::
 
     Completing 30% with 1141 violations.
     elapsed time = 00:03:11, memory = 16618.40 (MB).
     Out of memory: Killed process 21661 (openroad.bin) ... anon-rss:17721548kB ... oom_score_adj:1000
     Out of memory: Killed process 25908 (openroad.bin) ... anon-rss:17290956kB ... oom_score_adj:1000
+    Out of memory: Killed process 30753 (openroad.bin) ... anon-rss:16977784kB ... oom_score_adj:1000
 
 The peak was 17.7 GB resident, close to the base's full route (19.1 GB), although only 2,136 nets were
 open. The repaired database is saved,
