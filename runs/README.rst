@@ -344,3 +344,21 @@ buffers). Routed runs give their DRC count, utilization and SLVT share in their 
      - not reported
      - 7,227
      - 54,174
+   * - ``hamden_psw``, final views of the fourth pass (flow fba8bc9)
+     - Fifth pass
+     - sign-off (one short)
+     - -3,511.9
+     - -143
+     - -134.5 (SS)
+     - 18,437 (CUGR)
+     - 3,833
+     - 27,016
+   * - ``psw_port``, clock tree without obstruction-aware moves (flow 12672f0)
+     - Fifth pass
+     - sign-off
+     - -40.5
+     - -0.565
+     - -1.9
+     - 0
+     - 7,144
+     - 53,221
