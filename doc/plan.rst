@@ -51,7 +51,7 @@ Clocks, resets and modes
 
 ``axi_clk`` is ``clk`` divided by two outside the station, with rising edges aligned at the station's pins. Both are top ports. Paths between the domains are synchronous with a 1 ns window, so the bridge needs no synchronizers. A ``clk`` register that the ``axi_clk`` domain reads is loaded only at ``clk`` edges that coincide with ``axi_clk`` edges or is held for two ``clk`` cycles. The ``axi_clk`` tree is built to the insertion delay of the ``clk`` tree at the top's registers.
 
-The top's ``clk`` is carried by two trunks of BUFx12 buffers about 100 um apart, one along the north band and one down the west region and along the channel above the ports. Each partition clock pin, each fabric pipeline clock gate and each group of counter gates or register clusters (at most eight within 40 um) has its own tap, hung on the nearest trunk buffer through a chain of delay buffers. The chain's length brings every tap to the latency of the latest one, averaged over the slow and fast corners, with each partition's own insertion delay from its timing view counted in. The tree builder's lower levels under each tap are kept. Inside the partitions, the SRAM clock pins hang on the register tree.
+The top's ``clk`` is carried by two trunks of BUFx12 buffers about 100 um apart, one along the north band and one down the west region and along the channel above the ports. Each partition clock pin, each fabric pipeline clock gate and each group of counter gates or register clusters (at most eight within 40 um) has its own tap, hung on the nearest trunk buffer through a chain of delay buffers. The chain's length brings every tap to the latency of the latest one, averaged over the slow and fast corners, with each partition's own insertion delay from its timing view counted in. The tree builder's lower levels under each tap are kept. Inside the partitions, the SRAM clock pins hang on the register tree. The partitions' trees are built without the tree builder's obstruction-aware mode, which moved branch points that fell on an SRAM to the SRAM's edge and left lane 1's input registers in the switch 80 um from their branch buffers (Fifth pass, Partition clock trees).
 
 ``rst_n`` and ``axi_rst_n`` are asserted asynchronously and released through a two-stage ``reset_sync`` in the top. The synchronizer output is registered once in the top and sent to the partitions, which register it once more. The top's own ``clk`` logic uses second registers of the same depth, so every ``clk`` register of the station leaves reset at the same edge. Synthesis merged these equal registers into one, which reached 1,344 flops and clock gates (1,056 of them in the counters) and missed setup by 341.6 ps on development views (Third pass, Top level). Each counter slot and the interrupt status therefore have their own copy, and these copies and the registers of ``cfg_bridge`` and ``fabric_pipe`` carry the keep attribute, so that each drives only the loads below in the early netlist (``make -f flow/hamden_psw/top.mk early_netlist``).
 
@@ -291,9 +291,9 @@ Areas
      - none of its own
      - four ports, switch, 10 um channels, 8 um pin strips, 16 um north band
      -
-     - about 426 x 372 um
+     - 488.9 x 432.0 um
 
-A ``fakeram_256x64`` is 16.72 x 42.0 um and a ``fakeram7_64x256`` 33.25 x 46.8 um. The cell areas are measured on the layouts, taps included: in the port after global routing, and in the switch after the clock tree and its hold repair. The first cores were sized from the synthesized netlists after the scan flop swap (6,350 um2 and 7,357 um2), with 3% for the buffering of placement and 10% for the clock tree, hold buffers and timing repair. The port core of 109.296 x 218.7 um (2:1) holds the measured cells at (5,219 + 7,259) / 23,903 = 52.2%. The switch core follows from (12,449 + 9,234) / 0.46 + 400 = 47,537 um2 at 3:2. Both are rounded up to whole sites (0.054 um) and rows (0.27 um). The outlines are fixed at RTL freeze.
+A ``fakeram_256x64`` is 16.72 x 42.0 um and a ``fakeram7_64x256`` 33.25 x 46.8 um. The cell areas are measured on the layouts, taps included: in the port after global routing, and in the switch after the clock tree and its hold repair. The first cores were sized from the synthesized netlists after the scan flop swap (6,350 um2 and 7,357 um2), with 3% for the buffering of placement and 10% for the clock tree, hold buffers and timing repair. The port core of 109.296 x 218.7 um (2:1) holds the measured cells at (5,219 + 7,259) / 23,903 = 52.2%. The switch core follows from (12,449 + 9,234) / 0.46 + 400 = 47,537 um2 at 3:2. Both are rounded up to whole sites (0.054 um) and rows (0.27 um). The top's die follows from the partitions' outlines: three port pitches of 120.96 um (the port's width and a channel, on the 1.728 um grid) plus a port and the 8.64 um and 8 um strips give 491.022 um, and the switch's corner at 237.6 um (on the 2.16 um grid) plus its height and the 16 um north band give 434.16 um, each rounded up to whole sites and rows. The outlines are fixed at RTL freeze.
 
 Port partition
 ~~~~~~~~~~~~~~
@@ -358,6 +358,41 @@ Size
 ----
 
 The cell counts of the first synthesis and the choice of ``HDR_QUEUE_DEPTH`` are recorded in the run records (runs/).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit a55ec98, the last change to rtl/, and the outlines below are fixed with it. Every level has a GDS and a complete ``signoff run`` in both modes on this RTL, which does not pass yet (Fifth pass). A later RTL change needs a reason from a report, a review or a failing test, cited in its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - aspect
+     - die area
+     - cells after synthesis
+     - placed standard cells
+   * - ``psw_port``
+     - 111.456 x 220.86 um
+     - 2.0:1 tall
+     - 24,616 um2
+     - 46,986
+     - 53,221
+   * - ``psw_switch``
+     - 269.19 x 180.36 um
+     - 1.49:1 wide
+     - 48,551 um2
+     - 49,389
+     - 64,952
+   * - ``hamden_psw``
+     - 491.022 x 434.16 um
+     - 1.13:1 wide
+     - 213,182 um2
+     - 11,794 and the five partitions
+     - 27,016 of its own
+
+The partitions' dies come from their utilization targets (Areas above) and the top's from the partitions' outlines. With four ports, the switch and the top's own cells the station places about 300,000 standard cells, well above the 110,000 that the requirements estimate, at the lowest accepted header queue depth (runs/first_synthesis.rst).
 
 Verification
 ------------

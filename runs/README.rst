@@ -362,3 +362,12 @@ buffers). Routed runs give their DRC count, utilization and SLVT share in their 
      - 0
      - 7,144
      - 53,221
+   * - ``psw_switch``, clock tree without obstruction-aware moves (flow 12672f0)
+     - Fifth pass
+     - sign-off
+     - -2.3
+     - -0.002
+     - -2.9 (SS)
+     - 0
+     - 9,003
+     - 64,952

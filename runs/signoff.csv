@@ -17,34 +17,34 @@ hamden_psw,synth_cells,11794
 hamden_psw,timed_endpoints,29432
 hamden_psw,wire_length_um,706432
 psw_port,bench_cpl_latency_cycles,11
-psw_port,bench_cycles,31960
+psw_port,bench_cycles,32128
 psw_port,bench_headers_per_cycle,0.5
 psw_port,bench_words_per_cycle,1
-psw_port,cell_area_um2,7145.99
+psw_port,cell_area_um2,7144.39
 psw_port,core_area_um2,23903
 psw_port,die_area_um2,24616.2
 psw_port,excepted_endpoints,0
 psw_port,exceptions,2
-psw_port,hold_slack_ns,0.000896
+psw_port,hold_slack_ns,-0.001877
 psw_port,period_ns,1
-psw_port,power_mw,40.0395
-psw_port,setup_slack_ns,-0.015858
+psw_port,power_mw,40.0448
+psw_port,setup_slack_ns,-0.040541
 psw_port,synth_cells,46986
 psw_port,timed_endpoints,33272
-psw_port,wire_length_um,424222
+psw_port,wire_length_um,424216
 psw_switch,bench_cpl_latency_cycles,11
-psw_switch,bench_cycles,31960
+psw_switch,bench_cycles,32128
 psw_switch,bench_headers_per_cycle,0.5
 psw_switch,bench_words_per_cycle,1
-psw_switch,cell_area_um2,9126.1
+psw_switch,cell_area_um2,9002.77
 psw_switch,core_area_um2,47584.7
 psw_switch,die_area_um2,48551.1
 psw_switch,excepted_endpoints,0
 psw_switch,exceptions,2
-psw_switch,hold_slack_ns,-0.006846
+psw_switch,hold_slack_ns,-0.00551
 psw_switch,period_ns,1
-psw_switch,power_mw,78.2181
-psw_switch,setup_slack_ns,-0.113612
+psw_switch,power_mw,77.7869
+psw_switch,setup_slack_ns,-0.027318
 psw_switch,synth_cells,49389
 psw_switch,timed_endpoints,41714
-psw_switch,wire_length_um,858585
+psw_switch,wire_length_um,829817
