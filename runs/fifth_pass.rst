@@ -85,7 +85,8 @@ takes 3.26 ns::
 In the DEF the net runs on M3 from the port's south-west corner down to y = 6 um, east on M4 to
 x = 482 um, north on M3 up the whole die to y = 433 um and back west on M4: some 900 um on M3 and
 M4 instead of about 200 um on M7 over the switch. The outbound lanes of ports 1 and 2 give 88 of the
-153 setup endpoints. Why the global routes of these nets leave the switch's M7 has not been traced;
+153 setup endpoints. The global route already holds the detour: in CUGR's guides (route.guide) 385 of the 1,036
+``port_out_data`` nets use M7, and 64 run out to the die's edges, with up to 1,186 um of guide. Why the global routes of these nets leave the switch's M7 has not been traced;
 the channel between the ports and the switch, where CUGR's overflow lies, is the first place to look.
 
 Probe on renamed nets
