@@ -49,8 +49,10 @@ floorplan-cases: flow-ci
 	  echo "$$case: failed as it must"; \
 	done
 
-# every level from a clean checkout to GDS, then sign-off and the project's own checks
-# It takes hours and runs outside CI. A level that fails sign-off does not stop the others.
+# every level from a clean checkout to GDS, then sign-off, the ECO revisions and the project's own checks
+# It takes hours and runs outside CI. A level that fails sign-off does not stop the others. The ECO
+# revisions repair on the parasitics of the base's sign-off. The top has no ECO revision yet.
+ECO_LEVELS := psw_port psw_switch
 signoff:
 	$(FLOW) final views final_picture LEVEL=psw_port
 	$(FLOW) final views final_picture LEVEL=psw_switch
@@ -58,6 +60,10 @@ signoff:
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	for level in $(ECO_LEVELS); do \
+	  $(FLOW) eco eco_views LEVEL=$$level || { status=1; continue; }; \
+	  signoff run signoff/$${level}_eco.toml --out $(BUILD)/signoff/$${level}_eco || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status

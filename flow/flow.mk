@@ -14,11 +14,16 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/$(LEVEL)/base
 # scan twin, so it stays out until scan swaps the flops to SDFH.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# Thread count per level, pinned, since a run repeats exactly only at a fixed count. The switch,
+# the longest of the levels, takes eight; its detailed route needs about 30 GB, so no other detailed
+# route may run beside it on a 48 GB machine.
+FLOW_THREADS = $(if $(filter psw_switch,$(LEVEL)),8,4)
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(LEVEL)/config.mk \
 	PROJECT_ROOT=$(PROJECT_ROOT) \
 	WORK_HOME=$(FLOW_WORK) \
-	NUM_CORES=4 \
+	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # stage inputs
