@@ -20,7 +20,9 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 FLOW_THREADS = $(if $(filter psw_switch,$(LEVEL)),8,4)
 
 # The top's detailed route spends three hours on four threads, with 13 to 17 GB, so it takes twelve.
-ROUTE_THREADS = $(if $(filter hamden_psw,$(LEVEL)),12,$(FLOW_THREADS))
+# The switch's took 1 h 55 min on eight threads with 31.6 GB, and takes twelve too, alone on the
+# machine.
+ROUTE_THREADS = $(if $(filter hamden_psw psw_switch,$(LEVEL)),12,$(FLOW_THREADS))
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(LEVEL)/config.mk \
@@ -47,9 +49,15 @@ FLOW_CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/common/, backend.mk cts_pre.t
 # redoes the ECO. It repairs against the ECO revision's constraints of both modes, which read the
 # base constraints and tighten them.
 SIGNOFF_SPEF ?= $(abspath $(BUILD))/signoff/$(LEVEL)/parasitics
+# The port's shift mode loads its link outputs with 10 fF against 5 fF in functional mode, and its
+# repair is held to the larger load (eco.tcl). ECO_PRE_REPAIR_TCL is a level's own step before repair,
+# and ECO_SHIFT_PASS=0 leaves out the shift-mode pass (the top, eco.tcl).
+ECO_SHIFT_LOADS = $(if $(filter psw_port,$(LEVEL)),link_* 10)
+ECO_PRE_REPAIR_TCL ?=
+ECO_SHIFT_PASS ?= 1
 ECO_SDC = $(PROJECT_ROOT)/constraints/$(LEVEL)_eco.sdc
 ECO_SHIFT_SDC = $(PROJECT_ROOT)/constraints/$(LEVEL)_shift_eco.sdc
-FLOW_ECO_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/common/, backend.mk eco.tcl eco_route.tcl hold_fix.tcl) \
+FLOW_ECO_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/common/, backend.mk eco.tcl eco_route.tcl hold_fix.tcl) $(ECO_PRE_REPAIR_TCL) \
 	$(ECO_SDC) $(ECO_SHIFT_SDC) $(addprefix $(PROJECT_ROOT)/constraints/$(LEVEL), .sdc _shift.sdc) \
 	$(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/FF.spef
 
@@ -146,14 +154,15 @@ $(FLOW_STAMPS)/eco_repair.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.sha
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/$(LEVEL)/eco
 	rm -f $(FLOW_STAMPS)/eco_route.done $(FLOW_STAMPS)/eco.done
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair \
-	  ECO_BASE=$(FLOW_RESULTS) ECO_SPEF=$(abspath $(SIGNOFF_SPEF)) ECO_SDC=$(ECO_SDC) ECO_SHIFT_SDC=$(ECO_SHIFT_SDC)
+	  ECO_BASE=$(FLOW_RESULTS) ECO_SPEF=$(abspath $(SIGNOFF_SPEF)) ECO_SDC=$(ECO_SDC) ECO_SHIFT_SDC=$(ECO_SHIFT_SDC) \
+	  ECO_SHIFT_LOADS='$(ECO_SHIFT_LOADS)' ECO_PRE_REPAIR_TCL=$(ECO_PRE_REPAIR_TCL) ECO_SHIFT_PASS=$(ECO_SHIFT_PASS)
 	@test -s $(ECO_RESULTS)/6_eco_repair.odb && test -s $(ECO_RESULTS)/6_1_fill.sdc
 	touch $@
 
 $(FLOW_STAMPS)/eco_route.done: $(FLOW_STAMPS)/eco_repair.done
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
 	for attempt in 1 2 3; do \
-	  $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(ORFS) FLOW_VARIANT=eco run \
+	  $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(ORFS) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=eco run \
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt && break; \
 	  test $$attempt -lt 3 && grep -q "listed in .*6_eco_access.txt" $(ECO_LOGS)/6_eco_route_$$attempt.log || exit 1; \
 	done

@@ -1,3 +1,10 @@
+# edge pin depth
+# At the default depth (0.084 um on M4, 0.069 um on M6) the top's router could not put a via on a
+# west or east pin without reaching into the abstract's obstruction: the eighth pass's top ended with
+# 14 shorts and 6 end-of-line keep-outs there, and LVS found four of them. At 0.4 um a via on M4
+# or M6 lies inside the pin, and the pins still end 0.68 um short of the core.
+set_pin_length -hor_length 0.4
+
 lassign [ord::get_core_area] core_left core_bottom core_right core_top
 set die_bottom [lindex [ord::get_die_area] 1]
 
