@@ -11,7 +11,15 @@
 # are the tree builder's.
 set ::clock_trunk_buffer BUFx12_ASAP7_75t_L
 set ::clock_delay_buffer BUFx12_ASAP7_75t_L
+# Trunk buffers stand 100 um apart, and 50 um apart along the channel above the ports. At 100 um there
+# the balance, struck on placement estimates, missed the extracted tree of the eighth pass: a hop
+# along the channel, beside the buses that cross it, took 46 to 70 ps at the fast corner against 30
+# to 35 ps in the north band, which left the ports' clock pins late (hold -29.5 ps at port 2's link
+# inputs, levels spread 52.1 ps at the slow corner). A hop's wire delay grows with the square of its
+# length, so halving the step quarters the part of each hop that the estimate misses. Halving it
+# everywhere put 95 ps on the latest tap at the slow corner.
 set ::clock_trunk_step 100.0
+set ::clock_channel_step 50.0
 
 proc clock_location {inst} {
   set box [$inst getBBox]
@@ -201,8 +209,11 @@ proc clock_gates_to_loads {} {
   return $moved
 }
 
-# trunk buffers every step along a path of points, each driving the next
-proc clock_trunk {name input_net points} {
+# trunk buffers every step (um) along a path of points, each driving the next
+proc clock_trunk {name input_net points {step ""}} {
+  if {$step eq ""} {
+    set step $::clock_trunk_step
+  }
   set nodes {}
   set net $input_net
   set carry 0.0
@@ -212,7 +223,7 @@ proc clock_trunk {name input_net points} {
       break
     }
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    for {set at $carry} {$at < $length} {set at [expr {$at + $::clock_trunk_step}]} {
+    for {set at $carry} {$at < $length} {set at [expr {$at + $step}]} {
       set x [expr {$x0 + ($x1 - $x0) * $at / $length}]
       set y [expr {$y0 + ($y1 - $y0) * $at / $length}]
       set inst [clock_make_buffer ${name}_$index $::clock_trunk_buffer $x $y $net]
@@ -349,8 +360,11 @@ set root_net [clock_output_net $root_buffer]
 set nodes [list [list $root_net $west $north]]
 lappend nodes {*}[clock_trunk clk_trunk_north $root_net \
   [list [expr {$west + $::clock_trunk_step}] $north $east $north]]
-lappend nodes {*}[clock_trunk clk_trunk_west $root_net \
-  [list $west [expr {$north - $::clock_trunk_step}] $west $channel_y $east $channel_y]]
+set west_nodes [clock_trunk clk_trunk_west $root_net \
+  [list $west [expr {$north - $::clock_trunk_step}] $west $channel_y]]
+lappend nodes {*}$west_nodes
+lappend nodes {*}[clock_trunk clk_trunk_channel [lindex $west_nodes end 0] \
+  [list $west $channel_y $east $channel_y] $::clock_channel_step]
 
 # taps
 # A clock gate of the fabric pipeline has a tap of its own. Counter gates and register clusters

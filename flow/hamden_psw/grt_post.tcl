@@ -6,6 +6,10 @@
 # guides run more than 100 um beyond the half perimeter of its pins is given straight guides instead:
 # M4 and M5 over its pins' gcells and two gcells round them, and via guides from M1 to M5 at each
 # pin. The detailed router finds its tracks there.
+# A clock net of two or three pins, such as a trunk hop, has a shortest tree as long as its pins' half
+# perimeter, so it is held to 20 um beyond it: in the eighth pass CUGR took clk_trunk_west_1_net 183 um
+# for a 100 um hop (80 um on M5 and M6 out of the channel and back), which cost about 30 ps against
+# its neighbours.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set grid [$block getGCellGrid]
@@ -13,6 +17,7 @@ set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
 set pitch [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
 set allowance [expr {100 * [$block getDbUnitsPerMicron]}]
+set clock_allowance [expr {20 * [$block getDbUnitsPerMicron]}]
 
 proc gcell_edges {lines at} {
   set low [lindex $lines 0]
@@ -73,7 +78,11 @@ foreach net [$block getNets] {
     set y1 [expr {max($y1, $top)}]
   }
   set before [guide_length $net]
-  if {$before <= ($x1 - $x0) + ($y1 - $y0) + $allowance} {
+  set slack $allowance
+  if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] <= 3} {
+    set slack $clock_allowance
+  }
+  if {$before <= ($x1 - $x0) + ($y1 - $y0) + $slack} {
     continue
   }
 
