@@ -51,7 +51,7 @@ floorplan-cases: flow-ci
 
 # every level from a clean checkout to GDS, then sign-off, the ECO revisions and the project's own checks
 # It takes hours and runs outside CI. A level that fails sign-off does not stop the others. The ECO
-# revisions repair on the parasitics of the base's sign-off. The top has no ECO revision yet.
+# revisions repair on the parasitics of the base's sign-off.
 ECO_LEVELS := psw_port psw_switch
 signoff:
 	$(FLOW) final views final_picture LEVEL=psw_port
@@ -65,6 +65,8 @@ signoff:
 	  $(FLOW) eco eco_views LEVEL=$$level || { status=1; continue; }; \
 	  signoff run signoff/$${level}_eco.toml --out $(BUILD)/signoff/$${level}_eco || status=1; \
 	done; \
+	$(MAKE) -j1 --no-print-directory -f flow/hamden_psw/top.mk eco BUILD=$(BUILD) && \
+	  signoff run signoff/hamden_psw_eco.toml --out $(BUILD)/signoff/hamden_psw_eco || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

@@ -143,11 +143,23 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
-# Shift mode loads the link outputs with 10 fF, twice the functional load, and repair is held to
-# the larger one, which makes the loads of both modes equal. A reduced SPEF network keeps the port
+# Where shift mode loads an output more than functional mode, repair is held to the larger load,
+# which makes the loads of both modes equal: ECO_SHIFT_LOADS lists port patterns and loads in fF (the
+# port's link outputs take 10 fF in shift mode against 5 fF). A reduced SPEF network keeps the port
 # load that it was reduced with, so the SPEF is read again after the change.
-set_load 10 [get_ports -filter "direction == output" link_*]
-read_signoff_parasitics
+if {[info exists ::env(ECO_SHIFT_LOADS)] && [llength $::env(ECO_SHIFT_LOADS)] > 0} {
+  foreach {pattern load} $::env(ECO_SHIFT_LOADS) {
+    set_load $load [get_ports -filter "direction == output" $pattern]
+  }
+  read_signoff_parasitics
+}
+
+# A level's own preparation before repair (ECO_PRE_REPAIR_TCL): the top holds its nets across the
+# partitions, over which no buffer can stand, and wraps the legalizer so that cells over a partition
+# move to its edge first, since its rows lie only in the strips and channels.
+if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""} {
+  source $::env(ECO_PRE_REPAIR_TCL)
+}
 
 report_worst_slack -max
 report_worst_slack -min
@@ -201,6 +213,11 @@ foreach port [get_ports -filter "direction == output"] {
 }
 puts "eco: $port_buffers output ports buffered halfway to their pins"
 puts "eco: [upsize_slow_drivers $slew_bound 10.0] drivers upsized for slew"
+# Cells resized outside repair leave the estimator with nets to redo, which repair on the top refused
+# (EST-0104), so the parasitics are made again: the estimate for every net, then the SPEF, which still
+# fits every net whose pins are unchanged.
+estimate_parasitics -placement
+read_signoff_parasitics
 repair_design -slew_margin 0 -cap_margin $::env(CAP_MARGIN)
 read_signoff_parasitics
 report_worst_slack -max
@@ -219,11 +236,24 @@ repair_timing -setup -setup_margin 5 {*}$moves
 read_signoff_parasitics
 report_worst_slack -max
 report_tns
+# A level may free delay cells for hold repair alone (ECO_HOLD_CELLS, lib cell patterns), as the
+# top's tree stage does: its link and fabric inputs each need tens of ps at the fast corner, where
+# an HB4xp67 gives 34 ps against 13 ps from a BUFx2. On the eighth pass's top, at 10 ps of hold
+# uncertainty, hold repair added 4,221 BUFx2 without them and 2,262 HB4xp67 with them.
+set hold_cells {}
+if {[info exists ::env(ECO_HOLD_CELLS)] && [llength $::env(ECO_HOLD_CELLS)] > 0} {
+  set hold_cells [get_lib_cells $::env(ECO_HOLD_CELLS)]
+  unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$moves
+if {[llength $hold_cells] > 0} {
+  set_dont_use $hold_cells
+}
 read_signoff_parasitics
 set branch_buffers [repair_hold_branches fast $::env(HOLD_SLACK_MARGIN) 4 BUFx2_ASAP7_75t_R 45.0 {}]
 puts "eco: $branch_buffers hold buffers on short branches"
 
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -234,16 +264,25 @@ report_check_types -max_slew -max_capacitance -violators
 # annotated parasitics stay valid. OpenSTA passes no clock through a clock gate whose test enable
 # is held at 1, so registers behind gates get their shift hold repair in the functional pass above,
 # where scan_en is free and the scan inputs are timed as well.
-read_sdc $::env(ECO_SHIFT_SDC)
-set_propagated_clock [all_clocks]
-report_worst_slack -min
-repair_design -slew_margin 0 -cap_margin $::env(CAP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$moves
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
+# The top's scan ports take their delays from the registers' mean clock arrival (a reference pin),
+# which OpenSTA can neither replace nor unset, so its shift SDC cannot follow the functional one in a
+# session. The top sets ECO_SHIFT_PASS=0: its functional pass already times the scan paths with
+# scan_en free, and the sign-off of the ECO revision judges shift mode.
+if {![info exists ::env(ECO_SHIFT_PASS)] || $::env(ECO_SHIFT_PASS)} {
+  read_sdc $::env(ECO_SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  report_worst_slack -min
+  repair_design -slew_margin 0 -cap_margin $::env(CAP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$moves
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+} else {
+  puts "eco: no shift-mode pass (ECO_SHIFT_PASS=0)"
+}
 
 # legalization
-# Every cell that repair left alone is locked, so only new and resized cells move.
+# Every cell that repair left alone is locked, so only new and resized cells move. (The top's
+# preparation wraps the legalizer, which then first moves cells off the partitions.)
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -29,6 +29,15 @@ $(EARLY_NETLIST): $(FLOW_SYNTH_INPUTS)
 	  PARTITION_VIEWS= \
 	  $@
 
+# ECO revision
+# The top's repair holds its nets across the partitions and legalizes off them, as its own placement
+# repair does (resize_pre.tcl, channels.tcl).
+# Its scan ports' delays cannot be set a second time in one session, so it has no shift-mode pass.
+ECO_PRE_REPAIR_TCL = $(PROJECT_ROOT)/flow/hamden_psw/resize_pre.tcl
+ECO_SHIFT_PASS = 0
+# Its hold repair takes the HB delay cells, as its tree stage does (cts_post.tcl).
+ECO_HOLD_CELLS = */HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*
+
 # The top is synthesized and floorplanned against the partitions' abstracts.
 $(FLOW_STAMPS)/synth.done: $(ABSTRACTS)
 
