@@ -123,7 +123,7 @@ The static IR drop of a partition against its 2.0% share is the sign-off command
 ``top_ir.tcl`` analyses the top's grid with OpenROAD's static solver as follows:
 
 * Each partition's supply pins leave the net. Their metal stays in it as plain M6 straps, so the partition is no longer one node.
-* A sink cell with a single M6 pin is placed on every M6-M7 via of the net over the partition, and the partition's power (``power_mw`` of its own sign-off report) is split equally among them. That is a uniform current density at the partition's pins, where the partition's own 2.0% share begins.
+* A sink cell with a single M6 pin is placed on every M6-M7 via of the net over the partition. The partition's power (``power_mw`` of its own sign-off report) is spread evenly over its area: the vias on one of its M6 pins form a row, each row takes the power of the band of the partition that it serves (to the midpoints with the rows beside it), and its vias share that equally (``WORK/NET_sinks.tsv`` lists each sink's share). That is a uniform current density over the partition, drawn at its pins, where the partition's own 2.0% share begins. Up to the eighth pass the power was split equally among all the vias, which is the same while every row has as many vias; the top's extra VSS straps in the south band (flow/hamden_psw/south_straps.tcl) give those rows four times as many. On the eighth pass's top the two splits read 1.86% and 1.76% on VSS.
 * Every cell of the top draws the power of the top's sign-off run (``power/instances.tsv``).
 * The net is fed at the points where the chip's M8 straps cross the top's M7 straps (the sources of signoff/hamden_psw.sources.toml), as 0.544 um squares on M7.
 * Wires and vias take the platform's correlated resistances (setRC.tcl) per square at each layer's default width.

@@ -71,10 +71,13 @@ foreach line [split [read_text $root/signoff/hamden_psw.sources.toml] "\n"] {
 
 # partition current at the partition pins
 # The partition's own sign-off holds the drop inside it, from its M6 pins inward. The top's share ends
-# at those pins, where the top's M6-M7 vias land, so each partition's power is drawn in equal parts at
-# every via of the net over it. A one-pin sink cell stands at each via. The partition's own pins
-# leave the net, because the analysis would otherwise tie all of them together at their centres, and
-# their metal stays in it as plain straps.
+# at those pins, where the top's M6-M7 vias land, and a one-pin sink cell stands at each via. Each
+# partition's power is spread evenly over its area: the vias on one of its M6 pins form a row, each row
+# draws the power of the band of the partition that it serves (to the midpoints with the rows beside
+# it), and its vias share that in equal parts. Equal parts at every via would put four times the
+# power into the south band, where the top has four times the VSS straps (south_straps.tcl). The
+# partition's own pins leave the net, because the analysis would otherwise tie all of them together at
+# their centres, and their metal stays in it as plain straps.
 set m6 [$tech findLayer M6]
 set half [expr {$dbu / 10}]
 proc via_sites {net box} {
@@ -142,6 +145,8 @@ if {$phase eq "sinks"} {
         $master setFrozen
 
         set sinks 0
+        file mkdir $work
+        set weights [open $work/${net_name}_sinks.tsv w]
         foreach inst $partitions {
             set milliwatts [dict get $partition_mw [[$inst getMaster] getName]]
             set sites [via_sites $net [$inst getBBox]]
@@ -167,16 +172,32 @@ if {$phase eq "sinks"} {
                 }
                 $iterm disconnect
             }
+            set rows {}
             foreach site $sites {
-                lassign $site x y
-                set sink [odb::dbInst_create $block $master ir_sink_${net_name}_[$inst getName]_$sinks]
-                $sink setLocation [expr {$x - $half}] [expr {$y - $half}]
-                $sink setPlacementStatus FIRM
-                [$sink findITerm $net_name] connect $net
-                incr sinks
+                dict lappend rows [lindex $site 1] $site
             }
-            puts "[$inst getName]: $milliwatts mW over [llength $sites] $net_name vias"
+            set ys [lsort -integer [dict keys $rows]]
+            set box [$inst getBBox]
+            for {set index 0} {$index < [llength $ys]} {incr index} {
+                set y [lindex $ys $index]
+                set low [expr {$index == 0 ? [$box yMin] : ($y + [lindex $ys [expr {$index - 1}]]) / 2.0}]
+                set high [expr {$index == [llength $ys] - 1 ? [$box yMax] : ($y + [lindex $ys [expr {$index + 1}]]) / 2.0}]
+                set row [dict get $rows $y]
+                set weight [expr {($high - $low) / double([$box getDY]) / [llength $row]}]
+                foreach site $row {
+                    lassign $site x y
+                    set name ir_sink_${net_name}_[$inst getName]_$sinks
+                    set sink [odb::dbInst_create $block $master $name]
+                    $sink setLocation [expr {$x - $half}] [expr {$y - $half}]
+                    $sink setPlacementStatus FIRM
+                    [$sink findITerm $net_name] connect $net
+                    puts $weights "$name\t$weight"
+                    incr sinks
+                }
+            }
+            puts "[$inst getName]: $milliwatts mW over [llength $sites] $net_name vias in [llength $ys] rows"
         }
+        close $weights
     }
     if {[llength $failures] > 0} {
         finish $title
@@ -213,11 +234,27 @@ foreach net_name {VDD VSS} {
         record $prefix/$net_name 0 "sinks of $net_name over [dict size $counts] partitions, 5 expected"
         continue
     }
+    set weights {}
+    need_file $title $prefix/input $work/${net_name}_sinks.tsv
+    foreach line [split [string trim [read_text $work/${net_name}_sinks.tsv]] "\n"] {
+        lassign [split $line "\t"] name weight
+        dict set weights $name $weight
+    }
+    set totals {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[regexp "^ir_sink_${net_name}_(\\w+)_\\d+\$" $name -> partition]} {
+            if {![dict exists $weights $name]} {
+                stop $title $prefix/input "no weight for $name in ${net_name}_sinks.tsv"
+            }
             set level [[[$block findInst $partition] getMaster] getName]
-            set_pdnsim_inst_power -inst $name -power [expr {[dict get $partition_mw $level] * 1e-3 / [dict get $counts $partition]}]
+            set_pdnsim_inst_power -inst $name -power [expr {[dict get $partition_mw $level] * 1e-3 * [dict get $weights $name]}]
+            dict set totals $partition [expr {([dict exists $totals $partition] ? [dict get $totals $partition] : 0.0) + [dict get $weights $name]}]
+        }
+    }
+    dict for {partition total} $totals {
+        if {abs($total - 1.0) > 1e-6} {
+            stop $title $prefix/run "the sink weights of $partition on $net_name add up to $total, not 1"
         }
     }
 

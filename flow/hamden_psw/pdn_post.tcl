@@ -103,3 +103,8 @@ if {[llength $bare] > 0} {
   error "pdn_post: [llength $bare] of $rails rails run more than two strap pitches without an M5 strap of their net: [lrange $bare 0 4]"
 }
 puts "pdn_post: no stretch of the $rails rails runs more than two strap pitches without an M5 strap of its net"
+
+# VSS straps in the south band, after the lane check, since they stop short of the ports' lane pins
+source $::env(PROJECT_ROOT)/flow/hamden_psw/south_straps.tcl
+add_south_vss_straps
+source $::env(PROJECT_ROOT)/flow/common/check_supply.tcl
