@@ -288,9 +288,14 @@ proc clock_group_latency {group corner} {
 }
 
 # Delay buffers are strung in a spine at each trunk buffer, and every tap of that trunk buffer
-# takes its driver's input from the spine net after its own number of delay buffers.
+# takes its driver's input from the spine net after its own number of delay buffers. The spine runs
+# from the trunk buffer towards the die's middle along x, its buffers 1.5 um apart: in the eighth pass
+# up to 28 of them stood together and drew the north band's highest VSS rise (6.8 mV at
+# clk_trunk_north_1_net_delay_23 in the top's own IR check).
+set ::clock_spine_step 1.5
 proc clock_spine_net {node count} {
-  lassign $node net x y
+  lassign $node net node_x y
+  set core [[ord::get_db_block] getCoreArea]
   set name [$net getName]
   if {![info exists ::clock_spines($name)]} {
     set ::clock_spines($name) {}
@@ -298,6 +303,9 @@ proc clock_spine_net {node count} {
   while {[llength $::clock_spines($name)] < $count} {
     set index [llength $::clock_spines($name)]
     set input [expr {$index == 0 ? $net : [clock_output_net [lindex $::clock_spines($name) end]]}]
+    set middle [ord::dbu_to_microns [expr {([$core xMin] + [$core xMax]) / 2}]]
+    set x [expr {$node_x + $index * $::clock_spine_step * ($node_x < $middle ? 1 : -1)}]
+    set x [expr {min(max($x, [ord::dbu_to_microns [$core xMin]] + 1.0), [ord::dbu_to_microns [$core xMax]] - 4.0)}]
     lappend ::clock_spines($name) [clock_make_buffer ${name}_delay_$index $::clock_delay_buffer $x $y $input]
   }
   if {$count == 0} {
