@@ -239,4 +239,4 @@ Environment
 State
 -----
 
-Every script has run on final views. On the top of the eighth pass (runs/eighth_pass.rst) the scan shift passed through all 54 chains, the four-state run passed on the RTL and on the final netlists, and the targets passed (6.3% SLVT, hold buffers 8.67% of cell area, channels of 9.504 and 8.100 um, ``axi_clk`` registers +29.5 ps from the clk registers). The flat timing fails on setup (-51.2 ps) and hold (-25.5 ps at the slow corner, -29.1 ps at the fast one) and on the levels' clock spread at the slow corner (52.1 ps), and ``top_ir.tcl`` passes VDD (0.89%) and fails VSS (1.86%); each is listed in signoff/pending. The partitions' scan shift, four-state runs and targets passed on their final views in the fifth pass (runs/fifth_pass.rst). On the eighth pass's views ``make checks-cases`` ran every case on final views and each failed as it must (both scan cases on the port's final netlist, the channel case, the IR case and the flat timing case); the four-state, floorplan and targets cases fail as they must in CI. The flat timing case has run only on views whose hold already fails without it, so it is not yet shown to fail a passing design.
+Every script has run on final views. On the top of the eighth pass (runs/eighth_pass.rst) the scan shift passed through all 54 chains, the four-state run passed on the RTL and on the final netlists, and the targets passed (6.3% SLVT, hold buffers 8.67% of cell area, channels of 9.504 and 8.100 um, ``axi_clk`` registers +29.5 ps from the clk registers). The flat timing fails on setup (-51.2 ps) and hold (-25.5 ps at the slow corner, -29.1 ps at the fast one) and on the levels' clock spread at the slow corner (52.1 ps), and ``top_ir.tcl`` passes VDD (0.89%) and fails VSS (1.86%); each is listed in signoff/pending. The partitions' scan shift, four-state runs and targets passed on their final views in the fifth pass (runs/fifth_pass.rst). On the eighth pass's views ``make checks-cases`` ran every case on final views and each failed as it must (both scan cases on the port's final netlist, the channel case, the IR case and the flat timing case); the four-state, floorplan and targets cases fail as they must in CI. The flat timing case has run only on views whose hold already fails without it, so it is not yet shown to fail a passing design. In the ninth pass ``top_ir.tcl`` took its area-based split of the partitions' power; on the eighth pass's top it reads VSS 1.76% (1.20% with the south band's straps added to a copy of that top), and the IR case failed as it must (13.30%). No other check ran on the ninth pass's views, whose top was still being routed (runs/ninth_pass.rst).

@@ -326,7 +326,7 @@ The static IR-drop limit of 3% per rail is shared: 2.0% inside each partition, f
 ECO revision
 ------------
 
-Each level's ECO revision is made from its signed-off base by a stage of the flow (``make -f flow/flow.mk eco LEVEL=LEVEL``) that changes the routed database in place of building it again. The stage reads the base revision's final database and the parasitics that a sign-off run extracted from it (``SIGNOFF_SPEF``, by default ``build/signoff/LEVEL/parasitics``, with ``SS.spef`` and ``FF.spef``). It writes the flow variant ``eco`` of the level, so the ECO revision has the stock file names in ``results/asap7/LEVEL/eco`` beside the base in ``results/asap7/LEVEL/base``, and ``make -f flow/flow.mk eco_views`` writes its hand-off views in the ``views`` folder of the same variant. Repair (``eco_repair``, which writes ``6_eco_repair.odb``), detailed routing (``eco_route``, ``6_1_fill.odb``) and the final report with the GDS (``eco``) are separate stages, so a stage that fails is run again from the database of the one before. ``ROUTE_LOCK`` names a lock file that holds the detailed route apart from other routing runs on the machine.
+Each level's ECO revision is made from its signed-off base by a stage of the flow (``make -f flow/flow.mk eco LEVEL=LEVEL``, and ``make -f flow/hamden_psw/top.mk eco`` for the top) that changes the routed database in place of building it again. The stage reads the base revision's final database and the parasitics that a sign-off run extracted from it (``SIGNOFF_SPEF``, by default ``build/signoff/LEVEL/parasitics``, with ``SS.spef`` and ``FF.spef``). It writes the flow variant ``eco`` of the level, so the ECO revision has the stock file names in ``results/asap7/LEVEL/eco`` beside the base in ``results/asap7/LEVEL/base``, and ``make -f flow/flow.mk eco_views`` writes its hand-off views in the ``views`` folder of the same variant. Repair (``eco_repair``, which writes ``6_eco_repair.odb``), detailed routing (``eco_route``, ``6_1_fill.odb``) and the final report with the GDS (``eco``) are separate stages, so a stage that fails is run again from the database of the one before. ``ROUTE_LOCK`` names a lock file that holds the detailed route apart from other routing runs on the machine.
 
 The ECO revision has constraints of its own for both modes, ``constraints/LEVEL_eco.sdc`` and ``constraints/LEVEL_shift_eco.sdc``. Each reads the base constraints of its mode and changes only the two figures that the reliability review set.
 
@@ -353,6 +353,8 @@ Slew repair aims at the 120 ps limit itself, since every net that it leaves alon
 Every cell that repair left alone is locked during legalization. The wires of every net whose pins changed or moved are removed and routed again, on new global routes, and every other wire is kept. The stage prints the cells added, resized and moved, as a share of the level's instances, and how many of the kept wires the detailed router changed. The ECO database carries the functional ECO constraints as the repair read them (``6_final.sdc``).
 
 The ECO revision is signed off with its own configuration (``signoff/LEVEL_eco.toml``). It includes the level's locked limits, binds the 10 ps hold uncertainty of ``clk`` in both modes with a ``[[timing.clock]]`` entry, and times both modes with the ECO constraints, whose 120 ps transition limit the electrical check holds every net to. Its ``[frozen]`` table compares the ECO database with the base's final database and keeps the ports and pins with their order, the outline, the logic (sizes, buffers and Vt may differ, and every register keeps its name) and the clock tree with its sinks. Placement is left out of that table, because legalization moves resized cells, and the changed share is bounded instead by a goal: cells added, resized and moved together must stay within 3% of the placed cells. The hold-buffer share (under 10% of cell area) is measured on the ECO database by the project's targets script (``ODB=.../eco/6_final.odb``).
+
+The same script serves the top with three settings of its own (flow/hamden_psw/top.mk): before repair its nets across the partitions are held and its legalizer is wrapped to move cells off the partitions first, as in its placement; its hold repair may use the HB delay cells, as its tree stage does; and it has no shift-mode pass, because its scan ports take their delays from the registers' mean clock arrival as a reference pin, which OpenSTA can neither replace nor unset within a session. Its functional pass times the scan paths with ``scan_en`` free, and the sign-off of its ECO revision (``signoff/hamden_psw_eco.toml``, with 10 ps of hold uncertainty on both clocks) judges shift mode.
 
 Size
 ----

@@ -452,3 +452,48 @@ buffers). Routed runs give their DRC count, utilization and SLVT share in their 
      - 2,965 (CUGR)
      - 3,853
      - 27,147
+   * - ``psw_switch``, west and east pins 0.4 um deep (flow 2f8a947)
+     - Ninth pass
+     - sign-off
+     - -48.1
+     - -1.051
+     - -3.6
+     - 0
+     - 9,022
+     - not reported
+   * - ``psw_switch`` ECO repair on that sign-off's parasitics (flow a986acf)
+     - Ninth pass
+     - ECO repair (not routed)
+     - -13.9
+     - -0.126
+     - +10.0 (10 ps uncertainty)
+     - not routed
+     - not reported
+     - not reported
+   * - ``hamden_psw`` ECO repair tried on the eighth pass's top (flow a986acf)
+     - Ninth pass
+     - ECO repair (not routed)
+     - +5.3
+     - 0
+     - +10.0 (10 ps uncertainty)
+     - not routed
+     - not reported
+     - not reported
+   * - ``hamden_psw``, 50 um channel hops, spread spines, south VSS straps, on the eighth pass's switch (flow 3eeebc0)
+     - Ninth pass
+     - global route (trial)
+     - not timed
+     - not timed
+     - not timed
+     - 3,254 (CUGR)
+     - not reported
+     - not reported
+   * - ``hamden_psw`` on the switch with 0.4 um pins (flow 0163df5)
+     - Ninth pass
+     - global route (detailed route running at the end of the pass)
+     - not timed
+     - not timed
+     - not timed
+     - 3,675 (CUGR)
+     - not reported
+     - not reported

@@ -54,15 +54,15 @@ psw_switch,bench_cpl_latency_cycles,11
 psw_switch,bench_cycles,32128
 psw_switch,bench_headers_per_cycle,0.5
 psw_switch,bench_words_per_cycle,1
-psw_switch,cell_area_um2,9002.77
+psw_switch,cell_area_um2,9021.93
 psw_switch,core_area_um2,47584.7
 psw_switch,die_area_um2,48551.1
 psw_switch,excepted_endpoints,0
 psw_switch,exceptions,2
-psw_switch,hold_slack_ns,-0.00551
+psw_switch,hold_slack_ns,-0.003604
 psw_switch,period_ns,1
-psw_switch,power_mw,77.7869
-psw_switch,setup_slack_ns,-0.027318
+psw_switch,power_mw,77.8174
+psw_switch,setup_slack_ns,-0.048104
 psw_switch,synth_cells,49389
 psw_switch,timed_endpoints,41714
-psw_switch,wire_length_um,829817
+psw_switch,wire_length_um,827730
