@@ -490,10 +490,10 @@ buffers). Routed runs give their DRC count, utilization and SLVT share in their 
      - not reported
    * - ``hamden_psw`` on the switch with 0.4 um pins (flow 0163df5)
      - Ninth pass
-     - global route (detailed route running at the end of the pass)
-     - not timed
-     - not timed
-     - not timed
+     - GDS, 8 router markers (flow's own report)
+     - -46.9
+     - -0.056
+     - -7.1
      - 3,675 (CUGR)
      - not reported
      - not reported

@@ -196,4 +196,24 @@ Top on the new switch
 The top was rebuilt from synthesis on the new switch's views with the flow of commit 0163df5
 (``make -f flow/hamden_psw/top.mk final``). Global routing with CUGR left 3,675 units of wire overflow
 (2,965 in the eighth pass, 3,254 in the trial on the old switch's views) and straightened ten nets.
-Its detailed route (twelve threads) was still running when the pass ended; the top's sign-off, its own checks and its ECO revision come next.
+The detailed route took 1 h 17 min on twelve threads with a peak of 20.7 GB (1 h 24 min and 21.1 GB in
+the eighth pass) and stopped at its twentieth pass with 8 markers (20 in the eighth pass)::
+
+    [INFO DRT-0199]   Number of violations = 3904.      (0th iteration)
+    [INFO DRT-0199]   Number of violations = 240.       (2nd)
+    [INFO DRT-0199]   Number of violations = 8.         (20th)
+
+All eight are shorts on M6 at the switch's west edge (x = 110.592 to 110.827 um, y = 280 to 292 um):
+a top net's wire runs up to 0.235 um into the switch on the track of a neighbouring pin
+(``p0_data[75]`` over the pin of ``switch_cfg_rdata[20]``, ``p0_data[20]`` over that of
+``switch_cfg_rdata[31]``, ``net8241`` over that of ``switch_cfg_rdata[16]``) and so into the
+abstract's obstruction. The deeper pins removed the end-of-line keep-outs and the M4 and M5 shorts of
+the eighth pass, but the router still enters the switch beside its own pin on these nets; they are
+open for the next pass.
+
+The flow's own final report (its extraction) gives a worst setup of -46.87 ps and -0.056 ns of total
+negative slack (-51.2 ps and -0.748 ns in the eighth pass), a worst hold of -7.11 ps on the
+configuration bridge's read data into the ``axi_clk`` registers, and 135 pins over the 160 ps slew
+limit. The top's sign-off, its own checks and its ECO revision come next.
+
+.. image:: hamden_psw_final.png

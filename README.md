@@ -8,7 +8,7 @@ The specification is in doc/: the design plan (floorplan, clocking, pipeline, bu
 
 ## Status
 
-The design is not signed off. Every level has a GDS and a complete `signoff run` in both modes, and the RTL is frozen (doc/plan.rst, RTL freeze). In the ninth pass (runs/ninth_pass.rst) the switch was rebuilt with 0.4 um deep west and east pins, for the shorts that the eighth pass's top left at its shallow pins (20 router markers, four LVS shorts); it routed clean and its sign-off is open on slack (output setup -48.1 ps) and slew (63 pins) alone, for its ECO stage, whose repair changed 2.37% of its instances and whose route has not run. The top's clock trunk now has 50 um hops along the channel above the ports, where the eighth pass's extracted hops were twice as slow as in the north band, its clock spines are spread along the band, and its grid has three more VSS straps per pair in the south band: on the eighth pass's top the own IR check's VSS figure fell from 1.76% to 1.20% with them. The top got an ECO stage; its trial on the eighth pass's top closed setup and hold in its own view but changed 6.48% of the instances against the 3% goal. The top was being rebuilt on the new switch at the end of the pass and has not been signed off since the eighth pass (setup -51.2 ps, hold -29.5 ps, 132 slew pins, four LVS shorts). The port's ECO revision is signed off with hold met at 10 ps. signoff/pending lists every open item, and the figures below name their run.
+The design is not signed off. Every level has a GDS and a complete `signoff run` in both modes, and the RTL is frozen (doc/plan.rst, RTL freeze). In the ninth pass (runs/ninth_pass.rst) the switch was rebuilt with 0.4 um deep west and east pins, for the shorts that the eighth pass's top left at its shallow pins (20 router markers, four LVS shorts); it routed clean and its sign-off is open on slack (output setup -48.1 ps) and slew (63 pins) alone, for its ECO stage, whose repair changed 2.37% of its instances and whose route has not run. The top's clock trunk now has 50 um hops along the channel above the ports, where the eighth pass's extracted hops were twice as slow as in the north band, its clock spines are spread along the band, and its grid has three more VSS straps per pair in the south band: on the eighth pass's top the own IR check's VSS figure fell from 1.76% to 1.20% with them. The top got an ECO stage; its trial on the eighth pass's top closed setup and hold in its own view but changed 6.48% of the instances against the 3% goal. The top was rebuilt on the new switch to GDS: its detailed route ends with 8 markers (20 before), all shorts where top wires enter the switch's west edge beside their own pins, and the flow's own report reads setup -46.9 ps and hold -7.1 ps; it has not been signed off since the eighth pass (setup -51.2 ps, hold -29.5 ps, 132 slew pins, four LVS shorts). The port's ECO revision is signed off with hold met at 10 ps. signoff/pending lists every open item, and the figures below name their run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,7 +46,7 @@ Other targets: `make signoff` rebuilds every level to GDS and runs `signoff run`
 
 - The top's repair after global routing is skipped because CUGR leaves some routes incomplete, so the configuration stages' read data and the lane controls keep the wires of their placement. The channel above the ports is the top's most crowded routing; ten nets that CUGR sent round the die get straight guides (flow/hamden_psw/grt_post.tcl), clock hops as soon as they run 20 um long. In the eighth pass's extracted tree the channel trunk's 100 um hops took 46 to 70 ps at FF against about 30 ps in the north band; the ninth pass's tree has 50 um hops there, not yet measured after extraction.
 - The sign-off's IR check models each partition as one node tied to the middle of each of its pin shapes, which puts the switch's whole current on one line at its centre (4.60% on VDD). That item stays open as a fault of the check, and the project's own check, `make top-ir`, stands in with each partition's power spread over the vias on its pins. On the eighth pass's top it read VSS 1.86% in the south strip, 33 um from the nearest VSS feed row of the assumed M8 grid; with three more VSS straps per pair in the south band (flow/hamden_psw/south_straps.tcl) and each partition's power spread over its area, the same top reads 1.20%, now at a clock spine in the north band, whose first VSS row is 34 um from the edge as well but which carries the outbound lanes on M7 and gets no extra straps. The rebuilt top has not been measured.
-- The eighth pass's top has 20 router markers and four LVS shorts at the switch's west and east edges, next to its 0.084 um deep pins. The switch now has 0.4 um pins; the top rebuilt on it had not finished its detailed route at the end of the ninth pass.
+- The eighth pass's top has 20 router markers and four LVS shorts at the switch's west and east edges, next to its 0.084 um deep pins. The switch now has 0.4 um pins, and the top rebuilt on it ends its detailed route with 8 markers, all M6 shorts where a top net's wire runs up to 0.235 um into the switch on a neighbouring pin's track (runs/ninth_pass.rst); that top has not been signed off.
 - In the flat timing of the eighth pass's top the levels' mean clock arrivals spread 52.1 ps at the slow corner against the 50 ps that the boundary budgets leave (46.3 ps at the fast corner). The ninth pass's trunk change is meant for it and has not been measured.
 - The top's ECO stage has only been tried, on the eighth pass's top: its repair changed 6.48% of the instances (2,262 hold cells at the ports' link inputs) against the 3% goal. It has no shift-mode pass, because the top's scan ports take their delays from a reference pin that OpenSTA cannot set a second time in a session; the sign-off of the ECO revision judges shift mode. The repair session's own setup report after the short-branch hold step reads far below the written database's (-1,350 ps against +5.3 ps on the top, -1,115 ps against -13.94 ps on the switch in a fresh session), from its unplaced buffers.
 - The top's hold repair uses the platform's HB delay cells, which it otherwise bars.
