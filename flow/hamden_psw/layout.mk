@@ -52,7 +52,7 @@ include $(PROJECT_ROOT)/flow/common/backend.mk
 export CTS_ARGS =
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/hamden_psw/channels.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/hamden_psw/cts_post.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/hamden_psw/channels.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/hamden_psw/route_pre.tcl
 # The stock global router assigned the outbound lanes of ports 1 and 2 to M3 over the switch, where
 # the switch's abstract blocks it, and left M7 at 0.2% of its capacity (127,000 overflows on M3 and
 # 43,000 on M5, with region adjustments and blockages on M2 to M6 alike). CUGR routes them on M7.
