@@ -51,12 +51,13 @@ FLOW_CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/common/, backend.mk cts_pre.t
 SIGNOFF_SPEF ?= $(abspath $(BUILD))/signoff/$(LEVEL)/parasitics
 # The port's shift mode loads its link outputs with 10 fF against 5 fF in functional mode, and its
 # repair is held to the larger load (eco.tcl). ECO_PRE_REPAIR_TCL is a level's own step before repair,
-# ECO_SHIFT_PASS=0 leaves out the shift-mode pass and ECO_HOLD_CELLS frees delay cells for hold
-# repair (the top, eco.tcl).
+# ECO_SHIFT_PASS=0 leaves out the shift-mode pass, ECO_HOLD_CELLS frees delay cells for hold
+# repair and ECO_HOLD_MARGIN replaces the flow's hold margin (the top, eco.tcl).
 ECO_SHIFT_LOADS = $(if $(filter psw_port,$(LEVEL)),link_* 10)
 ECO_PRE_REPAIR_TCL ?=
 ECO_SHIFT_PASS ?= 1
 ECO_HOLD_CELLS ?=
+ECO_HOLD_MARGIN ?=
 ECO_SDC = $(PROJECT_ROOT)/constraints/$(LEVEL)_eco.sdc
 ECO_SHIFT_SDC = $(PROJECT_ROOT)/constraints/$(LEVEL)_shift_eco.sdc
 FLOW_ECO_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/common/, backend.mk eco.tcl eco_route.tcl hold_fix.tcl) $(ECO_PRE_REPAIR_TCL) \
@@ -158,7 +159,7 @@ $(FLOW_STAMPS)/eco_repair.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.sha
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair \
 	  ECO_BASE=$(FLOW_RESULTS) ECO_SPEF=$(abspath $(SIGNOFF_SPEF)) ECO_SDC=$(ECO_SDC) ECO_SHIFT_SDC=$(ECO_SHIFT_SDC) \
 	  ECO_SHIFT_LOADS='$(ECO_SHIFT_LOADS)' ECO_PRE_REPAIR_TCL=$(ECO_PRE_REPAIR_TCL) ECO_SHIFT_PASS=$(ECO_SHIFT_PASS) \
-	  ECO_HOLD_CELLS='$(ECO_HOLD_CELLS)'
+	  ECO_HOLD_CELLS='$(ECO_HOLD_CELLS)' $(if $(ECO_HOLD_MARGIN),HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN))
 	@test -s $(ECO_RESULTS)/6_eco_repair.odb && test -s $(ECO_RESULTS)/6_1_fill.sdc
 	touch $@
 

@@ -37,6 +37,11 @@ ECO_PRE_REPAIR_TCL = $(PROJECT_ROOT)/flow/hamden_psw/resize_pre.tcl
 ECO_SHIFT_PASS = 0
 # Its hold repair takes the HB delay cells, as its tree stage does (cts_post.tcl).
 ECO_HOLD_CELLS = */HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*
+# Its hold repair aims 5 ps over the tighter uncertainty instead of the flow's 10 ps, since it works on
+# the sign-off's extraction: the port's routed ECO revision kept 4.8 of the 10 ps that its repair
+# left. At 10 ps the repair of the ninth pass's top added 1,141 delay cells and changed 3.54% of its
+# instances, at 5 ps 2.56%.
+ECO_HOLD_MARGIN = 5
 
 # The top is synthesized and floorplanned against the partitions' abstracts.
 $(FLOW_STAMPS)/synth.done: $(ABSTRACTS)
