@@ -111,15 +111,18 @@ flat-sta:
 	done
 
 # utilization of the final databases comes from the floorplan check
+# A level that fails does not stop the others.
 targets:
+	status=0; \
 	for level in $(LEVELS); do \
 	  LEVEL=$$level $(CHECK_ENV) RESULTS=$(CHECKS)/$$level/targets.txt \
-	    openroad -no_init -no_splash -threads 4 -exit scripts/targets.tcl || exit 1; \
-	done
+	    openroad -no_init -no_splash -threads 4 -exit scripts/targets.tcl || status=1; \
+	done; \
 	for level in psw_port psw_switch; do \
 	  LEVEL=$$level ODB=$(BUILD)/flow/$$level/results/asap7/$$level/base/6_final.odb CONFIG=flow/$$level/config.mk \
-	    PENDING=signoff/pending openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || exit 1; \
-	done
+	    PENDING=signoff/pending openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
+	done; \
+	exit $$status
 
 # the top's IR drop with each partition's current at its pins, on the top's sign-off power
 top-ir:
