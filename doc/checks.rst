@@ -239,4 +239,4 @@ Environment
 State
 -----
 
-Every script has run on final views. On the top of the eighth pass (runs/eighth_pass.rst) the scan shift passed through all 54 chains, the four-state run passed on the RTL and on the final netlists, and the targets passed (6.3% SLVT, hold buffers 8.67% of cell area, channels of 9.504 and 8.100 um, ``axi_clk`` registers +29.5 ps from the clk registers). The flat timing fails on setup (-51.2 ps) and hold (-25.5 ps at the slow corner, -29.1 ps at the fast one) and on the levels' clock spread at the slow corner (52.1 ps), and ``top_ir.tcl`` passes VDD (0.89%) and fails VSS (1.86%); each is listed in signoff/pending. The partitions' scan shift, four-state runs and targets passed on their final views in the fifth pass (runs/fifth_pass.rst). On the eighth pass's views ``make checks-cases`` ran every case on final views and each failed as it must (both scan cases on the port's final netlist, the channel case, the IR case and the flat timing case); the four-state, floorplan and targets cases fail as they must in CI. The flat timing case has run only on views whose hold already fails without it, so it is not yet shown to fail a passing design. In the ninth pass ``top_ir.tcl`` took its area-based split of the partitions' power; on the eighth pass's top it reads VSS 1.76% (1.20% with the south band's straps added to a copy of that top), and the IR case failed as it must (13.30%). No other check ran on the ninth pass's views, whose top was still being routed (runs/ninth_pass.rst).
+Every script has run on final views. On the top of the tenth pass with the ninth pass's partitions (runs/tenth_pass.rst) the scan shift passed through all 54 chains and the four-state run passed on the RTL and on the final netlists of every level. The targets pass on SLVT (6.0% at the top) and channels (9.504 and 8.100 um) and fail on the top's hold buffers (10.23% of its cell area) and on the ``axi_clk`` alignment (+32.7 ps). The flat timing fails on setup (-60.0 ps) and on hold (-11.0 ps at the slow corner, -11.9 ps at the fast one, -7.9 ps in shift mode) and passes the levels' clock spread (26.0 ps at the slow corner). ``top_ir.tcl`` passes VDD (0.81%) and fails VSS (1.02%, in the north band). Each miss is listed in signoff/pending. ``make checks-cases`` ran every case on those views and each failed as it must; the four-state, floorplan and targets cases fail as they must in CI. The flat timing case has run only on views whose hold already fails without it, so it is not yet shown to fail a passing design. The floorplan check passed on the partitions' final databases; the ``targets`` target now runs every level's checks before it fails.

@@ -354,7 +354,7 @@ Every cell that repair left alone is locked during legalization. The wires of ev
 
 The ECO revision is signed off with its own configuration (``signoff/LEVEL_eco.toml``). It includes the level's locked limits, binds the 10 ps hold uncertainty of ``clk`` in both modes with a ``[[timing.clock]]`` entry, and times both modes with the ECO constraints, whose 120 ps transition limit the electrical check holds every net to. Its ``[frozen]`` table compares the ECO database with the base's final database and keeps the ports and pins with their order, the outline, the logic (sizes, buffers and Vt may differ, and every register keeps its name) and the clock tree with its sinks. Placement is left out of that table, because legalization moves resized cells, and the changed share is bounded instead by a goal: cells added, resized and moved together must stay within 3% of the placed cells. The hold-buffer share (under 10% of cell area) is measured on the ECO database by the project's targets script (``ODB=.../eco/6_final.odb``).
 
-The same script serves the top with three settings of its own (flow/hamden_psw/top.mk): before repair its nets across the partitions are held and its legalizer is wrapped to move cells off the partitions first, as in its placement; its hold repair may use the HB delay cells, as its tree stage does; and it has no shift-mode pass, because its scan ports take their delays from the registers' mean clock arrival as a reference pin, which OpenSTA can neither replace nor unset within a session. Its functional pass times the scan paths with ``scan_en`` free, and the sign-off of its ECO revision (``signoff/hamden_psw_eco.toml``, with 10 ps of hold uncertainty on both clocks) judges shift mode.
+The same script serves the top with four settings of its own (flow/hamden_psw/top.mk): before repair its nets across the partitions are held and its legalizer is wrapped to move cells off the partitions first, as in its placement; its hold repair may use the HB delay cells, as its tree stage does; that repair aims 5 ps over the hold uncertainty instead of 10 ps (``ECO_HOLD_MARGIN``), because it works on the sign-off's extraction and 10 ps took the top over the 3% goal (3.54% against 2.56% on the ninth pass's top); and it has no shift-mode pass, because its scan ports take their delays from the registers' mean clock arrival as a reference pin, which OpenSTA can neither replace nor unset within a session. Its functional pass times the scan paths with ``scan_en`` free, and the sign-off of its ECO revision (``signoff/hamden_psw_eco.toml``, with 10 ps of hold uncertainty on both clocks) judges shift mode.
 
 Size
 ----

@@ -497,3 +497,30 @@ buffers). Routed runs give their DRC count, utilization and SLVT share in their 
      - 3,675 (CUGR)
      - not reported
      - not reported
+   * - ``hamden_psw`` of the ninth pass, sign-off (stopped during its DRC)
+     - Tenth pass
+     - sign-off, 8 shorts, three LVS shorts
+     - -46.9
+     - -0.152
+     - -7.7
+     - 3,675 (CUGR)
+     - not reported
+     - not reported
+   * - ``hamden_psw`` routed with M7 off the switch's side pins (flow d2ff4da), sign-off
+     - Tenth pass
+     - GDS, routing and LVS clean
+     - -60.0
+     - -0.516
+     - -7.4
+     - 3,942 (CUGR)
+     - not reported
+     - not reported
+   * - ``hamden_psw`` ECO revision (flow 1ad34f5), partial sign-off
+     - Tenth pass
+     - routed ECO, 2.11% of instances changed
+     - -27.8
+     - -0.028
+     - -9.7 (at 10 ps)
+     - not run
+     - not reported
+     - not reported

@@ -3,20 +3,20 @@ hamden_psw,bench_cpl_latency_cycles,11
 hamden_psw,bench_cycles,32128
 hamden_psw,bench_headers_per_cycle,0.5
 hamden_psw,bench_words_per_cycle,1
-hamden_psw,cell_area_um2,3853.03
+hamden_psw,cell_area_um2,3919.28
 hamden_psw,core_area_um2,211188
 hamden_psw,die_area_um2,213182
 hamden_psw,excepted_endpoints,232
 hamden_psw,exceptions,12
-hamden_psw,hold_slack_ns,-0.029497
+hamden_psw,hold_slack_ns,-0.00744
 hamden_psw,max_delays_ns,1
 hamden_psw,multicycles,28
 hamden_psw,period_ns,1
-hamden_psw,power_mw,244.975
-hamden_psw,setup_slack_ns,-0.051227
+hamden_psw,power_mw,245.379
+hamden_psw,setup_slack_ns,-0.060013
 hamden_psw,synth_cells,11794
 hamden_psw,timed_endpoints,29432
-hamden_psw,wire_length_um,569457
+hamden_psw,wire_length_um,570200
 psw_port,bench_cpl_latency_cycles,11
 psw_port,bench_cycles,32128
 psw_port,bench_headers_per_cycle,0.5

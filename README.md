@@ -8,29 +8,29 @@ The specification is in doc/: the design plan (floorplan, clocking, pipeline, bu
 
 ## Status
 
-The design is not signed off. Every level has a GDS and a complete `signoff run` in both modes, and the RTL is frozen (doc/plan.rst, RTL freeze). In the ninth pass (runs/ninth_pass.rst) the switch was rebuilt with 0.4 um deep west and east pins, for the shorts that the eighth pass's top left at its shallow pins (20 router markers, four LVS shorts); it routed clean and its sign-off is open on slack (output setup -48.1 ps) and slew (63 pins) alone, for its ECO stage, whose repair changed 2.37% of its instances and whose route has not run. The top's clock trunk now has 50 um hops along the channel above the ports, where the eighth pass's extracted hops were twice as slow as in the north band, its clock spines are spread along the band, and its grid has three more VSS straps per pair in the south band: on the eighth pass's top the own IR check's VSS figure fell from 1.76% to 1.20% with them. The top got an ECO stage; its trial on the eighth pass's top closed setup and hold in its own view but changed 6.48% of the instances against the 3% goal. The top was rebuilt on the new switch to GDS: its detailed route ends with 8 markers (20 before), all shorts where top wires enter the switch's west edge beside their own pins, and the flow's own report reads setup -46.9 ps and hold -7.1 ps; it has not been signed off since the eighth pass (setup -51.2 ps, hold -29.5 ps, 132 slew pins, four LVS shorts). The port's ECO revision is signed off with hold met at 10 ps. signoff/pending lists every open item, and the figures below name their run.
+The design is not signed off. Every level has a GDS and a complete `signoff run` in both modes, and the RTL is frozen (doc/plan.rst, RTL freeze). In the tenth pass (runs/tenth_pass.rst) the top was routed again with M7 kept off the switch's west and east pins, where the ninth pass's route left 8 shorts; it routed clean, and its sign-off passes DRC, routing, LVS and every functional check and is open on slack (setup -60.0 ps on the configuration stages' answers to the bridge, hold -7.4 ps at FF), slew (126 pins) and the sign-off's IR model. Its clock trunk with 50 um channel hops halved the spread of the levels' clocks (26.0 ps at SS, 52.1 ps before). The top's first routed ECO revision changed 2.11% of its instances, keeps the frozen items and improves setup to -27.8 ps, but leaves hold 9.7 ps short at 10 ps of uncertainty and 1,008 pins over the 120 ps transition limit, most of them on the outbound lanes, whose drivers are the ports' own; its full sign-off has not run. The switch (ninth pass) is open on slack and slew, and its ECO revision is repaired but not routed. The port's ECO revision was signed off in the seventh pass; the ECO script has changed since, and its repair, run again, made the same changes, whose route has not been signed off again. signoff/pending lists every open item, and the figures below name their run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clk period, psw_port | 1.0 ns | setup -39.8 ps, output setup -1.8 ps, hold met (base); setup -36.6 ps, hold met at 10 ps uncertainty (ECO revision), after extraction | sign-off of the port with the new lane pins, runs/sixth_pass.rst; sign-off of its ECO revision, runs/seventh_pass.rst |
 | clk period, psw_switch | 1.0 ns | setup -14.6 ps, output setup -48.1 ps (end of scan chain 8), hold -3.6 ps at SS, after extraction | sign-off of the switch with the deeper pins, runs/ninth_pass.rst |
-| clk period, hamden_psw | 1.0 ns | setup -51.2 ps (configuration stage of port 3 to the bridge), hold -25.5 ps at SS and -29.5 ps at FF (link inputs of port 2), after extraction | sign-off of the top of the eighth pass, runs/eighth_pass.rst |
+| clk period, hamden_psw | 1.0 ns | setup -60.0 ps (configuration stage of port 2 to the bridge), hold -7.4 ps at FF (link inputs of port 2), after extraction; ECO revision setup -27.8 ps, hold -9.7 ps at SS with 10 ps uncertainty | sign-off of the top of the tenth pass and partial sign-off of its ECO revision, runs/tenth_pass.rst |
 | words per cycle (testbench) | at least 1.0 | 1.000 | `signoff run --only bench` |
 | headers per cycle (testbench) | at least 0.5 | 0.5 | `signoff run --only bench` |
 | completion latency (testbench) | at most 12 cycles | 11 | `signoff run --only bench` |
 | mutants caught, all / control | 85% / 70% | 28 / 17 of 30 / 20 (psw_port), 27 / 20 of 30 / 20 (psw_switch), 26 / 20 of 30 / 20 (hamden_psw) | the levels' sign-off on the frozen RTL, runs/fifth_pass.rst |
 | coverage, lines / branches | 90% / 90% | 100% / 99.85% (hamden_psw), 100% / 99.77% (psw_port), 100% / 99.46% (psw_switch) | `signoff run --only coverage` on the frozen RTL |
 | utilization port / switch | 52% / 46% | 52% (psw_port), 46% (psw_switch) | the floorplan check on the partitions' final databases, runs/fifth_pass.rst |
-| top channels | at most 10 um | 9.504 um between ports, 8.100 um to the switch | `make targets`, runs/eighth_pass.rst |
-| axi_clk alignment at the top | at most 30 ps | +29.5 ps on extracted parasitics | `make targets`, runs/eighth_pass.rst |
-| SLVT share | at most 35% | 3.9% (psw_port), 8.5% (psw_switch), 6.3% (hamden_psw) | `make targets`, runs/fifth_pass.rst, runs/eighth_pass.rst |
-| hold buffers | under 10% of cell area | 2.82% (psw_port), 3.30% (psw_switch), 8.67% (hamden_psw), before the ECO; 3.25% in the port's ECO revision | `make targets`, runs/fifth_pass.rst, runs/seventh_pass.rst, runs/eighth_pass.rst |
-| max slew | 160 ps, 120 ps after the ECO | 228 ps at `_52771_/A2` (psw_port, 49 pins; 255 ps at `link_tx_data[87]` in shift mode), 290 ps at `place16775/A` (psw_switch, 63 pins), 499 ps at `u_port1/fab_out_data_credit[0]` (hamden_psw, 132 pins); 125.9 ps at `place15513/A` (psw_port ECO revision, 24 pins), SS | sign-off, runs/sixth_pass.rst, runs/seventh_pass.rst, runs/eighth_pass.rst, runs/ninth_pass.rst |
+| top channels | at most 10 um | 9.504 um between ports, 8.100 um to the switch | `make targets`, runs/tenth_pass.rst |
+| axi_clk alignment at the top | at most 30 ps | +32.7 ps on extracted parasitics | `make targets`, runs/tenth_pass.rst |
+| SLVT share | at most 35% | 4.1% (psw_port), 8.5% (psw_switch), 6.0% (hamden_psw) | `make targets`, runs/tenth_pass.rst |
+| hold buffers | under 10% of cell area | 2.48% (psw_port), 3.59% (psw_switch), 10.23% (hamden_psw), before the ECO; 3.25% in the port's ECO revision of the seventh pass | `make targets`, runs/seventh_pass.rst, runs/tenth_pass.rst |
+| max slew | 160 ps, 120 ps after the ECO | 228 ps at `_52771_/A2` (psw_port, 49 pins; 255 ps at `link_tx_data[87]` in shift mode), 290 ps at `place16775/A` (psw_switch, 63 pins), 1.31 ns at `u_port1/scan_in[7]` (hamden_psw, 126 pins, one scan net routed round the die); 125.9 ps at `place15513/A` (psw_port ECO revision, 24 pins), 1,008 pins over 120 ps in the top's ECO revision, SS | sign-off, runs/sixth_pass.rst, runs/seventh_pass.rst, runs/ninth_pass.rst, runs/tenth_pass.rst |
 | clock-pin slew, port-register skew | 60 ps at TT, 50 ps | pass at every level | sign-off, runs/fifth_pass.rst, runs/eighth_pass.rst |
-| IR drop | 2.0% per partition, 1.0% top | 0.28% VDD and 0.25% VSS (psw_port), 0.74% and 0.73% (psw_switch); at the top 0.89% VDD and 1.86% VSS with each partition's power at its pins (`make top-ir` on the eighth pass's top), 1.20% VSS on that top with the south band's straps added and the partitions' power spread by area, 4.60% and 4.50% in the sign-off's model of a partition as one node | sign-off, runs/fifth_pass.rst; `make top-ir` and sign-off, runs/eighth_pass.rst; trial, runs/ninth_pass.rst |
-| DRC, LVS | clean | DRC and LVS pass on both partitions (the switch with its deeper pins) and on the port's ECO revision; the eighth pass's top passes DRC, and its LVS finds four shorts at the switch's west and east edges | sign-off, runs/seventh_pass.rst, runs/eighth_pass.rst, runs/ninth_pass.rst |
-| global route overflow | none | 0 (psw_port), 0 (psw_switch), 3,675 wire overflow with CUGR at the top rebuilt on the new switch (2,965 in the eighth pass), left to the detailed router | runs/fifth_pass.rst, runs/ninth_pass.rst |
-| scan chains | about 1,000 flops | 10 x 750 (psw_port), 10 x 880 or 881 (psw_switch), 3 x 1,236 on clk and 1 x 179 on axi_clk (top's own), all 54 shifting through the top's final netlist | runs/fourth_pass.rst, `make scan-shift`, runs/eighth_pass.rst |
+| IR drop | 2.0% per partition, 1.0% top | 0.28% VDD and 0.25% VSS (psw_port), 0.74% and 0.73% (psw_switch); at the top 0.81% VDD and 1.02% VSS (north band) with each partition's power spread over its area (`make top-ir`), 4.60% and 4.51% in the sign-off's model of a partition as one node | sign-off, runs/fifth_pass.rst; `make top-ir` and sign-off, runs/tenth_pass.rst |
+| DRC, LVS | clean | DRC and LVS pass on both partitions (the switch with its deeper pins) and on the port's ECO revision; the tenth pass's top routes clean and passes DRC and LVS | sign-off, runs/seventh_pass.rst, runs/ninth_pass.rst, runs/tenth_pass.rst |
+| global route overflow | none | 0 (psw_port), 0 (psw_switch), 3,942 wire overflow with CUGR at the top, left to the detailed router, which ends clean | runs/fifth_pass.rst, runs/tenth_pass.rst |
+| scan chains | about 1,000 flops | 10 x 750 (psw_port), 10 x 880 or 881 (psw_switch), 3 x 1,236 on clk and 1 x 179 on axi_clk (top's own), all 54 shifting through the top's final netlist | runs/fourth_pass.rst, `make scan-shift`, runs/tenth_pass.rst |
 
 The header queue depth `HDR_QUEUE_DEPTH` is 6, the lowest of the accepted range, because the station is far above 110,000 cells at any depth (runs/first_synthesis.rst).
 
@@ -44,15 +44,15 @@ Other targets: `make signoff` rebuilds every level to GDS and runs `signoff run`
 
 ## Not checked yet
 
-- The top's repair after global routing is skipped because CUGR leaves some routes incomplete, so the configuration stages' read data and the lane controls keep the wires of their placement. The channel above the ports is the top's most crowded routing; ten nets that CUGR sent round the die get straight guides (flow/hamden_psw/grt_post.tcl), clock hops as soon as they run 20 um long. In the eighth pass's extracted tree the channel trunk's 100 um hops took 46 to 70 ps at FF against about 30 ps in the north band; the ninth pass's tree has 50 um hops there, not yet measured after extraction.
-- The sign-off's IR check models each partition as one node tied to the middle of each of its pin shapes, which puts the switch's whole current on one line at its centre (4.60% on VDD). That item stays open as a fault of the check, and the project's own check, `make top-ir`, stands in with each partition's power spread over the vias on its pins. On the eighth pass's top it read VSS 1.86% in the south strip, 33 um from the nearest VSS feed row of the assumed M8 grid; with three more VSS straps per pair in the south band (flow/hamden_psw/south_straps.tcl) and each partition's power spread over its area, the same top reads 1.20%, now at a clock spine in the north band, whose first VSS row is 34 um from the edge as well but which carries the outbound lanes on M7 and gets no extra straps. The rebuilt top has not been measured.
-- The eighth pass's top has 20 router markers and four LVS shorts at the switch's west and east edges, next to its 0.084 um deep pins. The switch now has 0.4 um pins, and the top rebuilt on it ends its detailed route with 8 markers, all M6 shorts where a top net's wire runs up to 0.235 um into the switch on a neighbouring pin's track (runs/ninth_pass.rst); that top has not been signed off.
-- In the flat timing of the eighth pass's top the levels' mean clock arrivals spread 52.1 ps at the slow corner against the 50 ps that the boundary budgets leave (46.3 ps at the fast corner). The ninth pass's trunk change is meant for it and has not been measured.
-- The top's ECO stage has only been tried, on the eighth pass's top: its repair changed 6.48% of the instances (2,262 hold cells at the ports' link inputs) against the 3% goal. It has no shift-mode pass, because the top's scan ports take their delays from a reference pin that OpenSTA cannot set a second time in a session; the sign-off of the ECO revision judges shift mode. The repair session's own setup report after the short-branch hold step reads far below the written database's (-1,350 ps against +5.3 ps on the top, -1,115 ps against -13.94 ps on the switch in a fresh session), from its unplaced buffers.
-- The top's hold repair uses the platform's HB delay cells, which it otherwise bars.
+- The top's repair after global routing is skipped because CUGR leaves some routes incomplete, so the configuration stages' read data and the lane controls keep the wires of their placement. The channel above the ports is the top's most crowded routing; nets that CUGR sends round the die get straight guides (flow/hamden_psw/grt_post.tcl), clock hops as soon as they run 20 um long, and since commit 11e901c also nets to partition pins on M5 or below, after a scan net of the tenth pass's top took 620 um for 65 um (1.31 ns of slew); no top has been routed with that change yet.
+- The sign-off's IR check models each partition as one node tied to the middle of each of its pin shapes, which puts the switch's whole current on one line at its centre (4.60% on VDD). That item stays open as a fault of the check, and the project's own check, `make top-ir`, stands in with each partition's power spread over its area. On the tenth pass's top it reads VDD 0.81% and VSS 1.02%, at the north band, whose first VSS feed row of the assumed M8 grid lies 34 um below the edge and whose M7 carries the outbound lanes of ports 1 and 2; the south band's extra straps took the south strip from 1.86% (eighth pass) out of the worst place.
+- The top's detailed route ends clean since M7 is kept off the switch's side pins (commit d2ff4da); the tenth pass's top passes the sign-off's routing and LVS checks. It passes DRC as well.
+- In the flat timing of the tenth pass's top the levels' mean clock arrivals spread 26.0 ps at the slow corner (52.1 ps on the eighth pass's top), within the 50 ps that the boundary budgets leave. The bridge's registers in the west region take their clock 85 ps before the mean of the top's registers, which is most of the top's setup miss on the configuration path, and axi_clk lands 32.7 ps after clk at the top's registers against 30 ps.
+- The top's ECO revision of the tenth pass has had a partial sign-off only (frozen items, parasitics, slack, electrical, routing), since the full run takes about two hours. It changed 2.11% of the instances with its hold repair aimed 5 ps over the 10 ps uncertainty (at the flow's 10 ps margin the repair of the ninth pass's top changed 3.54%), and it leaves hold 9.7 ps short at SS and 1,008 pins over 120 ps. The outbound lanes, about 200 um of M7 from each port's output buffer to the fabric pipeline, are held from repair so that no buffer lands over the switch, and the ports size those drivers for the 10 fF load of their own constraints, so the lanes exceed 120 ps at both ends. It has no shift-mode pass, because the top's scan ports take their delays from a reference pin that OpenSTA cannot set a second time in a session; the sign-off of the ECO revision judges shift mode. The repair session's own setup report reads +5.2 ps after setup repair and -28.0 ps once the sign-off's parasitics are read again, since repair estimates every net at a resized cell.
+- The top's hold repair uses the platform's HB delay cells, which it otherwise bars. Its hold buffers take 10.23% of the top's cell area before the ECO, against under 10% after it: the link and fabric inputs have no minimum input delay and get no common-path credit against about 570 ps of clock latency at FF.
 - The partition clock-tree change cost the port 25 ps of setup at sign-off. The tree is frozen in the ECO, whose repair won back 3.2 ps (setup -36.6 ps against -39.8 ps).
-- The switch's ECO revision is not routed: the repair of the rebuilt switch changed 2.37% of its instances and ended at -13.94 ps of setup and +10.0 ps of hold at 10 ps uncertainty in its own view. Its detailed route needs about 30 GB and cannot run beside the top's. The top has no ECO revision.
-- The port's ECO revision leaves 24 pins over the 120 ps slew limit (worst 125.9 ps); its repair left the reset distribution below `reset_hold` over the limit in its own view, because that flop may not be resized.
+- The switch's ECO revision is not routed: the repair of the rebuilt switch changed 2.37% of its instances and ended at -13.94 ps of setup and +10.0 ps of hold at 10 ps uncertainty in its own view. Its detailed route needs about 30 GB and has not found a slot beside the top's routes and sign-offs.
+- The port's ECO revision leaves 24 pins over the 120 ps slew limit (worst 125.9 ps) in its sign-off of the seventh pass; its repair left the reset distribution below `reset_hold` over the limit in its own view, because that flop may not be resized. The ECO script has changed since (commit a986acf); the port's repair was run again (1.89% of its instances), its first route was stopped when the machine ran out of memory, and the revision has not been signed off again.
 - `make signoff` has not been run from a clean checkout. Serially it needs about 13 hours of routing and sign-off on this machine, longer than one session, so each level has been rebuilt and signed off in stages from committed files instead.
 - The switch's detailed router needs about 30 GB, the port's 19 GB and the top's 21 GB (on twelve threads), and the top's sign-off about 13 GB, so the switch must route alone on this machine. `ROUTE_LOCK=FILE` holds every level's detailed route behind a lock file.
 - The flow times `scan_en` at the shift period with multicycles; the integration notes state the scan protocol that this rests on, and no testbench asserts it.
