@@ -262,7 +262,7 @@ Each TLP received on ``link{q}_rx`` goes to exactly one destination: a local por
    * - memory request; message routed by address
      - the lowest-numbered window ``n`` with ``base_n <= address <= limit_n`` whose port ``n`` has segment ``destination_segment``; else the fabric if port ``q`` is an upstream port; else the upstream port of ``destination_segment``
    * - message to the root
-     - the upstream port of ``destination_segment``, or the fabric if that is port ``q``
+     - the fabric if port ``q`` is an upstream port of ``destination_segment``, else the upstream port of ``destination_segment``
    * - broadcast message from an upstream port
      - every local port of ``destination_segment`` that is not upstream, one copy at a time in port order, then one copy to the fabric; every copy is read from the same header queue entry and the same buffered words, which are freed with their credits once, as the fabric copy reads them
    * - broadcast message from a port that is not upstream
