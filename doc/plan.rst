@@ -158,7 +158,7 @@ Skips are rare while the buffer keeps up, but a buffer that stays nearly full wh
 
 A skipped word leaves a cycle without a word inside its TLP on the way to the egress, and on ``fab_out`` for the port's own fabric transfers. The egress passes such a gap on to ``link_tx`` when its FIFO is empty. The interface specification therefore allows gaps on the station's transmit streams and requires consecutive words on ``link_rx`` and ``fab_in``, where ports and lanes forward cut-through. The link layer must accept a gap inside a TLP that it receives from the station.
 
-An inbound lane requests its destination once the header word is written, as a port does, so it reads a TLP while the later words still arrive. A read never overtakes the write of its word. The lane writes one position of the TLP in every cycle from the header on, with a zero word where the fabric left none, so word ``k`` is written ``k`` edges after the header. Counting the lane input register as edge 0, the header is written at edge 1 and read at edge 5 at the earliest (request into the switch's queue at edge 2, grant at edge 3, read enable at edge 4), and the later words are read in order and at most one per cycle, so every read comes at least four edges after the write of its word. A skipped read only repeats its word later, and a grant at the last word enable, which ``fast`` allows, starts a TLP whose header was written before its request. The data credit of a word is on ``fab{l}_in_data_credit`` ten cycles after the word was on ``fab{l}_in_data``. A sender whose credit loop is ``R`` cycles holds the credits of the last ``R`` words when it starts the next TLP, so with 48 P credits it sends 33-word TLPs back to back while ``R`` is at most 15. That leaves five cycles for the fabric's own registers.
+An inbound lane requests its destination once the header word is written, as a port does, so it reads a TLP while the later words still arrive. A read never overtakes the write of its word. The lane writes one position of the TLP in every cycle from the header on, with a zero word where the fabric left none, so word ``k`` is written ``k`` edges after the header. Counting the lane input register as edge 0, the header is written at edge 1 and read at edge 5 at the earliest (request into the switch's queue at edge 2, grant at edge 3, read enable at edge 4), and the later words are read in order and at most one per cycle, so every read comes at least four edges after the write of its word. A skipped read only repeats its word later, and a grant at the last word enable, which ``fast`` allows, starts a TLP whose header was written before its request. The data credit of a word is on ``fab{l}_in_data_credit`` ten cycles after the word was on ``fab{l}_in_data``. A sender with 48 P credits keeps 33-word TLPs back to back while the loop less one is at most 48 - 33 = 15 cycles (Credit loops), which leaves the fabric 6 cycles from a credit pulse to the word that uses it.
 
 Request and grant
 ~~~~~~~~~~~~~~~~~
@@ -191,6 +191,8 @@ A port therefore presents a non-posted request or completion as soon as the olde
 Credit loops
 ~~~~~~~~~~~~
 
+A loop is counted in cycles from the word that takes a credit to the first word that the returned credit can pay for. On a link it is the station's part, from the word on ``link{p}_rx_data`` to its credit pulse on the station's pins, plus the partner loop, from that pulse to the word on ``link{p}_rx_data`` that uses the credit. The station's parts below are those of a TLP whose destination is free. A sender that sends one word per cycle on a loop of ``L`` cycles holds the credits of the words of the last ``L - 1`` cycles when it starts a TLP, so TLPs of ``W`` words go back to back while ``L - 1`` is at most the class's data credits less ``W``. With ``H`` header credits, a header every two cycles needs ``L`` of at most ``2H``.
+
 .. list-table::
    :header-rows: 1
 
@@ -203,13 +205,13 @@ Credit loops
      - 12 words
      - one word per cycle with 4 words to spare
    * - header credit of a link, station part: header accepted, queued, granted, popped, credit register
-     - about 6 plus the partner's
+     - 8 plus the partner loop
      - ``HDR_QUEUE_DEPTH`` (6) per class
-     - one header every two cycles with a partner loop of up to 6 cycles
+     - one header every two cycles, so one word per cycle with two-word TLPs of any class, with a partner loop of up to 4 cycles (``L`` of 12)
    * - data credit of a link, station part: word written, read and released, credit register
-     - 7
+     - 9 plus the partner loop
      - 48 (P), 16 (NP), 64 (CPL)
-     - one word per cycle with a partner loop of up to 41 (P), 9 (NP) or 57 (CPL) cycles
+     - one word per cycle with a partner loop of up to 7 cycles for 33-word posted writes (``L - 1`` of 15), 6 for two-word non-posted requests (14) and 23 for 33-word completions (31). Two-word TLPs are held to 4 by the header credits.
    * - request slots, port and switch
      - 3
      - 2 per class
