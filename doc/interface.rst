@@ -367,11 +367,11 @@ The bus is registered once in each direction between the top's bridge and every 
 
    * - access
      - ``axi_clk`` cycles
-   * - ``ID``, ``STATUS``, ``IRQ_ENABLE``, an ``IRQ_STATUS`` read, an access that is refused
+   * - ``ID``, ``STATUS``, ``IRQ_ENABLE``, an ``IRQ_STATUS`` read, an ``IRQ_STATUS`` write while the ``clk`` domain is in reset (OKAY, nothing written), an access that is refused
      - 1
    * - an ``IRQ_STATUS`` write while the ``clk`` domain runs, counters
      - 3
-   * - ``TRACKER_EPOCH``, per-port registers, windows, the switch's registers, ``TABLE_LO`` and ``TABLE_INVALIDATE`` writes
+   * - ``TRACKER_EPOCH``, per-port registers, windows, the switch's registers, ``TABLE_LO`` writes, every ``TABLE_INVALIDATE`` access
      - 5
    * - a table read, a ``TABLE_HI`` write
      - 6
@@ -381,7 +381,7 @@ The bus is registered once in each direction between the top's bridge and every 
 AXI4-Lite registers
 -------------------
 
-Accesses are 32-bit and aligned. ``wstrb`` other than 0xF, an unmapped address, or an access that needs ``clk`` while ``rst_n`` holds the ``clk`` domain in reset completes with SLVERR, writes nothing and reads zero. Reads and writes are served one at a time, writes first when both are waiting.
+Accesses are 32-bit and aligned. ``wstrb`` other than 0xF, an unmapped address, or an access that needs ``clk`` while ``rst_n`` holds the ``clk`` domain in reset completes with SLVERR, writes nothing and reads zero. A write to a read-only register other than a counter completes with OKAY and changes nothing, and a read of ``TABLE_INVALIDATE`` completes with OKAY and returns zero. Bits outside the listed fields read as zero and ignore writes. Reads and writes are served one at a time, writes first when both are waiting.
 
 .. list-table:: Station registers
    :header-rows: 1
@@ -449,13 +449,13 @@ Accesses are 32-bit and aligned. ``wstrb`` other than 0xF, an unmapped address, 
    * - 0x1004 + 8 s
      - ``TABLE_HI`` s
      - RW
-     - ports 2 and 3. A write of ``TABLE_HI`` writes the whole entry, with the last ``TABLE_LO`` written, and makes it valid
+     - ports 2 and 3. A write of ``TABLE_HI`` writes the whole entry, with the last value written to any ``TABLE_LO``, and makes it valid
    * - 0x1800
      - ``TABLE_INVALIDATE``
      - WO
      - bits 7:0: segment whose entry becomes not valid
 
-Counters are 32 bits and wrap. ``PORT_CTRL``, the windows and the table are written to every port; ``PROXY_ID`` and ``SECONDARY_BUS`` only to their own. Table reads return the entry as held by port 0 and read zero while it is not valid.
+Counters are 32 bits and wrap. The count of TLPs received (+0) takes every TLP whose header the port accepted, including those that it then drops. Whether a TLP cut by the fall of ``link{n}_tx_ready`` or ``fab{n}_out_ready`` counts as sent on the link or to the fabric is free. ``PORT_CTRL``, the windows and the table are written to every port; ``PROXY_ID`` and ``SECONDARY_BUS`` only to their own. Table reads return the entry as held by port 0 and read zero while it is not valid.
 
 Where requests meet
 -------------------
