@@ -469,6 +469,8 @@ Where requests meet
      - the write waits for an edge with no lookup in that port; each lookup sees the entry entirely before or entirely after the write, and lookups in different ports may see it in different states for a few cycles
    * - window or ``PORT_CTRL`` write during traffic
      - a TLP is routed with the settings of the cycle after its input register; the order against the write is free
+   * - ``PROXY_ID``, ``SECONDARY_BUS`` or ``PORT_CTRL`` write during traffic
+     - each TLP leaving ``link_tx`` is rewritten with the old or the new values, all of one cycle, and each completion is matched against the old or the new ``PROXY_ID`` and segment. The order against the write is free.
    * - two completions for one entry
      - at least two cycles apart by the link's rule; the second reads the count written back by the first
    * - a completion and the age scan free one entry in the same cycle
@@ -478,7 +480,7 @@ Where requests meet
    * - a cfg write and a tracker scan
      - independent
    * - an AXI access while ``rst_n`` is asserted
-     - SLVERR, except ``ID``, ``STATUS``, ``IRQ_STATUS`` and ``IRQ_ENABLE``, which are served
+     - SLVERR, except ``ID``, ``STATUS``, ``IRQ_STATUS`` and ``IRQ_ENABLE``, which are served. An access answered before the ``clk`` domain is in reset completes normally, and a write is then cleared by the reset.
    * - an AXI access after ``rst_n`` is released and before ``STATUS`` bit 0 reads 0
      - SLVERR as above, because the ``clk`` domain leaves reset through its synchronizer some cycles after the pin
    * - an AXI access in the first ``axi_clk`` cycle after ``STATUS`` bit 0 reads 0
@@ -486,13 +488,13 @@ Where requests meet
    * - ``axi_rst_n`` during an access that has reached the ``clk`` domain
      - the access completes in the ``clk`` domain and its response is discarded
    * - ``rst_n`` falls during an access that has reached the ``clk`` domain
-     - the access completes with SLVERR and a read returns zero; a write may or may not have reached its register, which the reset then clears
+     - SLVERR, and a read returns zero, unless the ``clk`` domain answered the access before it was in reset (above). A write answered with SLVERR may or may not have reached its register, which the reset then clears.
 
 Resets
 ------
 
 ``rst_n`` alone: every ``clk`` register of the station returns to its reset value, including the configuration registers. SRAM contents are kept but are unused until written, because the valid bits are in flops. The tracker epoch count restarts, so a completion for a request sent before the reset is unexpected unless an allocation after the reset holds the same entry with the same generation. The whole ``clk`` domain is in reset from the third rising edge of ``clk`` after ``rst_n`` falls. The synchronizer's output is asserted at once and then passes a distribution register in the top and another at the input of each partition, so the top's own registers enter reset one edge earlier than the partitions'. In the cycles between, the station still runs, and a word, request or credit that crosses an interface then is lost with the reset, as it is at the link partner, which is reset together with the station. From that edge until the ``clk`` domain has left reset, every ``ready`` and ``active`` output is low, no credit is returned, no word is sent, and AXI accesses that need ``clk`` complete with SLVERR.
 
-``axi_rst_n`` alone: the AXI slave and the interrupt output return to reset (``irq`` low, ``IRQ_ENABLE`` zero, every ready low while asserted). ``IRQ_STATUS`` is held in the ``clk`` domain and is kept. The ``clk`` domain keeps its configuration and its traffic.
+``axi_rst_n`` alone: the AXI slave and the interrupt output return to reset and ``IRQ_ENABLE`` to zero. From the fall of the pin and while it is low, every ready, ``bvalid``, ``rvalid`` and ``irq`` are low. A pulse of any width leaves the slave idle with no response pending. ``IRQ_STATUS`` is held in the ``clk`` domain and is kept. The ``clk`` domain keeps its configuration and its traffic.
 
 No interface accepts a word or a request while the logic behind it is in reset.
