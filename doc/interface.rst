@@ -295,7 +295,7 @@ Each port has 512 entries in two banks by tag bit 8. A bank is read by a complet
 Partition contracts
 -------------------
 
-The switch holds, for each local destination port, a count of the destination link's header and data credits by class (relayed by the port), a count of free words in the port's 12-word egress FIFO, and a count of tracker entry credits (512 after reset). Each source is a port or an inbound fabric lane. Each source presents at most two requests per class, and the switch queues them in a two-entry queue for each source and class. The ordering rule is split between a port and the switch. A port presents a non-posted request or completion once every older posted request from its link to the same destination has been presented, or a completion with ``ro`` set at once. A broadcast counts as presented when its fabric copy starts. The switch does not grant a non-posted request or completion of a port while a posted request of that port to the same destination that was queued before it is still queued. An inbound lane presents a non-posted request or completion only after the older posted requests that it may not pass have been granted, and the switch does not hold its requests.
+The switch holds, for each local destination port, a count of the destination link's header and data credits by class (relayed by the port), a count of free words in the port's 12-word egress FIFO, and a count of tracker entry credits (512 after reset). Each source is a port or an inbound fabric lane. Each source presents at most two requests per class, and the switch queues them in a two-entry queue for each source and class. The ordering rule is split between a port and the switch. A port presents a non-posted request or completion once every older posted request from its link to the same destination has been presented, or a completion with ``ro`` set at once. A broadcast counts as presented when its fabric copy starts. A port presents its posted requests in arrival order. A posted TLP for the fabric, or one that the port drops, is never presented, and the posted requests behind it are presented only once it has left the header queue at the start of its transfer. The switch does not grant a non-posted request or completion of a port while a posted request of that port to the same destination that was queued before it is still queued. An inbound lane presents a non-posted request or completion only after the older posted requests that it may not pass have been granted, and the switch does not hold its requests.
 
 .. list-table:: Port to switch (``sw_`` on ``psw_port``, ``p{n}_`` on ``psw_switch``)
    :header-rows: 1
