@@ -6,7 +6,7 @@ These notes state what the chip must provide around the station. The station's p
 Clocks
 ------
 
-``clk`` (1.0 GHz) and ``axi_clk`` (500 MHz) come from the chip's clock controller, which divides ``clk`` by two. Both must arrive at the station's pins with their rising edges aligned. The station times every path between the two clocks as synchronous with a 1 ns window and has no synchronizers between them, so the chip must never deliver them unrelated. In scan shift both run at 100 MHz.
+``clk`` (1.0 GHz) and ``axi_clk`` (500 MHz) come from the chip's clock controller, which divides ``clk`` by two. Both must arrive at the station's pins with their rising edges aligned, and either clock's rising edge may lead the other's there by up to 20 ps. The station times every path between the two clocks as synchronous with a 1 ns window and has no synchronizers between them, so the chip must never deliver them unrelated. In scan shift both run at 100 MHz.
 
 Inside the station, the ``clk`` tree reaches the top's registers and the clock pins of the five partitions. The tree builder takes each partition's own insertion delay from its timing view and drives its clock pin that much earlier than the top's registers. The ``axi_clk`` tree is much smaller, so it is delayed at its root by buffers beside the pin until its mean latency at the top's registers is within half a buffer of the ``clk`` tree's. The flow reports both means at each corner after the tree is built. Skew between the two pins of the chip therefore adds directly to the station's own.
 
