@@ -72,11 +72,13 @@ assign payload_words = (length_rounded[10:3] > 8'd32) ? 6'd32 : length_rounded[8
 assign header_expected = rx_data[6] ? payload_words + 6'd1 : 6'd1;
 
 // word positions of the tlp
-// Every position up to the header length is written in consecutive cycles, with a zero word where the sender left a gap
-// or dropped active, so a read that follows the header never overtakes the write of its word. Once active falls inside
-// a TLP the zero words run to its end even if active returns.
+// Every position up to the header length is written in consecutive cycles, so a read that follows the header never
+// overtakes the write of its word. From a missing word or a sop inside the TLP, and from the position after an early
+// eop, every position is written as zero up to the header length, because the later words of the sender no longer
+// belong to those positions. Once active falls inside a TLP the zero words run to its end even if active returns.
 reg        in_tlp;
 reg        filling;
+reg        zeroing;
 reg  [5:0] remaining;
 reg  [1:0] tlp_class;
 reg  [3:0] tlp_sequence;
@@ -84,6 +86,7 @@ reg  [3:0] write_sequence [0:2];
 wire       start;
 wire       cut;
 wire       present;
+wire       blank;
 wire       last;
 wire       write;
 wire [1:0] write_class;
@@ -92,6 +95,7 @@ wire [3:0] header_sequence;
 assign start = rx_valid & rx_active & rx_sop & ~in_tlp;
 assign cut = in_tlp & (filling | ~rx_active);
 assign present = rx_valid & ~cut;
+assign blank = in_tlp & (~present | rx_sop | zeroing);
 assign last = (remaining == 6'd1);
 assign write = start | in_tlp;
 assign write_class = start ? rx_class : tlp_class;
@@ -101,6 +105,7 @@ always @(posedge clk) begin
     if (!rst_n) begin
         in_tlp <= 1'b0;
         filling <= 1'b0;
+        zeroing <= 1'b0;
         tlp_received <= 1'b0;
         write_sequence[0] <= 4'd0;
         write_sequence[1] <= 4'd0;
@@ -113,6 +118,11 @@ always @(posedge clk) begin
 
         filling <= cut & ~last;
         tlp_received <= start;
+
+        if (start)
+            zeroing <= rx_eop;
+        else if (in_tlp)
+            zeroing <= blank | rx_eop;
 
         if (start)
             write_sequence[rx_class] <= header_sequence + 4'd1;
@@ -370,7 +380,7 @@ payload_buffer buffer (
     .credit_hold   (1'b0),
     .wr_valid      (write),
     .wr_class      (write_class),
-    .wr_data       (rx_data & {256{present}}),
+    .wr_data       (rx_data & {256{~blank}}),
     .rd_en         (read_enable),
     .rd_class      (current_class),
     .rd_discard    (1'b0),

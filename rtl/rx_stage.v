@@ -41,6 +41,7 @@ reg [1:0]   tlp_class;
 reg [3:0]   tlp_sequence;
 reg         tlp_poisoned;
 reg         framing_seen;
+reg         zeroing;
 reg [3:0]   sequence_posted;
 reg [3:0]   sequence_non_posted;
 reg [3:0]   sequence_completion;
@@ -57,6 +58,7 @@ wire        early_eop;
 wire        late_eop;
 wire        sop_inside;
 wire        gap;
+wire        zero_word;
 wire        framing_event;
 wire        poison_event;
 wire        in_tlp_next;
@@ -105,7 +107,9 @@ assign payload_words = ~has_data ? 6'd0 : ((length > 10'd256) ? 6'd32 : length[8
 assign header_words = payload_words + 6'd1;
 
 // word framing
-// Every position of an accepted TLP is written, with zeros where the sender left a gap or went inactive, so reads never overtake writes.
+// Every position of an accepted TLP is written, so reads never overtake writes. From a missing word or a sop inside the
+// TLP, and from the position after an early eop, every position is written as zero up to the header length, because the
+// words that the sender sends later no longer belong to those positions.
 assign start = input_valid & input_sop & ~in_tlp;
 assign fill = in_tlp & ~input_valid;
 assign stray = input_valid & ~input_sop & ~in_tlp;
@@ -117,12 +121,13 @@ assign in_tlp_next = start ? (payload_words != 6'd0) : (in_tlp & (remaining != 6
 
 assign word_valid = start | in_tlp;
 assign word_class = start ? decoded_class : tlp_class;
-assign word_data = fill ? 256'd0 : input_data;
+assign zero_word = in_tlp & (~input_valid | input_sop | zeroing);
+assign word_data = zero_word ? 256'd0 : input_data;
 assign header_valid = start;
 assign header_sequence = decoded_class[1] ? sequence_completion : (decoded_class[0] ? sequence_non_posted : sequence_posted);
 assign tlp_open = {3{in_tlp}} & {tlp_class == 2'd2, tlp_class == 2'd1, tlp_class == 2'd0};
 
-// A TLP is poisoned at the first word that breaks its framing: a zero word, an eop or sop inside it, or a missing eop.
+// A TLP is poisoned at the first word that breaks its framing: a missing word, an eop or sop inside it, or a missing eop.
 assign poison_event = fill | early_eop | late_eop | sop_inside;
 assign poison_valid = poison_event & (start | ~tlp_poisoned);
 assign poison_class = start ? decoded_class : tlp_class;
@@ -140,6 +145,7 @@ always @(posedge clk) begin
         tlp_sequence <= 4'd0;
         tlp_poisoned <= 1'b0;
         framing_seen <= 1'b0;
+        zeroing <= 1'b0;
         sequence_posted <= 4'd0;
         sequence_non_posted <= 4'd0;
         sequence_completion <= 4'd0;
@@ -151,9 +157,11 @@ always @(posedge clk) begin
             tlp_class <= decoded_class;
             tlp_sequence <= header_sequence;
             tlp_poisoned <= poison_event;
+            zeroing <= input_eop;
         end else if (in_tlp) begin
             remaining <= remaining - 6'd1;
             tlp_poisoned <= tlp_poisoned | poison_event;
+            zeroing <= zero_word | input_eop;
         end
 
         if (start)
