@@ -9,13 +9,13 @@ module axi_regs (
     output wire        s_axi_wready,
     input  wire [31:0] s_axi_wdata,
     input  wire [3:0]  s_axi_wstrb,
-    output reg         s_axi_bvalid,
+    output wire        s_axi_bvalid,
     input  wire        s_axi_bready,
     output reg  [1:0]  s_axi_bresp,
     input  wire        s_axi_arvalid,
     output wire        s_axi_arready,
     input  wire [15:0] s_axi_araddr,
-    output reg         s_axi_rvalid,
+    output wire        s_axi_rvalid,
     input  wire        s_axi_rready,
     output reg  [31:0] s_axi_rdata,
     output reg  [1:0]  s_axi_rresp,
@@ -42,11 +42,15 @@ localparam RESPOND = 2'd2;
 localparam OKAY = 2'b00;
 localparam SLVERR = 2'b10;
 
-reg reset_hold;
+// axi_rst_n is the synchronizer's output, which falls with the pin and stays
+// low up to the second edge after the release. The readies and valids are
+// gated with it and the slave clears at the edges it covers, so that a pulse
+// between two edges still leaves the slave idle before its next access.
+reg bvalid;
+reg rvalid;
 
-always @(posedge axi_clk) begin
-    reset_hold <= axi_rst_n;
-end
+assign s_axi_bvalid = axi_rst_n && bvalid;
+assign s_axi_rvalid = axi_rst_n && rvalid;
 
 // address and data holding
 reg aw_full;
@@ -57,9 +61,9 @@ reg [31:0] w_data;
 reg [3:0] w_strobe;
 reg [15:0] ar_address;
 
-assign s_axi_awready = reset_hold && !aw_full;
-assign s_axi_wready = reset_hold && !w_full;
-assign s_axi_arready = reset_hold && !ar_full;
+assign s_axi_awready = axi_rst_n && !aw_full;
+assign s_axi_wready = axi_rst_n && !w_full;
+assign s_axi_arready = axi_rst_n && !ar_full;
 
 wire aw_take = s_axi_awvalid && s_axi_awready;
 wire w_take = s_axi_wvalid && s_axi_wready;
@@ -132,13 +136,13 @@ assign enable_write = answer_now && !refused && choose_write && is_irq_enable;
 assign enable_wdata = w_data[15:0];
 
 always @(posedge axi_clk) begin
-    if (!reset_hold) begin
+    if (!axi_rst_n) begin
         state <= IDLE;
         aw_full <= 1'b0;
         w_full <= 1'b0;
         ar_full <= 1'b0;
-        s_axi_bvalid <= 1'b0;
-        s_axi_rvalid <= 1'b0;
+        bvalid <= 1'b0;
+        rvalid <= 1'b0;
     end else begin
         if (aw_take) begin
             aw_full <= 1'b1;
@@ -154,8 +158,8 @@ always @(posedge axi_clk) begin
             IDLE: begin
                 if (answer_now) begin
                     state <= RESPOND;
-                    s_axi_bvalid <= choose_write;
-                    s_axi_rvalid <= !choose_write;
+                    bvalid <= choose_write;
+                    rvalid <= !choose_write;
                 end else if (send) begin
                     state <= CLK_WAIT;
                 end
@@ -163,15 +167,15 @@ always @(posedge axi_clk) begin
             CLK_WAIT: begin
                 if (clk_answer) begin
                     state <= RESPOND;
-                    s_axi_bvalid <= serving_write;
-                    s_axi_rvalid <= !serving_write;
+                    bvalid <= serving_write;
+                    rvalid <= !serving_write;
                 end
             end
             default: begin
                 if (finish) begin
                     state <= IDLE;
-                    s_axi_bvalid <= 1'b0;
-                    s_axi_rvalid <= 1'b0;
+                    bvalid <= 1'b0;
+                    rvalid <= 1'b0;
                     if (serving_write) begin
                         aw_full <= 1'b0;
                         w_full <= 1'b0;
@@ -192,7 +196,7 @@ always @(posedge axi_clk) begin
 end
 
 always @(posedge axi_clk) begin
-    if (!reset_hold) begin
+    if (!axi_rst_n) begin
         s_axi_bresp <= OKAY;
         s_axi_rresp <= OKAY;
     end else if (answer_now) begin
@@ -218,7 +222,7 @@ end
 always @(posedge axi_clk) begin
     if (!clk_ready) begin
         request_toggle <= 1'b0;
-    end else if (!reset_hold) begin
+    end else if (!axi_rst_n) begin
         request_toggle <= accept_toggle;
     end else if (send) begin
         request_toggle <= !request_toggle;

@@ -188,7 +188,6 @@ module hamden_psw (
 wire clk_reset_sync;
 wire axi_reset_sync;
 reg clk_reset_dist;
-reg axi_reset_dist;
 
 reset_sync u_clk_reset (
     .clk         (clk),
@@ -204,10 +203,6 @@ reset_sync u_axi_reset (
 
 always @(posedge clk) begin
     clk_reset_dist <= clk_reset_sync;
-end
-
-always @(posedge axi_clk) begin
-    axi_reset_dist <= axi_reset_sync;
 end
 
 // own chains are stitched by the flow
@@ -891,7 +886,7 @@ wire [15:0] enable_wdata;
 
 axi_regs u_axi_regs (
     .axi_clk         (axi_clk),
-    .axi_rst_n       (axi_reset_dist),
+    .axi_rst_n       (axi_reset_sync),
 
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
@@ -1009,7 +1004,7 @@ psw_counters u_counters (
     .clk               (clk),
     .rst_n             (clk_reset_dist),
     .axi_clk           (axi_clk),
-    .axi_rst_n         (axi_reset_dist),
+    .axi_rst_n         (axi_reset_sync),
     .scan_en           (scan_en),
 
     .port_events       (port_events),

@@ -19,10 +19,9 @@ module psw_counters (
     input  wire        enable_write,
     input  wire [15:0] enable_wdata,
     output reg  [15:0] irq_enable,
-    output reg         irq
+    output wire        irq
 );
 
-reg axi_reset_hold;
 reg status_reset_hold;
 
 // slot events
@@ -110,12 +109,10 @@ always @(posedge clk) begin
 end
 
 // interrupt enable and output on axi_clk
-always @(posedge axi_clk) begin
-    axi_reset_hold <= axi_rst_n;
-end
+reg irq_level;
 
 always @(posedge axi_clk) begin
-    if (!axi_reset_hold) begin
+    if (!axi_rst_n) begin
         irq_enable <= 16'b0;
     end else if (enable_write) begin
         irq_enable <= enable_wdata;
@@ -123,11 +120,15 @@ always @(posedge axi_clk) begin
 end
 
 always @(posedge axi_clk) begin
-    if (!axi_reset_hold) begin
-        irq <= 1'b0;
+    if (!axi_rst_n) begin
+        irq_level <= 1'b0;
     end else begin
-        irq <= |(irq_status & irq_enable);
+        irq_level <= |(irq_status & irq_enable);
     end
 end
+
+// irq is gated with axi_rst_n, the synchronizer's output, because the
+// register clears only at the next edge after the pin falls.
+assign irq = axi_rst_n && irq_level;
 
 endmodule

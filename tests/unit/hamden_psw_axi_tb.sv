@@ -437,6 +437,189 @@ task automatic send_lane_word;
     fab0_in_eop = 1'b0;
 endtask
 
+// slave outputs while axi_rst_n is low
+// sampled every 0.25 ns, off the clock edges, and reported once per pulse
+integer reset_samples_high = 0;
+
+initial begin
+    #0.1;
+    forever begin
+        if (!axi_rst_n && (s_axi_awready || s_axi_wready || s_axi_arready
+                           || s_axi_bvalid || s_axi_rvalid || irq)) begin
+            reset_samples_high = reset_samples_high + 1;
+        end
+        #0.25;
+    end
+end
+
+always @(posedge axi_rst_n) begin
+    if (reset_samples_high != 0) begin
+        $display("BENCH FAIL ready, valid or irq high in %0d samples while axi_rst_n was low", reset_samples_high);
+        errors = errors + 1;
+        reset_samples_high = 0;
+    end
+end
+
+// responses that the master does not wait for
+// the pulse cases mark their own access outstanding and drop it with the master's reset
+logic watch_responses = 1'b0;
+logic write_outstanding = 1'b0;
+logic read_outstanding = 1'b0;
+integer unasked_responses = 0;
+
+always @(posedge axi_clk) begin
+    if (watch_responses && axi_rst_n) begin
+        if ((s_axi_bvalid && !write_outstanding) || (s_axi_rvalid && !read_outstanding)) begin
+            unasked_responses = unasked_responses + 1;
+        end
+        if (s_axi_bvalid && s_axi_bready) begin
+            write_outstanding <= 1'b0;
+        end
+        if (s_axi_rvalid && s_axi_rready) begin
+            read_outstanding <= 1'b0;
+        end
+    end
+end
+
+task automatic check_unasked(input string what);
+    if (unasked_responses != 0) begin
+        $display("BENCH FAIL %0d responses with nothing outstanding after %s", unasked_responses, what);
+        errors = errors + 1;
+    end
+    unasked_responses = 0;
+    watch_responses = 1'b0;
+endtask
+
+// short axi_rst_n pulse, with the master reset for its length
+// the pin changes 1.2 ns after an axi_clk edge, so a pulse of 0.6 ns covers no edge
+task automatic axi_reset_pulse(input realtime width);
+    axi_rst_n = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    write_outstanding = 1'b0;
+    read_outstanding = 1'b0;
+    #(width);
+    axi_rst_n = 1'b1;
+endtask
+
+// read presented at the first axi_clk edge after a pulse, answered within 50 cycles
+// arready is read between edges, and holds its value up to the next one
+task automatic read_after_pulse(input logic [15:0] address, input realtime width,
+                                output logic [31:0] data, output logic [1:0] response);
+    integer cycles;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = address;
+    s_axi_rready = 1'b1;
+    read_outstanding = 1'b1;
+    cycles = 0;
+    while (!s_axi_arready && cycles < 50) begin
+        @(negedge axi_clk);
+        cycles = cycles + 1;
+    end
+    @(negedge axi_clk);
+    s_axi_arvalid = 1'b0;
+    while (!s_axi_rvalid && cycles < 50) begin
+        @(negedge axi_clk);
+        cycles = cycles + 1;
+    end
+    if (!s_axi_rvalid) begin
+        $display("BENCH FAIL read 0x%04x after a %0.1f ns axi_rst_n pulse not answered", address, width);
+        errors = errors + 1;
+    end
+    data = s_axi_rdata;
+    response = s_axi_rresp;
+    @(negedge axi_clk);
+    s_axi_rready = 1'b0;
+    s_axi_arvalid = 1'b0;
+endtask
+
+// write of PROXY_ID 3 taken at an edge, a pulse from one clk cycle later, then a read of ID
+task automatic pulse_after_write(input realtime width);
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [31:0] before_value;
+    logic [31:0] written_value;
+    axi_read(16'h0164, before_value, response);
+    written_value = {16'b0, 8'h5A, before_value[7:0] + 8'd1};
+    @(negedge axi_clk);
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = 16'h0164;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = written_value;
+    s_axi_wstrb = 4'hF;
+    write_outstanding = 1'b1;
+    watch_responses = 1'b1;
+    if (!(s_axi_awready && s_axi_wready)) begin
+        $display("BENCH FAIL slave busy before the pulse after a write");
+        $finish;
+    end
+    @(posedge axi_clk);
+    #1.2;
+    axi_reset_pulse(width);
+    read_after_pulse(16'h0000, width, data, response);
+    check($sformatf("ID after a %0.1f ns pulse", width), data, 32'h50535701);
+    check($sformatf("ID resp after a %0.1f ns pulse", width), {30'b0, response}, {30'b0, OKAY});
+    repeat (20) @(posedge axi_clk);
+    check_unasked($sformatf("a %0.1f ns pulse after a write", width));
+    // the write is done if it reached the clk domain before the pulse, and lost otherwise
+    axi_read(16'h0164, data, response);
+    if (data !== before_value) begin
+        check("PROXY_ID 3 after the pulse", data, written_value);
+    end
+    expect_read(16'h0000, 32'h50535701, OKAY);
+endtask
+
+// an access, then a pulse some axi_clk cycles after its handshake, with the master's
+// ready high before and after it
+task automatic pulse_after_access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                                  input integer delay, input realtime width);
+    @(negedge axi_clk);
+    if (!(write ? s_axi_awready && s_axi_wready : s_axi_arready)) begin
+        $display("BENCH FAIL slave busy before the pulse after 0x%04x", address);
+        $finish;
+    end
+    s_axi_awvalid = write;
+    s_axi_awaddr = address;
+    s_axi_wvalid = write;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_arvalid = !write;
+    s_axi_araddr = address;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    write_outstanding = write;
+    read_outstanding = !write;
+    watch_responses = 1'b1;
+    @(negedge axi_clk);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    repeat (delay) @(posedge axi_clk);
+    #1.2;
+    axi_reset_pulse(width);
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    repeat (30) @(posedge axi_clk);
+    @(negedge axi_clk);
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    check_unasked($sformatf("a %0.1f ns pulse %0d cycles after the access to 0x%04x", width, delay, address));
+    expect_read(16'h0000, 32'h50535701, OKAY);
+endtask
+
+// link 0 word without sop, a framing error
+task automatic send_stray_word;
+    @(negedge clk);
+    link0_rx_valid = 1'b1;
+    link0_rx_data = 256'b0;
+    @(negedge clk);
+    link0_rx_valid = 1'b0;
+    repeat (20) @(negedge clk);
+endtask
+
 initial begin
     logic [1:0] write_resp;
 
@@ -632,7 +815,7 @@ initial begin
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     repeat (2) @(negedge axi_clk);
-    // the synchronizer and the distribution flop take three edges to reach the slave
+    // the write is in the clk domain when the pin falls
     axi_rst_n = 1'b0;
     repeat (4) @(negedge axi_clk);
     check("awready in axi reset", {31'b0, s_axi_awready}, 32'd0);
@@ -644,6 +827,66 @@ initial begin
     expect_read(16'h000C, 32'h0, OKAY);
     expect_read(16'h0004, 32'h0, OKAY);
     expect_read(16'h0140, 32'h200, OKAY);
+
+    // readies, valids and irq in axi_rst_n
+    send_stray_word();
+    expect_read(16'h0008, 32'h0000_1000, OKAY);
+    expect_write(16'h000C, 32'h0000_1000, 4'hF, OKAY);
+    @(negedge axi_clk);
+    check("irq before the pulse", {31'b0, irq}, 32'd1);
+
+    // a read address held across the fall
+    watch_responses = 1'b1;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = 16'h0008;
+    s_axi_rready = 1'b1;
+    #0.2;
+    axi_rst_n = 1'b0;
+    #4;
+    axi_rst_n = 1'b1;
+    s_axi_arvalid = 1'b0;
+    repeat (20) @(posedge axi_clk);
+    check_unasked("a read address held across the fall");
+    @(negedge axi_clk);
+    s_axi_rready = 1'b0;
+    check("irq after the pulse", {31'b0, irq}, 32'd0);
+    expect_read(16'h000C, 32'h0, OKAY);
+
+    // a response valid raised before the fall
+    expect_write(16'h000C, 32'h0000_1000, 4'hF, OKAY);
+    @(negedge axi_clk);
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = 16'h0000;
+    read_outstanding = 1'b1;
+    watch_responses = 1'b1;
+    @(negedge axi_clk);
+    s_axi_arvalid = 1'b0;
+    @(negedge axi_clk);
+    check("rvalid before the pulse", {31'b0, s_axi_rvalid}, 32'd1);
+    #0.2;
+    axi_reset_pulse(3.0);
+    s_axi_rready = 1'b1;
+    repeat (20) @(posedge axi_clk);
+    check_unasked("a pulse over a raised rvalid");
+    @(negedge axi_clk);
+    s_axi_rready = 1'b0;
+    expect_read(16'h000C, 32'h0, OKAY);
+
+    // a read presented at the first edge after a pulse that follows a write
+    pulse_after_write(0.6);
+    pulse_after_write(1.0);
+    pulse_after_write(2.0);
+
+    // no response after a pulse for an access in progress
+    pulse_after_access(1'b1, 16'h0120, 32'h0000_0200, 5, 3.0);
+    pulse_after_access(1'b1, 16'h0164, 32'h0000_0003, 3, 4.0);
+    pulse_after_access(1'b0, 16'h1028, 32'h0, 4, 3.0);
+    pulse_after_access(1'b0, 16'h0400, 32'h0, 1, 3.0);
+    pulse_after_access(1'b0, 16'h0508, 32'h0, 3, 4.0);
+    pulse_after_access(1'b0, 16'h0100, 32'h0, 4, 3.0);
+    pulse_after_access(1'b1, 16'h0120, 32'h0000_0201, 1, 5.0);
+    expect_read(16'h0120, 32'h201, OKAY);
+    expect_read(16'h0164, 32'h3, OKAY);
 
     if (errors == 0) begin
         $display("BENCH PASS");
