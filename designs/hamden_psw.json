@@ -79,7 +79,8 @@
       "+test=config",
       "+test=messages",
       "+test=remote",
-      "+test=short_active"
+      "+test=short_active",
+      "+test=partner_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -12,6 +12,14 @@ module hamden_psw_tb;
   // from the fourth edge of their clock
   localparam int RESET_ENTRY_EDGES = 3;
 
+  // the station sees the fall of a partner's ready and routes a header some edges after they reach its pins, so a TLP
+  // whose header arrives up to this many cycles after the fall may still go with those accepted before it
+  localparam int ACCEPT_MARGIN = 6;
+
+  // fab_out_ready reaches the port through the top's lane pipeline flops and the words return through them, so a
+  // lane's words can go on for four cycles after the fall of ready, against one on a link
+  localparam int LANE_READY_EDGES = 4;
+
   // constructors are static methods, so that verilator calls them instead of copying them into every caller
   class tlp_c;
     logic [255:0] header;
@@ -20,7 +28,10 @@ module hamden_psw_tb;
     int cut_cycles;
     bit eop_missing;
     bit age_race;
+    int fault_at;
+    tlp_c inner;
     longint order;
+    longint sent_at;
 
     static int unsigned random_state = 1;
     static bit [13:0] next_tag = 0;
@@ -61,6 +72,9 @@ module hamden_psw_tb;
       packet.cut_cycles = 12;
       packet.eop_missing = 0;
       packet.age_race = 0;
+      packet.fault_at = 0;
+      packet.inner = null;
+      packet.sent_at = -1;
       return packet;
     endfunction
 
@@ -468,6 +482,8 @@ module hamden_psw_tb;
   longint quiet_from [8];
   longint quiet_until [8];
   bit sender_paused [8];
+  bit sender_faulted [8];
+  bit credit_loose [8];
   longint push_order = 0;
   int next_serial = 1;
 
@@ -479,6 +495,7 @@ module hamden_psw_tb;
   int partner_out_hdr [8][3];
   int partner_out_data [8][3];
   bit partner_hold [8][3];
+  bit partner_withhold [8];
   int partner_delay [8];
   list_c #(release_c) partner_releases [8];
   bit receive_busy [8];
@@ -497,6 +514,7 @@ module hamden_psw_tb;
   int delivered = 0;
   int delivered_flow [8][8];
   bit arrived [int];
+  longint left_at [int];
   bit bench_idle = 1;
   int missing = 0;
   bit report_missing = 0;
@@ -634,7 +652,7 @@ module hamden_psw_tb;
   // a header enters the station on stream source
   function automatic void accept(int source, tlp_c packet);
     logic [255:0] header = packet.header;
-    int cut = packet.cut ? 1 : 1000;
+    int cut = packet.cut ? 1 : (packet.fault_at > 0 ? packet.fault_at : 1000);
     bit ep = packet.cut | packet.eop_missing;
     int dests [$];
     logic [255:0] routed;
@@ -648,7 +666,7 @@ module hamden_psw_tb;
       return;
     end
     model.event_count(source, COUNT_RECEIVED);
-    if (packet.eop_missing)
+    if (packet.eop_missing || packet.fault_at > 0)
       model.event_count(source, COUNT_FRAMING);
     model.age_entries(cycle);
     race = 0;
@@ -863,7 +881,11 @@ module hamden_psw_tb;
     for (int i = 1; i < received.size() && i < record.words; i++) begin
       word = i >= record.cut ? '0 : payload_word(serial(header), i);
       if (received[i] != word) begin
-        fail($sformatf("%s: serial %0d payload word %0d differs", stream_name(dest, 1), record.serial, i));
+        if (record.cut < 1000)
+          fail($sformatf("%s: serial %0d payload word %0d differs, expected zero words from word %0d on",
+                         stream_name(dest, 1), record.serial, i, record.cut));
+        else
+          fail($sformatf("%s: serial %0d payload word %0d differs", stream_name(dest, 1), record.serial, i));
         break;
       end
     end
@@ -891,6 +913,7 @@ module hamden_psw_tb;
     record.delivered = 1;
     delivered_flow[record.source][dest]++;
     arrived[record.serial] = 1;
+    left_at[record.serial] = receive_start[dest];
     remove_record(record);
     if (record.sibling >= 0 && pending.exists(record_key(record.serial, record.sibling)))
       remove_record(pending[record_key(record.serial, record.sibling)]);
@@ -905,11 +928,14 @@ module hamden_psw_tb;
     return total;
   endfunction
 
-  function automatic void mark_lossy(int dest);
+  // the fall of ready discards the TLP in progress and those that the stream's sender has already taken on, while
+  // those that arrive later wait for the new credits. A TLP still queued for the stream at the fall may go either
+  // way, because the bench can't see when the sender takes it on
+  function automatic void ready_falls(int dest);
     foreach (pending[key])
       if (pending[key].dest == dest)
         pending[key].lossable = 1;
-    lossy_until[dest] = 64'h7FFF_FFFF_FFFF_FFFF;
+    lossy_until[dest] = cycle + ACCEPT_MARGIN;
   endfunction
 
   function automatic void flush_records();
@@ -993,7 +1019,7 @@ module hamden_psw_tb;
     if (out_valid[d] && !ignore_outputs) begin
       if (!ready) begin
         // a word before the power-up reset has reached the flops comes from their random start and is not judged
-        if (cycle > ready_fell[d] + 1 && cycle >= RESET_ENTRY_EDGES)
+        if (cycle > ready_fell[d] + (d < 4 ? 1 : LANE_READY_EDGES) && cycle >= RESET_ENTRY_EDGES)
           fail($sformatf("%s: word sent while ready is low", stream_name(d, 1)));
       end else if (!active) begin
         fail($sformatf("%s: word sent while active is low", stream_name(d, 1)));
@@ -1018,7 +1044,7 @@ module hamden_psw_tb;
 
     // return credits
     for (int c = 0; c < 3; c++)
-      if (ready && active) begin
+      if (ready && active && !partner_withhold[d]) begin
         if (partner_cap_hdr[d][c] - partner_occ_hdr[d][c] - partner_out_hdr[d][c] > 0) begin
           hdr_pulse[c] = 1;
           partner_out_hdr[d][c]++;
@@ -1039,7 +1065,6 @@ module hamden_psw_tb;
     tlp_c packet;
     int choice;
     longint oldest;
-    int count;
     while (sender_incoming[s].size() > 0) begin
       packet = sender_incoming[s].pop();
       sender_queue[s][traffic_class(packet.header)].push(packet);
@@ -1052,8 +1077,9 @@ module hamden_psw_tb;
         sender_hdr[s][c] += int'(in_hdr_credit[s][c]);
         sender_data[s][c] += int'(in_data_credit[s][c]);
         if (sender_hdr[s][c] > RECEIVE_HDR || sender_data[s][c] > RECEIVE_DATA[c]) begin
-          fail($sformatf("%s: class %0d credits reached %0d headers and %0d words", stream_name(s, 0), c,
-                         sender_hdr[s][c], sender_data[s][c]));
+          if (!credit_loose[s])
+            fail($sformatf("%s: class %0d credits reached %0d headers and %0d words", stream_name(s, 0), c,
+                           sender_hdr[s][c], sender_data[s][c]));
           sender_hdr[s][c] = sender_hdr[s][c] > RECEIVE_HDR ? RECEIVE_HDR : sender_hdr[s][c];
           sender_data[s][c] = sender_data[s][c] > RECEIVE_DATA[c] ? RECEIVE_DATA[c] : sender_data[s][c];
         end
@@ -1086,6 +1112,15 @@ module hamden_psw_tb;
         sender_busy[s] = 0;
         return;
       end
+
+      // a late framing fault: one cycle without a word, or the next TLP starting inside this one
+      if (packet.fault_at > 0 && sender_index[s] == packet.fault_at && !sender_faulted[s]) begin
+        sender_faulted[s] = 1;
+        if (packet.inner != null)
+          start_tlp(s, packet.inner);
+        return;
+      end
+
       in_valid[s] <= 1;
       in_data[s] <= payload_word(serial(packet.header), sender_index[s]);
       in_eop[s] <= sender_index[s] == words(packet.header) - 1 && !packet.eop_missing;
@@ -1111,24 +1146,31 @@ module hamden_psw_tb;
     if (choice < 0)
       return;
     packet = sender_queue[s][choice].pop();
+    start_tlp(s, packet);
+    accept(s, packet);
+  endtask
+
+  task automatic start_tlp(int s, tlp_c packet);
+    int cls = traffic_class(packet.header);
+    int count = words(packet.header);
     packet.header[255:240] = MARKER;
     packet.header[239:208] = next_serial;
+    packet.sent_at = cycle;
     next_serial++;
-    count = words(packet.header);
-    sender_hdr[s][choice]--;
-    sender_data[s][choice] -= count;
+    sender_hdr[s][cls]--;
+    sender_data[s][cls] -= count;
     in_valid[s] <= 1;
     in_sop[s] <= 1;
     in_eop[s] <= count == 1;
     in_data[s] <= packet.header;
-    in_class[s] <= 2'(choice);
+    in_class[s] <= 2'(cls);
     in_dest[s] <= 2'(packet.dest);
     words_in[s]++;
     headers_in[s]++;
     sender_tlp[s] = packet;
     sender_index[s] = 1;
+    sender_faulted[s] = 0;
     sender_busy[s] = count > 1 || packet.cut;
-    accept(s, packet);
   endtask
 
   task automatic respond_step();
@@ -1648,6 +1690,16 @@ module hamden_psw_tb;
     endcase
   endfunction
 
+  // a two-word TLP of any class from link s to port d in the flat configuration
+  function automatic tlp_c two_word_tlp(int s, int d);
+    logic [63:0] addr = flat_memory(d) + 64'(32 * random_range(0, 999));
+    case (random_range(0, 2))
+      CLASS_P: return memory_write(flat_device(s), 1, 1, addr, 8);
+      CLASS_NP: return config_request(8'h44, flat_device(s), 1, 1, flat_device(d));
+      default: return completion(flat_device(d) | 16'h0008, 1, 14'(random_next()), flat_device(s), 0, 8, 32);
+    endcase
+  endfunction
+
   int fair_dest = 0;
   int fair_class = 0;
 
@@ -1689,6 +1741,13 @@ module hamden_psw_tb;
       7: offer_paired(2, s);
       8: if (s != fair_dest) offer_class(s, fair_dest, fair_class);
       9: offer_any(s);
+      10: if (s == 0) send(0, config_request(8'h44, flat_device(0), 1, 1, flat_device(1)));
+      11: if (s == 4) send_lane(0, 1, config_request(8'h44, 16'h9000, 1, 1, flat_device(1)));
+      12: if (s < 4) send(s, two_word_tlp(s, (s + 1) % 4));
+      13: if (s == 0 || s == 2 || s == 3)
+        send(s, memory_write(flat_device(s), 1, 1, flat_memory(1) + 64'(1024 * random_range(0, 999)), 256));
+      14: if (s == 2)
+        send(2, memory_write(flat_device(2), 1, 1, REMOTE_MEMORY + 64'(1024 * random_range(0, 999)), 256));
       default: begin
         packet = mixed_tlp(s, 9);
         if (s < 4)
@@ -1800,6 +1859,47 @@ module hamden_psw_tb;
     drain();
   endtask
 
+  // a two-word stream runs while the partners of the stalled outputs withhold every credit for 400 cycles. Its header
+  // rate, the least over the given inputs and outputs (bit k for stream k), is taken over 2,000 cycles from 300
+  // cycles after the stall
+  task automatic rate_after_stall(int phase, bit [7:0] stalled, bit [7:0] inputs, bit [7:0] outputs, string label,
+                                  inout real worst);
+    longint in_start [8];
+    longint out_start [8];
+    real rate = 1.0;
+    real value;
+    traffic_phase = phase;
+    for (int k = 0; k < 8; k++)
+      partner_withhold[k] = stalled[k];
+    repeat (400)
+      @(posedge clk);
+    for (int k = 0; k < 8; k++)
+      partner_withhold[k] = 0;
+    repeat (300)
+      @(posedge clk);
+    for (int k = 0; k < 8; k++) begin
+      in_start[k] = headers_in[k];
+      out_start[k] = headers_out[k];
+    end
+    repeat (2000)
+      @(posedge clk);
+    traffic_phase = 0;
+    for (int k = 0; k < 8; k++) begin
+      value = real'(headers_in[k] - in_start[k]) / 2000.0;
+      if (inputs[k] && value < rate)
+        rate = value;
+      value = real'(headers_out[k] - out_start[k]) / 2000.0;
+      if (outputs[k] && value < rate)
+        rate = value;
+    end
+    $display("%s after a 400-cycle stall: %.3f headers per cycle", label, rate);
+    if (rate < 0.4995)
+      fail($sformatf("%s after a 400-cycle stall: %.3f headers per cycle, expected one every two cycles", label,
+                     rate));
+    worst = rate < worst ? rate : worst;
+    drain();
+  endtask
+
   task automatic test_workload();
     real sustained;
     real two_word;
@@ -1867,6 +1967,25 @@ module hamden_psw_tb;
     drain(6000);
     check_credits();
     check_registers();
+
+    // two-word streams after a stall of their destinations, with partners that return credits within a cycle
+    setup_flat();
+    axi_sync();
+    for (int p = 0; p < 4; p++)
+      respond_enable[p] = 0;
+    for (int k = 0; k < 8; k++) begin
+      partner_delay[k] = 0;
+      for (int c = 0; c < 3; c++) begin
+        partner_cap_hdr[k][c] = 64;
+        partner_cap_data[k][c] = 4095;
+      end
+    end
+    repeat (100)
+      @(posedge clk);
+    rate_after_stall(10, 8'h02, 8'h01, 8'h02, "configuration writes link0_rx to link1_tx", two_word);
+    rate_after_stall(11, 8'h02, 8'h10, 8'h02, "configuration writes fab0_in to link1_tx", two_word);
+    rate_after_stall(12, 8'h0F, 8'h0F, 8'h0F, "mixed classes from every link in a ring", two_word);
+    check_credits();
 
     // the word figure takes the ring, two-word, fabric and paired phases, in which each egress has one source. The
     // contended and mixed phases offer some links more than one word a cycle and are left out
@@ -2079,6 +2198,118 @@ module hamden_psw_tb;
     axi_sync();
   endtask
 
+  // port 3's tracker is full, and partial completions read and write back the only bank with free entries every two
+  // cycles. A crossing read must get an entry while they go on, and posted writes must not wait behind it. A write is
+  // allowed about twice the 12-cycle latency and the two cycles of each header ahead of it
+  localparam int WRITE_WAIT_LIMIT = 40;
+  localparam int READ_WAIT_LIMIT = 100;
+
+  task automatic allocation_wait();
+    logic [255:0] full [$];
+    logic [255:0] partial [$];
+    logic [255:0] request;
+    tlp_c read;
+    tlp_c writes [$];
+    longint start;
+    longint stream_start;
+    longint at_read;
+    longint during;
+    int first;
+    int issued;
+    int index;
+
+    // port 0 in segment 0x11 reads from the window of port 3 in segment 0x22, and port 1 in 0x22 writes to it
+    config_write(16'h0100, 32'h211);
+    config_write(16'h0120, 32'h022);
+    config_write(16'h0160, 32'h022);
+    axi_sync();
+    partner_delay[0] = 0;
+    for (int c = 0; c < 3; c++) begin
+      partner_cap_hdr[0][c] = 64;
+      partner_cap_data[0][c] = 4095;
+    end
+
+    // every entry taken by reads of 256 DW
+    first = request_log[3].size();
+    issued = ENTRIES - model.entry_count[3];
+    for (int i = 0; i < issued; i++)
+      send(0, memory_read(HOST_A, 8'h11, 8'h22, DEVICE_3_MEMORY + 64'(1024 * i), 256));
+    start = cycle;
+    while (model.entry_count[3] < ENTRIES && cycle - start < 5000)
+      @(posedge clk);
+    wait_delivered();
+    for (int i = first; i < request_log[3].size(); i++) begin
+      request = request_log[3].items[i];
+      if (tag(request)[8] == 0) begin
+        if (full.size() < 4)
+          full.push_back(request);
+        else if (partial.size() < 4)
+          partial.push_back(request);
+      end
+    end
+    if (model.entry_count[3] < ENTRIES || partial.size() < 4) begin
+      fail($sformatf("allocation wait case not reached: %0d entries of port 3 taken", model.entry_count[3]));
+      return;
+    end
+
+    // four entries of bank 0 completed in full, then 400 completions of 1 DW for four others
+    foreach (full[i])
+      send(3, completion(requester_id(full[i]), requester_segment(full[i]), tag(full[i]), DEVICE_3, 0, 256, 1024));
+    wait_delivered();
+    stream_start = headers_in[3];
+    for (int i = 0; i < 400; i++) begin
+      request = partial[i % 4];
+      send(3, completion(requester_id(request), requester_segment(request), tag(request), DEVICE_3, 0, 1,
+                         1024 - 4 * (i / 4)));
+    end
+    while (headers_in[3] == stream_start)
+      @(posedge clk);
+    repeat (20)
+      @(posedge clk);
+    read = memory_read(HOST_A, 8'h11, 8'h22, DEVICE_3_MEMORY + 64'h0100_0000, 8);
+    send(0, read);
+    repeat (20)
+      @(posedge clk);
+    for (int i = 0; i < 4; i++) begin
+      writes.push_back(memory_write(16'h2100, 0, 0, DEVICE_3_MEMORY + 64'h0200_0000 + 64'(64 * i), 8));
+      send(1, writes[i]);
+    end
+    while (read.sent_at < 0)
+      @(posedge clk);
+    at_read = headers_in[3];
+    while (cycle < read.sent_at + READ_WAIT_LIMIT)
+      @(posedge clk);
+
+    // the completions must still be coming
+    during = headers_in[3] - at_read;
+    if (during < READ_WAIT_LIMIT / 3 || headers_in[3] - stream_start >= 400)
+      fail($sformatf("allocation wait case not reached: %0d completions on link3_rx in the %0d cycles after the read",
+                     during, READ_WAIT_LIMIT));
+    foreach (writes[i])
+      if (!left_at.exists(int'(serial(writes[i].header)))
+          || left_at[int'(serial(writes[i].header))] - writes[i].sent_at > WRITE_WAIT_LIMIT)
+        fail($sformatf("link3_tx: posted write serial %0d from link1_rx not sent within %0d cycles %s",
+                       serial(writes[i].header), WRITE_WAIT_LIMIT, "while a crossing read waits for a tracker entry"));
+    if (!arrived.exists(int'(serial(read.header))))
+      fail($sformatf("link3_tx: crossing read serial %0d got no tracker entry within %0d cycles %s",
+                     serial(read.header), READ_WAIT_LIMIT, "while completions use its bank every two cycles"));
+    wait_delivered(2000);
+    if (arrived.exists(int'(serial(read.header))))
+      $display("allocation wait: read sent after %0d cycles, first write after %0d, %0d completions in the first %0d",
+               left_at[int'(serial(read.header))] - read.sent_at,
+               left_at[int'(serial(writes[0].header))] - writes[0].sent_at, during, READ_WAIT_LIMIT);
+
+    // the remaining entries end with completions without data
+    for (int i = first; i < request_log[3].size(); i++) begin
+      request = request_log[3].items[i];
+      index = int'(tag(request) & 14'h1FF);
+      if (model.entry_valid[3][index] && model.entry_issued_tag[3][index] == tag(request))
+        send(3, completion(requester_id(request), requester_segment(request), tag(request), DEVICE_3, 0, 0, 0));
+    end
+    wait_delivered(3000);
+    partner_defaults();
+  endtask
+
   task automatic test_tracker();
     int issued [4];
     longint start;
@@ -2236,6 +2467,7 @@ module hamden_psw_tb;
     completions_at_age_limit();
     config_write(16'h0010, 32'd24);
     axi_sync();
+    allocation_wait();
 
     drain();
     check_credits();
@@ -2517,7 +2749,7 @@ module hamden_psw_tb;
     settle();
     out_ready[d] = 0;
     ready_fell[d] = cycle;
-    mark_lossy(d);
+    ready_falls(d);
     for (int c = 0; c < 3; c++) begin
       partner_occ_hdr[d][c] = 0;
       partner_occ_data[d][c] = 0;
@@ -2527,7 +2759,58 @@ module hamden_psw_tb;
       @(posedge clk);
     settle();
     out_ready[d] = 1;
-    lossy_until[d] = cycle + 12;
+  endtask
+
+  // a fault at word 8 of a 33-word write to port 1, seen after its header has left: a cycle without a word, or a
+  // 9-word write starting there. The write leaves with its header unchanged, all its words, and zero words from word 8
+  // on, and the write that starts inside it is taken as its payload and sent nowhere
+  task automatic late_fault(int s, bit inner_sop);
+    logic [15:0] requester = s < 4 ? HOST_A : 16'h9000;
+    logic [15:0] counter_addr = s < 4 ? 16'h0400 + 16'(32 * s) : 16'h0480 + 16'(4 * (s - 4));
+    tlp_c packet = memory_write(requester, 1, 1, DEVICE_1_MEMORY, 256);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit [31:0] received;
+    packet.fault_at = 8;
+    if (inner_sop) begin
+      packet.inner = memory_write(requester, 1, 1, DEVICE_1_MEMORY + 64'h400, 64);
+      packet.inner.dest = 1;
+    end
+    credit_loose[s] = 1;
+    if (s < 4)
+      send(s, packet);
+    else
+      send_lane(s - 4, 1, packet);
+    wait_delivered();
+
+    // the sender drops active once, after which its credit counts and the receiver's agree again
+    settle();
+    in_active[s] = 0;
+    repeat (4)
+      @(posedge clk);
+    settle();
+    in_active[s] = 1;
+    repeat (150)
+      @(posedge clk);
+    credit_loose[s] = 0;
+
+    // whether the write that starts inside counts as received, and whether the word left over after a gap counts as
+    // a second framing error, is not specified
+    received = s < 4 ? model.counter[s][COUNT_RECEIVED] : model.lane_tlps[s - 4];
+    axi_raw_read(counter_addr, data, resp);
+    if (resp != 0 || data < received || data > received + 32'(inner_sop))
+      fail($sformatf("%s: %0d TLPs received after a late fault, expected %0d%s", stream_name(s, 0), data, received,
+                     inner_sop ? " or one more" : ""));
+    if (s < 4) begin
+      model.counter[s][COUNT_RECEIVED] = data;
+      axi_raw_read(counter_addr + 16'h18, data, resp);
+      if (resp != 0 || data < model.counter[s][COUNT_FRAMING] || data > model.counter[s][COUNT_FRAMING] + 1)
+        fail($sformatf("%s: %0d framing errors after a late fault, expected %0d or one more", stream_name(s, 0), data,
+                       model.counter[s][COUNT_FRAMING]));
+      model.counter[s][COUNT_FRAMING] = data;
+    end else begin
+      model.lane_tlps[s - 4] = data;
+    end
   endtask
 
   localparam int LARGE_CAPS [8] = '{4095, 512, 256, 1024, 256, 4095, 2048, 512};
@@ -2673,6 +2956,12 @@ module hamden_psw_tb;
     packet.eop_missing = 1;
     send(3, packet);
     wait_delivered();
+
+    // faults at word 8 of a 33-word write, on link0 and on lane 0
+    for (int inner = 0; inner < 2; inner++) begin
+      late_fault(0, inner);
+      late_fault(4, inner);
+    end
     repeat (100)
       @(posedge clk);
     check_credits();
@@ -3003,6 +3292,115 @@ module hamden_psw_tb;
     check_registers();
   endtask
 
+  // the lane of upstream port 0 loses its partner twice: once with a write waiting for credits, which may be discarded
+  // or sent later, and once inside a long write, which is cut. Four writes that arrive while ready is low must leave
+  // once the partner returns credits
+  task automatic lane_partner_reset();
+    tlp_c waiting;
+    tlp_c late [$];
+    int left = 0;
+    setup_segments();
+    axi_sync();
+
+    // the partner's posted region holds one 33-word write
+    partner_cap_data[4][CLASS_P] = 34;
+    partner_reset(4, 4);
+    repeat (40)
+      @(posedge clk);
+
+    // a two-word write waits for credits behind a long write that the partner keeps
+    partner_hold[4][CLASS_P] = 1;
+    send(0, memory_write(HOST_A, 1, 1, REMOTE_MEMORY, 256));
+    waiting = memory_write(HOST_A, 1, 1, REMOTE_MEMORY + 64'h400, 8);
+    send(0, waiting);
+    while (waiting.sent_at < 0 || cycle < waiting.sent_at + 40)
+      @(posedge clk);
+    if (arrived.exists(int'(serial(waiting.header))))
+      fail("lane case not reached: a write left fab0_out without posted data credits");
+    partner_reset(4, 20);
+    repeat (150)
+      @(posedge clk);
+    partner_hold[4][CLASS_P] = 0;
+    drain();
+
+    // ready falls at cycle 0 inside a long write and rises at cycle 90, and four writes arrive from cycle 10
+    send(0, memory_write(HOST_A, 1, 1, REMOTE_MEMORY + 64'h800, 256));
+    while (!(receive_busy[4] && receive_words[4].size() >= 6))
+      @(posedge clk);
+    fork
+      partner_reset(4, 90);
+      begin
+        repeat (10)
+          @(posedge clk);
+        for (int i = 0; i < 4; i++) begin
+          late.push_back(memory_write(HOST_A, 1, 1, REMOTE_MEMORY + 64'h1000 + 64'(64 * i), 4));
+          send(0, late[i]);
+        end
+      end
+    join
+    repeat (150)
+      @(posedge clk);
+    foreach (late[i])
+      if (arrived.exists(int'(serial(late[i].header))))
+        left++;
+    if (left < 4)
+      fail($sformatf("fab0_out: %0d of 4 posted writes that arrived while the partner was in reset sent %s", left,
+                     "within 150 cycles of its return"));
+    drain();
+    partner_cap_data[4][CLASS_P] = 96;
+    partner_reset(4, 4);
+    repeat (100)
+      @(posedge clk);
+  endtask
+
+  // links 0, 2 and 3 stream 33-word writes to port 1, whose partner resets for a few cycles at a time. A TLP granted
+  // before a fall must not leave after it, so every TLP after a rise must fit the credits returned since
+  task automatic short_link_resets();
+    int lows [6] = '{5, 8, 14, 20, 30, 44};
+    int cut = discarded[1].size();
+    traffic_phase = 13;
+    repeat (200)
+      @(posedge clk);
+    for (int i = 0; i < 26; i++) begin
+      repeat (70 + random_range(0, 40))
+        @(posedge clk);
+      partner_reset(1, i < 20 ? 1 + i % 4 : lows[i - 20]);
+    end
+    traffic_phase = 0;
+    drain();
+    if (discarded[1].size() - cut < 10)
+      fail($sformatf("short partner reset case not reached: %0d TLPs on link1_tx cut", discarded[1].size() - cut));
+  endtask
+
+  // port 2 streams 33-word writes to its lane, whose partner resets for 1 to 14 cycles at a time. Nothing of the TLP
+  // cut by a fall may follow it
+  task automatic short_lane_resets();
+    int cut = discarded[6].size();
+    traffic_phase = 14;
+    repeat (200)
+      @(posedge clk);
+    for (int i = 0; i < 20; i++) begin
+      repeat (70 + random_range(0, 40))
+        @(posedge clk);
+      partner_reset(6, i < 14 ? 1 + i : 8);
+    end
+    traffic_phase = 0;
+    drain();
+    if (discarded[6].size() - cut < 10)
+      fail($sformatf("short partner reset case not reached: %0d TLPs on fab2_out cut", discarded[6].size() - cut));
+  endtask
+
+  task automatic test_partner_reset();
+    lane_partner_reset();
+    setup_flat();
+    axi_sync();
+    short_link_resets();
+    short_lane_resets();
+    drain();
+    check_credits();
+    check_registers();
+  endtask
+
   task automatic enter_clk_reset();
     rst_n = 0;
     clk_domain_reset = 1;
@@ -3086,6 +3484,222 @@ module hamden_psw_tb;
     check_registers();
   endtask
 
+  // faults of the axi_rst_n pulses by kind, each with its first case, so that a sweep gives one line per kind
+  int pulse_faults [string];
+  string pulse_first [string];
+  bit pulse_seen [string];
+  bit axi_hung = 0;
+
+  function automatic void pulse_fault(string kind, string detail);
+    if (pulse_seen.exists(kind))
+      return;
+    pulse_seen[kind] = 1;
+    if (!pulse_faults.exists(kind)) begin
+      pulse_faults[kind] = 0;
+      pulse_first[kind] = detail;
+    end
+    pulse_faults[kind]++;
+  endfunction
+
+  function automatic void report_pulse_faults(int cases);
+    foreach (pulse_faults[kind])
+      fail($sformatf("%s in %0d of %0d axi_rst_n pulses; first: %s", kind, pulse_faults[kind], cases,
+                     pulse_first[kind]));
+    pulse_faults.delete();
+    pulse_first.delete();
+  endfunction
+
+  // the slave's readies, its response valids and irq are low from the fall of axi_rst_n
+  function automatic void check_axi_in_reset(string label, int after);
+    string high = "";
+    if (s_axi_awready)
+      high = {high, " awready"};
+    if (s_axi_wready)
+      high = {high, " wready"};
+    if (s_axi_arready)
+      high = {high, " arready"};
+    if (s_axi_bvalid)
+      high = {high, " bvalid"};
+    if (s_axi_rvalid)
+      high = {high, " rvalid"};
+    if (irq)
+      high = {high, " irq"};
+    if (high != "")
+      pulse_fault("slave output high while axi_rst_n is low",
+                  $sformatf("%s high %0d clk edges after the fall, %s", high.substr(1, high.len() - 1), after,
+                            label));
+  endfunction
+
+  // a master reset together with the slave issues a read of ID at the first axi_clk edge after the release. It must
+  // get exactly that answer, and no response of an access from before the reset
+  task automatic read_after_axi_reset(string label);
+    bit taken = 0;
+    bit answered = 0;
+    int waited = 0;
+    s_axi_araddr = 16'h0000;
+    s_axi_arvalid = 1;
+    s_axi_rready = 1;
+    s_axi_bready = 1;
+    while (!answered && waited < 400) begin
+      @(posedge axi_clk);
+      if (s_axi_bvalid)
+        pulse_fault("write response after the release with only a read outstanding", label);
+      if (s_axi_rvalid && !taken)
+        pulse_fault("read response after the release before the new read was taken", label);
+      if (s_axi_rvalid && taken) begin
+        answered = 1;
+        if (s_axi_rdata != 32'h50535701 || s_axi_rresp != 0)
+          pulse_fault("read of ID after the release answered wrongly",
+                      $sformatf("%08h resp %0d, %s", s_axi_rdata, s_axi_rresp, label));
+      end
+      if (s_axi_arvalid && s_axi_arready)
+        taken = 1;
+      settle();
+      if (taken)
+        s_axi_arvalid = 0;
+      waited++;
+    end
+    if (!answered) begin
+      if (taken)
+        pulse_fault("read of ID after the release taken but not answered in 400 axi_clk cycles", label);
+      else
+        pulse_fault("read of ID after the release not taken in 400 axi_clk cycles", label);
+      axi_hung = 1;
+    end
+
+    // nothing else may follow
+    repeat (12) begin
+      @(posedge axi_clk);
+      if (s_axi_bvalid || s_axi_rvalid)
+        pulse_fault("response after the release with no access outstanding", label);
+    end
+    settle();
+    s_axi_arvalid = 0;
+    s_axi_rready = 0;
+    s_axi_bready = 0;
+  endtask
+
+  // axi_rst_n falls now, 0.3 of a cycle after a clk edge, and rises low clk cycles later
+  task automatic axi_reset_pulse(int low, string label);
+    pulse_seen.delete();
+    axi_rst_n = 0;
+    model.axi_reset();
+    #(period_ns * 0.05);
+    check_axi_in_reset(label, 0);
+    for (int t = 1; t <= low; t++) begin
+      @(posedge clk);
+      settle();
+      check_axi_in_reset(label, t);
+    end
+    #(period_ns * 0.2);
+    axi_rst_n = 1;
+  endtask
+
+  localparam int PULSE_KINDS = 6;
+  localparam logic [15:0] PULSE_ADDR [PULSE_KINDS] = '{16'h0120, 16'h0164, 16'h1008, 16'h0400, 16'h0500, 16'h0120};
+  localparam bit PULSE_WRITE [PULSE_KINDS] = '{1, 1, 0, 0, 0, 0};
+
+  // an access is taken, and axi_rst_n falls offset clk cycles after the edge that completes its handshake. A write
+  // puts back the value that the register holds, so the outcome does not depend on whether it reaches the register
+  task automatic axi_pulse_during_access(int kind, int offset, int low);
+    bit write = PULSE_WRITE[kind];
+    logic [15:0] addr = PULSE_ADDR[kind];
+    logic [31:0] data;
+    bit address_done = 0;
+    bit data_done = !write;
+    int waited = 0;
+    string label = $sformatf("%s of 0x%04h, axi_rst_n low %0d clk cycles after its handshake for %0d",
+                             write ? "write" : "read", addr, offset, low);
+    void'(model.read_register(addr, data, 0));
+    @(posedge axi_clk);
+    settle();
+    s_axi_awaddr = addr;
+    s_axi_araddr = addr;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = write;
+    s_axi_wvalid = write;
+    s_axi_arvalid = !write;
+    s_axi_bready = 0;
+    s_axi_rready = 0;
+    while (!(address_done && data_done) && waited < 200) begin
+      @(posedge axi_clk);
+      if (write ? s_axi_awvalid && s_axi_awready : s_axi_arvalid && s_axi_arready)
+        address_done = 1;
+      if (s_axi_wvalid && s_axi_wready)
+        data_done = 1;
+      settle();
+      if (address_done) begin
+        s_axi_awvalid = 0;
+        s_axi_arvalid = 0;
+      end
+      if (data_done)
+        s_axi_wvalid = 0;
+      waited++;
+    end
+    if (!(address_done && data_done)) begin
+      pulse_fault("access not taken in 200 axi_clk cycles", label);
+      axi_hung = 1;
+      return;
+    end
+
+    // the master is reset with the slave and forgets the access
+    repeat (offset)
+      @(posedge clk);
+    #(period_ns * 0.3);
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+    axi_reset_pulse(low, label);
+    read_after_axi_reset(label);
+  endtask
+
+  // with the slave idle and irq high, the master holds a read of ID across the fall, which must not be taken before
+  // the release
+  task automatic axi_pulse_idle(int phase, int low);
+    string label = $sformatf("%s, axi_rst_n low %0d clk cycles from %0d.3 cycles after an axi_clk edge",
+                             "idle slave, irq high, read held across the fall", low, phase);
+    int waited = 0;
+    write_check(16'h000C, 32'hFFFF);
+    axi_sync();
+    while (!irq && waited < 40) begin
+      @(posedge axi_clk);
+      waited++;
+    end
+    if (!irq)
+      pulse_fault("irq case not reached: irq low with every status bit enabled", label);
+    @(posedge axi_clk);
+    settle();
+    s_axi_araddr = 16'h0000;
+    s_axi_arvalid = 1;
+    #(period_ns * (0.2 + phase));
+    axi_reset_pulse(low, label);
+    read_after_axi_reset(label);
+  endtask
+
+  // every access kind, cut by pulses of 3 to 5 clk cycles one to eight axi_clk cycles after its handshake, then by
+  // pulses of one or two clk cycles, which cover at most one axi_clk edge
+  task automatic axi_reset_sweep();
+    int lows [5] = '{3, 4, 5, 1, 2};
+    int cases = 0;
+    for (int phase = 0; phase < 2; phase++)
+      for (int low = 1; low <= 6; low++) begin
+        axi_pulse_idle(phase, low);
+        cases++;
+      end
+    foreach (lows[i])
+      for (int kind = 0; kind < PULSE_KINDS; kind++)
+        for (int offset = 1; offset <= 16 && !axi_hung; offset++) begin
+          axi_pulse_during_access(kind, offset, lows[i]);
+          cases++;
+        end
+    report_pulse_faults(cases);
+
+    // a hung slave answers nothing more, so the later checks would only time out
+    if (axi_hung)
+      finish();
+  endtask
+
   task automatic test_reset_axi();
     logic [31:0] data;
     logic [1:0] resp;
@@ -3126,16 +3740,15 @@ module hamden_psw_tb;
           waited++;
         end
         #(period_ns * 0.5);
+        pulse_seen.delete();
         axi_rst_n = 0;
         model.axi_reset();
+        #(period_ns * 0.05);
+        check_axi_in_reset("with a write response waiting", 0);
         for (int t = 0; t < 11; t++) begin
           @(posedge axi_clk);
-          if (t >= RESET_ENTRY_EDGES && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid
-                                         || s_axi_rvalid))
-            fail("AXI slave not idle while axi_rst_n is asserted");
-          if (t >= RESET_ENTRY_EDGES && irq)
-            fail("irq high while axi_rst_n is asserted");
           settle();
+          check_axi_in_reset("with a write response waiting", 1 + 2 * t);
           if (t == 3) begin
             s_axi_arvalid = 1;
             s_axi_araddr = 16'h0000;
@@ -3163,6 +3776,14 @@ module hamden_psw_tb;
         axi_sync();
       end
     join
+    report_pulse_faults(1);
+    if (finished)
+      return;
+
+    // short pulses of axi_rst_n under traffic
+    traffic_phase = 4;
+    axi_reset_sweep();
+    traffic_phase = 0;
     drain(6000);
     check_credits();
     check_registers();
@@ -3207,6 +3828,7 @@ module hamden_psw_tb;
       "config": test_config();
       "messages": test_messages();
       "remote": test_remote();
+      "partner_reset": test_partner_reset();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     $display("FIGURE cycles %0d", cycle);
