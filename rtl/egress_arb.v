@@ -92,11 +92,13 @@ endgenerate
 
 // egress fifo and tracker entry credits
 reg  [7:0]  stage_source [0:1];
+reg         entry_refund;
 wire        skipped;
+wire        returned;
 
-// A skipped word never enters the FIFO, so its word credit comes back with the skip report.
-assign entry_next = entry_count - {9'd0, take[NONPOSTED]} + {9'd0, entry_pulse};
-assign fifo_next = fifo_count - {3'd0, word_en} + {3'd0, fifo_pulse} + {3'd0, skipped};
+// A skipped or flushed word never enters the FIFO, so its word credit comes back two cycles after its word enable.
+assign entry_next = entry_count - {9'd0, take[NONPOSTED]} + {9'd0, entry_pulse} + {9'd0, entry_refund};
+assign fifo_next = fifo_count - {3'd0, word_en} + {3'd0, fifo_pulse} + {3'd0, returned};
 
 always @(posedge clk) begin
     if (!rst_n) begin
@@ -248,16 +250,58 @@ always @(posedge clk) begin
     end
 end
 
+// words granted before a fall of the link
+// Every word of a TLP granted before a cycle with link_up low is flushed here instead of being selected, so the port
+// never sends it on the new credits. The egress drops the words that passed this point before the fall. A non-posted
+// request whose header is flushed returns its tracker entry credit from here.
+reg        lost;
+reg        current_np;
+reg        current_first;
+reg  [1:0] stage_lost;
+reg  [1:0] stage_np;
+reg  [1:0] stage_first;
+reg        header_seek;
+wire       staged;
+wire       flushed;
+wire       header_read;
+
+assign staged = |stage_source[1];
+assign flushed = stage_lost[1] | ~link_up;
+assign returned = skipped | (staged & flushed);
+assign header_read = staged & ~skipped & (stage_first[1] | header_seek);
+
+always @(posedge clk) begin
+    if (choice_valid)
+        current_np <= (choice_class == NONPOSTED);
+    stage_np[0] <= current_np;
+    stage_np[1] <= stage_np[0];
+end
+
 // crossbar select, three edges after the word enable
 always @(posedge clk) begin
     if (!rst_n) begin
         stage_source[0] <= 8'd0;
         stage_source[1] <= 8'd0;
         select_source <= 8'd0;
+        lost <= 1'b0;
+        current_first <= 1'b0;
+        stage_lost <= 2'd0;
+        stage_first <= 2'd0;
+        header_seek <= 1'b0;
+        entry_refund <= 1'b0;
     end else begin
         stage_source[0] <= source & {8{word_en}};
         stage_source[1] <= stage_source[0];
-        select_source <= stage_source[1];
+        select_source <= stage_source[1] & {8{~flushed}};
+        lost <= ~choice_valid & (lost | ~link_up);
+        current_first <= choice_valid | (current_first & ~word_en);
+        stage_lost[0] <= lost | ~link_up;
+        stage_lost[1] <= stage_lost[0] | ~link_up;
+        stage_first[0] <= current_first & word_en;
+        stage_first[1] <= stage_first[0];
+        if (staged)
+            header_seek <= (stage_first[1] | header_seek) & skipped;
+        entry_refund <= header_read & flushed & stage_np[1];
     end
 end
 

@@ -48,10 +48,12 @@ reg          in_sop;
 reg          in_eop;
 reg  [255:0] in_data;
 reg  [2:0]   in_return_port;
-reg          discarding;
+reg  [2:0]   link_down;
+reg  [3:0]   flush_count;
 reg  [9:0]   entry_pending;
 
 wire [260:0] fifo_head;
+wire [3:0]   fifo_count;
 wire         fifo_empty;
 wire         candidate_valid;
 wire         candidate_sop;
@@ -97,7 +99,7 @@ sync_fifo #(.WIDTH(261), .DEPTH(12)) egress_fifo (
     .pop         (~fifo_empty & leave),
     .head        (fifo_head),
     .second      (),
-    .count       (),
+    .count       (fifo_count),
     .empty       (fifo_empty),
     .full        ()
 );
@@ -124,8 +126,26 @@ assign crossing = candidate_sop & (tlp_class != 2'd2) & (candidate[71:64] != por
 assign remap = crossing & (tlp_class == 2'd1);
 assign to_type0 = candidate_sop & type1 & (candidate[95:88] == secondary_bus);
 
-// Words of a TLP whose head was discarded are dropped up to the next header.
-assign drop_word = candidate_valid & (~sw_link_active | (discarding & ~candidate_sop));
+// words granted before a fall of ready
+// From the cycle after sw_link_active is low, the switch flushes the words of every TLP granted before instead of
+// passing them to the crossbar. Words that it passed earlier arrive here up to three cycles later, so they are dropped
+// in that window together with every word still waiting in the FIFO at its end.
+wire flush_window = ~sw_link_active | (|link_down);
+
+assign drop_word = candidate_valid & (flush_window | (flush_count != 4'd0));
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        link_down <= 3'd0;
+        flush_count <= 4'd0;
+    end else begin
+        link_down <= {link_down[1:0], ~sw_link_active};
+        if (flush_window)
+            flush_count <= fifo_empty ? 4'd0 : fifo_count - 4'd1 + {3'd0, in_valid};
+        else if (flush_count != 4'd0)
+            flush_count <= flush_count - 4'd1;
+    end
+end
 
 // crossing non-posted requests wait here for a tracker entry
 assign alloc_request = candidate_valid & ~drop_word & remap;
@@ -157,7 +177,6 @@ always @(posedge clk) begin
         sw_fifo_credit <= 1'b0;
         sw_hdr_credit <= 3'd0;
         sw_data_credit <= 3'd0;
-        discarding <= 1'b0;
     end else begin
         link_tx_valid <= send;
         link_tx_active <= 1'b1;
@@ -165,10 +184,6 @@ always @(posedge clk) begin
         sw_fifo_credit <= leave;
         sw_hdr_credit <= link_tx_hdr_credit;
         sw_data_credit <= link_tx_data_credit;
-        if (!sw_link_active)
-            discarding <= 1'b1;
-        else if (leave && candidate_sop)
-            discarding <= 1'b0;
     end
 end
 

@@ -99,10 +99,18 @@ reg  [38:0] active_restore;
 
 // fabric credits
 reg         fabric_ready;
+reg         fabric_ready_before;
 reg  [2:0]  fabric_hdr_return;
 reg  [2:0]  fabric_data_return;
 reg  [23:0] fabric_hdr_credits;
 reg  [35:0] fabric_data_credits;
+
+// entries queued before a fall of fabric ready
+reg  [3*COUNT_WIDTH-1:0] fabric_stale;
+wire [3*COUNT_WIDTH-1:0] stale_kept;
+wire [3*COUNT_WIDTH-1:0] stale_less;
+wire [2:0]               stale_head;
+wire                     fabric_fall;
 
 // hold towards the switch
 reg  [1:0]  hold_count;
@@ -162,6 +170,8 @@ generate
         wire                   head_fabric = first[14] ? ((first[18:15] & ~copies_done) == 4'd0) & ~copy_requested & ~(active_copy & (active_remaining != 6'd0))
                                                        : (first[9] | first[8]);
         wire                   credits_ok = (fabric_hdr_credits[8*c+7:8*c] != 8'd0) & (fabric_data_credits[12*c+11:12*c] >= {6'd0, first[5:0]});
+        wire [COUNT_WIDTH-1:0] stale = fabric_stale[COUNT_WIDTH*c +: COUNT_WIDTH];
+        wire [COUNT_WIDTH-1:0] queued = entries + {{(COUNT_WIDTH-1){1'b0}}, push[c]};
         wire                   queue_request = candidate_exists & ~candidate[9] & ~candidate[14] & ~candidate[8] & ~candidate_blocked;
         wire                   bypass_request = entry_valid & (entry_class == c) & ~entry_drop & ~entry_broadcast & ~entry_dest[2]
                                               & (entries == {{(COUNT_WIDTH-2){1'b0}}, slots})
@@ -172,7 +182,10 @@ generate
         assign requested_kept[2*c+1:2*c] = slots + {1'b0, request[c] & slot_open[c]};
         assign requested_popped[2*c+1:2*c] = slots + {1'b0, request[c]} - 2'd1;
         assign local_ready[c] = (slots == 2'd0) & (entries != 0) & head_fabric & ~head_blocked
-                              & (first[9] | ~fabric_ready | credits_ok);
+                              & (first[9] | stale_head[c] | (fabric_ready & credits_ok));
+        assign stale_head[c] = (stale != 0);
+        assign stale_kept[COUNT_WIDTH*c +: COUNT_WIDTH] = fabric_fall ? queued : stale;
+        assign stale_less[COUNT_WIDTH*c +: COUNT_WIDTH] = fabric_fall ? queued - 1'b1 : stale - {{(COUNT_WIDTH-1){1'b0}}, stale_head[c]};
         assign head_words[6*c+5:6*c] = first[5:0];
         assign head_less[6*c+5:6*c] = first[5:0] - 6'd1;
         assign head_single[c] = (first[5:0] == 6'd1);
@@ -205,7 +218,7 @@ wire       owner = sw_hold & (hold_count == 2'd2) & ~active_busy;
 wire       start = owner & any_local;
 wire [1:0] start_class = local_ready[0] ? 2'd0 : (local_ready[1] ? 2'd1 : 2'd2);
 wire [64:0] start_entry = head[65*start_class +: 65];
-wire       start_discard = start_entry[9] | ~fabric_ready;
+wire       start_discard = start_entry[9] | stale_head[start_class];
 
 // grant from the switch
 // The grant and the word enable arrive late. Every value that they steer is prepared per class before them, so they
@@ -362,6 +375,9 @@ always @(posedge clk) begin
             active_fabric <= ~start_discard;
             active_discard <= start_discard;
             active_copy <= 1'b0;
+        end else if (active_fabric && !fabric_ready) begin
+            active_fabric <= 1'b0;
+            active_discard <= 1'b1;
         end
     end
 end
@@ -400,6 +416,7 @@ always @(posedge clk) begin : fabric_credit_count
     integer d;
     if (!rst_n) begin
         fabric_ready <= 1'b0;
+        fabric_ready_before <= 1'b0;
         fab_out_active <= 1'b0;
         fabric_hdr_return <= 3'd0;
         fabric_data_return <= 3'd0;
@@ -407,6 +424,7 @@ always @(posedge clk) begin : fabric_credit_count
         fabric_data_credits <= 36'd0;
     end else begin
         fabric_ready <= fab_out_ready;
+        fabric_ready_before <= fabric_ready;
         fab_out_active <= 1'b1;
         fabric_hdr_return <= fab_out_hdr_credit;
         fabric_data_return <= fab_out_data_credit;
@@ -418,6 +436,23 @@ always @(posedge clk) begin : fabric_credit_count
                 fabric_hdr_credits[8*d +: 8] <= fabric_hdr_credits[8*d +: 8] + {7'd0, fabric_hdr_return[d]} - {7'd0, fabric_take[d]};
                 fabric_data_credits[12*d +: 12] <= fabric_data_credits[12*d +: 12] + {11'd0, fabric_data_return[d]} - (fabric_take[d] ? {6'd0, start_entry[5:0]} : 12'd0);
             end
+        end
+    end
+end
+
+// TLPs for the fabric queued before ready fell
+// A fabric TLP that is in a queue at the fall, or pushed in that cycle, is discarded when it reaches the head, even once
+// ready is back. The count runs up to the last such entry, and local TLPs among them leave as usual. Fabric TLPs pushed
+// later wait at the head for the credits that the fabric returns after ready rises.
+assign fabric_fall = fabric_ready_before & ~fabric_ready;
+
+always @(posedge clk) begin : fabric_stale_count
+    integer d;
+    if (!rst_n) begin
+        fabric_stale <= {(3*COUNT_WIDTH){1'b0}};
+    end else begin
+        for (d = 0; d < 3; d = d + 1) begin
+            fabric_stale[COUNT_WIDTH*d +: COUNT_WIDTH] <= pop[d] ? stale_less[COUNT_WIDTH*d +: COUNT_WIDTH] : stale_kept[COUNT_WIDTH*d +: COUNT_WIDTH];
         end
     end
 end

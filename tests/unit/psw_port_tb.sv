@@ -595,9 +595,13 @@ logic [13:0]  remap_tag;
 bit           remap_seen = 1'b0;
 int           link_received = 0;
 int           link_words = 0;
+logic [2:0]   switch_link = 3'd0;
+int           switch_flushed = 0;
 
 always @(posedge clk) begin
     if (!rst_n) begin
+        switch_link <= 3'd0;
+        switch_flushed = 0;
         xb_valid <= 1'b0;
         xb_sop <= 1'b0;
         xb_eop <= 1'b0;
@@ -610,6 +614,17 @@ always @(posedge clk) begin
         link_expect.delete();
         link_expect_remap.delete();
     end else begin
+        // The switch flushes the words of TLPs granted before a fall of sw_link_active that are not on its crossbar
+        // output two edges after the fall, and returns their FIFO word credits itself.
+        switch_link <= {switch_link[1:0], sw_link_active};
+        if (switch_link[2] && !switch_link[1]) begin
+            switch_flushed += egress_word.size();
+            egress_word.delete();
+            egress_src.delete();
+            egress_sop.delete();
+            egress_eop.delete();
+        end
+
         xb_valid <= 1'b0;
         if (egress_word.size() != 0) begin
             xb_valid <= 1'b1;
@@ -835,7 +850,7 @@ task automatic mark_events();
     for (int e = 0; e < 7; e++)
         base_events[e] = event_count[e];
     base_entry = entry_credits;
-    base_fifo = fifo_credits;
+    base_fifo = fifo_credits + switch_flushed;
     base_local = local_received;
     base_fabric = fabric_received;
     base_link = link_received;
@@ -1209,6 +1224,7 @@ initial begin
         void'(link_expect.pop_front());
         void'(link_expect_remap.pop_front());
     end
+    repeat (3) @(posedge clk);
     send_crossing_read(14'h0082, 1'b0);
     header = make_header(8'h60, 16, 16'h0100, 14'h83, 8'd1, 8'd1, 16'h0, 64'h2000_0000, 1'b0);
     send_egress(header, 3, 5, header, 1'b0, 1'b0);
@@ -1216,7 +1232,7 @@ initial begin
     if (sw_link_active)
         fail("sw_link_active high while link_tx_ready is low");
     check_count("words on link_tx", link_words - base_words, cut_index);
-    check_count("fifo credits", fifo_credits - base_fifo, 37);
+    check_count("fifo credits", fifo_credits + switch_flushed - base_fifo, 37);
     check_count("entry credits", entry_credits - base_entry, 1);
     link_tx_ready <= 1'b1;
     wait_quiet(5);
@@ -1238,12 +1254,13 @@ initial begin
         void'(link_expect.pop_front());
         void'(link_expect_remap.pop_front());
     end
+    repeat (3) @(posedge clk);
     send_crossing_read(14'h0084, 1'b1);
     wait_quiet(60);
     check_count("tlps on link_tx", link_received - base_link, 1);
     check_count("words on link_tx", link_words - base_words, cut_index + 1);
     check_count("entry credits", entry_credits - base_entry, 0);
-    check_count("fifo credits", fifo_credits - base_fifo, 34);
+    check_count("fifo credits", fifo_credits + switch_flushed - base_fifo, 34);
 
     // ageing with a short epoch: the entry frees itself, returns its credit, and the late completion is unexpected
     phase = "ageing";
