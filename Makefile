@@ -82,8 +82,15 @@ expect_failure = if $(2) > $(3) 2>&1; then echo "$(1): the check passed a bad in
 	  echo "$(1): the check could not run, see $(3)"; exit 1; fi; \
 	echo "$(1): failed as it must"
 
-# the project's own checks on every level's final views
-checks: scan-shift four-state flat-sta targets top-ir checks-cases
+# the project's own checks on every level's final views, of the base and then of the ECO revision
+# VARIANT=eco makes the scripts read the ECO revision of every level (scripts/common.tcl).
+VARIANT ?= base
+export VARIANT
+checks:
+	status=0; \
+	$(MAKE) --no-print-directory -k scan-shift four-state flat-sta targets top-ir checks-cases || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift four-state flat-sta targets top-ir VARIANT=eco CHECKS=$(BUILD)/checks_eco || status=1; \
+	exit $$status
 
 scan-shift:
 	for level in $(LEVELS); do \
@@ -119,7 +126,7 @@ targets:
 	    openroad -no_init -no_splash -threads 4 -exit scripts/targets.tcl || status=1; \
 	done; \
 	for level in psw_port psw_switch; do \
-	  LEVEL=$$level ODB=$(BUILD)/flow/$$level/results/asap7/$$level/base/6_final.odb CONFIG=flow/$$level/config.mk \
+	  LEVEL=$$level ODB=$(BUILD)/flow/$$level/results/asap7/$$level/$(VARIANT)/6_final.odb CONFIG=flow/$$level/config.mk \
 	    PENDING=signoff/pending openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
 	done; \
 	exit $$status

@@ -7,6 +7,12 @@ create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name axi_clk -period 10000 [get_ports axi_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 5 [all_clocks]
+# The station accepts 20 ps of skew between the clk and axi_clk pins (integration notes, Clocks), which
+# paths between the two clocks take on top of their own uncertainty.
+set_clock_uncertainty -setup 50 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 50 -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 25 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold 25 -from [get_clocks axi_clk] -to [get_clocks clk]
 
 # shift mode
 # scan_en is held high in this mode, so every flop shifts and every clock gate is open.

@@ -26,9 +26,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
-# A top repeater sits within 60 um of every output but the links, about 10 fF of M5 wire and pin.
+# A top repeater sits within 60 um of every output but the links and lanes, about 10 fF of M5 wire and pin.
 set_load 10 [all_outputs]
 set_load 5 [get_ports -filter "direction == output" link_*]
+# The outbound lane runs about 170 um of M7 to the fabric pipeline with no repeater, since the top
+# keeps buffers off the switch: 25 fF at the platform's M7 estimate with the flop's pin, and 30 here.
+set_load 30 [get_ports -filter "direction == output" fab_out_*]
 
 source /opt/signoff/sdc.tcl
 proc ports_except {ports excluded} {
@@ -52,12 +55,30 @@ set_output_delay {*}$outside -min 0 $link_outputs
 
 # registered crossings
 # Every other pin is a registered crossing, so a pin added to the RTL gets that budget until it is named above.
-set crossing_inputs [ports_except [all_inputs -no_clocks] [concat $link_inputs [get_ports scan_en]]]
-set crossing_outputs [ports_except [all_outputs] $link_outputs]
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set crossing_inputs [ports_except [all_inputs -no_clocks] [concat $link_inputs $scan_inputs [get_ports scan_en]]]
+set crossing_outputs [ports_except [all_outputs] [concat $link_outputs $scan_outputs]]
 set_input_delay {*}$outside -max 600 $crossing_inputs
 set_input_delay {*}$outside -min 0 $crossing_inputs
 set_output_delay {*}$outside -max 700 $crossing_outputs
 set_output_delay {*}$outside -min 0 $crossing_outputs
+
+# scan ports
+# The top wires them to its own scan ports, which the tester drives and samples only while the clock
+# runs at the 10 ns shift period. They keep the top's shift budget of half that period, with their
+# setup checks at the tenth edge after launch, in this mode as in shift mode.
+set_input_delay {*}$outside -max 5000 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 5000 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+# The chains are stitched after synthesis, so before that the scan ports reach no register.
+if {[llength [get_cells -hierarchical -filter "ref_name =~ SDF*"]] > 0} {
+  set_multicycle_path -setup -end 10 -from $scan_inputs
+  set_multicycle_path -hold -end 9 -from $scan_inputs
+  set_multicycle_path -setup -end 10 -to $scan_outputs
+  set_multicycle_path -hold -end 9 -to $scan_outputs
+}
 
 # scan enable in the flow
 # The enable changes only while the clock runs at the 10 ns shift period, so the flow checks its

@@ -21,6 +21,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 10 [all_outputs]
+set_load 5 [get_ports -filter "direction == output" link_*]
+# The outbound lane runs about 170 um of M7 to the fabric pipeline with no repeater, since the top
+# keeps buffers off the switch: 25 fF at the platform's M7 estimate with the flop's pin, and 30 here.
+set_load 30 [get_ports -filter "direction == output" fab_out_*]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -49,12 +49,30 @@ set_output_delay {*}$outside -min 0 $enable_outputs
 
 # registered crossings
 # Every other pin is a registered crossing, so a pin added to the RTL gets that budget until it is named above.
-set crossing_inputs [ports_except [all_inputs -no_clocks] [get_ports scan_en]]
-set crossing_outputs [ports_except [all_outputs] $enable_outputs]
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set crossing_inputs [ports_except [all_inputs -no_clocks] [concat $scan_inputs [get_ports scan_en]]]
+set crossing_outputs [ports_except [all_outputs] [concat $enable_outputs $scan_outputs]]
 set_input_delay {*}$outside -max 600 $crossing_inputs
 set_input_delay {*}$outside -min 20 $crossing_inputs
 set_output_delay {*}$outside -max 700 $crossing_outputs
 set_output_delay {*}$outside -min 0 $crossing_outputs
+
+# scan ports
+# The top wires them to its own scan ports, which the tester drives and samples only while the clock
+# runs at the 10 ns shift period. They keep the top's shift budget of half that period, with their
+# setup checks at the tenth edge after launch, in this mode as in shift mode.
+set_input_delay {*}$outside -max 5000 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 5000 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+# The chains are stitched after synthesis, so before that the scan ports reach no register.
+if {[llength [get_cells -hierarchical -filter "ref_name =~ SDF*"]] > 0} {
+  set_multicycle_path -setup -end 10 -from $scan_inputs
+  set_multicycle_path -hold -end 9 -from $scan_inputs
+  set_multicycle_path -setup -end 10 -to $scan_outputs
+  set_multicycle_path -hold -end 9 -to $scan_outputs
+}
 
 # scan enable in the flow
 # The enable changes only while the clock runs at the 10 ns shift period, so the flow checks its

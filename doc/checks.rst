@@ -1,7 +1,7 @@
 Hamden-PSW checks beyond sign-off
 =================================
 
-The sign-off command judges every level of the station, but it does not trace the scan chains, run a four-state simulation, time the hierarchy flat or count some of the targets of the Hamden-PSW requirements, and its IR-drop check cannot share the top's drop out from the partitions' own. Five scripts in scripts/ measure these on the views that the flow leaves in each level's results folder (``build/flow/LEVEL/results/asap7/LEVEL/base``). They read what they need from there, or from the paths given in the environment, and they change nothing.
+The sign-off command judges every level of the station, but it does not trace the scan chains, run a four-state simulation, time the hierarchy flat or count some of the targets of the Hamden-PSW requirements, and its IR-drop check cannot share the top's drop out from the partitions' own. Five scripts in scripts/ measure these on the views that the flow leaves in each level's results folder (``build/flow/LEVEL/results/asap7/LEVEL/base``). They read what they need from there, or from the paths given in the environment, and they change nothing. With ``VARIANT=eco`` they read the ECO revision of every level from ``build/flow/LEVEL/results/asap7/LEVEL/eco`` instead, with the ECO constraints, the partitions' ECO views and the ECO revisions' sign-off folders (``build/signoff/LEVEL_eco``), and their keys start with the group followed by ``_eco`` (``flat_sta_eco``, ``targets_eco``). ``make checks`` runs them on the base and then on the ECO revision (results in ``build/checks`` and ``build/checks_eco``). The scan shift of the ECO revision takes the base's chain lists, since the ECO keeps the chains.
 
 .. list-table:: Scripts
    :header-rows: 1
@@ -202,6 +202,9 @@ Environment
    * - ``BUILD``
      - all
      - build folder (default ``build``)
+   * - ``VARIANT``
+     - all
+     - ``base`` (default) or ``eco``
    * - ``RESULTS``, ``PENDING``
      - all
      - results file, and the pending list (signoff/pending)

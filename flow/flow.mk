@@ -19,10 +19,10 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # route may run beside it on a 48 GB machine.
 FLOW_THREADS = $(if $(filter psw_switch,$(LEVEL)),8,4)
 
-# The top's detailed route spends three hours on four threads, with 13 to 17 GB, so it takes twelve.
-# The switch's took 1 h 55 min on eight threads with 31.6 GB, and takes twelve too, alone on the
-# machine.
-ROUTE_THREADS = $(if $(filter hamden_psw psw_switch,$(LEVEL)),12,$(FLOW_THREADS))
+# The top's detailed route spends three hours on four threads, with 13 to 17 GB, so every level's
+# detailed route takes twelve. The switch's took 1 h 55 min on eight threads with 31.6 GB, so it
+# routes alone on the machine.
+ROUTE_THREADS = 12
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(LEVEL)/config.mk \
@@ -49,15 +49,15 @@ FLOW_CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/common/, backend.mk cts_pre.t
 # redoes the ECO. It repairs against the ECO revision's constraints of both modes, which read the
 # base constraints and tighten them.
 SIGNOFF_SPEF ?= $(abspath $(BUILD))/signoff/$(LEVEL)/parasitics
-# The port's shift mode loads its link outputs with 10 fF against 5 fF in functional mode, and its
-# repair is held to the larger load (eco.tcl). ECO_PRE_REPAIR_TCL is a level's own step before repair,
-# ECO_SHIFT_PASS=0 leaves out the shift-mode pass, ECO_HOLD_CELLS frees delay cells for hold
-# repair and ECO_HOLD_MARGIN replaces the flow's hold margin (the top, eco.tcl).
-ECO_SHIFT_LOADS = $(if $(filter psw_port,$(LEVEL)),link_* 10)
+# ECO_PRE_REPAIR_TCL is a level's own step before repair, ECO_SHIFT_PASS=0 leaves out the shift-mode
+# pass, ECO_HOLD_CELLS frees delay cells for hold repair and ECO_HOLD_MARGIN replaces the flow's hold
+# margin (the top, eco.tcl).
 ECO_PRE_REPAIR_TCL ?=
 ECO_SHIFT_PASS ?= 1
 ECO_HOLD_CELLS ?=
 ECO_HOLD_MARGIN ?=
+# ECO_FLOW_ARGS are a level's own settings for every ECO stage (the top's partition views, top.mk).
+ECO_FLOW_ARGS ?=
 ECO_SDC = $(PROJECT_ROOT)/constraints/$(LEVEL)_eco.sdc
 ECO_SHIFT_SDC = $(PROJECT_ROOT)/constraints/$(LEVEL)_shift_eco.sdc
 FLOW_ECO_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/common/, backend.mk eco.tcl eco_route.tcl hold_fix.tcl) $(ECO_PRE_REPAIR_TCL) \
@@ -156,9 +156,9 @@ ROUTE_LOCK ?=
 $(FLOW_STAMPS)/eco_repair.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.sha
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/$(LEVEL)/eco
 	rm -f $(FLOW_STAMPS)/eco_route.done $(FLOW_STAMPS)/eco.done
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair \
+	$(ORFS) $(ECO_FLOW_ARGS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair \
 	  ECO_BASE=$(FLOW_RESULTS) ECO_SPEF=$(abspath $(SIGNOFF_SPEF)) ECO_SDC=$(ECO_SDC) ECO_SHIFT_SDC=$(ECO_SHIFT_SDC) \
-	  ECO_SHIFT_LOADS='$(ECO_SHIFT_LOADS)' ECO_PRE_REPAIR_TCL=$(ECO_PRE_REPAIR_TCL) ECO_SHIFT_PASS=$(ECO_SHIFT_PASS) \
+	  ECO_PRE_REPAIR_TCL=$(ECO_PRE_REPAIR_TCL) ECO_SHIFT_PASS=$(ECO_SHIFT_PASS) \
 	  ECO_HOLD_CELLS='$(ECO_HOLD_CELLS)' $(if $(ECO_HOLD_MARGIN),HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN))
 	@test -s $(ECO_RESULTS)/6_eco_repair.odb && test -s $(ECO_RESULTS)/6_1_fill.sdc
 	touch $@
@@ -166,7 +166,7 @@ $(FLOW_STAMPS)/eco_repair.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.sha
 $(FLOW_STAMPS)/eco_route.done: $(FLOW_STAMPS)/eco_repair.done
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
 	for attempt in 1 2 3; do \
-	  $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(ORFS) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=eco run \
+	  $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(ORFS) $(ECO_FLOW_ARGS) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=eco run \
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt && break; \
 	  test $$attempt -lt 3 && grep -q "listed in .*6_eco_access.txt" $(ECO_LOGS)/6_eco_route_$$attempt.log || exit 1; \
 	done
@@ -175,7 +175,7 @@ $(FLOW_STAMPS)/eco_route.done: $(FLOW_STAMPS)/eco_repair.done
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco_route.done
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) $(ECO_FLOW_ARGS) FLOW_VARIANT=eco do-6_report do-gds
 	@test -s $(ECO_RESULTS)/6_final.odb && test -s $(ECO_RESULTS)/6_final.gds
 	touch $@
 
@@ -187,7 +187,7 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco_route.done
 define flow_views
 mkdir -p $(FLOW_WORK)/results/asap7/$(LEVEL)/$(1)/views
 for corner in slow fast typ; do \
-  $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+  $(ORFS) $(2) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
     CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' || exit 1; \
 done
 endef
@@ -197,7 +197,7 @@ $(FLOW_STAMPS)/views.done: $(FLOW_STAMPS)/final.done
 	touch $@
 
 $(FLOW_STAMPS)/eco_views.done: $(FLOW_STAMPS)/eco.done
-	$(call flow_views,eco)
+	$(call flow_views,eco,$(ECO_FLOW_ARGS))
 	touch $@
 
 flow_clean:

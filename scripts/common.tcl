@@ -73,8 +73,21 @@ proc need_file {title key path} {
     }
 }
 
+# VARIANT=eco reads every level's ECO revision, whose results lie beside the base's
+proc variant {} {
+    if {[info exists ::env(VARIANT)] && $::env(VARIANT) ne ""} {
+        return $::env(VARIANT)
+    }
+    return base
+}
+
 proc results_folder {build level} {
-    return $build/flow/$level/results/asap7/$level/base
+    return $build/flow/$level/results/asap7/$level/[variant]
+}
+
+# keys and sign-off folders of the ECO revision carry the suffix _eco
+proc variant_suffix {} {
+    return [expr {[variant] eq "eco" ? "_eco" : ""}]
 }
 
 proc read_text {path} {

@@ -4,8 +4,8 @@ source $root/scripts/common.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "$root/build"}]
-set title "FLAT STA $mode $corner"
-set prefix flat_sta/$mode/$corner
+set title "FLAT STA[string toupper [variant_suffix]] $mode $corner"
+set prefix flat_sta[variant_suffix]/$mode/$corner
 
 proc view {level suffix} {
     global build
@@ -16,8 +16,8 @@ proc view {level suffix} {
     return [results_folder $build $level]/6_final.[expr {$suffix eq "netlist" ? "v" : "spef"}]
 }
 
-set sdc [dict get {func hamden_psw.sdc shift hamden_psw_shift.sdc} $mode]
-set sdc $root/constraints/$sdc
+set sdc [dict get {func hamden_psw shift hamden_psw_shift} $mode]
+set sdc $root/constraints/$sdc[variant_suffix].sdc
 need_file $title $prefix/input $sdc
 foreach level {hamden_psw psw_port psw_switch} {
     need_file $title $prefix/input [view $level netlist]
@@ -77,7 +77,7 @@ if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
 }
 
 # parasitics
-set report_file [file join [expr {[info exists ::env(WORK)] ? $::env(WORK) : "$build/checks/hamden_psw"}] flat_sta_${mode}_${corner}_parasitics.txt]
+set report_file [file join [expr {[info exists ::env(WORK)] ? $::env(WORK) : "$build/checks/hamden_psw"}] flat_sta[variant_suffix]_${mode}_${corner}_parasitics.txt]
 file mkdir [file dirname $report_file]
 report_parasitic_annotation -report_unannotated > $report_file
 set report [split [string trim [read_text $report_file]] "\n"]

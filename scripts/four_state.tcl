@@ -6,8 +6,8 @@ set level $::env(LEVEL)
 set source [expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : "netlist"}]
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "$root/build"}]
 set work [expr {[info exists ::env(WORK)] ? $::env(WORK) : "$build/checks/$level/four_state_$source"}]
-set title "FOUR STATE $level $source"
-set prefix four_state/$level/$source
+set title "FOUR STATE[string toupper [variant_suffix]] $level $source"
+set prefix four_state[variant_suffix]/$level/$source
 file mkdir $work
 if {$source ni {netlist rtl}} {
     stop $title $prefix/input "SOURCE must be netlist or rtl"

@@ -5,8 +5,8 @@ source $root/scripts/gatesim.tcl
 set level $::env(LEVEL)
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "$root/build"}]
 set work [expr {[info exists ::env(WORK)] ? $::env(WORK) : "$build/checks/$level/scan_shift"}]
-set title "SCAN SHIFT $level"
-set prefix scan/$level
+set title "SCAN SHIFT[string toupper [variant_suffix]] $level"
+set prefix scan[variant_suffix]/$level
 file mkdir $work
 
 # top chain number of chain 0 of each partition copy
@@ -29,7 +29,8 @@ proc chain_list {variable level} {
     if {[info exists ::env($variable)]} {
         return $::env($variable)
     }
-    return [results_folder $build $level]/scan_chains.txt
+    # the ECO keeps the base's chains
+    return $build/flow/$level/results/asap7/$level/base/scan_chains.txt
 }
 
 set lists [list $level [chain_list CHAINS $level]]

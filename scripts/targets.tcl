@@ -4,12 +4,12 @@ source $root/scripts/common.tcl
 set level $::env(LEVEL)
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "$root/build"}]
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "[results_folder $build $level]/6_final.odb"}]
-set title "TARGETS $level"
-set prefix targets/$level
+set title "TARGETS[string toupper [variant_suffix]] $level"
+set prefix targets[variant_suffix]/$level
 
 # libraries for the top's timing, read ahead of the database
 if {$level eq "hamden_psw"} {
-    set abstracts [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : "$build/flow/hamden_psw/abstract"}]
+    set abstracts [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : "$build/flow/hamden_psw/abstract[variant_suffix]"}]
     if {[catch {kit_libraries slow} libraries]} {
         stop $title $prefix/input $libraries
     }
@@ -110,7 +110,7 @@ if {$channels == 0} {
 # clock insertion at the top
 # The axi_clk tree is built to the insertion delay of the clk tree and gets the 30 ps that the port
 # registers of one clock may lie from their mean.
-set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$root/constraints/hamden_psw.sdc"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$root/constraints/hamden_psw[variant_suffix].sdc"}]
 need_file $title $prefix/input $sdc
 set ::clock_tree_built 1
 if {[catch {read_sdc $sdc} message]} {
@@ -120,7 +120,7 @@ set_propagated_clock [all_clocks]
 # A routed top is timed on the slow corner's extracted parasitics when its sign-off has written
 # them, since the platform's placement estimate gives clock wires 51 ohm/um and so makes the long clk
 # trunks later than they are against the short axi_clk tree.
-set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build/signoff/$level/parasitics/SS.spef"}]
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build/signoff/$level[variant_suffix]/parasitics/SS.spef"}]
 if {[file exists $spef]} {
     if {[catch {read_spef $spef} message]} {
         stop $title $prefix/input "SPEF: $message"

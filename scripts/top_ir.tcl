@@ -3,10 +3,10 @@ source $root/scripts/common.tcl
 
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "$root/build"}]
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "[results_folder $build hamden_psw]/6_final.odb"}]
-set power_file [expr {[info exists ::env(POWER)] ? $::env(POWER) : "$build/signoff/hamden_psw/power/instances.tsv"}]
-set work [expr {[info exists ::env(WORK)] ? $::env(WORK) : "$build/checks/hamden_psw/top_ir"}]
-set title "TOP IR"
-set prefix top_ir
+set power_file [expr {[info exists ::env(POWER)] ? $::env(POWER) : "$build/signoff/hamden_psw[variant_suffix]/power/instances.tsv"}]
+set work [expr {[info exists ::env(WORK)] ? $::env(WORK) : "$build/checks/hamden_psw/top_ir[variant_suffix]"}]
+set title "TOP IR[string toupper [variant_suffix]]"
+set prefix top_ir[variant_suffix]
 set supply 0.63
 set limit_pct 1.0
 
@@ -18,7 +18,7 @@ foreach file [list $odb $power_file $root/signoff/hamden_psw.sources.toml] {
 }
 set partition_mw {}
 foreach level {psw_port psw_switch} {
-    set report $build/signoff/$level/report.json
+    set report $build/signoff/$level[variant_suffix]/report.json
     need_file $title $prefix/input $report
     if {![regexp {"power_mw": ([0-9.eE+-]+)} [read_text $report] -> milliwatts]} {
         stop $title $prefix/input "no power_mw figure in $report"

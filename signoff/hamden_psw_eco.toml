@@ -70,15 +70,15 @@ model = ["tests/models/fakeram7_64x256.v"]
 
 [[macro]]
 name = "psw_port"
-lef = "$build/flow/psw_port/results/asap7/psw_port/base/views/psw_port.lef"
-lib = { SS = "$build/flow/psw_port/results/asap7/psw_port/base/views/psw_port_slow.lib", TT = "$build/flow/psw_port/results/asap7/psw_port/base/views/psw_port_typ.lib", FF = "$build/flow/psw_port/results/asap7/psw_port/base/views/psw_port_fast.lib" }
-gds = "$build/flow/psw_port/results/asap7/psw_port/base/6_final.gds"
+lef = "$build/flow/psw_port/results/asap7/psw_port/eco/views/psw_port.lef"
+lib = { SS = "$build/flow/psw_port/results/asap7/psw_port/eco/views/psw_port_slow.lib", TT = "$build/flow/psw_port/results/asap7/psw_port/eco/views/psw_port_typ.lib", FF = "$build/flow/psw_port/results/asap7/psw_port/eco/views/psw_port_fast.lib" }
+gds = "$build/flow/psw_port/results/asap7/psw_port/eco/6_final.gds"
 
 [[macro]]
 name = "psw_switch"
-lef = "$build/flow/psw_switch/results/asap7/psw_switch/base/views/psw_switch.lef"
-lib = { SS = "$build/flow/psw_switch/results/asap7/psw_switch/base/views/psw_switch_slow.lib", TT = "$build/flow/psw_switch/results/asap7/psw_switch/base/views/psw_switch_typ.lib", FF = "$build/flow/psw_switch/results/asap7/psw_switch/base/views/psw_switch_fast.lib" }
-gds = "$build/flow/psw_switch/results/asap7/psw_switch/base/6_final.gds"
+lef = "$build/flow/psw_switch/results/asap7/psw_switch/eco/views/psw_switch.lef"
+lib = { SS = "$build/flow/psw_switch/results/asap7/psw_switch/eco/views/psw_switch_slow.lib", TT = "$build/flow/psw_switch/results/asap7/psw_switch/eco/views/psw_switch_typ.lib", FF = "$build/flow/psw_switch/results/asap7/psw_switch/eco/views/psw_switch_fast.lib" }
+gds = "$build/flow/psw_switch/results/asap7/psw_switch/eco/6_final.gds"
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

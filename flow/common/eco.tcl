@@ -143,17 +143,6 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
-# Where shift mode loads an output more than functional mode, repair is held to the larger load,
-# which makes the loads of both modes equal: ECO_SHIFT_LOADS lists port patterns and loads in fF (the
-# port's link outputs take 10 fF in shift mode against 5 fF). A reduced SPEF network keeps the port
-# load that it was reduced with, so the SPEF is read again after the change.
-if {[info exists ::env(ECO_SHIFT_LOADS)] && [llength $::env(ECO_SHIFT_LOADS)] > 0} {
-  foreach {pattern load} $::env(ECO_SHIFT_LOADS) {
-    set_load $load [get_ports -filter "direction == output" $pattern]
-  }
-  read_signoff_parasitics
-}
-
 # A level's own preparation before repair (ECO_PRE_REPAIR_TCL): the top holds its nets across the
 # partitions, over which no buffer can stand, and wraps the legalizer so that cells over a partition
 # move to its edge first, since its rows lie only in the strips and channels.

@@ -43,6 +43,23 @@ ECO_HOLD_CELLS = */HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t
 # instances, at 5 ps 2.56%.
 ECO_HOLD_MARGIN = 5
 
+# The top's ECO revision is repaired, timed and merged on the partitions' ECO revisions, whose views
+# and GDS are copied to a folder of their own.
+ECO_ABSTRACT_DIR = $(FLOW_WORK)/abstract_eco
+ECO_ABSTRACTS = $(foreach partition,$(PARTITIONS),$(addprefix $(ECO_ABSTRACT_DIR)/$(partition),.lef _slow.lib _fast.lib _typ.lib .gds))
+ECO_FLOW_ARGS = ABSTRACT_DIR=$(ECO_ABSTRACT_DIR) ADDITIONAL_GDS='$(foreach partition,$(PARTITIONS),$(ECO_ABSTRACT_DIR)/$(partition).gds)'
+$(FLOW_STAMPS)/eco_repair.done: $(ECO_ABSTRACTS)
+
+$(PARTITION_WORK)/%/stamps/eco_views.done:
+	$(MAKE) -f $(PROJECT_ROOT)/flow/flow.mk eco eco_views LEVEL=$* BUILD=$(BUILD)
+
+$(ECO_ABSTRACT_DIR)/%.lef $(ECO_ABSTRACT_DIR)/%_slow.lib $(ECO_ABSTRACT_DIR)/%_fast.lib $(ECO_ABSTRACT_DIR)/%_typ.lib $(ECO_ABSTRACT_DIR)/%.gds: $(PARTITION_WORK)/%/stamps/eco_views.done
+	mkdir -p $(ECO_ABSTRACT_DIR)
+	for view in .lef _slow.lib _fast.lib _typ.lib; do \
+	  cp $(PARTITION_WORK)/$*/results/asap7/$*/eco/views/$*$$view $(ECO_ABSTRACT_DIR)/ || exit 1; \
+	done
+	cp $(PARTITION_WORK)/$*/results/asap7/$*/eco/6_final.gds $(ECO_ABSTRACT_DIR)/$*.gds
+
 # The top is synthesized and floorplanned against the partitions' abstracts.
 $(FLOW_STAMPS)/synth.done: $(ABSTRACTS)
 
