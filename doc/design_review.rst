@@ -134,7 +134,7 @@ The payload buffer rings, skipped reads and their warning, gaps on the transmit 
      - fix
      - covered by
    * - 1
-     - A skipped read leaves a gap on a port's ``fab_out``. A fabric that passes it on to another station's lane gets the TLP written with a zero word, its later words shifted and its last word dropped, with no ``ep`` and no count.
+     - A skipped read leaves a gap on a port's ``fab_out``. A fabric that passes it on to another station's lane gets the TLP written with zero words from the gap on, with no ``ep`` and no count.
      - serious
      - The interface specification requires consecutive words on ``fab_in``, and the integration notes require the fabric to deliver each TLP so, buffering a whole 33-word TLP where a sender left gaps. Open: a lane does not flag a gap.
      - not covered; the bench's fabric partner sends consecutive words

@@ -151,11 +151,11 @@ Start and loss of activity:
 
 Both ends of a link or lane are normally reset together, but these rules make the result independent of which end leaves reset first.
 
-A TLP on ``link_rx`` is cut short when ``active`` falls inside it, when a cycle inside it has no word, or when its ``eop`` is not on the last word that its ``length`` gives. It is malformed when a ``sop`` arrives inside it. The port keeps the length of the header: it writes a zero word for every missing word, takes the words after an early ``eop`` as payload up to that length, and drops the words after the last one. Count the header word as position 0 and the edge of its link input register as edge 0. A fault at position ``k`` is seen at edge ``k+1``, and the TLP leaves the station with ``ep`` set if that edge is not later than the edge at which the port reads the header word from its ingress buffer, which is edge 6 at the earliest (Latency). Otherwise the header has already left, and the TLP leaves with its header unchanged, its full length and zero words from the fault on. The port marks one TLP of each class at a time, so when a second TLP of a class is cut short before the header of the first has been read, only the second leaves with ``ep`` set.
+A TLP on ``link_rx`` is cut short when ``active`` falls inside it, when a cycle inside it has no word, or when its ``eop`` is not on the last word that its ``length`` gives. It is malformed when a ``sop`` arrives inside it. The port keeps the length of the header. It writes a zero word at the position of a missing word or of a ``sop`` inside the TLP and at every later position up to that length, and after an early ``eop``, whose word keeps its data, every later position is a zero word. Words after the last position are dropped. This holds whether or not the TLP leaves with ``ep`` set. A TLP whose ``sop`` arrives inside another TLP is lost: its words up to the other's length become zero words of that TLP, the rest are dropped as words outside a TLP, and it takes no header queue slot and is not counted as received. Count the header word as position 0 and the edge of its link input register as edge 0. A fault at position ``k`` is seen at edge ``k+1``, and the TLP leaves the station with ``ep`` set if that edge is not later than the edge at which the port reads the header word from its ingress buffer, which is edge 6 at the earliest (Latency). Otherwise the header has already left, and the TLP leaves with its header unchanged, its full length and zero words from the fault on. The port marks one TLP of each class at a time, so when a second TLP of a class is cut short before the header of the first has been read, only the second leaves with ``ep`` set.
 
-An inbound lane keeps the length of the header in the same way. A TLP on ``fab{l}_in`` that ``active`` cuts is completed with zero words as on a link, and a word missing for any other reason is also written as a zero word. Words after an early ``eop`` are taken as payload up to that length, and words outside a TLP are dropped. A missing word, a ``sop`` inside the TLP, an ``eop`` before the last word and a last word without ``eop`` are faults. With the lane input register as edge 0, a fault at position ``k`` is seen at edge ``k+1``, and the TLP leaves with ``ep`` set if that edge is not later than the edge at which the lane reads the header word from its buffer, which is edge 5 at the earliest. Otherwise the header leaves unchanged, followed by zero words from the fault on. A lane also marks one TLP of each class at a time, and it counts no framing errors.
+An inbound lane keeps the length of the header in the same way. A TLP on ``fab{l}_in`` that ``active`` cuts is completed with zero words as on a link. As on a link, the position of a missing word or of a ``sop`` inside the TLP, every later position, and every position after an early ``eop`` are written as zero words up to that length, and words outside a TLP are dropped. A missing word, a ``sop`` inside the TLP, an ``eop`` before the last word and a last word without ``eop`` are faults. With the lane input register as edge 0, a fault at position ``k`` is seen at edge ``k+1``, and the TLP leaves with ``ep`` set if that edge is not later than the edge at which the lane reads the header word from its buffer, which is edge 5 at the earliest. Otherwise the header leaves unchanged, followed by zero words from the fault on. A lane also marks one TLP of each class at a time, and it counts no framing errors.
 
-Every TLP cut short or malformed counts one framing error, except one cut short by the fall of ``active``, and a run of words outside any TLP counts one. A framing error other than the fall of ``active`` can leave the credit counts of the sender and the port apart, and they agree again after the sender next drops ``active``.
+Every TLP cut short or malformed counts one framing error, except one cut short by the fall of ``active``, and a run of words outside any TLP counts one unless it directly follows a TLP that counted one. A framing error other than the fall of ``active`` can leave the credit counts of the sender and the port apart, and they agree again after the sender next drops ``active``.
 
 Station ports
 -------------
@@ -487,6 +487,10 @@ Where requests meet
      - served normally
    * - ``axi_rst_n`` during an access that has reached the ``clk`` domain
      - the access completes in the ``clk`` domain and its response is discarded
+   * - ``axi_rst_n`` during an access that the slave has taken and not yet sent to the ``clk`` domain
+     - the access is dropped, and a write is not applied
+   * - an AXI access after an ``axi_rst_n`` pulse while an earlier access is still in the ``clk`` domain
+     - waits until that access has completed there, then is served normally
    * - ``rst_n`` falls during an access that has reached the ``clk`` domain
      - SLVERR, and a read returns zero, unless the ``clk`` domain answered the access before it was in reset (above). A write answered with SLVERR may or may not have reached its register, which the reset then clears.
 

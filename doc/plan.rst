@@ -53,7 +53,7 @@ Clocks, resets and modes
 
 The top's ``clk`` is carried by two trunks of BUFx12 buffers about 100 um apart, one along the north band and one down the west region and along the channel above the ports. Each partition clock pin, each fabric pipeline clock gate and each group of counter gates or register clusters (at most eight within 40 um) has its own tap, hung on the nearest trunk buffer through a chain of delay buffers. The chain's length brings every tap to the latency of the latest one, averaged over the slow and fast corners, with each partition's own insertion delay from its timing view counted in. The tree builder's lower levels under each tap are kept. Inside the partitions, the SRAM clock pins hang on the register tree. The partitions' trees are built without the tree builder's obstruction-aware mode, which moved branch points that fell on an SRAM to the SRAM's edge and left lane 1's input registers in the switch 80 um from their branch buffers (Fifth pass, Partition clock trees).
 
-``rst_n`` and ``axi_rst_n`` are asserted asynchronously and released through a two-stage ``reset_sync`` in the top. The synchronizer output is registered once in the top and sent to the partitions, which register it once more. The top's own ``clk`` logic uses second registers of the same depth, so every ``clk`` register of the station leaves reset at the same edge. Synthesis merged these equal registers into one, which reached 1,344 flops and clock gates (1,056 of them in the counters) and missed setup by 341.6 ps on development views (Third pass, Top level). Each counter slot and the interrupt status therefore have their own copy, and these copies and the registers of ``cfg_bridge`` and ``fabric_pipe`` carry the keep attribute, so that each drives only the loads below in the early netlist (``make -f flow/hamden_psw/top.mk early_netlist``).
+``rst_n`` and ``axi_rst_n`` are asserted asynchronously and released through a two-stage ``reset_sync`` in the top. The ``clk`` synchronizer's output is registered once in the top and sent to the partitions, which register it once more. The ``axi_clk`` logic takes its synchronizer's output directly: it clears the AXI slave and the interrupt output at the next edge and holds every AXI ready, both response valids and ``irq`` low from the fall of the pin. The top's own ``clk`` logic uses second registers of the same depth, so every ``clk`` register of the station leaves reset at the same edge. Synthesis merged these equal registers into one, which reached 1,344 flops and clock gates (1,056 of them in the counters) and missed setup by 341.6 ps on development views (Third pass, Top level). Each counter slot and the interrupt status therefore have their own copy, and these copies and the registers of ``cfg_bridge`` and ``fabric_pipe`` carry the keep attribute, so that each drives only the loads below in the early netlist (``make -f flow/hamden_psw/top.mk early_netlist``).
 
 .. list-table:: Reset registers of the top's ``clk`` logic
    :header-rows: 1
@@ -158,7 +158,7 @@ Skips are rare while the buffer keeps up, but a buffer that stays nearly full wh
 
 A skipped word leaves a cycle without a word inside its TLP on the way to the egress, and on ``fab_out`` for the port's own fabric transfers. The egress passes such a gap on to ``link_tx`` when its FIFO is empty. The interface specification therefore allows gaps on the station's transmit streams and requires consecutive words on ``link_rx`` and ``fab_in``, where ports and lanes forward cut-through. The link layer must accept a gap inside a TLP that it receives from the station.
 
-An inbound lane requests its destination once the header word is written, as a port does, so it reads a TLP while the later words still arrive. A read never overtakes the write of its word. The lane writes one position of the TLP in every cycle from the header on, with a zero word where the fabric left none, so word ``k`` is written ``k`` edges after the header. Counting the lane input register as edge 0, the header is written at edge 1 and read at edge 5 at the earliest (request into the switch's queue at edge 2, grant at edge 3, read enable at edge 4), and the later words are read in order and at most one per cycle, so every read comes at least four edges after the write of its word. A skipped read only repeats its word later, and a grant at the last word enable, which ``fast`` allows, starts a TLP whose header was written before its request. The data credit of a word is on ``fab{l}_in_data_credit`` ten cycles after the word was on ``fab{l}_in_data``. A sender with 48 P credits keeps 33-word TLPs back to back while the loop less one is at most 48 - 33 = 15 cycles (Credit loops), which leaves the fabric 6 cycles from a credit pulse to the word that uses it.
+An inbound lane requests its destination once the header word is written, as a port does, so it reads a TLP while the later words still arrive. A read never overtakes the write of its word. The lane writes one position of the TLP in every cycle from the header on, with a zero word where the fabric left none and at every later position of a TLP after a missing word, a ``sop`` inside it or an early ``eop``, so word ``k`` is written ``k`` edges after the header. Counting the lane input register as edge 0, the header is written at edge 1 and read at edge 5 at the earliest (request into the switch's queue at edge 2, grant at edge 3, read enable at edge 4), and the later words are read in order and at most one per cycle, so every read comes at least four edges after the write of its word. A skipped read only repeats its word later, and a grant at the last word enable, which ``fast`` allows, starts a TLP whose header was written before its request. The data credit of a word is on ``fab{l}_in_data_credit`` ten cycles after the word was on ``fab{l}_in_data``. A sender with 48 P credits keeps 33-word TLPs back to back while the loop less one is at most 48 - 33 = 15 cycles (Credit loops), which leaves the fabric 6 cycles from a credit pulse to the word that uses it.
 
 Request and grant
 ~~~~~~~~~~~~~~~~~
