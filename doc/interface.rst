@@ -147,7 +147,7 @@ Start and loss of activity:
 * A receiver returns credits only while the sender's ``active`` is high. After its own reset it owes the sender all of its credits, and returns them one of each kind and class per cycle once ``active`` is high.
 * When ``active`` falls, the receiver takes back every credit that it has returned and that has not been used, and owes them again. A credit counts as returned in the cycle in which its pulse is on the receiver's pins. A pulse in a cycle in which ``active`` is low is lost and owed again. A pulse in a later cycle, after ``active`` has risen again, belongs to the sender even when the receiver issued it before it saw ``active`` fall, and the receiver counts it as outstanding. If ``active`` falls inside a TLP, the receiver completes that TLP itself with zero words, one a cycle, up to the length in its header, and issues no further credit until that TLP is complete, even if ``active`` rises again before. Pulses issued before the receiver saw the fall still count as above. The TLP is then handled as a TLP cut short (below).
 * A sender that drops ``active`` inside a TLP starts no TLP on that interface before the cycle after the one in which it would have sent the last word of the cut TLP, because the receiver writes zero words until then. It may raise ``active`` again before that cycle, after a loss of any length.
-* When ``ready`` falls, the sender clears its credit counts and sends nothing more. The station's own senders then discard the rest of the TLP in progress, even if ``ready`` rises again before its end, and every TLP already accepted for that interface, and return the credits of the station's internal resources that these held. For ``link_tx`` these are the egress FIFO words and, for a non-posted request, its tracker entry credit. A TLP that reaches the sender after the fall waits for the new credits and leaves. ``link_tx_ready`` is registered in the port, so ``link_tx_valid`` can still be high in the cycle after the first cycle in which ``link_tx_ready`` is low.
+* When ``ready`` falls, the sender clears its credit counts and sends nothing more. The station's own senders then discard the rest of the TLP in progress, even if ``ready`` rises again before its end, and every TLP already accepted for that interface, and return the credits of the station's internal resources that these held. For ``link_tx`` these are the egress FIFO words and, for a non-posted request, its tracker entry credit. A TLP that reaches the sender after the fall waits for the new credits and leaves. On ``fab_out`` a TLP counts as accepted when its header was on ``link_rx`` before the first cycle in which ``fab_out_ready`` is low. On ``link_tx`` it counts as accepted when the switch granted it before it saw the fall, which is up to two cycles after the first cycle in which ``link_tx_ready`` is low. ``link_tx_ready`` is registered in the port, so ``link_tx_valid`` can still be high in the cycle after the first cycle in which ``link_tx_ready`` is low. ``fab_out_ready`` and ``fab_out_valid`` each pass a register of the fabric pipeline and one of the port, so ``fab_out_valid`` can still be high up to the fourth cycle after the first cycle in which ``fab_out_ready`` is low. A partner whose ``ready`` is low for fewer cycles than these figures must drop the words that it sees after its ``ready`` is back.
 
 Both ends of a link or lane are normally reset together, but these rules make the result independent of which end leaves reset first.
 
@@ -323,7 +323,7 @@ The switch holds, for each local destination port, a count of the destination li
    * - ``fifo_credit``
      - one egress FIFO word has left the FIFO
    * - ``entry_credit``
-     - one tracker entry credit returned, for an entry freed by its last completion or by age, or for a non-posted request that leaves ``link_tx`` without an entry or is discarded
+     - one tracker entry credit returned, for an entry freed by its last completion or by age, or for a non-posted request that leaves ``link_tx`` without an entry or is dropped at the egress (the switch returns the credit of a non-posted header that it withholds)
 
 .. list-table:: Switch to port (``xb_`` on ``psw_port``, ``p{n}_`` on ``psw_switch``)
    :header-rows: 1
@@ -345,6 +345,7 @@ Handshake, cycle by cycle (edge ``t`` is the rising edge that ends cycle ``t-1``
 4. The source reads its buffer at the edge that ends the cycle ``c`` of ``word_en`` and presents the word with ``word_valid`` at the switch input register three edges after that cycle. When the write of cycle ``c`` needs the bank of that read, the read is skipped: ``word_valid`` stays low in that slot, ``word_skip`` is high in cycle ``c+1``, and the next ``word_en`` reads the same word.
 5. The switch registers ``word_skip`` at the edge that ends cycle ``c+1``, returns the FIFO word credit of the empty slot and adds one ``word_en`` to the TLP. The words of the TLP keep their order, and no word of another TLP comes between them at the destination.
 6. The word passes the crossbar register and reaches the port's egress input register two edges later. The egress FIFO returns ``fifo_credit`` when the word leaves it.
+7. When ``link_active`` is low in any cycle after the grant of a TLP, the switch withholds the rest of that TLP's words from the crossbar two cycles after their word enables and returns their FIFO word credits itself, as for a skipped read, and for a non-posted header it also returns the tracker entry credit. The egress drops every word that reaches it in the four cycles from a cycle with ``link_active`` low, and every word still in its FIFO when that window ends.
 
 A destination may be granted again in the cycle of its last word enable when the source's ``skip_risk``, registered at the switch input, was low in the cycle before, so one source sends a header every two cycles with two-word TLPs, and a destination takes a word every cycle. Otherwise the destination and the source are held until the last word enable and the two cycles after it have passed without a skip report, and the next grant is registered three cycles later than in the fast case. Inside a TLP, the egress sees a cycle without a word for every skip. A source that streams to the fabric raises ``hold`` and starts on the fabric two cycles later, once no grant has arrived.
 

@@ -201,7 +201,7 @@ A loop is counted in cycles from the word that takes a credit to the first word 
      - credits
      - rate held
    * - egress FIFO word: word enable, read, port output, switch input, crossbar, egress input, FIFO, credit register, switch count
-     - 8 (2 for a skipped word)
+     - 8 (2 for a skipped or withheld word)
      - 12 words
      - one word per cycle with 4 words to spare
    * - header credit of a link, station part: header accepted, queued, granted, popped, credit register
@@ -231,7 +231,7 @@ Entries that stay allocated for two tracker epochs are freed by a scan that read
 Link activity
 ~~~~~~~~~~~~~
 
-Every stream carries ``active`` from the sender and ``ready`` from the receiver, each high while its end is out of reset. A receiver returns credits only while the sender is active and takes back the returned, unused credits when it is not. A sender clears its credits when the receiver is not ready. This keeps the initial credits of a link or lane whose ends leave reset in different cycles (second review, case 2).
+Every stream carries ``active`` from the sender and ``ready`` from the receiver, each high while its end is out of reset. A receiver returns credits only while the sender is active and takes back the returned, unused credits when it is not. A sender clears its credits when the receiver is not ready. This keeps the initial credits of a link or lane whose ends leave reset in different cycles (second review, case 2). At the fall of ``fab_out_ready`` a port counts the entries of each header queue and discards the fabric TLPs among them when they reach the head, and a fabric transfer cut by the fall stays discarded to its end. At the fall of ``link_tx_ready`` the switch withholds the remaining words of every TLP granted before it saw the fall, and the egress drops what the switch had already selected.
 
 Routing
 ~~~~~~~
