@@ -38,9 +38,15 @@ module xseg_tracker (
   reg [35:0] cycle_count;
   reg [4:0] generation;
   reg [1:0] compare_pending;
+  reg [1:0] compare_staged;
   reg [8:0] compare_entry;
   reg [4:0] compare_generation;
   reg compare_allocated;
+  reg [1:0] stage_valid;
+  reg [7:0] stage_index0;
+  reg [7:0] stage_index1;
+  reg [58:0] stage_word0;
+  reg [58:0] stage_word1;
   reg [1:0] scan_pending;
   reg scan_turn;
   reg prefer_bank1;
@@ -81,16 +87,20 @@ module xseg_tracker (
   //   53:41  remaining byte count
   //   58:54  generation
   //   63:59  zero
-  wire [63:0] entry = compare_entry[8] ? rdata1 : rdata0;
+  // A staged entry is read from its staging register. The select is registered at the read edge, so the SRAM output
+  // passes only one 2:1 mux on its way to the compare.
+  wire [58:0] read0 = compare_staged[0] ? stage_word0 : rdata0[58:0];
+  wire [58:0] read1 = compare_staged[1] ? stage_word1 : rdata1[58:0];
+  wire [58:0] entry = compare_entry[8] ? read1 : read0;
 
   // compare
   // Both banks are checked and the result is selected last, so the bank
   // select, with its high fanout, stays off the path from the SRAM outputs.
   wire identity_match = (compare_requester_id == proxy_id) & (compare_requester_segment == segment);
-  wire bank0_stale = (rdata0[58:54] != compare_generation) | (rdata0[40] & (rdata0[39] | rdata0[38]));
-  wire bank1_stale = (rdata1[58:54] != compare_generation) | (rdata1[40] & (rdata1[39] | rdata1[38]));
-  wire bank0_covered = compare_payload_bytes >= rdata0[53:41];
-  wire bank1_covered = compare_payload_bytes >= rdata1[53:41];
+  wire bank0_stale = (read0[58:54] != compare_generation) | (read0[40] & (read0[39] | read0[38]));
+  wire bank1_stale = (read1[58:54] != compare_generation) | (read1[40] & (read1[39] | read1[38]));
+  wire bank0_covered = compare_payload_bytes >= read0[53:41];
+  wire bank1_covered = compare_payload_bytes >= read1[53:41];
   wire entry_stale = ~compare_allocated | (compare_entry[8] ? bank1_stale : bank0_stale);
 
   assign compare_tracked = compare_valid & identity_match;
@@ -108,8 +118,8 @@ module xseg_tracker (
   // write-back words
   // Each bank writes back only its own entry, so the new count is taken from that bank's output and the bank select stays
   // off the path from the SRAM read to the SRAM write.
-  wire [63:0] update_word0 = {rdata0[63:54], rdata0[53:41] - compare_payload_bytes, rdata0[40:0]};
-  wire [63:0] update_word1 = {rdata1[63:54], rdata1[53:41] - compare_payload_bytes, rdata1[40:0]};
+  wire [63:0] update_word0 = {5'd0, read0[58:54], read0[53:41] - compare_payload_bytes, read0[40:0]};
+  wire [63:0] update_word1 = {5'd0, read1[58:54], read1[53:41] - compare_payload_bytes, read1[40:0]};
 
   // completion release
   // The free of a last completion is registered and reaches the bitmap one
@@ -130,10 +140,13 @@ module xseg_tracker (
     release_entry <= compare_entry;
 
   // allocation
-  // A bank with a compare in progress is treated as written back, because the
-  // write-back decision settles too late for the grant.
+  // An allocation takes the offered entry at once and leaves its word in the bank's staging register, because
+  // completions every two cycles keep the SRAM busy at every edge. The staged word is written at the next edge with no
+  // read or compare in the bank, or by the write-back of the entry's first completion. A bank whose staged word is
+  // still waiting takes no second allocation.
   wire [1:0] lookup_bank = {lookup_valid & lookup_tag[8], lookup_valid & ~lookup_tag[8]};
-  wire [1:0] alloc_ready = offer_valid & ~lookup_bank & ~compare_pending;
+  wire [1:0] stage_write = stage_valid & ~lookup_bank & ~compare_pending;
+  wire [1:0] alloc_ready = offer_valid & (~stage_valid | stage_write);
   wire alloc_bank1 = alloc_ready[1] & (~alloc_ready[0] | prefer_bank1);
   wire [1:0] alloc_bank = {alloc_request & alloc_bank1, alloc_request & alloc_ready[0] & ~alloc_bank1};
   wire [7:0] alloc_index = alloc_bank1 ? offer_index1 : offer_index0;
@@ -176,11 +189,11 @@ module xseg_tracker (
 
   // age scan
   // A bank steps its scan pointer only at an edge with no read, write-back,
-  // allocation, completion free or withdraw of its own. A completion and the
-  // scan therefore never free an entry of one bank at the same edge, and an
-  // entry under examination cannot be freed and allocated again before the
-  // scan decides.
-  wire [1:0] bank_idle = ~lookup_bank & ~compare_pending & ~alloc_bank & ~withdraw_bank & ~release_bank;
+  // staged word, completion free or withdraw of its own. A completion and the
+  // scan therefore never free an entry of one bank at the same edge, an entry
+  // under examination cannot be freed and allocated again before the scan
+  // decides, and the scan never reads an entry whose word is still staged.
+  wire [1:0] bank_idle = ~lookup_bank & ~compare_pending & ~stage_valid & ~withdraw_bank & ~release_bank;
   wire [1:0] scan_read = bank_idle & scan_allocated;
   wire [4:0] entry_age0 = generation - rdata0[58:54];
   wire [4:0] entry_age1 = generation - rdata1[58:54];
@@ -211,12 +224,17 @@ module xseg_tracker (
   wire scan_frees_lookup1 = scan_free[1] & lookup_bank[1] & (scan_index1 == lookup_tag[7:0]);
   wire withdraw_frees_lookup = |(withdraw_free & lookup_bank) & (withdraw_held[7:0] == lookup_tag[7:0]);
 
+  wire stage_match0 = stage_valid[0] & (stage_index0 == lookup_tag[7:0]);
+  wire stage_match1 = stage_valid[1] & (stage_index1 == lookup_tag[7:0]);
+
   always @(posedge clk) begin
     if (!rst_n) begin
       compare_pending <= 2'd0;
+      compare_staged <= 2'd0;
       compare_allocated <= 1'b0;
     end else begin
       compare_pending <= lookup_bank;
+      compare_staged <= lookup_bank & {stage_match1, stage_match0};
       compare_allocated <= lookup_valid & lookup_state & ~completion_frees_lookup & ~scan_frees_lookup0 & ~scan_frees_lookup1 & ~withdraw_frees_lookup;
     end
   end
@@ -247,8 +265,30 @@ module xseg_tracker (
   wire [1:0] bitmap_wake = {2{alloc_request}} | release_bank | scan_pending | withdraw_bank;
   wire [7:0] free_index0 = release_bank[0] ? release_entry[7:0] : withdraw_free[0] ? withdraw_held[7:0] : scan_index0;
   wire [7:0] free_index1 = release_bank[1] ? release_entry[7:0] : withdraw_free[1] ? withdraw_held[7:0] : scan_index1;
-  wire [7:0] address0 = lookup_bank[0] ? lookup_tag[7:0] : compare_pending[0] ? compare_entry[7:0] : alloc_bank[0] ? offer_index0 : scan_pointer0;
-  wire [7:0] address1 = lookup_bank[1] ? lookup_tag[7:0] : compare_pending[1] ? compare_entry[7:0] : alloc_bank[1] ? offer_index1 : scan_pointer1;
+  wire [7:0] address0 = lookup_bank[0] ? lookup_tag[7:0] : compare_pending[0] ? compare_entry[7:0] : stage_valid[0] ? stage_index0 : scan_pointer0;
+  wire [7:0] address1 = lookup_bank[1] ? lookup_tag[7:0] : compare_pending[1] ? compare_entry[7:0] : stage_valid[1] ? stage_index1 : scan_pointer1;
+
+  // staging registers
+  // A staged word is cleared once it is written, or when a completion of its entry frees the entry or writes it back.
+  wire [1:0] stage_done = stage_write | (compare_staged & ({2{completion_free}} | update_bank));
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      stage_valid <= 2'd0;
+    else
+      stage_valid <= alloc_bank | (stage_valid & ~stage_done);
+  end
+
+  always @(posedge clk) begin
+    if (alloc_bank[0]) begin
+      stage_index0 <= offer_index0;
+      stage_word0 <= alloc_word[58:0];
+    end
+    if (alloc_bank[1]) begin
+      stage_index1 <= offer_index1;
+      stage_word1 <= alloc_word[58:0];
+    end
+  end
 
   xseg_bank_state state0 (
     .clk(clk),
@@ -292,19 +332,19 @@ module xseg_tracker (
 
   sram_256x64 bank0 (
     .clk(clk),
-    .ce(lookup_bank[0] | update_bank[0] | alloc_bank[0] | scan_read[0]),
-    .we(update_bank[0] | alloc_bank[0]),
+    .ce(lookup_bank[0] | update_bank[0] | stage_write[0] | scan_read[0]),
+    .we(update_bank[0] | stage_write[0]),
     .addr(address0),
-    .wdata(compare_pending[0] ? update_word0 : alloc_word),
+    .wdata(compare_pending[0] ? update_word0 : {5'd0, stage_word0}),
     .rdata(rdata0)
   );
 
   sram_256x64 bank1 (
     .clk(clk),
-    .ce(lookup_bank[1] | update_bank[1] | alloc_bank[1] | scan_read[1]),
-    .we(update_bank[1] | alloc_bank[1]),
+    .ce(lookup_bank[1] | update_bank[1] | stage_write[1] | scan_read[1]),
+    .we(update_bank[1] | stage_write[1]),
     .addr(address1),
-    .wdata(compare_pending[1] ? update_word1 : alloc_word),
+    .wdata(compare_pending[1] ? update_word1 : {5'd0, stage_word1}),
     .rdata(rdata1)
   );
 

@@ -5,6 +5,10 @@ module xseg_tracker_tb;
   localparam [15:0] PROXY_ID = 16'h0a10;
   localparam [7:0] SEGMENT = 8'h03;
 
+  // cycles that an allocation may wait while a bank has a free entry and room in its staging register, which covers
+  // the offer register's lag after a free
+  localparam int READY_WAIT_LIMIT = 6;
+
   typedef struct {
     logic [13:0] tag;
     logic [15:0] requester_id;
@@ -115,9 +119,24 @@ module xseg_tracker_tb;
   bit expect_all_aged;
   bit previous_lookup_bank_valid;
   bit previous_lookup_bank;
+  bit bank_busy [2];
+  bit stage_write [2];
+  bit stage_done [2];
+  bit stage_taken [2];
   int pointer0_now;
   int pointer0_next;
   bit scan_reads_first;
+
+  // staging registers
+  bit stage_valid [2];
+  int stage_index [2];
+  bit lookup_staged;
+  bit compare_staged;
+  bit lookup_meets_alloc;
+  bit compare_meets_alloc;
+  int staged_hits;
+  int ready_wait;
+  int longest_ready_wait;
 
   completion_t completion_queue [$];
   request_t request_queue [$];
@@ -171,6 +190,13 @@ module xseg_tracker_tb;
     previous_lookup_bank_valid = 1'b0;
     pointer0_next = 0;
     scan_reads_first = 1'b0;
+    stage_valid[0] = 1'b0;
+    stage_valid[1] = 1'b0;
+    lookup_staged = 1'b0;
+    compare_staged = 1'b0;
+    lookup_meets_alloc = 1'b0;
+    compare_meets_alloc = 1'b0;
+    ready_wait = 0;
   endfunction
 
   // epoch mirror
@@ -234,6 +260,15 @@ module xseg_tracker_tb;
     end else begin
       checks = checks + 1;
       pointer0_now = pointer0_next;
+      compare_staged = lookup_staged;
+      compare_meets_alloc = lookup_meets_alloc;
+      lookup_meets_alloc = 1'b0;
+      for (int bank = 0; bank < 2; bank++) begin
+        bank_busy[bank] = (lookup_valid && lookup_tag[8] == bank) || (previous_lookup_bank_valid && previous_lookup_bank == bank);
+        stage_write[bank] = stage_valid[bank] && !bank_busy[bank];
+        stage_done[bank] = stage_write[bank];
+        stage_taken[bank] = 1'b0;
+      end
 
       // events of the previous cycle
       if (aged_out) begin
@@ -258,7 +293,8 @@ module xseg_tracker_tb;
         bit stale;
         bit last;
         index = comparing.tag[8:0];
-        live = entry_valid[index];
+        // a read at the edge that allocates its entry sees the entry free
+        live = entry_valid[index] && !compare_meets_alloc;
         stale = !live || comparing.tag[13:9] != alloc_generation(index) || entry_port[index] > 4;
         if (!stale && compare_unexpected && epoch_now - entry_epoch[index] >= 2 && pending_aged > 0) begin
           entry_valid[index] = 1'b0;
@@ -287,6 +323,12 @@ module xseg_tracker_tb;
             entry_remaining[index] = entry_remaining[index] - compare_payload_bytes;
             update_total++;
           end
+          // a staged entry is done when freed or written back
+          if (compare_staged) begin
+            staged_hits++;
+            if (last || !(lookup_valid && lookup_tag[8] == index[8]))
+              stage_done[index[8]] = 1'b1;
+          end
         end
       end else if (compare_unexpected !== 1'b0) begin
         fail("compare_unexpected without a tracked completion");
@@ -302,10 +344,12 @@ module xseg_tracker_tb;
         bank = alloc_new_tag[8];
         if (alloc_new_tag[13:9] != epoch_now[4:0])
           fail($sformatf("generation %0d, expected %0d", alloc_new_tag[13:9], epoch_now[4:0]));
-        if (lookup_valid && lookup_tag[8] == bank)
-          fail("allocation into the bank read at this edge");
-        if (previous_lookup_bank_valid && previous_lookup_bank == bank)
-          fail("allocation into the bank written back at this edge");
+        if (stage_valid[bank] && !stage_write[bank])
+          fail($sformatf("allocation into bank %0d while its staged entry %0d is not written", bank, stage_index[bank]));
+        stage_taken[bank] = 1'b1;
+        stage_index[bank] = index[7:0];
+        if (lookup_valid && lookup_tag[8:0] == index)
+          lookup_meets_alloc = 1'b1;
         if (entry_valid[index]) begin
           if (pending_aged > 0 && epoch_now - entry_epoch[index] >= 2)
             pending_aged--;
@@ -325,13 +369,30 @@ module xseg_tracker_tb;
       end else if (alloc_request) begin
         stalled_total++;
       end
+
+      // an allocation waits only while no bank has both a free entry and room to stage it
+      if (alloc_request && !alloc_grant
+          && ((bank_free(0) > 0 && (!stage_valid[0] || stage_write[0])) || (bank_free(1) > 0 && (!stage_valid[1] || stage_write[1])))) begin
+        ready_wait++;
+        if (ready_wait > longest_ready_wait)
+          longest_ready_wait = ready_wait;
+        if (ready_wait == READY_WAIT_LIMIT + 1)
+          fail($sformatf("allocation waits over %0d cycles with a free entry and an empty staging register", READY_WAIT_LIMIT));
+      end else begin
+        ready_wait = 0;
+      end
       // bank 0 scan pointer, valid while no two aged entries meet
       begin
         bit idle0;
-        idle0 = !(lookup_valid && !lookup_tag[8]) && !(previous_lookup_bank_valid && !previous_lookup_bank) && !(alloc_grant && !alloc_new_tag[8]);
+        idle0 = !bank_busy[0] && !stage_valid[0];
         scan_reads_first = idle0 && pointer0_now == 0;
         pointer0_next = idle0 ? (pointer0_now + 1) % 256 : pointer0_now;
       end
+
+      // staging registers for the next cycle
+      lookup_staged = lookup_valid && stage_valid[lookup_tag[8]] && stage_index[lookup_tag[8]] == lookup_tag[7:0];
+      for (int bank = 0; bank < 2; bank++)
+        stage_valid[bank] = stage_taken[bank] || (stage_valid[bank] && !stage_done[bank]);
 
       previous_lookup_bank_valid = lookup_valid;
       previous_lookup_bank = lookup_tag[8];
@@ -549,16 +610,17 @@ module xseg_tracker_tb;
       end
     drain(40);
 
-    // write-backs on bank 0 every two cycles, allocations must wait
+    // write-backs on bank 0 every two cycles: one allocation is staged, the others wait
     for (int round = 0; round < 3; round++)
       for (int index = 0; index < 8; index++)
         complete(split_tags[index], 13'd0, 3'd0, 1'b0, 2);
+    cycles(4);
     for (int index = 0; index < 8; index++)
       request(3'd2, 13'd64);
     stalled = stalled_total;
-    cycles(40);
-    if (request_queue.size() != 8)
-      fail("allocation granted into a bank busy at every edge");
+    cycles(30);
+    if (request_queue.size() != 7)
+      fail($sformatf("%0d of 8 allocations granted into a bank busy at every edge, expected 1", 8 - request_queue.size()));
 
     // every third edge is idle
     for (int round = 0; round < 8; round++)
@@ -573,6 +635,147 @@ module xseg_tracker_tb;
     for (int index = 0; index < 8; index++)
       complete(granted_tags[granted_tags.size() - 1 - index], 13'd64, 3'd0, 1'b0, 2);
     drain(200);
+  endtask
+
+  // completions for four entries of bank 0 every two cycles, fed as the driver takes them
+  logic [13:0] stream_tags [4];
+  int stream_left;
+  int stream_sent;
+  bit stream_pause;
+
+  always @(posedge clk) begin
+    if (rst_n && stream_left > 0 && !stream_pause && completion_queue.size() < 2) begin
+      complete(stream_tags[stream_sent % 4], 13'd4, 3'd0, 1'b0, 2);
+      stream_sent++;
+      stream_left--;
+    end
+  end
+
+  task automatic wait_grant(input int limit, output int waited);
+    int count;
+    count = granted_tags.size();
+    waited = 0;
+    while (granted_tags.size() == count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic test_busy_bank();
+    int picked;
+    int waited;
+    int hits;
+    logic [13:0] first;
+    logic [13:0] second;
+    apply_reset(3);
+    cycles(2);
+
+    // a full tracker, then four entries of bank 0 freed
+    for (int index = 0; index < 512; index++)
+      request(3'd1, 13'd4096);
+    drain(2000);
+    picked = 0;
+    for (int index = 0; index < 256 && picked < 8; index++) begin
+      if (picked < 4)
+        complete(live_tag(index), 13'd4096, 3'd0, 1'b0, 2);
+      else
+        stream_tags[picked - 4] = live_tag(index);
+      picked++;
+    end
+    drain(40);
+
+    // an allocation while bank 0 is read and written back at every edge
+    stream_sent = 0;
+    stream_left = 400;
+    cycles(20);
+    hits = staged_hits;
+    request(3'd3, 13'd256);
+    wait_grant(900, waited);
+    $display("busy bank: allocation granted after %0d cycles", waited);
+    if (waited > READY_WAIT_LIMIT)
+      fail($sformatf("allocation into a busy bank waited %0d cycles", waited));
+    first = granted_tags[$];
+
+    // a second one waits while the first is staged
+    request(3'd0, 13'd128);
+    cycles(30);
+    if (request_queue.size() != 1)
+      fail("second allocation granted while the first is staged");
+
+    // the first entry's completion is served from its staging register and writes it back, so the second is staged
+    complete(first, 13'd64, 3'd0, 1'b0, 2);
+    wait_grant(40, waited);
+    if (request_queue.size() != 0)
+      fail("staged entry written back, second allocation still waiting");
+    second = granted_tags[$];
+    cycles(10);
+
+    // the first entry read from its bank, then a stale tag and the last completion for the still staged second
+    complete(first, 13'd64, 3'd0, 1'b0, 2);
+    complete({second[13:9] + 5'd1, second[8:0]}, 13'd64, 3'd0, 1'b0, 2);
+    complete(second, 13'd128, 3'd0, 1'b0, 2);
+    cycles(30);
+    if (staged_hits - hits != 2)
+      fail($sformatf("%0d completions met a staged entry, expected 2", staged_hits - hits));
+    if (entry_valid[second[8:0]] || entry_remaining[first[8:0]] != 13'd128)
+      fail("completions of staged entries not applied");
+    if (stream_left == 0)
+      fail("completion stream ended before the staged cases");
+
+    // the rest of the stream, then the first entry completes
+    drain(1000);
+    stream_left = 0;
+    complete(first, 13'd128, 3'd0, 1'b0, 2);
+    drain(40);
+    if (entry_valid[first[8:0]])
+      fail("first entry not freed");
+  endtask
+
+  // random completions of fresh entries while bank 0 is kept busy, with pauses in which staged entries are written
+  task automatic test_staged_random(input int count);
+    int waited;
+    int picked;
+    int choice;
+    logic [13:0] tag;
+    apply_reset(3);
+    cycles(2);
+    for (int index = 0; index < 200; index++)
+      request(3'd2, 13'd4096);
+    drain(1000);
+    picked = 0;
+    for (int index = 0; index < 256 && picked < 4; index++)
+      if (entry_valid[index]) begin
+        stream_tags[picked] = live_tag(index);
+        picked++;
+      end
+    stream_sent = 0;
+    stream_left = 100000;
+    stream_pause = 1'b0;
+    for (int step = 0; step < count; step++) begin
+      stream_pause = $urandom_range(0, 7) == 0;
+      request($urandom_range(0, 4), 4 * $urandom_range(0, 64));
+      wait_grant(40, waited);
+      if (waited >= 40) begin
+        fail("allocation not granted within 40 cycles");
+        break;
+      end
+      tag = granted_tags[$];
+      choice = $urandom_range(0, 5);
+      if (choice == 0)
+        complete(tag, entry_remaining[tag[8:0]], 3'd0, 1'b0, 2);
+      else if (choice == 1)
+        complete(tag, 4 * $urandom_range(0, 64), 3'd0, 1'b0, 2);
+      else if (choice == 2)
+        complete(tag, 13'd0, 3'd0, 1'b1, 2);
+      else if (choice == 3)
+        complete({tag[13:9] + 5'd1, tag[8:0]}, 13'd16, 3'd0, 1'b0, 2);
+      else if (choice == 4)
+        complete(tag, 13'd16, 3'd2, 1'b0, 2);
+      cycles($urandom_range(0, 6));
+    end
+    stream_left = 0;
+    stream_pause = 1'b0;
+    drain(400);
   endtask
 
   task automatic test_random(input int count);
@@ -720,6 +923,11 @@ module xseg_tracker_tb;
     completion_frees = 0;
     update_total = 0;
     stalled_total = 0;
+    staged_hits = 0;
+    longest_ready_wait = 0;
+    stream_left = 0;
+    stream_sent = 0;
+    stream_pause = 1'b0;
     expect_all_aged = 1'b0;
     clear_model();
     apply_reset(4);
@@ -744,6 +952,12 @@ module xseg_tracker_tb;
     test_collision();
     $display("allocation against reads and write-backs: %0d errors", errors - phase_errors);
     phase_errors = errors;
+    test_busy_bank();
+    $display("allocation into a bank busy at every edge, staged entries: %0d errors", errors - phase_errors);
+    phase_errors = errors;
+    test_staged_random(600);
+    $display("random completions of staged entries: %0d errors", errors - phase_errors);
+    phase_errors = errors;
     apply_reset(2);
     test_random(4000);
     $display("random traffic: %0d errors", errors - phase_errors);
@@ -761,6 +975,7 @@ module xseg_tracker_tb;
     $display("reset in traffic: %0d errors", errors - phase_errors);
 
     $display("%0d cycles checked, %0d completion frees, %0d write-backs, %0d unexpected, %0d aged, %0d stalled requests", checks, completion_frees, update_total, unexpected_total, aged_total, stalled_total);
+    $display("%0d completions met a staged entry, longest wait with a bank ready %0d cycles", staged_hits, longest_ready_wait);
     if (errors == 0)
       $display("PASS");
     else
