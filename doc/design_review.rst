@@ -106,7 +106,7 @@ Second review
    * - 4
      - One reserved entry per bank does not guarantee an allocation place when a bank is read and written on every edge.
      - serious
-     - A last completion does not write back, and an allocation waits for an idle edge of a bank with a free entry.
+     - A last completion does not write back, and an allocation stages its entry word in a register of its bank until an idle edge.
      - tracker pipeline model; tracker unit test
    * - 5
      - Mixed classes with an odd pointer make write and read banks collide repeatedly, and the buffer settles at half a word per cycle.

@@ -290,7 +290,7 @@ A completion received on ``link{p}_rx`` is tracked when its ``requester_id`` equ
 
 An entry that is still allocated after two tracker epochs is freed, its entry credit is returned to the switch, and a completion that arrives for it later is unexpected. An epoch lasts ``2^EPOCH_SHIFT`` cycles (register ``TRACKER_EPOCH``), and an entry is freed between one and two epochs after its allocation, plus the time that the scan of 256 entries per bank takes on idle cycles. ``EPOCH_SHIFT`` must be set above the hosts' completion timeout.
 
-Each port has 512 entries in two banks by tag bit 8. A bank is read by a completion at the first edge after the link input register and is written back at the next edge when the completion is not the last. An allocation takes a bank with a free entry at an edge when that bank is neither read nor written. A completion that frees its entry does not write back, and a completion without data always frees its entry, so a bank is never read and written at the same edge. An allocation waits at the head of the egress FIFO for such an edge.
+Each port has 512 entries in two banks by tag bit 8. A bank is read by a completion at the first edge after the link input register and is written back at the next edge when the completion is not the last. A completion that frees its entry does not write back, and a completion without data always frees its entry, so a bank is never read and written back at the same edge. An allocation takes a free entry of a bank whose staging register is empty, and the request leaves at once. The new entry is written to the SRAM at the bank's next edge without a read or compare, and a completion of a staged entry is served from the register. A freed entry is offered for allocation up to four cycles after it is freed. An allocation waits at the head of the egress FIFO, with every TLP behind it, only while no bank has both a free entry and an empty staging register.
 
 Partition contracts
 -------------------
@@ -477,7 +477,7 @@ Where requests meet
    * - a completion and the age scan free one entry in the same cycle
      - the entry is freed once and one entry credit returns
    * - an allocation and a completion in one bank
-     - the allocation waits for an edge when the bank is idle
+     - the allocation takes its entry at once and the completion is served; a completion read at the edge that allocates its own entry is unexpected, and a second allocation into the bank waits while the first one's word is not yet written
    * - a cfg write and a tracker scan
      - independent
    * - an AXI access while ``rst_n`` is asserted

@@ -75,9 +75,9 @@ Pipeline model
    * - ``t+2``
      - write-back of the new count for a completion that is not last, or bitmap free for the last one (no SRAM write)
 
-A completion with data occupies the link for at least two cycles, so the next header arrives at ``t+2`` at the earliest. A completion without data is always last. An allocation waits until an edge at which a bank with a free entry is neither read nor written back, takes the lowest such bank and its lowest free entry, and writes the entry at that edge. The age scan reads one entry at an edge when its bank has no read, write-back or allocation, compares in the next cycle and frees the entry at the following edge when its age is two epochs. The link partner answers each allocated request, and one request whose entry has aged can still be answered late with its old generation.
+A completion with data occupies the link for at least two cycles, so the next header arrives at ``t+2`` at the earliest. A completion without data is always last. An allocation takes the lowest bank that has a free entry and room in its staging register, and its lowest free entry, and stages the entry word. The staged word is written at the bank's first edge with no read and no compare, and a completion of the staged entry reads it from the register. The age scan reads one entry at an edge when its bank has no read, write-back or allocation and an empty staging register, compares in the next cycle and frees the entry at the following edge when its age is two epochs. The link partner answers each allocated request, and one request whose entry has aged can still be answered late with its old generation.
 
-The pipeline model checks that no bank has more than one access at an edge, that a completion matches exactly while its request owns the entry, that the count read is the one written back before, that the last-completion decision equals the partner's, that no entry is freed twice or allocated while valid, that the scan and a completion never free one entry at the same edge, that entry credits balance, and that an allocation is made at every edge at which an idle bank has a free entry. A liveness property requires that from every state an edge with no waiting allocation can be reached. The SRAM contents of a free entry are undefined in the model, and rumur stops on any read of an undefined value, so no decision of the tracker depends on the contents of a free entry.
+The pipeline model checks that no bank has more than one access at an edge, that a completion matches exactly while its request owns the entry, that the count read is the one written back before, that the last-completion decision equals the partner's, that no entry is freed twice or allocated while valid, that the scan and a completion never free one entry at the same edge, that entry credits balance, that a staged entry stays in its register until its completion or its write, and that an allocation is made at every edge at which a bank has a free entry and room to stage it. A liveness property requires that from every state an edge with no waiting allocation can be reached. The SRAM contents of a free entry are undefined in the model, and rumur stops on any read of an undefined value, so no decision of the tracker depends on the contents of a free entry.
 
 The model holds every generation as its age, which is the epoch count less the generation modulo 3 and grows by one at each epoch advance. The tracker only compares generations with each other and with the epoch, so the three rotations of the epoch count are one state and no behaviour is lost. A completion that can no longer match, either a late completion or one whose entry was freed by age while it was in the pipeline, keeps only the fields that the compare and the epoch advance read (bank, index, generation and the generation read). Its byte count, status and the partner's expected values are undefined, because they are read only after a match. The model leaves out nothing that it checked before these two changes.
 

@@ -32,6 +32,14 @@ type
     expected_remaining: bytes_t;
     device_last: boolean;
     read: contents_t;
+    staged: boolean;
+    fresh: boolean;
+  end;
+
+  stage_t: record
+    full: boolean;
+    index: index_t;
+    contents: contents_t;
   end;
 
   scan_stage_t: record
@@ -58,6 +66,7 @@ var
   -- tracker state
   valid: array [bank_t] of array [index_t] of boolean;
   sram: array [bank_t] of array [index_t] of contents_t;
+  stage: array [bank_t] of stage_t;
 
   -- completion pipeline
   input: completion_t;
@@ -89,6 +98,27 @@ begin
     end;
   end;
   return count;
+end;
+
+function is_staged(b: bank_t; i: index_t): boolean;
+begin
+  return stage[b].full & stage[b].index = i;
+end;
+
+function current_age(b: bank_t; i: index_t): age_t;
+begin
+  if is_staged(b, i) then
+    return stage[b].contents.age;
+  end;
+  return sram[b][i].age;
+end;
+
+function current_remaining(b: bank_t; i: index_t): bytes_t;
+begin
+  if is_staged(b, i) then
+    return stage[b].contents.remaining;
+  end;
+  return sram[b][i].remaining;
 end;
 
 function has_free(b: bank_t): boolean;
@@ -137,6 +167,7 @@ begin
       older(sram[b][i].age);
       older(device[b][i].age);
     end;
+    older(stage[b].contents.age);
   end;
   older(input.age);
   older(compare.age);
@@ -156,6 +187,8 @@ begin
       undefine device[b][i];
       device[b][i].live := false;
     end;
+    undefine stage[b];
+    stage[b].full := false;
   end;
   undefine late;
   late.live := false;
@@ -176,7 +209,7 @@ begin
   return (request != no_request -> !waiting & entry_credits > 0)
     & (tick ->
          (forall b: bank_t do forall i: index_t do
-            !valid[b][i] | sram[b][i].age < 2
+            !valid[b][i] | current_age(b, i) < 2
           end end)
          & (late.live -> late.age != 2)
          & (input.full & input.kind = stale -> input.age != 2)
@@ -198,7 +231,17 @@ var chosen_index: index_t;
 var scan_bank: bank_t;
 var scan_index: index_t;
 var next_input: completion_t;
+var drain: array [bank_t] of boolean;
+var stage_clear: array [bank_t] of boolean;
+var stage_before: array [bank_t] of stage_t;
+var compare_busy: array [bank_t] of boolean;
+var scan_fresh: boolean;
 begin
+  for b: bank_t do
+    stage_before[b] := stage[b];
+    stage_clear[b] := false;
+    compare_busy[b] := compare.full & compare.bank = b;
+  end;
   for b: bank_t do
     read_bank[b] := false;
     write_bank[b] := false;
@@ -242,7 +285,7 @@ begin
 
   -- compare cycle ends
   if compare.full then
-    matched := valid[compare.bank][compare.index];
+    matched := valid[compare.bank][compare.index] & !compare.fresh;
     if matched then
       matched := compare.read.age = compare.age;
     end;
@@ -256,6 +299,10 @@ begin
       else
         write_back := true;
         write_bank[compare.bank] := true;
+      end;
+      if compare.staged then
+        assert is_staged(compare.bank, compare.index) "staged entry left its register before its completion";
+        stage_clear[compare.bank] := true;
       end;
     end;
   end;
@@ -275,12 +322,17 @@ begin
     read_bank[input.bank] := true;
   end;
 
-  -- allocation on an idle bank
+  -- staged words written on an edge without a read or compare in their bank
+  for b: bank_t do
+    drain[b] := stage[b].full & !read_bank[b] & !compare_busy[b];
+  end;
+
+  -- allocation into a bank with a free entry and room in its staging register
   allocated := false;
   eligible := false;
   if waiting then
     for b: bank_t do
-      if has_free(b) & !read_bank[b] & !write_bank[b] then
+      if has_free(b) & (!stage[b].full | drain[b]) then
         eligible := true;
         if !allocated then
           allocated := true;
@@ -293,16 +345,26 @@ begin
       end;
     end;
   end;
-  assert eligible = allocated "allocation skipped an idle bank with a free entry";
+  assert eligible = allocated "allocation skipped a bank with a free entry and room to stage it";
 
   -- one access per bank and edge
   for b: bank_t do
-    assert !(read_bank[b] & (write_bank[b] | allocate_bank[b])) & !(write_bank[b] & allocate_bank[b])
+    assert !(read_bank[b] & (write_bank[b] | drain[b])) & !(write_bank[b] & drain[b])
       "bank read and written at one edge";
   end;
 
-  -- write-back, frees and allocation take effect
+  -- staged words, write-back, frees and allocation take effect
+  for b: bank_t do
+    if drain[b] then
+      sram[b][stage[b].index] := stage[b].contents;
+      stage_clear[b] := true;
+    end;
+  end;
+
   if write_back then
+    if compare.staged then
+      sram[compare.bank][compare.index] := compare.read;
+    end;
     sram[compare.bank][compare.index].remaining := compare.read.remaining - compare.bytes;
   end;
 
@@ -310,7 +372,8 @@ begin
     for i: index_t do
       if free[b][i] then
         assert valid[b][i] "entry freed twice";
-        if device[b][i].live & device[b][i].age = sram[b][i].age then
+        assert !is_staged(b, i) | stage_clear[b] "staged entry freed without its completion";
+        if device[b][i].live & device[b][i].age = current_age(b, i) then
           late.live := true;
           late.bank := b;
           late.index := i;
@@ -332,11 +395,20 @@ begin
   end;
 
   for b: bank_t do
+    if stage_clear[b] then
+      undefine stage[b];
+      stage[b].full := false;
+    end;
+  end;
+
+  for b: bank_t do
     if allocate_bank[b] then
       assert !valid[b][chosen_index] "allocation of an owned entry";
       valid[b][chosen_index] := true;
-      sram[b][chosen_index].age := 0;
-      sram[b][chosen_index].remaining := waiting_size;
+      stage[b].full := true;
+      stage[b].index := chosen_index;
+      stage[b].contents.age := 0;
+      stage[b].contents.remaining := waiting_size;
       device[b][chosen_index].live := true;
       device[b][chosen_index].age := 0;
       device[b][chosen_index].remaining := waiting_size;
@@ -349,11 +421,18 @@ begin
   clear_scan_stage();
   scan_bank := scan_pointer / INDEX_COUNT;
   scan_index := scan_pointer % INDEX_COUNT;
-  if !read_bank[scan_bank] & !write_bank[scan_bank] & !allocate_bank[scan_bank] then
+  if !read_bank[scan_bank] & !compare_busy[scan_bank] & !stage_before[scan_bank].full then
+    assert !read_bank[scan_bank] & !write_bank[scan_bank] & !drain[scan_bank] "scan read meets another access of its bank";
     scan_stage.full := true;
     scan_stage.bank := scan_bank;
     scan_stage.index := scan_index;
-    if valid[scan_bank][scan_index] then
+    scan_fresh := false;
+    if allocate_bank[scan_bank] then
+      scan_fresh := chosen_index = scan_index;
+    end;
+    if scan_fresh then
+      clear_scan_stage();
+    elsif valid[scan_bank][scan_index] then
       scan_stage.age := sram[scan_bank][scan_index].age;
     end;
     scan_pointer := (scan_pointer + 1) % ENTRY_COUNT;
@@ -362,7 +441,16 @@ begin
   -- input register moves to the compare stage
   compare := input;
   if input.full then
-    compare.read := sram[input.bank][input.index];
+    compare.staged := stage_before[input.bank].full & stage_before[input.bank].index = input.index;
+    compare.fresh := false;
+    if allocate_bank[input.bank] then
+      compare.fresh := chosen_index = input.index;
+    end;
+    if compare.staged then
+      compare.read := stage_before[input.bank].contents;
+    else
+      compare.read := sram[input.bank][input.index];
+    end;
     if input.kind = stale | input.expired then
       undefine compare.read.remaining;
     end;
@@ -417,7 +505,7 @@ invariant "entry credits balance"
 invariant "live request owns its entry"
   forall b: bank_t do forall i: index_t do
     device[b][i].live
-    -> (valid[b][i] & sram[b][i].age = device[b][i].age)
+    -> (valid[b][i] & current_age(b, i) = device[b][i].age)
   end end;
 
 invariant "remaining count matches the completer"
@@ -425,7 +513,7 @@ invariant "remaining count matches the completer"
     (device[b][i].live
      & !(input.full & input.bank = b & input.index = i)
      & !(compare.full & compare.bank = b & compare.index = i))
-    -> sram[b][i].remaining = device[b][i].remaining
+    -> current_remaining(b, i) = device[b][i].remaining
   end end;
 
 liveness "allocation completes"
