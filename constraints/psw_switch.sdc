@@ -66,8 +66,9 @@ set_input_delay {*}$outside -max 5000 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 5000 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
-# The chains are stitched after synthesis, so before that the scan ports reach no register.
-if {[llength [get_cells -hierarchical -filter "ref_name =~ SDF*"]] > 0} {
+# The flow stitches the chains after synthesis, so in the synthesized netlist that sign-off's early
+# check reads the scan ports reach no register.
+if {![info exists ::env(SIGNOFF_MODE)] || [llength [get_cells -hierarchical -filter "ref_name =~ SDF*"]] > 0} {
   set_multicycle_path -setup -end 10 -from $scan_inputs
   set_multicycle_path -hold -end 9 -from $scan_inputs
   set_multicycle_path -setup -end 10 -to $scan_outputs

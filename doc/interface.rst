@@ -147,7 +147,7 @@ Start and loss of activity:
 * A receiver returns credits only while the sender's ``active`` is high. After its own reset it owes the sender all of its credits, and returns them one of each kind and class per cycle once ``active`` is high.
 * When ``active`` falls, the receiver takes back every credit that it has returned and that has not been used, and owes them again. A credit counts as returned in the cycle in which its pulse is on the receiver's pins. A pulse in a cycle in which ``active`` is low is lost and owed again. A pulse in a later cycle, after ``active`` has risen again, belongs to the sender even when the receiver issued it before it saw ``active`` fall, and the receiver counts it as outstanding. If ``active`` falls inside a TLP, the receiver completes that TLP itself with zero words, one a cycle, up to the length in its header, and issues no further credit until that TLP is complete, even if ``active`` rises again before. Pulses issued before the receiver saw the fall still count as above. The TLP is then handled as a TLP cut short (below).
 * A sender that drops ``active`` inside a TLP starts no TLP on that interface before the cycle after the one in which it would have sent the last word of the cut TLP, because the receiver writes zero words until then. It may raise ``active`` again before that cycle, after a loss of any length.
-* When ``ready`` falls, the sender clears its credit counts and sends nothing more. The station's own senders then discard the rest of the TLP in progress, even if ``ready`` rises again before its end, and every TLP already accepted for that interface, and return the credits of the station's internal resources that these held. For ``link_tx`` these are the egress FIFO words and, for a non-posted request, its tracker entry credit. A TLP that reaches the sender after the fall waits for the new credits and leaves. On ``fab_out`` a TLP counts as accepted when its header was on ``link_rx`` before the first cycle in which ``fab_out_ready`` is low. On ``link_tx`` it counts as accepted when the switch granted it before it saw the fall, which is up to two cycles after the first cycle in which ``link_tx_ready`` is low. ``link_tx_ready`` is registered in the port, so ``link_tx_valid`` can still be high in the cycle after the first cycle in which ``link_tx_ready`` is low. ``fab_out_ready`` and ``fab_out_valid`` each pass a register of the fabric pipeline and one of the port, so ``fab_out_valid`` can still be high up to the fourth cycle after the first cycle in which ``fab_out_ready`` is low. A partner whose ``ready`` is low for fewer cycles than these figures must drop the words that it sees after its ``ready`` is back.
+* When ``ready`` falls, the sender clears its credit counts and sends nothing more. The station's own senders then discard the rest of the TLP in progress, even if ``ready`` rises again before its end, and every TLP already accepted for that interface, and return the credits of the station's internal resources that these held. For ``link_tx`` these are the egress FIFO words and, for a non-posted request, its tracker entry credit. A TLP that reaches the sender after the fall waits for the new credits and leaves. On ``fab_out`` a TLP counts as accepted when its header was on ``link_rx`` before the first cycle in which ``fab_out_ready`` is low. On ``link_tx`` it counts as accepted when the switch granted it before it saw the fall, which is up to two cycles after the first cycle in which ``link_tx_ready`` is low. ``link_tx_valid`` can be high in the first cycle in which ``link_tx_ready`` is low and is never high in the cycle after a cycle in which it is low. ``fab_out_valid`` can be high in the first cycle in which ``fab_out_ready`` is low and is never high in the four cycles after a cycle in which it is low. A partner whose ``ready`` is low for a single cycle therefore sees no word of a TLP cut by it.
 
 Both ends of a link or lane are normally reset together, but these rules make the result independent of which end leaves reset first.
 

@@ -169,16 +169,22 @@ assign formatted[71:64] = crossing ? port_segment : candidate[71:64];
 assign formatted[255:72] = candidate[255:72];
 
 // link output register
+// A word decided in a cycle with ready low is not raised on the pins, so a partner whose ready was low
+// for one cycle never sees a word of a TLP cut by it. link_tx_word keeps the word for the bookkeeping below.
+reg link_tx_word;
+
 always @(posedge clk) begin
     if (!rst_n) begin
         link_tx_valid <= 1'b0;
+        link_tx_word <= 1'b0;
         link_tx_active <= 1'b0;
         sw_link_active <= 1'b0;
         sw_fifo_credit <= 1'b0;
         sw_hdr_credit <= 3'd0;
         sw_data_credit <= 3'd0;
     end else begin
-        link_tx_valid <= send;
+        link_tx_valid <= send & link_tx_ready;
+        link_tx_word <= send;
         link_tx_active <= 1'b1;
         sw_link_active <= link_tx_ready;
         sw_fifo_credit <= leave;
@@ -194,14 +200,16 @@ always @(posedge clk) begin
 end
 
 // remapped requests lost at the fall of ready
-// A remapped request is lost when any of its words is on the pins while ready is low, or is dropped after that, so its
-// tracker entry is withdrawn. Its credit then returns through the tracker's free count.
+// A remapped request is lost when any of its words is on the pins while ready is low, is held off the pins because
+// ready was low in the cycle before (sw_link_active low), or is dropped after that, so its tracker entry is withdrawn.
+// Its credit then returns through the tracker's free count.
 reg       link_tx_remap;
 reg       tx_open;
 reg [8:0] tx_entry;
 wire      tx_header;
 
-assign tx_header = link_tx_valid & link_tx_sop & link_tx_remap;
+assign tx_header = link_tx_word & link_tx_sop & link_tx_remap;
+wire   tx_lost = ~link_tx_ready | ~sw_link_active;
 
 always @(posedge clk) begin
     if (!rst_n) begin
@@ -210,8 +218,8 @@ always @(posedge clk) begin
         withdraw_valid <= 1'b0;
     end else begin
         link_tx_remap <= send & remap;
-        tx_open <= link_tx_ready & ((tx_header & ~link_tx_eop) | (tx_open & ~(link_tx_valid & link_tx_eop)));
-        withdraw_valid <= ~link_tx_ready & (tx_header | tx_open);
+        tx_open <= ~tx_lost & ((tx_header & ~link_tx_eop) | (tx_open & ~(link_tx_word & link_tx_eop)));
+        withdraw_valid <= tx_lost & (tx_header | tx_open);
     end
 end
 

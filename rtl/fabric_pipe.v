@@ -55,6 +55,25 @@ always @(posedge clk) begin
     reset_hold <= rst_n;
 end
 
+// outbound valid after a fall of ready
+// The port sees lane_out_ready through this stage and its own register, so words that it decided before it saw a
+// fall reach the pins up to four cycles after the first cycle with ready low. They belong to TLPs that the port
+// discards, so valid is held low in the four cycles after every cycle with ready low, and a partner whose ready
+// was low for a single cycle sees none of them.
+reg [3:0] ready_low [0:2];
+
+always @(posedge clk) begin
+    if (!reset_hold) begin
+        ready_low[0] <= 4'b0;
+        ready_low[1] <= 4'b0;
+        ready_low[2] <= 4'b0;
+    end else begin
+        ready_low[0] <= ~lane_out_ready;
+        ready_low[1] <= ready_low[0];
+        ready_low[2] <= ready_low[1];
+    end
+end
+
 // control and credits
 always @(posedge clk) begin
     if (!reset_hold) begin
@@ -69,7 +88,7 @@ always @(posedge clk) begin
         lane_in_hdr_credit <= 12'b0;
         lane_in_data_credit <= 12'b0;
     end else begin
-        lane_out_valid <= port_out_valid;
+        lane_out_valid <= port_out_valid & lane_out_ready & ~ready_low[0] & ~ready_low[1] & ~ready_low[2];
         lane_out_active <= port_out_active;
         port_out_ready <= lane_out_ready;
         port_out_hdr_credit <= lane_out_hdr_credit;

@@ -505,6 +505,9 @@ module hamden_psw_tb;
   longint receive_start [8];
   longint ready_fell [8];
   longint lossy_until [8];
+  // TLPs of each stream that a partner reset may have discarded and that never arrived
+  int unsigned lost_tlps [8];
+  int unsigned cut_counted [8];
 
   // scoreboard
   expect_c pending [longint];
@@ -772,8 +775,10 @@ module hamden_psw_tb;
                          stream_name(record.dest, 1), record.serial, record.cls, stream_name(record.source, 0),
                          passed[i].serial));
       end
-    foreach (lost[i])
+    foreach (lost[i]) begin
+      lost_tlps[lost[i].dest]++;
       remove_record(lost[i]);
+    end
   endfunction
 
   function automatic void endpoint_request(int port, logic [255:0] header);
@@ -1475,6 +1480,8 @@ module hamden_psw_tb;
     start = cycle;
     while (pending.size() > 0 && cycle - start < 300)
       @(posedge clk);
+    foreach (pending[key])
+      lost_tlps[pending[key].dest]++;
     flush_records();
     repeat (100)
       @(posedge clk);
@@ -3390,6 +3397,29 @@ module hamden_psw_tb;
       fail($sformatf("short partner reset case not reached: %0d TLPs on fab2_out cut", discarded[6].size() - cut));
   endtask
 
+  // whether a TLP cut or discarded by the fall of ready counts as sent on the link or to the fabric is free, so each
+  // such count may exceed the model's by the stream's TLPs that were cut or never arrived
+  task automatic check_lost_counts();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int dest;
+    int kind;
+    int unsigned spare;
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 2; i++) begin
+        kind = i == 0 ? COUNT_SENT : COUNT_FABRIC;
+        dest = i == 0 ? p : 4 + p;
+        spare = lost_tlps[dest] + discarded[dest].size() - cut_counted[dest];
+        axi_raw_read(16'h0400 + 16'(32 * p + 4 * kind), data, resp);
+        if (resp != 0 || data < model.counter[p][kind] || data > model.counter[p][kind] + spare)
+          fail($sformatf("%s: %0d TLPs counted as sent, expected %0d to %0d", stream_name(dest, 1), data,
+                         model.counter[p][kind], model.counter[p][kind] + spare));
+        model.counter[p][kind] = data;
+        lost_tlps[dest] = 0;
+        cut_counted[dest] = discarded[dest].size();
+      end
+  endtask
+
   task automatic test_partner_reset();
     lane_partner_reset();
     setup_flat();
@@ -3398,6 +3428,7 @@ module hamden_psw_tb;
     short_lane_resets();
     drain();
     check_credits();
+    check_lost_counts();
     check_registers();
   endtask
 
