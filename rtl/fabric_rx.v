@@ -357,6 +357,7 @@ end
 // Each word is released as it is read, so its data credit returns without waiting for the end of the TLP.
 wire [255:0] read_data;
 wire [2:0]   release_class;
+wire [2:0]   word_freed;
 
 assign release_class[0] = read_enable & (current_class == 2'd0);
 assign release_class[1] = read_enable & (current_class == 2'd1);
@@ -382,20 +383,13 @@ payload_buffer buffer (
     .ring_risk     (),
     .ring_full     (),
     .level         (),
+    .freed         (word_freed),
     .data_credit   ()
 );
 
 // data credits
-// The lane counts its own data credits instead of using the buffer's counters, which assume a port's shorter loop. A lane
-// never rewinds and releases every word that it reads, so each read that is not skipped frees one word.
-reg [2:0] word_freed;
-
-always @(posedge clk) begin
-    if (!rst_n)
-        word_freed <= 3'b000;
-    else
-        word_freed <= release_class & {3{~read_skipped}};
-end
+// The lane counts its own data credits instead of using the buffer's counters, which assume a port's shorter loop. The
+// freed words come from the buffer, which holds some back while their class is crowded.
 
 generate
     for (d = 0; d < 3; d = d + 1) begin : data_credit

@@ -70,6 +70,7 @@ payload_buffer payload (
     .ring_risk     (ring_risk),
     .ring_full     (ring_full),
     .level         (),
+    .freed         (),
     .data_credit   (data_credit)
 );
 

@@ -18,6 +18,7 @@ module payload_buffer (
     output wire [2:0]   ring_risk,
     output wire [2:0]   ring_full,
     output wire [20:0]  level,
+    output wire [2:0]   freed,
     output wire [2:0]   data_credit
 );
 
@@ -211,6 +212,7 @@ payload_ring #(.SIZE(32), .BASE(6'd32)) completion_ring (
 );
 
 assign level = {unread[2], unread[1], unread[0]};
+assign freed = free_valid;
 
 // skip warning
 // A port registers its own warning from ring_risk and ring_full, because only the port knows whether a word of a class

@@ -34,6 +34,7 @@ localparam [INDEX_WIDTH-1:0] LAST = LAST_SLOT[INDEX_WIDTH-1:0];
 localparam [ORDER_WIDTH-1:0] LAST_ORDER = LAST_ENTRY[ORDER_WIDTH-1:0];
 localparam [POINTER_WIDTH-1:0] RING_SIZE = SIZE_WORD[POINTER_WIDTH-1:0];
 localparam [POINTER_WIDTH-1:0] RISK_LEVEL = RISK_WORD[POINTER_WIDTH-1:0];
+localparam [31:0] CROWD_WORD = SIZE - 2;
 
 // ring pointers carry a lap bit above the slot index, so equal slots with different laps mean a full ring
 function [POINTER_WIDTH-1:0] following;
@@ -73,6 +74,7 @@ reg  [ORDER_WIDTH-1:0] read_index_before;
 reg  [ORDER_WIDTH-1:0] release_index_before;
 reg  [6:0]             read_count_before;
 reg  [6:0]             pending_before;
+reg                    freed_before;
 reg  [6:0]             unread_before;
 reg                    read_bank_before;
 reg  [DEPTH-1:0]       order;
@@ -154,10 +156,6 @@ assign room0 = ~full[0];
 assign room1 = ~full[1];
 assign prefer1 = (used[2*POINTER_WIDTH-1:POINTER_WIDTH] < used[POINTER_WIDTH-1:0]);
 
-// A ring that is full three cycles on holds SIZE - 3 words or more now, since it gains at most one word a cycle.
-// With both rings full the class has no credit out, and no word of it can be written within three cycles.
-assign risk = (near_full[0] | near_full[1]) & ~(full[0] & full[1]);
-
 assign read_address = slot_address(read_bank ? read_slots[2*INDEX_WIDTH-1:INDEX_WIDTH] : read_slots[INDEX_WIDTH-1:0]);
 assign write_address0 = slot_address(write_slots[INDEX_WIDTH-1:0]);
 assign write_address1 = slot_address(write_slots[2*INDEX_WIDTH-1:INDEX_WIDTH]);
@@ -179,13 +177,27 @@ wire [ORDER_WIDTH-1:0] following_before = order_following(read_index_before);
 wire [ORDER_WIDTH-1:0] read_after = was_read ? following_before : read_index_before;
 wire [ORDER_WIDTH-1:0] read_index = was_rewound ? release_index_before : read_after;
 wire [ORDER_WIDTH-1:0] release_index = released ? read_after : release_index_before;
-wire                   freed_before = (pending_before != 7'd0);
 wire [6:0]             unread_written = unread_before + {6'd0, stored};
 wire [6:0]             read_count = (was_rewound | was_retired) ? 7'd0 : read_count_before + {6'd0, was_read};
 wire [6:0]             pending = pending_before - {6'd0, freed_before} + (released ? read_count_before + {6'd0, was_read} : 7'd0);
 
 assign unread = was_rewound ? unread_written + read_count_before : unread_written - {6'd0, was_read};
-assign free_valid = (pending != 7'd0);
+
+// skip warning and credit release
+// A ring that is full three cycles on holds SIZE - 3 words or more now, since it gains at most one word a cycle. Only
+// words of the region that are neither stored nor freed and held here can still arrive, so a near-full ring can overflow
+// only while the other ring and the held words come to less than SIZE. Freed words are held while the class is crowded
+// and short of that margin, so a backlog drains below the warning level instead of keeping it up.
+wire [7:0] stored0 = {{(8-POINTER_WIDTH){1'b0}}, used[POINTER_WIDTH-1:0]};
+wire [7:0] stored1 = {{(8-POINTER_WIDTH){1'b0}}, used[2*POINTER_WIDTH-1:POINTER_WIDTH]};
+wire [7:0] kept0 = stored1 + {1'b0, pending};
+wire [7:0] kept1 = stored0 + {1'b0, pending};
+wire       crowded = (stored0 + stored1 >= CROWD_WORD[7:0]);
+wire [1:0] exposed = near_full & {kept1 < SIZE_WORD[7:0], kept0 < SIZE_WORD[7:0]};
+wire [1:0] tight = (near_full | {2{crowded}}) & {kept1 <= SIZE_WORD[7:0], kept0 <= SIZE_WORD[7:0]};
+
+assign risk = |exposed;
+assign free_valid = (pending != 7'd0) & ~|tight;
 
 // The bank of the next word is taken from the write of the cycle before when nothing later was stored, so a word can
 // be read in the cycle after its write. The order bits hold the writes up to the cycle before last.
@@ -204,6 +216,7 @@ always @(posedge clk) begin
         release_index_before <= {ORDER_WIDTH{1'b0}};
         read_count_before <= 7'd0;
         pending_before <= 7'd0;
+        freed_before <= 1'b0;
         unread_before <= 7'd0;
     end else begin
         if (write)
@@ -212,6 +225,7 @@ always @(posedge clk) begin
         release_index_before <= release_index;
         read_count_before <= read_count;
         pending_before <= pending;
+        freed_before <= free_valid;
         unread_before <= unread;
     end
 end

@@ -115,6 +115,7 @@ integer skips;
 integer skips_seen [0:10];
 integer held_skips [0:10];
 integer risk_cycles [0:10];
+integer held_cycles [0:10];
 integer phase_cycles [0:10];
 integer long_tlps [0:2];
 integer tlps_read;
@@ -327,6 +328,7 @@ initial begin
         skips_seen[c] = 0;
         held_skips[c] = 0;
         risk_cycles[c] = 0;
+        held_cycles[c] = 0;
         phase_cycles[c] = 0;
     end
     sending_left = 0;
@@ -435,6 +437,13 @@ always @(posedge clk) begin
         if (phase >= 1 && phase <= 10) begin
             phase_cycles[phase] = phase_cycles[phase] + 1;
             risk_cycles[phase] = risk_cycles[phase] + skip_risk;
+        end
+
+        // freed words whose credits the buffer keeps back
+        if (phase >= 1 && phase <= 10) begin
+            held_cycles[phase] = held_cycles[phase] + (dut.posted_ring.pending != 0 && !dut.freed[0])
+                               + (dut.non_posted_ring.pending != 0 && !dut.freed[1])
+                               + (dut.completion_ring.pending != 0 && !dut.freed[2]);
         end
 
         // throughput of the mixed phase, in which the reader is the bottleneck and the buffer stays nearly full
@@ -649,8 +658,9 @@ always @(negedge clk) begin
                 $display("payload_buffer: %0d posted and %0d completion TLPs of 33 words read", long_tlps[0], long_tlps[2]);
                 errors = errors + 1;
             end
-            if (skips_seen[ONE_BANK] == 0) begin
-                $display("payload_buffer: no read was skipped in the one-bank phase");
+            // the one-bank reader would fill the rings in bank 1, so the buffer must keep credits back there
+            if (held_cycles[ONE_BANK] == 0) begin
+                $display("payload_buffer: no credit was kept back in the one-bank phase");
                 errors = errors + 1;
             end
             for (c = FILL_POSTED; c <= FILL_COMPLETION; c = c + 1) begin
@@ -684,6 +694,7 @@ always @(negedge clk) begin
                      risk_cycles[FILL_POSTED] * 100 / phase_cycles[FILL_POSTED], risk_cycles[FILL_NON_POSTED] * 100 / phase_cycles[FILL_NON_POSTED],
                      risk_cycles[FILL_COMPLETION] * 100 / phase_cycles[FILL_COMPLETION]);
             $display("payload_buffer: %0d posted and %0d completion credits returned in the second half of a 33-word TLP's read", early_credits[0], early_credits[2]);
+            $display("payload_buffer: credits kept back in %0d class cycles of the mixed phase and %0d of the one-bank phase", held_cycles[MIXED], held_cycles[ONE_BANK]);
             $display("FIGURE write_cycles_percent %0d", write_cycles * 100 / window_cycles);
             $display("FIGURE read_cycles_percent %0d", read_cycles * 100 / window_cycles);
             if (errors != 0) begin
