@@ -216,3 +216,63 @@ Found by testbench probes
      - serious
      - The cause was the credit loop and not the hold. A credit reaches the sender two cycles after the lane gives it (credit register, fabric pipeline), and the sender's ``active`` reaches the lane two cycles after the pins, so the lane cleared its count while up to three credits were still on their way to a sender that was active again when they arrived. The credit counters now keep the credits given in the last cycles of their loop (four on a lane, two on a link) when they see ``active`` low. A lane counts its own data credits and holds them back during the zero fill while it sees ``active`` as it is. A link had the same fault for a loss of one cycle. The port kept ``active`` low through the fill, so a sender that returned during the fill after one cycle got one credit too many of each kind. The port's header and data credit counters now also see ``active`` as it is and are held by a separate hold during the fill.
      - ``+test=short_active``; switch unit test (lane inactive for 1, 2, 3 and 5 cycles inside 2- and 33-word TLPs, credits on their way); port unit test (link inactive for 1, 2, 3 and 5 cycles inside 2- and 33-word TLPs and in two 3-word TLPs back to back); credit counter unit test (random losses of 1 to 6 cycles)
+
+Review of the interface repairs
+-------------------------------
+
+The staged tracker allocation, the behaviour at a fall of a partner's ``ready``, the zero words after a framing fault and the entry into ``axi_rst_n`` were reviewed from the requirements, the plan and the interface specification alone. Each finding was then traced in the RTL. Three were faults of the text only, the RTL already did what the fix asks, and the rest were gaps that a verifier could not decide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - ``link_tx_ready`` is low for one cycle, so the port's registered ``link_active`` is low for one cycle. The arbiter decides in that cycle with the old credit count, and the grant registered at the next edge follows no cycle with ``link_active`` low, so its TLP leaves on credits that the partner never gave.
+     - serious (text)
+     - The switch registers ``link_active`` once more and withholds every TLP whose grant edge is followed by a cycle with that copy low, and it grants nothing while the copy is low (interface specification, Partition contracts, step 7).
+     - ``+test=partner_reset`` (``link_tx_ready`` low for 1 to 4 cycles, credit check on every TLP)
+   * - 2
+     - The word in the egress output stage at the fall leaves in the next cycle, and a crossing non-posted header at the FIFO head takes its entry at that edge, so a dropped header would return its entry credit twice, once at the drop and once by age.
+     - moderate
+     - ``link_tx_valid`` is not raised in the cycle after a cycle with ``link_tx_ready`` low, and a remapped header held off the pins withdraws its entry, so its credit returns once through the tracker's free count (interface specification, Streams and credits).
+     - ``+test=partner_reset``; ``+test=tracker`` (entry credits balance at the end)
+   * - 3
+     - Twelve words dropped from the egress FIFO at the end of the window have no stated credit return, and ``fifo_credit`` carries one pulse a cycle.
+     - moderate (text)
+     - The egress drops the FIFO's words one a cycle with one ``fifo_credit`` pulse each, as the RTL does; the text now says so.
+     - ``+test=partner_reset`` (FIFO credits back at rest)
+   * - 4
+     - Whether a TLP counts as accepted at a fall of ``ready`` depends on its grant or queue time, which a testbench cannot see.
+     - moderate (text)
+     - A TLP whose header reached the station before the fall is either discarded or delivered whole, and one whose header reaches it after the fall is delivered.
+     - ``+test=partner_reset`` (TLPs queued at the fall are judged either way)
+   * - 5
+     - The staging register after a completion that is not the last was unstated, and a second allocation waited "while the first one's word is not yet written", which never ends when a last completion frees a staged entry.
+     - moderate (text)
+     - A completion that is not the last writes the updated word and empties the register, and a last one frees the entry and empties it; a second allocation waits while the register is full.
+     - xseg_tracker unit test (staged-entry lookups); tracker pipeline model
+   * - 6
+     - The fault position of an early ``eop`` and of a last word without ``eop`` decides whether the TLP leaves with ``ep``, and the text did not give it.
+     - minor (text)
+     - Both are faults at the position of their word, which keeps its data.
+     - ``+test=credits`` (late faults on a link and a lane)
+   * - 7
+     - An ``axi_rst_n`` fall just after an access was taken could apply it or drop it, with no edge given.
+     - moderate (text)
+     - The slave sends an access at the first ``axi_clk`` edge after it holds the address and data, so a fall before that edge drops it and a fall after it lets it complete.
+     - ``+test=reset_axi`` (480 pulses after each access kind); AXI unit test
+   * - 8
+     - The interface specification had the top's own ``clk`` registers enter reset one edge before the partitions', and the plan had them at the same depth.
+     - minor (text)
+     - Every block of the top registers the distributed reset once more, as each partition does, so every ``clk`` register enters reset at the same edge.
+     - ``+test=reset_clk``
+   * - 9
+     - A broadcast counted at a fall of ``fab_out_ready`` has its fabric copy discarded, and the requests presented behind a broadcast wait until its fabric copy starts.
+     - moderate
+     - Open. The RTL was not traced for this case, and no testbench run drives a broadcast across a fall of ``fab_out_ready``.
+     - not covered

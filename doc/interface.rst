@@ -147,13 +147,13 @@ Start and loss of activity:
 * A receiver returns credits only while the sender's ``active`` is high. After its own reset it owes the sender all of its credits, and returns them one of each kind and class per cycle once ``active`` is high.
 * When ``active`` falls, the receiver takes back every credit that it has returned and that has not been used, and owes them again. A credit counts as returned in the cycle in which its pulse is on the receiver's pins. A pulse in a cycle in which ``active`` is low is lost and owed again. A pulse in a later cycle, after ``active`` has risen again, belongs to the sender even when the receiver issued it before it saw ``active`` fall, and the receiver counts it as outstanding. If ``active`` falls inside a TLP, the receiver completes that TLP itself with zero words, one a cycle, up to the length in its header, and issues no further credit until that TLP is complete, even if ``active`` rises again before. Pulses issued before the receiver saw the fall still count as above. The TLP is then handled as a TLP cut short (below).
 * A sender that drops ``active`` inside a TLP starts no TLP on that interface before the cycle after the one in which it would have sent the last word of the cut TLP, because the receiver writes zero words until then. It may raise ``active`` again before that cycle, after a loss of any length.
-* When ``ready`` falls, the sender clears its credit counts and sends nothing more. The station's own senders then discard the rest of the TLP in progress, even if ``ready`` rises again before its end, and every TLP already accepted for that interface, and return the credits of the station's internal resources that these held. For ``link_tx`` these are the egress FIFO words and, for a non-posted request, its tracker entry credit. A TLP that reaches the sender after the fall waits for the new credits and leaves. On ``fab_out`` a TLP counts as accepted when its header was on ``link_rx`` before the first cycle in which ``fab_out_ready`` is low. On ``link_tx`` it counts as accepted when the switch granted it before it saw the fall, which is up to two cycles after the first cycle in which ``link_tx_ready`` is low. ``link_tx_valid`` can be high in the first cycle in which ``link_tx_ready`` is low and is never high in the cycle after a cycle in which it is low. ``fab_out_valid`` can be high in the first cycle in which ``fab_out_ready`` is low and is never high in the four cycles after a cycle in which it is low. A partner whose ``ready`` is low for a single cycle therefore sees no word of a TLP cut by it.
+* When ``ready`` falls, the sender clears its credit counts and sends nothing more. The station's own senders then discard the rest of the TLP in progress, even if ``ready`` rises again before its end, and every TLP already accepted for that interface, and return the credits of the station's internal resources that these held. For ``link_tx`` these are the egress FIFO words and, for a non-posted request, its tracker entry credit. A TLP that reaches the sender after the fall waits for the new credits and leaves. On ``fab_out`` a TLP counts as accepted when its header was on ``link_rx`` before the first cycle in which ``fab_out_ready`` is low. On ``link_tx`` it counts as accepted when the switch granted it before it saw the fall, which is up to two cycles after the first cycle in which ``link_tx_ready`` is low. The grant time is not visible at the pins, so a TLP whose header reached the station before the fall is either discarded or delivered whole, and one whose header reaches it after the fall is delivered. ``link_tx_valid`` can be high in the first cycle in which ``link_tx_ready`` is low and is never high in the cycle after a cycle in which it is low. ``fab_out_valid`` can be high in the first cycle in which ``fab_out_ready`` is low and is never high in the four cycles after a cycle in which it is low. A partner whose ``ready`` is low for a single cycle therefore sees no word of a TLP cut by it.
 
 Both ends of a link or lane are normally reset together, but these rules make the result independent of which end leaves reset first.
 
-A TLP on ``link_rx`` is cut short when ``active`` falls inside it, when a cycle inside it has no word, or when its ``eop`` is not on the last word that its ``length`` gives. It is malformed when a ``sop`` arrives inside it. The port keeps the length of the header. It writes a zero word at the position of a missing word or of a ``sop`` inside the TLP and at every later position up to that length, and after an early ``eop``, whose word keeps its data, every later position is a zero word. Words after the last position are dropped. This holds whether or not the TLP leaves with ``ep`` set. A TLP whose ``sop`` arrives inside another TLP is lost: its words up to the other's length become zero words of that TLP, the rest are dropped as words outside a TLP, and it takes no header queue slot and is not counted as received. Count the header word as position 0 and the edge of its link input register as edge 0. A fault at position ``k`` is seen at edge ``k+1``, and the TLP leaves the station with ``ep`` set if that edge is not later than the edge at which the port reads the header word from its ingress buffer, which is edge 6 at the earliest (Latency). Otherwise the header has already left, and the TLP leaves with its header unchanged, its full length and zero words from the fault on. The port marks one TLP of each class at a time, so when a second TLP of a class is cut short before the header of the first has been read, only the second leaves with ``ep`` set.
+A TLP on ``link_rx`` is cut short when ``active`` falls inside it, when a cycle inside it has no word, or when its ``eop`` is not on the last word that its ``length`` gives. It is malformed when a ``sop`` arrives inside it. The port keeps the length of the header. It writes a zero word at the position of a missing word or of a ``sop`` inside the TLP and at every later position up to that length. An early ``eop`` is a fault at the position of its word, which keeps its data, and every later position is a zero word. A last word without ``eop`` is a fault at the last position and keeps its data. Words after the last position are dropped. This holds whether or not the TLP leaves with ``ep`` set. A TLP whose ``sop`` arrives inside another TLP is lost: its words up to the other's length become zero words of that TLP, the rest are dropped as words outside a TLP, and it takes no header queue slot and is not counted as received. Count the header word as position 0 and the edge of its link input register as edge 0. A fault at position ``k`` is seen at edge ``k+1``, and the TLP leaves the station with ``ep`` set if that edge is not later than the edge at which the port reads the header word from its ingress buffer, which is edge 6 at the earliest (Latency). Otherwise the header has already left, and the TLP leaves with its header unchanged, its full length and zero words from the fault on. The port marks one TLP of each class at a time, so when a second TLP of a class is cut short before the header of the first has been read, only the second leaves with ``ep`` set.
 
-An inbound lane keeps the length of the header in the same way. A TLP on ``fab{l}_in`` that ``active`` cuts is completed with zero words as on a link. As on a link, the position of a missing word or of a ``sop`` inside the TLP, every later position, and every position after an early ``eop`` are written as zero words up to that length, and words outside a TLP are dropped. A missing word, a ``sop`` inside the TLP, an ``eop`` before the last word and a last word without ``eop`` are faults. With the lane input register as edge 0, a fault at position ``k`` is seen at edge ``k+1``, and the TLP leaves with ``ep`` set if that edge is not later than the edge at which the lane reads the header word from its buffer, which is edge 5 at the earliest. Otherwise the header leaves unchanged, followed by zero words from the fault on. A lane also marks one TLP of each class at a time, and it counts no framing errors.
+An inbound lane keeps the length of the header in the same way. A TLP on ``fab{l}_in`` that ``active`` cuts is completed with zero words as on a link. As on a link, the position of a missing word or of a ``sop`` inside the TLP, every later position, and every position after an early ``eop`` are written as zero words up to that length, and words outside a TLP are dropped. A TLP whose ``sop`` arrives inside another is lost as on a link, and whether it counts in ``LANE_TLPS`` is free. A missing word, a ``sop`` inside the TLP, an ``eop`` before the last word and a last word without ``eop`` are faults. With the lane input register as edge 0, a fault at position ``k`` is seen at edge ``k+1``, and the TLP leaves with ``ep`` set if that edge is not later than the edge at which the lane reads the header word from its buffer, which is edge 5 at the earliest. Otherwise the header leaves unchanged, followed by zero words from the fault on. A lane also marks one TLP of each class at a time, and it counts no framing errors.
 
 Every TLP cut short or malformed counts one framing error, except one cut short by the fall of ``active``, and a run of words outside any TLP counts one unless it directly follows a TLP that counted one. A framing error other than the fall of ``active`` can leave the credit counts of the sender and the port apart, and they agree again after the sender next drops ``active``.
 
@@ -290,7 +290,7 @@ A completion received on ``link{p}_rx`` is tracked when its ``requester_id`` equ
 
 An entry that is still allocated after two tracker epochs is freed, its entry credit is returned to the switch, and a completion that arrives for it later is unexpected. An epoch lasts ``2^EPOCH_SHIFT`` cycles (register ``TRACKER_EPOCH``), and an entry is freed between one and two epochs after its allocation, plus the time that the scan of 256 entries per bank takes on idle cycles. ``EPOCH_SHIFT`` must be set above the hosts' completion timeout.
 
-Each port has 512 entries in two banks by tag bit 8. A bank is read by a completion at the first edge after the link input register and is written back at the next edge when the completion is not the last. A completion that frees its entry does not write back, and a completion without data always frees its entry, so a bank is never read and written back at the same edge. An allocation takes a free entry of a bank whose staging register is empty, and the request leaves at once. The new entry is written to the SRAM at the bank's next edge without a read or compare, and a completion of a staged entry is served from the register. A freed entry is offered for allocation up to four cycles after it is freed. An allocation waits at the head of the egress FIFO, with every TLP behind it, only while no bank has both a free entry and an empty staging register.
+Each port has 512 entries in two banks by tag bit 8. A bank is read by a completion at the first edge after the link input register and is written back at the next edge when the completion is not the last. A completion that frees its entry does not write back, and a completion without data always frees its entry, so a bank is never read and written back at the same edge. An allocation takes a free entry of a bank whose staging register is empty, and the request leaves at once. The new entry is written to the SRAM at the bank's next edge without a read or compare, and a completion of a staged entry is served from the register. A freed entry is offered for allocation up to four cycles after it is freed. A completion that is not the last writes the updated word to the SRAM and empties the register, and a last completion frees the entry and empties it. An allocation waits at the head of the egress FIFO, with every TLP behind it, only while no bank has both a free entry and an empty staging register.
 
 Partition contracts
 -------------------
@@ -345,7 +345,7 @@ Handshake, cycle by cycle (edge ``t`` is the rising edge that ends cycle ``t-1``
 4. The source reads its buffer at the edge that ends the cycle ``c`` of ``word_en`` and presents the word with ``word_valid`` at the switch input register three edges after that cycle. When the write of cycle ``c`` needs the bank of that read, the read is skipped: ``word_valid`` stays low in that slot, ``word_skip`` is high in cycle ``c+1``, and the next ``word_en`` reads the same word.
 5. The switch registers ``word_skip`` at the edge that ends cycle ``c+1``, returns the FIFO word credit of the empty slot and adds one ``word_en`` to the TLP. The words of the TLP keep their order, and no word of another TLP comes between them at the destination.
 6. The word passes the crossbar register and reaches the port's egress input register two edges later. The egress FIFO returns ``fifo_credit`` when the word leaves it.
-7. When ``link_active`` is low in any cycle after the grant of a TLP, the switch withholds the rest of that TLP's words from the crossbar two cycles after their word enables and returns their FIFO word credits itself, as for a skipped read, and for a non-posted header it also returns the tracker entry credit. The egress drops every word that reaches it in the four cycles from a cycle with ``link_active`` low, and every word still in its FIFO when that window ends.
+7. The switch registers ``link_active`` once more. When that copy is low in the cycle that follows the grant's edge or in any later cycle of the TLP, the switch withholds the rest of that TLP's words from the crossbar two cycles after their word enables and returns their FIFO word credits itself, as for a skipped read, and for a non-posted header it also returns the tracker entry credit. The egress drops every word that reaches it in the four cycles from a cycle with ``link_active`` low, and then every word still in its FIFO, one a cycle. Every word that the egress drops returns one ``fifo_credit`` pulse, in the cycle in which it is dropped.
 
 A destination may be granted again in the cycle of its last word enable when the source's ``skip_risk``, registered at the switch input, was low in the cycle before, so one source sends a header every two cycles with two-word TLPs, and a destination takes a word every cycle. Otherwise the destination and the source are held until the last word enable and the two cycles after it have passed without a skip report, and the next grant is registered three cycles later than in the fast case. Inside a TLP, the egress sees a cycle without a word for every skip. A source that streams to the fabric raises ``hold`` and starts on the fabric two cycles later, once no grant has arrived.
 
@@ -477,7 +477,7 @@ Where requests meet
    * - a completion and the age scan free one entry in the same cycle
      - the entry is freed once and one entry credit returns
    * - an allocation and a completion in one bank
-     - the allocation takes its entry at once and the completion is served; a completion read at the edge that allocates its own entry is unexpected, and a second allocation into the bank waits while the first one's word is not yet written
+     - the allocation takes its entry at once and the completion is served; a completion read at the edge that allocates its own entry is unexpected, and a second allocation into the bank waits while its staging register is full
    * - a cfg write and a tracker scan
      - independent
    * - an AXI access while ``rst_n`` is asserted
@@ -489,7 +489,7 @@ Where requests meet
    * - ``axi_rst_n`` during an access that has reached the ``clk`` domain
      - the access completes in the ``clk`` domain and its response is discarded
    * - ``axi_rst_n`` during an access that the slave has taken and not yet sent to the ``clk`` domain
-     - the access is dropped, and a write is not applied
+     - the access is dropped, and a write is not applied. The slave sends an access at the first ``axi_clk`` edge after the edge at which it holds the address and, for a write, the data, with no earlier access still in the ``clk`` domain, so a fall of the pin before that edge drops the access and a fall after it lets it complete
    * - an AXI access after an ``axi_rst_n`` pulse while an earlier access is still in the ``clk`` domain
      - waits until that access has completed there, then is served normally
    * - ``rst_n`` falls during an access that has reached the ``clk`` domain
@@ -498,7 +498,7 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` alone: every ``clk`` register of the station returns to its reset value, including the configuration registers. SRAM contents are kept but are unused until written, because the valid bits are in flops. The tracker epoch count restarts, so a completion for a request sent before the reset is unexpected unless an allocation after the reset holds the same entry with the same generation. The whole ``clk`` domain is in reset from the third rising edge of ``clk`` after ``rst_n`` falls. The synchronizer's output is asserted at once and then passes a distribution register in the top and another at the input of each partition, so the top's own registers enter reset one edge earlier than the partitions'. In the cycles between, the station still runs, and a word, request or credit that crosses an interface then is lost with the reset, as it is at the link partner, which is reset together with the station. From that edge until the ``clk`` domain has left reset, every ``ready`` and ``active`` output is low, no credit is returned, no word is sent, and AXI accesses that need ``clk`` complete with SLVERR.
+``rst_n`` alone: every ``clk`` register of the station returns to its reset value, including the configuration registers. SRAM contents are kept but are unused until written, because the valid bits are in flops. The tracker epoch count restarts, so a completion for a request sent before the reset is unexpected unless an allocation after the reset holds the same entry with the same generation. The whole ``clk`` domain is in reset from the third rising edge of ``clk`` after ``rst_n`` falls. The synchronizer's output is asserted at once and then passes a distribution register in the top and one more register in each block of the top and at the input of each partition, so every ``clk`` register enters reset at the same edge. In the cycles between, the station still runs, and a word, request or credit that crosses an interface then is lost with the reset, as it is at the link partner, which is reset together with the station. From that edge until the ``clk`` domain has left reset, every ``ready`` and ``active`` output is low, no credit is returned, no word is sent, and AXI accesses that need ``clk`` complete with SLVERR.
 
 ``axi_rst_n`` alone: the AXI slave and the interrupt output return to reset and ``IRQ_ENABLE`` to zero. From the fall of the pin and while it is low, every ready, ``bvalid``, ``rvalid`` and ``irq`` are low. A pulse of any width leaves the slave idle with no response pending. ``IRQ_STATUS`` is held in the ``clk`` domain and is kept. The ``clk`` domain keeps its configuration and its traffic.
 

@@ -224,7 +224,7 @@ A loop is counted in cycles from the word that takes a credit to the first word 
 Cross-segment tracker
 ~~~~~~~~~~~~~~~~~~~~~
 
-The tracker of each port has two banks of 256 entries, selected by tag bit 8. Validity is held in free bitmaps in flops, so reset clears it. A completion reads its entry at edge 1. The compare in the next cycle uses the registered read data, the proxy identity and the entry's generation, and gives the return port for the request in the same cycle. A completion that is not the last writes the remaining byte count back at edge 2. A last completion frees the entry and does not write back, and a completion without data is always last, so two completions one cycle apart never meet in a bank. An allocation at egress takes the entry that its bank's free bitmap offers, and the request leaves at once with that index. The entry word waits in a staging register of the bank until an edge at which the bank is neither read nor in its compare cycle, because completions of one bank every two cycles use every SRAM cycle. A completion that reads the staged index takes the word from the register, whose select is registered at the read edge. Its write-back writes the word to the SRAM, and its free empties the register. A bank whose staging register is full takes no allocation, so a request waits at the head of the egress FIFO only while no bank has both a free entry and an empty register. With completions every two cycles in one bank and the other bank full, a second allocation into that bank waits for the bank's first idle edge or for the first completion of the staged entry, and the TLPs behind it in the egress FIFO wait with it (second review, case 4).
+The tracker of each port has two banks of 256 entries, selected by tag bit 8. Validity is held in free bitmaps in flops, so reset clears it. A completion reads its entry at edge 1. The compare in the next cycle uses the registered read data, the proxy identity and the entry's generation, and gives the return port for the request in the same cycle. A completion that is not the last writes the remaining byte count back at edge 2. A last completion frees the entry and does not write back, and a completion without data is always last, so two completions one cycle apart never meet in a bank. An allocation at egress takes the entry that its bank's free bitmap offers, and the request leaves at once with that index. The entry word waits in a staging register of the bank until an edge at which the bank is neither read nor in its compare cycle, because completions of one bank every two cycles use every SRAM cycle. A completion that reads the staged index takes the word from the register, whose select is registered at the read edge. A completion that is not the last writes the updated word to the SRAM and empties the register, and a last one frees the entry and empties it. A bank whose staging register is full takes no allocation, so a request waits at the head of the egress FIFO only while no bank has both a free entry and an empty register. With completions every two cycles in one bank and the other bank full, a second allocation into that bank waits for the bank's first idle edge or for the first completion of the staged entry, and the TLPs behind it in the egress FIFO wait with it (second review, case 4).
 
 Entries that stay allocated for two tracker epochs are freed by a scan that reads one entry per idle bank edge and never while the bank's staging register is full, and their entry credits return (second review, case 3). The entry's generation, the low five bits of the epoch count at allocation, travels in the upper tag bits, so a completion that arrives after its entry was freed or reused is unexpected and dropped.
 
