@@ -42,4 +42,14 @@ proc fix_macros {} {
     lappend placed $inst
     $inst setPlacementStatus FIRM
   }
+
+  # The floorplan's tie repair puts each tie cell beside the pin that it drives, before the macros
+  # are placed, so a tie of an SRAM input stands off the row grid where that pin first lay and its
+  # supply pins miss the rails. Every tie cell is moved to the core's corner, on a row, as the
+  # repair does with the others, and global placement takes it from there.
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      $inst setLocation [$core xMin] [$core yMin]
+    }
+  }
 }
