@@ -379,6 +379,7 @@ payload_buffer buffer (
     .test_enable   (test_enable),
     .sender_active (1'b0),
     .credit_hold   (1'b0),
+    .free_hold     (3'b000),
     .wr_valid      (write),
     .wr_class      (write_class),
     .wr_data       (rx_data & {256{~blank}}),

@@ -31,6 +31,8 @@ module ingress_buffer #(
 );
 
 localparam COUNT_WIDTH = $clog2(HDR_QUEUE_DEPTH + 1);
+localparam [7:0] DRAIN_START = 8'd16;
+localparam [7:0] DRAIN_END = 8'd8;
 
 // Entry fields, low to high: words 5:0, dest 8:6, drop 9, sequence 13:10,
 // broadcast 14, mask 18:15, blocker 25:19, restore 64:26. Each class queue
@@ -48,6 +50,8 @@ wire [2:0]  ring_risk;
 wire [2:0]  ring_full;
 wire [2:0]  queue_full;
 wire [2:0]  arriving;
+wire [20:0] level;
+reg  [2:0]  backlog;
 
 // payload words
 payload_buffer payload (
@@ -56,6 +60,7 @@ payload_buffer payload (
     .test_enable   (test_enable),
     .sender_active (sender_active),
     .credit_hold   (credit_hold),
+    .free_hold     (backlog),
     .wr_valid      (wr_valid),
     .wr_class      (wr_class),
     .wr_data       (wr_data),
@@ -69,10 +74,32 @@ payload_buffer payload (
     .skip_risk     (),
     .ring_risk     (ring_risk),
     .ring_full     (ring_full),
-    .level         (),
+    .level         (level),
     .freed         (),
     .data_credit   (data_credit)
 );
+
+// backlog
+// A stall of the destination leaves a backlog that a sender at full rate never drains, and its words keep rings near
+// full. Once the buffer holds DRAIN_START words, the freed words of every class with two words or more unread are held
+// until fewer than DRAIN_END words are left, so the sender pauses until the backlog is gone. A class with less unread
+// is never held, so a class blocked at its destination slows the others but cannot stop them.
+wire [7:0] unread = {1'b0, level[6:0]} + {1'b0, level[13:7]} + {1'b0, level[20:14]};
+wire [2:0] share = {|level[20:15], |level[13:8], |level[6:1]};
+reg        draining;
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        draining <= 1'b0;
+        backlog <= 3'b000;
+    end else begin
+        if (unread >= DRAIN_START)
+            draining <= 1'b1;
+        else if (unread < DRAIN_END)
+            draining <= 1'b0;
+        backlog <= share & {3{draining}};
+    end
+end
 
 // header queues
 sync_fifo #(.WIDTH(19), .DEPTH(HDR_QUEUE_DEPTH), .LATE_POP(1)) posted_queue (

@@ -10,6 +10,7 @@ module payload_ring #(
     input  wire       read,
     input  wire       rewind,
     input  wire       retire,
+    input  wire       hold,
     output wire       read_bank,
     output wire [5:0] read_address,
     output wire [5:0] write_address0,
@@ -197,7 +198,7 @@ wire [1:0] exposed = near_full & {kept1 < SIZE_WORD[7:0], kept0 < SIZE_WORD[7:0]
 wire [1:0] tight = (near_full | {2{crowded}}) & {kept1 <= SIZE_WORD[7:0], kept0 <= SIZE_WORD[7:0]};
 
 assign risk = |exposed;
-assign free_valid = (pending != 7'd0) & ~|tight;
+assign free_valid = (pending != 7'd0) & ~|tight & ~hold;
 
 // The bank of the next word is taken from the write of the cycle before when nothing later was stored, so a word can
 // be read in the cycle after its write. The order bits hold the writes up to the cycle before last.

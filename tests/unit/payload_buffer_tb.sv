@@ -45,6 +45,7 @@ payload_buffer dut (
     .test_enable   (1'b0),
     .sender_active (sender_active),
     .credit_hold   (credit_hold),
+    .free_hold     (3'b000),
     .wr_valid      (wr_valid),
     .wr_class      (wr_class),
     .wr_data       (wr_data),
