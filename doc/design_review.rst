@@ -111,7 +111,7 @@ Second review
    * - 5
      - Mixed classes with an odd pointer make write and read banks collide repeatedly, and the buffer settles at half a word per cycle.
      - serious
-     - A ring per class in each bank and an order FIFO of bank bits per class; each write takes the bank that the read leaves free, or the read's bank when the class's ring there is full (first review, case 9). Data credits are returned per word read, up to the class regions of 48, 16 and 64 words. A credit rule that kept the free bank from filling had to keep the buffer near 64 words and deadlocked when the sender held credits of unused classes or needed 33 credits. A buffer whose reader is the bottleneck writes in 78% and reads in 80% of the cycles, which is a listed miss of the unit test.
+     - A ring per class in each bank and an order FIFO of bank bits per class; each write takes the bank that the read leaves free, or the read's bank when the class's ring there is full (first review, case 9). Data credits are returned per word read, up to the class regions of 48, 16 and 64 words. A credit rule that kept the free bank from filling had to keep the buffer near 64 words and deadlocked when the sender held credits of unused classes or needed 33 credits. A buffer whose reader is the bottleneck writes in 96% and reads in 100% of the cycles, since freed credits are held back while a class is crowded.
      - payload buffer unit test (mixed classes, odd pointers, credits held in unused classes, 33-word P and CPL TLPs); switch unit test (33-word TLPs on the lanes); ``+test=workload``
    * - 6
      - Request, grant and word enable take three cycles, so one class sends a header only every three cycles.
@@ -220,7 +220,7 @@ Found by testbench probes
 Review of the interface repairs
 -------------------------------
 
-The staged tracker allocation, the behaviour at a fall of a partner's ``ready``, the zero words after a framing fault and the entry into ``axi_rst_n`` were reviewed from the requirements, the plan and the interface specification alone. Each finding was then traced in the RTL. Three were faults of the text only, the RTL already did what the fix asks, and the rest were gaps that a verifier could not decide.
+The staged tracker allocation, the behaviour at a fall of a partner's ``ready``, the zero words after a framing fault and the entry into ``axi_rst_n`` were reviewed from the requirements, the plan and the interface specification alone. Each finding was then traced in the RTL. Three were faults of the text only, the RTL already did what the fix asks, and the rest were gaps that a verifier could not decide. The payload buffers' held credits, which keep a header every two cycles after a stall, came after the review and have not been reviewed.
 
 .. list-table::
    :header-rows: 1

@@ -148,13 +148,13 @@ The write always wins a bank, because neither a link nor a lane can be paused. I
 
 The reader releases every word as it reads it. A broadcast copy that will be read again releases nothing and rewinds at its last word, which moves the read pointers of the class back to its release pointers. The last copy then releases the words as it reads them, so the words of a broadcast are freed once. A release frees every word of the class read since the last release, and a skipped read moves no pointer and frees nothing. Ports and lanes assert ``rd_release`` and ``rd_rewind`` only for the class that they read in the same cycle, and a lane never rewinds.
 
-Data credits are returned one per freed word up to the class regions. A region is exactly the two rings of its class, so a class that holds a credit has room in at least one of them, and no class waits for credits that another class holds. A release frees its ring slots at the edge that registers it, and the credit of a freed word is registered two edges after the edge that read it, so the data credit loop of a link does not depend on the TLP length (see Credit loops).
+Data credits are returned one per freed word up to the class regions. A region is exactly the two rings of its class, so a class that holds a credit has room in at least one of them, and no class waits for credits that another class holds. A release frees its ring slots at the edge that registers it, and the credit of a freed word is registered two edges after the edge that read it, so the data credit loop of a link does not depend on the TLP length (see Credit loops). The credit waits while its class is crowded, and in a port while the buffer drains a backlog (below), and the loop figures hold only while neither applies.
 
 The read enable, class, release and rewind follow the grant and the word enable of the switch and reach the port about 400 ps before the edge. They only select among bank enables, addresses and skip flags that are prepared for each class from registers. The read, rewind, release and the bank of the write are registered as they arrive, and each ring forms its pointers and counts in the next cycle from them and from its state of the cycle before, so every cycle sees the same state as with an update at the edge. The order FIFO is written one edge after the word. When nothing later is stored, the bank of the next word is taken from the write of the cycle before, so a word can be read in the cycle after its write.
 
-A skip needs a full ring, and a ring gains at most one word a cycle, so a skip in cycle ``y`` needs that ring at its size less three words or more in cycle ``y-3``. These thresholds are 21 (P), 5 (NP) and 29 (CPL) words. A skip also needs a word of the class to arrive. While both rings of a class are full, the class holds its whole region and has no credit outstanding. Its next credit is registered at least two edges after the edge that registers a release, and its next word reaches the buffer at least two edges after that credit, so no word of the class is written within three cycles. Each buffer therefore flags a class while one of its rings holds its threshold or more and the two rings of the class are not both full, and an inbound lane registers ``skip_risk`` while any class is flagged. A port counts a flagged class only while a word of it can still arrive within three cycles, which is the case while a TLP of the class is being written or its header queue has a free slot. With all six slots taken the sender holds no header credit of the class. A pop in cycle ``x`` then gives a credit that is on the link in cycle ``x+2``, and the next word of the class is written in cycle ``x+3`` at the earliest. Since no word of the class is written in between, that word can only be skipped if one of its rings is already full in cycle ``x``, so the port still counts a class with a full header queue while one of its rings is full. Like the rule for two full rings, this relies on a sender that keeps to its credits. The port's flag is formed from registers only (header queue counts, the receive state and the ring pointers), and the grant path keeps its length. The flag is high in the cycle of every skip and in the two cycles before it, which the payload buffer unit test asserts on every skip. The test also fills one ring of a class in bank 1, one word a cycle up to a skip, while another class is read from bank 0, so a threshold one word higher fails it.
+A skip needs a full ring, and a ring gains at most one word a cycle, so a skip in cycle ``y`` needs that ring at its size less three words or more in cycle ``y-3``. These thresholds are 21 (P), 5 (NP) and 29 (CPL) words. A skip also needs a word of the class to arrive. A sender that keeps to its credits can only bring words of the region that are neither stored nor freed with their credits held back. Each buffer therefore flags a class while one of its rings holds its threshold or more and the other ring with the held words comes to less than the ring size, and an inbound lane registers ``skip_risk`` while any class is flagged. A port counts a flagged class only while a word of it can still arrive within three cycles, which is the case while a TLP of the class is being written or its header queue has a free slot. With all six slots taken the sender holds no header credit of the class. A pop in cycle ``x`` then gives a credit that is on the link in cycle ``x+2``, and the next word of the class is written in cycle ``x+3`` at the earliest. Since no word of the class is written in between, that word can only be skipped if one of its rings is already full in cycle ``x``, so the port still counts a class with a full header queue while one of its rings is full. Like the rule for two full rings, this relies on a sender that keeps to its credits. The port's flag is formed from registers only (header queue counts, the receive state and the ring pointers), and the grant path keeps its length. The flag is high in the cycle of every skip and in the two cycles before it, which the payload buffer unit test asserts on every skip. The test also fills one ring of a class in bank 1, one word a cycle up to a skip, while another class is read from bank 0, so a threshold one word higher fails it.
 
-Skips are rare while the buffer keeps up, but a buffer that stays nearly full while its reader is the bottleneck loses reads to them. A ring of the written class can be full while its bank has room for other classes, so this happens more often than with free words shared by all classes. In the unit test's mixed phase 555 reads are skipped in 2,920 cycles and ``skip_risk`` is high in 90% of the cycles. A word is written in 78% and read in 80% of the cycles of the measured window. The test requires 85% for both, and this check fails. A buffer with free bitmaps shared by all classes reaches 87% and 90% in the same phase, with about three times the flops.
+A stalled destination leaves its source's buffer with a backlog that a sender at full rate never drains, and a flagged class makes the arbiter release the destination three cycles late (Partition contracts). The credit of a freed word is therefore held back while its class is crowded, with its stored words at a ring's size less two or more and the held words short of the margin above, so a backlog drains below the thresholds. A port's buffer also drains a backlog of its own: once 16 words are unread, every class with two words or more unread holds its freed credits until fewer than 8 are unread. The two levels were set by measurement on the workload run, which keeps a header every two cycles after a 400-cycle stall with them. In the unit test's mixed phase a word is written in 96% and read in 100% of the cycles of the measured window, against the 85% that the test requires, and no read is skipped.
 
 A skipped word leaves a cycle without a word inside its TLP on the way to the egress, and on ``fab_out`` for the port's own fabric transfers. The egress passes such a gap on to ``link_tx`` when its FIFO is empty. The interface specification therefore allows gaps on the station's transmit streams and requires consecutive words on ``link_rx`` and ``fab_in``, where ports and lanes forward cut-through. The link layer must accept a gap inside a TLP that it receives from the station.
 
@@ -366,7 +366,7 @@ The cell counts of the first synthesis and the choice of ``HDR_QUEUE_DEPTH`` are
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as of commit a55ec98, the last change to rtl/, and the outlines below are fixed with it. Every level has a GDS and a complete ``signoff run`` in both modes on this RTL, which does not pass yet (Fifth pass). A later RTL change needs a reason from a report, a review or a failing test, cited in its commit.
+The RTL was first frozen as of commit a55ec98, and the outlines below are fixed with it. The interface repairs of the eleventh pass changed it, each for a failing testbench case cited in its commit, and it is frozen again as of commit acbca24, the last change to rtl/, with the same outlines. A later RTL change needs a reason from a report, a review or a failing test, cited in its commit.
 
 .. list-table::
    :header-rows: 1
