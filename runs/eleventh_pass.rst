@@ -1,0 +1,89 @@
+Eleventh pass: interface repairs and a new layout
+=================================================
+
+Simulating the top against the interface specification, and reading the constraints and the ECO
+flow against the requirements, showed six faults of the RTL and four of the constraints and the
+flow. Each was mended at its cause, each RTL fault got a testbench case that fails on the RTL
+before the repair, and the RTL is frozen again with the repairs (design plan, RTL freeze). Every
+level is laid out again from synthesis.
+
+RTL repairs
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - cause
+     - repair
+     - test that failed before it
+   * - The AXI slave's readies, response valids and ``irq`` followed ``axi_rst_n`` two to three
+       ``axi_clk`` edges late. A pulse that covered one edge hung the slave, and a pulse of 3 to 5
+       ``clk`` cycles raised a response for nothing outstanding.
+     - The slave and the interrupt register saw the synchronizer's output through the distribution
+       register and a further ``reset_hold`` register.
+     - Both take the synchronizer's output directly, clear on it, and gate the three readies, both
+       response valids and ``irq`` with it.
+     - ``+test=reset_axi`` (492 pulses; "slave output high while axi_rst_n is low in 14 of 14
+       pulses", a read not answered in 400 cycles); AXI unit test (27 errors before)
+   * - Lane TLPs that arrived while the lane's partner held ``fab_out_ready`` low were discarded.
+     - The port took a low ``fabric_ready`` as credits and as a discard of every fabric TLP at a queue
+       head.
+     - At the fall the port counts each header queue's entries and discards only the fabric TLPs among
+       them; later TLPs wait for the new credits.
+     - ``+test=partner_reset`` ("0 of 4 posted writes that arrived while the partner was in reset
+       sent")
+   * - After a partner reset of 1 to 4 cycles a TLP granted before the fall left on ``link_tx`` on
+       old credits, and the rest of a cut lane TLP followed a rise of ``fab_out_ready``.
+     - The egress dropped only the words that reached it while its registered ``ready`` was low, and
+       the port discarded a lane transfer only in cycles with ``ready`` low.
+     - The switch withholds the words of every TLP granted before it saw the fall and returns their
+       credits, the egress drops what was already selected, the port keeps a lane transfer's discard
+       to its end, and neither ``link_tx_valid`` nor ``fab_out_valid`` rises in the cycles after a
+       low ``ready`` in which the station's decisions still lag it.
+     - ``+test=partner_reset`` ("TLP of class 0 and 33 words sent with 2 header and 2 data credits",
+       "word outside a TLP")
+   * - After a late framing fault the later positions of a TLP carried the words sent after the gap,
+       shifted, or the next TLP.
+     - The input stage zeroed only the cycle without a word.
+     - Link and lane inputs write zero words from the fault to the end of the TLP.
+     - ``+test=credits`` ("payload word 9 differs, expected zero words from word 8 on")
+   * - After a 400-cycle stall of the destination, two-word non-posted requests ran at 0.200 header
+       per cycle.
+     - The stalled sender kept six two-word TLPs in the rings above the skip warning level, so the
+       arbiter stayed in its slow mode.
+     - The payload buffers hold back the credits of a crowded class, and warn of a skip only while
+       the sender can still overflow a ring.
+     - ``+test=workload`` ("0.200 headers per cycle, expected one every two cycles")
+   * - A crossing read waiting for a tracker bank held every TLP behind it for 782 cycles while
+       completions of that bank came every two cycles.
+     - An allocation needed an edge at which the bank had no read and no compare.
+     - The allocation takes its entry from the bank's free bitmap at once and stages the entry word
+       in a register of the bank until an idle edge.
+     - ``+test=tracker`` ("posted write not sent within 40 cycles while a crossing read waits");
+       tracker unit test ("allocation into a busy bank waited 781 cycles")
+
+Constraints and flow
+--------------------
+
+* The partitions' scan ports get the top's shift budget and multicycles in functional mode. They had
+  the 700 ps crossing budget there, on which the switch's output setup miss at ``scan_out[8]``
+  (-48.1 ps) lay.
+* The port's shift-mode constraints load its outputs as the functional ones do, and the ECO's load
+  workaround is gone. The port's ``fab_out`` outputs now carry the 30 fF of their unrepeated lane.
+* The top's constraints add the 20 ps of pin skew between ``clk`` and ``axi_clk`` that the
+  integration notes allow to the uncertainty of paths between the two clocks, in both modes and both
+  revisions.
+* The top's ECO revision is repaired, timed and merged on the partitions' ECO views and GDS, and the
+  project's checks read the ECO revision of every level with ``VARIANT=eco``.
+* Macro placement moves every tie cell onto a row. The tracker's constant SRAM write-data bits got
+  tie cells off the row grid, and the port's power-grid check stopped there (PSM-0069).
+
+Review
+------
+
+The changed parts of the plan were reviewed from the requirements and the documents alone (design
+review table, Review of the interface repairs). Of nine findings, the serious one (a grant just after
+a one-cycle fall of ``link_tx_ready``) proved to be a fault of the text: the switch registers
+``link_active`` once more and withholds that TLP, and ``+test=partner_reset`` covers it. A broadcast
+across a fall of ``fab_out_ready`` stays open.
