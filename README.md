@@ -8,18 +8,18 @@ The specification is in doc/: the design plan (floorplan, clocking, pipeline, bu
 
 ## Status
 
-The design is not signed off. Every level has a GDS and a complete `signoff run` in both modes, and the RTL is frozen (doc/plan.rst, RTL freeze). In the tenth pass (runs/tenth_pass.rst) the top was routed again with M7 kept off the switch's west and east pins, where the ninth pass's route left 8 shorts; it routed clean, and its sign-off passes DRC, routing, LVS and every functional check and is open on slack (setup -60.0 ps on the configuration stages' answers to the bridge, hold -7.4 ps at FF), slew (126 pins) and the sign-off's IR model. Its clock trunk with 50 um channel hops halved the spread of the levels' clocks (26.0 ps at SS, 52.1 ps before). The top's first routed ECO revision changed 2.11% of its instances, keeps the frozen items and improves setup to -27.8 ps, but leaves hold 9.7 ps short at 10 ps of uncertainty and 1,008 pins over the 120 ps transition limit, most of them on the outbound lanes, whose drivers are the ports' own; its full sign-off has not run. The switch (ninth pass) is open on slack and slew, and its ECO revision is repaired but not routed. The port's ECO revision was signed off in the seventh pass; the ECO script has changed since, and its repair, run again, made the same changes, whose route has not been signed off again. signoff/pending lists every open item, and the figures below name their run.
+The design is not signed off. The interface repairs of the eleventh pass (runs/eleventh_pass.rst) changed the RTL of every level after the last layout: the AXI slave's entry into `axi_rst_n`, the discard of TLPs at a fall of a partner's `ready`, zero words after a late framing fault, the header rate after a stall and the tracker's allocation wait. The RTL is frozen again at commit acbca24 (doc/plan.rst, RTL freeze), and its testbench, coverage and mutant figures below are of that RTL. The layout of every level on it has started from synthesis and has not finished, so every layout figure below is of the tenth pass or earlier, on the RTL before the repairs, and names its run. On that RTL every level had a GDS and a complete `signoff run` in both modes: the tenth pass's top passed DRC, routing, LVS and every functional check and was open on slack (setup -60.0 ps on the configuration stages' answers to the bridge, hold -7.4 ps at FF), slew (126 pins) and the sign-off's IR model, and its first routed ECO revision changed 2.11% of its instances and was open on hold (-9.7 ps at 10 ps of uncertainty) and slew (1,008 pins over 120 ps). The constraints and the ECO flow changed with the repairs: the partitions' scan ports are timed in functional mode as the top times them, the top allows 20 ps of skew between the `clk` and `axi_clk` pins, and the top's ECO revision is now built and timed on the partitions' ECO revisions. signoff/pending lists every open item.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clk period, psw_port | 1.0 ns | setup -39.8 ps, output setup -1.8 ps, hold met (base); setup -36.6 ps, hold met at 10 ps uncertainty (ECO revision), after extraction | sign-off of the port with the new lane pins, runs/sixth_pass.rst; sign-off of its ECO revision, runs/seventh_pass.rst |
 | clk period, psw_switch | 1.0 ns | setup -14.6 ps, output setup -48.1 ps (end of scan chain 8), hold -3.6 ps at SS, after extraction | sign-off of the switch with the deeper pins, runs/ninth_pass.rst |
 | clk period, hamden_psw | 1.0 ns | setup -60.0 ps (configuration stage of port 2 to the bridge), hold -7.4 ps at FF (link inputs of port 2), after extraction; ECO revision setup -27.8 ps, hold -9.7 ps at SS with 10 ps uncertainty | sign-off of the top of the tenth pass and partial sign-off of its ECO revision, runs/tenth_pass.rst |
-| words per cycle (testbench) | at least 1.0 | 1.000 | `signoff run --only bench` |
-| headers per cycle (testbench) | at least 0.5 | 0.5 | `signoff run --only bench` |
-| completion latency (testbench) | at most 12 cycles | 11 | `signoff run --only bench` |
-| mutants caught, all / control | 85% / 70% | 28 / 17 of 30 / 20 (psw_port), 27 / 20 of 30 / 20 (psw_switch), 26 / 20 of 30 / 20 (hamden_psw) | the levels' sign-off on the frozen RTL, runs/fifth_pass.rst |
-| coverage, lines / branches | 90% / 90% | 100% / 99.85% (hamden_psw), 100% / 99.77% (psw_port), 100% / 99.46% (psw_switch) | `signoff run --only coverage` on the frozen RTL |
+| words per cycle (testbench) | at least 1.0 | 1.000 | `signoff run --only bench` on the RTL of commit acbca24 |
+| headers per cycle (testbench) | at least 0.5 | 0.5, also after a 400-cycle stall of the destination on links and on lane 0; about 0.475 for mixed two-word traffic from every inbound lane after a stall (not in the testbench) | `signoff run --only bench` on the RTL of commit acbca24; runs/eleventh_pass.rst |
+| completion latency (testbench) | at most 12 cycles | 11 | `signoff run --only bench` on the RTL of commit acbca24 |
+| mutants caught, all / control | 85% / 70% | 96.7% / 85% (psw_port), 86.7% / 100% (psw_switch), 86.7% / 100% (hamden_psw) | `signoff run --only mutants` on the RTL of commit acbca24, runs/eleventh_pass.rst |
+| coverage, lines / branches | 90% / 90% | 99.47% / 98.53% (hamden_psw), 99.08% / 97.84% (psw_port), 99.32% / 98.94% (psw_switch) | `signoff run --only coverage` on the RTL of commit acbca24, runs/eleventh_pass.rst |
 | utilization port / switch | 52% / 46% | 52% (psw_port), 46% (psw_switch) | the floorplan check on the partitions' final databases, runs/fifth_pass.rst |
 | top channels | at most 10 um | 9.504 um between ports, 8.100 um to the switch | `make targets`, runs/tenth_pass.rst |
 | axi_clk alignment at the top | at most 30 ps | +32.7 ps on extracted parasitics | `make targets`, runs/tenth_pass.rst |
@@ -38,12 +38,20 @@ The header queue depth `HDR_QUEUE_DEPTH` is 6, the lowest of the accepted range,
 
     make test
 
-CI runs it through `.ci/run`. It validates the locked limits, runs the unit testbenches in tests/unit, runs `signoff run --only lock,design,bench,mutants,coverage` on every level (the top-level testbench tb/hamden_psw_tb.sv with its eleven runs, the partitions tested where they stand), takes `psw_port` through global placement with scan chains and `psw_switch` through synthesis, runs `signoff run --early` on all three levels (the top on a synthesis with the partitions as black boxes), runs the floorplan check (scripts/check_floorplan.tcl) and the four-state and target checks on what CI builds, each with its failing cases in tests/cases. A clean clone of commit 2af0938 passed it in about 36 minutes beside the port's ECO route.
+CI runs it through `.ci/run`. It validates the locked limits, runs the unit testbenches in tests/unit, runs `signoff run --only lock,design,bench,mutants,coverage` on every level (the top-level testbench tb/hamden_psw_tb.sv with its twelve runs, the partitions tested where they stand), takes `psw_port` through global placement with scan chains and `psw_switch` through synthesis, runs `signoff run --early` on all three levels (the top on a synthesis with the partitions as black boxes), runs the floorplan check (scripts/check_floorplan.tcl) and the four-state and target checks on what CI builds, each with its failing cases in tests/cases. A clean clone of commit 2af0938 passed it in about 36 minutes beside the port's ECO route.
 
 Other targets: `make signoff` rebuilds every level to GDS and runs `signoff run` on each level and the project's own checks (`make checks`, doc/checks.rst); it has not completed yet. `make -f flow/flow.mk eco LEVEL=LEVEL` makes a partition's ECO revision from its routed database and `make -f flow/hamden_psw/top.mk eco` the top's (doc/plan.rst, ECO revision). `make model` runs the Murphi models (rumur). `make -f flow/hamden_psw/top.mk grt_probe` routes a copy of the top's placed database globally and counts the outbound lanes that leave the straight way (runs/sixth_pass.rst). `make top-ir` measures the top's static IR drop with each partition's power drawn at its pins (doc/checks.rst, Top IR drop). `make power-sources` writes the top's feed points (signoff/hamden_psw.sources.toml) from its floorplan. `make -f flow/flow.mk STAGE LEVEL=LEVEL` runs one stage of a level (`synth`, `floorplan`, `place`, `detail_place`, `cts`, `route`, `final`, `views`).
 
 ## Not checked yet
 
+- The layout on the repaired RTL is not finished, so no level of it has a GDS, a sign-off or an ECO revision yet, and `make checks` has not run on it. The top's ECO revision on the partitions' ECO views and the project's checks of every ECO revision (`VARIANT=eco`) have not run at all.
+- The header rate after a stall rests on the payload buffers holding freed credits back, with a port's backlog drain set to start at 16 unread words and end below 8 by measurement on the workload run. At seed 1, which the sign-off runs, every stall phase keeps a header every two cycles; copies of the workload run at seeds 1 to 8 read 0.493 to 0.500 for mixed two-word traffic from every link, and mixed two-word traffic from every inbound lane reads about 0.475 with or without a stall in a scratch bench, below the requirement. The lanes have no backlog drain, and the arbiter's slow release after a skip warning is what costs the rate; handling a skip in the fast mode would need the port's read logic changed.
+- A second crossing request into a tracker bank that never idles (completions every two cycles, the other bank full) waits for the first one's completion, with every TLP behind it in the egress FIFO.
+- A lane marks no `ep` on a fault at position 0 (a header with `eop` on a longer TLP, or a one-word TLP without `eop`), which the interface specification requires; the later positions are zero words.
+- A broadcast counted at a fall of `fab_out_ready` has its fabric copy discarded, and whether the requests presented behind it still go has not been traced (design review table, Review of the interface repairs).
+- The payload buffers' held credits were not reviewed. `TRACKER_EPOCH` accepts the values 0 to 3, which the specification does not cover.
+- Mutants that survive on the repaired RTL and have no test yet: in the port the egress's wait for a tracker entry (`leave`), a completion ring's reset and retire terms and `rewind_stored`; in the switch a lane's credit count in flight, the arbiter's `source_after`, a request queue's second entry and `header_read`; at the top a lane ring's count, a port's `posted_unpresented`, the skip warning's arrival term and the tracker's bank choice when both banks are free.
+- In sign-off the partitions' scan multicycles apply only once the netlist has scan flops, so the early check of the switch's synthesized netlist reads the scan ports without them.
 - The top's repair after global routing is skipped because CUGR leaves some routes incomplete, so the configuration stages' read data and the lane controls keep the wires of their placement. The channel above the ports is the top's most crowded routing; nets that CUGR sends round the die get straight guides (flow/hamden_psw/grt_post.tcl), clock hops as soon as they run 20 um long, and since commit 11e901c also nets to partition pins on M5 or below, after a scan net of the tenth pass's top took 620 um for 65 um (1.31 ns of slew); no top has been routed with that change yet.
 - The sign-off's IR check models each partition as one node tied to the middle of each of its pin shapes, which puts the switch's whole current on one line at its centre (4.60% on VDD). That item stays open as a fault of the check, and the project's own check, `make top-ir`, stands in with each partition's power spread over its area. On the tenth pass's top it reads VDD 0.81% and VSS 1.02%, at the north band, whose first VSS feed row of the assumed M8 grid lies 34 um below the edge and whose M7 carries the outbound lanes of ports 1 and 2; the south band's extra straps took the south strip from 1.86% (eighth pass) out of the worst place.
 - The top's detailed route ends clean since M7 is kept off the switch's side pins (commit d2ff4da); the tenth pass's top passes the sign-off's routing and LVS checks. It passes DRC as well.
@@ -57,7 +65,6 @@ Other targets: `make signoff` rebuilds every level to GDS and runs `signoff run`
 - The switch's detailed router needs about 30 GB, the port's 19 GB and the top's 21 GB (on twelve threads), and the top's sign-off about 13 GB, so the switch must route alone on this machine. `ROUTE_LOCK=FILE` holds every level's detailed route behind a lock file.
 - The flow times `scan_en` at the shift period with multicycles; the integration notes state the scan protocol that this rests on, and no testbench asserts it.
 - A bench that holds `rst_n` low from time zero sees the clk domain enter reset one edge late from a random start, because the synchronizer clears on the falling edge; the testbench lets both resets fall just after time zero.
-- A backlogged payload buffer writes in 78% of cycles against its unit test's 85% (tests/unit/pending).
 - Some surviving mutants have no test because the specification leaves their behaviour open or the design cannot reach it: the round-robin start after reset, the tracker's bank choice when both banks are free, a non-posted TLP above 16 words (16 NP data credits rule it out), and a port read ahead of its own write. Others were tried and not reached: the skip warning's arrival term, the lane's count of credits on their way, lane 0's NP ring count and a port's request bypass.
 - One branch cannot be reached from the ports (the `rewind_stored` false arm in `payload_ring`), so coverage of branches stays under 100%.
 - The flow's scan stitch exists twice, for the partitions and for the top.
