@@ -138,12 +138,14 @@ always @(posedge clk) begin
 end
 
 // poisoned tlps, one per class, by arrival sequence
-// A TLP is poisoned at a zero word, a sop inside it, or an eop that is not on its last position.
+// A TLP is poisoned at a zero word, a sop inside it, or an eop that is not on its last position, header included.
 reg  [2:0]  poison_flag;
 reg  [11:0] poison_tag;
 wire        poison;
+wire [3:0]  poison_sequence;
 
-assign poison = in_tlp & (~present | rx_sop | (rx_eop ^ last));
+assign poison = (in_tlp & (~present | rx_sop | (rx_eop ^ last))) | (start & (rx_eop ^ (header_expected == 6'd1)));
+assign poison_sequence = start ? header_sequence : tlp_sequence;
 
 genvar d;
 generate
@@ -151,15 +153,15 @@ generate
         always @(posedge clk) begin
             if (!rst_n)
                 poison_flag[d] <= 1'b0;
-            else if (poison && tlp_class == d)
+            else if (poison && write_class == d)
                 poison_flag[d] <= 1'b1;
             else if (start && rx_class == d && header_sequence == poison_tag[4*d +: 4])
                 poison_flag[d] <= 1'b0;
         end
 
         always @(posedge clk) begin
-            if (poison && tlp_class == d)
-                poison_tag[4*d +: 4] <= tlp_sequence;
+            if (poison && write_class == d)
+                poison_tag[4*d +: 4] <= poison_sequence;
         end
     end
 endgenerate
