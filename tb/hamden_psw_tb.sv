@@ -27,6 +27,7 @@ module hamden_psw_tb;
     bit cut;
     int cut_cycles;
     bit eop_missing;
+    bit eop_on_header;
     bit age_race;
     int fault_at;
     tlp_c inner;
@@ -71,6 +72,7 @@ module hamden_psw_tb;
       packet.cut = 0;
       packet.cut_cycles = 12;
       packet.eop_missing = 0;
+      packet.eop_on_header = 0;
       packet.age_race = 0;
       packet.fault_at = 0;
       packet.inner = null;
@@ -655,8 +657,8 @@ module hamden_psw_tb;
   // a header enters the station on stream source
   function automatic void accept(int source, tlp_c packet);
     logic [255:0] header = packet.header;
-    int cut = packet.cut ? 1 : (packet.fault_at > 0 ? packet.fault_at : 1000);
-    bit ep = packet.cut | packet.eop_missing;
+    int cut = packet.cut || packet.eop_on_header ? 1 : (packet.fault_at > 0 ? packet.fault_at : 1000);
+    bit ep = packet.cut | packet.eop_missing | packet.eop_on_header;
     int dests [$];
     logic [255:0] routed;
     expect_c first;
@@ -669,7 +671,7 @@ module hamden_psw_tb;
       return;
     end
     model.event_count(source, COUNT_RECEIVED);
-    if (packet.eop_missing || packet.fault_at > 0)
+    if (packet.eop_missing || packet.eop_on_header || packet.fault_at > 0)
       model.event_count(source, COUNT_FRAMING);
     model.age_entries(cycle);
     race = 0;
@@ -1166,7 +1168,7 @@ module hamden_psw_tb;
     sender_data[s][cls] -= count;
     in_valid[s] <= 1;
     in_sop[s] <= 1;
-    in_eop[s] <= count == 1;
+    in_eop[s] <= (count == 1 && !packet.eop_missing) || packet.eop_on_header;
     in_data[s] <= packet.header;
     in_class[s] <= 2'(cls);
     in_dest[s] <= 2'(packet.dest);
@@ -2962,6 +2964,17 @@ module hamden_psw_tb;
     packet = memory_write(DEVICE_3, 0, 0, HOST_MEMORY, 16);
     packet.eop_missing = 1;
     send(3, packet);
+    wait_delivered();
+
+    // every lane faults at a header: a four-word write with eop on its header, and a one-word read without eop
+    for (int l = 0; l < 4; l++) begin
+      packet = memory_write(16'h9300 | 16'(l), 1, 1, DEVICE_1_MEMORY + 64'(256 * l), 96);
+      packet.eop_on_header = 1;
+      send_lane(l, 1, packet);
+      packet = memory_read(16'h9300 | 16'(l), 1, 1, DEVICE_1_MEMORY + 64'(256 * l), 16);
+      packet.eop_missing = 1;
+      send_lane(l, 1, packet);
+    end
     wait_delivered();
 
     // faults at word 8 of a 33-word write, on link0 and on lane 0
