@@ -48,6 +48,11 @@ RTL repairs
      - The input stage zeroed only the cycle without a word.
      - Link and lane inputs write zero words from the fault to the end of the TLP.
      - ``+test=credits`` ("payload word 9 differs, expected zero words from word 8 on")
+   * - An inbound lane left a TLP without ``ep`` when the fault was on its header word (``eop`` on the
+       header of a longer TLP, or a one-word TLP without ``eop``).
+     - The lane's poison term counted only faults inside a TLP, after its header cycle.
+     - The header cycle's faults set the poison flag at edge 1, before the header is read at edge 5.
+     - ``+test=credits`` ("serial 3139 header differs", ``ep`` clear on all eight TLPs)
    * - After a 400-cycle stall of the destination, two-word non-posted requests ran at 0.200 header
        per cycle.
      - The stalled sender kept six two-word TLPs in the rings above the skip warning level, so the
