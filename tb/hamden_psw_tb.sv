@@ -2207,15 +2207,21 @@ module hamden_psw_tb;
 
   // port 3's tracker is full, and partial completions read and write back the only bank with free entries every two
   // cycles. A crossing read must get an entry while they go on, and posted writes must not wait behind it. A write is
-  // allowed about twice the 12-cycle latency and the two cycles of each header ahead of it
+  // allowed about twice the 12-cycle latency and the two cycles of each header ahead of it. The entry of that read
+  // stays staged while the completions go on, so a second read must wait until the first completion of that entry
   localparam int WRITE_WAIT_LIMIT = 40;
   localparam int READ_WAIT_LIMIT = 100;
+  localparam int STREAM_LENGTH = 400;
+  localparam int STREAM_BEFORE_ANSWER = 250;
 
   task automatic allocation_wait();
     logic [255:0] full [$];
     logic [255:0] partial [$];
     logic [255:0] request;
+    logic [255:0] staged;
     tlp_c read;
+    tlp_c second;
+    tlp_c answer;
     tlp_c writes [$];
     longint start;
     longint stream_start;
@@ -2224,6 +2230,7 @@ module hamden_psw_tb;
     int first;
     int issued;
     int index;
+    int streamed;
 
     // port 0 in segment 0x11 reads from the window of port 3 in segment 0x22, and port 1 in 0x22 writes to it
     config_write(16'h0100, 32'h211);
@@ -2264,10 +2271,10 @@ module hamden_psw_tb;
       send(3, completion(requester_id(full[i]), requester_segment(full[i]), tag(full[i]), DEVICE_3, 0, 256, 1024));
     wait_delivered();
     stream_start = headers_in[3];
-    for (int i = 0; i < 400; i++) begin
-      request = partial[i % 4];
+    for (streamed = 0; streamed < STREAM_BEFORE_ANSWER; streamed++) begin
+      request = partial[streamed % 4];
       send(3, completion(requester_id(request), requester_segment(request), tag(request), DEVICE_3, 0, 1,
-                         1024 - 4 * (i / 4)));
+                         1024 - 4 * (streamed / 4)));
     end
     while (headers_in[3] == stream_start)
       @(posedge clk);
@@ -2289,7 +2296,7 @@ module hamden_psw_tb;
 
     // the completions must still be coming
     during = headers_in[3] - at_read;
-    if (during < READ_WAIT_LIMIT / 3 || headers_in[3] - stream_start >= 400)
+    if (during < READ_WAIT_LIMIT / 3 || headers_in[3] - stream_start >= STREAM_BEFORE_ANSWER)
       fail($sformatf("allocation wait case not reached: %0d completions on link3_rx in the %0d cycles after the read",
                      during, READ_WAIT_LIMIT));
     foreach (writes[i])
@@ -2300,11 +2307,55 @@ module hamden_psw_tb;
     if (!arrived.exists(int'(serial(read.header))))
       fail($sformatf("link3_tx: crossing read serial %0d got no tracker entry within %0d cycles %s",
                      serial(read.header), READ_WAIT_LIMIT, "while completions use its bank every two cycles"));
+
+    // second read while the first one's entry is staged
+    second = memory_read(HOST_A, 8'h11, 8'h22, DEVICE_3_MEMORY + 64'h0100_0040, 8);
+    send(0, second);
+    staged = '0;
+    foreach (request_log[3].items[i])
+      if (serial(request_log[3].items[i]) == serial(read.header))
+        staged = request_log[3].items[i];
+
+    // half of the first read's data inside the stream, then the rest of the stream
+    while (queued(3) > 2)
+      @(posedge clk);
+    answer = completion(requester_id(staged), requester_segment(staged), tag(staged), DEVICE_3, 0, 4, 32);
+    send(3, answer);
+    for (; streamed < STREAM_LENGTH; streamed++) begin
+      request = partial[streamed % 4];
+      send(3, completion(requester_id(request), requester_segment(request), tag(request), DEVICE_3, 0, 1,
+                         1024 - 4 * (streamed / 4)));
+    end
+    while (answer.sent_at < 0)
+      @(posedge clk);
+    while (!arrived.exists(int'(serial(second.header))) && cycle < answer.sent_at + READ_WAIT_LIMIT)
+      @(posedge clk);
+    if (!arrived.exists(int'(serial(second.header))))
+      fail($sformatf("link3_tx: crossing read serial %0d got no tracker entry within %0d cycles %s",
+                     serial(second.header), READ_WAIT_LIMIT, "of the first completion of the staged entry"));
+    else if (left_at[int'(serial(second.header))] < answer.sent_at)
+      fail($sformatf("link3_tx: crossing read serial %0d left %0d cycles before %s %0d, %s",
+                     serial(second.header), answer.sent_at - left_at[int'(serial(second.header))],
+                     "the first completion of the staged entry of serial", serial(read.header),
+                     "while completions used its bank every two cycles"));
+    if (headers_in[3] - stream_start > STREAM_LENGTH)
+      fail("allocation wait case not reached: the completions on link3_rx ended before the second read left");
+
+    // the rest of the first read and all of the second
+    if (arrived.exists(int'(serial(second.header))))
+      foreach (request_log[3].items[i])
+        if (serial(request_log[3].items[i]) == serial(second.header))
+          send(3, answer_request(request_log[3].items[i], 0, 8));
+    send(3, completion(requester_id(staged), requester_segment(staged), tag(staged), DEVICE_3, 0, 4, 16));
     wait_delivered(2000);
     if (arrived.exists(int'(serial(read.header))))
       $display("allocation wait: read sent after %0d cycles, first write after %0d, %0d completions in the first %0d",
                left_at[int'(serial(read.header))] - read.sent_at,
                left_at[int'(serial(writes[0].header))] - writes[0].sent_at, during, READ_WAIT_LIMIT);
+    if (arrived.exists(int'(serial(second.header))))
+      $display("allocation wait: second read held %0d cycles, sent %0d cycles after the staged entry's completion",
+               left_at[int'(serial(second.header))] - second.sent_at,
+               left_at[int'(serial(second.header))] - answer.sent_at);
 
     // the remaining entries end with completions without data
     for (int i = first; i < request_log[3].size(); i++) begin
