@@ -92,3 +92,30 @@ review table, Review of the interface repairs). Of nine findings, the serious on
 a one-cycle fall of ``link_tx_ready``) proved to be a fault of the text: the switch registers
 ``link_active`` once more and withholds that TLP, and ``+test=partner_reset`` covers it. A broadcast
 across a fall of ``fab_out_ready`` stays open.
+
+Layout
+------
+
+The port and the switch were started from synthesis on the repaired RTL. Two starts were stopped
+when the RTL changed again (the payload buffers' backlog drain, then the lane's header faults), and
+the first one stopped in the port's power grid on tie cells off the row grid (PSM-0069), which the
+macro placement now moves. The port's global route on the frozen RTL, from the flow's own report
+at placement estimates (``make -f flow/flow.mk place_report REPORT_STAGE=5_1_grt``)::
+
+    cells 54642 (SLVT 3.9%) cell area 7345 um2 tap area 80 um2 macro area 5219 um2 core 23903 um2 keep-out 0 um2 utilization 52.9%
+    corner slow setup wns -19.1 tns -19 hold wns 15.3 tns 0
+    corner fast setup wns 58.5 tns 0 hold wns -8.5 tns -33
+         1     -19.1  u_egress_fmt -> port sw_link_active        4 cells  u_egress_fmt.sw_link_active$_SDFF_PN0_/QN -> sw_link_active
+
+Global routing ended with no overflow. The one setup miss is the port's ``sw_link_active`` output,
+whose register now also feeds the egress's drop window and the withdraw of a remapped header. The
+port's detailed route and the switch's flow were running when this record was written; no level of
+the repaired RTL has a GDS, a sign-off or an ECO revision yet, and the top has not been started.
+
+Not run
+-------
+
+* The layout and sign-off of every level and both revisions on the repaired RTL, the project's own
+  checks on it, and ``make signoff`` from a clean checkout.
+* A review of the payload buffers' held credits, and a testbench case for mixed two-word traffic from
+  the inbound lanes after a stall, which a scratch bench measured at about 0.475 header per cycle.
