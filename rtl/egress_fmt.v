@@ -130,7 +130,11 @@ assign to_type0 = candidate_sop & type1 & (candidate[95:88] == secondary_bus);
 // From the cycle after sw_link_active is low, the switch flushes the words of every TLP granted before instead of
 // passing them to the crossbar. Words that it passed earlier arrive here up to three cycles later, so they are dropped
 // in that window together with every word still waiting in the FIFO at its end.
-wire flush_window = ~sw_link_active | (|link_down);
+// link_up is a copy of sw_link_active for the drop and withdraw logic here, so that the partition output keeps a
+// register of its own. Keep stops synthesis from merging the two.
+(* keep *)
+reg  link_up;
+wire flush_window = ~link_up | (|link_down);
 
 assign drop_word = candidate_valid & (flush_window | (flush_count != 4'd0));
 
@@ -139,7 +143,7 @@ always @(posedge clk) begin
         link_down <= 3'd0;
         flush_count <= 4'd0;
     end else begin
-        link_down <= {link_down[1:0], ~sw_link_active};
+        link_down <= {link_down[1:0], ~link_up};
         if (flush_window)
             flush_count <= fifo_empty ? 4'd0 : fifo_count - 4'd1 + {3'd0, in_valid};
         else if (flush_count != 4'd0)
@@ -179,6 +183,7 @@ always @(posedge clk) begin
         link_tx_word <= 1'b0;
         link_tx_active <= 1'b0;
         sw_link_active <= 1'b0;
+        link_up <= 1'b0;
         sw_fifo_credit <= 1'b0;
         sw_hdr_credit <= 3'd0;
         sw_data_credit <= 3'd0;
@@ -187,6 +192,7 @@ always @(posedge clk) begin
         link_tx_word <= send;
         link_tx_active <= 1'b1;
         sw_link_active <= link_tx_ready;
+        link_up <= link_tx_ready;
         sw_fifo_credit <= leave;
         sw_hdr_credit <= link_tx_hdr_credit;
         sw_data_credit <= link_tx_data_credit;
@@ -201,7 +207,7 @@ end
 
 // remapped requests lost at the fall of ready
 // A remapped request is lost when any of its words is on the pins while ready is low, is held off the pins because
-// ready was low in the cycle before (sw_link_active low), or is dropped after that, so its tracker entry is withdrawn.
+// ready was low in the cycle before (link_up low), or is dropped after that, so its tracker entry is withdrawn.
 // Its credit then returns through the tracker's free count.
 reg       link_tx_remap;
 reg       tx_open;
@@ -209,7 +215,7 @@ reg [8:0] tx_entry;
 wire      tx_header;
 
 assign tx_header = link_tx_word & link_tx_sop & link_tx_remap;
-wire   tx_lost = ~link_tx_ready | ~sw_link_active;
+wire   tx_lost = ~link_tx_ready | ~link_up;
 
 always @(posedge clk) begin
     if (!rst_n) begin
