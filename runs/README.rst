@@ -524,7 +524,7 @@ buffers). Routed runs give their DRC count, utilization and SLVT share in their 
      - not run
      - not reported
      - not reported
-   * - ``psw_port`` on the repaired RTL (commit 51f80b1), global route
+   * - ``psw_port`` on the repaired RTL of commit 51f80b1, global route
      - Eleventh pass
      - global route, detailed route running at the record's commit
      - -19.1

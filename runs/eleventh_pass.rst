@@ -99,7 +99,7 @@ Layout
 The port and the switch were started from synthesis on the repaired RTL. Two starts were stopped
 when the RTL changed again (the payload buffers' backlog drain, then the lane's header faults), and
 the first one stopped in the port's power grid on tie cells off the row grid (PSM-0069), which the
-macro placement now moves. The port's global route on the frozen RTL, from the flow's own report
+macro placement now moves. The port's global route on the RTL of commit 51f80b1, from the flow's own report
 at placement estimates (``make -f flow/flow.mk place_report REPORT_STAGE=5_1_grt``)::
 
     cells 54642 (SLVT 3.9%) cell area 7345 um2 tap area 80 um2 macro area 5219 um2 core 23903 um2 keep-out 0 um2 utilization 52.9%
@@ -108,8 +108,10 @@ at placement estimates (``make -f flow/flow.mk place_report REPORT_STAGE=5_1_grt
          1     -19.1  u_egress_fmt -> port sw_link_active        4 cells  u_egress_fmt.sw_link_active$_SDFF_PN0_/QN -> sw_link_active
 
 Global routing ended with no overflow. The one setup miss is the port's ``sw_link_active`` output,
-whose register now also feeds the egress's drop window and the withdraw of a remapped header. The
-port's detailed route and the switch's flow were running when this record was written; no level of
+whose register also fed the egress's drop window and the withdraw of a remapped header. Commit
+af4693c gives those a copy of the register, so the output register drives the pin alone, and the
+port was started again from synthesis. The port's and the switch's flows were running when this
+record was written; no level of
 the repaired RTL has a GDS, a sign-off or an ECO revision yet, and the top has not been started.
 
 Not run

@@ -8,18 +8,18 @@ The specification is in doc/: the design plan (floorplan, clocking, pipeline, bu
 
 ## Status
 
-The design is not signed off. The interface repairs of the eleventh pass (runs/eleventh_pass.rst) changed the RTL of every level after the last layout: the AXI slave's entry into `axi_rst_n`, the discard of TLPs at a fall of a partner's `ready`, zero words after a late framing fault and `ep` on a lane's header faults, the header rate after a stall and the tracker's allocation wait. The RTL is frozen again at commit 51f80b1 (doc/plan.rst, RTL freeze), and its testbench, coverage and mutant figures below are of that RTL. The layout of every level on it has started from synthesis and has not finished, so every layout figure below is of the tenth pass or earlier, on the RTL before the repairs, and names its run. On that RTL every level had a GDS and a complete `signoff run` in both modes: the tenth pass's top passed DRC, routing, LVS and every functional check and was open on slack (setup -60.0 ps on the configuration stages' answers to the bridge, hold -7.4 ps at FF), slew (126 pins) and the sign-off's IR model, and its first routed ECO revision changed 2.11% of its instances and was open on hold (-9.7 ps at 10 ps of uncertainty) and slew (1,008 pins over 120 ps). The constraints and the ECO flow changed with the repairs: the partitions' scan ports are timed in functional mode as the top times them, the top allows 20 ps of skew between the `clk` and `axi_clk` pins, and the top's ECO revision is now built and timed on the partitions' ECO revisions. signoff/pending lists every open item.
+The design is not signed off. The interface repairs of the eleventh pass (runs/eleventh_pass.rst) changed the RTL of every level after the last layout: the AXI slave's entry into `axi_rst_n`, the discard of TLPs at a fall of a partner's `ready`, zero words after a late framing fault and `ep` on a lane's header faults, the header rate after a stall and the tracker's allocation wait. The RTL is frozen again at commit af4693c (doc/plan.rst, RTL freeze), and its testbench, coverage and mutant figures below are of that RTL. The layout of every level on it has started from synthesis and has not finished, so every layout figure below is of the tenth pass or earlier, on the RTL before the repairs, and names its run. On that RTL every level had a GDS and a complete `signoff run` in both modes: the tenth pass's top passed DRC, routing, LVS and every functional check and was open on slack (setup -60.0 ps on the configuration stages' answers to the bridge, hold -7.4 ps at FF), slew (126 pins) and the sign-off's IR model, and its first routed ECO revision changed 2.11% of its instances and was open on hold (-9.7 ps at 10 ps of uncertainty) and slew (1,008 pins over 120 ps). The constraints and the ECO flow changed with the repairs: the partitions' scan ports are timed in functional mode as the top times them, the top allows 20 ps of skew between the `clk` and `axi_clk` pins, and the top's ECO revision is now built and timed on the partitions' ECO revisions. signoff/pending lists every open item.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clk period, psw_port | 1.0 ns | setup -39.8 ps, output setup -1.8 ps, hold met (base); setup -36.6 ps, hold met at 10 ps uncertainty (ECO revision), after extraction | sign-off of the port with the new lane pins, runs/sixth_pass.rst; sign-off of its ECO revision, runs/seventh_pass.rst |
 | clk period, psw_switch | 1.0 ns | setup -14.6 ps, output setup -48.1 ps (end of scan chain 8), hold -3.6 ps at SS, after extraction | sign-off of the switch with the deeper pins, runs/ninth_pass.rst |
 | clk period, hamden_psw | 1.0 ns | setup -60.0 ps (configuration stage of port 2 to the bridge), hold -7.4 ps at FF (link inputs of port 2), after extraction; ECO revision setup -27.8 ps, hold -9.7 ps at SS with 10 ps uncertainty | sign-off of the top of the tenth pass and partial sign-off of its ECO revision, runs/tenth_pass.rst |
-| words per cycle (testbench) | at least 1.0 | 1.000 | `signoff run --only bench` on the RTL of commit 51f80b1 |
-| headers per cycle (testbench) | at least 0.5 | 0.5, also after a 400-cycle stall of the destination on links and on lane 0; about 0.475 for mixed two-word traffic from every inbound lane after a stall (not in the testbench) | `signoff run --only bench` on the RTL of commit 51f80b1; runs/eleventh_pass.rst |
-| completion latency (testbench) | at most 12 cycles | 11 | `signoff run --only bench` on the RTL of commit 51f80b1 |
-| mutants caught, all / control | 85% / 70% | 96.7% / 85% (psw_port), 86.7% / 100% (psw_switch), 86.7% / 100% (hamden_psw) | `signoff run --only mutants` on the RTL of commit 51f80b1, runs/eleventh_pass.rst |
-| coverage, lines / branches | 90% / 90% | 99.47% / 98.53% (hamden_psw), 99.08% / 97.84% (psw_port), 99.32% / 98.94% (psw_switch) | `signoff run --only coverage` on the RTL of commit 51f80b1, runs/eleventh_pass.rst |
+| words per cycle (testbench) | at least 1.0 | 1.000 | `signoff run --only bench` on the RTL of commit af4693c |
+| headers per cycle (testbench) | at least 0.5 | 0.5, also after a 400-cycle stall of the destination on links and on lane 0; about 0.475 for mixed two-word traffic from every inbound lane after a stall (not in the testbench) | `signoff run --only bench` on the RTL of commit af4693c; runs/eleventh_pass.rst |
+| completion latency (testbench) | at most 12 cycles | 11 | `signoff run --only bench` on the RTL of commit af4693c |
+| mutants caught, all / control | 85% / 70% | 96.7% / 85% (psw_port), 86.7% / 100% (psw_switch), 86.7% / 100% (hamden_psw) | `signoff run --only mutants` on the RTL of commit af4693c, runs/eleventh_pass.rst |
+| coverage, lines / branches | 90% / 90% | 99.47% / 98.53% (hamden_psw), 99.08% / 97.84% (psw_port), 99.32% / 98.94% (psw_switch) | `signoff run --only coverage` on the RTL of commit af4693c, runs/eleventh_pass.rst |
 | utilization port / switch | 52% / 46% | 52% (psw_port), 46% (psw_switch) | the floorplan check on the partitions' final databases, runs/fifth_pass.rst |
 | top channels | at most 10 um | 9.504 um between ports, 8.100 um to the switch | `make targets`, runs/tenth_pass.rst |
 | axi_clk alignment at the top | at most 30 ps | +32.7 ps on extracted parasitics | `make targets`, runs/tenth_pass.rst |
