@@ -18,8 +18,8 @@ The design is not signed off. The interface repairs of the eleventh pass (runs/e
 | words per cycle (testbench) | at least 1.0 | 1.000 | `signoff run --only bench` on the RTL of commit af4693c |
 | headers per cycle (testbench) | at least 0.5 | 0.5, also after a 400-cycle stall of the destination on links and on lane 0; about 0.475 for mixed two-word traffic from every inbound lane after a stall (not in the testbench) | `signoff run --only bench` on the RTL of commit af4693c; runs/eleventh_pass.rst |
 | completion latency (testbench) | at most 12 cycles | 11 | `signoff run --only bench` on the RTL of commit af4693c |
-| mutants caught, all / control | 85% / 70% | 96.7% / 85% (psw_port), 86.7% / 100% (psw_switch), 86.7% / 100% (hamden_psw) | `signoff run --only mutants` on the RTL of commit af4693c, runs/eleventh_pass.rst |
-| coverage, lines / branches | 90% / 90% | 99.47% / 98.53% (hamden_psw), 99.08% / 97.84% (psw_port), 99.32% / 98.94% (psw_switch) | `signoff run --only coverage` on the RTL of commit af4693c, runs/eleventh_pass.rst |
+| mutants caught, all / control | 85% / 70% | 96.7% / 95% (psw_port), 86.7% / 100% (psw_switch), 86.7% / 100% (hamden_psw) | `signoff run --only mutants` on the RTL of commit af4693c, runs/eleventh_pass.rst |
+| coverage, lines / branches | 90% / 90% | 99.47% / 99.27% (hamden_psw), 99.08% / 98.92% (psw_port), 99.33% / 98.95% (psw_switch) | `signoff run --only coverage` on the RTL of commit af4693c, runs/eleventh_pass.rst |
 | utilization port / switch | 52% / 46% | 52% (psw_port), 46% (psw_switch) | the floorplan check on the partitions' final databases, runs/fifth_pass.rst |
 | top channels | at most 10 um | 9.504 um between ports, 8.100 um to the switch | `make targets`, runs/tenth_pass.rst |
 | axi_clk alignment at the top | at most 30 ps | +32.7 ps on extracted parasitics | `make targets`, runs/tenth_pass.rst |
@@ -38,7 +38,7 @@ The header queue depth `HDR_QUEUE_DEPTH` is 6, the lowest of the accepted range,
 
     make test
 
-CI runs it through `.ci/run`. It validates the locked limits, runs the unit testbenches in tests/unit, runs `signoff run --only lock,design,bench,mutants,coverage` on every level (the top-level testbench tb/hamden_psw_tb.sv with its twelve runs, the partitions tested where they stand), takes `psw_port` through global placement with scan chains and `psw_switch` through synthesis, runs `signoff run --early` on all three levels (the top on a synthesis with the partitions as black boxes), runs the floorplan check (scripts/check_floorplan.tcl) and the four-state and target checks on what CI builds, each with its failing cases in tests/cases. A clean clone of commit 2af0938 passed it in about 36 minutes beside the port's ECO route.
+CI runs it through `.ci/run`. It validates the locked limits, runs the unit testbenches in tests/unit, runs `signoff run --only lock,design,bench,mutants,coverage` on every level (the top-level testbench tb/hamden_psw_tb.sv with its twelve runs, the partitions tested where they stand), takes `psw_port` through global placement with scan chains and `psw_switch` through synthesis, runs `signoff run --early` on all three levels (the top on a synthesis with the partitions as black boxes), runs the floorplan check (scripts/check_floorplan.tcl) and the four-state and target checks on what CI builds, each with its failing cases in tests/cases. A clean clone of commit 1d129dd passed it in about 33 minutes beside the port's and the switch's flows.
 
 Other targets: `make signoff` rebuilds every level to GDS and runs `signoff run` on each level and the project's own checks (`make checks`, doc/checks.rst); it has not completed yet. `make -f flow/flow.mk eco LEVEL=LEVEL` makes a partition's ECO revision from its routed database and `make -f flow/hamden_psw/top.mk eco` the top's (doc/plan.rst, ECO revision). `make model` runs the Murphi models (rumur). `make -f flow/hamden_psw/top.mk grt_probe` routes a copy of the top's placed database globally and counts the outbound lanes that leave the straight way (runs/sixth_pass.rst). `make top-ir` measures the top's static IR drop with each partition's power drawn at its pins (doc/checks.rst, Top IR drop). `make power-sources` writes the top's feed points (signoff/hamden_psw.sources.toml) from its floorplan. `make -f flow/flow.mk STAGE LEVEL=LEVEL` runs one stage of a level (`synth`, `floorplan`, `place`, `detail_place`, `cts`, `route`, `final`, `views`).
 
@@ -49,7 +49,7 @@ Other targets: `make signoff` rebuilds every level to GDS and runs `signoff run`
 - A second crossing request into a tracker bank that never idles (completions every two cycles, the other bank full) waits for the first one's completion, with every TLP behind it in the egress FIFO (`+test=tracker` holds it for 384 cycles).
 - A broadcast counted at a fall of `fab_out_ready` has its fabric copy discarded, and whether the requests presented behind it still go has not been traced (design review table, Review of the interface repairs).
 - The payload buffers' held credits were not reviewed. `TRACKER_EPOCH` accepts the values 0 to 3, which the specification does not cover.
-- Mutants that survive on the repaired RTL and have no test yet: in the port a completion ring's reset and retire terms and `rewind_stored`; in the switch a lane's credit count in flight, the arbiter's `source_after`, a request queue's second entry and `header_read`; at the top a lane ring's count, a port's `posted_unpresented`, the skip warning's arrival term and the tracker's bank choice when both banks are free.
+- Mutants that survive on the repaired RTL and have no test yet: in the port a completion ring's reset term and `rewind_stored`; in the switch a lane's credit count in flight, the arbiter's `source_after`, a request queue's second entry and `header_read`; at the top a lane ring's count, a port's `posted_unpresented`, the skip warning's arrival term and the tracker's bank choice when both banks are free.
 - In sign-off the partitions' scan multicycles apply only once the netlist has scan flops, so the early check of the switch's synthesized netlist reads the scan ports without them.
 - The top's repair after global routing is skipped because CUGR leaves some routes incomplete, so the configuration stages' read data and the lane controls keep the wires of their placement. The channel above the ports is the top's most crowded routing; nets that CUGR sends round the die get straight guides (flow/hamden_psw/grt_post.tcl), clock hops as soon as they run 20 um long, and since commit 11e901c also nets to partition pins on M5 or below, after a scan net of the tenth pass's top took 620 um for 65 um (1.31 ns of slew); no top has been routed with that change yet.
 - The sign-off's IR check models each partition as one node tied to the middle of each of its pin shapes, which puts the switch's whole current on one line at its centre (4.60% on VDD). That item stays open as a fault of the check, and the project's own check, `make top-ir`, stands in with each partition's power spread over its area. On the tenth pass's top it reads VDD 0.81% and VSS 1.02%, at the north band, whose first VSS feed row of the assumed M8 grid lies 34 um below the edge and whose M7 carries the outbound lanes of ports 1 and 2; the south band's extra straps took the south strip from 1.86% (eighth pass) out of the worst place.
