@@ -151,9 +151,9 @@ Start and loss of activity:
 
 Both ends of a link or lane are normally reset together, but these rules make the result independent of which end leaves reset first.
 
-A TLP on ``link_rx`` is cut short when ``active`` falls inside it, when a cycle inside it has no word, or when its ``eop`` is not on the last word that its ``length`` gives. It is malformed when a ``sop`` arrives inside it. The port keeps the length of the header. It writes a zero word at the position of a missing word or of a ``sop`` inside the TLP and at every later position up to that length. An early ``eop`` is a fault at the position of its word, which keeps its data, and every later position is a zero word. A last word without ``eop`` is a fault at the last position and keeps its data. Words after the last position are dropped. This holds whether or not the TLP leaves with ``ep`` set. A TLP whose ``sop`` arrives inside another TLP is lost: its words up to the other's length become zero words of that TLP, the rest are dropped as words outside a TLP, and it takes no header queue slot and is not counted as received. Count the header word as position 0 and the edge of its link input register as edge 0. A fault at position ``k`` is seen at edge ``k+1``, and the TLP leaves the station with ``ep`` set if that edge is not later than the edge at which the port reads the header word from its ingress buffer, which is edge 6 at the earliest (Latency). Otherwise the header has already left, and the TLP leaves with its header unchanged, its full length and zero words from the fault on. The port marks one TLP of each class at a time, so when a second TLP of a class is cut short before the header of the first has been read, only the second leaves with ``ep`` set.
+A TLP on ``link_rx`` is cut short when ``active`` falls inside it, when a cycle inside it has no word, or when its ``eop`` is not on the last word that its ``length`` gives. It is malformed when a ``sop`` arrives inside it. The port keeps the length of the header. It writes a zero word at the position of a missing word or of a ``sop`` inside the TLP and at every later position up to that length. An early ``eop`` is a fault at the position of its word, which keeps its data, and every later position is a zero word. A last word without ``eop`` is a fault at the last position and keeps its data. Words after the last position are dropped. This holds whether or not the TLP leaves with ``ep`` set. A TLP whose ``sop`` arrives inside another TLP is lost: its words up to the other's length become zero words of that TLP, the rest are dropped as words outside a TLP, and it takes no header queue slot and is not counted as received. Count the header word as position 0 and the edge of its link input register as edge 0. A fault at position ``k`` is seen at edge ``k+1``, and the TLP leaves the station with ``ep`` set if that edge is not later than the edge at which the port reads the header word from its ingress buffer, which is edge 6 at the earliest (Latency). Otherwise the header has already left, and the TLP leaves with its header unchanged, its full length and the zero words above. The port marks one TLP of each class at a time, so when a second TLP of a class is cut short before the header of the first has been read, only the second leaves with ``ep`` set.
 
-An inbound lane keeps the length of the header in the same way. A TLP on ``fab{l}_in`` that ``active`` cuts is completed with zero words as on a link. As on a link, the position of a missing word or of a ``sop`` inside the TLP, every later position, and every position after an early ``eop`` are written as zero words up to that length, and words outside a TLP are dropped. A TLP whose ``sop`` arrives inside another is lost as on a link, and whether it counts in ``LANE_TLPS`` is free. A missing word, a ``sop`` inside the TLP, an ``eop`` before the last word and a last word without ``eop`` are faults. With the lane input register as edge 0, a fault at position ``k`` is seen at edge ``k+1``, and the TLP leaves with ``ep`` set if that edge is not later than the edge at which the lane reads the header word from its buffer, which is edge 5 at the earliest. Otherwise the header leaves unchanged, followed by zero words from the fault on. A lane also marks one TLP of each class at a time, and it counts no framing errors.
+An inbound lane keeps the length of the header in the same way. A TLP on ``fab{l}_in`` that ``active`` cuts is completed with zero words as on a link. As on a link, the position of a missing word or of a ``sop`` inside the TLP, every later position, and every position after an early ``eop`` are written as zero words up to that length, and words outside a TLP are dropped. A TLP whose ``sop`` arrives inside another is lost as on a link, and whether it counts in ``LANE_TLPS`` is free. A missing word, a ``sop`` inside the TLP, an ``eop`` before the last word and a last word without ``eop`` are faults. With the lane input register as edge 0, a fault at position ``k`` is seen at edge ``k+1``, and the TLP leaves with ``ep`` set if that edge is not later than the edge at which the lane reads the header word from its buffer, which is edge 5 at the earliest. Otherwise the header leaves unchanged, followed by the words and zero words above. A lane also marks one TLP of each class at a time, and it counts no framing errors.
 
 Every TLP cut short or malformed counts one framing error, except one cut short by the fall of ``active``, and a run of words outside any TLP counts one unless it directly follows a TLP that counted one. A framing error other than the fall of ``active`` can leave the credit counts of the sender and the port apart, and they agree again after the sender next drops ``active``.
 
