@@ -533,3 +533,12 @@ buffers). Routed runs give their DRC count, utilization and SLVT share in their 
      - 0
      - 7,345
      - 54,642
+   * - ``psw_switch`` on the repaired RTL of commit af4693c, global route
+     - Eleventh pass
+     - global route, detailed route waiting for the port's at the record's commit
+     - -19.1
+     - -0.175
+     - 9.3
+     - 0
+     - 9,407
+     - 68,386

@@ -107,7 +107,16 @@ at placement estimates (``make -f flow/flow.mk place_report REPORT_STAGE=5_1_grt
     corner fast setup wns 58.5 tns 0 hold wns -8.5 tns -33
          1     -19.1  u_egress_fmt -> port sw_link_active        4 cells  u_egress_fmt.sw_link_active$_SDFF_PN0_/QN -> sw_link_active
 
-Global routing ended with no overflow. The one setup miss is the port's ``sw_link_active`` output,
+The switch on the frozen RTL, from the same report of its global route::
+
+    cells 68386 (SLVT 8.1%) cell area 9407 um2 tap area 159 um2 macro area 12449 um2 core 47585 um2 keep-out 400 um2 utilization 46.7%
+    corner slow setup wns -19.1 tns -175 hold wns 13.8 tns 0
+    corner fast setup wns 57.6 tns 0 hold wns 9.3 tns 0
+         6     -19.1  crossbar -> port p0_data                   5 cells  crossbar.out_data[107]$_DFF_P_/QN -> p0_data[107]
+         8     -17.1  crossbar -> port p3_data                   5 cells  crossbar.out_data[801]$_DFF_P_/QN -> p3_data[33]
+         3     -12.5  port p3_req_dest -> order                 10 cells  p3_req_dest[3] -> order[6].head_ahead[0]$_SDFF_PN0_/D
+
+Both global routes ended with no overflow. The one setup miss of the port is the port's ``sw_link_active`` output,
 whose register also fed the egress's drop window and the withdraw of a remapped header. Commit
 af4693c gives those a copy of the register, so the output register drives the pin alone, and the
 port was started again from synthesis. The port's and the switch's flows were running when this
