@@ -526,7 +526,7 @@ buffers). Routed runs give their DRC count, utilization and SLVT share in their 
      - not reported
    * - ``psw_port`` on the repaired RTL of commit 51f80b1, global route
      - Eleventh pass
-     - global route, detailed route running at the record's commit
+     - global route, stopped for the copy of ``sw_link_active``
      - -19.1
      - -0.019
      - -8.5
@@ -542,3 +542,12 @@ buffers). Routed runs give their DRC count, utilization and SLVT share in their 
      - 0
      - 9,407
      - 68,386
+   * - ``psw_port`` on the repaired RTL of commit af4693c, global route
+     - Eleventh pass
+     - global route, detailed route running at the record's commit
+     - -3.6
+     - -0.004
+     - -1.5
+     - 0
+     - 7,362
+     - 54,729

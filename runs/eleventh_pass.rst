@@ -119,7 +119,28 @@ The switch on the frozen RTL, from the same report of its global route::
 Both global routes ended with no overflow. The one setup miss of the port is the port's ``sw_link_active`` output,
 whose register also fed the egress's drop window and the withdraw of a remapped header. Commit
 af4693c gives those a copy of the register, so the output register drives the pin alone, and the
-port was started again from synthesis. The port's and the switch's flows were running when this
+port was started again from synthesis. Its global route on the frozen RTL::
+
+    cells 54729 (SLVT 3.8%) cell area 7362 um2 tap area 80 um2 macro area 5219 um2 core 23903 um2 keep-out 0 um2 utilization 53.0%
+    corner slow setup wns -3.6 tns -4 hold wns 16.0 tns 0
+    corner fast setup wns 102.0 tns 0 hold wns -1.5 tns -2
+         1      -3.6  u_port_cfg -> port cfg_rdata               6 cells  u_port_cfg.cfg_rdata[5]$_DFFE_PP_/QN -> cfg_rdata[5]
+
+.. list-table:: The port's global route before and after the copy of ``sw_link_active``
+   :header-rows: 1
+
+   * - RTL
+     - setup WNS, SS
+     - failing endpoints
+     - hold WNS, FF
+   * - commit 51f80b1
+     - -19.1 ps (``sw_link_active``)
+     - 1
+     - -8.5 ps
+   * - commit af4693c
+     - -3.6 ps (``cfg_rdata[5]``)
+     - 1
+     - -1.5 ps The port's and the switch's flows were running when this
 record was written; no level of
 the repaired RTL has a GDS, a sign-off or an ECO revision yet, and the top has not been started.
 
