@@ -202,7 +202,7 @@ Each trace below is a counterexample found while writing the models or from a co
 Results
 -------
 
-The figures below are from ``model/murphi/run.sh`` with four threads, as ``make model`` runs it, on a machine shared with other jobs (load average 20 to 45). Times vary with the load.
+The figures below are from ``make model`` on the models of commit f905168 and later, which runs ``model/murphi/run.sh`` with four threads, on a machine shared with two layout runs (load average 6 to 13). Times vary with the load.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -216,14 +216,14 @@ The figures below are from ``model/murphi/run.sh`` with four threads, as ``make 
      - no error
      - 6,009,000
      - 39,588,640
-     - 157 s
+     - 111 s
    * - ``tracker_pipe.m``
      - no error, liveness proved
-     - 1,259,841
-     - 6,717,648
-     - 46 s at load average 14
+     - 2,474,414
+     - 13,623,635
+     - 121 s
 
-The pipeline model was measured with ``bash model/murphi/run.sh`` at a load average of about 14. Its verifier used 145 s of processor time over the four threads, which fits in five minutes as long as the four threads get half a core between them on average.
+The staging register of each bank roughly doubled the pipeline model's states against the figures of the reduction above. Both models together took 4 min 6 s of wall time and 13 min 24 s of processor time.
 
 Limits of the models
 --------------------
