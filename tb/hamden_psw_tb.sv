@@ -520,6 +520,7 @@ module hamden_psw_tb;
   int delivered_flow [8][8];
   bit arrived [int];
   longint left_at [int];
+  longint arrival [longint];
   bit bench_idle = 1;
   int missing = 0;
   bit report_missing = 0;
@@ -921,6 +922,7 @@ module hamden_psw_tb;
     delivered_flow[record.source][dest]++;
     arrived[record.serial] = 1;
     left_at[record.serial] = receive_start[dest];
+    arrival[record_key(record.serial, dest)] = receive_start[dest];
     remove_record(record);
     if (record.sibling >= 0 && pending.exists(record_key(record.serial, record.sibling)))
       remove_record(pending[record_key(record.serial, record.sibling)]);
@@ -3484,12 +3486,134 @@ module hamden_psw_tb;
       end
   endtask
 
+  // port 0 is the upstream port of segment 1 above ports 1 to 3, and fab0_out_ready falls at an offset from the cycle
+  // in which the header of a broadcast is on link0_rx. A write to port 1, a read of port 2, a completion to port 3 and
+  // a read and a write for the fabric follow it. The copies to ports 1 to 3 always leave, in order with the TLPs
+  // behind them. A TLP for the fabric whose header came before the fall leaves only if it left before the fall, and
+  // one whose header came later must leave after ready is back. The read and the completion behind the broadcast are
+  // presented only once its fabric copy starts, so they leave after that copy whenever it leaves
+  int broadcast_outcomes [4];
+  int broadcast_overtaken;
+
+  task automatic broadcast_fall(int offset, int length, int hold);
+    tlp_c broadcast = message(3, length, flat_device(0), 1, 1, 0, 0);
+    tlp_c behind [$];
+    tlp_c fabric [$];
+    longint base;
+    longint fall;
+    longint rise;
+    longint header_at;
+    longint copy_at;
+    int wait_for = offset < -1 ? -1 - offset : 0;
+    int copy_key;
+    int outcome;
+    behind.push_back(memory_write(flat_device(0), 1, 1, flat_memory(1) + 64'h40, 8));
+    behind.push_back(memory_read(flat_device(0), 1, 1, flat_memory(2) + 64'h80, 16));
+    behind.push_back(completion(flat_device(3), 1, 14'(offset & 255), flat_device(0), 0, 8, 32));
+    fabric.push_back(broadcast);
+    fabric.push_back(memory_read(flat_device(0), 1, 1, REMOTE_MEMORY + 64'h100, 16));
+    fabric.push_back(memory_write(flat_device(0), 1, 1, REMOTE_MEMORY + 64'h200, 8));
+
+    sender_paused[0] = 1;
+    send(0, broadcast);
+    foreach (behind[i])
+      send(0, behind[i]);
+    send(0, fabric[1]);
+    send(0, fabric[2]);
+    @(posedge clk);
+    base = cycle;
+    fork
+      begin
+        repeat (wait_for)
+          @(posedge clk);
+        settle();
+        sender_paused[0] = 0;
+      end
+      begin
+        repeat (wait_for + 1 + offset)
+          @(posedge clk);
+        partner_reset(4, hold);
+      end
+    join
+    fall = ready_fell[4];
+    rise = fall + hold;
+    while (cycle < rise + 200 && (queued(0) > 0 || unresolved() > 0))
+      @(posedge clk);
+    repeat (120)
+      @(posedge clk);
+
+    // a header is on link0_rx in the cycle after the one in which the bench's sender starts it
+    header_at = broadcast.sent_at + 1;
+    copy_key = int'(serial(broadcast.header));
+    foreach (fabric[i]) begin
+      longint key = record_key(int'(serial(fabric[i].header)), 4);
+      if (fabric[i].sent_at + 1 < fall) begin
+        if (arrival.exists(key) && arrival[key] >= fall)
+          fail($sformatf("fab0_out: serial %0d, whose header was on link0_rx %0d cycles before ready fell, left %0d cycles after the fall",
+                         serial(fabric[i].header), fall - fabric[i].sent_at - 1, arrival[key] - fall));
+      end else if (!arrival.exists(key)) begin
+        fail($sformatf("fab0_out: serial %0d, whose header was on link0_rx %0d cycles after ready fell, never left",
+                       serial(fabric[i].header), fabric[i].sent_at + 1 - fall));
+      end
+    end
+    for (int d = 1; d < 4; d++)
+      if (!arrival.exists(record_key(copy_key, d)))
+        fail($sformatf("link%0d_tx: the copy of broadcast serial %0d never left", d, copy_key));
+
+    // outcome of the fabric copy: left before the fall, cut by it, discarded, or left after the rise
+    if (arrival.exists(record_key(copy_key, 4))) begin
+      copy_at = arrival[record_key(copy_key, 4)];
+      outcome = copy_at < fall ? 0 : 3;
+      for (int i = 1; i < 3; i++) begin
+        longint key = record_key(int'(serial(behind[i].header)), i + 1);
+        if (arrival.exists(key) && arrival[key] <= copy_at)
+          fail($sformatf("link%0d_tx: serial %0d behind broadcast serial %0d left before the fabric copy", i + 1,
+                         serial(behind[i].header), copy_key));
+      end
+    end else begin
+      outcome = discarded[4].exists(copy_key) ? 1 : 2;
+      for (int i = 1; i < 3; i++) begin
+        longint key = record_key(int'(serial(behind[i].header)), i + 1);
+        if (arrival.exists(key) && arrival[key] < rise)
+          broadcast_overtaken++;
+      end
+    end
+    broadcast_outcomes[outcome] += 1;
+    if (header_at - fall != -offset)
+      $display("broadcast serial %0d: header %0d cycles from the fall, %0d planned", copy_key, header_at - fall, -offset);
+  endtask
+
+  task automatic broadcast_falls();
+    int offsets [18] = '{-3, -1, 0, 1, 2, 3, 4, 6, 9, 12, 16, 20, 25, 30, 36, 44, 52, 62};
+    int lengths [3] = '{0, 16, 64};
+    int holds [3] = '{1, 3, 40};
+    config_write(16'h0100, 32'h301);
+    axi_sync();
+    for (int k = 0; k < 4; k++)
+      broadcast_outcomes[k] = 0;
+    broadcast_overtaken = 0;
+    foreach (lengths[n])
+      foreach (offsets[i])
+        broadcast_fall(offsets[i], lengths[n], holds[(i + n) % 3]);
+    drain();
+    $display("broadcast fabric copies: %0d left before the fall, %0d cut, %0d discarded, %0d left after the rise",
+             broadcast_outcomes[0], broadcast_outcomes[1], broadcast_outcomes[2], broadcast_outcomes[3]);
+    $display("broadcast fabric copies discarded: %0d requests behind them left while ready was low",
+             broadcast_overtaken);
+    for (int k = 0; k < 4; k++)
+      if (broadcast_outcomes[k] == 0)
+        fail($sformatf("broadcast case %0d of 4 not reached", k));
+    config_write(16'h0100, 32'h201);
+    axi_sync();
+  endtask
+
   task automatic test_partner_reset();
     lane_partner_reset();
     setup_flat();
     axi_sync();
     short_link_resets();
     short_lane_resets();
+    broadcast_falls();
     drain();
     check_credits();
     check_lost_counts();
