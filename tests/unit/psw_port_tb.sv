@@ -837,6 +837,23 @@ always @(posedge clk) begin
     end
 end
 
+// freed words whose credits the buffer holds back, and what the link does meanwhile
+int held_cycles = 0;
+int held_inactive = 0;
+int held_fill = 0;
+bit credits_held;
+
+assign credits_held = (dut.u_ingress_buffer.payload.posted_ring.pending != 0 && !dut.u_ingress_buffer.payload.posted_ring.free_valid)
+                    || (dut.u_ingress_buffer.payload.non_posted_ring.pending != 0 && !dut.u_ingress_buffer.payload.non_posted_ring.free_valid)
+                    || (dut.u_ingress_buffer.payload.completion_ring.pending != 0 && !dut.u_ingress_buffer.payload.completion_ring.free_valid);
+
+always @(posedge clk)
+    if (rst_n && credits_held) begin
+        held_cycles++;
+        held_inactive += !rx_active;
+        held_fill += dut.u_rx_stage.in_tlp && dut.u_rx_stage.zero_word;
+    end
+
 // a type 1 configuration write to port 2 and a memory write to port 1
 function automatic logic [255:0] np_write(logic [13:0] tag);
     return make_header(8'h45, 1, 16'h0000, tag, 8'd1, 8'd1, 16'h0400, 64'h0, 1'b0);
@@ -1207,6 +1224,83 @@ initial begin
     wait_quiet(100);
     check_drained("blocked np");
 
+    // freed credits held back while the buffer drains a backlog and while the posted class is crowded: the sender
+    // drops active inside a completion and a request, leaves a word out of one completion and ends another early, and
+    // every credit is back at rest
+    phase = "held credits";
+    mark_events();
+    held_cycles = 0;
+    held_inactive = 0;
+    held_fill = 0;
+    class_stall[0] = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+        add_tlp(posted_write(14'h0e0 + 14'(i), 64, 64'h1000_e000 + 64'(i * 512)), 0, 1, 1'b0);
+        expect_request(last_tlp());
+    end
+    add_tlp(make_header(8'h4A, 256, 16'h0400, 14'h0e2, 8'd1, 8'd1, 16'h0200, 64'h0, 1'b0), 2, 2, 1'b0);
+    expect_request(last_tlp());
+    add_tlp(make_header(8'h4A, 128, 16'h0400, 14'h0e3, 8'd1, 8'd1, 16'h0200, 64'h0, 1'b0), 2, 2, 1'b0);
+    tlp_drop_at[last_tlp()] = 1;
+    tlp_drop_cycles[last_tlp()] = 3;
+    tlp_zero_from[last_tlp()] = 1;
+    tlp_out_header[last_tlp()][21] = 1'b1;
+    expect_request(last_tlp());
+    add_tlp(make_header(8'h4A, 64, 16'h0400, 14'h0e4, 8'd1, 8'd1, 16'h0200, 64'h0, 1'b0), 2, 2, 1'b0);
+    tlp_send_words[last_tlp()] = 4;
+    tlp_eop_word[last_tlp()] = NONE;
+    tlp_zero_from[last_tlp()] = 4;
+    tlp_idle_after[last_tlp()] = 8;
+    tlp_out_header[last_tlp()][21] = 1'b1;
+    expect_request(last_tlp());
+    add_tlp(make_header(8'h4A, 64, 16'h0400, 14'h0e5, 8'd1, 8'd1, 16'h0200, 64'h0, 1'b0), 2, 2, 1'b0);
+    tlp_send_words[last_tlp()] = 3;
+    tlp_eop_word[last_tlp()] = 2;
+    tlp_zero_from[last_tlp()] = 3;
+    tlp_idle_after[last_tlp()] = 8;
+    tlp_out_header[last_tlp()][21] = 1'b1;
+    expect_request(last_tlp());
+    stream_start = cycle;
+    wait (tlp_delivered[last_tlp()] != 4'd0 || cycle - stream_start > 400);
+
+    // a class with fewer than two words unread is never held in a drain, so once the completions are read their
+    // credits return, one a cycle, while the posted backlog stays
+    wait_quiet(80);
+    if (rx_data_credits[2] != data_capacity(2))
+        fail($sformatf("sender holds %0d completion data credits behind a posted backlog, expected %0d", rx_data_credits[2], data_capacity(2)));
+    class_stall[0] = 1'b0;
+    wait_quiet(150);
+    check_drained(phase);
+    check_count("evt_framing", events_since(6), 2);
+
+    // 42 posted words crowd their class, and the stall ends just as the sender drops active inside a request
+    class_stall[0] = 1'b1;
+    add_tlp(posted_write(14'h0e6, 256, 64'h1000_f000), 0, 1, 1'b0);
+    expect_request(last_tlp());
+    add_tlp(posted_write(14'h0e7, 64, 64'h1000_f400), 0, 1, 1'b0);
+    expect_request(last_tlp());
+    wait_quiet(80);
+    class_stall[0] = 1'b0;
+    wait_quiet(4);
+    add_tlp(np_write(14'h0e8), 1, 2, 1'b0);
+    tlp_drop_at[last_tlp()] = 1;
+    tlp_drop_cycles[last_tlp()] = 2;
+    tlp_zero_from[last_tlp()] = 1;
+    tlp_out_header[last_tlp()][21] = 1'b1;
+    expect_request(last_tlp());
+    add_tlp(make_header(8'h4A, 64, 16'h0400, 14'h0e9, 8'd1, 8'd1, 16'h0200, 64'h0, 1'b0), 2, 2, 1'b0);
+    tlp_send_words[last_tlp()] = 2;
+    tlp_eop_word[last_tlp()] = NONE;
+    tlp_zero_from[last_tlp()] = 2;
+    tlp_idle_after[last_tlp()] = 8;
+    tlp_out_header[last_tlp()][21] = 1'b1;
+    expect_request(last_tlp());
+    wait_quiet(250);
+    check_drained("held credits, crowded class");
+    $display("held credits: held in %0d cycles, %0d of them with the sender inactive and %0d with zero words written",
+             held_cycles, held_inactive, held_fill);
+    if (held_cycles < 40 || held_inactive == 0 || held_fill == 0)
+        fail($sformatf("held credit case not reached: held %0d cycles, %0d inactive, %0d filling", held_cycles, held_inactive, held_fill));
+
     // link_tx_ready low: the rest of the tlp in progress and everything after it is discarded, credits return
     phase = "link_tx not ready";
     mark_events();
@@ -1332,6 +1426,42 @@ initial begin
     check_drained("after reset");
     check_count("evt_unexpected", events_since(2), 1);
     check_count("tlps on link_tx", link_received - base_link, 1);
+
+    // rst_n while the buffer holds freed credits back in a drain: every credit is returned again after the reset
+    phase = "reset with held credits";
+    class_stall[0] = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+        add_tlp(posted_write(14'h0f0 + 14'(i), 64, 64'h1000_e000 + 64'(i * 512)), 0, 1, 1'b0);
+        expect_request(last_tlp());
+    end
+    add_tlp(make_header(8'h4A, 256, 16'h0400, 14'h0f2, 8'd1, 8'd1, 16'h0200, 64'h0, 1'b0), 2, 2, 1'b0);
+    expect_request(last_tlp());
+    held_cycles = 0;
+    wait (held_cycles >= 4);
+    rst_n <= 1'b0;
+    repeat (2) @(posedge clk);
+    tlp_sent = tlp_count;
+    request_index.delete();
+    request_dest.delete();
+    request_class.delete();
+    for (int i = 0; i < tlp_count; i++) begin
+        tlp_local[i] = tlp_delivered[i];
+        tlp_fabric[i] = tlp_fabric_delivered[i];
+    end
+    repeat (4) @(posedge clk);
+    class_stall[0] = 1'b0;
+    rst_n <= 1'b1;
+    repeat (3) @(posedge clk);
+    configure();
+    wait_quiet(80);
+    check_drained(phase);
+    mark_events();
+    add_tlp(posted_write(14'h0f3, 256, 64'h1000_e000), 0, 1, 1'b0);
+    expect_request(last_tlp());
+    add_tlp(make_header(8'h4A, 256, 16'h0400, 14'h0f4, 8'd1, 8'd1, 16'h0200, 64'h0, 1'b0), 2, 2, 1'b0);
+    expect_request(last_tlp());
+    wait_quiet(120);
+    check_drained("after reset with held credits");
 
     if (scan_out !== 10'd0)
         fail("scan_out not tied low");
