@@ -648,6 +648,18 @@ module psw_switch_tb;
         lane_skips += dut.lane[0].receiver.word_skip + dut.lane[1].receiver.word_skip + dut.lane[2].receiver.word_skip + dut.lane[3].receiver.word_skip;
 
     // helpers
+    // freed words whose credits lane 3 holds back, and whether its sender is active meanwhile
+    int lane_held = 0;
+    int lane_held_inactive = 0;
+    wire lane_credits_held = (dut.lane[3].receiver.buffer.posted_ring.pending != 0 && !dut.lane[3].receiver.buffer.posted_ring.free_valid)
+                           || (dut.lane[3].receiver.buffer.completion_ring.pending != 0 && !dut.lane[3].receiver.buffer.completion_ring.free_valid);
+
+    always @(posedge clk)
+        if (rst_n && lane_credits_held) begin
+            lane_held++;
+            lane_held_inactive += !lane_active[3];
+        end
+
     int failures = 0;
 
     function automatic int delivered_total();
@@ -1062,6 +1074,42 @@ module psw_switch_tb;
             end
         end
         egress3.expect_ep = 0;
+
+        // lane 3's posted class crowds behind link 0, which has no credits, and the fabric drops active inside a
+        // completion at several delays after link 0 is back, while the lane holds freed posted credits back; every
+        // credit of the lane returns each time
+        lane_held = 0;
+        lane_held_inactive = 0;
+        for (int delay = 2; delay <= 30; delay += 4) begin
+            egress0.auto_link = 0;
+            restart_link(0, 0, 0, 0, 0, 0, 0);
+            idle(10);
+            for (int n = 0; n < 6; n++)
+                lane3.add(0, 0, 8);
+            expected += 6;
+            idle(120);
+            egress0.auto_link = 1;
+            egress0.give(0, 16, 96);
+            egress0.give(1, 16, 96);
+            egress0.give(2, 16, 96);
+            idle(delay);
+            egress1.expect_ep = 1;
+            lane3.add(2, 1, 9, 0, 0, 1, 3);
+            for (int n = 0; n < 4; n++)
+                lane3.add(0, 0, 8);
+            expected += 5;
+            wait_delivered(expected, 1000);
+            idle(100);
+            egress1.expect_ep = 0;
+            check(delivered_total() == expected && model_errors() == 0 && lane3.excess == 0
+                  && lane3.hdr[0] == 6 && lane3.hdr[1] == 6 && lane3.hdr[2] == 6
+                  && lane3.words_credit[0] == 48 && lane3.words_credit[1] == 16 && lane3.words_credit[2] == 64,
+                  $sformatf("lane: active falls %0d cycles after a crowded class is released, credits at rest %0d %0d %0d (headers %0d %0d %0d), %0d over",
+                            delay, lane3.words_credit[0], lane3.words_credit[1], lane3.words_credit[2],
+                            lane3.hdr[0], lane3.hdr[1], lane3.hdr[2], lane3.excess));
+        end
+        check(lane_held > 0 && lane_held_inactive > 0,
+              $sformatf("lane: credits held in %0d cycles, %0d of them with the sender inactive", lane_held, lane_held_inactive));
 
         check(model_errors() == 0, $sformatf("no model errors (%0d)", model_errors()));
         $display("FIGURE port_skips %0d", port0.skips + port1.skips + port2.skips + port3.skips);
