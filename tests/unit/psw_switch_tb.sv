@@ -651,6 +651,7 @@ module psw_switch_tb;
     // freed words whose credits lane 3 holds back, and whether its sender is active meanwhile
     int lane_held = 0;
     int lane_held_inactive = 0;
+    int lane_crowded_free = 0;
     wire lane_credits_held = (dut.lane[3].receiver.buffer.posted_ring.pending != 0 && !dut.lane[3].receiver.buffer.posted_ring.free_valid)
                            || (dut.lane[3].receiver.buffer.completion_ring.pending != 0 && !dut.lane[3].receiver.buffer.completion_ring.free_valid);
 
@@ -659,6 +660,11 @@ module psw_switch_tb;
             lane_held++;
             lane_held_inactive += !lane_active[3];
         end
+
+    // credits beyond the margin of the other ring return while the class is still crowded
+    always @(posedge clk)
+        if (rst_n && dut.lane[3].receiver.buffer.posted_ring.crowded && dut.lane[3].receiver.buffer.posted_ring.free_valid)
+            lane_crowded_free++;
 
     int failures = 0;
 
@@ -1080,6 +1086,7 @@ module psw_switch_tb;
         // credit of the lane returns each time
         lane_held = 0;
         lane_held_inactive = 0;
+        lane_crowded_free = 0;
         for (int delay = 2; delay <= 30; delay += 4) begin
             egress0.auto_link = 0;
             restart_link(0, 0, 0, 0, 0, 0, 0);
@@ -1108,8 +1115,9 @@ module psw_switch_tb;
                             delay, lane3.words_credit[0], lane3.words_credit[1], lane3.words_credit[2],
                             lane3.hdr[0], lane3.hdr[1], lane3.hdr[2], lane3.excess));
         end
-        check(lane_held > 0 && lane_held_inactive > 0,
-              $sformatf("lane: credits held in %0d cycles, %0d of them with the sender inactive", lane_held, lane_held_inactive));
+        check(lane_held > 0 && lane_held_inactive > 0 && lane_crowded_free > 0,
+              $sformatf("lane: credits held in %0d cycles, %0d of them with the sender inactive, and returned in %0d cycles of a crowded class",
+                        lane_held, lane_held_inactive, lane_crowded_free));
 
         check(model_errors() == 0, $sformatf("no model errors (%0d)", model_errors()));
         $display("FIGURE port_skips %0d", port0.skips + port1.skips + port2.skips + port3.skips);
