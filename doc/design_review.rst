@@ -220,7 +220,7 @@ Found by testbench probes
 Review of the interface repairs
 -------------------------------
 
-The staged tracker allocation, the behaviour at a fall of a partner's ``ready``, the zero words after a framing fault and the entry into ``axi_rst_n`` were reviewed from the requirements, the plan and the interface specification alone. Each finding was then traced in the RTL. Three were faults of the text only, the RTL already did what the fix asks, and the rest were gaps that a verifier could not decide. The payload buffers' held credits, which keep a header every two cycles after a stall, came after the review and have not been reviewed.
+The staged tracker allocation, the behaviour at a fall of a partner's ``ready``, the zero words after a framing fault and the entry into ``axi_rst_n`` were reviewed from the requirements, the plan and the interface specification alone. Each finding was then traced in the RTL. Three were faults of the text only, the RTL already did what the fix asks, and the rest were gaps that a verifier could not decide. The payload buffers' held credits, which keep a header every two cycles after a stall, came after the review and were reviewed later in the same way (rows 10 to 12).
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +272,22 @@ The staged tracker allocation, the behaviour at a fall of a partner's ``ready``,
      - Every block of the top registers the distributed reset once more, as each partition does, so every ``clk`` register enters reset at the same edge.
      - ``+test=reset_clk``
    * - 9
-     - A broadcast counted at a fall of ``fab_out_ready`` has its fabric copy discarded, and the requests presented behind a broadcast wait until its fabric copy starts.
-     - moderate
-     - Open. The RTL was not traced for this case, and no testbench run drives a broadcast across a fall of ``fab_out_ready``.
-     - not covered
+     - A broadcast counted at a fall of ``fab_out_ready`` has its fabric copy discarded, and the requests presented behind a broadcast wait until its fabric copy starts. Its copies could be lost, or the requests behind it hang or pass it.
+     - moderate (no fault)
+     - No fault. ``port_sched`` sees the fall two edges after the pins and counts every entry queued or pushed then (``fabric_stale``), which is every TLP whose header was on ``link_rx`` before the first cycle with ready low. The copies to local ports do not depend on ready. A counted fabric copy is read as a discard when it reaches the head, which pops the broadcast, frees its words and credits once and presents the requests behind it, also while ready is low. A fabric copy in progress is discarded to its end, and one queued after the fall waits for the new credits, with the requests behind it.
+     - ``+test=partner_reset`` (broadcasts from upstream port 0 to ports 1 to 3 and the fabric, falls at 18 offsets from the header, three lengths, holds of 1, 3 and 40 cycles, a write, a read, a completion and two fabric TLPs behind each; fails when the push in the cycle of the fall is not counted or a copy grant presents the requests behind)
+   * - 10
+     - Freed credits are held while a port drains a backlog or a class is crowded, and the sender drops ``active`` inside a TLP, leaves a word out or ends a TLP early, or ``rst_n`` falls. A held credit could be lost, or returned twice by the zero fill.
+     - serious (no fault)
+     - No fault. A held credit is a count in its ring (``pending``), and its word stays occupied in the credit counter until the ring frees it, whatever the sender's activity. ``active`` and the fill hold change only what the counter gives and takes, and ``rst_n`` clears ring and counter together.
+     - port unit test (held credits in a drain and in a crowded posted class with ``active`` falling, a missing word, an early ``eop`` and ``rst_n``, credits at rest after each); switch unit test (lane 3 inactive at eight delays after its crowded class is released)
+   * - 11
+     - Every credit of a class is held while its reader waits for a word that the sender cannot send without a credit. Deadlock.
+     - serious (no fault)
+     - No fault. A class is held only while it has two words or more unread (drain) or stored (crowded), and a reader never waits for the sender, because every position of an accepted TLP is written one a cycle, with zero words if the sender stops. A class blocked at its destination holds only its own credits, and a completion class behind a stalled posted backlog is read below two words and gets its credits back, one a cycle.
+     - port unit test (all completion credits back while 18 posted words stay stalled; fails when a drain holds a class with fewer than two words unread)
+   * - 12
+     - The interface specification held every freed credit of a crowded class. A lane returns posted credits with 23 and 23 words stored, once the other ring's words and the held credits exceed the ring size, and one ring alone at its skip threshold (21 P) also holds credits.
+     - minor (text)
+     - The interface specification now gives the rule of ``payload_ring`` (``tight``).
+     - switch unit test (credits returned while lane 3's posted class is crowded)
