@@ -3499,7 +3499,6 @@ module hamden_psw_tb;
     tlp_c broadcast = message(3, length, flat_device(0), 1, 1, 0, 0);
     tlp_c behind [$];
     tlp_c fabric [$];
-    longint base;
     longint fall;
     longint rise;
     longint header_at;
@@ -3521,7 +3520,6 @@ module hamden_psw_tb;
     send(0, fabric[1]);
     send(0, fabric[2]);
     @(posedge clk);
-    base = cycle;
     fork
       begin
         repeat (wait_for)
