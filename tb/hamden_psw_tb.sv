@@ -3486,19 +3486,20 @@ module hamden_psw_tb;
       end
   endtask
 
-  // port 0 is the upstream port of segment 1 above ports 1 to 3, and fab0_out_ready falls at an offset from the cycle
-  // in which the header of a broadcast is on link0_rx. A write to port 1, a read of port 2, a completion to port 3 and
-  // a read and a write for the fabric follow it. The copies to ports 1 to 3 always leave, in order with the TLPs
+  // port q is the upstream port of segment 1 above the other three, and fab{q}_out_ready falls at an offset from the
+  // cycle in which the header of a broadcast is on link{q}_rx. A write, a read and a completion to the other ports and
+  // a read and a write for the fabric follow it. The copies to the other ports always leave, in order with the TLPs
   // behind them. A TLP for the fabric whose header came before the fall leaves only if it left before the fall, and
   // one whose header came later must leave after ready is back. The read and the completion behind the broadcast are
   // presented only once its fabric copy starts, so they leave after that copy whenever it leaves
   int broadcast_outcomes [4];
   int broadcast_overtaken;
 
-  task automatic broadcast_fall(int offset, int length, int hold);
-    tlp_c broadcast = message(3, length, flat_device(0), 1, 1, 0, 0);
+  task automatic broadcast_fall(int q, int offset, int length, int hold);
+    tlp_c broadcast = message(3, length, flat_device(q), 1, 1, 0, 0);
     tlp_c behind [$];
     tlp_c fabric [$];
+    int others [$];
     longint fall;
     longint rise;
     longint header_at;
@@ -3506,72 +3507,75 @@ module hamden_psw_tb;
     int wait_for = offset < -1 ? -1 - offset : 0;
     int copy_key;
     int outcome;
-    behind.push_back(memory_write(flat_device(0), 1, 1, flat_memory(1) + 64'h40, 8));
-    behind.push_back(memory_read(flat_device(0), 1, 1, flat_memory(2) + 64'h80, 16));
-    behind.push_back(completion(flat_device(3), 1, 14'(offset & 255), flat_device(0), 0, 8, 32));
+    for (int n = 0; n < 4; n++)
+      if (n != q)
+        others.push_back(n);
+    behind.push_back(memory_write(flat_device(q), 1, 1, flat_memory(others[0]) + 64'h40, 8));
+    behind.push_back(memory_read(flat_device(q), 1, 1, flat_memory(others[1]) + 64'h80, 16));
+    behind.push_back(completion(flat_device(others[2]), 1, 14'(offset & 255), flat_device(q), 0, 8, 32));
     fabric.push_back(broadcast);
-    fabric.push_back(memory_read(flat_device(0), 1, 1, REMOTE_MEMORY + 64'h100, 16));
-    fabric.push_back(memory_write(flat_device(0), 1, 1, REMOTE_MEMORY + 64'h200, 8));
+    fabric.push_back(memory_read(flat_device(q), 1, 1, REMOTE_MEMORY + 64'h100, 16));
+    fabric.push_back(memory_write(flat_device(q), 1, 1, REMOTE_MEMORY + 64'h200, 8));
 
-    sender_paused[0] = 1;
-    send(0, broadcast);
+    sender_paused[q] = 1;
+    send(q, broadcast);
     foreach (behind[i])
-      send(0, behind[i]);
-    send(0, fabric[1]);
-    send(0, fabric[2]);
+      send(q, behind[i]);
+    send(q, fabric[1]);
+    send(q, fabric[2]);
     @(posedge clk);
     fork
       begin
         repeat (wait_for)
           @(posedge clk);
         settle();
-        sender_paused[0] = 0;
+        sender_paused[q] = 0;
       end
       begin
         repeat (wait_for + 1 + offset)
           @(posedge clk);
-        partner_reset(4, hold);
+        partner_reset(4 + q, hold);
       end
     join
-    fall = ready_fell[4];
+    fall = ready_fell[4 + q];
     rise = fall + hold;
-    while (cycle < rise + 200 && (queued(0) > 0 || unresolved() > 0))
+    while (cycle < rise + 200 && (queued(q) > 0 || unresolved() > 0))
       @(posedge clk);
     repeat (120)
       @(posedge clk);
 
-    // a header is on link0_rx in the cycle after the one in which the bench's sender starts it
+    // a header is on the link in the cycle after the one in which the bench's sender starts it
     header_at = broadcast.sent_at + 1;
     copy_key = int'(serial(broadcast.header));
     foreach (fabric[i]) begin
-      longint key = record_key(int'(serial(fabric[i].header)), 4);
+      longint key = record_key(int'(serial(fabric[i].header)), 4 + q);
       if (fabric[i].sent_at + 1 < fall) begin
         if (arrival.exists(key) && arrival[key] >= fall)
-          fail($sformatf("fab0_out: serial %0d, whose header was on link0_rx %0d cycles before ready fell, left %0d cycles after the fall",
-                         serial(fabric[i].header), fall - fabric[i].sent_at - 1, arrival[key] - fall));
+          fail($sformatf("fab%0d_out: serial %0d, whose header was on link%0d_rx %0d cycles before ready fell, left %0d cycles after the fall",
+                         q, serial(fabric[i].header), q, fall - fabric[i].sent_at - 1, arrival[key] - fall));
       end else if (!arrival.exists(key)) begin
-        fail($sformatf("fab0_out: serial %0d, whose header was on link0_rx %0d cycles after ready fell, never left",
-                       serial(fabric[i].header), fabric[i].sent_at + 1 - fall));
+        fail($sformatf("fab%0d_out: serial %0d, whose header was on link%0d_rx %0d cycles after ready fell, never left",
+                       q, serial(fabric[i].header), q, fabric[i].sent_at + 1 - fall));
       end
     end
-    for (int d = 1; d < 4; d++)
-      if (!arrival.exists(record_key(copy_key, d)))
-        fail($sformatf("link%0d_tx: the copy of broadcast serial %0d never left", d, copy_key));
+    foreach (others[i])
+      if (!arrival.exists(record_key(copy_key, others[i])))
+        fail($sformatf("link%0d_tx: the copy of broadcast serial %0d never left", others[i], copy_key));
 
     // outcome of the fabric copy: left before the fall, cut by it, discarded, or left after the rise
-    if (arrival.exists(record_key(copy_key, 4))) begin
-      copy_at = arrival[record_key(copy_key, 4)];
+    if (arrival.exists(record_key(copy_key, 4 + q))) begin
+      copy_at = arrival[record_key(copy_key, 4 + q)];
       outcome = copy_at < fall ? 0 : 3;
       for (int i = 1; i < 3; i++) begin
-        longint key = record_key(int'(serial(behind[i].header)), i + 1);
+        longint key = record_key(int'(serial(behind[i].header)), others[i]);
         if (arrival.exists(key) && arrival[key] <= copy_at)
-          fail($sformatf("link%0d_tx: serial %0d behind broadcast serial %0d left before the fabric copy", i + 1,
+          fail($sformatf("link%0d_tx: serial %0d behind broadcast serial %0d left before the fabric copy", others[i],
                          serial(behind[i].header), copy_key));
       end
     end else begin
-      outcome = discarded[4].exists(copy_key) ? 1 : 2;
+      outcome = discarded[4 + q].exists(copy_key) ? 1 : 2;
       for (int i = 1; i < 3; i++) begin
-        longint key = record_key(int'(serial(behind[i].header)), i + 1);
+        longint key = record_key(int'(serial(behind[i].header)), others[i]);
         if (arrival.exists(key) && arrival[key] < rise)
           broadcast_overtaken++;
       end
@@ -3581,19 +3585,25 @@ module hamden_psw_tb;
       $display("broadcast serial %0d: header %0d cycles from the fall, %0d planned", copy_key, header_at - fall, -offset);
   endtask
 
+  // broadcasts of three lengths from port 0, and of one length from port 2
   task automatic broadcast_falls();
     int offsets [18] = '{-3, -1, 0, 1, 2, 3, 4, 6, 9, 12, 16, 20, 25, 30, 36, 44, 52, 62};
-    int lengths [3] = '{0, 16, 64};
+    int lengths [4] = '{0, 16, 64, 16};
     int holds [3] = '{1, 3, 40};
-    config_write(16'h0100, 32'h301);
-    axi_sync();
+    int q;
     for (int k = 0; k < 4; k++)
       broadcast_outcomes[k] = 0;
     broadcast_overtaken = 0;
-    foreach (lengths[n])
+    foreach (lengths[n]) begin
+      q = n < 3 ? 0 : 2;
+      config_write(16'h0100 + 16'(32 * q), 32'h301);
+      axi_sync();
       foreach (offsets[i])
-        broadcast_fall(offsets[i], lengths[n], holds[(i + n) % 3]);
-    drain();
+        broadcast_fall(q, offsets[i], lengths[n], holds[(i + n) % 3]);
+      drain();
+      config_write(16'h0100 + 16'(32 * q), 32'h201);
+      axi_sync();
+    end
     $display("broadcast fabric copies: %0d left before the fall, %0d cut, %0d discarded, %0d left after the rise",
              broadcast_outcomes[0], broadcast_outcomes[1], broadcast_outcomes[2], broadcast_outcomes[3]);
     $display("broadcast fabric copies discarded: %0d requests behind them left while ready was low",
@@ -3601,8 +3611,6 @@ module hamden_psw_tb;
     for (int k = 0; k < 4; k++)
       if (broadcast_outcomes[k] == 0)
         fail($sformatf("broadcast case %0d of 4 not reached", k));
-    config_write(16'h0100, 32'h201);
-    axi_sync();
   endtask
 
   task automatic test_partner_reset();
