@@ -275,7 +275,7 @@ The staged tracker allocation, the behaviour at a fall of a partner's ``ready``,
      - A broadcast counted at a fall of ``fab_out_ready`` has its fabric copy discarded, and the requests presented behind a broadcast wait until its fabric copy starts. Its copies could be lost, or the requests behind it hang or pass it.
      - moderate (no fault)
      - No fault. ``port_sched`` sees the fall two edges after the pins and counts every entry queued or pushed then (``fabric_stale``), which is every TLP whose header was on ``link_rx`` before the first cycle with ready low. The copies to local ports do not depend on ready. A counted fabric copy is read as a discard when it reaches the head, which pops the broadcast, frees its words and credits once and presents the requests behind it, also while ready is low. A fabric copy in progress is discarded to its end, and one queued after the fall waits for the new credits, with the requests behind it.
-     - ``+test=partner_reset`` (broadcasts from upstream port 0 to ports 1 to 3 and the fabric, falls at 18 offsets from the header, three lengths, holds of 1, 3 and 40 cycles, a write, a read, a completion and two fabric TLPs behind each; fails when the push in the cycle of the fall is not counted or a copy grant presents the requests behind)
+     - ``+test=partner_reset`` (broadcasts from upstream port 0, then port 2, to the other ports and the fabric, falls at 18 offsets from the header, three lengths, holds of 1, 3 and 40 cycles, a write, a read, a completion and two fabric TLPs behind each; fails when the push in the cycle of the fall is not counted, a copy grant presents the requests behind, or port 2's ``posted_unpresented`` compare is inverted)
    * - 10
      - Freed credits are held while a port drains a backlog or a class is crowded, and the sender drops ``active`` inside a TLP, leaves a word out or ends a TLP early, or ``rst_n`` falls. A held credit could be lost, or returned twice by the zero fill.
      - serious (no fault)
