@@ -48,7 +48,7 @@ Other targets: `make signoff` rebuilds every level to GDS and runs `signoff run`
 - The header rate after a stall rests on the payload buffers holding freed credits back, with a port's backlog drain set to start at 16 unread words and end below 8 by measurement on the workload run. At seed 1, which the sign-off runs, every stall phase keeps a header every two cycles; copies of the workload run at seeds 1 to 8 read 0.493 to 0.500 for mixed two-word traffic from every link, and mixed two-word traffic from every inbound lane reads about 0.475 with or without a stall in a scratch bench, below the requirement. The lanes have no backlog drain, and the arbiter's slow release after a skip warning is what costs the rate; handling a skip in the fast mode would need the port's read logic changed.
 - A second crossing request into a tracker bank that never idles (completions every two cycles, the other bank full) waits for the first one's completion, with every TLP behind it in the egress FIFO (`+test=tracker` holds it for 384 cycles).
 - `TRACKER_EPOCH` accepts the values 0 to 3, which the specification does not cover.
-- Mutants that survive on the repaired RTL and have no test yet: in the port a completion ring's reset term and `rewind_stored`; in the switch a lane's credit count in flight, the arbiter's `source_after`, a request queue's second entry and `header_read`; at the top a lane ring's count, a port's `posted_unpresented`, the skip warning's arrival term and the tracker's bank choice when both banks are free.
+- Mutants that survive on the repaired RTL and have no test yet: in the port a completion ring's reset term and `rewind_stored`; in the switch a lane's credit count in flight, the arbiter's `source_after`, a request queue's second entry and `header_read`; at the top a lane ring's count, the skip warning's arrival term and the tracker's bank choice when both banks are free.
 - In sign-off the partitions' scan multicycles apply only once the netlist has scan flops, so the early check of the switch's synthesized netlist reads the scan ports without them.
 - The top's repair after global routing is skipped because CUGR leaves some routes incomplete, so the configuration stages' read data and the lane controls keep the wires of their placement. The channel above the ports is the top's most crowded routing; nets that CUGR sends round the die get straight guides (flow/hamden_psw/grt_post.tcl), clock hops as soon as they run 20 um long, and since commit 11e901c also nets to partition pins on M5 or below, after a scan net of the tenth pass's top took 620 um for 65 um (1.31 ns of slew); no top has been routed with that change yet.
 - The sign-off's IR check models each partition as one node tied to the middle of each of its pin shapes, which puts the switch's whole current on one line at its centre (4.60% on VDD). That item stays open as a fault of the check, and the project's own check, `make top-ir`, stands in with each partition's power spread over its area. On the tenth pass's top it reads VDD 0.81% and VSS 1.02%, at the north band, whose first VSS feed row of the assumed M8 grid lies 34 um below the edge and whose M7 carries the outbound lanes of ports 1 and 2; the south band's extra straps took the south strip from 1.86% (eighth pass) out of the worst place.
