@@ -243,7 +243,7 @@ Receive credits of the station
      - ``HDR_QUEUE_DEPTH`` each
      - 48, 16, 64
 
-``HDR_QUEUE_DEPTH`` is 6. The payload buffer of each link and each inbound lane holds 128 words in two banks of 64. A data credit is returned when its word has left the buffer, one credit per word, up to the numbers in the table. The credit of a freed word is held back while its class is crowded, with its stored words at the size of one of its rings less two (22 P, 6 NP, 30 CPL) or more, and in a port also while the buffer drains a backlog: once 16 words are unread, every class with two words or more unread holds its freed credits until fewer than 8 words are unread. A class with fewer than two words unread is never held back in a drain, so a class blocked at its destination slows the others but never stops them. A sender therefore always gets the 33 data credits of a TLP with a 1,024-byte payload in P and CPL once the buffer has drained.
+``HDR_QUEUE_DEPTH`` is 6. The payload buffer of each link and each inbound lane holds 128 words in two banks of 64. A data credit is returned when its word has left the buffer, one credit per word, up to the numbers in the table. The credit of a freed word is held back while its class is crowded, with its stored words at the size of one of its rings less two (22 P, 6 NP, 30 CPL) or more, and also while the buffer drains a backlog: once 16 words are unread, or in an inbound lane once it raises its skip warning, every class with two words or more unread holds its freed credits until fewer than 8 words are unread. A class with fewer than two words unread is never held back in a drain, so a class blocked at its destination slows the others but never stops them. A sender therefore always gets the 33 data credits of a TLP with a 1,024-byte payload in P and CPL once the buffer has drained.
 
 Routing
 -------

@@ -148,13 +148,13 @@ The write always wins a bank, because neither a link nor a lane can be paused. I
 
 The reader releases every word as it reads it. A broadcast copy that will be read again releases nothing and rewinds at its last word, which moves the read pointers of the class back to its release pointers. The last copy then releases the words as it reads them, so the words of a broadcast are freed once. A release frees every word of the class read since the last release, and a skipped read moves no pointer and frees nothing. Ports and lanes assert ``rd_release`` and ``rd_rewind`` only for the class that they read in the same cycle, and a lane never rewinds.
 
-Data credits are returned one per freed word up to the class regions. A region is exactly the two rings of its class, so a class that holds a credit has room in at least one of them, and no class waits for credits that another class holds. A release frees its ring slots at the edge that registers it, and the credit of a freed word is registered two edges after the edge that read it, so the data credit loop of a link does not depend on the TLP length (see Credit loops). The credit waits while its class is crowded, and in a port while the buffer drains a backlog (below), and the loop figures hold only while neither applies.
+Data credits are returned one per freed word up to the class regions. A region is exactly the two rings of its class, so a class that holds a credit has room in at least one of them, and no class waits for credits that another class holds. A release frees its ring slots at the edge that registers it, and the credit of a freed word is registered two edges after the edge that read it, so the data credit loop of a link does not depend on the TLP length (see Credit loops). The credit waits while its class is crowded and while the buffer drains a backlog (below), and the loop figures hold only while neither applies.
 
 The read enable, class, release and rewind follow the grant and the word enable of the switch and reach the port about 400 ps before the edge. They only select among bank enables, addresses and skip flags that are prepared for each class from registers. The read, rewind, release and the bank of the write are registered as they arrive, and each ring forms its pointers and counts in the next cycle from them and from its state of the cycle before, so every cycle sees the same state as with an update at the edge. The order FIFO is written one edge after the word. When nothing later is stored, the bank of the next word is taken from the write of the cycle before, so a word can be read in the cycle after its write.
 
 A skip needs a full ring, and a ring gains at most one word a cycle, so a skip in cycle ``y`` needs that ring at its size less three words or more in cycle ``y-3``. These thresholds are 21 (P), 5 (NP) and 29 (CPL) words. A skip also needs a word of the class to arrive. A sender that keeps to its credits can only bring words of the region that are neither stored nor freed with their credits held back. Each buffer therefore flags a class while one of its rings holds its threshold or more and the other ring with the held words comes to less than the ring size, and an inbound lane registers ``skip_risk`` while any class is flagged. A port counts a flagged class only while a word of it can still arrive within three cycles, which is the case while a TLP of the class is being written or its header queue has a free slot. With all six slots taken the sender holds no header credit of the class. A pop in cycle ``x`` then gives a credit that is on the link in cycle ``x+2``, and the next word of the class is written in cycle ``x+3`` at the earliest. Since no word of the class is written in between, that word can only be skipped if one of its rings is already full in cycle ``x``, so the port still counts a class with a full header queue while one of its rings is full. Like the rule for two full rings, this relies on a sender that keeps to its credits. The port's flag is formed from registers only (header queue counts, the receive state and the ring pointers), and the grant path keeps its length. The flag is high in the cycle of every skip and in the two cycles before it, which the payload buffer unit test asserts on every skip. The test also fills one ring of a class in bank 1, one word a cycle up to a skip, while another class is read from bank 0, so a threshold one word higher fails it.
 
-A stalled destination leaves its source's buffer with a backlog that a sender at full rate never drains, and a flagged class makes the arbiter release the destination three cycles late (Partition contracts). The credit of a freed word is therefore held back while its class is crowded, with its stored words at a ring's size less two or more and the held words short of the margin above, so a backlog drains below the thresholds. A port's buffer also drains a backlog of its own: once 16 words are unread, every class with two words or more unread holds its freed credits until fewer than 8 are unread. The two levels were set by measurement on the workload run, which keeps a header every two cycles after a 400-cycle stall with them. In the unit test's mixed phase a word is written in 96% and read in 100% of the cycles of the measured window, against the 85% that the test requires, and no read is skipped.
+A stalled destination leaves its source's buffer with a backlog that a sender at full rate never drains, and a flagged class makes the arbiter release the destination three cycles late (Partition contracts). The credit of a freed word is therefore held back while its class is crowded, with its stored words at a ring's size less two or more and the held words short of the margin above, so a backlog drains below the thresholds. A buffer also drains a backlog of its own: once 16 words are unread, every class with two words or more unread holds its freed credits until fewer than 8 are unread. The two levels were set by measurement on the workload run, which keeps a header every two cycles after a 400-cycle stall with them. An inbound lane also starts to drain when it raises ``skip_risk``, because the small NP rings reach the warning level with fewer than 16 words unread, and a lane whose sender keeps one word a cycle never loses a backlog otherwise. In the unit test's mixed phase a word is written in 96% and read in 100% of the cycles of the measured window, against the 85% that the test requires, and no read is skipped.
 
 A skipped word leaves a cycle without a word inside its TLP on the way to the egress, and on ``fab_out`` for the port's own fabric transfers. The egress passes such a gap on to ``link_tx`` when its FIFO is empty. The interface specification therefore allows gaps on the station's transmit streams and requires consecutive words on ``link_rx`` and ``fab_in``, where ports and lanes forward cut-through. The link layer must accept a gap inside a TLP that it receives from the station.
 
@@ -184,7 +184,7 @@ Each arbiter keeps the word enables of its last two cycles and matches a report 
 
 All of the skip bookkeeping uses registered signals, so the grant path keeps its length. ``free`` and the source hold are formed from the registered flags ``idle`` and ``fast`` with the same depth as before.
 
-Grants of one source leave in grant order, so the ordering rule holds at the destination if no non-posted request or completion is granted before an older posted request of its source and destination. An inbound lane applies the rule where requests are pushed and pushes such a request only once those posted requests have been granted. A port cannot do so without idle cycles on ``link_tx``. It sees a posted grant registered at edge ``g`` in cycle ``g``, so the waiting request is decided in cycle ``g+1``, registered at edge ``g+2``, queued at edge ``g+3`` and granted at edge ``g+4`` at the earliest. A posted TLP of ``w`` words has its word enables in cycles ``g`` to ``g+w-1``, so one of fewer than four words leaves 4 - ``w`` cycles without a word enable. In the workload's ring phase this held ``link0_tx`` to 0.992 word per cycle.
+Grants of one source leave in grant order, so the ordering rule holds at the destination if no non-posted request or completion is granted before an older posted request of its source and destination. An inbound lane applies the rule where requests are pushed and pushes such a request only once those posted requests have been granted. It pushes it in the cycle in which its grant input shows the last of them, so after a two-word posted TLP the waiting request is queued by the last word enable and the destination has no idle cycle. A port cannot do so without idle cycles on ``link_tx``. It sees a posted grant registered at edge ``g`` in cycle ``g``, so the waiting request is decided in cycle ``g+1``, registered at edge ``g+2``, queued at edge ``g+3`` and granted at edge ``g+4`` at the earliest. A posted TLP of ``w`` words has its word enables in cycles ``g`` to ``g+w-1``, so one of fewer than four words leaves 4 - ``w`` cycles without a word enable. In the workload's ring phase this held ``link0_tx`` to 0.992 word per cycle.
 
 A port therefore presents a non-posted request or completion as soon as the older posted requests to its destination have been presented, and the switch holds it until they are granted. The presented posted requests are the first ``requested[1:0]`` entries of the port's P queue, except that a broadcast counts as presented only once its fabric copy starts, so the port compares the stamp of the blocking write with that count instead of waiting for its grant. In the switch, each NP and CPL queue entry of a port counts the P requests of the same source and destination that stay queued after the edge that pushes it (at most two) and loses one each time such a P request is popped. The entry is offered to the arbiters only at zero, from a registered flag, so the request path keeps its depth. A P request granted at edge ``g`` is popped at edge ``g+1``, and the waiting request can be granted at edge ``g+2``, right after the last word enable of a two-word posted TLP. The counts and flags take 40 flops in the switch. Lane queues are not held, because a lane may pass with ``ido``, which the switch cannot see. For the same reason a port completion with ``ro`` set passes only posted requests that are still in the port, and waits for the two at most that the switch holds.
 

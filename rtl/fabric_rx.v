@@ -280,9 +280,11 @@ generate
                 .full        ()
             );
 
+            // A waiting request goes out in the cycle that shows the grant of its blocking posted request. Waiting
+            // for the count one edge later left the destination idle after every two-word posted TLP.
             assign head = ordered_head[7:0];
             assign distance = ordered_head[12:8] - posted_granted;
-            assign blocked[d] = ordered_head[13] & (distance < posted_waiting);
+            assign blocked[d] = ordered_head[13] & (distance < posted_waiting) & ~(posted_grant & (distance == 5'd0));
         end
 
         // requests into the switch, two per class at most
@@ -370,6 +372,8 @@ end
 wire [255:0] read_data;
 wire [2:0]   release_class;
 wire [2:0]   word_freed;
+wire [20:0]  level;
+reg  [2:0]   backlog;
 
 assign release_class[0] = read_enable & (current_class == 2'd0);
 assign release_class[1] = read_enable & (current_class == 2'd1);
@@ -381,7 +385,7 @@ payload_buffer buffer (
     .test_enable   (test_enable),
     .sender_active (1'b0),
     .credit_hold   (1'b0),
-    .free_hold     (3'b000),
+    .free_hold     (backlog),
     .wr_valid      (write),
     .wr_class      (write_class),
     .wr_data       (rx_data & {256{~blank}}),
@@ -395,10 +399,31 @@ payload_buffer buffer (
     .skip_risk     (skip_risk),
     .ring_risk     (),
     .ring_full     (),
-    .level         (),
+    .level         (level),
     .freed         (word_freed),
     .data_credit   ()
 );
+
+// backlog
+// A backlog keeps the rings near the warning level, and every warning holds the destination three cycles. Once 16
+// words are unread or the buffer warns, the freed words of every class with two words or more unread are held until
+// fewer than 8 are left, so the sender pauses while the backlog drains.
+wire [7:0] unread = {1'b0, level[6:0]} + {1'b0, level[13:7]} + {1'b0, level[20:14]};
+wire [2:0] share = {|level[20:15], |level[13:8], |level[6:1]};
+reg        draining;
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        draining <= 1'b0;
+        backlog <= 3'b000;
+    end else begin
+        if (unread >= 8'd16 || skip_risk)
+            draining <= 1'b1;
+        else if (unread < 8'd8)
+            draining <= 1'b0;
+        backlog <= share & {3{draining}};
+    end
+end
 
 // data credits
 // The lane counts its own data credits instead of using the buffer's counters, which assume a port's shorter loop. The
