@@ -407,8 +407,10 @@ payload_buffer buffer (
 // backlog
 // A backlog keeps the rings near the warning level, and every warning holds the destination three cycles. Once 16
 // words are unread or the buffer warns, the freed words of every class with two words or more unread are held until
-// fewer than 8 are left, so the sender pauses while the backlog drains.
-wire [7:0] unread = {1'b0, level[6:0]} + {1'b0, level[13:7]} + {1'b0, level[20:14]};
+// fewer than 8 are left, so the sender pauses while the backlog drains. A class with 16 words or more starts a drain
+// by itself, so the count adds only the low four bits of each class.
+wire       deep = |{level[20:18], level[13:11], level[6:4]};
+wire [5:0] shallow = {2'b00, level[17:14]} + {2'b00, level[10:7]} + {2'b00, level[3:0]};
 wire [2:0] share = {|level[20:15], |level[13:8], |level[6:1]};
 reg        draining;
 
@@ -417,9 +419,9 @@ always @(posedge clk) begin
         draining <= 1'b0;
         backlog <= 3'b000;
     end else begin
-        if (unread >= 8'd16 || skip_risk)
+        if (deep || shallow >= 6'd16 || skip_risk)
             draining <= 1'b1;
-        else if (unread < 8'd8)
+        else if (shallow < 6'd8)
             draining <= 1'b0;
         backlog <= share & {3{draining}};
     end
