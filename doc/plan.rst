@@ -366,7 +366,7 @@ The cell counts of the first synthesis and the choice of ``HDR_QUEUE_DEPTH`` are
 RTL freeze
 ~~~~~~~~~~
 
-The RTL was first frozen as of commit a55ec98, and the outlines below are fixed with it. The interface repairs of the eleventh pass changed it, each for a failing testbench case cited in its commit, and it is frozen again as of commit af4693c, the last change to rtl/, with the same outlines. A later RTL change needs a reason from a report, a review or a failing test, cited in its commit.
+The RTL was first frozen as of commit a55ec98, and the outlines below are fixed with it. The interface repairs of the eleventh pass changed it, each for a failing testbench case cited in its commit, and it is frozen again as of commit af4693c with the same outlines. Commits a797308 and 29f3fa4 changed the switch's inbound lanes after that, for the header rate of mixed lane traffic (Request and grant, Payload buffers), and leave the port's RTL as it was. A later RTL change needs a reason from a report, a review or a failing test, cited in its commit.
 
 .. list-table::
    :header-rows: 1

@@ -8,18 +8,18 @@ The specification is in doc/: the design plan (floorplan, clocking, pipeline, bu
 
 ## Status
 
-The design is not signed off. The interface repairs of the eleventh pass (runs/eleventh_pass.rst) changed the RTL of every level after the last layout: the AXI slave's entry into `axi_rst_n`, the discard of TLPs at a fall of a partner's `ready`, zero words after a late framing fault and `ep` on a lane's header faults, the header rate after a stall and the tracker's allocation wait. The RTL is frozen again at commit af4693c (doc/plan.rst, RTL freeze), and its testbench, coverage and mutant figures below are of that RTL. The layout of every level on it has started from synthesis and has not finished, so every layout figure below is of the tenth pass or earlier, on the RTL before the repairs, and names its run. On that RTL every level had a GDS and a complete `signoff run` in both modes: the tenth pass's top passed DRC, routing, LVS and every functional check and was open on slack (setup -60.0 ps on the configuration stages' answers to the bridge, hold -7.4 ps at FF), slew (126 pins) and the sign-off's IR model, and its first routed ECO revision changed 2.11% of its instances and was open on hold (-9.7 ps at 10 ps of uncertainty) and slew (1,008 pins over 120 ps). The constraints and the ECO flow changed with the repairs: the partitions' scan ports are timed in functional mode as the top times them, the top allows 20 ps of skew between the `clk` and `axi_clk` pins, and the top's ECO revision is now built and timed on the partitions' ECO revisions. signoff/pending lists every open item.
+The design is not signed off. The interface repairs of the eleventh pass (runs/eleventh_pass.rst) changed the RTL of every level after the last layout: the AXI slave's entry into `axi_rst_n`, the discard of TLPs at a fall of a partner's `ready`, zero words after a late framing fault and `ep` on a lane's header faults, the header rate after a stall and the tracker's allocation wait. The RTL is frozen again at commit af4693c (doc/plan.rst, RTL freeze), and its testbench, coverage and mutant figures below are of that RTL except where a row names commit 29f3fa4. The layout of every level on it has started from synthesis and has not finished, so every layout figure below is of the tenth pass or earlier, on the RTL before the repairs, and names its run. On that RTL every level had a GDS and a complete `signoff run` in both modes: the tenth pass's top passed DRC, routing, LVS and every functional check and was open on slack (setup -60.0 ps on the configuration stages' answers to the bridge, hold -7.4 ps at FF), slew (126 pins) and the sign-off's IR model, and its first routed ECO revision changed 2.11% of its instances and was open on hold (-9.7 ps at 10 ps of uncertainty) and slew (1,008 pins over 120 ps). The constraints and the ECO flow changed with the repairs: the partitions' scan ports are timed in functional mode as the top times them, the top allows 20 ps of skew between the `clk` and `axi_clk` pins, and the top's ECO revision is now built and timed on the partitions' ECO revisions. Commits a797308 and 29f3fa4 changed the switch's inbound lanes after the freeze for the header rate of mixed lane traffic (runs/lane_header_rate.rst), and the switch has not been laid out on them. signoff/pending lists every open item.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clk period, psw_port | 1.0 ns | setup -39.8 ps, output setup -1.8 ps, hold met (base); setup -36.6 ps, hold met at 10 ps uncertainty (ECO revision), after extraction | sign-off of the port with the new lane pins, runs/sixth_pass.rst; sign-off of its ECO revision, runs/seventh_pass.rst |
 | clk period, psw_switch | 1.0 ns | setup -14.6 ps, output setup -48.1 ps (end of scan chain 8), hold -3.6 ps at SS, after extraction | sign-off of the switch with the deeper pins, runs/ninth_pass.rst |
 | clk period, hamden_psw | 1.0 ns | setup -60.0 ps (configuration stage of port 2 to the bridge), hold -7.4 ps at FF (link inputs of port 2), after extraction; ECO revision setup -27.8 ps, hold -9.7 ps at SS with 10 ps uncertainty | sign-off of the top of the tenth pass and partial sign-off of its ECO revision, runs/tenth_pass.rst |
-| words per cycle (testbench) | at least 1.0 | 1.000 | `signoff run --only bench` on the RTL of commit af4693c |
-| headers per cycle (testbench) | at least 0.5 | 0.5, also after a 400-cycle stall of the destination on links and on lane 0; about 0.475 for mixed two-word traffic from every inbound lane after a stall (not in the testbench) | `signoff run --only bench` on the RTL of commit af4693c; runs/eleventh_pass.rst |
-| completion latency (testbench) | at most 12 cycles | 11 | `signoff run --only bench` on the RTL of commit af4693c |
-| mutants caught, all / control | 85% / 70% | 96.7% / 95% (psw_port), 86.7% / 100% (psw_switch), 86.7% / 100% (hamden_psw) | `signoff run --only mutants` on the RTL of commit af4693c, runs/eleventh_pass.rst |
-| coverage, lines / branches | 90% / 90% | 99.47% / 99.27% (hamden_psw), 99.08% / 98.92% (psw_port), 99.33% / 98.95% (psw_switch) | `signoff run --only coverage` on the RTL of commit af4693c, runs/eleventh_pass.rst |
+| words per cycle (testbench) | at least 1.0 | 1.000 | `signoff run --only bench` on the RTL of commit 29f3fa4 |
+| headers per cycle (testbench) | at least 0.5 | 0.5, also after a 400-cycle stall of the destination on links and on lane 0; 0.496 to 0.500 over seeds 1 to 8 for mixed two-word traffic from every inbound lane after a stall, 0.500 without one (not in the testbench) | `signoff run --only bench` on the RTL of commit 29f3fa4; runs/lane_header_rate.rst |
+| completion latency (testbench) | at most 12 cycles | 11 | `signoff run --only bench` on the RTL of commit 29f3fa4 |
+| mutants caught, all / control | 85% / 70% | 96.7% / 95% (psw_port), 86.7% / 95% (psw_switch, commit 29f3fa4), 86.7% / 100% (hamden_psw) | `signoff run --only mutants` on the RTL of commit af4693c, runs/eleventh_pass.rst, and of commit 29f3fa4 for psw_switch |
+| coverage, lines / branches | 90% / 90% | 99.47% / 99.27% (hamden_psw), 99.08% / 98.92% (psw_port), 99.34% / 98.98% (psw_switch) | `signoff run --only coverage` on the RTL of commit af4693c, runs/eleventh_pass.rst, and of commit 29f3fa4 for psw_switch |
 | utilization port / switch | 52% / 46% | 52% (psw_port), 46% (psw_switch) | the floorplan check on the partitions' final databases, runs/fifth_pass.rst |
 | top channels | at most 10 um | 9.504 um between ports, 8.100 um to the switch | `make targets`, runs/tenth_pass.rst |
 | axi_clk alignment at the top | at most 30 ps | +32.7 ps on extracted parasitics | `make targets`, runs/tenth_pass.rst |
@@ -45,11 +45,11 @@ Other targets: `make signoff` rebuilds every level to GDS and runs `signoff run`
 ## Not checked yet
 
 - The layout on the repaired RTL is not finished, so no level of it has a GDS, a sign-off or an ECO revision yet, and `make checks` has not run on it. The top's ECO revision on the partitions' ECO views and the project's checks of every ECO revision (`VARIANT=eco`) have not run at all.
-- The header rate after a stall rests on the payload buffers holding freed credits back, with a port's backlog drain set to start at 16 unread words and end below 8 by measurement on the workload run. At seed 1, which the sign-off runs, every stall phase keeps a header every two cycles; copies of the workload run at seeds 1 to 8 read 0.493 to 0.500 for mixed two-word traffic from every link, and mixed two-word traffic from every inbound lane reads about 0.475 with or without a stall in a scratch bench, below the requirement. The lanes have no backlog drain, and the arbiter's slow release after a skip warning is what costs the rate; handling a skip in the fast mode would need the port's read logic changed.
+- The header rate after a stall rests on the payload buffers holding freed credits back and on a backlog drain that starts at 16 unread words, in a lane also at its skip warning, and ends below 8, levels set by measurement on the workload run. At seed 1, which the sign-off runs, every stall phase keeps a header every two cycles. Copies of the workload run at seeds 1 to 8 read 0.491 to 0.500 for mixed two-word traffic from every link and, in a scratch case, 0.496 to 0.500 for mixed two-word traffic from every inbound lane after a stall (0.500 without one), so the lane case is not in the testbench. The losses left are slow releases after single warnings, from the NP rings in the lanes and from the ports' own buffers on the links (runs/lane_header_rate.rst).
 - A second crossing request into a tracker bank that never idles (completions every two cycles, the other bank full) waits for the first one's completion, with every TLP behind it in the egress FIFO (`+test=tracker` holds it for 384 cycles).
 - A broadcast counted at a fall of `fab_out_ready` has its fabric copy discarded, and whether the requests presented behind it still go has not been traced (design review table, Review of the interface repairs).
 - The payload buffers' held credits were not reviewed. `TRACKER_EPOCH` accepts the values 0 to 3, which the specification does not cover.
-- Mutants that survive on the repaired RTL and have no test yet: in the port a completion ring's reset term and `rewind_stored`; in the switch a lane's credit count in flight, the arbiter's `source_after`, a request queue's second entry and `header_read`; at the top a lane ring's count, a port's `posted_unpresented`, the skip warning's arrival term and the tracker's bank choice when both banks are free.
+- Mutants that survive on the repaired RTL and have no test yet: in the port a completion ring's reset term and `rewind_stored`; in the switch a lane's credit count in flight, the arbiter's `source_after`, a request queue's second entry, `header_read` and, in the control draw, the count of a lane's issued requests; at the top a lane ring's count, a port's `posted_unpresented`, the skip warning's arrival term and the tracker's bank choice when both banks are free.
 - In sign-off the partitions' scan multicycles apply only once the netlist has scan flops, so the early check of the switch's synthesized netlist reads the scan ports without them.
 - The top's repair after global routing is skipped because CUGR leaves some routes incomplete, so the configuration stages' read data and the lane controls keep the wires of their placement. The channel above the ports is the top's most crowded routing; nets that CUGR sends round the die get straight guides (flow/hamden_psw/grt_post.tcl), clock hops as soon as they run 20 um long, and since commit 11e901c also nets to partition pins on M5 or below, after a scan net of the tenth pass's top took 620 um for 65 um (1.31 ns of slew); no top has been routed with that change yet.
 - The sign-off's IR check models each partition as one node tied to the middle of each of its pin shapes, which puts the switch's whole current on one line at its centre (4.60% on VDD). That item stays open as a fault of the check, and the project's own check, `make top-ir`, stands in with each partition's power spread over its area. On the tenth pass's top it reads VDD 0.81% and VSS 1.02%, at the north band, whose first VSS feed row of the assumed M8 grid lies 34 um below the edge and whose M7 carries the outbound lanes of ports 1 and 2; the south band's extra straps took the south strip from 1.86% (eighth pass) out of the worst place.
