@@ -73,7 +73,14 @@ Open
 ----
 
 The lane case still misses one header every two cycles at five of eight seeds after a stall, by one to
-eight headers in 2,000 cycles, so it stays out of the testbench. The remaining losses are single NP
+eight headers in 2,000 cycles, so it stays out of the testbench. It is kept as
+tests/cases/lane_header_rate.patch. Applied to the testbench of commit 2728882, ``signoff run
+signoff/hamden_psw.toml --only bench`` at seed 1 reads 0.499 for it (999 headers in 2,000 cycles),
+which the case's own bar of 0.4995 lets pass but the goal of 0.5 header per cycle does not::
+
+    mixed classes from every lane after a 400-cycle stall: 0.499 headers per cycle
+    figures: bench_words_per_cycle=1 bench_headers_per_cycle=0.499 bench_cycles=41428 bench_cpl_latency_cycles=11
+ The remaining losses are single NP
 warnings when a run of NP TLPs arrives while fewer than 16 words are unread, and starting the drain at 5
 unread NP words instead made the lane run dry at other seeds (0.494 to 0.500). The switch's layout has not
 been run on this RTL.

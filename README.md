@@ -45,7 +45,7 @@ Other targets: `make signoff` rebuilds every level to GDS and runs `signoff run`
 ## Not checked yet
 
 - The layout on the repaired RTL is not finished, so no level of it has a GDS, a sign-off or an ECO revision yet, and `make checks` has not run on it. The top's ECO revision on the partitions' ECO views and the project's checks of every ECO revision (`VARIANT=eco`) have not run at all.
-- The header rate after a stall rests on the payload buffers holding freed credits back and on a backlog drain that starts at 16 unread words, in a lane also at its skip warning, and ends below 8, levels set by measurement on the workload run. At seed 1, which the sign-off runs, every stall phase keeps a header every two cycles. Copies of the workload run at seeds 1 to 8 read 0.491 to 0.500 for mixed two-word traffic from every link and, in a scratch case, 0.496 to 0.500 for mixed two-word traffic from every inbound lane after a stall (0.500 without one), so the lane case is not in the testbench. The losses left are slow releases after single warnings, from the NP rings in the lanes and from the ports' own buffers on the links (runs/lane_header_rate.rst).
+- The header rate after a stall rests on the payload buffers holding freed credits back and on a backlog drain that starts at 16 unread words, in a lane also at its skip warning, and ends below 8, levels set by measurement on the workload run. At seed 1, which the sign-off runs, every stall phase keeps a header every two cycles. Copies of the workload run at seeds 1 to 8 read 0.491 to 0.500 for mixed two-word traffic from every link and 0.496 to 0.500 for mixed two-word traffic from every inbound lane after a stall (0.500 without one), so the lane case stays out of the testbench as tests/cases/lane_header_rate.patch, which reads 0.499 at seed 1. The losses left are slow releases after single warnings, from the NP rings in the lanes and from the ports' own buffers on the links (runs/lane_header_rate.rst).
 - A second crossing request into a tracker bank that never idles (completions every two cycles, the other bank full) waits for the first one's completion, with every TLP behind it in the egress FIFO (`+test=tracker` holds it for 384 cycles).
 - `TRACKER_EPOCH` accepts the values 0 to 3, which the specification does not cover.
 - Mutants that survive on the repaired RTL and have no test yet: in the port a completion ring's reset term and `rewind_stored`; in the switch a lane's credit count in flight, the arbiter's `source_after`, a request queue's second entry, `header_read` and, in the control draw, the count of a lane's issued requests; at the top a lane ring's count, the skip warning's arrival term and the tracker's bank choice when both banks are free.
