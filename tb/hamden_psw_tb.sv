@@ -2947,6 +2947,25 @@ module hamden_psw_tb;
       axi_sync();
     end
 
+    // the same cut through remapped configuration writes, whose data word is withheld as well and returns no entry
+    // credit of its own
+    for (int late = 2; late <= 5; late++) begin
+      respond_enable[3] = 1;
+      logged = request_log[3].size();
+      for (int i = 0; i < 16; i++)
+        send(0, config_request(8'h45, HOST_A, 1, 2, DEVICE_3));
+      while (request_log[3].size() == logged)
+        @(posedge clk);
+      repeat (late)
+        @(posedge clk);
+      partner_reset(3, 30);
+      drain();
+      respond_enable[3] = 0;
+      read_check(16'h050C);
+      write_check(16'h0464, 0);
+      axi_sync();
+    end
+
     // a two-cycle partner reset inside a 33-word TLP on link1_tx
     for (int i = 0; i < 4; i++)
       send(0, memory_write(HOST_A, 1, 1, DEVICE_1_MEMORY + 64'(1024 * i), 256));
