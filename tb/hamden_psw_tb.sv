@@ -2547,6 +2547,18 @@ module hamden_psw_tb;
     endcase
   endfunction
 
+  // link p to its own port in the segment configuration
+  function automatic tlp_c hairpin_tlp(int p, int c, int i);
+    logic [15:0] requester = p == 0 ? HOST_A : (p == 1 ? DEVICE_1 : (p == 2 ? HOST_B : DEVICE_3));
+    logic [7:0] seg = port_segment(p);
+    logic [63:0] addr = p == 1 ? DEVICE_1_MEMORY : (p == 3 ? DEVICE_3_MEMORY : HOST_MEMORY);
+    case (c)
+      CLASS_P: return memory_write(requester, seg, seg, addr + 64'(64 * i), 16);
+      CLASS_NP: return memory_read(requester, seg, seg, addr + 64'(64 * i), 16);
+      default: return completion(requester, seg, 14'h30 + 14'(i), {8'hD0, 8'(p)}, 0, 8, 32);
+    endcase
+  endfunction
+
   task automatic test_ordering();
     tlp_c packet;
     tlp_c passing [$];
@@ -2646,6 +2658,39 @@ module hamden_psw_tb;
     for (int d = 0; d < 5; d++) begin
       partner_cap_hdr[d][CLASS_P] = 16;
       partner_hold[d][CLASS_P] = 0;
+    end
+    drain();
+
+    // the same with every link routed back to its own port
+    for (int p = 0; p < 4; p++) begin
+      partner_cap_hdr[p][CLASS_P] = 1;
+      partner_hold[p][CLASS_P] = 1;
+      partner_reset(p, 4);
+    end
+    repeat (40)
+      @(posedge clk);
+    for (int p = 0; p < 4; p++)
+      send(p, hairpin_tlp(p, CLASS_P, 0));
+    wait_delivered();
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 1; i <= 5; i++)
+        send(p, hairpin_tlp(p, CLASS_P, i));
+      packet = hairpin_tlp(p, CLASS_NP, 1);
+      packet.header[22] = 1;
+      send(p, packet);
+      send(p, hairpin_tlp(p, CLASS_NP, 0));
+      send(p, hairpin_tlp(p, CLASS_CPL, 1));
+      packet = hairpin_tlp(p, CLASS_CPL, 2);
+      packet.header[22] = 1;
+      send(p, packet);
+    end
+    repeat (300)
+      @(posedge clk);
+    if (missing < 16)
+      fail($sformatf("hairpin case not reached: only %0d TLPs held behind the stalled writes", missing));
+    for (int p = 0; p < 4; p++) begin
+      partner_cap_hdr[p][CLASS_P] = 16;
+      partner_hold[p][CLASS_P] = 0;
     end
     drain();
 
