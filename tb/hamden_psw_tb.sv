@@ -3194,6 +3194,18 @@ module hamden_psw_tb;
         wait_delivered();
       end
 
+    // a two-cycle drop while credits stream back, then a rest, so that a credit counted wrongly at the drop shows
+    // before another drop makes the counts agree again
+    for (int delay = 0; delay < 6; delay += 3) begin
+      for (int l = 0; l < 4; l++)
+        send_lane(l, l, memory_write({8'h97, 8'(l)}, port_segment(l), port_segment(l), DEVICE_1_MEMORY, 256));
+      drop_after_tlp(delay, 2);
+      wait_delivered();
+      repeat (100)
+        @(posedge clk);
+      check_credits();
+    end
+
     drain();
     check_credits();
     check_registers();
