@@ -2795,6 +2795,31 @@ module hamden_psw_tb;
     endcase
   endfunction
 
+  // four two-word configuration writes from lane l wait for link1_tx, which then takes one. The six words left keep
+  // the class crowded, so the credits of the two freed words stay held
+  task automatic crowded_lane(int l);
+    partner_cap_hdr[1][CLASS_NP] = 0;
+    partner_hold[1][CLASS_NP] = 1;
+    partner_reset(1, 4);
+    repeat (20)
+      @(posedge clk);
+    for (int i = 0; i < 4; i++)
+      send_lane(l, 1, config_request(8'h44, {8'h99, 8'(l)}, 1, 1, DEVICE_1));
+    repeat (60)
+      @(posedge clk);
+    partner_cap_hdr[1][CLASS_NP] = 1;
+    repeat (80)
+      @(posedge clk);
+    if (missing != 3)
+      fail($sformatf("crowded lane %0d not reached: %0d TLPs wait, expected 3", l, missing));
+    if (sender_data[4 + l][CLASS_NP] != RECEIVE_DATA[CLASS_NP] - 8)
+      fail($sformatf("%s holds %0d NP data credits with six words stored, expected %0d", stream_name(4 + l, 0),
+                     sender_data[4 + l][CLASS_NP], RECEIVE_DATA[CLASS_NP] - 8));
+    partner_cap_hdr[1][CLASS_NP] = 16;
+    partner_hold[1][CLASS_NP] = 0;
+    drain();
+  endtask
+
   // class c starves on link1_tx and fab2_out while the other classes must keep moving
   task automatic starve(int c);
     longint start = cycle;
@@ -2952,6 +2977,10 @@ module hamden_psw_tb;
     // starvation of each class
     for (int c = 0; c < 3; c++)
       starve(c);
+
+    // twice per lane, so that the stored words sit on either side of the end of a bank's ring
+    for (int l = 0; l < 8; l++)
+      crowded_lane(l % 4);
 
     // ready of link3_tx and fab1_out partners falls mid-traffic
     enable_responders();
