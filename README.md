@@ -18,8 +18,8 @@ The design is not signed off. The interface repairs of the eleventh pass (runs/e
 | words per cycle (testbench) | at least 1.0 | 1.000 | `signoff run --only bench` on the RTL of commit af4693c |
 | headers per cycle (testbench) | at least 0.5 | 0.5, also after a 400-cycle stall of the destination on links and on lane 0; about 0.475 for mixed two-word traffic from every inbound lane after a stall (not in the testbench) | `signoff run --only bench` on the RTL of commit af4693c; runs/eleventh_pass.rst |
 | completion latency (testbench) | at most 12 cycles | 11 | `signoff run --only bench` on the RTL of commit af4693c |
-| mutants caught, all / control | 85% / 70% | 96.7% / 95% (psw_port), 86.7% / 100% (psw_switch), 86.7% / 100% (hamden_psw) | `signoff run --only mutants` on the RTL of commit af4693c, runs/eleventh_pass.rst |
-| coverage, lines / branches | 90% / 90% | 99.47% / 99.27% (hamden_psw), 99.08% / 98.92% (psw_port), 99.33% / 98.95% (psw_switch) | `signoff run --only coverage` on the RTL of commit af4693c, runs/eleventh_pass.rst |
+| mutants caught, all / control | 85% / 70% | 96.7% / 95% (psw_port), 93.3% / 100% (psw_switch), 93.3% / 100% (hamden_psw) | `signoff run --only mutants` on the RTL of commit af4693c, with the testbench of commit d17c9dc for the switch and the top and of the eleventh pass for the port, runs/eleventh_pass.rst |
+| coverage, lines / branches | 90% / 90% | 99.47% / 99.27% (hamden_psw), 99.08% / 98.92% (psw_port), 99.33% / 98.95% (psw_switch) | `signoff run --only coverage` on the RTL of commit af4693c, the top with the testbench of commit d17c9dc, runs/eleventh_pass.rst |
 | utilization port / switch | 52% / 46% | 52% (psw_port), 46% (psw_switch) | the floorplan check on the partitions' final databases, runs/fifth_pass.rst |
 | top channels | at most 10 um | 9.504 um between ports, 8.100 um to the switch | `make targets`, runs/tenth_pass.rst |
 | axi_clk alignment at the top | at most 30 ps | +32.7 ps on extracted parasitics | `make targets`, runs/tenth_pass.rst |
@@ -49,7 +49,7 @@ Other targets: `make signoff` rebuilds every level to GDS and runs `signoff run`
 - A second crossing request into a tracker bank that never idles (completions every two cycles, the other bank full) waits for the first one's completion, with every TLP behind it in the egress FIFO (`+test=tracker` holds it for 384 cycles).
 - A broadcast counted at a fall of `fab_out_ready` has its fabric copy discarded, and whether the requests presented behind it still go has not been traced (design review table, Review of the interface repairs).
 - The payload buffers' held credits were not reviewed. `TRACKER_EPOCH` accepts the values 0 to 3, which the specification does not cover.
-- Mutants that survive on the repaired RTL and have no test yet: in the port a completion ring's reset term and `rewind_stored`; in the switch a lane's credit count in flight, the arbiter's `source_after`, a request queue's second entry and `header_read`; at the top a lane ring's count, a port's `posted_unpresented`, the skip warning's arrival term and the tracker's bank choice when both banks are free.
+- One surviving mutant has no test at the top's ports: the posted term of port 2's skip warning (bit 0 of `ring_risk & (arriving | ring_full)` in `ingress_buffer`). The port's unit testbench catches it with its check of a ring's own warning, which looks inside the block, and the sign-off does not count that testbench.
 - In sign-off the partitions' scan multicycles apply only once the netlist has scan flops, so the early check of the switch's synthesized netlist reads the scan ports without them.
 - The top's repair after global routing is skipped because CUGR leaves some routes incomplete, so the configuration stages' read data and the lane controls keep the wires of their placement. The channel above the ports is the top's most crowded routing; nets that CUGR sends round the die get straight guides (flow/hamden_psw/grt_post.tcl), clock hops as soon as they run 20 um long, and since commit 11e901c also nets to partition pins on M5 or below, after a scan net of the tenth pass's top took 620 um for 65 um (1.31 ns of slew); no top has been routed with that change yet.
 - The sign-off's IR check models each partition as one node tied to the middle of each of its pin shapes, which puts the switch's whole current on one line at its centre (4.60% on VDD). That item stays open as a fault of the check, and the project's own check, `make top-ir`, stands in with each partition's power spread over its area. On the tenth pass's top it reads VDD 0.81% and VSS 1.02%, at the north band, whose first VSS feed row of the assumed M8 grid lies 34 um below the edge and whose M7 carries the outbound lanes of ports 1 and 2; the south band's extra straps took the south strip from 1.86% (eighth pass) out of the worst place.
@@ -64,7 +64,14 @@ Other targets: `make signoff` rebuilds every level to GDS and runs `signoff run`
 - The switch's detailed router needs about 30 GB, the port's 19 GB and the top's 21 GB (on twelve threads), and the top's sign-off about 13 GB, so the switch must route alone on this machine. `ROUTE_LOCK=FILE` holds every level's detailed route behind a lock file.
 - The flow times `scan_en` at the shift period with multicycles; the integration notes state the scan protocol that this rests on, and no testbench asserts it.
 - A bench that holds `rst_n` low from time zero sees the clk domain enter reset one edge late from a random start, because the synchronizer clears on the falling edge; the testbench lets both resets fall just after time zero.
-- Some surviving mutants have no test because the specification leaves their behaviour open or the design cannot reach it: the round-robin start after reset, the tracker's bank choice when both banks are free, a non-posted TLP above 16 words (16 NP data credits rule it out), and a port read ahead of its own write. Others were tried and not reached: the skip warning's arrival term, the lane's count of credits on their way, lane 0's NP ring count and a port's request bypass.
+- Some surviving mutants have no test because the specification leaves their behaviour open or the design cannot reach it:
+  - The round-robin start after reset (a reset value of `source_after` in an arbiter). The specification asks for round robin and leaves its first pick open.
+  - The tracker's bank choice when both banks are free (`alloc_bank1` taking bank 1 whenever it is ready). An allocation may take any bank with a free entry and an empty staging register, and the tag names the bank it took.
+  - Bit 5 of a lane's NP request words in a request queue. A non-posted TLP is never longer than 16 words, because a receiver returns 16 NP data credits, so the bit is always zero.
+  - The reset of the non-posted ring's input registers (`stored`, `was_read`, `was_rewound`, `was_retired`). They load the ring's write, read, rewind and retire inputs at every edge, which come from registers that are in reset, and every reset holds a partition for two edges or more, so they match from the second edge of a reset.
+  - Bit 6 of the read count in the posted ring's `rewind_stored`. A rewind comes only with the read of a broadcast copy's last word, which is still counted unread in the next cycle, so `rewind_stored` is always true there, and a copy of at most 33 words never brings the count to 64.
+  - A port read ahead of its own write.
+  Others were tried and not reached: the skip warning's arrival term and a port's request bypass.
 - One branch cannot be reached from the ports (the `rewind_stored` false arm in `payload_ring`), so coverage of branches stays under 100%.
 - The flow's scan stitch exists twice, for the partitions and for the top.
 
