@@ -2549,6 +2549,18 @@ module hamden_psw_tb;
     endcase
   endfunction
 
+  // link p to its own port in the segment configuration
+  function automatic tlp_c hairpin_tlp(int p, int c, int i);
+    logic [15:0] requester = p == 0 ? HOST_A : (p == 1 ? DEVICE_1 : (p == 2 ? HOST_B : DEVICE_3));
+    logic [7:0] seg = port_segment(p);
+    logic [63:0] addr = p == 1 ? DEVICE_1_MEMORY : (p == 3 ? DEVICE_3_MEMORY : HOST_MEMORY);
+    case (c)
+      CLASS_P: return memory_write(requester, seg, seg, addr + 64'(64 * i), 16);
+      CLASS_NP: return memory_read(requester, seg, seg, addr + 64'(64 * i), 16);
+      default: return completion(requester, seg, 14'h30 + 14'(i), {8'hD0, 8'(p)}, 0, 8, 32);
+    endcase
+  endfunction
+
   task automatic test_ordering();
     tlp_c packet;
     tlp_c passing [$];
@@ -2648,6 +2660,39 @@ module hamden_psw_tb;
     for (int d = 0; d < 5; d++) begin
       partner_cap_hdr[d][CLASS_P] = 16;
       partner_hold[d][CLASS_P] = 0;
+    end
+    drain();
+
+    // the same with every link routed back to its own port
+    for (int p = 0; p < 4; p++) begin
+      partner_cap_hdr[p][CLASS_P] = 1;
+      partner_hold[p][CLASS_P] = 1;
+      partner_reset(p, 4);
+    end
+    repeat (40)
+      @(posedge clk);
+    for (int p = 0; p < 4; p++)
+      send(p, hairpin_tlp(p, CLASS_P, 0));
+    wait_delivered();
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 1; i <= 5; i++)
+        send(p, hairpin_tlp(p, CLASS_P, i));
+      packet = hairpin_tlp(p, CLASS_NP, 1);
+      packet.header[22] = 1;
+      send(p, packet);
+      send(p, hairpin_tlp(p, CLASS_NP, 0));
+      send(p, hairpin_tlp(p, CLASS_CPL, 1));
+      packet = hairpin_tlp(p, CLASS_CPL, 2);
+      packet.header[22] = 1;
+      send(p, packet);
+    end
+    repeat (300)
+      @(posedge clk);
+    if (missing < 16)
+      fail($sformatf("hairpin case not reached: only %0d TLPs held behind the stalled writes", missing));
+    for (int p = 0; p < 4; p++) begin
+      partner_cap_hdr[p][CLASS_P] = 16;
+      partner_hold[p][CLASS_P] = 0;
     end
     drain();
 
@@ -2751,6 +2796,31 @@ module hamden_psw_tb;
       default: return completion(DEVICE_1, 1, 14'(t), requester, 0, 64, 256);
     endcase
   endfunction
+
+  // four two-word configuration writes from lane l wait for link1_tx, which then takes one. The six words left keep
+  // the class crowded, so the credits of the two freed words stay held
+  task automatic crowded_lane(int l);
+    partner_cap_hdr[1][CLASS_NP] = 0;
+    partner_hold[1][CLASS_NP] = 1;
+    partner_reset(1, 4);
+    repeat (20)
+      @(posedge clk);
+    for (int i = 0; i < 4; i++)
+      send_lane(l, 1, config_request(8'h44, {8'h99, 8'(l)}, 1, 1, DEVICE_1));
+    repeat (60)
+      @(posedge clk);
+    partner_cap_hdr[1][CLASS_NP] = 1;
+    repeat (80)
+      @(posedge clk);
+    if (missing != 3)
+      fail($sformatf("crowded lane %0d not reached: %0d TLPs wait, expected 3", l, missing));
+    if (sender_data[4 + l][CLASS_NP] != RECEIVE_DATA[CLASS_NP] - 8)
+      fail($sformatf("%s holds %0d NP data credits with six words stored, expected %0d", stream_name(4 + l, 0),
+                     sender_data[4 + l][CLASS_NP], RECEIVE_DATA[CLASS_NP] - 8));
+    partner_cap_hdr[1][CLASS_NP] = 16;
+    partner_hold[1][CLASS_NP] = 0;
+    drain();
+  endtask
 
   // class c starves on link1_tx and fab2_out while the other classes must keep moving
   task automatic starve(int c);
@@ -2910,6 +2980,10 @@ module hamden_psw_tb;
     for (int c = 0; c < 3; c++)
       starve(c);
 
+    // twice per lane, so that the stored words sit on either side of the end of a bank's ring
+    for (int l = 0; l < 8; l++)
+      crowded_lane(l % 4);
+
     // ready of link3_tx and fab1_out partners falls mid-traffic
     enable_responders();
     fork
@@ -2937,6 +3011,25 @@ module hamden_psw_tb;
       logged = request_log[3].size();
       for (int i = 0; i < 16; i++)
         send(0, memory_read(HOST_A, 1, 2, DEVICE_3_MEMORY + 64'(64 * i), 16));
+      while (request_log[3].size() == logged)
+        @(posedge clk);
+      repeat (late)
+        @(posedge clk);
+      partner_reset(3, 30);
+      drain();
+      respond_enable[3] = 0;
+      read_check(16'h050C);
+      write_check(16'h0464, 0);
+      axi_sync();
+    end
+
+    // the same cut through remapped configuration writes, whose data word is withheld as well and returns no entry
+    // credit of its own
+    for (int late = 2; late <= 5; late++) begin
+      respond_enable[3] = 1;
+      logged = request_log[3].size();
+      for (int i = 0; i < 16; i++)
+        send(0, config_request(8'h45, HOST_A, 1, 2, DEVICE_3));
       while (request_log[3].size() == logged)
         @(posedge clk);
       repeat (late)
@@ -3131,6 +3224,18 @@ module hamden_psw_tb;
         drop_after_tlp(delay, low);
         wait_delivered();
       end
+
+    // a two-cycle drop while credits stream back, then a rest, so that a credit counted wrongly at the drop shows
+    // before another drop makes the counts agree again
+    for (int delay = 0; delay < 6; delay += 3) begin
+      for (int l = 0; l < 4; l++)
+        send_lane(l, l, memory_write({8'h97, 8'(l)}, port_segment(l), port_segment(l), DEVICE_1_MEMORY, 256));
+      drop_after_tlp(delay, 2);
+      wait_delivered();
+      repeat (100)
+        @(posedge clk);
+      check_credits();
+    end
 
     drain();
     check_credits();
