@@ -287,7 +287,7 @@ The staged tracker allocation, the behaviour at a fall of a partner's ``ready``,
      - No fault. A class is held only while it has two words or more unread (drain) or stored (crowded), and a reader never waits for the sender, because every position of an accepted TLP is written one a cycle, with zero words if the sender stops. A class blocked at its destination holds only its own credits, and a completion class behind a stalled posted backlog is read below two words and gets its credits back, one a cycle.
      - port unit test (all completion credits back while 18 posted words stay stalled; fails when a drain holds a class with fewer than two words unread)
    * - 12
-     - The interface specification held every freed credit of a crowded class. A lane returns posted credits with 23 and 23 words stored, once the other ring's words and the held credits exceed the ring size, and one ring alone at its skip threshold (21 P) also holds credits.
+     - The interface specification held every freed credit of a crowded class. ``payload_ring`` returns credits beyond a margin, once the other ring's words and the held credits exceed the ring size, and one ring alone at its skip threshold (21 P) also holds credits.
      - minor (text)
      - The interface specification now gives the rule of ``payload_ring`` (``tight``).
-     - switch unit test (credits returned while lane 3's posted class is crowded)
+     - not covered: before the lanes' backlog drain the switch unit test saw lane 3 return posted credits with 23 and 23 words stored; the drain now holds a crowded posted class as well, and the test reports such cycles only as a figure (``lane_crowded_free``, 0)
