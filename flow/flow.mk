@@ -32,7 +32,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # stage inputs
-FLOW_SYNTH_INPUTS = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v)) \
+# Synthesis reads every RTL file, but a level's netlist depends only on the files of its own design
+# (designs/LEVEL.json), so only those are hashed and an edit to another level's RTL leaves it alone.
+FLOW_RTL := $(shell cd $(PROJECT_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("designs/$(LEVEL).json"))["files"]))')
+$(if $(FLOW_RTL),,$(error designs/$(LEVEL).json names no RTL files))
+FLOW_SYNTH_INPUTS = $(addprefix $(PROJECT_ROOT)/,$(FLOW_RTL)) \
 	$(PROJECT_ROOT)/constraints/$(LEVEL).sdc \
 	$(PROJECT_ROOT)/flow/$(LEVEL)/config.mk \
 	$(addprefix $(PROJECT_ROOT)/flow/common/, corners.mk synth.mk)
