@@ -551,3 +551,12 @@ buffers). Routed runs give their DRC count, utilization and SLVT share in their 
      - 0
      - 7,362
      - 54,729
+   * - ``psw_port`` on the RTL of commit af4693c, sign-off (flow b741522)
+     - Eleventh pass
+     - routed, GDS, sign-off open on slack and slew
+     - -10.6
+     - -0.054
+     - +1.8
+     - 0
+     - 7,362
+     - 48,039 (synthesis)

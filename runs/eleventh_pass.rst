@@ -91,7 +91,9 @@ The changed parts of the plan were reviewed from the requirements and the docume
 review table, Review of the interface repairs). Of nine findings, the serious one (a grant just after
 a one-cycle fall of ``link_tx_ready``) proved to be a fault of the text: the switch registers
 ``link_active`` once more and withholds that TLP, and ``+test=partner_reset`` covers it. A broadcast
-across a fall of ``fab_out_ready`` stays open.
+across a fall of ``fab_out_ready`` was then traced with no fault, and the payload buffers' held
+credits were reviewed the same way (rows 9 to 12); ``+test=partner_reset`` drives broadcasts across
+such falls at 18 offsets.
 
 Layout
 ------
@@ -143,7 +145,42 @@ port was started again from synthesis. Its global route on the frozen RTL::
      - -1.5 ps
 
 The switch was started again from synthesis on the RTL of commit 29f3fa4, whose lanes keep a header
-every two cycles with mixed traffic (runs/lane_header_rate.rst).
+every two cycles with mixed traffic (runs/lane_header_rate.rst). Its flow reported -14.4 ps of setup
+and +10.0 ps of hold at the end of global routing, with no overflow.
+
+The port's detailed route (flow of commit b741522, twelve threads beside the switch's flow and the
+clean-clone test command) took 1 h 30 min at a peak of 23.0 GB and ended clean at its fifth pass.
+``signoff run signoff/psw_port.toml -j 6`` on it ended open on slack and electrical, with every other
+check passed (DRC, LVS, routing, equivalence, gate-level simulation, IR drop, bench, coverage and
+mutants among them)::
+
+    OPEN  slack        34 of 36 items passed
+        fail output_setup/func/SS: -0.01062 ns (at least 0), u_port_cfg.cfg_rdata[28]$_DFFE_PP_/QN to cfg_rdata[28]; 10 of 877 endpoints miss, by 0.05436 ns in all
+        fail setup/func/SS: -0.00481 ns (at least 0), u_rx_stage.zeroing$_SDFFE_PN0P_/QN to u_xseg_tracker.compare_allocated$_SDFF_PN0_/D; 2 of 16057 endpoints miss, by 0.005727 ns in all
+    OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 67 pins over; worst cfg_rdata[3] 0.3725 ns (at most 0.16), scan_out[3] 0.2862 ns (at most 0.16)
+    figures: synth_cells=48039 cell_area_um2=7362.2 wire_length_um=4.364e+05 power_mw=41.174 setup_slack_ns=-0.01062 hold_slack_ns=0.001831
+
+Against the sixth pass's port (-39.8 ps on the payload address, 49 pins over the slew limit), setup
+is 29 ps better and lies on the configuration read data to its pins and one tracker compare. The slew
+pins are the outputs' long nets (12 of ``link_tx_data``, 3 of ``scan_out``, 3 of ``cfg_rdata``) and
+nets in the core, which the ECO revision repairs to 120 ps. The run also failed its record check,
+because it was started without ``--record``; a second run of the checks that carry the figures
+recorded them in runs/signoff.csv.
+
+The flow's synthesis stamp hashed every RTL file, so the merge of the lanes' change sent the routed
+port back to synthesis at its next ``make``, which deleted its synthesis results before it was
+stopped. The stamp now hashes only the files of the level's own design (commit 3c32b2d). The port's
+synthesis results were made again from the same RTL and are byte for byte the synthesis of commit
+af4693c.
+
+The port's ECO repair on the parasitics of that sign-off changed 1.81% of its instances (905 added,
+135 resized, no register) and ended at -2.99 ps of setup and +10.02 ps of hold in its own view::
+
+    eco: 59 output ports buffered halfway to their pins
+    eco: 117 drivers upsized for slew
+    eco: 3 hold buffers on short branches
+    eco: 905 added, 135 resized (0 registers), 0 moved of 57466 instances (1.81%)
 
 Not run
 -------
