@@ -555,7 +555,7 @@ buffers). Routed runs give their DRC count, utilization and SLVT share in their 
      - Eleventh pass
      - routed, GDS, sign-off open on slack and slew
      - -10.6
-     - -0.054
+     - -0.060
      - +1.8
      - 0
      - 7,362

@@ -166,7 +166,9 @@ is 29 ps better and lies on the configuration read data to its pins and one trac
 pins are the outputs' long nets (12 of ``link_tx_data``, 3 of ``scan_out``, 3 of ``cfg_rdata``) and
 nets in the core, which the ECO revision repairs to 120 ps. The run also failed its record check,
 because it was started without ``--record``; a second run of the checks that carry the figures
-recorded them in runs/signoff.csv.
+recorded them in runs/signoff.csv. The layout picture is runs/psw_port_eleventh.png.
+
+.. image:: psw_port_eleventh.png
 
 The flow's synthesis stamp hashed every RTL file, so the merge of the lanes' change sent the routed
 port back to synthesis at its next ``make``, which deleted its synthesis results before it was
