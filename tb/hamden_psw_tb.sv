@@ -2822,6 +2822,24 @@ module hamden_psw_tb;
     drain();
   endtask
 
+  // six eight-word writes from link 0 wait for link1_tx, which has no posted header credit, so both posted rings of
+  // port 0 stay full while the link idles with other data. Every word must still leave as it was written
+  task automatic full_posted_rings();
+    partner_cap_hdr[1][CLASS_P] = 0;
+    partner_reset(1, 4);
+    repeat (20)
+      @(posedge clk);
+    for (int i = 0; i < 6; i++)
+      send(0, starved_tlp(0, CLASS_P, i));
+    repeat (80)
+      @(posedge clk);
+    if (missing != 6 || sender_data[0][CLASS_P] != 0)
+      fail($sformatf("full posted rings not reached: %0d TLPs wait and %s holds %0d posted data credits", missing,
+                     stream_name(0, 0), sender_data[0][CLASS_P]));
+    partner_cap_hdr[1][CLASS_P] = 16;
+    drain();
+  endtask
+
   // class c starves on link1_tx and fab2_out while the other classes must keep moving
   task automatic starve(int c);
     longint start = cycle;
@@ -2983,6 +3001,7 @@ module hamden_psw_tb;
     // twice per lane, so that the stored words sit on either side of the end of a bank's ring
     for (int l = 0; l < 8; l++)
       crowded_lane(l % 4);
+    full_posted_rings();
 
     // ready of link3_tx and fab1_out partners falls mid-traffic
     enable_responders();
