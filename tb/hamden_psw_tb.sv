@@ -2840,6 +2840,22 @@ module hamden_psw_tb;
     drain();
   endtask
 
+  // lane l sends a two-word configuration write and, after a gap, a read and another write, so that for one gap the
+  // read is presented in the cycle in which the first write is granted. The grant is not seen at the pins, so the gap
+  // is swept. Each request must leave with its own length
+  task automatic lane_request_gaps(int l);
+    logic [15:0] requester = {8'h9A, 8'(l)};
+    for (int gap = 1; gap <= 4; gap++) begin
+      send_lane(l, 1, config_request(8'h44, requester, 1, 1, DEVICE_1));
+      repeat (gap)
+        @(posedge clk);
+      send_lane(l, 1, memory_read(requester, 1, 1, DEVICE_1_MEMORY + 64'(64 * gap), 16));
+      send_lane(l, 1, config_request(8'h44, requester, 1, 1, DEVICE_1));
+      repeat (24)
+        @(posedge clk);
+    end
+  endtask
+
   // class c starves on link1_tx and fab2_out while the other classes must keep moving
   task automatic starve(int c);
     longint start = cycle;
@@ -3002,6 +3018,9 @@ module hamden_psw_tb;
     for (int l = 0; l < 8; l++)
       crowded_lane(l % 4);
     full_posted_rings();
+    for (int l = 0; l < 4; l++)
+      lane_request_gaps(l);
+    drain();
 
     // ready of link3_tx and fab1_out partners falls mid-traffic
     enable_responders();
