@@ -18,7 +18,7 @@ The design is not signed off. The interface repairs of the eleventh pass (runs/e
 | words per cycle (testbench) | at least 1.0 | 1.000 | `signoff run --only bench` on the RTL of commit 29f3fa4 |
 | headers per cycle (testbench) | at least 0.5 | 0.5, also after a 400-cycle stall of the destination on links and on lane 0; 0.496 to 0.500 over seeds 1 to 8 for mixed two-word traffic from every inbound lane after a stall, 0.500 without one (not in the testbench) | `signoff run --only bench` on the RTL of commit 29f3fa4; runs/lane_header_rate.rst |
 | completion latency (testbench) | at most 12 cycles | 11 | `signoff run --only bench` on the RTL of commit 29f3fa4 |
-| mutants caught, all / control | 85% / 70% | 96.7% / 95% (psw_port), 93.3% / 100% (psw_switch), 93.3% / 100% (hamden_psw) | `signoff run --only bench,mutants` on the RTL of commit 29f3fa4 with the testbench of commit 412496d for the port and the switch; `signoff run --only mutants` on the RTL of commit af4693c with the testbench of commit d17c9dc for the top, runs/eleventh_pass.rst |
+| mutants caught, all / control | 85% / 70% | 96.7% / 95% (psw_port), 93.3% / 100% (psw_switch), 93.3% / 100% (hamden_psw) | `signoff run --only bench,mutants` on the RTL of commit 29f3fa4 with the testbench of commit 412496d |
 | coverage, lines / branches | 90% / 90% | 99.47% / 99.27% (hamden_psw), 99.08% / 98.92% (psw_port), 99.33% / 98.95% (psw_switch) | `signoff run --only coverage` on the RTL of commit af4693c, the top with the testbench of commit d17c9dc, runs/eleventh_pass.rst |
 | utilization port / switch | 52% / 46% | 52% (psw_port), 46% (psw_switch) | the floorplan check on the partitions' final databases, runs/fifth_pass.rst |
 | top channels | at most 10 um | 9.504 um between ports, 8.100 um to the switch | `make targets`, runs/tenth_pass.rst |
