@@ -2822,6 +2822,40 @@ module hamden_psw_tb;
     drain();
   endtask
 
+  // six eight-word writes from link 0 wait for link1_tx, which has no posted header credit, so both posted rings of
+  // port 0 stay full while the link idles with other data. Every word must still leave as it was written
+  task automatic full_posted_rings();
+    partner_cap_hdr[1][CLASS_P] = 0;
+    partner_reset(1, 4);
+    repeat (20)
+      @(posedge clk);
+    for (int i = 0; i < 6; i++)
+      send(0, starved_tlp(0, CLASS_P, i));
+    repeat (80)
+      @(posedge clk);
+    if (missing != 6 || sender_data[0][CLASS_P] != 0)
+      fail($sformatf("full posted rings not reached: %0d TLPs wait and %s holds %0d posted data credits", missing,
+                     stream_name(0, 0), sender_data[0][CLASS_P]));
+    partner_cap_hdr[1][CLASS_P] = 16;
+    drain();
+  endtask
+
+  // lane l sends a two-word configuration write and, after a gap, a read and another write, so that for one gap the
+  // read is presented in the cycle in which the first write is granted. The grant is not seen at the pins, so the gap
+  // is swept. Each request must leave with its own length
+  task automatic lane_request_gaps(int l);
+    logic [15:0] requester = {8'h9A, 8'(l)};
+    for (int gap = 1; gap <= 4; gap++) begin
+      send_lane(l, 1, config_request(8'h44, requester, 1, 1, DEVICE_1));
+      repeat (gap)
+        @(posedge clk);
+      send_lane(l, 1, memory_read(requester, 1, 1, DEVICE_1_MEMORY + 64'(64 * gap), 16));
+      send_lane(l, 1, config_request(8'h44, requester, 1, 1, DEVICE_1));
+      repeat (24)
+        @(posedge clk);
+    end
+  endtask
+
   // class c starves on link1_tx and fab2_out while the other classes must keep moving
   task automatic starve(int c);
     longint start = cycle;
@@ -2983,6 +3017,10 @@ module hamden_psw_tb;
     // twice per lane, so that the stored words sit on either side of the end of a bank's ring
     for (int l = 0; l < 8; l++)
       crowded_lane(l % 4);
+    full_posted_rings();
+    for (int l = 0; l < 4; l++)
+      lane_request_gaps(l);
+    drain();
 
     // ready of link3_tx and fab1_out partners falls mid-traffic
     enable_responders();
