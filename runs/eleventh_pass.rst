@@ -177,12 +177,20 @@ synthesis results were made again from the same RTL and are byte for byte the sy
 af4693c.
 
 The port's ECO repair on the parasitics of that sign-off changed 1.81% of its instances (905 added,
-135 resized, no register) and ended at -2.99 ps of setup and +10.02 ps of hold in its own view::
+135 resized, no register) and ended at -2.99 ps of setup and +10.02 ps of hold in its own view. Its
+detailed route started when the switch's ended and was still running at the record's commit::
 
     eco: 59 output ports buffered halfway to their pins
     eco: 117 drivers upsized for slew
     eco: 3 hold buffers on short branches
     eco: 905 added, 135 resized (0 registers), 0 moved of 57466 instances (1.81%)
+
+The switch's detailed route (twelve threads, beside the port's sign-off and the test command) took
+1 h 54 min at a peak of 33.4 GB and ended clean at its sixth pass. The flow's own final report, with
+both corners loaded, reads -47.8 ps of setup, against -14.4 ps at the end of global routing. Its layout
+picture is runs/psw_switch_eleventh.png.
+
+.. image:: psw_switch_eleventh.png
 
 Not run
 -------
