@@ -560,3 +560,12 @@ buffers). Routed runs give their DRC count, utilization and SLVT share in their 
      - 0
      - 7,362
      - 48,039 (synthesis)
+   * - ``psw_switch`` on the RTL of commit 29f3fa4, partial sign-off (flow b7a1cc3)
+     - Eleventh pass
+     - routed clean, slack, slew and routing judged
+     - -47.8
+     - -0.904
+     - -1.8
+     - 0
+     - not reported
+     - not reported

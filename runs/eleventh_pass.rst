@@ -192,6 +192,20 @@ picture is runs/psw_switch_eleventh.png.
 
 .. image:: psw_switch_eleventh.png
 
+``signoff run signoff/psw_switch.toml --only lock,parasitics,slack,electrical,corners,routing -j 4``
+on it passed routing and ended open on slack and slew::
+
+    fail setup/func/SS: -0.047842 ns (at least 0), rotation[0]$_SDFF_PN0_/QN to source_grant_class[14]$_DFF_P_/D; 13 of 20180 endpoints miss, by 0.2069 ns in all
+    fail output_setup/func/SS: -0.031216 ns (at least 0), crossbar.out_data[982]$_DFF_P_/QN to p3_data[214]; 91 of 1117 endpoints miss, by 0.6974 ns in all
+    fail hold/func/FF: -0.001807 ns (at least 0), lane[1].receiver.buffer.posted_ring.ring[1].read_before[3]$_SDFF_PN0_/QN to lane[1].receiver.buffer.bank1.memory/addr_in[3]; 1 of 20180 endpoints miss
+    fail slew/func/SS: 64 pins over; worst place18174/A 0.2899 ns (at most 0.16), place18170/A 0.2547 ns (at most 0.16)
+    figures: wire_length_um=8.3884e+05 period_ns=1 setup_slack_ns=-0.047842 hold_slack_ns=-0.001807
+
+The ninth pass's miss at ``scan_out[8]`` (-48.1 ps) is gone, since the partitions' scan ports are now
+timed in functional mode as the top times them. The worst path is new: an arbiter's rotation register
+to its registered grant class. The paths were not analysed further in this record, and the rest of the
+switch's sign-off (DRC, LVS, equivalence, gate-level simulation, power and IR among them) has not run.
+
 Not run
 -------
 

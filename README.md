@@ -8,12 +8,12 @@ The specification is in doc/: the design plan (floorplan, clocking, pipeline, bu
 
 ## Status
 
-The design is not signed off. The interface repairs of the eleventh pass (runs/eleventh_pass.rst) changed the RTL of every level after the last complete layout: the AXI slave's entry into `axi_rst_n`, the discard of TLPs at a fall of a partner's `ready`, zero words after a late framing fault and `ep` on a lane's header faults, the header rate after a stall and the tracker's allocation wait. The RTL is frozen again at commit 29f3fa4 (doc/plan.rst, RTL freeze), whose last changes touch only the switch's inbound lanes for the header rate of mixed lane traffic (runs/lane_header_rate.rst). The layout on it is not finished. The port is routed clean and signed off, open on slack (output setup -10.6 ps, setup -4.8 ps) and slew (67 pins), with every other check passed, and its ECO revision is repaired and waits for routing. The switch is routed clean and has no complete sign-off yet, and no top has been built on the repaired RTL. The switch's and the top's layout figures below are therefore of the ninth and tenth passes, on the RTL before the repairs, and name their runs. On that RTL every level had a GDS and a complete `signoff run` in both modes: the tenth pass's top passed DRC, routing, LVS and every functional check and was open on slack (setup -60.0 ps on the configuration stages' answers to the bridge, hold -7.4 ps at FF), slew (126 pins) and the sign-off's IR model, and its first routed ECO revision changed 2.11% of its instances and was open on hold (-9.7 ps at 10 ps of uncertainty) and slew (1,008 pins over 120 ps). The constraints and the ECO flow changed with the repairs: the partitions' scan ports are timed in functional mode as the top times them, the top allows 20 ps of skew between the `clk` and `axi_clk` pins, and the top's ECO revision is now built and timed on the partitions' ECO revisions. signoff/pending lists every open item.
+The design is not signed off. The interface repairs of the eleventh pass (runs/eleventh_pass.rst) changed the RTL of every level after the last complete layout: the AXI slave's entry into `axi_rst_n`, the discard of TLPs at a fall of a partner's `ready`, zero words after a late framing fault and `ep` on a lane's header faults, the header rate after a stall and the tracker's allocation wait. The RTL is frozen again at commit 29f3fa4 (doc/plan.rst, RTL freeze), whose last changes touch only the switch's inbound lanes for the header rate of mixed lane traffic (runs/lane_header_rate.rst). The layout on it is not finished. The port is routed clean and signed off, open on slack (output setup -10.6 ps, setup -4.8 ps) and slew (67 pins), with every other check passed, and its ECO revision is repaired and waits for routing. The switch is routed clean, and a partial sign-off (slack, slew, routing) is open on setup -47.8 ps, output setup -31.2 ps, hold -1.8 ps and 64 slew pins, and no top has been built on the repaired RTL. The switch's and the top's layout figures below are therefore of the ninth and tenth passes, on the RTL before the repairs, and name their runs. On that RTL every level had a GDS and a complete `signoff run` in both modes: the tenth pass's top passed DRC, routing, LVS and every functional check and was open on slack (setup -60.0 ps on the configuration stages' answers to the bridge, hold -7.4 ps at FF), slew (126 pins) and the sign-off's IR model, and its first routed ECO revision changed 2.11% of its instances and was open on hold (-9.7 ps at 10 ps of uncertainty) and slew (1,008 pins over 120 ps). The constraints and the ECO flow changed with the repairs: the partitions' scan ports are timed in functional mode as the top times them, the top allows 20 ps of skew between the `clk` and `axi_clk` pins, and the top's ECO revision is now built and timed on the partitions' ECO revisions. signoff/pending lists every open item.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clk period, psw_port | 1.0 ns | setup -4.8 ps, output setup -10.6 ps (`cfg_rdata`), hold +1.8 ps, after extraction; the ECO revision is not routed yet (-3.0 ps of setup in its repair's own view) | sign-off of the eleventh pass's port, runs/eleventh_pass.rst |
-| clk period, psw_switch | 1.0 ns | setup -14.6 ps, output setup -48.1 ps (end of scan chain 8), hold -3.6 ps at SS, after extraction | sign-off of the switch with the deeper pins, runs/ninth_pass.rst |
+| clk period, psw_switch | 1.0 ns | setup -47.8 ps (an arbiter's rotation to its grant class), output setup -31.2 ps (crossbar to `p3_data`), hold -1.8 ps at FF, after extraction | partial sign-off of the eleventh pass's switch, runs/eleventh_pass.rst |
 | clk period, hamden_psw | 1.0 ns | setup -60.0 ps (configuration stage of port 2 to the bridge), hold -7.4 ps at FF (link inputs of port 2), after extraction; ECO revision setup -27.8 ps, hold -9.7 ps at SS with 10 ps uncertainty | sign-off of the top of the tenth pass and partial sign-off of its ECO revision, runs/tenth_pass.rst |
 | words per cycle (testbench) | at least 1.0 | 1.000 | clean-clone run of the test command on commit d2df9fc |
 | headers per cycle (testbench) | at least 0.5 | 0.5, also after a 400-cycle stall of the destination on links and on lane 0; 0.496 to 0.500 over seeds 1 to 8 for mixed two-word traffic from every inbound lane after a stall, 0.500 without one (not in the testbench) | `signoff run --only bench` on the RTL of commit 29f3fa4; runs/lane_header_rate.rst |
@@ -25,7 +25,7 @@ The design is not signed off. The interface repairs of the eleventh pass (runs/e
 | axi_clk alignment at the top | at most 30 ps | +32.7 ps on extracted parasitics | `make targets`, runs/tenth_pass.rst |
 | SLVT share | at most 35% | 4.1% (psw_port), 8.5% (psw_switch), 6.0% (hamden_psw) | `make targets`, runs/tenth_pass.rst |
 | hold buffers | under 10% of cell area | 2.48% (psw_port), 3.59% (psw_switch), 10.23% (hamden_psw), before the ECO; 3.25% in the port's ECO revision of the seventh pass | `make targets`, runs/seventh_pass.rst, runs/tenth_pass.rst |
-| max slew | 160 ps, 120 ps after the ECO | 372.5 ps at `cfg_rdata[3]` (psw_port, 67 pins in both modes, eleventh pass), 290 ps at `place16775/A` (psw_switch, 63 pins), 1.31 ns at `u_port1/scan_in[7]` (hamden_psw, 126 pins, one scan net routed round the die); 125.9 ps at `place15513/A` (psw_port ECO revision, 24 pins), 1,008 pins over 120 ps in the top's ECO revision, SS | sign-off, runs/seventh_pass.rst, runs/ninth_pass.rst, runs/tenth_pass.rst, runs/eleventh_pass.rst |
+| max slew | 160 ps, 120 ps after the ECO | 372.5 ps at `cfg_rdata[3]` (psw_port, 67 pins in both modes, eleventh pass), 289.9 ps at `place18174/A` (psw_switch, 64 pins, eleventh pass), 1.31 ns at `u_port1/scan_in[7]` (hamden_psw, 126 pins, one scan net routed round the die); 125.9 ps at `place15513/A` (psw_port ECO revision, 24 pins), 1,008 pins over 120 ps in the top's ECO revision, SS | sign-off, runs/seventh_pass.rst, runs/ninth_pass.rst, runs/tenth_pass.rst, runs/eleventh_pass.rst |
 | clock-pin slew, port-register skew | 60 ps at TT, 50 ps | pass at every level | sign-off, runs/fifth_pass.rst, runs/eighth_pass.rst |
 | IR drop | 2.0% per partition, 1.0% top | 0.31% VDD and 0.37% VSS (psw_port, eleventh pass), 0.74% and 0.73% (psw_switch); at the top 0.81% VDD and 1.02% VSS (north band) with each partition's power spread over its area (`make top-ir`), 4.60% and 4.51% in the sign-off's model of a partition as one node | sign-off, runs/eleventh_pass.rst, runs/fifth_pass.rst; `make top-ir` and sign-off, runs/tenth_pass.rst |
 | DRC, LVS | clean | DRC and LVS pass on the eleventh pass's port, the ninth pass's switch and the seventh pass's port ECO revision; the tenth pass's top routes clean and passes DRC and LVS | sign-off, runs/seventh_pass.rst, runs/ninth_pass.rst, runs/tenth_pass.rst, runs/eleventh_pass.rst |
