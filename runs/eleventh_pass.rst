@@ -203,8 +203,26 @@ on it passed routing and ended open on slack and slew::
 
 The ninth pass's miss at ``scan_out[8]`` (-48.1 ps) is gone, since the partitions' scan ports are now
 timed in functional mode as the top times them. The worst path is new: an arbiter's rotation register
-to its registered grant class. The paths were not analysed further in this record, and the rest of the
-switch's sign-off (DRC, LVS, equivalence, gate-level simulation, power and IR among them) has not run.
+to its registered grant class.
+
+The complete ``signoff run signoff/psw_switch.toml --record -j 4`` on the same layout (1 h 21 min,
+beside the port's ECO route and the top's flow) repeated those figures to the picosecond and passed
+every other check::
+
+    SIGNOFF OPEN psw_switch (not signed off): 25 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    figures: bench_words_per_cycle=1 bench_headers_per_cycle=0.5 bench_cycles=38591 bench_cpl_latency_cycles=11 synth_cells=52356 die_area_um2=48551 core_area_um2=47585 cell_area_um2=9431 wire_length_um=8.3884e+05 power_mw=78.664 period_ns=1 setup_slack_ns=-0.047842 hold_slack_ns=-0.001807 timed_endpoints=42594 exceptions=6 excepted_endpoints=40 multicycles=19
+
+DRC (103 of 513 windows), LVS, equivalence, gate-level simulation, crossings, routing, power and IR
+(VDD 0.62%, 3.88 mV at ``clkbuf_6_54__f_clk_regs``; VSS 0.54%) passed, as did coverage (lines
+99.34%, branches 98.98%) and mutants (28 of 30, 93.3%; control 20 of 20), whose two survivors are
+the ones listed in the README. Its figures are in runs/signoff.csv.
+
+The worst setup path, read from the sign-off's report at SS, runs through 16 cells from
+``rotation[0]`` to ``source_grant_class[14]`` in 965.6 ps, and its capture clock arrives 51.7 ps
+before the launch clock (324.6 against 376.3 ps, 23.3 ps of it back as reconvergence credit), on
+two leaves of the tree builder's register tree that part at its third level. Skew is therefore most of
+the miss. The output setup misses are the crossbar's output registers to ``p3_data``, whose long nets
+to the east edge are the ones that the ECO revision buffers halfway to the pins.
 
 Not run
 -------

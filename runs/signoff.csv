@@ -52,18 +52,19 @@ psw_port_eco,synth_cells,46986
 psw_port_eco,timed_endpoints,33272
 psw_port_eco,wire_length_um,421506
 psw_switch,bench_cpl_latency_cycles,11
-psw_switch,bench_cycles,32128
+psw_switch,bench_cycles,38591
 psw_switch,bench_headers_per_cycle,0.5
 psw_switch,bench_words_per_cycle,1
-psw_switch,cell_area_um2,9021.93
+psw_switch,cell_area_um2,9430.97
 psw_switch,core_area_um2,47584.7
 psw_switch,die_area_um2,48551.1
-psw_switch,excepted_endpoints,0
-psw_switch,exceptions,2
-psw_switch,hold_slack_ns,-0.003604
+psw_switch,excepted_endpoints,40
+psw_switch,exceptions,6
+psw_switch,hold_slack_ns,-0.001807
+psw_switch,multicycles,19
 psw_switch,period_ns,1
-psw_switch,power_mw,77.8174
-psw_switch,setup_slack_ns,-0.048104
-psw_switch,synth_cells,49389
-psw_switch,timed_endpoints,41714
-psw_switch,wire_length_um,827730
+psw_switch,power_mw,78.6642
+psw_switch,setup_slack_ns,-0.047842
+psw_switch,synth_cells,52356
+psw_switch,timed_endpoints,42594
+psw_switch,wire_length_um,838837
