@@ -328,7 +328,7 @@ The static IR-drop limit of 3% per rail is shared: 2.0% inside each partition, f
 ECO revision
 ------------
 
-Each level's ECO revision is made from its signed-off base by a stage of the flow (``make -f flow/flow.mk eco LEVEL=LEVEL``, and ``make -f flow/hamden_psw/top.mk eco`` for the top) that changes the routed database in place of building it again. The stage reads the base revision's final database and the parasitics that a sign-off run extracted from it (``SIGNOFF_SPEF``, by default ``build/signoff/LEVEL/parasitics``, with ``SS.spef`` and ``FF.spef``). It writes the flow variant ``eco`` of the level, so the ECO revision has the stock file names in ``results/asap7/LEVEL/eco`` beside the base in ``results/asap7/LEVEL/base``, and ``make -f flow/flow.mk eco_views`` writes its hand-off views in the ``views`` folder of the same variant. Repair (``eco_repair``, which writes ``6_eco_repair.odb``), detailed routing (``eco_route``, ``6_1_fill.odb``) and the final report with the GDS (``eco``) are separate stages, so a stage that fails is run again from the database of the one before. ``ROUTE_LOCK`` names a lock file that holds the detailed route apart from other routing runs on the machine.
+Each level's ECO revision is made from its signed-off base by a stage of the flow (``make -f flow/flow.mk eco LEVEL=LEVEL``, and ``make -f flow/hamden_psw/top.mk eco`` for the top) that changes the routed database in place of building it again. The stage reads the base revision's final database and the parasitics that a sign-off run extracted from it (``SIGNOFF_SPEF``, by default ``build/signoff/LEVEL/parasitics``, with ``SS.spef`` and ``FF.spef``). The ECO is made in two rounds of the same repair script. The first round writes the flow variant ``eco_first``: repair (``eco_repair``, which writes ``6_eco_repair.odb``), detailed routing (``eco_route``, ``6_1_fill.odb``) and the final report (``eco_first``, ``6_final.odb`` and its extraction ``6_final.spef``). The first round estimates every net that it makes or changes, and extraction of its routed result reads some of those nets worse: on the eleventh pass's port a scan hold path went from +10.0 ps in the repair's view to -16.1 ps, and 54 nets ended over the slew limit by up to 27 ps. The second round therefore repairs the routed first round again on that round's own extraction, which is the extraction that sign-off makes of the same database (one set of RC rules serves both corners), and writes the flow variant ``eco``: repair (``eco_fix``), detailed routing (``eco_fix_route``) and the final report with the GDS (``eco``). The ECO revision is the second round's result, with the stock file names in ``results/asap7/LEVEL/eco`` beside the base in ``results/asap7/LEVEL/base``, and ``make -f flow/flow.mk eco_views`` writes its hand-off views in the ``views`` folder of the same variant. Each stage saves its database, so a stage that fails is run again from the database of the one before. ``ROUTE_LOCK`` names a lock file that holds the detailed route apart from other routing runs on the machine.
 
 The ECO revision has constraints of its own for both modes, ``constraints/LEVEL_eco.sdc`` and ``constraints/LEVEL_shift_eco.sdc``. Each reads the base constraints of its mode and changes only the two figures that the reliability review set.
 
@@ -348,7 +348,7 @@ The ECO revision has constraints of its own for both modes, ``constraints/LEVEL_
      - as specified
      - unchanged
 
-Only buffers are added and cells resized or given another Vt, so the repair skips buffer removal, pin swaps and gate cloning. The registers, macros, pins and clock tree keep their cells and places. Repair is timed at the slow and fast corners on the sign-off SPEF, and each net that it makes or changes gets a placement estimate of its own. It runs against the functional ECO constraints first, with the link outputs loaded by the shift mode's 10 fF, so that slew and capacitance are repaired for the larger load of the two modes. Because the flow leaves ``scan_en`` free in that pass, the scan inputs get their hold repair there too. The shift ECO constraints are then read in the same session and hold is repaired again at the shift period.
+Only buffers are added and cells resized or given another Vt, so the repair skips buffer removal, pin swaps and gate cloning. The registers, macros, pins and clock tree keep their cells and places. Repair is timed at the slow and fast corners on the extraction of the database that it repairs, and each net that it makes or changes gets a placement estimate of its own. It runs against the functional ECO constraints first, whose output loads are those of the shift mode as well. Because the flow leaves ``scan_en`` free in that pass, the scan inputs get their hold repair there too. The shift ECO constraints are then read in the same session and hold is repaired again at the shift period.
 
 Slew repair aims at the 120 ps limit itself, since every net that it leaves alone keeps its extracted parasitics. An output whose own slew is over the limit gets a repeater halfway between its driver and its pin. The driver of any other net over the limit is first given a stronger cell of its function and Vt, unless that makes a path through it slower and leaves it under 10 ps of setup slack, and ``repair_design`` buffers what is left. A net at a cell that repair resizes falls back to a placement estimate, which reads worse than the extraction, so the SPEF is read again after each repair step and every net whose pins are unchanged gets its extracted parasitics back. Hold repair aims ``HOLD_SLACK_MARGIN`` (10 ps) over the ECO's hold uncertainty, as in the base flow.
 

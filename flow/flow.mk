@@ -68,7 +68,8 @@ FLOW_ECO_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/common/, backend.mk eco.tcl e
 	$(ECO_SDC) $(ECO_SHIFT_SDC) $(addprefix $(PROJECT_ROOT)/constraints/$(LEVEL), .sdc _shift.sdc) \
 	$(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/FF.spef
 
-.PHONY: synth floorplan place detail_place cts route final views eco_repair eco_route eco eco_views place_report place_picture \
+.PHONY: synth floorplan place detail_place cts route final views eco_repair eco_route eco_first eco_fix eco_fix_route eco \
+	eco_views place_report place_picture \
 	final_picture flow_clean flow_force
 
 synth: $(FLOW_STAMPS)/synth.done
@@ -81,6 +82,9 @@ final: $(FLOW_STAMPS)/final.done
 views: $(FLOW_STAMPS)/views.done
 eco_repair: $(FLOW_STAMPS)/eco_repair.done
 eco_route: $(FLOW_STAMPS)/eco_route.done
+eco_first: $(FLOW_STAMPS)/eco_first.done
+eco_fix: $(FLOW_STAMPS)/eco_fix.done
+eco_fix_route: $(FLOW_STAMPS)/eco_fix_route.done
 eco: $(FLOW_STAMPS)/eco.done
 eco_views: $(FLOW_STAMPS)/eco_views.done
 
@@ -148,36 +152,80 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done
 # ECO on the routed database
 # The ECO revision is the flow variant eco of the level, with the stock file names, so its
 # 6_final.odb, 6_final.gds and views lie in results/asap7/LEVEL/eco beside the base in
-# results/asap7/LEVEL/base. Repair, detailed routing and the final report are stages of their own,
-# each with its saved database, so a stage that fails starts again from the one before.
+# results/asap7/LEVEL/base. It is made in two rounds of the same repair script. The first round
+# (variant eco_first) repairs the base on the parasitics that a sign-off run extracted from it and
+# estimates every net that it makes or changes, and extraction of its routed result read such nets
+# worse (the eleventh pass's port: a hold path from +10.0 ps in the repair's view to -16.1 ps, and
+# 54 nets over the slew limit by up to 27 ps). The second round (variant eco) repairs the routed first
+# round on that round's own extraction (its final report's 6_final.spef, the extraction that sign-off
+# makes of the same database) and is the ECO revision. In each round repair, detailed routing and the
+# final report are stages of their own, each with its saved database, so a stage that fails starts
+# again from the one before.
 # ROUTE_LOCK (a lock file) holds the routing session apart from other routing runs on the machine.
 # A routing session that stops on pins without access points lists them, and the next one starts
 # again without those pins' wires.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(LEVEL)/eco
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/$(LEVEL)/eco
+ECO_FIRST_RESULTS = $(FLOW_WORK)/results/asap7/$(LEVEL)/eco_first
+ECO_FIRST_LOGS = $(FLOW_WORK)/logs/asap7/$(LEVEL)/eco_first
 ROUTE_LOCK ?=
 
+# $(1) variant, $(2) database to repair, $(3) folder with SS.spef and FF.spef of that database
+define eco_repair
+$(ORFS) $(ECO_FLOW_ARGS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair \
+  ECO_BASE=$(2) ECO_SPEF=$(abspath $(3)) ECO_SDC=$(ECO_SDC) ECO_SHIFT_SDC=$(ECO_SHIFT_SDC) \
+  ECO_PRE_REPAIR_TCL=$(ECO_PRE_REPAIR_TCL) ECO_SHIFT_PASS=$(ECO_SHIFT_PASS) \
+  ECO_HOLD_CELLS='$(ECO_HOLD_CELLS)' $(if $(ECO_HOLD_MARGIN),HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN))
+endef
+
+# $(1) variant, $(2) its results folder, $(3) its logs folder
+define eco_route
+rm -f $(2)/6_1_fill.odb
+for attempt in 1 2 3; do \
+  $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(ORFS) $(ECO_FLOW_ARGS) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=$(1) run \
+    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt && break; \
+  test $$attempt -lt 3 && grep -q "listed in .*6_eco_access.txt" $(3)/6_eco_route_$$attempt.log || exit 1; \
+done
+@test -s $(2)/6_1_fill.odb
+endef
+
+# first round
 $(FLOW_STAMPS)/eco_repair.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.sha
+	rm -rf $(ECO_FIRST_RESULTS) $(ECO_FIRST_LOGS) $(FLOW_WORK)/reports/asap7/$(LEVEL)/eco_first
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/$(LEVEL)/eco
-	rm -f $(FLOW_STAMPS)/eco_route.done $(FLOW_STAMPS)/eco.done
-	$(ORFS) $(ECO_FLOW_ARGS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair \
-	  ECO_BASE=$(FLOW_RESULTS) ECO_SPEF=$(abspath $(SIGNOFF_SPEF)) ECO_SDC=$(ECO_SDC) ECO_SHIFT_SDC=$(ECO_SHIFT_SDC) \
-	  ECO_PRE_REPAIR_TCL=$(ECO_PRE_REPAIR_TCL) ECO_SHIFT_PASS=$(ECO_SHIFT_PASS) \
-	  ECO_HOLD_CELLS='$(ECO_HOLD_CELLS)' $(if $(ECO_HOLD_MARGIN),HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN))
-	@test -s $(ECO_RESULTS)/6_eco_repair.odb && test -s $(ECO_RESULTS)/6_1_fill.sdc
+	rm -f $(addprefix $(FLOW_STAMPS)/,eco_route.done eco_first.done eco_fix.done eco_fix_route.done eco.done eco_views.done)
+	$(call eco_repair,eco_first,$(FLOW_RESULTS),$(SIGNOFF_SPEF))
+	@test -s $(ECO_FIRST_RESULTS)/6_eco_repair.odb && test -s $(ECO_FIRST_RESULTS)/6_1_fill.sdc
 	touch $@
 
 $(FLOW_STAMPS)/eco_route.done: $(FLOW_STAMPS)/eco_repair.done
-	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	for attempt in 1 2 3; do \
-	  $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(ORFS) $(ECO_FLOW_ARGS) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=eco run \
-	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt && break; \
-	  test $$attempt -lt 3 && grep -q "listed in .*6_eco_access.txt" $(ECO_LOGS)/6_eco_route_$$attempt.log || exit 1; \
-	done
-	@test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(call eco_route,eco_first,$(ECO_FIRST_RESULTS),$(ECO_FIRST_LOGS))
 	touch $@
 
-$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco_route.done
+# The first round's final report extracts its routed database (6_final.spef), which both corners of
+# the second round read, as sign-off uses one set of RC rules for the slow and the fast corner.
+$(FLOW_STAMPS)/eco_first.done: $(FLOW_STAMPS)/eco_route.done
+	cp $(ECO_FIRST_RESULTS)/6_1_fill.sdc $(ECO_FIRST_RESULTS)/6_final.sdc
+	$(ORFS) $(ECO_FLOW_ARGS) FLOW_VARIANT=eco_first do-6_report
+	@test -s $(ECO_FIRST_RESULTS)/6_final.odb && test -s $(ECO_FIRST_RESULTS)/6_final.spef
+	mkdir -p $(ECO_FIRST_RESULTS)/spef
+	ln -sfn ../6_final.spef $(ECO_FIRST_RESULTS)/spef/SS.spef
+	ln -sfn ../6_final.spef $(ECO_FIRST_RESULTS)/spef/FF.spef
+	touch $@
+
+# second round
+$(FLOW_STAMPS)/eco_fix.done: $(FLOW_STAMPS)/eco_first.done
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/$(LEVEL)/eco
+	rm -f $(addprefix $(FLOW_STAMPS)/,eco_fix_route.done eco.done eco_views.done)
+	$(call eco_repair,eco,$(ECO_FIRST_RESULTS),$(ECO_FIRST_RESULTS)/spef)
+	@test -s $(ECO_RESULTS)/6_eco_repair.odb && test -s $(ECO_RESULTS)/6_1_fill.sdc
+	touch $@
+
+$(FLOW_STAMPS)/eco_fix_route.done: $(FLOW_STAMPS)/eco_fix.done
+	$(call eco_route,eco,$(ECO_RESULTS),$(ECO_LOGS))
+	touch $@
+
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco_fix_route.done
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) $(ECO_FLOW_ARGS) FLOW_VARIANT=eco do-6_report do-gds
 	@test -s $(ECO_RESULTS)/6_final.odb && test -s $(ECO_RESULTS)/6_final.gds
