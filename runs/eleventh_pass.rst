@@ -185,6 +185,33 @@ detailed route started when the switch's ended and was still running at the reco
     eco: 3 hold buffers on short branches
     eco: 905 added, 135 resized (0 registers), 0 moved of 57466 instances (1.81%)
 
+Its detailed route (twelve threads, beside the switch's sign-off and the top's flow) stopped in its
+first session on DRT-1231 at a scan enable pin next to a new cell, whose net the next session left
+unwired, and the second session ended clean after 45 min at a peak of 22.1 GB; 294 of the 54,216
+nets that repair had not touched got a new wire. ``signoff run signoff/psw_port_eco.toml --record
+-j 4`` on it (56 of 276 DRC windows)::
+
+    SIGNOFF FAIL psw_port_eco (not signed off): 26 passed; failed: routing, record; open: slack, electrical; not applicable: antenna, rebuilt, levels, faults
+        fail hold/func/FF: -0.016111 ns (at least 0), u_egress_fmt.egress_fifo.entries[1][21]$_DFFE_PP_/QN to u_egress_fmt.in_data[18]$_DFF_P_/SI; 1 of 16057 endpoints miss, by 0.01611 ns in all
+        fail slew/func/SS: 54 pins over; worst place14582/A 0.1468 ns (at most 0.12), link_tx_data[108] 0.1394 ns (at most 0.12)
+    figures: ... cell_area_um2=7439.7 wire_length_um=4.3703e+05 power_mw=41.216 period_ns=1 setup_slack_ns=0.00072 hold_slack_ns=-0.016111 ... eco_changed_pct=1.9628
+
+Setup is met (+0.7 ps; the base read -10.6 ps), and the frozen comparison with the base, DRC, LVS,
+equivalence, gate-level simulation, IR (0.31% and 0.37%), mutants and coverage pass. Routing and
+record failed only because their pending rows, written while the route ran, had nothing left to
+cover; the rows are removed. One scan hold path misses at TT and FF (-16.1 ps at FF): its two hold
+buffers, which the repair read at +10.0 ps, give 26 ps against a capture clock 59 ps after the
+launch clock. 54 pins are over the ECO's 120 ps slew limit at SS, all but one of them by less than
+20 ps, on nets that repair made or changed and timed on placement estimates.
+
+The ECO therefore now runs a second round (commit f97bd64, doc/plan.rst, ECO revision): the first
+round's routed database, extracted by its own final report, is repaired again by the same script,
+and the second round's result is the ECO revision. The flow's extraction and the sign-off's are the
+same: the first round's ``6_final.spef`` and the sign-off's ``parasitics/SS.spef`` differ only in
+their date line. The first round's results were kept as the variant ``eco_first`` (copied from the
+variant ``eco`` that the flow of commit b741522 wrote; its stamps stand), so the port's second round
+started from them.
+
 The switch's detailed route (twelve threads, beside the port's sign-off and the test command) took
 1 h 54 min at a peak of 33.4 GB and ended clean at its sixth pass. The flow's own final report, with
 both corners loaded, reads -47.8 ps of setup, against -14.4 ps at the end of global routing. Its layout

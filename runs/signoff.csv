@@ -35,22 +35,23 @@ psw_port,synth_cells,48039
 psw_port,timed_endpoints,33272
 psw_port,wire_length_um,436399
 psw_port_eco,bench_cpl_latency_cycles,11
-psw_port_eco,bench_cycles,32128
+psw_port_eco,bench_cycles,38591
 psw_port_eco,bench_headers_per_cycle,0.5
 psw_port_eco,bench_words_per_cycle,1
-psw_port_eco,cell_area_um2,7199.78
+psw_port_eco,cell_area_um2,7439.68
 psw_port_eco,core_area_um2,23903
 psw_port_eco,die_area_um2,24616.2
-psw_port_eco,eco_changed_pct,1.99349
-psw_port_eco,excepted_endpoints,0
-psw_port_eco,exceptions,2
-psw_port_eco,hold_slack_ns,0.004827
+psw_port_eco,eco_changed_pct,1.96283
+psw_port_eco,excepted_endpoints,40
+psw_port_eco,exceptions,6
+psw_port_eco,hold_slack_ns,-0.016111
+psw_port_eco,multicycles,19
 psw_port_eco,period_ns,1
-psw_port_eco,power_mw,40.1019
-psw_port_eco,setup_slack_ns,-0.036572
-psw_port_eco,synth_cells,46986
-psw_port_eco,timed_endpoints,33272
-psw_port_eco,wire_length_um,421506
+psw_port_eco,power_mw,41.2164
+psw_port_eco,setup_slack_ns,0.00072
+psw_port_eco,synth_cells,48039
+psw_port_eco,timed_endpoints,33868
+psw_port_eco,wire_length_um,437031
 psw_switch,bench_cpl_latency_cycles,11
 psw_switch,bench_cycles,38591
 psw_switch,bench_headers_per_cycle,0.5
