@@ -560,12 +560,39 @@ buffers). Routed runs give their DRC count, utilization and SLVT share in their 
      - 0
      - 7,362
      - 48,039 (synthesis)
-   * - ``psw_switch`` on the RTL of commit 29f3fa4, partial sign-off (flow b7a1cc3)
+   * - ``psw_switch`` on the RTL of commit 29f3fa4, sign-off (flow b7a1cc3)
      - Eleventh pass
-     - routed clean, slack, slew and routing judged
+     - routed clean, GDS, sign-off open on slack and slew
      - -47.8
      - -0.904
      - -1.8
      - 0
-     - not reported
-     - not reported
+     - 9,431
+     - 52,356 (synthesis)
+   * - ``psw_port`` ECO revision, first round, sign-off (ECO flow b741522)
+     - Eleventh pass
+     - routed clean, sign-off open on hold and slew
+     - +0.7
+     - 0
+     - -16.1
+     - 0
+     - 7,440
+     - 48,039 (synthesis)
+   * - ``psw_port`` ECO revision, second round, sign-off (ECO flow f97bd64)
+     - Eleventh pass
+     - routed clean, sign-off open on 0.2 ps of output setup and 5 slew pins
+     - -0.2
+     - -0.000
+     - +2.3
+     - 0
+     - 7,444
+     - 48,039 (synthesis)
+   * - ``hamden_psw`` on the RTL of commit 29f3fa4, sign-off (flow 1087e9a)
+     - Eleventh pass
+     - routed clean, GDS, sign-off open on slack, slew, clock skew and IR
+     - -68.3
+     - -2.551
+     - -12.8
+     - 3,644 (CUGR)
+     - 3,906
+     - 26,217

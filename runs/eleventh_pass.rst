@@ -212,6 +212,34 @@ their date line. The first round's results were kept as the variant ``eco_first`
 variant ``eco`` that the flow of commit b741522 wrote; its stamps stand), so the port's second round
 started from them.
 
+The port's second round read the first round's extraction and started where that sign-off ended
+(hold -16.11 ps in both), then changed 0.10% of the instances::
+
+    eco: 9 output ports buffered halfway to their pins
+    eco: 16 drivers upsized for slew
+    hold: round 1, 13 endpoints under 10 ps, 2 buffers, 11 without a branch
+    worst slack max 0.37
+    worst slack min 10.04
+    eco: 39 added, 22 resized (0 registers), 0 moved of 58371 instances (0.10%)
+    eco: wires of 122 nets destroyed
+
+Its detailed route took 34 min at a peak of 22.8 GB (65 of 56,247 untouched nets got a new wire). The
+routed round-2 ECO revision, signed off with ``signoff run signoff/psw_port_eco.toml --record -j 4``::
+
+    fail output_setup/func/SS: -0.000245 ns (at least 0), u_port_cfg.cfg_rdata[28]$_DFFE_PP_/QN to cfg_rdata[28]; 1 of 877 endpoints miss, by 0.000245 ns in all
+    fail slew/func/SS: 5 pins over; worst u_egress_fmt.link_tx_data[65]$_DFF_P_/D 0.1239 ns (at most 0.12), _54130_/Y 0.1235 ns (at most 0.12)
+
+    SIGNOFF OPEN psw_port_eco (not signed off): 27 passed; open: slack, electrical; not applicable: antenna, rebuilt, levels, faults, record
+    figures: ... cell_area_um2=7444.4 wire_length_um=4.3701e+05 power_mw=41.221 period_ns=1 setup_slack_ns=-0.000245 hold_slack_ns=0.002285 ... eco_changed_pct=2.0531
+
+Hold is met, setup misses by 0.2 ps at one output, and five pins are over the 120 ps limit by 3.9 ps at
+most, against one hold path at -16.1 ps and 54 slew pins after the first round. Every other check
+passed, the frozen comparison with the base, DRC, LVS, IR and mutants among them, and the two rounds
+together changed 2.05% of the instances against the 3% goal. The figures are in runs/signoff.csv. The repair aims at the
+limits themselves (5 ps of setup margin, no slew margin), and the nets that it changes are again
+estimated until they are routed, so the last picoseconds are left to a further round or to a margin
+in the second round, which has not been run.
+
 The switch's detailed route (twelve threads, beside the port's sign-off and the test command) took
 1 h 54 min at a peak of 33.4 GB and ended clean at its sixth pass. The flow's own final report, with
 both corners loaded, reads -47.8 ps of setup, against -14.4 ps at the end of global routing. Its layout
@@ -251,10 +279,108 @@ two leaves of the tree builder's register tree that part at its third level. Ske
 the miss. The output setup misses are the crossbar's output registers to ``p3_data``, whose long nets
 to the east edge are the ones that the ECO revision buffers halfway to the pins.
 
+The switch's first ECO round (flow of commit 1087e9a, on the parasitics of that sign-off) changed 2.45%
+of its instances::
+
+    eco: 87 output ports buffered halfway to their pins
+    eco: 258 drivers upsized for slew
+    [INFO RSZ-0032] Inserted 1101 hold buffers.
+    eco: 37 hold buffers on short branches
+    worst slack min 10.01
+    eco: 1438 added, 376 resized (0 registers), 0 moved of 74025 instances (2.45%)
+
+Setup repair ended at -33.4 ps on the arbiter path (rotation to ``source_grant_class[14]``), which
+buffering and sizing cannot take up against a capture clock 51.7 ps early. The session's
+``report_worst_slack`` read -1129.9 ps after hold repair on one endpoint that its ``report_checks``
+did not show; a separate timing of the saved repair database on placement estimates read -22.3 ps
+(``evt_lane_tlp[2]``), so that figure belongs to the unlegalized session. The round's detailed
+route stopped once on DRT-1231 and was then killed by the kernel's out-of-memory handler at 24.4 GB,
+while the top's sign-off (9.7 GB) and the port's ECO sign-off ran beside it. The saved repair was
+moved to the variant ``eco_first`` of the two-round flow, whose stamp it keeps, and the route has not
+been run again: it needs the machine to itself.
+
+The top
+~~~~~~~
+
+The top was built from synthesis on the RTL of commit 29f3fa4 with the partitions' base views of
+this pass (``make -f flow/hamden_psw/top.mk final final_picture``, flow of commit 1087e9a). The tree
+stage replaced 209 upper tree buffers by 15 trunk buffers and 35 taps and balanced them with 286
+delay buffers (targets 918.4 ps at the slow corner and 566.0 ps at the fast corner on placement
+estimates); its hold repair left 3,409 HB4xp67 delay cells in the final netlist. CUGR left 3,644
+units of wire overflow (3,942 on the tenth pass) and straightened five nets, ``net7327`` among them
+(608.8 um of guides for 108.3 um of pin spread). The detailed route took 1 h 12 min on twelve
+threads at a peak of 20.7 GB and ended clean at its third pass. The flow's report on the final
+database, with both corners loaded and the extraction read for each::
+
+    cells 26217 (SLVT 8.4%) cell area 3906 um2 tap area 433 um2 macro area 147016 um2 core 211188 um2 keep-out 0 um2 utilization 71.7%
+    corner slow setup wns -89.3 tns -3983 hold wns 5.9 tns 0
+    corner fast setup wns 170.6 tns 0 hold wns -4.9 tns -26
+        26     -89.3  port fab2_in_data -> u_fabric_pipe         4 cells  fab2_in_data[51] -> u_fabric_pipe.word_stage[2].inbound_data[51]$_DFF_P_/D
+         9     -78.3  port fab1_in_data -> u_fabric_pipe         4 cells  fab1_in_data[103] -> u_fabric_pipe.word_stage[1].inbound_data[103]$_DFF_P_/D
+         3     -37.1  u_axi_regs -> u_cfg_bridge                14 cells  u_axi_regs.access_address[11]$_DFFE_PP_/QN -> u_cfg_bridge.port_cfg_req[2]$_SDFF_PN0_/D
+
+The layout picture is runs/hamden_psw_eleventh.png.
+
+.. image:: hamden_psw_eleventh.png
+
+``signoff run signoff/hamden_psw.toml --record -j 4`` on it (beside the partitions' ECO routes and
+sign-offs) is open on slack and slew::
+
+    fail setup/func/SS: -0.068287 ns (at least 0), fab2_in_data[51] to u_fabric_pipe.word_stage[2].inbound_data[51]$_DFF_P_/D; 59 of 12494 endpoints miss, by 2.551 ns in all
+    fail hold/func/TT: -0.010547 ns (at least 0), scan_in[53] to u_axi_regs.access_wdata[19]$_DFFE_PP_/SI; 10 of 12494 endpoints miss, by 0.028 ns in all
+    fail hold/func/FF: -0.012757 ns (at least 0), link2_rx_data[56] to u_port2/link_rx_data[56]; 357 of 12494 endpoints miss, by 2.243 ns in all
+    fail slew/func/SS: 69 pins over; worst u_port0/fab_out_data_credit[0] 0.5302 ns (at most 0.16), _09558_/Y 0.4274 ns (at most 0.16)
+
+The worst setup path is new. The fabric lane inputs are timed from the registers' mean clock
+arrival, which sign-off takes at the slow corner from ``inbound_data[195]`` of the same pipeline
+stage (932.7 ps), and are captured by registers of that stage at 822.1 ps: both are behind the same
+tap (``clk_tap_34``, at the end of the north trunk's spine of 24 delay buffers), and the 110.6 ps
+between them is mostly the 5% late and early derate on some 800 ps of common clock path, which an
+input delay takes back by no reconvergence credit. Within the 1 ns cycle, 550 ps of input delay, 30 ps
+of uncertainty and 19 ps of setup, that leaves about 290 ps, and the tree stage's hold repair put
+three HB4xp67 cells of about 108 ps each at the slow corner (about 34 ps at the fast corner) in the
+path. The hold misses at the fast corner are the mirror image on the link inputs into the ports
+(357 endpoints, up to -12.8 ps). So the link and fabric inputs of the top have a window that derate on
+the top's clock latency narrows from both sides, and delay cells whose slow-to-fast ratio is about
+three cannot fill it: a lower insertion delay at the top's registers, or hold cells with a smaller
+ratio on these inputs, is needed. The configuration bridge path of the tenth pass (-60.0 ps) reads
+-37.1 ps in the flow's report.
+
+The same sign-off fails its clock check on port-register skew (59.0 ps at SS against 50 ps: 262 of
+2,168 port registers, the earliest ``u_fabric_pipe.port_out_hdr_credit[11]`` at 818.8 ps against a mean
+of 877.8 ps), the fabric pipeline's registers behind the north trunk's spine arriving early at the
+slow corner on the extracted tree, and its IR check is open as on the earlier tops (VDD 4.65% and VSS
+4.56% at the switch's centre node, the check's model of a partition; tried again on this top). Its
+equivalence, LVS, routing, gate-level simulation, bench, coverage and mutants checks passed.
+
+The project's own checks on the base of every level (``make scan-shift four-state flat-sta targets
+top-ir checks-cases``): every scan chain of the three levels shifts through its final netlist, the
+four-state checks pass on RTL and netlist, and the failing cases fail as they must. On the top::
+
+    FAIL  flat_sta/func/slow/setup  WNS -78.5 ps, TNS -3414.7 ps
+    FAIL  flat_sta/func/slow/hold  WNS -6.4 ps, TNS -19.8 ps
+    PASS  flat_sta/func/slow/tree_skew  mean clk arrival spread 23.7 ps over the levels (u_port0 939.8, u_port1 948.4, u_port2 955.3, u_port3 951.7, u_switch 934.2, top 931.6 ps)
+    FAIL  flat_sta/func/fast/hold  WNS -16.3 ps, TNS -3123.8 ps
+    PASS  flat_sta/func/fast/tree_skew  mean clk arrival spread 29.2 ps over the levels (u_port0 567.2, u_port1 579.3, u_port2 586.9, u_port3 589.5, u_switch 571.7, top 560.3 ps)
+    FAIL  flat_sta/shift/fast/hold  WNS -9.5 ps, TNS -342.8 ps
+    PASS  targets/hamden_psw/hold_buffers  8.91% of cell area in 3411 hold buffers (348 of 3906 um2) against under 10%
+    FAIL  targets/hamden_psw/insertion/axi_clk_alignment  axi_clk registers +64.7 ps from clk registers against at most 30 ps
+    PASS  top_ir/VDD  0.91% (5.7 mV at clk_trunk_channel_5_net_delay_15 at 231.0, 233.6) against 1.0%, 248658 nodes
+    FAIL  top_ir/VSS  1.05% (6.6 mV at clk_trunk_north_2_net_delay_23 at 269.0, 429.3) against 1.0%, 249498 nodes
+
+The hold-buffer share now meets its target before any ECO (10.23% on the tenth pass). The axi_clk
+alignment is worse: the tree stage pads axi_clk to clk's mean latency on placement estimates, and
+the extracted clk registers came out earlier than that. The highest VSS rise is now at the end of
+the north trunk's spine of delay buffers. Slack, clock skew and alignment at the top all come back to
+one cause, the balance of the top's tree on placement estimates against about 930 ps of extracted
+latency at the slow corner, and are left to the next layout of the top and to its ECO revision.
+
 Not run
 -------
 
-* The layout and sign-off of every level and both revisions on the repaired RTL, the project's own
-  checks on it, and ``make signoff`` from a clean checkout.
+* The switch's ECO revision (its first round's detailed route was killed for memory, and its second
+  round has not run), and so the top's ECO revision, the project's checks of the ECO revisions
+  (``VARIANT=eco``) and ``make signoff`` from a clean checkout.
+* A third ECO round, or a margin in the second, for the port's last 0.2 ps and five slew pins.
 * The mixed lane traffic case of the header rate stays out of the testbench (tests/cases/lane_header_rate.patch,
   0.499 at seed 1).

@@ -38,20 +38,20 @@ psw_port_eco,bench_cpl_latency_cycles,11
 psw_port_eco,bench_cycles,38591
 psw_port_eco,bench_headers_per_cycle,0.5
 psw_port_eco,bench_words_per_cycle,1
-psw_port_eco,cell_area_um2,7439.68
+psw_port_eco,cell_area_um2,7444.4
 psw_port_eco,core_area_um2,23903
 psw_port_eco,die_area_um2,24616.2
-psw_port_eco,eco_changed_pct,1.96283
+psw_port_eco,eco_changed_pct,2.05306
 psw_port_eco,excepted_endpoints,40
 psw_port_eco,exceptions,6
-psw_port_eco,hold_slack_ns,-0.016111
+psw_port_eco,hold_slack_ns,0.002285
 psw_port_eco,multicycles,19
 psw_port_eco,period_ns,1
-psw_port_eco,power_mw,41.2164
-psw_port_eco,setup_slack_ns,0.00072
+psw_port_eco,power_mw,41.2215
+psw_port_eco,setup_slack_ns,-0.000245
 psw_port_eco,synth_cells,48039
 psw_port_eco,timed_endpoints,33868
-psw_port_eco,wire_length_um,437031
+psw_port_eco,wire_length_um,437012
 psw_switch,bench_cpl_latency_cycles,11
 psw_switch,bench_cycles,38591
 psw_switch,bench_headers_per_cycle,0.5
