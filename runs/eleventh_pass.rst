@@ -235,7 +235,11 @@ routed round-2 ECO revision, signed off with ``signoff run signoff/psw_port_eco.
 Hold is met, setup misses by 0.2 ps at one output, and five pins are over the 120 ps limit by 3.9 ps at
 most, against one hold path at -16.1 ps and 54 slew pins after the first round. Every other check
 passed, the frozen comparison with the base, DRC, LVS, IR and mutants among them, and the two rounds
-together changed 2.05% of the instances against the 3% goal. The figures are in runs/signoff.csv. The repair aims at the
+together changed 2.05% of the instances against the 3% goal. The figures are in runs/signoff.csv.
+The project's checks of the port's ECO revision (``make scan-shift four-state targets VARIANT=eco
+LEVELS=psw_port``) pass: its ten chains shift through the final netlist, the four-state checks pass,
+and its hold buffers take 3.86% of its cell area (SLVT 3.8%). The run's floorplan check then stopped
+on the switch's missing ECO database, since that check reads every level. The repair aims at the
 limits themselves (5 ps of setup margin, no slew margin), and the nets that it changes are again
 estimated until they are routed, so the last picoseconds are left to a further round or to a margin
 in the second round, which has not been run.

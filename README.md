@@ -24,7 +24,7 @@ The design is not signed off. The interface repairs of the eleventh pass (runs/e
 | top channels | at most 10 um | 9.504 um between ports, 8.100 um to the switch | `make targets`, runs/tenth_pass.rst |
 | axi_clk alignment at the top | at most 30 ps | +64.7 ps on extracted parasitics | `make targets`, runs/eleventh_pass.rst |
 | SLVT share | at most 35% | 3.8% (psw_port), 9.1% (psw_switch), 8.4% (hamden_psw) | `make targets`, runs/eleventh_pass.rst |
-| hold buffers | under 10% of cell area | 3.08% (psw_port), 3.61% (psw_switch), 8.91% (hamden_psw), before the ECO; 3.25% in the port's ECO revision of the seventh pass (the ECO revisions of the eleventh pass are not measured yet) | `make targets`, runs/eleventh_pass.rst, runs/seventh_pass.rst |
+| hold buffers | under 10% of cell area | 3.08% (psw_port), 3.61% (psw_switch), 8.91% (hamden_psw), before the ECO; 3.86% in the port's ECO revision (the switch's and the top's ECO revisions of the eleventh pass do not exist yet) | `make targets`, runs/eleventh_pass.rst |
 | max slew | 160 ps, 120 ps after the ECO | 372.5 ps at `cfg_rdata[3]` (psw_port, 67 pins in both modes), 289.9 ps at `place18174/A` (psw_switch, 64 pins), 530.2 ps at `u_port0/fab_out_data_credit[0]` (hamden_psw, 69 pins); 123.9 ps at `u_egress_fmt.link_tx_data[65]/D` (psw_port ECO revision, 5 pins over 120 ps); 1,008 pins over 120 ps in the tenth pass's top ECO revision, SS | sign-off, runs/eleventh_pass.rst, runs/tenth_pass.rst |
 | clock-pin slew, port-register skew | 60 ps at TT, 50 ps | pass on the partitions; the top's port-register skew is 59.0 ps (fabric pipeline registers early at SS) | sign-off, runs/eleventh_pass.rst |
 | IR drop | 2.0% per partition, 1.0% top | 0.31% VDD and 0.37% VSS (psw_port), 0.62% and 0.54% (psw_switch); at the top 0.91% VDD and 1.05% VSS (north band, at the north trunk's delay buffers) with each partition's power spread over its area (`make top-ir`), 4.65% and 4.56% in the sign-off's model of a partition as one node | sign-off and `make top-ir`, runs/eleventh_pass.rst |
@@ -38,7 +38,7 @@ The header queue depth `HDR_QUEUE_DEPTH` is 6, the lowest of the accepted range,
 
     make test
 
-CI runs it through `.ci/run`. It validates the locked limits, runs the unit testbenches in tests/unit, runs `signoff run --only lock,design,bench,mutants,coverage` on every level (the top-level testbench tb/hamden_psw_tb.sv with its twelve runs, the partitions tested where they stand), takes `psw_port` through global placement with scan chains and `psw_switch` through synthesis, runs `signoff run --early` on all three levels (the top on a synthesis with the partitions as black boxes), runs the floorplan check (scripts/check_floorplan.tcl) and the four-state and target checks on what CI builds, each with its failing cases in tests/cases. A clean clone of commit d2df9fc passed it in about 34 minutes beside the port's ECO route and the switch's detailed route.
+CI runs it through `.ci/run`. It validates the locked limits, runs the unit testbenches in tests/unit, runs `signoff run --only lock,design,bench,mutants,coverage` on every level (the top-level testbench tb/hamden_psw_tb.sv with its twelve runs, the partitions tested where they stand), takes `psw_port` through global placement with scan chains and `psw_switch` through synthesis, runs `signoff run --early` on all three levels (the top on a synthesis with the partitions as black boxes), runs the floorplan check (scripts/check_floorplan.tcl) and the four-state and target checks on what CI builds, each with its failing cases in tests/cases. A clean clone of commit 9e8e99e passed it in about 31 minutes beside the top's sign-off and the port's ECO sign-off.
 
 Other targets: `make signoff` rebuilds every level to GDS and runs `signoff run` on each level and the project's own checks (`make checks`, doc/checks.rst); it has not completed yet. `make -f flow/flow.mk eco LEVEL=LEVEL` makes a partition's ECO revision from its routed database and `make -f flow/hamden_psw/top.mk eco` the top's (doc/plan.rst, ECO revision). `make model` runs the Murphi models (rumur). `make -f flow/hamden_psw/top.mk grt_probe` routes a copy of the top's placed database globally and counts the outbound lanes that leave the straight way (runs/sixth_pass.rst). `make top-ir` measures the top's static IR drop with each partition's power drawn at its pins (doc/checks.rst, Top IR drop). `make power-sources` writes the top's feed points (signoff/hamden_psw.sources.toml) from its floorplan. `make -f flow/flow.mk STAGE LEVEL=LEVEL` runs one stage of a level (`synth`, `floorplan`, `place`, `detail_place`, `cts`, `route`, `final`, `views`).
 
