@@ -355,7 +355,9 @@ The same sign-off fails its clock check on port-register skew (59.0 ps at SS aga
 of 877.8 ps), the fabric pipeline's registers behind the north trunk's spine arriving early at the
 slow corner on the extracted tree, and its IR check is open as on the earlier tops (VDD 4.65% and VSS
 4.56% at the switch's centre node, the check's model of a partition; tried again on this top). Its
-equivalence, LVS, routing, gate-level simulation, bench, coverage and mutants checks passed.
+equivalence, LVS, routing, gate-level simulation, bench, coverage and mutants checks passed. Its DRC
+(the deck on 440 windows) had covered 200 windows after about an hour and was still running at the
+record's commit, so the run has no verdict and wrote no figures to runs/signoff.csv.
 
 The project's own checks on the base of every level (``make scan-shift four-state flat-sta targets
 top-ir checks-cases``): every scan chain of the three levels shifts through its final netlist, the

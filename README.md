@@ -8,7 +8,7 @@ The specification is in doc/: the design plan (floorplan, clocking, pipeline, bu
 
 ## Status
 
-The design is not signed off. The interface repairs of the eleventh pass (runs/eleventh_pass.rst) changed the RTL of every level: the AXI slave's entry into `axi_rst_n`, the discard of TLPs at a fall of a partner's `ready`, zero words after a late framing fault and `ep` on a lane's header faults, the header rate after a stall and the tracker's allocation wait. The RTL is frozen again at commit 29f3fa4 (doc/plan.rst, RTL freeze). Every level has been laid out again on it and signed off, all routed clean and passing DRC, LVS, equivalence, gate-level simulation and every functional check: the port is open on slack (output setup -10.6 ps, setup -4.8 ps) and slew (67 pins); the switch on slack (setup -47.8 ps on an arbiter path whose capture clock is 51.7 ps early, output setup -31.2 ps, hold -1.8 ps) and slew (64 pins); the top on slack (setup -68.3 ps on the fabric lane inputs, hold -12.8 ps at FF on the link inputs), slew (69 pins), port-register skew (59.0 ps against 50 ps) and the sign-off's IR model, with the project's checks failing on flat timing, axi_clk alignment (+64.7 ps) and VSS drop (1.05%), and passing on scan shift, four-state and the hold-buffer share (8.91%). The ECO now runs in two rounds, the second repairing the routed first on its own extraction (doc/plan.rst, ECO revision). The port's ECO revision, made so, is open only on 0.2 ps of output setup and five pins over 120 ps, with every other check passed. The switch's first ECO round is repaired but not routed (its detailed route was killed for memory beside the top's sign-off), so the switch's and the top's ECO revisions on this RTL do not exist yet, and the figures of the top's ECO revision below are of the tenth pass. signoff/pending lists every open item.
+The design is not signed off. The interface repairs of the eleventh pass (runs/eleventh_pass.rst) changed the RTL of every level: the AXI slave's entry into `axi_rst_n`, the discard of TLPs at a fall of a partner's `ready`, zero words after a late framing fault and `ep` on a lane's header faults, the header rate after a stall and the tracker's allocation wait. The RTL is frozen again at commit 29f3fa4 (doc/plan.rst, RTL freeze). Every level has been laid out again on it and signed off, all routed clean and passing LVS, equivalence, gate-level simulation and every functional check, and the partitions DRC as well (the top's DRC, 200 of its 440 windows, was still running at this commit): the port is open on slack (output setup -10.6 ps, setup -4.8 ps) and slew (67 pins); the switch on slack (setup -47.8 ps on an arbiter path whose capture clock is 51.7 ps early, output setup -31.2 ps, hold -1.8 ps) and slew (64 pins); the top on slack (setup -68.3 ps on the fabric lane inputs, hold -12.8 ps at FF on the link inputs), slew (69 pins), port-register skew (59.0 ps against 50 ps) and the sign-off's IR model, with the project's checks failing on flat timing, axi_clk alignment (+64.7 ps) and VSS drop (1.05%), and passing on scan shift, four-state and the hold-buffer share (8.91%). The ECO now runs in two rounds, the second repairing the routed first on its own extraction (doc/plan.rst, ECO revision). The port's ECO revision, made so, is open only on 0.2 ps of output setup and five pins over 120 ps, with every other check passed. The switch's first ECO round is repaired but not routed (its detailed route was killed for memory beside the top's sign-off), so the switch's and the top's ECO revisions on this RTL do not exist yet, and the figures of the top's ECO revision below are of the tenth pass. signoff/pending lists every open item.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -28,7 +28,7 @@ The design is not signed off. The interface repairs of the eleventh pass (runs/e
 | max slew | 160 ps, 120 ps after the ECO | 372.5 ps at `cfg_rdata[3]` (psw_port, 67 pins in both modes), 289.9 ps at `place18174/A` (psw_switch, 64 pins), 530.2 ps at `u_port0/fab_out_data_credit[0]` (hamden_psw, 69 pins); 123.9 ps at `u_egress_fmt.link_tx_data[65]/D` (psw_port ECO revision, 5 pins over 120 ps); 1,008 pins over 120 ps in the tenth pass's top ECO revision, SS | sign-off, runs/eleventh_pass.rst, runs/tenth_pass.rst |
 | clock-pin slew, port-register skew | 60 ps at TT, 50 ps | pass on the partitions; the top's port-register skew is 59.0 ps (fabric pipeline registers early at SS) | sign-off, runs/eleventh_pass.rst |
 | IR drop | 2.0% per partition, 1.0% top | 0.31% VDD and 0.37% VSS (psw_port), 0.62% and 0.54% (psw_switch); at the top 0.91% VDD and 1.05% VSS (north band, at the north trunk's delay buffers) with each partition's power spread over its area (`make top-ir`), 4.65% and 4.56% in the sign-off's model of a partition as one node | sign-off and `make top-ir`, runs/eleventh_pass.rst |
-| DRC, LVS | clean | DRC and LVS pass on the eleventh pass's port, the ninth pass's switch and the seventh pass's port ECO revision; the tenth pass's top routes clean and passes DRC and LVS | sign-off, runs/seventh_pass.rst, runs/ninth_pass.rst, runs/tenth_pass.rst, runs/eleventh_pass.rst |
+| DRC, LVS | clean | DRC and LVS pass on the eleventh pass's port, switch and port ECO revision; the eleventh pass's top routes clean and passes LVS, and its DRC had not finished; the tenth pass's top passed DRC | sign-off, runs/eleventh_pass.rst, runs/tenth_pass.rst |
 | global route overflow | none | 0 (psw_port), 0 (psw_switch), 3,644 wire overflow with CUGR at the top, left to the detailed router, which ends clean | runs/eleventh_pass.rst |
 | scan chains | about 1,000 flops | 10 x 765 or 766 (psw_port), 10 x 902 or 903 (psw_switch), 3 x 1,240 on clk and 1 x 177 on axi_clk (top's own), all 54 shifting through the top's final netlist | `make scan-shift`, runs/eleventh_pass.rst |
 
@@ -40,7 +40,7 @@ The header queue depth `HDR_QUEUE_DEPTH` is 6, the lowest of the accepted range,
 
 CI runs it through `.ci/run`. It validates the locked limits, runs the unit testbenches in tests/unit, runs `signoff run --only lock,design,bench,mutants,coverage` on every level (the top-level testbench tb/hamden_psw_tb.sv with its twelve runs, the partitions tested where they stand), takes `psw_port` through global placement with scan chains and `psw_switch` through synthesis, runs `signoff run --early` on all three levels (the top on a synthesis with the partitions as black boxes), runs the floorplan check (scripts/check_floorplan.tcl) and the four-state and target checks on what CI builds, each with its failing cases in tests/cases. A clean clone of commit 9e8e99e passed it in about 31 minutes beside the top's sign-off and the port's ECO sign-off.
 
-Other targets: `make signoff` rebuilds every level to GDS and runs `signoff run` on each level and the project's own checks (`make checks`, doc/checks.rst); it has not completed yet. `make -f flow/flow.mk eco LEVEL=LEVEL` makes a partition's ECO revision from its routed database and `make -f flow/hamden_psw/top.mk eco` the top's (doc/plan.rst, ECO revision). `make model` runs the Murphi models (rumur). `make -f flow/hamden_psw/top.mk grt_probe` routes a copy of the top's placed database globally and counts the outbound lanes that leave the straight way (runs/sixth_pass.rst). `make top-ir` measures the top's static IR drop with each partition's power drawn at its pins (doc/checks.rst, Top IR drop). `make power-sources` writes the top's feed points (signoff/hamden_psw.sources.toml) from its floorplan. `make -f flow/flow.mk STAGE LEVEL=LEVEL` runs one stage of a level (`synth`, `floorplan`, `place`, `detail_place`, `cts`, `route`, `final`, `views`).
+Other targets: `make signoff` rebuilds every level to GDS and runs `signoff run` on each level and the project's own checks (`make checks`, doc/checks.rst); it has not completed yet. `make -f flow/flow.mk eco LEVEL=LEVEL` makes a partition's ECO revision from its routed database, in two rounds of repair and routing, and `make -f flow/hamden_psw/top.mk eco` the top's (doc/plan.rst, ECO revision). `make model` runs the Murphi models (rumur). `make -f flow/hamden_psw/top.mk grt_probe` routes a copy of the top's placed database globally and counts the outbound lanes that leave the straight way (runs/sixth_pass.rst). `make top-ir` measures the top's static IR drop with each partition's power drawn at its pins (doc/checks.rst, Top IR drop). `make power-sources` writes the top's feed points (signoff/hamden_psw.sources.toml) from its floorplan. `make -f flow/flow.mk STAGE LEVEL=LEVEL` runs one stage of a level (`synth`, `floorplan`, `place`, `detail_place`, `cts`, `route`, `final`, `views`).
 
 ## Not checked yet
 
