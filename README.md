@@ -8,7 +8,7 @@ The specification is in doc/: the design plan (floorplan, clocking, pipeline, bu
 
 ## Status
 
-The design is not signed off. The interface repairs of the eleventh pass (runs/eleventh_pass.rst) changed the RTL of every level: the AXI slave's entry into `axi_rst_n`, the discard of TLPs at a fall of a partner's `ready`, zero words after a late framing fault and `ep` on a lane's header faults, the header rate after a stall and the tracker's allocation wait. The RTL is frozen again at commit 29f3fa4 (doc/plan.rst, RTL freeze). Every level has been laid out again on it and signed off, all routed clean and passing LVS, equivalence, gate-level simulation and every functional check, and the partitions DRC as well (the top's DRC, 200 of its 440 windows, was still running at this commit): the port is open on slack (output setup -10.6 ps, setup -4.8 ps) and slew (67 pins); the switch on slack (setup -47.8 ps on an arbiter path whose capture clock is 51.7 ps early, output setup -31.2 ps, hold -1.8 ps) and slew (64 pins); the top on slack (setup -68.3 ps on the fabric lane inputs, hold -12.8 ps at FF on the link inputs), slew (69 pins), port-register skew (59.0 ps against 50 ps) and the sign-off's IR model, with the project's checks failing on flat timing, axi_clk alignment (+64.7 ps) and VSS drop (1.05%), and passing on scan shift, four-state and the hold-buffer share (8.91%). The ECO now runs in two rounds, the second repairing the routed first on its own extraction (doc/plan.rst, ECO revision). The port's ECO revision, made so, is open only on 0.2 ps of output setup and five pins over 120 ps, with every other check passed. The switch's first ECO round is repaired but not routed (its detailed route was killed for memory beside the top's sign-off), so the switch's and the top's ECO revisions on this RTL do not exist yet, and the figures of the top's ECO revision below are of the tenth pass. signoff/pending lists every open item.
+The design is not signed off. The interface repairs of the eleventh pass (runs/eleventh_pass.rst) changed the RTL of every level: the AXI slave's entry into `axi_rst_n`, the discard of TLPs at a fall of a partner's `ready`, zero words after a late framing fault and `ep` on a lane's header faults, the header rate after a stall and the tracker's allocation wait. The RTL is frozen again at commit 29f3fa4 (doc/plan.rst, RTL freeze). Every level has been laid out again on it and signed off, all routed clean and passing LVS, equivalence, gate-level simulation and every functional check, and the partitions pass DRC as well (the top's DRC, 200 of its 440 windows, was still running at this commit): the port is open on slack (output setup -10.6 ps, setup -4.8 ps) and slew (67 pins); the switch on slack (setup -47.8 ps on an arbiter path whose capture clock is 51.7 ps early, output setup -31.2 ps, hold -1.8 ps) and slew (64 pins); the top on slack (setup -68.3 ps on the fabric lane inputs, hold -12.8 ps at FF on the link inputs), slew (69 pins), port-register skew (59.0 ps against 50 ps) and the sign-off's IR model, with the project's checks failing on flat timing, axi_clk alignment (+64.7 ps) and VSS drop (1.05%), and passing on scan shift, four-state and the hold-buffer share (8.91%). The ECO now runs in two rounds, the second repairing the routed first on its own extraction (doc/plan.rst, ECO revision). The port's ECO revision, made so, is open only on 0.2 ps of output setup and five pins over 120 ps, with every other check passed. The switch's first ECO round is repaired but not routed (its detailed route was killed for memory beside the top's sign-off), so the switch's and the top's ECO revisions on this RTL do not exist yet, and the figures of the top's ECO revision below are of the tenth pass. signoff/pending lists every open item.
 
 | target | limit | measured | run |
 |---|---|---|---|
