@@ -138,9 +138,31 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/detail_place.done $(FLOW_STAMPS)/cts.sha
 	touch $@
 
 # ROUTE_LOCK (a lock file, see the ECO below) holds the detailed route apart from other routing runs.
-$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/cts.done
+$(FLOW_STAMPS)/detail_route.done: $(FLOW_STAMPS)/cts.done
 	$(ORFS) do-5_1_grt
 	$(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
+	$(if $(CLOCK_TRIM_TCL),cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_untrimmed.odb)
+	touch $@
+
+# CLOCK_TRIM_TCL and CLOCK_TRIM_ROUTE_TCL (the top, top.mk) move the clock tree's taps on the
+# extraction of the detailed route (5_2_route_untrimmed.odb) and route the changed nets again into
+# 5_2_route.odb, ahead of fill. A routing session that stops on pins without access points lists
+# them, and the next one starts again without those pins' wires.
+CLOCK_TRIM_TCL ?=
+CLOCK_TRIM_ROUTE_TCL ?=
+
+define clock_trim
+$(ORFS) run RUN_SCRIPT=$(CLOCK_TRIM_TCL) RUN_LOG_NAME_STEM=5_2_clock_trim
+rm -f $(FLOW_RESULTS)/5_2_trim_access.txt
+for attempt in 1 2 3; do \
+  $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CLOCK_TRIM_ROUTE_TCL) \
+    RUN_LOG_NAME_STEM=5_2_trim_route_$$attempt && break; \
+  test $$attempt -lt 3 && grep -q "listed in .*5_2_trim_access.txt" $(FLOW_LOGS)/5_2_trim_route_$$attempt.log || exit 1; \
+done
+endef
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/detail_route.done
+	$(if $(CLOCK_TRIM_TCL),$(clock_trim))
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

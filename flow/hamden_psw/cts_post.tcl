@@ -7,23 +7,34 @@ source $::env(PROJECT_ROOT)/flow/hamden_psw/clock_tree.tcl
 
 # axi_clk to the clk insertion delay
 # The bridge is timed in a 1 ns window between the two clocks, so the small axi_clk tree is delayed at
-# its root, one buffer at a time near the pin, until its mean latency at the top's registers is within
-# half a buffer of clk's. The top's clk registers are balanced with the partitions' own, about 730 ps
-# from the pin at the slow corner (clock_tree.tcl), which takes some 25 buffers.
+# its root near the pin by a string of the spines' delay buffers, until its mean latency at the top's
+# registers is within half a buffer of clk's, averaged over both corners as the taps are. The top's
+# clk registers are balanced with the partitions' own, about 900 ps from the pin at the slow corner
+# (clock_tree.tcl). In the eleventh pass 35 BUFx4 pads, slowed more at the slow corner than the
+# spines' BUFx12, left axi_clk 14.4 ps late at the slow corner and 15.9 ps early at the fast corner
+# on placement estimates. The pads are set again on the extraction after routing (clock_trim.tcl).
 set block [ord::get_db_block]
 set pin_box [lindex [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBoxes] 0]
 set pad_location [list [expr {[ord::dbu_to_microns [$pin_box xMax]] + 3.0}] \
   [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
-set pad_buffer BUFx4_ASAP7_75t_L
-set pad_step 15.0
-set pads 0
-while {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow] > $pad_step / 2} {
-  if {$pads == 60} {
-    error "cts: axi_clk is still [format %.1f [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]] ps early after $pads buffers"
+proc axi_clk_steps {} {
+  set steps 0.0
+  foreach corner {fast slow} {
+    set early [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival axi_clk $corner]}]
+    set steps [expr {$steps + $early / [dict get $::clock_buffer_delay $corner] / 2}]
   }
-  insert_buffer -buffer_cell $pad_buffer -net [[[$block findBTerm axi_clk] getNet] getName] \
-    -location $pad_location -buffer_name axi_clk_pad_$pads -net_name axi_clk_pad
-  incr pads
+  return [expr {int(round($steps))}]
+}
+set pads 0
+while {[set steps [axi_clk_steps]] > 0} {
+  if {$pads + $steps > 60} {
+    error "cts: axi_clk is still $steps buffers early after $pads"
+  }
+  for {set index 0} {$index < $steps} {incr index} {
+    insert_buffer -buffer_cell $::clock_delay_buffer -net [[[$block findBTerm axi_clk] getNet] getName] \
+      -location $pad_location -buffer_name axi_clk_pad_$pads -net_name axi_clk_pad
+    incr pads
+  }
   estimate_parasitics -placement
 }
 

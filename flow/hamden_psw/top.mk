@@ -29,6 +29,10 @@ $(EARLY_NETLIST): $(FLOW_SYNTH_INPUTS)
 	  PARTITION_VIEWS= \
 	  $@
 
+# clock trim after detailed routing
+CLOCK_TRIM_TCL = $(PROJECT_ROOT)/flow/hamden_psw/clock_trim.tcl
+CLOCK_TRIM_ROUTE_TCL = $(PROJECT_ROOT)/flow/hamden_psw/trim_route.tcl
+
 # ECO revision
 # The top's repair holds its nets across the partitions and legalizes off them, as its own placement
 # repair does (resize_pre.tcl, channels.tcl).
