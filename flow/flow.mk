@@ -111,7 +111,9 @@ $(FLOW_STAMPS)/cts.sha: flow_force
 	$(call flow_hash,$(FLOW_CTS_INPUTS))
 
 $(FLOW_STAMPS)/eco.sha: flow_force
-	$(call flow_hash,$(FLOW_ECO_INPUTS))
+	@mkdir -p $(@D)
+	@cd $(PROJECT_ROOT) && (echo "$(ECO_SECOND_MARGINS)"; sha256sum $(FLOW_ECO_INPUTS)) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.sha
 	rm -f $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/clock_period.txt
@@ -192,12 +194,16 @@ ECO_FIRST_RESULTS = $(FLOW_WORK)/results/asap7/$(LEVEL)/eco_first
 ECO_FIRST_LOGS = $(FLOW_WORK)/logs/asap7/$(LEVEL)/eco_first
 ROUTE_LOCK ?=
 
-# $(1) variant, $(2) database to repair, $(3) folder with SS.spef and FF.spef of that database
+# The second round aims under the slew limit and over the setup margin of the first (eco.tcl).
+ECO_SECOND_MARGINS = ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=10
+
+# $(1) variant, $(2) database to repair, $(3) folder with SS.spef and FF.spef of that database,
+# $(4) settings of the round
 define eco_repair
 $(ORFS) $(ECO_FLOW_ARGS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_repair \
   ECO_BASE=$(2) ECO_SPEF=$(abspath $(3)) ECO_SDC=$(ECO_SDC) ECO_SHIFT_SDC=$(ECO_SHIFT_SDC) \
   ECO_PRE_REPAIR_TCL=$(ECO_PRE_REPAIR_TCL) ECO_SHIFT_PASS=$(ECO_SHIFT_PASS) \
-  ECO_HOLD_CELLS='$(ECO_HOLD_CELLS)' $(if $(ECO_HOLD_MARGIN),HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN))
+  ECO_HOLD_CELLS='$(ECO_HOLD_CELLS)' $(if $(ECO_HOLD_MARGIN),HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)) $(4)
 endef
 
 # $(1) variant, $(2) its results folder, $(3) its logs folder
@@ -239,7 +245,7 @@ $(FLOW_STAMPS)/eco_first.done: $(FLOW_STAMPS)/eco_route.done
 $(FLOW_STAMPS)/eco_fix.done: $(FLOW_STAMPS)/eco_first.done
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/$(LEVEL)/eco
 	rm -f $(addprefix $(FLOW_STAMPS)/,eco_fix_route.done eco.done eco_views.done)
-	$(call eco_repair,eco,$(ECO_FIRST_RESULTS),$(ECO_FIRST_RESULTS)/spef)
+	$(call eco_repair,eco,$(ECO_FIRST_RESULTS),$(ECO_FIRST_RESULTS)/spef,$(ECO_SECOND_MARGINS))
 	@test -s $(ECO_RESULTS)/6_eco_repair.odb && test -s $(ECO_RESULTS)/6_1_fill.sdc
 	touch $@
 
