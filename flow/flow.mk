@@ -156,10 +156,10 @@ CLOCK_TRIM_ROUTE_TCL ?=
 define clock_trim
 $(ORFS) run RUN_SCRIPT=$(CLOCK_TRIM_TCL) RUN_LOG_NAME_STEM=5_2_clock_trim
 rm -f $(FLOW_RESULTS)/5_2_trim_access.txt
-for attempt in 1 2 3; do \
+for attempt in $(shell seq $(ROUTE_ATTEMPTS)); do \
   $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CLOCK_TRIM_ROUTE_TCL) \
     RUN_LOG_NAME_STEM=5_2_trim_route_$$attempt && break; \
-  test $$attempt -lt 3 && grep -q "listed in .*5_2_trim_access.txt" $(FLOW_LOGS)/5_2_trim_route_$$attempt.log || exit 1; \
+  test $$attempt -lt $(ROUTE_ATTEMPTS) && grep -q "listed in .*5_2_trim_access.txt" $(FLOW_LOGS)/5_2_trim_route_$$attempt.log || exit 1; \
 done
 endef
 
@@ -193,6 +193,9 @@ ECO_LOGS = $(FLOW_WORK)/logs/asap7/$(LEVEL)/eco
 ECO_FIRST_RESULTS = $(FLOW_WORK)/results/asap7/$(LEVEL)/eco_first
 ECO_FIRST_LOGS = $(FLOW_WORK)/logs/asap7/$(LEVEL)/eco_first
 ROUTE_LOCK ?=
+# The switch's first ECO round of the eleventh pass stopped on a new pin in each of its first three
+# routing sessions.
+ROUTE_ATTEMPTS = 6
 
 # The second round aims under the slew limit and over the setup margin of the first (eco.tcl).
 ECO_SECOND_MARGINS = ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=10
@@ -209,10 +212,10 @@ endef
 # $(1) variant, $(2) its results folder, $(3) its logs folder
 define eco_route
 rm -f $(2)/6_1_fill.odb
-for attempt in 1 2 3; do \
+for attempt in $(shell seq $(ROUTE_ATTEMPTS)); do \
   $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(ORFS) $(ECO_FLOW_ARGS) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=$(1) run \
     RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt && break; \
-  test $$attempt -lt 3 && grep -q "listed in .*6_eco_access.txt" $(3)/6_eco_route_$$attempt.log || exit 1; \
+  test $$attempt -lt $(ROUTE_ATTEMPTS) && grep -q "listed in .*6_eco_access.txt" $(3)/6_eco_route_$$attempt.log || exit 1; \
 done
 @test -s $(2)/6_1_fill.odb
 endef
