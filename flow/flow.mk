@@ -193,9 +193,11 @@ ECO_LOGS = $(FLOW_WORK)/logs/asap7/$(LEVEL)/eco
 ECO_FIRST_RESULTS = $(FLOW_WORK)/results/asap7/$(LEVEL)/eco_first
 ECO_FIRST_LOGS = $(FLOW_WORK)/logs/asap7/$(LEVEL)/eco_first
 ROUTE_LOCK ?=
-# The switch's first ECO round of the eleventh pass stopped on a new pin in each of its first three
-# routing sessions.
-ROUTE_ATTEMPTS = 6
+# The switch's first ECO round of the twelfth pass stopped on a new pin without access point in each
+# of three routing sessions, so an ECO round's sessions from ECO_REROUTE_FROM on route every net again
+# on the kept guides (eco_route.tcl).
+ROUTE_ATTEMPTS = 4
+ECO_REROUTE_FROM ?= 3
 
 # The second round aims under the slew limit and over the setup margin of the first (eco.tcl).
 ECO_SECOND_MARGINS = ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=10
@@ -214,7 +216,8 @@ define eco_route
 rm -f $(2)/6_1_fill.odb
 for attempt in $(shell seq $(ROUTE_ATTEMPTS)); do \
   $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(ORFS) $(ECO_FLOW_ARGS) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=$(1) run \
-    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt && break; \
+    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt \
+    ECO_REROUTE_ALL=$$(test $$attempt -ge $(ECO_REROUTE_FROM) && echo 1 || echo 0) && break; \
   test $$attempt -lt $(ROUTE_ATTEMPTS) && grep -q "listed in .*6_eco_access.txt" $(3)/6_eco_route_$$attempt.log || exit 1; \
 done
 @test -s $(2)/6_1_fill.odb

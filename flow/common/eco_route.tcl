@@ -47,6 +47,20 @@ foreach net [$block getNets] {
   }
 }
 
+# full reroute
+# With ECO_REROUTE_ALL=1 every wire is destroyed and the guides are kept. The switch's first round of
+# the twelfth pass stopped on DRT-1231 in three sessions in a row, each time at a new pin of a net
+# that the repair had left alone.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set kept [dict create]
+  puts "eco: every wire destroyed, guides kept"
+}
+
 # detailed routing
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
