@@ -199,8 +199,12 @@ ROUTE_LOCK ?=
 ROUTE_ATTEMPTS = 4
 ECO_REROUTE_FROM ?= 3
 
-# The second round aims under the slew limit and over the setup margin of the first (eco.tcl).
-ECO_SECOND_MARGINS = ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=10
+# A round may aim under the slew limit and over the setup margin (ECO_SLEW_MARGIN and ECO_SETUP_MARGIN,
+# eco.tcl). The port's second round of the twelfth pass at 5% and 10 ps changed 0.39% of its
+# instances against 0.10% without them, and its reroute left more misses (7 slew pins up to 132.2 ps,
+# output setup -2.0 ps, hold -0.6 ps at FF) than the round without them (5 pins up to 123.9 ps,
+# -0.25 ps), so the second round takes none.
+ECO_SECOND_MARGINS =
 
 # $(1) variant, $(2) database to repair, $(3) folder with SS.spef and FF.spef of that database,
 # $(4) settings of the round

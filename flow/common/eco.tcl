@@ -173,10 +173,8 @@ global_route -start_incremental
 # it (a BUFx4 at fab_out_active's pin cost 86 ps of its 700 ps budget). The ports are judged first,
 # while their nets still carry the extracted parasitics, because a net that repair resizes is then
 # timed on a placement estimate, which put link_tx_data[226] under 128 ps where extraction gave 180 ps.
-# Nets that repair leaves alone keep their extracted parasitics, so the first round aims at the limit
-# itself. The second round's nets are routed again beside the ones that it keeps, which moved five of
-# the eleventh pass's port nets 0.3 to 3.9 ps over the limit, so it aims ECO_SLEW_MARGIN (percent)
-# under it.
+# Nets that repair leaves alone keep their extracted parasitics, so repair aims at the limit itself,
+# or ECO_SLEW_MARGIN (percent) under it.
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
 set slew_bound [expr {[sta::max_slew_check_limit] * (1 - $slew_margin / 100.0)}]
 set core [$block getCoreArea]
@@ -219,8 +217,7 @@ report_tns
 # setup, then hold
 # Only buffering, sizing and Vt swaps are allowed, so buffer removal, pin swaps and cloning are
 # skipped. The multi-corner session reads about 3 ps better than sign-off on the port input
-# paths, so setup gets a 5 ps margin. The second round's reroute took the port's cfg_rdata[28] from
-# +0.37 ps in its view to -0.25 ps, so that round takes ECO_SETUP_MARGIN (ps) instead.
+# paths, so setup gets a 5 ps margin, or ECO_SETUP_MARGIN (ps).
 # Every net at a cell that repair resizes falls back to a placement estimate, which read 9 ps
 # worse than extraction on the worst path after slew repair and 23 ps after setup repair. The SPEF
 # is therefore read again after each step, which restores every net whose pins are unchanged. A
