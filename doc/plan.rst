@@ -51,7 +51,7 @@ Clocks, resets and modes
 
 ``axi_clk`` is ``clk`` divided by two outside the station, with rising edges aligned at the station's pins. Both are top ports. Paths between the domains are synchronous with a 1 ns window, so the bridge needs no synchronizers. A ``clk`` register that the ``axi_clk`` domain reads is loaded only at ``clk`` edges that coincide with ``axi_clk`` edges or is held for two ``clk`` cycles. The ``axi_clk`` tree is built to the insertion delay of the ``clk`` tree at the top's registers.
 
-The top's ``clk`` is carried by two trunks of BUFx12 buffers about 100 um apart, one along the north band and one down the west region and along the channel above the ports. Each partition clock pin, each fabric pipeline clock gate and each group of counter gates or register clusters (at most eight within 40 um) has its own tap, hung on the nearest trunk buffer through a chain of delay buffers. The chain's length brings every tap to the latency of the latest one, averaged over the slow and fast corners, with each partition's own insertion delay from its timing view counted in. The tree builder's lower levels under each tap are kept. Inside the partitions, the SRAM clock pins hang on the register tree. The partitions' trees are built without the tree builder's obstruction-aware mode, which moved branch points that fell on an SRAM to the SRAM's edge and left lane 1's input registers in the switch 80 um from their branch buffers (Fifth pass, Partition clock trees).
+The top's ``clk`` is carried by two trunks of BUFx12 buffers about 100 um apart, one along the north band and one down the west region and along the channel above the ports. Each partition clock pin, each fabric pipeline clock gate and each group of counter gates or register clusters (at most eight within 40 um) has its own tap, hung on the nearest trunk buffer through a chain of delay buffers. The chain's length brings every tap to the latency of the latest one, averaged over the slow and fast corners, with each partition's own insertion delay from its timing view counted in. That balance rests on placement estimates, against which the extracted taps of the eleventh pass's routed top came out 7 to 95 ps early, so the route stage trims the tree after detailed routing: on the extraction of the routed top, each tap moves along its chain to the place whose predicted latency lies closest to the partitions' mean latency at both corners, the ``axi_clk`` pads at its pin are added or removed to follow the predicted mean of the ``clk`` registers, and the changed nets are routed again (Twelfth pass, Clock trim at the top). The tree builder's lower levels under each tap are kept. Inside the partitions, the SRAM clock pins hang on the register tree. The partitions' trees are built without the tree builder's obstruction-aware mode, which moved branch points that fell on an SRAM to the SRAM's edge and left lane 1's input registers in the switch 80 um from their branch buffers (Fifth pass, Partition clock trees).
 
 ``rst_n`` and ``axi_rst_n`` are asserted asynchronously and released through a two-stage ``reset_sync`` in the top. The ``clk`` synchronizer's output is registered once in the top and sent to the partitions, which register it once more. The ``axi_clk`` logic takes its synchronizer's output directly: it clears the AXI slave and the interrupt output at the next edge and holds every AXI ready, both response valids and ``irq`` low from the fall of the pin. The top's own ``clk`` logic uses second registers of the same depth, so every ``clk`` register of the station leaves reset at the same edge. Synthesis merged these equal registers into one, which reached 1,344 flops and clock gates (1,056 of them in the counters) and missed setup by 341.6 ps on development views (Third pass, Top level). Each counter slot and the interrupt status therefore have their own copy, and these copies and the registers of ``cfg_bridge`` and ``fabric_pipe`` carry the keep attribute, so that each drives only the loads below in the early netlist (``make -f flow/hamden_psw/top.mk early_netlist``).
 
@@ -328,7 +328,7 @@ The static IR-drop limit of 3% per rail is shared: 2.0% inside each partition, f
 ECO revision
 ------------
 
-Each level's ECO revision is made from its signed-off base by a stage of the flow (``make -f flow/flow.mk eco LEVEL=LEVEL``, and ``make -f flow/hamden_psw/top.mk eco`` for the top) that changes the routed database in place of building it again. The stage reads the base revision's final database and the parasitics that a sign-off run extracted from it (``SIGNOFF_SPEF``, by default ``build/signoff/LEVEL/parasitics``, with ``SS.spef`` and ``FF.spef``). The ECO is made in two rounds of the same repair script. The first round writes the flow variant ``eco_first``: repair (``eco_repair``, which writes ``6_eco_repair.odb``), detailed routing (``eco_route``, ``6_1_fill.odb``) and the final report (``eco_first``, ``6_final.odb`` and its extraction ``6_final.spef``). The first round estimates every net that it makes or changes, and extraction of its routed result reads some of those nets worse: on the eleventh pass's port a scan hold path went from +10.0 ps in the repair's view to -16.1 ps, and 54 nets ended over the slew limit by up to 27 ps. The second round therefore repairs the routed first round again on that round's own extraction, which is the extraction that sign-off makes of the same database (one set of RC rules serves both corners), and writes the flow variant ``eco``: repair (``eco_fix``), detailed routing (``eco_fix_route``) and the final report with the GDS (``eco``). The ECO revision is the second round's result, with the stock file names in ``results/asap7/LEVEL/eco`` beside the base in ``results/asap7/LEVEL/base``, and ``make -f flow/flow.mk eco_views`` writes its hand-off views in the ``views`` folder of the same variant. Each stage saves its database, so a stage that fails is run again from the database of the one before. ``ROUTE_LOCK`` names a lock file that holds the detailed route apart from other routing runs on the machine.
+Each level's ECO revision is made from its signed-off base by a stage of the flow (``make -f flow/flow.mk eco LEVEL=LEVEL``, and ``make -f flow/hamden_psw/top.mk eco`` for the top) that changes the routed database in place of building it again. The stage reads the base revision's final database and the parasitics that a sign-off run extracted from it (``SIGNOFF_SPEF``, by default ``build/signoff/LEVEL/parasitics``, with ``SS.spef`` and ``FF.spef``). The ECO is made in two rounds of the same repair script. The first round writes the flow variant ``eco_first``: repair (``eco_repair``, which writes ``6_eco_repair.odb``), detailed routing (``eco_route``, ``6_1_fill.odb``) and the final report (``eco_first``, ``6_final.odb`` and its extraction ``6_final.spef``). The first round estimates every net that it makes or changes, and extraction of its routed result reads some of those nets worse: on the eleventh pass's port a scan hold path went from +10.0 ps in the repair's view to -16.1 ps, and 54 nets ended over the slew limit by up to 27 ps. The second round therefore repairs the routed first round again on that round's own extraction, which is the extraction that sign-off makes of the same database (one set of RC rules serves both corners), and writes the flow variant ``eco``: repair (``eco_fix``), detailed routing (``eco_fix_route``) and the final report with the GDS (``eco``). The ECO revision is the second round's result, with the stock file names in ``results/asap7/LEVEL/eco`` beside the base in ``results/asap7/LEVEL/base``, and ``make -f flow/flow.mk eco_views`` writes its hand-off views in the ``views`` folder of the same variant. Each stage saves its database, so a stage that fails is run again from the database of the one before. ``ROUTE_LOCK`` names a lock file that holds the detailed route apart from other routing runs on the machine. A routing session that stops on a pin without an access point (DRT-1231) lists the pin, and the next session starts again without that pin's net's wire; from the third session on (``ECO_REROUTE_FROM``), every wire is destroyed and the level is routed again on the guides of the incremental global route, because the switch's first round stopped in three sessions in a row, each at a new pin of a net that the repair had left alone.
 
 The ECO revision has constraints of its own for both modes, ``constraints/LEVEL_eco.sdc`` and ``constraints/LEVEL_shift_eco.sdc``. Each reads the base constraints of its mode and changes only the two figures that the reliability review set.
 

@@ -163,7 +163,11 @@ for attempt in $(shell seq $(ROUTE_ATTEMPTS)); do \
 done
 endef
 
-$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/detail_route.done
+# The trim's scripts lie outside the level's layout inputs, so an edit to them redoes the trim alone.
+$(FLOW_STAMPS)/route.sha: flow_force
+	$(call flow_hash,$(CLOCK_TRIM_TCL) $(CLOCK_TRIM_ROUTE_TCL))
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/detail_route.done $(if $(CLOCK_TRIM_TCL),$(FLOW_STAMPS)/route.sha)
 	$(if $(CLOCK_TRIM_TCL),$(clock_trim))
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@

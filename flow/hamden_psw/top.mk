@@ -1,4 +1,7 @@
 LEVEL = hamden_psw
+# clock trim after detailed routing, set ahead of the stages that it joins
+CLOCK_TRIM_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/trim/clock_trim.tcl
+CLOCK_TRIM_ROUTE_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/trim/trim_route.tcl
 include $(dir $(lastword $(MAKEFILE_LIST)))../flow.mk
 
 PARTITIONS = psw_port psw_switch
@@ -28,10 +31,6 @@ $(EARLY_NETLIST): $(FLOW_SYNTH_INPUTS)
 	  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	  PARTITION_VIEWS= \
 	  $@
-
-# clock trim after detailed routing
-CLOCK_TRIM_TCL = $(PROJECT_ROOT)/flow/hamden_psw/clock_trim.tcl
-CLOCK_TRIM_ROUTE_TCL = $(PROJECT_ROOT)/flow/hamden_psw/trim_route.tcl
 
 # ECO revision
 # The top's repair holds its nets across the partitions and legalizes off them, as its own placement

@@ -12,6 +12,7 @@ load_design 5_2_route_untrimmed.odb 5_1_grt.sdc
 source /opt/signoff/sdc.tcl
 source $::env(PROJECT_ROOT)/flow/hamden_psw/clock_procs.tcl
 source $::env(PROJECT_ROOT)/flow/hamden_psw/channels.tcl
+source $::env(PROJECT_ROOT)/flow/hamden_psw/guides.tcl
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -84,9 +85,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [pin_nets $inst]]
 }
-
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 # taps along their spines
 # Every change is planned on the extraction before the first is made. The top's registers are
@@ -224,6 +222,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# An incremental global route of the read database routes every net again with the stock router,
+# which had left the trim's routing session of the twelfth pass 351,373 violations at 30% of its first
+# iteration. The changed nets get straight guides instead (guides.tcl).
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -233,9 +234,9 @@ foreach name [dict keys $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  straight_guides $net [pin_gcells $net]
   incr rerouted
 }
-global_route -end_incremental
 puts $report "[llength $moves] taps moved, wires of $rerouted nets destroyed"
 close $report
 write_db $::env(RESULTS_DIR)/5_2_trim.odb
