@@ -146,14 +146,16 @@ $(FLOW_STAMPS)/detail_route.done: $(FLOW_STAMPS)/cts.done
 	$(if $(CLOCK_TRIM_TCL),cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_untrimmed.odb)
 	touch $@
 
-# CLOCK_TRIM_TCL and CLOCK_TRIM_ROUTE_TCL (the top, top.mk) move the clock tree's taps on the
-# extraction of the detailed route (5_2_route_untrimmed.odb) and route the changed nets again into
-# 5_2_route.odb, ahead of fill. A routing session that stops on pins without access points lists
+# CLOCK_TRIM_EXTRACT_TCL, CLOCK_TRIM_TCL and CLOCK_TRIM_ROUTE_TCL (the top, top.mk) extract the detailed
+# route (5_2_route_untrimmed.odb), move the clock tree's taps on that extraction and route the changed
+# nets again into 5_2_route.odb, ahead of fill. A routing session that stops on pins without access points lists
 # them, and the next one starts again without those pins' wires.
+CLOCK_TRIM_EXTRACT_TCL ?=
 CLOCK_TRIM_TCL ?=
 CLOCK_TRIM_ROUTE_TCL ?=
 
 define clock_trim
+$(ORFS) run RUN_SCRIPT=$(CLOCK_TRIM_EXTRACT_TCL) RUN_LOG_NAME_STEM=5_2_trim_extract
 $(ORFS) run RUN_SCRIPT=$(CLOCK_TRIM_TCL) RUN_LOG_NAME_STEM=5_2_clock_trim
 rm -f $(FLOW_RESULTS)/5_2_trim_access.txt
 for attempt in $(shell seq $(ROUTE_ATTEMPTS)); do \
@@ -165,7 +167,7 @@ endef
 
 # The trim's scripts lie outside the level's layout inputs, so an edit to them redoes the trim alone.
 $(FLOW_STAMPS)/route.sha: flow_force
-	$(call flow_hash,$(CLOCK_TRIM_TCL) $(CLOCK_TRIM_ROUTE_TCL))
+	$(call flow_hash,$(CLOCK_TRIM_EXTRACT_TCL) $(CLOCK_TRIM_TCL) $(CLOCK_TRIM_ROUTE_TCL))
 
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/detail_route.done $(if $(CLOCK_TRIM_TCL),$(FLOW_STAMPS)/route.sha)
 	$(if $(CLOCK_TRIM_TCL),$(clock_trim))

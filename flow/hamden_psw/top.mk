@@ -1,5 +1,6 @@
 LEVEL = hamden_psw
 # clock trim after detailed routing, set ahead of the stages that it joins
+CLOCK_TRIM_EXTRACT_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/trim/extract.tcl
 CLOCK_TRIM_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/trim/clock_trim.tcl
 CLOCK_TRIM_ROUTE_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/trim/trim_route.tcl
 include $(dir $(lastword $(MAKEFILE_LIST)))../flow.mk

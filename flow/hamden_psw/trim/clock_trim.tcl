@@ -17,10 +17,7 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route_untrimmed.spef
+# extraction of the session before (extract.tcl)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_untrimmed.spef
 }

@@ -46,8 +46,10 @@ if {![design_is_routed]} {
   error "the design has unrouted nets"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_trim_antennas.log
+write_db $::env(RESULTS_DIR)/5_2_route.odb
 
 # latencies after the trim
+# The database is written ahead of the extraction (extract.tcl).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_trim.spef
@@ -58,5 +60,3 @@ set report [open $::env(REPORTS_DIR)/5_2_clock_trim.rpt a]
 puts $report "\nafter the trim, on the extraction of the routed database"
 clock_tap_report $report [clock_taps]
 close $report
-
-write_db $::env(RESULTS_DIR)/5_2_route.odb
