@@ -596,3 +596,12 @@ buffers). Routed runs give their DRC count, utilization and SLVT share in their 
      - 3,644 (CUGR)
      - 3,906
      - 26,217
+   * - ``psw_port`` ECO revision, second round at 5% and 10 ps margins, sign-off (ECO flow 2b109cf), withdrawn
+     - Twelfth pass
+     - routed clean, sign-off open on slack and slew
+     - -2.0
+     - -0.002
+     - -0.6
+     - 0
+     - 7,454
+     - 48,039 (synthesis)

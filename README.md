@@ -8,7 +8,7 @@ The specification is in doc/: the design plan (floorplan, clocking, pipeline, bu
 
 ## Status
 
-The design is not signed off. The interface repairs of the eleventh pass (runs/eleventh_pass.rst) changed the RTL of every level: the AXI slave's entry into `axi_rst_n`, the discard of TLPs at a fall of a partner's `ready`, zero words after a late framing fault and `ep` on a lane's header faults, the header rate after a stall and the tracker's allocation wait. The RTL is frozen again at commit 29f3fa4 (doc/plan.rst, RTL freeze). Every level has been laid out again on it and signed off, all routed clean and passing LVS, equivalence, gate-level simulation and every functional check, and the partitions pass DRC as well (the top's DRC, 200 of its 440 windows, was still running at this commit): the port is open on slack (output setup -10.6 ps, setup -4.8 ps) and slew (67 pins); the switch on slack (setup -47.8 ps on an arbiter path whose capture clock is 51.7 ps early, output setup -31.2 ps, hold -1.8 ps) and slew (64 pins); the top on slack (setup -68.3 ps on the fabric lane inputs, hold -12.8 ps at FF on the link inputs), slew (69 pins), port-register skew (59.0 ps against 50 ps) and the sign-off's IR model, with the project's checks failing on flat timing, axi_clk alignment (+64.7 ps) and VSS drop (1.05%), and passing on scan shift, four-state and the hold-buffer share (8.91%). The ECO now runs in two rounds, the second repairing the routed first on its own extraction (doc/plan.rst, ECO revision). The port's ECO revision, made so, is open only on 0.2 ps of output setup and five pins over 120 ps, with every other check passed. The switch's first ECO round is repaired but not routed (its detailed route was killed for memory beside the top's sign-off), so the switch's and the top's ECO revisions on this RTL do not exist yet, and the figures of the top's ECO revision below are of the tenth pass. signoff/pending lists every open item.
+The design is not signed off. The interface repairs of the eleventh pass (runs/eleventh_pass.rst) changed the RTL of every level: the AXI slave's entry into `axi_rst_n`, the discard of TLPs at a fall of a partner's `ready`, zero words after a late framing fault and `ep` on a lane's header faults, the header rate after a stall and the tracker's allocation wait. The RTL is frozen again at commit 29f3fa4 (doc/plan.rst, RTL freeze). Every level was laid out again on it and signed off in the eleventh pass, all routed clean and passing LVS, equivalence, gate-level simulation and every functional check: the port is open on slack (output setup -10.6 ps, setup -4.8 ps) and slew (67 pins); the switch on slack (setup -47.8 ps on an arbiter path whose capture clock is 51.7 ps early, output setup -31.2 ps, hold -1.8 ps) and slew (64 pins); that top on slack (setup -68.3 ps on the fabric lane inputs, hold -12.8 ps at FF on the link inputs), slew (69 pins), port-register skew (59.0 ps against 50 ps) and the sign-off's IR model. Its taps had come out up to 95 ps early against a balance struck on placement estimates, so the route stage now trims the top's tree on the extraction of the routed top (runs/twelfth_pass.rst, Clock trim at the top), and the top has been laid out again with it: its trim moved 18 of 35 taps and its routing session of the changed nets had not finished at this commit, so the new top is neither final nor signed off. The ECO runs in two rounds, the second repairing the routed first on its own extraction (doc/plan.rst, ECO revision). The port's ECO revision is open only on 0.2 ps of output setup and five pins over 120 ps; a second round with tighter aims gave more misses and was withdrawn. The switch's first ECO round stopped in three incremental routing sessions on pins without access points and is being routed again in full; its second round, the top's ECO revision on the partitions' ECO views and the project's checks of every ECO revision have not run, and the figures of the top's ECO revision below are of the tenth pass. signoff/pending lists every open item.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -44,7 +44,7 @@ Other targets: `make signoff` rebuilds every level to GDS and runs `signoff run`
 
 ## Not checked yet
 
-- The ECO revisions on the repaired RTL are not finished. The port's (two rounds) is signed off and open on 0.2 ps of output setup and five slew pins; the switch's first round is repaired and saved but not routed, since its detailed route needs the machine to itself, and so its second round, the top's ECO revision on the partitions' ECO views and the project's checks of every ECO revision (`VARIANT=eco`) have not run.
+- The ECO revisions on the repaired RTL are not finished. The port's (two rounds) is signed off and open on 0.2 ps of output setup and five slew pins; the switch's first round is repaired and saved, and its detailed route had not finished at this commit, so its second round, the top's ECO revision on the partitions' ECO views and the project's checks of every ECO revision (`VARIANT=eco`) have not run.
 - The header rate after a stall rests on the payload buffers holding freed credits back and on a backlog drain that starts at 16 unread words, in a lane also at its skip warning, and ends below 8, levels set by measurement on the workload run. At seed 1, which the sign-off runs, every stall phase keeps a header every two cycles. Copies of the workload run at seeds 1 to 8 read 0.491 to 0.500 for mixed two-word traffic from every link and 0.496 to 0.500 for mixed two-word traffic from every inbound lane after a stall (0.500 without one), so the lane case stays out of the testbench as tests/cases/lane_header_rate.patch, which reads 0.499 at seed 1. The losses left are slow releases after single warnings, from the NP rings in the lanes and from the ports' own buffers on the links (runs/lane_header_rate.rst). Three attempts have now missed this part of the requirement (the held credits of a crowded class, the ports' backlog drain, and the lanes' request timing and backlog drain), and 0.496 is its best figure. Because the sign-off's bench at seed 1 meets 0.5, the sign-off has no item for it, so it is listed here and not in signoff/pending.
 - A second crossing request into a tracker bank that never idles (completions every two cycles, the other bank full) waits for the first one's completion, with every TLP behind it in the egress FIFO (`+test=tracker` holds it for 384 cycles).
 - `TRACKER_EPOCH` accepts the values 0 to 3, which the specification does not cover.
@@ -53,14 +53,14 @@ Other targets: `make signoff` rebuilds every level to GDS and runs `signoff run`
 - The top's repair after global routing is skipped because CUGR leaves some routes incomplete, so the configuration stages' read data and the lane controls keep the wires of their placement. The channel above the ports is the top's most crowded routing; nets that CUGR sends round the die get straight guides (flow/hamden_psw/grt_post.tcl), clock hops as soon as they run 20 um long, and since commit 11e901c also nets to partition pins on M5 or below, after a scan net of the tenth pass's top took 620 um for 65 um (1.31 ns of slew). The eleventh pass's top straightened five nets and has no such detour.
 - The sign-off's IR check models each partition as one node tied to the middle of each of its pin shapes, which puts the switch's whole current on one line at its centre (4.65% on VDD on the eleventh pass's top, tried again there). That item stays open as a fault of the check, and the project's own check, `make top-ir`, stands in with each partition's power spread over its area. On the eleventh pass's top it reads VDD 0.91% and VSS 1.05%, at the end of the north trunk's spine of delay buffers in the north band, whose first VSS feed row of the assumed M8 grid lies 34 um below the edge and whose M7 carries the outbound lanes of ports 1 and 2.
 - The top's detailed route ends clean since M7 is kept off the switch's side pins (commit d2ff4da); the eleventh pass's top routed clean in 1 h 12 min and passes the sign-off's routing and LVS checks.
-- The top's tree is balanced on placement estimates, averaged over both corners, against about 930 ps of extracted latency at the slow corner. In the flat timing of the eleventh pass's top the levels' mean clock arrivals spread 23.7 ps at the slow corner, within the 50 ps that the boundary budgets leave, but the fabric pipeline's registers behind the north trunk's spine arrive early enough to break the port-register skew limit (59.0 ps), and axi_clk lands 64.7 ps after clk at the top's registers against 30 ps. The link and fabric inputs are timed from the registers' mean arrival with no reconvergence credit, so the 5% derate on that latency narrows their window from both sides: setup misses on the fabric inputs (-68.3 ps) and hold on the link inputs (-12.8 ps at FF). The configuration bridge path of the tenth pass (-60.0 ps) reads -37.1 ps in the flow's report of this top.
+- The top's tree is balanced on placement estimates, averaged over both corners, against about 930 ps of extracted latency at the slow corner. On the eleventh pass's top the fabric pipeline's registers behind the north trunk's spine arrived early enough to break the port-register skew limit (59.0 ps), and axi_clk landed 64.7 ps after clk at the top's registers against 30 ps. The route stage now trims the tree on the extraction of the routed top (runs/twelfth_pass.rst). On the twelfth pass's top, before the trim, the taps of the top's registers spread from 823.8 to 913.8 ps at the slow corner and axi_clk stood 48.3 ps after clk; the trim predicts them at 890.4 to 917.3 ps, clk's registers at a mean of 906.8 ps and axi_clk at 904.4 ps. Its routing session had finished three iterations with 38 violations left and was still running at this commit, so these figures are the trim's predictions, not yet measured on a routed top. The link and fabric inputs are timed from the registers' mean arrival with no reconvergence credit, so the 5% derate on that latency narrows their window from both sides: setup misses on the fabric inputs (-68.3 ps on the eleventh pass) and hold on the link inputs (-12.8 ps at FF).
 - The top's ECO revision of the tenth pass has had a partial sign-off only (frozen items, parasitics, slack, electrical, routing), since the full run takes about two hours. It changed 2.11% of the instances with its hold repair aimed 5 ps over the 10 ps uncertainty (at the flow's 10 ps margin the repair of the ninth pass's top changed 3.54%), and it leaves hold 9.7 ps short at SS and 1,008 pins over 120 ps. The outbound lanes, about 200 um of M7 from each port's output buffer to the fabric pipeline, are held from repair so that no buffer lands over the switch, and the ports size those drivers for the 10 fF load of their own constraints, so the lanes exceed 120 ps at both ends. It has no shift-mode pass, because the top's scan ports take their delays from a reference pin that OpenSTA cannot set a second time in a session; the sign-off of the ECO revision judges shift mode. The repair session's own setup report reads +5.2 ps after setup repair and -28.0 ps once the sign-off's parasitics are read again, since repair estimates every net at a resized cell.
 - The top's hold repair uses the platform's HB delay cells, which it otherwise bars. Its hold buffers take 8.91% of the top's cell area on the eleventh pass (10.23% on the tenth). An HB4xp67 gives about 34 ps at the fast corner and 108 ps at the slow one, so where the tree stage's repair put three of them on a fabric input, that path misses setup at the slow corner.
 - The partition clock-tree change cost the port 25 ps of setup at sign-off. The tree is frozen in the ECO, whose repair won back 3.2 ps (setup -36.6 ps against -39.8 ps).
-- The switch's ECO revision is not routed: its first round on the eleventh pass's switch changed 2.45% of its instances and ended at -33.4 ps of setup (the arbiter path, whose capture clock is 51.7 ps early) and +10.0 ps of hold at 10 ps uncertainty in its own view. Its detailed route was killed by the out-of-memory handler at 24.4 GB while the top's sign-off ran beside it.
-- The port's ECO revision leaves 0.2 ps of output setup at `cfg_rdata[28]` and five pins over the 120 ps slew limit (worst 123.9 ps) after its second round; its first round had left a scan hold path at -16.1 ps and 54 slew pins. The repair aims at the limits themselves, and no third round or margin in the second has been run.
+- The switch's ECO revision is not routed: its first round on the eleventh pass's switch changed 2.45% of its instances and ended at -33.4 ps of setup (the arbiter path, whose capture clock is 51.7 ps early) and +10.0 ps of hold at 10 ps uncertainty in its own view. Its detailed route was killed by the out-of-memory handler at 24.4 GB while the top's sign-off ran beside it, and then stopped on DRT-1231 in three incremental sessions in a row, each at a new pin of a net that the repair had left alone (runs/twelfth_pass.rst). An ECO round's routing now falls back to a full reroute on the kept guides from its third session, and the switch's round is routed so. The arbiter path's early capture clock is part of the frozen tree, so the ECO can only recover it on the data path.
+- The port's ECO revision leaves 0.2 ps of output setup at `cfg_rdata[28]` and five pins over the 120 ps slew limit (worst 123.9 ps) after its second round; its first round had left a scan hold path at -16.1 ps and 54 slew pins. The second round's reroute moves nets beside the ones it repairs, so its result misses by a few ps where its view met. A second round aimed 5% under the slew limit and 10 ps over setup changed 0.39% of the instances instead of 0.10% and left more (7 pins up to 132.2 ps, output setup -2.0 ps, hold -0.6 ps at FF), so it was withdrawn (runs/twelfth_pass.rst). No third round has been run.
 - `make signoff` has not been run from a clean checkout. Serially it needs about 13 hours of routing and sign-off on this machine, longer than one session, so each level has been rebuilt and signed off in stages from committed files instead.
-- The switch's detailed router needs about 30 GB, the port's 19 GB and the top's 21 GB (on twelve threads), and the top's sign-off about 13 GB, so the switch must route alone on this machine. `ROUTE_LOCK=FILE` holds every level's detailed route behind a lock file, but not apart from sign-off runs: the switch's ECO route of the eleventh pass was killed for memory beside two of them.
+- The switch's detailed router needs about 31 GB, the port's 22 GB and the top's 21 GB (on twelve threads), and the top's sign-off about 13 GB, so the switch must route alone on this machine. `ROUTE_LOCK=FILE` holds every level's detailed route behind a lock file, but not apart from sign-off runs: the switch's ECO route of the eleventh pass was killed for memory beside two of them, and a port sign-off beside the switch's route of the twelfth pass brought free memory under 3 GB and was stopped.
 - The flow times `scan_en` at the shift period with multicycles; the integration notes state the scan protocol that this rests on, and no testbench asserts it.
 - A bench that holds `rst_n` low from time zero sees the clk domain enter reset one edge late from a random start, because the synchronizer clears on the falling edge; the testbench lets both resets fall just after time zero.
 - Some surviving mutants have no test because the specification leaves their behaviour open or the design cannot reach it:
@@ -72,7 +72,7 @@ Other targets: `make signoff` rebuilds every level to GDS and runs `signoff run`
   - A port read ahead of its own write.
   Others were tried and not reached: the skip warning's arrival term and a port's request bypass.
 - One branch cannot be reached from the ports (the `rewind_stored` false arm in `payload_ring`), so coverage of branches stays under 100%.
-- The flow's scan stitch exists twice, for the partitions and for the top.
+- The flow's scan stitch exists twice, for the partitions and for the top, and the routing session's handling of pins without access points and the legalization of new cells with the rest locked exist both in the ECO scripts and in the top's clock trim.
 
 ## Tools
 
