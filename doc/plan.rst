@@ -328,7 +328,7 @@ The static IR-drop limit of 3% per rail is shared: 2.0% inside each partition, f
 ECO revision
 ------------
 
-Each level's ECO revision is made from its signed-off base by a stage of the flow (``make -f flow/flow.mk eco LEVEL=LEVEL``, and ``make -f flow/hamden_psw/top.mk eco`` for the top) that changes the routed database in place of building it again. The stage reads the base revision's final database and the parasitics that a sign-off run extracted from it (``SIGNOFF_SPEF``, by default ``build/signoff/LEVEL/parasitics``, with ``SS.spef`` and ``FF.spef``). The ECO is made in two rounds of the same repair script. The first round writes the flow variant ``eco_first``: repair (``eco_repair``, which writes ``6_eco_repair.odb``), detailed routing (``eco_route``, ``6_1_fill.odb``) and the final report (``eco_first``, ``6_final.odb`` and its extraction ``6_final.spef``). The first round estimates every net that it makes or changes, and extraction of its routed result reads some of those nets worse: on the eleventh pass's port a scan hold path went from +10.0 ps in the repair's view to -16.1 ps, and 54 nets ended over the slew limit by up to 27 ps. The second round therefore repairs the routed first round again on that round's own extraction, which is the extraction that sign-off makes of the same database (one set of RC rules serves both corners), and writes the flow variant ``eco``: repair (``eco_fix``), detailed routing (``eco_fix_route``) and the final report with the GDS (``eco``). The ECO revision is the second round's result, with the stock file names in ``results/asap7/LEVEL/eco`` beside the base in ``results/asap7/LEVEL/base``, and ``make -f flow/flow.mk eco_views`` writes its hand-off views in the ``views`` folder of the same variant. Each stage saves its database, so a stage that fails is run again from the database of the one before. ``ROUTE_LOCK`` names a lock file that holds the detailed route apart from other routing runs on the machine. A routing session that stops on a pin without an access point (DRT-1231) lists the pin, and the next session starts again without that pin's net's wire; from the third session on (``ECO_REROUTE_FROM``), every wire is destroyed and the level is routed again on the guides of the incremental global route, because the switch's first round stopped in three sessions in a row, each at a new pin of a net that the repair had left alone.
+Each level's ECO revision is made from its signed-off base by a stage of the flow (``make -f flow/flow.mk eco LEVEL=LEVEL``, and ``make -f flow/hamden_psw/top.mk eco`` for the top) that changes the routed database in place of building it again. The stage reads the base revision's final database and the parasitics that a sign-off run extracted from it (``SIGNOFF_SPEF``, by default ``build/signoff/LEVEL/parasitics``, with ``SS.spef`` and ``FF.spef``). The ECO is made in two rounds of the same repair script. The first round writes the flow variant ``eco_first``: repair (``eco_repair``, which writes ``6_eco_repair.odb``), detailed routing (``eco_route``, ``6_1_fill.odb``) and the final report (``eco_first``, ``6_final.odb`` and its extraction ``6_final.spef``). The first round estimates every net that it makes or changes, and extraction of its routed result reads some of those nets worse: on the eleventh pass's port a scan hold path went from +10.0 ps in the repair's view to -16.1 ps, and 54 nets ended over the slew limit by up to 27 ps. The second round therefore repairs the routed first round again on that round's own extraction, which is the extraction that sign-off makes of the same database (one set of RC rules serves both corners), and writes the flow variant ``eco``: repair (``eco_fix``), detailed routing (``eco_fix_route``) and the final report with the GDS (``eco``). The port repairs a third time, because its second round of the twelfth pass still left five nets over the slew limit (up to 123.9 ps) and an output path 0.2 ps short after its own reroute. Its second round is then the flow variant ``eco_second`` (``eco_second_repair``, ``eco_second_route`` and ``eco_second``), and the variant ``eco`` repairs that round on its own extraction. The ECO revision is the last round's result, with the stock file names in ``results/asap7/LEVEL/eco`` beside the base in ``results/asap7/LEVEL/base``, and ``make -f flow/flow.mk eco_views`` writes its hand-off views in the ``views`` folder of the same variant. Each stage saves its database, so a stage that fails is run again from the database of the one before. ``ROUTE_LOCK`` names a lock file that holds the detailed route apart from other routing runs on the machine. A routing session that stops on a pin without an access point (DRT-1231) lists the pin, and the next session starts again without that pin's net's wire; from the third session on (``ECO_REROUTE_FROM``), every wire is destroyed and the level is routed again on the guides of the incremental global route, because the switch's first round stopped in three sessions in a row, each at a new pin of a net that the repair had left alone.
 
 The ECO revision has constraints of its own for both modes, ``constraints/LEVEL_eco.sdc`` and ``constraints/LEVEL_shift_eco.sdc``. Each reads the base constraints of its mode and changes only the two figures that the reliability review set.
 

@@ -68,7 +68,7 @@ FLOW_ECO_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/common/, backend.mk eco.tcl e
 	$(ECO_SDC) $(ECO_SHIFT_SDC) $(addprefix $(PROJECT_ROOT)/constraints/$(LEVEL), .sdc _shift.sdc) \
 	$(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/FF.spef
 
-.PHONY: synth floorplan place detail_place cts route final views eco_repair eco_route eco_first eco_fix eco_fix_route eco \
+.PHONY: synth floorplan place detail_place cts route final views eco_repair eco_route eco_first eco_second eco_fix eco_fix_route eco \
 	eco_views place_report place_picture \
 	final_picture flow_clean flow_force
 
@@ -83,6 +83,7 @@ views: $(FLOW_STAMPS)/views.done
 eco_repair: $(FLOW_STAMPS)/eco_repair.done
 eco_route: $(FLOW_STAMPS)/eco_route.done
 eco_first: $(FLOW_STAMPS)/eco_first.done
+eco_second: $(FLOW_STAMPS)/eco_second.done
 eco_fix: $(FLOW_STAMPS)/eco_fix.done
 eco_fix_route: $(FLOW_STAMPS)/eco_fix_route.done
 eco: $(FLOW_STAMPS)/eco.done
@@ -112,7 +113,7 @@ $(FLOW_STAMPS)/cts.sha: flow_force
 
 $(FLOW_STAMPS)/eco.sha: flow_force
 	@mkdir -p $(@D)
-	@cd $(PROJECT_ROOT) && (echo "$(ECO_SECOND_MARGINS)"; sha256sum $(FLOW_ECO_INPUTS)) > $@.new
+	@cd $(PROJECT_ROOT) && (echo "$(ECO_ROUNDS) $(ECO_SECOND_MARGINS)"; sha256sum $(FLOW_ECO_INPUTS)) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.sha
@@ -182,13 +183,13 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done
 # ECO on the routed database
 # The ECO revision is the flow variant eco of the level, with the stock file names, so its
 # 6_final.odb, 6_final.gds and views lie in results/asap7/LEVEL/eco beside the base in
-# results/asap7/LEVEL/base. It is made in two rounds of the same repair script. The first round
+# results/asap7/LEVEL/base. It is made in two rounds of the same repair script (the port in three, below). The first round
 # (variant eco_first) repairs the base on the parasitics that a sign-off run extracted from it and
 # estimates every net that it makes or changes, and extraction of its routed result read such nets
 # worse (the eleventh pass's port: a hold path from +10.0 ps in the repair's view to -16.1 ps, and
-# 54 nets over the slew limit by up to 27 ps). The second round (variant eco) repairs the routed first
-# round on that round's own extraction (its final report's 6_final.spef, the extraction that sign-off
-# makes of the same database) and is the ECO revision. In each round repair, detailed routing and the
+# 54 nets over the slew limit by up to 27 ps). The last round (variant eco) repairs the routed round
+# before it on that round's own extraction (its final report's 6_final.spef, the extraction that
+# sign-off makes of the same database) and is the ECO revision. In each round repair, detailed routing and the
 # final report are stages of their own, each with its saved database, so a stage that fails starts
 # again from the one before.
 # ROUTE_LOCK (a lock file) holds the routing session apart from other routing runs on the machine.
@@ -211,6 +212,15 @@ ECO_REROUTE_FROM ?= 3
 # output setup -2.0 ps, hold -0.6 ps at FF) than the round without them (5 pins up to 123.9 ps,
 # -0.25 ps), so the second round takes none.
 ECO_SECOND_MARGINS =
+
+# The port's second round of the twelfth pass left 5 nets over the slew limit (up to 123.9 ps) and
+# an output path at -0.2 ps after its own reroute, so the port repairs once more: its second round
+# is the variant eco_second, repaired on its own extraction into the variant eco.
+ECO_ROUNDS = $(if $(filter psw_port,$(LEVEL)),3,2)
+ECO_SECOND_RESULTS = $(FLOW_WORK)/results/asap7/$(LEVEL)/eco_second
+ECO_SECOND_LOGS = $(FLOW_WORK)/logs/asap7/$(LEVEL)/eco_second
+ECO_BEFORE_LAST = $(if $(filter 3,$(ECO_ROUNDS)),eco_second,eco_first)
+ECO_BEFORE_LAST_RESULTS = $(FLOW_WORK)/results/asap7/$(LEVEL)/$(ECO_BEFORE_LAST)
 
 # $(1) variant, $(2) database to repair, $(3) folder with SS.spef and FF.spef of that database,
 # $(4) settings of the round
@@ -236,8 +246,10 @@ endef
 # first round
 $(FLOW_STAMPS)/eco_repair.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.sha
 	rm -rf $(ECO_FIRST_RESULTS) $(ECO_FIRST_LOGS) $(FLOW_WORK)/reports/asap7/$(LEVEL)/eco_first
+	rm -rf $(ECO_SECOND_RESULTS) $(ECO_SECOND_LOGS) $(FLOW_WORK)/reports/asap7/$(LEVEL)/eco_second
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/$(LEVEL)/eco
-	rm -f $(addprefix $(FLOW_STAMPS)/,eco_route.done eco_first.done eco_fix.done eco_fix_route.done eco.done eco_views.done)
+	rm -f $(addprefix $(FLOW_STAMPS)/,eco_route.done eco_first.done eco_second_repair.done eco_second_route.done \
+	  eco_second.done eco_fix.done eco_fix_route.done eco.done eco_views.done)
 	$(call eco_repair,eco_first,$(FLOW_RESULTS),$(SIGNOFF_SPEF))
 	@test -s $(ECO_FIRST_RESULTS)/6_eco_repair.odb && test -s $(ECO_FIRST_RESULTS)/6_1_fill.sdc
 	touch $@
@@ -248,20 +260,41 @@ $(FLOW_STAMPS)/eco_route.done: $(FLOW_STAMPS)/eco_repair.done
 
 # The first round's final report extracts its routed database (6_final.spef), which both corners of
 # the second round read, as sign-off uses one set of RC rules for the slow and the fast corner.
+# $(1) variant, $(2) its results folder
+define eco_report
+cp $(2)/6_1_fill.sdc $(2)/6_final.sdc
+$(ORFS) $(ECO_FLOW_ARGS) FLOW_VARIANT=$(1) do-6_report
+@test -s $(2)/6_final.odb && test -s $(2)/6_final.spef
+mkdir -p $(2)/spef
+ln -sfn ../6_final.spef $(2)/spef/SS.spef
+ln -sfn ../6_final.spef $(2)/spef/FF.spef
+endef
+
 $(FLOW_STAMPS)/eco_first.done: $(FLOW_STAMPS)/eco_route.done
-	cp $(ECO_FIRST_RESULTS)/6_1_fill.sdc $(ECO_FIRST_RESULTS)/6_final.sdc
-	$(ORFS) $(ECO_FLOW_ARGS) FLOW_VARIANT=eco_first do-6_report
-	@test -s $(ECO_FIRST_RESULTS)/6_final.odb && test -s $(ECO_FIRST_RESULTS)/6_final.spef
-	mkdir -p $(ECO_FIRST_RESULTS)/spef
-	ln -sfn ../6_final.spef $(ECO_FIRST_RESULTS)/spef/SS.spef
-	ln -sfn ../6_final.spef $(ECO_FIRST_RESULTS)/spef/FF.spef
+	$(call eco_report,eco_first,$(ECO_FIRST_RESULTS))
 	touch $@
 
-# second round
-$(FLOW_STAMPS)/eco_fix.done: $(FLOW_STAMPS)/eco_first.done
+# middle round of a level with three
+$(FLOW_STAMPS)/eco_second_repair.done: $(FLOW_STAMPS)/eco_first.done
+	rm -rf $(ECO_SECOND_RESULTS) $(ECO_SECOND_LOGS) $(FLOW_WORK)/reports/asap7/$(LEVEL)/eco_second
+	rm -f $(addprefix $(FLOW_STAMPS)/,eco_second_route.done eco_second.done eco_fix.done eco_fix_route.done eco.done eco_views.done)
+	$(call eco_repair,eco_second,$(ECO_FIRST_RESULTS),$(ECO_FIRST_RESULTS)/spef,$(ECO_SECOND_MARGINS))
+	@test -s $(ECO_SECOND_RESULTS)/6_eco_repair.odb && test -s $(ECO_SECOND_RESULTS)/6_1_fill.sdc
+	touch $@
+
+$(FLOW_STAMPS)/eco_second_route.done: $(FLOW_STAMPS)/eco_second_repair.done
+	$(call eco_route,eco_second,$(ECO_SECOND_RESULTS),$(ECO_SECOND_LOGS))
+	touch $@
+
+$(FLOW_STAMPS)/eco_second.done: $(FLOW_STAMPS)/eco_second_route.done
+	$(call eco_report,eco_second,$(ECO_SECOND_RESULTS))
+	touch $@
+
+# last round
+$(FLOW_STAMPS)/eco_fix.done: $(FLOW_STAMPS)/$(ECO_BEFORE_LAST).done
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/$(LEVEL)/eco
 	rm -f $(addprefix $(FLOW_STAMPS)/,eco_fix_route.done eco.done eco_views.done)
-	$(call eco_repair,eco,$(ECO_FIRST_RESULTS),$(ECO_FIRST_RESULTS)/spef,$(ECO_SECOND_MARGINS))
+	$(call eco_repair,eco,$(ECO_BEFORE_LAST_RESULTS),$(ECO_BEFORE_LAST_RESULTS)/spef,$(ECO_SECOND_MARGINS))
 	@test -s $(ECO_RESULTS)/6_eco_repair.odb && test -s $(ECO_RESULTS)/6_1_fill.sdc
 	touch $@
 
