@@ -140,9 +140,20 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/detail_place.done $(FLOW_STAMPS)/cts.sha
 	$(ORFS) do-4_1_cts do-4_cts
 	touch $@
 
+# The switch's worst setup path of the eleventh pass (rotation[0] to source_grant_class[14] in an
+# arbiter) read +0.9 ps after global routing and -47.8 ps after extraction of the detailed route,
+# with its data path 52.8 ps slower and its skew much the same, so the switch's repair after global
+# routing aims 50 ps over.
+GRT_SETUP_MARGIN = $(if $(filter psw_switch,$(LEVEL)),50)
+
+$(FLOW_STAMPS)/grt.sha: flow_force
+	@mkdir -p $(@D)
+	@echo "setup margin $(GRT_SETUP_MARGIN)" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 # ROUTE_LOCK (a lock file, see the ECO below) holds the detailed route apart from other routing runs.
-$(FLOW_STAMPS)/detail_route.done: $(FLOW_STAMPS)/cts.done
-	$(ORFS) do-5_1_grt
+$(FLOW_STAMPS)/detail_route.done: $(FLOW_STAMPS)/cts.done $(if $(GRT_SETUP_MARGIN),$(FLOW_STAMPS)/grt.sha)
+	$(ORFS) $(if $(GRT_SETUP_MARGIN),SETUP_SLACK_MARGIN=$(GRT_SETUP_MARGIN)) do-5_1_grt
 	$(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
 	$(if $(CLOCK_TRIM_TCL),cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_untrimmed.odb)
 	touch $@
