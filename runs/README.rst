@@ -605,3 +605,12 @@ buffers). Routed runs give their DRC count, utilization and SLVT share in their 
      - 0
      - 7,454
      - 48,039 (synthesis)
+   * - ``psw_switch`` on the RTL of commit 29f3fa4 with a 50 ps setup margin after global routing, sign-off (flow 339f5e7)
+     - Thirteenth pass
+     - routed clean, GDS, sign-off open on output setup, hold and slew
+     - -27.6
+     - -0.104
+     - -2.6
+     - 0
+     - 9,475
+     - 52,356 (synthesis)

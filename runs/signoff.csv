@@ -56,16 +56,16 @@ psw_switch,bench_cpl_latency_cycles,11
 psw_switch,bench_cycles,38591
 psw_switch,bench_headers_per_cycle,0.5
 psw_switch,bench_words_per_cycle,1
-psw_switch,cell_area_um2,9430.97
+psw_switch,cell_area_um2,9474.7
 psw_switch,core_area_um2,47584.7
 psw_switch,die_area_um2,48551.1
 psw_switch,excepted_endpoints,40
 psw_switch,exceptions,6
-psw_switch,hold_slack_ns,-0.001807
+psw_switch,hold_slack_ns,-0.002645
 psw_switch,multicycles,19
 psw_switch,period_ns,1
-psw_switch,power_mw,78.6642
-psw_switch,setup_slack_ns,-0.047842
+psw_switch,power_mw,79.0846
+psw_switch,setup_slack_ns,-0.027583
 psw_switch,synth_cells,52356
 psw_switch,timed_endpoints,42594
-psw_switch,wire_length_um,838837
+psw_switch,wire_length_um,839059

@@ -8,12 +8,12 @@ The specification is in doc/: the design plan (floorplan, clocking, pipeline, bu
 
 ## Status
 
-The design is not signed off. The interface repairs of the eleventh pass (runs/eleventh_pass.rst) changed the RTL of every level: the AXI slave's entry into `axi_rst_n`, the discard of TLPs at a fall of a partner's `ready`, zero words after a late framing fault and `ep` on a lane's header faults, the header rate after a stall and the tracker's allocation wait. The RTL is frozen again at commit 29f3fa4 (doc/plan.rst, RTL freeze). Every level was laid out again on it and signed off in the eleventh pass, all routed clean and passing LVS, equivalence, gate-level simulation and every functional check: the port is open on slack (output setup -10.6 ps, setup -4.8 ps) and slew (67 pins); the switch on slack (setup -47.8 ps on an arbiter path whose capture clock is 51.7 ps early, output setup -31.2 ps, hold -1.8 ps) and slew (64 pins); that top on slack (setup -68.3 ps on the fabric lane inputs, hold -12.8 ps at FF on the link inputs), slew (69 pins), port-register skew (59.0 ps against 50 ps) and the sign-off's IR model. Its taps had come out up to 95 ps early against a balance struck on placement estimates, so the route stage now trims the top's tree on the extraction of the routed top (runs/twelfth_pass.rst, Clock trim at the top), and the top has been laid out again with it: its trim moved 18 of 35 taps and its routing session of the changed nets had not finished at this commit, so the new top is neither final nor signed off. The ECO runs in two rounds, the second repairing the routed first on its own extraction (doc/plan.rst, ECO revision). The port's ECO revision is open only on 0.2 ps of output setup and five pins over 120 ps; a second round with tighter aims gave more misses and was withdrawn. The switch's first ECO round stopped in three incremental routing sessions on pins without access points and is being routed again in full; its second round, the top's ECO revision on the partitions' ECO views and the project's checks of every ECO revision have not run, and the figures of the top's ECO revision below are of the tenth pass. signoff/pending lists every open item.
+The design is not signed off. The interface repairs of the eleventh pass (runs/eleventh_pass.rst) changed the RTL of every level: the AXI slave's entry into `axi_rst_n`, the discard of TLPs at a fall of a partner's `ready`, zero words after a late framing fault and `ep` on a lane's header faults, the header rate after a stall and the tracker's allocation wait. The RTL is frozen again at commit 29f3fa4 (doc/plan.rst, RTL freeze). Every level was laid out again on it and signed off in the eleventh pass, all routed clean and passing LVS, equivalence, gate-level simulation and every functional check: the port is open on slack (output setup -10.6 ps, setup -4.8 ps) and slew (67 pins); that top on slack (setup -68.3 ps on the fabric lane inputs, hold -12.8 ps at FF on the link inputs), slew (69 pins), port-register skew (59.0 ps against 50 ps) and the sign-off's IR model. Its taps had come out up to 95 ps early against a balance struck on placement estimates, so the route stage now trims the top's tree on the extraction of the routed top (runs/twelfth_pass.rst, Clock trim at the top), and the top has been laid out again with it: its trim moved 18 of 35 taps and its routing session of the changed nets had not finished at this commit, so the new top is neither final nor signed off. In the thirteenth pass (runs/thirteenth_pass.rst) the build was started again on a new machine: the port repeated its eleventh-pass layout exactly, and the switch was laid out again with its repair after global routing aimed 50 ps over setup. Its sign-off now meets setup inside the switch and is open on output setup (-27.6 ps), hold (-2.6 ps at FF, one SRAM address path) and slew (27 pins). The top was rebuilt through its clock tree on the new switch and stopped there. The ECO runs in two rounds, the port's in three, each repairing the routed round before it on that round's own extraction (doc/plan.rst, ECO revision). The port's two-round ECO revision of the eleventh pass was open only on 0.2 ps of output setup and five pins over 120 ps; its three-round revision was in its second round at this commit. The switch's ECO revision, the top's on the partitions' ECO views and the project's checks of every ECO revision have not run on the current layouts, and the figures of the top's ECO revision below are of the tenth pass. signoff/pending lists every open item.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk period, psw_port | 1.0 ns | setup -4.8 ps, output setup -10.6 ps (`cfg_rdata`), hold +1.8 ps, after extraction; ECO revision (two rounds) output setup -0.2 ps at `cfg_rdata[28]`, setup and hold otherwise met (hold +2.3 ps at 10 ps uncertainty) | sign-off of the eleventh pass's port and of its ECO revision, runs/eleventh_pass.rst |
-| clk period, psw_switch | 1.0 ns | setup -47.8 ps (an arbiter's rotation to its grant class, capture clock 51.7 ps early), output setup -31.2 ps (crossbar to `p3_data`), hold -1.8 ps at FF, after extraction; the ECO revision is not routed | sign-off of the eleventh pass's switch, runs/eleventh_pass.rst |
+| clk period, psw_port | 1.0 ns | setup -4.8 ps, output setup -10.6 ps (`cfg_rdata`), hold +1.8 ps, after extraction (repeated on the thirteenth pass's rebuild); ECO revision (two rounds) output setup -0.2 ps at `cfg_rdata[28]`, setup and hold otherwise met (hold +2.3 ps at 10 ps uncertainty) | sign-off of the eleventh pass's port and of its ECO revision, runs/eleventh_pass.rst; timing sign-off of the rebuild, runs/thirteenth_pass.rst |
+| clk period, psw_switch | 1.0 ns | setup met inside the switch, output setup -27.6 ps (16 endpoints, `lane[2].receiver.tlp_received` to `evt_lane_tlp[2]`), hold -2.6 ps at FF (lane 1's posted ring to its SRAM address), after extraction; the ECO revision has not been made on this layout | sign-off of the thirteenth pass's switch, runs/thirteenth_pass.rst |
 | clk period, hamden_psw | 1.0 ns | setup -68.3 ps (fabric lane inputs into the fabric pipeline), hold -12.8 ps at FF (link inputs into the ports) and -10.5 ps at TT, after extraction; flat timing -78.5 ps and -16.3 ps; the tenth pass's ECO revision read setup -27.8 ps and hold -9.7 ps at SS with 10 ps uncertainty | sign-off and `make flat-sta` of the eleventh pass's top, runs/eleventh_pass.rst; partial sign-off of the tenth pass's ECO revision, runs/tenth_pass.rst |
 | words per cycle (testbench) | at least 1.0 | 1.000 | clean-clone run of the test command on commit d2df9fc |
 | headers per cycle (testbench) | at least 0.5 | 0.5, also after a 400-cycle stall of the destination on links and on lane 0; 0.496 to 0.500 over seeds 1 to 8 for mixed two-word traffic from every inbound lane after a stall, 0.500 without one (not in the testbench) | `signoff run --only bench` on the RTL of commit 29f3fa4; runs/lane_header_rate.rst |
@@ -23,9 +23,9 @@ The design is not signed off. The interface repairs of the eleventh pass (runs/e
 | utilization port / switch | 52% / 46% | 52% (psw_port), 46% (psw_switch) | the floorplan check on the partitions' final databases, runs/fifth_pass.rst |
 | top channels | at most 10 um | 9.504 um between ports, 8.100 um to the switch | `make targets`, runs/tenth_pass.rst |
 | axi_clk alignment at the top | at most 30 ps | +64.7 ps on extracted parasitics | `make targets`, runs/eleventh_pass.rst |
-| SLVT share | at most 35% | 3.8% (psw_port), 9.1% (psw_switch), 8.4% (hamden_psw) | `make targets`, runs/eleventh_pass.rst |
-| hold buffers | under 10% of cell area | 3.08% (psw_port), 3.61% (psw_switch), 8.91% (hamden_psw), before the ECO; 3.86% in the port's ECO revision (the switch's and the top's ECO revisions of the eleventh pass do not exist yet) | `make targets`, runs/eleventh_pass.rst |
-| max slew | 160 ps, 120 ps after the ECO | 372.5 ps at `cfg_rdata[3]` (psw_port, 67 pins in both modes), 289.9 ps at `place18174/A` (psw_switch, 64 pins), 530.2 ps at `u_port0/fab_out_data_credit[0]` (hamden_psw, 69 pins); 123.9 ps at `u_egress_fmt.link_tx_data[65]/D` (psw_port ECO revision, 5 pins over 120 ps); 1,008 pins over 120 ps in the tenth pass's top ECO revision, SS | sign-off, runs/eleventh_pass.rst, runs/tenth_pass.rst |
+| SLVT share | at most 35% | 3.8% (psw_port), 10.4% (psw_switch), 8.4% (hamden_psw) | `make targets`, runs/eleventh_pass.rst; the switch's on the thirteenth pass, runs/thirteenth_pass.rst |
+| hold buffers | under 10% of cell area | 3.08% (psw_port), 3.59% (psw_switch, thirteenth pass), 8.91% (hamden_psw), before the ECO; 3.86% in the port's ECO revision of the eleventh pass (the switch's and the top's ECO revisions do not exist yet) | `make targets`, runs/eleventh_pass.rst, runs/thirteenth_pass.rst |
+| max slew | 160 ps, 120 ps after the ECO | 372.5 ps at `cfg_rdata[3]` (psw_port, 67 pins in both modes), 186.2 ps at `input1442/A` (psw_switch, 27 pins, thirteenth pass), 530.2 ps at `u_port0/fab_out_data_credit[0]` (hamden_psw, 69 pins); 123.9 ps at `u_egress_fmt.link_tx_data[65]/D` (psw_port ECO revision, 5 pins over 120 ps); 1,008 pins over 120 ps in the tenth pass's top ECO revision, SS | sign-off, runs/eleventh_pass.rst, runs/thirteenth_pass.rst, runs/tenth_pass.rst |
 | clock-pin slew, port-register skew | 60 ps at TT, 50 ps | pass on the partitions; the top's port-register skew is 59.0 ps (fabric pipeline registers early at SS) | sign-off, runs/eleventh_pass.rst |
 | IR drop | 2.0% per partition, 1.0% top | 0.31% VDD and 0.37% VSS (psw_port), 0.62% and 0.54% (psw_switch); at the top 0.91% VDD and 1.05% VSS (north band, at the north trunk's delay buffers) with each partition's power spread over its area (`make top-ir`), 4.65% and 4.56% in the sign-off's model of a partition as one node | sign-off and `make top-ir`, runs/eleventh_pass.rst |
 | DRC, LVS | clean | DRC and LVS pass on the eleventh pass's port, switch and port ECO revision; the eleventh pass's top routes clean and passes LVS, and its DRC had not finished; the tenth pass's top passed DRC | sign-off, runs/eleventh_pass.rst, runs/tenth_pass.rst |
@@ -40,11 +40,11 @@ The header queue depth `HDR_QUEUE_DEPTH` is 6, the lowest of the accepted range,
 
 CI runs it through `.ci/run`. It validates the locked limits, runs the unit testbenches in tests/unit, runs `signoff run --only lock,design,bench,mutants,coverage` on every level (the top-level testbench tb/hamden_psw_tb.sv with its twelve runs, the partitions tested where they stand), takes `psw_port` through global placement with scan chains and `psw_switch` through synthesis, runs `signoff run --early` on all three levels (the top on a synthesis with the partitions as black boxes), runs the floorplan check (scripts/check_floorplan.tcl) and the four-state and target checks on what CI builds, each with its failing cases in tests/cases. A clean clone of commit 9e8e99e passed it in about 31 minutes beside the top's sign-off and the port's ECO sign-off.
 
-Other targets: `make signoff` rebuilds every level to GDS and runs `signoff run` on each level and the project's own checks (`make checks`, doc/checks.rst); it has not completed yet. `make -f flow/flow.mk eco LEVEL=LEVEL` makes a partition's ECO revision from its routed database, in two rounds of repair and routing, and `make -f flow/hamden_psw/top.mk eco` the top's (doc/plan.rst, ECO revision). `make model` runs the Murphi models (rumur). `make -f flow/hamden_psw/top.mk grt_probe` routes a copy of the top's placed database globally and counts the outbound lanes that leave the straight way (runs/sixth_pass.rst). `make top-ir` measures the top's static IR drop with each partition's power drawn at its pins (doc/checks.rst, Top IR drop). `make power-sources` writes the top's feed points (signoff/hamden_psw.sources.toml) from its floorplan. `make -f flow/flow.mk STAGE LEVEL=LEVEL` runs one stage of a level (`synth`, `floorplan`, `place`, `detail_place`, `cts`, `route`, `final`, `views`).
+Other targets: `make signoff` rebuilds every level to GDS and runs `signoff run` on each level and the project's own checks (`make checks`, doc/checks.rst); it has not completed yet. `make -f flow/flow.mk eco LEVEL=LEVEL` makes a partition's ECO revision from its routed database, in rounds of repair and routing (three for the port, two for the switch), and `make -f flow/hamden_psw/top.mk eco` the top's (doc/plan.rst, ECO revision). `make model` runs the Murphi models (rumur). `make -f flow/hamden_psw/top.mk grt_probe` routes a copy of the top's placed database globally and counts the outbound lanes that leave the straight way (runs/sixth_pass.rst). `make top-ir` measures the top's static IR drop with each partition's power drawn at its pins (doc/checks.rst, Top IR drop). `make power-sources` writes the top's feed points (signoff/hamden_psw.sources.toml) from its floorplan. `make -f flow/flow.mk STAGE LEVEL=LEVEL` runs one stage of a level (`synth`, `floorplan`, `place`, `detail_place`, `cts`, `route`, `final`, `views`).
 
 ## Not checked yet
 
-- The ECO revisions on the repaired RTL are not finished. The port's (two rounds) is signed off and open on 0.2 ps of output setup and five slew pins; the switch's first round is repaired and saved, and its detailed route had not finished at this commit, so its second round, the top's ECO revision on the partitions' ECO views and the project's checks of every ECO revision (`VARIANT=eco`) have not run.
+- The ECO revisions on the repaired RTL are not finished. The port's two-round revision of the eleventh pass is signed off and open on 0.2 ps of output setup and five slew pins, and its three-round revision was in its second round at this commit. The switch's ECO revision has not been made on the thirteenth pass's switch, so the top's ECO revision on the partitions' ECO views and the project's checks of every ECO revision (`VARIANT=eco`) have not run.
 - The header rate after a stall rests on the payload buffers holding freed credits back and on a backlog drain that starts at 16 unread words, in a lane also at its skip warning, and ends below 8, levels set by measurement on the workload run. At seed 1, which the sign-off runs, every stall phase keeps a header every two cycles. Copies of the workload run at seeds 1 to 8 read 0.491 to 0.500 for mixed two-word traffic from every link and 0.496 to 0.500 for mixed two-word traffic from every inbound lane after a stall (0.500 without one), so the lane case stays out of the testbench as tests/cases/lane_header_rate.patch, which reads 0.499 at seed 1. The losses left are slow releases after single warnings, from the NP rings in the lanes and from the ports' own buffers on the links (runs/lane_header_rate.rst). Three attempts have now missed this part of the requirement (the held credits of a crowded class, the ports' backlog drain, and the lanes' request timing and backlog drain), and 0.496 is its best figure. Because the sign-off's bench at seed 1 meets 0.5, the sign-off has no item for it, so it is listed here and not in signoff/pending.
 - A second crossing request into a tracker bank that never idles (completions every two cycles, the other bank full) waits for the first one's completion, with every TLP behind it in the egress FIFO (`+test=tracker` holds it for 384 cycles).
 - `TRACKER_EPOCH` accepts the values 0 to 3, which the specification does not cover.
@@ -57,10 +57,10 @@ Other targets: `make signoff` rebuilds every level to GDS and runs `signoff run`
 - The top's ECO revision of the tenth pass has had a partial sign-off only (frozen items, parasitics, slack, electrical, routing), since the full run takes about two hours. It changed 2.11% of the instances with its hold repair aimed 5 ps over the 10 ps uncertainty (at the flow's 10 ps margin the repair of the ninth pass's top changed 3.54%), and it leaves hold 9.7 ps short at SS and 1,008 pins over 120 ps. The outbound lanes, about 200 um of M7 from each port's output buffer to the fabric pipeline, are held from repair so that no buffer lands over the switch, and the ports size those drivers for the 10 fF load of their own constraints, so the lanes exceed 120 ps at both ends. It has no shift-mode pass, because the top's scan ports take their delays from a reference pin that OpenSTA cannot set a second time in a session; the sign-off of the ECO revision judges shift mode. The repair session's own setup report reads +5.2 ps after setup repair and -28.0 ps once the sign-off's parasitics are read again, since repair estimates every net at a resized cell.
 - The top's hold repair uses the platform's HB delay cells, which it otherwise bars. Its hold buffers take 8.91% of the top's cell area on the eleventh pass (10.23% on the tenth). An HB4xp67 gives about 34 ps at the fast corner and 108 ps at the slow one, so where the tree stage's repair put three of them on a fabric input, that path misses setup at the slow corner.
 - The partition clock-tree change cost the port 25 ps of setup at sign-off. The tree is frozen in the ECO, whose repair won back 3.2 ps (setup -36.6 ps against -39.8 ps).
-- The switch's ECO revision is not routed: its first round on the eleventh pass's switch changed 2.45% of its instances and ended at -33.4 ps of setup (the arbiter path, whose capture clock is 51.7 ps early) and +10.0 ps of hold at 10 ps uncertainty in its own view. Its detailed route was killed by the out-of-memory handler at 24.4 GB while the top's sign-off ran beside it, and then stopped on DRT-1231 in three incremental sessions in a row, each at a new pin of a net that the repair had left alone (runs/twelfth_pass.rst). An ECO round's routing now falls back to a full reroute on the kept guides from its third session, and the switch's round is routed so. The arbiter path's early capture clock is part of the frozen tree, so the ECO can only recover it on the data path.
-- The port's ECO revision leaves 0.2 ps of output setup at `cfg_rdata[28]` and five pins over the 120 ps slew limit (worst 123.9 ps) after its second round; its first round had left a scan hold path at -16.1 ps and 54 slew pins. The second round's reroute moves nets beside the ones it repairs, so its result misses by a few ps where its view met. A second round aimed 5% under the slew limit and 10 ps over setup changed 0.39% of the instances instead of 0.10% and left more (7 pins up to 132.2 ps, output setup -2.0 ps, hold -0.6 ps at FF), so it was withdrawn (runs/twelfth_pass.rst). No third round has been run.
+- The switch's ECO revision does not exist. On the eleventh pass's switch its first round changed 2.45% of the instances and could not route: it was killed for memory once and then stopped on DRT-1231 in three incremental sessions in a row, each at a new pin of a net that the repair had left alone (runs/twelfth_pass.rst). An ECO round's routing now falls back to a full reroute on the kept guides from its third session. The switch has since been laid out again (runs/thirteenth_pass.rst), and its ECO has not been run on the new layout. The eleventh pass's arbiter miss (-47.8 ps), whose data path extracted 52.8 ps slower than global routing's estimate, meets on the new layout, whose repair after global routing aims 50 ps over setup.
+- The port's ECO revision leaves 0.2 ps of output setup at `cfg_rdata[28]` and five pins over the 120 ps slew limit (worst 123.9 ps) after its second round; its first round had left a scan hold path at -16.1 ps and 54 slew pins. The second round's reroute moves nets beside the ones it repairs, so its result misses by a few ps where its view met. A second round aimed 5% under the slew limit and 10 ps over setup changed 0.39% of the instances instead of 0.10% and left more (7 pins up to 132.2 ps, output setup -2.0 ps, hold -0.6 ps at FF), so it was withdrawn (runs/twelfth_pass.rst). The port's ECO now has a third round, which repairs the second on its own extraction; it had not finished at this commit.
 - `make signoff` has not been run from a clean checkout. Serially it needs about 13 hours of routing and sign-off on this machine, longer than one session, so each level has been rebuilt and signed off in stages from committed files instead.
-- The switch's detailed router needs about 31 GB, the port's 22 GB and the top's 21 GB (on twelve threads), and the top's sign-off about 13 GB, so the switch must route alone on this machine. `ROUTE_LOCK=FILE` holds every level's detailed route behind a lock file, but not apart from sign-off runs: the switch's ECO route of the eleventh pass was killed for memory beside two of them, and a port sign-off beside the switch's route of the twelfth pass brought free memory under 3 GB and was stopped.
+- The switch's detailed router needs 31 to 34 GB, the port's 22 GB and the top's 21 GB (on twelve threads), and the top's sign-off about 13 GB, so the switch must route alone on this machine. `ROUTE_LOCK=FILE` holds every level's detailed route behind a lock file, but not apart from sign-off runs: the switch's ECO route of the eleventh pass was killed for memory beside two of them, and a port sign-off beside the switch's route of the twelfth pass brought free memory under 3 GB and was stopped.
 - The flow times `scan_en` at the shift period with multicycles; the integration notes state the scan protocol that this rests on, and no testbench asserts it.
 - A bench that holds `rst_n` low from time zero sees the clk domain enter reset one edge late from a random start, because the synchronizer clears on the falling edge; the testbench lets both resets fall just after time zero.
 - Some surviving mutants have no test because the specification leaves their behaviour open or the design cannot reach it:
