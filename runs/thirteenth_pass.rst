@@ -119,8 +119,8 @@ second session started without that pin's wire.
 
 The second round, now the variant ``eco_second``, also repeated the eleventh pass's second round
 (39 cells added and 22 resized, 0.10% of the instances; +0.37 ps of setup and +10.04 ps of hold in
-its own view). Its routing session was in its first iteration when this record was written, so the
-third round has not run and the port's ECO revision of record is still the eleventh pass's two-round
+its own view). It routed clean in its first session, and its final report was running when this record was
+written, so the third round has not run and the port's ECO revision of record is still the eleventh pass's two-round
 one.
 
 The top
@@ -135,9 +135,12 @@ Not run
 -------
 
 * The port's full base sign-off: its figures stand from the eleventh pass, on the same flow and RTL.
-* The port's third ECO round, its sign-off and views: the second round's routing session was
-  running when this record was written.
-* The switch's ECO revision: its first round's repair had started on the parasitics of this sign-off
-  when this record was written; its rounds route in full, alone on the machine.
+* The port's third ECO round, its sign-off and views. The second round routed clean in its first
+  session, and its final report was running when this record was written.
+* The switch's ECO revision beyond its first repair. That repair, on the parasitics of this
+  sign-off, changed 2.15% of the instances (86 outputs buffered halfway to their pins, 274 drivers
+  upsized, 1,293 cells added and 298 resized) and ended at +10.00 ps of hold but still -27.1 ps of
+  setup in its own view, on the output path to ``evt_lane_tlp[2]``, which its buffering did not
+  shorten. Its rounds route in full, alone on the machine, and had not started.
 * The top's detailed route, clock trim, final report, sign-off and project checks on the new switch,
   and the top's ECO revision.
