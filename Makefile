@@ -50,23 +50,26 @@ floorplan-cases: flow-ci
 	done
 
 # every level from a clean checkout to GDS, then sign-off, the ECO revisions and the project's own checks
-# It takes hours and runs outside CI. A level that fails sign-off does not stop the others. The ECO
-# revisions repair on the parasitics of the base's sign-off.
+# It takes hours and runs outside CI. Each level is signed off as soon as it is built, and a level that
+# fails to build or to sign off does not stop the others; the top needs both partitions' views, and
+# its ECO revision the partitions' ECO views. The ECO revisions repair on the parasitics of the base's
+# sign-off.
 ECO_LEVELS := psw_port psw_switch
 signoff:
-	$(FLOW) final views final_picture LEVEL=psw_port
-	$(FLOW) final views final_picture LEVEL=psw_switch
-	$(MAKE) -j1 --no-print-directory -f flow/hamden_psw/top.mk final final_picture BUILD=$(BUILD)
 	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
-	done; \
 	for level in $(ECO_LEVELS); do \
+	  $(FLOW) final views final_picture LEVEL=$$level || { status=1; continue; }; \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
 	  $(FLOW) eco eco_views LEVEL=$$level || { status=1; continue; }; \
 	  signoff run signoff/$${level}_eco.toml --out $(BUILD)/signoff/$${level}_eco || status=1; \
 	done; \
-	$(MAKE) -j1 --no-print-directory -f flow/hamden_psw/top.mk eco BUILD=$(BUILD) && \
-	  signoff run signoff/hamden_psw_eco.toml --out $(BUILD)/signoff/hamden_psw_eco || status=1; \
+	if $(MAKE) -j1 --no-print-directory -f flow/hamden_psw/top.mk final final_picture BUILD=$(BUILD); then \
+	  signoff run signoff/hamden_psw.toml --out $(BUILD)/signoff/hamden_psw || status=1; \
+	  $(MAKE) -j1 --no-print-directory -f flow/hamden_psw/top.mk eco BUILD=$(BUILD) && \
+	    signoff run signoff/hamden_psw_eco.toml --out $(BUILD)/signoff/hamden_psw_eco || status=1; \
+	else \
+	  status=1; \
+	fi; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

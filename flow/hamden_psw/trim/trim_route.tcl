@@ -56,6 +56,9 @@ write_spef $::env(RESULTS_DIR)/5_2_trim.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_trim.spef
 }
+# The arrivals that the report reads (clock_arrival_at) come from the search that a slack query
+# brings up to date, as in clock_trim.tcl.
+sta::worst_slack_cmd max
 set report [open $::env(REPORTS_DIR)/5_2_clock_trim.rpt a]
 puts $report "\nafter the trim, on the extraction of the routed database"
 clock_tap_report $report [clock_taps]
