@@ -8,7 +8,18 @@ The specification is in doc/: the design plan (floorplan, clocking, pipeline, bu
 
 ## Status
 
-The design is not signed off. The interface repairs of the eleventh pass (runs/eleventh_pass.rst) changed the RTL of every level: the AXI slave's entry into `axi_rst_n`, the discard of TLPs at a fall of a partner's `ready`, zero words after a late framing fault and `ep` on a lane's header faults, the header rate after a stall and the tracker's allocation wait. The RTL is frozen again at commit 29f3fa4 (doc/plan.rst, RTL freeze). Every level was laid out again on it and signed off in the eleventh pass, all routed clean and passing LVS, equivalence, gate-level simulation and every functional check: the port is open on slack (output setup -10.6 ps, setup -4.8 ps) and slew (67 pins); that top on slack (setup -68.3 ps on the fabric lane inputs, hold -12.8 ps at FF on the link inputs), slew (69 pins), port-register skew (59.0 ps against 50 ps) and the sign-off's IR model. Its taps had come out up to 95 ps early against a balance struck on placement estimates, so the route stage now trims the top's tree on the extraction of the routed top (runs/twelfth_pass.rst, Clock trim at the top), and the top has been laid out again with it: its trim moved 18 of 35 taps and its routing session of the changed nets had not finished at this commit, so the new top is neither final nor signed off. In the thirteenth pass (runs/thirteenth_pass.rst) the build was started again on a new machine: the port repeated its eleventh-pass layout exactly, and the switch was laid out again with its repair after global routing aimed 50 ps over setup. Its sign-off now meets setup inside the switch and is open on output setup (-27.6 ps), hold (-2.6 ps at FF, one SRAM address path) and slew (27 pins). The top was rebuilt through its clock tree on the new switch and stopped there. The ECO runs in two rounds, the port's in three, each repairing the routed round before it on that round's own extraction (doc/plan.rst, ECO revision). The port's two-round ECO revision of the eleventh pass was open only on 0.2 ps of output setup and five pins over 120 ps; its three-round revision was in its second round at this commit. The switch's ECO revision, the top's on the partitions' ECO views and the project's checks of every ECO revision have not run on the current layouts, and the figures of the top's ECO revision below are of the tenth pass. signoff/pending lists every open item.
+The design is not signed off, and `make signoff` has not yet run to its end from a clean checkout. The RTL is frozen at commit 29f3fa4 (doc/plan.rst, RTL freeze). Each level's state on the current flow is below; signoff/pending lists every open item with its figure.
+
+| level | layout on the current flow | last sign-off | runs/signoff.csv |
+|---|---|---|---|
+| psw_port | routed clean; the same layout (byte for byte the same picture) on every rebuild since the eleventh pass | OPEN on slack (output setup -10.6 ps, setup -4.8 ps) and slew (67 pins), every other check passes (eleventh pass, runs/eleventh_pass.rst) | that sign-off |
+| psw_port ECO revision | three rounds of repair and routing; the third round has not been run | the two-round revision of the eleventh pass, OPEN on 0.2 ps of output setup and five pins over 120 ps | the two-round revision, which the current flow no longer makes |
+| psw_switch | routed clean | OPEN on output setup (-27.6 ps), hold (-2.6 ps at FF, one SRAM address path) and slew (27 pins), every other check passes (thirteenth pass, runs/thirteenth_pass.rst) | that sign-off |
+| psw_switch ECO revision | not made on this layout | none | none |
+| hamden_psw | the route stage's clock trim (runs/twelfth_pass.rst, Clock trim at the top) has not yet completed, so the current flow has made no final top | the eleventh pass's top, built before the trim: OPEN on slack (setup -68.3 ps, hold -12.8 ps at FF), slew (69 pins), port-register skew (59.0 ps) and the sign-off's IR model | the tenth pass's top, on RTL from before the freeze |
+| hamden_psw ECO revision | not made on the current partitions | partial sign-off of the tenth pass's revision only | none |
+
+The ECO revision of a level is made in rounds, each repairing the routed round before it on that round's own extraction (doc/plan.rst, ECO revision). The top's ECO revision is built on the partitions' ECO views.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,11 +51,11 @@ The header queue depth `HDR_QUEUE_DEPTH` is 6, the lowest of the accepted range,
 
 CI runs it through `.ci/run`. It validates the locked limits, runs the unit testbenches in tests/unit, runs `signoff run --only lock,design,bench,mutants,coverage` on every level (the top-level testbench tb/hamden_psw_tb.sv with its twelve runs, the partitions tested where they stand), takes `psw_port` through global placement with scan chains and `psw_switch` through synthesis, runs `signoff run --early` on all three levels (the top on a synthesis with the partitions as black boxes), runs the floorplan check (scripts/check_floorplan.tcl) and the four-state and target checks on what CI builds, each with its failing cases in tests/cases. A clean clone of commit 9e8e99e passed it in about 31 minutes beside the top's sign-off and the port's ECO sign-off.
 
-Other targets: `make signoff` rebuilds every level to GDS and runs `signoff run` on each level and the project's own checks (`make checks`, doc/checks.rst); it has not completed yet. `make -f flow/flow.mk eco LEVEL=LEVEL` makes a partition's ECO revision from its routed database, in rounds of repair and routing (three for the port, two for the switch), and `make -f flow/hamden_psw/top.mk eco` the top's (doc/plan.rst, ECO revision). `make model` runs the Murphi models (rumur). `make -f flow/hamden_psw/top.mk grt_probe` routes a copy of the top's placed database globally and counts the outbound lanes that leave the straight way (runs/sixth_pass.rst). `make top-ir` measures the top's static IR drop with each partition's power drawn at its pins (doc/checks.rst, Top IR drop). `make power-sources` writes the top's feed points (signoff/hamden_psw.sources.toml) from its floorplan. `make -f flow/flow.mk STAGE LEVEL=LEVEL` runs one stage of a level (`synth`, `floorplan`, `place`, `detail_place`, `cts`, `route`, `final`, `views`).
+Other targets: `make signoff` builds each partition to GDS and signs it off, makes and signs off its ECO revision, then does the same for the top on the partitions' views, and last runs the project's own checks (`make checks`, doc/checks.rst). A level that fails to build or to sign off does not stop the others, but the top needs both partitions' views and its ECO revision their ECO views. `make -f flow/flow.mk eco LEVEL=LEVEL` makes a partition's ECO revision from its routed database, in rounds of repair and routing (three for the port, two for the switch), and `make -f flow/hamden_psw/top.mk eco` the top's (doc/plan.rst, ECO revision). `make model` runs the Murphi models (rumur). `make -f flow/hamden_psw/top.mk grt_probe` routes a copy of the top's placed database globally and counts the outbound lanes that leave the straight way (runs/sixth_pass.rst). `make top-ir` measures the top's static IR drop with each partition's power drawn at its pins (doc/checks.rst, Top IR drop). `make power-sources` writes the top's feed points (signoff/hamden_psw.sources.toml) from its floorplan. `make -f flow/flow.mk STAGE LEVEL=LEVEL` runs one stage of a level (`synth`, `floorplan`, `place`, `detail_place`, `cts`, `route`, `final`, `views`).
 
 ## Not checked yet
 
-- The ECO revisions on the repaired RTL are not finished. The port's two-round revision of the eleventh pass is signed off and open on 0.2 ps of output setup and five slew pins, and its three-round revision was in its second round at this commit. The switch's ECO revision has not been made on the thirteenth pass's switch, so the top's ECO revision on the partitions' ECO views and the project's checks of every ECO revision (`VARIANT=eco`) have not run.
+- The ECO revisions on the frozen RTL are not finished. The port's three-round revision has not been run through its third round or signed off, the switch's has not been made on its current layout, and so the top's cannot be made on the partitions' ECO views. The project's checks of the ECO revisions (`VARIANT=eco`) have not run on any of them.
 - The header rate after a stall rests on the payload buffers holding freed credits back and on a backlog drain that starts at 16 unread words, in a lane also at its skip warning, and ends below 8, levels set by measurement on the workload run. At seed 1, which the sign-off runs, every stall phase keeps a header every two cycles. Copies of the workload run at seeds 1 to 8 read 0.491 to 0.500 for mixed two-word traffic from every link and 0.496 to 0.500 for mixed two-word traffic from every inbound lane after a stall (0.500 without one), so the lane case stays out of the testbench as tests/cases/lane_header_rate.patch, which reads 0.499 at seed 1. The losses left are slow releases after single warnings, from the NP rings in the lanes and from the ports' own buffers on the links (runs/lane_header_rate.rst). Three attempts have now missed this part of the requirement (the held credits of a crowded class, the ports' backlog drain, and the lanes' request timing and backlog drain), and 0.496 is its best figure. Because the sign-off's bench at seed 1 meets 0.5, the sign-off has no item for it, so it is listed here and not in signoff/pending.
 - A second crossing request into a tracker bank that never idles (completions every two cycles, the other bank full) waits for the first one's completion, with every TLP behind it in the egress FIFO (`+test=tracker` holds it for 384 cycles).
 - `TRACKER_EPOCH` accepts the values 0 to 3, which the specification does not cover.
@@ -53,13 +64,12 @@ Other targets: `make signoff` rebuilds every level to GDS and runs `signoff run`
 - The top's repair after global routing is skipped because CUGR leaves some routes incomplete, so the configuration stages' read data and the lane controls keep the wires of their placement. The channel above the ports is the top's most crowded routing; nets that CUGR sends round the die get straight guides (flow/hamden_psw/grt_post.tcl), clock hops as soon as they run 20 um long, and since commit 11e901c also nets to partition pins on M5 or below, after a scan net of the tenth pass's top took 620 um for 65 um (1.31 ns of slew). The eleventh pass's top straightened five nets and has no such detour.
 - The sign-off's IR check models each partition as one node tied to the middle of each of its pin shapes, which puts the switch's whole current on one line at its centre (4.65% on VDD on the eleventh pass's top, tried again there). That item stays open as a fault of the check, and the project's own check, `make top-ir`, stands in with each partition's power spread over its area. On the eleventh pass's top it reads VDD 0.91% and VSS 1.05%, at the end of the north trunk's spine of delay buffers in the north band, whose first VSS feed row of the assumed M8 grid lies 34 um below the edge and whose M7 carries the outbound lanes of ports 1 and 2.
 - The top's detailed route ends clean since M7 is kept off the switch's side pins (commit d2ff4da); the eleventh pass's top routed clean in 1 h 12 min and passes the sign-off's routing and LVS checks.
-- The top's tree is balanced on placement estimates, averaged over both corners, against about 930 ps of extracted latency at the slow corner. On the eleventh pass's top the fabric pipeline's registers behind the north trunk's spine arrived early enough to break the port-register skew limit (59.0 ps), and axi_clk landed 64.7 ps after clk at the top's registers against 30 ps. The route stage now trims the tree on the extraction of the routed top (runs/twelfth_pass.rst). On the twelfth pass's top, before the trim, the taps of the top's registers spread from 823.8 to 913.8 ps at the slow corner and axi_clk stood 48.3 ps after clk; the trim predicts them at 890.4 to 917.3 ps, clk's registers at a mean of 906.8 ps and axi_clk at 904.4 ps. Its routing session had finished three iterations with 38 violations left and was still running at this commit, so these figures are the trim's predictions, not yet measured on a routed top. The link and fabric inputs are timed from the registers' mean arrival with no reconvergence credit, so the 5% derate on that latency narrows their window from both sides: setup misses on the fabric inputs (-68.3 ps on the eleventh pass) and hold on the link inputs (-12.8 ps at FF).
+- The top's tree is balanced on placement estimates, averaged over both corners, against about 930 ps of extracted latency at the slow corner. On the eleventh pass's top the fabric pipeline's registers behind the north trunk's spine arrived early enough to break the port-register skew limit (59.0 ps), and axi_clk landed 64.7 ps after clk at the top's registers against 30 ps. The route stage trims the tree on the extraction of the routed top (runs/twelfth_pass.rst). On the twelfth pass's top, before the trim, the taps of the top's registers spread from 823.8 to 913.8 ps at the slow corner and axi_clk stood 48.3 ps after clk; the trim predicts them at 890.4 to 917.3 ps, clk's registers at a mean of 906.8 ps and axi_clk at 904.4 ps. No trimmed top has been routed to its end, so these figures are the trim's predictions. The link and fabric inputs are timed from the registers' mean arrival with no reconvergence credit, so the 5% derate on that latency narrows their window from both sides: setup misses on the fabric inputs (-68.3 ps on the eleventh pass) and hold on the link inputs (-12.8 ps at FF).
 - The top's ECO revision of the tenth pass has had a partial sign-off only (frozen items, parasitics, slack, electrical, routing), since the full run takes about two hours. It changed 2.11% of the instances with its hold repair aimed 5 ps over the 10 ps uncertainty (at the flow's 10 ps margin the repair of the ninth pass's top changed 3.54%), and it leaves hold 9.7 ps short at SS and 1,008 pins over 120 ps. The outbound lanes, about 200 um of M7 from each port's output buffer to the fabric pipeline, are held from repair so that no buffer lands over the switch, and the ports size those drivers for the 10 fF load of their own constraints, so the lanes exceed 120 ps at both ends. It has no shift-mode pass, because the top's scan ports take their delays from a reference pin that OpenSTA cannot set a second time in a session; the sign-off of the ECO revision judges shift mode. The repair session's own setup report reads +5.2 ps after setup repair and -28.0 ps once the sign-off's parasitics are read again, since repair estimates every net at a resized cell.
 - The top's hold repair uses the platform's HB delay cells, which it otherwise bars. Its hold buffers take 8.91% of the top's cell area on the eleventh pass (10.23% on the tenth). An HB4xp67 gives about 34 ps at the fast corner and 108 ps at the slow one, so where the tree stage's repair put three of them on a fabric input, that path misses setup at the slow corner.
-- The partition clock-tree change cost the port 25 ps of setup at sign-off. The tree is frozen in the ECO, whose repair won back 3.2 ps (setup -36.6 ps against -39.8 ps).
-- The switch's ECO revision does not exist. On the eleventh pass's switch its first round changed 2.45% of the instances and could not route: it was killed for memory once and then stopped on DRT-1231 in three incremental sessions in a row, each at a new pin of a net that the repair had left alone (runs/twelfth_pass.rst). An ECO round's routing now falls back to a full reroute on the kept guides from its third session. The switch has since been laid out again (runs/thirteenth_pass.rst), and its ECO has not been run on the new layout. The eleventh pass's arbiter miss (-47.8 ps), whose data path extracted 52.8 ps slower than global routing's estimate, meets on the new layout, whose repair after global routing aims 50 ps over setup.
-- The port's ECO revision leaves 0.2 ps of output setup at `cfg_rdata[28]` and five pins over the 120 ps slew limit (worst 123.9 ps) after its second round; its first round had left a scan hold path at -16.1 ps and 54 slew pins. The second round's reroute moves nets beside the ones it repairs, so its result misses by a few ps where its view met. A second round aimed 5% under the slew limit and 10 ps over setup changed 0.39% of the instances instead of 0.10% and left more (7 pins up to 132.2 ps, output setup -2.0 ps, hold -0.6 ps at FF), so it was withdrawn (runs/twelfth_pass.rst). The port's ECO now has a third round, which repairs the second on its own extraction; it had not finished at this commit.
-- `make signoff` has not been run from a clean checkout. Serially it needs about 13 hours of routing and sign-off on this machine, longer than one session, so each level has been rebuilt and signed off in stages from committed files instead.
+- The switch's first ECO round on its current layout has been repaired but not routed. The repair changed 2.15% of the instances, and in its own view the output path to `evt_lane_tlp[2]` stayed at -27.1 ps, because buffering halfway to the pin does not shorten it (runs/thirteenth_pass.rst). An ECO round's routing falls back to a full reroute on the kept guides from its third session, since the first round on an earlier layout of the switch stopped on DRT-1231 in three sessions in a row, each at a pin of a net that the repair had not touched (runs/twelfth_pass.rst).
+- Each ECO round's reroute moves nets beside the ones that it repairs, so its extracted result misses by a few ps where its own view met. The port's two-round revision left 0.2 ps of output setup at `cfg_rdata[28]` and five pins over 120 ps (worst 123.9 ps), so the port has a third round, which has not been run to its end. Margins on the second round (5% under the slew limit and 10 ps over setup) made it larger (0.39% of the instances against 0.10%) and left more misses, so the rounds take none (runs/twelfth_pass.rst).
+- `make signoff` has not run to its end from a clean checkout. Serially it needs about 13 hours of routing and sign-off on this machine, longer than one session, so the levels are built and signed off in stages from committed files. Its top has not yet passed the route stage's clock trim.
 - The switch's detailed router needs 31 to 34 GB, the port's 22 GB and the top's 21 GB (on twelve threads), and the top's sign-off about 13 GB, so the switch must route alone on this machine. `ROUTE_LOCK=FILE` holds every level's detailed route behind a lock file, but not apart from sign-off runs: the switch's ECO route of the eleventh pass was killed for memory beside two of them, and a port sign-off beside the switch's route of the twelfth pass brought free memory under 3 GB and was stopped.
 - The flow times `scan_en` at the shift period with multicycles; the integration notes state the scan protocol that this rests on, and no testbench asserts it.
 - A bench that holds `rst_n` low from time zero sees the clk domain enter reset one edge late from a random start, because the synchronizer clears on the falling edge; the testbench lets both resets fall just after time zero.
