@@ -54,3 +54,45 @@ took 44 minutes and gives the eleventh pass's figures again, within 2% of runs/s
     fail slew/func/SS: 67 pins over; worst cfg_rdata[3] 0.3725 ns (at most 0.16), scan_out[3] 0.2862 ns (at most 0.16)
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF OPEN psw_port (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The switch's step, ``signoff run signoff/psw_switch.toml -j 4`` on commit ca35197, took 1 h 11 min
+beside the top's detailed route and also repeats its record::
+
+    fail output_setup/func/SS: -0.027583 ns (at least 0), lane[2].receiver.tlp_received$_SDFF_PN0_/QN to evt_lane_tlp[2]; 16 of 1117 endpoints miss, by 0.104 ns in all
+    fail hold/func/FF: -0.002645 ns (at least 0), lane[1].receiver.buffer.posted_ring.ring[1].read_before[3]$_SDFF_PN0_/QN to lane[1].receiver.buffer.bank1.memory/addr_in[3]; 1 of 20180 endpoints miss, by 0.002645 ns in all
+    fail slew/func/SS: 27 pins over; worst input1442/A 0.1862 ns (at most 0.16), p2_data[213] 0.1806 ns (at most 0.16)
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN psw_switch (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The test command passed on a clean clone of commit ca35197 in 31 minutes.
+
+The top
+-------
+
+The top was built from synthesis on the rebuilt partitions' views
+(``make -f flow/hamden_psw/top.mk final final_picture``). Global routing left 3,991 units of wire
+overflow to the detailed router, whose run took 1 h 12 min at a peak of 20.0 GB and ended clean. On
+the extraction of the routed top the trim read clk at a mean of 894.7 ps at the top's registers and
+axi_clk at 928.6 ps (slow corner), against a target of 906.1 ps, the partitions' mean::
+
+    clk registers' predicted mean: slow 909.4 fast 549.5 ps
+    axi_clk: 38 to 37 pads, predicted slow 904.7 fast 546.4 ps
+    19 taps moved, wires of 53 nets destroyed
+
+The trim's routing session of the changed nets ended its first iteration after 21 minutes with
+1,800 violations (849 on the twelfth pass's top, whose trim moved 18 taps and destroyed the wires of
+49 nets) and was in its second iteration when this record was written. The session's end stops it,
+so the corrected report has not yet run on the top, and the trimmed top has no fill, final report,
+picture or sign-off.
+
+Not run
+-------
+
+* The top's route stage past the trim's routing session, its final report, sign-off and checks.
+  Until the top is signed off on the current flow, runs/signoff.csv keeps the tenth pass's top,
+  and the top's record check is listed in signoff/pending.
+* The partitions' ECO revisions. The first rounds' repairs of both partitions were started on
+  this pass's sign-off parasitics and were stopped with the session; the port's third round and the
+  switch's second round, their sign-offs, and the top's ECO revision on their views have not run.
+* ``make signoff`` as one command from a clean checkout. Its steps for the two partitions' bases
+  were run one by one, as above.

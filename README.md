@@ -12,11 +12,11 @@ The design is not signed off, and `make signoff` has not yet run to its end from
 
 | level | layout on the current flow | last sign-off | runs/signoff.csv |
 |---|---|---|---|
-| psw_port | routed clean; the same layout (byte for byte the same picture) on every rebuild since the eleventh pass | OPEN on slack (output setup -10.6 ps, setup -4.8 ps) and slew (67 pins), every other check passes (eleventh pass, runs/eleventh_pass.rst) | that sign-off |
+| psw_port | routed clean; the same layout (byte for byte the same picture) on every rebuild since the eleventh pass | OPEN on slack (output setup -10.6 ps, setup -4.8 ps) and slew (67 pins), every other check passes (eleventh pass, runs/eleventh_pass.rst; repeated with the same figures on commit 5bf2ba6, runs/fourteenth_pass.rst) | that sign-off |
 | psw_port ECO revision | three rounds of repair and routing; the third round has not been run | the two-round revision of the eleventh pass, OPEN on 0.2 ps of output setup and five pins over 120 ps | the two-round revision, which the current flow no longer makes |
-| psw_switch | routed clean | OPEN on output setup (-27.6 ps), hold (-2.6 ps at FF, one SRAM address path) and slew (27 pins), every other check passes (thirteenth pass, runs/thirteenth_pass.rst) | that sign-off |
+| psw_switch | routed clean | OPEN on output setup (-27.6 ps), hold (-2.6 ps at FF, one SRAM address path) and slew (27 pins), every other check passes (thirteenth pass, runs/thirteenth_pass.rst; repeated with the same figures on commit ca35197, runs/fourteenth_pass.rst) | that sign-off |
 | psw_switch ECO revision | not made on this layout | none | none |
-| hamden_psw | the route stage's clock trim (runs/twelfth_pass.rst, Clock trim at the top) has not yet completed, so the current flow has made no final top | the eleventh pass's top, built before the trim: OPEN on slack (setup -68.3 ps, hold -12.8 ps at FF), slew (69 pins), port-register skew (59.0 ps) and the sign-off's IR model | the tenth pass's top, on RTL from before the freeze |
+| hamden_psw | routed clean up to the route stage's clock trim (runs/twelfth_pass.rst, Clock trim at the top), whose routing session of the changed nets has not yet run to its end (runs/fourteenth_pass.rst), so the current flow has made no final top | the eleventh pass's top, built before the trim: OPEN on slack (setup -68.3 ps, hold -12.8 ps at FF), slew (69 pins), port-register skew (59.0 ps) and the sign-off's IR model | the tenth pass's top, on RTL from before the freeze |
 | hamden_psw ECO revision | not made on the current partitions | partial sign-off of the tenth pass's revision only | none |
 
 The ECO revision of a level is made in rounds, each repairing the routed round before it on that round's own extraction (doc/plan.rst, ECO revision). The top's ECO revision is built on the partitions' ECO views.
@@ -49,7 +49,7 @@ The header queue depth `HDR_QUEUE_DEPTH` is 6, the lowest of the accepted range,
 
     make test
 
-CI runs it through `.ci/run`. It validates the locked limits, runs the unit testbenches in tests/unit, runs `signoff run --only lock,design,bench,mutants,coverage` on every level (the top-level testbench tb/hamden_psw_tb.sv with its twelve runs, the partitions tested where they stand), takes `psw_port` through global placement with scan chains and `psw_switch` through synthesis, runs `signoff run --early` on all three levels (the top on a synthesis with the partitions as black boxes), runs the floorplan check (scripts/check_floorplan.tcl) and the four-state and target checks on what CI builds, each with its failing cases in tests/cases. A clean clone of commit 9e8e99e passed it in about 31 minutes beside the top's sign-off and the port's ECO sign-off.
+CI runs it through `.ci/run`. It validates the locked limits, runs the unit testbenches in tests/unit, runs `signoff run --only lock,design,bench,mutants,coverage` on every level (the top-level testbench tb/hamden_psw_tb.sv with its twelve runs, the partitions tested where they stand), takes `psw_port` through global placement with scan chains and `psw_switch` through synthesis, runs `signoff run --early` on all three levels (the top on a synthesis with the partitions as black boxes), runs the floorplan check (scripts/check_floorplan.tcl) and the four-state and target checks on what CI builds, each with its failing cases in tests/cases. A clean clone of commit ca35197 passed it in 31 minutes beside the top's detailed route and the switch's sign-off.
 
 Other targets: `make signoff` builds each partition to GDS and signs it off, makes and signs off its ECO revision, then does the same for the top on the partitions' views, and last runs the project's own checks (`make checks`, doc/checks.rst). A level that fails to build or to sign off does not stop the others, but the top needs both partitions' views and its ECO revision their ECO views. `make -f flow/flow.mk eco LEVEL=LEVEL` makes a partition's ECO revision from its routed database, in rounds of repair and routing (three for the port, two for the switch), and `make -f flow/hamden_psw/top.mk eco` the top's (doc/plan.rst, ECO revision). `make model` runs the Murphi models (rumur). `make -f flow/hamden_psw/top.mk grt_probe` routes a copy of the top's placed database globally and counts the outbound lanes that leave the straight way (runs/sixth_pass.rst). `make top-ir` measures the top's static IR drop with each partition's power drawn at its pins (doc/checks.rst, Top IR drop). `make power-sources` writes the top's feed points (signoff/hamden_psw.sources.toml) from its floorplan. `make -f flow/flow.mk STAGE LEVEL=LEVEL` runs one stage of a level (`synth`, `floorplan`, `place`, `detail_place`, `cts`, `route`, `final`, `views`).
 
