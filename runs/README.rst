@@ -616,7 +616,7 @@ buffers). Routed runs give their DRC count, utilization and SLVT share in their 
      - 52,356 (synthesis)
    * - ``hamden_psw`` on the RTL of commit 29f3fa4 with the clock trim and its corrected report (flow 5bf2ba6)
      - Fourteenth pass
-     - detailed route clean; the trim's routing session was stopped in its second iteration (1,800 violations after the first)
+     - detailed route clean; the trim's routing session was stopped after its third iteration (1,800, 594 and 58 violations)
      - not timed
      - not timed
      - not timed

@@ -79,9 +79,9 @@ axi_clk at 928.6 ps (slow corner), against a target of 906.1 ps, the partitions'
     axi_clk: 38 to 37 pads, predicted slow 904.7 fast 546.4 ps
     19 taps moved, wires of 53 nets destroyed
 
-The trim's routing session of the changed nets ended its first iteration after 21 minutes with
-1,800 violations (849 on the twelfth pass's top, whose trim moved 18 taps and destroyed the wires of
-49 nets) and was in its second iteration when this record was written. The session's end stops it,
+The trim's routing session of the changed nets ended its first three iterations with 1,800, 594
+and 58 violations (849, 533 and 38 on the twelfth pass's top, whose trim moved 18 taps and destroyed
+the wires of 49 nets) and was still running when this record was written. The session's end stops it,
 so the corrected report has not yet run on the top, and the trimmed top has no fill, final report,
 picture or sign-off.
 
