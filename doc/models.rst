@@ -152,7 +152,7 @@ These rules were fixed while writing the models and are needed for the results t
 * The hold count is taken when the entry is pushed and counts every queued posted request to the destination, younger ones included, because the switch does not see the stamps. A younger write can therefore delay a completion, which is allowed. The count is lowered only by pops to the same destination.
 * Only a completion carries ``ro`` in the model. A non-posted request with ``ro`` that is presented at once is granted before an older write (counterexample below), which the PCI Express ordering rules forbid.
 * When the destination's ``ready`` falls, the egress discards every word already in it and every word that reaches it while ``ready`` is low, and returns their FIFO credits and, for an NP, its entry credit.
-* The link partner must keep ``ready`` low until every word granted before the fall has reached the egress and been discarded, and until the switch has seen ``link_active`` low. From the handshake in Partition contracts, the last word of a 33-word TLP granted at edge ``t+1`` reaches the egress input register at about edge ``t+38``, so the specification should give a minimum low time of ``ready`` of at least 40 cycles, or have the egress discard until the switch reports that no grant to that port is in progress. The model assumes the first.
+* The switch withholds the words of every TLP that it granted before it saw the fall of ``ready``, and the egress drops what it had already selected, so the station needs no minimum low time of ``ready``. The model's partner still stays in reset until the egress holds no word granted before the fall and the switch has seen the link inactive, and the model assumes this.
 
 Counterexamples
 ---------------
@@ -167,7 +167,7 @@ Each trace below is a counterexample found while writing the models or from a co
      - testbench case
    * - messages, partner may leave reset as soon as the switch has seen the link inactive (first version of the model)
      - an NP is granted and reaches the egress, the partner resets, the switch registers the link down, the partner leaves reset and the egress sends the old word at once: "word sent without a link credit"
-     - short partner reset: hold ``link{p}_tx_ready`` low for the minimum time while a TLP granted to port ``p`` is between the switch and the egress, then raise it; no word of that TLP may leave ``link{p}_tx``, and the first words after the reset must stay within the credits returned after it
+     - short partner reset: hold ``link{p}_tx_ready`` low for 1 to 44 cycles (the case uses 1 to 4, 5, 8, 14, 20, 30 and 44) while a TLP granted to port ``p`` is between the switch and the egress, then raise it; no word of that TLP may leave ``link{p}_tx``, and the first words after the reset must stay within the credits returned after it
    * - messages, grant without the ordering stamp
      - source 0 sends a posted write and then a completion without ``ro`` or ``ido``, the partner returns only a CPL credit, and the completion is granted first (4 steps)
      - write then completion with no posted credit: block P credits of the destination link, send a posted write and then a completion from one port to it, and check that the completion leaves only after the write; repeat with ``ro`` set, with ``ido`` and another requester (both may pass) and with ``ido`` and the same requester (may not)
@@ -237,6 +237,7 @@ Both models were cut down to run within five minutes. The message model with a s
 * Entries age only in the ``ageing`` start state, which has one port header. In the ``ordering`` start state an entry whose request was dropped by a partner reset stays valid, so later reads can find no entry credit.
 * Round robin, ``hold``, the request and grant timing in cycles, the fabric lanes and with them ``ido``, broadcast and a reset of the station are left out. The other destination of source 0 takes only posted requests and has no credits. Restored completions are checked at the tracker and are not carried back through the switch.
 * The egress holds one word and the partner two requests.
+* The partner leaves reset only once the egress holds no word granted before the fall, so resets of the partner shorter than the way from the switch to the egress are left out. The testbench's ``partner_reset`` run holds ``ready`` low for 1 to 44 cycles on ``link1_tx`` and 1 to 14 cycles on ``fab2_out``.
 * The pipeline model does not check the age limit itself, because an entry freed early only makes its late completion unexpected.
 * In the pipeline model the switch holds three entry credits for four entries, a completion carries at most one data word, one aged request can be answered late at a time, one scan pointer walks both banks, and the requester identity is not modelled (the message model checks it).
 * Generations and epochs are modulo 3 in both models, and the remaining count is 0 to 2 data units.
