@@ -27,6 +27,7 @@ module port_sched #(
     output wire [1:0]   rd_class,
     output wire         rd_discard,
     input  wire         rd_skipped,
+    input  wire         skip_risk,
     output wire [2:0]   rd_rewind,
     output wire [2:0]   rd_release,
     input  wire [255:0] rd_data,
@@ -112,8 +113,12 @@ wire [3*COUNT_WIDTH-1:0] stale_less;
 wire [2:0]               stale_head;
 wire                     fabric_fall;
 
-// hold towards the switch
+// hold towards the switch and transfers decided a cycle ahead
 reg  [1:0]  hold_count;
+reg         guarded;
+reg         follow;
+reg  [1:0]  follow_class;
+reg         local_before;
 
 // poisoned TLPs
 reg  [2:0]  poison_flag;
@@ -126,9 +131,18 @@ reg         read_eop;
 reg         read_fabric;
 reg  [1:0]  read_class;
 
-wire [2:0]  request;
 wire [2:0]  slot_open;
 wire [2:0]  local_ready;
+wire [2:0]  head_local;
+wire [2:0]  head_three_words;
+wire [2:0]  head_two_words;
+wire [2:0]  request_now;
+wire [2:0]  request_pending;
+wire [2:0]  request_at_word;
+wire [2:0]  follow_request;
+wire [2:0]  timed_local;
+wire [2:0]  timed_switch;
+wire        request_open;
 wire [17:0] head_words;
 wire [17:0] head_less;
 wire [2:0]  head_single;
@@ -162,35 +176,52 @@ generate
         wire [64:0]            after_next = third[65*c+64:65*c];
         wire [COUNT_WIDTH-1:0] entries = count[COUNT_WIDTH*c+COUNT_WIDTH-1:COUNT_WIDTH*c];
         wire [1:0]             slots = requested[2*c+1:2*c];
+        wire [COUNT_WIDTH-1:0] slots_wide = {{(COUNT_WIDTH-2){1'b0}}, slots};
         wire [64:0]            candidate = (slots == 2'd0) ? first : ((slots == 2'd1) ? next : after_next);
-        wire                   candidate_exists = (entries > {{(COUNT_WIDTH-2){1'b0}}, slots});
+        wire [64:0]            beyond = (slots == 2'd0) ? next : after_next;
+        wire                   candidate_exists = (entries > slots_wide);
+        wire                   beyond_exists = (slots != 2'd2) & (entries > slots_wide + 1'b1);
         wire [5:0]             candidate_distance = candidate[25:20] - posted_done;
+        wire [5:0]             beyond_distance = beyond[25:20] - posted_done;
         wire                   candidate_blocked = candidate[19] & (candidate_distance < posted_window) & (candidate_distance >= {4'd0, requested[1:0]});
+        wire                   beyond_blocked = beyond[19] & (beyond_distance < posted_window) & (beyond_distance >= {4'd0, requested[1:0]});
         wire                   head_blocked = first[19] & ((first[25:20] - posted_done) < posted_window);
         wire                   head_fabric = first[14] ? ((first[18:15] & ~copies_done) == 4'd0) & ~copy_requested & ~(active_copy & (active_remaining != 6'd0))
                                                        : (first[9] | first[8]);
         wire                   credits_ok = (fabric_hdr_credits[8*c+7:8*c] != 8'd0) & (fabric_data_credits[12*c+11:12*c] >= {6'd0, first[5:0]});
         wire [COUNT_WIDTH-1:0] stale = fabric_stale[COUNT_WIDTH*c +: COUNT_WIDTH];
         wire [COUNT_WIDTH-1:0] queued = entries + {{(COUNT_WIDTH-1){1'b0}}, push[c]};
-        wire                   queue_request = candidate_exists & ~candidate[9] & ~candidate[14] & ~candidate[8] & ~candidate_blocked;
-        wire                   bypass_request = entry_valid & (entry_class == c) & ~entry_drop & ~entry_broadcast & ~entry_dest[2]
-                                              & (entries == {{(COUNT_WIDTH-2){1'b0}}, slots})
-                                              & ((c == 0) | ((c == 2) & entry_ro) | ~posted_unpresented[entry_dest[1:0]]);
+        wire                   arriving = entry_valid & (entry_class == c) & ~entry_drop & ~entry_broadcast & ~entry_dest[2]
+                                        & ((c == 0) | ((c == 2) & entry_ro) | ~posted_unpresented[entry_dest[1:0]]);
+        wire                   candidate_ready = (candidate_exists & ~candidate[9] & ~candidate[14] & ~candidate[8] & ~candidate_blocked)
+                                               | (arriving & (entries == slots_wide));
+        wire                   beyond_ready = (beyond_exists & ~beyond[9] & ~beyond[14] & ~beyond[8] & ~beyond_blocked)
+                                            | (arriving & (slots != 2'd2) & (entries == slots_wide + 1'b1));
 
-        assign request[c] = queue_request | bypass_request;
+        // An entry behind a transfer of the port's own is presented only in the cycle before that transfer starts or in
+        // the cycle in which it starts, so that its grant cannot arrive before the transfer's last word.
+        assign head_local[c] = (entries != 0) & (first[9] | first[8] | first[14]);
+        assign request_now[c] = head_local[c] ? beyond_ready & (follow_request[c] | timed_local[c]) : candidate_ready & request_open;
+        assign request_at_word[c] = head_local[c] & beyond_ready & timed_switch[c];
+        assign request_pending[c] = ~head_local[c] & ((candidate_exists & ~candidate[9] & ~candidate[14] & ~candidate[8])
+                                                      | (entry_valid & (entry_class == c) & ~entry_drop & ~entry_broadcast & ~entry_dest[2]));
         assign slot_open[c] = (slots != 2'd2);
-        assign requested_kept[2*c+1:2*c] = slots + {1'b0, request[c] & slot_open[c]};
-        assign requested_popped[2*c+1:2*c] = slots + {1'b0, request[c]} - 2'd1;
-        assign local_ready[c] = (slots == 2'd0) & (entries != 0) & head_fabric & ~head_blocked
+        assign requested_kept[2*c+1:2*c] = slots + {1'b0, request_now[c] & slot_open[c]};
+        assign requested_popped[2*c+1:2*c] = slots + {1'b0, request_now[c]} - 2'd1;
+        assign local_ready[c] = (entries != 0) & head_fabric & ~head_blocked
                               & (first[9] | stale_head[c] | (fabric_ready & credits_ok));
-        assign stale_head[c] = (stale != 0);
+        assign stale_head[c] = (stale != 0) | fabric_fall;
         assign stale_kept[COUNT_WIDTH*c +: COUNT_WIDTH] = fabric_fall ? queued : stale;
         assign stale_less[COUNT_WIDTH*c +: COUNT_WIDTH] = fabric_fall ? queued - 1'b1 : stale - {{(COUNT_WIDTH-1){1'b0}}, stale_head[c]};
         assign head_words[6*c+5:6*c] = first[5:0];
         assign head_less[6*c+5:6*c] = first[5:0] - 6'd1;
         assign head_single[c] = (first[5:0] == 6'd1);
-        assign candidate_dest[2*c+1:2*c] = candidate_exists ? candidate[7:6] : entry_dest[1:0];
-        assign candidate_words[6*c+5:6*c] = candidate_exists ? candidate[5:0] : entry_words;
+        assign head_three_words[c] = (first[5:0] <= 6'd3);
+        assign head_two_words[c] = (first[5:0] <= 6'd2);
+        assign candidate_dest[2*c+1:2*c] = head_local[c] ? (beyond_exists ? beyond[7:6] : entry_dest[1:0])
+                                                        : (candidate_exists ? candidate[7:6] : entry_dest[1:0]);
+        assign candidate_words[6*c+5:6*c] = head_local[c] ? (beyond_exists ? beyond[5:0] : entry_words)
+                                                         : (candidate_exists ? candidate[5:0] : entry_words);
     end
 endgenerate
 
@@ -198,7 +229,8 @@ endgenerate
 wire [64:0] posted_head = head[64:0];
 wire [3:0]  copies_left = posted_head[18:15] & ~copies_done;
 wire        copy_request = (requested[1:0] == 2'd0) & (count[COUNT_WIDTH-1:0] != 0) & posted_head[14]
-                         & (copies_left != 4'd0) & ~copy_requested & ~(active_copy & (active_remaining != 6'd0));
+                         & (copies_left != 4'd0) & ~copy_requested & ~(active_copy & (active_remaining != 6'd0))
+                         & request_open;
 wire [1:0]  copy_dest = copies_left[0] ? 2'd0 : (copies_left[1] ? 2'd1 : (copies_left[2] ? 2'd2 : 2'd3));
 
 // header queue push
@@ -212,13 +244,43 @@ assign push = {entry_valid & (entry_class == 2'd2), entry_valid & (entry_class =
 assign push_entry = {entry_restore, blocker_sequence, blocker, entry_mask, entry_broadcast, entry_sequence, entry_drop, entry_dest, entry_words};
 
 // local transfers: fabric TLPs, broadcast fabric copies and drops
+// A transfer starts at once when no request of the port is queued in the switch, and after two cycles of hold
+// otherwise. A short one can also be decided in the cycle of the last word before it.
 wire       any_local = |local_ready;
 wire       active_busy = (active_remaining != 6'd0);
-wire       owner = sw_hold & (hold_count == 2'd2) & ~active_busy;
-wire       start = owner & any_local;
-wire [1:0] start_class = local_ready[0] ? 2'd0 : (local_ready[1] ? 2'd1 : 2'd2);
+wire       active_local = active_fabric | active_discard;
+wire       idle = (requested == 6'd0) & ~copy_requested;
+wire       owner = sw_hold & (hold_count == 2'd2);
+wire       start = ~active_busy & any_local & (idle | follow | owner);
+wire [1:0] ready_class = local_ready[0] ? 2'd0 : (local_ready[1] ? 2'd1 : 2'd2);
+wire [1:0] start_class = follow ? follow_class : ready_class;
 wire [64:0] start_entry = head[65*start_class +: 65];
 wire       start_discard = start_entry[9] | stale_head[start_class];
+
+// transfer decided for the next cycle
+// With no request queued and no skip possible for three cycles, a local head of at most three words follows the last
+// word of the current transfer directly. The entry behind a head of at most two words is presented in the same cycle.
+// At the end of a granted TLP this rests on the word enable, which only completes terms prepared from registers.
+wire [2:0] ready_select = {local_ready[2] & ~local_ready[1] & ~local_ready[0], local_ready[1] & ~local_ready[0], local_ready[0]};
+wire [2:0] follow_fits = ready_select & (head_two_words | (head_three_words & {3{local_before}}));
+wire       follow_base = idle & ~skip_risk & active_busy & (active_remaining == 6'd1);
+wire       follow_local = follow_base & active_local;
+wire       follow_switch = follow_base & ~active_local;
+wire       follow_next = |follow_fits & (follow_local | (follow_switch & xb_word_en));
+wire [2:0] follow_select = {follow_class == 2'd2, follow_class == 2'd1, follow_class == 2'd0};
+
+assign timed_local = {3{follow_local}} & ready_select & head_two_words;
+assign timed_switch = {3{follow_switch}} & ready_select & head_two_words;
+assign follow_request = {3{follow & ~skip_risk}} & follow_select;
+
+// Other requests wait in the cycle after a local head was ready and while a transfer of the port's own has more than
+// three words to go, so that no grant arrives before its last word. A head that is ready for the first time can start
+// beside such a request, and then holds the switch to its end unless it is short enough.
+wire       tail_short = (active_remaining <= 6'd3) & ~skip_risk;
+wire       start_short = (start_entry[5:0] <= 6'd3) & ~skip_risk;
+wire       request_other = request_open & (|request_pending | copy_request);
+
+assign request_open = ~local_before & ~(active_busy & active_local & ~tail_short);
 
 // grant from the switch
 // The grant and the word enable arrive late. Every value that they steer is prepared per class before them, so they
@@ -278,7 +340,7 @@ always @(posedge clk) begin
     if (!rst_n)
         sw_req_valid <= 3'd0;
     else
-        sw_req_valid <= (request & (slot_open | grant_pop)) | {2'b00, copy_request};
+        sw_req_valid <= (request_now & (slot_open | grant_pop)) | {2'b00, copy_request} | (request_at_word & {3{xb_word_en}});
 end
 
 always @(posedge clk) begin
@@ -331,8 +393,9 @@ always @(posedge clk) begin : request_slots
         copies_done <= 4'd0;
         copy_requested <= 1'b0;
     end else begin
+        // a request at the word enable comes only with no slot taken and no grant, so it is added last
         for (d = 0; d < 3; d = d + 1) begin
-            requested[2*d +: 2] <= grant_pop[d] ? requested_popped[2*d +: 2] : requested_kept[2*d +: 2];
+            requested[2*d +: 2] <= grant_pop[d] ? requested_popped[2*d +: 2] : requested_kept[2*d +: 2] | {1'b0, request_at_word[d] & xb_word_en};
         end
 
         if (start_pop[0])
@@ -395,17 +458,30 @@ always @(posedge clk) begin
 end
 
 // hold and ownership of the read port
-// Grants decided before the switch saw hold can still arrive for two cycles, so the port reads for itself only after two quiet cycles.
+// A local head that waits while requests are queued raises hold. Grants decided before the switch saw it can still
+// arrive for two cycles, so the port reads for itself only after two quiet cycles. Such a transfer, and a long one
+// that starts beside a new request, keeps hold to its last word. That test leaves the late grant out, because a local
+// read never meets one.
+wire guarded_now = start ? ~(idle | follow) | (request_other & ~start_short) : guarded;
+
 always @(posedge clk) begin
     if (!rst_n) begin
         sw_hold <= 1'b0;
         hold_count <= 2'd0;
+        guarded <= 1'b0;
+        follow <= 1'b0;
+        follow_class <= 2'd0;
+        local_before <= 1'b0;
     end else begin
-        sw_hold <= any_local | (local_read & (~current_single | rd_skipped));
+        sw_hold <= (any_local & ~idle & ~follow) | (local_read & guarded_now & (~local_single | rd_skipped));
         if (!sw_hold || grant)
             hold_count <= 2'd0;
         else if (hold_count != 2'd2)
             hold_count <= hold_count + 2'd1;
+        guarded <= guarded_now;
+        follow <= follow_next;
+        follow_class <= ready_class;
+        local_before <= any_local;
     end
 end
 

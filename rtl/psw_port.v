@@ -423,6 +423,7 @@ port_sched #(.HDR_QUEUE_DEPTH(HDR_QUEUE_DEPTH)) u_port_sched (
     .rd_class            (rd_class),
     .rd_discard          (rd_discard),
     .rd_skipped          (rd_skipped),
+    .skip_risk           (sw_skip_risk),
     .rd_rewind           (rd_rewind),
     .rd_release          (rd_release),
     .rd_data             (rd_data),

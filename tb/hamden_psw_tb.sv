@@ -499,6 +499,7 @@ module hamden_psw_tb;
   bit partner_hold [8][3];
   bit partner_withhold [8];
   int partner_delay [8];
+  int partner_every [8];
   list_c #(release_c) partner_releases [8];
   bit receive_busy [8];
   list_c #(logic [255:0]) receive_words [8];
@@ -1053,7 +1054,7 @@ module hamden_psw_tb;
 
     // return credits
     for (int c = 0; c < 3; c++)
-      if (ready && active && !partner_withhold[d]) begin
+      if (ready && active && !partner_withhold[d] && (partner_every[d] < 2 || cycle % partner_every[d] == 0)) begin
         if (partner_cap_hdr[d][c] - partner_occ_hdr[d][c] - partner_out_hdr[d][c] > 0) begin
           hdr_pulse[c] = 1;
           partner_out_hdr[d][c]++;
@@ -1535,6 +1536,7 @@ module hamden_psw_tb;
   task automatic partner_defaults();
     for (int k = 0; k < 8; k++) begin
       partner_delay[k] = 2;
+      partner_every[k] = 0;
       for (int c = 0; c < 3; c++) begin
         partner_cap_hdr[k][c] = 16;
         partner_cap_data[k][c] = 96;
@@ -1729,6 +1731,27 @@ module hamden_psw_tb;
     offer_class(s, d, random_range(0, 2));
   endfunction
 
+  // posted writes from link q in blocks of path_block, to port q + 1 and to the fabric in turn
+  int path_block = 1;
+  int path_length = 1;
+  int path_sent [4];
+
+  localparam int PATH_BLOCKS [4] = '{1, 2, 8, 32};
+
+  function automatic logic [7:0] path_segment(int n);
+    return n < 2 ? 8'h11 : 8'h22;
+  endfunction
+
+  function automatic tlp_c path_tlp(int q);
+    int d = (q + 1) % 4;
+    logic [63:0] offset = 64'(32 * random_range(0, 999));
+    bit fabric = (path_sent[q] / path_block) % 2 == 1;
+    path_sent[q]++;
+    if (fabric)
+      return memory_write(flat_device(q), path_segment(q), 8'h66, REMOTE_MEMORY + offset, path_length);
+    return memory_write(flat_device(q), path_segment(q), path_segment(d), flat_memory(d) + offset, path_length);
+  endfunction
+
   function automatic void offer(int phase, int s);
     tlp_c packet;
     case (phase)
@@ -1759,6 +1782,7 @@ module hamden_psw_tb;
         send(s, memory_write(flat_device(s), 1, 1, flat_memory(1) + 64'(1024 * random_range(0, 999)), 256));
       14: if (s == 2)
         send(2, memory_write(flat_device(2), 1, 1, REMOTE_MEMORY + 64'(1024 * random_range(0, 999)), 256));
+      15: if (s < 4) send(s, path_tlp(s));
       default: begin
         packet = mixed_tlp(s, 9);
         if (s < 4)
@@ -3451,6 +3475,79 @@ module hamden_psw_tb;
     check_registers();
   endtask
 
+  // Each link changes path between a local port and its own lane every n TLPs, with lane partners that return credits
+  // every cycle or only every third cycle. The rate on link_rx is taken over whole periods of the blocks, and must be a
+  // header every two cycles (a word every cycle) with the fast partner, or the third (two thirds) that the slow
+  // partner's credits pay for, less one header or word at the window's edges.
+  task automatic path_case(int length, int block, bit slow);
+    bit two_word = length <= 8;
+    int window = two_word ? (slow ? 192 : 256) : (slow ? 198 : 264);
+    int warm = two_word ? (slow ? 250 : 150) : 400;
+    int least_count = two_word ? (slow ? window / 3 : window / 2) : (slow ? 2 * window / 3 : window);
+    longint start [4];
+    int count;
+    real worst = 2.0;
+    string label = $sformatf("path changes every %0d TLPs of %0d words", block, two_word ? 2 : 33);
+    string unit = "words";
+    if (slow)
+      label = {label, " with a slow lane partner"};
+    if (two_word)
+      unit = "headers";
+    path_length = length;
+    path_block = block;
+    // a slow partner holds enough credits for the words that arrive during a local block, and no more
+    for (int q = 0; q < 4; q++) begin
+      path_sent[q] = 0;
+      partner_every[4 + q] = slow ? 3 : 0;
+      for (int c = 0; c < 3; c++)
+        partner_cap_data[4 + q][c] = slow ? (two_word ? 32 : 64) : 4095;
+    end
+    traffic_phase = 15;
+    repeat (warm)
+      @(posedge clk);
+    for (int q = 0; q < 4; q++)
+      start[q] = two_word ? headers_in[q] : words_in[q];
+    repeat (window)
+      @(posedge clk);
+    traffic_phase = 0;
+    for (int q = 0; q < 4; q++)
+      partner_every[4 + q] = 0;
+    for (int q = 0; q < 4; q++) begin
+      count = int'((two_word ? headers_in[q] : words_in[q]) - start[q]);
+      worst = real'(count) / real'(window) < worst ? real'(count) / real'(window) : worst;
+      if (count < least_count - 1)
+        fail($sformatf("%s: link%0d_rx %.3f %s per cycle, expected %.3f", label, q, real'(count) / real'(window),
+                       unit, real'(least_count) / real'(window)));
+    end
+    $display("%s: %.3f %s per cycle", label, worst, unit);
+    drain();
+  endtask
+
+  task automatic path_changes();
+    for (int n = 0; n < 4; n++) begin
+      config_write(16'h0100 + 16'(32 * n), {22'd0, 1'b1, n == 0 || n == 2, path_segment(n)});
+      set_window(n, flat_memory(n), flat_memory(n) + 64'hFFFF_FFFF);
+    end
+    set_table(8'h11, {bus_range(8'h40, 8'h4F), bus_range(8'h30, 8'h3F), bus_range(8'h20, 8'h2F), bus_range(8'h10, 8'h1F)});
+    set_table(8'h22, {bus_range(8'h40, 8'h4F), bus_range(8'h30, 8'h3F), bus_range(8'h20, 8'h2F), bus_range(8'h10, 8'h1F)});
+    axi_sync();
+    for (int k = 0; k < 8; k++) begin
+      partner_delay[k] = 0;
+      for (int c = 0; c < 3; c++) begin
+        partner_cap_hdr[k][c] = 64;
+        partner_cap_data[k][c] = 4095;
+      end
+    end
+    for (int slow = 1; slow >= 0; slow--) begin
+      foreach (PATH_BLOCKS[i])
+        path_case(1, PATH_BLOCKS[i], slow);
+      path_case(256, 1, slow);
+      path_case(256, 2, slow);
+    end
+    check_credits();
+    check_registers();
+  endtask
+
   task automatic test_remote();
     setup_segments();
     axi_sync();
@@ -3506,6 +3603,7 @@ module hamden_psw_tb;
     drain();
     check_credits();
     check_registers();
+    path_changes();
   endtask
 
   // the lane of upstream port 0 loses its partner twice: once with a write waiting for credits, which may be discarded
