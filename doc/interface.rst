@@ -295,7 +295,7 @@ Each port has 512 entries in two banks by tag bit 8. A bank is read by a complet
 Partition contracts
 -------------------
 
-The switch holds, for each local destination port, a count of the destination link's header and data credits by class (relayed by the port), a count of free words in the port's 12-word egress FIFO, and a count of tracker entry credits (512 after reset). Each source is a port or an inbound fabric lane. Each source presents at most two requests per class, and the switch queues them in a two-entry queue for each source and class. The ordering rule is split between a port and the switch. A port presents a non-posted request or completion once every older posted request from its link to the same destination has been presented, or a completion with ``ro`` set at once. A broadcast counts as presented when its fabric copy starts. A port presents its posted requests in arrival order. A posted TLP for the fabric, or one that the port drops, is never presented, and the posted requests behind it are presented only once it has left the header queue at the start of its transfer. The switch does not grant a non-posted request or completion of a port while a posted request of that port to the same destination that was queued before it is still queued. An inbound lane presents a non-posted request or completion only after the older posted requests that it may not pass have been granted, and the switch does not hold its requests.
+The switch holds, for each local destination port, a count of the destination link's header and data credits by class (relayed by the port), a count of free words in the port's 12-word egress FIFO, and a count of tracker entry credits (512 after reset). Each source is a port or an inbound fabric lane. Each source presents at most two requests per class, and the switch queues them in a two-entry queue for each source and class. The ordering rule is split between a port and the switch. A port presents a non-posted request or completion once every older posted request from its link to the same destination has been presented, or a completion with ``ro`` set at once. A broadcast counts as presented when its fabric copy starts. A port presents its posted requests in arrival order. A TLP that the port sends to the fabric itself, or one that it drops, is never presented, and the requests behind it in its header queue are presented no earlier than the cycle in which its transfer starts, or the cycle before that when it has at most two words and follows the last word of the port's transfer before it. While a transfer of the port's own has more than three words to go, the port presents no request. The switch does not grant a non-posted request or completion of a port while a posted request of that port to the same destination that was queued before it is still queued. An inbound lane presents a non-posted request or completion only after the older posted requests that it may not pass have been granted, and the switch does not hold its requests.
 
 .. list-table:: Port to switch (``sw_`` on ``psw_port``, ``p{n}_`` on ``psw_switch``)
    :header-rows: 1
@@ -309,7 +309,7 @@ The switch holds, for each local destination port, a count of the destination li
    * - ``req_words[17:0]``
      - words of the TLP of class c, 1 to 33, in bits 6c+5:6c
    * - ``hold``
-     - the port is sending to the fabric: the switch starts no grant to it while ``hold`` is high
+     - the port reads a TLP for itself while requests of it are queued: the switch starts no grant to it while ``hold`` is high
    * - ``word_valid``, ``word_sop``, ``word_eop``, ``word_data[255:0]``
      - a word of the granted TLP, three cycles after its word enable; ``word_valid`` is low in the slot of a skipped read
    * - ``word_skip``
@@ -347,7 +347,7 @@ Handshake, cycle by cycle (edge ``t`` is the rising edge that ends cycle ``t-1``
 6. The word passes the crossbar register and reaches the port's egress input register two edges later. The egress FIFO returns ``fifo_credit`` when the word leaves it.
 7. The switch registers ``link_active`` once more. When that copy is low in the cycle that follows the grant's edge or in any later cycle of the TLP, the switch withholds the rest of that TLP's words from the crossbar two cycles after their word enables and returns their FIFO word credits itself, as for a skipped read, and for a non-posted header it also returns the tracker entry credit. The egress drops every word that reaches it in the four cycles from a cycle with ``link_active`` low, and then every word still in its FIFO, one a cycle. Every word that the egress drops returns one ``fifo_credit`` pulse, in the cycle in which it is dropped.
 
-A destination may be granted again in the cycle of its last word enable when the source's ``skip_risk``, registered at the switch input, was low in the cycle before, so one source sends a header every two cycles with two-word TLPs, and a destination takes a word every cycle. Otherwise the destination and the source are held until the last word enable and the two cycles after it have passed without a skip report, and the next grant is registered three cycles later than in the fast case. Inside a TLP, the egress sees a cycle without a word for every skip. A source that streams to the fabric raises ``hold`` and starts on the fabric two cycles later, once no grant has arrived.
+A destination may be granted again in the cycle of its last word enable when the source's ``skip_risk``, registered at the switch input, was low in the cycle before, so one source sends a header every two cycles with two-word TLPs, and a destination takes a word every cycle. Otherwise the destination and the source are held until the last word enable and the two cycles after it have passed without a skip report, and the next grant is registered three cycles later than in the fast case. Inside a TLP, the egress sees a cycle without a word for every skip. A port reads its fabric TLPs, the fabric copies of its broadcasts and the TLPs that it drops itself, one at a time between its grants. With none of its requests queued in the switch, such a transfer starts in the cycle after the last word of the transfer before it, and no grant arrives before its own last word, so a port that changes between the switch and its lane keeps one word a cycle, and a header every two cycles with two-word TLPs. With requests of it queued, the port raises ``hold``, starts two cycles later once no grant has arrived, and keeps ``hold`` to the transfer's last word.
 
 Inbound fabric lanes are sources 4 to 7 of the switch with the same queues and grants inside the switch.
 

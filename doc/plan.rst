@@ -115,7 +115,7 @@ The header leaves eleven cycles after it was accepted, within the requirement of
 
 The route register costs the cycle between edges 2 and 3, and the request register the cycle between edges 3 and 4. The tracker and table read data arrive about 240 ps after edge 1 at the slow corner. The compare and the choice of destination fit in the rest of that cycle, but the fan-out of the destination into the header queue entries, the posted ordering state and the request slots does not once placement adds its wires, because the table stands in the west column and the queues in the north band. The drop and ordering checks and the choice among the queued requests then fill cycle 2 to 3 and do not leave time to reach the switch's queue at edge 3. With the request register, every ``sw_`` output of the port is driven by a flop. A grant in the cycle of a request decision frees its slot at once, so the request loop stays at three cycles (see Request and grant).
 
-The grant and the word enable reach the port 400 ps before the edge at which the buffer is read. In the port they only select among values prepared from registers: the bank enables and addresses of the payload buffer, and the skip of the read. Everything else that they change (ring and order FIFO pointers, header queue pointers, credit counts, the transfer state) is registered as it arrives and applied in the next cycle to the state of the cycle before. The rest of the port sees the same state in every cycle as without these registers.
+The grant and the word enable reach the port 400 ps before the edge at which the buffer is read. In the port they only select among values prepared from registers: the bank enables and addresses of the payload buffer, and the skip of the read. Everything else that they change (ring and order FIFO pointers, header queue pointers, credit counts, the transfer state, the request slots and the requests) is registered as it arrives and applied in the next cycle to the state of the cycle before. The rest of the port sees the same state in every cycle as without these registers.
 
 Payload buffers
 ~~~~~~~~~~~~~~~
@@ -187,6 +187,10 @@ All of the skip bookkeeping uses registered signals, so the grant path keeps its
 Grants of one source leave in grant order, so the ordering rule holds at the destination if no non-posted request or completion is granted before an older posted request of its source and destination. An inbound lane applies the rule where requests are pushed and pushes such a request only once those posted requests have been granted. It pushes it in the cycle in which its grant input shows the last of them, so after a two-word posted TLP the waiting request is queued by the last word enable and the destination has no idle cycle. A port cannot do so without idle cycles on ``link_tx``. It sees a posted grant registered at edge ``g`` in cycle ``g``, so the waiting request is decided in cycle ``g+1``, registered at edge ``g+2``, queued at edge ``g+3`` and granted at edge ``g+4`` at the earliest. A posted TLP of ``w`` words has its word enables in cycles ``g`` to ``g+w-1``, so one of fewer than four words leaves 4 - ``w`` cycles without a word enable. In the workload's ring phase this held ``link0_tx`` to 0.992 word per cycle.
 
 A port therefore presents a non-posted request or completion as soon as the older posted requests to its destination have been presented, and the switch holds it until they are granted. The presented posted requests are the first ``requested[1:0]`` entries of the port's P queue, except that a broadcast counts as presented only once its fabric copy starts, so the port compares the stamp of the blocking write with that count instead of waiting for its grant. In the switch, each NP and CPL queue entry of a port counts the P requests of the same source and destination that stay queued after the edge that pushes it (at most two) and loses one each time such a P request is popped. The entry is offered to the arbiters only at zero, from a registered flag, so the request path keeps its depth. A P request granted at edge ``g`` is popped at edge ``g+1``, and the waiting request can be granted at edge ``g+2``, right after the last word enable of a two-word posted TLP. The counts and flags take 40 flops in the switch. Lane queues are not held, because a lane may pass with ``ido``, which the switch cannot see. For the same reason a port completion with ``ro`` set passes only posted requests that are still in the port, and waits for the two at most that the switch holds.
+
+A port reads its own transfers (fabric TLPs, the fabric copies of its broadcasts and the TLPs that it drops) on the same read port, between its grants. A grant comes three cycles after the decision that presents its request at the earliest, so the port times its requests instead of holding the switch off. With none of its requests queued, a transfer of its own starts in the cycle after the last word before it. No grant can arrive during that transfer, because the port presents nothing while it has more than three words to go, and nothing but the entries behind its head in the cycle after that head was ready. The entry behind a head of at most two words is presented in the cycle of the last word before that head, so that its grant follows the head's last word directly. At the end of a granted TLP that decision waits for the word enable, which completes it at the request registers. The port makes these decisions only while its ``skip_risk`` is low, which leaves that cycle and the next two without a skip. A link that changes between a local port and its lane every two-word TLP therefore keeps a header every two cycles, and one that does so with 33-word TLPs a word every cycle.
+
+When requests of the port are queued, a head of its own raises ``hold``. The port reads for itself two cycles later, once the grants decided before the switch saw ``hold`` have arrived, and keeps ``hold`` to the transfer's last word. A long transfer that starts in the first cycle in which its head is ready, beside a request decided in the same cycle, keeps ``hold`` in the same way.
 
 Credit loops
 ~~~~~~~~~~~~
