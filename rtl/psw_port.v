@@ -185,6 +185,7 @@ wire [13:0]  alloc_tag;
 wire [2:0]   alloc_return_port;
 wire [12:0]  alloc_byte_count;
 wire         alloc_grant;
+wire         alloc_available;
 wire [13:0]  alloc_new_tag;
 wire [1:0]   entry_free_count;
 wire         withdraw_valid;
@@ -363,6 +364,7 @@ xseg_tracker u_xseg_tracker (
     .alloc_return_port             (alloc_return_port),
     .alloc_byte_count              (alloc_byte_count),
     .alloc_grant                   (alloc_grant),
+    .alloc_available               (alloc_available),
     .alloc_new_tag                 (alloc_new_tag),
     .withdraw_valid                (withdraw_valid),
     .withdraw_entry                (withdraw_entry),
@@ -491,6 +493,7 @@ egress_fmt u_egress_fmt (
     .alloc_return_port       (alloc_return_port),
     .alloc_byte_count        (alloc_byte_count),
     .alloc_grant             (alloc_grant),
+    .alloc_available         (alloc_available),
     .alloc_new_tag           (alloc_new_tag),
     .entry_free_count        (entry_free_count),
     .withdraw_valid          (withdraw_valid),

@@ -27,6 +27,7 @@ module xseg_tracker (
   input [2:0] alloc_return_port,
   input [12:0] alloc_byte_count,
   output alloc_grant,
+  output alloc_available,
   output [13:0] alloc_new_tag,
   input withdraw_valid,
   input [8:0] withdraw_entry,
@@ -39,6 +40,7 @@ module xseg_tracker (
   reg [4:0] generation;
   reg [1:0] compare_pending;
   reg [1:0] compare_staged;
+  reg [1:0] compare_held;
   reg [8:0] compare_entry;
   reg [4:0] compare_generation;
   reg compare_allocated;
@@ -47,6 +49,11 @@ module xseg_tracker (
   reg [7:0] stage_index1;
   reg [58:0] stage_word0;
   reg [58:0] stage_word1;
+  reg [1:0] held_valid;
+  reg [7:0] held_index0;
+  reg [7:0] held_index1;
+  reg [58:0] held_word0;
+  reg [58:0] held_word1;
   reg [1:0] scan_pending;
   reg scan_turn;
   reg prefer_bank1;
@@ -87,10 +94,13 @@ module xseg_tracker (
   //   53:41  remaining byte count
   //   58:54  generation
   //   63:59  zero
-  // A staged entry is read from its staging register. The select is registered at the read edge, so the SRAM output
+  // A staged or held entry is read from its register. The selects are registered at the read edge, so the SRAM output
   // passes only one 2:1 mux on its way to the compare.
-  wire [58:0] read0 = compare_staged[0] ? stage_word0 : rdata0[58:0];
-  wire [58:0] read1 = compare_staged[1] ? stage_word1 : rdata1[58:0];
+  wire [1:0] compare_bypass = compare_staged | compare_held;
+  wire [58:0] bypass0 = compare_staged[0] ? stage_word0 : held_word0;
+  wire [58:0] bypass1 = compare_staged[1] ? stage_word1 : held_word1;
+  wire [58:0] read0 = compare_bypass[0] ? bypass0 : rdata0[58:0];
+  wire [58:0] read1 = compare_bypass[1] ? bypass1 : rdata1[58:0];
   wire [58:0] entry = compare_entry[8] ? read1 : read0;
 
   // compare
@@ -141,11 +151,14 @@ module xseg_tracker (
 
   // allocation
   // An allocation takes the offered entry at once and leaves its word in the bank's staging register, because
-  // completions every two cycles keep the SRAM busy at every edge. The staged word is written at the next edge with no
-  // read or compare in the bank, or by the write-back of the entry's first completion. A bank whose staged word is
-  // still waiting takes no second allocation.
+  // completions every two cycles keep the SRAM busy at every edge. The staged word takes the next edge without a read
+  // in the bank. At a compare edge the completion's update then waits in the write-back register, unless the
+  // completion is of the staged entry, which writes the word itself, or of an entry from the SRAM while the write-back
+  // register holds another one. A bank whose staged word is still waiting takes no second allocation.
   wire [1:0] lookup_bank = {lookup_valid & lookup_tag[8], lookup_valid & ~lookup_tag[8]};
-  wire [1:0] stage_write = stage_valid & ~lookup_bank & ~compare_pending;
+  wire [1:0] stage_slot = ~lookup_bank & (~compare_pending | compare_held | (~compare_staged & ~held_valid));
+  wire [1:0] stage_write = stage_valid & stage_slot;
+  wire [1:0] hold_update = stage_write & compare_pending & ~compare_held;
   wire [1:0] alloc_ready = offer_valid & (~stage_valid | stage_write);
   wire alloc_bank1 = alloc_ready[1] & (~alloc_ready[0] | prefer_bank1);
   wire [1:0] alloc_bank = {alloc_request & alloc_bank1, alloc_request & alloc_ready[0] & ~alloc_bank1};
@@ -153,6 +166,7 @@ module xseg_tracker (
   wire [63:0] alloc_word = {5'd0, generation, alloc_byte_count, alloc_return_port, alloc_tag, alloc_requester_segment, alloc_requester_id};
 
   assign alloc_grant = alloc_request & (|alloc_ready);
+  assign alloc_available = |alloc_ready;
   assign alloc_new_tag = {generation, alloc_bank1, alloc_index};
 
   always @(posedge clk) begin
@@ -189,11 +203,11 @@ module xseg_tracker (
 
   // age scan
   // A bank steps its scan pointer only at an edge with no read, write-back,
-  // staged word, completion free or withdraw of its own. A completion and the
-  // scan therefore never free an entry of one bank at the same edge, an entry
-  // under examination cannot be freed and allocated again before the scan
-  // decides, and the scan never reads an entry whose word is still staged.
-  wire [1:0] bank_idle = ~lookup_bank & ~compare_pending & ~stage_valid & ~withdraw_bank & ~release_bank;
+  // staged or held word, completion free or withdraw of its own. A completion
+  // and the scan therefore never free an entry of one bank at the same edge, an
+  // entry under examination cannot be freed and allocated again before the scan
+  // decides, and the scan never reads an entry whose word is still in a register.
+  wire [1:0] bank_idle = ~lookup_bank & ~compare_pending & ~stage_valid & ~held_valid & ~withdraw_bank & ~release_bank;
   wire [1:0] scan_read = bank_idle & scan_allocated;
   wire [4:0] entry_age0 = generation - rdata0[58:54];
   wire [4:0] entry_age1 = generation - rdata1[58:54];
@@ -226,15 +240,19 @@ module xseg_tracker (
 
   wire stage_match0 = stage_valid[0] & (stage_index0 == lookup_tag[7:0]);
   wire stage_match1 = stage_valid[1] & (stage_index1 == lookup_tag[7:0]);
+  wire held_match0 = held_valid[0] & (held_index0 == lookup_tag[7:0]);
+  wire held_match1 = held_valid[1] & (held_index1 == lookup_tag[7:0]);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       compare_pending <= 2'd0;
       compare_staged <= 2'd0;
+      compare_held <= 2'd0;
       compare_allocated <= 1'b0;
     end else begin
       compare_pending <= lookup_bank;
       compare_staged <= lookup_bank & {stage_match1, stage_match0};
+      compare_held <= lookup_bank & {held_match1, held_match0};
       compare_allocated <= lookup_valid & lookup_state & ~completion_frees_lookup & ~scan_frees_lookup0 & ~scan_frees_lookup1 & ~withdraw_frees_lookup;
     end
   end
@@ -260,13 +278,16 @@ module xseg_tracker (
   // bank controls
   // A write-back that meets a read of its bank is dropped. Only a completion
   // that breaks the link's header spacing can cause it.
-  wire [1:0] update_bank = {2{completion_update}} & compare_pending & ~lookup_bank;
+  wire [1:0] update_bank = {2{completion_update}} & compare_pending & ~lookup_bank & ~compare_held & ~hold_update;
+  wire [1:0] held_write = held_valid & ~stage_valid & ~lookup_bank & ~compare_pending;
   wire [1:0] free_bank = release_bank | scan_free | withdraw_free;
   wire [1:0] bitmap_wake = {2{alloc_request}} | release_bank | scan_pending | withdraw_bank;
   wire [7:0] free_index0 = release_bank[0] ? release_entry[7:0] : withdraw_free[0] ? withdraw_held[7:0] : scan_index0;
   wire [7:0] free_index1 = release_bank[1] ? release_entry[7:0] : withdraw_free[1] ? withdraw_held[7:0] : scan_index1;
-  wire [7:0] address0 = lookup_bank[0] ? lookup_tag[7:0] : compare_pending[0] ? compare_entry[7:0] : stage_valid[0] ? stage_index0 : scan_pointer0;
-  wire [7:0] address1 = lookup_bank[1] ? lookup_tag[7:0] : compare_pending[1] ? compare_entry[7:0] : stage_valid[1] ? stage_index1 : scan_pointer1;
+  wire [7:0] address0 = lookup_bank[0] ? lookup_tag[7:0] : stage_write[0] ? stage_index0 : compare_pending[0] ? compare_entry[7:0] : held_valid[0] ? held_index0 : scan_pointer0;
+  wire [7:0] address1 = lookup_bank[1] ? lookup_tag[7:0] : stage_write[1] ? stage_index1 : compare_pending[1] ? compare_entry[7:0] : held_valid[1] ? held_index1 : scan_pointer1;
+  wire [58:0] stored_word0 = stage_write[0] ? stage_word0 : held_word0;
+  wire [58:0] stored_word1 = stage_write[1] ? stage_word1 : held_word1;
 
   // staging registers
   // A staged word is cleared once it is written, or when a completion of its entry frees the entry or writes it back.
@@ -288,6 +309,32 @@ module xseg_tracker (
       stage_index1 <= offer_index1;
       stage_word1 <= alloc_word[58:0];
     end
+  end
+
+  // write-back registers
+  // A completion served from the write-back register leaves its update there. The register is written to the SRAM at
+  // an edge with no read, compare or staged word, and is dropped when its entry is freed, so that its word can never
+  // overwrite the entry's next allocation.
+  wire [1:0] held_update = {2{completion_update}} & compare_held;
+  wire [1:0] held_freed = free_bank & {free_index1 == held_index1, free_index0 == held_index0};
+  wire [1:0] held_done = held_write | held_freed;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      held_valid <= 2'd0;
+    else
+      held_valid <= (hold_update & {2{completion_update}}) | (held_valid & ~held_done);
+  end
+
+  always @(posedge clk) begin
+    if (hold_update[0])
+      held_index0 <= compare_entry[7:0];
+    if (hold_update[0] | held_update[0])
+      held_word0 <= update_word0[58:0];
+    if (hold_update[1])
+      held_index1 <= compare_entry[7:0];
+    if (hold_update[1] | held_update[1])
+      held_word1 <= update_word1[58:0];
   end
 
   xseg_bank_state state0 (
@@ -332,19 +379,19 @@ module xseg_tracker (
 
   sram_256x64 bank0 (
     .clk(clk),
-    .ce(lookup_bank[0] | update_bank[0] | stage_write[0] | scan_read[0]),
-    .we(update_bank[0] | stage_write[0]),
+    .ce(lookup_bank[0] | update_bank[0] | stage_write[0] | held_write[0] | scan_read[0]),
+    .we(update_bank[0] | stage_write[0] | held_write[0]),
     .addr(address0),
-    .wdata(compare_pending[0] ? update_word0 : {5'd0, stage_word0}),
+    .wdata(compare_pending[0] & ~stage_write[0] ? update_word0 : {5'd0, stored_word0}),
     .rdata(rdata0)
   );
 
   sram_256x64 bank1 (
     .clk(clk),
-    .ce(lookup_bank[1] | update_bank[1] | stage_write[1] | scan_read[1]),
-    .we(update_bank[1] | stage_write[1]),
+    .ce(lookup_bank[1] | update_bank[1] | stage_write[1] | held_write[1] | scan_read[1]),
+    .we(update_bank[1] | stage_write[1] | held_write[1]),
     .addr(address1),
-    .wdata(compare_pending[1] ? update_word1 : {5'd0, stage_word1}),
+    .wdata(compare_pending[1] & ~stage_write[1] ? update_word1 : {5'd0, stored_word1}),
     .rdata(rdata1)
   );
 

@@ -2209,166 +2209,262 @@ module hamden_psw_tb;
     axi_sync();
   endtask
 
-  // port 3's tracker is full, and partial completions read and write back the only bank with free entries every two
-  // cycles. A crossing read must get an entry while they go on, and posted writes must not wait behind it. A write is
-  // allowed about twice the 12-cycle latency and the two cycles of each header ahead of it. The entry of that read
-  // stays staged while the completions go on, so a second read must wait until the first completion of that entry
-  localparam int WRITE_WAIT_LIMIT = 40;
-  localparam int READ_WAIT_LIMIT = 100;
-  localparam int STREAM_LENGTH = 400;
-  localparam int STREAM_BEFORE_ANSWER = 250;
+  // Crossing reads into a tracker whose other bank is full, while completions of a few entries of their bank, one
+  // every two cycles, use every edge there. The first read is staged at once and its word is written at the next
+  // write-back edge, whose update waits in the write-back register. Each later read is staged when the word before it
+  // is written, at most one turn later: two cycles for each entry in turn until the held entry is completed again, and
+  // two for its write-back edge. Posted requests and completions behind a waiting read pass it, one cycle later than
+  // on an idle egress. An uncontended TLP takes at most 12 cycles, and the bench sees it two cycles later than that.
+  localparam int PATH_CYCLES = 14;
+  localparam int PASS_LIMIT = PATH_CYCLES + 1;
 
-  task automatic allocation_wait();
-    logic [255:0] full [$];
-    logic [255:0] partial [$];
-    logic [255:0] request;
-    logic [255:0] staged;
-    tlp_c read;
-    tlp_c second;
-    tlp_c answer;
-    tlp_c writes [$];
+  function automatic int turn_limit(int entries);
+    return 2 * entries + 2;
+  endfunction
+
+  function automatic int read_limit(int index, int entries);
+    return index == 0 ? PATH_CYCLES : PATH_CYCLES + 2 + (index - 1) * turn_limit(entries);
+  endfunction
+
+  // reads of 256 DW from one link until every entry of a port's tracker is taken; the requests that took entries
+  // of bank 0 are returned in the order in which they left
+  task automatic fill_tracker(int source, int port, logic [15:0] requester, logic [7:0] requester_seg,
+                              logic [7:0] port_seg, logic [63:0] memory, output logic [255:0] bank0 [$]);
+    int first = request_log[port].size();
+    int issued = ENTRIES - model.entry_count[port];
     longint start;
-    longint stream_start;
-    longint at_read;
-    longint during;
-    int first;
-    int issued;
-    int index;
-    int streamed;
-
-    // port 0 in segment 0x11 reads from the window of port 3 in segment 0x22, and port 1 in 0x22 writes to it
-    config_write(16'h0100, 32'h211);
-    config_write(16'h0120, 32'h022);
-    config_write(16'h0160, 32'h022);
-    axi_sync();
-    partner_delay[0] = 0;
-    for (int c = 0; c < 3; c++) begin
-      partner_cap_hdr[0][c] = 64;
-      partner_cap_data[0][c] = 4095;
-    end
-
-    // every entry taken by reads of 256 DW
-    first = request_log[3].size();
-    issued = ENTRIES - model.entry_count[3];
     for (int i = 0; i < issued; i++)
-      send(0, memory_read(HOST_A, 8'h11, 8'h22, DEVICE_3_MEMORY + 64'(1024 * i), 256));
+      send(source, memory_read(requester, requester_seg, port_seg, memory + 64'(1024 * i), 256));
     start = cycle;
-    while (model.entry_count[3] < ENTRIES && cycle - start < 5000)
+    while (model.entry_count[port] < ENTRIES && cycle - start < 5000)
       @(posedge clk);
     wait_delivered();
-    for (int i = first; i < request_log[3].size(); i++) begin
-      request = request_log[3].items[i];
-      if (tag(request)[8] == 0) begin
-        if (full.size() < 4)
-          full.push_back(request);
-        else if (partial.size() < 4)
-          partial.push_back(request);
+    bank0.delete();
+    for (int i = first; i < request_log[port].size(); i++)
+      if (tag(request_log[port].items[i])[8] == 0)
+        bank0.push_back(request_log[port].items[i]);
+  endtask
+
+  // completions of 1 DW, none the last of its entry, for the given entries in turn
+  task automatic complete_in_turn(int port, logic [15:0] completer, logic [255:0] entries [$], int first, int count);
+    logic [255:0] request;
+    for (int i = first; i < first + count; i++) begin
+      request = entries[i % entries.size()];
+      send(port, completion(requester_id(request), requester_segment(request), tag(request), completer, 0, 1,
+                            1024 - 4 * (i / entries.size())));
+    end
+  endtask
+
+  // the remaining entries of a port end with completions without data
+  task automatic close_entries(int port, logic [15:0] completer);
+    logic [255:0] request;
+    int index;
+    foreach (request_log[port].items[i]) begin
+      request = request_log[port].items[i];
+      index = int'(tag(request) & 14'h1FF);
+      if (requester_id(request) == {8'hE0 + 8'(port), 8'h00} && model.entry_valid[port][index]
+          && model.entry_issued_tag[port][index] == tag(request))
+        send(port, completion(requester_id(request), requester_segment(request), tag(request), completer, 0, 0, 0));
+    end
+    wait_delivered(3000);
+  endtask
+
+  // the completions on link_rx kept one header every two cycles since the reads were sent
+  function automatic bit stream_kept(int port, longint headers_then, longint cycle_then);
+    return 2 * (headers_in[port] - headers_then) + 2 >= cycle - cycle_then;
+  endfunction
+
+  function automatic longint waited(tlp_c packet);
+    return left_at.exists(int'(serial(packet.header))) ? left_at[int'(serial(packet.header))] - packet.sent_at : -1;
+  endfunction
+
+  // port 0 in segment 0x11 reads from the window of port 3 in segment 0x22, and port 1 in 0x22 writes to it. Four
+  // entries of bank 0 are completed in full, 400 completions go to four others, and two reads and then four writes
+  // are sent while they go on.
+  task automatic allocation_in_busy_bank();
+    logic [255:0] bank0 [$];
+    logic [255:0] turn [$];
+    tlp_c reads [$];
+    tlp_c writes [$];
+    longint stream_start;
+    longint limit;
+    longint during;
+    longint at_reads;
+    longint headers_at_reads;
+
+    config_write(16'h0100, 32'h211);
+    config_write(16'h0120, 32'h222);
+    config_write(16'h0160, 32'h022);
+    axi_sync();
+    for (int p = 0; p < 4; p++) begin
+      partner_delay[p] = 0;
+      for (int c = 0; c < 3; c++) begin
+        partner_cap_hdr[p][c] = 64;
+        partner_cap_data[p][c] = 4095;
       end
     end
-    if (model.entry_count[3] < ENTRIES || partial.size() < 4) begin
-      fail($sformatf("allocation wait case not reached: %0d entries of port 3 taken", model.entry_count[3]));
+
+    fill_tracker(0, 3, HOST_A, 8'h11, 8'h22, DEVICE_3_MEMORY, bank0);
+    if (model.entry_count[3] < ENTRIES || bank0.size() < 8) begin
+      fail($sformatf("allocation case not reached: %0d entries of port 3 taken", model.entry_count[3]));
       return;
     end
-
-    // four entries of bank 0 completed in full, then 400 completions of 1 DW for four others
-    foreach (full[i])
-      send(3, completion(requester_id(full[i]), requester_segment(full[i]), tag(full[i]), DEVICE_3, 0, 256, 1024));
+    for (int i = 0; i < 4; i++)
+      send(3, completion(requester_id(bank0[i]), requester_segment(bank0[i]), tag(bank0[i]), DEVICE_3, 0, 256, 1024));
     wait_delivered();
+    for (int i = 4; i < 8; i++)
+      turn.push_back(bank0[i]);
+
     stream_start = headers_in[3];
-    for (streamed = 0; streamed < STREAM_BEFORE_ANSWER; streamed++) begin
-      request = partial[streamed % 4];
-      send(3, completion(requester_id(request), requester_segment(request), tag(request), DEVICE_3, 0, 1,
-                         1024 - 4 * (streamed / 4)));
-    end
+    complete_in_turn(3, DEVICE_3, turn, 0, 400);
     while (headers_in[3] == stream_start)
       @(posedge clk);
     repeat (20)
       @(posedge clk);
-    read = memory_read(HOST_A, 8'h11, 8'h22, DEVICE_3_MEMORY + 64'h0100_0000, 8);
-    send(0, read);
+    at_reads = cycle;
+    headers_at_reads = headers_in[3];
+    for (int i = 0; i < 2; i++) begin
+      reads.push_back(memory_read(HOST_A, 8'h11, 8'h22, DEVICE_3_MEMORY + 64'h0100_0000 + 64'(64 * i), 1));
+      send(0, reads[i]);
+    end
     repeat (20)
       @(posedge clk);
     for (int i = 0; i < 4; i++) begin
-      writes.push_back(memory_write(16'h2100, 0, 0, DEVICE_3_MEMORY + 64'h0200_0000 + 64'(64 * i), 8));
+      writes.push_back(memory_write(16'h2100, 8'h22, 8'h22, DEVICE_3_MEMORY + 64'h0200_0000 + 64'(64 * i), 8));
       send(1, writes[i]);
     end
-    while (read.sent_at < 0)
-      @(posedge clk);
-    at_read = headers_in[3];
-    while (cycle < read.sent_at + READ_WAIT_LIMIT)
+    limit = read_limit(2, turn.size());
+    while (writes[3].sent_at < 0 || cycle < writes[3].sent_at + limit)
       @(posedge clk);
 
-    // the completions must still be coming
-    during = headers_in[3] - at_read;
-    if (during < READ_WAIT_LIMIT / 3 || headers_in[3] - stream_start >= STREAM_BEFORE_ANSWER)
-      fail($sformatf("allocation wait case not reached: %0d completions on link3_rx in the %0d cycles after the read",
-                     during, READ_WAIT_LIMIT));
+    if (!stream_kept(3, headers_at_reads, at_reads))
+      fail($sformatf("allocation case not reached: %0d completions on link3_rx in the %0d cycles after the reads",
+                     headers_in[3] - headers_at_reads, cycle - at_reads));
+    foreach (reads[i])
+      if (waited(reads[i]) < 0 || waited(reads[i]) > read_limit(i, turn.size()))
+        fail($sformatf("link3_tx: crossing read serial %0d from link0_rx not sent within %0d cycles %s",
+                       serial(reads[i].header), read_limit(i, turn.size()),
+                       "while completions use its tracker bank every two cycles"));
     foreach (writes[i])
-      if (!left_at.exists(int'(serial(writes[i].header)))
-          || left_at[int'(serial(writes[i].header))] - writes[i].sent_at > WRITE_WAIT_LIMIT)
+      if (waited(writes[i]) < 0 || waited(writes[i]) > PASS_LIMIT)
         fail($sformatf("link3_tx: posted write serial %0d from link1_rx not sent within %0d cycles %s",
-                       serial(writes[i].header), WRITE_WAIT_LIMIT, "while a crossing read waits for a tracker entry"));
-    if (!arrived.exists(int'(serial(read.header))))
-      fail($sformatf("link3_tx: crossing read serial %0d got no tracker entry within %0d cycles %s",
-                     serial(read.header), READ_WAIT_LIMIT, "while completions use its bank every two cycles"));
+                       serial(writes[i].header), PASS_LIMIT, "behind crossing reads into a busy tracker bank"));
+    during = headers_in[3] - stream_start;
 
-    // second read while the first one's entry is staged
-    second = memory_read(HOST_A, 8'h11, 8'h22, DEVICE_3_MEMORY + 64'h0100_0040, 8);
-    send(0, second);
-    staged = '0;
-    foreach (request_log[3].items[i])
-      if (serial(request_log[3].items[i]) == serial(read.header))
-        staged = request_log[3].items[i];
-
-    // half of the first read's data inside the stream, then the rest of the stream
-    while (queued(3) > 2)
-      @(posedge clk);
-    answer = completion(requester_id(staged), requester_segment(staged), tag(staged), DEVICE_3, 0, 4, 32);
-    send(3, answer);
-    for (; streamed < STREAM_LENGTH; streamed++) begin
-      request = partial[streamed % 4];
-      send(3, completion(requester_id(request), requester_segment(request), tag(request), DEVICE_3, 0, 1,
-                         1024 - 4 * (streamed / 4)));
-    end
-    while (answer.sent_at < 0)
-      @(posedge clk);
-    while (!arrived.exists(int'(serial(second.header))) && cycle < answer.sent_at + READ_WAIT_LIMIT)
-      @(posedge clk);
-    if (!arrived.exists(int'(serial(second.header))))
-      fail($sformatf("link3_tx: crossing read serial %0d got no tracker entry within %0d cycles %s",
-                     serial(second.header), READ_WAIT_LIMIT, "of the first completion of the staged entry"));
-    else if (left_at[int'(serial(second.header))] < answer.sent_at)
-      fail($sformatf("link3_tx: crossing read serial %0d left %0d cycles before %s %0d, %s",
-                     serial(second.header), answer.sent_at - left_at[int'(serial(second.header))],
-                     "the first completion of the staged entry of serial", serial(read.header),
-                     "while completions used its bank every two cycles"));
-    if (headers_in[3] - stream_start > STREAM_LENGTH)
-      fail("allocation wait case not reached: the completions on link3_rx ended before the second read left");
-
-    // the rest of the first read and all of the second
-    if (arrived.exists(int'(serial(second.header))))
-      foreach (request_log[3].items[i])
-        if (serial(request_log[3].items[i]) == serial(second.header))
-          send(3, answer_request(request_log[3].items[i], 0, 8));
-    send(3, completion(requester_id(staged), requester_segment(staged), tag(staged), DEVICE_3, 0, 4, 16));
     wait_delivered(2000);
-    if (arrived.exists(int'(serial(read.header))))
-      $display("allocation wait: read sent after %0d cycles, first write after %0d, %0d completions in the first %0d",
-               left_at[int'(serial(read.header))] - read.sent_at,
-               left_at[int'(serial(writes[0].header))] - writes[0].sent_at, during, READ_WAIT_LIMIT);
-    if (arrived.exists(int'(serial(second.header))))
-      $display("allocation wait: second read held %0d cycles, sent %0d cycles after the staged entry's completion",
-               left_at[int'(serial(second.header))] - second.sent_at,
-               left_at[int'(serial(second.header))] - answer.sent_at);
+    $display("allocation in a busy bank: reads sent after %0d and %0d cycles, writes after %0d to %0d, %0d completions",
+             waited(reads[0]), waited(reads[1]), waited(writes[0]), waited(writes[3]), during);
+    close_entries(3, DEVICE_3);
+  endtask
 
-    // the remaining entries end with completions without data
-    for (int i = first; i < request_log[3].size(); i++) begin
-      request = request_log[3].items[i];
-      index = int'(tag(request) & 14'h1FF);
-      if (model.entry_valid[3][index] && model.entry_issued_tag[3][index] == tag(request))
-        send(3, completion(requester_id(request), requester_segment(request), tag(request), DEVICE_3, 0, 0, 0));
+  // port 1 in segment 0x22 reads from the window of port 0 in segment 0x11 while completions of 48 entries in turn
+  // keep bank 0 of port 0's tracker busy, so the third read waits a whole turn for its entry. Posted writes and
+  // completions sent from the same link after the reads leave port 0 ahead of it, and the non-posted requests sent
+  // after them stay behind it. Posted writes from link 2 meet the waiting requests as they leave, and a partner reset
+  // of link0_tx then drops a few more waiting reads and the words queued with them.
+  localparam int LONG_TURN = 48;
+
+  task automatic passing_a_waiting_read();
+    logic [255:0] bank0 [$];
+    logic [255:0] turn [$];
+    tlp_c reads [$];
+    tlp_c others [$];
+    tlp_c behind [$];
+    longint stream_start;
+    longint limit;
+    longint at_reads;
+    longint headers_at_reads;
+    longint third_left;
+
+    set_table(8'h11, {NO_BUSES, NO_BUSES, NO_BUSES, bus_range(8'h00, 8'h0F)});
+    fill_tracker(1, 0, 16'h2100, 8'h22, 8'h11, HOST_MEMORY, bank0);
+    if (model.entry_count[0] < ENTRIES || bank0.size() < LONG_TURN + 8) begin
+      fail($sformatf("passing case not reached: %0d entries of port 0 taken", model.entry_count[0]));
+      return;
     end
-    wait_delivered(3000);
+    for (int i = 0; i < 8; i++)
+      send(0, completion(requester_id(bank0[i]), requester_segment(bank0[i]), tag(bank0[i]), HOST_A, 0, 256, 1024));
+    wait_delivered();
+    for (int i = 8; i < LONG_TURN + 8; i++)
+      turn.push_back(bank0[i]);
+
+    stream_start = headers_in[0];
+    complete_in_turn(0, HOST_A, turn, 0, 4 * LONG_TURN);
+    while (headers_in[0] == stream_start)
+      @(posedge clk);
+    repeat (20)
+      @(posedge clk);
+    at_reads = cycle;
+    headers_at_reads = headers_in[0];
+    for (int i = 0; i < 3; i++) begin
+      reads.push_back(memory_read(16'h2100, 8'h22, 8'h11, HOST_MEMORY + 64'h0100_0000 + 64'(64 * i), 1));
+      send(1, reads[i]);
+    end
+    repeat (20)
+      @(posedge clk);
+    for (int i = 0; i < 4; i++) begin
+      others.push_back(memory_write(16'h2100, 8'h22, 8'h11, HOST_MEMORY + 64'h0200_0000 + 64'(64 * i), 8));
+      send(1, others[i]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      others.push_back(completion(HOST_A, 8'h11, 14'h40 + 14'(i), 16'h2100, 0, 8, 32));
+      send(1, others[4 + i]);
+    end
+    repeat (20)
+      @(posedge clk);
+    for (int i = 0; i < 2; i++) begin
+      behind.push_back(memory_read(16'h2100, 8'h11, 8'h11, HOST_MEMORY + 64'h0300_0000 + 64'(64 * i), 1));
+      send(1, behind[i]);
+    end
+    behind.push_back(config_request(8'h44, 16'h2100, 8'h11, 8'h11, HOST_A));
+    send(1, behind[2]);
+    repeat (10)
+      @(posedge clk);
+    for (int i = 0; i < 40; i++)
+      send(2, memory_write(HOST_B, 8'h02, 8'h11, HOST_MEMORY + 64'h0400_0000 + 64'(64 * i), 8));
+    limit = read_limit(3, LONG_TURN);
+    while (reads[2].sent_at < 0 || cycle < reads[2].sent_at + limit)
+      @(posedge clk);
+
+    if (!stream_kept(0, headers_at_reads, at_reads))
+      fail($sformatf("passing case not reached: %0d completions on link0_rx in the %0d cycles after the reads",
+                     headers_in[0] - headers_at_reads, cycle - at_reads));
+    if (waited(reads[2]) >= 0 && reads[2].sent_at + waited(reads[2]) < others[5].sent_at + PASS_LIMIT)
+      fail($sformatf("passing case not reached: the third read left %0d cycles after it was sent", waited(reads[2])));
+    foreach (reads[i])
+      if (waited(reads[i]) < 0 || waited(reads[i]) > read_limit(i, LONG_TURN))
+        fail($sformatf("link0_tx: crossing read serial %0d from link1_rx not sent within %0d cycles %s",
+                       serial(reads[i].header), read_limit(i, LONG_TURN),
+                       "while completions use its tracker bank every two cycles"));
+    foreach (others[i])
+      if (waited(others[i]) < 0 || waited(others[i]) > PASS_LIMIT)
+        fail($sformatf("link0_tx: serial %0d (class %0d) from link1_rx not sent within %0d cycles %s",
+                       serial(others[i].header), traffic_class(others[i].header), PASS_LIMIT,
+                       "while a crossing read waits for a tracker entry"));
+    third_left = waited(reads[2]) < 0 ? cycle : reads[2].sent_at + waited(reads[2]);
+    foreach (behind[i])
+      if (waited(behind[i]) >= 0 && behind[i].sent_at + waited(behind[i]) < third_left)
+        fail($sformatf("link0_tx: non-posted serial %0d from link1_rx left before the waiting read serial %0d",
+                       serial(behind[i].header), serial(reads[2].header)));
+
+    // more reads wait, and the partner of link0_tx resets
+    for (int i = 0; i < 3; i++)
+      send(1, memory_read(16'h2100, 8'h22, 8'h11, HOST_MEMORY + 64'h0500_0000 + 64'(64 * i), 1));
+    for (int i = 0; i < 6; i++)
+      send(2, memory_write(HOST_B, 8'h02, 8'h11, HOST_MEMORY + 64'h0600_0000 + 64'(64 * i), 8));
+    repeat (40)
+      @(posedge clk);
+    if (!stream_kept(0, headers_at_reads, at_reads))
+      fail("passing case not reached: the completions on link0_rx ended before the partner reset");
+    partner_reset(0, 30);
+
+    wait_delivered(2000);
+    $display("passing a waiting read: reads sent after %0d, %0d and %0d cycles, writes and completions after %0d to %0d",
+             waited(reads[0]), waited(reads[1]), waited(reads[2]), waited(others[0]), waited(others[5]));
+    $display("passing a waiting read: requests behind it left %0d, %0d and %0d cycles after it",
+             behind[0].sent_at + waited(behind[0]) - third_left, behind[1].sent_at + waited(behind[1]) - third_left,
+             behind[2].sent_at + waited(behind[2]) - third_left);
+    close_entries(0, HOST_A);
     partner_defaults();
   endtask
 
@@ -2529,7 +2625,8 @@ module hamden_psw_tb;
     completions_at_age_limit();
     config_write(16'h0010, 32'd24);
     axi_sync();
-    allocation_wait();
+    allocation_in_busy_bank();
+    passing_a_waiting_read();
 
     drain();
     check_credits();

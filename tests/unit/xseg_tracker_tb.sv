@@ -119,8 +119,15 @@ module xseg_tracker_tb;
   bit expect_all_aged;
   bit previous_lookup_bank_valid;
   bit previous_lookup_bank;
-  bit bank_busy [2];
+  bit lookup_now [2];
+  bit compare_now [2];
   bit stage_write [2];
+  bit hold_update [2];
+  bit held_write [2];
+  bit held_done [2];
+  bit held_taken [2];
+  bit held_release [2];
+  bit held_release_next [2];
   bit stage_done [2];
   bit stage_taken [2];
   int pointer0_now;
@@ -132,6 +139,14 @@ module xseg_tracker_tb;
   int stage_index [2];
   bit lookup_staged;
   bit compare_staged;
+
+  // write-back registers
+  bit held_valid [2];
+  int held_index [2];
+  bit lookup_held;
+  bit compare_held;
+  int held_hits;
+  int held_updates;
   bit lookup_meets_alloc;
   bit compare_meets_alloc;
   int staged_hits;
@@ -194,6 +209,12 @@ module xseg_tracker_tb;
     stage_valid[1] = 1'b0;
     lookup_staged = 1'b0;
     compare_staged = 1'b0;
+    held_valid[0] = 1'b0;
+    held_valid[1] = 1'b0;
+    held_release_next[0] = 1'b0;
+    held_release_next[1] = 1'b0;
+    lookup_held = 1'b0;
+    compare_held = 1'b0;
     lookup_meets_alloc = 1'b0;
     compare_meets_alloc = 1'b0;
     ready_wait = 0;
@@ -260,14 +281,30 @@ module xseg_tracker_tb;
     end else begin
       checks = checks + 1;
       pointer0_now = pointer0_next;
+      for (int bank = 0; bank < 2; bank++)
+        if (dut.stage_valid[bank] !== stage_valid[bank] || dut.held_valid[bank] !== held_valid[bank])
+          fail($sformatf("bank %0d staged %b held %b, expected %b and %b", bank, dut.stage_valid[bank],
+                         dut.held_valid[bank], stage_valid[bank], held_valid[bank]));
       compare_staged = lookup_staged;
+      compare_held = lookup_held;
       compare_meets_alloc = lookup_meets_alloc;
       lookup_meets_alloc = 1'b0;
+      // a staged word takes any edge without a read, except the write-back of its own entry or of an entry read from
+      // the SRAM while the write-back register is full
       for (int bank = 0; bank < 2; bank++) begin
-        bank_busy[bank] = (lookup_valid && lookup_tag[8] == bank) || (previous_lookup_bank_valid && previous_lookup_bank == bank);
-        stage_write[bank] = stage_valid[bank] && !bank_busy[bank];
+        lookup_now[bank] = lookup_valid && lookup_tag[8] == bank;
+        compare_now[bank] = previous_lookup_bank_valid && previous_lookup_bank == bank;
+        stage_write[bank] = stage_valid[bank] && !lookup_now[bank]
+                            && (!compare_now[bank] || compare_held || (!compare_staged && !held_valid[bank]));
+        hold_update[bank] = stage_write[bank] && compare_now[bank] && !compare_held;
+        held_write[bank] = held_valid[bank] && !stage_valid[bank] && !lookup_now[bank] && !compare_now[bank];
         stage_done[bank] = stage_write[bank];
         stage_taken[bank] = 1'b0;
+        // a freed entry leaves the write-back register at the edge that frees it in the bitmap
+        held_release[bank] = held_release_next[bank];
+        held_release_next[bank] = 1'b0;
+        held_done[bank] = held_write[bank] || held_release[bank];
+        held_taken[bank] = 1'b0;
       end
 
       // events of the previous cycle
@@ -319,10 +356,19 @@ module xseg_tracker_tb;
             entry_valid[index] = 1'b0;
             expect_free = 1'b1;
             completion_frees++;
+            if (held_valid[index[8]] && held_index[index[8]] == index[7:0])
+              held_release_next[index[8]] = 1'b1;
           end else begin
             entry_remaining[index] = entry_remaining[index] - compare_payload_bytes;
             update_total++;
+            if (hold_update[index[8]]) begin
+              held_taken[index[8]] = 1'b1;
+              held_index[index[8]] = index[7:0];
+              held_updates++;
+            end
           end
+          if (compare_held)
+            held_hits++;
           // a staged entry is done when freed or written back
           if (compare_staged) begin
             staged_hits++;
@@ -384,15 +430,18 @@ module xseg_tracker_tb;
       // bank 0 scan pointer, valid while no two aged entries meet
       begin
         bit idle0;
-        idle0 = !bank_busy[0] && !stage_valid[0];
+        idle0 = !lookup_now[0] && !compare_now[0] && !stage_valid[0] && !held_valid[0];
         scan_reads_first = idle0 && pointer0_now == 0;
         pointer0_next = idle0 ? (pointer0_now + 1) % 256 : pointer0_now;
       end
 
-      // staging registers for the next cycle
+      // staging and write-back registers for the next cycle
       lookup_staged = lookup_valid && stage_valid[lookup_tag[8]] && stage_index[lookup_tag[8]] == lookup_tag[7:0];
-      for (int bank = 0; bank < 2; bank++)
+      lookup_held = lookup_valid && held_valid[lookup_tag[8]] && held_index[lookup_tag[8]] == lookup_tag[7:0];
+      for (int bank = 0; bank < 2; bank++) begin
         stage_valid[bank] = stage_taken[bank] || (stage_valid[bank] && !stage_done[bank]);
+        held_valid[bank] = held_taken[bank] || (held_valid[bank] && !held_done[bank]);
+      end
 
       previous_lookup_bank_valid = lookup_valid;
       previous_lookup_bank = lookup_tag[8];
@@ -610,7 +659,8 @@ module xseg_tracker_tb;
       end
     drain(40);
 
-    // write-backs on bank 0 every two cycles: one allocation is staged, the others wait
+    // write-backs on bank 0 every two cycles for eight entries in turn: after the first two, one allocation is granted
+    // each time the entry in the write-back register comes round again, every 16 cycles
     for (int round = 0; round < 3; round++)
       for (int index = 0; index < 8; index++)
         complete(split_tags[index], 13'd0, 3'd0, 1'b0, 2);
@@ -619,8 +669,9 @@ module xseg_tracker_tb;
       request(3'd2, 13'd64);
     stalled = stalled_total;
     cycles(30);
-    if (request_queue.size() != 7)
-      fail($sformatf("%0d of 8 allocations granted into a bank busy at every edge, expected 1", 8 - request_queue.size()));
+    if (request_queue.size() < 5 || request_queue.size() > 6)
+      fail($sformatf("%0d of 8 allocations granted in 30 cycles into a bank busy at every edge, expected 2 or 3",
+                     8 - request_queue.size()));
 
     // every third edge is idle
     for (int round = 0; round < 8; round++)
@@ -637,15 +688,16 @@ module xseg_tracker_tb;
     drain(200);
   endtask
 
-  // completions for four entries of bank 0 every two cycles, fed as the driver takes them
-  logic [13:0] stream_tags [4];
+  // completions for a few entries of bank 0 in turn every two cycles, fed as the driver takes them
+  logic [13:0] stream_tags [8];
+  int stream_count;
   int stream_left;
   int stream_sent;
   bit stream_pause;
 
   always @(posedge clk) begin
     if (rst_n && stream_left > 0 && !stream_pause && completion_queue.size() < 2) begin
-      complete(stream_tags[stream_sent % 4], 13'd4, 3'd0, 1'b0, 2);
+      complete(stream_tags[stream_sent % stream_count], 13'd4, 3'd0, 1'b0, 2);
       stream_sent++;
       stream_left--;
     end
@@ -661,74 +713,117 @@ module xseg_tracker_tb;
     end
   endtask
 
+  // an allocation waits at most until the entry in the write-back register is completed again, two cycles for each
+  // entry in turn and two more for the write-back edge
+  function automatic int held_wait_limit(input int entries);
+    return 2 * entries + 2;
+  endfunction
+
   task automatic test_busy_bank();
     int picked;
     int waited;
+    int longest;
     int hits;
-    logic [13:0] first;
-    logic [13:0] second;
+    int held;
+    int kept;
+    int frees;
+    logic [13:0] staged;
+    logic [13:0] in_register;
     apply_reset(3);
     cycles(2);
 
-    // a full tracker, then four entries of bank 0 freed
+    // a full tracker, then eight entries of bank 0 freed
     for (int index = 0; index < 512; index++)
       request(3'd1, 13'd4096);
     drain(2000);
     picked = 0;
-    for (int index = 0; index < 256 && picked < 8; index++) begin
-      if (picked < 4)
+    for (int index = 0; index < 256 && picked < 12; index++) begin
+      if (picked < 8)
         complete(live_tag(index), 13'd4096, 3'd0, 1'b0, 2);
       else
-        stream_tags[picked - 4] = live_tag(index);
+        stream_tags[picked - 8] = live_tag(index);
       picked++;
     end
     drain(40);
 
-    // an allocation while bank 0 is read and written back at every edge
+    // allocations while four entries in turn read and write back bank 0 at every edge
+    stream_count = 4;
     stream_sent = 0;
     stream_left = 400;
     cycles(20);
     hits = staged_hits;
-    request(3'd3, 13'd256);
-    wait_grant(900, waited);
-    $display("busy bank: allocation granted after %0d cycles", waited);
-    if (waited > READY_WAIT_LIMIT)
-      fail($sformatf("allocation into a busy bank waited %0d cycles", waited));
-    first = granted_tags[$];
+    held = held_hits;
+    longest = 0;
+    for (int round = 0; round < 3; round++) begin
+      request(3'd3, 13'd256);
+      wait_grant(900, waited);
+      if (waited > longest)
+        longest = waited;
+    end
+    $display("busy bank: three allocations granted, longest wait %0d cycles", longest);
+    if (longest > held_wait_limit(4))
+      fail($sformatf("allocation into a busy bank waited %0d cycles, limit %0d", longest, held_wait_limit(4)));
+    if (held_hits == held)
+      fail("no completion met the write-back register");
+    staged = granted_tags[$];
 
-    // a second one waits while the first is staged
+    // the held entry drops out of turn, so the staged word and the next allocation wait
+    in_register = 14'd0;
+    kept = 0;
+    for (int index = 0; index < 4; index++)
+      if (stream_tags[index][7:0] == held_index[0])
+        in_register = stream_tags[index];
+      else
+        stream_tags[kept++] = stream_tags[index];
+    if (!held_valid[0] || in_register == 14'd0) begin
+      fail("write-back register empty or not holding a streamed entry");
+      return;
+    end
+    stream_count = 3;
     request(3'd0, 13'd128);
-    cycles(30);
+    cycles(40);
     if (request_queue.size() != 1)
-      fail("second allocation granted while the first is staged");
+      fail("allocation granted while the held entry had no completion and the staged entry none");
 
-    // the first entry's completion is served from its staging register and writes it back, so the second is staged
-    complete(first, 13'd64, 3'd0, 1'b0, 2);
+    // a completion of the staged entry is served from its staging register and writes the word back
+    complete(staged, 13'd64, 3'd0, 1'b0, 2);
     wait_grant(40, waited);
     if (request_queue.size() != 0)
-      fail("staged entry written back, second allocation still waiting");
-    second = granted_tags[$];
-    cycles(10);
+      fail("staged entry written back, allocation still waiting");
+    if (staged_hits - hits != 1)
+      fail($sformatf("%0d completions met a staged entry, expected 1", staged_hits - hits));
+    staged = granted_tags[$];
 
-    // the first entry read from its bank, then a stale tag and the last completion for the still staged second
-    complete(first, 13'd64, 3'd0, 1'b0, 2);
-    complete({second[13:9] + 5'd1, second[8:0]}, 13'd64, 3'd0, 1'b0, 2);
-    complete(second, 13'd128, 3'd0, 1'b0, 2);
+    // the held entry in turn again
+    stream_tags[3] = in_register;
+    stream_count = 4;
+    request(3'd2, 13'd64);
+    wait_grant(40, waited);
+    if (waited > held_wait_limit(4))
+      fail($sformatf("allocation waited %0d cycles after the held entry was back in turn", waited));
+
+    // a stale tag and the last completion of the held entry, which leaves the register
+    frees = completion_frees;
+    stream_count = 3;
+    complete({in_register[13:9] + 5'd1, in_register[8:0]}, 13'd64, 3'd0, 1'b0, 2);
+    complete(in_register, entry_remaining[in_register[8:0]], 3'd0, 1'b0, 2);
     cycles(30);
-    if (staged_hits - hits != 2)
-      fail($sformatf("%0d completions met a staged entry, expected 2", staged_hits - hits));
-    if (entry_valid[second[8:0]] || entry_remaining[first[8:0]] != 13'd128)
-      fail("completions of staged entries not applied");
+    if (completion_frees != frees + 1 || held_valid[0] && held_index[0] == in_register[7:0])
+      fail("held entry not freed by its last completion");
     if (stream_left == 0)
-      fail("completion stream ended before the staged cases");
+      fail("completion stream ended before the held cases");
 
-    // the rest of the stream, then the first entry completes
+    // the rest of the stream, then every entry completes from its word in the SRAM
     drain(1000);
     stream_left = 0;
-    complete(first, 13'd128, 3'd0, 1'b0, 2);
+    for (int index = 0; index < 3; index++)
+      complete(stream_tags[index], entry_remaining[stream_tags[index][8:0]], 3'd0, 1'b0, 2);
+    complete(staged, entry_remaining[staged[8:0]], 3'd0, 1'b0, 2);
     drain(40);
-    if (entry_valid[first[8:0]])
-      fail("first entry not freed");
+    if (entry_valid[staged[8:0]])
+      fail("staged entry not freed");
+    $display("busy bank: %0d completions met the write-back register, %0d updates held", held_hits - held,
+             held_updates);
   endtask
 
   // random completions of fresh entries while bank 0 is kept busy, with pauses in which staged entries are written
@@ -749,6 +844,7 @@ module xseg_tracker_tb;
         picked++;
       end
     stream_sent = 0;
+    stream_count = 4;
     stream_left = 100000;
     stream_pause = 1'b0;
     for (int step = 0; step < count; step++) begin
@@ -927,6 +1023,9 @@ module xseg_tracker_tb;
     longest_ready_wait = 0;
     stream_left = 0;
     stream_sent = 0;
+    stream_count = 4;
+    held_hits = 0;
+    held_updates = 0;
     stream_pause = 1'b0;
     expect_all_aged = 1'b0;
     clear_model();
@@ -953,7 +1052,7 @@ module xseg_tracker_tb;
     $display("allocation against reads and write-backs: %0d errors", errors - phase_errors);
     phase_errors = errors;
     test_busy_bank();
-    $display("allocation into a bank busy at every edge, staged entries: %0d errors", errors - phase_errors);
+    $display("allocation into a bank busy at every edge, staged and held entries: %0d errors", errors - phase_errors);
     phase_errors = errors;
     test_staged_random(600);
     $display("random completions of staged entries: %0d errors", errors - phase_errors);
@@ -975,7 +1074,8 @@ module xseg_tracker_tb;
     $display("reset in traffic: %0d errors", errors - phase_errors);
 
     $display("%0d cycles checked, %0d completion frees, %0d write-backs, %0d unexpected, %0d aged, %0d stalled requests", checks, completion_frees, update_total, unexpected_total, aged_total, stalled_total);
-    $display("%0d completions met a staged entry, longest wait with a bank ready %0d cycles", staged_hits, longest_ready_wait);
+    $display("%0d completions met a staged entry, %0d met a held one, longest wait with a bank ready %0d cycles", staged_hits,
+             held_hits, longest_ready_wait);
     if (errors == 0)
       $display("PASS");
     else
