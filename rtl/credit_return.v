@@ -8,6 +8,7 @@ module credit_return #(
     input  wire consume,
     input  wire free,
     input  wire allow,
+    input  wire pause,
     output wire credit
 );
 
@@ -40,7 +41,7 @@ endfunction
 assign occupied = occupied_before - {{(COUNT_WIDTH-1){1'b0}}, freed};
 assign committed = occupied + outstanding;
 assign owed = (committed < LIMIT);
-assign give = sender_active & allow & owed;
+assign give = sender_active & allow & ~pause & owed;
 
 // words written while allow is low were paid for before the sender dropped active, and so was a consume beyond the
 // outstanding count

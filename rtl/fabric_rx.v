@@ -233,7 +233,10 @@ assign blocking = posted_pending[rx_dest] & ~relaxed & ~passing;
 assign stamp = posted_last[rx_dest];
 
 // header queues, pushed with the header word
+localparam COUNT_WIDTH = $clog2(HDR_QUEUE_DEPTH + 1);
+
 wire [2:0]  queue_empty;
+wire [3*COUNT_WIDTH-1:0] queue_count;
 wire [2:0]  queue_pop;
 wire [2:0]  issued_full;
 wire [2:0]  blocked;
@@ -255,7 +258,7 @@ generate
                 .head        (head),
                 .second      (),
                 .third       (),
-                .count       (),
+                .count       (queue_count[COUNT_WIDTH*d +: COUNT_WIDTH]),
                 .empty       (queue_empty[d]),
                 .full        ()
             );
@@ -275,7 +278,7 @@ generate
                 .head        (ordered_head),
                 .second      (),
                 .third       (),
-                .count       (),
+                .count       (queue_count[COUNT_WIDTH*d +: COUNT_WIDTH]),
                 .empty       (queue_empty[d]),
                 .full        ()
             );
@@ -296,6 +299,8 @@ generate
     end
 endgenerate
 
+reg         drain;
+
 // header credits
 // Credits are held back while a cut TLP is filled, even once active is back, because the fill still takes its words.
 generate
@@ -307,6 +312,7 @@ generate
             .consume       (start & (rx_class == d)),
             .free          (queue_pop[d]),
             .allow         (~cut),
+            .pause         (drain),
             .credit        (in_hdr_credit[d])
         );
     end
@@ -314,6 +320,7 @@ endgenerate
 
 // issued requests, popped at each grant
 wire [17:0] issued_head;
+wire [2:0]  issued_valid;
 
 generate
     for (d = 0; d < 3; d = d + 1) begin : issued
@@ -324,7 +331,7 @@ generate
             .push_data  (queue_head[8*d +: 6]),
             .pop        (grant_valid & (grant_class == d)),
             .head       (issued_head[6*d +: 6]),
-            .head_valid (),
+            .head_valid (issued_valid[d]),
             .full       (issued_full[d])
         );
     end
@@ -373,7 +380,6 @@ wire [255:0] read_data;
 wire [2:0]   release_class;
 wire [2:0]   word_freed;
 wire [20:0]  level;
-reg  [2:0]   backlog;
 
 assign release_class[0] = read_enable & (current_class == 2'd0);
 assign release_class[1] = read_enable & (current_class == 2'd1);
@@ -385,7 +391,6 @@ payload_buffer buffer (
     .test_enable   (test_enable),
     .sender_active (1'b0),
     .credit_hold   (1'b0),
-    .free_hold     (backlog),
     .wr_valid      (write),
     .wr_class      (write_class),
     .wr_data       (rx_data & {256{~blank}}),
@@ -405,25 +410,42 @@ payload_buffer buffer (
 );
 
 // backlog
-// A backlog keeps the rings near the warning level, and every warning holds the destination three cycles. Once 16
-// words are unread or the buffer warns, the freed words of every class with two words or more unread are held until
-// fewer than 8 are left, so the sender pauses while the backlog drains. A class with 16 words or more starts a drain
-// by itself, so the count adds only the low four bits of each class.
-wire       deep = |{level[20:18], level[13:11], level[6:4]};
-wire [5:0] shallow = {2'b00, level[17:14]} + {2'b00, level[10:7]} + {2'b00, level[3:0]};
+// A lane drains a backlog as a port does. Its headers wait in its header queue and in the two request slots of the
+// switch.
+localparam [7:0] BACKLOG_LIMIT = HDR_QUEUE_DEPTH;
+
 wire [2:0] share = {|level[20:15], |level[13:8], |level[6:1]};
-reg        draining;
+wire [6:0] beyond [0:2];
+reg  [7:0] backlog;
+reg  [2:0] stuck;
+reg  [1:0] quiet;
+
+generate
+    for (d = 0; d < 3; d = d + 1) begin : class_backlog
+        wire [6:0] waiting = {{(7-COUNT_WIDTH){1'b0}}, queue_count[COUNT_WIDTH*d +: COUNT_WIDTH]}
+                           + {5'd0, issued_full[d], issued_valid[d] & ~issued_full[d]};
+
+        assign beyond[d] = stuck[d] ? 7'd0 : level[7*d +: 7] - waiting;
+    end
+endgenerate
 
 always @(posedge clk) begin
     if (!rst_n) begin
-        draining <= 1'b0;
-        backlog <= 3'b000;
+        drain <= 1'b0;
+        backlog <= 8'd0;
+        stuck <= 3'b000;
+        quiet <= 2'd0;
     end else begin
-        if (deep || shallow >= 6'd16 || skip_risk)
-            draining <= 1'b1;
-        else if (shallow < 6'd8)
-            draining <= 1'b0;
-        backlog <= share & {3{draining}};
+        backlog <= {1'b0, beyond[0]} + {1'b0, beyond[1]} + {1'b0, beyond[2]};
+        if (release_class != 3'b000)
+            quiet <= 2'd0;
+        else if (quiet != 2'd3)
+            quiet <= quiet + 2'd1;
+        if (drain)
+            drain <= (share != 3'b000) & (quiet != 2'd3);
+        else
+            drain <= (backlog > BACKLOG_LIMIT) & (quiet != 2'd3);
+        stuck <= (stuck | (share & {3{drain & (quiet == 2'd3)}})) & share & ~release_class;
     end
 end
 
@@ -433,7 +455,7 @@ end
 
 generate
     for (d = 0; d < 3; d = d + 1) begin : data_credit
-        localparam REGION = (d == 0) ? 48 : ((d == 1) ? 16 : 64);
+        localparam REGION = (d == 0) ? 48 : ((d == 1) ? 32 : 48);
 
         credit_return #(.CAPACITY(REGION), .LOOP(CREDIT_LOOP)) credits (
             .clk           (clk),
@@ -442,6 +464,7 @@ generate
             .consume       (write & (write_class == d)),
             .free          (word_freed[d]),
             .allow         (~cut),
+            .pause         (1'b0),
             .credit        (in_data_credit[d])
         );
     end

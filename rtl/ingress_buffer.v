@@ -7,6 +7,7 @@ module ingress_buffer #(
     input  wire         sender_active,
     input  wire         credit_hold,
     input  wire [2:0]   tlp_open,
+    output reg          drain,
 
     input  wire         wr_valid,
     input  wire [1:0]   wr_class,
@@ -31,8 +32,6 @@ module ingress_buffer #(
 );
 
 localparam COUNT_WIDTH = $clog2(HDR_QUEUE_DEPTH + 1);
-localparam [7:0] DRAIN_START = 8'd16;
-localparam [7:0] DRAIN_END = 8'd8;
 
 // Entry fields, low to high: words 5:0, dest 8:6, drop 9, sequence 13:10,
 // broadcast 14, mask 18:15, blocker 25:19, restore 64:26. Each class queue
@@ -51,7 +50,6 @@ wire [2:0]  ring_full;
 wire [2:0]  queue_full;
 wire [2:0]  arriving;
 wire [20:0] level;
-reg  [2:0]  backlog;
 
 // payload words
 payload_buffer payload (
@@ -60,7 +58,6 @@ payload_buffer payload (
     .test_enable   (test_enable),
     .sender_active (sender_active),
     .credit_hold   (credit_hold),
-    .free_hold     (backlog),
     .wr_valid      (wr_valid),
     .wr_class      (wr_class),
     .wr_data       (wr_data),
@@ -80,24 +77,48 @@ payload_buffer payload (
 );
 
 // backlog
-// A stall of the destination leaves a backlog that a sender at full rate never drains, and its words keep rings near
-// full. Once the buffer holds DRAIN_START words, the freed words of every class with two words or more unread are held
-// until fewer than DRAIN_END words are left, so the sender pauses until the backlog is gone. A class with less unread
-// is never held, so a class blocked at its destination slows the others but cannot stop them.
-wire [7:0] unread = {1'b0, level[6:0]} + {1'b0, level[13:7]} + {1'b0, level[20:14]};
+// A stall of the destination leaves a backlog that a sender of TLPs of two words or more cannot catch up on, and a
+// backlog that keeps a third of the header slots makes a sender of mixed classes wait for header credits now and then,
+// which wears it down inside later traffic. A drain starts once the unread words beyond the queued headers exceed
+// HDR_QUEUE_DEPTH, which one-word TLPs never do, and holds every header credit until no class has two words or more
+// unread. It also ends after three cycles without a read, and a class that still has two words or more unread then is
+// left out of the count until it is read again, so that a class stuck at its destination never stops the others. The
+// count is registered before it is compared.
+localparam [7:0] BACKLOG_LIMIT = HDR_QUEUE_DEPTH;
+
 wire [2:0] share = {|level[20:15], |level[13:8], |level[6:1]};
-reg        draining;
+wire [6:0] beyond [0:2];
+reg  [7:0] backlog;
+reg  [2:0] stuck;
+reg  [2:0] read_seen;
+reg  [1:0] quiet;
+
+genvar c;
+generate
+    for (c = 0; c < 3; c = c + 1) begin : class_backlog
+        assign beyond[c] = stuck[c] ? 7'd0 : level[7*c +: 7] - {{(7-COUNT_WIDTH){1'b0}}, count[COUNT_WIDTH*c +: COUNT_WIDTH]};
+    end
+endgenerate
 
 always @(posedge clk) begin
     if (!rst_n) begin
-        draining <= 1'b0;
-        backlog <= 3'b000;
+        drain <= 1'b0;
+        backlog <= 8'd0;
+        stuck <= 3'b000;
+        read_seen <= 3'b000;
+        quiet <= 2'd0;
     end else begin
-        if (unread >= DRAIN_START)
-            draining <= 1'b1;
-        else if (unread < DRAIN_END)
-            draining <= 1'b0;
-        backlog <= share & {3{draining}};
+        backlog <= {1'b0, beyond[0]} + {1'b0, beyond[1]} + {1'b0, beyond[2]};
+        read_seen <= {3{rd_en}} & {rd_class == 2'd2, rd_class == 2'd1, rd_class == 2'd0};
+        if (read_seen != 3'b000)
+            quiet <= 2'd0;
+        else if (quiet != 2'd3)
+            quiet <= quiet + 2'd1;
+        if (drain)
+            drain <= (share != 3'b000) & (quiet != 2'd3);
+        else
+            drain <= (backlog > BACKLOG_LIMIT) & (quiet != 2'd3);
+        stuck <= (stuck | (share & {3{drain & (quiet == 2'd3)}})) & share & ~read_seen;
     end
 end
 

@@ -4,7 +4,6 @@ module payload_buffer (
     input  wire         test_enable,
     input  wire         sender_active,
     input  wire         credit_hold,
-    input  wire [2:0]   free_hold,
     input  wire         wr_valid,
     input  wire [1:0]   wr_class,
     input  wire [255:0] wr_data,
@@ -148,7 +147,7 @@ end
 
 assign rd_data = data_bank ? bank_data1 : bank_data0;
 
-// class regions, words 0 to 23 (P), 24 to 31 (NP) and 32 to 63 (CPL) of each bank
+// class regions of each bank: words 0 to 23 (P), 24 to 31 and 56 to 63 (NP), 32 to 55 (CPL)
 payload_ring #(.SIZE(24), .BASE(6'd0)) posted_ring (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -158,7 +157,6 @@ payload_ring #(.SIZE(24), .BASE(6'd0)) posted_ring (
     .read           (class_read[0]),
     .rewind         (rewind[0]),
     .retire         (retire[0]),
-    .hold           (free_hold[0]),
     .read_bank      (read_banks[0]),
     .read_address   (read_address[0]),
     .write_address0 (write_address0[0]),
@@ -171,7 +169,7 @@ payload_ring #(.SIZE(24), .BASE(6'd0)) posted_ring (
     .free_valid     (free_valid[0])
 );
 
-payload_ring #(.SIZE(8), .BASE(6'd24)) non_posted_ring (
+payload_ring #(.SIZE(16), .BASE(6'd24), .UPPER(6'd32)) non_posted_ring (
     .clk            (clk),
     .rst_n          (rst_n),
     .test_enable    (test_enable),
@@ -180,7 +178,6 @@ payload_ring #(.SIZE(8), .BASE(6'd24)) non_posted_ring (
     .read           (class_read[1]),
     .rewind         (rewind[1]),
     .retire         (retire[1]),
-    .hold           (free_hold[1]),
     .read_bank      (read_banks[1]),
     .read_address   (read_address[1]),
     .write_address0 (write_address0[1]),
@@ -193,7 +190,7 @@ payload_ring #(.SIZE(8), .BASE(6'd24)) non_posted_ring (
     .free_valid     (free_valid[1])
 );
 
-payload_ring #(.SIZE(32), .BASE(6'd32)) completion_ring (
+payload_ring #(.SIZE(24), .BASE(6'd32)) completion_ring (
     .clk            (clk),
     .rst_n          (rst_n),
     .test_enable    (test_enable),
@@ -202,7 +199,6 @@ payload_ring #(.SIZE(32), .BASE(6'd32)) completion_ring (
     .read           (class_read[2]),
     .rewind         (rewind[2]),
     .retire         (retire[2]),
-    .hold           (free_hold[2]),
     .read_bank      (read_banks[2]),
     .read_address   (read_address[2]),
     .write_address0 (write_address0[2]),
@@ -239,26 +235,29 @@ credit_return #(.CAPACITY(48)) posted_credit (
     .consume       (class_write[0]),
     .free          (free_valid[0]),
     .allow         (~credit_hold),
+    .pause         (1'b0),
     .credit        (data_credit[0])
 );
 
-credit_return #(.CAPACITY(16)) non_posted_credit (
+credit_return #(.CAPACITY(32)) non_posted_credit (
     .clk           (clk),
     .rst_n         (rst_n),
     .sender_active (sender_active),
     .consume       (class_write[1]),
     .free          (free_valid[1]),
     .allow         (~credit_hold),
+    .pause         (1'b0),
     .credit        (data_credit[1])
 );
 
-credit_return #(.CAPACITY(64)) completion_credit (
+credit_return #(.CAPACITY(48)) completion_credit (
     .clk           (clk),
     .rst_n         (rst_n),
     .sender_active (sender_active),
     .consume       (class_write[2]),
     .free          (free_valid[2]),
     .allow         (~credit_hold),
+    .pause         (1'b0),
     .credit        (data_credit[2])
 );
 

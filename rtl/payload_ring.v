@@ -1,6 +1,7 @@
 module payload_ring #(
     parameter SIZE = 24,
-    parameter [5:0] BASE = 6'd0
+    parameter [5:0] BASE = 6'd0,
+    parameter [5:0] UPPER = 6'd0
 ) (
     input  wire       clk,
     input  wire       rst_n,
@@ -10,7 +11,6 @@ module payload_ring #(
     input  wire       read,
     input  wire       rewind,
     input  wire       retire,
-    input  wire       hold,
     output wire       read_bank,
     output wire [5:0] read_address,
     output wire [5:0] write_address0,
@@ -55,10 +55,14 @@ function [ORDER_WIDTH-1:0] order_following;
     end
 endfunction
 
+// With UPPER set, the upper half of the slots sits at BASE | UPPER, so a ring of 16 fills two gaps of 8 words.
 function [5:0] slot_address;
     input [INDEX_WIDTH-1:0] slot;
     begin
-        slot_address = BASE | {{(6 - INDEX_WIDTH){1'b0}}, slot};
+        if (UPPER != 6'd0)
+            slot_address = BASE | (slot[INDEX_WIDTH-1] ? UPPER : 6'd0) | {{(7 - INDEX_WIDTH){1'b0}}, slot[INDEX_WIDTH-2:0]};
+        else
+            slot_address = BASE | {{(6 - INDEX_WIDTH){1'b0}}, slot};
     end
 endfunction
 
@@ -198,7 +202,7 @@ wire [1:0] exposed = near_full & {kept1 < SIZE_WORD[7:0], kept0 < SIZE_WORD[7:0]
 wire [1:0] tight = (near_full | {2{crowded}}) & {kept1 <= SIZE_WORD[7:0], kept0 <= SIZE_WORD[7:0]};
 
 assign risk = |exposed;
-assign free_valid = (pending != 7'd0) & ~|tight & ~hold;
+assign free_valid = (pending != 7'd0) & ~|tight;
 
 // The bank of the next word is taken from the write of the cycle before when nothing later was stored, so a word can
 // be read in the cycle after its write. The order bits hold the writes up to the cycle before last.

@@ -112,6 +112,7 @@ wire [7:0]   invalidate_segment;
 wire         sender_active;
 wire         credit_hold;
 wire [2:0]   tlp_open;
+wire         drain;
 wire         word_valid;
 wire [1:0]   word_class;
 wire [255:0] word_data;
@@ -245,6 +246,7 @@ rx_stage #(.HDR_QUEUE_DEPTH(HDR_QUEUE_DEPTH)) u_rx_stage (
     .port_segment       (port_segment),
     .seg_present        (seg_present),
     .header_free        (queue_pop),
+    .header_pause       (drain),
     .sender_active      (sender_active),
     .credit_hold        (credit_hold),
     .tlp_open           (tlp_open),
@@ -378,6 +380,7 @@ ingress_buffer #(.HDR_QUEUE_DEPTH(HDR_QUEUE_DEPTH)) u_ingress_buffer (
     .sender_active (sender_active),
     .credit_hold   (credit_hold),
     .tlp_open      (tlp_open),
+    .drain         (drain),
     .wr_valid      (word_valid),
     .wr_class      (word_class),
     .wr_data       (word_data),

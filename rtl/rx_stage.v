@@ -15,6 +15,7 @@ module rx_stage #(
     input  wire [7:0]   port_segment,
     input  wire         seg_present,
     input  wire [2:0]   header_free,
+    input  wire         header_pause,
 
     output reg          sender_active,
     output reg          credit_hold,
@@ -189,6 +190,7 @@ generate
             .consume       (start && decoded_class == c),
             .free          (header_free[c]),
             .allow         (~credit_hold),
+            .pause         (header_pause),
             .credit        (link_rx_hdr_credit[c])
         );
     end

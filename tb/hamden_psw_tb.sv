@@ -6,7 +6,7 @@ module hamden_psw_tb;
 
   localparam logic [15:0] MARKER = 16'hB5A5;
   localparam int RECEIVE_HDR = HDR_QUEUE_DEPTH;
-  localparam int RECEIVE_DATA [3] = '{48, 16, 64};
+  localparam int RECEIVE_DATA [3] = '{48, 32, 48};
 
   // an asserted reset reaches the flops through the synchronizer and two registers, so outputs are judged idle
   // from the fourth edge of their clock
@@ -447,6 +447,7 @@ module hamden_psw_tb;
 
   // run control
   string test_name = "workload";
+  int unsigned seed = 1;
   int errors = 0;
   longint watchdog_cycles = 60000;
   psw_model model;
@@ -1701,13 +1702,31 @@ module hamden_psw_tb;
     endcase
   endfunction
 
-  // a two-word TLP of any class from link s to port d in the flat configuration
+  function automatic logic [15:0] flat_source(int s);
+    return s < 4 ? flat_device(s) : {8'h90 + 8'(s - 4), 8'h00};
+  endfunction
+
+  // a two-word TLP of any class from source s to port d in the flat configuration
   function automatic tlp_c two_word_tlp(int s, int d);
     logic [63:0] addr = flat_memory(d) + 64'(32 * random_range(0, 999));
     case (random_range(0, 2))
-      CLASS_P: return memory_write(flat_device(s), 1, 1, addr, 8);
-      CLASS_NP: return config_request(8'h44, flat_device(s), 1, 1, flat_device(d));
-      default: return completion(flat_device(d) | 16'h0008, 1, 14'(random_next()), flat_device(s), 0, 8, 32);
+      CLASS_P: return memory_write(flat_source(s), 1, 1, addr, 8);
+      CLASS_NP: return config_request(8'h44, flat_source(s), 1, 1, flat_device(d));
+      default: return completion(flat_device(d) | 16'h0008, 1, 14'(random_next()), flat_source(s), 0, 8, 32);
+    endcase
+  endfunction
+
+  // one-word TLPs from source s to port d in the flat configuration, in turn a read of 1 DW, a message routed by ID
+  // and a completion without data
+  int one_word_turn [8];
+
+  function automatic tlp_c one_word_tlp(int s, int d);
+    int turn = one_word_turn[s];
+    one_word_turn[s] = (turn + 1) % 3;
+    case (turn)
+      0: return memory_read(flat_source(s), 1, 1, flat_memory(d) + 64'(32 * random_range(0, 999)), 1);
+      1: return message(2, 0, flat_source(s), 1, 1, flat_device(d), 0);
+      default: return completion(flat_device(d) | 16'h0008, 1, 14'(random_next()), flat_source(s), 0, 0, 0);
     endcase
   endfunction
 
@@ -1759,6 +1778,9 @@ module hamden_psw_tb;
         send(s, memory_write(flat_device(s), 1, 1, flat_memory(1) + 64'(1024 * random_range(0, 999)), 256));
       14: if (s == 2)
         send(2, memory_write(flat_device(2), 1, 1, REMOTE_MEMORY + 64'(1024 * random_range(0, 999)), 256));
+      15: if (s < 4) send(s, one_word_tlp(s, (s + 1) % 4));
+      16: if (s >= 4) send_lane(s - 4, (s - 3) % 4, one_word_tlp(s, (s - 3) % 4));
+      17: if (s >= 4) send_lane(s - 4, (s - 3) % 4, two_word_tlp(s, (s - 3) % 4));
       default: begin
         packet = mixed_tlp(s, 9);
         if (s < 4)
@@ -1870,43 +1892,84 @@ module hamden_psw_tb;
     drain();
   endtask
 
-  // a two-word stream runs while the partners of the stalled outputs withhold every credit for 400 cycles. Its header
-  // rate, the least over the given inputs and outputs (bit k for stream k), is taken over 2,000 cycles from 300
-  // cycles after the stall
-  task automatic rate_after_stall(int phase, bit [7:0] stalled, bit [7:0] inputs, bit [7:0] outputs, string label,
-                                  inout real worst);
-    longint in_start [8];
-    longint out_start [8];
-    real rate = 1.0;
-    real value;
+  // a draw of random traffic starts from the run's seed and its own number, whatever ran before it
+  function automatic void start_draw(int draw);
+    tlp_c::random_state = (seed + 32'(draw) * 32'h9E3779B9) * 32'h2545F491 + 32'h6B43A9B5;
+    if (tlp_c::random_state == 0)
+      tlp_c::random_state = 1;
+  endfunction
+
+  // the flat configuration with partners that return credits within a cycle and endpoints that do not answer
+  task automatic quick_partners();
+    setup_flat();
+    axi_sync();
+    for (int p = 0; p < 4; p++)
+      respond_enable[p] = 0;
+    for (int k = 0; k < 8; k++) begin
+      partner_delay[k] = 0;
+      for (int c = 0; c < 3; c++) begin
+        partner_cap_hdr[k][c] = 64;
+        partner_cap_data[k][c] = 4095;
+      end
+    end
+    repeat (100)
+      @(posedge clk);
+  endtask
+
+  // a stream of one header every two cycles at most, with the partners of the stalled outputs withholding every credit
+  // for stall_length cycles from stall_from cycles after its start. Its header rate, the least over the given inputs
+  // and outputs (bit k for stream k), is taken over 2,000 cycles from 300 cycles after the stall, or from 400 cycles
+  // after the start without one. The window also starts up to RATE_SLIDE cycles later, and the least of these counts,
+  // so that a backlog that comes and goes shows in whatever phase it has
+  localparam int RATE_SLIDE = 128;
+
+  task automatic header_rate(int phase, int stall_from, int stall_length, bit [7:0] stalled, bit [7:0] inputs,
+                             bit [7:0] outputs, string label, inout real worst);
+    longint first_in [RATE_SLIDE][8];
+    longint first_out [RATE_SLIDE][8];
+    longint value;
+    int least = 2000;
+    string when = stall_length > 0 ? $sformatf("after a %0d-cycle stall", stall_length) : "without a stall";
+    string weakest = "";
+    real rate;
     traffic_phase = phase;
+    repeat (stall_from)
+      @(posedge clk);
     for (int k = 0; k < 8; k++)
       partner_withhold[k] = stalled[k];
-    repeat (400)
+    repeat (stall_length)
       @(posedge clk);
     for (int k = 0; k < 8; k++)
       partner_withhold[k] = 0;
-    repeat (300)
+    repeat (stall_length > 0 ? 300 : 400 - stall_from)
       @(posedge clk);
-    for (int k = 0; k < 8; k++) begin
-      in_start[k] = headers_in[k];
-      out_start[k] = headers_out[k];
+    for (int t = 0; t < 2000 + RATE_SLIDE; t++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (t < RATE_SLIDE) begin
+          first_in[t][k] = headers_in[k];
+          first_out[t][k] = headers_out[k];
+        end
+        if (t >= 2000) begin
+          value = headers_in[k] - first_in[t - 2000][k];
+          if (inputs[k] && value < least) begin
+            least = int'(value);
+            weakest = stream_name(k, 0);
+          end
+          value = headers_out[k] - first_out[t - 2000][k];
+          if (outputs[k] && value < least) begin
+            least = int'(value);
+            weakest = stream_name(k, 1);
+          end
+        end
+      end
+      @(posedge clk);
     end
-    repeat (2000)
-      @(posedge clk);
     traffic_phase = 0;
-    for (int k = 0; k < 8; k++) begin
-      value = real'(headers_in[k] - in_start[k]) / 2000.0;
-      if (inputs[k] && value < rate)
-        rate = value;
-      value = real'(headers_out[k] - out_start[k]) / 2000.0;
-      if (outputs[k] && value < rate)
-        rate = value;
-    end
-    $display("%s after a 400-cycle stall: %.3f headers per cycle", label, rate);
-    if (rate < 0.4995)
-      fail($sformatf("%s after a 400-cycle stall: %.3f headers per cycle, expected one every two cycles", label,
-                     rate));
+    rate = real'(least) / 2000.0;
+    $display("%s %s: %.4f headers per cycle (least %s)", label, when, rate, weakest);
+    if (least < 999)
+      fail($sformatf("%s %s: %0d headers on %s in 2,000 cycles, expected one every two cycles", label, when, least,
+                     weakest));
     worst = rate < worst ? rate : worst;
     drain();
   endtask
@@ -1980,22 +2043,18 @@ module hamden_psw_tb;
     check_registers();
 
     // two-word streams after a stall of their destinations, with partners that return credits within a cycle
-    setup_flat();
-    axi_sync();
-    for (int p = 0; p < 4; p++)
-      respond_enable[p] = 0;
-    for (int k = 0; k < 8; k++) begin
-      partner_delay[k] = 0;
-      for (int c = 0; c < 3; c++) begin
-        partner_cap_hdr[k][c] = 64;
-        partner_cap_data[k][c] = 4095;
-      end
+    quick_partners();
+    header_rate(10, 0, 400, 8'h02, 8'h01, 8'h02, "configuration writes link0_rx to link1_tx", two_word);
+    header_rate(11, 0, 400, 8'h02, 8'h10, 8'h02, "configuration writes fab0_in to link1_tx", two_word);
+    header_rate(12, 0, 400, 8'h0F, 8'h0F, 8'h0F, "mixed classes from every link in a ring", two_word);
+
+    // one-word TLPs, then mixed two-word TLPs at three draws with every link_tx partner stalled 100 cycles after the
+    // start. The credits run does the same from the lanes
+    header_rate(15, 0, 0, 8'h00, 8'h0F, 8'h0F, "one-word TLPs from every link in a ring", two_word);
+    for (int draw = 5; draw <= 7; draw++) begin
+      start_draw(draw);
+      header_rate(12, 100, 400, 8'h0F, 8'h0F, 8'h0F, "mixed classes from every link in a ring", two_word);
     end
-    repeat (100)
-      @(posedge clk);
-    rate_after_stall(10, 8'h02, 8'h01, 8'h02, "configuration writes link0_rx to link1_tx", two_word);
-    rate_after_stall(11, 8'h02, 8'h10, 8'h02, "configuration writes fab0_in to link1_tx", two_word);
-    rate_after_stall(12, 8'h0F, 8'h0F, 8'h0F, "mixed classes from every link in a ring", two_word);
     check_credits();
 
     // the word figure takes the ring, two-word, fabric and paired phases, in which each egress has one source. The
@@ -2797,26 +2856,27 @@ module hamden_psw_tb;
     endcase
   endfunction
 
-  // four two-word configuration writes from lane l wait for link1_tx, which then takes one. The six words left keep
-  // the class crowded, so the credits of the two freed words stay held
+  // eight two-word configuration writes from lane l, as many as its header queue and request slots take, wait for
+  // link1_tx, which then takes one. The fourteen words left keep the class crowded, so the credits of the two freed
+  // words stay held
   task automatic crowded_lane(int l);
     partner_cap_hdr[1][CLASS_NP] = 0;
     partner_hold[1][CLASS_NP] = 1;
     partner_reset(1, 4);
     repeat (20)
       @(posedge clk);
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 8; i++)
       send_lane(l, 1, config_request(8'h44, {8'h99, 8'(l)}, 1, 1, DEVICE_1));
     repeat (60)
       @(posedge clk);
     partner_cap_hdr[1][CLASS_NP] = 1;
     repeat (80)
       @(posedge clk);
-    if (missing != 3)
-      fail($sformatf("crowded lane %0d not reached: %0d TLPs wait, expected 3", l, missing));
-    if (sender_data[4 + l][CLASS_NP] != RECEIVE_DATA[CLASS_NP] - 8)
-      fail($sformatf("%s holds %0d NP data credits with six words stored, expected %0d", stream_name(4 + l, 0),
-                     sender_data[4 + l][CLASS_NP], RECEIVE_DATA[CLASS_NP] - 8));
+    if (missing != 7)
+      fail($sformatf("crowded lane %0d not reached: %0d TLPs wait, expected 7", l, missing));
+    if (sender_data[4 + l][CLASS_NP] != RECEIVE_DATA[CLASS_NP] - 16)
+      fail($sformatf("%s holds %0d NP data credits with fourteen words stored, expected %0d", stream_name(4 + l, 0),
+                     sender_data[4 + l][CLASS_NP], RECEIVE_DATA[CLASS_NP] - 16));
     partner_cap_hdr[1][CLASS_NP] = 16;
     partner_hold[1][CLASS_NP] = 0;
     drain();
@@ -2984,6 +3044,7 @@ module hamden_psw_tb;
   task automatic test_credits();
     tlp_c packet;
     int logged;
+    real lane_rate = 1.0;
 
     // partners that become active late
     power_on(1);
@@ -3173,6 +3234,16 @@ module hamden_psw_tb;
     drain(5000);
     check_credits();
     check_registers();
+
+    // the lanes' header rate: one-word TLPs, then mixed two-word TLPs at three draws with every link_tx partner
+    // stalled 100 cycles after the start
+    quick_partners();
+    header_rate(16, 0, 0, 8'h00, 8'hF0, 8'h0F, "one-word TLPs from every lane", lane_rate);
+    for (int draw = 5; draw <= 7; draw++) begin
+      start_draw(draw);
+      header_rate(17, 100, 400, 8'h0F, 8'hF0, 8'h0F, "mixed classes from every lane", lane_rate);
+    end
+    check_credits();
   endtask
 
   // every lane drops active for low cycles, delay cycles after the station has taken the last word of its queued TLPs
@@ -4158,7 +4229,6 @@ module hamden_psw_tb;
   endtask
 
   initial begin
-    int unsigned seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     tlp_c::random_state = seed * 32'h2545F491 + 32'h6B43A9B5;

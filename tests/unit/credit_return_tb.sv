@@ -15,6 +15,7 @@ reg  sender_active;
 reg  consume;
 reg  free;
 reg  allow;
+reg  pause;
 wire credit;
 
 credit_return #(.CAPACITY(CAPACITY), .LOOP(LOOP)) dut (
@@ -24,6 +25,7 @@ credit_return #(.CAPACITY(CAPACITY), .LOOP(LOOP)) dut (
     .consume       (consume),
     .free          (free),
     .allow         (allow),
+    .pause         (pause),
     .credit        (credit)
 );
 
@@ -38,6 +40,7 @@ reg     on_way [0:7];
 reg     active_pin;
 reg     word_pin;
 reg     allow_before;
+reg     pause_before;
 reg     sender_active_before;
 integer held;
 integer occupied;
@@ -48,6 +51,8 @@ integer quiet_until;
 integer fill_left;
 integer rest_left;
 integer drops;
+integer pause_left;
+integer pauses;
 integer seed;
 integer cycle;
 integer stage;
@@ -62,9 +67,11 @@ initial begin
     consume = 0;
     free = 0;
     allow = 1;
+    pause = 0;
     active_pin = 0;
     word_pin = 0;
     allow_before = 1;
+    pause_before = 0;
     sender_active_before = 0;
     held = 0;
     occupied = 0;
@@ -75,6 +82,8 @@ initial begin
     fill_left = 0;
     rest_left = 0;
     drops = 0;
+    pause_left = 0;
+    pauses = 0;
     cycle = 0;
     for (stage = 0; stage < 8; stage = stage + 1)
         on_way[stage] = 0;
@@ -84,12 +93,17 @@ always @(posedge clk) begin
     if (rst_n) begin
         cycle = cycle + 1;
 
-        // a credit is only given while the sender is seen active and allow is high
+        // a credit is only given while the sender is seen active, allow is high and pause is low
         if (credit && !(sender_active_before && allow_before)) begin
             $display("credit_return capacity %0d loop %0d cycle %0d: credit without an active sender", CAPACITY, LOOP, cycle);
             failed = 1;
         end
+        if (credit && pause_before) begin
+            $display("credit_return capacity %0d loop %0d cycle %0d: credit given while paused", CAPACITY, LOOP, cycle);
+            failed = 1;
+        end
         allow_before = allow;
+        pause_before = pause;
         sender_active_before = sender_active;
 
         // credit reaching the sender in the cycle that ends here
@@ -121,8 +135,11 @@ always @(posedge clk) begin
         consume <= word_pin | (fill_left > 0);
         allow <= (fill_left == 0);
         free <= (occupied > 0) && (($random(seed) & 3) != 0);
+        pause <= (pause_left > 0);
         if (fill_left > 0)
             fill_left = fill_left - 1;
+        if (pause_left > 0)
+            pause_left = pause_left - 1;
 
         // sender for the next cycle
         word_pin = 0;
@@ -148,15 +165,21 @@ always @(posedge clk) begin
                     failed = 1;
                 end
                 if (rest_left == 0 && cycle > LAST) begin
-                    if (drops < 20) begin
-                        $display("credit_return capacity %0d loop %0d: only %0d losses of activity", CAPACITY, LOOP, drops);
+                    if (drops < 20 || pauses < 20) begin
+                        $display("credit_return capacity %0d loop %0d: only %0d losses of activity and %0d pauses", CAPACITY, LOOP, drops, pauses);
                         failed = 1;
                     end
                     done = 1;
                 end
-            end else if (remaining == 0 && inactive == 0 && (cycle > LAST || ($random(seed) & 255) == 0)) begin
+            end else if (remaining == 0 && inactive == 0 && pause_left == 0 && (cycle > LAST || ($random(seed) & 255) == 0)) begin
                 rest_left = REST;
             end else if (active_pin && inactive == 0) begin
+                // pauses of a few cycles to a few dozen, which hold back every credit owed
+                if (pause_left == 0 && ($random(seed) & 63) == 0) begin
+                    pause_left = 1 + (($random(seed) & 32'h7fffffff) % 40);
+                    pauses = pauses + 1;
+                end
+
                 // short loss of activity, often inside a tlp
                 if (($random(seed) & 31) == 0) begin
                     inactive = 1 + (($random(seed) & 32'h7fffffff) % 6);
@@ -197,7 +220,7 @@ always #0.5 clk = ~clk;
 
 credit_return_check #(.CAPACITY(6),   .LOOP(2), .SEED(5)) header_link  (.clk(clk), .rst_n(rst_n), .failed(failed[0]), .done(done[0]));
 credit_return_check #(.CAPACITY(6),   .LOOP(4), .SEED(6)) header_lane  (.clk(clk), .rst_n(rst_n), .failed(failed[1]), .done(done[1]));
-credit_return_check #(.CAPACITY(16),  .LOOP(4), .SEED(7)) np_lane      (.clk(clk), .rst_n(rst_n), .failed(failed[2]), .done(done[2]));
+credit_return_check #(.CAPACITY(32),  .LOOP(4), .SEED(7)) np_lane      (.clk(clk), .rst_n(rst_n), .failed(failed[2]), .done(done[2]));
 credit_return_check #(.CAPACITY(48),  .LOOP(2), .SEED(8)) posted_link  (.clk(clk), .rst_n(rst_n), .failed(failed[3]), .done(done[3]));
 credit_return_check #(.CAPACITY(127), .LOOP(3), .SEED(9)) wide         (.clk(clk), .rst_n(rst_n), .failed(failed[4]), .done(done[4]));
 

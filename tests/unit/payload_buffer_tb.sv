@@ -45,7 +45,6 @@ payload_buffer dut (
     .test_enable   (1'b0),
     .sender_active (sender_active),
     .credit_hold   (credit_hold),
-    .free_hold     (3'b000),
     .wr_valid      (wr_valid),
     .wr_class      (wr_class),
     .wr_data       (wr_data),
@@ -221,9 +220,9 @@ function integer backlog;
         if (phase == FILL_POSTED)
             backlog = 28;
         else if (phase == FILL_NON_POSTED)
-            backlog = 10;
+            backlog = 18;
         else
-            backlog = 36;
+            backlog = 28;
     end
 endfunction
 
@@ -297,8 +296,8 @@ endtask
 task check_credits;
     input integer unused;
     begin
-        if (credits[0] != 48 || credits[1] != 16 || credits[2] != 64) begin
-            $display("payload_buffer cycle %0d: sender holds %0d %0d %0d credits, expected 48 16 64", cycle, credits[0], credits[1], credits[2]);
+        if (credits[0] != 48 || credits[1] != 32 || credits[2] != 48) begin
+            $display("payload_buffer cycle %0d: sender holds %0d %0d %0d credits, expected 48 32 48", cycle, credits[0], credits[1], credits[2]);
             errors = errors + 1;
         end
     end
@@ -371,8 +370,8 @@ initial begin
     credit_excess = 0;
     early_seen = 0;
     region[0] = 48;
-    region[1] = 16;
-    region[2] = 64;
+    region[1] = 32;
+    region[2] = 48;
     for (c = 0; c < 3; c = c + 1) begin
         early_credits[c] = 0;
         early_tlps[c] = 0;

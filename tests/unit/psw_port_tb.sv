@@ -242,7 +242,7 @@ int rx_quiet = 0;
 logic rx_active = 1'b1;
 
 function automatic int data_capacity(int klass);
-    return (klass == 0) ? 48 : ((klass == 1) ? 16 : 64);
+    return (klass == 0) ? 48 : ((klass == 1) ? 32 : 48);
 endfunction
 
 assign link_rx_active = rx_active;
@@ -837,13 +837,15 @@ always @(posedge clk) begin
     end
 end
 
-// freed words whose credits the buffer holds back, and what the link does meanwhile
+// credits that the buffer holds back, header credits in a drain and freed data credits of a crowded class, and what
+// the link does meanwhile
 int held_cycles = 0;
 int held_inactive = 0;
 int held_fill = 0;
 bit credits_held;
 
-assign credits_held = (dut.u_ingress_buffer.payload.posted_ring.pending != 0 && !dut.u_ingress_buffer.payload.posted_ring.free_valid)
+assign credits_held = dut.u_ingress_buffer.drain
+                    || (dut.u_ingress_buffer.payload.posted_ring.pending != 0 && !dut.u_ingress_buffer.payload.posted_ring.free_valid)
                     || (dut.u_ingress_buffer.payload.non_posted_ring.pending != 0 && !dut.u_ingress_buffer.payload.non_posted_ring.free_valid)
                     || (dut.u_ingress_buffer.payload.completion_ring.pending != 0 && !dut.u_ingress_buffer.payload.completion_ring.free_valid);
 
@@ -1191,13 +1193,13 @@ initial begin
     wait_quiet(200);
     check_drained(phase);
 
-    // six two-word np requests held at the switch fill the np header queue and keep both np rings above the warning
+    // six five-word np requests held at the switch fill the np header queue and keep both np rings above the warning
     // level, while 40 two-word posted writes pass and are released at their last word enable
     phase = "blocked np";
     mark_events();
     class_stall[1] = 1'b1;
     for (int i = 0; i < 6; i++) begin
-        add_tlp(np_write(14'h0b0 + 14'(i)), 1, 2, 1'b0);
+        add_tlp(make_header(8'h45, 32, 16'h0000, 14'h0b0 + 14'(i), 8'd1, 8'd1, 16'h0400, 64'h0, 1'b0), 1, 2, 1'b0);
         expect_request(last_tlp());
     end
     wait_quiet(40);
@@ -1224,9 +1226,9 @@ initial begin
     wait_quiet(100);
     check_drained("blocked np");
 
-    // freed credits held back while the buffer drains a backlog and while the posted class is crowded: the sender
-    // drops active inside a completion and a request, leaves a word out of one completion and ends another early, and
-    // every credit is back at rest
+    // header credits held back while the buffer drains a backlog and freed data credits while the posted class is
+    // crowded: the sender drops active inside a completion and a request, leaves a word out of one completion and ends
+    // another early, and every credit is back at rest
     phase = "held credits";
     mark_events();
     held_cycles = 0;
@@ -1249,7 +1251,7 @@ initial begin
     tlp_send_words[last_tlp()] = 4;
     tlp_eop_word[last_tlp()] = NONE;
     tlp_zero_from[last_tlp()] = 4;
-    tlp_idle_after[last_tlp()] = 8;
+    tlp_idle_after[last_tlp()] = 40;
     tlp_out_header[last_tlp()][21] = 1'b1;
     expect_request(last_tlp());
     add_tlp(make_header(8'h4A, 64, 16'h0400, 14'h0e5, 8'd1, 8'd1, 16'h0200, 64'h0, 1'b0), 2, 2, 1'b0);
@@ -1262,11 +1264,14 @@ initial begin
     stream_start = cycle;
     wait (tlp_delivered[last_tlp()] != 4'd0 || cycle - stream_start > 400);
 
-    // a class with fewer than two words unread is never held in a drain, so once the completions are read their
-    // credits return, one a cycle, while the posted backlog stays
+    // a drain ends once nothing is read, so once the completions are read their credits return while the posted
+    // backlog stays
     wait_quiet(80);
-    if (rx_data_credits[2] != data_capacity(2))
-        fail($sformatf("sender holds %0d completion data credits behind a posted backlog, expected %0d", rx_data_credits[2], data_capacity(2)));
+    if (dut.u_ingress_buffer.drain)
+        fail("the drain still holds header credits behind a stalled posted backlog");
+    if (rx_hdr_credits[2] != dut.HDR_QUEUE_DEPTH || rx_data_credits[2] != data_capacity(2))
+        fail($sformatf("sender holds %0d completion header and %0d data credits behind a posted backlog, expected %0d and %0d",
+                       rx_hdr_credits[2], rx_data_credits[2], dut.HDR_QUEUE_DEPTH, data_capacity(2)));
     class_stall[0] = 1'b0;
     wait_quiet(150);
     check_drained(phase);
@@ -1288,10 +1293,10 @@ initial begin
     tlp_out_header[last_tlp()][21] = 1'b1;
     expect_request(last_tlp());
     add_tlp(make_header(8'h4A, 64, 16'h0400, 14'h0e9, 8'd1, 8'd1, 16'h0200, 64'h0, 1'b0), 2, 2, 1'b0);
-    tlp_send_words[last_tlp()] = 2;
+    tlp_send_words[last_tlp()] = 4;
     tlp_eop_word[last_tlp()] = NONE;
-    tlp_zero_from[last_tlp()] = 2;
-    tlp_idle_after[last_tlp()] = 8;
+    tlp_zero_from[last_tlp()] = 4;
+    tlp_idle_after[last_tlp()] = 40;
     tlp_out_header[last_tlp()][21] = 1'b1;
     expect_request(last_tlp());
     wait_quiet(250);
