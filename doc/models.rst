@@ -59,7 +59,7 @@ The model checks these properties.
 Pipeline model
 --------------
 
-``tracker_pipe.m`` models the tracker of one port edge by edge, with two banks of two entries, the free bitmap in flops and the SRAM contents of every entry (generation and remaining bytes). Every rule is one clock edge, and its parameters are the inputs of that cycle: a completion header at the link input register, an allocation request from the egress and an epoch advance. There are three rules, for an edge without a new header, with the header of a late completion and with the header of a completion for a live request. The stages follow the specification.
+``tracker_pipe.m`` models the tracker of one port edge by edge, with three entries in bank 0 and one in bank 1, the free bitmap in flops, the SRAM contents of every entry (generation and remaining bytes) and each bank's staging and write-back registers. Bank 0 has three entries so that a staged word, a held word and the compare of a third entry can meet there. Every rule is one clock edge, and its parameters are the inputs of that cycle: a completion header at the link input register, an allocation request from the egress and an epoch advance. There are three rules, for an edge without a new header, with the header of a late completion and with the header of a completion for a live request. The stages follow the specification.
 
 .. list-table:: Tracker pipeline per edge
    :header-rows: 1
@@ -73,11 +73,11 @@ Pipeline model
    * - cycle ``t+1``
      - compare with the bitmap and the generation, decide last or not
    * - ``t+2``
-     - write-back of the new count for a completion that is not last, or bitmap free for the last one (no SRAM write)
+     - write-back of the new count, to the SRAM or the write-back register, for a completion that is not last, or bitmap free for the last one (no write)
 
-A completion with data occupies the link for at least two cycles, so the next header arrives at ``t+2`` at the earliest. A completion without data is always last. An allocation takes the lowest bank that has a free entry and room in its staging register, and its lowest free entry, and stages the entry word. The staged word is written at the bank's first edge with no read and no compare, and a completion of the staged entry reads it from the register. The age scan reads one entry at an edge when its bank has no read, write-back or allocation and an empty staging register, compares in the next cycle and frees the entry at the following edge when its age is two epochs. The link partner answers each allocated request, and one request whose entry has aged can still be answered late with its old generation.
+A completion with data occupies the link for at least two cycles, so the next header arrives at ``t+2`` at the earliest. A completion without data is always last. An allocation takes the lowest bank that has a free entry and room in its staging register, and its lowest free entry, and stages the entry word. The staged word is written at the bank's next edge without a read, unless the completion in its compare cycle is of the staged entry or of an entry from the SRAM while the write-back register holds another one. At the other compare edges the completion's update goes to the write-back register. A completion of a staged or held entry reads it from its register, and a completion of the held entry leaves its update there. The held word is written at an edge with no read, no compare and no staged word, and leaves the register when its entry is freed. The age scan reads one entry at an edge when its bank has no read, write-back or allocation and both registers are empty, compares in the next cycle and frees the entry at the following edge when its age is two epochs. The link partner answers each allocated request, and one request whose entry has aged can still be answered late with its old generation.
 
-The pipeline model checks that no bank has more than one access at an edge, that a completion matches exactly while its request owns the entry, that the count read is the one written back before, that the last-completion decision equals the partner's, that no entry is freed twice or allocated while valid, that the scan and a completion never free one entry at the same edge, that entry credits balance, that a staged entry stays in its register until its completion or its write, and that an allocation is made at every edge at which a bank has a free entry and room to stage it. A liveness property requires that from every state an edge with no waiting allocation can be reached. The SRAM contents of a free entry are undefined in the model, and rumur stops on any read of an undefined value, so no decision of the tracker depends on the contents of a free entry.
+The pipeline model checks that no bank has more than one access at an edge, that a completion matches exactly while its request owns the entry, that the count read is the one written back before, that the last-completion decision equals the partner's, that no entry is freed twice or allocated while valid, that the scan and a completion never free one entry at the same edge, that entry credits balance, that a staged entry stays in its register until its completion or its write, that a held word always belongs to a valid entry that is not staged, and that an allocation is made at every edge at which a bank has a free entry and room to stage it. A liveness property requires that from every state an edge with no waiting allocation can be reached. The SRAM contents of a free entry are undefined in the model, and rumur stops on any read of an undefined value, so no decision of the tracker depends on the contents of a free entry.
 
 The model holds every generation as its age, which is the epoch count less the generation modulo 3 and grows by one at each epoch advance. The tracker only compares generations with each other and with the epoch, so the three rotations of the epoch count are one state and no behaviour is lost. A completion that can no longer match, either a late completion or one whose entry was freed by age while it was in the pipeline, keeps only the fields that the compare and the epoch advance read (bank, index, generation and the generation read). Its byte count, status and the partner's expected values are undefined, because they are read only after a match. The model leaves out nothing that it checked before these two changes.
 
@@ -120,10 +120,10 @@ Every check of the pipeline model was seen to fail on a copy with one change, co
      - "bank read and written at one edge"
    * - write-back also for the last completion
      - "bank read and written at one edge"
-   * - allocation ignores the completion read
+   * - the staged word is written at a completion's read edge
      - "bank read and written at one edge"
    * - allocation only on bank 0
-     - "allocation skipped an idle bank with a free entry"
+     - "allocation skipped a bank with a free entry and room to stage it"
    * - allocation always takes index 0
      - "allocation of an owned entry"
    * - match without the generation
@@ -131,13 +131,19 @@ Every check of the pipeline model was seen to fail on a copy with one change, co
    * - last decision only when the payload exceeds the count
      - "remaining count differs from the completer"
    * - scan reads on a completion's read edge
-     - "entry freed twice" (scan and completion at one edge)
-   * - allocation also waits for a completion in the compare stage
-     - liveness "allocation completes" violated
+     - "scan read meets another access of its bank"
+   * - the staged word is written while the write-back register holds another entry and the compare is of an entry from the SRAM
+     - "remaining count matches the completer" fails
+   * - the write-back register keeps its word when its entry is freed
+     - "held word belongs to a valid entry" fails
+   * - the staged word waits for an edge with no compare in its bank
+     - no error, with liveness proved
    * - four entry credits for four entries (no reserved entry)
-     - no error in the search of 7.4 million states, and the liveness proof did not finish within 300 s
+     - no error in 8.5 million states within 300 s, search not finished
    * - the scan frees an entry at an age of one epoch
-     - no error
+     - no error within 300 s, search not finished
+
+The copy whose staged word waits for an edge with no compare takes no second allocation into a busy bank until its completions stop. The model passes it, because its liveness property asks only that an allocation can complete, which it does once the completions stop. The time that an allocation waits is checked by the testbench (``+test=tracker``) and the tracker unit test instead.
 
 Decisions
 ---------
@@ -195,6 +201,12 @@ Each trace below is a counterexample found while writing the models or from a co
    * - tracker pipeline, allocation ignores the completion read
      - an entry of bank 0 is allocated, a completion for it arrives while a second allocation waits, and the allocation takes bank 0 at the read edge: "bank read and written at one edge"
      - allocation against completions: keep one bank nearly full and send completions to it while remapped NPs leave the port, and check every NP gets an entry and every completion is restored
+   * - tracker pipeline, staged word written while the write-back register holds another entry
+     - entries 0, 1 and 2 of bank 0 are allocated in turn, a completion of entry 0 leaves its update in the write-back register, and at the write-back edge of a completion of entry 1 from the SRAM the staged word of entry 2 is written and entry 1's update takes the register: "remaining count matches the completer"
+     - reads into a busy bank: fill a tracker, keep one bank busy with completions of a few entries in turn, one every two cycles, and send several crossing reads; each must get its entry within a turn of the completions, and every completion must be restored with the right last decision (``+test=tracker``; tracker unit test, held entry out of turn)
+   * - tracker pipeline, write-back register kept after its entry is freed
+     - a completion's update waits in the write-back register and the entry's last completion frees it: "held word belongs to a valid entry"
+     - last completion of a held entry: send the last completion of the entry in the write-back register while the bank stays busy, and check that the entry is freed once and the register empties (tracker unit test)
    * - tracker pipeline, first version, header captured at the edge at which the scan frees its entry
      - a request without data is allocated, two epochs pass, and its completion arrives in the input register as the scan frees the entry (model error fixed by taking the header before the free)
      - completion at the age limit: send the completion of an entry in the cycle in which the age scan frees it; it must be counted unexpected, the entry freed once and one entry credit returned
@@ -202,7 +214,7 @@ Each trace below is a counterexample found while writing the models or from a co
 Results
 -------
 
-The figures below are from ``make model`` on the models of commit f905168 and later, which runs ``model/murphi/run.sh`` with four threads, on a machine shared with two layout runs (load average 6 to 13). Times vary with the load.
+The figures below are from ``make model``, which runs ``model/murphi/run.sh`` with four threads, on a machine shared with layout runs (load average 15 to 19). Times vary with the load.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -216,14 +228,14 @@ The figures below are from ``make model`` on the models of commit f905168 and la
      - no error
      - 6,009,000
      - 39,588,640
-     - 111 s
+     - 102 s
    * - ``tracker_pipe.m``
      - no error, liveness proved
-     - 2,474,414
-     - 13,623,635
-     - 121 s
+     - 2,478,778
+     - 13,277,753
+     - 132 s
 
-The staging register of each bank roughly doubled the pipeline model's states against the figures of the reduction above. Both models together took 4 min 6 s of wall time and 13 min 24 s of processor time.
+The staging and write-back registers and the third entry of bank 0 bring the pipeline model to about twice the states of the reduction above. Both models together took 4 min 14 s of wall time and 13 min 41 s of processor time.
 
 Limits of the models
 --------------------
@@ -236,7 +248,8 @@ Both models were cut down to run within five minutes. The message model with a s
 * A non-posted request or completion is presented as soon as the rule allows, and only a posted request can wait any number of steps before it is presented. This is enough to leave a write in the port behind a later request.
 * Entries age only in the ``ageing`` start state, which has one port header. In the ``ordering`` start state an entry whose request was dropped by a partner reset stays valid, so later reads can find no entry credit.
 * Round robin, ``hold``, the request and grant timing in cycles, the fabric lanes and with them ``ido``, broadcast and a reset of the station are left out. The other destination of source 0 takes only posted requests and has no credits. Restored completions are checked at the tracker and are not carried back through the switch.
-* The egress holds one word and the partner two requests.
+* The egress holds one word and the partner two requests, so the egress queues, in which posted requests and completions pass a non-posted request that waits for a tracker entry, are covered by the testbench only.
 * The pipeline model does not check the age limit itself, because an entry freed early only makes its late completion unexpected.
-* In the pipeline model the switch holds three entry credits for four entries, a completion carries at most one data word, one aged request can be answered late at a time, one scan pointer walks both banks, and the requester identity is not modelled (the message model checks it).
+* In the pipeline model the switch holds three entry credits for four entries, three of them in bank 0 and one in bank 1, a completion carries at most one data word, one aged request can be answered late at a time, one scan pointer walks both banks, and the requester identity is not modelled (the message model checks it).
+* The pipeline model checks the write-back register's accesses and contents, not how long an allocation waits, as its copy whose staged word waits for an edge with no compare shows.
 * Generations and epochs are modulo 3 in both models, and the remaining count is 0 to 2 data units.

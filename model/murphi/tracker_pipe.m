@@ -1,6 +1,8 @@
 const
   BANK_COUNT: 2;
-  INDEX_COUNT: 2;
+  -- bank 0 has three entries and bank 1 one, so that a staged word, a held word and the compare of a third entry
+  -- can meet in bank 0
+  INDEX_COUNT: 3;
   ENTRY_COUNT: 4;
   CREDIT_COUNT: 3;
   EPOCH_COUNT: 3;
@@ -33,6 +35,7 @@ type
     device_last: boolean;
     read: contents_t;
     staged: boolean;
+    held: boolean;
     fresh: boolean;
   end;
 
@@ -67,6 +70,7 @@ var
   valid: array [bank_t] of array [index_t] of boolean;
   sram: array [bank_t] of array [index_t] of contents_t;
   stage: array [bank_t] of stage_t;
+  held: array [bank_t] of stage_t;
 
   -- completion pipeline
   input: completion_t;
@@ -105,10 +109,18 @@ begin
   return stage[b].full & stage[b].index = i;
 end;
 
+function is_held(b: bank_t; i: index_t): boolean;
+begin
+  return held[b].full & held[b].index = i;
+end;
+
 function current_age(b: bank_t; i: index_t): age_t;
 begin
   if is_staged(b, i) then
     return stage[b].contents.age;
+  end;
+  if is_held(b, i) then
+    return held[b].contents.age;
   end;
   return sram[b][i].age;
 end;
@@ -118,12 +130,20 @@ begin
   if is_staged(b, i) then
     return stage[b].contents.remaining;
   end;
+  if is_held(b, i) then
+    return held[b].contents.remaining;
+  end;
   return sram[b][i].remaining;
+end;
+
+function present(b: bank_t; i: index_t): boolean;
+begin
+  return b * INDEX_COUNT + i < ENTRY_COUNT;
 end;
 
 function has_free(b: bank_t): boolean;
 begin
-  return exists i: index_t do !valid[b][i] end;
+  return exists i: index_t do present(b, i) & !valid[b][i] end;
 end;
 
 procedure clear_completion(var completion: completion_t);
@@ -168,6 +188,7 @@ begin
       older(device[b][i].age);
     end;
     older(stage[b].contents.age);
+    older(held[b].contents.age);
   end;
   older(input.age);
   older(compare.age);
@@ -189,6 +210,8 @@ begin
     end;
     undefine stage[b];
     stage[b].full := false;
+    undefine held[b];
+    held[b].full := false;
   end;
   undefine late;
   late.live := false;
@@ -232,15 +255,23 @@ var scan_bank: bank_t;
 var scan_index: index_t;
 var next_input: completion_t;
 var drain: array [bank_t] of boolean;
+var hold: array [bank_t] of boolean;
+var held_drain: array [bank_t] of boolean;
+var held_clear: array [bank_t] of boolean;
 var stage_clear: array [bank_t] of boolean;
 var stage_before: array [bank_t] of stage_t;
+var held_before: array [bank_t] of stage_t;
 var compare_busy: array [bank_t] of boolean;
+var compare_held: array [bank_t] of boolean;
 var scan_fresh: boolean;
 begin
   for b: bank_t do
     stage_before[b] := stage[b];
+    held_before[b] := held[b];
     stage_clear[b] := false;
+    held_clear[b] := false;
     compare_busy[b] := compare.full & compare.bank = b;
+    compare_held[b] := compare_busy[b] & compare.held;
   end;
   for b: bank_t do
     read_bank[b] := false;
@@ -298,11 +329,13 @@ begin
         free[compare.bank][compare.index] := true;
       else
         write_back := true;
-        write_bank[compare.bank] := true;
       end;
       if compare.staged then
         assert is_staged(compare.bank, compare.index) "staged entry left its register before its completion";
         stage_clear[compare.bank] := true;
+      end;
+      if compare.held then
+        assert is_held(compare.bank, compare.index) "held entry left its register before its completion";
       end;
     end;
   end;
@@ -322,9 +355,17 @@ begin
     read_bank[input.bank] := true;
   end;
 
-  -- staged words written on an edge without a read or compare in their bank
+  -- staged words written on an edge without a read, unless the compare there is of the staged entry or of an entry
+  -- from the sram while the write-back register is full; a write-back of an entry from the sram then waits in the
+  -- write-back register. the held word is written on an edge with nothing else in its bank.
   for b: bank_t do
-    drain[b] := stage[b].full & !read_bank[b] & !compare_busy[b];
+    drain[b] := stage[b].full & !read_bank[b]
+                & (!compare_busy[b] | compare_held[b] | (!compare.staged & !held[b].full));
+    hold[b] := drain[b] & compare_busy[b] & !compare_held[b];
+    held_drain[b] := held[b].full & !stage[b].full & !read_bank[b] & !compare_busy[b];
+  end;
+  if write_back & !compare.held & !hold[compare.bank] then
+    write_bank[compare.bank] := true;
   end;
 
   -- allocation into a bank with a free entry and room in its staging register
@@ -338,7 +379,7 @@ begin
           allocated := true;
           allocate_bank[b] := true;
           chosen_index := 0;
-          while valid[b][chosen_index] do
+          while valid[b][chosen_index] | !present(b, chosen_index) do
             chosen_index := chosen_index + 1;
           end;
         end;
@@ -349,7 +390,8 @@ begin
 
   -- one access per bank and edge
   for b: bank_t do
-    assert !(read_bank[b] & (write_bank[b] | drain[b])) & !(write_bank[b] & drain[b])
+    assert !(read_bank[b] & (write_bank[b] | drain[b] | held_drain[b])) & !(write_bank[b] & (drain[b] | held_drain[b]))
+           & !(drain[b] & held_drain[b])
       "bank read and written at one edge";
   end;
 
@@ -361,11 +403,27 @@ begin
     end;
   end;
 
-  if write_back then
-    if compare.staged then
-      sram[compare.bank][compare.index] := compare.read;
+  for b: bank_t do
+    if held_drain[b] then
+      sram[b][held[b].index] := held[b].contents;
+      held_clear[b] := true;
     end;
-    sram[compare.bank][compare.index].remaining := compare.read.remaining - compare.bytes;
+  end;
+
+  if write_back then
+    if compare.held then
+      held[compare.bank].contents.remaining := compare.read.remaining - compare.bytes;
+    elsif hold[compare.bank] then
+      held[compare.bank].full := true;
+      held[compare.bank].index := compare.index;
+      held[compare.bank].contents := compare.read;
+      held[compare.bank].contents.remaining := compare.read.remaining - compare.bytes;
+    else
+      if compare.staged then
+        sram[compare.bank][compare.index] := compare.read;
+      end;
+      sram[compare.bank][compare.index].remaining := compare.read.remaining - compare.bytes;
+    end;
   end;
 
   for b: bank_t do
@@ -373,6 +431,9 @@ begin
       if free[b][i] then
         assert valid[b][i] "entry freed twice";
         assert !is_staged(b, i) | stage_clear[b] "staged entry freed without its completion";
+        if is_held(b, i) then
+          held_clear[b] := true;
+        end;
         if device[b][i].live & device[b][i].age = current_age(b, i) then
           late.live := true;
           late.bank := b;
@@ -399,6 +460,10 @@ begin
       undefine stage[b];
       stage[b].full := false;
     end;
+    if held_clear[b] then
+      undefine held[b];
+      held[b].full := false;
+    end;
   end;
 
   for b: bank_t do
@@ -421,8 +486,9 @@ begin
   clear_scan_stage();
   scan_bank := scan_pointer / INDEX_COUNT;
   scan_index := scan_pointer % INDEX_COUNT;
-  if !read_bank[scan_bank] & !compare_busy[scan_bank] & !stage_before[scan_bank].full then
-    assert !read_bank[scan_bank] & !write_bank[scan_bank] & !drain[scan_bank] "scan read meets another access of its bank";
+  if !read_bank[scan_bank] & !compare_busy[scan_bank] & !stage_before[scan_bank].full & !held_before[scan_bank].full then
+    assert !read_bank[scan_bank] & !write_bank[scan_bank] & !drain[scan_bank] & !held_drain[scan_bank]
+      "scan read meets another access of its bank";
     scan_stage.full := true;
     scan_stage.bank := scan_bank;
     scan_stage.index := scan_index;
@@ -442,12 +508,15 @@ begin
   compare := input;
   if input.full then
     compare.staged := stage_before[input.bank].full & stage_before[input.bank].index = input.index;
+    compare.held := held_before[input.bank].full & held_before[input.bank].index = input.index;
     compare.fresh := false;
     if allocate_bank[input.bank] then
       compare.fresh := chosen_index = input.index;
     end;
     if compare.staged then
       compare.read := stage_before[input.bank].contents;
+    elsif compare.held then
+      compare.read := held_before[input.bank].contents;
     else
       compare.read := sram[input.bank][input.index];
     end;
@@ -501,6 +570,11 @@ end;
 
 invariant "entry credits balance"
   entry_credits + valid_count() + (waiting ? 1 : 0) = CREDIT_COUNT;
+
+invariant "held word belongs to a valid entry"
+  forall b: bank_t do
+    held[b].full -> valid[b][held[b].index] & !is_staged(b, held[b].index)
+  end;
 
 invariant "live request owns its entry"
   forall b: bank_t do forall i: index_t do
