@@ -224,9 +224,13 @@ A loop is counted in cycles from the word that takes a credit to the first word 
 Cross-segment tracker
 ~~~~~~~~~~~~~~~~~~~~~
 
-The tracker of each port has two banks of 256 entries, selected by tag bit 8. Validity is held in free bitmaps in flops, so reset clears it. A completion reads its entry at edge 1. The compare in the next cycle uses the registered read data, the proxy identity and the entry's generation, and gives the return port for the request in the same cycle. A completion that is not the last writes the remaining byte count back at edge 2. A last completion frees the entry and does not write back, and a completion without data is always last, so two completions one cycle apart never meet in a bank. An allocation at egress takes the entry that its bank's free bitmap offers, and the request leaves at once with that index. The entry word waits in a staging register of the bank until an edge at which the bank is neither read nor in its compare cycle, because completions of one bank every two cycles use every SRAM cycle. A completion that reads the staged index takes the word from the register, whose select is registered at the read edge. A completion that is not the last writes the updated word to the SRAM and empties the register, and a last one frees the entry and empties it. A bank whose staging register is full takes no allocation, so a request waits at the head of the egress FIFO only while no bank has both a free entry and an empty register. With completions every two cycles in one bank and the other bank full, a second allocation into that bank waits for the bank's first idle edge or for the first completion of the staged entry, and the TLPs behind it in the egress FIFO wait with it (second review, case 4).
+The tracker of each port has two banks of 256 entries, selected by tag bit 8. Validity is held in free bitmaps in flops, so reset clears it. A completion reads its entry at edge 1. The compare in the next cycle uses the registered read data, the proxy identity and the entry's generation, and gives the return port for the request in the same cycle. A completion that is not the last writes the remaining byte count back at edge 2. A last completion frees the entry and does not write back, and a completion without data is always last, so two completions one cycle apart never meet in a bank.
 
-Entries that stay allocated for two tracker epochs are freed by a scan that reads one entry per idle bank edge and never while the bank's staging register is full, and their entry credits return (second review, case 3). The entry's generation, the low five bits of the epoch count at allocation, travels in the upper tag bits, so a completion that arrives after its entry was freed or reused is unexpected and dropped.
+Completions of one bank every two cycles use every cycle of its SRAM, so each bank keeps two entry words outside it: a staging register for a new entry and a write-back register for one updated entry. A completion whose index is in either register takes the word from it through the 2:1 mux on the SRAM output, whose select is registered at the read edge, so the compare path is that of a word from the SRAM. An allocation at egress takes the entry that its bank's free bitmap offers, leaves its word in the staging register, and the request leaves at once with that index (second review, case 4). The staged word is written at the next edge without a read in the bank. At a write-back edge the staged word takes the SRAM and the completion's update goes to the write-back register instead, unless the completion is of the staged entry, whose write-back writes the word, or of an entry from the SRAM while the write-back register holds another one. A completion of the held entry leaves its update in the register and lets the staged word go. The held word is written at the next edge with no read, compare or staged word, and is dropped when its entry is freed, so it can never overwrite a later allocation of that entry. A bank whose staging register is full takes no allocation. With completions every two cycles in one bank and the other bank full, the first allocation is therefore staged at once and written at the next write-back edge, and each later one is staged when the next completion of the held entry lets the word before it go, at most 2n + 2 cycles after the one before it when the completions go to n entries in turn.
+
+No such bound holds for every completer, because a completer can keep the bank busy with completions of entries other than the held one, so the egress never lets a waiting request hold up the other classes. Its 12 words are shared slots, and the slot numbers are linked in two queues, one for non-posted requests and one for posted requests and completions. The older head leaves first, by an arrival stamp kept with each slot number. When a crossing request at the head of its queue gets no entry, the other queue goes first until the tracker can take an allocation, so posted requests and completions pass the waiting request one cycle later than on an idle egress, and the non-posted requests behind it keep their order. The queue choice, the bypass of an empty FIFO and each queue's head slot are registered from the state of the next cycle, so the word select starts at a register. The switch counts one pool of 12 FIFO words for both queues, so the egress credit loop keeps its 8 cycles (first review, case 2).
+
+Entries that stay allocated for two tracker epochs are freed by a scan that reads one entry per idle bank edge and never while a word of the bank waits in either register, and their entry credits return (second review, case 3). The entry's generation, the low five bits of the epoch count at allocation, travels in the upper tag bits, so a completion that arrives after its entry was freed or reused is unexpected and dropped.
 
 Link activity
 ~~~~~~~~~~~~~

@@ -57,7 +57,6 @@ Other targets: `make signoff` builds each partition to GDS and signs it off, mak
 
 - The ECO revisions on the frozen RTL are not finished. The port's three-round revision has not been run through its third round or signed off, the switch's has not been made on its current layout, and so the top's cannot be made on the partitions' ECO views. The project's checks of the ECO revisions (`VARIANT=eco`) have not run on any of them.
 - The header rate after a stall rests on the payload buffers holding freed credits back and on a backlog drain that starts at 16 unread words, in a lane also at its skip warning, and ends below 8, levels set by measurement on the workload run. At seed 1, which the sign-off runs, every stall phase keeps a header every two cycles. Copies of the workload run at seeds 1 to 8 read 0.491 to 0.500 for mixed two-word traffic from every link and 0.496 to 0.500 for mixed two-word traffic from every inbound lane after a stall (0.500 without one), so the lane case stays out of the testbench as tests/cases/lane_header_rate.patch, which reads 0.499 at seed 1. The losses left are slow releases after single warnings, from the NP rings in the lanes and from the ports' own buffers on the links (runs/lane_header_rate.rst). Three attempts have now missed this part of the requirement (the held credits of a crowded class, the ports' backlog drain, and the lanes' request timing and backlog drain), and 0.496 is its best figure. Because the sign-off's bench at seed 1 meets 0.5, the sign-off has no item for it, so it is listed here and not in signoff/pending.
-- A second crossing request into a tracker bank that never idles (completions every two cycles, the other bank full) waits for the first one's completion, with every TLP behind it in the egress FIFO (`+test=tracker` holds it for 384 cycles).
 - `TRACKER_EPOCH` accepts the values 0 to 3, which the specification does not cover.
 - One surviving mutant has no test at the top's ports: the posted term of port 2's skip warning (bit 0 of `ring_risk & (arriving | ring_full)` in `ingress_buffer`). The port's unit testbench catches it with its check of a ring's own warning, which looks inside the block, and the sign-off does not count that testbench.
 - In sign-off the partitions' scan multicycles apply only once the netlist has scan flops, so the early check of the switch's synthesized netlist reads the scan ports without them.
