@@ -186,7 +186,7 @@ always @(posedge clk) begin
         arrival_stamp <= 5'd0;
     end else if (in_valid) begin
         arrival_np <= in_np;
-        arrival_stamp <= arrival_stamp + {4'd0, in_eop};
+        arrival_stamp <= arrival_stamp + {4'd0, in_eop & in_np};
     end
 end
 
@@ -295,16 +295,19 @@ always @(posedge clk) begin
 end
 
 // order of the heads
-// The stamps of the TLPs in the fifo lie within twelve of each other, so the sign of their five-bit difference tells
-// which came first. A pushed word is younger than both heads. The orders of the heads and of their successors come
-// from registers, and the late pops only choose among them.
+// A stamp counts the non-posted requests that arrived before its word, so a non-posted request is older than a TLP of
+// another class exactly when that TLP's stamp is the larger. Every non-posted request that arrived between the two
+// still waits in the fifo, because none passes an older TLP, so the stamps differ by at most twelve and the sign of
+// their five-bit difference decides. Posted requests and completions that pass a waiting request do not count, so
+// any number of them can pass it. A pushed word is younger than both heads. The orders of the heads and of their
+// successors come from registers, and the late pops only choose among them.
 function older;
-    input [8:0] first;
-    input [8:0] second;
+    input [8:0] request;
+    input [8:0] other;
     reg   [4:0] lead;
     begin
-        lead = second[8:4] - first[8:4];
-        older = ~lead[4];
+        lead = other[8:4] - request[8:4];
+        older = ~lead[4] & (lead != 5'd0);
     end
 endfunction
 

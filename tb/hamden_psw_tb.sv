@@ -2360,8 +2360,9 @@ module hamden_psw_tb;
   // port 1 in segment 0x22 reads from the window of port 0 in segment 0x11 while completions of 48 entries in turn
   // keep bank 0 of port 0's tracker busy, so the third read waits a whole turn for its entry. Posted writes and
   // completions sent from the same link after the reads leave port 0 ahead of it, and the non-posted requests sent
-  // after them stay behind it. Posted writes from link 2 meet the waiting requests as they leave, and a partner reset
-  // of link0_tx then drops a few more waiting reads and the words queued with them.
+  // after them stay behind it. Posted writes from link 2 meet the waiting requests as they leave. A partner reset of
+  // link0_tx then drops a few more waiting reads and the words queued with them, and last a read and the requests
+  // behind it fill all twelve words of the egress fifo while the read waits.
   localparam int LONG_TURN = 48;
 
   task automatic passing_a_waiting_read();
@@ -2375,21 +2376,24 @@ module hamden_psw_tb;
     longint at_reads;
     longint headers_at_reads;
     longint third_left;
+    tlp_c filling [$];
+    longint at_fill;
+    longint headers_at_fill;
 
     set_table(8'h11, {NO_BUSES, NO_BUSES, NO_BUSES, bus_range(8'h00, 8'h0F)});
     fill_tracker(1, 0, 16'h2100, 8'h22, 8'h11, HOST_MEMORY, bank0);
-    if (model.entry_count[0] < ENTRIES || bank0.size() < LONG_TURN + 8) begin
+    if (model.entry_count[0] < ENTRIES || bank0.size() < LONG_TURN + 12) begin
       fail($sformatf("passing case not reached: %0d entries of port 0 taken", model.entry_count[0]));
       return;
     end
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 12; i++)
       send(0, completion(requester_id(bank0[i]), requester_segment(bank0[i]), tag(bank0[i]), HOST_A, 0, 256, 1024));
-    wait_delivered();
-    for (int i = 8; i < LONG_TURN + 8; i++)
+    wait_delivered(1000);
+    for (int i = 12; i < LONG_TURN + 12; i++)
       turn.push_back(bank0[i]);
 
     stream_start = headers_in[0];
-    complete_in_turn(0, HOST_A, turn, 0, 4 * LONG_TURN);
+    complete_in_turn(0, HOST_A, turn, 0, 8 * LONG_TURN);
     while (headers_in[0] == stream_start)
       @(posedge clk);
     repeat (20)
@@ -2441,11 +2445,17 @@ module hamden_psw_tb;
         fail($sformatf("link0_tx: serial %0d (class %0d) from link1_rx not sent within %0d cycles %s",
                        serial(others[i].header), traffic_class(others[i].header), PASS_LIMIT,
                        "while a crossing read waits for a tracker entry"));
+    // the requests behind the read were granted before every posted write still queued when it leaves, so they
+    // follow it on link0_tx at once, one word a cycle
     third_left = waited(reads[2]) < 0 ? cycle : reads[2].sent_at + waited(reads[2]);
     foreach (behind[i])
-      if (waited(behind[i]) >= 0 && behind[i].sent_at + waited(behind[i]) < third_left)
-        fail($sformatf("link0_tx: non-posted serial %0d from link1_rx left before the waiting read serial %0d",
-                       serial(behind[i].header), serial(reads[2].header)));
+      if (waited(behind[i]) < 0)
+        fail($sformatf("link0_tx: non-posted serial %0d from link1_rx not sent %0d cycles after it was sent",
+                       serial(behind[i].header), cycle - behind[i].sent_at));
+      else if (behind[i].sent_at + waited(behind[i]) != third_left + i + 1)
+        fail($sformatf("link0_tx: non-posted serial %0d from link1_rx left %0d cycles after the waiting read serial %0d, %s %0d",
+                       serial(behind[i].header), behind[i].sent_at + waited(behind[i]) - third_left,
+                       serial(reads[2].header), "expected", i + 1));
 
     // more reads wait, and the partner of link0_tx resets
     for (int i = 0; i < 3; i++)
@@ -2457,6 +2467,27 @@ module hamden_psw_tb;
     if (!stream_kept(0, headers_at_reads, at_reads))
       fail("passing case not reached: the completions on link0_rx ended before the partner reset");
     partner_reset(0, 30);
+    repeat (60)
+      @(posedge clk);
+
+    // two reads, the second of which waits, then five configuration writes and a read behind it: twelve words
+    at_fill = cycle;
+    headers_at_fill = headers_in[0];
+    for (int i = 0; i < 2; i++) begin
+      filling.push_back(memory_read(16'h2100, 8'h22, 8'h11, HOST_MEMORY + 64'h0700_0000 + 64'(64 * i), 1));
+      send(1, filling[i]);
+    end
+    for (int i = 0; i < 5; i++)
+      send(1, config_request(8'h44, 16'h2100, 8'h11, 8'h11, HOST_A));
+    send(1, memory_read(16'h2100, 8'h11, 8'h11, HOST_MEMORY + 64'h0700_0080, 1));
+    while (filling[1].sent_at < 0 || (waited(filling[1]) < 0 && cycle < filling[1].sent_at + read_limit(2, LONG_TURN)))
+      @(posedge clk);
+    if (!stream_kept(0, headers_at_fill, at_fill))
+      fail($sformatf("passing case not reached: %0d completions on link0_rx in the %0d cycles of the full fifo",
+                     headers_in[0] - headers_at_fill, cycle - at_fill));
+    if (waited(filling[1]) < 0)
+      fail($sformatf("link0_tx: crossing read serial %0d from link1_rx not sent within %0d cycles %s",
+                     serial(filling[1].header), read_limit(2, LONG_TURN), "ahead of a full egress fifo"));
 
     wait_delivered(2000);
     $display("passing a waiting read: reads sent after %0d, %0d and %0d cycles, writes and completions after %0d to %0d",
