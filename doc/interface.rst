@@ -279,7 +279,7 @@ A configuration request of Type 1 that leaves on ``link{p}_tx`` with the bus of 
 Ordering
 --------
 
-At each ingress, a completion or non-posted request never leaves towards a destination before an older posted request from the same ingress to the same destination has been granted, unless it is a completion with ``ro`` set. A non-posted request with ``ro`` set keeps its order behind posted requests, as PCI Express requires. At an inbound fabric lane a TLP may also pass when it has ``ido`` set and the posted requests that it passes all have one ``requester_id``, which differs from its own ``requester_id`` (a non-posted request) or from its completer ID in ``target_id`` (a completion). A port ignores ``ido`` on ``link_rx``, because applying it there would need a requester register and a 16-bit compare for each of the five destinations in every port. At a port, ``ro`` lets a completion pass only the older posted requests to its destination that the port has not yet presented to the switch. It waits for those already presented, which are at most two (Partition contracts). Posted requests may pass non-posted requests and completions. TLPs of one class from one ingress to one destination keep their order. Nothing is promised between ingresses. A port's egress sends TLPs in the order in which the switch granted them, except that posted requests and completions pass a crossing non-posted request that waits there for a tracker entry (Cross-segment tracker). The non-posted requests behind it wait with it.
+At each ingress, a completion or non-posted request never leaves towards a destination before an older posted request from the same ingress to the same destination has been granted, unless it is a completion with ``ro`` set. A non-posted request with ``ro`` set keeps its order behind posted requests, as PCI Express requires. At an inbound fabric lane a TLP may also pass when it has ``ido`` set and the posted requests that it passes all have one ``requester_id``, which differs from its own ``requester_id`` (a non-posted request) or from its completer ID in ``target_id`` (a completion). A port ignores ``ido`` on ``link_rx``, because applying it there would need a requester register and a 16-bit compare for each of the five destinations in every port. At a port, ``ro`` lets a completion pass only the older posted requests to its destination that the port has not yet presented to the switch. It waits for those already presented, which are at most two (Partition contracts). Posted requests may pass non-posted requests and completions. TLPs of one class from one ingress to one destination keep their order. Nothing is promised between ingresses. A port's egress sends TLPs in the order in which the switch granted them, except that posted requests and completions pass a crossing non-posted request that waits there for a tracker entry (Cross-segment tracker). The non-posted requests behind it wait with it, and while they hold all 12 words of the egress FIFO, the other classes wait too.
 
 Cross-segment tracker
 ---------------------
@@ -481,7 +481,7 @@ Where requests meet
    * - an allocation and a completion in one bank
      - the allocation takes its entry at once and the completion is served; a completion read at the edge that allocates its own entry is unexpected, and a further allocation into the bank waits while its staging register is full (Cross-segment tracker)
    * - posted requests or completions behind a crossing non-posted request that waits for a tracker entry
-     - they leave the egress before it, in their own order; later non-posted requests leave after it
+     - they leave the egress before it, in their own order, unless non-posted requests waiting behind it hold all 12 words of the egress FIFO; later non-posted requests leave after it
    * - a cfg write and a tracker scan
      - independent
    * - an AXI access while ``rst_n`` is asserted

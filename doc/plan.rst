@@ -228,7 +228,7 @@ The tracker of each port has two banks of 256 entries, selected by tag bit 8. Va
 
 Completions of one bank every two cycles use every cycle of its SRAM, so each bank keeps two entry words outside it: a staging register for a new entry and a write-back register for one updated entry. A completion whose index is in either register takes the word from it through the 2:1 mux on the SRAM output, whose select is registered at the read edge, so the compare path is that of a word from the SRAM. An allocation at egress takes the entry that its bank's free bitmap offers, leaves its word in the staging register, and the request leaves at once with that index (second review, case 4). The staged word is written at the next edge without a read in the bank. At a write-back edge the staged word takes the SRAM and the completion's update goes to the write-back register instead, unless the completion is of the staged entry, whose write-back writes the word, or of an entry from the SRAM while the write-back register holds another one. A completion of the held entry leaves its update in the register and lets the staged word go. The held word is written at the next edge with no read, compare or staged word, and is dropped when its entry is freed, so it can never overwrite a later allocation of that entry. A bank whose staging register is full takes no allocation. With completions every two cycles in one bank and the other bank full, the first allocation is therefore staged at once and written at the next write-back edge, and each later one is staged when the next completion of the held entry lets the word before it go, at most 2n + 2 cycles after the one before it when the completions go to n entries in turn.
 
-No such bound holds for every completer, because a completer can keep the bank busy with completions of entries other than the held one, so the egress never lets a waiting request hold up the other classes. Its 12 words are shared slots, and the slot numbers are linked in two queues, one for non-posted requests and one for posted requests and completions. The older head leaves first, by an arrival stamp kept with each slot number. When a crossing request at the head of its queue gets no entry, the other queue goes first until the tracker can take an allocation, so posted requests and completions pass the waiting request one cycle later than on an idle egress, and the non-posted requests behind it keep their order. The queue choice, the bypass of an empty FIFO and each queue's head slot are registered from the state of the next cycle, so the word select starts at a register. The switch counts one pool of 12 FIFO words for both queues, so the egress credit loop keeps its 8 cycles (first review, case 2).
+No such bound holds for every completer, because a completer can keep the bank busy with completions of entries other than the held one, so the egress never lets a waiting request hold up the other classes. Its 12 words are shared slots, and the slot numbers are linked in two queues, one for non-posted requests and one for posted requests and completions. The older head leaves first, by a stamp kept with each slot number that counts the non-posted requests that arrived before its word. Every non-posted request that arrived between the two heads still waits in the FIFO, so their stamps differ by at most twelve, however many TLPs of the other classes pass. When a crossing request at the head of its queue gets no entry, the other queue goes first until the tracker can take an allocation, so posted requests and completions pass the waiting request one cycle later than on an idle egress, and the non-posted requests behind it keep their order. Those requests keep their FIFO words, and once they hold all 12, the other classes wait for the entry too, because the switch grants a word of any class against any free FIFO word. The queue choice, the bypass of an empty FIFO and each queue's head slot are registered from the state of the next cycle, so the word select starts at a register. The switch counts one pool of 12 FIFO words for both queues, so the egress credit loop keeps its 8 cycles (first review, case 2).
 
 Entries that stay allocated for two tracker epochs are freed by a scan that reads one entry per idle bank edge and never while a word of the bank waits in either register, and their entry credits return (second review, case 3). The entry's generation, the low five bits of the epoch count at allocation, travels in the upper tag bits, so a completion that arrives after its entry was freed or reused is unexpected and dropped.
 
