@@ -2796,6 +2796,30 @@ module hamden_psw_tb;
     partner_hold[1][CLASS_P] = 0;
     drain();
 
+    // port 2 has no posted credit, so the last local copy of a broadcast waits in the switch, and its fabric copy must
+    // wait for it
+    partner_cap_hdr[2][CLASS_P] = 1;
+    partner_hold[2][CLASS_P] = 1;
+    partner_reset(2, 4);
+    repeat (40)
+      @(posedge clk);
+    send(0, message(2, 0, HOST_A, 1, 1, {8'h20, 8'h00}, 0));
+    wait_delivered();
+    broadcast = message(3, 8, HOST_A, 1, 1, 0, 0);
+    send(0, broadcast);
+    repeat (200)
+      @(posedge clk);
+    if (!arrival.exists(record_key(int'(serial(broadcast.header)), 1)))
+      fail("broadcast case not reached: the copy to port 1 did not leave");
+    if (arrival.exists(record_key(int'(serial(broadcast.header)), 2)))
+      fail("broadcast case not reached: a copy left while link2_tx had no posted credit");
+    if (arrival.exists(record_key(int'(serial(broadcast.header)), 4)))
+      fail($sformatf("fab0_out: the fabric copy of broadcast serial %0d left before its copy to port 2",
+                     serial(broadcast.header)));
+    partner_cap_hdr[2][CLASS_P] = 16;
+    partner_hold[2][CLASS_P] = 0;
+    drain();
+
     check_credits();
     check_registers();
   endtask
