@@ -299,8 +299,8 @@ end
 // another class exactly when that TLP's stamp is the larger. Every non-posted request that arrived between the two
 // still waits in the fifo, because none passes an older TLP, so the stamps differ by at most twelve and the sign of
 // their five-bit difference decides. Posted requests and completions that pass a waiting request do not count, so
-// any number of them can pass it. A pushed word is younger than both heads. The orders of the heads and of their
-// successors come from registers, and the late pops only choose among them.
+// any number of them can pass it. A pushed word is younger than both heads, and at most one head moves in a cycle.
+// The orders of the heads and of their successors come from registers, and the late pops only choose among them.
 function older;
     input [8:0] request;
     input [8:0] other;
@@ -313,8 +313,9 @@ endfunction
 
 assign np_older_next = np_restart ? 1'b0
                      : other_restart ? 1'b1
-                     : np_advance ? (other_advance ? older(np_second, other_second) : older(np_second, other_head))
-                     : (other_advance ? older(np_head, other_second) : older(np_head, other_head));
+                     : np_advance ? older(np_second, other_head)
+                     : other_advance ? older(np_head, other_second)
+                     : older(np_head, other_head);
 
 always @(posedge clk) begin
     np_older <= np_older_next;

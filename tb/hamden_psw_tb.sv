@@ -2361,8 +2361,9 @@ module hamden_psw_tb;
   // keep bank 0 of port 0's tracker busy, so the third read waits a whole turn for its entry. Posted writes and
   // completions sent from the same link after the reads leave port 0 ahead of it, and the non-posted requests sent
   // after them stay behind it. Posted writes from link 2 meet the waiting requests as they leave. A partner reset of
-  // link0_tx then drops a few more waiting reads and the words queued with them, and last a read and the requests
-  // behind it fill all twelve words of the egress fifo while the read waits.
+  // link0_tx then drops a few more waiting reads and the words queued with them. Last a read and the requests behind
+  // it fill all twelve words of the egress fifo while the read waits, once until they leave and once until the
+  // partner of link0_tx resets.
   localparam int LONG_TURN = 48;
 
   task automatic passing_a_waiting_read();
@@ -2488,6 +2489,18 @@ module hamden_psw_tb;
     if (waited(filling[1]) < 0)
       fail($sformatf("link0_tx: crossing read serial %0d from link1_rx not sent within %0d cycles %s",
                      serial(filling[1].header), read_limit(2, LONG_TURN), "ahead of a full egress fifo"));
+
+    // the same twelve words again, and the partner of link0_tx resets while they wait
+    repeat (20)
+      @(posedge clk);
+    for (int i = 0; i < 2; i++)
+      send(1, memory_read(16'h2100, 8'h22, 8'h11, HOST_MEMORY + 64'h0800_0000 + 64'(64 * i), 1));
+    for (int i = 0; i < 5; i++)
+      send(1, config_request(8'h44, 16'h2100, 8'h11, 8'h11, HOST_A));
+    send(1, memory_read(16'h2100, 8'h11, 8'h11, HOST_MEMORY + 64'h0800_0080, 1));
+    repeat (30)
+      @(posedge clk);
+    partner_reset(0, 30);
 
     wait_delivered(2000);
     $display("passing a waiting read: reads sent after %0d, %0d and %0d cycles, writes and completions after %0d to %0d",
