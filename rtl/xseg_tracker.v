@@ -165,26 +165,34 @@ module xseg_tracker (
   // withdrawn entries
   // A remapped request that never reached the link partner gives its entry
   // back. The entry is freed at an edge with no completion or scan free in its
-  // bank, and the scan of that bank pauses meanwhile. Only one request can be
-  // lost at each fall of ready, and the next one needs credits from the
-  // restarted partner first, so a second withdraw never meets a held one.
+  // bank, and the scan of that bank pauses meanwhile. Two requests can be lost
+  // at one fall of ready, in consecutive cycles: the one with a word on the
+  // pins and the one whose header follows it. The second waits in
+  // withdraw_next until the first is freed. The next loss needs credits from
+  // the restarted partner first, so a third withdraw never meets two held ones.
   reg withdraw_pending;
+  reg withdraw_waiting;
   reg [8:0] withdraw_held;
+  reg [8:0] withdraw_next;
   wire [1:0] withdraw_bank = {withdraw_pending & withdraw_held[8], withdraw_pending & ~withdraw_held[8]};
   wire [1:0] withdraw_free = withdraw_bank & ~compare_pending & ~scan_pending & ~release_bank;
+  wire withdraw_kept = withdraw_pending & ~(|withdraw_free);
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       withdraw_pending <= 1'b0;
-    else if (withdraw_valid)
-      withdraw_pending <= 1'b1;
-    else if (|withdraw_free)
-      withdraw_pending <= 1'b0;
+      withdraw_waiting <= 1'b0;
+    end else begin
+      withdraw_pending <= withdraw_valid | withdraw_waiting | withdraw_kept;
+      withdraw_waiting <= withdraw_kept & (withdraw_valid | withdraw_waiting);
+    end
   end
 
   always @(posedge clk) begin
+    if (!withdraw_kept & (withdraw_valid | withdraw_waiting))
+      withdraw_held <= withdraw_waiting ? withdraw_next : withdraw_entry;
     if (withdraw_valid)
-      withdraw_held <= withdraw_entry;
+      withdraw_next <= withdraw_entry;
   end
 
   // age scan

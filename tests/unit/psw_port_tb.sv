@@ -702,6 +702,14 @@ always @(posedge clk) begin
     end
 end
 
+// withdraws of tracker entries that meet an entry still held in the tracker
+int withdraw_meets_held = 0;
+
+always @(posedge clk)
+    if (rst_n && dut.u_xseg_tracker.withdraw_valid && dut.u_xseg_tracker.withdraw_pending &&
+        dut.u_xseg_tracker.withdraw_free == 2'b00)
+        withdraw_meets_held++;
+
 // outputs that must stay quiet, during reset and while nothing is sent
 bit quiet_check = 1'b0;
 
@@ -1467,6 +1475,36 @@ initial begin
     expect_request(last_tlp());
     wait_quiet(120);
     check_drained("after reset with held credits");
+
+    // two remapped requests lost at one fall of ready, in consecutive cycles: a configuration write with its data
+    // word on the pins and the request whose header follows it. Every other tracker entry is allocated, so the
+    // age scan reads the first request's bank at the edge where the first withdraw arrives, and that entry is
+    // still held when the second withdraw comes. Both entry credits return.
+    phase = "two withdraws at one fall of ready";
+    for (int i = 0; i < 510; i++) begin
+        send_crossing_read(14'(12'h200 + i), 1'b1);
+        if (i % 8 == 7)
+            wait_quiet(12);
+    end
+    wait_quiet(40);
+    check_count("tlps on link_tx before the cut", link_expect.size(), 0);
+    mark_events();
+    header = make_header(8'h44, 1, 16'h0100, 14'h0a1, 8'd3, 8'd1, 16'h0800, 64'h0, 1'b0);
+    expected = header;
+    expected[47:32] = PROXY;
+    expected[71:64] = PORT_SEGMENT;
+    send_egress(header, 2, 0, expected, 1'b1, 1'b1);
+    header = make_header(8'h44, 1, 16'h0100, 14'h0a2, 8'd3, 8'd1, 16'h0800, 64'h0, 1'b0);
+    send_egress(header, 2, 0, header, 1'b1, 1'b0);
+    wait (link_tx_valid && link_tx_sop);
+    @(posedge clk);
+    link_tx_ready <= 1'b0;
+    wait_quiet(30);
+    link_tx_ready <= 1'b1;
+    wait_quiet(30);
+    check_count("words on link_tx", link_words - base_words, 2);
+    check_count("withdraws that met a held entry", withdraw_meets_held, 1);
+    check_count("entry credits", entry_credits - base_entry, 2);
 
     if (scan_out !== 10'd0)
         fail("scan_out not tied low");
