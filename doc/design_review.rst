@@ -111,7 +111,7 @@ Second review
    * - 5
      - Mixed classes with an odd pointer make write and read banks collide repeatedly, and the buffer settles at half a word per cycle.
      - serious
-     - A ring per class in each bank and an order FIFO of bank bits per class; each write takes the bank that the read leaves free, or the read's bank when the class's ring there is full (first review, case 9). Data credits are returned per word read, up to the class regions of 48, 16 and 64 words. A credit rule that kept the free bank from filling had to keep the buffer near 64 words and deadlocked when the sender held credits of unused classes or needed 33 credits. A buffer whose reader is the bottleneck writes in 96% and reads in 100% of the cycles, since freed credits are held back while a class is crowded.
+     - A ring per class in each bank and an order FIFO of bank bits per class; each write takes the bank that the read leaves free, or the read's bank when the class's ring there is full (first review, case 9). Data credits are returned per word read, up to the class regions of 48, 32 and 48 words. A credit rule that kept the free bank from filling had to keep the buffer near 64 words and deadlocked when the sender held credits of unused classes or needed 33 credits. A buffer whose reader is the bottleneck writes in 96% and reads in 100% of the cycles, since freed credits are held back while a class is crowded.
      - payload buffer unit test (mixed classes, odd pointers, credits held in unused classes, 33-word P and CPL TLPs); switch unit test (33-word TLPs on the lanes); ``+test=workload``
    * - 6
      - Request, grant and word enable take three cycles, so one class sends a header only every three cycles.
@@ -279,15 +279,15 @@ The staged tracker allocation, the behaviour at a fall of a partner's ``ready``,
    * - 10
      - Freed credits are held while a port drains a backlog or a class is crowded, and the sender drops ``active`` inside a TLP, leaves a word out or ends a TLP early, or ``rst_n`` falls. A held credit could be lost, or returned twice by the zero fill.
      - serious (no fault)
-     - No fault. A held credit is a count in its ring (``pending``), and its word stays occupied in the credit counter until the ring frees it, whatever the sender's activity. ``active`` and the fill hold change only what the counter gives and takes, and ``rst_n`` clears ring and counter together.
+     - No fault. A held data credit is a count in its ring (``pending``), and its word stays occupied in the credit counter until the ring frees it, whatever the sender's activity. A drain holds header credits in their counters (``pause``), which count a freed slot at once and only give it later. ``active`` and the fill hold change only what the counter gives and takes, and ``rst_n`` clears ring and counter together.
      - port unit test (held credits in a drain and in a crowded posted class with ``active`` falling, a missing word, an early ``eop`` and ``rst_n``, credits at rest after each); switch unit test (lane 3 inactive at eight delays after its crowded class is released)
    * - 11
      - Every credit of a class is held while its reader waits for a word that the sender cannot send without a credit. Deadlock.
      - serious (no fault)
-     - No fault. A class is held only while it has two words or more unread (drain) or stored (crowded), and a reader never waits for the sender, because every position of an accepted TLP is written one a cycle, with zero words if the sender stops. A class blocked at its destination holds only its own credits, and a completion class behind a stalled posted backlog is read below two words and gets its credits back, one a cycle.
-     - port unit test (all completion credits back while 18 posted words stay stalled; fails when a drain holds a class with fewer than two words unread)
+     - No fault. A crowded class holds only its own data credits, and a drain ends after three cycles without a read and leaves a class that keeps its words out of the next count until it is read. A reader never waits for the sender, because every position of an accepted TLP is written one a cycle, with zero words if the sender stops. A completion class behind a stalled posted backlog is read below two words and gets its credits back.
+     - port unit test (all completion credits back and the drain over while 18 posted words stay stalled; 40 posted writes pass six stalled five-word NP requests in 137 cycles)
    * - 12
      - The interface specification held every freed credit of a crowded class. ``payload_ring`` returns credits beyond a margin, once the other ring's words and the held credits exceed the ring size, and one ring alone at its skip threshold (21 P) also holds credits.
      - minor (text)
      - The interface specification now gives the rule of ``payload_ring`` (``tight``).
-     - not covered: before the lanes' backlog drain the switch unit test saw lane 3 return posted credits with 23 and 23 words stored; the drain now holds a crowded posted class as well, and the test reports such cycles only as a figure (``lane_crowded_free``, 0)
+     - not covered: the switch unit test sees lane 3 return posted credits beyond the margin while the class is crowded, and reports such cycles only as a figure (``lane_crowded_free``, 112)

@@ -237,13 +237,15 @@ Receive credits of the station
    * - ``link{p}_rx``
      - P, NP, CPL
      - ``HDR_QUEUE_DEPTH`` each
-     - 48, 16, 64
+     - 48, 32, 48
    * - ``fab{l}_in``
      - P, NP, CPL
      - ``HDR_QUEUE_DEPTH`` each
-     - 48, 16, 64
+     - 48, 32, 48
 
-``HDR_QUEUE_DEPTH`` is 6. The payload buffer of each link and each inbound lane holds 128 words in two banks of 64. A data credit is returned when its word has left the buffer, one credit per word, up to the numbers in the table. The credit of a freed word is held back while one ring of its class is crowded and the words stored in the other ring and the credits already held come to at most the ring size (24 P, 8 NP, 32 CPL). A ring is crowded when it holds its size less three words (21, 5, 29) or more, or when its class holds the size of one ring less two (22, 6, 30) or more. Credits beyond that margin are returned even while the class is crowded. The credit is also held while the buffer drains a backlog: once 16 words are unread, or in an inbound lane once it raises its skip warning, every class with two words or more unread holds its freed credits until fewer than 8 words are unread. A class with fewer than two words unread is never held back in a drain, so a class blocked at its destination slows the others but never stops them. A sender therefore always gets the 33 data credits of a TLP with a 1,024-byte payload in P and CPL once the buffer has drained.
+``HDR_QUEUE_DEPTH`` is 6. The payload buffer of each link and each inbound lane holds 128 words in two banks of 64. A data credit is returned when its word has left the buffer, one credit per word, up to the numbers in the table. The credit of a freed word is held back while one ring of its class is crowded and the words stored in the other ring and the credits already held come to at most the ring size (24 P, 16 NP, 24 CPL). A ring is crowded when it holds its size less three words (21, 13, 21) or more, or when its class holds the size of one ring less two (22, 14, 22) or more. Credits beyond that margin are returned even while the class is crowded.
+
+Header credits are held back while the buffer drains a backlog. A drain starts when the unread words of the buffer, less the headers that wait in its header queues and, for an inbound lane, in its request slots in the switch, exceed ``HDR_QUEUE_DEPTH``. It holds every header credit of the interface until no class has two words or more unread, or until three cycles have passed without a read from the buffer. A class that still has two words or more unread when a drain ends that way is left out of the count until a word of it is read. One-word TLPs never start a drain, and a class blocked at its destination slows the others for one drain and never stops them. A sender always gets the 33 data credits of a TLP with a 1,024-byte payload in P and CPL once the buffer is empty.
 
 Routing
 -------

@@ -96,7 +96,9 @@ reg  [1:0] quiet;
 genvar c;
 generate
     for (c = 0; c < 3; c = c + 1) begin : class_backlog
-        assign beyond[c] = stuck[c] ? 7'd0 : level[7*c +: 7] - {{(7-COUNT_WIDTH){1'b0}}, count[COUNT_WIDTH*c +: COUNT_WIDTH]};
+        wire [6:0] waiting = {{(7-COUNT_WIDTH){1'b0}}, count[COUNT_WIDTH*c +: COUNT_WIDTH]};
+
+        assign beyond[c] = stuck[c] ? 7'd0 : level[7*c +: 7] - waiting;
     end
 endgenerate
 

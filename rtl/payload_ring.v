@@ -60,7 +60,8 @@ function [5:0] slot_address;
     input [INDEX_WIDTH-1:0] slot;
     begin
         if (UPPER != 6'd0)
-            slot_address = BASE | (slot[INDEX_WIDTH-1] ? UPPER : 6'd0) | {{(7 - INDEX_WIDTH){1'b0}}, slot[INDEX_WIDTH-2:0]};
+            slot_address = BASE | (slot[INDEX_WIDTH-1] ? UPPER : 6'd0)
+                         | {{(7 - INDEX_WIDTH){1'b0}}, slot[INDEX_WIDTH-2:0]};
         else
             slot_address = BASE | {{(6 - INDEX_WIDTH){1'b0}}, slot};
     end

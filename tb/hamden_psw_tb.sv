@@ -1781,6 +1781,7 @@ module hamden_psw_tb;
       15: if (s < 4) send(s, one_word_tlp(s, (s + 1) % 4));
       16: if (s >= 4) send_lane(s - 4, (s - 3) % 4, one_word_tlp(s, (s - 3) % 4));
       17: if (s >= 4) send_lane(s - 4, (s - 3) % 4, two_word_tlp(s, (s - 3) % 4));
+      18: if (s == 0) send(0, completion(flat_device(2) | 16'h0008, 1, 14'(random_next()), flat_device(0), 0, 8, 32));
       default: begin
         packet = mixed_tlp(s, 9);
         if (s < 4)
@@ -2856,6 +2857,64 @@ module hamden_psw_tb;
     endcase
   endfunction
 
+  // lane l sends five or six two-word configuration writes while link1_tx has no NP header credit, and then link1_tx
+  // takes them. Once the first is granted, six leave seven words beyond the headers that still wait, one more than
+  // HDR_QUEUE_DEPTH, so the lane holds its header credits while they leave, bar one that it returned before the drain
+  // began. Five start no drain, and every header credit is back by the time four have left.
+  task automatic lane_drain_edge(int l, int writes);
+    int base = delivered_flow[4 + l][1];
+    int held;
+    partner_cap_hdr[1][CLASS_NP] = 0;
+    partner_hold[1][CLASS_NP] = 1;
+    partner_reset(1, 4);
+    repeat (20)
+      @(posedge clk);
+    for (int i = 0; i < writes; i++)
+      send_lane(l, 1, config_request(8'h44, {8'h9B, 8'(l)}, 1, 1, DEVICE_1));
+    repeat (60)
+      @(posedge clk);
+    held = sender_hdr[4 + l][CLASS_NP];
+    partner_cap_hdr[1][CLASS_NP] = 16;
+    partner_hold[1][CLASS_NP] = 0;
+    while (delivered_flow[4 + l][1] - base < 4)
+      @(posedge clk);
+    if (writes == 5 && sender_hdr[4 + l][CLASS_NP] != RECEIVE_HDR)
+      fail($sformatf("%s holds %0d NP header credits after four of five configuration writes left, expected %0d",
+                     stream_name(4 + l, 0), sender_hdr[4 + l][CLASS_NP], RECEIVE_HDR));
+    if (writes == 6 && sender_hdr[4 + l][CLASS_NP] > held + 1)
+      fail($sformatf("%s got %0d NP header credits back while six configuration writes drained, expected one at most",
+                     stream_name(4 + l, 0), sender_hdr[4 + l][CLASS_NP] - held));
+    drain();
+  endtask
+
+  // link 0's 8-word posted writes wait for link1_tx, which has no posted header credit, while link 0 streams two-word
+  // completions to port 2. The posted backlog starts one drain, and then the completions must keep a header every two
+  // cycles
+  task automatic stuck_posted_rate();
+    longint start;
+    partner_cap_hdr[1][CLASS_P] = 0;
+    partner_hold[1][CLASS_P] = 1;
+    partner_reset(1, 4);
+    repeat (20)
+      @(posedge clk);
+    for (int i = 0; i < 8; i++)
+      send(0, memory_write(flat_device(0), 1, 1, flat_memory(1) + 64'(256 * i), 56));
+    traffic_phase = 18;
+    repeat (300)
+      @(posedge clk);
+    start = headers_in[0];
+    repeat (400)
+      @(posedge clk);
+    $display("completions beside stuck posted writes: %0d headers on link0_rx in 400 cycles", headers_in[0] - start);
+    if (headers_in[0] - start < 199)
+      fail($sformatf("completions beside stuck posted writes: %0d headers on link0_rx in 400 cycles, expected %s",
+                     headers_in[0] - start, "one every two cycles"));
+    traffic_phase = 0;
+    partner_cap_hdr[1][CLASS_P] = 64;
+    partner_hold[1][CLASS_P] = 0;
+    drain();
+  endtask
+
   // eight two-word configuration writes from lane l, as many as its header queue and request slots take, wait for
   // link1_tx, which then takes one. The fourteen words left keep the class crowded, so the credits of the two freed
   // words stay held
@@ -3078,6 +3137,10 @@ module hamden_psw_tb;
     // twice per lane, so that the stored words sit on either side of the end of a bank's ring
     for (int l = 0; l < 8; l++)
       crowded_lane(l % 4);
+    for (int l = 0; l < 4; l++) begin
+      lane_drain_edge(l, 5);
+      lane_drain_edge(l, 6);
+    end
     full_posted_rings();
     for (int l = 0; l < 4; l++)
       lane_request_gaps(l);
@@ -3243,6 +3306,7 @@ module hamden_psw_tb;
       start_draw(draw);
       header_rate(17, 100, 400, 8'h0F, 8'hF0, 8'h0F, "mixed classes from every lane", lane_rate);
     end
+    stuck_posted_rate();
     check_credits();
   endtask
 

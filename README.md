@@ -27,7 +27,7 @@ The ECO revision of a level is made in rounds, each repairing the routed round b
 | clk period, psw_switch | 1.0 ns | setup met inside the switch, output setup -27.6 ps (16 endpoints, `lane[2].receiver.tlp_received` to `evt_lane_tlp[2]`), hold -2.6 ps at FF (lane 1's posted ring to its SRAM address), after extraction; the ECO revision has not been made on this layout | sign-off of the thirteenth pass's switch, runs/thirteenth_pass.rst |
 | clk period, hamden_psw | 1.0 ns | setup -68.3 ps (fabric lane inputs into the fabric pipeline), hold -12.8 ps at FF (link inputs into the ports) and -10.5 ps at TT, after extraction; flat timing -78.5 ps and -16.3 ps; the tenth pass's ECO revision read setup -27.8 ps and hold -9.7 ps at SS with 10 ps uncertainty | sign-off and `make flat-sta` of the eleventh pass's top, runs/eleventh_pass.rst; partial sign-off of the tenth pass's ECO revision, runs/tenth_pass.rst |
 | words per cycle (testbench) | at least 1.0 | 1.000 | clean-clone run of the test command on commit d2df9fc |
-| headers per cycle (testbench) | at least 0.5 | 0.5, also after a 400-cycle stall of the destination on links and on lane 0; 0.496 to 0.500 over seeds 1 to 8 for mixed two-word traffic from every inbound lane after a stall, 0.500 without one (not in the testbench) | `signoff run --only bench` on the RTL of commit 29f3fa4; runs/lane_header_rate.rst |
+| headers per cycle (testbench) | at least 0.5 | 0.5 on every link and inbound lane in the least 2,000-cycle window, for one-word TLPs without a stall and for two-word TLPs after a 400-cycle stall (configuration writes, and mixed classes at three draws); the same at seeds 1 to 10 | `signoff run --only bench` on the RTL of commit d8d4a75; copies of the workload and credits runs at seeds 1 to 10 |
 | completion latency (testbench) | at most 12 cycles | 11 | clean-clone run of the test command on commit d2df9fc |
 | mutants caught, all / control | 85% / 70% | 96.7% / 95% (psw_port), 93.3% / 100% (psw_switch), 93.3% / 100% (hamden_psw) | clean-clone run of the test command on commit d2df9fc (RTL of commit 29f3fa4) |
 | coverage, lines / branches | 90% / 90% | 99.48% / 99.27% (hamden_psw), 99.08% / 98.92% (psw_port), 99.34% / 98.98% (psw_switch) | clean-clone run of the test command on commit d2df9fc |
@@ -56,7 +56,6 @@ Other targets: `make signoff` builds each partition to GDS and signs it off, mak
 ## Not checked yet
 
 - The ECO revisions on the frozen RTL are not finished. The port's three-round revision has not been run through its third round or signed off, the switch's has not been made on its current layout, and so the top's cannot be made on the partitions' ECO views. The project's checks of the ECO revisions (`VARIANT=eco`) have not run on any of them.
-- The header rate after a stall rests on the payload buffers holding freed credits back and on a backlog drain that starts at 16 unread words, in a lane also at its skip warning, and ends below 8, levels set by measurement on the workload run. At seed 1, which the sign-off runs, every stall phase keeps a header every two cycles. Copies of the workload run at seeds 1 to 8 read 0.491 to 0.500 for mixed two-word traffic from every link and 0.496 to 0.500 for mixed two-word traffic from every inbound lane after a stall (0.500 without one), so the lane case stays out of the testbench as tests/cases/lane_header_rate.patch, which reads 0.499 at seed 1. The losses left are slow releases after single warnings, from the NP rings in the lanes and from the ports' own buffers on the links (runs/lane_header_rate.rst). Three attempts have now missed this part of the requirement (the held credits of a crowded class, the ports' backlog drain, and the lanes' request timing and backlog drain), and 0.496 is its best figure. Because the sign-off's bench at seed 1 meets 0.5, the sign-off has no item for it, so it is listed here and not in signoff/pending.
 - A second crossing request into a tracker bank that never idles (completions every two cycles, the other bank full) waits for the first one's completion, with every TLP behind it in the egress FIFO (`+test=tracker` holds it for 384 cycles).
 - `TRACKER_EPOCH` accepts the values 0 to 3, which the specification does not cover.
 - One surviving mutant has no test at the top's ports: the posted term of port 2's skip warning (bit 0 of `ring_risk & (arriving | ring_full)` in `ingress_buffer`). The port's unit testbench catches it with its check of a ring's own warning, which looks inside the block, and the sign-off does not count that testbench.
