@@ -2490,7 +2490,8 @@ module hamden_psw_tb;
       fail($sformatf("link0_tx: crossing read serial %0d from link1_rx not sent within %0d cycles %s",
                      serial(filling[1].header), read_limit(2, LONG_TURN), "ahead of a full egress fifo"));
 
-    // the same twelve words again, and the partner of link0_tx resets while they wait
+    // the same twelve words again, and the partner of link0_tx resets for two cycles while they wait, so that words
+    // are left in the fifo at the end of the drop window
     repeat (20)
       @(posedge clk);
     for (int i = 0; i < 2; i++)
@@ -2500,7 +2501,7 @@ module hamden_psw_tb;
     send(1, memory_read(16'h2100, 8'h11, 8'h11, HOST_MEMORY + 64'h0800_0080, 1));
     repeat (30)
       @(posedge clk);
-    partner_reset(0, 30);
+    partner_reset(0, 2);
 
     wait_delivered(2000);
     $display("passing a waiting read: reads sent after %0d, %0d and %0d cycles, writes and completions after %0d to %0d",
