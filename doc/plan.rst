@@ -376,7 +376,7 @@ The cell counts of the first synthesis and the choice of ``HDR_QUEUE_DEPTH`` are
 RTL freeze
 ~~~~~~~~~~
 
-The RTL was first frozen as of commit a55ec98, and the outlines below are fixed with it. The interface repairs of the eleventh pass changed it, each for a failing testbench case cited in its commit, and it is frozen again as of commit 29f3fa4, the last change to rtl/, with the same outlines. Its last two changes (commits a797308 and 29f3fa4) touch only the switch's inbound lanes, for the header rate of mixed lane traffic (Request and grant, Payload buffers), so the port's RTL is that of commit af4693c. A later RTL change needs a reason from a report, a review or a failing test, cited in its commit.
+The RTL was first frozen as of commit a55ec98, and the outlines below are fixed with it. The interface repairs of the eleventh pass changed it, each for a failing testbench case cited in its commit, and it was frozen again as of commit 29f3fa4. Five repairs of throughput and ordering changed it once more, each for a testbench case that fails without it: the header rate of one-word and mixed traffic (Payload buffers), the tracker's allocation in a busy bank with the egress queues that let posted requests and completions pass a waiting request, and a port's change between the switch and its fabric lane. It is frozen as of commit 1327265, the last change to rtl/, with the same outlines. A later RTL change needs a reason from a report, a review or a failing test, cited in its commit.
 
 .. list-table::
    :header-rows: 1

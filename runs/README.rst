@@ -623,3 +623,12 @@ buffers). Routed runs give their DRC count, utilization and SLVT share in their 
      - 3,991 (CUGR)
      - not read
      - not read
+   * - ``psw_port`` on the RTL of commit 1327265 (repairs of throughput and ordering), through the clock tree
+     - Repairs of the header rate, the tracker allocation and the change of path
+     - clock tree, setup and hold repaired
+     - -4.05
+     - -0.004
+     - +2.9
+     - not routed
+     - 7,450
+     - 54,000

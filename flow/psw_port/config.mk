@@ -14,6 +14,9 @@ include $(PROJECT_ROOT)/flow/common/corners.mk
 
 # synthesis
 include $(PROJECT_ROOT)/flow/common/synth.mk
+# The egress FIFO's 12 slots of 261 bits are flops, which the memory check counts as 16 rows of its
+# 4-bit index (4,176 bits).
+export SYNTH_MEMORY_MAX_BITS = 4200
 
 # floorplan and placement
 include $(PROJECT_ROOT)/flow/psw_port/layout.mk

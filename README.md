@@ -8,7 +8,7 @@ The specification is in doc/: the design plan (floorplan, clocking, pipeline, bu
 
 ## Status
 
-The design is not signed off, and `make signoff` has not yet run to its end from a clean checkout. The RTL is frozen at commit 29f3fa4 (doc/plan.rst, RTL freeze). Each level's state on the current flow is below; signoff/pending lists every open item with its figure.
+The design is not signed off, and `make signoff` has not yet run to its end from a clean checkout. The RTL changed at commit 1327265 for five repairs of throughput and ordering, each with a testbench case that fails on the RTL before it (runs/rtl_repairs.rst), and is frozen again there (doc/plan.rst, RTL freeze). No layout of that RTL has been made yet. Every layout, sign-off and layout figure below is of the RTL of commit 29f3fa4, built on the current flow; signoff/pending lists every open item of those layouts with its figure.
 
 | level | layout on the current flow | last sign-off | runs/signoff.csv |
 |---|---|---|---|
@@ -27,7 +27,7 @@ The ECO revision of a level is made in rounds, each repairing the routed round b
 | clk period, psw_switch | 1.0 ns | setup met inside the switch, output setup -27.6 ps (16 endpoints, `lane[2].receiver.tlp_received` to `evt_lane_tlp[2]`), hold -2.6 ps at FF (lane 1's posted ring to its SRAM address), after extraction; the ECO revision has not been made on this layout | sign-off of the thirteenth pass's switch, runs/thirteenth_pass.rst |
 | clk period, hamden_psw | 1.0 ns | setup -68.3 ps (fabric lane inputs into the fabric pipeline), hold -12.8 ps at FF (link inputs into the ports) and -10.5 ps at TT, after extraction; flat timing -78.5 ps and -16.3 ps; the tenth pass's ECO revision read setup -27.8 ps and hold -9.7 ps at SS with 10 ps uncertainty | sign-off and `make flat-sta` of the eleventh pass's top, runs/eleventh_pass.rst; partial sign-off of the tenth pass's ECO revision, runs/tenth_pass.rst |
 | words per cycle (testbench) | at least 1.0 | 1.000 | clean-clone run of the test command on commit d2df9fc |
-| headers per cycle (testbench) | at least 0.5 | 0.5 on every link and inbound lane in the least 2,000-cycle window, for one-word TLPs without a stall and for two-word TLPs after a 400-cycle stall (configuration writes, and mixed classes at three draws); the same at seeds 1 to 10 | `signoff run --only bench` on the RTL of commit d8d4a75; copies of the workload and credits runs at seeds 1 to 10 |
+| headers per cycle (testbench) | at least 0.5 | 0.5 on every link and inbound lane in the least 2,000-cycle window, for one-word TLPs without a stall and for two-word TLPs after a 400-cycle stall (configuration writes, and mixed classes at three draws); the same at seeds 1 to 10 | the workload and credits runs on the RTL of commit 1327265 and copies of them at seeds 1 to 10, runs/rtl_repairs.rst |
 | completion latency (testbench) | at most 12 cycles | 11 | clean-clone run of the test command on commit d2df9fc |
 | mutants caught, all / control | 85% / 70% | 96.7% / 95% (psw_port), 93.3% / 100% (psw_switch), 93.3% / 100% (hamden_psw) | clean-clone run of the test command on commit d2df9fc (RTL of commit 29f3fa4) |
 | coverage, lines / branches | 90% / 90% | 99.48% / 99.27% (hamden_psw), 99.08% / 98.92% (psw_port), 99.34% / 98.98% (psw_switch) | clean-clone run of the test command on commit d2df9fc |
