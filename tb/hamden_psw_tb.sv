@@ -2796,29 +2796,37 @@ module hamden_psw_tb;
     partner_hold[1][CLASS_P] = 0;
     drain();
 
-    // port 2 has no posted credit, so the last local copy of a broadcast waits in the switch, and its fabric copy must
-    // wait for it
-    partner_cap_hdr[2][CLASS_P] = 1;
-    partner_hold[2][CLASS_P] = 1;
-    partner_reset(2, 4);
-    repeat (40)
-      @(posedge clk);
-    send(0, message(2, 0, HOST_A, 1, 1, {8'h20, 8'h00}, 0));
-    wait_delivered();
-    broadcast = message(3, 8, HOST_A, 1, 1, 0, 0);
-    send(0, broadcast);
-    repeat (200)
-      @(posedge clk);
-    if (!arrival.exists(record_key(int'(serial(broadcast.header)), 1)))
-      fail("broadcast case not reached: the copy to port 1 did not leave");
-    if (arrival.exists(record_key(int'(serial(broadcast.header)), 2)))
-      fail("broadcast case not reached: a copy left while link2_tx had no posted credit");
-    if (arrival.exists(record_key(int'(serial(broadcast.header)), 4)))
-      fail($sformatf("fab0_out: the fabric copy of broadcast serial %0d left before its copy to port 2",
-                     serial(broadcast.header)));
-    partner_cap_hdr[2][CLASS_P] = 16;
-    partner_hold[2][CLASS_P] = 0;
-    drain();
+    // each port in turn is the upstream port of its pair, and the other port of the pair has no posted credit. The
+    // only local copy of a broadcast waits in the switch, and the fabric copy must wait for it
+    for (int q = 0; q < 4; q++) begin
+      int below = q ^ 1;
+      logic [7:0] segment = port_segment(q);
+      logic [15:0] requester = {8'h40 + 8'(q), 8'h00};
+      tlp_c copied;
+      for (int n = 0; n < 4; n++)
+        config_write(16'h0100 + 16'(32 * n), {22'd0, 1'b1, n == q || (n / 2 != q / 2 && n % 2 == 0), port_segment(n)});
+      axi_sync();
+      partner_cap_hdr[below][CLASS_P] = 1;
+      partner_hold[below][CLASS_P] = 1;
+      partner_reset(below, 4);
+      repeat (40)
+        @(posedge clk);
+      send(q, memory_write(requester, segment, segment, below % 2 == 1 ? (below == 1 ? DEVICE_1_MEMORY : DEVICE_3_MEMORY)
+                                                                      : HOST_MEMORY, 8));
+      wait_delivered();
+      copied = message(3, 8, requester, segment, segment, 0, 0);
+      send(q, copied);
+      repeat (200)
+        @(posedge clk);
+      if (arrival.exists(record_key(int'(serial(copied.header)), below)))
+        fail($sformatf("broadcast case not reached: a copy left while link%0d_tx had no posted credit", below));
+      if (arrival.exists(record_key(int'(serial(copied.header)), 4 + q)))
+        fail($sformatf("fab%0d_out: the fabric copy of broadcast serial %0d left before its copy to port %0d", q,
+                       serial(copied.header), below));
+      partner_cap_hdr[below][CLASS_P] = 16;
+      partner_hold[below][CLASS_P] = 0;
+      drain();
+    end
 
     check_credits();
     check_registers();
