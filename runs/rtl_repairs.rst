@@ -144,7 +144,9 @@ line, see below). Its figures beside those of the same stage on the RTL of commi
      - 11,215 um2
 
 The standard cells and SRAMs fill (5,219 + 7,450) / 23,903 = 53.0% of the port's core at this stage,
-against the plan's 52%. The switch's stage was still running when this record was written, and neither
+against the plan's 52%. The switch, taken through the same stage on the same tree, reads setup -17.4 ps
+after setup repair at its known output path (``evt_lane_tlp[2]``, -28.0 ps on the RTL of 29f3fa4), hold
+met at the stage's 10 ps margin on both, and 9,327 um2 of standard cells against 9,211 (+1.3%). Neither
 partition has been routed on the repaired RTL.
 
 Synthesis of the repaired port stopped in the flow's memory check, which counts the egress FIFO's 12

@@ -26,11 +26,11 @@ The ECO revision of a level is made in rounds, each repairing the routed round b
 | clk period, psw_port | 1.0 ns | setup -4.8 ps, output setup -10.6 ps (`cfg_rdata`), hold +1.8 ps, after extraction (repeated on the thirteenth pass's rebuild); ECO revision (two rounds) output setup -0.2 ps at `cfg_rdata[28]`, setup and hold otherwise met (hold +2.3 ps at 10 ps uncertainty) | sign-off of the eleventh pass's port and of its ECO revision, runs/eleventh_pass.rst; timing sign-off of the rebuild, runs/thirteenth_pass.rst |
 | clk period, psw_switch | 1.0 ns | setup met inside the switch, output setup -27.6 ps (16 endpoints, `lane[2].receiver.tlp_received` to `evt_lane_tlp[2]`), hold -2.6 ps at FF (lane 1's posted ring to its SRAM address), after extraction; the ECO revision has not been made on this layout | sign-off of the thirteenth pass's switch, runs/thirteenth_pass.rst |
 | clk period, hamden_psw | 1.0 ns | setup -68.3 ps (fabric lane inputs into the fabric pipeline), hold -12.8 ps at FF (link inputs into the ports) and -10.5 ps at TT, after extraction; flat timing -78.5 ps and -16.3 ps; the tenth pass's ECO revision read setup -27.8 ps and hold -9.7 ps at SS with 10 ps uncertainty | sign-off and `make flat-sta` of the eleventh pass's top, runs/eleventh_pass.rst; partial sign-off of the tenth pass's ECO revision, runs/tenth_pass.rst |
-| words per cycle (testbench) | at least 1.0 | 1.000 | clean-clone run of the test command on commit d2df9fc |
+| words per cycle (testbench) | at least 1.0 | 1.000 | clean-clone run of the test command on commit cf3ed96 |
 | headers per cycle (testbench) | at least 0.5 | 0.5 on every link and inbound lane in the least 2,000-cycle window, for one-word TLPs without a stall and for two-word TLPs after a 400-cycle stall (configuration writes, and mixed classes at three draws); the same at seeds 1 to 10 | the workload and credits runs on the RTL of commit 1327265 and copies of them at seeds 1 to 10, runs/rtl_repairs.rst |
-| completion latency (testbench) | at most 12 cycles | 11 | clean-clone run of the test command on commit d2df9fc |
-| mutants caught, all / control | 85% / 70% | 96.7% / 95% (psw_port), 93.3% / 100% (psw_switch), 93.3% / 100% (hamden_psw) | clean-clone run of the test command on commit d2df9fc (RTL of commit 29f3fa4) |
-| coverage, lines / branches | 90% / 90% | 99.48% / 99.27% (hamden_psw), 99.08% / 98.92% (psw_port), 99.34% / 98.98% (psw_switch) | clean-clone run of the test command on commit d2df9fc |
+| completion latency (testbench) | at most 12 cycles | 11 | clean-clone run of the test command on commit cf3ed96 |
+| mutants caught, all / control | 85% / 70% | 96.7% / 90% (psw_port), 93.3% / 100% (psw_switch), 90.0% / 95% (hamden_psw) | clean-clone run of the test command on commit cf3ed96 (RTL of commit 1327265) |
+| coverage, lines / branches | 90% / 90% | 99.66% / 99.23% (hamden_psw), 99.44% / 98.92% (psw_port), 99.35% / 99.01% (psw_switch) | clean-clone run of the test command on commit cf3ed96 |
 | utilization port / switch | 52% / 46% | 52% (psw_port), 46% (psw_switch) | the floorplan check on the partitions' final databases, runs/fifth_pass.rst |
 | top channels | at most 10 um | 9.504 um between ports, 8.100 um to the switch | `make targets`, runs/tenth_pass.rst |
 | axi_clk alignment at the top | at most 30 ps | +64.7 ps on extracted parasitics | `make targets`, runs/eleventh_pass.rst |
@@ -49,15 +49,14 @@ The header queue depth `HDR_QUEUE_DEPTH` is 6, the lowest of the accepted range,
 
     make test
 
-CI runs it through `.ci/run`. It validates the locked limits, runs the unit testbenches in tests/unit, runs `signoff run --only lock,design,bench,mutants,coverage` on every level (the top-level testbench tb/hamden_psw_tb.sv with its twelve runs, the partitions tested where they stand), takes `psw_port` through global placement with scan chains and `psw_switch` through synthesis, runs `signoff run --early` on all three levels (the top on a synthesis with the partitions as black boxes), runs the floorplan check (scripts/check_floorplan.tcl) and the four-state and target checks on what CI builds, each with its failing cases in tests/cases. A clean clone of commit ca35197 passed it in 31 minutes beside the top's detailed route and the switch's sign-off.
+CI runs it through `.ci/run`. It validates the locked limits, runs the unit testbenches in tests/unit, runs `signoff run --only lock,design,bench,mutants,coverage` on every level (the top-level testbench tb/hamden_psw_tb.sv with its twelve runs, the partitions tested where they stand), takes `psw_port` through global placement with scan chains and `psw_switch` through synthesis, runs `signoff run --early` on all three levels (the top on a synthesis with the partitions as black boxes), runs the floorplan check (scripts/check_floorplan.tcl) and the four-state and target checks on what CI builds, each with its failing cases in tests/cases. A clean clone of commit cf3ed96 passed it in 36 minutes beside the partitions' synthesis and placement.
 
 Other targets: `make signoff` builds each partition to GDS and signs it off, makes and signs off its ECO revision, then does the same for the top on the partitions' views, and last runs the project's own checks (`make checks`, doc/checks.rst). A level that fails to build or to sign off does not stop the others, but the top needs both partitions' views and its ECO revision their ECO views. `make -f flow/flow.mk eco LEVEL=LEVEL` makes a partition's ECO revision from its routed database, in rounds of repair and routing (three for the port, two for the switch), and `make -f flow/hamden_psw/top.mk eco` the top's (doc/plan.rst, ECO revision). `make model` runs the Murphi models (rumur). `make -f flow/hamden_psw/top.mk grt_probe` routes a copy of the top's placed database globally and counts the outbound lanes that leave the straight way (runs/sixth_pass.rst). `make top-ir` measures the top's static IR drop with each partition's power drawn at its pins (doc/checks.rst, Top IR drop). `make power-sources` writes the top's feed points (signoff/hamden_psw.sources.toml) from its floorplan. `make -f flow/flow.mk STAGE LEVEL=LEVEL` runs one stage of a level (`synth`, `floorplan`, `place`, `detail_place`, `cts`, `route`, `final`, `views`).
 
 ## Not checked yet
 
-- The ECO revisions on the frozen RTL are not finished. The port's three-round revision has not been run through its third round or signed off, the switch's has not been made on its current layout, and so the top's cannot be made on the partitions' ECO views. The project's checks of the ECO revisions (`VARIANT=eco`) have not run on any of them.
+- The repaired RTL has no layout yet, so it has no ECO revision. On the layouts of the RTL of commit 29f3fa4 the ECO revisions were not finished. The port's three-round revision has not been run through its third round or signed off, the switch's has not been made on its current layout, and so the top's cannot be made on the partitions' ECO views. The project's checks of the ECO revisions (`VARIANT=eco`) have not run on any of them.
 - `TRACKER_EPOCH` accepts the values 0 to 3, which the specification does not cover.
-- One surviving mutant has no test at the top's ports: the posted term of port 2's skip warning (bit 0 of `ring_risk & (arriving | ring_full)` in `ingress_buffer`). The port's unit testbench catches it with its check of a ring's own warning, which looks inside the block, and the sign-off does not count that testbench.
 - In sign-off the partitions' scan multicycles apply only once the netlist has scan flops, so the early check of the switch's synthesized netlist reads the scan ports without them.
 - The top's repair after global routing is skipped because CUGR leaves some routes incomplete, so the configuration stages' read data and the lane controls keep the wires of their placement. The channel above the ports is the top's most crowded routing; nets that CUGR sends round the die get straight guides (flow/hamden_psw/grt_post.tcl), clock hops as soon as they run 20 um long, and since commit 11e901c also nets to partition pins on M5 or below, after a scan net of the tenth pass's top took 620 um for 65 um (1.31 ns of slew). The eleventh pass's top straightened five nets and has no such detour.
 - The sign-off's IR check models each partition as one node tied to the middle of each of its pin shapes, which puts the switch's whole current on one line at its centre (4.65% on VDD on the eleventh pass's top, tried again there). That item stays open as a fault of the check, and the project's own check, `make top-ir`, stands in with each partition's power spread over its area. On the eleventh pass's top it reads VDD 0.91% and VSS 1.05%, at the end of the north trunk's spine of delay buffers in the north band, whose first VSS feed row of the assumed M8 grid lies 34 um below the edge and whose M7 carries the outbound lanes of ports 1 and 2.
@@ -71,16 +70,17 @@ Other targets: `make signoff` builds each partition to GDS and signs it off, mak
 - The switch's detailed router needs 31 to 34 GB, the port's 22 GB and the top's 21 GB (on twelve threads), and the top's sign-off about 13 GB, so the switch must route alone on this machine. `ROUTE_LOCK=FILE` holds every level's detailed route behind a lock file, but not apart from sign-off runs: the switch's ECO route of the eleventh pass was killed for memory beside two of them, and a port sign-off beside the switch's route of the twelfth pass brought free memory under 3 GB and was stopped.
 - The flow times `scan_en` at the shift period with multicycles; the integration notes state the scan protocol that this rests on, and no testbench asserts it.
 - A bench that holds `rst_n` low from time zero sees the clk domain enter reset one edge late from a random start, because the synchronizer clears on the falling edge; the testbench lets both resets fall just after time zero.
+- Three mutants of the repaired RTL survive the top's draw without a test yet (clean-clone run of commit cf3ed96): `held_freed[0]` stuck at 1 in port 2's tracker (the drop of a held write-back word when its entry is freed), bit 0 of `~release_class` stuck at 0 in lane 2's backlog drain (`stuck`), and `rd_class == 2'd2` stuck at 1 in port 2's `read_seen` of the drain. A fourth of that draw, `~copy_requested` stuck at 1 in port 2's `head_fabric`, makes the ordering run's broadcast case from every port fail, which commit 1dd9647 added after that run; the sign-off's mutant check has not yet run on it.
+- The mutant that holds bit 5 of a lane's NP request words low in the switch's request queue survives. The bit is set only by a non-posted TLP of 32 words, the most that a lane's 32 NP data credits allow, and no run sends one.
 - Some surviving mutants have no test because the specification leaves their behaviour open or the design cannot reach it:
   - The round-robin start after reset (a reset value of `source_after` in an arbiter). The specification asks for round robin and leaves its first pick open.
   - The tracker's bank choice when both banks are free (`alloc_bank1` taking bank 1 whenever it is ready). An allocation may take any bank with a free entry and an empty staging register, and the tag names the bank it took.
-  - Bit 5 of a lane's NP request words in a request queue. A non-posted TLP is never longer than 16 words, because a receiver returns 16 NP data credits, so the bit is always zero.
   - The reset of the non-posted ring's input registers (`stored`, `was_read`, `was_rewound`, `was_retired`). They load the ring's write, read, rewind and retire inputs at every edge, which come from registers that are in reset, and every reset holds a partition for two edges or more, so they match from the second edge of a reset.
   - Bit 6 of the read count in the posted ring's `rewind_stored`. A rewind comes only with the read of a broadcast copy's last word, which is still counted unread in the next cycle, so `rewind_stored` is always true there, and a copy of at most 33 words never brings the count to 64.
   - A port read ahead of its own write.
-  Others were tried and not reached: the skip warning's arrival term and a port's request bypass.
+  Another was tried and not reached: the skip warning's arrival term in `ingress_buffer`.
 - One branch cannot be reached from the ports (the `rewind_stored` false arm in `payload_ring`), so coverage of branches stays under 100%.
-- The flow's scan stitch exists twice, for the partitions and for the top, and the routing session's handling of pins without access points and the legalization of new cells with the rest locked exist both in the ECO scripts and in the top's clock trim.
+- The flow's scan stitch exists twice, for the partitions and for the top, and the routing session's handling of pins without access points and the legalization of new cells with the rest locked exist both in the ECO scripts and in the top's clock trim. The backlog drain is written out twice in the RTL, in `ingress_buffer` for the ports and in `fabric_rx` for the lanes, with the same 15 lines.
 
 ## Tools
 
