@@ -291,3 +291,43 @@ The staged tracker allocation, the behaviour at a fall of a partner's ``ready``,
      - minor (text)
      - The interface specification now gives the rule of ``payload_ring`` (``tight``).
      - not covered: the switch unit test sees lane 3 return posted credits beyond the margin while the class is crowded, and reports such cycles only as a figure (``lane_crowded_free``, 112)
+
+Repairs of throughput and ordering
+----------------------------------
+
+The faults below were found by running throughput and ordering cases on the station's testbench against the rates of the requirements and the ordering rules of the interface specification. Each case fails on the RTL of commit 29f3fa4 and passes on the RTL frozen at commit 1327265. Header counts are taken over the least 2,000-cycle window, in which a header every two cycles gives 999 or more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - One-word TLPs from every link (reads of 1 DW, messages routed by ID, completions without data) brought 988 headers on ``link0_rx``, and mixed two-word TLPs after a stall of every ``link_tx`` partner brought 990 and 986 at draws 6 and 7. One-word traffic keeps 6 NP words at a port, which reached the skip warning of the NP rings of 8 words (5 words). The drain at 16 and 8 unread words fired without any stall, because one-word TLPs fill 18 words by their header credits alone, and it held freed data credits, of which a sender after a stall has many, so it took effect late.
+     - moderate
+     - Class regions of P 24, NP 16 and CPL 24 words in each bank (data credits 48, 32 and 48), so one-word backlogs and six two-word TLPs of a class stay under the NP warning level of 13 words. A drain starts once the unread words beyond the queued headers exceed ``HDR_QUEUE_DEPTH``, holds every header credit until no class has two words or more unread, and ends after three cycles without a read. A class with two words or more left then is kept out of the count until it is read. The drain holds no data credits.
+     - ``+test=workload`` (one-word TLPs from every link, mixed classes from every link at draws 5 to 7 after a 400-cycle stall, configuration writes after a stall); ``+test=credits`` (completions beside stuck posted writes)
+   * - 2
+     - One-word TLPs from every inbound lane brought 932 headers on ``fab0_in``, and mixed classes from every lane 996 at draws 6 and 7. Besides its count of unread words, a lane started a drain whenever its skip warning was high. One-word traffic keeps 8 NP words in a lane (header queue and both request slots), so the warning of the 8-word NP rings was high for 16 cycles at a time and the lane drained in steady traffic.
+     - moderate
+     - The warning no longer starts a drain. A lane drains on the count of a port, less the headers in its request slots in the switch as well.
+     - ``+test=credits`` (one-word TLPs from every lane, mixed classes from every lane at draws 5 to 7 after a stall, five and six two-word NP writes of each lane held at ``link1_tx`` on either side of the drain's start, crowded lanes)
+   * - 3
+     - With the tracker of port 3 full, four entries of bank 0 completed in full and 400 one-DW completions for four other entries of that bank, one every two cycles, the second of two crossing reads from ``link0_rx`` waited 781 cycles for its entry. A staged word was written only at an edge with no read and no compare in its bank, and such completions leave none.
+     - moderate
+     - Each bank has a write-back register beside its staging register. At the write-back edge of a completion the staged word takes the SRAM and the update waits in the register, which serves the later completions of that entry. With completions every two cycles to n entries in turn, each allocation after the second waits at most 2n + 2 cycles after the one before it. The two reads now leave after 13 and 15 cycles.
+     - ``+test=tracker`` (allocation in a busy bank; passing a waiting read, in which 48 entries complete in turn and the third read waits a turn); tracker pipeline model
+   * - 4
+     - In the same case, four posted writes from ``link1_rx`` behind the waiting read left ``link3_tx`` 763 cycles after they were sent, because the egress kept the read at the head of its one FIFO. With the FIFO split, a stamp that counted every TLP wrapped once more than fifteen posted writes had passed a waiting read, and the non-posted requests behind it then left 7 and 24 cycles late, behind younger writes.
+     - serious
+     - The 12 FIFO words are shared slots linked in two queues, one for non-posted requests and one for the other classes. The older head leaves first by a five-bit stamp that counts the non-posted requests that arrived before its word, and a crossing request that gets no entry lets the other queue go first until the tracker can take an allocation. The writes now leave after 13 cycles.
+     - ``+test=tracker`` (passing a waiting read: writes and completions behind the read within 15 cycles, the three non-posted requests behind it in the three cycles after it, 40 posted writes from ``link2_rx`` meeting its release, all twelve FIFO words held by a waiting read and the requests behind it, partner resets of ``link0_tx`` with words left in the FIFO)
+   * - 5
+     - A link that sends two-word posted writes alternately to port q+1 and to its own lane, changing path every 1, 2, 8 and 32 TLPs, moved 0.250, 0.332, 0.441 and 0.484 header per cycle, and with 33-word writes every 1 and 2 TLPs 0.970 and 0.989 word per cycle. A fabric transfer started only after two quiet cycles of ``hold``, and the switch granted the port again only once it had registered the fall of ``hold``.
+     - serious
+     - The port times its requests around its own transfers. With none of its requests queued, its own transfer starts in the cycle after the last word before it. It presents nothing while such a transfer has more than three words to go, and it presents the entry behind a head of at most two words in the cycle of the last word before that head, so that the grant follows the head's last word. These decisions are made only while ``skip_risk`` is low. Every case now moves 0.500 header or 1.000 word per cycle.
+     - ``+test=remote`` (path changes every 1, 2, 8 and 32 two-word TLPs and every 1 and 2 33-word TLPs, with lane partners that return credits every cycle and every third cycle)
