@@ -331,3 +331,68 @@ The faults below were found by running throughput and ordering cases on the stat
      - serious
      - The port times its requests around its own transfers. With none of its requests queued, its own transfer starts in the cycle after the last word before it. It presents nothing while such a transfer has more than three words to go, and it presents the entry behind a head of at most two words in the cycle of the last word before that head, so that the grant follows the head's last word. These decisions are made only while ``skip_risk`` is low. Every case now moves 0.500 header or 1.000 word per cycle.
      - ``+test=remote`` (path changes every 1, 2, 8 and 32 two-word TLPs and every 1 and 2 33-word TLPs, with lane partners that return credits every cycle and every third cycle)
+
+Review of the throughput and ordering repairs
+---------------------------------------------
+
+The write-back register, the egress queues with their stamps, the drain and a port's request timing around its own transfers were reviewed by working concrete cases through the plan and the interface specification as they stand after the repairs, and each finding was traced in the RTL. Row 1 was measured with a case added to a copy of the testbench, and row 8 with monitors on the ports' read ports in that copy. Neither is part of the testbench. No RTL was changed, and only the text of the plan and the interface specification was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Link 0 sends 8-word posted writes to port 1, whose partner takes one posted TLP at a time, and two-word completions to port 2, whose partner is free. Each read of the posted class puts it back into the backlog count, which its other words exceed, so every posted TLP starts a drain, and the drain holds the completions' header credits as well (``stuck`` and ``drain`` in ``ingress_buffer``, the same lines in ``fabric_rx``). With each posted TLP released 5, 10, 20, 40 and 80 cycles after it arrived, ``link2_tx`` received 63, 88, 95, 127 and 158 completions in 400 cycles, against 200 with the posted class stuck or absent. Each posted TLP started one drain of about 21 cycles, and ``skip_risk`` stayed low. The plan and the interface specification said that a blocked class slows the others for one drain.
+     - moderate
+     - Open. The plan (Payload buffers) and the interface specification (Receive credits of the station) now say that a class rejoins the count at each read. Keeping a class out of the count until it has fewer than two words unread would need an RTL change in both buffers and has not been tried.
+     - not covered; ``+test=credits`` (completions beside stuck posted writes) covers only a class that stays blocked
+   * - 2
+     - A class blocked at its destination from the start fills its region while nothing is read. By the interface specification a drain starts and at once ends by three cycles without a read, which leaves the class out of the count, so a later stream of another class starts no drain. The RTL starts a drain only while a word was read in the last three cycles (``quiet``), so the class stays in the count, and the first read of the other class starts a drain that holds its header credits.
+     - minor (text)
+     - The interface specification and the plan now state the read in the last three cycles.
+     - ``+test=credits`` (completions beside stuck posted writes keep a header every two cycles after that one drain)
+   * - 3
+     - Every class fills its region (48, 32 and 48 words) behind blocked destinations, and one destination is released. Its class is read, a drain holds every header credit, and the crowded classes hold their freed data credits. The station could stop returning credits for good.
+     - serious (no fault)
+     - No fault. A drain ends three cycles after the last read, and without header credits the sender can add only the TLPs of the header credits that it already holds, so the released class is read out and the drain ends. Its data credits come back once a word of each of its rings has been read, since the held count then exceeds the margin of the other ring (``tight`` in ``payload_ring``). The classes still blocked stay out of the count until they are read, which is row 1.
+     - port unit test (the drain ends and the completion credits return while 18 posted words stay stalled); ``+test=credits`` (crowded lanes)
+   * - 4
+     - A posted write reaches the egress input register of port 0 in the cycle in which the crossing read at the head of the non-posted queue gets its entry. The read leaves in that cycle and the write after it (``leave`` and ``choose_np`` in ``egress_fmt``), while the table of collisions said that posted requests and completions behind a waiting request leave before it. The end of the wait depends on the tracker bank and is not seen at the pins.
+     - minor (text)
+     - The interface specification (Ordering, Where requests meet) now says that they may pass it and that the order between the waiting request and them is free. PCI Express allows both orders.
+     - ``+test=tracker`` (passing a waiting read; the order check lets a posted request or completion pass a non-posted request or not)
+   * - 5
+     - A crossing read waits at the egress of port 0, and it and eight one-word requests behind it take nine of the twelve FIFO words. The switch counts one pool of words for every class, and a word's credit is usable again 8 cycles after its word enable, so a 33-word posted write that passes the read gets at most three word enables in any 8 cycles and needs about 88 cycles, where the text gave one cycle more than on an idle egress.
+     - moderate
+     - The interface specification (Cross-segment tracker) now gives the header one cycle later and the other classes at most 12 - w word enables in any 8 cycles while the waiting requests hold w words, and the plan the same in words. No RTL change, since a reserve for the other classes would split the switch's single count.
+     - ``+test=tracker`` (passing a waiting read, with two-word writes and completions); not covered for longer TLPs
+   * - 6
+     - While the waiting requests hold all 12 words, a posted write granted to port 0 from port 1 gets no further word enable. Port 1's source is then held by port 0 and gets no grant from any other destination, so its completions to port 2 wait as well (``source_holding`` in ``psw_switch``). The plan said that the egress never lets a waiting request hold up the other classes.
+     - moderate
+     - None in the RTL. The stall is bounded, because every completion that keeps the bank busy answers a request that left ``link0_tx`` before the waiting one, and every later request to that completer waits in the same queue. The completions therefore stop, and the staged word is written at the bank's next idle edge. The plan (Cross-segment tracker) now states the stall and the source held with it.
+     - ``+test=tracker`` (all twelve FIFO words held behind a waiting read); the source's other destinations are not covered
+   * - 7
+     - Completions of a held entry come every 2n cycles, and untracked completions whose tag bit 8 selects the same bank come between them, every two cycles in all. Every completion reads the bank that its tag selects (``tracker_lookup`` in ``hdr_decode``), so the untracked ones also keep the staged word from the SRAM (``stage_slot`` in ``xseg_tracker``), and the next allocation waits longer than 2n + 2 cycles for the n tracked entries. The bound also said that a request leaves within it, although a long TLP passing at the egress delays the request after the bank can take it.
+     - minor (text)
+     - The interface specification counts every completion whose tag selects the bank, tracked or not, gives the bound for the bank taking the allocation, and says that the request then leaves once the TLP in progress at the egress has ended. The plan says the same.
+     - ``+test=tracker`` (allocation in a busy bank and passing a waiting read, with tracked completions only)
+   * - 8
+     - A port's early start of its own transfer, and a request timed for the end of one, rely on ``skip_risk`` being high in the cycle of every skipped read and in the two before it. Worked through the interface specification, a decision in cycle x covers the reads up to cycle x + 2, the earliest grant it allows arrives in cycle x + 3, and a header credit freed by a pop in cycle x - 1 or x - 2 brings a word that can be skipped only if one of its rings was already full, which keeps the flag high in cycle x. Monitors in a copy of the testbench saw no skipped read at any port in the twelve runs at seeds 1 to 3 and in nine of them at seeds 4 to 10, and no word enable in a cycle of a port's own read.
+     - moderate (no fault)
+     - No fault found. Open: no run of the testbench makes a port skip a read, so the change of path is never checked beside a skip. The port unit test asserts the flag on every skip but has no change of path.
+     - not covered
+   * - 9
+     - Two remapped requests can be lost at one fall of ``link_tx_ready``, in consecutive cycles. The tracker held one withdrawn entry, so when the first entry's bank was busy at the second withdraw, the first entry was never freed and port 3 kept an entry credit too few (``ENTRY_CREDITS`` 0x1ff after the credits run at seed 9). The tracker now keeps the second entry until the first is freed (``withdraw_next``). The change lies inside the RTL freeze of commit 1327265, and the plan's account of the freeze left it out.
+     - serious
+     - Repaired in the RTL before the freeze. The plan (RTL freeze) now names the change. The record of the repairs lists the five above only.
+     - port unit test (two withdraws at one fall of ready); ``+test=credits`` at seed 9, which the testbench does not run by default
+   * - 10
+     - More than fifteen posted writes and completions pass a crossing read while it waits, so their arrival stamps run past the five-bit range of the read's stamp.
+     - serious (no fault)
+     - No fault. The stamp counts only non-posted requests, and every non-posted request that arrived between the two heads still waits in the FIFO, because none passes an older TLP. The two stamps therefore differ by at most twelve, and equal stamps put the other TLP first, as its arrival was before the non-posted request's first word (``older`` in ``egress_fmt``).
+     - ``+test=tracker`` (40 posted writes from ``link2_rx`` meeting the release, and the three requests behind the read leaving in the three cycles after it)

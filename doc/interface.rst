@@ -245,7 +245,7 @@ Receive credits of the station
 
 ``HDR_QUEUE_DEPTH`` is 6. The payload buffer of each link and each inbound lane holds 128 words in two banks of 64. A data credit is returned when its word has left the buffer, one credit per word, up to the numbers in the table. The credit of a freed word is held back while one ring of its class is crowded and the words stored in the other ring and the credits already held come to at most the ring size (24 P, 16 NP, 24 CPL). A ring is crowded when it holds its size less three words (21, 13, 21) or more, or when its class holds the size of one ring less two (22, 14, 22) or more. Credits beyond that margin are returned even while the class is crowded.
 
-Header credits are held back while the buffer drains a backlog. A drain starts when the unread words of the buffer, less the headers that wait in its header queues and, for an inbound lane, in its request slots in the switch, exceed ``HDR_QUEUE_DEPTH``. It holds every header credit of the interface until no class has two words or more unread, or until three cycles have passed without a read from the buffer. A class that still has two words or more unread when a drain ends that way is left out of the count until a word of it is read. One-word TLPs never start a drain, and a class blocked at its destination slows the others for one drain and never stops them. A sender always gets the 33 data credits of a TLP with a 1,024-byte payload in P and CPL once the buffer is empty.
+Header credits are held back while the buffer drains a backlog. A drain starts when the unread words of the buffer, less the headers that wait in its header queues and, for an inbound lane, in its request slots in the switch, exceed ``HDR_QUEUE_DEPTH`` while a word of the buffer has been read in the last three cycles. It holds every header credit of the interface until no class has two words or more unread, or until three cycles have passed without a read from the buffer. A class that still has two words or more unread when a drain ends that way is left out of the count until a word of it is read, and then counts again. One-word TLPs never start a drain. A class blocked at its destination never stops the others, but each time a word of it is read it can start another drain, which holds the header credits of every class. A sender always gets the 33 data credits of a TLP with a 1,024-byte payload in P and CPL once the buffer is empty.
 
 Routing
 -------
@@ -281,7 +281,7 @@ A configuration request of Type 1 that leaves on ``link{p}_tx`` with the bus of 
 Ordering
 --------
 
-At each ingress, a completion or non-posted request never leaves towards a destination before an older posted request from the same ingress to the same destination has been granted, unless it is a completion with ``ro`` set. A non-posted request with ``ro`` set keeps its order behind posted requests, as PCI Express requires. At an inbound fabric lane a TLP may also pass when it has ``ido`` set and the posted requests that it passes all have one ``requester_id``, which differs from its own ``requester_id`` (a non-posted request) or from its completer ID in ``target_id`` (a completion). A port ignores ``ido`` on ``link_rx``, because applying it there would need a requester register and a 16-bit compare for each of the five destinations in every port. At a port, ``ro`` lets a completion pass only the older posted requests to its destination that the port has not yet presented to the switch. It waits for those already presented, which are at most two (Partition contracts). Posted requests may pass non-posted requests and completions. TLPs of one class from one ingress to one destination keep their order. Nothing is promised between ingresses. A port's egress sends TLPs in the order in which the switch granted them, except that posted requests and completions pass a crossing non-posted request that waits there for a tracker entry (Cross-segment tracker). The non-posted requests behind it wait with it, and while they hold all 12 words of the egress FIFO, the other classes wait too.
+At each ingress, a completion or non-posted request never leaves towards a destination before an older posted request from the same ingress to the same destination has been granted, unless it is a completion with ``ro`` set. A non-posted request with ``ro`` set keeps its order behind posted requests, as PCI Express requires. At an inbound fabric lane a TLP may also pass when it has ``ido`` set and the posted requests that it passes all have one ``requester_id``, which differs from its own ``requester_id`` (a non-posted request) or from its completer ID in ``target_id`` (a completion). A port ignores ``ido`` on ``link_rx``, because applying it there would need a requester register and a 16-bit compare for each of the five destinations in every port. At a port, ``ro`` lets a completion pass only the older posted requests to its destination that the port has not yet presented to the switch. It waits for those already presented, which are at most two (Partition contracts). Posted requests may pass non-posted requests and completions. TLPs of one class from one ingress to one destination keep their order. Nothing is promised between ingresses. A port's egress sends TLPs in the order in which the switch granted them, except that posted requests and completions may pass a crossing non-posted request that waits there for a tracker entry (Cross-segment tracker). The non-posted requests behind it wait with it, and while they hold all 12 words of the egress FIFO, the other classes wait too.
 
 Cross-segment tracker
 ---------------------
@@ -292,9 +292,9 @@ A completion received on ``link{p}_rx`` is tracked when its ``requester_id`` equ
 
 An entry that is still allocated after two tracker epochs is freed, its entry credit is returned to the switch, and a completion that arrives for it later is unexpected. An epoch lasts ``2^EPOCH_SHIFT`` cycles (register ``TRACKER_EPOCH``), and an entry is freed between one and two epochs after its allocation, plus the time that the scan of 256 entries per bank takes on idle cycles. ``EPOCH_SHIFT`` must be set above the hosts' completion timeout.
 
-Each port has 512 entries in two banks by tag bit 8. A bank is read by a completion at the first edge after the link input register and is written back at the next edge when the completion is not the last. A completion that frees its entry does not write back, and a completion without data always frees its entry, so a bank is never read and written back at the same edge. Each bank has a staging register for a new entry and a write-back register for one updated entry, and a completion of an entry in either register is served from it. An allocation takes a free entry of a bank whose staging register is empty, and the request leaves at once. A freed entry is offered for allocation up to four cycles after it is freed. The staged word is written to the SRAM at the bank's next edge without a read. At the write-back edge of a completion of another entry the staged word goes first and the completion's update waits in the write-back register, unless that register holds a different entry. A completion of the staged entry writes the updated word to the SRAM or frees the entry, and empties the staging register. A completion of the held entry leaves its update in the write-back register. The held word is written at an edge with no read, no completion in its compare cycle and no staged word, and is dropped when its entry is freed.
+Each port has 512 entries in two banks by tag bit 8. A bank is read by every completion whose tag selects it, tracked or not, at the first edge after the link input register and is written back at the next edge when the completion is not the last. A completion that frees its entry does not write back, and a completion without data always frees its entry, so a bank is never read and written back at the same edge. Each bank has a staging register for a new entry and a write-back register for one updated entry, and a completion of an entry in either register is served from it. An allocation takes a free entry of a bank whose staging register is empty, and the request leaves at once. A freed entry is offered for allocation up to four cycles after it is freed. The staged word is written to the SRAM at the bank's next edge without a read. At the write-back edge of a completion of another entry the staged word goes first and the completion's update waits in the write-back register, unless that register holds a different entry. A completion of the staged entry writes the updated word to the SRAM or frees the entry, and empties the staging register. A completion of the held entry leaves its update in the write-back register. The held word is written at an edge with no read, no completion in its compare cycle and no staged word, and is dropped when its entry is freed.
 
-While completions arrive every two cycles for entries of one bank and the other bank has no free entry, the first allocation into the bank therefore leaves at once. Each later one leaves within two cycles of the one before it while the write-back register is empty, and otherwise within 2n + 2 cycles when the completions go to n entries in turn, because the next completion of the held entry lets the staged word go. A request that waits for an entry waits at its egress, and posted requests and completions to the same port pass it one cycle later than they would leave an idle egress.
+While completions arrive every two cycles with tags of one bank and the other bank has no free entry, the bank therefore takes the first allocation at once. It can take each later one within two cycles of the one before it while the write-back register is empty, and otherwise within 2n + 2 cycles when the completions, tracked or not, go to n entries in turn, because the next completion of the held entry lets the staged word go. A request that waits for an entry waits at its egress and leaves once the bank can take it and the TLP in progress at the egress has ended. The header of a posted request or completion to the same port passes it one cycle later than it would leave an idle egress. While the waiting request and the non-posted requests behind it hold w of the 12 FIFO words, the other classes get at most 12 - w word enables in any 8 cycles, because the switch counts one pool of words for every class.
 
 Partition contracts
 -------------------
@@ -483,7 +483,7 @@ Where requests meet
    * - an allocation and a completion in one bank
      - the allocation takes its entry at once and the completion is served; a completion read at the edge that allocates its own entry is unexpected, and a further allocation into the bank waits while its staging register is full (Cross-segment tracker)
    * - posted requests or completions behind a crossing non-posted request that waits for a tracker entry
-     - they leave the egress before it, in their own order, unless non-posted requests waiting behind it hold all 12 words of the egress FIFO; later non-posted requests leave after it
+     - they may leave the egress before it, in their own order, unless the non-posted requests waiting with it hold all 12 words of the egress FIFO. The order between the waiting request and them is free, because its wait ends when its tracker bank can take the allocation. Later non-posted requests leave after it.
    * - a cfg write and a tracker scan
      - independent
    * - an AXI access while ``rst_n`` is asserted

@@ -156,7 +156,7 @@ A skip needs a full ring, and a ring gains at most one word a cycle, so a skip i
 
 A stalled destination leaves its source's buffer with a backlog that a sender at full rate never drains, and a flagged class makes the arbiter release the destination three cycles late (Partition contracts). The credit of a freed word is therefore held back while its class is crowded, with its stored words at a ring's size less two or more and the held words short of the margin above, so a backlog drains below the thresholds. A backlog of short TLPs stays below them by the ring sizes. One-word TLPs fill no more words of a class than it has header slots, 6 at a port and 8 in a lane with its two request slots in the switch, and six two-word TLPs of a class at a port fill 12 words, all below the NP threshold of 13.
 
-A backlog of TLPs of two words or more costs headers in another way. A sender whose TLPs already take a word every cycle cannot catch up on it, and once the backlog keeps about a third of the header slots, a sender of mixed classes waits for header credits now and then. Each wait loses a header at the receive pins and wears the backlog down a little, so a backlog left by a stall goes on costing headers long after it. Each buffer therefore drains such a backlog at once: when its unread words beyond the headers in its header queues (and, in a lane, in its request slots) exceed ``HDR_QUEUE_DEPTH``, it holds every header credit until no class has two words or more unread. The count is registered, so a drain starts one cycle late. Header credits are held because a sender of short TLPs after a stall has used its header credits and kept most of its data credits, so it stops at once. One-word TLPs bring no word beyond their headers and never start a drain, and continuous two-word traffic keeps 3 to 4 such words at a port and 2 to 3 in a lane. A drain also ends after three cycles without a read. A class that still has two words or more unread then is stuck at its destination, and it is left out of the count until it is read again, so a class blocked at its destination slows the others for one drain and never stops them. After a 400-cycle stall of every destination, a drain ends 30 to 40 cycles after the stall, and the buffers then hold the 5 (port) and 4 (lane) unread words of continuous two-word traffic. In the unit test's mixed phase a word is written in 96% and read in 100% of the cycles of the measured window, against the 85% that the test requires, and no read is skipped.
+A backlog of TLPs of two words or more costs headers in another way. A sender whose TLPs already take a word every cycle cannot catch up on it, and once the backlog keeps about a third of the header slots, a sender of mixed classes waits for header credits now and then. Each wait loses a header at the receive pins and wears the backlog down a little, so a backlog left by a stall goes on costing headers long after it. Each buffer therefore drains such a backlog at once: when its unread words beyond the headers in its header queues (and, in a lane, in its request slots) exceed ``HDR_QUEUE_DEPTH`` and a word was read in the last three cycles, it holds every header credit until no class has two words or more unread. The count is registered, so a drain starts one cycle late. Header credits are held because a sender of short TLPs after a stall has used its header credits and kept most of its data credits, so it stops at once. One-word TLPs bring no word beyond their headers and never start a drain, and continuous two-word traffic keeps 3 to 4 such words at a port and 2 to 3 in a lane. A drain also ends after three cycles without a read. A class that still has two words or more unread then is stuck at its destination, and it is left out of the count until it is read again, so a class blocked at its destination never stops the others. It rejoins the count at each read, so a class whose destination takes its TLPs one at a time starts a drain at every TLP, and each drain holds the header credits of the other classes too. After a 400-cycle stall of every destination, a drain ends 30 to 40 cycles after the stall, and the buffers then hold the 5 (port) and 4 (lane) unread words of continuous two-word traffic. In the unit test's mixed phase a word is written in 96% and read in 100% of the cycles of the measured window, against the 85% that the test requires, and no read is skipped.
 
 A skipped word leaves a cycle without a word inside its TLP on the way to the egress, and on ``fab_out`` for the port's own fabric transfers. The egress passes such a gap on to ``link_tx`` when its FIFO is empty. The interface specification therefore allows gaps on the station's transmit streams and requires consecutive words on ``link_rx`` and ``fab_in``, where ports and lanes forward cut-through. The link layer must accept a gap inside a TLP that it receives from the station.
 
@@ -232,9 +232,9 @@ Cross-segment tracker
 
 The tracker of each port has two banks of 256 entries, selected by tag bit 8. Validity is held in free bitmaps in flops, so reset clears it. A completion reads its entry at edge 1. The compare in the next cycle uses the registered read data, the proxy identity and the entry's generation, and gives the return port for the request in the same cycle. A completion that is not the last writes the remaining byte count back at edge 2. A last completion frees the entry and does not write back, and a completion without data is always last, so two completions one cycle apart never meet in a bank.
 
-Completions of one bank every two cycles use every cycle of its SRAM, so each bank keeps two entry words outside it: a staging register for a new entry and a write-back register for one updated entry. A completion whose index is in either register takes the word from it through the 2:1 mux on the SRAM output, whose select is registered at the read edge, so the compare path is that of a word from the SRAM. An allocation at egress takes the entry that its bank's free bitmap offers, leaves its word in the staging register, and the request leaves at once with that index (second review, case 4). The staged word is written at the next edge without a read in the bank. At a write-back edge the staged word takes the SRAM and the completion's update goes to the write-back register instead, unless the completion is of the staged entry, whose write-back writes the word, or of an entry from the SRAM while the write-back register holds another one. A completion of the held entry leaves its update in the register and lets the staged word go. The held word is written at the next edge with no read, compare or staged word, and is dropped when its entry is freed, so it can never overwrite a later allocation of that entry. A bank whose staging register is full takes no allocation. With completions every two cycles in one bank and the other bank full, the first allocation is therefore staged at once and written at the next write-back edge, and each later one is staged when the next completion of the held entry lets the word before it go, at most 2n + 2 cycles after the one before it when the completions go to n entries in turn.
+Completions of one bank every two cycles use every cycle of its SRAM, so each bank keeps two entry words outside it: a staging register for a new entry and a write-back register for one updated entry. A completion whose index is in either register takes the word from it through the 2:1 mux on the SRAM output, whose select is registered at the read edge, so the compare path is that of a word from the SRAM. An allocation at egress takes the entry that its bank's free bitmap offers, leaves its word in the staging register, and the request leaves at once with that index (second review, case 4). The staged word is written at the next edge without a read in the bank. At a write-back edge the staged word takes the SRAM and the completion's update goes to the write-back register instead, unless the completion is of the staged entry, whose write-back writes the word, or of an entry from the SRAM while the write-back register holds another one. A completion of the held entry leaves its update in the register and lets the staged word go. The held word is written at the next edge with no read, compare or staged word, and is dropped when its entry is freed, so it can never overwrite a later allocation of that entry. A bank whose staging register is full takes no allocation. With completions every two cycles in one bank and the other bank full, the first allocation is therefore staged at once and written at the next write-back edge, and the bank can take each later one when the next completion of the held entry lets the word before it go, at most 2n + 2 cycles after the one before it when the completions go to n entries in turn. Every completion reads the bank that its tag selects, tracked or not, so n counts the untracked completions of the bank as well.
 
-No such bound holds for every completer, because a completer can keep the bank busy with completions of entries other than the held one, so the egress never lets a waiting request hold up the other classes. Its 12 words are shared slots, and the slot numbers are linked in two queues, one for non-posted requests and one for posted requests and completions. The older head leaves first, by a stamp kept with each slot number that counts the non-posted requests that arrived before its word. Every non-posted request that arrived between the two heads still waits in the FIFO, so their stamps differ by at most twelve, however many TLPs of the other classes pass. When a crossing request at the head of its queue gets no entry, the other queue goes first until the tracker can take an allocation, so posted requests and completions pass the waiting request one cycle later than on an idle egress, and the non-posted requests behind it keep their order. Those requests keep their FIFO words, and once they hold all 12, the other classes wait for the entry too, because the switch grants a word of any class against any free FIFO word. The queue choice, the bypass of an empty FIFO and each queue's head slot are registered from the state of the next cycle, so the word select starts at a register. The switch counts one pool of 12 FIFO words for both queues, so the egress credit loop keeps its 8 cycles (first review, case 2).
+No such bound holds for every completer, because a completer can keep the bank busy with completions of entries other than the held one, so the egress lets posted requests and completions pass a waiting request. Its 12 words are shared slots, and the slot numbers are linked in two queues, one for non-posted requests and one for posted requests and completions. The older head leaves first, by a stamp kept with each slot number that counts the non-posted requests that arrived before its word. Every non-posted request that arrived between the two heads still waits in the FIFO, so their stamps differ by at most twelve, however many TLPs of the other classes pass. When a crossing request at the head of its queue gets no entry, the other queue goes first until the tracker can take an allocation, so posted requests and completions pass the waiting request one cycle later than on an idle egress, and the non-posted requests behind it keep their order. Those requests keep their FIFO words, and because the switch grants a word of any class against any free FIFO word, the other classes get fewer words once the waiting requests hold more than the 4 words to spare, and none once they hold all 12. A source whose TLP to that port then waits for word enables gets no grant from any other destination either. The queue choice, the bypass of an empty FIFO and each queue's head slot are registered from the state of the next cycle, so the word select starts at a register. The switch counts one pool of 12 FIFO words for both queues, so the egress credit loop keeps its 8 cycles (first review, case 2).
 
 Entries that stay allocated for two tracker epochs are freed by a scan that reads one entry per idle bank edge and never while a word of the bank waits in either register, and their entry credits return (second review, case 3). The entry's generation, the low five bits of the epoch count at allocation, travels in the upper tag bits, so a completion that arrives after its entry was freed or reused is unexpected and dropped.
 
@@ -376,7 +376,7 @@ The cell counts of the first synthesis and the choice of ``HDR_QUEUE_DEPTH`` are
 RTL freeze
 ~~~~~~~~~~
 
-The RTL was first frozen as of commit a55ec98, and the outlines below are fixed with it. The interface repairs of the eleventh pass changed it, each for a failing testbench case cited in its commit, and it was frozen again as of commit 29f3fa4. Five repairs of throughput and ordering changed it once more, each for a testbench case that fails without it: the header rate of one-word and mixed traffic (Payload buffers), the tracker's allocation in a busy bank with the egress queues that let posted requests and completions pass a waiting request, and a port's change between the switch and its fabric lane. It is frozen as of commit 1327265, the last change to rtl/, with the same outlines. A later RTL change needs a reason from a report, a review or a failing test, cited in its commit.
+The RTL was first frozen as of commit a55ec98, and the outlines below are fixed with it. The interface repairs of the eleventh pass changed it, each for a failing testbench case cited in its commit, and it was frozen again as of commit 29f3fa4. Five repairs of throughput and ordering changed it once more, each for a testbench case that fails without it: the header rate of one-word and mixed traffic (Payload buffers), the tracker's allocation in a busy bank with the egress queues that let posted requests and completions pass a waiting request, and a port's change between the switch and its fabric lane. The tracker also keeps a second withdrawn entry, so that two remapped requests lost at one fall of ``link_tx_ready`` both return their entry credit, which the credits run found at seed 9 and the port unit test covers. It is frozen as of commit 1327265, the last change to rtl/, with the same outlines. A later RTL change needs a reason from a report, a review or a failing test, cited in its commit.
 
 .. list-table::
    :header-rows: 1
