@@ -389,7 +389,7 @@ The write-back register, the egress queues with their stamps, the drain and a po
    * - 9
      - Two remapped requests can be lost at one fall of ``link_tx_ready``, in consecutive cycles. The tracker held one withdrawn entry, so when the first entry's bank was busy at the second withdraw, the first entry was never freed and port 3 kept an entry credit too few (``ENTRY_CREDITS`` 0x1ff after the credits run at seed 9). The tracker now keeps the second entry until the first is freed (``withdraw_next``). The change lies inside the RTL freeze of commit 1327265, and the plan's account of the freeze left it out.
      - serious
-     - Repaired in the RTL before the freeze. The plan (RTL freeze) now names the change. The record of the repairs lists the five above only.
+     - Repaired in the RTL before the freeze. The plan (RTL freeze) and the record of the repairs now name the change.
      - port unit test (two withdraws at one fall of ready); ``+test=credits`` at seed 9, which the testbench does not run by default
    * - 10
      - More than fifteen posted writes and completions pass a crossing read while it waits, so their arrival stamps run past the five-bit range of the read's stamp.

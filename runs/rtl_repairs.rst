@@ -2,7 +2,8 @@ Repairs of the header rate, the tracker allocation and the change of path
 =========================================================================
 
 Five faults of the RTL frozen at commit 29f3fa4 were repaired together, so that the station is laid out
-once with all of them. Each repair has a case in the top-level testbench that fails on the RTL of commit
+once with all of them, and a sixth, in the tracker's hold of withdrawn entries, was found on the way.
+Each of the five has a case in the top-level testbench that fails on the RTL of commit
 29f3fa4 and passes on the repaired RTL. The figures below are from those runs (Verilator, seed 1 unless
 named), in the commits that made each repair.
 
@@ -116,6 +117,19 @@ word before it, and the requests behind it are presented so that their grants ar
    * - two-word writes, n = 1, lane partner returning credits every third cycle
      - 0.250
      - 0.391 (at least 0.333 expected)
+
+Two withdrawn entries at one fall of ready
+------------------------------------------
+
+The egress withdraws two remapped requests at one fall of ``link_tx_ready``, in consecutive cycles, when
+a two-word request has its data word on the pins as ready falls and the next remapped header was sent in
+that cycle. The tracker held one withdrawn entry, so when the first entry's bank was busy at the edge of
+the second withdraw, the first entry was never freed and the port kept one entry credit too few
+(``ENTRY_CREDITS`` 0x1ff after the credits run at seed 9). The tracker now keeps the second entry in
+``withdraw_next`` until the first is freed (commit 280089f). The port unit test "two withdraws at one
+fall of ready" reads one entry credit back on the tracker before and two after, and seeds 1 to 60 of the
+credits run pass. This repair came from a run of the new RTL and has no case in the top-level testbench's
+default runs, which use seed 1.
 
 Placement and clock tree of the repaired port
 ---------------------------------------------
