@@ -53,12 +53,19 @@ set_input_delay {*}$outside -min 0 $link_inputs
 set_output_delay {*}$outside -max 410 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
+# counter events
+# Every event pin feeds the top's counter event register through one gate, so the top needs about
+# 150 ps after its 250 ps of wire, and the partition keeps the rest of the cycle.
+set event_outputs [get_ports evt_*]
+set_output_delay {*}$outside -max 450 $event_outputs
+set_output_delay {*}$outside -min 0 $event_outputs
+
 # registered crossings
 # Every other pin is a registered crossing, so a pin added to the RTL gets that budget until it is named above.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 set crossing_inputs [ports_except [all_inputs -no_clocks] [concat $link_inputs $scan_inputs [get_ports scan_en]]]
-set crossing_outputs [ports_except [all_outputs] [concat $link_outputs $scan_outputs]]
+set crossing_outputs [ports_except [all_outputs] [concat $link_outputs $event_outputs $scan_outputs]]
 set_input_delay {*}$outside -max 600 $crossing_inputs
 set_input_delay {*}$outside -min 0 $crossing_inputs
 set_output_delay {*}$outside -max 700 $crossing_outputs

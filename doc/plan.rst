@@ -260,14 +260,20 @@ Every partition output is driven by a flop through buffers only, and every parti
      - source
      - top wire
      - destination
-   * - registered crossing (``sw_``, including the requests, ``xb_`` other than grant and word enable, ``cfg_``, ``evt_``)
+   * - registered crossing (``sw_``, including the requests, ``xb_`` other than grant and word enable, ``cfg_``)
      - 300 (output delay 700)
      - 250
      - 400 (input delay 600)
+   * - counter event (``evt_``) into the event register of its counter slot
+     - 550 (output delay 450)
+     - 250
+     - 150 at the top
    * - grant and word enable from the switch's credit count to the source's buffer read (``xb_grant_*``, ``xb_word_en``)
      - 350 in the switch (output delay 650)
      - 200
      - 400 in the port (input delay 600)
+
+An event pin feeds its counter slot's event register at the top through one gate, so its destination needs far less than a partition input, and the source keeps the difference. The switch's lane events come from the lane receivers on the north and east side of the switch and leave through its west edge toward the counters, which takes the whole die width inside the switch.
 
 The wires between ports 1 and 2 and the switch are about 10 um, and those of ports 0 and 3 under 100 um. At about 25 ps per 100 um on M5 and M6 with a repeater every 60 um, the 200 and 250 ps allowances hold with room for the top's buffers.
 

@@ -37,6 +37,11 @@ input_ns = [0.0, 0.410]
 output_ns = [0.0, 0.410]
 
 [[timing.port]]
+name = ["evt_*"]
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]

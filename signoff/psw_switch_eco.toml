@@ -36,6 +36,11 @@ modes = ["func"]
 output_ns = [0.0, 0.650]
 
 [[timing.port]]
+name = ["evt_*"]
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
