@@ -71,8 +71,10 @@ Other targets: `make signoff` builds each partition to GDS and signs it off, mak
 - The flow times `scan_en` at the shift period with multicycles; the integration notes state the scan protocol that this rests on, and no testbench asserts it.
 - A bench that holds `rst_n` low from time zero sees the clk domain enter reset one edge late from a random start, because the synchronizer clears on the falling edge; the testbench lets both resets fall just after time zero.
 - Three mutants of the repaired RTL survive the top's draw without a test yet (clean-clone run of commit cf3ed96): `held_freed[0]` stuck at 1 in port 2's tracker (the drop of a held write-back word when its entry is freed), bit 0 of `~release_class` stuck at 0 in lane 2's backlog drain (`stuck`), and `rd_class == 2'd2` stuck at 1 in port 2's `read_seen` of the drain. A fourth of that draw, `~copy_requested` stuck at 1 in port 2's `head_fabric`, makes the ordering run's broadcast case from every port fail, which commit 1dd9647 added after that run; the sign-off's mutant check has not yet run on it.
-- A port's early start of its own fabric transfer relies on its `skip_risk` being high in the cycle of every skipped read and the two cycles before it. That was checked against the ingress buffer before the header-rate repair changed the class regions, and on the merged RTL only through the twelve bench runs. The seeds 1 to 10 of the header-rate cases were run on the header-rate repair alone, not on the merged RTL. The port's request register input is five gate levels deeper than before (31 in a unit-delay mapping of the port), which the next layout must show in timing.
+- A port's early start of its own fabric transfer relies on its `skip_risk` being high in the cycle of every skipped read and the two cycles before it. That was checked against the ingress buffer before the header-rate repair changed the class regions. On the merged RTL no run of the testbench makes a port skip a read (monitors in a copy of the testbench saw none in the twelve runs at seeds 1 to 3, nor in nine of them at seeds 4 to 10), so the change of path beside a skip is not checked, and the port unit test asserts the flag on every skip without a change of path. The seeds 1 to 10 of the header-rate cases were run on the header-rate repair alone, not on the merged RTL. The port's request register input is five gate levels deeper than before (31 in a unit-delay mapping of the port), which the next layout must show in timing.
 - designs/psw_port.json and designs/psw_switch.json name eleven of the bench's twelve runs (not `partner_reset`), so the partitions' own coverage leaves out the fabric-cut branch of `port_sched`.
+- A class whose destination takes its TLPs one at a time rejoins the backlog count at each read, so each of its TLPs starts a drain, and the drain holds the header credits of every class. With 8-word posted writes to port 1 released 5, 10, 20, 40 and 80 cycles after they arrived and two-word completions from the same link to a free port 2, port 2 received 63, 88, 95, 127 and 158 completions in 400 cycles, against 200 with the posted class blocked or absent (doc/design_review.rst, Review of the throughput and ordering repairs, row 1, measured in a copy of the testbench that is not committed). Mending it needs an RTL change in both buffers (`ingress_buffer`, `fabric_rx`), which has not been made.
+- While crossing requests that wait for a tracker entry hold all twelve words of a port's egress FIFO, a TLP of another class granted to that port gets no word enable, and its source gets no grant to any other destination until the bank takes the allocation (same review, row 6). The stall ends once the completions that keep the bank busy stop, and no run covers the source's other destinations.
 - The mutant that holds bit 5 of a lane's NP request words low in the switch's request queue survives. The bit is set only by a non-posted TLP of 32 words, the most that a lane's 32 NP data credits allow, and no run sends one.
 - Some surviving mutants have no test because the specification leaves their behaviour open or the design cannot reach it:
   - The round-robin start after reset (a reset value of `source_after` in an arbiter). The specification asks for round robin and leaves its first pick open.
