@@ -1718,6 +1718,17 @@ module hamden_psw_tb;
     endcase
   endfunction
 
+  // two-word TLPs of one class from one source to another port, beside a class stuck at link1_tx
+  int steady_source = 0;
+  int steady_dest = 2;
+  int steady_class = CLASS_CPL;
+
+  function automatic tlp_c steady_tlp(int s);
+    if (steady_class == CLASS_P)
+      return memory_write(flat_source(s), 1, 1, flat_memory(steady_dest) + 64'(32 * random_range(0, 999)), 8);
+    return completion(flat_device(steady_dest) | 16'h0008, 1, 14'(random_next()), flat_source(s), 0, 8, 32);
+  endfunction
+
   // one-word TLPs from source s to port d in the flat configuration, in turn a read of 1 DW, a message routed by ID
   // and a completion without data
   int one_word_turn [8];
@@ -1805,7 +1816,12 @@ module hamden_psw_tb;
       16: if (s >= 4) send_lane(s - 4, (s - 3) % 4, one_word_tlp(s, (s - 3) % 4));
       17: if (s >= 4) send_lane(s - 4, (s - 3) % 4, two_word_tlp(s, (s - 3) % 4));
       18: if (s < 4) send(s, path_tlp(s));
-      19: if (s == 0) send(0, completion(flat_device(2) | 16'h0008, 1, 14'(random_next()), flat_device(0), 0, 8, 32));
+      19: if (s == steady_source) begin
+        if (s < 4)
+          send(s, steady_tlp(s));
+        else
+          send_lane(s - 4, steady_dest, steady_tlp(s));
+      end
       default: begin
         packet = mixed_tlp(s, 9);
         if (s < 4)
@@ -2339,18 +2355,29 @@ module hamden_psw_tb;
     end
   endtask
 
-  // the remaining entries of a port end with completions without data
+  // the remaining entries of a port end with completions without data. An entry answered in part ends with one
+  // completion of exactly its remaining bytes instead, which frees it only if the tracker kept every update of its
+  // count, so a lost write-back leaves the entry and its credit behind
   task automatic close_entries(int port, logic [15:0] completer);
     logic [255:0] request;
     int index;
+    int remaining;
     foreach (request_log[port].items[i]) begin
       request = request_log[port].items[i];
       index = int'(tag(request) & 14'h1FF);
       if (requester_id(request) == {8'hE0 + 8'(port), 8'h00} && model.entry_valid[port][index]
-          && model.entry_issued_tag[port][index] == tag(request))
-        send(port, completion(requester_id(request), requester_segment(request), tag(request), completer, 0, 0, 0));
+          && model.entry_issued_tag[port][index] == tag(request)) begin
+        remaining = model.entry_remaining[port][index];
+        if (remaining > 0 && remaining < 4 * length_dw(request))
+          send(port, completion(requester_id(request), requester_segment(request), tag(request), completer, 0,
+                                remaining / 4, remaining));
+        else
+          send(port, completion(requester_id(request), requester_segment(request), tag(request), completer, 0, 0, 0));
+      end
     end
-    wait_delivered(3000);
+    wait_delivered(6000);
+    read_check(16'h0500 + 16'(4 * port));
+    axi_sync();
   endtask
 
   // the completions on link_rx kept one header every two cycles since the reads were sent
@@ -2362,10 +2389,10 @@ module hamden_psw_tb;
     return left_at.exists(int'(serial(packet.header))) ? left_at[int'(serial(packet.header))] - packet.sent_at : -1;
   endfunction
 
-  // port 0 in segment 0x11 reads from the window of port 3 in segment 0x22, and port 1 in 0x22 writes to it. Four
-  // entries of bank 0 are completed in full, 400 completions go to four others, and two reads and then four writes
-  // are sent while they go on.
-  task automatic allocation_in_busy_bank();
+  // port 0 in segment 0x11 reads from the window of port 2 or 3 in segment 0x22, and port 1 in 0x22 writes to it.
+  // Four entries of bank 0 are completed in full, 400 completions go to four others, and two reads and then four
+  // writes are sent while they go on.
+  task automatic allocation_in_busy_bank(int port);
     logic [255:0] bank0 [$];
     logic [255:0] turn [$];
     tlp_c reads [$];
@@ -2375,10 +2402,12 @@ module hamden_psw_tb;
     longint during;
     longint at_reads;
     longint headers_at_reads;
+    logic [63:0] memory = port == 3 ? DEVICE_3_MEMORY : HOST_MEMORY;
+    string target = stream_name(port, 1);
 
     config_write(16'h0100, 32'h211);
     config_write(16'h0120, 32'h222);
-    config_write(16'h0160, 32'h022);
+    config_write(16'h0100 + 16'(32 * port), 32'h022);
     axi_sync();
     for (int p = 0; p < 4; p++) begin
       partner_delay[p] = 0;
@@ -2388,57 +2417,58 @@ module hamden_psw_tb;
       end
     end
 
-    fill_tracker(0, 3, HOST_A, 8'h11, 8'h22, DEVICE_3_MEMORY, bank0);
-    if (model.entry_count[3] < ENTRIES || bank0.size() < 8) begin
-      fail($sformatf("allocation case not reached: %0d entries of port 3 taken", model.entry_count[3]));
+    fill_tracker(0, port, HOST_A, 8'h11, 8'h22, memory, bank0);
+    if (model.entry_count[port] < ENTRIES || bank0.size() < 8) begin
+      fail($sformatf("allocation case not reached: %0d entries of port %0d taken", model.entry_count[port], port));
       return;
     end
     for (int i = 0; i < 4; i++)
-      send(3, completion(requester_id(bank0[i]), requester_segment(bank0[i]), tag(bank0[i]), DEVICE_3, 0, 256, 1024));
+      send(port, completion(requester_id(bank0[i]), requester_segment(bank0[i]), tag(bank0[i]), DEVICE_3, 0, 256,
+                            1024));
     wait_delivered();
     for (int i = 4; i < 8; i++)
       turn.push_back(bank0[i]);
 
-    stream_start = headers_in[3];
-    complete_in_turn(3, DEVICE_3, turn, 0, 400);
-    while (headers_in[3] == stream_start)
+    stream_start = headers_in[port];
+    complete_in_turn(port, DEVICE_3, turn, 0, 400);
+    while (headers_in[port] == stream_start)
       @(posedge clk);
     repeat (20)
       @(posedge clk);
     at_reads = cycle;
-    headers_at_reads = headers_in[3];
+    headers_at_reads = headers_in[port];
     for (int i = 0; i < 2; i++) begin
-      reads.push_back(memory_read(HOST_A, 8'h11, 8'h22, DEVICE_3_MEMORY + 64'h0100_0000 + 64'(64 * i), 1));
+      reads.push_back(memory_read(HOST_A, 8'h11, 8'h22, memory + 64'h0100_0000 + 64'(64 * i), 1));
       send(0, reads[i]);
     end
     repeat (20)
       @(posedge clk);
     for (int i = 0; i < 4; i++) begin
-      writes.push_back(memory_write(16'h2100, 8'h22, 8'h22, DEVICE_3_MEMORY + 64'h0200_0000 + 64'(64 * i), 8));
+      writes.push_back(memory_write(16'h2100, 8'h22, 8'h22, memory + 64'h0200_0000 + 64'(64 * i), 8));
       send(1, writes[i]);
     end
     limit = read_limit(2, turn.size());
     while (writes[3].sent_at < 0 || cycle < writes[3].sent_at + limit)
       @(posedge clk);
 
-    if (!stream_kept(3, headers_at_reads, at_reads))
-      fail($sformatf("allocation case not reached: %0d completions on link3_rx in the %0d cycles after the reads",
-                     headers_in[3] - headers_at_reads, cycle - at_reads));
+    if (!stream_kept(port, headers_at_reads, at_reads))
+      fail($sformatf("allocation case not reached: %0d completions on %s in the %0d cycles after the reads",
+                     headers_in[port] - headers_at_reads, stream_name(port, 0), cycle - at_reads));
     foreach (reads[i])
       if (waited(reads[i]) < 0 || waited(reads[i]) > read_limit(i, turn.size()))
-        fail($sformatf("link3_tx: crossing read serial %0d from link0_rx not sent within %0d cycles %s",
+        fail($sformatf("%s: crossing read serial %0d from link0_rx not sent within %0d cycles %s", target,
                        serial(reads[i].header), read_limit(i, turn.size()),
                        "while completions use its tracker bank every two cycles"));
     foreach (writes[i])
       if (waited(writes[i]) < 0 || waited(writes[i]) > PASS_LIMIT)
-        fail($sformatf("link3_tx: posted write serial %0d from link1_rx not sent within %0d cycles %s",
+        fail($sformatf("%s: posted write serial %0d from link1_rx not sent within %0d cycles %s", target,
                        serial(writes[i].header), PASS_LIMIT, "behind crossing reads into a busy tracker bank"));
-    during = headers_in[3] - stream_start;
+    during = headers_in[port] - stream_start;
 
     wait_delivered(2000);
-    $display("allocation in a busy bank: reads sent after %0d and %0d cycles, writes after %0d to %0d, %0d completions",
-             waited(reads[0]), waited(reads[1]), waited(writes[0]), waited(writes[3]), during);
-    close_entries(3, DEVICE_3);
+    $display("allocation in a busy bank of port %0d: reads sent after %0d and %0d cycles, writes after %0d to %0d, %0d %s",
+             port, waited(reads[0]), waited(reads[1]), waited(writes[0]), waited(writes[3]), during, "completions");
+    close_entries(port, DEVICE_3);
   endtask
 
   // port 1 in segment 0x22 reads from the window of port 0 in segment 0x11 while completions of 48 entries in turn
@@ -2754,8 +2784,9 @@ module hamden_psw_tb;
     completions_at_age_limit();
     config_write(16'h0010, 32'd24);
     axi_sync();
-    allocation_in_busy_bank();
+    allocation_in_busy_bank(3);
     passing_a_waiting_read();
+    allocation_in_busy_bank(2);
 
     drain();
     check_credits();
@@ -3085,31 +3116,49 @@ module hamden_psw_tb;
     drain();
   endtask
 
-  // link 0's 8-word posted writes wait for link1_tx, which has no posted header credit, while link 0 streams two-word
-  // completions to port 2. The posted backlog starts one drain, and then the completions must keep a header every two
-  // cycles
-  task automatic stuck_posted_rate();
+  // 8-word TLPs of class stuck from source s wait for link1_tx, which has no header credit of that class, while s
+  // streams two-word TLPs of class flowing to port 2 (port 3 from link 2). The stuck backlog starts one drain, and
+  // then the flowing class must keep a header every two cycles
+  task automatic stuck_class_rate(int s, int stuck, int flowing);
     longint start;
-    partner_cap_hdr[1][CLASS_P] = 0;
-    partner_hold[1][CLASS_P] = 1;
+    tlp_c packet;
+    partner_cap_hdr[1][stuck] = 0;
+    partner_hold[1][stuck] = 1;
     partner_reset(1, 4);
+    steady_dest = s == 2 ? 3 : 2;
+
+    // A lane sends a posted write to port 2 first. It stamps posted requests in five bits, so an older last posted
+    // request to port 2 can alias with the stuck writes and hold the completions behind them.
+    if (s >= 4 && stuck == CLASS_P)
+      send_lane(s - 4, steady_dest, memory_write(flat_source(s), 1, 1, flat_memory(steady_dest), 8));
     repeat (20)
       @(posedge clk);
-    for (int i = 0; i < 8; i++)
-      send(0, memory_write(flat_device(0), 1, 1, flat_memory(1) + 64'(256 * i), 56));
+    for (int i = 0; i < 8; i++) begin
+      if (stuck == CLASS_P)
+        packet = memory_write(flat_source(s), 1, 1, flat_memory(1) + 64'(256 * i), 56);
+      else
+        packet = completion(flat_device(1) | 16'h0008, 1, 14'(random_next()), flat_source(s), 0, 56, 224);
+      if (s < 4)
+        send(s, packet);
+      else
+        send_lane(s - 4, 1, packet);
+    end
+    steady_source = s;
+    steady_class = flowing;
     traffic_phase = 19;
     repeat (300)
       @(posedge clk);
-    start = headers_in[0];
+    start = headers_in[s];
     repeat (400)
       @(posedge clk);
-    $display("completions beside stuck posted writes: %0d headers on link0_rx in 400 cycles", headers_in[0] - start);
-    if (headers_in[0] - start < 199)
-      fail($sformatf("completions beside stuck posted writes: %0d headers on link0_rx in 400 cycles, expected %s",
-                     headers_in[0] - start, "one every two cycles"));
+    $display("class %0d beside stuck class %0d: %0d headers on %s in 400 cycles", flowing, stuck, headers_in[s] - start,
+             stream_name(s, 0));
+    if (headers_in[s] - start < 199)
+      fail($sformatf("class %0d beside stuck class %0d: %0d headers on %s in 400 cycles, expected %s", flowing, stuck,
+                     headers_in[s] - start, stream_name(s, 0), "one every two cycles"));
     traffic_phase = 0;
-    partner_cap_hdr[1][CLASS_P] = 64;
-    partner_hold[1][CLASS_P] = 0;
+    partner_cap_hdr[1][stuck] = 64;
+    partner_hold[1][stuck] = 0;
     drain();
   endtask
 
@@ -3171,6 +3220,21 @@ module hamden_psw_tb;
       repeat (24)
         @(posedge clk);
     end
+  endtask
+
+  // a configuration write of 248 DW takes 32 words, every NP data credit of a link or a lane, from every lane and
+  // from link 0
+  task automatic largest_requests();
+    tlp_c packet;
+    for (int l = 0; l < 4; l++) begin
+      packet = config_request(8'h44, {8'h9C, 8'(l)}, 1, 1, DEVICE_1);
+      packet.header[17:8] = 10'd248;
+      send_lane(l, 1, packet);
+    end
+    packet = config_request(8'h44, HOST_A, 1, 1, DEVICE_1);
+    packet.header[17:8] = 10'd248;
+    send(0, packet);
+    drain();
   endtask
 
   // class c starves on link1_tx and fab2_out while the other classes must keep moving
@@ -3343,6 +3407,7 @@ module hamden_psw_tb;
     for (int l = 0; l < 4; l++)
       lane_request_gaps(l);
     drain();
+    largest_requests();
 
     // ready of link3_tx and fab1_out partners falls mid-traffic
     enable_responders();
@@ -3504,7 +3569,11 @@ module hamden_psw_tb;
       start_draw(draw);
       header_rate(17, 100, 400, 8'h0F, 8'hF0, 8'h0F, "mixed classes from every lane", lane_rate);
     end
-    stuck_posted_rate();
+    for (int s = 0; s < 8; s++)
+      if (s != 1) begin
+        stuck_class_rate(s, CLASS_P, CLASS_CPL);
+        stuck_class_rate(s, CLASS_CPL, CLASS_P);
+      end
     check_credits();
   endtask
 
