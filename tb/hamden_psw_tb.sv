@@ -2357,16 +2357,19 @@ module hamden_psw_tb;
 
   // the remaining entries of a port end with completions without data. An entry answered in part ends with one
   // completion of exactly its remaining bytes instead, which frees it only if the tracker kept every update of its
-  // count, so a lost write-back leaves the entry and its credit behind
+  // count, so a lost write-back leaves the entry and its credit behind. The log is read from its end, because an
+  // older request can carry the same tag as the one that holds the entry now.
   task automatic close_entries(int port, logic [15:0] completer);
     logic [255:0] request;
     int index;
     int remaining;
-    foreach (request_log[port].items[i]) begin
+    bit closed [ENTRIES];
+    for (int i = request_log[port].size() - 1; i >= 0; i--) begin
       request = request_log[port].items[i];
       index = int'(tag(request) & 14'h1FF);
       if (requester_id(request) == {8'hE0 + 8'(port), 8'h00} && model.entry_valid[port][index]
-          && model.entry_issued_tag[port][index] == tag(request)) begin
+          && model.entry_issued_tag[port][index] == tag(request) && !closed[index]) begin
+        closed[index] = 1;
         remaining = model.entry_remaining[port][index];
         if (remaining > 0 && remaining < 4 * length_dw(request))
           send(port, completion(requester_id(request), requester_segment(request), tag(request), completer, 0,
