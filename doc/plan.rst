@@ -186,7 +186,7 @@ Each arbiter keeps the word enables of its last two cycles and matches a report 
 
 All of the skip bookkeeping uses registered signals, so the grant path keeps its length. ``free`` and the source hold are formed from the registered flags ``idle`` and ``fast`` with the same depth as before.
 
-Grants of one source leave in grant order, so the ordering rule holds at the destination if no non-posted request or completion is granted before an older posted request of its source and destination. An inbound lane applies the rule where requests are pushed and pushes such a request only once those posted requests have been granted. It pushes it in the cycle in which its grant input shows the last of them, so after a two-word posted TLP the waiting request is queued by the last word enable and the destination has no idle cycle. A port cannot do so without idle cycles on ``link_tx``. It sees a posted grant registered at edge ``g`` in cycle ``g``, so the waiting request is decided in cycle ``g+1``, registered at edge ``g+2``, queued at edge ``g+3`` and granted at edge ``g+4`` at the earliest. A posted TLP of ``w`` words has its word enables in cycles ``g`` to ``g+w-1``, so one of fewer than four words leaves 4 - ``w`` cycles without a word enable. In the workload's ring phase this held ``link0_tx`` to 0.992 word per cycle.
+Grants of one source leave in grant order, so the ordering rule holds at the destination if no non-posted request or completion is granted before an older posted request of its source and destination. An inbound lane applies the rule where requests are pushed and pushes such a request only once those posted requests have been granted. It pushes it in the cycle in which its grant input shows the last of them, so after a two-word posted TLP the waiting request is queued by the last word enable and the destination has no idle cycle. The lane keeps the five-bit stamp of the last posted request to each destination and marks it live until that request's grant, because the count of posted requests comes round to a granted stamp again after 32 of them. A port cannot do so without idle cycles on ``link_tx``. It sees a posted grant registered at edge ``g`` in cycle ``g``, so the waiting request is decided in cycle ``g+1``, registered at edge ``g+2``, queued at edge ``g+3`` and granted at edge ``g+4`` at the earliest. A posted TLP of ``w`` words has its word enables in cycles ``g`` to ``g+w-1``, so one of fewer than four words leaves 4 - ``w`` cycles without a word enable. In the workload's ring phase this held ``link0_tx`` to 0.992 word per cycle.
 
 A port therefore presents a non-posted request or completion as soon as the older posted requests to its destination have been presented, and the switch holds it until they are granted. The presented posted requests are the first ``requested[1:0]`` entries of the port's P queue, except that a broadcast counts as presented only once its fabric copy starts, so the port compares the stamp of the blocking write with that count instead of waiting for its grant. In the switch, each NP and CPL queue entry of a port counts the P requests of the same source and destination that stay queued after the edge that pushes it (at most two) and loses one each time such a P request is popped. The entry is offered to the arbiters only at zero, from a registered flag, so the request path keeps its depth. A P request granted at edge ``g`` is popped at edge ``g+1``, and the waiting request can be granted at edge ``g+2``, right after the last word enable of a two-word posted TLP. The counts and flags take 40 flops in the switch. Lane queues are not held, because a lane may pass with ``ido``, which the switch cannot see. For the same reason a port completion with ``ro`` set passes only posted requests that are still in the port, and waits for the two at most that the switch holds.
 

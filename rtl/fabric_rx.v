@@ -173,6 +173,7 @@ reg  [4:0]  posted_granted;
 reg  [4:0]  posted_last [0:3];
 reg  [15:0] posted_requester [0:3];
 reg  [3:0]  posted_uniform;
+reg  [3:0]  posted_live;
 wire [4:0]  posted_waiting;
 wire [3:0]  posted_pending;
 wire        posted_push;
@@ -187,15 +188,21 @@ generate
     for (d = 0; d < 4; d = d + 1) begin : posted
         wire [4:0] distance = posted_last[d] - posted_granted;
 
-        assign posted_pending[d] = (distance < posted_waiting);
+        assign posted_pending[d] = posted_live[d] & (distance < posted_waiting);
 
+        // The stamp of a granted request stays behind, and the five-bit count comes round to it again, so the
+        // destination's last posted request is marked live until its grant.
         always @(posedge clk) begin
             if (!rst_n) begin
                 posted_last[d] <= 5'd0;
                 posted_uniform[d] <= 1'b0;
+                posted_live[d] <= 1'b0;
             end else if (posted_push & (rx_dest == d)) begin
                 posted_last[d] <= posted_arrived;
                 posted_uniform[d] <= ~posted_pending[d] | (posted_uniform[d] & (posted_requester[d] == requester));
+                posted_live[d] <= 1'b1;
+            end else if (posted_grant & (distance == 5'd0)) begin
+                posted_live[d] <= 1'b0;
             end
         end
 

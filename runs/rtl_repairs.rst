@@ -2,9 +2,9 @@ Repairs of the header rate, the tracker allocation and the change of path
 =========================================================================
 
 Five faults of the RTL frozen at commit 29f3fa4 were repaired together, so that the station is laid out
-once with all of them, and a sixth, in the tracker's hold of withdrawn entries, was found on the way.
-Each of the five has a case in the top-level testbench that fails on the RTL of commit
-29f3fa4 and passes on the repaired RTL. The figures below are from those runs (Verilator, seed 1 unless
+once with all of them. A sixth, in the tracker's hold of withdrawn entries, was found on the way, and
+a seventh, a lane's stale posted stamp, by a test added later. Each of the five has a case in the
+top-level testbench that fails on the RTL of commit 29f3fa4 and passes on the repaired RTL. The figures below are from those runs (Verilator, seed 1 unless
 named), in the commits that made each repair.
 
 Header rate of one-word and mixed traffic
@@ -130,6 +130,26 @@ the second withdraw, the first entry was never freed and the port kept one entry
 fall of ready" reads one entry credit back on the tracker before and two after, and seeds 1 to 60 of the
 credits run pass. This repair came from a run of the new RTL and has no case in the top-level testbench's
 default runs, which use seed 1.
+
+A lane's stale posted stamp
+---------------------------
+
+An inbound lane holds a non-posted request or completion behind the youngest pending posted request to
+its destination, found by comparing that destination's last posted stamp with the five-bit counts of
+posted requests arrived and granted. The stamp stayed behind after its request's grant, and once the
+counts had come round to it again it marked posted requests to another destination as pending. In the
+credits run, lane 0 sent eight 8-word posted writes to port 1, whose partner held every posted credit,
+and two-word completions to port 2 beside them. The lane's stamp for port 2 was an old one that the
+counts had come round to, so the completions waited behind the stuck writes (a fresh posted write to port
+2 ahead of the case cleared it)::
+
+    BENCH FAIL cycle 38792: class 2 beside stuck class 0: 0 headers on fab0_in in 400 cycles, expected one every two cycles
+
+The lane now marks each destination's last posted request live until its grant, as the port's scheduler
+already did (``last_valid``), and the same run reads one header every two cycles on every lane. The
+stamps stored with waiting requests in the lanes' and ports' header queues are unchanged: such a stamp
+can come round again only if its request waits in its queue while 32 posted requests (64 at a port) of
+its source are granted.
 
 Placement and clock tree of the repaired port
 ---------------------------------------------

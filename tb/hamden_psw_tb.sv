@@ -3130,10 +3130,6 @@ module hamden_psw_tb;
     partner_reset(1, 4);
     steady_dest = s == 2 ? 3 : 2;
 
-    // A lane sends a posted write to port 2 first. It stamps posted requests in five bits, so an older last posted
-    // request to port 2 can alias with the stuck writes and hold the completions behind them.
-    if (s >= 4 && stuck == CLASS_P)
-      send_lane(s - 4, steady_dest, memory_write(flat_source(s), 1, 1, flat_memory(steady_dest), 8));
     repeat (20)
       @(posedge clk);
     for (int i = 0; i < 8; i++) begin
