@@ -3130,6 +3130,16 @@ module hamden_psw_tb;
     partner_reset(1, 4);
     steady_dest = s == 2 ? 3 : 2;
 
+    // A lane counts its posted requests in five bits, so after one write to the steady port and 29 to port 3 the
+    // third stuck write takes the count that the write to the steady port had. That write has been granted, and the
+    // completions behind the stuck writes must not wait for them.
+    if (s >= 4 && stuck == CLASS_P) begin
+      send_lane(s - 4, steady_dest, memory_write(flat_source(s), 1, 1, flat_memory(steady_dest), 8));
+      for (int i = 0; i < 29; i++)
+        send_lane(s - 4, 3, memory_write(flat_source(s), 1, 1, flat_memory(3) + 64'(32 * i), 8));
+      wait_delivered();
+    end
+
     repeat (20)
       @(posedge clk);
     for (int i = 0; i < 8; i++) begin
