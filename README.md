@@ -70,18 +70,19 @@ Other targets: `make signoff` builds each partition to GDS and signs it off, mak
 - The switch's detailed router needs 31 to 34 GB, the port's 22 GB and the top's 21 GB (on twelve threads), and the top's sign-off about 13 GB, so the switch must route alone on this machine. `ROUTE_LOCK=FILE` holds every level's detailed route behind a lock file, but not apart from sign-off runs: the switch's ECO route of the eleventh pass was killed for memory beside two of them, and a port sign-off beside the switch's route of the twelfth pass brought free memory under 3 GB and was stopped.
 - The flow times `scan_en` at the shift period with multicycles; the integration notes state the scan protocol that this rests on, and no testbench asserts it.
 - A bench that holds `rst_n` low from time zero sees the clk domain enter reset one edge late from a random start, because the synchronizer clears on the falling edge; the testbench lets both resets fall just after time zero.
-- Three mutants of the repaired RTL survive the top's draw without a test yet (clean-clone run of commit cf3ed96): `held_freed[0]` stuck at 1 in port 2's tracker (the drop of a held write-back word when its entry is freed), bit 0 of `~release_class` stuck at 0 in lane 2's backlog drain (`stuck`), and `rd_class == 2'd2` stuck at 1 in port 2's `read_seen` of the drain. A fourth of that draw, `~copy_requested` stuck at 1 in port 2's `head_fabric`, makes the ordering run's broadcast case from every port fail, which commit 1dd9647 added after that run; the sign-off's mutant check has not yet run on it.
-- A port's early start of its own fabric transfer relies on its `skip_risk` being high in the cycle of every skipped read and the two cycles before it. That was checked against the ingress buffer before the header-rate repair changed the class regions. On the merged RTL no run of the testbench makes a port skip a read (monitors in a copy of the testbench saw none in the twelve runs at seeds 1 to 3, nor in nine of them at seeds 4 to 10), so the change of path beside a skip is not checked, and the port unit test asserts the flag on every skip without a change of path. The seeds 1 to 10 of the header-rate cases were run on the header-rate repair alone, not on the merged RTL. The port's request register input is five gate levels deeper than before (31 in a unit-delay mapping of the port), which the next layout must show in timing.
+- The stuck-class cases of the credits run (a class held at link1_tx beside a stream of another class, from every link and lane), a 32-word configuration write from every lane and link 0, and the tracker's busy-bank case on port 2 kill the mutants that survived the draw of commit cf3ed96 (`held_freed[0]` in port 2's tracker, `~release_class` in lane 2's drain, `rd_class == 2'd2` in port 2's `read_seen`, bit 5 of a lane's NP request words). Each failed once on a copy of the RTL with that mutant in port 2 or lane 2 only. A copy with the first of them in every port already failed the earlier testbench.
+- A port's early start of its own fabric transfer relies on its `skip_risk` being high in the cycle of every skipped read and the two cycles before it. That was checked against the ingress buffer before the header-rate repair changed the class regions. On the merged RTL no run of the testbench makes a port skip a read (monitors in a copy of the testbench saw none in the twelve runs at seeds 1 to 3, nor in nine of them at seeds 4 to 10), so the change of path beside a skip is not checked, and the port unit test asserts the flag on every skip without a change of path. The seeds 1 to 10 of the header-rate cases were run on the header-rate repair alone, not on the merged RTL. The port's request register input is five gate levels deeper than before (31 in a unit-delay mapping of the port), which the next layout must show in timing. The top-level testbench cannot watch the warning, because it is a signal between the port and the switch, and a copy of the RTL with the ports' warning tied low passed all twelve runs of the testbench of commit ee75e07. The port unit test fails on that copy.
 - designs/psw_port.json and designs/psw_switch.json name eleven of the bench's twelve runs (not `partner_reset`), so the partitions' own coverage leaves out the fabric-cut branch of `port_sched`.
 - A class whose destination takes its TLPs one at a time rejoins the backlog count at each read, so each of its TLPs starts a drain, and the drain holds the header credits of every class. With 8-word posted writes to port 1 released 5, 10, 20, 40 and 80 cycles after they arrived and two-word completions from the same link to a free port 2, port 2 received 63, 88, 95, 127 and 158 completions in 400 cycles, against 200 with the posted class blocked or absent (doc/design_review.rst, Review of the throughput and ordering repairs, row 1, measured in a copy of the testbench that is not committed). Mending it needs an RTL change in both buffers (`ingress_buffer`, `fabric_rx`), which has not been made.
 - While crossing requests that wait for a tracker entry hold all twelve words of a port's egress FIFO, a TLP of another class granted to that port gets no word enable, and its source gets no grant to any other destination until the bank takes the allocation (same review, row 6). The stall ends once the completions that keep the bank busy stop, and no run covers the source's other destinations.
-- The mutant that holds bit 5 of a lane's NP request words low in the switch's request queue survives. The bit is set only by a non-posted TLP of 32 words, the most that a lane's 32 NP data credits allow, and no run sends one.
+- A non-posted request or completion keeps in its header queue the stamp of the posted request that it waits for, five bits in a lane and six in a port. If it waits in its queue while 32 (a lane) or 64 (a port) posted requests of its source are granted, the stamp comes round and can hold it behind posted requests to another destination until they are granted. No run makes a request wait that long, and the stamps of the destinations' last posted requests are marked live until their grant in both partitions since commit 67b1489.
 - Some surviving mutants have no test because the specification leaves their behaviour open or the design cannot reach it:
   - The round-robin start after reset (a reset value of `source_after` in an arbiter). The specification asks for round robin and leaves its first pick open.
   - The tracker's bank choice when both banks are free (`alloc_bank1` taking bank 1 whenever it is ready). An allocation may take any bank with a free entry and an empty staging register, and the tag names the bank it took.
   - The reset of the non-posted ring's input registers (`stored`, `was_read`, `was_rewound`, `was_retired`). They load the ring's write, read, rewind and retire inputs at every edge, which come from registers that are in reset, and every reset holds a partition for two edges or more, so they match from the second edge of a reset.
   - Bit 6 of the read count in the posted ring's `rewind_stored`. A rewind comes only with the read of a broadcast copy's last word, which is still counted unread in the next cycle, so `rewind_stored` is always true there, and a copy of at most 33 words never brings the count to 64.
   - A port read ahead of its own write.
+  - Bit 5 of the second entry of a lane's NP request queue in the switch (`request_queue[16].queue.second[5]`, lane 1). Only a 32-word request sets it, a lane sender may start one only with all 32 of its NP data credits, and every request still in the queue holds its header word in the lane's NP region, so such a request never waits behind another one of its queue.
   Another was tried and not reached: the skip warning's arrival term in `ingress_buffer`.
 - One branch cannot be reached from the ports (the `rewind_stored` false arm in `payload_ring`), so coverage of branches stays under 100%.
 - The flow's scan stitch exists twice, for the partitions and for the top, and the routing session's handling of pins without access points and the legalization of new cells with the rest locked exist both in the ECO scripts and in the top's clock trim. The backlog drain is written out twice in the RTL, in `ingress_buffer` for the ports and in `fabric_rx` for the lanes, with the same 15 lines.
