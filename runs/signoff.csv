@@ -18,22 +18,22 @@ hamden_psw,synth_cells,11794
 hamden_psw,timed_endpoints,29432
 hamden_psw,wire_length_um,570200
 psw_port,bench_cpl_latency_cycles,11
-psw_port,bench_cycles,38591
+psw_port,bench_cycles,52036
 psw_port,bench_headers_per_cycle,0.5
 psw_port,bench_words_per_cycle,1
-psw_port,cell_area_um2,7362.21
+psw_port,cell_area_um2,7610.05
 psw_port,core_area_um2,23903
 psw_port,die_area_um2,24616.2
 psw_port,excepted_endpoints,40
 psw_port,exceptions,6
-psw_port,hold_slack_ns,0.001831
+psw_port,hold_slack_ns,0.001857
 psw_port,multicycles,19
 psw_port,period_ns,1
-psw_port,power_mw,41.1742
-psw_port,setup_slack_ns,-0.01062
-psw_port,synth_cells,48039
-psw_port,timed_endpoints,33272
-psw_port,wire_length_um,436399
+psw_port,power_mw,43.0328
+psw_port,setup_slack_ns,-0.016256
+psw_port,synth_cells,47353
+psw_port,timed_endpoints,35272
+psw_port,wire_length_um,445606
 psw_port_eco,bench_cpl_latency_cycles,11
 psw_port_eco,bench_cycles,38591
 psw_port_eco,bench_headers_per_cycle,0.5
