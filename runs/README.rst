@@ -632,3 +632,30 @@ buffers). Routed runs give their DRC count, utilization and SLVT share in their 
      - not routed
      - 7,450
      - 54,000
+   * - ``psw_port`` on the RTL of commit 1327265 with the counter event budget, sign-off (flow c14baf7)
+     - Fifteenth pass
+     - routed clean, GDS, sign-off open on output setup, setup and slew
+     - -16.3
+     - -0.161
+     - +1.9
+     - 0
+     - 7,610
+     - 47,353 (synthesis)
+   * - ``psw_switch`` on the RTL of commit 1327265 with the counter event budget (flow c14baf7)
+     - Fifteenth pass
+     - global route; the detailed route was stopped after four iterations
+     - -4.55
+     - -0.005
+     - no violation
+     - 0
+     - not read
+     - not read
+   * - ``hamden_psw`` on the partitions' clock-tree abstracts (flow 728e460)
+     - Fifteenth pass
+     - detailed route with two M6 shorts; the trim's second routing session was stopped in its second iteration
+     - -44.3 (global route)
+     - -0.044
+     - not timed
+     - 4,587 (CUGR)
+     - not read
+     - not read

@@ -4,7 +4,7 @@ Fifteenth pass: the repaired port, the counter event budget and the lane's poste
 This pass began on a new machine with an empty build folder. It lays out the RTL of the throughput and
 ordering repairs (commit 1327265) with a budget of its own for the counter events, repairs a lane
 ordering fault that a new testbench case found, and runs the top on the partitions' clock-tree
-abstracts through its route stage, where ``make signoff`` had stopped. The RTL is frozen again at
+abstracts into its route stage, where ``make signoff`` had stopped. The RTL is frozen again at
 commit 67b1489, whose only change to rtl/ is in ``fabric_rx``, a unit of the switch, so the port's
 netlist is the same at both commits.
 
@@ -133,8 +133,8 @@ whole route on earlier passes. It was stopped there to free memory for the port'
 top, because the lane repair had made that RTL old. The switch of commit 67b1489 has not been laid
 out.
 
-The top through its route stage
--------------------------------
+The top into its route stage
+----------------------------
 
 ``make signoff`` had stopped in the top's route stage, in the routing session of the clock trim
 (runs/fourteenth_pass.rst). To reach that stage before the switch of the frozen RTL exists, the top
@@ -157,7 +157,16 @@ abstracts::
     axi_clk: 30 to 29 pads, predicted slow 729.8 fast 441.3 ps
     20 taps moved, wires of 50 nets destroyed
 
-TRIM_ROUTE
+The routing session of the changed nets stopped after about ten minutes on a pin without an access
+point beside them, listed it and started again without that net's wire, as the session is written to
+do::
+
+    [ERROR DRT-1231] Pin port_cfg\[2\].u_stage.cfg_wdata\[7\]$_DFF_P_/SE does not have access point
+    trim route: port_cfg\[2\].u_stage.cfg_wdata\[7\]$_DFF_P_/SE had no access point, wire of net9710 destroyed
+
+The second session ended its first iteration with 900 violations (1,800 on the fourteenth pass's top)
+and was in its second, at 677 violations halfway through, when the pass ended. The latency report
+after the trim, where ``make signoff`` had stopped, has therefore not run on this top either.
 
 Memory
 ------
@@ -174,4 +183,5 @@ Not run
 * Every ECO revision. The port's first round was started once on the parasitics of a stopped
   sign-off and stopped at once, and ran again through its repair only (above).
 * The top on the partitions' hand-off views, its sign-off and its ECO revision.
+* The end of the top's clock trim and the latency report after it, on any top.
 * ``make signoff`` as one command from a clean checkout.

@@ -4,39 +4,41 @@ Hamden-PSW is one station of a 64-lane PCIe Gen6 flit-mode switch: four x4 ports
 
 ![hamden_psw final layout, eleventh pass](runs/hamden_psw_eleventh.png)
 
+![psw_port final layout, fifteenth pass](runs/psw_port_fifteenth.png)
+
 The specification is in doc/: the design plan (floorplan, clocking, pipeline, budgets), the interface specification (ports, registers, partition contracts, collisions, resets), the design review tables, the integration notes, the protocol models and the project's own checks. Run records are in runs/.
 
 ## Status
 
-The design is not signed off, and `make signoff` has not yet run to its end from a clean checkout. The RTL changed at commit 1327265 for five repairs of throughput and ordering, each with a testbench case that fails on the RTL before it (runs/rtl_repairs.rst), and is frozen again there (doc/plan.rst, RTL freeze). No layout of that RTL has been made yet. Every layout, sign-off and layout figure below is of the RTL of commit 29f3fa4, built on the current flow; signoff/pending lists every open item of those layouts with its figure.
+The design is not signed off, and `make signoff` has not yet run to its end from a clean checkout. The RTL changed at commit 1327265 for five repairs of throughput and ordering, and at commit 67b1489 for a lane's stale posted stamp, each with a testbench case that fails on the RTL before it (runs/rtl_repairs.rst). It is frozen at commit 67b1489 (doc/plan.rst, RTL freeze). The fifteenth pass (runs/fifteenth_pass.rst) built and signed off the port of commit 1327265, whose port RTL is the same at commit 67b1489, took the switch of commit 1327265 to global routing, and ran the top on the partitions' clock-tree abstracts into its route stage's clock trim. The switch and top rows below are still of the RTL of commit 29f3fa4; signoff/pending lists every open item with its figure and run.
 
 | level | layout on the current flow | last sign-off | runs/signoff.csv |
 |---|---|---|---|
-| psw_port | routed clean; the same layout (byte for byte the same picture) on every rebuild since the eleventh pass | OPEN on slack (output setup -10.6 ps, setup -4.8 ps) and slew (67 pins), every other check passes (eleventh pass, runs/eleventh_pass.rst; repeated with the same figures on commit 5bf2ba6, runs/fourteenth_pass.rst) | that sign-off |
-| psw_port ECO revision | three rounds of repair and routing; the third round has not been run | the two-round revision of the eleventh pass, OPEN on 0.2 ps of output setup and five pins over 120 ps | the two-round revision, which the current flow no longer makes |
-| psw_switch | routed clean | OPEN on output setup (-27.6 ps), hold (-2.6 ps at FF, one SRAM address path) and slew (27 pins), every other check passes (thirteenth pass, runs/thirteenth_pass.rst; repeated with the same figures on commit ca35197, runs/fourteenth_pass.rst) | that sign-off |
-| psw_switch ECO revision | not made on this layout | none | none |
-| hamden_psw | routed clean up to the route stage's clock trim (runs/twelfth_pass.rst, Clock trim at the top), whose routing session of the changed nets has not yet run to its end (runs/fourteenth_pass.rst), so the current flow has made no final top | the eleventh pass's top, built before the trim: OPEN on slack (setup -68.3 ps, hold -12.8 ps at FF), slew (69 pins), port-register skew (59.0 ps) and the sign-off's IR model | the tenth pass's top, on RTL from before the freeze |
-| hamden_psw ECO revision | not made on the current partitions | partial sign-off of the tenth pass's revision only | none |
+| psw_port | fifteenth pass, routed clean (RTL of commit 1327265, the same port RTL as the frozen one) | OPEN on slack (output setup -16.3 ps at `cfg_rdata`, setup -7.0 ps) and slew (65 pins), every other check passes (fifteenth pass) | that sign-off |
+| psw_port ECO revision | not made on the fifteenth pass's port | the two-round revision of the eleventh pass (RTL of commit 29f3fa4), OPEN on 0.2 ps of output setup and five pins over 120 ps | the two-round revision, which the current flow no longer makes |
+| psw_switch | the frozen RTL has not been laid out; the switch of commit 1327265 reached global routing in the fifteenth pass with -4.55 ps at one endpoint and `evt_lane_tlp` met | the thirteenth pass (RTL of commit 29f3fa4): OPEN on output setup (-27.6 ps at `evt_lane_tlp`, whose budget has changed since), hold (-2.6 ps at FF) and slew (27 pins), every other check passes | that sign-off |
+| psw_switch ECO revision | not made | none | none |
+| hamden_psw | not built on the partitions' hand-off views of the frozen RTL; the fifteenth pass's top on the partitions' clock-tree abstracts ended detailed routing with two M6 shorts and reached the routing session of its clock trim (runs/fifteenth_pass.rst) | the eleventh pass's top (RTL of commit 29f3fa4), built before the trim: OPEN on slack (setup -68.3 ps, hold -12.8 ps at FF), slew (69 pins), port-register skew (59.0 ps) and the sign-off's IR model | the tenth pass's top, on RTL from before the freeze |
+| hamden_psw ECO revision | not made | partial sign-off of the tenth pass's revision only | none |
 
 The ECO revision of a level is made in rounds, each repairing the routed round before it on that round's own extraction (doc/plan.rst, ECO revision). The top's ECO revision is built on the partitions' ECO views.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk period, psw_port | 1.0 ns | setup -4.8 ps, output setup -10.6 ps (`cfg_rdata`), hold +1.8 ps, after extraction (repeated on the thirteenth pass's rebuild); ECO revision (two rounds) output setup -0.2 ps at `cfg_rdata[28]`, setup and hold otherwise met (hold +2.3 ps at 10 ps uncertainty) | sign-off of the eleventh pass's port and of its ECO revision, runs/eleventh_pass.rst; timing sign-off of the rebuild, runs/thirteenth_pass.rst |
-| clk period, psw_switch | 1.0 ns | setup met inside the switch, output setup -27.6 ps (16 endpoints, `lane[2].receiver.tlp_received` to `evt_lane_tlp[2]`), hold -2.6 ps at FF (lane 1's posted ring to its SRAM address), after extraction; the ECO revision has not been made on this layout | sign-off of the thirteenth pass's switch, runs/thirteenth_pass.rst |
+| clk period, psw_port | 1.0 ns | setup -7.0 ps (5 endpoints), output setup -16.3 ps (22 endpoints, `cfg_rdata`), hold met, after extraction, on the RTL of commit 1327265; on the eleventh pass's port (RTL of commit 29f3fa4) -4.8 ps and -10.6 ps, and its ECO revision (two rounds) output setup -0.2 ps at `cfg_rdata[28]`, setup and hold otherwise met | sign-off of the fifteenth pass's port, runs/fifteenth_pass.rst; sign-off of the eleventh pass's port and ECO revision, runs/eleventh_pass.rst |
+| clk period, psw_switch | 1.0 ns | on the thirteenth pass's switch (RTL of commit 29f3fa4) setup met inside the switch, output setup -27.6 ps (16 endpoints, `lane[2].receiver.tlp_received` to `evt_lane_tlp[2]`) and hold -2.6 ps at FF after extraction; the counter events have a budget of their own since, and the switch of commit 1327265 read -4.55 ps at one endpoint at global routing, with `evt_lane_tlp` met by 108.7 ps or more on placement estimates | sign-off of the thirteenth pass's switch, runs/thirteenth_pass.rst; global routing of the fifteenth pass's switch, runs/fifteenth_pass.rst |
 | clk period, hamden_psw | 1.0 ns | setup -68.3 ps (fabric lane inputs into the fabric pipeline), hold -12.8 ps at FF (link inputs into the ports) and -10.5 ps at TT, after extraction; flat timing -78.5 ps and -16.3 ps; the tenth pass's ECO revision read setup -27.8 ps and hold -9.7 ps at SS with 10 ps uncertainty | sign-off and `make flat-sta` of the eleventh pass's top, runs/eleventh_pass.rst; partial sign-off of the tenth pass's ECO revision, runs/tenth_pass.rst |
-| words per cycle (testbench) | at least 1.0 | 1.000 | clean-clone run of the test command on commit cf3ed96 |
+| words per cycle (testbench) | at least 1.0 | 1.000 | clean-clone run of the test command on commit 728e460 |
 | headers per cycle (testbench) | at least 0.5 | 0.5 on every link and inbound lane in the least 2,000-cycle window, for one-word TLPs without a stall and for two-word TLPs after a 400-cycle stall (configuration writes, and mixed classes at three draws); the same at seeds 1 to 10 | the workload and credits runs on the RTL of commit 1327265 and copies of them at seeds 1 to 10, runs/rtl_repairs.rst |
-| completion latency (testbench) | at most 12 cycles | 11 | clean-clone run of the test command on commit cf3ed96 |
-| mutants caught, all / control | 85% / 70% | 96.7% / 90% (psw_port), 93.3% / 100% (psw_switch), 90.0% / 95% (hamden_psw) | clean-clone run of the test command on commit cf3ed96 (RTL of commit 1327265) |
-| coverage, lines / branches | 90% / 90% | 99.66% / 99.23% (hamden_psw), 99.44% / 98.92% (psw_port), 99.35% / 99.01% (psw_switch) | clean-clone run of the test command on commit cf3ed96 |
+| completion latency (testbench) | at most 12 cycles | 11 | clean-clone run of the test command on commit 728e460 |
+| mutants caught, all / control | 85% / 70% | 96.7% / 90% (psw_port), 93.3% / 100% (psw_switch), 100% / 100% (hamden_psw) | clean-clone run of the test command on commit 728e460 (RTL of commit 67b1489) |
+| coverage, lines / branches | 90% / 90% | 99.66% / 99.36% (hamden_psw), 99.44% / 99.10% (psw_port), 99.36% / 99.01% (psw_switch) | clean-clone run of the test command on commit 728e460 |
 | utilization port / switch | 52% / 46% | 52% (psw_port), 46% (psw_switch) | the floorplan check on the partitions' final databases, runs/fifth_pass.rst |
 | top channels | at most 10 um | 9.504 um between ports, 8.100 um to the switch | `make targets`, runs/tenth_pass.rst |
 | axi_clk alignment at the top | at most 30 ps | +64.7 ps on extracted parasitics | `make targets`, runs/eleventh_pass.rst |
 | SLVT share | at most 35% | 3.8% (psw_port), 10.4% (psw_switch), 8.4% (hamden_psw) | `make targets`, runs/eleventh_pass.rst; the switch's on the thirteenth pass, runs/thirteenth_pass.rst |
 | hold buffers | under 10% of cell area | 3.08% (psw_port), 3.59% (psw_switch, thirteenth pass), 8.91% (hamden_psw), before the ECO; 3.86% in the port's ECO revision of the eleventh pass (the switch's and the top's ECO revisions do not exist yet) | `make targets`, runs/eleventh_pass.rst, runs/thirteenth_pass.rst |
-| max slew | 160 ps, 120 ps after the ECO | 372.5 ps at `cfg_rdata[3]` (psw_port, 67 pins in both modes), 186.2 ps at `input1442/A` (psw_switch, 27 pins, thirteenth pass), 530.2 ps at `u_port0/fab_out_data_credit[0]` (hamden_psw, 69 pins); 123.9 ps at `u_egress_fmt.link_tx_data[65]/D` (psw_port ECO revision, 5 pins over 120 ps); 1,008 pins over 120 ps in the tenth pass's top ECO revision, SS | sign-off, runs/eleventh_pass.rst, runs/thirteenth_pass.rst, runs/tenth_pass.rst |
+| max slew | 160 ps, 120 ps after the ECO | 252.1 ps at `output641/A` (psw_port, 65 pins in both modes, fifteenth pass), 186.2 ps at `input1442/A` (psw_switch, 27 pins, thirteenth pass), 530.2 ps at `u_port0/fab_out_data_credit[0]` (hamden_psw, 69 pins); 123.9 ps at `u_egress_fmt.link_tx_data[65]/D` (psw_port ECO revision, 5 pins over 120 ps); 1,008 pins over 120 ps in the tenth pass's top ECO revision, SS | sign-off, runs/fifteenth_pass.rst, runs/eleventh_pass.rst, runs/thirteenth_pass.rst, runs/tenth_pass.rst |
 | clock-pin slew, port-register skew | 60 ps at TT, 50 ps | pass on the partitions; the top's port-register skew is 59.0 ps (fabric pipeline registers early at SS) | sign-off, runs/eleventh_pass.rst |
 | IR drop | 2.0% per partition, 1.0% top | 0.31% VDD and 0.37% VSS (psw_port), 0.62% and 0.54% (psw_switch); at the top 0.91% VDD and 1.05% VSS (north band, at the north trunk's delay buffers) with each partition's power spread over its area (`make top-ir`), 4.65% and 4.56% in the sign-off's model of a partition as one node | sign-off and `make top-ir`, runs/eleventh_pass.rst |
 | DRC, LVS | clean | DRC and LVS pass on the eleventh pass's port, switch and port ECO revision; the eleventh pass's top routes clean and passes LVS, and its DRC had not finished; the tenth pass's top passed DRC | sign-off, runs/eleventh_pass.rst, runs/tenth_pass.rst |
@@ -49,13 +51,13 @@ The header queue depth `HDR_QUEUE_DEPTH` is 6, the lowest of the accepted range,
 
     make test
 
-CI runs it through `.ci/run`. It validates the locked limits, runs the unit testbenches in tests/unit, runs `signoff run --only lock,design,bench,mutants,coverage` on every level (the top-level testbench tb/hamden_psw_tb.sv with its twelve runs, the partitions tested where they stand), takes `psw_port` through global placement with scan chains and `psw_switch` through synthesis, runs `signoff run --early` on all three levels (the top on a synthesis with the partitions as black boxes), runs the floorplan check (scripts/check_floorplan.tcl) and the four-state and target checks on what CI builds, each with its failing cases in tests/cases. A clean clone of commit cf3ed96 passed it in 36 minutes beside the partitions' synthesis and placement.
+CI runs it through `.ci/run`. It validates the locked limits, runs the unit testbenches in tests/unit, runs `signoff run --only lock,design,bench,mutants,coverage` on every level (the top-level testbench tb/hamden_psw_tb.sv with its twelve runs, the partitions tested where they stand), takes `psw_port` through global placement with scan chains and `psw_switch` through synthesis, runs `signoff run --early` on all three levels (the top on a synthesis with the partitions as black boxes), runs the floorplan check (scripts/check_floorplan.tcl) and the four-state and target checks on what CI builds, each with its failing cases in tests/cases. A clean clone of commit 728e460 passed it in 34 minutes beside the port's sign-off and the top's detailed route.
 
 Other targets: `make signoff` builds each partition to GDS and signs it off, makes and signs off its ECO revision, then does the same for the top on the partitions' views, and last runs the project's own checks (`make checks`, doc/checks.rst). A level that fails to build or to sign off does not stop the others, but the top needs both partitions' views and its ECO revision their ECO views. `make -f flow/flow.mk eco LEVEL=LEVEL` makes a partition's ECO revision from its routed database, in rounds of repair and routing (three for the port, two for the switch), and `make -f flow/hamden_psw/top.mk eco` the top's (doc/plan.rst, ECO revision). `make model` runs the Murphi models (rumur). `make -f flow/hamden_psw/top.mk grt_probe` routes a copy of the top's placed database globally and counts the outbound lanes that leave the straight way (runs/sixth_pass.rst). `make top-ir` measures the top's static IR drop with each partition's power drawn at its pins (doc/checks.rst, Top IR drop). `make power-sources` writes the top's feed points (signoff/hamden_psw.sources.toml) from its floorplan. `make -f flow/flow.mk STAGE LEVEL=LEVEL` runs one stage of a level (`synth`, `floorplan`, `place`, `detail_place`, `cts`, `route`, `final`, `views`).
 
 ## Not checked yet
 
-- The repaired RTL has no layout yet, so it has no ECO revision. On the layouts of the RTL of commit 29f3fa4 the ECO revisions were not finished. The port's three-round revision has not been run through its third round or signed off, the switch's has not been made on its current layout, and so the top's cannot be made on the partitions' ECO views. The project's checks of the ECO revisions (`VARIANT=eco`) have not run on any of them.
+- The frozen RTL has a layout of the port only (fifteenth pass), and no level has an ECO revision of it. On the layouts of the RTL of commit 29f3fa4 the ECO revisions were not finished: the port's three-round revision has not been run through its third round or signed off, the switch's has not been made, and so the top's cannot be made on the partitions' ECO views. The project's checks of the ECO revisions (`VARIANT=eco`) have not run on any of them.
 - `TRACKER_EPOCH` accepts the values 0 to 3, which the specification does not cover.
 - In sign-off the partitions' scan multicycles apply only once the netlist has scan flops, so the early check of the switch's synthesized netlist reads the scan ports without them.
 - The top's repair after global routing is skipped because CUGR leaves some routes incomplete, so the configuration stages' read data and the lane controls keep the wires of their placement. The channel above the ports is the top's most crowded routing; nets that CUGR sends round the die get straight guides (flow/hamden_psw/grt_post.tcl), clock hops as soon as they run 20 um long, and since commit 11e901c also nets to partition pins on M5 or below, after a scan net of the tenth pass's top took 620 um for 65 um (1.31 ns of slew). The eleventh pass's top straightened five nets and has no such detour.
@@ -64,10 +66,10 @@ Other targets: `make signoff` builds each partition to GDS and signs it off, mak
 - The top's tree is balanced on placement estimates, averaged over both corners, against about 930 ps of extracted latency at the slow corner. On the eleventh pass's top the fabric pipeline's registers behind the north trunk's spine arrived early enough to break the port-register skew limit (59.0 ps), and axi_clk landed 64.7 ps after clk at the top's registers against 30 ps. The route stage trims the tree on the extraction of the routed top (runs/twelfth_pass.rst). On the twelfth pass's top, before the trim, the taps of the top's registers spread from 823.8 to 913.8 ps at the slow corner and axi_clk stood 48.3 ps after clk; the trim predicts them at 890.4 to 917.3 ps, clk's registers at a mean of 906.8 ps and axi_clk at 904.4 ps. No trimmed top has been routed to its end, so these figures are the trim's predictions. The link and fabric inputs are timed from the registers' mean arrival with no reconvergence credit, so the 5% derate on that latency narrows their window from both sides: setup misses on the fabric inputs (-68.3 ps on the eleventh pass) and hold on the link inputs (-12.8 ps at FF).
 - The top's ECO revision of the tenth pass has had a partial sign-off only (frozen items, parasitics, slack, electrical, routing), since the full run takes about two hours. It changed 2.11% of the instances with its hold repair aimed 5 ps over the 10 ps uncertainty (at the flow's 10 ps margin the repair of the ninth pass's top changed 3.54%), and it leaves hold 9.7 ps short at SS and 1,008 pins over 120 ps. The outbound lanes, about 200 um of M7 from each port's output buffer to the fabric pipeline, are held from repair so that no buffer lands over the switch, and the ports size those drivers for the 10 fF load of their own constraints, so the lanes exceed 120 ps at both ends. It has no shift-mode pass, because the top's scan ports take their delays from a reference pin that OpenSTA cannot set a second time in a session; the sign-off of the ECO revision judges shift mode. The repair session's own setup report reads +5.2 ps after setup repair and -28.0 ps once the sign-off's parasitics are read again, since repair estimates every net at a resized cell.
 - The top's hold repair uses the platform's HB delay cells, which it otherwise bars. Its hold buffers take 8.91% of the top's cell area on the eleventh pass (10.23% on the tenth). An HB4xp67 gives about 34 ps at the fast corner and 108 ps at the slow one, so where the tree stage's repair put three of them on a fabric input, that path misses setup at the slow corner.
-- The switch's first ECO round on its current layout has been repaired but not routed. The repair changed 2.15% of the instances, and in its own view the output path to `evt_lane_tlp[2]` stayed at -27.1 ps, because buffering halfway to the pin does not shorten it (runs/thirteenth_pass.rst). An ECO round's routing falls back to a full reroute on the kept guides from its third session, since the first round on an earlier layout of the switch stopped on DRT-1231 in three sessions in a row, each at a pin of a net that the repair had not touched (runs/twelfth_pass.rst).
+- The switch's first ECO round on the thirteenth pass's layout was repaired but not routed. The repair changed 2.15% of the instances, and in its own view the output path to `evt_lane_tlp[2]` stayed at -27.1 ps, because buffering halfway to the pin does not shorten it (runs/thirteenth_pass.rst). An ECO round's routing falls back to a full reroute on the kept guides from its third session, since the first round on an earlier layout of the switch stopped on DRT-1231 in three sessions in a row, each at a pin of a net that the repair had not touched (runs/twelfth_pass.rst).
 - Each ECO round's reroute moves nets beside the ones that it repairs, so its extracted result misses by a few ps where its own view met. The port's two-round revision left 0.2 ps of output setup at `cfg_rdata[28]` and five pins over 120 ps (worst 123.9 ps), so the port has a third round, which has not been run to its end. Margins on the second round (5% under the slew limit and 10 ps over setup) made it larger (0.39% of the instances against 0.10%) and left more misses, so the rounds take none (runs/twelfth_pass.rst).
-- `make signoff` has not run to its end from a clean checkout. Serially it needs about 13 hours of routing and sign-off on this machine, longer than one session, so the levels are built and signed off in stages from committed files. Its top has not yet passed the route stage's clock trim.
-- The switch's detailed router needs 31 to 34 GB, the port's 22 GB and the top's 21 GB (on twelve threads), and the top's sign-off about 13 GB, so the switch must route alone on this machine. `ROUTE_LOCK=FILE` holds every level's detailed route behind a lock file, but not apart from sign-off runs: the switch's ECO route of the eleventh pass was killed for memory beside two of them, and a port sign-off beside the switch's route of the twelfth pass brought free memory under 3 GB and was stopped.
+- `make signoff` has not run to its end from a clean checkout. Serially it needs about 13 hours of routing and sign-off on this machine, longer than one session, so the levels are built and signed off in stages from committed files. Its top has not yet passed the route stage's clock trim: on the fifteenth pass's top (on the partitions' clock-tree abstracts) the trim's routing session restarted once after a pin without an access point, as it is written to, and had not ended its second iteration when the pass ended, so the corrected latency report after it has not run.
+- The switch's detailed router needs 31 to 34 GB, the port's 22 GB and the top's 21 GB (on twelve threads), and the top's sign-off about 13 GB, so the switch must route alone on this machine. `ROUTE_LOCK=FILE` holds every level's detailed route behind a lock file, but not apart from sign-off runs: the switch's ECO route of the eleventh pass was killed for memory beside two of them, and a port sign-off beside the switch's route of the twelfth pass brought free memory under 3 GB and was stopped, as were two of the fifteenth pass beside the switch's route and testbench runs.
 - The flow times `scan_en` at the shift period with multicycles; the integration notes state the scan protocol that this rests on, and no testbench asserts it.
 - A bench that holds `rst_n` low from time zero sees the clk domain enter reset one edge late from a random start, because the synchronizer clears on the falling edge; the testbench lets both resets fall just after time zero.
 - The stuck-class cases of the credits run (a class held at link1_tx beside a stream of another class, from every link and lane), a 32-word configuration write from every lane and link 0, and the tracker's busy-bank case on port 2 kill the mutants that survived the draw of commit cf3ed96 (`held_freed[0]` in port 2's tracker, `~release_class` in lane 2's drain, `rd_class == 2'd2` in port 2's `read_seen`, bit 5 of a lane's NP request words). Each failed once on a copy of the RTL with that mutant in port 2 or lane 2 only. A copy with the first of them in every port already failed the earlier testbench.
