@@ -127,7 +127,7 @@ The switch
 The switch of commit 1327265 reached global routing with a worst setup slack of -4.55 ps at a single
 endpoint (``lane[0].receiver.rx_data[210]`` into lane 0's buffer SRAM), 17 slew violations and no hold
 violation, against -23.2 ps at ``evt_lane_tlp[3]`` before the event budget. Its detailed route ran
-beside the port's sign-off, helper simulations and the top, on a machine loaded to 30 threads, and
+beside the port's sign-off, testbench runs and the top, on a machine loaded to 30 threads, and
 had 3,428 violations left after four iterations and 100 minutes, against 38 to 69 minutes for the
 whole route on earlier passes. It was stopped there to free memory for the port's sign-off and the
 top, because the lane repair had made that RTL old. The switch of commit 67b1489 has not been laid
