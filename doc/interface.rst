@@ -351,7 +351,7 @@ Handshake, cycle by cycle (edge ``t`` is the rising edge that ends cycle ``t-1``
 6. The word passes the crossbar register and reaches the port's egress input register two edges later. The egress FIFO returns ``fifo_credit`` when the word leaves it.
 7. The switch registers ``link_active`` once more. When that copy is low in the cycle that follows the grant's edge or in any later cycle of the TLP, the switch withholds the rest of that TLP's words from the crossbar two cycles after their word enables and returns their FIFO word credits itself, as for a skipped read, and for a non-posted header it also returns the tracker entry credit. The egress drops every word that reaches it in the four cycles from a cycle with ``link_active`` low, and then every word still in its FIFO, one a cycle. Every word that the egress drops returns one ``fifo_credit`` pulse, in the cycle in which it is dropped.
 
-A destination may be granted again in the cycle of its last word enable when the source's ``skip_risk``, registered at the switch input, was low in the cycle before, so one source sends a header every two cycles with two-word TLPs, and a destination takes a word every cycle. Otherwise the destination and the source are held until the last word enable and the two cycles after it have passed without a skip report, and the next grant is registered three cycles later than in the fast case. Inside a TLP, the egress sees a cycle without a word for every skip. A port reads its fabric TLPs, the fabric copies of its broadcasts and the TLPs that it drops itself, one at a time between its grants. With none of its requests queued in the switch, such a transfer starts in the cycle after the last word of the transfer before it, and no grant arrives before its own last word, so a port that changes between the switch and its lane keeps one word a cycle, and a header every two cycles with two-word TLPs. With requests of it queued, the port raises ``hold``, starts two cycles later once no grant has arrived, and keeps ``hold`` to the transfer's last word.
+A destination may be granted again in the cycle of its last word enable when the source's ``skip_risk``, registered at the switch input, was low in the cycle before, so one source sends a header every two cycles with two-word TLPs, and a destination takes a word every cycle. Otherwise the destination and the source are held until the last word enable and the two cycles after it have passed without a skip report, and the next grant is registered three cycles later than in the fast case. Inside a TLP, the egress sees a cycle without a word for every skip. A port reads its fabric TLPs, the fabric copies of its broadcasts and the TLPs that it drops itself, one at a time between its grants. With none of its requests queued in the switch, such a transfer starts in the cycle after the last word of the transfer before it, but a TLP for the lane not before its header can be read at edge 6 (Latency). No grant arrives before its own last word, so a port that changes between the switch and its lane keeps one word a cycle, and a header every two cycles with two-word TLPs. With requests of it queued, the port raises ``hold``, starts two cycles later once no grant has arrived, and keeps ``hold`` to the transfer's last word.
 
 Inbound fabric lanes are sources 4 to 7 of the switch with the same queues and grants inside the switch.
 
@@ -359,6 +359,8 @@ Latency
 -------
 
 An uncontended completion, tracked or not, is presented on ``link{p}_tx`` at most 12 cycles after its header word was accepted on ``link{q}_rx``. The edges are: link input register, tracker and table read, compare and route register, port request register, request into the switch's queue, grant, ingress buffer read, source output register, switch input register, crossbar register, egress input register, egress output register. The header leaves eleven edges after the edge that accepted it.
+
+A TLP that port ``q`` sends to its own lane ``fab{q}_out``, a fabric copy of a broadcast included, has its header word read from the ingress buffer at edge 6 at the earliest, as a granted TLP has. Uncontended, its header leaves eight edges after the edge that accepted it: link input register, tracker and table read, route register, header queue entry, two edges in the header queue, ingress buffer read, port output register, lane pipeline register in the top.
 
 Configuration bus
 -----------------

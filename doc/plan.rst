@@ -190,7 +190,7 @@ Grants of one source leave in grant order, so the ordering rule holds at the des
 
 A port therefore presents a non-posted request or completion as soon as the older posted requests to its destination have been presented, and the switch holds it until they are granted. The presented posted requests are the first ``requested[1:0]`` entries of the port's P queue, except that a broadcast counts as presented only once its fabric copy starts, so the port compares the stamp of the blocking write with that count instead of waiting for its grant. In the switch, each NP and CPL queue entry of a port counts the P requests of the same source and destination that stay queued after the edge that pushes it (at most two) and loses one each time such a P request is popped. The entry is offered to the arbiters only at zero, from a registered flag, so the request path keeps its depth. A P request granted at edge ``g`` is popped at edge ``g+1``, and the waiting request can be granted at edge ``g+2``, right after the last word enable of a two-word posted TLP. The counts and flags take 40 flops in the switch. Lane queues are not held, because a lane may pass with ``ido``, which the switch cannot see. For the same reason a port completion with ``ro`` set passes only posted requests that are still in the port, and waits for the two at most that the switch holds.
 
-A port reads its own transfers (fabric TLPs, the fabric copies of its broadcasts and the TLPs that it drops) on the same read port, between its grants. A grant comes three cycles after the decision that presents its request at the earliest, so the port times its requests instead of holding the switch off. With none of its requests queued, a transfer of its own starts in the cycle after the last word before it. No grant can arrive during that transfer, because the port presents nothing while it has more than three words to go, and nothing but the entries behind its head in the cycle after that head was ready. The entry behind a head of at most two words is presented in the cycle of the last word before that head, so that its grant follows the head's last word directly. At the end of a granted TLP that decision waits for the word enable, which completes it at the request registers. The port makes these decisions only while its ``skip_risk`` is low, which leaves that cycle and the next two without a skip. A link that changes between a local port and its lane every two-word TLP therefore keeps a header every two cycles, and one that does so with 33-word TLPs a word every cycle.
+A port reads its own transfers (fabric TLPs, the fabric copies of its broadcasts and the TLPs that it drops) on the same read port, between its grants. A grant comes three cycles after the decision that presents its request at the earliest, so the port times its requests instead of holding the switch off. With none of its requests queued, a transfer of its own starts in the cycle after the last word before it, and a TLP that leaves on ``fab_out`` no earlier than two cycles after its header queue entry is written. Its header is then read at edge 6 at the earliest, as a granted header is, so a framing fault seen by that edge still sets ``ep``. A start decided a cycle ahead (below) may take a head one cycle after its entry is written. The scheduler keeps the pushes of each class from the last two edges, and a head is that recent while the count of its queue is at most those pushes. The wait costs a link that changes path nothing, because the TLP before the head comes from the same link and is read from edge 6 on as well, so the cycle after its last word is never earlier than the first cycle in which the head may start. No grant can arrive during a transfer of its own, because the port presents nothing while it has more than three words to go, and nothing but the entries behind its head in the cycle after that head was ready. The entry behind a head of at most two words is presented in the cycle of the last word before that head, so that its grant follows the head's last word directly. At the end of a granted TLP that decision waits for the word enable, which completes it at the request registers. The port makes these decisions only while its ``skip_risk`` is low, which leaves that cycle and the next two without a skip. A link that changes between a local port and its lane every two-word TLP therefore keeps a header every two cycles, and one that does so with 33-word TLPs a word every cycle.
 
 When requests of the port are queued, a head of its own raises ``hold``. The port reads for itself two cycles later, once the grants decided before the switch saw ``hold`` have arrived, and keeps ``hold`` to the transfer's last word. A long transfer that starts in the first cycle in which its head is ready, beside a request decided in the same cycle, keeps ``hold`` in the same way.
 

@@ -120,6 +120,10 @@ reg         follow;
 reg  [1:0]  follow_class;
 reg         local_before;
 
+// header queue entries written at the last two edges
+reg  [2:0]  written_last;
+reg  [2:0]  written_before;
+
 // poisoned TLPs
 reg  [2:0]  poison_flag;
 reg  [11:0] poison_tag;
@@ -133,6 +137,8 @@ reg  [1:0]  read_class;
 
 wire [2:0]  slot_open;
 wire [2:0]  local_ready;
+wire [2:0]  start_ready;
+wire [2:0]  follow_ready;
 wire [2:0]  head_local;
 wire [2:0]  head_three_words;
 wire [2:0]  head_two_words;
@@ -210,6 +216,17 @@ generate
         assign requested_popped[2*c+1:2*c] = slots + {1'b0, request_now[c]} - 2'd1;
         assign local_ready[c] = (entries != 0) & head_fabric & ~head_blocked
                               & (first[9] | stale_head[c] | (fabric_ready & credits_ok));
+
+        // A head that leaves on fab_out may start two cycles after its entry is written, and a start decided a cycle
+        // ahead may pick it one cycle after. Its header is then read at edge 6 at the earliest, as a granted header is,
+        // so a framing fault seen up to that edge still sets ep.
+        wire                   head_sent = ~first[9] & ~stale_head[c];
+        wire [COUNT_WIDTH-1:0] newest = {{(COUNT_WIDTH-1){1'b0}}, written_last[c]};
+        wire [COUNT_WIDTH-1:0] recent = newest + {{(COUNT_WIDTH-1){1'b0}}, written_before[c]};
+
+        assign start_ready[c] = local_ready[c] & ~(head_sent & (entries <= recent));
+        assign follow_ready[c] = local_ready[c] & ~(head_sent & (entries <= newest));
+
         assign stale_head[c] = (stale != 0) | fabric_fall;
         assign stale_kept[COUNT_WIDTH*c +: COUNT_WIDTH] = fabric_fall ? queued : stale;
         assign stale_less[COUNT_WIDTH*c +: COUNT_WIDTH] = fabric_fall ? queued - 1'b1 : stale - {{(COUNT_WIDTH-1){1'b0}}, stale_head[c]};
@@ -244,15 +261,16 @@ assign push = {entry_valid & (entry_class == 2'd2), entry_valid & (entry_class =
 assign push_entry = {entry_restore, blocker_sequence, blocker, entry_mask, entry_broadcast, entry_sequence, entry_drop, entry_dest, entry_words};
 
 // local transfers: fabric TLPs, broadcast fabric copies and drops
-// A transfer starts at once when no request of the port is queued in the switch, and after two cycles of hold
-// otherwise. A short one can also be decided in the cycle of the last word before it.
+// A transfer starts as soon as its head may when no request of the port is queued in the switch, and after two
+// cycles of hold otherwise. A short one can also be decided in the cycle of the last word before it.
 wire       any_local = |local_ready;
+wire       any_start = |start_ready;
 wire       active_busy = (active_remaining != 6'd0);
 wire       active_local = active_fabric | active_discard;
 wire       idle = (requested == 6'd0) & ~copy_requested;
 wire       owner = sw_hold & (hold_count == 2'd2);
-wire       start = ~active_busy & any_local & (idle | follow | owner);
-wire [1:0] ready_class = local_ready[0] ? 2'd0 : (local_ready[1] ? 2'd1 : 2'd2);
+wire       start = ~active_busy & any_start & (idle | follow | owner);
+wire [1:0] ready_class = start_ready[0] ? 2'd0 : (start_ready[1] ? 2'd1 : 2'd2);
 wire [1:0] start_class = follow ? follow_class : ready_class;
 wire [64:0] start_entry = head[65*start_class +: 65];
 wire       start_discard = start_entry[9] | stale_head[start_class];
@@ -261,7 +279,8 @@ wire       start_discard = start_entry[9] | stale_head[start_class];
 // With no request queued and no skip possible for three cycles, a local head of at most three words follows the last
 // word of the current transfer directly. The entry behind a head of at most two words is presented in the same cycle.
 // At the end of a granted TLP this rests on the word enable, which only completes terms prepared from registers.
-wire [2:0] ready_select = {local_ready[2] & ~local_ready[1] & ~local_ready[0], local_ready[1] & ~local_ready[0], local_ready[0]};
+wire [2:0] ready_select = {follow_ready[2] & ~follow_ready[1] & ~follow_ready[0], follow_ready[1] & ~follow_ready[0], follow_ready[0]};
+wire [1:0] follow_pick = follow_ready[0] ? 2'd0 : (follow_ready[1] ? 2'd1 : 2'd2);
 wire [2:0] follow_fits = ready_select & (head_two_words | (head_three_words & {3{local_before}}));
 wire       follow_base = idle & ~skip_risk & active_busy & (active_remaining == 6'd1);
 wire       follow_local = follow_base & active_local;
@@ -480,8 +499,19 @@ always @(posedge clk) begin
             hold_count <= hold_count + 2'd1;
         guarded <= guarded_now;
         follow <= follow_next;
-        follow_class <= ready_class;
+        follow_class <= follow_pick;
         local_before <= any_local;
+    end
+end
+
+// header queue entries by age
+always @(posedge clk) begin
+    if (!rst_n) begin
+        written_last <= 3'd0;
+        written_before <= 3'd0;
+    end else begin
+        written_last <= push;
+        written_before <= written_last;
     end
 end
 

@@ -25,7 +25,10 @@ module hamden_psw_tb;
     logic [255:0] header;
     int dest;
     bit cut;
+    int cut_at;
     int cut_cycles;
+    int stop_at;
+    int eop_at;
     bit eop_missing;
     bit eop_on_header;
     bit age_race;
@@ -70,7 +73,10 @@ module hamden_psw_tb;
       packet.header = header;
       packet.dest = 0;
       packet.cut = 0;
+      packet.cut_at = 1;
       packet.cut_cycles = 12;
+      packet.stop_at = 0;
+      packet.eop_at = 0;
       packet.eop_missing = 0;
       packet.eop_on_header = 0;
       packet.age_race = 0;
@@ -660,8 +666,9 @@ module hamden_psw_tb;
   // a header enters the station on stream source
   function automatic void accept(int source, tlp_c packet);
     logic [255:0] header = packet.header;
-    int cut = packet.cut || packet.eop_on_header ? 1 : (packet.fault_at > 0 ? packet.fault_at : 1000);
-    bit ep = packet.cut | packet.eop_missing | packet.eop_on_header;
+    int cut = packet.cut ? packet.cut_at : packet.eop_on_header ? 1 : packet.stop_at > 0 ? packet.stop_at
+              : packet.eop_at > 0 ? packet.eop_at + 1 : packet.fault_at > 0 ? packet.fault_at : 1000;
+    bit ep = packet.cut | packet.eop_missing | packet.eop_on_header | packet.stop_at > 0 | packet.eop_at > 0;
     int dests [$];
     logic [255:0] routed;
     expect_c first;
@@ -674,7 +681,7 @@ module hamden_psw_tb;
       return;
     end
     model.event_count(source, COUNT_RECEIVED);
-    if (packet.eop_missing || packet.eop_on_header || packet.fault_at > 0)
+    if (packet.eop_missing || packet.eop_on_header || packet.fault_at > 0 || packet.stop_at > 0 || packet.eop_at > 0)
       model.event_count(source, COUNT_FRAMING);
     model.age_entries(cycle);
     race = 0;
@@ -1115,12 +1122,21 @@ module hamden_psw_tb;
     end
     if (sender_busy[s]) begin
       packet = sender_tlp[s];
-      if (packet.cut) begin
+      if (packet.cut && sender_index[s] == packet.cut_at) begin
         in_active[s] <= 0;
         sender_inactive[s] = packet.cut_cycles;
         quiet_from[s] = cycle + 8;
-        quiet_until[s] = cycle + words(packet.header) - 2;
+        quiet_until[s] = cycle + words(packet.header) - packet.cut_at - 1;
         sender_busy[s] = 0;
+        return;
+      end
+
+      // a sender that gives up on a TLP after a missing word or an early eop sends nothing until its length has passed
+      if ((packet.stop_at > 0 && sender_index[s] >= packet.stop_at)
+          || (packet.eop_at > 0 && sender_index[s] > packet.eop_at)) begin
+        sender_index[s]++;
+        if (sender_index[s] == words(packet.header))
+          sender_busy[s] = 0;
         return;
       end
 
@@ -1134,7 +1150,8 @@ module hamden_psw_tb;
 
       in_valid[s] <= 1;
       in_data[s] <= payload_word(serial(packet.header), sender_index[s]);
-      in_eop[s] <= sender_index[s] == words(packet.header) - 1 && !packet.eop_missing;
+      in_eop[s] <= (sender_index[s] == words(packet.header) - 1 && !packet.eop_missing)
+                   || sender_index[s] == packet.eop_at;
       in_class[s] <= 2'(traffic_class(packet.header));
       in_dest[s] <= 2'(packet.dest);
       words_in[s]++;
@@ -3935,6 +3952,138 @@ module hamden_psw_tb;
     check_registers();
   endtask
 
+  // a framing fault at position 1 to 5 of a TLP that an idle port sends to its own lane is seen by edge 6, where a
+  // local destination would read the header, so the TLP must leave with ep set. Kinds 0 to 2 drop active for one to
+  // three cycles, 3 leaves out a word and 4 puts eop early, and after 3 and 4 the sender gives up on the TLP
+  localparam int FAULT_KINDS = 5;
+
+  // an uncontended header for the port's own lane is read at edge 6 and passes the port's output register and the
+  // top's lane register, so it is on fab_out nine cycles after it was on link_rx
+  localparam int OWN_LANE_CYCLES = 9;
+
+  function automatic string fault_name(int kind);
+    case (kind)
+      0: return "active low for 1 cycle";
+      1, 2: return $sformatf("active low for %0d cycles", kind + 1);
+      3: return "a missing word";
+      default: return "an early eop";
+    endcase
+  endfunction
+
+  task automatic early_fault(int s, int out, tlp_c packet, int kind, int position, output bit ep, output int delay);
+    longint seen = -1;
+    longint start;
+    repeat (100)
+      @(posedge clk);
+    if (kind < 3) begin
+      packet.cut = 1;
+      packet.cut_at = position;
+      packet.cut_cycles = kind + 1;
+    end else if (kind == 3) begin
+      packet.stop_at = position;
+    end else begin
+      packet.eop_at = position;
+    end
+    credit_loose[s] = kind >= 3;
+    if (s < 4)
+      send(s, packet);
+    else
+      send_lane(s - 4, out, packet);
+
+    start = cycle;
+    ep = 0;
+    while (seen < 0 && cycle - start < 200) begin
+      @(posedge clk);
+      settle();
+      if (packet.sent_at >= 0 && out_valid[out] && out_sop[out]
+          && out_data[out][255:208] == packet.header[255:208]) begin
+        seen = cycle;
+        ep = out_data[out][21];
+      end
+    end
+    if (seen < 0)
+      fail($sformatf("%s: serial %0d did not leave on %s", stream_name(s, 0), serial(packet.header),
+                     stream_name(out, 1)));
+    delay = int'(seen - packet.sent_at) - 1;
+    wait_delivered();
+
+    // the sender drops active once, after which its credit counts and the receiver's agree again
+    if (kind >= 3) begin
+      settle();
+      in_active[s] = 0;
+      repeat (4)
+        @(posedge clk);
+      settle();
+      in_active[s] = 1;
+      repeat (50)
+        @(posedge clk);
+      credit_loose[s] = 0;
+    end
+  endtask
+
+  task automatic fault_series(int s, int out, int last, int length, bit broadcast, int first_kind, int last_kind);
+    tlp_c packet;
+    bit ep;
+    int delay;
+    string clear;
+    string missed = "";
+    int off_time = 0;
+    int cases = 0;
+    int wrong_delay = 0;
+    string path = {stream_name(s, 0), " to ", stream_name(out, 1)};
+    if (broadcast)
+      path = {path, " (broadcast)"};
+    for (int kind = first_kind; kind <= last_kind; kind++) begin
+      clear = "";
+      for (int position = 1; position <= last; position++) begin
+        if (broadcast)
+          packet = message(3, length, flat_device(s), path_segment(s), path_segment(s), 0, 0);
+        else if (s < 4)
+          packet = memory_write(flat_device(s), path_segment(s), 8'h66, REMOTE_MEMORY + 64'(1024 * random_range(0, 999)),
+                                length);
+        else
+          packet = memory_write({8'h90 + 8'(s - 4), 8'h00}, 8'h11, path_segment(out), flat_memory(out), length);
+        early_fault(s, out, packet, kind, position, ep, delay);
+        cases++;
+        if (!ep)
+          clear = {clear, $sformatf(" %0d", position)};
+        if (s < 4 && delay != OWN_LANE_CYCLES) begin
+          off_time++;
+          wrong_delay = delay;
+        end
+      end
+      if (clear == "")
+        clear = " none";
+      else
+        missed = {missed, $sformatf(" %s at%s;", fault_name(kind), clear)};
+      $display("%s, %0d words, %s: header after %0d cycles, ep clear at positions:%s", path, 1 + (length + 7) / 8,
+               fault_name(kind), delay, clear);
+    end
+    if (missed != "")
+      fail($sformatf("%s: TLP left without ep after a fault seen by its header read:%s", path, missed));
+    if (off_time > 0)
+      fail($sformatf("%s: header left %0d cycles after it was on %s in %0d of %0d cases, expected %0d", path,
+                     wrong_delay, stream_name(s, 0), off_time, cases, OWN_LANE_CYCLES));
+  endtask
+
+  task automatic early_faults();
+    fault_series(1, 5, 5, 256, 0, 0, FAULT_KINDS - 1);
+    fault_series(0, 4, 5, 128, 0, 1, 1);
+
+    // a lane reads its header at edge 5 at the earliest, so a fault up to position 4 sets ep
+    fault_series(5, 1, 4, 256, 0, 0, FAULT_KINDS - 1);
+
+    // with port 1 upstream as well, a broadcast from port 0 has only its fabric copy
+    config_write(16'h0120, {22'd0, 1'b1, 1'b1, path_segment(1)});
+    axi_sync();
+    fault_series(0, 4, 5, 256, 1, 0, FAULT_KINDS - 1);
+    config_write(16'h0120, {22'd0, 1'b1, 1'b0, path_segment(1)});
+    axi_sync();
+    drain();
+    check_credits();
+    check_registers();
+  endtask
+
   task automatic test_remote();
     setup_segments();
     axi_sync();
@@ -3991,6 +4140,7 @@ module hamden_psw_tb;
     check_credits();
     check_registers();
     path_changes();
+    early_faults();
   endtask
 
   // the lane of upstream port 0 loses its partner twice: once with a write waiting for credits, which may be discarded
