@@ -369,13 +369,13 @@ The write-back register, the egress queues with their stamps, the drain and a po
    * - 5
      - A crossing read waits at the egress of port 0, and it and eight one-word requests behind it take nine of the twelve FIFO words. The switch counts one pool of words for every class, and a word's credit is usable again 8 cycles after its word enable, so a 33-word posted write that passes the read gets at most three word enables in any 8 cycles and needs about 88 cycles, where the text gave one cycle more than on an idle egress.
      - moderate
-     - The interface specification (Cross-segment tracker) now gives the header one cycle later and the other classes at most 12 - w word enables in any 8 cycles while the waiting requests hold w words, and the plan the same in words. No RTL change, since a reserve for the other classes would split the switch's single count.
-     - ``+test=tracker`` (passing a waiting read, with two-word writes and completions); not covered for longer TLPs
+     - The switch keeps one count of FIFO words and also counts the non-posted words granted to each port and not yet gone from its FIFO, which a pulse of the port (``np_fifo_credit``) returns. It grants a non-posted request only while they come to at most 9 words, so the other classes keep at least 3 word enables in any 8 cycles (interface specification, Cross-segment tracker). A limit of 8 held two-word non-posted requests under one word a cycle (design plan, Credit loops).
+     - ``+test=tracker`` (posted writes past held requests, with two-word writes); switch unit test (nine non-posted words held, a posted write passes them); not covered for longer TLPs
    * - 6
      - While the waiting requests hold all 12 words, a posted write granted to port 0 from port 1 gets no further word enable. Port 1's source is then held by port 0 and gets no grant from any other destination, so its completions to port 2 wait as well (``source_holding`` in ``psw_switch``). The plan said that the egress never lets a waiting request hold up the other classes.
      - moderate
-     - None in the RTL. The stall is bounded, because every completion that keeps the bank busy answers a request that left ``link0_tx`` before the waiting one, and every later request to that completer waits in the same queue. The completions therefore stop, and the staged word is written at the bank's next idle edge. The plan (Cross-segment tracker) now states the stall and the source held with it.
-     - ``+test=tracker`` (all twelve FIFO words held behind a waiting read); the source's other destinations are not covered
+     - The limit on non-posted words of row 5 leaves at least 3 FIFO words to the other classes, so a granted posted write or completion always gets its word enables and its source is released.
+     - ``+test=tracker`` (posted writes past held requests: a waiting read, a second one and ten reads behind them, with writes out within 25 cycles where they waited 384); the source's other destinations are not covered
    * - 7
      - Completions of a held entry come every 2n cycles, and untracked completions whose tag bit 8 selects the same bank come between them, every two cycles in all. Every completion reads the bank that its tag selects (``tracker_lookup`` in ``hdr_decode``), so the untracked ones also keep the staged word from the SRAM (``stage_slot`` in ``xseg_tracker``), and the next allocation waits longer than 2n + 2 cycles for the n tracked entries. The bound also said that a request leaves within it, although a long TLP passing at the egress delays the request after the bank can take it.
      - minor (text)

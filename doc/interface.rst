@@ -281,7 +281,7 @@ A configuration request of Type 1 that leaves on ``link{p}_tx`` with the bus of 
 Ordering
 --------
 
-At each ingress, a completion or non-posted request never leaves towards a destination before an older posted request from the same ingress to the same destination has been granted, unless it is a completion with ``ro`` set. A non-posted request with ``ro`` set keeps its order behind posted requests, as PCI Express requires. At an inbound fabric lane a TLP may also pass when it has ``ido`` set and the posted requests that it passes all have one ``requester_id``, which differs from its own ``requester_id`` (a non-posted request) or from its completer ID in ``target_id`` (a completion). A port ignores ``ido`` on ``link_rx``, because applying it there would need a requester register and a 16-bit compare for each of the five destinations in every port. At a port, ``ro`` lets a completion pass only the older posted requests to its destination that the port has not yet presented to the switch. It waits for those already presented, which are at most two (Partition contracts). Posted requests may pass non-posted requests and completions. TLPs of one class from one ingress to one destination keep their order. Nothing is promised between ingresses. A port's egress sends TLPs in the order in which the switch granted them, except that posted requests and completions may pass a crossing non-posted request that waits there for a tracker entry (Cross-segment tracker). The non-posted requests behind it wait with it, and while they hold all 12 words of the egress FIFO, the other classes wait too.
+At each ingress, a completion or non-posted request never leaves towards a destination before an older posted request from the same ingress to the same destination has been granted, unless it is a completion with ``ro`` set. A non-posted request with ``ro`` set keeps its order behind posted requests, as PCI Express requires. At an inbound fabric lane a TLP may also pass when it has ``ido`` set and the posted requests that it passes all have one ``requester_id``, which differs from its own ``requester_id`` (a non-posted request) or from its completer ID in ``target_id`` (a completion). A port ignores ``ido`` on ``link_rx``, because applying it there would need a requester register and a 16-bit compare for each of the five destinations in every port. At a port, ``ro`` lets a completion pass only the older posted requests to its destination that the port has not yet presented to the switch. It waits for those already presented, which are at most two (Partition contracts). Posted requests may pass non-posted requests and completions. TLPs of one class from one ingress to one destination keep their order. Nothing is promised between ingresses. A port's egress sends TLPs in the order in which the switch granted them, except that posted requests and completions may pass a crossing non-posted request that waits there for a tracker entry (Cross-segment tracker). The non-posted requests behind it wait with it. They hold at most 9 of the 12 words of the egress FIFO (Partition contracts), so the other classes are never stopped by them. The exception is a non-posted request of more than 9 words, which only a configuration write with more than 64 DW of data can be: it is granted alone, and while it waits for its tracker entry the other classes wait with it.
 
 Cross-segment tracker
 ---------------------
@@ -294,12 +294,12 @@ An entry that is still allocated after two tracker epochs is freed, its entry cr
 
 Each port has 512 entries in two banks by tag bit 8. A bank is read by every completion whose tag selects it, tracked or not, at the first edge after the link input register and is written back at the next edge when the completion is not the last. A completion that frees its entry does not write back, and a completion without data always frees its entry, so a bank is never read and written back at the same edge. Each bank has a staging register for a new entry and a write-back register for one updated entry, and a completion of an entry in either register is served from it. An allocation takes a free entry of a bank whose staging register is empty, and the request leaves at once. A freed entry is offered for allocation up to four cycles after it is freed. The staged word is written to the SRAM at the bank's next edge without a read. At the write-back edge of a completion of another entry the staged word goes first and the completion's update waits in the write-back register, unless that register holds a different entry. A completion of the staged entry writes the updated word to the SRAM or frees the entry, and empties the staging register. A completion of the held entry leaves its update in the write-back register. The held word is written at an edge with no read, no completion in its compare cycle and no staged word, and is dropped when its entry is freed.
 
-While completions arrive every two cycles with tags of one bank and the other bank has no free entry, the bank therefore takes the first allocation at once. It can take each later one within two cycles of the one before it while the write-back register is empty, and otherwise within 2n + 2 cycles when the completions, tracked or not, go to n entries in turn, because the next completion of the held entry lets the staged word go. A request that waits for an entry waits at its egress and leaves once the bank can take it and the TLP in progress at the egress has ended. The header of a posted request or completion to the same port passes it one cycle later than it would leave an idle egress. While the waiting request and the non-posted requests behind it hold w of the 12 FIFO words, the other classes get at most 12 - w word enables in any 8 cycles, because the switch counts one pool of words for every class.
+While completions arrive every two cycles with tags of one bank and the other bank has no free entry, the bank therefore takes the first allocation at once. It can take each later one within two cycles of the one before it while the write-back register is empty, and otherwise within 2n + 2 cycles when the completions, tracked or not, go to n entries in turn, because the next completion of the held entry lets the staged word go. A request that waits for an entry waits at its egress and leaves once the bank can take it and the TLP in progress at the egress has ended. The header of a posted request or completion to the same port passes it one cycle later than it would leave an idle egress. The waiting request and the non-posted requests behind it hold w of the 12 FIFO words, at most 9, and the other classes get 12 - w word enables in any 8 cycles, because the switch counts one pool of words for every class.
 
 Partition contracts
 -------------------
 
-The switch holds, for each local destination port, a count of the destination link's header and data credits by class (relayed by the port), a count of free words in the port's 12-word egress FIFO, and a count of tracker entry credits (512 after reset). Each source is a port or an inbound fabric lane. Each source presents at most two requests per class, and the switch queues them in a two-entry queue for each source and class. The ordering rule is split between a port and the switch. A port presents a non-posted request or completion once every older posted request from its link to the same destination has been presented, or a completion with ``ro`` set at once. A broadcast counts as presented when its fabric copy starts. A port presents its posted requests in arrival order. A TLP that the port sends to the fabric itself, or one that it drops, is never presented, and the requests behind it in its header queue are presented no earlier than the cycle in which its transfer starts, or the cycle before that when it has at most two words and follows the last word of the port's transfer before it. While a transfer of the port's own has more than three words to go, the port presents no request. The switch does not grant a non-posted request or completion of a port while a posted request of that port to the same destination that was queued before it is still queued. An inbound lane presents a non-posted request or completion only after the older posted requests that it may not pass have been granted, and the switch does not hold its requests.
+The switch holds, for each local destination port, a count of the destination link's header and data credits by class (relayed by the port), a count of free words in the port's 12-word egress FIFO, a count of the non-posted words granted to the port and not yet gone from its FIFO, and a count of tracker entry credits (512 after reset). Each source is a port or an inbound fabric lane. Each source presents at most two requests per class, and the switch queues them in a two-entry queue for each source and class. The ordering rule is split between a port and the switch. A port presents a non-posted request or completion once every older posted request from its link to the same destination has been presented, or a completion with ``ro`` set at once. A broadcast counts as presented when its fabric copy starts. A port presents its posted requests in arrival order. A TLP that the port sends to the fabric itself, or one that it drops, is never presented, and the requests behind it in its header queue are presented no earlier than the cycle in which its transfer starts, or the cycle before that when it has at most two words and follows the last word of the port's transfer before it. While a transfer of the port's own has more than three words to go, the port presents no request. The switch does not grant a non-posted request or completion of a port while a posted request of that port to the same destination that was queued before it is still queued. An inbound lane presents a non-posted request or completion only after the older posted requests that it may not pass have been granted, and the switch does not hold its requests.
 
 .. list-table:: Port to switch (``sw_`` on ``psw_port``, ``p{n}_`` on ``psw_switch``)
    :header-rows: 1
@@ -326,6 +326,8 @@ The switch holds, for each local destination port, a count of the destination li
      - ``link_tx_ready`` of the port, registered
    * - ``fifo_credit``
      - one egress FIFO word has left the FIFO
+   * - ``np_fifo_credit``
+     - with ``fifo_credit``, for a word of a non-posted request
    * - ``entry_credit``
      - one tracker entry credit returned, for an entry freed by its last completion or by age, or for a non-posted request that leaves ``link_tx`` without an entry or is dropped at the egress (the switch returns the credit of a non-posted header that it withholds)
 
@@ -344,12 +346,12 @@ The switch holds, for each local destination port, a count of the destination li
 Handshake, cycle by cycle (edge ``t`` is the rising edge that ends cycle ``t-1``):
 
 1. A request is pushed at edge ``t`` and is at the head of its queue after it. A port drives ``req_valid``, ``req_dest`` and ``req_words`` from registers, so its request is pushed one edge after the port decided it.
-2. The arbiter of the destination decides in cycle ``t`` and registers the grant at edge ``t+1``. It grants only if the destination has one header credit and ``req_words`` data credits of the class, and for NP one tracker entry credit, and takes them at that edge. It grants a source that has no TLP in progress, or whose last word enable is in cycle ``t``, and that does not hold ``hold``. A port's non-posted request or completion that waits for a posted request granted at edge ``g`` can be decided from cycle ``g+1``, the cycle of the last word enable of a two-word posted TLP. One source is granted by at most one destination per cycle. Round robin over the eight sources in each class, and over the classes, picks the winner.
+2. The arbiter of the destination decides in cycle ``t`` and registers the grant at edge ``t+1``. It grants only if the destination has one header credit and ``req_words`` data credits of the class, and for NP one tracker entry credit, and takes them at that edge. It grants NP only while the non-posted words counted for the destination and ``req_words`` come to at most 9 words, or while the count is zero, and adds ``req_words`` to the count at that edge. The count loses one word for each ``np_fifo_credit`` pulse, which it already uses in the cycle in which the pulse reaches the switch's input register, and for each word of a non-posted request that the switch withholds (step 7). It grants a source that has no TLP in progress, or whose last word enable is in cycle ``t``, and that does not hold ``hold``. A port's non-posted request or completion that waits for a posted request granted at edge ``g`` can be decided from cycle ``g+1``, the cycle of the last word enable of a two-word posted TLP. One source is granted by at most one destination per cycle. Round robin over the eight sources in each class, and over the classes, picks the winner.
 3. From cycle ``t+1`` the switch raises ``word_en`` in each cycle in which the destination's egress FIFO has a free word, until it has raised it ``req_words`` times plus once for every skip reported for this TLP. Each ``word_en`` takes one FIFO word credit.
 4. The source reads its buffer at the edge that ends the cycle ``c`` of ``word_en`` and presents the word with ``word_valid`` at the switch input register three edges after that cycle. When the write of cycle ``c`` needs the bank of that read, the read is skipped: ``word_valid`` stays low in that slot, ``word_skip`` is high in cycle ``c+1``, and the next ``word_en`` reads the same word.
 5. The switch registers ``word_skip`` at the edge that ends cycle ``c+1``, returns the FIFO word credit of the empty slot and adds one ``word_en`` to the TLP. The words of the TLP keep their order, and no word of another TLP comes between them at the destination.
-6. The word passes the crossbar register and reaches the port's egress input register two edges later. The egress FIFO returns ``fifo_credit`` when the word leaves it.
-7. The switch registers ``link_active`` once more. When that copy is low in the cycle that follows the grant's edge or in any later cycle of the TLP, the switch withholds the rest of that TLP's words from the crossbar two cycles after their word enables and returns their FIFO word credits itself, as for a skipped read, and for a non-posted header it also returns the tracker entry credit. The egress drops every word that reaches it in the four cycles from a cycle with ``link_active`` low, and then every word still in its FIFO, one a cycle. Every word that the egress drops returns one ``fifo_credit`` pulse, in the cycle in which it is dropped.
+6. The word passes the crossbar register and reaches the port's egress input register two edges later. The egress FIFO returns ``fifo_credit`` when the word leaves it, and ``np_fifo_credit`` with it for a word of a non-posted request.
+7. The switch registers ``link_active`` once more. When that copy is low in the cycle that follows the grant's edge or in any later cycle of the TLP, the switch withholds the rest of that TLP's words from the crossbar two cycles after their word enables and returns their FIFO word credits itself, as for a skipped read, and for a non-posted header it also returns the tracker entry credit. The egress drops every word that reaches it in the four cycles from a cycle with ``link_active`` low, and then every word still in its FIFO, one a cycle. Every word that the egress drops returns one ``fifo_credit`` pulse, and for a word of a non-posted request one ``np_fifo_credit`` pulse, in the cycle in which it is dropped.
 
 A destination may be granted again in the cycle of its last word enable when the source's ``skip_risk``, registered at the switch input, was low in the cycle before, so one source sends a header every two cycles with two-word TLPs, and a destination takes a word every cycle. Otherwise the destination and the source are held until the last word enable and the two cycles after it have passed without a skip report, and the next grant is registered three cycles later than in the fast case. Inside a TLP, the egress sees a cycle without a word for every skip. A port reads its fabric TLPs, the fabric copies of its broadcasts and the TLPs that it drops itself, one at a time between its grants. With none of its requests queued in the switch, such a transfer starts in the cycle after the last word of the transfer before it, and no grant arrives before its own last word, so a port that changes between the switch and its lane keeps one word a cycle, and a header every two cycles with two-word TLPs. With requests of it queued, the port raises ``hold``, starts two cycles later once no grant has arrived, and keeps ``hold`` to the transfer's last word.
 
@@ -483,7 +485,7 @@ Where requests meet
    * - an allocation and a completion in one bank
      - the allocation takes its entry at once and the completion is served; a completion read at the edge that allocates its own entry is unexpected, and a further allocation into the bank waits while its staging register is full (Cross-segment tracker)
    * - posted requests or completions behind a crossing non-posted request that waits for a tracker entry
-     - they may leave the egress before it, in their own order, unless the non-posted requests waiting with it hold all 12 words of the egress FIFO. The order between the waiting request and them is free, because its wait ends when its tracker bank can take the allocation. Later non-posted requests leave after it.
+     - they may leave the egress before it, in their own order. The order between the waiting request and them is free, because its wait ends when its tracker bank can take the allocation. Later non-posted requests leave after it.
    * - a cfg write and a tracker scan
      - independent
    * - an AXI access while ``rst_n`` is asserted

@@ -218,6 +218,10 @@ A loop is counted in cycles from the word that takes a credit to the first word 
      - 9 plus the partner loop
      - 48 (P), 32 (NP), 48 (CPL)
      - one word per cycle with a partner loop of up to 7 cycles for 33-word posted writes and completions (``L - 1`` of 15) and 22 for two-word non-posted requests (30). Two-word TLPs are held to 4 by the header credits.
+   * - non-posted FIFO words: decision, grant, word enables, egress, ``np_fifo_credit``, switch input register
+     - 10 for the second word of a two-word request, 9 with the pulse used in the cycle of its input register
+     - 9 words
+     - one word per cycle with two-word non-posted requests, 3 FIFO words left to the other classes. A limit of 8 would leave 4 and hold those requests to 0.8 word per cycle.
    * - request slots, port and switch
      - 3
      - 2 per class
@@ -234,7 +238,7 @@ The tracker of each port has two banks of 256 entries, selected by tag bit 8. Va
 
 Completions of one bank every two cycles use every cycle of its SRAM, so each bank keeps two entry words outside it: a staging register for a new entry and a write-back register for one updated entry. A completion whose index is in either register takes the word from it through the 2:1 mux on the SRAM output, whose select is registered at the read edge, so the compare path is that of a word from the SRAM. An allocation at egress takes the entry that its bank's free bitmap offers, leaves its word in the staging register, and the request leaves at once with that index (second review, case 4). The staged word is written at the next edge without a read in the bank. At a write-back edge the staged word takes the SRAM and the completion's update goes to the write-back register instead, unless the completion is of the staged entry, whose write-back writes the word, or of an entry from the SRAM while the write-back register holds another one. A completion of the held entry leaves its update in the register and lets the staged word go. The held word is written at the next edge with no read, compare or staged word, and is dropped when its entry is freed, so it can never overwrite a later allocation of that entry. A bank whose staging register is full takes no allocation. With completions every two cycles in one bank and the other bank full, the first allocation is therefore staged at once and written at the next write-back edge, and the bank can take each later one when the next completion of the held entry lets the word before it go, at most 2n + 2 cycles after the one before it when the completions go to n entries in turn. Every completion reads the bank that its tag selects, tracked or not, so n counts the untracked completions of the bank as well.
 
-No such bound holds for every completer, because a completer can keep the bank busy with completions of entries other than the held one, so the egress lets posted requests and completions pass a waiting request. Its 12 words are shared slots, and the slot numbers are linked in two queues, one for non-posted requests and one for posted requests and completions. The older head leaves first, by a stamp kept with each slot number that counts the non-posted requests that arrived before its word. Every non-posted request that arrived between the two heads still waits in the FIFO, so their stamps differ by at most twelve, however many TLPs of the other classes pass. When a crossing request at the head of its queue gets no entry, the other queue goes first until the tracker can take an allocation, so posted requests and completions pass the waiting request one cycle later than on an idle egress, and the non-posted requests behind it keep their order. Those requests keep their FIFO words, and because the switch grants a word of any class against any free FIFO word, the other classes get fewer words once the waiting requests hold more than the 4 words to spare, and none once they hold all 12. A source whose TLP to that port then waits for word enables gets no grant from any other destination either. The queue choice, the bypass of an empty FIFO and each queue's head slot are registered from the state of the next cycle, so the word select starts at a register. The switch counts one pool of 12 FIFO words for both queues, so the egress credit loop keeps its 8 cycles (first review, case 2).
+No such bound holds for every completer, because a completer can keep the bank busy with completions of entries other than the held one, so the egress lets posted requests and completions pass a waiting request. Its 12 words are shared slots, and the slot numbers are linked in two queues, one for non-posted requests and one for posted requests and completions. The older head leaves first, by a stamp kept with each slot number that counts the non-posted requests that arrived before its word. Every non-posted request that arrived between the two heads still waits in the FIFO, so their stamps differ by at most twelve, however many TLPs of the other classes pass. When a crossing request at the head of its queue gets no entry, the other queue goes first until the tracker can take an allocation, so posted requests and completions pass the waiting request one cycle later than on an idle egress, and the non-posted requests behind it keep their order. Those requests keep their FIFO words, so the switch also counts the non-posted words granted to the port and not yet gone from its FIFO. The count takes a request's words at its grant and loses one for every ``np_fifo_credit`` pulse, which the egress sends with ``fifo_credit`` for each non-posted word that leaves or is dropped, and for every non-posted word that the switch withholds at a fall of the link. A skipped read leaves it unchanged, because it counts granted words and not word enables. A non-posted request is granted only while the count with its words comes to at most 9, so the waiting requests hold at most 9 words, and the other classes keep 3 word enables in every 8-cycle loop. A request of more than 9 words is granted when the count is zero. The queue choice, the bypass of an empty FIFO and each queue's head slot are registered from the state of the next cycle, so the word select starts at a register. The switch counts one pool of 12 FIFO words for both queues, so the egress credit loop keeps its 8 cycles (first review, case 2).
 
 Entries that stay allocated for two tracker epochs are freed by a scan that reads one entry per idle bank edge and never while a word of the bank waits in either register, and their entry credits return (second review, case 3). The entry's generation, the low five bits of the epoch count at allocation, travels in the upper tag bits, so a completion that arrives after its entry was freed or reused is unexpected and dropped.
 
@@ -320,7 +324,7 @@ Link pins are on the south edge, with ``rx_stage``, ``hdr_decode`` and ``egress_
 
 Pin density: the north edge carries about 830 signal pins (``sw_``, ``xb_``, ``fab_out_``) on 109 um, one every 132 nm, which M5 at 48 nm pitch and M3 together hold with every other track free. The south edge carries about 540 link pins.
 
-The 564 pins between a port and the switch are assigned from the top, so that each wire of ports 1 and 2 crosses the 10 um channel straight. In the port, the ``sw_`` pins stand on M3 and the ``xb_`` pins on M5, each group in bit order at a 0.288 um step (8 M3 and 6 M5 tracks) and centred on the north edge, 85.5 um and 76.3 um wide. The switch takes its ``p1_`` and ``p2_`` pins at the same offsets from the centres of ports 1 and 2, which lie at 74.736 um and 195.696 um in the switch's coordinates, and the top's floorplan stops if the partitions' outlines place the ports elsewhere. The other north pins of the port are placed by the pin placer between them. At half that step the switch's global routing overflowed on M3 and M5 beside the pins.
+The 565 pins between a port and the switch are assigned from the top, so that each wire of ports 1 and 2 crosses the 10 um channel straight. In the port, the ``sw_`` pins stand on M3 and the ``xb_`` pins on M5, each group in bit order at a 0.288 um step (8 M3 and 6 M5 tracks) and centred on the north edge, 85.8 um and 76.3 um wide. The switch takes its ``p1_`` and ``p2_`` pins at the same offsets from the centres of ports 1 and 2, which lie at 74.736 um and 195.696 um in the switch's coordinates, and the top's floorplan stops if the partitions' outlines place the ports elsewhere. The other north pins of the port are placed by the pin placer between them. At half that step the switch's global routing overflowed on M3 and M5 beside the pins.
 
 Switch partition
 ~~~~~~~~~~~~~~~~

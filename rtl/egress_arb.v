@@ -10,6 +10,7 @@ module egress_arb (
     input  wire [2:0]   hdr_credit,
     input  wire [2:0]   data_credit,
     input  wire         fifo_credit,
+    input  wire         np_fifo_credit,
     input  wire         entry_credit,
     output wire [2:0]   class_ready,
     output wire         free,
@@ -25,12 +26,14 @@ module egress_arb (
 );
 
 localparam NONPOSTED = 1;
+localparam NP_WORDS = 9;
 
 // credit inputs
 reg        link_up;
 reg  [2:0] hdr_pulse;
 reg  [2:0] data_pulse;
 reg        fifo_pulse;
+reg        np_fifo_pulse;
 reg        entry_pulse;
 
 always @(posedge clk) begin
@@ -39,12 +42,14 @@ always @(posedge clk) begin
         hdr_pulse <= 3'd0;
         data_pulse <= 3'd0;
         fifo_pulse <= 1'b0;
+        np_fifo_pulse <= 1'b0;
         entry_pulse <= 1'b0;
     end else begin
         link_up <= link_active;
         hdr_pulse <= hdr_credit;
         data_pulse <= data_credit;
         fifo_pulse <= fifo_credit;
+        np_fifo_pulse <= np_fifo_credit;
         entry_pulse <= entry_credit;
     end
 end
@@ -114,6 +119,45 @@ always @(posedge clk) begin
     end
 end
 
+// non-posted words in the fifo
+// A non-posted request is granted only while the non-posted words granted and not yet gone from the fifo stay within
+// NP_WORDS with its own, so that requests waiting for a tracker entry leave 3 words to the other classes. A longer
+// request is granted alone. The return pulse counts in its own cycle, because the second word of a two-word request
+// returns ten cycles after its grant, and only then do 9 words keep such requests at one word a cycle.
+reg  [5:0] np_words;
+reg  [5:0] np_room;
+reg  [5:0] np_room_freed;
+wire       np_returned;
+wire [5:0] np_taken;
+wire [5:0] np_words_next;
+
+function [5:0] room;
+    input [5:0] words;
+    begin
+        if (words == 6'd0)
+            room = 6'd63;
+        else if (words < NP_WORDS)
+            room = NP_WORDS - words;
+        else
+            room = 6'd0;
+    end
+endfunction
+
+assign np_taken = take[NONPOSTED] ? grant_words : 6'd0;
+assign np_words_next = np_words + np_taken - {5'd0, np_fifo_pulse} - {5'd0, np_returned};
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        np_words <= 6'd0;
+        np_room <= 6'd63;
+        np_room_freed <= 6'd63;
+    end else begin
+        np_words <= np_words_next;
+        np_room <= room(np_words_next);
+        np_room_freed <= room(np_words_next - 6'd1);
+    end
+end
+
 assign class_ready[0] = link_up & hdr_ok[0];
 assign class_ready[1] = link_up & hdr_ok[1] & entry_ok;
 assign class_ready[2] = link_up & hdr_ok[2];
@@ -128,8 +172,9 @@ generate
 
         for (s = 0; s < 8; s = s + 1) begin : by_source
             wire [5:0] words = request_words[6*(8*c+s) +: 6];
+            wire       fits = (c != NONPOSTED) | ((np_fifo_pulse ? np_room_freed : np_room) >= words);
 
-            assign eligible[8*c+s] = request[8*c+s] & source_ready[s] & class_ready[c] & (upper | (data_count[c][5:0] >= words));
+            assign eligible[8*c+s] = request[8*c+s] & source_ready[s] & class_ready[c] & (upper | (data_count[c][5:0] >= words)) & fits;
             assign single[8*c+s] = (words == 6'd1);
         end
     end
@@ -269,6 +314,7 @@ assign staged = |stage_source[1];
 assign flushed = stage_lost[1] | ~link_up;
 assign returned = skipped | (staged & flushed);
 assign header_read = staged & ~skipped & (stage_first[1] | header_seek);
+assign np_returned = staged & flushed & ~skipped & stage_np[1];
 
 always @(posedge clk) begin
     if (choice_valid)

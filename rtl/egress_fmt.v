@@ -22,6 +22,7 @@ module egress_fmt (
     output reg  [2:0]   sw_data_credit,
     output reg          sw_link_active,
     output reg          sw_fifo_credit,
+    output reg          sw_np_fifo_credit,
     output reg          sw_entry_credit,
 
     input  wire [7:0]   port_segment,
@@ -105,6 +106,7 @@ wire         other_advance;
 wire         np_restart;
 wire         other_restart;
 wire         candidate_valid;
+wire         candidate_np;
 wire         candidate_sop;
 wire         candidate_eop;
 wire [255:0] candidate;
@@ -205,6 +207,7 @@ always @* begin : read_slot
 end
 
 assign candidate_valid = bypass ? in_valid : 1'b1;
+assign candidate_np = bypass ? in_np : choose_np;
 assign candidate_sop = bypass ? in_sop : slot_read[256];
 assign candidate_eop = bypass ? in_eop : slot_read[257];
 assign candidate = bypass ? in_data : slot_read[255:0];
@@ -325,7 +328,7 @@ end
 // A non-posted request that fails to get a tracker entry lets the other queue go first until the tracker can take an
 // allocation again.
 assign out_busy_next = ~flush_window & (leave ? ~candidate_eop : out_busy);
-assign out_np_next = (leave & candidate_sop) ? (bypass ? in_np : choose_np) : out_np;
+assign out_np_next = (leave & candidate_sop) ? candidate_np : out_np;
 assign np_hold_next = (candidate_valid & ~drop_word & remap & ~alloc_grant) | (np_hold & ~alloc_available);
 assign np_empty_next = (np_empty | (np_pop & np_last)) & ~np_push;
 assign other_empty_next = (other_empty | (other_pop & other_last)) & ~other_push;
@@ -401,6 +404,7 @@ always @(posedge clk) begin
         sw_link_active <= 1'b0;
         link_up <= 1'b0;
         sw_fifo_credit <= 1'b0;
+        sw_np_fifo_credit <= 1'b0;
         sw_hdr_credit <= 3'd0;
         sw_data_credit <= 3'd0;
     end else begin
@@ -410,6 +414,7 @@ always @(posedge clk) begin
         sw_link_active <= link_tx_ready;
         link_up <= link_tx_ready;
         sw_fifo_credit <= leave;
+        sw_np_fifo_credit <= leave & candidate_np;
         sw_hdr_credit <= link_tx_hdr_credit;
         sw_data_credit <= link_tx_data_credit;
     end

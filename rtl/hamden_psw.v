@@ -222,6 +222,7 @@ wire [2:0] p0_hdr_credit;
 wire [2:0] p0_data_credit;
 wire p0_link_active;
 wire p0_fifo_credit;
+wire p0_np_fifo_credit;
 wire p0_entry_credit;
 wire p0_skip_risk;
 
@@ -238,6 +239,7 @@ wire [2:0] p1_hdr_credit;
 wire [2:0] p1_data_credit;
 wire p1_link_active;
 wire p1_fifo_credit;
+wire p1_np_fifo_credit;
 wire p1_entry_credit;
 wire p1_skip_risk;
 
@@ -254,6 +256,7 @@ wire [2:0] p2_hdr_credit;
 wire [2:0] p2_data_credit;
 wire p2_link_active;
 wire p2_fifo_credit;
+wire p2_np_fifo_credit;
 wire p2_entry_credit;
 wire p2_skip_risk;
 
@@ -270,6 +273,7 @@ wire [2:0] p3_hdr_credit;
 wire [2:0] p3_data_credit;
 wire p3_link_active;
 wire p3_fifo_credit;
+wire p3_np_fifo_credit;
 wire p3_entry_credit;
 wire p3_skip_risk;
 
@@ -406,6 +410,7 @@ psw_port u_port0 (
     .sw_data_credit      (p0_data_credit),
     .sw_link_active      (p0_link_active),
     .sw_fifo_credit      (p0_fifo_credit),
+    .sw_np_fifo_credit   (p0_np_fifo_credit),
     .sw_entry_credit     (p0_entry_credit),
     .sw_skip_risk        (p0_skip_risk),
 
@@ -482,6 +487,7 @@ psw_port u_port1 (
     .sw_data_credit      (p1_data_credit),
     .sw_link_active      (p1_link_active),
     .sw_fifo_credit      (p1_fifo_credit),
+    .sw_np_fifo_credit   (p1_np_fifo_credit),
     .sw_entry_credit     (p1_entry_credit),
     .sw_skip_risk        (p1_skip_risk),
 
@@ -558,6 +564,7 @@ psw_port u_port2 (
     .sw_data_credit      (p2_data_credit),
     .sw_link_active      (p2_link_active),
     .sw_fifo_credit      (p2_fifo_credit),
+    .sw_np_fifo_credit   (p2_np_fifo_credit),
     .sw_entry_credit     (p2_entry_credit),
     .sw_skip_risk        (p2_skip_risk),
 
@@ -634,6 +641,7 @@ psw_port u_port3 (
     .sw_data_credit      (p3_data_credit),
     .sw_link_active      (p3_link_active),
     .sw_fifo_credit      (p3_fifo_credit),
+    .sw_np_fifo_credit   (p3_np_fifo_credit),
     .sw_entry_credit     (p3_entry_credit),
     .sw_skip_risk        (p3_skip_risk),
 
@@ -682,6 +690,7 @@ psw_switch u_switch (
     .p0_data_credit      (p0_data_credit),
     .p0_link_active      (p0_link_active),
     .p0_fifo_credit      (p0_fifo_credit),
+    .p0_np_fifo_credit   (p0_np_fifo_credit),
     .p0_entry_credit     (p0_entry_credit),
     .p0_skip_risk        (p0_skip_risk),
     .p0_grant_valid      (p0_grant_valid),
@@ -706,6 +715,7 @@ psw_switch u_switch (
     .p1_data_credit      (p1_data_credit),
     .p1_link_active      (p1_link_active),
     .p1_fifo_credit      (p1_fifo_credit),
+    .p1_np_fifo_credit   (p1_np_fifo_credit),
     .p1_entry_credit     (p1_entry_credit),
     .p1_skip_risk        (p1_skip_risk),
     .p1_grant_valid      (p1_grant_valid),
@@ -730,6 +740,7 @@ psw_switch u_switch (
     .p2_data_credit      (p2_data_credit),
     .p2_link_active      (p2_link_active),
     .p2_fifo_credit      (p2_fifo_credit),
+    .p2_np_fifo_credit   (p2_np_fifo_credit),
     .p2_entry_credit     (p2_entry_credit),
     .p2_skip_risk        (p2_skip_risk),
     .p2_grant_valid      (p2_grant_valid),
@@ -754,6 +765,7 @@ psw_switch u_switch (
     .p3_data_credit      (p3_data_credit),
     .p3_link_active      (p3_link_active),
     .p3_fifo_credit      (p3_fifo_credit),
+    .p3_np_fifo_credit   (p3_np_fifo_credit),
     .p3_entry_credit     (p3_entry_credit),
     .p3_skip_risk        (p3_skip_risk),
     .p3_grant_valid      (p3_grant_valid),

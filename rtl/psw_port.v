@@ -46,6 +46,7 @@ module psw_port (
     output wire [2:0]   sw_data_credit,
     output wire         sw_link_active,
     output wire         sw_fifo_credit,
+    output wire         sw_np_fifo_credit,
     output wire         sw_entry_credit,
     output wire         sw_skip_risk,
 
@@ -486,6 +487,7 @@ egress_fmt u_egress_fmt (
     .sw_data_credit          (sw_data_credit),
     .sw_link_active          (sw_link_active),
     .sw_fifo_credit          (sw_fifo_credit),
+    .sw_np_fifo_credit       (sw_np_fifo_credit),
     .sw_entry_credit         (sw_entry_credit),
     .port_segment            (port_segment),
     .proxy_id                (proxy_id),

@@ -17,6 +17,7 @@ module psw_switch (
     input  wire [2:0]   p0_data_credit,
     input  wire         p0_link_active,
     input  wire         p0_fifo_credit,
+    input  wire         p0_np_fifo_credit,
     input  wire         p0_entry_credit,
     input  wire         p0_skip_risk,
     output wire         p0_grant_valid,
@@ -40,6 +41,7 @@ module psw_switch (
     input  wire [2:0]   p1_data_credit,
     input  wire         p1_link_active,
     input  wire         p1_fifo_credit,
+    input  wire         p1_np_fifo_credit,
     input  wire         p1_entry_credit,
     input  wire         p1_skip_risk,
     output wire         p1_grant_valid,
@@ -63,6 +65,7 @@ module psw_switch (
     input  wire [2:0]   p2_data_credit,
     input  wire         p2_link_active,
     input  wire         p2_fifo_credit,
+    input  wire         p2_np_fifo_credit,
     input  wire         p2_entry_credit,
     input  wire         p2_skip_risk,
     output wire         p2_grant_valid,
@@ -86,6 +89,7 @@ module psw_switch (
     input  wire [2:0]   p3_data_credit,
     input  wire         p3_link_active,
     input  wire         p3_fifo_credit,
+    input  wire         p3_np_fifo_credit,
     input  wire         p3_entry_credit,
     input  wire         p3_skip_risk,
     output wire         p3_grant_valid,
@@ -376,12 +380,14 @@ wire [3:0]   link_active;
 wire [11:0]  hdr_credit;
 wire [11:0]  data_credit;
 wire [3:0]   fifo_credit;
+wire [3:0]   np_fifo_credit;
 wire [3:0]   entry_credit;
 
 assign link_active = {p3_link_active, p2_link_active, p1_link_active, p0_link_active};
 assign hdr_credit = {p3_hdr_credit, p2_hdr_credit, p1_hdr_credit, p0_hdr_credit};
 assign data_credit = {p3_data_credit, p2_data_credit, p1_data_credit, p0_data_credit};
 assign fifo_credit = {p3_fifo_credit, p2_fifo_credit, p1_fifo_credit, p0_fifo_credit};
+assign np_fifo_credit = {p3_np_fifo_credit, p2_np_fifo_credit, p1_np_fifo_credit, p0_np_fifo_credit};
 assign entry_credit = {p3_entry_credit, p2_entry_credit, p1_entry_credit, p0_entry_credit};
 
 genvar c;
@@ -402,29 +408,30 @@ generate
         end
 
         egress_arb arbiter (
-            .clk           (clk),
-            .rst_n         (reset_hold),
-            .request       (request),
-            .request_words (request_words),
-            .source_ready  (source_ready),
-            .source_skip   (source_skip),
-            .source_risk   (source_risk),
-            .link_active   (link_active[d]),
-            .hdr_credit    (hdr_credit[3*d +: 3]),
-            .data_credit   (data_credit[3*d +: 3]),
-            .fifo_credit   (fifo_credit[d]),
-            .entry_credit  (entry_credit[d]),
-            .class_ready   (class_ready[3*d +: 3]),
-            .free          (free[d]),
-            .holding       (holding[d]),
-            .choice_valid  (),
-            .choice_source (choice_source[8*d +: 8]),
-            .choice_class  (choice_class[2*d +: 2]),
-            .source        (serving[8*d +: 8]),
-            .word_en       (word_enable[d]),
-            .select_source (select[8*d +: 8]),
-            .entry_count   (entry_count[10*d +: 10]),
-            .fifo_count    (fifo_count[4*d +: 4])
+            .clk            (clk),
+            .rst_n          (reset_hold),
+            .request        (request),
+            .request_words  (request_words),
+            .source_ready   (source_ready),
+            .source_skip    (source_skip),
+            .source_risk    (source_risk),
+            .link_active    (link_active[d]),
+            .hdr_credit     (hdr_credit[3*d +: 3]),
+            .data_credit    (data_credit[3*d +: 3]),
+            .fifo_credit    (fifo_credit[d]),
+            .np_fifo_credit (np_fifo_credit[d]),
+            .entry_credit   (entry_credit[d]),
+            .class_ready    (class_ready[3*d +: 3]),
+            .free           (free[d]),
+            .holding        (holding[d]),
+            .choice_valid   (),
+            .choice_source  (choice_source[8*d +: 8]),
+            .choice_class   (choice_class[2*d +: 2]),
+            .source         (serving[8*d +: 8]),
+            .word_en        (word_enable[d]),
+            .select_source  (select[8*d +: 8]),
+            .entry_count    (entry_count[10*d +: 10]),
+            .fifo_count     (fifo_count[4*d +: 4])
         );
     end
 endgenerate

@@ -2630,6 +2630,108 @@ module hamden_psw_tb;
     partner_defaults();
   endtask
 
+  // ports 0 and 2 are the upstream ports of segments 0x11 and 0x22. Link 0 fills port 3's tracker, and completions of
+  // 200 entries in turn keep bank 0 busy while two of four crossing reads wait there for entries and ten reads within
+  // segment 0x22 queue behind them. Four two-word posted writes from link 1 then pass them. The switch keeps the
+  // non-posted words to 9 of the 12 fifo words, so the writes get three word enables in every 8-cycle credit loop.
+  localparam int BUSY_TURN = 200;
+
+  task automatic posted_past_held_requests();
+    logic [255:0] bank0 [$];
+    logic [255:0] turn [$];
+    tlp_c crossing [$];
+    tlp_c local_reads [$];
+    tlp_c writes [$];
+    longint stream_start;
+    longint at_reads;
+    longint headers_at_reads;
+    longint limit;
+    longint span;
+
+    config_write(16'h0100, 32'h311);
+    config_write(16'h0120, 32'h211);
+    config_write(16'h0140, 32'h322);
+    config_write(16'h0160, 32'h222);
+    set_table(8'h11, {NO_BUSES, NO_BUSES, bus_range(8'h10, 8'h1F), bus_range(8'h00, 8'h0F)});
+    set_table(8'h22, {bus_range(8'h20, 8'h2F), bus_range(8'h00, 8'h0F), NO_BUSES, NO_BUSES});
+    axi_sync();
+    for (int p = 0; p < 4; p++) begin
+      partner_delay[p] = 0;
+      for (int c = 0; c < 3; c++) begin
+        partner_cap_hdr[p][c] = 64;
+        partner_cap_data[p][c] = 4095;
+      end
+    end
+
+    fill_tracker(0, 3, HOST_A, 8'h11, 8'h22, DEVICE_3_MEMORY, bank0);
+    if (model.entry_count[3] < ENTRIES || bank0.size() < 16 + BUSY_TURN) begin
+      fail($sformatf("held fifo case not reached: %0d entries of port 3 taken, %0d in bank 0", model.entry_count[3],
+                     bank0.size()));
+      return;
+    end
+    for (int i = 0; i < 16; i++)
+      send(3, completion(requester_id(bank0[i]), requester_segment(bank0[i]), tag(bank0[i]), DEVICE_3, 0, 256, 1024));
+    wait_delivered(1000);
+    repeat (30)
+      @(posedge clk);
+    for (int i = 16; i < 16 + BUSY_TURN; i++)
+      turn.push_back(bank0[i]);
+
+    stream_start = headers_in[3];
+    complete_in_turn(3, DEVICE_3, turn, 0, 6 * BUSY_TURN);
+    while (headers_in[3] == stream_start)
+      @(posedge clk);
+    repeat (20)
+      @(posedge clk);
+    at_reads = cycle;
+    headers_at_reads = headers_in[3];
+    for (int i = 0; i < 4; i++) begin
+      crossing.push_back(memory_read(HOST_A, 8'h11, 8'h22, DEVICE_3_MEMORY + 64'h0100_0000 + 64'(64 * i), 1));
+      send(0, crossing[i]);
+    end
+    repeat (20)
+      @(posedge clk);
+    for (int i = 0; i < 10; i++) begin
+      local_reads.push_back(memory_read(HOST_B, 8'h22, 8'h22, DEVICE_3_MEMORY + 64'h0200_0000 + 64'(64 * i), 1));
+      send(2, local_reads[i]);
+    end
+    repeat (20)
+      @(posedge clk);
+    for (int i = 0; i < 4; i++) begin
+      writes.push_back(memory_write(16'h2100, 8'h22, 8'h22, DEVICE_3_MEMORY + 64'h0300_0000 + 64'(64 * i), 8));
+      send(1, writes[i]);
+    end
+    limit = PASS_LIMIT + 16;
+    while (writes[3].sent_at < 0 || cycle < writes[3].sent_at + limit)
+      @(posedge clk);
+
+    if (!stream_kept(3, headers_at_reads, at_reads))
+      fail($sformatf("held fifo case not reached: %0d completions on link3_rx in the %0d cycles after the reads",
+                     headers_in[3] - headers_at_reads, cycle - at_reads));
+    if (waited(crossing[2]) >= 0)
+      fail($sformatf("held fifo case not reached: the third crossing read left %0d cycles after it was sent",
+                     waited(crossing[2])));
+    foreach (writes[i])
+      if (waited(writes[i]) < 0 || waited(writes[i]) > PASS_LIMIT + 8 * (2 * i / 3))
+        fail($sformatf("link3_tx: posted write serial %0d from link1_rx not sent within %0d cycles %s",
+                       serial(writes[i].header), PASS_LIMIT + 8 * (2 * i / 3),
+                       "while crossing reads and the reads behind them wait in the egress fifo"));
+
+    wait_delivered(3000);
+    span = writes[3].sent_at + waited(writes[3]) + 2 - writes[0].sent_at - waited(writes[0]);
+    $display("posted past held requests: crossing reads sent after %0d, %0d, %0d and %0d cycles, local reads after %0d to %0d",
+             waited(crossing[0]), waited(crossing[1]), waited(crossing[2]), waited(crossing[3]), waited(local_reads[0]),
+             waited(local_reads[9]));
+    $display("posted past held requests: writes sent after %0d, %0d, %0d and %0d cycles, their 8 words in %0d cycles",
+             waited(writes[0]), waited(writes[1]), waited(writes[2]), waited(writes[3]), span);
+    // all but eight of the entries in turn end without data, which keeps the close short
+    for (int i = 8; i < BUSY_TURN; i++)
+      send(3, completion(requester_id(turn[i]), requester_segment(turn[i]), tag(turn[i]), DEVICE_3, 0, 0, 0));
+    wait_delivered();
+    close_entries(3, DEVICE_3);
+    partner_defaults();
+  endtask
+
   task automatic test_tracker();
     int issued [4];
     longint start;
@@ -2790,6 +2892,7 @@ module hamden_psw_tb;
     allocation_in_busy_bank(3);
     passing_a_waiting_read();
     allocation_in_busy_bank(2);
+    posted_past_held_requests();
 
     drain();
     check_credits();

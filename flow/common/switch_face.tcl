@@ -7,7 +7,7 @@
 set ::switch_face_buses {
   M3 {sw_req_valid sw_req_dest sw_req_words sw_hold sw_word_valid sw_word_skip sw_word_sop
       sw_word_eop sw_word_data sw_hdr_credit sw_data_credit sw_link_active sw_fifo_credit
-      sw_entry_credit sw_skip_risk}
+      sw_np_fifo_credit sw_entry_credit sw_skip_risk}
   M5 {xb_grant_valid xb_grant_class xb_word_en xb_valid xb_sop xb_eop xb_data xb_src}
 }
 set ::switch_face_step 0.288

@@ -51,6 +51,7 @@ logic [2:0]   sw_hdr_credit;
 logic [2:0]   sw_data_credit;
 logic         sw_link_active;
 logic         sw_fifo_credit;
+logic         sw_np_fifo_credit;
 logic         sw_entry_credit;
 logic         sw_skip_risk;
 logic         xb_grant_valid;
@@ -114,6 +115,7 @@ psw_port dut (
     .sw_data_credit      (sw_data_credit),
     .sw_link_active      (sw_link_active),
     .sw_fifo_credit      (sw_fifo_credit),
+    .sw_np_fifo_credit   (sw_np_fifo_credit),
     .sw_entry_credit     (sw_entry_credit),
     .sw_skip_risk        (sw_skip_risk),
     .xb_grant_valid      (xb_grant_valid),
@@ -684,6 +686,7 @@ endtask
 int event_count [7];
 int entry_credits = 0;
 int fifo_credits = 0;
+int np_fifo_credits = 0;
 int relayed_credits = 0;
 
 always @(posedge clk) begin
@@ -692,12 +695,14 @@ always @(posedge clk) begin
             event_count[e] = 0;
         entry_credits = 0;
         fifo_credits = 0;
+        np_fifo_credits = 0;
         relayed_credits = 0;
     end else begin
         for (int e = 0; e < 7; e++)
             event_count[e] += events[e];
         entry_credits += sw_entry_credit;
         fifo_credits += sw_fifo_credit;
+        np_fifo_credits += sw_np_fifo_credit;
         relayed_credits += sw_hdr_credit[1] + sw_data_credit[2];
     end
 end
@@ -721,7 +726,7 @@ always @(posedge clk) begin
             fail("link_rx credit while quiet");
         if (sw_req_valid !== 3'd0 || sw_word_valid !== 1'b0 || fab_out_valid !== 1'b0 || link_tx_valid !== 1'b0)
             fail("word or request while quiet");
-        if (sw_entry_credit !== 1'b0 || sw_fifo_credit !== 1'b0 || events !== 7'd0)
+        if (sw_entry_credit !== 1'b0 || sw_fifo_credit !== 1'b0 || sw_np_fifo_credit !== 1'b0 || events !== 7'd0)
             fail("credit or event while quiet");
     end
 end
@@ -808,6 +813,7 @@ logic [13:0]  stale_tag;
 int           base_events [7];
 int           base_entry;
 int           base_fifo;
+int           base_np_fifo;
 int           base_local;
 int           base_fabric;
 int           base_link;
@@ -878,6 +884,7 @@ task automatic mark_events();
         base_events[e] = event_count[e];
     base_entry = entry_credits;
     base_fifo = fifo_credits + switch_flushed;
+    base_np_fifo = np_fifo_credits;
     base_local = local_received;
     base_fabric = fabric_received;
     base_link = link_received;
@@ -966,6 +973,7 @@ initial begin
     check_count("tlps on link_tx", link_received - base_link, 3);
     check_count("evt_tx_tlp", events_since(1), 3);
     check_count("fifo credits", fifo_credits - base_fifo, 5);
+    check_count("non-posted fifo credits", np_fifo_credits - base_np_fifo, 2);
     check_count("relayed link credits", relayed_credits, 6);
     check_count("entry credits", entry_credits - base_entry, 1);
 
@@ -1005,6 +1013,7 @@ initial begin
     check_count("tlps to the fabric", fabric_received - base_fabric, 2);
     check_count("tlps on link_tx", link_received - base_link, 2);
     check_count("fifo credits", fifo_credits - base_fifo, 66);
+    check_count("non-posted fifo credits", np_fifo_credits - base_np_fifo, 0);
 
     // data credits come back word by word while a 33-word posted write is still on its way to the switch
     phase = "credits during a read";
@@ -1428,6 +1437,7 @@ initial begin
     check_count("evt_rx_tlp after reset", event_count[0], 0);
     check_count("entry credits after reset", entry_credits, 0);
     check_count("fifo credits after reset", fifo_credits, 0);
+    check_count("non-posted fifo credits after reset", np_fifo_credits, 0);
     check_drained("reset");
     mark_events();
     add_tlp(tracked_completion(stale_tag, 0), 2, 5, 1'b0);

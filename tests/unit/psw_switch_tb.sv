@@ -323,6 +323,7 @@ module egress_model #(
     output logic [2:0]   data_credit,
     output logic         link_active,
     output logic         fifo_credit,
+    output logic         np_fifo_credit,
     output logic         entry_credit,
     output logic         word_en_seen
 );
@@ -331,7 +332,9 @@ module egress_model #(
     int owed_data [3];
     int owed_entry;
     int owed_fifo;
+    int owed_np_fifo;
     int fifo_delay [$];
+    int np_fifo_delay [$];
     int last_sequence [8][3];
     int arrival [8][3][2048];
     int received;
@@ -372,6 +375,7 @@ module egress_model #(
             end
         owed_entry = 0;
         owed_fifo = 0;
+        owed_np_fifo = 0;
         received = 0;
         words_seen = 0;
         errors = 0;
@@ -394,6 +398,7 @@ module egress_model #(
             data_credit <= '0;
             link_active <= 1'b0;
             fifo_credit <= 1'b0;
+            np_fifo_credit <= 1'b0;
             entry_credit <= 1'b0;
         end else begin
             link_active <= link_enable;
@@ -455,6 +460,9 @@ module egress_model #(
                     next_index++;
                 end
 
+                if (current_class == 1)
+                    np_fifo_delay.push_back(cycle + 2);
+
                 if (eop) begin
                     if (next_index != current_words) begin
                         $display("dest %0d: tlp of source %0d ended after %0d of %0d words", DEST, current_source, next_index, current_words);
@@ -473,6 +481,10 @@ module egress_model #(
                 void'(fifo_delay.pop_front());
                 owed_fifo++;
             end
+            while (np_fifo_delay.size() > 0 && np_fifo_delay[0] <= cycle) begin
+                void'(np_fifo_delay.pop_front());
+                owed_np_fifo++;
+            end
 
             for (int c = 0; c < 3; c++) begin
                 hdr_credit[c] <= (owed_hdr[c] > 0) && link_enable;
@@ -485,6 +497,9 @@ module egress_model #(
             fifo_credit <= (owed_fifo > 0) && !hold_fifo;
             if (owed_fifo > 0 && !hold_fifo)
                 owed_fifo--;
+            np_fifo_credit <= (owed_np_fifo > 0) && !hold_fifo;
+            if (owed_np_fifo > 0 && !hold_fifo)
+                owed_np_fifo--;
             entry_credit <= (owed_entry > 0);
             if (owed_entry > 0)
                 owed_entry--;
@@ -524,6 +539,7 @@ module psw_switch_tb;
     logic [2:0]   data_credit [4];
     logic         link_active [4];
     logic         fifo_credit [4];
+    logic         np_fifo_credit [4];
     logic         entry_credit [4];
     logic         grant_valid [4];
     logic [1:0]   grant_class [4];
@@ -600,31 +616,31 @@ module psw_switch_tb;
         end
     end
 
-    egress_model #(.DEST(0)) egress0 (clk, rst_n, out_valid[0], out_sop[0], out_eop[0], out_data[0], out_src[0], hdr_credit[0], data_credit[0], link_active[0], fifo_credit[0], entry_credit[0], unused_seen[0]);
-    egress_model #(.DEST(1)) egress1 (clk, rst_n, out_valid[1], out_sop[1], out_eop[1], out_data[1], out_src[1], hdr_credit[1], data_credit[1], link_active[1], fifo_credit[1], entry_credit[1], unused_seen[1]);
-    egress_model #(.DEST(2)) egress2 (clk, rst_n, out_valid[2], out_sop[2], out_eop[2], out_data[2], out_src[2], hdr_credit[2], data_credit[2], link_active[2], fifo_credit[2], entry_credit[2], unused_seen[2]);
-    egress_model #(.DEST(3)) egress3 (clk, rst_n, out_valid[3], out_sop[3], out_eop[3], out_data[3], out_src[3], hdr_credit[3], data_credit[3], link_active[3], fifo_credit[3], entry_credit[3], unused_seen[3]);
+    egress_model #(.DEST(0)) egress0 (clk, rst_n, out_valid[0], out_sop[0], out_eop[0], out_data[0], out_src[0], hdr_credit[0], data_credit[0], link_active[0], fifo_credit[0], np_fifo_credit[0], entry_credit[0], unused_seen[0]);
+    egress_model #(.DEST(1)) egress1 (clk, rst_n, out_valid[1], out_sop[1], out_eop[1], out_data[1], out_src[1], hdr_credit[1], data_credit[1], link_active[1], fifo_credit[1], np_fifo_credit[1], entry_credit[1], unused_seen[1]);
+    egress_model #(.DEST(2)) egress2 (clk, rst_n, out_valid[2], out_sop[2], out_eop[2], out_data[2], out_src[2], hdr_credit[2], data_credit[2], link_active[2], fifo_credit[2], np_fifo_credit[2], entry_credit[2], unused_seen[2]);
+    egress_model #(.DEST(3)) egress3 (clk, rst_n, out_valid[3], out_sop[3], out_eop[3], out_data[3], out_src[3], hdr_credit[3], data_credit[3], link_active[3], fifo_credit[3], np_fifo_credit[3], entry_credit[3], unused_seen[3]);
 
     psw_switch dut (
         .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .scan_in (10'd0), .scan_out (scan_out),
         .p0_req_valid (req_valid[0]), .p0_req_dest (req_dest[0]), .p0_req_words (req_words[0]), .p0_hold (hold[0]),
         .p0_word_valid (word_valid[0]), .p0_word_skip (word_skip[0]), .p0_word_sop (word_sop[0]), .p0_word_eop (word_eop[0]), .p0_word_data (word_data[0]),
-        .p0_hdr_credit (hdr_credit[0]), .p0_data_credit (data_credit[0]), .p0_link_active (link_active[0]), .p0_fifo_credit (fifo_credit[0]), .p0_entry_credit (entry_credit[0]), .p0_skip_risk (skip_risk[0]),
+        .p0_hdr_credit (hdr_credit[0]), .p0_data_credit (data_credit[0]), .p0_link_active (link_active[0]), .p0_fifo_credit (fifo_credit[0]), .p0_np_fifo_credit (np_fifo_credit[0]), .p0_entry_credit (entry_credit[0]), .p0_skip_risk (skip_risk[0]),
         .p0_grant_valid (grant_valid[0]), .p0_grant_class (grant_class[0]), .p0_word_en (word_en[0]),
         .p0_valid (out_valid[0]), .p0_sop (out_sop[0]), .p0_eop (out_eop[0]), .p0_data (out_data[0]), .p0_src (out_src[0]),
         .p1_req_valid (req_valid[1]), .p1_req_dest (req_dest[1]), .p1_req_words (req_words[1]), .p1_hold (hold[1]),
         .p1_word_valid (word_valid[1]), .p1_word_skip (word_skip[1]), .p1_word_sop (word_sop[1]), .p1_word_eop (word_eop[1]), .p1_word_data (word_data[1]),
-        .p1_hdr_credit (hdr_credit[1]), .p1_data_credit (data_credit[1]), .p1_link_active (link_active[1]), .p1_fifo_credit (fifo_credit[1]), .p1_entry_credit (entry_credit[1]), .p1_skip_risk (skip_risk[1]),
+        .p1_hdr_credit (hdr_credit[1]), .p1_data_credit (data_credit[1]), .p1_link_active (link_active[1]), .p1_fifo_credit (fifo_credit[1]), .p1_np_fifo_credit (np_fifo_credit[1]), .p1_entry_credit (entry_credit[1]), .p1_skip_risk (skip_risk[1]),
         .p1_grant_valid (grant_valid[1]), .p1_grant_class (grant_class[1]), .p1_word_en (word_en[1]),
         .p1_valid (out_valid[1]), .p1_sop (out_sop[1]), .p1_eop (out_eop[1]), .p1_data (out_data[1]), .p1_src (out_src[1]),
         .p2_req_valid (req_valid[2]), .p2_req_dest (req_dest[2]), .p2_req_words (req_words[2]), .p2_hold (hold[2]),
         .p2_word_valid (word_valid[2]), .p2_word_skip (word_skip[2]), .p2_word_sop (word_sop[2]), .p2_word_eop (word_eop[2]), .p2_word_data (word_data[2]),
-        .p2_hdr_credit (hdr_credit[2]), .p2_data_credit (data_credit[2]), .p2_link_active (link_active[2]), .p2_fifo_credit (fifo_credit[2]), .p2_entry_credit (entry_credit[2]), .p2_skip_risk (skip_risk[2]),
+        .p2_hdr_credit (hdr_credit[2]), .p2_data_credit (data_credit[2]), .p2_link_active (link_active[2]), .p2_fifo_credit (fifo_credit[2]), .p2_np_fifo_credit (np_fifo_credit[2]), .p2_entry_credit (entry_credit[2]), .p2_skip_risk (skip_risk[2]),
         .p2_grant_valid (grant_valid[2]), .p2_grant_class (grant_class[2]), .p2_word_en (word_en[2]),
         .p2_valid (out_valid[2]), .p2_sop (out_sop[2]), .p2_eop (out_eop[2]), .p2_data (out_data[2]), .p2_src (out_src[2]),
         .p3_req_valid (req_valid[3]), .p3_req_dest (req_dest[3]), .p3_req_words (req_words[3]), .p3_hold (hold[3]),
         .p3_word_valid (word_valid[3]), .p3_word_skip (word_skip[3]), .p3_word_sop (word_sop[3]), .p3_word_eop (word_eop[3]), .p3_word_data (word_data[3]),
-        .p3_hdr_credit (hdr_credit[3]), .p3_data_credit (data_credit[3]), .p3_link_active (link_active[3]), .p3_fifo_credit (fifo_credit[3]), .p3_entry_credit (entry_credit[3]), .p3_skip_risk (skip_risk[3]),
+        .p3_hdr_credit (hdr_credit[3]), .p3_data_credit (data_credit[3]), .p3_link_active (link_active[3]), .p3_fifo_credit (fifo_credit[3]), .p3_np_fifo_credit (np_fifo_credit[3]), .p3_entry_credit (entry_credit[3]), .p3_skip_risk (skip_risk[3]),
         .p3_grant_valid (grant_valid[3]), .p3_grant_class (grant_class[3]), .p3_word_en (word_en[3]),
         .p3_valid (out_valid[3]), .p3_sop (out_sop[3]), .p3_eop (out_eop[3]), .p3_data (out_data[3]), .p3_src (out_src[3]),
         .fab0_in_valid (lane_valid[0]), .fab0_in_sop (lane_sop[0]), .fab0_in_eop (lane_eop[0]), .fab0_in_class (lane_class[0]), .fab0_in_dest (lane_dest[0]), .fab0_in_data (lane_data[0]), .fab0_in_active (lane_active[0]),
@@ -857,6 +873,22 @@ module psw_switch_tb;
         egress0.hold_fifo = 0;
         wait_delivered(expected, 1000);
         check(egress0.words_seen == 30, "fifo credits resume word enables");
+
+        // non-posted words held in the fifo leave three words to the other classes
+        idle(20);
+        egress0.hold_fifo = 1;
+        egress0.words_seen = 0;
+        for (int n = 0; n < 12; n++)
+            port1.add(1, 0, 1);
+        expected += 12;
+        idle(150);
+        check(egress0.words_seen == 9, $sformatf("non-posted words stop at 9 fifo words (%0d words)", egress0.words_seen));
+        port2.add(0, 0, 3);
+        expected += 1;
+        idle(100);
+        check(egress0.words_seen == 12, $sformatf("a posted write passes held non-posted words (%0d words of 12)", egress0.words_seen));
+        egress0.hold_fifo = 0;
+        wait_delivered(expected, 1000);
 
         // tracker entry credits
         egress1.auto_entry = 0;
