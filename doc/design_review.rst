@@ -111,7 +111,7 @@ Second review
    * - 5
      - Mixed classes with an odd pointer make write and read banks collide repeatedly, and the buffer settles at half a word per cycle.
      - serious
-     - A ring per class in each bank and an order FIFO of bank bits per class; each write takes the bank that the read leaves free, or the read's bank when the class's ring there is full (first review, case 9). Data credits are returned per word read, up to the class regions of 48, 32 and 48 words. A credit rule that kept the free bank from filling had to keep the buffer near 64 words and deadlocked when the sender held credits of unused classes or needed 33 credits. A buffer whose reader is the bottleneck writes in 96% and reads in 100% of the cycles, since freed credits are held back while a class is crowded.
+     - A ring per class in each bank and an order FIFO of bank bits per class; each write takes the bank that the read leaves free, or the read's bank when the class's ring there is full (first review, case 9). Data credits are returned per word read, up to the class regions of 48, 16 and 64 words. A credit rule that kept the free bank from filling had to keep the buffer near 64 words and deadlocked when the sender held credits of unused classes or needed 33 credits. A buffer whose reader is the bottleneck writes in 96% and reads in 100% of the cycles, since freed credits are held back while a class is crowded.
      - payload buffer unit test (mixed classes, odd pointers, credits held in unused classes, 33-word P and CPL TLPs); switch unit test (33-word TLPs on the lanes); ``+test=workload``
    * - 6
      - Request, grant and word enable take three cycles, so one class sends a header only every three cycles.
@@ -284,7 +284,7 @@ The staged tracker allocation, the behaviour at a fall of a partner's ``ready``,
    * - 11
      - Every credit of a class is held while its reader waits for a word that the sender cannot send without a credit. Deadlock.
      - serious (no fault)
-     - No fault. A crowded class holds only its own data credits, and a drain ends after three cycles without a read and leaves a class that keeps its words out of the next count until it is read. A reader never waits for the sender, because every position of an accepted TLP is written one a cycle, with zero words if the sender stops. A completion class behind a stalled posted backlog is read below two words and gets its credits back.
+     - No fault. A crowded class holds only its own data credits, and a drain ends after three cycles without a read and leaves a class that keeps its words stuck, so that it starts no drain until it is released. A reader never waits for the sender, because every position of an accepted TLP is written one a cycle, with zero words if the sender stops. A completion class behind a stalled posted backlog is read below two words and gets its credits back.
      - port unit test (all completion credits back and the drain over while 18 posted words stay stalled; 40 posted writes pass six stalled five-word NP requests in 137 cycles)
    * - 12
      - The interface specification held every freed credit of a crowded class. ``payload_ring`` returns credits beyond a margin, once the other ring's words and the held credits exceed the ring size, and one ring alone at its skip threshold (21 P) also holds credits.
@@ -309,7 +309,7 @@ The faults below were found by running throughput and ordering cases on the stat
    * - 1
      - One-word TLPs from every link (reads of 1 DW, messages routed by ID, completions without data) brought 988 headers on ``link0_rx``, and mixed two-word TLPs after a stall of every ``link_tx`` partner brought 990 and 986 at draws 6 and 7. One-word traffic keeps 6 NP words at a port, which reached the skip warning of the NP rings of 8 words (5 words). The drain at 16 and 8 unread words fired without any stall, because one-word TLPs fill 18 words by their header credits alone, and it held freed data credits, of which a sender after a stall has many, so it took effect late.
      - moderate
-     - Class regions of P 24, NP 16 and CPL 24 words in each bank (data credits 48, 32 and 48), so one-word backlogs and six two-word TLPs of a class stay under the NP warning level of 13 words. A drain starts once the unread words beyond the queued headers exceed ``HDR_QUEUE_DEPTH``, holds every header credit until no class has two words or more unread, and ends after three cycles without a read. A class with two words or more left then is kept out of the count until it is read. The drain holds no data credits.
+     - Class regions of P 24, NP 8 and CPL 32 words in each bank (data credits 48, 16 and 64), which keep the completion partner loop of 23 cycles. A port does not count an NP class whose header queue is full, and the cases below keep a header every two cycles with the 8-word NP rings. A drain starts once the unread words beyond the queued headers exceed ``HDR_QUEUE_DEPTH``, holds every header credit until no class has two words or more unread, and ends after three cycles without a read. A class with two words or more left then is stuck and keeps any drain from starting until it is released (Review of the throughput and ordering repairs, row 1). The drain holds no data credits.
      - ``+test=workload`` (one-word TLPs from every link, mixed classes from every link at draws 5 to 7 after a 400-cycle stall, configuration writes after a stall); ``+test=credits`` (completions beside stuck posted writes)
    * - 2
      - One-word TLPs from every inbound lane brought 932 headers on ``fab0_in``, and mixed classes from every lane 996 at draws 6 and 7. Besides its count of unread words, a lane started a drain whenever its skip warning was high. One-word traffic keeps 8 NP words in a lane (header queue and both request slots), so the warning of the 8-word NP rings was high for 16 cycles at a time and the lane drained in steady traffic.
@@ -335,7 +335,7 @@ The faults below were found by running throughput and ordering cases on the stat
 Review of the throughput and ordering repairs
 ---------------------------------------------
 
-The write-back register, the egress queues with their stamps, the drain and a port's request timing around its own transfers were reviewed by working concrete cases through the plan and the interface specification as they stand after the repairs, and each finding was traced in the RTL. Row 1 was measured with a case added to a copy of the testbench, and row 8 with monitors on the ports' read ports in that copy. Neither is part of the testbench. No RTL was changed, and only the text of the plan and the interface specification was corrected.
+The write-back register, the egress queues with their stamps, the drain and a port's request timing around its own transfers were reviewed by working concrete cases through the plan and the interface specification as they stand after the repairs, and each finding was traced in the RTL. Row 8 was measured with monitors on the ports' read ports in a copy of the testbench, which are not part of it. Row 1 was mended in the RTL of both buffers. For the other rows only the text of the plan and the interface specification was corrected.
 
 .. list-table::
    :header-rows: 1
@@ -349,17 +349,17 @@ The write-back register, the egress queues with their stamps, the drain and a po
    * - 1
      - Link 0 sends 8-word posted writes to port 1, whose partner takes one posted TLP at a time, and two-word completions to port 2, whose partner is free. Each read of the posted class puts it back into the backlog count, which its other words exceed, so every posted TLP starts a drain, and the drain holds the completions' header credits as well (``stuck`` and ``drain`` in ``ingress_buffer``, the same lines in ``fabric_rx``). With each posted TLP released 5, 10, 20, 40 and 80 cycles after it arrived, ``link2_tx`` received 63, 88, 95, 127 and 158 completions in 400 cycles, against 200 with the posted class stuck or absent. Each posted TLP started one drain of about 21 cycles, and ``skip_risk`` stayed low. The plan and the interface specification said that a blocked class slows the others for one drain.
      - moderate
-     - Open. The plan (Payload buffers) and the interface specification (Receive credits of the station) now say that a class rejoins the count at each read. Keeping a class out of the count until it has fewer than two words unread would need an RTL change in both buffers and has not been tried.
-     - not covered; ``+test=credits`` (completions beside stuck posted writes) covers only a class that stays blocked
+     - A stuck class is released only when it has fewer than two words unread or when a TLP of it is granted within 15 cycles of its last read, and no drain starts while a class is stuck, in ``ingress_buffer`` and ``fabric_rx``. On ``link0_rx`` the words per cycle went from 0.650, 0.711, 0.675, 0.783 and 0.870 to 0.977, 1.000, 0.875, 0.915 and 0.962 for releases after 5 to 80 cycles, and on ``fab2_in`` to 1.000, 1.000, 0.948, 0.967 and 0.980. No drain starts in these cases. The rest is lost while the posted TLP holds the read port and the six completion header slots fill behind it, and the test, which requires a word every cycle, still fails there.
+     - ``+test=credits`` (posted writes released after 5, 10, 20, 40 and 80 cycles beside completions, on ``link0_rx`` and ``fab2_in``)
    * - 2
      - A class blocked at its destination from the start fills its region while nothing is read. By the interface specification a drain starts and at once ends by three cycles without a read, which leaves the class out of the count, so a later stream of another class starts no drain. The RTL starts a drain only while a word was read in the last three cycles (``quiet``), so the class stays in the count, and the first read of the other class starts a drain that holds its header credits.
      - minor (text)
      - The interface specification and the plan now state the read in the last three cycles.
      - ``+test=credits`` (completions beside stuck posted writes keep a header every two cycles after that one drain)
    * - 3
-     - Every class fills its region (48, 32 and 48 words) behind blocked destinations, and one destination is released. Its class is read, a drain holds every header credit, and the crowded classes hold their freed data credits. The station could stop returning credits for good.
+     - Every class fills its region (48, 16 and 64 words) behind blocked destinations, and one destination is released. Its class is read, a drain holds every header credit, and the crowded classes hold their freed data credits. The station could stop returning credits for good.
      - serious (no fault)
-     - No fault. A drain ends three cycles after the last read, and without header credits the sender can add only the TLPs of the header credits that it already holds, so the released class is read out and the drain ends. Its data credits come back once a word of each of its rings has been read, since the held count then exceeds the margin of the other ring (``tight`` in ``payload_ring``). The classes still blocked stay out of the count until they are read, which is row 1.
+     - No fault. A drain ends three cycles after the last read, and without header credits the sender can add only the TLPs of the header credits that it already holds, so the released class is read out and the drain ends. Its data credits come back once a word of each of its rings has been read, since the held count then exceeds the margin of the other ring (``tight`` in ``payload_ring``). The classes still blocked keep any drain from starting until they are released (row 1).
      - port unit test (the drain ends and the completion credits return while 18 posted words stay stalled); ``+test=credits`` (crowded lanes)
    * - 4
      - A posted write reaches the egress input register of port 0 in the cycle in which the crossing read at the head of the non-posted queue gets its entry. The read leaves in that cycle and the write after it (``leave`` and ``choose_np`` in ``egress_fmt``), while the table of collisions said that posted requests and completions behind a waiting request leave before it. The end of the wait depends on the tracker bank and is not seen at the pins.

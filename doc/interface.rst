@@ -237,15 +237,15 @@ Receive credits of the station
    * - ``link{p}_rx``
      - P, NP, CPL
      - ``HDR_QUEUE_DEPTH`` each
-     - 48, 32, 48
+     - 48, 16, 64
    * - ``fab{l}_in``
      - P, NP, CPL
      - ``HDR_QUEUE_DEPTH`` each
-     - 48, 32, 48
+     - 48, 16, 64
 
-``HDR_QUEUE_DEPTH`` is 6. The payload buffer of each link and each inbound lane holds 128 words in two banks of 64. A data credit is returned when its word has left the buffer, one credit per word, up to the numbers in the table. The credit of a freed word is held back while one ring of its class is crowded and the words stored in the other ring and the credits already held come to at most the ring size (24 P, 16 NP, 24 CPL). A ring is crowded when it holds its size less three words (21, 13, 21) or more, or when its class holds the size of one ring less two (22, 14, 22) or more. Credits beyond that margin are returned even while the class is crowded.
+``HDR_QUEUE_DEPTH`` is 6. The payload buffer of each link and each inbound lane holds 128 words in two banks of 64. A data credit is returned when its word has left the buffer, one credit per word, up to the numbers in the table. The credit of a freed word is held back while one ring of its class is crowded and the words stored in the other ring and the credits already held come to at most the ring size (24 P, 8 NP, 32 CPL). A ring is crowded when it holds its size less three words (21, 5, 29) or more, or when its class holds the size of one ring less two (22, 6, 30) or more. Credits beyond that margin are returned even while the class is crowded.
 
-Header credits are held back while the buffer drains a backlog. A drain starts when the unread words of the buffer, less the headers that wait in its header queues and, for an inbound lane, in its request slots in the switch, exceed ``HDR_QUEUE_DEPTH`` while a word of the buffer has been read in the last three cycles. It holds every header credit of the interface until no class has two words or more unread, or until three cycles have passed without a read from the buffer. A class that still has two words or more unread when a drain ends that way is left out of the count until a word of it is read, and then counts again. One-word TLPs never start a drain. A class blocked at its destination never stops the others, but each time a word of it is read it can start another drain, which holds the header credits of every class. A sender always gets the 33 data credits of a TLP with a 1,024-byte payload in P and CPL once the buffer is empty.
+Header credits are held back while the buffer drains a backlog. A drain starts when the unread words of the buffer, less the headers that wait in its header queues and, for an inbound lane, in its request slots in the switch, exceed ``HDR_QUEUE_DEPTH`` while a word of the buffer has been read in the last three cycles. It holds every header credit of the interface until no class has two words or more unread, or until three cycles have passed without a read from the buffer. Cycles in which the buffer's ``skip_risk`` is high are not counted in these three cycles. A class that still has two words or more unread when a drain ends that way is stuck, and no drain starts while a class of the buffer is stuck. A stuck class is released when it has fewer than two words unread, or when a TLP of it is granted within 15 cycles of the last read of a word of it. One-word TLPs never start a drain. A class whose destination takes its TLPs one at a time, with a partner that returns each credit 5 cycles or more after its TLP, therefore starts no drain, and the other classes keep their header credits. A sender always gets the 33 data credits of a TLP with a 1,024-byte payload in P and CPL once the buffer is empty. A non-posted TLP of more than 16 words can never be sent.
 
 Routing
 -------

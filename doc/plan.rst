@@ -134,15 +134,15 @@ Each port and each inbound lane has a payload buffer of two ``fakeram7_64x256`` 
      - 24
      - 48
    * - NP
-     - 24 to 31 and 56 to 63
+     - 24 to 31
+     - 8
      - 16
-     - 32
    * - CPL
-     - 32 to 55
-     - 24
-     - 48
+     - 32 to 63
+     - 32
+     - 64
 
-The NP rings hold 16 words so that no backlog of short TLPs reaches their warning level (below). The upper half of an NP ring takes the words above the CPL region, so every ring address is its base with the slot index in its own bits. Words of one class are read in the order in which they were written. An order FIFO of one bank bit per word (48, 32 and 48 entries) keeps that order, and the read address of a class is the read pointer of its ring in the bank of its next word. The fixed regions need no free bitmaps, so a buffer holds about 410 flops instead of about 1,300, which matters most in the switch partition with its eight buffers.
+The regions are sized by the credit loops (Credit loops). A completion partner loop of 23 cycles needs 64 CPL credits for 33-word completions at one word per cycle, and the posted figure needs 48, which leaves 16 for NP. A non-posted TLP therefore takes at most 16 words, which covers the largest request of PCI Express with data. Every ring address is its base with the slot index in its own bits. Words of one class are read in the order in which they were written. An order FIFO of one bank bit per word (48, 16 and 64 entries) keeps that order, and the read address of a class is the read pointer of its ring in the bank of its next word. The fixed regions need no free bitmaps, so a buffer holds about 410 flops instead of about 1,300, which matters most in the switch partition with its eight buffers.
 
 The write always wins a bank, because neither a link nor a lane can be paused. It goes to the bank that the read of the same cycle leaves free when the ring of its class in that bank has room, and otherwise to the bank of the read, whose read is then skipped and repeated later. With no read, it goes to the bank whose ring of its class holds fewer words, bank 0 on a tie. A read is skipped only while a ring of the written class is full.
 
@@ -152,15 +152,15 @@ Data credits are returned one per freed word up to the class regions. A region i
 
 The read enable, class, release and rewind follow the grant and the word enable of the switch and reach the port about 400 ps before the edge. They only select among bank enables, addresses and skip flags that are prepared for each class from registers. The read, rewind, release and the bank of the write are registered as they arrive, and each ring forms its pointers and counts in the next cycle from them and from its state of the cycle before, so every cycle sees the same state as with an update at the edge. The order FIFO is written one edge after the word. When nothing later is stored, the bank of the next word is taken from the write of the cycle before, so a word can be read in the cycle after its write.
 
-A skip needs a full ring, and a ring gains at most one word a cycle, so a skip in cycle ``y`` needs that ring at its size less three words or more in cycle ``y-3``. These thresholds are 21 (P), 13 (NP) and 21 (CPL) words. A skip also needs a word of the class to arrive. A sender that keeps to its credits can only bring words of the region that are neither stored nor freed with their credits held back. Each buffer therefore flags a class while one of its rings holds its threshold or more and the other ring with the held words comes to less than the ring size, and an inbound lane registers ``skip_risk`` while any class is flagged. A port counts a flagged class only while a word of it can still arrive within three cycles, which is the case while a TLP of the class is being written or its header queue has a free slot. With all six slots taken the sender holds no header credit of the class. A pop in cycle ``x`` then gives a credit that is on the link in cycle ``x+2``, and the next word of the class is written in cycle ``x+3`` at the earliest. Since no word of the class is written in between, that word can only be skipped if one of its rings is already full in cycle ``x``, so the port still counts a class with a full header queue while one of its rings is full. Like the rule for two full rings, this relies on a sender that keeps to its credits. The port's flag is formed from registers only (header queue counts, the receive state and the ring pointers), and the grant path keeps its length. The flag is high in the cycle of every skip and in the two cycles before it, which the payload buffer unit test asserts on every skip. The test also fills one ring of a class in bank 1, one word a cycle up to a skip, while another class is read from bank 0, so a threshold one word higher fails it.
+A skip needs a full ring, and a ring gains at most one word a cycle, so a skip in cycle ``y`` needs that ring at its size less three words or more in cycle ``y-3``. These thresholds are 21 (P), 5 (NP) and 29 (CPL) words. A skip also needs a word of the class to arrive. A sender that keeps to its credits can only bring words of the region that are neither stored nor freed with their credits held back. Each buffer therefore flags a class while one of its rings holds its threshold or more and the other ring with the held words comes to less than the ring size, and an inbound lane registers ``skip_risk`` while any class is flagged. A port counts a flagged class only while a word of it can still arrive within three cycles, which is the case while a TLP of the class is being written or its header queue has a free slot. With all six slots taken the sender holds no header credit of the class. A pop in cycle ``x`` then gives a credit that is on the link in cycle ``x+2``, and the next word of the class is written in cycle ``x+3`` at the earliest. Since no word of the class is written in between, that word can only be skipped if one of its rings is already full in cycle ``x``, so the port still counts a class with a full header queue while one of its rings is full. Like the rule for two full rings, this relies on a sender that keeps to its credits. The port's flag is formed from registers only (header queue counts, the receive state and the ring pointers), and the grant path keeps its length. The flag is high in the cycle of every skip and in the two cycles before it, which the payload buffer unit test asserts on every skip. The test also fills one ring of a class in bank 1, one word a cycle up to a skip, while another class is read from bank 0, so a threshold one word higher fails it.
 
-A stalled destination leaves its source's buffer with a backlog that a sender at full rate never drains, and a flagged class makes the arbiter release the destination three cycles late (Partition contracts). The credit of a freed word is therefore held back while its class is crowded, with its stored words at a ring's size less two or more and the held words short of the margin above, so a backlog drains below the thresholds. A backlog of short TLPs stays below them by the ring sizes. One-word TLPs fill no more words of a class than it has header slots, 6 at a port and 8 in a lane with its two request slots in the switch, and six two-word TLPs of a class at a port fill 12 words, all below the NP threshold of 13.
+A stalled destination leaves its source's buffer with a backlog that a sender at full rate never drains, and a flagged class makes the arbiter release the destination three cycles late (Partition contracts). The credit of a freed word is therefore held back while its class is crowded, with its stored words at a ring's size less two or more and the held words short of the margin above, so a backlog drains below the thresholds. The P and CPL rings keep a backlog of short TLPs below their thresholds, because one-word TLPs fill no more words of a class than it has header slots (6 at a port and 8 in a lane with its two request slots in the switch) and six two-word TLPs fill 12 words. An NP ring can reach its threshold of 5 words with such a backlog when the reads of the other classes send the NP writes to one bank. A port does not count the NP class while its header queue is full, which is the case for a one-word backlog of six TLPs, and a flag costs a header only at a release that coincides with it. The header-rate cases of the testbench, with one-word and mixed two-word TLPs on every link and lane, keep a header every two cycles with these rings.
 
-A backlog of TLPs of two words or more costs headers in another way. A sender whose TLPs already take a word every cycle cannot catch up on it, and once the backlog keeps about a third of the header slots, a sender of mixed classes waits for header credits now and then. Each wait loses a header at the receive pins and wears the backlog down a little, so a backlog left by a stall goes on costing headers long after it. Each buffer therefore drains such a backlog at once: when its unread words beyond the headers in its header queues (and, in a lane, in its request slots) exceed ``HDR_QUEUE_DEPTH`` and a word was read in the last three cycles, it holds every header credit until no class has two words or more unread. The count is registered, so a drain starts one cycle late. Header credits are held because a sender of short TLPs after a stall has used its header credits and kept most of its data credits, so it stops at once. One-word TLPs bring no word beyond their headers and never start a drain, and continuous two-word traffic keeps 3 to 4 such words at a port and 2 to 3 in a lane. A drain also ends after three cycles without a read. A class that still has two words or more unread then is stuck at its destination, and it is left out of the count until it is read again, so a class blocked at its destination never stops the others. It rejoins the count at each read, so a class whose destination takes its TLPs one at a time starts a drain at every TLP, and each drain holds the header credits of the other classes too. After a 400-cycle stall of every destination, a drain ends 30 to 40 cycles after the stall, and the buffers then hold the 5 (port) and 4 (lane) unread words of continuous two-word traffic. In the unit test's mixed phase a word is written in 96% and read in 100% of the cycles of the measured window, against the 85% that the test requires, and no read is skipped.
+A backlog of TLPs of two words or more costs headers in another way. A sender whose TLPs already take a word every cycle cannot catch up on it, and once the backlog keeps about a third of the header slots, a sender of mixed classes waits for header credits now and then. Each wait loses a header at the receive pins and wears the backlog down a little, so a backlog left by a stall goes on costing headers long after it. Each buffer therefore drains such a backlog at once: when its unread words beyond the headers in its header queues (and, in a lane, in its request slots) exceed ``HDR_QUEUE_DEPTH`` and a word was read in the last three cycles, it holds every header credit until no class has two words or more unread. The count is registered, so a drain starts one cycle late. Header credits are held because a sender of short TLPs after a stall has used its header credits and kept most of its data credits, so it stops at once. One-word TLPs bring no word beyond their headers and never start a drain, and continuous two-word traffic keeps 3 to 4 such words at a port and 2 to 3 in a lane. A drain also ends after three cycles without a read. Cycles with the skip warning high are not counted, because such a source is granted again only three cycles after its last word enable, and that gap must not end a drain. A class that still has two words or more unread then is stuck at its destination, and no drain starts while a class is stuck. A stuck class is released when its unread words fall below two, or when a TLP of it is granted within 15 cycles of its last read, which shows that its destination takes its TLPs back to back again. A destination that takes TLPs one at a time grants the next one only after its partner has returned the credit of the last. With a partner that keeps that credit 5 cycles or more, the grant comes more than 15 cycles after the last read, so such a class stays stuck. Each of its TLPs holds the source's read port while words of the other classes wait, and a drain at that point would stop the sender of the flowing classes for nothing. After a stall of every destination, each class is released by its second TLP, and the drain follows. After a 400-cycle stall of every destination, a drain ends 30 to 40 cycles after the stall, and the buffers then hold the 5 (port) and 4 (lane) unread words of continuous two-word traffic. In the unit test's mixed phase a word is written in 96% and read in 100% of the cycles of the measured window, against the 85% that the test requires, and no read is skipped.
 
 A skipped word leaves a cycle without a word inside its TLP on the way to the egress, and on ``fab_out`` for the port's own fabric transfers. The egress passes such a gap on to ``link_tx`` when its FIFO is empty. The interface specification therefore allows gaps on the station's transmit streams and requires consecutive words on ``link_rx`` and ``fab_in``, where ports and lanes forward cut-through. The link layer must accept a gap inside a TLP that it receives from the station.
 
-An inbound lane requests its destination once the header word is written, as a port does, so it reads a TLP while the later words still arrive. A read never overtakes the write of its word. The lane writes one position of the TLP in every cycle from the header on, with a zero word where the fabric left none and at every later position of a TLP after a missing word, a ``sop`` inside it or an early ``eop``, so word ``k`` is written ``k`` edges after the header. Counting the lane input register as edge 0, the header is written at edge 1 and read at edge 5 at the earliest (request into the switch's queue at edge 2, grant at edge 3, read enable at edge 4), and the later words are read in order and at most one per cycle, so every read comes at least four edges after the write of its word. A skipped read only repeats its word later, and a grant at the last word enable, which ``fast`` allows, starts a TLP whose header was written before its request. The data credit of a word is on ``fab{l}_in_data_credit`` ten cycles after the word was on ``fab{l}_in_data``. A sender with 48 P credits keeps 33-word TLPs back to back while the loop less one is at most 48 - 33 = 15 cycles (Credit loops), which leaves the fabric 6 cycles from a credit pulse to the word that uses it.
+An inbound lane requests its destination once the header word is written, as a port does, so it reads a TLP while the later words still arrive. A read never overtakes the write of its word. The lane writes one position of the TLP in every cycle from the header on, with a zero word where the fabric left none and at every later position of a TLP after a missing word, a ``sop`` inside it or an early ``eop``, so word ``k`` is written ``k`` edges after the header. Counting the lane input register as edge 0, the header is written at edge 1 and read at edge 5 at the earliest (request into the switch's queue at edge 2, grant at edge 3, read enable at edge 4), and the later words are read in order and at most one per cycle, so every read comes at least four edges after the write of its word. A skipped read only repeats its word later, and a grant at the last word enable, which ``fast`` allows, starts a TLP whose header was written before its request. The data credit of a word is on ``fab{l}_in_data_credit`` ten cycles after the word was on ``fab{l}_in_data``. A sender with 48 P credits keeps 33-word TLPs back to back while the loop less one is at most 48 - 33 = 15 cycles (Credit loops), which leaves the fabric 6 cycles from a credit pulse to the word that uses it. The 64 CPL credits leave it 22 cycles for 33-word completions.
 
 Request and grant
 ~~~~~~~~~~~~~~~~~
@@ -216,8 +216,8 @@ A loop is counted in cycles from the word that takes a credit to the first word 
      - one header every two cycles, so one word per cycle with two-word TLPs of any class, with a partner loop of up to 4 cycles (``L`` of 12)
    * - data credit of a link, station part: word written, read and released, credit register
      - 9 plus the partner loop
-     - 48 (P), 32 (NP), 48 (CPL)
-     - one word per cycle with a partner loop of up to 7 cycles for 33-word posted writes and completions (``L - 1`` of 15) and 22 for two-word non-posted requests (30). Two-word TLPs are held to 4 by the header credits.
+     - 48 (P), 16 (NP), 64 (CPL)
+     - one word per cycle with a partner loop of up to 7 cycles for 33-word posted writes (``L - 1`` of 15), 6 for two-word non-posted requests (14) and 23 for 33-word completions (31). Two-word TLPs are held to 4 by the header credits.
    * - request slots, port and switch
      - 3
      - 2 per class

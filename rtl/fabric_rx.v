@@ -425,6 +425,8 @@ wire [2:0] share = {|level[20:15], |level[13:8], |level[6:1]};
 wire [6:0] beyond [0:2];
 reg  [7:0] backlog;
 reg  [2:0] stuck;
+wire [2:0] granted;
+wire [2:0] recent;
 reg  [1:0] quiet;
 
 generate
@@ -432,7 +434,20 @@ generate
         wire [6:0] waiting = {{(7-COUNT_WIDTH){1'b0}}, queue_count[COUNT_WIDTH*d +: COUNT_WIDTH]}
                            + {5'd0, issued_full[d], issued_valid[d] & ~issued_full[d]};
 
-        assign beyond[d] = stuck[d] ? 7'd0 : level[7*d +: 7] - waiting;
+        reg  [3:0] read_age;
+
+        assign beyond[d] = level[7*d +: 7] - waiting;
+        assign granted[d] = grant_valid & (grant_class == d);
+        assign recent[d] = (read_age != 4'd15);
+
+        always @(posedge clk) begin
+            if (!rst_n)
+                read_age <= 4'd15;
+            else if (release_class[d])
+                read_age <= 4'd0;
+            else if (read_age != 4'd15)
+                read_age <= read_age + 4'd1;
+        end
     end
 endgenerate
 
@@ -446,13 +461,13 @@ always @(posedge clk) begin
         backlog <= {1'b0, beyond[0]} + {1'b0, beyond[1]} + {1'b0, beyond[2]};
         if (release_class != 3'b000)
             quiet <= 2'd0;
-        else if (quiet != 2'd3)
+        else if (quiet != 2'd3 && !skip_risk)
             quiet <= quiet + 2'd1;
         if (drain)
             drain <= (share != 3'b000) & (quiet != 2'd3);
         else
-            drain <= (backlog > BACKLOG_LIMIT) & (quiet != 2'd3);
-        stuck <= (stuck | (share & {3{drain & (quiet == 2'd3)}})) & share & ~release_class;
+            drain <= (backlog > BACKLOG_LIMIT) & (quiet != 2'd3) & (stuck == 3'b000);
+        stuck <= (stuck | (share & {3{drain & (quiet == 2'd3)}})) & share & ~(granted & recent);
     end
 end
 
@@ -462,7 +477,7 @@ end
 
 generate
     for (d = 0; d < 3; d = d + 1) begin : data_credit
-        localparam REGION = (d == 0) ? 48 : ((d == 1) ? 32 : 48);
+        localparam REGION = (d == 0) ? 48 : ((d == 1) ? 16 : 64);
 
         credit_return #(.CAPACITY(REGION), .LOOP(CREDIT_LOOP)) credits (
             .clk           (clk),

@@ -81,9 +81,13 @@ payload_buffer payload (
 // backlog that keeps a third of the header slots makes a sender of mixed classes wait for header credits now and then,
 // which wears it down inside later traffic. A drain starts once the unread words beyond the queued headers exceed
 // HDR_QUEUE_DEPTH, which one-word TLPs never do, and holds every header credit until no class has two words or more
-// unread. It also ends after three cycles without a read, and a class that still has two words or more unread then is
-// left out of the count until it is read again, so that a class stuck at its destination never stops the others. The
-// count is registered before it is compared.
+// unread. It also ends after three cycles without a read. Cycles with the skip warning high are not counted, because
+// the arbiter grants such a source again only three cycles after its last word enable. A class that still has two
+// words or more unread then is
+// stuck, and no drain starts until every stuck class has emptied or has a TLP granted within 15 cycles of its last read,
+// which a destination that takes TLPs one at a time never does. Each TLP of a stuck class holds the read port while
+// the other classes wait, and a drain at that point would only stop their sender. The count is registered before it is
+// compared.
 localparam [7:0] BACKLOG_LIMIT = HDR_QUEUE_DEPTH;
 
 wire [2:0] share = {|level[20:15], |level[13:8], |level[6:1]};
@@ -91,6 +95,8 @@ wire [6:0] beyond [0:2];
 reg  [7:0] backlog;
 reg  [2:0] stuck;
 reg  [2:0] read_seen;
+reg  [2:0] granted;
+wire [2:0] recent;
 reg  [1:0] quiet;
 
 genvar c;
@@ -98,7 +104,19 @@ generate
     for (c = 0; c < 3; c = c + 1) begin : class_backlog
         wire [6:0] waiting = {{(7-COUNT_WIDTH){1'b0}}, count[COUNT_WIDTH*c +: COUNT_WIDTH]};
 
-        assign beyond[c] = stuck[c] ? 7'd0 : level[7*c +: 7] - waiting;
+        reg  [3:0] read_age;
+
+        assign beyond[c] = level[7*c +: 7] - waiting;
+        assign recent[c] = (read_age != 4'd15);
+
+        always @(posedge clk) begin
+            if (!rst_n)
+                read_age <= 4'd15;
+            else if (read_seen[c])
+                read_age <= 4'd0;
+            else if (read_age != 4'd15)
+                read_age <= read_age + 4'd1;
+        end
     end
 endgenerate
 
@@ -108,19 +126,21 @@ always @(posedge clk) begin
         backlog <= 8'd0;
         stuck <= 3'b000;
         read_seen <= 3'b000;
+        granted <= 3'b000;
         quiet <= 2'd0;
     end else begin
         backlog <= {1'b0, beyond[0]} + {1'b0, beyond[1]} + {1'b0, beyond[2]};
         read_seen <= {3{rd_en}} & {rd_class == 2'd2, rd_class == 2'd1, rd_class == 2'd0};
+        granted <= pop;
         if (read_seen != 3'b000)
             quiet <= 2'd0;
-        else if (quiet != 2'd3)
+        else if (quiet != 2'd3 && !skip_risk)
             quiet <= quiet + 2'd1;
         if (drain)
             drain <= (share != 3'b000) & (quiet != 2'd3);
         else
-            drain <= (backlog > BACKLOG_LIMIT) & (quiet != 2'd3);
-        stuck <= (stuck | (share & {3{drain & (quiet == 2'd3)}})) & share & ~read_seen;
+            drain <= (backlog > BACKLOG_LIMIT) & (quiet != 2'd3) & (stuck == 3'b000);
+        stuck <= (stuck | (share & {3{drain & (quiet == 2'd3)}})) & share & ~(granted & recent);
     end
 end
 

@@ -147,7 +147,7 @@ end
 
 assign rd_data = data_bank ? bank_data1 : bank_data0;
 
-// class regions of each bank: words 0 to 23 (P), 24 to 31 and 56 to 63 (NP), 32 to 55 (CPL)
+// class regions of each bank: words 0 to 23 (P), 24 to 31 (NP), 32 to 63 (CPL)
 payload_ring #(.SIZE(24), .BASE(6'd0)) posted_ring (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -169,7 +169,7 @@ payload_ring #(.SIZE(24), .BASE(6'd0)) posted_ring (
     .free_valid     (free_valid[0])
 );
 
-payload_ring #(.SIZE(16), .BASE(6'd24), .UPPER(6'd32)) non_posted_ring (
+payload_ring #(.SIZE(8), .BASE(6'd24)) non_posted_ring (
     .clk            (clk),
     .rst_n          (rst_n),
     .test_enable    (test_enable),
@@ -190,7 +190,7 @@ payload_ring #(.SIZE(16), .BASE(6'd24), .UPPER(6'd32)) non_posted_ring (
     .free_valid     (free_valid[1])
 );
 
-payload_ring #(.SIZE(24), .BASE(6'd32)) completion_ring (
+payload_ring #(.SIZE(32), .BASE(6'd32)) completion_ring (
     .clk            (clk),
     .rst_n          (rst_n),
     .test_enable    (test_enable),
@@ -239,7 +239,7 @@ credit_return #(.CAPACITY(48)) posted_credit (
     .credit        (data_credit[0])
 );
 
-credit_return #(.CAPACITY(32)) non_posted_credit (
+credit_return #(.CAPACITY(16)) non_posted_credit (
     .clk           (clk),
     .rst_n         (rst_n),
     .sender_active (sender_active),
@@ -250,7 +250,7 @@ credit_return #(.CAPACITY(32)) non_posted_credit (
     .credit        (data_credit[1])
 );
 
-credit_return #(.CAPACITY(48)) completion_credit (
+credit_return #(.CAPACITY(64)) completion_credit (
     .clk           (clk),
     .rst_n         (rst_n),
     .sender_active (sender_active),

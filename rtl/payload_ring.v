@@ -1,7 +1,6 @@
 module payload_ring #(
     parameter SIZE = 24,
-    parameter [5:0] BASE = 6'd0,
-    parameter [5:0] UPPER = 6'd0
+    parameter [5:0] BASE = 6'd0
 ) (
     input  wire       clk,
     input  wire       rst_n,
@@ -55,15 +54,10 @@ function [ORDER_WIDTH-1:0] order_following;
     end
 endfunction
 
-// With UPPER set, the upper half of the slots sits at BASE | UPPER, so a ring of 16 fills two gaps of 8 words.
 function [5:0] slot_address;
     input [INDEX_WIDTH-1:0] slot;
     begin
-        if (UPPER != 6'd0)
-            slot_address = BASE | (slot[INDEX_WIDTH-1] ? UPPER : 6'd0)
-                         | {{(7 - INDEX_WIDTH){1'b0}}, slot[INDEX_WIDTH-2:0]};
-        else
-            slot_address = BASE | {{(6 - INDEX_WIDTH){1'b0}}, slot};
+        slot_address = BASE | {{(6 - INDEX_WIDTH){1'b0}}, slot};
     end
 endfunction
 

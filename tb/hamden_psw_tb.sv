@@ -6,7 +6,7 @@ module hamden_psw_tb;
 
   localparam logic [15:0] MARKER = 16'hB5A5;
   localparam int RECEIVE_HDR = HDR_QUEUE_DEPTH;
-  localparam int RECEIVE_DATA [3] = '{48, 32, 48};
+  localparam int RECEIVE_DATA [3] = '{48, 16, 64};
 
   // an asserted reset reaches the flops through the synchronizer and two registers, so outputs are judged idle
   // from the fourth edge of their clock
@@ -449,7 +449,7 @@ module hamden_psw_tb;
   string test_name = "workload";
   int unsigned seed = 1;
   int errors = 0;
-  longint watchdog_cycles = 60000;
+  longint watchdog_cycles = 100000;
   psw_model model;
   psw_model previous;
   longint config_window_end = -1;
@@ -487,6 +487,11 @@ module hamden_psw_tb;
   bit sender_paused [8];
   bit sender_faulted [8];
   bit credit_loose [8];
+
+  // a sender with a credit lag adds each data credit to its count that many cycles late
+  localparam int LAG_SLOTS = 64;
+  int credit_lag [8];
+  int lagged_data [8][3][LAG_SLOTS];
   longint push_order = 0;
   int next_serial = 1;
 
@@ -1084,9 +1089,16 @@ module hamden_psw_tb;
       if (!ready || !active) begin
         sender_hdr[s][c] = 0;
         sender_data[s][c] = 0;
+        for (int k = 0; k < LAG_SLOTS; k++)
+          lagged_data[s][c][k] = 0;
       end else begin
         sender_hdr[s][c] += int'(in_hdr_credit[s][c]);
-        sender_data[s][c] += int'(in_data_credit[s][c]);
+        sender_data[s][c] += lagged_data[s][c][cycle % LAG_SLOTS];
+        lagged_data[s][c][cycle % LAG_SLOTS] = 0;
+        if (credit_lag[s] == 0)
+          sender_data[s][c] += int'(in_data_credit[s][c]);
+        else
+          lagged_data[s][c][(cycle + credit_lag[s]) % LAG_SLOTS] += int'(in_data_credit[s][c]);
         if (sender_hdr[s][c] > RECEIVE_HDR || sender_data[s][c] > RECEIVE_DATA[c]) begin
           if (!credit_loose[s])
             fail($sformatf("%s: class %0d credits reached %0d headers and %0d words", stream_name(s, 0), c,
@@ -1746,6 +1758,30 @@ module hamden_psw_tb;
   int fair_dest = 0;
   int fair_class = 0;
 
+  // eight-word posted writes from source s to its slow port, queued only while the sender holds the credits for one,
+  // and four two-word completions to its completion port kept queued beside them
+  int slow_port [8];
+  int completion_port [8];
+
+  function automatic void offer_slow_posted(int s);
+    logic [63:0] offset = 64'(32 * random_range(0, 999));
+    tlp_c packet;
+    if (sender_queue[s][CLASS_P].size() == 0 && sender_hdr[s][CLASS_P] >= 1 && sender_data[s][CLASS_P] >= 8) begin
+      packet = memory_write(flat_source(s), 1, 1, flat_memory(slow_port[s]) + offset, 56);
+      if (s < 4)
+        send(s, packet);
+      else
+        send_lane(s - 4, slow_port[s], packet);
+    end
+    if (sender_queue[s][CLASS_CPL].size() < 4) begin
+      packet = completion(flat_device(completion_port[s]) | 16'h0008, 1, 14'(random_next()), flat_source(s), 0, 8, 32);
+      if (s < 4)
+        send(s, packet);
+      else
+        send_lane(s - 4, completion_port[s], packet);
+    end
+  endfunction
+
   function automatic void offer_class(int s, int d, int c);
     if (s < 4)
       send(s, class_tlp(s, d, c, 9));
@@ -1816,6 +1852,11 @@ module hamden_psw_tb;
       16: if (s >= 4) send_lane(s - 4, (s - 3) % 4, one_word_tlp(s, (s - 3) % 4));
       17: if (s >= 4) send_lane(s - 4, (s - 3) % 4, two_word_tlp(s, (s - 3) % 4));
       18: if (s < 4) send(s, path_tlp(s));
+      20: if (s < 4) send(s, completion(flat_device((s + 1) % 4) | 16'h0008, 1, 14'(random_next()), flat_device(s), 0,
+                                        256, 0));
+      21: if (s >= 4) send_lane(s - 4, (s - 3) % 4, completion(flat_device((s - 3) % 4) | 16'h0008, 1, 14'(random_next()),
+                                                            flat_source(s), 0, 256, 0));
+      22: if (s == 0 || s == 6) offer_slow_posted(s);
       19: if (s == steady_source) begin
         if (s < 4)
           send(s, steady_tlp(s));
@@ -3171,27 +3212,100 @@ module hamden_psw_tb;
     drain();
   endtask
 
-  // eight two-word configuration writes from lane l, as many as its header queue and request slots take, wait for
-  // link1_tx, which then takes one. The fourteen words left keep the class crowded, so the credits of the two freed
-  // words stay held
+  // 33-word completions from every link to the next port, or from every lane to the port after its own, while each
+  // sender uses a data credit partner_loop cycles after its pulse. A bench sender without a lag uses it in the next cycle
+  task automatic completion_loop(bit lanes, int partner_loop);
+    longint first [8];
+    longint value;
+    int least = 2000;
+    string weakest = "";
+    for (int k = 0; k < 8; k++)
+      credit_lag[k] = partner_loop - 1;
+    traffic_phase = lanes ? 21 : 20;
+    repeat (600)
+      @(posedge clk);
+    for (int k = 0; k < 8; k++)
+      first[k] = words_in[k];
+    repeat (2000)
+      @(posedge clk);
+    for (int k = lanes ? 4 : 0; k < (lanes ? 8 : 4); k++) begin
+      value = words_in[k] - first[k];
+      if (value < least || weakest == "") begin
+        least = int'(value);
+        weakest = stream_name(k, 0);
+      end
+    end
+    traffic_phase = 0;
+    for (int k = 0; k < 8; k++)
+      credit_lag[k] = 0;
+    $display("33-word completions with a partner loop of %0d: %.4f words per cycle (least %s)", partner_loop,
+             real'(least) / 2000.0, weakest);
+    if (least < 2000)
+      fail($sformatf("33-word completions with a partner loop of %0d: %0d words on %s in 2,000 cycles, expected one %s",
+                     partner_loop, least, weakest, "every cycle"));
+    drain();
+  endtask
+
+  // link 0 sends eight-word posted writes to port 1 and lane 2 to port 3, whose partners give one posted header credit
+  // and return it delay cycles after each write. Both send two-word completions to a free port, link 0 to port 2
+  // and lane 2 to port 0, in every cycle that the writes leave
+  task automatic slow_posted_rate(int delay);
+    int sources [2] = '{0, 6};
+    longint first [2];
+    longint taken;
+    slow_port[0] = 1;
+    completion_port[0] = 2;
+    slow_port[6] = 3;
+    completion_port[6] = 0;
+    foreach (sources[i]) begin
+      partner_cap_hdr[slow_port[sources[i]]][CLASS_P] = 1;
+      partner_delay[slow_port[sources[i]]] = delay;
+    end
+    partner_reset(1, 4);
+    partner_reset(3, 4);
+    traffic_phase = 22;
+    repeat (600)
+      @(posedge clk);
+    foreach (sources[i])
+      first[i] = words_in[sources[i]];
+    repeat (2000)
+      @(posedge clk);
+    traffic_phase = 0;
+    foreach (sources[i]) begin
+      taken = words_in[sources[i]] - first[i];
+      $display("posted writes released after %0d cycles beside completions: %.4f words per cycle on %s", delay,
+               real'(taken) / 2000.0, stream_name(sources[i], 0));
+      if (taken < 2000)
+        fail($sformatf("posted writes released after %0d cycles beside completions: %0d words on %s in 2,000 %s",
+                       delay, taken, stream_name(sources[i], 0), "cycles, expected one every cycle"));
+    end
+    drain();
+    foreach (sources[i]) begin
+      partner_cap_hdr[slow_port[sources[i]]][CLASS_P] = 64;
+      partner_delay[slow_port[sources[i]]] = 0;
+    end
+  endtask
+
+  // four two-word configuration writes from lane l wait for link1_tx, which then takes one. The six words left keep
+  // the class crowded, so the credits of the two freed words stay held
   task automatic crowded_lane(int l);
     partner_cap_hdr[1][CLASS_NP] = 0;
     partner_hold[1][CLASS_NP] = 1;
     partner_reset(1, 4);
     repeat (20)
       @(posedge clk);
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 4; i++)
       send_lane(l, 1, config_request(8'h44, {8'h99, 8'(l)}, 1, 1, DEVICE_1));
     repeat (60)
       @(posedge clk);
     partner_cap_hdr[1][CLASS_NP] = 1;
     repeat (80)
       @(posedge clk);
-    if (missing != 7)
-      fail($sformatf("crowded lane %0d not reached: %0d TLPs wait, expected 7", l, missing));
-    if (sender_data[4 + l][CLASS_NP] != RECEIVE_DATA[CLASS_NP] - 16)
-      fail($sformatf("%s holds %0d NP data credits with fourteen words stored, expected %0d", stream_name(4 + l, 0),
-                     sender_data[4 + l][CLASS_NP], RECEIVE_DATA[CLASS_NP] - 16));
+    if (missing != 3)
+      fail($sformatf("crowded lane %0d not reached: %0d TLPs wait, expected 3", l, missing));
+    if (sender_data[4 + l][CLASS_NP] != RECEIVE_DATA[CLASS_NP] - 8)
+      fail($sformatf("%s holds %0d NP data credits with six words stored, expected %0d", stream_name(4 + l, 0),
+                     sender_data[4 + l][CLASS_NP], RECEIVE_DATA[CLASS_NP] - 8));
     partner_cap_hdr[1][CLASS_NP] = 16;
     partner_hold[1][CLASS_NP] = 0;
     drain();
@@ -3231,17 +3345,17 @@ module hamden_psw_tb;
     end
   endtask
 
-  // a configuration write of 248 DW takes 32 words, every NP data credit of a link or a lane, from every lane and
+  // a configuration write of 120 DW takes 16 words, every NP data credit of a link or a lane, from every lane and
   // from link 0
   task automatic largest_requests();
     tlp_c packet;
     for (int l = 0; l < 4; l++) begin
       packet = config_request(8'h44, {8'h9C, 8'(l)}, 1, 1, DEVICE_1);
-      packet.header[17:8] = 10'd248;
+      packet.header[17:8] = 10'd120;
       send_lane(l, 1, packet);
     end
     packet = config_request(8'h44, HOST_A, 1, 1, DEVICE_1);
-    packet.header[17:8] = 10'd248;
+    packet.header[17:8] = 10'd120;
     send(0, packet);
     drain();
   endtask
@@ -3368,6 +3482,8 @@ module hamden_psw_tb;
       model.lane_tlps[s - 4] = data;
     end
   endtask
+
+  localparam int SLOW_RELEASES [5] = '{5, 10, 20, 40, 80};
 
   localparam int LARGE_CAPS [8] = '{4095, 512, 256, 1024, 256, 4095, 2048, 512};
 
@@ -3583,6 +3699,10 @@ module hamden_psw_tb;
         stuck_class_rate(s, CLASS_P, CLASS_CPL);
         stuck_class_rate(s, CLASS_CPL, CLASS_P);
       end
+    completion_loop(0, 23);
+    completion_loop(1, 22);
+    foreach (SLOW_RELEASES[i])
+      slow_posted_rate(SLOW_RELEASES[i]);
     check_credits();
   endtask
 

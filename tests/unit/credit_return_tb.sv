@@ -220,7 +220,7 @@ always #0.5 clk = ~clk;
 
 credit_return_check #(.CAPACITY(6),   .LOOP(2), .SEED(5)) header_link  (.clk(clk), .rst_n(rst_n), .failed(failed[0]), .done(done[0]));
 credit_return_check #(.CAPACITY(6),   .LOOP(4), .SEED(6)) header_lane  (.clk(clk), .rst_n(rst_n), .failed(failed[1]), .done(done[1]));
-credit_return_check #(.CAPACITY(32),  .LOOP(4), .SEED(7)) np_lane      (.clk(clk), .rst_n(rst_n), .failed(failed[2]), .done(done[2]));
+credit_return_check #(.CAPACITY(16),  .LOOP(4), .SEED(7)) np_lane      (.clk(clk), .rst_n(rst_n), .failed(failed[2]), .done(done[2]));
 credit_return_check #(.CAPACITY(48),  .LOOP(2), .SEED(8)) posted_link  (.clk(clk), .rst_n(rst_n), .failed(failed[3]), .done(done[3]));
 credit_return_check #(.CAPACITY(127), .LOOP(3), .SEED(9)) wide         (.clk(clk), .rst_n(rst_n), .failed(failed[4]), .done(done[4]));
 

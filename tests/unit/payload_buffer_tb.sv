@@ -220,9 +220,9 @@ function integer backlog;
         if (phase == FILL_POSTED)
             backlog = 28;
         else if (phase == FILL_NON_POSTED)
-            backlog = 18;
+            backlog = 10;
         else
-            backlog = 28;
+            backlog = 36;
     end
 endfunction
 
@@ -296,8 +296,8 @@ endtask
 task check_credits;
     input integer unused;
     begin
-        if (credits[0] != 48 || credits[1] != 32 || credits[2] != 48) begin
-            $display("payload_buffer cycle %0d: sender holds %0d %0d %0d credits, expected 48 32 48", cycle, credits[0], credits[1], credits[2]);
+        if (credits[0] != 48 || credits[1] != 16 || credits[2] != 64) begin
+            $display("payload_buffer cycle %0d: sender holds %0d %0d %0d credits, expected 48 16 64", cycle, credits[0], credits[1], credits[2]);
             errors = errors + 1;
         end
     end
@@ -370,8 +370,8 @@ initial begin
     credit_excess = 0;
     early_seen = 0;
     region[0] = 48;
-    region[1] = 32;
-    region[2] = 48;
+    region[1] = 16;
+    region[2] = 64;
     for (c = 0; c < 3; c = c + 1) begin
         early_credits[c] = 0;
         early_tlps[c] = 0;

@@ -242,7 +242,7 @@ int rx_quiet = 0;
 logic rx_active = 1'b1;
 
 function automatic int data_capacity(int klass);
-    return (klass == 0) ? 48 : ((klass == 1) ? 32 : 48);
+    return (klass == 0) ? 48 : ((klass == 1) ? 16 : 64);
 endfunction
 
 assign link_rx_active = rx_active;
@@ -1201,13 +1201,13 @@ initial begin
     wait_quiet(200);
     check_drained(phase);
 
-    // six five-word np requests held at the switch fill the np header queue and keep both np rings above the warning
+    // six two-word np requests held at the switch fill the np header queue and keep both np rings above the warning
     // level, while 40 two-word posted writes pass and are released at their last word enable
     phase = "blocked np";
     mark_events();
     class_stall[1] = 1'b1;
     for (int i = 0; i < 6; i++) begin
-        add_tlp(make_header(8'h45, 32, 16'h0000, 14'h0b0 + 14'(i), 8'd1, 8'd1, 16'h0400, 64'h0, 1'b0), 1, 2, 1'b0);
+        add_tlp(np_write(14'h0b0 + 14'(i)), 1, 2, 1'b0);
         expect_request(last_tlp());
     end
     wait_quiet(40);

@@ -190,7 +190,7 @@ module lane_source #(
     bit enable;
 
     function automatic int region(int klass_value);
-        return (klass_value == 0) ? 48 : ((klass_value == 1) ? 32 : 48);
+        return (klass_value == 0) ? 48 : ((klass_value == 1) ? 16 : 64);
     endfunction
 
     // a cut with a drop of n cycles brings active back by itself and starts nothing before the cut tlp would have ended
@@ -1054,7 +1054,7 @@ module psw_switch_tb;
         expected += 3;
         wait_delivered(expected, 500);
         idle(100);
-        check(delivered_total() == expected && model_errors() == 0 && lane1.hdr[0] == 6 && lane1.words_credit[0] == 48 && lane1.words_credit[1] == 32 && lane1.words_credit[2] == 48, $sformatf("lane: credits after the cut, data %0d %0d %0d", lane1.words_credit[0], lane1.words_credit[1], lane1.words_credit[2]));
+        check(delivered_total() == expected && model_errors() == 0 && lane1.hdr[0] == 6 && lane1.words_credit[0] == 48 && lane1.words_credit[1] == 16 && lane1.words_credit[2] == 64, $sformatf("lane: credits after the cut, data %0d %0d %0d", lane1.words_credit[0], lane1.words_credit[1], lane1.words_credit[2]));
 
         // short losses of activity right after the header, while the tlps ahead still free words and queue slots, so
         // credits are on their way when active falls
@@ -1072,7 +1072,7 @@ module psw_switch_tb;
                 idle(80);
                 check(delivered_total() == expected && model_errors() == 0 && lane0.excess == 0
                       && lane0.hdr[0] == 6 && lane0.hdr[1] == 6 && lane0.hdr[2] == 6
-                      && lane0.words_credit[0] == 48 && lane0.words_credit[1] == 32 && lane0.words_credit[2] == 48,
+                      && lane0.words_credit[0] == 48 && lane0.words_credit[1] == 16 && lane0.words_credit[2] == 64,
                       $sformatf("lane: %0d cycles inactive inside a %0d-word tlp, credits %0d %0d %0d (headers %0d %0d %0d), %0d over",
                                 drop_lengths[n], cut_sizes[k], lane0.words_credit[0], lane0.words_credit[1], lane0.words_credit[2],
                                 lane0.hdr[0], lane0.hdr[1], lane0.hdr[2], lane0.excess));
@@ -1110,7 +1110,7 @@ module psw_switch_tb;
             egress1.expect_ep = 0;
             check(delivered_total() == expected && model_errors() == 0 && lane3.excess == 0
                   && lane3.hdr[0] == 6 && lane3.hdr[1] == 6 && lane3.hdr[2] == 6
-                  && lane3.words_credit[0] == 48 && lane3.words_credit[1] == 32 && lane3.words_credit[2] == 48,
+                  && lane3.words_credit[0] == 48 && lane3.words_credit[1] == 16 && lane3.words_credit[2] == 64,
                   $sformatf("lane: active falls %0d cycles after a crowded class is released, credits at rest %0d %0d %0d (headers %0d %0d %0d), %0d over",
                             delay, lane3.words_credit[0], lane3.words_credit[1], lane3.words_credit[2],
                             lane3.hdr[0], lane3.hdr[1], lane3.hdr[2], lane3.excess));
