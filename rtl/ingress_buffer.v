@@ -83,11 +83,10 @@ payload_buffer payload (
 // HDR_QUEUE_DEPTH, which one-word TLPs never do, and holds every header credit until no class has two words or more
 // unread. It also ends after three cycles without a read. Cycles with the skip warning high are not counted, because
 // the arbiter grants such a source again only three cycles after its last word enable. A class that still has two
-// words or more unread then is
-// stuck, and no drain starts until every stuck class has emptied or has a TLP granted within 15 cycles of its last read,
-// which a destination that takes TLPs one at a time never does. Each TLP of a stuck class holds the read port while
-// the other classes wait, and a drain at that point would only stop their sender. The count is registered before it is
-// compared.
+// words or more unread then is stuck, and no drain starts until every stuck class has emptied or has a TLP granted
+// within 15 cycles of its last read, which a destination that takes TLPs one at a time with a slow partner never does.
+// Each TLP of a stuck class holds the read port while the other classes wait, and a drain at that point would only
+// stop their sender. The count is registered before it is compared.
 localparam [7:0] BACKLOG_LIMIT = HDR_QUEUE_DEPTH;
 
 wire [2:0] share = {|level[20:15], |level[13:8], |level[6:1]};
