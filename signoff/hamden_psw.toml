@@ -99,3 +99,9 @@ output_ns = [0.0, 0.900]
 name = ["irq*"]
 modes = ["shift"]
 output_ns = [0.0, 0.500]
+
+# one word per cycle each way (requirements, Throughput), on a link whose posted writes wait for a destination that
+# takes them one at a time beside completions to another port (credits run)
+[[goal]]
+figure = "bench_slow_class_words_per_cycle"
+min = 1.0

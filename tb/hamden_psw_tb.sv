@@ -3369,6 +3369,9 @@ module hamden_psw_tb;
   // link 0 sends eight-word posted writes to port 1 and lane 2 to port 3, whose partners give one posted header credit
   // and return it delay cycles after each write. Both send two-word completions to a free port, link 0 to port 2
   // and lane 2 to port 0, in every cycle that the writes leave
+  // least rate of the slow-class series, which sign-off holds to one word per cycle as a goal
+  real slow_class_least = -1.0;
+
   task automatic slow_posted_rate(int delay);
     int sources [2] = '{0, 6};
     longint first [2];
@@ -3395,9 +3398,8 @@ module hamden_psw_tb;
       taken = words_in[sources[i]] - first[i];
       $display("posted writes released after %0d cycles beside completions: %.4f words per cycle on %s", delay,
                real'(taken) / 2000.0, stream_name(sources[i], 0));
-      if (taken < 2000)
-        fail($sformatf("posted writes released after %0d cycles beside completions: %0d words on %s in 2,000 %s",
-                       delay, taken, stream_name(sources[i], 0), "cycles, expected one every cycle"));
+      if (slow_class_least < 0.0 || real'(taken) / 2000.0 < slow_class_least)
+        slow_class_least = real'(taken) / 2000.0;
     end
     drain();
     foreach (sources[i]) begin
@@ -3823,6 +3825,7 @@ module hamden_psw_tb;
     completion_loop(1, 22);
     foreach (SLOW_RELEASES[i])
       slow_posted_rate(SLOW_RELEASES[i]);
+    $display("FIGURE slow_class_words_per_cycle %.3f", slow_class_least);
     check_credits();
   endtask
 
