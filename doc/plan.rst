@@ -386,7 +386,7 @@ The cell counts of the first synthesis and the choice of ``HDR_QUEUE_DEPTH`` are
 RTL freeze
 ~~~~~~~~~~
 
-The RTL was first frozen as of commit a55ec98, and the outlines below are fixed with it. The interface repairs of the eleventh pass changed it, each for a failing testbench case cited in its commit, and it was frozen again as of commit 29f3fa4. Five repairs of throughput and ordering changed it once more, each for a testbench case that fails without it: the header rate of one-word and mixed traffic (Payload buffers), the tracker's allocation in a busy bank with the egress queues that let posted requests and completions pass a waiting request, and a port's change between the switch and its fabric lane. The tracker also keeps a second withdrawn entry, so that two remapped requests lost at one fall of ``link_tx_ready`` both return their entry credit, which the credits run found at seed 9 and the port unit test covers. A lane now keeps its last posted stamp of each destination live only until that request's grant (Request and grant), for a credits-run case in which a stale stamp held completions to one port behind posted writes stuck at another. It is frozen as of commit 67b1489, the last change to rtl/, with the same outlines. A later RTL change needs a reason from a report, a review or a failing test, cited in its commit.
+The RTL was first frozen as of commit a55ec98, and the outlines below are fixed with it. The interface repairs of the eleventh pass changed it, each for a failing testbench case cited in its commit, and it was frozen again as of commit 29f3fa4. Five repairs of throughput and ordering changed it once more, each for a testbench case that fails without it: the header rate of one-word and mixed traffic (Payload buffers), the tracker's allocation in a busy bank with the egress queues that let posted requests and completions pass a waiting request, and a port's change between the switch and its fabric lane. The tracker also keeps a second withdrawn entry, so that two remapped requests lost at one fall of ``link_tx_ready`` both return their entry credit, which the credits run found at seed 9 and the port unit test covers. A lane now keeps its last posted stamp of each destination live only until that request's grant (Request and grant), for a credits-run case in which a stale stamp held completions to one port behind posted writes stuck at another. Four more repairs followed, each for a testbench case that fails without it: a port's own transfer to its lane reads its header at edge 6 at the earliest, so that a framing fault up to position 5 sets ``ep`` (Request and grant), the switch holds a port's non-posted words to 9 of the 12 egress FIFO words, so that posted requests and completions pass requests that wait for a tracker entry, the receive regions are 24, 8 and 32 words per bank again, for 64 completion data credits, and a class stuck at its destination rejoins the backlog count only once it empties or a TLP of it is granted soon after its last read (Payload buffers). It is frozen as of commit 59b242f, the last change to rtl/, with the same outlines. A later RTL change needs a reason from a report, a review or a failing test, cited in its commit.
 
 .. list-table::
    :header-rows: 1
