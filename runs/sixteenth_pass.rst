@@ -1,0 +1,157 @@
+Sixteenth pass: four RTL repairs and the layout of the repaired RTL
+====================================================================
+
+The RTL changed at commit 59b242f for four faults, each with a testbench case that fails on the RTL of
+commit 7b2a6d7 and passes after the repair. The full testbench (twelve runs) passes on the merged RTL
+(``signoff run signoff/hamden_psw.toml --only lock,design,bench``, 16 of 16 items), and ``make unit``
+passes. The RTL is frozen again at commit 59b242f.
+
+A port's own fabric transfer and a fault at position 4 or 5
+------------------------------------------------------------
+
+With none of its requests queued in the switch, a port started a transfer of its own in the cycle after
+its header queue entry was written (edge 3), so the header was read at edge 4. The poison flag of a
+framing fault seen at edge 5 or 6 then came after the header word had passed ``outgoing[21]``, and a
+TLP with a fault at position 4 or 5 left ``fab{q}_out`` with ``ep`` clear. ``port_sched`` now keeps the
+header queue pushes of each class from the last two edges, and a head that leaves on ``fab_out`` starts
+no earlier than two cycles after its entry is written (one cycle for a start decided a cycle ahead), so
+its header is read at edge 6 at the earliest. The uncontended header leaves ``fab{q}_out`` 9 cycles after
+it was on ``link{q}_rx``, against 7 before.
+
+.. list-table:: ``+test=remote``, faults at positions 1 to 5 after 100 idle cycles
+   :header-rows: 1
+
+   * - case
+     - RTL of 7b2a6d7
+     - RTL of 59b242f
+   * - ``link1_rx`` to ``fab1_out``, 33 words, five faults
+     - ``ep`` clear at positions 4 and 5
+     - ``ep`` set at 1 to 5
+   * - ``link0_rx`` to ``fab0_out``, 17 words, ``active`` low
+     - ``ep`` clear at 4 and 5
+     - ``ep`` set at 1 to 5
+   * - fabric-only copy of a broadcast from port 0
+     - ``ep`` clear at 4 and 5
+     - ``ep`` set at 1 to 5
+   * - ``fab1_in`` to ``link1_tx``, positions 1 to 4
+     - ``ep`` set
+     - ``ep`` set
+   * - change of path, fast and slow lane partner
+     - 0.500 header or 1.000 word per cycle, 0.333 or 0.667
+     - the same
+
+Posted requests behind waiting crossing reads
+---------------------------------------------
+
+The switch counted the 12 egress FIFO words as one pool for every class, so crossing reads waiting for a
+tracker entry, with the non-posted requests behind them, could take all 12 words, and no TLP of another
+class reached the link until the bank took the allocation. The switch now also counts each port's
+non-posted words granted and not yet gone from its FIFO, which a new pulse of the port
+(``sw_np_fifo_credit``) returns, and grants a non-posted request only while that count stays within 9
+words. A limit of 8 held configuration writes to 0.400 header per cycle from ``link0_rx`` and 0.350 from
+``fab0_in`` in the header-rate case; 9 keeps 0.5 and leaves 3 words to the other classes.
+
+.. list-table:: ``+test=tracker``, four 8-DW posted writes to port 3 behind waiting reads
+   :header-rows: 1
+
+   * - figure
+     - RTL of 7b2a6d7
+     - RTL of 59b242f
+   * - cycles from sending to ``link3_tx``, writes 1 to 4
+     - 384, 399, 414, 429
+     - 14, 14, 20, 25
+   * - crossing reads, cycles to ``link3_tx``
+     - 13, 15, 413, 812
+     - 13, 15, 413, 812
+
+An earlier draft of this case stopped with 93 TLPs still queued on ``link3_rx``. Traced cycle by cycle,
+the station had dropped each repeated completion as unexpected and returned its credits, and the link
+was still moving a word per cycle when the testbench's 6,000-cycle wait ran out: the draft closed
+entries from a model that had not yet seen the first completions accepted, so it sent 192 completions of
+33 words instead of none. The committed case waits for the first completions to be delivered.
+
+Completion data credits
+-----------------------
+
+The header-rate repair had moved 8 words a bank from the completion region to the non-posted one, which
+cut the completion data credits from 64 to 48 and the completion partner loop at one word per cycle from
+23 cycles to 7. The regions are 24, 8 and 32 words a bank again (48, 16 and 64 credits on links and
+lanes). The NP rings' warning level is 5 words again, and a port leaves out a non-posted class whose
+header queue is full.
+
+.. list-table:: ``+test=credits``, 33-word completions, sender using each credit after the partner loop
+   :header-rows: 1
+
+   * - case
+     - RTL of 7b2a6d7
+     - RTL of 59b242f
+   * - every link, partner loop 23
+     - 0.672 word per cycle
+     - 1.000
+   * - every lane, fabric loop 22
+     - 0.672
+     - 1.000
+
+A non-posted TLP now takes at most 16 words, so the lane cases that sent 32-word configuration writes
+send 16-word ones, and bit 5 of a lane's NP request words can no longer be set.
+
+A slow class and the drain
+--------------------------
+
+A class stuck at its destination left the backlog count until its next read, so a class whose
+destination takes one TLP at a time started a drain at each TLP, which held the header credits of every
+class. In ``ingress_buffer`` and ``fabric_rx`` a stuck class now rejoins the count only when it has
+fewer than two words unread or when a TLP of it is granted within 15 cycles of its last read, no drain
+starts while a class is stuck, and cycles with ``skip_risk`` high do not count towards the three quiet
+cycles that end a drain (without that, the 8-word NP rings let a lane return 4 NP header credits during
+a drain in ``lane_drain_edge``).
+
+.. list-table:: ``+test=credits``, 8-word posted writes released R cycles after each, two-word completions beside them, words per cycle over 2,000 cycles
+   :header-rows: 1
+
+   * - R
+     - ``link0_rx`` before
+     - ``link0_rx`` after
+     - ``fab2_in`` before
+     - ``fab2_in`` after
+   * - 5
+     - 0.650
+     - 0.977
+     - 0.654
+     - 1.000
+   * - 10
+     - 0.711
+     - 1.000
+     - 0.715
+     - 1.000
+   * - 20
+     - 0.675
+     - 0.875
+     - 0.675
+     - 0.948
+   * - 40
+     - 0.783
+     - 0.915
+     - 0.786
+     - 0.967
+   * - 80
+     - 0.870
+     - 0.962
+     - 0.866
+     - 0.980
+
+No drain starts in these cases any more. The rest is lost while each posted TLP holds the read port for
+8 cycles: the completions that arrive meanwhile stay as a backlog, and with the header credit loop the
+six completion header slots run out, so the sender waits for header credits. The run prints the least
+rate as ``FIGURE slow_class_words_per_cycle``, and the top's sign-off holds it to one word per cycle as
+a goal (``signoff run --only bench,goals``: ``fail bench_slow_class_words_per_cycle: 0.875 (at least
+1)``), which stays open in signoff/pending. Four quiet cycles instead of the skip condition broke the
+workload's mixed ring after a stall and the remote run's path changes, and counting grants as activity
+dropped ``fab2_in`` to 0.612 at R = 5; neither was kept.
+
+Not checked
+-----------
+
+Coverage and mutants on the repaired RTL come from the clean-clone run of the test command (README). No
+synthesis or timing of the repaired RTL had finished when this record was written; the layout section
+below gives what ran.

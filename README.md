@@ -10,7 +10,7 @@ The specification is in doc/: the design plan (floorplan, clocking, pipeline, bu
 
 ## Status
 
-The design is not signed off, and `make signoff` has not yet run to its end from a clean checkout. The RTL changed at commit 1327265 for five repairs of throughput and ordering, and at commit 67b1489 for a lane's stale posted stamp, each with a testbench case that fails on the RTL before it (runs/rtl_repairs.rst). It is frozen at commit 67b1489 (doc/plan.rst, RTL freeze). The fifteenth pass (runs/fifteenth_pass.rst) built and signed off the port of commit 1327265, whose port RTL is the same at commit 67b1489, took the switch of commit 1327265 to global routing, and ran the top on the partitions' clock-tree abstracts into its route stage's clock trim. The switch and top rows below are still of the RTL of commit 29f3fa4; signoff/pending lists every open item with its figure and run.
+The design is not signed off, and `make signoff` has not yet run to its end from a clean checkout. The RTL changed at commit 1327265 for five repairs of throughput and ordering, at commit 67b1489 for a lane's stale posted stamp, and at commit 59b242f for four more: a port's own transfer to its lane reads its header at edge 6 at the earliest, so a framing fault up to position 5 sets `ep`; the switch holds a port's non-posted words to 9 of its 12 egress FIFO words, so posted requests and completions pass requests that wait for a tracker entry; the receive regions give 48, 16 and 64 data credits again; and a class stuck at a slow destination no longer starts a drain at each of its TLPs. Each has a testbench case that fails on the RTL before it (runs/rtl_repairs.rst, runs/sixteenth_pass.rst). The RTL is frozen at commit 59b242f (doc/plan.rst, RTL freeze), and no level of it has been laid out to its end: the last layouts that finished are the fifteenth pass's port (RTL of commit 1327265) and the thirteenth and eleventh passes' switch and top (RTL of commit 29f3fa4), whose figures stand in the tables below. signoff/pending lists every open item with its figure and run.
 
 | level | layout on the current flow | last sign-off | runs/signoff.csv |
 |---|---|---|---|
@@ -28,9 +28,9 @@ The ECO revision of a level is made in rounds, each repairing the routed round b
 | clk period, psw_port | 1.0 ns | setup -7.0 ps (5 endpoints), output setup -16.3 ps (22 endpoints, `cfg_rdata`), hold met, after extraction, on the RTL of commit 1327265; on the eleventh pass's port (RTL of commit 29f3fa4) -4.8 ps and -10.6 ps, and its ECO revision (two rounds) output setup -0.2 ps at `cfg_rdata[28]`, setup and hold otherwise met | sign-off of the fifteenth pass's port, runs/fifteenth_pass.rst; sign-off of the eleventh pass's port and ECO revision, runs/eleventh_pass.rst |
 | clk period, psw_switch | 1.0 ns | on the thirteenth pass's switch (RTL of commit 29f3fa4) setup met inside the switch, output setup -27.6 ps (16 endpoints, `lane[2].receiver.tlp_received` to `evt_lane_tlp[2]`) and hold -2.6 ps at FF after extraction; the counter events have a budget of their own since, and the switch of commit 1327265 read -4.55 ps at one endpoint at global routing, with `evt_lane_tlp` met by 108.7 ps or more on placement estimates | sign-off of the thirteenth pass's switch, runs/thirteenth_pass.rst; global routing of the fifteenth pass's switch, runs/fifteenth_pass.rst |
 | clk period, hamden_psw | 1.0 ns | setup -68.3 ps (fabric lane inputs into the fabric pipeline), hold -12.8 ps at FF (link inputs into the ports) and -10.5 ps at TT, after extraction; flat timing -78.5 ps and -16.3 ps; the tenth pass's ECO revision read setup -27.8 ps and hold -9.7 ps at SS with 10 ps uncertainty | sign-off and `make flat-sta` of the eleventh pass's top, runs/eleventh_pass.rst; partial sign-off of the tenth pass's ECO revision, runs/tenth_pass.rst |
-| words per cycle (testbench) | at least 1.0 | 1.000 | clean-clone run of the test command on commit 728e460 |
-| headers per cycle (testbench) | at least 0.5 | 0.5 on every link and inbound lane in the least 2,000-cycle window, for one-word TLPs without a stall and for two-word TLPs after a 400-cycle stall (configuration writes, and mixed classes at three draws); the same at seeds 1 to 10 | the workload and credits runs on the RTL of commit 1327265 and copies of them at seeds 1 to 10, runs/rtl_repairs.rst |
-| completion latency (testbench) | at most 12 cycles | 11 | clean-clone run of the test command on commit 728e460 |
+| words per cycle (testbench) | at least 1.0 | 1.000 in the workload's sustained phase; 0.875 on a link whose posted writes wait for a destination that takes one at a time beside completions to another port (`slow_class_words_per_cycle`, the least of five release delays, open) | `signoff run --only bench,goals` on commit fe41479 (RTL of commit 59b242f), runs/sixteenth_pass.rst |
+| headers per cycle (testbench) | at least 0.5 | 0.5 on every link and inbound lane in the least 2,000-cycle window, for one-word TLPs without a stall and for two-word TLPs after a 400-cycle stall (configuration writes, and mixed classes at three draws); the same at seeds 1 to 10 on the RTL of commit 1327265 | the workload and credits runs on commit fe41479 (RTL of commit 59b242f); copies of them at seeds 1 to 10 on the RTL of commit 1327265, runs/rtl_repairs.rst |
+| completion latency (testbench) | at most 12 cycles | 11 | `signoff run --only bench,goals` on commit fe41479 |
 | mutants caught, all / control | 85% / 70% | 96.7% / 90% (psw_port), 93.3% / 100% (psw_switch), 100% / 100% (hamden_psw) | clean-clone run of the test command on commit 728e460 (RTL of commit 67b1489) |
 | coverage, lines / branches | 90% / 90% | 99.66% / 99.36% (hamden_psw), 99.44% / 99.10% (psw_port), 99.36% / 99.01% (psw_switch) | clean-clone run of the test command on commit 728e460 |
 | utilization port / switch | 52% / 46% | 52% (psw_port), 46% (psw_switch) | the floorplan check on the partitions' final databases, runs/fifth_pass.rst |
@@ -57,7 +57,7 @@ Other targets: `make signoff` builds each partition to GDS and signs it off, mak
 
 ## Not checked yet
 
-- The frozen RTL has a layout of the port only (fifteenth pass), and no level has an ECO revision of it. On the layouts of the RTL of commit 29f3fa4 the ECO revisions were not finished: the port's three-round revision has not been run through its third round or signed off, the switch's has not been made, and so the top's cannot be made on the partitions' ECO views. The project's checks of the ECO revisions (`VARIANT=eco`) have not run on any of them.
+- The RTL frozen at commit 59b242f has no finished layout at any level, and no level has an ECO revision of it (runs/sixteenth_pass.rst says how far its runs came). On the layouts of the RTL of commit 29f3fa4 the ECO revisions were not finished: the port's three-round revision has not been run through its third round or signed off, the switch's has not been made, and so the top's cannot be made on the partitions' ECO views. The project's checks of the ECO revisions (`VARIANT=eco`) have not run on any of them.
 - `TRACKER_EPOCH` accepts the values 0 to 3, which the specification does not cover.
 - In sign-off the partitions' scan multicycles apply only once the netlist has scan flops, so the early check of the switch's synthesized netlist reads the scan ports without them.
 - The top's repair after global routing is skipped because CUGR leaves some routes incomplete, so the configuration stages' read data and the lane controls keep the wires of their placement. The channel above the ports is the top's most crowded routing; nets that CUGR sends round the die get straight guides (flow/hamden_psw/grt_post.tcl), clock hops as soon as they run 20 um long, and since commit 11e901c also nets to partition pins on M5 or below, after a scan net of the tenth pass's top took 620 um for 65 um (1.31 ns of slew). The eleventh pass's top straightened five nets and has no such detour.
@@ -72,22 +72,24 @@ Other targets: `make signoff` builds each partition to GDS and signs it off, mak
 - The switch's detailed router needs 31 to 34 GB, the port's 22 GB and the top's 21 GB (on twelve threads), and the top's sign-off about 13 GB, so the switch must route alone on this machine. `ROUTE_LOCK=FILE` holds every level's detailed route behind a lock file, but not apart from sign-off runs: the switch's ECO route of the eleventh pass was killed for memory beside two of them, and a port sign-off beside the switch's route of the twelfth pass brought free memory under 3 GB and was stopped, as were two of the fifteenth pass beside the switch's route and testbench runs.
 - The flow times `scan_en` at the shift period with multicycles; the integration notes state the scan protocol that this rests on, and no testbench asserts it.
 - A bench that holds `rst_n` low from time zero sees the clk domain enter reset one edge late from a random start, because the synchronizer clears on the falling edge; the testbench lets both resets fall just after time zero.
-- The stuck-class cases of the credits run (a class held at link1_tx beside a stream of another class, from every link and lane), a 32-word configuration write from every lane and link 0, and the tracker's busy-bank case on port 2 kill the mutants that survived the draw of commit cf3ed96 (`held_freed[0]` in port 2's tracker, `~release_class` in lane 2's drain, `rd_class == 2'd2` in port 2's `read_seen`, bit 5 of a lane's NP request words). Each failed once on a copy of the RTL with that mutant in port 2 or lane 2 only. A copy with the first of them in every port already failed the earlier testbench.
-- A port's early start of its own fabric transfer relies on its `skip_risk` being high in the cycle of every skipped read and the two cycles before it. That was checked against the ingress buffer before the header-rate repair changed the class regions. On the merged RTL no run of the testbench makes a port skip a read (monitors in a copy of the testbench saw none in the twelve runs at seeds 1 to 3, nor in nine of them at seeds 4 to 10), so the change of path beside a skip is not checked, and the port unit test asserts the flag on every skip without a change of path. The seeds 1 to 10 of the header-rate cases were run on the header-rate repair alone, not on the merged RTL. The port's request register input is five gate levels deeper than before (31 in a unit-delay mapping of the port), which the next layout must show in timing. The top-level testbench cannot watch the warning, because it is a signal between the port and the switch, and a copy of the RTL with the ports' warning tied low passed all twelve runs of the testbench of commit ee75e07. The port unit test fails on that copy.
+- The stuck-class cases of the credits run (a class held at link1_tx beside a stream of another class, from every link and lane), a 16-word configuration write from every lane and link 0 (32 words before the NP regions went back to 8 words a bank), and the tracker's busy-bank case on port 2 kill the mutants that survived the draw of commit cf3ed96 (`held_freed[0]` in port 2's tracker, `~release_class` in lane 2's drain, `rd_class == 2'd2` in port 2's `read_seen`; bit 5 of a lane's NP request words can no longer be set, below). Each failed once on a copy of the RTL with that mutant in port 2 or lane 2 only. A copy with the first of them in every port already failed the earlier testbench.
+- A port's early start of its own fabric transfer relies on its `skip_risk` being high in the cycle of every skipped read and the two cycles before it. That was checked against the ingress buffer before the header-rate repair changed the class regions, which are the same again since commit 59b242f. On the RTL of commit 67b1489 no run of the testbench makes a port skip a read (monitors in a copy of the testbench saw none in the twelve runs at seeds 1 to 3, nor in nine of them at seeds 4 to 10), so the change of path beside a skip is not checked, and the port unit test asserts the flag on every skip without a change of path. The seeds 1 to 10 of the header-rate cases were run on the header-rate repair alone, and neither they nor the skip monitors have been run on the RTL of commit 59b242f. The port's request register input is five gate levels deeper than before (31 in a unit-delay mapping of the port), which the next layout must show in timing. The top-level testbench cannot watch the warning, because it is a signal between the port and the switch, and a copy of the RTL with the ports' warning tied low passed all twelve runs of the testbench of commit ee75e07. The port unit test fails on that copy.
 - designs/psw_port.json and designs/psw_switch.json name eleven of the bench's twelve runs (not `partner_reset`), so the partitions' own coverage leaves out the fabric-cut branch of `port_sched`.
-- A class whose destination takes its TLPs one at a time rejoins the backlog count at each read, so each of its TLPs starts a drain, and the drain holds the header credits of every class. With 8-word posted writes to port 1 released 5, 10, 20, 40 and 80 cycles after they arrived and two-word completions from the same link to a free port 2, port 2 received 63, 88, 95, 127 and 158 completions in 400 cycles, against 200 with the posted class blocked or absent (doc/design_review.rst, Review of the throughput and ordering repairs, row 1, measured in a copy of the testbench that is not committed). Mending it needs an RTL change in both buffers (`ingress_buffer`, `fabric_rx`), which has not been made.
-- While crossing requests that wait for a tracker entry hold all twelve words of a port's egress FIFO, a TLP of another class granted to that port gets no word enable, and its source gets no grant to any other destination until the bank takes the allocation (same review, row 6). The stall ends once the completions that keep the bank busy stop, and no run covers the source's other destinations.
+- A class stuck at its destination rejoins the backlog count only when it has fewer than two words unread or when a TLP of it is granted within 15 cycles of its last read, and no drain starts while a class is stuck. With 8-word posted writes to port 1 released 5, 10, 20, 40 and 80 cycles after each TLP and two-word completions from the same link to port 2, `link0_rx` moves 0.977, 1.000, 0.875, 0.915 and 0.962 word per cycle (0.650 to 0.870 before), and `fab2_in` 1.000, 1.000, 0.948, 0.967 and 0.980. No drain starts there any more. The rest is lost while each posted TLP holds the read port for 8 cycles: the completions that arrive meanwhile stay as a backlog that a sender at full rate never works off, and with it and the header credit loop the six completion header slots run out. The sign-off goal `slow_class_words_per_cycle` (one word per cycle) is open at 0.875. The 15-cycle window assumes that the slow partner keeps its credit for 5 cycles or more, and a partner that returns it within a cycle with a single header credit has not been run. One class stuck for good keeps drains from starting for the other classes.
+- The switch grants a port's non-posted requests only while the non-posted words in its egress FIFO, with the new ones, come to at most 9 of the 12, so requests waiting for a tracker entry leave 3 words to the other classes, which then get 3 word enables in every 8-cycle loop. A limit of 8, which would leave 4, held two-word non-posted requests to 0.8 word per cycle. A non-posted request of more than 9 words (only a malformed one, since a configuration or I/O write carries 1 DW and an AtomicOp at most 32 bytes) is granted alone and can still hold the other classes while it waits for its entry. No run covers the held source's other destinations.
 - A non-posted request or completion keeps in its header queue the stamp of the posted request that it waits for, five bits in a lane and six in a port. If it waits in its queue while 32 (a lane) or 64 (a port) posted requests of its source are granted, the stamp comes round and can hold it behind posted requests to another destination until they are granted. No run makes a request wait that long, and the stamps of the destinations' last posted requests are marked live until their grant in both partitions since commit 67b1489.
+- With 8-word NP rings the NP warning level is 5 words a ring again. A port leaves out an NP class whose header queue is full, and every header-rate case passes, but no argument shows that a backlog of short non-posted TLPs never reaches the warning level, as the 16-word rings did.
+- A port's own transfer to its lane that a decision made a cycle ahead starts (a head of at most three words after the transfer before it) is not run with a fault at position 5. When a request of another class is decided in the first cycle in which a new fabric head is ready, that head waits for `hold` and starts up to two cycles later, which no rate case measures. After a missing word or an early `eop` the testbench lets its credit counts differ from the station's and lowers `active` once to align them, as the specification allows.
 - Some surviving mutants have no test because the specification leaves their behaviour open or the design cannot reach it:
   - The round-robin start after reset (a reset value of `source_after` in an arbiter). The specification asks for round robin and leaves its first pick open.
   - The tracker's bank choice when both banks are free (`alloc_bank1` taking bank 1 whenever it is ready). An allocation may take any bank with a free entry and an empty staging register, and the tag names the bank it took.
   - The reset of the non-posted ring's input registers (`stored`, `was_read`, `was_rewound`, `was_retired`). They load the ring's write, read, rewind and retire inputs at every edge, which come from registers that are in reset, and every reset holds a partition for two edges or more, so they match from the second edge of a reset.
   - Bit 6 of the read count in the posted ring's `rewind_stored`. A rewind comes only with the read of a broadcast copy's last word, which is still counted unread in the next cycle, so `rewind_stored` is always true there, and a copy of at most 33 words never brings the count to 64.
   - A port read ahead of its own write.
-  - Bit 5 of the second entry of a lane's NP request queue in the switch (`request_queue[16].queue.second[5]`, lane 1). Only a 32-word request sets it, a lane sender may start one only with all 32 of its NP data credits, and every request still in the queue holds its header word in the lane's NP region, so such a request never waits behind another one of its queue.
+  - Bit 5 of a lane's NP request words and of the entries of its NP request queue in the switch (such as `request_queue[16].queue.second[5]`, lane 1). Only a request of 32 words or more sets it, and a lane's 16 NP data credits allow no non-posted TLP longer than 16 words.
   Another was tried and not reached: the skip warning's arrival term in `ingress_buffer`.
 - One branch cannot be reached from the ports (the `rewind_stored` false arm in `payload_ring`), so coverage of branches stays under 100%.
-- The flow's scan stitch exists twice, for the partitions and for the top, and the routing session's handling of pins without access points and the legalization of new cells with the rest locked exist both in the ECO scripts and in the top's clock trim. The backlog drain is written out twice in the RTL, in `ingress_buffer` for the ports and in `fabric_rx` for the lanes, with the same 15 lines.
+- The flow's scan stitch exists twice, for the partitions and for the top, and the routing session's handling of pins without access points and the legalization of new cells with the rest locked exist both in the ECO scripts and in the top's clock trim. The backlog drain is written out twice in the RTL, in `ingress_buffer` for the ports and in `fabric_rx` for the lanes, with the same lines, and the testbench's two cases of requests waiting in a busy tracker bank (`passing_a_waiting_read`, `posted_past_held_requests`) repeat their set-up.
 
 ## Tools
 
