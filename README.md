@@ -31,8 +31,8 @@ The ECO revision of a level is made in rounds, each repairing the routed round b
 | words per cycle (testbench) | at least 1.0 | 1.000 in the workload's sustained phase; 0.875 on a link whose posted writes wait for a destination that takes one at a time beside completions to another port (`slow_class_words_per_cycle`, the least of five release delays, open) | `signoff run --only bench,goals` on commit fe41479 (RTL of commit 59b242f), runs/sixteenth_pass.rst |
 | headers per cycle (testbench) | at least 0.5 | 0.5 on every link and inbound lane in the least 2,000-cycle window, for one-word TLPs without a stall and for two-word TLPs after a 400-cycle stall (configuration writes, and mixed classes at three draws); the same at seeds 1 to 10 on the RTL of commit 1327265 | the workload and credits runs on commit fe41479 (RTL of commit 59b242f); copies of them at seeds 1 to 10 on the RTL of commit 1327265, runs/rtl_repairs.rst |
 | completion latency (testbench) | at most 12 cycles | 11 | `signoff run --only bench,goals` on commit fe41479 |
-| mutants caught, all / control | 85% / 70% | 96.7% / 90% (psw_port), 93.3% / 100% (psw_switch), 100% / 100% (hamden_psw) | clean-clone run of the test command on commit 728e460 (RTL of commit 67b1489) |
-| coverage, lines / branches | 90% / 90% | 99.66% / 99.36% (hamden_psw), 99.44% / 99.10% (psw_port), 99.36% / 99.01% (psw_switch) | clean-clone run of the test command on commit 728e460 |
+| mutants caught, all / control | 85% / 70% | 90.0% / 85.0% (psw_port), 93.3% / 100% (psw_switch), 96.7% / 100% (hamden_psw) | clean-clone run of the test command on commit 5fd2c44 (RTL of commit 59b242f) |
+| coverage, lines / branches | 90% / 90% | 99.67% / 99.50% (hamden_psw), 99.45% / 99.28% (psw_port), 99.39% / 99.05% (psw_switch) | clean-clone run of the test command on commit 5fd2c44 |
 | utilization port / switch | 52% / 46% | 52% (psw_port), 46% (psw_switch) | the floorplan check on the partitions' final databases, runs/fifth_pass.rst |
 | top channels | at most 10 um | 9.504 um between ports, 8.100 um to the switch | `make targets`, runs/tenth_pass.rst |
 | axi_clk alignment at the top | at most 30 ps | +64.7 ps on extracted parasitics | `make targets`, runs/eleventh_pass.rst |
@@ -51,7 +51,7 @@ The header queue depth `HDR_QUEUE_DEPTH` is 6, the lowest of the accepted range,
 
     make test
 
-CI runs it through `.ci/run`. It validates the locked limits, runs the unit testbenches in tests/unit, runs `signoff run --only lock,design,bench,mutants,coverage` on every level (the top-level testbench tb/hamden_psw_tb.sv with its twelve runs, the partitions tested where they stand), takes `psw_port` through global placement with scan chains and `psw_switch` through synthesis, runs `signoff run --early` on all three levels (the top on a synthesis with the partitions as black boxes), runs the floorplan check (scripts/check_floorplan.tcl) and the four-state and target checks on what CI builds, each with its failing cases in tests/cases. A clean clone of commit 728e460 passed it in 34 minutes beside the port's sign-off and the top's detailed route.
+CI runs it through `.ci/run`. It validates the locked limits, runs the unit testbenches in tests/unit, runs `signoff run --only lock,design,bench,mutants,coverage` on every level (the top-level testbench tb/hamden_psw_tb.sv with its twelve runs, the partitions tested where they stand), takes `psw_port` through global placement with scan chains and `psw_switch` through synthesis, runs `signoff run --early` on all three levels (the top on a synthesis with the partitions as black boxes), runs the floorplan check (scripts/check_floorplan.tcl) and the four-state and target checks on what CI builds, each with its failing cases in tests/cases. A clean clone of commit 5fd2c44 passed it in 44 minutes beside the partitions' placement and the top's clock trim routing.
 
 Other targets: `make signoff` builds each partition to GDS and signs it off, makes and signs off its ECO revision, then does the same for the top on the partitions' views, and last runs the project's own checks (`make checks`, doc/checks.rst). A level that fails to build or to sign off does not stop the others, but the top needs both partitions' views and its ECO revision their ECO views. `make -f flow/flow.mk eco LEVEL=LEVEL` makes a partition's ECO revision from its routed database, in rounds of repair and routing (three for the port, two for the switch), and `make -f flow/hamden_psw/top.mk eco` the top's (doc/plan.rst, ECO revision). `make model` runs the Murphi models (rumur). `make -f flow/hamden_psw/top.mk grt_probe` routes a copy of the top's placed database globally and counts the outbound lanes that leave the straight way (runs/sixth_pass.rst). `make top-ir` measures the top's static IR drop with each partition's power drawn at its pins (doc/checks.rst, Top IR drop). `make power-sources` writes the top's feed points (signoff/hamden_psw.sources.toml) from its floorplan. `make -f flow/flow.mk STAGE LEVEL=LEVEL` runs one stage of a level (`synth`, `floorplan`, `place`, `detail_place`, `cts`, `route`, `final`, `views`).
 
