@@ -149,9 +149,65 @@ a goal (``signoff run --only bench,goals``: ``fail bench_slow_class_words_per_cy
 workload's mixed ring after a stall and the remote run's path changes, and counting grants as activity
 dropped ``fab2_in`` to 0.612 at R = 5; neither was kept.
 
+Layout of the repaired RTL
+--------------------------
+
+Both partitions of commit 59b242f were started with ``make -f flow/flow.mk final views final_picture``
+(flow of commit fe41479) beside the probe below and the testbench work, and reached global routing with
+no overflow. Their detailed routes wait behind the route lock. The figures are the flow's own after its
+repair at global routing (``5_global_route.rpt``).
+
+.. list-table:: Global routing of the repaired RTL
+   :header-rows: 1
+
+   * - figure
+     - ``psw_port``
+     - ``psw_switch``
+   * - setup WNS, TNS
+     - -29.98 ps, -0.257 ns (``u_ingress_buffer.payload.bank0.memory/addr_in[0]``, from ``xb_grant_valid``)
+     - -20.11 ps, -0.111 ns (``order[6].second_ahead[1]``)
+   * - hold buffers inserted
+     - 153
+     - 342
+   * - overflow
+     - 0
+     - 0
+   * - cells, utilization
+     - 54,809, 54.2%
+     - 69,835
+   * - fifteenth pass (RTL of 1327265), same stage
+     - -8.04 ps, 69 slew pins, 2 hold
+     - -4.55 ps at one endpoint
+
+The port's worst path runs from the switch's grant input through nine cells to the payload bank's
+address, the path of the grant budget (design plan, Partition contracts). On placement parasitics the
+same database reads -2.5 ps at the slow corner (two credit outputs) and +3.1 ps on that path, so the
+global-routing estimate is the binding one. The switch's figure is on a request-order flag of the
+ordering rule. Whether either stays after detailed routing and extraction was not seen in this pass.
+
+Clock trim of the top, on the old RTL
+-------------------------------------
+
+To see the route stage's clock trim run to its end, the partitions of commit 7b2a6d7 were built to
+their clock trees in a separate build folder and the top was run on their clock-tree abstracts
+(``ABSTRACT_SOURCE=4_cts``, target ``route``). The top's detailed route ended with no violations after
+78 minutes (6,313, 465, 303, 3 and 0 violations after its first iterations). The trim read the extracted
+routed top and moved taps by one to three delay buffers:
+
+::
+
+    clk          mean at the top's registers  slow  733.5  fast  443.5 ps
+    axi_clk      mean at the top's registers  slow  775.0  fast  468.0 ps
+    target: the partitions' mean, slow 757.9 fast 462.9 ps
+    clk_tap_22: 18 to 21 delay buffers, predicted slow 764.5 fast 474.8 ps
+
+The
+trim's routing session (``trim_route.tcl``) reported 926 violations after its first iteration and about
+800 in its second, at about 30 minutes an iteration on twelve threads beside the other runs.
+
 Not checked
 -----------
 
-Coverage and mutants on the repaired RTL come from the clean-clone run of the test command (README). No
-synthesis or timing of the repaired RTL had finished when this record was written; the layout section
-below gives what ran.
+Coverage and mutants on the repaired RTL come from the clean-clone run of the test command (README).
+No level of the repaired RTL was routed in detail, extracted or signed off in this pass, and no ECO
+revision of it exists.
