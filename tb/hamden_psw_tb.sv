@@ -1799,6 +1799,18 @@ module hamden_psw_tb;
     end
   endfunction
 
+  // the same with the classes swapped: eight-word completions to the slow port and two-word posted writes to the
+  // free port
+  int slow_source = 0;
+  int free_port [8];
+
+  function automatic void offer_slow_completions(int s);
+    if (sender_queue[s][CLASS_CPL].size() == 0 && sender_hdr[s][CLASS_CPL] >= 1 && sender_data[s][CLASS_CPL] >= 8)
+      send(s, completion(flat_device(slow_port[s]) | 16'h0008, 1, 14'(random_next()), flat_source(s), 0, 56, 224));
+    if (sender_queue[s][CLASS_P].size() < 4)
+      send(s, memory_write(flat_source(s), 1, 1, flat_memory(free_port[s]) + 64'(32 * random_range(0, 999)), 8));
+  endfunction
+
   function automatic void offer_class(int s, int d, int c);
     if (s < 4)
       send(s, class_tlp(s, d, c, 9));
@@ -1874,6 +1886,7 @@ module hamden_psw_tb;
       21: if (s >= 4) send_lane(s - 4, (s - 3) % 4, completion(flat_device((s - 3) % 4) | 16'h0008, 1, 14'(random_next()),
                                                             flat_source(s), 0, 256, 0));
       22: if (s == 0 || s == 6) offer_slow_posted(s);
+      23: if (s == slow_source) offer_slow_completions(s);
       19: if (s == steady_source) begin
         if (s < 4)
           send(s, steady_tlp(s));
@@ -3408,6 +3421,51 @@ module hamden_psw_tb;
     end
   endtask
 
+  // link s sends eight-word completions to port slow, whose partner takes one completion at a time and returns its
+  // credit delay cycles after each, and two-word posted writes to port free. Unless a drain holds it, a posted header
+  // credit is back before its write leaves on link_tx, so held counts the cycles in which more posted credits were
+  // out than writes were on their way, and spans the times that this began
+  task automatic slow_completion_credits(int s, int slow, int free, int delay, output int held, output int spans,
+                                         output int completions);
+    int excess;
+    bit was_held = 0;
+    longint first_header;
+    longint first_word;
+    held = 0;
+    spans = 0;
+    slow_port[s] = slow;
+    free_port[s] = free;
+    partner_cap_hdr[slow][CLASS_CPL] = 1;
+    partner_delay[slow] = delay;
+    partner_reset(slow, 4);
+    slow_source = s;
+    traffic_phase = 23;
+    repeat (300)
+      @(posedge clk);
+    settle();
+    first_header = headers_out[slow];
+    first_word = words_in[s];
+    for (int t = 0; t < 1000; t++) begin
+      @(posedge clk);
+      settle();
+      excess = RECEIVE_HDR - sender_hdr[s][CLASS_P] - flow[s][free].size();
+      if (excess > 0) begin
+        held++;
+        if (!was_held)
+          spans++;
+      end
+      was_held = excess > 0;
+    end
+    completions = int'(headers_out[slow] - first_header);
+    traffic_phase = 0;
+    $display("completions to %s released after %0d cycles: %0d in 1,000 cycles, %.3f words per cycle on %s, %s",
+             stream_name(slow, 1), delay, completions, real'(words_in[s] - first_word) / 1000.0, stream_name(s, 0),
+             $sformatf("posted header credits held in %0d cycles (%0d times)", held, spans));
+    drain();
+    partner_cap_hdr[slow][CLASS_CPL] = 64;
+    partner_delay[slow] = 0;
+  endtask
+
   // four two-word configuration writes from lane l wait for link1_tx, which then takes one. The six words left keep
   // the class crowded, so the credits of the two freed words stay held
   task automatic crowded_lane(int l);
@@ -3613,6 +3671,9 @@ module hamden_psw_tb;
     tlp_c packet;
     int logged;
     real lane_rate = 1.0;
+    int held;
+    int spans;
+    int completions;
 
     // partners that become active late
     power_on(1);
@@ -3826,6 +3887,20 @@ module hamden_psw_tb;
     foreach (SLOW_RELEASES[i])
       slow_posted_rate(SLOW_RELEASES[i]);
     $display("FIGURE slow_class_words_per_cycle %.3f", slow_class_least);
+
+    // completions of link 2 released 5 cycles late stay stuck, so the posted writes beside them keep their header
+    // credits
+    slow_completion_credits(2, 3, 0, 5, held, spans, completions);
+    if (held > 0)
+      fail($sformatf("posted header credits of link2_rx held in %0d cycles beside %0d completions released %s",
+                     held, completions, "after 5 cycles, expected none"));
+
+    // completions of link 0 released at once are granted within 15 cycles of their last read, so the class rejoins
+    // the count at each grant and its unread words start a drain
+    slow_completion_credits(0, 1, 2, 0, held, spans, completions);
+    if (spans == 0)
+      fail($sformatf("no drain held the posted header credits of link0_rx beside %0d completions released at once",
+                     completions));
     check_credits();
   endtask
 
