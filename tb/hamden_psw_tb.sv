@@ -3457,6 +3457,8 @@ module hamden_psw_tb;
       was_held = excess > 0;
     end
     completions = int'(headers_out[slow] - first_header);
+    if (slow_class_least < 0.0 || real'(words_in[s] - first_word) / 1000.0 < slow_class_least)
+      slow_class_least = real'(words_in[s] - first_word) / 1000.0;
     traffic_phase = 0;
     $display("completions to %s released after %0d cycles: %0d in 1,000 cycles, %.3f words per cycle on %s, %s",
              stream_name(slow, 1), delay, completions, real'(words_in[s] - first_word) / 1000.0, stream_name(s, 0),
@@ -3886,7 +3888,6 @@ module hamden_psw_tb;
     completion_loop(1, 22);
     foreach (SLOW_RELEASES[i])
       slow_posted_rate(SLOW_RELEASES[i]);
-    $display("FIGURE slow_class_words_per_cycle %.3f", slow_class_least);
 
     // completions of link 2 released 5 cycles late stay stuck, so the posted writes beside them keep their header
     // credits
@@ -3901,6 +3902,7 @@ module hamden_psw_tb;
     if (spans == 0)
       fail($sformatf("no drain held the posted header credits of link0_rx beside %0d completions released at once",
                      completions));
+    $display("FIGURE slow_class_words_per_cycle %.3f", slow_class_least);
     check_credits();
   endtask
 
