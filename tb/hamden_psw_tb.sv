@@ -2790,6 +2790,84 @@ module hamden_psw_tb;
     partner_defaults();
   endtask
 
+  // a crossing configuration write of 120 DW from link 1 waits at port 0 for a tracker entry behind two crossing
+  // reads, while completions of 48 entries in turn keep bank 0 busy. The switch grants its 16 words alone, so the
+  // first twelve take every slot of the egress fifo and stay there until the header gets its entry.
+  task automatic long_write_fills_fifo();
+    logic [255:0] bank0 [$];
+    logic [255:0] turn [$];
+    tlp_c reads [$];
+    tlp_c write;
+    longint stream_start;
+    longint at_reads;
+    longint headers_at_reads;
+    longint read_left;
+    longint write_left;
+
+    config_write(16'h0100, 32'h211);
+    config_write(16'h0120, 32'h222);
+    set_table(8'h11, {NO_BUSES, NO_BUSES, NO_BUSES, bus_range(8'h00, 8'h0F)});
+    axi_sync();
+    for (int p = 0; p < 4; p++) begin
+      partner_delay[p] = 0;
+      for (int c = 0; c < 3; c++) begin
+        partner_cap_hdr[p][c] = 64;
+        partner_cap_data[p][c] = 4095;
+      end
+    end
+
+    fill_tracker(1, 0, 16'h2100, 8'h22, 8'h11, HOST_MEMORY, bank0);
+    if (model.entry_count[0] < ENTRIES || bank0.size() < LONG_TURN + 12) begin
+      fail($sformatf("full fifo case not reached: %0d entries of port 0 taken", model.entry_count[0]));
+      return;
+    end
+    for (int i = 0; i < 12; i++)
+      send(0, completion(requester_id(bank0[i]), requester_segment(bank0[i]), tag(bank0[i]), HOST_A, 0, 256, 1024));
+    wait_delivered(1000);
+    for (int i = 12; i < LONG_TURN + 12; i++)
+      turn.push_back(bank0[i]);
+
+    stream_start = headers_in[0];
+    complete_in_turn(0, HOST_A, turn, 0, 4 * LONG_TURN);
+    while (headers_in[0] == stream_start)
+      @(posedge clk);
+    repeat (20)
+      @(posedge clk);
+    at_reads = cycle;
+    headers_at_reads = headers_in[0];
+    for (int i = 0; i < 2; i++) begin
+      reads.push_back(memory_read(16'h2100, 8'h22, 8'h11, HOST_MEMORY + 64'h0900_0000 + 64'(64 * i), 1));
+      send(1, reads[i]);
+    end
+    write = config_request(8'h44, 16'h2100, 8'h22, 8'h11, HOST_A);
+    write.header[17:8] = 10'd120;
+    send(1, write);
+    while (write.sent_at < 0 || (waited(write) < 0 && cycle < write.sent_at + read_limit(3, LONG_TURN)))
+      @(posedge clk);
+
+    if (!stream_kept(0, headers_at_reads, at_reads))
+      fail($sformatf("full fifo case not reached: %0d completions on link0_rx in the %0d cycles after the reads",
+                     headers_in[0] - headers_at_reads, cycle - at_reads));
+    if (waited(write) < 0) begin
+      fail($sformatf("link0_tx: crossing configuration write serial %0d from link1_rx not sent within %0d cycles",
+                     serial(write.header), read_limit(3, LONG_TURN)));
+    end else begin
+      // the write is granted once both reads have left the fifo, and its twelfth word is in before an uncontended
+      // header would have left
+      read_left = waited(reads[1]) < 0 ? cycle : reads[1].sent_at + waited(reads[1]);
+      write_left = write.sent_at + waited(write);
+      if (write_left - read_left <= PATH_CYCLES + 12)
+        fail($sformatf("full fifo case not reached: the write left %0d cycles after the second read",
+                       write_left - read_left));
+      $display("long write fills fifo: reads sent after %0d and %0d cycles, the write %0d cycles after the second read",
+               waited(reads[0]), waited(reads[1]), write_left - read_left);
+    end
+
+    wait_delivered(2000);
+    close_entries(0, HOST_A);
+    partner_defaults();
+  endtask
+
   task automatic test_tracker();
     int issued [4];
     longint start;
@@ -2951,6 +3029,7 @@ module hamden_psw_tb;
     passing_a_waiting_read();
     allocation_in_busy_bank(2);
     posted_past_held_requests();
+    long_write_fills_fifo();
 
     drain();
     check_credits();
