@@ -349,7 +349,7 @@ The write-back register, the egress queues with their stamps, the drain and a po
    * - 1
      - Link 0 sends 8-word posted writes to port 1, whose partner takes one posted TLP at a time, and two-word completions to port 2, whose partner is free. Each read of the posted class puts it back into the backlog count, which its other words exceed, so every posted TLP starts a drain, and the drain holds the completions' header credits as well (``stuck`` and ``drain`` in ``ingress_buffer``, the same lines in ``fabric_rx``). With each posted TLP released 5, 10, 20, 40 and 80 cycles after it arrived, ``link2_tx`` received 63, 88, 95, 127 and 158 completions in 400 cycles, against 200 with the posted class stuck or absent. Each posted TLP started one drain of about 21 cycles, and ``skip_risk`` stayed low. The plan and the interface specification said that a blocked class slows the others for one drain.
      - moderate
-     - A stuck class is released only when it has fewer than two words unread or when a TLP of it is granted within 15 cycles of its last read, and no drain starts while a class is stuck, in ``ingress_buffer`` and ``fabric_rx``. On ``link0_rx`` the words per cycle went from 0.650, 0.711, 0.675, 0.783 and 0.870 to 0.977, 1.000, 0.875, 0.915 and 0.962 for releases after 5 to 80 cycles, and on ``fab2_in`` to 1.000, 1.000, 0.948, 0.967 and 0.980. No drain starts in these cases. The rest is lost while the posted TLP holds the read port and the six completion header slots fill behind it. The run prints the least of these rates (``slow_class_words_per_cycle``), and the top's sign-off holds it to one word a cycle as a goal, which stays open at 0.875.
+     - A stuck class is released only when it has fewer than two words unread or when a TLP of it is granted within 15 cycles of its last read, and no drain starts while a class is stuck, in ``ingress_buffer`` and ``fabric_rx``. On ``link0_rx`` the words per cycle went from 0.650, 0.711, 0.675, 0.783 and 0.870 to 0.955, 1.000, 0.875, 0.915 and 0.962 for releases after 5 to 80 cycles, and on ``fab2_in`` to 1.000, 1.000, 0.948, 0.967 and 0.980. No drain starts in these cases. The rest is lost while the posted TLP holds the read port and the six completion header slots fill behind it. The run prints the least of these rates (``slow_class_words_per_cycle``), and the top's sign-off holds it to one word a cycle as a goal, which stays open. With the classes swapped and the credit returned at once, the completion class is released at each grant and each TLP starts a drain, so ``link0_rx`` moves 0.720 word a cycle, the least figure of the series.
      - ``+test=credits`` (posted writes released after 5, 10, 20, 40 and 80 cycles beside completions, on ``link0_rx`` and ``fab2_in``)
    * - 2
      - A class blocked at its destination from the start fills its region while nothing is read. By the interface specification a drain starts and at once ends by three cycles without a read, which leaves the class out of the count, so a later stream of another class starts no drain. The RTL starts a drain only while a word was read in the last three cycles (``quiet``), so the class stays in the count, and the first read of the other class starts a drain that holds its header credits.

@@ -116,7 +116,7 @@ a drain in ``lane_drain_edge``).
      - ``fab2_in`` after
    * - 5
      - 0.650
-     - 0.977
+     - 0.955
      - 0.654
      - 1.000
    * - 10
@@ -144,10 +144,40 @@ No drain starts in these cases any more. The rest is lost while each posted TLP 
 8 cycles: the completions that arrive meanwhile stay as a backlog, and with the header credit loop the
 six completion header slots run out, so the sender waits for header credits. The run prints the least
 rate as ``FIGURE slow_class_words_per_cycle``, and the top's sign-off holds it to one word per cycle as
-a goal (``signoff run --only bench,goals``: ``fail bench_slow_class_words_per_cycle: 0.875 (at least
-1)``), which stays open in signoff/pending. Four quiet cycles instead of the skip condition broke the
+a goal, which stays open in signoff/pending. The figures above are of commit 594541f (``signoff run
+--only lock,design,bench,goals``); the first merged run read 0.977 at R = 5 on ``link0_rx``. Four quiet cycles instead of the skip condition broke the
 workload's mixed ring after a stall and the remote run's path changes, and counting grants as activity
 dropped ``fab2_in`` to 0.612 at R = 5; neither was kept.
+
+Mutants of the repaired RTL
+---------------------------
+
+The clean-clone run of commit 5fd2c44 left three new survivors, and each got a testbench case that
+fails with the mutant applied by hand to one port in a copy of the RTL and passes on the RTL. The
+sign-off's mutant check has not been run again on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - case
+     - RTL
+     - mutant
+   * - ``rd_class == 2'd2`` stuck at 1 in port 2's ``read_seen``
+     - completions from link 2 to port 3, credit returned 5 cycles late, posted writes beside them
+     - no posted credit held, 0.969 word per cycle
+     - credits held in 681 cycles in 22 drains, 0.649
+   * - bit 3 of the completion class's ``read_age`` stuck at 1 (port 0)
+     - completions from link 0 to port 1, credit returned at once
+     - credits held in 809 cycles in 14 drains, 0.720
+     - no drain, 1.001
+   * - the egress FIFO's storage clock gate enabled in every cycle (port 0)
+     - a crossing 120 DW configuration write waits for its entry and fills all twelve slots
+     - leaves 95 cycles after the reads before it
+     - ``BENCH FAIL cycle 29680: link0_tx: word outside a TLP``
+
+The second case holds the specified release rule, and its rate (0.720 word per cycle) is now the least
+figure of the slow-class series and the open goal's figure.
 
 Layout of the repaired RTL
 --------------------------

@@ -28,9 +28,9 @@ The ECO revision of a level is made in rounds, each repairing the routed round b
 | clk period, psw_port | 1.0 ns | setup -7.0 ps (5 endpoints), output setup -16.3 ps (22 endpoints, `cfg_rdata`), hold met, after extraction, on the RTL of commit 1327265; on the eleventh pass's port (RTL of commit 29f3fa4) -4.8 ps and -10.6 ps, and its ECO revision (two rounds) output setup -0.2 ps at `cfg_rdata[28]`, setup and hold otherwise met | sign-off of the fifteenth pass's port, runs/fifteenth_pass.rst; sign-off of the eleventh pass's port and ECO revision, runs/eleventh_pass.rst |
 | clk period, psw_switch | 1.0 ns | on the thirteenth pass's switch (RTL of commit 29f3fa4) setup met inside the switch, output setup -27.6 ps (16 endpoints, `lane[2].receiver.tlp_received` to `evt_lane_tlp[2]`) and hold -2.6 ps at FF after extraction; the counter events have a budget of their own since, and the switch of commit 1327265 read -4.55 ps at one endpoint at global routing, with `evt_lane_tlp` met by 108.7 ps or more on placement estimates | sign-off of the thirteenth pass's switch, runs/thirteenth_pass.rst; global routing of the fifteenth pass's switch, runs/fifteenth_pass.rst |
 | clk period, hamden_psw | 1.0 ns | setup -68.3 ps (fabric lane inputs into the fabric pipeline), hold -12.8 ps at FF (link inputs into the ports) and -10.5 ps at TT, after extraction; flat timing -78.5 ps and -16.3 ps; the tenth pass's ECO revision read setup -27.8 ps and hold -9.7 ps at SS with 10 ps uncertainty | sign-off and `make flat-sta` of the eleventh pass's top, runs/eleventh_pass.rst; partial sign-off of the tenth pass's ECO revision, runs/tenth_pass.rst |
-| words per cycle (testbench) | at least 1.0 | 1.000 in the workload's sustained phase; 0.875 on a link whose posted writes wait for a destination that takes one at a time beside completions to another port (`slow_class_words_per_cycle`, the least of five release delays, open) | `signoff run --only bench,goals` on commit fe41479 (RTL of commit 59b242f), runs/sixteenth_pass.rst |
-| headers per cycle (testbench) | at least 0.5 | 0.5 on every link and inbound lane in the least 2,000-cycle window, for one-word TLPs without a stall and for two-word TLPs after a 400-cycle stall (configuration writes, and mixed classes at three draws); the same at seeds 1 to 10 on the RTL of commit 1327265 | the workload and credits runs on commit fe41479 (RTL of commit 59b242f); copies of them at seeds 1 to 10 on the RTL of commit 1327265, runs/rtl_repairs.rst |
-| completion latency (testbench) | at most 12 cycles | 11 | `signoff run --only bench,goals` on commit fe41479 |
+| words per cycle (testbench) | at least 1.0 | 1.000 in the workload's sustained phase; 0.720 on a link whose completions go to a destination that takes one at a time beside posted writes to another port, and 0.875 with the classes swapped (`slow_class_words_per_cycle`, the least of that series, open) | `signoff run --only lock,design,bench,goals` on commit 594541f (RTL of commit 59b242f), runs/sixteenth_pass.rst |
+| headers per cycle (testbench) | at least 0.5 | 0.5 on every link and inbound lane in the least 2,000-cycle window, for one-word TLPs without a stall and for two-word TLPs after a 400-cycle stall (configuration writes, and mixed classes at three draws); the same at seeds 1 to 10 on the RTL of commit 1327265 | the workload and credits runs on commit 594541f (RTL of commit 59b242f); copies of them at seeds 1 to 10 on the RTL of commit 1327265, runs/rtl_repairs.rst |
+| completion latency (testbench) | at most 12 cycles | 11 | `signoff run --only lock,design,bench,goals` on commit 594541f |
 | mutants caught, all / control | 85% / 70% | 90.0% / 85.0% (psw_port), 93.3% / 100% (psw_switch), 96.7% / 100% (hamden_psw) | clean-clone run of the test command on commit 5fd2c44 (RTL of commit 59b242f) |
 | coverage, lines / branches | 90% / 90% | 99.67% / 99.50% (hamden_psw), 99.45% / 99.28% (psw_port), 99.39% / 99.05% (psw_switch) | clean-clone run of the test command on commit 5fd2c44 |
 | utilization port / switch | 52% / 46% | 52% (psw_port), 46% (psw_switch) | the floorplan check on the partitions' final databases, runs/fifth_pass.rst |
@@ -75,11 +75,12 @@ Other targets: `make signoff` builds each partition to GDS and signs it off, mak
 - The stuck-class cases of the credits run (a class held at link1_tx beside a stream of another class, from every link and lane), a 16-word configuration write from every lane and link 0 (32 words before the NP regions went back to 8 words a bank), and the tracker's busy-bank case on port 2 kill the mutants that survived the draw of commit cf3ed96 (`held_freed[0]` in port 2's tracker, `~release_class` in lane 2's drain, `rd_class == 2'd2` in port 2's `read_seen`; bit 5 of a lane's NP request words can no longer be set, below). Each failed once on a copy of the RTL with that mutant in port 2 or lane 2 only. A copy with the first of them in every port already failed the earlier testbench.
 - A port's early start of its own fabric transfer relies on its `skip_risk` being high in the cycle of every skipped read and the two cycles before it. That was checked against the ingress buffer before the header-rate repair changed the class regions, which are the same again since commit 59b242f. On the RTL of commit 67b1489 no run of the testbench makes a port skip a read (monitors in a copy of the testbench saw none in the twelve runs at seeds 1 to 3, nor in nine of them at seeds 4 to 10), so the change of path beside a skip is not checked, and the port unit test asserts the flag on every skip without a change of path. The seeds 1 to 10 of the header-rate cases were run on the header-rate repair alone, and neither they nor the skip monitors have been run on the RTL of commit 59b242f. The port's request register input is five gate levels deeper than before (31 in a unit-delay mapping of the port), which the next layout must show in timing. The top-level testbench cannot watch the warning, because it is a signal between the port and the switch, and a copy of the RTL with the ports' warning tied low passed all twelve runs of the testbench of commit ee75e07. The port unit test fails on that copy.
 - designs/psw_port.json and designs/psw_switch.json name eleven of the bench's twelve runs (not `partner_reset`), so the partitions' own coverage leaves out the fabric-cut branch of `port_sched`.
-- A class stuck at its destination rejoins the backlog count only when it has fewer than two words unread or when a TLP of it is granted within 15 cycles of its last read, and no drain starts while a class is stuck. With 8-word posted writes to port 1 released 5, 10, 20, 40 and 80 cycles after each TLP and two-word completions from the same link to port 2, `link0_rx` moves 0.977, 1.000, 0.875, 0.915 and 0.962 word per cycle (0.650 to 0.870 before), and `fab2_in` 1.000, 1.000, 0.948, 0.967 and 0.980. No drain starts there any more. The rest is lost while each posted TLP holds the read port for 8 cycles: the completions that arrive meanwhile stay as a backlog that a sender at full rate never works off, and with it and the header credit loop the six completion header slots run out. The sign-off goal `slow_class_words_per_cycle` (one word per cycle) is open at 0.875. The 15-cycle window assumes that the slow partner keeps its credit for 5 cycles or more, and a partner that returns it within a cycle with a single header credit has not been run. One class stuck for good keeps drains from starting for the other classes.
+- A class stuck at its destination rejoins the backlog count only when it has fewer than two words unread or when a TLP of it is granted within 15 cycles of its last read, and no drain starts while a class is stuck. With 8-word posted writes to port 1 released 5, 10, 20, 40 and 80 cycles after each TLP and two-word completions from the same link to port 2, `link0_rx` moves 0.955, 1.000, 0.875, 0.915 and 0.962 word per cycle (0.650 to 0.870 before), and `fab2_in` 1.000, 1.000, 0.948, 0.967 and 0.980. No drain starts there any more. The rest is lost while each posted TLP holds the read port for 8 cycles: the completions that arrive meanwhile stay as a backlog that a sender at full rate never works off, and with it and the header credit loop the six completion header slots run out. The sign-off goal `slow_class_words_per_cycle` (one word per cycle) is open, at 0.875 for this series and lower with the classes swapped (below). The 15-cycle window assumes that the slow partner keeps its credit for 5 cycles or more, and a partner that returns it within a cycle with a single header credit has not been run. One class stuck for good keeps drains from starting for the other classes.
 - The switch grants a port's non-posted requests only while the non-posted words in its egress FIFO, with the new ones, come to at most 9 of the 12, so requests waiting for a tracker entry leave 3 words to the other classes, which then get 3 word enables in every 8-cycle loop. A limit of 8, which would leave 4, held two-word non-posted requests to 0.8 word per cycle. A non-posted request of more than 9 words (only a malformed one, since a configuration or I/O write carries 1 DW and an AtomicOp at most 32 bytes) is granted alone and can still hold the other classes while it waits for its entry. No run covers the held source's other destinations.
 - A non-posted request or completion keeps in its header queue the stamp of the posted request that it waits for, five bits in a lane and six in a port. If it waits in its queue while 32 (a lane) or 64 (a port) posted requests of its source are granted, the stamp comes round and can hold it behind posted requests to another destination until they are granted. No run makes a request wait that long, and the stamps of the destinations' last posted requests are marked live until their grant in both partitions since commit 67b1489.
 - With 8-word NP rings the NP warning level is 5 words a ring again. A port leaves out an NP class whose header queue is full, and every header-rate case passes, but no argument shows that a backlog of short non-posted TLPs never reaches the warning level, as the 16-word rings did.
 - A port's own transfer to its lane that a decision made a cycle ahead starts (a head of at most three words after the transfer before it) is not run with a fault at position 5. When a request of another class is decided in the first cycle in which a new fabric head is ready, that head waits for `hold` and starts up to two cycles later, which no rate case measures. After a missing word or an early `eop` the testbench lets its credit counts differ from the station's and lowers `active` once to align them, as the specification allows.
+- The mutant draw of commit 5fd2c44 left three survivors on the repaired RTL, and the testbench now has a case for each, which failed with that mutant applied by hand to one port in a copy of the RTL and passes on the RTL (the sign-off's mutant check has not been run again on them). Completions from link 2 to port 3, whose partner takes one at a time and returns it 5 cycles late, beside two-word posted writes: no posted header credit is ever held (against `rd_class == 2'd2` stuck at 1 in port 2's `read_seen`). The same from link 0 to port 1 with the credit returned at once: the class is released at each grant, and a drain must hold the posted credits (against bit 3 of the completion class's `read_age` stuck at 1). That second case pins the specified release rule, which costs the link its rate: `link0_rx` moves 0.720 word per cycle there, with the posted credits held in 809 of 1,000 cycles, and that figure is the least of the slow-class series and the open goal's figure. A crossing 120 DW configuration write that waits for its tracker entry fills all twelve egress FIFO slots of port 0 (against the FIFO's storage clock gate enabled in every cycle). PCI Express allows a configuration write of 1 DW only, and with legal traffic no run filled the twelve slots, which is not proved.
 - Some surviving mutants have no test because the specification leaves their behaviour open or the design cannot reach it:
   - The round-robin start after reset (a reset value of `source_after` in an arbiter). The specification asks for round robin and leaves its first pick open.
   - The tracker's bank choice when both banks are free (`alloc_bank1` taking bank 1 whenever it is ready). An allocation may take any bank with a free entry and an empty staging register, and the tag names the bank it took.
