@@ -659,3 +659,30 @@ buffers). Routed runs give their DRC count, utilization and SLVT share in their 
      - 4,587 (CUGR)
      - not read
      - not read
+   * - ``psw_port`` on the RTL of commit 59b242f (flow fe41479)
+     - Sixteenth pass
+     - global route; detailed route waiting for the route lock at the pass's end
+     - -29.98
+     - -0.257
+     - repaired at 10 ps (153 buffers)
+     - 0
+     - not read
+     - 54,809
+   * - ``psw_switch`` on the RTL of commit 59b242f (flow fe41479)
+     - Sixteenth pass
+     - global route; detailed route waiting for the route lock at the pass's end
+     - -20.11
+     - -0.111
+     - repaired at 10 ps (342 buffers)
+     - 0
+     - not read
+     - 69,835
+   * - ``hamden_psw`` on clock-tree abstracts of the RTL of commit 7b2a6d7 (flow fe41479)
+     - Sixteenth pass
+     - detailed route clean in 78 minutes; the clock trim's routing session still in its iterations at the pass's end
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read

@@ -90,7 +90,7 @@ Other targets: `make signoff` builds each partition to GDS and signs it off, mak
   - Bit 5 of a lane's NP request words and of the entries of its NP request queue in the switch (such as `request_queue[16].queue.second[5]`, lane 1). Only a request of 32 words or more sets it, and a lane's 16 NP data credits allow no non-posted TLP longer than 16 words.
   Another was tried and not reached: the skip warning's arrival term in `ingress_buffer`.
 - One branch cannot be reached from the ports (the `rewind_stored` false arm in `payload_ring`), so coverage of branches stays under 100%.
-- The flow's scan stitch exists twice, for the partitions and for the top, and the routing session's handling of pins without access points and the legalization of new cells with the rest locked exist both in the ECO scripts and in the top's clock trim. The backlog drain is written out twice in the RTL, in `ingress_buffer` for the ports and in `fabric_rx` for the lanes, with the same lines, and the testbench's two cases of requests waiting in a busy tracker bank (`passing_a_waiting_read`, `posted_past_held_requests`) repeat their set-up.
+- The flow's scan stitch exists twice, for the partitions and for the top, and the routing session's handling of pins without access points and the legalization of new cells with the rest locked exist both in the ECO scripts and in the top's clock trim. The backlog drain is written out twice in the RTL, in `ingress_buffer` for the ports and in `fabric_rx` for the lanes, with the same lines, and the testbench's three cases of requests waiting in a busy tracker bank (`passing_a_waiting_read`, `posted_past_held_requests`, `long_write_fills_fifo`) repeat their set-up.
 
 ## Tools
 
