@@ -661,7 +661,7 @@ buffers). Routed runs give their DRC count, utilization and SLVT share in their 
      - not read
    * - ``psw_port`` on the RTL of commit 59b242f (flow fe41479)
      - Sixteenth pass
-     - global route; detailed route waiting for the route lock at the pass's end
+     - global route; detailed route started (13,712 violations at 30% of its first iteration) and stopped by the pass's end
      - -29.98
      - -0.257
      - repaired at 10 ps (153 buffers)
@@ -679,7 +679,7 @@ buffers). Routed runs give their DRC count, utilization and SLVT share in their 
      - 69,835
    * - ``hamden_psw`` on clock-tree abstracts of the RTL of commit 7b2a6d7 (flow fe41479)
      - Sixteenth pass
-     - detailed route clean in 78 minutes; the clock trim's routing session still in its iterations at the pass's end
+     - detailed route clean in 78 minutes; the clock trim's first routing session stopped on DRT-1231 in its third iteration (543 violations after the second), the second session had not started at the pass's end
      - not timed
      - not timed
      - not timed

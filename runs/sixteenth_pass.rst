@@ -184,7 +184,7 @@ Layout of the repaired RTL
 
 Both partitions of commit 59b242f were started with ``make -f flow/flow.mk final views final_picture``
 (flow of commit fe41479) beside the probe below and the testbench work, and reached global routing with
-no overflow. Their detailed routes wait behind the route lock. The figures are the flow's own after its
+no overflow. The port's detailed route started late in the pass and the switch's waited behind the route lock, and neither ended before the pass landed. The figures are the flow's own after its
 repair at global routing (``5_global_route.rpt``).
 
 .. list-table:: Global routing of the repaired RTL
@@ -232,8 +232,18 @@ routed top and moved taps by one to three delay buffers:
     clk_tap_22: 18 to 21 delay buffers, predicted slow 764.5 fast 474.8 ps
 
 The
-trim's routing session (``trim_route.tcl``) reported 926 violations after its first iteration and about
-800 in its second, at about 30 minutes an iteration on twelve threads beside the other runs.
+trim's routing session (``trim_route.tcl``) reported 926 violations after its first iteration and 543
+after its second, at about 30 minutes an iteration on twelve threads beside the other runs, and stopped
+in its third as it is written to on a pin without an access point:
+
+::
+
+    [ERROR DRT-1231] Pin u_counters.counter\[3\].value\[23\]$_SDFF_PP0_/SI does not have access point
+    Error: trim_route.tcl, 44 DRT-1231 on 1 pins, listed in .../5_2_trim_access.txt for the next session
+
+The session that destroys that net's wire and routes again then waited for the route lock behind the
+port's detailed route, and neither had ended when the pass landed, so the latency report after the
+trim has still not been seen.
 
 Not checked
 -----------
