@@ -153,8 +153,10 @@ Mutants of the repaired RTL
 ---------------------------
 
 The clean-clone run of commit 5fd2c44 left three new survivors, and each got a testbench case that
-fails with the mutant applied by hand to one port in a copy of the RTL and passes on the RTL. The
-sign-off's mutant check has not been run again on them.
+fails with the mutant applied by hand to one port in a copy of the RTL and passes on the RTL. None of
+them survived the clean-clone run of commit c785c97 (port 96.7% and 85.0% control, switch 93.3% and
+100%, top 100% and 100%), whose port draw left one new survivor without a test: bit 3 of the
+non-posted class's ``read_age`` stuck at 0.
 
 .. list-table::
    :header-rows: 1

@@ -31,8 +31,8 @@ The ECO revision of a level is made in rounds, each repairing the routed round b
 | words per cycle (testbench) | at least 1.0 | 1.000 in the workload's sustained phase; 0.720 on a link whose completions go to a destination that takes one at a time beside posted writes to another port, and 0.875 with the classes swapped (`slow_class_words_per_cycle`, the least of that series, open) | `signoff run --only lock,design,bench,goals` on commit 594541f (RTL of commit 59b242f), runs/sixteenth_pass.rst |
 | headers per cycle (testbench) | at least 0.5 | 0.5 on every link and inbound lane in the least 2,000-cycle window, for one-word TLPs without a stall and for two-word TLPs after a 400-cycle stall (configuration writes, and mixed classes at three draws); the same at seeds 1 to 10 on the RTL of commit 1327265 | the workload and credits runs on commit 594541f (RTL of commit 59b242f); copies of them at seeds 1 to 10 on the RTL of commit 1327265, runs/rtl_repairs.rst |
 | completion latency (testbench) | at most 12 cycles | 11 | `signoff run --only lock,design,bench,goals` on commit 594541f |
-| mutants caught, all / control | 85% / 70% | 90.0% / 85.0% (psw_port), 93.3% / 100% (psw_switch), 96.7% / 100% (hamden_psw) | clean-clone run of the test command on commit 5fd2c44 (RTL of commit 59b242f) |
-| coverage, lines / branches | 90% / 90% | 99.67% / 99.50% (hamden_psw), 99.45% / 99.28% (psw_port), 99.39% / 99.05% (psw_switch) | clean-clone run of the test command on commit 5fd2c44 |
+| mutants caught, all / control | 85% / 70% | 96.7% / 85.0% (psw_port), 93.3% / 100% (psw_switch), 100% / 100% (hamden_psw) | clean-clone run of the test command on commit c785c97 (RTL of commit 59b242f) |
+| coverage, lines / branches | 90% / 90% | 99.67% / 99.50% (hamden_psw), 99.45% / 99.28% (psw_port), 99.39% / 99.05% (psw_switch) | clean-clone run of the test command on commit c785c97 |
 | utilization port / switch | 52% / 46% | 52% (psw_port), 46% (psw_switch) | the floorplan check on the partitions' final databases, runs/fifth_pass.rst |
 | top channels | at most 10 um | 9.504 um between ports, 8.100 um to the switch | `make targets`, runs/tenth_pass.rst |
 | axi_clk alignment at the top | at most 30 ps | +64.7 ps on extracted parasitics | `make targets`, runs/eleventh_pass.rst |
@@ -51,7 +51,7 @@ The header queue depth `HDR_QUEUE_DEPTH` is 6, the lowest of the accepted range,
 
     make test
 
-CI runs it through `.ci/run`. It validates the locked limits, runs the unit testbenches in tests/unit, runs `signoff run --only lock,design,bench,mutants,coverage` on every level (the top-level testbench tb/hamden_psw_tb.sv with its twelve runs, the partitions tested where they stand), takes `psw_port` through global placement with scan chains and `psw_switch` through synthesis, runs `signoff run --early` on all three levels (the top on a synthesis with the partitions as black boxes), runs the floorplan check (scripts/check_floorplan.tcl) and the four-state and target checks on what CI builds, each with its failing cases in tests/cases. A clean clone of commit 5fd2c44 passed it in 44 minutes beside the partitions' placement and the top's clock trim routing.
+CI runs it through `.ci/run`. It validates the locked limits, runs the unit testbenches in tests/unit, runs `signoff run --only lock,design,bench,mutants,coverage` on every level (the top-level testbench tb/hamden_psw_tb.sv with its twelve runs, the partitions tested where they stand), takes `psw_port` through global placement with scan chains and `psw_switch` through synthesis, runs `signoff run --early` on all three levels (the top on a synthesis with the partitions as black boxes), runs the floorplan check (scripts/check_floorplan.tcl) and the four-state and target checks on what CI builds, each with its failing cases in tests/cases. A clean clone of commit c785c97 passed it in 35 minutes beside the partitions' global routing and the top's clock trim routing.
 
 Other targets: `make signoff` builds each partition to GDS and signs it off, makes and signs off its ECO revision, then does the same for the top on the partitions' views, and last runs the project's own checks (`make checks`, doc/checks.rst). A level that fails to build or to sign off does not stop the others, but the top needs both partitions' views and its ECO revision their ECO views. `make -f flow/flow.mk eco LEVEL=LEVEL` makes a partition's ECO revision from its routed database, in rounds of repair and routing (three for the port, two for the switch), and `make -f flow/hamden_psw/top.mk eco` the top's (doc/plan.rst, ECO revision). `make model` runs the Murphi models (rumur). `make -f flow/hamden_psw/top.mk grt_probe` routes a copy of the top's placed database globally and counts the outbound lanes that leave the straight way (runs/sixth_pass.rst). `make top-ir` measures the top's static IR drop with each partition's power drawn at its pins (doc/checks.rst, Top IR drop). `make power-sources` writes the top's feed points (signoff/hamden_psw.sources.toml) from its floorplan. `make -f flow/flow.mk STAGE LEVEL=LEVEL` runs one stage of a level (`synth`, `floorplan`, `place`, `detail_place`, `cts`, `route`, `final`, `views`).
 
@@ -80,7 +80,7 @@ Other targets: `make signoff` builds each partition to GDS and signs it off, mak
 - A non-posted request or completion keeps in its header queue the stamp of the posted request that it waits for, five bits in a lane and six in a port. If it waits in its queue while 32 (a lane) or 64 (a port) posted requests of its source are granted, the stamp comes round and can hold it behind posted requests to another destination until they are granted. No run makes a request wait that long, and the stamps of the destinations' last posted requests are marked live until their grant in both partitions since commit 67b1489.
 - With 8-word NP rings the NP warning level is 5 words a ring again. A port leaves out an NP class whose header queue is full, and every header-rate case passes, but no argument shows that a backlog of short non-posted TLPs never reaches the warning level, as the 16-word rings did.
 - A port's own transfer to its lane that a decision made a cycle ahead starts (a head of at most three words after the transfer before it) is not run with a fault at position 5. When a request of another class is decided in the first cycle in which a new fabric head is ready, that head waits for `hold` and starts up to two cycles later, which no rate case measures. After a missing word or an early `eop` the testbench lets its credit counts differ from the station's and lowers `active` once to align them, as the specification allows.
-- The mutant draw of commit 5fd2c44 left three survivors on the repaired RTL, and the testbench now has a case for each, which failed with that mutant applied by hand to one port in a copy of the RTL and passes on the RTL (the sign-off's mutant check has not been run again on them). Completions from link 2 to port 3, whose partner takes one at a time and returns it 5 cycles late, beside two-word posted writes: no posted header credit is ever held (against `rd_class == 2'd2` stuck at 1 in port 2's `read_seen`). The same from link 0 to port 1 with the credit returned at once: the class is released at each grant, and a drain must hold the posted credits (against bit 3 of the completion class's `read_age` stuck at 1). That second case pins the specified release rule, which costs the link its rate: `link0_rx` moves 0.720 word per cycle there, with the posted credits held in 809 of 1,000 cycles, and that figure is the least of the slow-class series and the open goal's figure. A crossing 120 DW configuration write that waits for its tracker entry fills all twelve egress FIFO slots of port 0 (against the FIFO's storage clock gate enabled in every cycle). PCI Express allows a configuration write of 1 DW only, and with legal traffic no run filled the twelve slots, which is not proved.
+- The mutant draw of commit 5fd2c44 left three survivors on the repaired RTL, and the testbench now has a case for each, which failed with that mutant applied by hand to one port in a copy of the RTL and passes on the RTL. None of the three survived the clean-clone run of commit c785c97, whose port draw left a new one without a test: bit 3 of the non-posted class's `read_age` stuck at 0, which lets a stuck non-posted class rejoin the count at any grant, however long after its last read. A case like the first below with two-word non-posted requests released more than 15 cycles late should catch it, and has not been written. Completions from link 2 to port 3, whose partner takes one at a time and returns it 5 cycles late, beside two-word posted writes: no posted header credit is ever held (against `rd_class == 2'd2` stuck at 1 in port 2's `read_seen`). The same from link 0 to port 1 with the credit returned at once: the class is released at each grant, and a drain must hold the posted credits (against bit 3 of the completion class's `read_age` stuck at 1). That second case pins the specified release rule, which costs the link its rate: `link0_rx` moves 0.720 word per cycle there, with the posted credits held in 809 of 1,000 cycles, and that figure is the least of the slow-class series and the open goal's figure. A crossing 120 DW configuration write that waits for its tracker entry fills all twelve egress FIFO slots of port 0 (against the FIFO's storage clock gate enabled in every cycle). PCI Express allows a configuration write of 1 DW only, and with legal traffic no run filled the twelve slots, which is not proved.
 - Some surviving mutants have no test because the specification leaves their behaviour open or the design cannot reach it:
   - The round-robin start after reset (a reset value of `source_after` in an arbiter). The specification asks for round robin and leaves its first pick open.
   - The tracker's bank choice when both banks are free (`alloc_bank1` taking bank 1 whenever it is ready). An allocation may take any bank with a free entry and an empty staging register, and the tag names the bank it took.
